@@ -20,8 +20,8 @@ package link_pkg;
   // The descriptor CRC is linear in its data, so it is kept as the CRC of zero
   // data and one column per data bit. A constant table keeps synthesis from
   // unrolling 160 serial steps.
-  function automatic logic [159:0][31:0] crc32c_columns();
-    logic [159:0][31:0] columns;
+  function automatic logic [160*32-1:0] crc32c_columns();
+    logic [160*32-1:0] columns;
     for (int column = 0; column < 160; column++) begin
       logic [159:0] data;
       logic [31:0] crc;
@@ -29,31 +29,31 @@ package link_pkg;
       crc = 32'd0;
       for (int word_index = 0; word_index < 5; word_index++)
         crc = crc32c_word(crc, data[159 - 32*word_index -: 32]);
-      columns[column] = crc;
+      columns[32*column +: 32] = crc;
     end
     return columns;
   endfunction
 
-  localparam logic [159:0][31:0] CRC32C_COLUMNS = crc32c_columns();
+  localparam logic [160*32-1:0] CRC32C_COLUMNS = crc32c_columns();
   localparam logic [31:0] CRC32C_OF_ZERO = 32'hBCC5563E;
 
   // The same table by rows. Each CRC bit is the parity of the data under its
   // row, written as a reduction so that synthesis builds a balanced XOR tree
   // instead of a chain as long as the data.
-  function automatic logic [31:0][159:0] crc32c_rows();
-    logic [31:0][159:0] rows;
+  function automatic logic [32*160-1:0] crc32c_rows();
+    logic [32*160-1:0] rows;
     for (int column = 0; column < 160; column++)
       for (int row = 0; row < 32; row++)
-        rows[row][column] = CRC32C_COLUMNS[column][row];
+        rows[160*row + column] = CRC32C_COLUMNS[32*column + row];
     return rows;
   endfunction
 
-  localparam logic [31:0][159:0] CRC32C_ROWS = crc32c_rows();
+  localparam logic [32*160-1:0] CRC32C_ROWS = crc32c_rows();
 
   function automatic logic [31:0] crc32c_descriptor(input logic [159:0] data);
     logic [31:0] crc;
     for (int row = 0; row < 32; row++)
-      crc[row] = CRC32C_OF_ZERO[row] ^ (^(data & CRC32C_ROWS[row]));
+      crc[row] = CRC32C_OF_ZERO[row] ^ (^(data & CRC32C_ROWS[160*row +: 160]));
     return crc;
   endfunction
 
@@ -63,32 +63,32 @@ package link_pkg;
     logic [31:0] row_mask;
     for (int row = 0; row < 32; row++) begin
       for (int column = 0; column < 32; column++)
-        row_mask[column] = CRC32C_ROWS[row][first + column];
+        row_mask[column] = CRC32C_ROWS[160*row + first + column];
       crc[row] = ^(data & row_mask);
     end
     return crc;
   endfunction
 
   // One 32-bit step of the running CRC as a parity per bit over state and data.
-  function automatic logic [31:0][63:0] crc32c_step_masks();
-    logic [31:0][63:0] masks;
+  function automatic logic [32*64-1:0] crc32c_step_masks();
+    logic [32*64-1:0] masks;
     for (int input_bit = 0; input_bit < 64; input_bit++) begin
       logic [63:0] unit;
       logic [31:0] response;
       unit = 64'd1 << input_bit;
       response = crc32c_word(unit[63:32], unit[31:0]);
       for (int row = 0; row < 32; row++)
-        masks[row][input_bit] = response[row];
+        masks[64*row + input_bit] = response[row];
     end
     return masks;
   endfunction
 
-  localparam logic [31:0][63:0] CRC32C_STEP_MASKS = crc32c_step_masks();
+  localparam logic [32*64-1:0] CRC32C_STEP_MASKS = crc32c_step_masks();
 
   function automatic logic [31:0] crc32c_step(input logic [31:0] state, input logic [31:0] data);
     logic [31:0] crc;
     for (int row = 0; row < 32; row++)
-      crc[row] = ^({state, data} & CRC32C_STEP_MASKS[row]);
+      crc[row] = ^({state, data} & CRC32C_STEP_MASKS[64*row +: 64]);
     return crc;
   endfunction
 

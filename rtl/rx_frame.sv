@@ -260,7 +260,7 @@ module rx_frame
 
   assign frame_good = judge_class != CLASS_BAD && judge_crc_ok;
   assign current = judge_valid && judge_epoch == epoch;
-  assign judge = current && state inside {ACQUIRE, LOCK};
+  assign judge = current && (state == ACQUIRE || state == LOCK);
 
   always_comb begin
     judge_fail = 1'b0;

@@ -9,7 +9,8 @@ TB_SHORT_CLEAR ?= 4096
 TB_PACKAGES = rtl/ddos_pkg.sv $(filter-out rtl/ddos_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 TB_RTL = $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 TB_SIM = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram_part.sv
-TB_SOURCES = tb/tb_main.cpp tb/tb_sim.cpp tb/tb_link.cpp tb/tb_spi.cpp tb/tb_scoreboard.cpp tb/tb_selftest.cpp
+TB_SOURCES = $(sort $(wildcard tb/*.cpp))
+TB_SHARDS ?= 6
 TB_DEPS = tb/tb_top.sv $(TB_RTL) $(TB_SIM) $(TB_SOURCES) $(wildcard tb/*.h) $(TB_MODEL_LIB)
 TB_SHORT = $(TB_BUILD)/short/Vtb_top
 TB_FULL = $(TB_BUILD)/full/Vtb_top
@@ -45,7 +46,7 @@ tb-smoke: $(TB_SHORT)
 	$(TB_SHORT) +test=smoke
 
 tb-ci: $(TB_SHORT)
-	$(TB_SHORT) +test=ci
+	python3 tb/run_shards.py --shards $(TB_SHARDS) --log-dir $(TB_BUILD)/ci -- $(TB_SHORT) +test=ci
 
 tb-long: $(TB_FULL)
 	$(TB_FULL) +test=long +count=100000
@@ -55,7 +56,8 @@ tb-smoke-delayed: $(TB_BUILD)/delayed/Vtb_top
 
 # Line coverage of the RTL over the CI set, outside CI.
 tb-coverage: $(TB_BUILD)/coverage/Vtb_top
-	$(TB_BUILD)/coverage/Vtb_top +test=ci +coverage_file=$(TB_BUILD)/coverage/coverage.dat
+	python3 tb/run_shards.py --shards $(TB_SHARDS) --log-dir $(TB_BUILD)/coverage/logs --coverage $(TB_BUILD)/coverage/coverage -- $(TB_BUILD)/coverage/Vtb_top +test=ci
+	verilator_coverage --write $(TB_BUILD)/coverage/coverage.dat $(TB_BUILD)/coverage/coverage_*.dat
 	rm -rf $(TB_BUILD)/coverage/annotated
 	verilator_coverage --annotate $(TB_BUILD)/coverage/annotated --annotate-all --annotate-min 1 $(TB_BUILD)/coverage/coverage.dat
 	python3 scripts/coverage_summary.py --minimum 90 $(TB_BUILD)/coverage/annotated rtl

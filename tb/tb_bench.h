@@ -1,0 +1,233 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <functional>
+#include <map>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "tb_link.h"
+#include "tb_scoreboard.h"
+#include "tb_sim.h"
+#include "tb_spi.h"
+
+using namespace tb;
+
+extern "C" void tb_sram_peek(int bank, int address, long long* low, int* high);
+
+// REGISTER MAP
+namespace reg {
+constexpr uint32_t ID = 0x000000;
+constexpr uint32_t STATUS = 0x000002;
+constexpr uint32_t CONTROL = 0x000003;
+constexpr uint32_t SCRATCH = 0x000004;
+constexpr uint32_t HASH_KEY = 0x000008;     // four words, k0 first
+constexpr uint32_t KEY_COMMIT = 0x00000C;
+constexpr uint32_t SWAP = 0x00000D;
+constexpr uint32_t COUNT_GOOD_FRAMES = 0x000010;
+constexpr uint32_t COUNT_CRC_ERRORS = 0x000011;
+constexpr uint32_t COUNT_DISCARDED = 0x000013;
+constexpr uint32_t STAT_CORE_CRC_ERROR = 0x000020;
+constexpr uint32_t POLICY = 0x010000;       // shadow entry of service s: bits 31:0 at 2s, bits 63:32 at 2s + 1
+constexpr uint32_t COUNTERS = 0x020000;     // 4 x service + code
+constexpr uint32_t EVENT_STATUS = 0x030000;
+
+constexpr uint32_t ID_VALUE = 0x53594E46;
+constexpr uint32_t CONTROL_RX_RESET = 1u << 0;
+constexpr uint32_t CONTROL_TX_RESET = 1u << 1;
+constexpr uint32_t CONTROL_CORE_RESET = 1u << 2;
+constexpr uint32_t STATUS_CLEARING = 1u << 0;
+constexpr uint32_t STATUS_SWAP_PENDING = 1u << 1;
+constexpr uint32_t STATUS_ACTIVE_COPY = 1u << 2;
+constexpr uint32_t STATUS_RX_LOCKED = 1u << 3;
+constexpr int EV_SWAP_DONE = 11;
+}  // namespace reg
+
+
+constexpr double RESYNC_LIMIT_NS = 50e3;
+
+struct Bench {
+  Sim sim;
+  Scoreboard score;
+  ClockAgent oscillator;
+  NpSender sender;
+  NpReceiver receiver;
+  SpiAgent spi;
+  Cpu cpu;
+  std::mt19937_64 random{1};
+  uint32_t next_tag = 1;
+  std::array<uint32_t, 4> key = {0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344};
+  std::vector<std::array<uint32_t, 4>> live_keys;   // sources must stay in the cleared buckets under each
+  uint32_t bucket_limit = 0;
+
+  Bench(int argc, char** argv)
+      : sim(argc, argv),
+        oscillator(&sim.top->osc_clk, 25e6, 30.0),
+        sender(&sim.top->rx_clk, &sim.top->rx_data, score),
+        receiver(&sim.top->tx_clk, &sim.top->tx_data, score),
+        spi(&sim.top->spi_sclk, &sim.top->spi_cs_n, &sim.top->spi_mosi, &sim.top->spi_miso),
+        cpu(sim, spi) {
+    sim.add(&oscillator);
+    sim.add(&sender);
+    sim.add(&receiver);
+    sim.add(&spi);
+    live_keys = {key};
+  }
+};
+
+extern Bench* bench;
+void fail(const std::string& message);
+
+// Any protocol flag of an SRAM part fails the run.
+class SramWatch : public Agent {
+ public:
+  explicit SramWatch(Bench& bench) : bench_(bench) {}
+  uint64_t next_ps() const override { return UINT64_MAX; }
+  void fire(uint64_t) override {}
+  void observe(uint64_t now_ps) override {
+    uint8_t flags = bench_.sim.top->sram_error;
+    if (flags & ~reported_) bench_.score.error("SRAM bank flags " + std::to_string(flags), now_ps);
+    reported_ |= flags;
+  }
+
+ private:
+  Bench& bench_;
+  uint8_t reported_ = 0;
+};
+// Reset and clear edges seen at core_clk. The model's table is emptied when
+// the engines start their clear, because every op accepted before that is
+// decided on the old contents.
+class CoreWatch : public Agent {
+ public:
+  explicit CoreWatch(Bench& bench) : bench_(bench) {}
+  uint64_t next_ps() const override { return UINT64_MAX; }
+  void fire(uint64_t) override {}
+  void observe(uint64_t now_ps) override {
+    Vtb_top* top = bench_.sim.top;
+    bool core_clk = top->core_clk_tap;
+    if (core_clk == last_core_clk_) return;
+    last_core_clk_ = core_clk;
+    if (!core_clk) return;
+
+    if (top->clear_start_tap && !was_clear_start_) {
+      bench_.score.table_clear_started();
+      clears++;
+    }
+    was_clear_start_ = top->clear_start_tap;
+
+    if (top->clearing_tap) clearing_seen_ps = now_ps;
+    bench_.score.set_clearing_possible(top->clearing_tap || now_ps < clearing_seen_ps + 3000000);
+
+    bool core_rst = top->core_rst_tap;
+    if (core_rst && !was_core_rst_) {
+      core_resets++;
+      reset_rise_ps = now_ps;
+      swap_pending_at_reset = top->swap_pending_tap;
+      if (!top->power_on_reset_tap) bench_.score.mark_ops_lost();
+    }
+    if (!core_rst && was_core_rst_) {
+      reset_fall_ps = now_ps;
+      first_take_ps = 0;
+      if (!top->power_on_reset_tap) resynchronize();
+    }
+    if (!core_rst && first_take_ps == 0 && top->desc_taken_tap) first_take_ps = now_ps;
+    was_core_rst_ = core_rst;
+  }
+
+  int clears = 0;
+  int core_resets = 0;
+  bool swap_pending_at_reset = false;
+  uint64_t clearing_seen_ps = 0;
+  uint64_t reset_rise_ps = 0;
+  uint64_t reset_fall_ps = 0;
+  uint64_t first_take_ps = 0;
+  int resynchronized_words = 0;
+
+ private:
+  // Ops lost in a core reset may or may not have been written. Every word of
+  // their buckets is read back from the parts, checked to be a well-formed
+  // entry, and loaded into the model.
+  void resynchronize() {
+    for (uint64_t place : bench_.score.recent_buckets) {
+      unsigned bank = static_cast<unsigned>(place >> 19);
+      uint32_t bucket = static_cast<uint32_t>(place & 0x7FFFF);
+      for (uint32_t way = 0; way < 4; way++) {
+        long long low;
+        int high;
+        tb_sram_peek(static_cast<int>(bank), static_cast<int>(bucket * 4 + way), &low, &high);
+        ddos::Word72 word;
+        word.low = static_cast<uint64_t>(low);
+        word.high = static_cast<uint8_t>(high);
+        ddos::Word72 expected = bench_.score.table.word(bank, bucket * 4 + way);
+        if (word == expected) continue;
+        ddos::Entry entry = ddos::entry_unpack(word);
+        bool well_formed = (word.low & 3) == 0 && (entry.valid || (word.low == 0 && word.high == 0));
+        if (!well_formed)
+          bench_.score.error("bank " + std::to_string(bank) + " bucket " + std::to_string(bucket) +
+                             " holds a malformed word after a core reset", bench_.sim.now_ps());
+        bench_.score.table.set_word(bank, bucket * 4 + way, word);
+        resynchronized_words++;
+      }
+    }
+  }
+
+  Bench& bench_;
+  bool last_core_clk_ = false;
+  bool was_clear_start_ = false;
+  bool was_core_rst_ = false;
+};
+
+extern CoreWatch* core_watch;
+extern std::set<uint32_t> taken_tags;   // descriptors the front end took from the RX FIFO
+
+// STIMULUS
+enum class Kind { Syn, Complete, Close, AckOnly, Other };
+
+struct Source {
+  uint64_t address = 0;
+  uint16_t vrf = 0;
+  bool ipv6 = false;
+};
+
+bool confined(const Source& source);
+Source make_source(uint64_t value, bool ipv6);
+std::vector<Source> sources_from(uint64_t base, size_t count, bool ipv6 = false);
+Source random_source(bool ipv6 = false);
+ddos::Descriptor descriptor(Kind kind, const Source& source, uint16_t service);
+ddos::Policy make_policy(bool enable, uint16_t rate_limit, uint8_t half_open_limit);
+
+bool wait_for(const std::function<bool()>& done, double timeout_ns);
+double clear_timeout_ns();
+bool wait_clear_done();
+uint64_t wait_rx_lock(double timeout_ns);
+void drain(double timeout_ns = 50e3);
+
+void commit_key();
+void load_policies(const std::map<uint16_t, ddos::Policy>& entries);
+extern const std::map<uint16_t, ddos::Policy> POLICIES;
+
+void power_on();
+void compare_table();
+std::string plusarg(const std::string& name, const std::string& fallback);
+
+// TEST REGISTRY
+// Tests run in the order of their rank. A test outside the CI set runs only
+// when it is named.
+struct TestEntry {
+  std::string name;
+  int rank;
+  std::function<void()> run;
+  bool in_ci;
+};
+
+std::vector<TestEntry>& test_registry();
+
+struct RegisterTest {
+  RegisterTest(const char* name, int rank, std::function<void()> run, bool in_ci = true) {
+    test_registry().push_back({name, rank, std::move(run), in_ci});
+  }
+};
