@@ -71,10 +71,12 @@ Normal operation
 ----------------
 
 Every descriptor with a good CRC that is received while the link is locked
-gets exactly one verdict with its tag, within 2 us of its last bit at the pins
-to the verdict's last bit at the pins. A descriptor with a bad CRC, or one lost
-to a clock loss or a receiver reset before its CRC was checked, gets none and
-is counted. A core reset loses the descriptors and verdicts inside the core.
+gets at most one verdict with its tag, within 2 us of its last bit at the pins
+to the verdict's last bit at the pins. No verdict leaves later, because a
+verdict that could miss the bound is dropped instead (*Descriptor and verdict
+links*, Verdict deadline). In normal operation every such descriptor gets
+exactly one verdict. A descriptor that gets none is counted by the engine in
+one of the counts below, except in the cases listed as not counted.
 
 The verdict of a lookup op is the one that the reference model gives when it is
 fed each bank's ops in the order in which they entered that bank's queue.
@@ -122,3 +124,93 @@ Requests that meet
    * - a reset of one domain and traffic
      - See *Clocks, crossings and resets*. No port accepts a transfer while the logic
        behind it is in reset.
+   * - a late verdict and a tx domain reset
+     - The core side of the TX FIFO takes the verdict and drops it, counted in
+       COUNT_LATE_DROPS. A verdict that is not late waits for the reset to end.
+   * - a core reset and a verdict being taken by the TX FIFO
+     - A verdict taken in the cycle before the reset is answered and not
+       counted as lost. The reset cycle takes nothing.
+   * - an event and a seal of the event log
+     - See *SPI port and register map*, Event log. The CPU consumes exactly
+       the records it read.
+
+
+Losses and their counts
+-----------------------
+
+A descriptor that the NP sent and that gets no verdict is counted once, in
+the count of the unit that lost it. Every count is read over SPI, kept through
+rx, tx and core resets, and cleared only at power-on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where and why
+     - Count
+     - Event
+   * - frame judged in LOCK with a good header and a bad CRC
+     - COUNT_CRC_ERRORS
+     - EV_RX_CRC_ERROR
+   * - frame judged in LOCK with a bad header
+     - COUNT_HEADER_ERRORS
+     - EV_RX_HEADER_ERROR
+   * - descriptor dropped by the receiver: RX FIFO full, frame cut by an rx
+       reset or clock loss after word 0 was seen in ACQUIRE or LOCK, RX FIFO
+       emptied by a core reset
+     - COUNT_DISCARDED
+     - EV_RX_DISCARD
+   * - descriptor whose CRC fails again on the core side
+     - ST_CORE_CRC_ERROR
+     - EV_CORE_CRC_ERROR
+   * - descriptor taken by the front end and lost in a core reset before its
+       verdict was taken by the core side of the TX FIFO
+     - COUNT_CORE_LOSSES
+     - EV_VERDICT_LOST
+   * - verdict that could leave after the bound, dropped at the core side of
+       the TX FIFO or at the framer
+     - COUNT_LATE_DROPS
+     - EV_LATE_DROP
+   * - verdict lost in a tx domain reset: in the TX FIFO at release,
+       prefetched, or in a frame cut by the clock stop
+     - COUNT_TX_LOSSES
+     - EV_VERDICT_LOST
+
+COUNT_HEADER_ERRORS and COUNT_CRC_ERRORS also count damaged idle frames, which
+carry no descriptor. A testbench that knows which frames it damaged can
+subtract those.
+
+COUNT_CORE_LOSSES is kept in core_clk by logic that is reset only at
+power-on. It tracks the descriptors taken from the RX FIFO (desc_valid and
+desc_ready) less those answered (a verdict taken by the core side of the TX
+FIFO, written or dropped late) and those dropped for a core CRC error. In the
+first cycle of a core reset the number still inside the core is added to the
+count. EV_VERDICT_LOST for a core reset is raised in the first cycle after the
+reset ends, if it lost a descriptor, because the event log is held in reset
+until then and every class is masked afterwards.
+
+COUNT_TX_LOSSES and the framer's part of COUNT_LATE_DROPS are made in tx_clk
+and appear in core_clk a few cycles after the event. A tx domain reset loss
+appears only after tx_clk runs again.
+
+The following losses are not counted, because no logic that survives them can
+see them:
+
+- descriptors sent while the receiver is out of lock, and frames cut by a
+  clock stop or slip before word 0 reached the receiver in ACQUIRE or LOCK.
+  Without lock the receiver does not know where a frame starts. The NP must
+  expect no verdict while rx_locked is low or the clock is stopped.
+- verdicts damaged on the verdict link, which the NP finds by the CRC-8 or the
+  slot header. The engine counts them as sent.
+- verdicts in frames sent between a loss of PLL B lock and the clock stop.
+  The lock is synchronized in core_clk and the stop follows in the next
+  cycle, about 60 ns in all, and a real PLL can send a bad clock in that
+  time. In simulation the clock stays good, and these frames arrive.
+- verdicts that an NP discards while it resynchronizes, if it needs more than
+  the 8 frames of empty slots that follow every tx domain reset.
+
+With these exceptions, the descriptors that the NP sent and that got no
+verdict over an interval equal the advance of COUNT_DISCARDED,
+ST_CORE_CRC_ERROR, COUNT_CORE_LOSSES, COUNT_LATE_DROPS and COUNT_TX_LOSSES,
+plus the advance of COUNT_CRC_ERRORS and COUNT_HEADER_ERRORS less the damaged
+idle frames. A reset or outage test can check this once the tx counts have
+settled, with tx_clk running and 1 us after the last loss.

@@ -128,6 +128,28 @@ core cycles (16 counted and two in the release synchronizer). PLL B lock goes
 to the transmitter, which resets the tx domain itself.
 
 
+Stamp clock
+-----------
+
+The stamp clock is a 16-bit count of core_clk cycles, reset only at power-on,
+so it runs through rx, tx and core resets. It is kept in gray code in a
+core_clk register. rx_clk and tx_clk each take it through a two-flop
+synchronizer and convert it to binary in one more register. The count changes
+at most once per core cycle and both link clocks are faster than core_clk, so
+every sample is the old or the new value. The receiver stamps every
+descriptor with it, and the core side of the TX FIFO and the framer measure
+verdict ages with it (*Descriptor and verdict links*, Verdict deadline).
+
+The count wraps after 983 us. Ages are taken modulo 2^16, which is exact as
+long as nothing waits that long. The longest wait we can construct is a
+descriptor at the back of a full RX FIFO during a verdict link outage, with
+about 400 descriptors ahead of it in the RX FIFO, the hold queue, the bank
+queues and the merge. Because the core side of the TX FIFO drops late
+verdicts even while the tx domain is in reset, each of them leaves at most
+LATE_LIMIT after its own arrival or a few core cycles after the one before,
+which gives under 30 us. This is an estimate, not a simulated figure.
+
+
 Crossings
 ---------
 
@@ -168,6 +190,15 @@ mechanism that the link plan fixes.
    * - tx_clk, core_clk
      - TX FIFO read pointer
      - gray code, two-flop synchronizer
+     - 8.3 ns
+   * - core_clk, rx_clk and tx_clk
+     - stamp clock
+     - 16-bit gray code, two-flop synchronizer in each domain, reset only at
+       power-on
+     - 8.3 ns
+   * - tx_clk, core_clk
+     - late-drop and reset-loss counts of the framer
+     - gray-coded counters sampled by two flops
      - 8.3 ns
    * - spi_clk, core_clk
      - request toggle
@@ -267,14 +298,17 @@ replaying old entries.
    * - tx
      - loss of PLL B lock, tx_soft_reset, power-on
      - transmitter cleared, verdicts in the TX FIFO dropped on release, the
-       verdict link sends no frames
-     - TX FIFO core side (verdict_ready low)
+       verdict link sends no frames and then 8 frames of empty slots; the
+       lost verdicts counted in COUNT_TX_LOSSES
+     - TX FIFO core side (verdict_ready low); a late verdict is still taken
+       and dropped by the core side, which is not in reset
    * - core
      - core_soft_reset, power-on
-     - queues, in-flight tables and descriptors in flight lost, SRAM writes
-       already issued completed first, control registers, pulses and the
-       event log cleared; table, hash key, default policy, policy table and
-       statistics kept
+     - queues, in-flight tables and descriptors in flight lost and counted in
+       COUNT_CORE_LOSSES, SRAM writes already issued completed first, control
+       registers, pulses and the event log cleared; table, hash key, default
+       policy, policy table, statistics, loss counts and the stamp clock
+       kept
      - RX FIFO read side (desc_ready low), TX FIFO write side (no
        verdict_valid), SPI core side (requests consumed without a bus access,
        busy set)

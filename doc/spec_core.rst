@@ -90,6 +90,22 @@ The op's now field is the time base in the cycle in which op_valid and
 op_ready are both high, so it is the tick at which the op enters the bank
 queue.
 
+Arrival stamp
+~~~~~~~~~~~~~
+
+Each descriptor comes with its 16-bit arrival stamp (desc_stamp, defined in
+*Descriptor and verdict links*). The front end carries it with the side
+fields and in the hold queue, puts it in the op record (op_t.stamp) and in
+every immediate verdict (verdict_t.stamp). The engines copy op.stamp into the
+verdict of the op, and the merge passes it through. The stamp takes no part in
+any decision, admission included. AGE ops carry a zero stamp and give no
+verdict.
+
+The core side of the TX FIFO counts the descriptors inside the core for
+COUNT_CORE_LOSSES (*Interface*, Losses and their counts). A descriptor enters
+when the front end takes it and leaves when its verdict is taken by the TX
+FIFO core side or when it is dropped for desc_crc_ok low (ST_CORE_CRC_ERROR).
+
 Time base and key
 ~~~~~~~~~~~~~~~~~
 

@@ -93,6 +93,49 @@ its load is 0.44 and a queue of 15 ops is rarely reached. The one-bank test of
 the top-level testbench, with all descriptors steered to one bank, is the case
 in which shedding must appear.
 
+Verdict deadline
+----------------
+
+The framer drops a verdict whose age D, the stamp clock in tx_clk less the
+arrival stamp, is greater than LATE_LIMIT core cycles. The test must never pass
+a verdict that leaves late, so every term between the measured age and the
+true latency is taken at its maximum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - descriptor's last bit at the pins to the word register, two rx_clk
+       cycles and up to three bit times of ALIGNWD offset in the IDDRX2F
+     - 25.0
+   * - word register to the write that takes the stamp, 8 rx_clk
+     - 66.7
+   * - stamp clock granularity, one core cycle
+     - 15.0
+   * - age of the tx_clk view of the stamp clock, routed bound 8.3 ns and
+       three tx_clk registers
+     - 33.3
+   * - slot placement to the end of the verdict's last bit time at the pins,
+       slot 1 serialized over 5 tx_clk, two in the ODDRX2F, one bit word
+     - 66.7
+   * - I/O buffers and clock insertion at both links (assumed)
+     - 10.0
+   * - total
+     - 216.7
+
+An older rx_clk view of the stamp clock only makes the stamp smaller and the
+age larger, so its crossing adds nothing. A verdict may therefore be placed
+when 216.7 ns + 15 ns x D is at most 2,000 ns, that is D at most 118.9. We set
+LATE_LIMIT to 118 cycles (1,770 ns), which leaves 13.3 ns.
+
+The measured age is below the true latency by 216.7 ns at most and by about
+150 ns at least, so no verdict with a true latency under about 1,900 ns is
+dropped. The CI set reaches 866 ns outside the outage tests, and admission
+keeps queueing inside the budget above, whose margin items are counted at
+their worst. A verdict that admission lets through at the very end of the
+budget can still be dropped rather than sent late.
+
 Checks
 ------
 

@@ -225,11 +225,18 @@ after a clock loss it appears when the clock returns.
 RX FIFO
 ~~~~~~~
 
-The RX FIFO holds 256 descriptors as 512 words of 96 bits in three EBRs
-(DP16KD, 512 x 36). Word 2n holds descriptor bits 191:96 and word 2n+1 holds
-bits 95:0, the CRC included. The writer writes both words after the judgement
-and then advances its pointer by one descriptor, so the reader never sees half
-a descriptor. A descriptor is counted as good when its pointer advances. If
+The RX FIFO holds 256 descriptors as 512 words of 108 bits in three EBRs
+(DP16KD, 512 x 36). Word 2n holds descriptor bits 191:96 in bits 95:0 and
+arrival stamp bits 11:0 in bits 107:96. Word 2n+1 holds descriptor bits 95:0,
+the CRC included, and stamp bits 15:12 in bits 99:96, with bits 107:100 zero.
+The writer writes both words after the judgement and then advances its
+pointer by one descriptor, so the reader never sees half a descriptor.
+
+The arrival stamp is the stamp clock (*Clocks, crossings and resets*) as seen
+in rx_clk in the cycle that writes word 2n. That write comes exactly 8 rx_clk
+cycles after the word register takes the frame's last word, because a locked
+receiver judges every frame at a fixed point of the next frame. The core side
+presents the stamp with the descriptor (desc_stamp). A descriptor is counted as good when its pointer advances. If
 an rx domain reset falls between its two words, the descriptor is dropped and
 counted as discarded at the next rx_clk edge. It is not completed after the
 clock returns, because its verdict could then no longer meet the 2 us bound.
@@ -429,10 +436,11 @@ Verdict link transmitter
 ------------------------
 
 The core writes one verdict per accepted transfer into the TX FIFO, 512
-entries of 64 bits in two EBRs. The entry is the wire verdict of the
-specification: tag, code, reason, three zero bits, service and the CRC-8,
-computed on the core side from verdict_t (the port field is not sent).
-fifo_level is the write pointer less the synchronized read pointer, from 0 to
+entries of 80 bits in three EBRs. Bits 63:0 of an entry are the wire verdict
+of the specification: tag, code, reason, three zero bits, service and the
+CRC-8, computed on the core side from verdict_t. Bits 79:64 hold the arrival
+stamp of the verdict's descriptor. Neither the port field nor the stamp is
+sent. fifo_level is the write pointer less the synchronized read pointer, from 0 to
 512, and may be up to four entries high because of the crossing.
 
 In tx_clk a prefetch register takes the next verdict from the FIFO. The frame
@@ -449,7 +457,39 @@ by a quarter clock period (1.04 ns), as for any aligned DDR input.
 
 verdict_ready is high only when the FIFO has room, the core is not in reset,
 the tx restart sequence is in RUN and the tx domain has been seen out of reset
-in core_clk.
+in core_clk. The one exception is a late verdict, below, which the core side
+takes whenever the core is not in reset.
+
+Verdict deadline
+~~~~~~~~~~~~~~~~
+
+Every verdict carries the arrival stamp of its descriptor through the core.
+Its age is the stamp clock less the stamp, modulo 2^16, in core cycles. A
+verdict whose age is greater than LATE_LIMIT is late. *Latency budget*
+derives the limit so that a verdict that is not late when placed in a slot
+has its last bit at the pins within 2 us of its descriptor's last bit.
+
+The age is tested at two points, and a late verdict is dropped and counted in
+COUNT_LATE_DROPS at either of them:
+
+- at the core side of the TX FIFO, with the core's own view of the stamp
+  clock. A late verdict offered there is taken and not written, even while
+  the tx domain is in reset or the FIFO is full. This keeps verdicts that
+  waited out a verdict link outage from reaching the FIFO, and keeps every
+  verdict moving, so no age can wrap.
+- at the framer, in the cycle that places the prefetched verdict in a slot,
+  with the stamp clock as synchronized into tx_clk. A late verdict leaves its
+  slot empty. This is the last point before framing and the one that the
+  bound rests on.
+
+A verdict that is not late at the core side can still be late at the framer,
+for instance after waiting behind a full FIFO. The core-side test is not
+needed for the bound.
+
+After every release of the tx domain reset, the framer sends 8 frames of empty
+slots (600 ns) before it places the first verdict. An NP that follows the lock
+rule recommended below is locked and descrambling by then, so it loses no
+verdict to its own resynchronization.
 
 Transmit reset
 ~~~~~~~~~~~~~~
@@ -460,8 +500,40 @@ UNRESET, START, each 8 core cycles). It waits in RESET while PLL B is unlocked
 and raises EV_TX_RESET when it leaves RUN. The forwarded clock stops during the
 sequence, so the NP sees a verdict link clock loss and must resynchronize.
 On release the reader takes the synchronized write pointer, which drops the
-verdicts still in the FIFO, and the first frames carry empty slots. A core
+verdicts still in the FIFO, and the first 8 frames carry empty slots. A core
 reset is a write-side reset, and the write pointer is kept.
+
+The verdicts that a tx domain reset loses are counted in COUNT_TX_LOSSES:
+
+- the verdicts still in the FIFO, skipped by the reader on release;
+- the prefetched verdict, if any;
+- every verdict in a frame whose last bit had not left the ODDRX2F when the
+  clock stopped. A verdict counts as sent three tx_clk cycles after the last
+  word of its frame is registered, when the ODDRX2F has put out its last bit
+  time, because an NP that sees a frame cut short loses both of its slots.
+
+The count is kept in tx_clk by logic outside the tx domain reset, which sees
+the reset once tx_clk runs again in the START step. A count therefore appears
+only after the clock has returned, and after a long PLL B outage it is added
+when the lock comes back.
+
+Both tx_clk counts (framer late drops and reset losses) are 6-bit counters
+outside the tx domain reset, crossed as gray codes and widened to 32 bits in
+core_clk, as for the receiver. Each advances by at most one per tx_clk cycle,
+a burst of losses being drained from a pending count, so 6 bits are enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - One core_clk pulse when
+   * - EV_TX_RESET
+     - the restart sequence leaves RUN
+   * - EV_LATE_DROP (14)
+     - COUNT_LATE_DROPS advances
+   * - EV_VERDICT_LOST (15)
+     - COUNT_TX_LOSSES advances, or a core reset has lost descriptors
+       (*Interface*, Losses and their counts)
 
 
 LVDS timing budget

@@ -305,11 +305,30 @@ included.
      - R
      - receiver
      - count_lock_losses
+   * - 0x000015
+     - COUNT_LATE_DROPS
+     - R
+     - power-on, 0
+     - verdicts dropped because they could leave after the bound
+   * - 0x000016
+     - COUNT_TX_LOSSES
+     - R
+     - power-on, 0
+     - verdicts lost in tx domain resets
+   * - 0x000017
+     - COUNT_CORE_LOSSES
+     - R
+     - power-on, 0
+     - descriptors lost inside the core in core resets
    * - 0x000020 to 0x00002F
      - STAT0 to STAT15
      - R
      - power-on, 0
      - STATn counts the core cycles in which stats[n] is set, modulo 2^32
+
+The three loss counts are defined in *Interface* (Losses and their counts).
+They wrap modulo 2^32, like the receiver counts, and 0x000018 to 0x00001F read
+zero.
 
 The committed key and the default policy are the only control state that
 survives a core reset. A read of HASH_KEYn returns the written value, not the
@@ -426,11 +445,12 @@ Event log
 The event log keeps a ring of 1024 records of 72 bits in four EBRs. Each of
 the 16 event classes (EV_* in the package) has at most one open record. The
 first event of a class places a record at the head of the ring with its time
-stamp and a count of one. Further events of that class only increase the
-count, until the CPU consumes the record by moving the tail past it. The next
-event of the class then places a new record. Because a class never holds more
-than one unconsumed record, at most 16 records are unconsumed, the ring never
-overflows, and a storm of one class cannot push out the record of another.
+stamp and a count of one. Further events of that class only increase the count
+of its open record. Before reading, the CPU seals every open record, and a
+sealed record never changes again. The next event of a sealed class places a
+new open record. A class thus holds at most one sealed and one open record, at
+most 32 records are unconsumed, the ring never overflows, and a storm of one
+class cannot push out the record of another.
 
 Records are written within 20 core cycles of their event, and the time
 stamp and count are taken at that write. The count saturates at 2^24 - 1.
@@ -470,7 +490,13 @@ changed}, which counts core cycles in step with the tick and wraps after
      - EVENT_OPEN
      - R
      - 0
-     - bit n set while class n has an unconsumed or unplaced record
+     - bit n set while class n has an open record or events not yet placed
+   * - 0x030005
+     - EVENT_SEAL
+     - RW
+     - 0
+     - a write of any value seals the open records; a read returns in bits
+       10:0 the index one past the last sealed record, with a wrap bit
    * - 0x030800 + 2i
      - RECORD i, word 0
      - R
@@ -486,13 +512,29 @@ The interrupt output is high while (EVENT_STATUS and not EVENT_MASK) is
 nonzero, one cycle after the status changes. An event in the same cycle as
 the write that clears its bit leaves the bit set.
 
-The CPU reads EVENT_HEAD, reads the records from EVENT_TAIL up to it, and then
-writes that head value to EVENT_TAIL. A tail write further than the head is
-ignored. The records passed over are closed one per core cycle after the
-write, so an event that arrives between the CPU's read of an open record and
-the close is added to that record and is not seen by the CPU. The statistics
-counters give exact totals. A core reset empties the log and masks every
-class.
+The CPU reads the log in four steps:
+
+1. write EVENT_SEAL;
+2. read EVENT_SEAL, which gives S;
+3. read the records from EVENT_TAIL up to S - 1;
+4. write S to EVENT_TAIL.
+
+The seal takes effect in the core cycle of the write. Every record placed
+before that cycle is sealed, and EVENT_SEAL takes the value of EVENT_HEAD in
+that cycle. Events that came before the seal but were not yet added to the
+ring copy of their record are not added to the sealed record. They open a new
+record of their class, which is placed after the seal and carries the time
+stamp of its placement. An event in the cycle of the seal also goes to the new
+record. A sealed record is final two core cycles after the seal, long before
+the read in step 2 can reach the core, so the CPU consumes in step 4 exactly
+what it read in step 3. No event is lost or counted twice, except by a count
+that saturates.
+
+A seal write is ignored while EVENT_TAIL differs from EVENT_SEAL, that is while
+sealed records are unconsumed. Step 2 then returns the earlier seal, and the
+same four steps consume the earlier records first. A tail write that would
+move the tail past EVENT_SEAL is ignored, so an open record is never consumed.
+A core reset empties the log, clears EVENT_SEAL and masks every class.
 
 
 Requests that meet
@@ -506,6 +548,8 @@ Requests that meet
   inputs have no CPU write.
 - A KEY_COMMIT or SWAP write during a clear or a swap is passed on as
   another pulse. What the front end does with it is in *Core front end and verdict merge*.
+- An event in the same cycle as a seal goes to the new open record of its
+  class.
 
 
 Verification status
