@@ -202,8 +202,8 @@ see them:
 - verdicts damaged on the verdict link, which the NP finds by the CRC-8 or the
   slot header. The engine counts them as sent.
 - verdicts in frames sent between a loss of PLL B lock and the clock stop.
-  The lock is synchronized in core_clk and the stop follows in the next
-  cycle, about 60 ns in all, and a real PLL can send a bad clock in that
+  The lock is synchronized in core_clk and the stop follows the 120 ns
+  drain, about 170 ns in all, and a real PLL can send a bad clock in that
   time. In simulation the clock stays good, and these frames arrive.
 - verdicts that an NP discards while it resynchronizes, if it needs more than
   the 8 frames of empty slots that follow every tx domain reset.

@@ -191,6 +191,10 @@ mechanism that the link plan fixes.
      - TX FIFO read pointer
      - gray code, two-flop synchronizer
      - 8.3 ns
+   * - core_clk, tx_clk
+     - quiesce (drain request of the tx restart sequence)
+     - two-flop synchronizer, reset only at power-on; the flag is a flop
+     - 8.3 ns
    * - core_clk, rx_clk and tx_clk
      - stamp clock
      - 16-bit gray code, two-flop synchronizer in each domain, reset only at
@@ -297,9 +301,10 @@ replaying old entries.
        sees no new descriptors
    * - tx
      - loss of PLL B lock, tx_soft_reset, power-on
-     - transmitter cleared, verdicts in the TX FIFO dropped on release, the
-       verdict link sends no frames and then 8 frames of empty slots; the
-       lost verdicts counted in COUNT_TX_LOSSES
+     - 120 ns of drain with empty slots, then the transmitter cleared,
+       verdicts in the TX FIFO dropped on release, the verdict link sends no
+       frames and then 8 frames of empty slots; the lost verdicts counted in
+       COUNT_TX_LOSSES
      - TX FIFO core side (verdict_ready low); a late verdict is still taken
        and dropped by the core side, which is not in reset
    * - core

@@ -495,9 +495,13 @@ Transmit reset
 ~~~~~~~~~~~~~~
 
 The tx domain is reset at power-on, by tx_soft_reset and on loss of PLL B
-lock. The sequencer in core_clk uses the steps of the receiver (STOP, RESET,
-UNRESET, START, each 8 core cycles). It waits in RESET while PLL B is unlocked
-and raises EV_TX_RESET when it leaves RUN. The forwarded clock stops during the
+lock. The sequencer in core_clk leaves RUN for DRAIN and then takes the steps
+of the receiver (STOP, RESET, UNRESET, START), each step 8 core cycles. In
+DRAIN a quiesce flag, synchronized into tx_clk, keeps the framer from placing
+verdicts. The flag stops placement within 33 ns and the last placed frame
+leaves the ODDRX2F within 67 ns more, so every frame with a verdict is out
+before STOP stops the clock at 120 ns. The sequencer waits in RESET while
+PLL B is unlocked and raises EV_TX_RESET when it leaves RUN. The forwarded clock stops during the
 sequence, so the NP sees a verdict link clock loss and must resynchronize.
 On release the reader takes the synchronized write pointer, which drops the
 verdicts still in the FIFO, and the first 8 frames carry empty slots. A core
@@ -506,11 +510,13 @@ reset is a write-side reset, and the write pointer is kept.
 The verdicts that a tx domain reset loses are counted in COUNT_TX_LOSSES:
 
 - the verdicts still in the FIFO, skipped by the reader on release;
-- the prefetched verdict, if any;
-- every verdict in a frame whose last bit had not left the ODDRX2F when the
-  clock stopped. A verdict counts as sent three tx_clk cycles after the last
-  word of its frame is registered, when the ODDRX2F has put out its last bit
-  time, because an NP that sees a frame cut short loses both of its slots.
+- the verdicts read from the FIFO and not yet placed in a slot, at most two
+  (the prefetch register and a read under way).
+
+A verdict placed in a slot counts as sent, because DRAIN lets its frame leave
+before the clock stops. Without DRAIN a stop in the last tx_clk cycle of a
+frame could cut it at either of two eclk edges, which the tx_clk logic cannot
+tell apart, and the count would be one frame out.
 
 The count is kept in tx_clk by logic outside the tx domain reset, which sees
 the reset once tx_clk runs again in the START step. A count therefore appears
