@@ -54,7 +54,13 @@ package ddos_pkg;
     reason_t       reason;
     logic [12:0]   service;
     logic [7:0]    port;
+    logic [15:0]   stamp;    // arrival stamp of the descriptor, not sent
   } verdict_t;  // the wire word adds three zero bits and the CRC-8 check code
+
+  // VERDICT DEADLINE
+  localparam int STAMP_BITS = 16;          // stamp clock, core cycles
+  localparam int LATE_LIMIT = 118;         // oldest age in core cycles that may still be framed
+  localparam int RESTART_IDLE_FRAMES = 8;  // empty frames after every tx release
 
   // POLICY ENTRY
   typedef struct packed {
@@ -123,6 +129,7 @@ package ddos_pkg;
     logic [1:0]  rate_action;
     logic [1:0]  half_open_action;
     logic [1:0]  untracked_action;
+    logic [15:0] stamp;
   } op_t;
 
   // EVENT CLASSES
@@ -141,6 +148,8 @@ package ddos_pkg;
   localparam int EV_SWAP_DONE        = 11;
   localparam int EV_CLEAR_DONE       = 12;
   localparam int EV_SRAM_TIMEOUT     = 13;
+  localparam int EV_LATE_DROP        = 14;
+  localparam int EV_VERDICT_LOST     = 15;
 
   // STATISTIC PULSES
   localparam int STATS             = 16;

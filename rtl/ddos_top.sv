@@ -60,10 +60,18 @@ module ddos_top
   // DESCRIPTOR LINK
   logic        desc_valid, desc_ready, desc_crc_ok;
   descriptor_t desc;
+  logic [STAMP_BITS-1:0] desc_stamp, stamp_now, stamp_gray;
   logic        rx_locked, rx_clock_present;
   logic [31:0] count_good_frames, count_crc_errors, count_header_errors;
   logic [31:0] count_discarded, count_lock_losses;
-  logic [EVENT_CLASSES-1:0] rx_events, tx_events, front_events;
+  logic [EVENT_CLASSES-1:0] rx_events, tx_events, front_events, loss_events;
+
+  stamp_clock stamps (
+    .clk          (core_clk),
+    .power_on_rst (core_power_on_rst),
+    .now          (stamp_now),
+    .now_gray     (stamp_gray)
+  );
 
   rx_link receiver (
     .rx_clk_pin          (rx_clk_pin),
@@ -76,6 +84,8 @@ module ddos_top
     .desc_ready          (desc_ready),
     .desc                (desc),
     .desc_crc_ok         (desc_crc_ok),
+    .desc_stamp          (desc_stamp),
+    .stamp_gray          (stamp_gray),
     .rx_locked           (rx_locked),
     .rx_clock_present    (rx_clock_present),
     .count_good_frames   (count_good_frames),
@@ -113,6 +123,7 @@ module ddos_top
     .desc_ready      (desc_ready),
     .desc            (desc),
     .desc_crc_ok     (desc_crc_ok),
+    .desc_stamp      (desc_stamp),
     .op_valid        (op_valid),
     .op_ready        (op_ready),
     .op              (op),
@@ -241,8 +252,9 @@ module ddos_top
   );
 
   // VERDICT MERGE AND LINK
-  logic     out_valid, out_ready;
-  verdict_t out_verdict;
+  logic        out_valid, out_ready;
+  verdict_t    out_verdict;
+  logic [31:0] count_late_drops, count_tx_losses;
 
   verdict_merge merge (
     .clk         (core_clk),
@@ -272,10 +284,34 @@ module ddos_top
     .verdict_ready  (out_ready),
     .verdict        (out_verdict),
     .fifo_level     (tx_fifo_level),
+    .stamp_now      (stamp_now),
+    .stamp_gray     (stamp_gray),
+    .count_late_drops (count_late_drops),
+    .count_tx_losses  (count_tx_losses),
     .tx_clk_pin     (tx_clk_pin),
     .tx_data_pin    (tx_data_pin),
     .events         (tx_events)
   );
+
+  // LOSSES IN CORE RESETS
+  logic [31:0] count_core_losses;
+  logic        core_loss_event;
+
+  core_losses losses (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .power_on_rst  (core_power_on_rst),
+    .desc_taken    (desc_valid && desc_ready),
+    .desc_dropped  (front_stats[ST_CORE_CRC_ERROR]),
+    .verdict_taken (out_valid && out_ready),
+    .count         (count_core_losses),
+    .lost_event    (core_loss_event)
+  );
+
+  always_comb begin
+    loss_events = '0;
+    loss_events[EV_VERDICT_LOST] = core_loss_event;
+  end
 
   // CPU PORT
   logic spi_miso, spi_miso_oe, interrupt;
@@ -330,13 +366,16 @@ module ddos_top
     .count_header_errors (count_header_errors),
     .count_discarded     (count_discarded),
     .count_lock_losses   (count_lock_losses),
+    .count_late_drops    (count_late_drops),
+    .count_tx_losses     (count_tx_losses),
+    .count_core_losses   (count_core_losses),
     .stats               ({engine_stats[1], engine_stats[0], front_stats})
   );
 
   event_log log (
     .clk       (core_clk),
     .rst       (core_rst),
-    .events    (rx_events | tx_events | front_events),
+    .events    (rx_events | tx_events | front_events | loss_events),
     .now       (now),
     .reg_req   (window_req[2]),
     .reg_write (reg_write),

@@ -18,6 +18,7 @@ module descriptor_front
   output logic                 desc_ready,
   input  descriptor_t          desc,
   input  logic                 desc_crc_ok,
+  input  logic [STAMP_BITS-1:0] desc_stamp,
 
   // OPS TO THE ENGINES
   output logic [1:0]           op_valid,
@@ -95,6 +96,7 @@ module descriptor_front
     logic [31:0] tag;
     logic [12:0] service;
     logic [7:0]  port;
+    logic [15:0] stamp;
   } side_t;
 
   side_t       side [HASH_LATENCY+1];
@@ -119,6 +121,7 @@ module descriptor_front
     incoming.tag     = desc.tag;
     incoming.service = desc.service;
     incoming.port    = desc.port;
+    incoming.stamp   = desc_stamp;
     incoming.lookup  = 1'b1;
     if (syn && !ack && !rst_flag && !fin)           incoming.kind = OP_SYN;
     else if (ack && hs_valid && !syn && !rst_flag)  incoming.kind = OP_COMPLETE;
@@ -193,6 +196,7 @@ module descriptor_front
     logic [31:0] tag;
     logic [12:0] service;
     logic [7:0]  port;
+    logic [15:0] stamp;
     logic        bank;
     logic [18:0] bucket;
     logic [27:0] fingerprint;
@@ -222,6 +226,7 @@ module descriptor_front
     hold_in.tag              = last_side.tag;
     hold_in.service          = last_side.service;
     hold_in.port             = last_side.port;
+    hold_in.stamp            = last_side.stamp;
     hold_in.bank             = hash_bank;
     hold_in.bucket           = hash_bucket;
     hold_in.fingerprint      = hash_fingerprint;
@@ -371,6 +376,7 @@ module descriptor_front
     head_verdict.tag     = head.tag;
     head_verdict.service = head.service;
     head_verdict.port    = head.port;
+    head_verdict.stamp   = head.stamp;
     if (!head.lookup) begin
       head_verdict.code   = VERDICT_PASS;
       head_verdict.reason = REASON_NOT_CONTROL;
@@ -414,6 +420,7 @@ module descriptor_front
         loaded.tag              = head.tag;
         loaded.service          = head.service;
         loaded.port             = head.port;
+        loaded.stamp            = head.stamp;
         loaded.rate_limit       = head.rate_limit;
         loaded.half_open_limit  = head.half_open_limit;
         loaded.new_action       = head.new_action;

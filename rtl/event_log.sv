@@ -30,6 +30,7 @@ module event_log
   localparam logic [15:0] ADDR_HEAD    = 16'h0002;
   localparam logic [15:0] ADDR_TAIL    = 16'h0003;
   localparam logic [15:0] ADDR_OPEN    = 16'h0004;
+  localparam logic [15:0] ADDR_SEAL    = 16'h0005;
   localparam logic [4:0]  RECORD_BLOCK = 5'b00001;     // offsets 0x0800 to 0x0FFF
 
   typedef logic [POINTER_BITS-1:0] pointer_t;
@@ -72,25 +73,29 @@ module event_log
 
   assign stamp = {era, now_last, tick_cycles};
 
-  // RING POINTERS AND TAIL WRITES
+  // RING POINTERS, SEAL AND TAIL WRITES
 
+  // Only sealed records can be consumed, and a new seal waits until the last
+  // sealed batch is consumed, so one class never holds more than two records.
   pointer_t head;
   pointer_t tail;
+  pointer_t sealed;                          // one past the last sealed record
   pointer_t tail_new;
   logic     tail_write;
+  logic     seal;
 
   assign tail_new   = reg_wdata[POINTER_BITS-1:0];
   assign tail_write = bus_write && offset == ADDR_TAIL
-                   && pointer_t'(tail_new - tail) <= pointer_t'(head - tail);
+                   && pointer_t'(tail_new - tail) <= pointer_t'(sealed - tail);
+  assign seal       = bus_write && offset == ADDR_SEAL && tail == sealed;
 
   // CLASS STATE
 
   logic [EVENT_CLASSES-1:0]      active;     // record open or waiting to be placed
-  logic [EVENT_CLASSES-1:0]      placed;     // record written to the ring
+  logic [EVENT_CLASSES-1:0]      placed;     // open record written to the ring
   logic [EVENT_CLASSES-1:0]      dirty;      // ring copy behind the count
   logic [EVENT_CLASSES-1:0][4:0] pending;    // events not yet added to the count
   pointer_t [EVENT_CLASSES-1:0]  slot;
-  logic [EVENT_CLASSES-1:0]      closing;
 
   // RING WRITE ARBITER
 
@@ -132,6 +137,9 @@ module event_log
 
   // CLASS UPDATE
 
+  // A seal detaches every placed record from its class. A grant in the seal
+  // cycle still adds its pending count to the sealed record one cycle later.
+  // Pending events that were not granted stay pending and go to a new record.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       active     <= '0;
@@ -140,8 +148,10 @@ module event_log
       pending    <= '0;
       slot       <= '0;
       head       <= '0;
+      sealed     <= '0;
     end else begin
       if (grant_valid && !placed[grant_class]) head <= head + pointer_t'(1);
+      if (seal) sealed <= head;
 
       for (int c = 0; c < EVENT_CLASSES; c++) begin
         if (grant[c]) begin
@@ -153,17 +163,15 @@ module event_log
           end
         end
 
-        if (closing[c]) begin
-          active[c]  <= 1'b0;
-          placed[c]  <= 1'b0;
-          dirty[c]   <= 1'b0;
-          pending[c] <= '0;
+        if (seal && placed[c]) begin
+          placed[c] <= 1'b0;
+          if (grant[c] || !dirty[c]) active[c] <= 1'b0;
         end
 
         if (events[c]) begin
-          dirty[c] <= 1'b1;
-          if (!active[c] || closing[c]) begin
-            active[c]  <= 1'b1;
+          active[c] <= 1'b1;
+          dirty[c]  <= 1'b1;
+          if (!active[c]) begin
             placed[c]  <= 1'b0;
             pending[c] <= 5'd1;
           end else if (grant[c]) begin
@@ -228,56 +236,23 @@ module event_log
   always_ff @(posedge clk)
     if (write_valid) count_mem[write_index] <= {write_class, count_new};
 
-  // CONSUMED RECORDS
-
-  // After a tail write, the records passed over are walked one per cycle
-  // through the read port, and each one closes its class. Bus reads take
-  // the port first. The class read back is registered once more, because
-  // the EBR output is slow.
-  pointer_t              walk;
-  pointer_t              walk_read_index;
-  pointer_t              walk_index;
-  logic                  walk_read;
-  logic                  walk_returned;
-  logic                  walk_check;
-  logic                  bus_read;
+  // BUS READ PORT
   logic [INDEX_BITS-1:0] read_index;
   logic [31:0]           stamp_read;
   logic [27:0]           count_read;
-  logic [CLASS_BITS-1:0] walk_class;
 
-  assign bus_read   = reg_req && !reg_write;
-  assign walk_read  = walk != tail && !bus_read;
-  assign read_index = walk_read ? walk[INDEX_BITS-1:0] : offset[INDEX_BITS:1];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      tail       <= '0;
-      walk       <= '0;
-      walk_read_index <= '0;
-      walk_index      <= '0;
-      walk_returned   <= 1'b0;
-      walk_check      <= 1'b0;
-      walk_class      <= '0;
-    end else begin
-      if (tail_write) tail <= tail_new;
-      walk_returned   <= walk_read;
-      walk_read_index <= walk;
-      walk_check      <= walk_returned;
-      walk_index      <= walk_read_index;
-      walk_class      <= count_read[27:24];
-      if (walk_read) walk <= walk + pointer_t'(1);
-    end
-
-  always_comb
-    for (int c = 0; c < EVENT_CLASSES; c++)
-      closing[c] = walk_check && walk_class == CLASS_BITS'(c)
-                && active[c] && placed[c] && slot[c] == walk_index;
+  assign read_index = offset[INDEX_BITS:1];
 
   always_ff @(posedge clk) begin
     stamp_read <= stamp_mem[read_index];
     count_read <= count_mem[read_index];
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tail <= '0;
+    else if (tail_write)
+      tail <= tail_new;
 
   // STATUS, MASK AND INTERRUPT
 
@@ -325,6 +300,7 @@ module event_log
           ADDR_HEAD:   register_data <= 32'(head);
           ADDR_TAIL:   register_data <= 32'(tail);
           ADDR_OPEN:   register_data <= 32'(active);
+          ADDR_SEAL:   register_data <= 32'(sealed);
           default: ;
         endcase
 

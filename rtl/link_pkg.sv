@@ -117,4 +117,9 @@ package link_pkg;
       gray_to_binary10[i] = ^(gray >> i);
   endfunction
 
+  function automatic logic [15:0] gray_to_binary16(input logic [15:0] gray);
+    for (int i = 0; i < 16; i++)
+      gray_to_binary16[i] = ^(gray >> i);
+  endfunction
+
 endpackage

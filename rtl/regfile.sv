@@ -40,6 +40,9 @@ module regfile
   input  logic [31:0]          count_header_errors,
   input  logic [31:0]          count_discarded,
   input  logic [31:0]          count_lock_losses,
+  input  logic [31:0]          count_late_drops,
+  input  logic [31:0]          count_tx_losses,
+  input  logic [31:0]          count_core_losses,
   input  logic [2:0][STATS-1:0] stats            // front end, engine 0, engine 1
 );
 
@@ -62,6 +65,9 @@ module regfile
   localparam logic [15:0] ADDR_COUNT_HEADER_ERRORS = 16'h0012;
   localparam logic [15:0] ADDR_COUNT_DISCARDED     = 16'h0013;
   localparam logic [15:0] ADDR_COUNT_LOCK_LOSSES   = 16'h0014;
+  localparam logic [15:0] ADDR_COUNT_LATE_DROPS    = 16'h0015;
+  localparam logic [15:0] ADDR_COUNT_TX_LOSSES     = 16'h0016;
+  localparam logic [15:0] ADDR_COUNT_CORE_LOSSES   = 16'h0017;
   localparam logic [15:0] ADDR_STAT0               = 16'h0020;
 
   localparam int STATUS_BUS_TIMEOUT = 7;
@@ -218,6 +224,9 @@ module regfile
         ADDR_COUNT_HEADER_ERRORS: own_data = count_header_errors;
         ADDR_COUNT_DISCARDED:     own_data = count_discarded;
         ADDR_COUNT_LOCK_LOSSES:   own_data = count_lock_losses;
+        ADDR_COUNT_LATE_DROPS:    own_data = count_late_drops;
+        ADDR_COUNT_TX_LOSSES:     own_data = count_tx_losses;
+        ADDR_COUNT_CORE_LOSSES:   own_data = count_core_losses;
         default:
           if (offset[15:4] == ADDR_STAT0[15:4]) own_data = stat_count[offset[3:0]];
       endcase

@@ -18,6 +18,8 @@ module rx_link
   input  logic                 desc_ready,
   output descriptor_t          desc,
   output logic                 desc_crc_ok,      // CRC checked again after the FIFO
+  output logic [STAMP_BITS-1:0] desc_stamp,
+  input  logic [STAMP_BITS-1:0] stamp_gray,      // stamp clock, core_clk register
 
   // STATUS, core_clk
   output logic                 rx_locked,
@@ -130,16 +132,35 @@ module rx_link
     .lock_loss_gray    (count_gray_rx[4])
   );
 
-  // FIFO
-  logic        ram_read;
-  logic [8:0]  ram_read_address;
-  logic [95:0] ram_read_data;
+  // ARRIVAL STAMP
+  // Taken with the first word of a descriptor, a fixed 8 rx_clk cycles after
+  // the word register holds the frame's last word. Bits 15:12 go with the
+  // second word, the width of the three EBRs allowing 12 bits per word.
+  logic [STAMP_BITS-1:0] stamp_gray_rx, stamp_rx;
+  logic [3:0]            stamp_high;
+  logic [107:0]          ram_write_word;
 
-  async_fifo_ram #(.WIDTH(96), .ADDRESS_BITS(9)) fifo_ram (
+  link_sync #(.WIDTH(STAMP_BITS)) stamp_sync (.clk(rx_clk), .rst(rx_por), .d(stamp_gray), .q(stamp_gray_rx));
+
+  always_ff @(posedge rx_clk) begin
+    stamp_rx <= gray_to_binary16(stamp_gray_rx);
+    if (ram_write && !ram_write_address[0])
+      stamp_high <= stamp_rx[15:12];
+  end
+
+  assign ram_write_word = ram_write_address[0] ? {8'd0, stamp_high, ram_write_data}
+                                               : {stamp_rx[11:0], ram_write_data};
+
+  // FIFO
+  logic         ram_read;
+  logic [8:0]   ram_read_address;
+  logic [107:0] ram_read_data;
+
+  async_fifo_ram #(.WIDTH(108), .ADDRESS_BITS(9)) fifo_ram (
     .write_clk     (rx_clk),
     .write_enable  (ram_write),
     .write_address (ram_write_address),
-    .write_data    (ram_write_data),
+    .write_data    (ram_write_word),
     .read_clk      (core_clk),
     .read_enable   (ram_read),
     .read_address  (ram_read_address),
@@ -165,6 +186,7 @@ module rx_link
     .desc_ready   (desc_ready),
     .desc         (desc),
     .desc_crc_ok  (desc_crc_ok),
+    .desc_stamp   (desc_stamp),
     .flushed      (flushed)
   );
 

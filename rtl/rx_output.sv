@@ -12,12 +12,13 @@ module rx_output
 
   output logic         ram_read,
   output logic [8:0]   ram_address,
-  input  logic [95:0]  ram_data,
+  input  logic [107:0] ram_data,           // descriptor word in 95:0, stamp bits above
 
   output logic         desc_valid,
   input  logic         desc_ready,
   output descriptor_t  desc,
   output logic         desc_crc_ok,
+  output logic [15:0]  desc_stamp,
 
   output logic [8:0]   flushed             // descriptors dropped by a core reset, valid for one cycle
 );
@@ -25,6 +26,7 @@ module rx_output
   logic [8:0]  read_pointer, write_pointer;
   logic        first_read, held;
   logic [95:0] first_word;
+  logic [11:0] first_stamp;
   logic [31:0] first_crc [3];           // CRC parts of the first word, registered to keep the check cone small
   logic        start;
   logic        reset_seen;
@@ -46,6 +48,7 @@ module rx_output
       first_read <= 1'b0;
       held <= 1'b0;
       first_word <= '0;
+      first_stamp <= '0;
       for (int part = 0; part < 3; part++)
         first_crc[part] <= '0;
       reset_seen <= 1'b0;
@@ -69,7 +72,8 @@ module rx_output
         if (first_read) begin
           read_pointer <= read_pointer + 9'd1;
           read_gray <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
-          first_word <= ram_data;
+          first_word <= ram_data[95:0];
+          first_stamp <= ram_data[107:96];
           for (int part = 0; part < 3; part++)
             first_crc[part] <= crc32c_part(ram_data[32*part +: 32], 64 + 32*part);
           held <= 1'b1;
@@ -81,6 +85,7 @@ module rx_output
 
   assign desc_valid = held && !rst;
   assign desc = descriptor_t'({first_word, ram_data[95:32]});
+  assign desc_stamp = {ram_data[99:96], first_stamp};
   assign desc_crc_ok = (CRC32C_OF_ZERO ^ first_crc[0] ^ first_crc[1] ^ first_crc[2]
                        ^ crc32c_part(ram_data[63:32], 0) ^ crc32c_part(ram_data[95:64], 32))
                        == ram_data[31:0];

@@ -6,6 +6,7 @@ module tx_control (
   input  logic pll_locked,                // synchronized
 
   output logic hold,                      // tx domain reset, preset at power-on
+  output logic quiesce,                   // framer must place no verdict, a flop for the synchronizer
   output logic eclk_stop,
   output logic divider_reset,
   output logic running,                   // sequence finished, hold released
@@ -15,6 +16,7 @@ module tx_control (
   localparam int STEP_CYCLES = 8;
 
   typedef enum logic [2:0] {
+    DRAIN,
     STOP,
     RESET,
     UNRESET,
@@ -29,12 +31,15 @@ module tx_control (
   assign step_done = timer == 3'(STEP_CYCLES - 1);
 
   // The edge clock is stopped before the domain reset is asserted, so the
-  // asynchronous assertion never meets a running tx_clk.
+  // asynchronous assertion never meets a running tx_clk. DRAIN comes first:
+  // its 120 ns cover the quiesce crossing (33 ns) and the last placed frame
+  // leaving the ODDRX2F (67 ns), so the stop cuts only empty frames.
   always_ff @(posedge clk or posedge power_on_rst)
     if (power_on_rst) begin
       state <= RESET;
       timer <= '0;
       hold <= 1'b1;
+      quiesce <= 1'b1;
       eclk_stop <= 1'b1;
       divider_reset <= 1'b1;
       reset_event <= 1'b0;
@@ -43,6 +48,11 @@ module tx_control (
       reset_event <= 1'b0;
 
       case (state)
+        DRAIN:
+          if (step_done) begin
+            eclk_stop <= 1'b1;
+            state <= STOP;
+          end
         STOP: begin
           eclk_stop <= 1'b1;
           if (step_done) begin
@@ -71,14 +81,15 @@ module tx_control (
             state <= RESET;
           end else if (step_done) begin
             hold <= 1'b0;
+            quiesce <= 1'b0;
             state <= RUN;
           end
         RUN:
           if (soft_reset || !pll_locked) begin
-            eclk_stop <= 1'b1;
+            quiesce <= 1'b1;
             reset_event <= 1'b1;
             timer <= '0;
-            state <= STOP;
+            state <= DRAIN;
           end
         default: state <= RESET;
       endcase

@@ -9,19 +9,30 @@ module tx_frame
 
   output logic        ram_read,
   output logic [8:0]  ram_address,
-  input  logic [63:0] ram_data,
+  input  logic [79:0] ram_data,            // arrival stamp in 79:64
   input  logic [9:0]  write_gray,          // synchronized to clk
   output logic [9:0]  read_gray,
 
+  input  logic [STAMP_BITS-1:0] stamp_now, // stamp clock, tx_clk view
+  input  logic        quiesce,             // synchronized, no verdict placed while set
+
   output logic        running,
-  output logic [15:0] word                 // bit 15 first on the wire
+  output logic [15:0] word,                // bit 15 first on the wire
+  output logic [5:0]  late_gray,           // framer late drops
+  output logic [5:0]  loss_gray            // verdicts lost in tx domain resets
 );
 
   logic [9:0]  read_pointer, write_pointer;
   logic        started;
   logic        fetch, fetching, ready;
   logic [63:0] next_verdict;
-  logic        take;
+  logic [15:0] next_stamp;
+  logic        take, late;
+  logic [1:0]  held;                       // fetched and not yet placed or dropped
+  logic [10:0] pending_losses;
+  logic [10:0] new_losses;
+  logic        count_loss;
+  logic [5:0]  late_count, loss_count;
 
   assign write_pointer = gray_to_binary10(write_gray);
 
@@ -45,17 +56,47 @@ module tx_frame
       read_gray <= (read_pointer + 10'd1) ^ ((read_pointer + 10'd1) >> 1);
     end
 
+  // LOSS AND LATE COUNTS
+  // Kept outside the domain reset. The verdicts that a reset catches in the
+  // prefetch register or in the FIFO are added once tx_clk runs again, and
+  // drained one per cycle so each gray count moves by at most one step.
+  assign new_losses = started ? 11'd0 : 11'(held) + 11'(write_pointer - read_pointer);
+  assign count_loss = pending_losses != 11'd0;
+
+  always_ff @(posedge clk or posedge power_on_rst)
+    if (power_on_rst) begin
+      held <= '0;
+      pending_losses <= '0;
+      late_count <= '0;
+      late_gray <= '0;
+      loss_count <= '0;
+      loss_gray <= '0;
+    end else begin
+      held <= started ? held + 2'(fetch) - 2'(take) : 2'd0;
+      pending_losses <= pending_losses + new_losses - 11'(count_loss);
+      if (take && late) begin
+        late_count <= late_count + 6'd1;
+        late_gray <= (late_count + 6'd1) ^ ((late_count + 6'd1) >> 1);
+      end
+      if (count_loss) begin
+        loss_count <= loss_count + 6'd1;
+        loss_gray <= (loss_count + 6'd1) ^ ((loss_count + 6'd1) >> 1);
+      end
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       started <= 1'b0;
       fetching <= 1'b0;
       ready <= 1'b0;
       next_verdict <= '0;
+      next_stamp <= '0;
     end else begin
       started <= 1'b1;
       fetching <= fetch;
       if (fetching) begin
-        next_verdict <= ram_data;
+        next_verdict <= ram_data[63:0];
+        next_stamp <= ram_data[79:64];
         ready <= 1'b1;
       end else if (take) begin
         ready <= 1'b0;
@@ -66,24 +107,32 @@ module tx_frame
 
   // FRAME
   logic [3:0]  cycle;
+  logic [3:0]  idle_frames;               // empty frames sent since release
+  logic        placing;
   logic [7:0]  header [2];
   logic [63:0] slot [2];
   logic [15:0] raw;
 
-  assign take = ready && (cycle == 4'd8 || cycle == 4'd3);
+  // A late verdict is taken from the prefetch register and leaves its slot empty.
+  assign late = STAMP_BITS'(stamp_now - next_stamp) > STAMP_BITS'(LATE_LIMIT);
+  assign placing = idle_frames == 4'(RESTART_IDLE_FRAMES) && !quiesce;
+  assign take = ready && placing && (cycle == 4'd8 || cycle == 4'd3);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cycle <= '0;
+      idle_frames <= '0;
       header[0] <= HEADER_IDLE;
       header[1] <= HEADER_IDLE;
       slot[0] <= '0;
       slot[1] <= '0;
     end else begin
       cycle <= (cycle == 4'd8) ? 4'd0 : cycle + 4'd1;
+      if (cycle == 4'd8 && idle_frames != 4'(RESTART_IDLE_FRAMES))
+        idle_frames <= idle_frames + 4'd1;
       if (cycle == 4'd8 || cycle == 4'd3) begin
-        header[cycle == 4'd3] <= ready ? HEADER_DATA : HEADER_IDLE;
-        slot[cycle == 4'd3] <= ready ? next_verdict : 64'd0;
+        header[cycle == 4'd3] <= take && !late ? HEADER_DATA : HEADER_IDLE;
+        slot[cycle == 4'd3] <= take && !late ? next_verdict : 64'd0;
       end
     end
 

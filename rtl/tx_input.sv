@@ -1,4 +1,4 @@
-// Core-side write of the TX FIFO, one 64-bit wire verdict with its CRC-8 per entry.
+// Core-side write of the TX FIFO, one wire verdict with its CRC-8 and arrival stamp per entry.
 module tx_input
   import ddos_pkg::*;
   import link_pkg::*;
@@ -7,34 +7,42 @@ module tx_input
   input  logic        rst,                 // core_rst
   input  logic        power_on_rst,        // core_clk, power-on only
   input  logic        tx_running,          // tx domain out of reset, synchronized
+  input  logic [STAMP_BITS-1:0] stamp_now,
 
   input  logic        verdict_valid,
   output logic        verdict_ready,
   input  verdict_t    verdict,
   output logic [9:0]  fifo_level,
+  output logic        late_drop,           // late verdict taken and not written
 
   output logic        ram_write,
   output logic [8:0]  ram_address,
-  output logic [63:0] ram_data,
+  output logic [79:0] ram_data,
   output logic [9:0]  write_gray,
   input  logic [9:0]  read_gray            // synchronized to clk
 );
 
   logic [9:0]  write_pointer, read_pointer;
   logic [55:0] body;
+  logic        late;
 
   assign read_pointer = gray_to_binary10(read_gray);
   assign fifo_level = write_pointer - read_pointer;
 
-  assign verdict_ready = tx_running && !rst && fifo_level != 10'd512;
-  assign ram_write = verdict_valid && verdict_ready;
+  // A late verdict is taken even while the tx domain is in reset, so nothing
+  // waits long enough for its 16-bit age to wrap.
+  assign late = STAMP_BITS'(stamp_now - verdict.stamp) > STAMP_BITS'(LATE_LIMIT);
+
+  assign verdict_ready = !rst && (late || (tx_running && fifo_level != 10'd512));
+  assign ram_write = verdict_valid && verdict_ready && !late;
+  assign late_drop = verdict_valid && verdict_ready && late;
   assign ram_address = write_pointer[8:0];
 
   logic unused_port;
   assign unused_port = ^verdict.port;
 
   assign body = {verdict.tag, verdict.code, verdict.reason, 3'b000, verdict.service};
-  assign ram_data = {body, crc8_verdict(body)};
+  assign ram_data = {verdict.stamp, body, crc8_verdict(body)};
 
   // never rewound, a core reset leaves the pointer where it is
   always_ff @(posedge clk or posedge power_on_rst)

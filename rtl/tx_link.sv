@@ -1,6 +1,7 @@
 // Verdict link transmitter with its TX FIFO and output clocking.
 module tx_link
   import ddos_pkg::*;
+  import link_pkg::*;
 (
   // CLOCKS FROM PLL B
   input  logic                 tx_eclk,          // 240 MHz
@@ -12,9 +13,15 @@ module tx_link
   input  logic                 core_clk,
   input  logic                 core_rst,
   input  logic                 verdict_valid,
-  output logic                 verdict_ready,    // low while the tx domain is in reset
+  output logic                 verdict_ready,    // low while the tx domain is in reset, except for a late verdict
   input  verdict_t             verdict,
   output logic [9:0]           fifo_level,       // verdicts waiting, core_clk view
+  input  logic [STAMP_BITS-1:0] stamp_now,       // stamp clock, core_clk
+  input  logic [STAMP_BITS-1:0] stamp_gray,      // the same, gray coded for tx_clk
+
+  // LOSS COUNTS, core_clk
+  output logic [31:0]          count_late_drops,
+  output logic [31:0]          count_tx_losses,
 
   // PINS
   output logic                 tx_clk_pin,       // LVDS25
@@ -41,7 +48,7 @@ module tx_link
   );
 
   // RESETS
-  logic core_por, tx_por, tx_rst, hold, pll_locked;
+  logic core_por, tx_por, tx_rst, hold, quiesce, pll_locked;
 
   link_reset_sync core_por_sync (.clk(core_clk), .reset_in(power_on_reset), .reset_out(core_por));
   link_reset_sync tx_por_sync   (.clk(tx_clk),   .reset_in(power_on_reset), .reset_out(tx_por));
@@ -56,6 +63,7 @@ module tx_link
     .soft_reset    (tx_soft_reset),
     .pll_locked    (pll_locked),
     .hold          (hold),
+    .quiesce       (quiesce),
     .eclk_stop     (eclk_stop),
     .divider_reset (divider_reset),
     .running       (sequence_done),
@@ -63,9 +71,9 @@ module tx_link
   );
 
   // FIFO
-  logic        ram_write, ram_read;
+  logic        ram_write, ram_read, late_drop;
   logic [8:0]  ram_write_address, ram_read_address;
-  logic [63:0] ram_write_data, ram_read_data;
+  logic [79:0] ram_write_data, ram_read_data;
   logic [9:0]  write_gray, read_gray, write_gray_tx, read_gray_core;
   logic        running_tx, running_core;
 
@@ -78,10 +86,12 @@ module tx_link
     .rst           (core_rst),
     .power_on_rst  (core_por),
     .tx_running    (running_core && sequence_done),
+    .stamp_now     (stamp_now),
     .verdict_valid (verdict_valid),
     .verdict_ready (verdict_ready),
     .verdict       (verdict),
     .fifo_level    (fifo_level),
+    .late_drop     (late_drop),
     .ram_write     (ram_write),
     .ram_address   (ram_write_address),
     .ram_data      (ram_write_data),
@@ -89,7 +99,7 @@ module tx_link
     .read_gray     (read_gray_core)
   );
 
-  async_fifo_ram #(.WIDTH(64), .ADDRESS_BITS(9)) fifo_ram (
+  async_fifo_ram #(.WIDTH(80), .ADDRESS_BITS(9)) fifo_ram (
     .write_clk     (core_clk),
     .write_enable  (ram_write),
     .write_address (ram_write_address),
@@ -101,7 +111,16 @@ module tx_link
   );
 
   // TX DOMAIN
-  logic [15:0] word;
+  logic [15:0]           word;
+  logic [STAMP_BITS-1:0] stamp_gray_tx, stamp_tx;
+  logic                  quiesce_tx;
+  logic [5:0]            late_gray, loss_gray;
+
+  link_sync #(.WIDTH(STAMP_BITS)) stamp_sync (.clk(tx_clk), .rst(tx_por), .d(stamp_gray), .q(stamp_gray_tx));
+  link_sync quiesce_sync (.clk(tx_clk), .rst(tx_por), .d(quiesce), .q(quiesce_tx));
+
+  always_ff @(posedge tx_clk)
+    stamp_tx <= gray_to_binary16(stamp_gray_tx);
 
   tx_frame framer (
     .clk          (tx_clk),
@@ -112,8 +131,12 @@ module tx_link
     .ram_data     (ram_read_data),
     .write_gray   (write_gray_tx),
     .read_gray    (read_gray),
+    .stamp_now    (stamp_tx),
+    .quiesce      (quiesce_tx),
     .running      (running_tx),
-    .word         (word)
+    .word         (word),
+    .late_gray    (late_gray),
+    .loss_gray    (loss_gray)
   );
 
   // LANES
@@ -143,10 +166,39 @@ module tx_link
     .Q    (tx_clk_pin)
   );
 
+  // COUNTS
+  // Both tx_clk counts advance by at most two between core_clk samples.
+  logic [5:0]  late_gray_core, loss_gray_core, late_last, loss_last, late_step, loss_step;
+  logic [31:0] late_total, loss_total;
+
+  link_sync #(.WIDTH(6)) late_sync (.clk(core_clk), .rst(core_por), .d(late_gray), .q(late_gray_core));
+  link_sync #(.WIDTH(6)) loss_sync (.clk(core_clk), .rst(core_por), .d(loss_gray), .q(loss_gray_core));
+
+  assign late_step = gray_to_binary6(late_gray_core) - late_last;
+  assign loss_step = gray_to_binary6(loss_gray_core) - loss_last;
+
+  always_ff @(posedge core_clk or posedge core_por)
+    if (core_por) begin
+      late_last <= '0;
+      loss_last <= '0;
+      late_total <= '0;
+      loss_total <= '0;
+    end else begin
+      late_last <= gray_to_binary6(late_gray_core);
+      loss_last <= gray_to_binary6(loss_gray_core);
+      late_total <= late_total + 32'(late_step) + 32'(late_drop);
+      loss_total <= loss_total + 32'(loss_step);
+    end
+
+  assign count_late_drops = late_total;
+  assign count_tx_losses = loss_total;
+
   // EVENTS
   always_comb begin
     events = '0;
     events[EV_TX_RESET] = reset_event;
+    events[EV_LATE_DROP] = late_step != 6'd0 || late_drop;
+    events[EV_VERDICT_LOST] = loss_step != 6'd0;
   end
 
 endmodule

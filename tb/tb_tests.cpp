@@ -453,12 +453,14 @@ static void test_stop_phases() {
 // clock-loss record.
 static void test_error_storm() {
   Bench& b = *bench;
-  constexpr uint32_t EVENT_HEAD = reg::EVENT_STATUS + 2;
   constexpr uint32_t EVENT_TAIL = reg::EVENT_STATUS + 3;
+  constexpr uint32_t EVENT_SEAL = reg::EVENT_STATUS + 5;
   constexpr uint32_t EVENT_RECORDS = reg::EVENT_STATUS + 0x800;
   constexpr uint32_t EV_RX_CLOCK_LOST = 0, EV_RX_CRC_ERROR = 3;
 
-  uint32_t head = b.cpu.read(EVENT_HEAD);
+  // Consume whatever earlier tests left, so the storm's records start after the seal.
+  b.cpu.write(EVENT_SEAL, 0);
+  uint32_t head = b.cpu.read(EVENT_SEAL);
   b.cpu.write(EVENT_TAIL, head);
   std::vector<Source> pool = sources_from(0x16000000, 16);
   double saved = b.sender.rate_per_second;
@@ -473,7 +475,8 @@ static void test_error_storm() {
   if (!wait_rx_lock(RESYNC_LIMIT_NS)) fail("no lock within 50 us of the clock's return");
 
   uint32_t tail = head & 0x7FF;
-  head = b.cpu.read(EVENT_HEAD) & 0x7FF;
+  b.cpu.write(EVENT_SEAL, 0);
+  head = b.cpu.read(EVENT_SEAL) & 0x7FF;
   bool clock_lost = false;
   uint32_t crc_count = 0;
   for (uint32_t index = tail; index != head; index = (index + 1) & 0x7FF) {
