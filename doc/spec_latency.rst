@@ -116,8 +116,9 @@ true latency is taken at its maximum:
    * - age of the tx_clk view of the stamp clock, routed bound 8.3 ns and
        three tx_clk registers
      - 33.3
-   * - slot placement to the end of the verdict's last bit time at the pins,
-       slot 1 serialized over 5 tx_clk, two in the ODDRX2F, one bit word
+   * - slot placement to the end of the verdict's last bit time at the pins:
+       5 tx_clk through the word register for slot 1, 2 into the ODDRX2F and
+       1 for the last word at the pins
      - 66.7
    * - I/O buffers and clock insertion at both links (assumed)
      - 10.0
@@ -131,9 +132,11 @@ LATE_LIMIT to 118 cycles (1,770 ns), which leaves 13.3 ns.
 
 The measured age is below the true latency by 216.7 ns at most and by about
 150 ns at least, so no verdict with a true latency under about 1,900 ns is
-dropped. The CI set reaches 866 ns outside the outage tests, and admission
-keeps queueing inside the budget above, whose margin items are counted at
-their worst. A verdict that admission lets through at the very end of the
+dropped. In the CI run of commit 658df99 the worst latency outside the two
+verdict link outage tests is 890.0 ns (line_rate), and admission keeps
+queueing inside the budget above, whose margin items are counted at their
+worst. In tx_reset of the same run a verdict passed the test with a true
+latency of 1,925.1 ns, so its measured age was at least 155 ns below that. A verdict that admission lets through at the very end of the
 budget can still be dropped rather than sent late.
 
 Checks
