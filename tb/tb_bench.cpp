@@ -49,6 +49,10 @@ extern "C" void tb_descriptor_taken(int tag, int crc_ok) {
     fail("descriptor with tag " + std::to_string(tag) + " taken twice from the RX FIFO");
 }
 
+std::map<uint32_t, uint64_t> verdict_written_ps;
+
+extern "C" void tb_verdict_written(int tag) { verdict_written_ps[static_cast<uint32_t>(tag)] = bench->sim.now_ps(); }
+
 // The CI binary clears only the low buckets of each bank, so every source
 // must hash below that limit under every key that can still be in use.
 bool confined(const Source& source) {
@@ -217,4 +221,44 @@ void compare_table() {
     }
   }
   std::printf("table compare: %zu buckets, %d words differ\n", b.score.recent_buckets.size(), mismatches);
+}
+
+LossCounts read_loss_counts() {
+  Bench& b = *bench;
+  LossCounts counts;
+  counts.good = b.cpu.read(reg::COUNT_GOOD_FRAMES);
+  counts.crc_errors = b.cpu.read(reg::COUNT_CRC_ERRORS);
+  counts.discarded = b.cpu.read(reg::COUNT_DISCARDED);
+  counts.core_crc = b.cpu.read(reg::STAT_CORE_CRC_ERROR);
+  return counts;
+}
+
+// Every descriptor written to the RX FIFO is answered, fails the core CRC
+// check, or is flushed by a core reset and counted as discarded.
+void check_losses(const std::string& test, uint32_t first_tag, const LossCounts& before,
+                  const std::set<uint32_t>& injected) {
+  Bench& b = *bench;
+  LossCounts after = read_loss_counts();
+  uint32_t good = after.good - before.good;
+  uint32_t crc_errors = after.crc_errors - before.crc_errors;
+  uint32_t discarded = after.discarded - before.discarded;
+  uint32_t core_crc = after.core_crc - before.core_crc;
+  uint32_t sent = 0, answered = 0;
+  for (uint32_t tag = first_tag; tag < b.next_tag; tag++) {
+    const SentDescriptor* record = b.score.record(tag);
+    if (!record || !record->crc_good || injected.count(tag)) continue;
+    sent++;
+    if (record->verdicts > 0) answered++;
+  }
+  std::printf("%s: %u sent, %u answered, counts: %u good, %u CRC errors, %u discarded, %u core CRC errors\n",
+              test.c_str(), sent, answered, good, crc_errors, discarded, core_crc);
+  if (answered + core_crc > good) {
+    fail(test + ": " + std::to_string(answered) + " verdicts and " + std::to_string(core_crc) +
+         " core CRC errors for " + std::to_string(good) + " good frames");
+    return;
+  }
+  uint32_t unexplained = good - answered - core_crc;
+  if (unexplained > discarded)
+    fail(test + ": " + std::to_string(unexplained) + " descriptors counted good have no verdict, but only " +
+         std::to_string(discarded) + " were counted as discarded");
 }

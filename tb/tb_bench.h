@@ -183,6 +183,7 @@ class CoreWatch : public Agent {
 
 extern CoreWatch* core_watch;
 extern std::set<uint32_t> taken_tags;   // descriptors the front end took from the RX FIFO
+extern std::map<uint32_t, uint64_t> verdict_written_ps;   // last TX FIFO write of each tag
 
 // STIMULUS
 enum class Kind { Syn, Complete, Close, AckOnly, Other };
@@ -212,6 +213,19 @@ extern const std::map<uint16_t, ddos::Policy> POLICIES;
 
 void power_on();
 void compare_table();
+
+// LOSS ACCOUNTING
+// Read at a quiet moment before a test's traffic and again after its drain.
+struct LossCounts {
+  uint32_t good = 0;
+  uint32_t crc_errors = 0;
+  uint32_t discarded = 0;
+  uint32_t core_crc = 0;
+};
+
+LossCounts read_loss_counts();
+void check_losses(const std::string& test, uint32_t first_tag, const LossCounts& before,
+                  const std::set<uint32_t>& injected = {});
 std::string plusarg(const std::string& name, const std::string& fallback);
 
 // TEST REGISTRY

@@ -18,6 +18,13 @@ module tb_top
 
   input  logic                reset_on_swap,     // core reset in the cycle of a swap request
   input  logic                pll_b_unlock,      // PLL B lock loss with its clock running
+  input  logic                core_reset_pulse,  // one core soft reset with the SPI path held
+  input  logic                hold_rx_read,      // RX FIFO consumer held not ready
+  input  logic                hold_tx_read,      // TX FIFO prefetch held off
+  input  logic [2:0]          hold_crossing,     // RX FIFO write pointer, TX FIFO write pointer, SPI request
+  input  logic [1:0]          hold_release_cycle,// cycle after the reset that first sees the real value
+  input  logic                verdict_on_release,// one verdict offered to the TX FIFO after a core reset
+  input  logic [60:0]         release_verdict,   // verdict_t of that verdict
 
   output logic                core_clk_tap,
   output logic                clearing_tap,
@@ -29,7 +36,16 @@ module tb_top
   output logic                swap_pending_tap,
   output logic                active_copy_tap,
   output logic [31:0]         clear_pairs,
-  output logic [1:0]          sram_error
+  output logic [1:0]          sram_error,
+
+  output logic                rx_rst_tap,
+  output logic                tx_rst_tap,
+  output logic [8:0]          rx_fifo_level,
+  output logic [9:0]          tx_fifo_level,
+  output logic [2:0]          crossing_released,
+  output logic                release_verdict_seen,  // the verdict was offered
+  output logic                release_verdict_taken,
+  output logic [31:0]         taken_in_reset     // transfers accepted by a port whose domain is in reset
 );
 
   // SRAM BUSES
@@ -136,6 +152,29 @@ module tb_top
   assign swap_pending_tap   = dut.swap_pending;
   assign active_copy_tap    = dut.active_copy;
   assign clear_pairs        = CLEAR_PAIRS;
+  assign rx_rst_tap         = dut.receiver.rx_rst;
+  assign tx_rst_tap         = dut.transmitter.tx_rst;
+  assign rx_fifo_level      = dut.receiver.framer.write_pointer - dut.receiver.output_side.read_pointer;
+  assign tx_fifo_level      = dut.transmitter.input_side.write_pointer - dut.transmitter.framer.read_pointer;
+
+  // PORTS IN RESET
+  int rx_writes_in_reset = 0, tx_reads_in_reset = 0, core_takes_in_reset = 0;
+
+  always @(posedge dut.receiver.rx_clk)
+    if (dut.receiver.rx_rst && dut.receiver.ram_write) rx_writes_in_reset++;
+
+  always @(posedge dut.transmitter.tx_clk)
+    if (dut.transmitter.tx_rst && dut.transmitter.ram_read) tx_reads_in_reset++;
+
+  // The TX FIFO write side refuses from the start of the restart sequence,
+  // before its reset reaches tx_clk, so the sequencer's hold is checked too.
+  always @(posedge dut.core_clk)
+    if (dut.core_rst && (dut.receiver.output_side.start || (dut.desc_valid && dut.desc_ready) || |(dut.op_valid & dut.op_ready)
+                         || dut.reg_req)
+        || (dut.transmitter.ram_write && (dut.core_rst || dut.transmitter.hold)))
+      core_takes_in_reset++;
+
+  assign taken_in_reset = rx_writes_in_reset + tx_reads_in_reset + core_takes_in_reset;
 
   import "DPI-C" function void tb_op_accepted(input int bank, input int kind, input int bucket,
       input int fingerprint, input int now, input int tag, input int service, input int port,
@@ -143,6 +182,12 @@ module tb_top
       input int half_open_action, input int untracked_action);
 
   import "DPI-C" function void tb_descriptor_taken(input int tag, input int crc_ok);
+
+  import "DPI-C" function void tb_verdict_written(input int tag);
+
+  always @(posedge dut.core_clk)
+    if (dut.transmitter.input_side.ram_write)
+      tb_verdict_written(int'(dut.transmitter.input_side.ram_data[63:32]));
 
   always @(posedge dut.core_clk)
     if (dut.desc_valid && dut.desc_ready)
@@ -195,5 +240,140 @@ module tb_top
   always @(pll_b_unlock)
     if (pll_b_unlock) force dut.pll_b_locked = 1'b0;
     else              release dut.pll_b_locked;
+
+  // The soft reset request is a flop, which keeps a forced value after
+  // release, so it is forced low for one cycle before it is let go.
+  logic [1:0] pulse_step = '0;
+
+  always @(negedge dut.core_clk)
+    case (pulse_step)
+      2'd0: if (core_reset_pulse) begin
+        force dut.core_soft_reset = 1'b1;
+        pulse_step = 2'd1;
+      end
+      2'd1: begin
+        force dut.core_soft_reset = 1'b0;
+        pulse_step = 2'd2;
+      end
+      2'd2: begin
+        release dut.core_soft_reset;
+        pulse_step = 2'd3;
+      end
+      default: if (!core_reset_pulse) pulse_step = 2'd0;
+    endcase
+
+  always @(hold_rx_read)
+    if (hold_rx_read) force dut.desc_ready = 1'b0;
+    else              release dut.desc_ready;
+
+  always @(hold_tx_read)
+    if (hold_tx_read) force dut.transmitter.framer.fetch = 1'b0;
+    else              release dut.transmitter.framer.fetch;
+
+  // SYNCHRONIZER OUTPUTS HELD ACROSS A RESET
+
+  // The pins cannot make a FIFO pointer or an SPI request reach the far side
+  // in a chosen cycle after its reset, so the synchronizer output is frozen
+  // and let go on the falling edge before the cycle hold_release_cycle after
+  // the reset (1 is the first cycle with the reset low).
+  logic [1:0] core_cycles_out = 2'd3, tx_cycles_out = 2'd3;
+  logic [2:0] holding = '0, reset_in_hold = '0;   // bits 0 and 2, core side
+  logic       tx_holding = 1'b0, tx_reset_in_hold = 1'b0;
+  logic [8:0] rx_pointer_frozen;
+  logic [9:0] tx_pointer_frozen;
+  logic [1:0] spi_request_frozen;
+  logic       spi_request_letting_go = 1'b0;
+
+  // No verdict can leave the core pipeline in the first cycle after a core
+  // reset, so the TX FIFO write enable and entry are forced for that cycle.
+  // Both are combinational, so they follow the design again on release.
+  logic verdict_armed = 1'b0, verdict_reset_seen = 1'b0, verdict_forcing = 1'b0;
+  verdict_t verdict_forced;
+
+  assign crossing_released = hold_crossing & {reset_in_hold[2] & ~holding[2], tx_reset_in_hold & ~tx_holding,
+                                               reset_in_hold[0] & ~holding[0]};
+
+  always @(negedge dut.core_clk) begin
+    if (dut.core_rst) core_cycles_out = 2'd0;
+    else if (core_cycles_out != 2'd3) core_cycles_out = core_cycles_out + 2'd1;
+
+    if (spi_request_letting_go) begin
+      release dut.spi.request_sync;
+      spi_request_letting_go = 1'b0;
+    end
+
+    for (int i = 0; i < 3; i += 2) begin
+      if (holding[i] && dut.core_rst) reset_in_hold[i] = 1'b1;
+      if (holding[i] && (!hold_crossing[i] || reset_in_hold[i] && core_cycles_out == hold_release_cycle)) begin
+        holding[i] = 1'b0;
+        if (i == 0) begin
+          release dut.receiver.write_gray_core;
+        end else begin
+          // request_sync is a flop and keeps a forced value after release
+          spi_request_frozen = {2{dut.spi.hold_toggle}};
+          force dut.spi.request_sync = spi_request_frozen;
+          spi_request_letting_go = 1'b1;
+        end
+      end
+    end
+
+    if (hold_crossing[0] && !holding[0] && !reset_in_hold[0]) begin
+      rx_pointer_frozen = dut.receiver.write_gray_core;
+      force dut.receiver.write_gray_core = rx_pointer_frozen;
+      holding[0] = 1'b1;
+    end
+    if (hold_crossing[2] && !holding[2] && !reset_in_hold[2]) begin
+      spi_request_frozen = dut.spi.request_sync;
+      force dut.spi.request_sync = spi_request_frozen;
+      holding[2] = 1'b1;
+    end
+    for (int i = 0; i < 3; i += 2)
+      if (!hold_crossing[i]) reset_in_hold[i] = 1'b0;
+
+    // verdict offered after a core reset
+    if (verdict_forcing) begin
+      release dut.transmitter.input_side.ram_write;
+      release dut.transmitter.input_side.body;
+      verdict_forcing = 1'b0;
+    end
+    if (!verdict_on_release) begin
+      verdict_armed = 1'b0;
+      verdict_reset_seen = 1'b0;
+      release_verdict_seen = 1'b0;
+      release_verdict_taken = 1'b0;
+    end else if (!verdict_armed) begin
+      verdict_armed = 1'b1;
+    end else if (dut.core_rst) begin
+      verdict_reset_seen = 1'b1;
+    end else if (verdict_reset_seen && core_cycles_out == 2'd1) begin
+      verdict_forced = verdict_t'(release_verdict);
+      force dut.transmitter.input_side.body = {verdict_forced.tag, verdict_forced.code, verdict_forced.reason,
+                                               3'b000, verdict_forced.service};
+      force dut.transmitter.input_side.ram_write = dut.transmitter.input_side.verdict_ready;
+      verdict_forcing = 1'b1;
+      verdict_reset_seen = 1'b0;
+      release_verdict_seen = 1'b1;
+    end
+  end
+
+  always @(negedge dut.transmitter.tx_clk) begin
+    if (dut.transmitter.tx_rst) tx_cycles_out = 2'd0;
+    else if (tx_cycles_out != 2'd3) tx_cycles_out = tx_cycles_out + 2'd1;
+
+    if (tx_holding && dut.transmitter.tx_rst) tx_reset_in_hold = 1'b1;
+    if (tx_holding && (!hold_crossing[1] || tx_reset_in_hold && tx_cycles_out == hold_release_cycle)) begin
+      tx_holding = 1'b0;
+      release dut.transmitter.write_gray_tx;
+    end
+    if (hold_crossing[1] && !tx_holding && !tx_reset_in_hold) begin
+      tx_pointer_frozen = dut.transmitter.write_gray_tx;
+      force dut.transmitter.write_gray_tx = tx_pointer_frozen;
+      tx_holding = 1'b1;
+    end
+    if (!hold_crossing[1]) tx_reset_in_hold = 1'b0;
+  end
+
+  always @(posedge dut.core_clk)
+    if (verdict_forcing && dut.transmitter.input_side.verdict_ready) release_verdict_taken = 1'b1;
 
 endmodule
