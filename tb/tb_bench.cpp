@@ -226,39 +226,82 @@ void compare_table() {
 LossCounts read_loss_counts() {
   Bench& b = *bench;
   LossCounts counts;
-  counts.good = b.cpu.read(reg::COUNT_GOOD_FRAMES);
-  counts.crc_errors = b.cpu.read(reg::COUNT_CRC_ERRORS);
-  counts.discarded = b.cpu.read(reg::COUNT_DISCARDED);
+  std::vector<uint32_t> link = b.cpu.read(reg::COUNT_GOOD_FRAMES, 8);
+  counts.good = link[0];
+  counts.crc_errors = link[1];
+  counts.header_errors = link[2];
+  counts.discarded = link[3];
+  counts.late_drops = link[5];
+  counts.tx_losses = link[6];
+  counts.core_losses = link[7];
   counts.core_crc = b.cpu.read(reg::STAT_CORE_CRC_ERROR);
+  counts.core_resets = core_watch->core_resets;
   return counts;
 }
 
-// Every descriptor written to the RX FIFO is answered, fails the core CRC
-// check, or is flushed by a core reset and counted as discarded.
+// Descriptors sent with a good CRC and left without a verdict must match the
+// loss counts of the interface specification. Two parts are not counted by
+// the design: descriptors sent while the receiver is out of lock, and damaged
+// idle frames inside the CRC and header error counts. The check therefore
+// makes two comparisons.
+// - From the RX FIFO on, nothing is uncounted: good frames equal verdicts plus
+//   core CRC errors, core losses, late drops and tx losses, plus descriptors
+//   flushed by a core reset, which are part of the discarded count.
+// - At the pins, the unanswered descriptors lie between the sum of the counts
+//   without the error counts, and that sum with the error counts (less the
+//   frames the test damaged on purpose) and the descriptors sent within 1 us
+//   of a time when the receiver was out of lock.
 void check_losses(const std::string& test, uint32_t first_tag, const LossCounts& before,
                   const std::set<uint32_t>& injected) {
   Bench& b = *bench;
+  b.sim.run_for_ns(1000);
   LossCounts after = read_loss_counts();
   uint32_t good = after.good - before.good;
-  uint32_t crc_errors = after.crc_errors - before.crc_errors;
+  uint32_t errors = (after.crc_errors - before.crc_errors) + (after.header_errors - before.header_errors);
   uint32_t discarded = after.discarded - before.discarded;
   uint32_t core_crc = after.core_crc - before.core_crc;
-  uint32_t sent = 0, answered = 0;
+  uint32_t late = after.late_drops - before.late_drops;
+  uint32_t tx_losses = after.tx_losses - before.tx_losses;
+  uint32_t core_losses = after.core_losses - before.core_losses;
+  bool core_reset = after.core_resets != before.core_resets;
+
+  std::vector<std::pair<uint64_t, uint64_t>> windows = core_watch->unlocked_windows;
+  if (!b.sim.top->rx_locked_tap) windows.push_back({core_watch->unlocked_from_ps, b.sim.now_ps()});
+  uint32_t sent = 0, answered = 0, damaged = 0, unlocked = 0;
   for (uint32_t tag = first_tag; tag < b.next_tag; tag++) {
     const SentDescriptor* record = b.score.record(tag);
-    if (!record || !record->crc_good || injected.count(tag)) continue;
+    if (!record || injected.count(tag)) continue;
+    if (!record->crc_good) {
+      damaged++;
+      continue;
+    }
     sent++;
-    if (record->verdicts > 0) answered++;
+    if (record->verdicts > 0) {
+      answered++;
+      continue;
+    }
+    for (const auto& [from, to] : windows)
+      if (record->last_bit_ps + 1000000 >= from && record->last_bit_ps <= to + 1000000) {
+        unlocked++;
+        break;
+      }
   }
-  std::printf("%s: %u sent, %u answered, counts: %u good, %u CRC errors, %u discarded, %u core CRC errors\n",
-              test.c_str(), sent, answered, good, crc_errors, discarded, core_crc);
-  if (answered + core_crc > good) {
-    fail(test + ": " + std::to_string(answered) + " verdicts and " + std::to_string(core_crc) +
-         " core CRC errors for " + std::to_string(good) + " good frames");
-    return;
-  }
-  uint32_t unexplained = good - answered - core_crc;
-  if (unexplained > discarded)
-    fail(test + ": " + std::to_string(unexplained) + " descriptors counted good have no verdict, but only " +
-         std::to_string(discarded) + " were counted as discarded");
+  uint32_t unanswered = sent - answered;
+  uint32_t counted = discarded + core_crc + core_losses + late + tx_losses;
+  std::printf("%s: %u sent, %u answered; %u good, %u CRC and header errors (%u made by the test), %u discarded, "
+              "%u core CRC errors, %u core losses, %u late drops, %u tx losses; %u unanswered near an unlocked time\n",
+              test.c_str(), sent, answered, good, errors, damaged, discarded, core_crc, core_losses, late, tx_losses,
+              unlocked);
+
+  uint64_t after_fifo = uint64_t(answered) + core_crc + core_losses + late + tx_losses;
+  if (after_fifo > good || (!core_reset && after_fifo != good) || good - after_fifo > discarded)
+    fail(test + ": " + std::to_string(good) + " good frames against " + std::to_string(answered) + " verdicts, " +
+         std::to_string(core_crc) + " core CRC errors, " + std::to_string(core_losses) + " core losses, " +
+         std::to_string(late) + " late drops and " + std::to_string(tx_losses) + " tx losses" +
+         (core_reset ? ", with " + std::to_string(discarded) + " discarded" : ""));
+
+  uint64_t ceiling = uint64_t(counted) + (errors > damaged ? errors - damaged : 0) + unlocked;
+  if (unanswered < counted || unanswered > ceiling)
+    fail(test + ": " + std::to_string(unanswered) + " descriptors without a verdict, counts give " +
+         std::to_string(counted) + " to " + std::to_string(ceiling));
 }

@@ -30,7 +30,11 @@ constexpr uint32_t KEY_COMMIT = 0x00000C;
 constexpr uint32_t SWAP = 0x00000D;
 constexpr uint32_t COUNT_GOOD_FRAMES = 0x000010;
 constexpr uint32_t COUNT_CRC_ERRORS = 0x000011;
+constexpr uint32_t COUNT_HEADER_ERRORS = 0x000012;
 constexpr uint32_t COUNT_DISCARDED = 0x000013;
+constexpr uint32_t COUNT_LATE_DROPS = 0x000015;
+constexpr uint32_t COUNT_TX_LOSSES = 0x000016;
+constexpr uint32_t COUNT_CORE_LOSSES = 0x000017;
 constexpr uint32_t STAT_CORE_CRC_ERROR = 0x000020;
 constexpr uint32_t POLICY = 0x010000;       // shadow entry of service s: bits 31:0 at 2s, bits 63:32 at 2s + 1
 constexpr uint32_t COUNTERS = 0x020000;     // 4 x service + code
@@ -122,6 +126,13 @@ class CoreWatch : public Agent {
     if (top->clearing_tap) clearing_seen_ps = now_ps;
     bench_.score.set_clearing_possible(top->clearing_tap || now_ps < clearing_seen_ps + 3000000);
 
+    bool locked = top->rx_locked_tap;
+    if (locked != was_locked_) {
+      if (!locked) unlocked_from_ps = now_ps;
+      else unlocked_windows.push_back({unlocked_from_ps, now_ps});
+      was_locked_ = locked;
+    }
+
     bool core_rst = top->core_rst_tap;
     if (core_rst && !was_core_rst_) {
       core_resets++;
@@ -146,6 +157,8 @@ class CoreWatch : public Agent {
   uint64_t reset_fall_ps = 0;
   uint64_t first_take_ps = 0;
   int resynchronized_words = 0;
+  uint64_t unlocked_from_ps = 0;
+  std::vector<std::pair<uint64_t, uint64_t>> unlocked_windows;   // rx_locked low, core_clk view
 
  private:
   // Ops lost in a core reset may or may not have been written. Every word of
@@ -179,6 +192,7 @@ class CoreWatch : public Agent {
   bool last_core_clk_ = false;
   bool was_clear_start_ = false;
   bool was_core_rst_ = false;
+  bool was_locked_ = false;
 };
 
 extern CoreWatch* core_watch;
@@ -215,12 +229,18 @@ void power_on();
 void compare_table();
 
 // LOSS ACCOUNTING
-// Read at a quiet moment before a test's traffic and again after its drain.
+// Read at a quiet moment before a test's traffic and again after its drain,
+// with the tx counts settled.
 struct LossCounts {
   uint32_t good = 0;
   uint32_t crc_errors = 0;
+  uint32_t header_errors = 0;
   uint32_t discarded = 0;
   uint32_t core_crc = 0;
+  uint32_t late_drops = 0;
+  uint32_t tx_losses = 0;
+  uint32_t core_losses = 0;
+  int core_resets = 0;
 };
 
 LossCounts read_loss_counts();

@@ -167,15 +167,9 @@ void Scoreboard::verdict_received(const ddos::Verdict& verdict, uint64_t time_ps
 
   code_counts[verdict.service * 4u + verdict.code]++;
   uint64_t latency = time_ps - record.last_bit_ps;
-  bool late_allowed = record.last_bit_ps >= late_from_ps_ && record.last_bit_ps <= late_to_ps_;
-  if (late_allowed && latency > latency_limit_ps) {
-    late_verdicts++;
-    last_late_sent_ps = std::max(last_late_sent_ps, record.last_bit_ps);
-  } else {
-    if (latency > max_latency_ps) max_latency_ps = latency;
-    if (latency > test_max_latency_ps) test_max_latency_ps = latency;
-  }
-  if (latency > latency_limit_ps && !late_allowed)
+  if (latency > max_latency_ps) max_latency_ps = latency;
+  if (latency > test_max_latency_ps) test_max_latency_ps = latency;
+  if (latency > latency_limit_ps)
     error("latency " + std::to_string(latency / 1000) + " ns over the bound: " + describe(verdict), time_ps);
 
   if (record.op_seen) {

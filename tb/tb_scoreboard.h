@@ -39,10 +39,6 @@ class Scoreboard {
   // STIMULUS SIDE
   void sent(const ddos::Descriptor& descriptor, bool crc_good, uint64_t last_bit_ps);
   void mark_in_flight_lost(uint64_t from_ps, uint64_t to_ps);
-  void allow_late(uint64_t from_ps, uint64_t to_ps) {   // verdicts held by a tx clock outage
-    late_from_ps_ = from_ps;
-    late_to_ps_ = to_ps;
-  }
   void mark_ops_lost();
 
   // KEY AND POLICY AS LOADED BY THE CPU MODEL
@@ -81,8 +77,6 @@ class Scoreboard {
   uint64_t max_latency_ps = 0;
   uint64_t test_max_latency_ps = 0;
   uint64_t lost = 0;
-  uint64_t late_verdicts = 0;   // past the bound while allowed
-  uint64_t last_late_sent_ps = 0;
   std::map<uint32_t, uint64_t> code_counts;   // service * 4 + code
   uint64_t outstanding() const { return outstanding_; }
   std::map<int, uint64_t> reason_counts;
@@ -105,8 +99,6 @@ class Scoreboard {
   uint64_t outstanding_ = 0;
   std::deque<std::pair<uint64_t, uint64_t>> recent_ops_;   // time, bank << 19 | bucket
   uint64_t recent_from_ps_ = UINT64_MAX;
-  uint64_t late_from_ps_ = 0;
-  uint64_t late_to_ps_ = 0;
   int errors_ = 0;
 };
 

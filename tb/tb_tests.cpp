@@ -84,6 +84,8 @@ static void test_swap() {
 // Link drop mid-burst: lock must be back within 50 us of the clock's return.
 static void test_link_drop() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x0C000000, 256);
   for (int i = 0; i < 400; i++) b.sender.queue(descriptor(Kind::Syn, pool[b.random() % pool.size()], 1));
   b.sim.run_for_ns(8000);
@@ -97,10 +99,13 @@ static void test_link_drop() {
   else std::printf("link_drop: lock %.2f us after the clock's return\n", (locked - back) / 1e6);
   b.score.mark_in_flight_lost(stop - 1000000, (locked ? locked : back) + 500000);
   drain();
+  check_losses("link_drop", first_tag, before);
 }
 
 static void test_slip(int direction) {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x0D000000, 256);
   for (int i = 0; i < 400; i++) b.sender.queue(descriptor(Kind::Syn, pool[b.random() % pool.size()], 1));
   b.sim.run_for_ns(8000);
@@ -112,10 +117,13 @@ static void test_slip(int direction) {
   else std::printf("slip: lock %.2f us after the slip\n", (locked - slip) / 1e6);
   b.score.mark_in_flight_lost(slip - 1000000, (locked ? locked : slip) + 500000);
   drain();
+  check_losses(direction > 0 ? "slip_extra" : "slip_missing", first_tag, before);
 }
 
 static void test_rx_reset() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x0E000000, 512);
   for (int i = 0; i < 600; i++) b.sender.queue(descriptor(Kind::Syn, pool[b.random() % pool.size()], 1));
   b.sim.run_for_ns(10000);
@@ -127,10 +135,57 @@ static void test_rx_reset() {
   else std::printf("rx_reset: lock %.2f us after the register write\n", (locked - start) / 1e6);
   b.score.mark_in_flight_lost(start - 2000000, (locked ? locked : start) + 500000);
   drain(100e3);
+  check_losses("rx_reset", first_tag, before);
+}
+
+// Verdicts held in the core while the verdict link is down are dropped if
+// they would leave late, and every verdict lost is counted. The first
+// descriptor sent after the NP has locked again must be answered in time.
+static void check_link_return(const std::string& test, uint32_t first_tag, uint64_t relocked_ps) {
+  Bench& b = *bench;
+  const SentDescriptor* first_after = nullptr;
+  const SentDescriptor* first_received = nullptr;
+  for (uint32_t tag = first_tag; tag < b.next_tag; tag++) {
+    const SentDescriptor* record = b.score.record(tag);
+    if (!record || !record->crc_good) continue;
+    if (!first_after && record->last_bit_ps > relocked_ps) first_after = record;
+    if (record->verdicts && record->verdict_ps > relocked_ps &&
+        (!first_received || record->verdict_ps < first_received->verdict_ps))
+      first_received = record;
+  }
+  if (!first_after || !first_after->verdicts) {
+    fail(test + ": the first descriptor after the verdict link returned got no verdict");
+    return;
+  }
+  double first_ns = (first_after->verdict_ps - first_after->last_bit_ps) / 1e3;
+  double received_ns = first_received ? (first_received->verdict_ps - first_received->last_bit_ps) / 1e3 : 0;
+  std::printf("%s: first verdict after the return %.1f ns, first descriptor after the return %.1f ns\n",
+              test.c_str(), received_ns, first_ns);
+  if (first_ns > LATENCY_LIMIT_PS / 1e3 || received_ns > LATENCY_LIMIT_PS / 1e3)
+    fail(test + ": first verdict after the verdict link returned is late");
+}
+
+static void check_drop_count(const std::string& test, uint32_t first_tag, const LossCounts& before) {
+  Bench& b = *bench;
+  b.sim.run_for_ns(1000);
+  uint32_t late = b.cpu.read(reg::COUNT_LATE_DROPS) - before.late_drops;
+  uint32_t tx_losses = b.cpu.read(reg::COUNT_TX_LOSSES) - before.tx_losses;
+  uint32_t missing = 0;
+  for (uint32_t tag = first_tag; tag < b.next_tag; tag++) {
+    const SentDescriptor* record = b.score.record(tag);
+    if (record && record->crc_good && !record->verdicts) missing++;
+  }
+  std::printf("%s: %u verdicts missing at the NP, %u late drops, %u tx losses\n", test.c_str(), missing, late,
+              tx_losses);
+  if (missing != late + tx_losses)
+    fail(test + ": " + std::to_string(missing) + " verdicts missing at the NP, drop counts give " +
+         std::to_string(late + tx_losses));
 }
 
 static void test_tx_reset() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x0E100000, 512);
   for (int i = 0; i < 600; i++) b.sender.queue(descriptor(Kind::Syn, pool[b.random() % pool.size()], 1));
   b.sim.run_for_ns(10000);
@@ -138,59 +193,62 @@ static void test_tx_reset() {
   uint64_t breaks = b.receiver.clock_breaks;
   b.receiver.break_allowed = true;
   b.cpu.write(reg::CONTROL, reg::CONTROL_TX_RESET);
-  uint64_t back = 0;
+  uint64_t back = 0, relocked = 0;
   if (!wait_for([&] { return b.receiver.clock_breaks > breaks; }, 5e3)) fail("verdict clock did not stop and return");
   else back = b.sim.now_ps();
   if (!wait_for([&] { return b.receiver.locked(); }, 10e3)) fail("verdict link not locked again within 10 us");
-  else std::printf("tx_reset: verdict link locked %.2f us after the register write\n", (b.sim.now_ps() - start) / 1e6);
+  else relocked = b.sim.now_ps();
+  if (relocked) std::printf("tx_reset: verdict link locked %.2f us after the register write\n", (relocked - start) / 1e6);
   b.receiver.break_allowed = false;
   b.score.mark_in_flight_lost(start - 2000000, (back ? back : b.sim.now_ps()) + 500000);
   drain(100e3);
+  if (relocked) check_link_return("tx_reset", first_tag, relocked);
+  check_drop_count("tx_reset", first_tag, before);
+  check_losses("tx_reset", first_tag, before);
 }
 
 
 // Review case DR-5 and the transmitter side of DR-3: PLL B loses lock for
 // 3 us mid-traffic. The table must stay intact and every later descriptor
-// must be answered. The verdicts held during the outage drain through the
-// link at 26.7M/s against 20M/s of new ones, about three times the outage,
-// so the bound is waived for descriptors up to 15 us after the clock's
-// return.
+// must be answered. Verdicts that wait out the outage are dropped as late
+// rather than sent past 2 us.
 static void test_pll_b_loss() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x17000000, 512);
   for (int i = 0; i < 600; i++) b.sender.queue(descriptor(Kind::Syn, pool[b.random() % pool.size()], 1));
   b.sim.run_for_ns(10000);
   uint64_t start = b.sim.now_ps();
   b.score.recent_since(start - 20000000);
   uint64_t breaks = b.receiver.clock_breaks;
-  uint64_t late_before = b.score.late_verdicts;
   uint64_t shed_before = b.score.reason_counts[ddos::SHED];
   b.receiver.break_allowed = true;
-  b.score.allow_late(start - 2000000, UINT64_MAX);
   b.sim.top->pll_b_unlock = 1;
   b.sim.run_for_ns(3000);
   b.sim.top->pll_b_unlock = 0;
-  uint64_t back = 0;
+  uint64_t back = 0, relocked = 0;
   if (!wait_for([&] { return b.receiver.clock_breaks > breaks; }, 20e3)) fail("verdict clock did not stop and return");
   else back = b.sim.now_ps();
   if (!wait_for([&] { return b.receiver.locked(); }, 10e3)) fail("verdict link not locked again within 10 us");
+  else relocked = b.sim.now_ps();
   b.receiver.break_allowed = false;
-  uint64_t window_end = (back ? back : b.sim.now_ps()) + 500000;
-  b.score.allow_late(start - 2000000, window_end + 14500000);
-  b.score.mark_in_flight_lost(start - 2000000, window_end);
+  b.score.mark_in_flight_lost(start - 2000000, (back ? back : b.sim.now_ps()) + 500000);
   drain(100e3);
   compare_table();
-  std::printf("pll_b_loss: verdict clock back %.2f us after the lock returned, %llu verdicts past 2 us (last sent "
-              "%.2f us after the clock's return), %llu SHED\n", back ? (back - start) / 1e6 - 3.0 : 0.0,
-              (unsigned long long)(b.score.late_verdicts - late_before),
-              back ? (static_cast<double>(b.score.last_late_sent_ps) - static_cast<double>(back)) / 1e6 : 0.0,
+  std::printf("pll_b_loss: verdict clock back %.2f us after the lock returned, %llu SHED\n",
+              back ? (back - start) / 1e6 - 3.0 : 0.0,
               (unsigned long long)(b.score.reason_counts[ddos::SHED] - shed_before));
-  b.score.allow_late(0, 0);
+  if (relocked) check_link_return("pll_b_loss", first_tag, relocked);
+  check_drop_count("pll_b_loss", first_tag, before);
+  check_losses("pll_b_loss", first_tag, before);
 }
 
 // The second word of the transfer (SCRATCH) is the first access after the reset.
 static void test_core_reset() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x0E200000, 512);
   for (int i = 0; i < 600; i++) b.sender.queue(descriptor(Kind::Syn, pool[b.random() % pool.size()], 1));
   b.sim.run_for_ns(10000);
@@ -213,6 +271,7 @@ static void test_core_reset() {
               (core_watch->reset_fall_ps - core_watch->reset_rise_ps) / 1e3,
               (core_watch->first_take_ps - core_watch->reset_fall_ps) / 1e3,
               core_watch->resynchronized_words - resynchronized);
+  check_losses("core_reset", first_tag, before);
 }
 
 // Review case SR-3: an ACK without HS_VALID never records a handshake.
@@ -317,6 +376,8 @@ static void test_spi_minimum() {
 // Case model_swap_core_reset: a core reset right behind a swap request.
 static void test_swap_core_reset() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::map<uint16_t, ddos::Policy> changed = POLICIES;
   changed[3] = make_policy(true, 256, 8);
   uint32_t events_before = b.cpu.read(reg::EVENT_STATUS);
@@ -346,12 +407,15 @@ static void test_swap_core_reset() {
   std::vector<Source> pool = sources_from(0x13000000, 20);
   for (const Source& source : pool) b.sender.queue(descriptor(Kind::Syn, source, 3));
   drain();
+  check_losses("swap_core_reset", first_tag, before);
 }
 
 // Case model_fifo_side_reset: a clock loss with descriptors in flight, then a
 // core reset once the link is locked again. No descriptor may be taken twice.
 static void test_fifo_side_reset() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x14000000, 64);
   uint32_t discarded_before = b.cpu.read(reg::COUNT_DISCARDED);
   double saved = b.sender.rate_per_second;
@@ -372,12 +436,15 @@ static void test_fifo_side_reset() {
   drain();
   b.sender.rate_per_second = saved;
   std::printf("fifo_side_reset: %u descriptors counted as discarded\n", b.cpu.read(reg::COUNT_DISCARDED) - discarded_before);
+  check_losses("fifo_side_reset", first_tag, before);
 }
 
 // Review case DR-4: a flood whose sources carry the header patterns, sent
 // across a clock stop, must not give a false lock.
 static void test_header_flood() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0xB2B2B200, 16);
   for (const Source& source : sources_from(0x4D4D4D00, 16)) pool.push_back(source);
   for (const Source& source : sources_from(0xB2B2B2B2B2B2B200ull, 16, true)) pool.push_back(source);
@@ -395,6 +462,7 @@ static void test_header_flood() {
   if (kept && !b.sim.top->rx_locked_tap) fail("lock lost during the header flood, a false lock");
   drain();
   b.sender.rate_per_second = saved;
+  check_losses("header_flood", first_tag, before);
 }
 
 // Review cases DR-6 and DR-8: the clock stopped at each of the 20 bit times
@@ -402,6 +470,8 @@ static void test_header_flood() {
 // one verdict, so the good-frame count must match the verdicts.
 static void test_stop_phases() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x15000000, 64);
   double saved = b.sender.rate_per_second;
   b.sender.rate_per_second = 1e9;
@@ -447,12 +517,15 @@ static void test_stop_phases() {
   }
   b.sender.rate_per_second = saved;
   std::printf("stop_phases: worst lock %.2f us after the clock's return\n", worst_us);
+  check_losses("stop_phases", first_tag, before);
 }
 
 // Review case DR-9: an error storm followed by a clock loss keeps the
 // clock-loss record.
 static void test_error_storm() {
   Bench& b = *bench;
+  LossCounts before = read_loss_counts();
+  uint32_t first_tag = b.next_tag;
   constexpr uint32_t EVENT_HEAD = reg::EVENT_STATUS + 2;
   constexpr uint32_t EVENT_TAIL = reg::EVENT_STATUS + 3;
   constexpr uint32_t EVENT_RECORDS = reg::EVENT_STATUS + 0x800;
@@ -487,6 +560,7 @@ static void test_error_storm() {
   if (crc_count != 150) fail("CRC error records count " + std::to_string(crc_count) + " of 150 broken frames");
   std::printf("error_storm: %u records, CRC error count %u of 150 broken frames\n", (head - tail) & 0x7FF, crc_count);
   drain();
+  check_losses("error_storm", first_tag, before);
 }
 
 // Review case DR-10: a counter placed just below its wrap is read as a

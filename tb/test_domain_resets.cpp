@@ -9,15 +9,12 @@ static void queue_syns(const std::vector<Source>& pool, int count, uint16_t serv
   for (int i = 0; i < count; i++) bench->sender.queue(descriptor(Kind::Syn, pool[bench->random() % pool.size()], service));
 }
 
-// Held entries may be marked as possibly lost by a reset, so the drain
-// also waits for both FIFOs to empty before the waiver is withdrawn.
-static uint64_t drain_held() {
-  uint64_t late_before = bench->score.late_verdicts;
+// Held entries are marked as possibly lost, so the drain also waits for
+// both FIFOs to empty.
+static void drain_held() {
   drain(100e3);
   wait_for([] { return bench->sim.top->rx_fifo_level == 0 && bench->sim.top->tx_fifo_level == 0; }, 50e3);
   bench->sim.run_for_ns(2000);
-  bench->score.allow_late(0, 0);
-  return bench->score.late_verdicts - late_before;
 }
 
 static void check_ports_idle_in_reset(const std::string& test, uint32_t before) {
@@ -66,8 +63,9 @@ static void control_write_with(uint32_t value, double lead_ns, const std::functi
 // RX FIFO, RX SIDE
 // The core side cannot be held back from the pins, so the testbench forces
 // the front end's desc_ready low (hold_rx_read) while the FIFO fills. The
-// descriptors held in the FIFO are answered after the rx reset, late because
-// of the force, so the bound is waived for them only.
+// rx reset keeps the write pointer, so each held descriptor is read once
+// after the force is let go. Its verdict is then late and must be dropped
+// and counted, never sent.
 static void test_rx_fifo_rx_reset() {
   Bench& b = *bench;
   LossCounts before = read_loss_counts();
@@ -75,7 +73,7 @@ static void test_rx_fifo_rx_reset() {
   uint32_t taken_before = b.sim.top->taken_in_reset;
   std::vector<Source> pool = sources_from(0x18000000, 256);
 
-  // The first batch ends before the force is let go, so every late verdict is one it held.
+  // The first batch ends before the force is let go, so every late drop is one it held.
   queue_syns(pool, 200);
   b.sim.run_for_ns(2000);
   uint64_t hold_ps = b.sim.now_ps();
@@ -94,15 +92,14 @@ static void test_rx_fifo_rx_reset() {
   b.sim.top->hold_rx_read = 0;
   uint64_t release_ps = b.sim.now_ps();
 
-  b.score.allow_late(hold_ps - 2000000, release_ps);
-  b.score.mark_in_flight_lost(reset_ps - 1000000, (locked ? locked : reset_ps) + 500000);
-  uint64_t late = drain_held();
+  b.score.mark_in_flight_lost(hold_ps - 2000000, release_ps);
+  drain_held();
   later_batch(0x18100000);
 
   check_losses("rx_fifo_rx_reset", first_tag, before);
   check_ports_idle_in_reset("rx_fifo_rx_reset", taken_before);
-  std::printf("rx_fifo_rx_reset: %u descriptors in the RX FIFO at the reset, held %.2f us, %llu verdicts past 2 us\n",
-              level, (release_ps - hold_ps) / 1e6, (unsigned long long)late);
+  std::printf("rx_fifo_rx_reset: %u descriptors in the RX FIFO at the reset, held %.2f us\n", level,
+              (release_ps - hold_ps) / 1e6);
 }
 
 // RX FIFO, CORE SIDE
@@ -146,8 +143,8 @@ static void test_rx_fifo_core_reset() {
 // TX FIFO, CORE SIDE
 // The transmitter's prefetch is forced off (hold_tx_read) while verdicts
 // fill the TX FIFO, because the NP cannot hold the link back. The core
-// reset keeps the write pointer, so every held verdict still leaves once,
-// late because of the force.
+// reset keeps the write pointer, so each held verdict is read once after the
+// force is let go, and the framer drops and counts it as late.
 static void test_tx_fifo_core_reset() {
   Bench& b = *bench;
   LossCounts before = read_loss_counts();
@@ -156,7 +153,7 @@ static void test_tx_fifo_core_reset() {
   int resets = core_watch->core_resets;
   std::vector<Source> pool = sources_from(0x18400000, 256);
 
-  // The first batch ends before the reset, so every late verdict is one the force held.
+  // The first batch ends before the reset, so every late drop is one the force held.
   queue_syns(pool, 200);
   b.sim.run_for_ns(1000);
   b.score.recent_since(b.sim.now_ps() - 5000000);
@@ -174,15 +171,15 @@ static void test_tx_fifo_core_reset() {
   b.sim.top->hold_tx_read = 0;
   uint64_t release_ps = b.sim.now_ps();
 
-  b.score.allow_late(hold_ps - 2000000, release_ps);
-  uint64_t late = drain_held();
+  b.score.mark_in_flight_lost(hold_ps - 2000000, release_ps);
+  drain_held();
   later_batch(0x18500000);
   compare_table();
 
   check_losses("tx_fifo_core_reset", first_tag, before);
   check_ports_idle_in_reset("tx_fifo_core_reset", taken_before);
-  std::printf("tx_fifo_core_reset: %u verdicts in the TX FIFO at the reset, held %.2f us, %llu verdicts past 2 us\n",
-              level, (release_ps - hold_ps) / 1e6, (unsigned long long)late);
+  std::printf("tx_fifo_core_reset: %u verdicts in the TX FIFO at the reset, held %.2f us\n", level,
+              (release_ps - hold_ps) / 1e6);
 }
 
 // TX FIFO, TX SIDE
@@ -263,8 +260,9 @@ static void test_rx_reset_line_rate() {
 // the reset. The testbench freezes the synchronized write pointer at the tx
 // side from just before the reset and lets it go in cycle release_cycle.
 // The verdicts it hid were written before the reset. In cycle 1 the reader
-// loads the pointer and drops them. In cycle 2 they are new to the reader
-// and must each leave exactly once, inside the bound.
+// loads the pointer and skips them as tx losses. In cycle 2 they are new to
+// the reader, and each must leave once after the empty frames or be dropped
+// as late.
 static void test_tx_reset_release(int release_cycle) {
   Bench& b = *bench;
   std::string name = "tx_reset_cycle_" + std::to_string(release_cycle);
@@ -306,11 +304,14 @@ static void test_tx_reset_release(int release_cycle) {
 
   int answered = 0;
   for (uint32_t tag : hidden) answered += b.score.record(tag)->verdicts > 0;
-  std::printf("%s: %zu verdicts behind the frozen pointer, %d reached the NP\n", name.c_str(), hidden.size(), answered);
+  uint32_t late = b.cpu.read(reg::COUNT_LATE_DROPS) - before.late_drops;
+  std::printf("%s: %zu verdicts behind the frozen pointer, %d reached the NP, %u late drops\n", name.c_str(),
+              hidden.size(), answered, late);
   if (hidden.empty()) fail(name + ": no verdict was written while the TX FIFO pointer was frozen");
   if (release_cycle == 1 && answered) fail(name + ": verdicts in the TX FIFO at the reader's release were sent");
-  if (release_cycle == 2 && answered != static_cast<int>(hidden.size()))
-    fail(name + ": " + std::to_string(hidden.size() - answered) + " verdicts written after the reader's release were not sent");
+  if (release_cycle == 2 && answered + late < hidden.size())
+    fail(name + ": " + std::to_string(hidden.size() - answered) +
+         " verdicts that reached the reader after its release were neither sent nor dropped as late");
   check_losses(name, first_tag, before);
   check_ports_idle_in_reset(name, taken_before);
 }
