@@ -14,7 +14,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: ci lint pins loops synth constraint-check check-selftest pack faults pnr pnr-seeds bitstream model statistic
 
-ci: lint pins check-selftest model-test engine-tb tb-ci synth pack faults
+ci: lint pins check-selftest model-test engine-tb tb-ci tb-plants synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk

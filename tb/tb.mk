@@ -17,7 +17,7 @@ TB_FULL = $(TB_BUILD)/full/Vtb_top
 
 include tests/model/model_test.mk
 
-.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-long tb-smoke-delayed tb-coverage
+.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-plants tb-long tb-smoke-delayed tb-coverage
 
 # The cell and part models run without their pin delays in the CI and long
 # binaries. The delayed binary keeps them and runs outside CI.
@@ -47,6 +47,20 @@ tb-smoke: $(TB_SHORT)
 
 tb-ci: $(TB_SHORT)
 	python3 tb/run_shards.py --shards $(TB_SHARDS) --log-dir $(TB_BUILD)/ci -- $(TB_SHORT) +test=ci
+
+# Faults planted in the testbench's own expectations. Each run must fail on its check.
+tb-plants: $(TB_SHORT)
+	mkdir -p $(TB_BUILD)/plants
+	$(TB_SHORT) +test=smoke +plant=latency > $(TB_BUILD)/plants/latency.log & \
+	$(TB_SHORT) +test=smoke +plant=policy > $(TB_BUILD)/plants/policy.log & \
+	$(TB_SHORT) +test=rx_reset +plant=losses > $(TB_BUILD)/plants/losses.log & \
+	$(TB_SHORT) +test=core_reset_cycle_1 +plant=ports > $(TB_BUILD)/plants/ports.log & \
+	wait
+	grep -q "passed, [1-9]" $(TB_BUILD)/plants/latency.log && grep -q "over the bound" $(TB_BUILD)/plants/latency.log
+	grep -q "passed, [1-9]" $(TB_BUILD)/plants/policy.log && grep -q "does not match its descriptor" $(TB_BUILD)/plants/policy.log
+	grep -q "passed, [1-9]" $(TB_BUILD)/plants/losses.log && grep -q "good frames against" $(TB_BUILD)/plants/losses.log
+	grep -q "passed, [1-9]" $(TB_BUILD)/plants/ports.log && grep -q "accepted by a port whose domain was in reset" $(TB_BUILD)/plants/ports.log
+	@echo "tb-plants: the latency, policy, loss count and port checks each fail on their planted fault"
 
 tb-long: $(TB_FULL)
 	$(TB_FULL) +test=long +count=100000

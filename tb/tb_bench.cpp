@@ -223,6 +223,8 @@ void compare_table() {
   std::printf("table compare: %zu buckets, %d words differ\n", b.score.recent_buckets.size(), mismatches);
 }
 
+uint32_t loss_count_plant = 0;
+
 LossCounts read_loss_counts() {
   Bench& b = *bench;
   LossCounts counts;
@@ -260,7 +262,7 @@ void check_losses(const std::string& test, uint32_t first_tag, const LossCounts&
   uint32_t errors = (after.crc_errors - before.crc_errors) + (after.header_errors - before.header_errors);
   uint32_t discarded = after.discarded - before.discarded;
   uint32_t core_crc = after.core_crc - before.core_crc;
-  uint32_t late = after.late_drops - before.late_drops;
+  uint32_t late = after.late_drops - before.late_drops + loss_count_plant;
   uint32_t tx_losses = after.tx_losses - before.tx_losses;
   uint32_t core_losses = after.core_losses - before.core_losses;
   bool core_reset = after.core_resets != before.core_resets;

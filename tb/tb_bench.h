@@ -243,6 +243,7 @@ struct LossCounts {
   int core_resets = 0;
 };
 
+extern uint32_t loss_count_plant;   // added to the late drops read, to see the check fail
 LossCounts read_loss_counts();
 void check_losses(const std::string& test, uint32_t first_tag, const LossCounts& before,
                   const std::set<uint32_t>& injected = {});

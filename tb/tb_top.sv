@@ -287,8 +287,12 @@ module tb_top
   // No verdict can leave the core pipeline in the first cycle after a core
   // reset, so the TX FIFO write enable and entry are forced for that cycle.
   // Both are combinational, so they follow the design again on release.
-  logic verdict_armed = 1'b0, verdict_reset_seen = 1'b0, verdict_forcing = 1'b0;
+  logic verdict_armed = 1'b0, verdict_reset_seen = 1'b0, verdict_forcing = 1'b0, verdict_done = 1'b0;
   verdict_t verdict_forced;
+
+  // With +plant=ports the verdict is written in the reset instead, which the
+  // port monitor must catch.
+  bit plant_ports = $test$plusargs("plant=ports");
 
   assign crossing_released = hold_crossing & {reset_in_hold[2] & ~holding[2], tx_reset_in_hold & ~tx_holding,
                                                reset_in_hold[0] & ~holding[0]};
@@ -338,20 +342,23 @@ module tb_top
     end
     if (!verdict_on_release) begin
       verdict_armed = 1'b0;
+      verdict_done = 1'b0;
       verdict_reset_seen = 1'b0;
       release_verdict_seen = 1'b0;
       release_verdict_taken = 1'b0;
     end else if (!verdict_armed) begin
-      verdict_armed = 1'b1;
-    end else if (dut.core_rst) begin
+      verdict_armed = !verdict_done;
+    end else if (dut.core_rst && !(plant_ports && verdict_reset_seen)) begin
       verdict_reset_seen = 1'b1;
-    end else if (verdict_reset_seen && core_cycles_out == 2'd1) begin
+    end else if (verdict_reset_seen && (core_cycles_out == 2'd1 || plant_ports)) begin
       verdict_forced = verdict_t'(release_verdict);
       force dut.transmitter.input_side.body = {verdict_forced.tag, verdict_forced.code, verdict_forced.reason,
                                                3'b000, verdict_forced.service};
-      force dut.transmitter.input_side.ram_write = dut.transmitter.input_side.verdict_ready;
+      if (plant_ports) force dut.transmitter.input_side.ram_write = 1'b1;
+      else             force dut.transmitter.input_side.ram_write = dut.transmitter.input_side.verdict_ready;
       verdict_forcing = 1'b1;
-      verdict_reset_seen = 1'b0;
+      verdict_done = 1'b1;
+      verdict_armed = 1'b0;
       release_verdict_seen = 1'b1;
     end
   end
