@@ -238,6 +238,7 @@ LossCounts read_loss_counts() {
   counts.core_losses = link[7];
   counts.core_crc = b.cpu.read(reg::STAT_CORE_CRC_ERROR);
   counts.core_resets = core_watch->core_resets;
+  counts.taken_in_reset = b.sim.top->taken_in_reset;
   return counts;
 }
 
@@ -306,4 +307,7 @@ void check_losses(const std::string& test, uint32_t first_tag, const LossCounts&
   if (unanswered < counted || unanswered > ceiling)
     fail(test + ": " + std::to_string(unanswered) + " descriptors without a verdict, counts give " +
          std::to_string(counted) + " to " + std::to_string(ceiling));
+
+  uint32_t taken = after.taken_in_reset - before.taken_in_reset;
+  if (taken) fail(test + ": " + std::to_string(taken) + " transfers accepted by a port whose domain was in reset");
 }

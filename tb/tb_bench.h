@@ -241,6 +241,7 @@ struct LossCounts {
   uint32_t tx_losses = 0;
   uint32_t core_losses = 0;
   int core_resets = 0;
+  uint32_t taken_in_reset = 0;   // testbench monitor of the ports
 };
 
 extern uint32_t loss_count_plant;   // added to the late drops read, to see the check fail

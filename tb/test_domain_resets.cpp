@@ -17,11 +17,6 @@ static void drain_held() {
   bench->sim.run_for_ns(2000);
 }
 
-static void check_ports_idle_in_reset(const std::string& test, uint32_t before) {
-  uint32_t taken = bench->sim.top->taken_in_reset - before;
-  if (taken) fail(test + ": " + std::to_string(taken) + " transfers accepted by a port whose domain was in reset");
-}
-
 // Every later descriptor must get its verdict inside the bound.
 static void later_batch(uint64_t base) {
   std::vector<Source> pool = sources_from(base, 64);
@@ -70,7 +65,6 @@ static void test_rx_fifo_rx_reset() {
   Bench& b = *bench;
   LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
-  uint32_t taken_before = b.sim.top->taken_in_reset;
   std::vector<Source> pool = sources_from(0x18000000, 256);
 
   // The first batch ends before the force is let go, so every late drop is one it held.
@@ -97,7 +91,6 @@ static void test_rx_fifo_rx_reset() {
   later_batch(0x18100000);
 
   check_losses("rx_fifo_rx_reset", first_tag, before);
-  check_ports_idle_in_reset("rx_fifo_rx_reset", taken_before);
   std::printf("rx_fifo_rx_reset: %u descriptors in the RX FIFO at the reset, held %.2f us\n", level,
               (release_ps - hold_ps) / 1e6);
 }
@@ -110,7 +103,6 @@ static void test_rx_fifo_core_reset() {
   Bench& b = *bench;
   LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
-  uint32_t taken_before = b.sim.top->taken_in_reset;
   int resets = core_watch->core_resets;
   std::vector<Source> pool = sources_from(0x18200000, 256);
 
@@ -136,7 +128,6 @@ static void test_rx_fifo_core_reset() {
   compare_table();
 
   check_losses("rx_fifo_core_reset", first_tag, before);
-  check_ports_idle_in_reset("rx_fifo_core_reset", taken_before);
   std::printf("rx_fifo_core_reset: %u descriptors in the RX FIFO at the reset\n", level);
 }
 
@@ -149,7 +140,6 @@ static void test_tx_fifo_core_reset() {
   Bench& b = *bench;
   LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
-  uint32_t taken_before = b.sim.top->taken_in_reset;
   int resets = core_watch->core_resets;
   std::vector<Source> pool = sources_from(0x18400000, 256);
 
@@ -177,7 +167,6 @@ static void test_tx_fifo_core_reset() {
   compare_table();
 
   check_losses("tx_fifo_core_reset", first_tag, before);
-  check_ports_idle_in_reset("tx_fifo_core_reset", taken_before);
   std::printf("tx_fifo_core_reset: %u verdicts in the TX FIFO at the reset, held %.2f us\n", level,
               (release_ps - hold_ps) / 1e6);
 }
@@ -189,7 +178,6 @@ static void test_tx_fifo_tx_reset() {
   Bench& b = *bench;
   LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
-  uint32_t taken_before = b.sim.top->taken_in_reset;
   std::vector<Source> pool = sources_from(0x18600000, 256);
 
   queue_syns(pool, 300);
@@ -217,7 +205,6 @@ static void test_tx_fifo_tx_reset() {
   later_batch(0x18700000);
 
   check_losses("tx_fifo_tx_reset", first_tag, before);
-  check_ports_idle_in_reset("tx_fifo_tx_reset", taken_before);
   std::printf("tx_fifo_tx_reset: %u verdicts in the TX FIFO at the reset\n", level);
 }
 
@@ -228,7 +215,6 @@ static void test_rx_reset_line_rate() {
   Bench& b = *bench;
   LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
-  uint32_t taken_before = b.sim.top->taken_in_reset;
   std::vector<Source> pool = sources_from(0x18800000, 256);
   double saved = b.sender.rate_per_second;
   b.sender.rate_per_second = 1e9;
@@ -251,7 +237,6 @@ static void test_rx_reset_line_rate() {
   later_batch(0x18900000);
 
   check_losses("rx_reset_line_rate", first_tag, before);
-  check_ports_idle_in_reset("rx_reset_line_rate", taken_before);
 }
 
 // TX DOMAIN ALONE
@@ -268,7 +253,6 @@ static void test_tx_reset_release(int release_cycle) {
   std::string name = "tx_reset_cycle_" + std::to_string(release_cycle);
   LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
-  uint32_t taken_before = b.sim.top->taken_in_reset;
   std::vector<Source> pool = sources_from(0x18A00000 + 0x100000 * release_cycle, 256);
 
   queue_syns(pool, 400);
@@ -313,7 +297,6 @@ static void test_tx_reset_release(int release_cycle) {
     fail(name + ": " + std::to_string(hidden.size() - answered) +
          " verdicts that reached the reader after its release were neither sent nor dropped as late");
   check_losses(name, first_tag, before);
-  check_ports_idle_in_reset(name, taken_before);
 }
 
 // CORE DOMAIN ALONE
@@ -333,7 +316,6 @@ static void test_core_reset_release(int release_cycle) {
   std::string name = "core_reset_cycle_" + std::to_string(release_cycle);
   LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
-  uint32_t taken_before = b.sim.top->taken_in_reset;
   int resets = core_watch->core_resets;
   std::vector<Source> pool = sources_from(0x18E00000 + 0x100000 * release_cycle, 256);
   std::set<uint32_t> injected;
@@ -395,7 +377,6 @@ static void test_core_reset_release(int release_cycle) {
   const SentDescriptor* record = b.score.record(verdict.tag);
   if (!record || record->verdicts != 1) fail(name + ": the verdict offered after the reset did not reach the NP once");
   check_losses(name, first_tag, before, injected);
-  check_ports_idle_in_reset(name, taken_before);
 }
 
 // SPI DOMAIN ALONE
