@@ -285,10 +285,13 @@ module tb_top
   logic       spi_request_letting_go = 1'b0;
 
   // No verdict can leave the core pipeline in the first cycle after a core
-  // reset, so the TX FIFO write enable and entry are forced for that cycle.
-  // Both are combinational, so they follow the design again on release.
+  // reset, so the TX FIFO write enable and entry are forced for that cycle,
+  // with a fresh stamp. The late test is forced off because it reads the
+  // merge's stale output. All three are combinational, so they follow the
+  // design again on release.
   logic verdict_armed = 1'b0, verdict_reset_seen = 1'b0, verdict_forcing = 1'b0, verdict_done = 1'b0;
   verdict_t verdict_forced;
+  logic [55:0] verdict_body;
 
   // With +plant=ports the verdict is written in the reset instead, which the
   // port monitor must catch.
@@ -337,7 +340,8 @@ module tb_top
     // verdict offered after a core reset
     if (verdict_forcing) begin
       release dut.transmitter.input_side.ram_write;
-      release dut.transmitter.input_side.body;
+      release dut.transmitter.input_side.ram_data;
+      release dut.transmitter.input_side.late;
       verdict_forcing = 1'b0;
     end
     if (!verdict_on_release) begin
@@ -352,8 +356,9 @@ module tb_top
       verdict_reset_seen = 1'b1;
     end else if (verdict_reset_seen && (core_cycles_out == 2'd1 || plant_ports)) begin
       verdict_forced = verdict_t'(release_verdict);
-      force dut.transmitter.input_side.body = {verdict_forced.tag, verdict_forced.code, verdict_forced.reason,
-                                               3'b000, verdict_forced.service};
+      verdict_body = {verdict_forced.tag, verdict_forced.code, verdict_forced.reason, 3'b000, verdict_forced.service};
+      force dut.transmitter.input_side.ram_data = {dut.stamp_now, verdict_body, link_pkg::crc8_verdict(verdict_body)};
+      force dut.transmitter.input_side.late = 1'b0;
       if (plant_ports) force dut.transmitter.input_side.ram_write = 1'b1;
       else             force dut.transmitter.input_side.ram_write = dut.transmitter.input_side.verdict_ready;
       verdict_forcing = 1'b1;
