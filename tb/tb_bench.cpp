@@ -49,6 +49,10 @@ extern "C" void tb_descriptor_taken(int tag, int crc_ok) {
     fail("descriptor with tag " + std::to_string(tag) + " taken twice from the RX FIFO");
 }
 
+std::map<uint32_t, uint64_t> verdict_written_ps;
+
+extern "C" void tb_verdict_written(int tag) { verdict_written_ps[static_cast<uint32_t>(tag)] = bench->sim.now_ps(); }
+
 // The CI binary clears only the low buckets of each bank, so every source
 // must hash below that limit under every key that can still be in use.
 bool confined(const Source& source) {
@@ -217,4 +221,93 @@ void compare_table() {
     }
   }
   std::printf("table compare: %zu buckets, %d words differ\n", b.score.recent_buckets.size(), mismatches);
+}
+
+uint32_t loss_count_plant = 0;
+
+LossCounts read_loss_counts() {
+  Bench& b = *bench;
+  LossCounts counts;
+  std::vector<uint32_t> link = b.cpu.read(reg::COUNT_GOOD_FRAMES, 8);
+  counts.good = link[0];
+  counts.crc_errors = link[1];
+  counts.header_errors = link[2];
+  counts.discarded = link[3];
+  counts.late_drops = link[5];
+  counts.tx_losses = link[6];
+  counts.core_losses = link[7];
+  counts.core_crc = b.cpu.read(reg::STAT_CORE_CRC_ERROR);
+  counts.core_resets = core_watch->core_resets;
+  counts.taken_in_reset = b.sim.top->taken_in_reset;
+  return counts;
+}
+
+// Descriptors sent with a good CRC and left without a verdict must match the
+// loss counts of the interface specification. Two parts are not counted by
+// the design: descriptors sent while the receiver is out of lock, and damaged
+// idle frames inside the CRC and header error counts. The check therefore
+// makes two comparisons.
+// - From the RX FIFO on, nothing is uncounted: good frames equal verdicts plus
+//   core CRC errors, core losses, late drops and tx losses, plus descriptors
+//   flushed by a core reset, which are part of the discarded count.
+// - At the pins, the unanswered descriptors lie between the sum of the counts
+//   without the error counts, and that sum with the error counts (less the
+//   frames the test damaged on purpose) and the descriptors sent within 1 us
+//   of a time when the receiver was out of lock.
+void check_losses(const std::string& test, uint32_t first_tag, const LossCounts& before,
+                  const std::set<uint32_t>& injected) {
+  Bench& b = *bench;
+  b.sim.run_for_ns(1000);
+  LossCounts after = read_loss_counts();
+  uint32_t good = after.good - before.good;
+  uint32_t errors = (after.crc_errors - before.crc_errors) + (after.header_errors - before.header_errors);
+  uint32_t discarded = after.discarded - before.discarded;
+  uint32_t core_crc = after.core_crc - before.core_crc;
+  uint32_t late = after.late_drops - before.late_drops + loss_count_plant;
+  uint32_t tx_losses = after.tx_losses - before.tx_losses;
+  uint32_t core_losses = after.core_losses - before.core_losses;
+  bool core_reset = after.core_resets != before.core_resets;
+
+  std::vector<std::pair<uint64_t, uint64_t>> windows = core_watch->unlocked_windows;
+  if (!b.sim.top->rx_locked_tap) windows.push_back({core_watch->unlocked_from_ps, b.sim.now_ps()});
+  uint32_t sent = 0, answered = 0, damaged = 0, unlocked = 0;
+  for (uint32_t tag = first_tag; tag < b.next_tag; tag++) {
+    const SentDescriptor* record = b.score.record(tag);
+    if (!record || injected.count(tag)) continue;
+    if (!record->crc_good) {
+      damaged++;
+      continue;
+    }
+    sent++;
+    if (record->verdicts > 0) {
+      answered++;
+      continue;
+    }
+    for (const auto& [from, to] : windows)
+      if (record->last_bit_ps + 1000000 >= from && record->last_bit_ps <= to + 1000000) {
+        unlocked++;
+        break;
+      }
+  }
+  uint32_t unanswered = sent - answered;
+  uint32_t counted = discarded + core_crc + core_losses + late + tx_losses;
+  std::printf("%s: %u sent, %u answered; %u good, %u CRC and header errors (%u made by the test), %u discarded, "
+              "%u core CRC errors, %u core losses, %u late drops, %u tx losses; %u unanswered near an unlocked time\n",
+              test.c_str(), sent, answered, good, errors, damaged, discarded, core_crc, core_losses, late, tx_losses,
+              unlocked);
+
+  uint64_t after_fifo = uint64_t(answered) + core_crc + core_losses + late + tx_losses;
+  if (after_fifo > good || (!core_reset && after_fifo != good) || good - after_fifo > discarded)
+    fail(test + ": " + std::to_string(good) + " good frames against " + std::to_string(answered) + " verdicts, " +
+         std::to_string(core_crc) + " core CRC errors, " + std::to_string(core_losses) + " core losses, " +
+         std::to_string(late) + " late drops and " + std::to_string(tx_losses) + " tx losses" +
+         (core_reset ? ", with " + std::to_string(discarded) + " discarded" : ""));
+
+  uint64_t ceiling = uint64_t(counted) + (errors > damaged ? errors - damaged : 0) + unlocked;
+  if (unanswered < counted || unanswered > ceiling)
+    fail(test + ": " + std::to_string(unanswered) + " descriptors without a verdict, counts give " +
+         std::to_string(counted) + " to " + std::to_string(ceiling));
+
+  uint32_t taken = after.taken_in_reset - before.taken_in_reset;
+  if (taken) fail(test + ": " + std::to_string(taken) + " transfers accepted by a port whose domain was in reset");
 }
