@@ -19,9 +19,9 @@ counted at its slower bound.
    * - Stage
      - Cycles
      - ns
-   * - pins to the word register, IDDRX2F gearing
-     - 2 rx_clk
-     - 17
+   * - pins to the word register, IDDRX2F gearing and bit alignment
+     - 3 rx_clk
+     - 25
    * - last word to the published RX FIFO write pointer (frame, descramble,
        CRC)
      - 9 rx_clk
@@ -52,7 +52,7 @@ counted at its slower bound.
      - 54
    * - fixed total
      -
-     - 817
+     - 825
 
 The plan estimated 720 ns. The difference is mostly the SRAM read latency of 6
 core cycles, which the X1 cells and the part's pipeline set, and the front
@@ -61,7 +61,7 @@ end's ten hash rounds, one per cycle.
 Queueing and admission
 ----------------------
 
-That leaves 1,183 ns for queueing. We keep a margin for what the admission
+That leaves 1,175 ns for queueing. We keep a margin for what the admission
 measure does not see:
 
 .. list-table::
@@ -80,7 +80,7 @@ measure does not see:
    * - margin total
      - 255
 
-The admission limit is therefore 928 ns, and we set QUEUE_LIMIT to 120 half
+The admission limit is therefore 920 ns, and we set QUEUE_LIMIT to 120 half
 core cycles (900 ns). A lookup is charged at its lone cost of 8 SRAM beats
 (60 ns), so a bank with an empty TX FIFO sheds from its 16th outstanding op.
 A verdict waiting in the TX FIFO is charged 37.5 ns, the time of one slot.

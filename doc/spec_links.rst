@@ -136,13 +136,47 @@ The NP's clock enters on the PCLK pair of bank 6 and drives ECLKSYNCB
 DELAYG with DEL_MODE "ECLK_CENTERED", which matches the data path to the edge
 clock tree, and an IDDRX2F. Q0 of the IDDRX2F is the first bit received, so
 lane l of the word gets W[39-l] from Q0, W[29-l] from Q1, W[19-l] from Q2 and
-W[9-l] from Q3. The 40-bit word is registered once in rx_clk.
+W[9-l] from Q3. The ECLKSYNCB STOP and CLKDIVF RST inputs, and the IDDRX2F
+RST, are driven from core_clk by the restart sequence below.
 
-Word alignment uses the ALIGNWD input of all ten IDDRX2F cells together. Our
-simulation model moves the word boundary one bit later per ALIGNWD pulse
-(four pulses come back to the start and skip one word). The ECLKSYNCB STOP and
-CLKDIVF RST inputs, and the IDDRX2F RST, are driven from core_clk by the
-restart sequence below.
+Bit alignment
+~~~~~~~~~~~~~
+
+The ALIGNWD inputs of the IDDRX2F cells are tied low, and the word boundary is
+chosen in the fabric (rx_align). The four IDDRX2F outputs of every lane are
+registered in rx_clk, together with the lane's word of the cycle before. Of
+the eight bits that a lane received in these two cycles, numbered 0 to 7 in
+wire order with the previous word first, bit time t of the aligned word takes
+bit 4 - k + t, where k is a 2-bit offset shared by all ten lanes. The aligned
+40-bit word is registered once more and goes to the search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset k
+     - Aligned lane word, wire order
+   * - 0
+     - current bits 0 to 3
+   * - 1
+     - previous bit 3, current bits 0 to 2
+   * - 2
+     - previous bits 2 and 3, current bits 0 and 1
+   * - 3
+     - previous bits 1 to 3, current bit 0
+
+The offset is cleared by the rx domain reset and steps by one on every slip
+pulse of the search, so every slip moves the boundary one bit earlier and the
+fourth slip returns to offset 0. A new offset is seen in the aligned word two
+cycles after its slip pulse, which the 4-cycle SETTLE state covers.
+
+We do not use ALIGNWD because its step is not stated for IDDRX2F. The
+"ECP5 and ECP5-5G High-Speed I/O Interface" technical note, section
+"BW_ALIGN", describes ALIGNWD of the 7:1 gearing cell as a rotation by two
+bits per pulse, so a one-bit step cannot be assumed for the x2 cell. With a
+two-bit step, two of the four bit phases would never be reached, and a link
+that came up at one of them would never lock. The fabric select reaches all
+four. It costs one rx_clk cycle of latency and 80 4-to-1
+multiplexers behind registers, off the frame judgement's paths.
 
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
@@ -157,12 +191,12 @@ whose bits 39:32 are 0xB2 or 0x4D.
      - Action
      - Leaves to
    * - SETTLE
-     - waits 4 cycles after reset or after an ALIGNWD pulse
+     - waits 4 cycles after reset or after a slip
      - HUNT
    * - HUNT
      - looks at 5 consecutive words, which covers every cycle phase
      - ACQUIRE on a header word, which becomes word 0 of a frame, otherwise
-       one ALIGNWD pulse and SETTLE
+       one slip and SETTLE
    * - ACQUIRE
      - the first frame only needs a good header (its descrambler history is
        wrong), then 8 frames in a row need a good header and a good CRC
@@ -172,7 +206,8 @@ whose bits 39:32 are 0xB2 or 0x4D.
      - HUNT after 4 bad frames in a row, counted as a lock loss
 
 A bad frame is one with a header other than 0xB2 or 0x4D, or with a bad CRC.
-The search covers the 4 bit phases and the 5 cycle phases in at most 36 cycles.
+Each offset takes 4 SETTLE and 5 HUNT cycles, so the search covers the 4 bit
+phases and the 5 cycle phases in at most 36 cycles.
 
 We drop lock after 4 bad frames because a single bit error on the wire can
 spoil two frames (the descrambler repeats an error 39 and 58 bits later, which
@@ -351,19 +386,21 @@ false header match in the search:
      - 32 core_clk + 3 rx_clk = 505 ns
    * - search, 3 slips
      - 36 rx_clk = 300 ns
-   * - first frame and 8 good frames, with check latency
-     - 51 rx_clk = 425 ns
+   * - first frame and 8 good frames, with alignment and check latency
+     - 52 rx_clk = 433 ns
    * - lock to rx_locked
      - 3 core_clk = 45 ns
    * - total
-     - about 1.6 us
+     - 1,595 ns
 
 A scrambled word matches a header with probability 2/256, and each false
 candidate costs at most two frames and the check latency (21 rx_clk, 175 ns)
 before the search goes on. If the receiver is not locked 7.68 us after the
-restart, the restart runs again, so even one failed attempt ends within about
-10 us. The specification's limit of 50 us leaves room for five attempts. The
-table and the core are not touched. A slip without clock loss costs 4 bad
+monitor enters RUN, the restart runs again. A failed attempt therefore costs
+the time-out and one restart sequence, 7,680 + 505 = 8,185 ns, and the worst
+case with n failed attempts is 1,595 + 8,185 n ns. The specification's limit
+of 50 us holds for up to five failed attempts (42.5 us), and a sixth would
+exceed it (50.7 us). The table and the core are not touched. A slip without clock loss costs 4 bad
 frames and the check latency (31 rx_clk) plus the search, about 1 us.
 
 Status and events
@@ -421,8 +458,9 @@ Latency
 
 From the register that takes the last word of a frame to the published write
 pointer the receiver takes 9 rx_clk cycles (75 ns). The pointer then needs 2 to 3
-core cycles to cross, and the read 2 more before desc_valid, about 75 ns. The
-IDDRX2F adds about one rx_clk cycle before the word register.
+core cycles to cross, and the read 2 more before desc_valid, about 75 ns.
+Ahead of the word register, the IDDRX2F adds about one rx_clk cycle and the
+bit alignment's capture register one more.
 
 
 Verdict link transmitter
@@ -562,8 +600,8 @@ scrambler. A lock rule like the receiver's (8 good frames, 4 bad to drop) is
 recommended, with the CRC-8 as the check. The verdict clock stops during a tx
 restart sequence.
 
-Our IDDRX2F model takes four samples per rx_clk cycle, and ALIGNWD moves the
-boundary by one bit. A testbench may start the NP at any bit phase. A bit slip
+Our IDDRX2F model takes four samples per rx_clk cycle with a fixed word
+boundary, and it stops the simulation if ALIGNWD is ever asserted. A testbench may start the NP at any bit phase. A bit slip
 can be made by repeating one bit time on every lane, and a clock loss by
 holding rx_clk_pin for longer than the loss time.
 
@@ -571,8 +609,4 @@ holding rx_clk_pin for longer than the loss time.
 Open points
 -----------
 
-- The ALIGNWD behaviour of IDDRX2F (one bit per pulse) is taken from our model
-  and not confirmed from a stored copy of the technical note. If the cell moves
-  two bits per pulse, only two of the four bit phases are reachable, and the
-  fallback is a 4-to-1 bit select in the fabric (about 80 LUTs).
 - All figures marked A in the timing budget.

@@ -50,8 +50,10 @@ module rx_link
 
   // LANES
   logic [3:0]  lane_bits [RX_LANES];
-  logic [39:0] word_wire, word;
+  logic [39:0] word;
 
+  // ALIGNWD is tied off. Its step on the device is not confirmed for IDDRX2F,
+  // so the word boundary is found by the bit select in rx_align instead.
   for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
     logic delayed;
 
@@ -65,21 +67,13 @@ module rx_link
       .SCLK    (rx_clk),
       .ECLK    (rx_eclk),
       .RST     (divider_reset),
-      .ALIGNWD (align_slip),
+      .ALIGNWD (1'b0),
       .Q0      (lane_bits[lane][0]),
       .Q1      (lane_bits[lane][1]),
       .Q2      (lane_bits[lane][2]),
       .Q3      (lane_bits[lane][3])
     );
-
-    // Q0 is the first bit on the wire
-    for (genvar t = 0; t < 4; t++) begin : g_bit
-      assign word_wire[39 - (10*t + lane)] = lane_bits[lane][t];
-    end
   end
-
-  always_ff @(posedge rx_clk)
-    word <= word_wire;
 
   // RESETS
   logic core_por, rx_por, rx_rst, rx_reset_seen, hold, hold_watch;
@@ -109,6 +103,14 @@ module rx_link
   logic        locked_rx, locked_core;
   logic [5:0]  count_gray_rx [5];
   logic [5:0]  count_gray_core [5];
+
+  rx_align aligner (
+    .clk       (rx_clk),
+    .rst       (rx_rst),
+    .lane_bits (lane_bits),
+    .slip      (align_slip),
+    .word      (word)
+  );
 
   rx_frame framer (
     .clk               (rx_clk),

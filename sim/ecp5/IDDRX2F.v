@@ -13,35 +13,28 @@ module IDDRX2F #(
   output Q3
 );
 
-  reg [6:0] history;               // bit 0 is the newest sample
-  reg [1:0] offset;
-  reg       align_last;
+  reg [3:0] history;               // bit 0 is the newest sample
   reg [3:0] word;
 
   initial begin
-    history = 7'd0;
-    offset = 2'd0;
-    align_last = 1'b0;
+    history = 4'd0;
     word = 4'd0;
   end
 
   always @(posedge ECLK or negedge ECLK)
-    history <= {history[5:0], D};
+    history <= {history[2:0], D};
 
-  // Each ALIGNWD pulse moves the word boundary one bit later. After four pulses
-  // the boundary is back where it started and one word has been skipped.
   always @(posedge SCLK or posedge RST)
-    if (RST) begin
-      offset <= 2'd0;
-      align_last <= 1'b0;
+    if (RST)
       word <= 4'd0;
-    end else begin
-      align_last <= ALIGNWD;
-      if (ALIGNWD && !align_last)
-        offset <= offset + 2'd1;
-      word <= {history[{1'b0, offset}], history[{1'b0, offset} + 3'd1],
-               history[{1'b0, offset} + 3'd2], history[{1'b0, offset} + 3'd3]};
-    end
+    else
+      word <= {history[0], history[1], history[2], history[3]};
+
+  // The word boundary never moves. ALIGNWD is not modelled, because its step
+  // on the device is not confirmed, so a design that pulses it fails here.
+  always @(posedge SCLK)
+    if (ALIGNWD)
+      $error("IDDRX2F: ALIGNWD is not modelled");
 
   // Q0 is the first bit received
   assign Q0 = word[0];
