@@ -271,6 +271,15 @@ clock returns, because its verdict could then no longer meet the 2 us bound.
 Pointers count descriptors and are 9 bits wide (8 address bits
 and a wrap bit), crossing as gray codes through two flops.
 
+The room flag used by the judgement is registered a cycle ahead, off the
+accept path. This is exact because descriptors are judged at most once a frame
+of 5 cycles and the write pointer steps 2 cycles after an accept, so the
+pointer has been still for at least 3 cycles at every judgement. The flag can
+only lag a read, which makes it show the FIFO full for one cycle too long. A
+testbench assertion in rx_frame checks both rules at every judgement of a data
+frame in LOCK, and the rx_fifo_full test fills the FIFO so that judgements
+meet a full FIFO.
+
 The core side reads a descriptor in two core_clk cycles. The RAM output
 register holds the second word while the descriptor is presented, so a new read
 starts only when nothing is presented or the presented descriptor is taken in

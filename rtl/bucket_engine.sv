@@ -403,7 +403,12 @@ module bucket_engine
     if (rst)
       write_room <= 1'b1;
     else
+`ifdef BREAK_ENGINE_WRITE_ROOM
+      // Planted break: room kept for two AGE ops instead of three.
+      write_room <= write_count <= 6'(WRITE_DEPTH - 8);
+`else
       write_room <= write_count <= 6'(WRITE_DEPTH - 12);
+`endif
   end
 
   always_ff @(posedge clk) begin
@@ -477,7 +482,12 @@ module bucket_engine
   always_ff @(posedge clk) begin
     if (next_load) begin
       d2_bucket_in <= next_forward ? decide_result : next_snapshot;
+`ifdef BREAK_ENGINE_MATCH
+      // Planted break: a forwarded op keeps the hits found against its stale copy.
+      d2_hit       <= next_snapshot_hit;
+`else
       d2_hit       <= next_forward ? forward_hit : next_snapshot_hit;
+`endif
       d2_recent    <= next_forward ? forward_recent : next_snapshot_recent;
       for (int w = 0; w < WAYS; w++) begin
         if (!next_forward) begin
@@ -493,6 +503,26 @@ module bucket_engine
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // EARLY MATCH CHECK
+  // The way hits, recent handshakes and decay shifts are found a cycle before
+  // the decision, partly against the op before. At the decision they must
+  // equal the same tests made directly on the bucket.
+  always_ff @(posedge clk)
+    if (!rst && d2_fire)
+      for (int w = 0; w < WAYS; w++) begin
+        assert (d2_hit[w] == (d2_bucket_in[w].valid && d2_bucket_in[w].fingerprint == d2_fingerprint))
+          else $error("bucket_engine: early hit of way %0d differs at tag %0d", w, d2_tag);
+        assert (d2_recent[w] == (d2_bucket_in[w].hs_valid
+                                 && 10'(d2_now - d2_bucket_in[w].hs_time) < 10'(RECENT_TICKS)))
+          else $error("bucket_engine: early recent flag of way %0d differs at tag %0d", w, d2_tag);
+        assert (!d2_bucket_in[w].valid
+                || (d2_shift[w] == 4'(d2_now[9:3] - d2_bucket_in[w].stamp[9:3])
+                    && d2_flush[w] == flush_of(d2_now[9:3] - d2_bucket_in[w].stamp[9:3])))
+          else $error("bucket_engine: early decay of way %0d differs at tag %0d", w, d2_tag);
+      end
+`endif
 
   engine_decide decide (
     .bucket          (decide_bucket),

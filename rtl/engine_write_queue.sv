@@ -90,4 +90,15 @@ module engine_write_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // OVERFLOW CHECK
+  // The engine's room flag is a cycle old and two more decisions are in
+  // flight, so this is where a short threshold would show.
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (count + 6'(push_count) - 6'(pop_count) <= 6'(4 * BANK_DEPTH) && 6'(pop_count) <= count)
+        else $error("engine_write_queue: %0d beats queued with %0d pushed, %0d slots", count, push_count,
+                    4 * BANK_DEPTH);
+`endif
+
 endmodule

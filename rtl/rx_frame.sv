@@ -258,6 +258,28 @@ module rx_frame
   always_ff @(posedge clk)
     room <= (write_pointer - read_pointer) != 9'd256;
 
+`ifndef SYNTHESIS
+  // ROOM FLAG CHECK
+  // The flag may still show the FIFO full in the cycle after the reader frees
+  // an entry. Any other difference from the direct test is an error.
+  logic [8:0] write_pointer_last, read_pointer_last;
+  logic       room_direct;
+
+  assign room_direct = (write_pointer - read_pointer) != 9'd256;
+
+  always_ff @(posedge clk) begin
+    write_pointer_last <= write_pointer;
+    read_pointer_last <= read_pointer;
+    if (judge && state == LOCK && judge_class == CLASS_DATA && judge_crc_ok) begin
+      assert (write_pointer == write_pointer_last)
+        else $error("rx_frame: room flag used one cycle after a write pointer step");
+      assert (room == room_direct || (!room && read_pointer != read_pointer_last))
+        else $error("rx_frame: room flag %0d against %0d descriptors in the RX FIFO", room,
+                    write_pointer - read_pointer);
+    end
+  end
+`endif
+
   assign frame_good = judge_class != CLASS_BAD && judge_crc_ok;
   assign current = judge_valid && judge_epoch == epoch;
   assign judge = current && (state == ACQUIRE || state == LOCK);
@@ -324,8 +346,18 @@ module rx_frame
   logic [2:0] pending_discards, new_discards;
   logic       count_discard;
   logic [4:0] increment;
+  logic       pointer_step;
   logic [5:0] count [5];
   logic [5:0] count_gray [5];
+
+`ifdef BREAK_RX_ROOM_SPACING
+  // Planted break: the pointer steps three cycles late, inside the room flag's spacing.
+  logic [2:0] step_delay;
+  always_ff @(posedge clk) step_delay <= {step_delay[1:0], second_word};
+  assign pointer_step = step_delay[2];
+`else
+  assign pointer_step = second_word;
+`endif
 
   assign new_discards = 3'(discard) + (reset_seen ? 3'(in_flight) : 3'd0) + 3'(second_lost);
   assign count_discard = pending_discards != 3'd0 || new_discards != 3'd0;
@@ -345,7 +377,7 @@ module rx_frame
     end else begin
       second_pending <= accept;
 
-      if (second_word) begin
+      if (pointer_step) begin
         write_pointer <= write_pointer + 9'd1;
         write_gray <= (write_pointer + 9'd1) ^ ((write_pointer + 9'd1) >> 1);
       end

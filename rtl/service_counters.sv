@@ -84,9 +84,33 @@ module service_counters (
   // three results still in flight are compared one cycle ahead and the newest match is taken.
   always_ff @(posedge clk) begin
     match[0] <= read_slot.valid && sum_slot.valid && read_slot.service == sum_slot.service;
+`ifdef BREAK_COUNTER_MATCH
+    // Planted break: the second result is compared one stage late.
+    match[1] <= read_slot.valid && late_valid     && read_slot.service == late_service;
+`else
     match[1] <= read_slot.valid && write_valid    && read_slot.service == write_service;
+`endif
     match[2] <= read_slot.valid && late_valid     && read_slot.service == late_service;
   end
+
+`ifndef SYNTHESIS
+  // EARLY MATCH CHECK
+  // The matches hold only because every stage advances each cycle. At the
+  // sum stage they must equal a direct comparison with the three results
+  // still in flight.
+  logic        last_valid;
+  logic [12:0] last_service;
+
+  always_ff @(posedge clk) begin
+    last_valid <= !rst && late_valid;
+    last_service <= late_service;
+    if (!rst && sum_slot.valid)
+      assert (match == {last_valid && last_service == sum_slot.service,
+                        late_valid && late_service == sum_slot.service,
+                        write_valid && write_service == sum_slot.service})
+        else $error("service_counters: early match %b differs for service %0d", match, sum_slot.service);
+  end
+`endif
 
   always_comb begin
     if (match[0])      base_word = write_word;

@@ -17,14 +17,14 @@ TB_FULL = $(TB_BUILD)/full/Vtb_top
 
 include tests/model/model_test.mk
 
-.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-long tb-smoke-delayed tb-coverage
+.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-long tb-smoke-delayed tb-coverage spacing-breaks
 
 # The cell and part models run without their pin delays in the CI and long
 # binaries. The delayed binary keeps them and runs outside CI.
 define tb_binary
 $(TB_BUILD)/$(1)/Vtb_top: $(TB_DEPS)
 	verilator --cc --exe --build --timing -j $(TB_JOBS) --top-module tb_top \
-	  -Wno-fatal -Wno-lint -Wno-style --x-assign fast --x-initial fast \
+	  -Wno-fatal -Wno-lint -Wno-style --x-assign fast --x-initial fast --assert \
 	  --timescale 1ns/1ps $(3) -GCLEAR_PAIRS=$(2) \
 	  -MAKEFLAGS "OPT_FAST=-O2" \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath model)" -LDFLAGS "$(TB_MODEL_LIB)" \
@@ -36,6 +36,8 @@ $(eval $(call tb_binary,short,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY))
 $(eval $(call tb_binary,full,1048576,+define+SIM_ZERO_DELAY))
 $(eval $(call tb_binary,delayed,$(TB_SHORT_CLEAR),))
 $(eval $(call tb_binary,coverage,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY --coverage-line))
+$(eval $(call tb_binary,break_rx_room,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_RX_ROOM_SPACING))
+$(eval $(call tb_binary,break_counter_match,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_COUNTER_MATCH))
 
 tb-build: $(TB_SHORT)
 
@@ -61,3 +63,12 @@ tb-coverage: $(TB_BUILD)/coverage/Vtb_top
 	rm -rf $(TB_BUILD)/coverage/annotated
 	verilator_coverage --annotate $(TB_BUILD)/coverage/annotated --annotate-all --annotate-min 1 $(TB_BUILD)/coverage/coverage.dat
 	python3 scripts/coverage_summary.py --minimum 90 $(TB_BUILD)/coverage/annotated rtl
+
+# Planted spacing breaks, outside CI. Each binary carries one break and must
+# fail its test on the assertion that guards the value.
+spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_match/Vtb_top
+	! $(TB_BUILD)/break_rx_room/Vtb_top +test=rx_fifo_full > $(TB_BUILD)/break_rx_room/run.log 2>&1
+	grep "rx_frame: room flag" $(TB_BUILD)/break_rx_room/run.log
+	! $(TB_BUILD)/break_counter_match/Vtb_top +test=counters > $(TB_BUILD)/break_counter_match/run.log 2>&1
+	grep "service_counters: early match" $(TB_BUILD)/break_counter_match/run.log
+	$(MAKE) engine-spacing-breaks

@@ -18,6 +18,7 @@ module tb_top
 
   input  logic                reset_on_swap,     // core reset in the cycle of a swap request
   input  logic                pll_b_unlock,      // PLL B lock loss with its clock running
+  input  logic                desc_stall,        // front end takes no descriptor
 
   output logic                core_clk_tap,
   output logic                clearing_tap,
@@ -195,5 +196,10 @@ module tb_top
   always @(pll_b_unlock)
     if (pll_b_unlock) force dut.pll_b_locked = 1'b0;
     else              release dut.pll_b_locked;
+
+  // The front end stops taking descriptors, so the RX FIFO fills.
+  always @(desc_stall)
+    if (desc_stall) force dut.desc_ready = 1'b0;
+    else            release dut.desc_ready;
 
 endmodule

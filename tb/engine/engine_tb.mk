@@ -18,7 +18,7 @@ ENGINE_TB_CPP = tb/engine/engine_tb.cpp tb/engine/engine_bench.cpp
 ENGINE_TB_DEPS = $(ENGINE_TB_RTL) $(ENGINE_TB_SIM) $(ENGINE_TB_SV) $(ENGINE_TB_CPP) \
   tb/engine/engine_bench.h $(ENGINE_TB_MODEL_LIB)
 
-.PHONY: engine-tb-build engine-tb engine-tb-long engine-tb-memory
+.PHONY: engine-tb-build engine-tb engine-tb-long engine-tb-memory engine-spacing-breaks
 
 $(ENGINE_TB_MODEL_LIB): $(wildcard model/*.cpp) model/ddos_model.h model/Makefile
 	$(MAKE) -C model lib BUILD=$(ENGINE_TB_MODEL_DIR)
@@ -27,7 +27,7 @@ $(ENGINE_TB_MODEL_LIB): $(wildcard model/*.cpp) model/ddos_model.h model/Makefil
 define engine_tb_binary
 $(ENGINE_TB_BUILD)/$(1)/Vengine_tb_top: $(ENGINE_TB_DEPS)
 	verilator --cc --exe --build --timing -j $(ENGINE_TB_JOBS) --top-module engine_tb_top \
-	  -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique --assert \
 	  -GCLEAR_PAIRS=$(2) $(3) \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath model) -I$(abspath tb/engine)" \
 	  -LDFLAGS "$(ENGINE_TB_MODEL_LIB)" \
@@ -38,6 +38,8 @@ endef
 $(eval $(call engine_tb_binary,short,$(ENGINE_TB_SHORT_CLEAR),))
 $(eval $(call engine_tb_binary,full,1048576,))
 $(eval $(call engine_tb_binary,memory,$(ENGINE_TB_SHORT_CLEAR),+define+ENGINE_TB_BEHAVIORAL))
+$(eval $(call engine_tb_binary,break_match,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_MATCH))
+$(eval $(call engine_tb_binary,break_write_room,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_WRITE_ROOM))
 
 engine-tb-build: $(ENGINE_TB_BUILD)/short/Vengine_tb_top $(ENGINE_TB_BUILD)/memory/Vengine_tb_top
 
@@ -49,3 +51,12 @@ engine-tb-memory: $(ENGINE_TB_BUILD)/memory/Vengine_tb_top
 
 engine-tb-long: $(ENGINE_TB_BUILD)/full/Vengine_tb_top
 	$(ENGINE_TB_BUILD)/full/Vengine_tb_top +set=long +seed=$(ENGINE_TB_SEED) +cases=tests/cases
+
+# Planted spacing breaks, outside CI, run by spacing-breaks.
+engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB_BUILD)/break_write_room/Vengine_tb_top
+	! $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
+	  > $(ENGINE_TB_BUILD)/break_match/run.log 2>&1
+	grep "bucket_engine: early hit" $(ENGINE_TB_BUILD)/break_match/run.log
+	! $(ENGINE_TB_BUILD)/break_write_room/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
+	  > $(ENGINE_TB_BUILD)/break_write_room/run.log 2>&1
+	grep "engine_write_queue: " $(ENGINE_TB_BUILD)/break_write_room/run.log
