@@ -404,8 +404,8 @@ module bucket_engine
       write_room <= 1'b1;
     else
 `ifdef BREAK_ENGINE_WRITE_ROOM
-      // Planted break: room kept for two AGE ops instead of three.
-      write_room <= write_count <= 6'(WRITE_DEPTH - 8);
+      // Planted break: room kept for one AGE op instead of three.
+      write_room <= write_count <= 6'(WRITE_DEPTH - 4);
 `else
       write_room <= write_count <= 6'(WRITE_DEPTH - 12);
 `endif

@@ -131,3 +131,23 @@ On seed 1 the worst core_clk path now starts at the RX FIFO's EBR output (4.26 n
 ![placement](pnr_g8_s1_run4.png)
 
 Hold was not checked, because nextpnr gives no hold figure for this device.
+
+## Run 5
+
+Run 5 checks the receiver's fabric bit alignment, which adds a capture register, a previous-word register and a 4-to-1 select per bit ahead of the word register in rx_clk. Commit 133fade was synthesized with `make synth` and placed and routed on seed 1 only, with the options of `make pnr` (nextpnr started by hand on that netlist). Seeds 2 to 4 were not run.
+
+```
+Info: Max frequency for clock            '$glbnet$receiver.rx_clk': 135.81 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock                   '$glbnet$core_clk': 77.74 MHz (PASS at 66.67 MHz)
+```
+
+| Clock | Run 4, seed 1 | Run 5, seed 1 |
+|---|---|---|
+| core_clk | 77.29 MHz | 77.74 MHz |
+| rx_clk | 131.08 MHz | 135.81 MHz |
+| tx_clk | 156.86 MHz | 129.95 MHz |
+| spi_sclk | 121.83 MHz | 97.62 MHz |
+
+Synthesis gives 20,382 LUT4 and 13,921 flip-flops, against 20,200 and 13,849 for commit e234479 before the change.
+
+The worst rx_clk path is 7.36 ns, from `receiver.framer.epoch` through the frame judgement to a discard count flop. The critical path reports name no cell of `receiver.aligner`, whose select sits between two registers. tx_clk lost 27 MHz on this seed without any change to the transmitter, which we take as placement spread, and it still has 0.64 ns of slack. All 12 clock pairs are within their crossing bounds. Hold was not checked.
