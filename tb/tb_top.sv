@@ -25,6 +25,7 @@ module tb_top
   input  logic [1:0]          hold_release_cycle,// cycle after the reset that first sees the real value
   input  logic                verdict_on_release,// one verdict offered to the TX FIFO after a core reset
   input  logic [60:0]         release_verdict,   // verdict_t of that verdict
+  input  logic                desc_stall,        // front end takes no descriptor
 
   output logic                core_clk_tap,
   output logic                clearing_tap,
@@ -262,9 +263,10 @@ module tb_top
       default: if (!core_reset_pulse) pulse_step = 2'd0;
     endcase
 
-  always @(hold_rx_read)
-    if (hold_rx_read) force dut.desc_ready = 1'b0;
-    else              release dut.desc_ready;
+  // The front end stops taking descriptors, so the RX FIFO fills.
+  always @(hold_rx_read or desc_stall)
+    if (hold_rx_read || desc_stall) force dut.desc_ready = 1'b0;
+    else                            release dut.desc_ready;
 
   always @(hold_tx_read)
     if (hold_tx_read) force dut.transmitter.framer.fetch = 1'b0;
