@@ -64,7 +64,9 @@ module bucket_engine
   endfunction
 
   function automatic verdict_code_t action_code(input logic [1:0] action);
-    return (action == 2'd3) ? VERDICT_DROP : verdict_code_t'(action);
+    if (action == 2'd3)
+      return VERDICT_DROP;
+    return verdict_code_t'(action);
   endfunction
 
   clear_state_t clear_state;
@@ -305,6 +307,7 @@ module bucket_engine
   logic [WAYS-1:0] next_snapshot_hit;
   logic [WAYS-1:0] next_snapshot_recent;
   logic [WAYS-1:0][6:0] next_snapshot_epochs;
+  logic [WAYS-1:0] copy_modified;
   verdict_code_t   next_insert_code;
   reason_t         next_insert_reason;
 
@@ -313,6 +316,7 @@ module bucket_engine
   assign next_ready = decision_head_valid && data_valid[copy_entry];
   assign next_load = next_ready && (!d2_valid || d2_fire);
   assign next_forward = d2_fire && (d2_entry == copy_entry);
+  assign copy_modified = modified[copy_entry];
   assign decision_pop = next_load;
 
   // The copy is written one cycle after the decision, so the result register
@@ -321,7 +325,7 @@ module bucket_engine
     always_comb begin
       if (d3_valid && d3_entry == copy_entry)
         next_snapshot[w] = last_bucket[w];
-      else if (modified[copy_entry][w])
+      else if (copy_modified[w])
         next_snapshot[w] = {decided_word[w], 2'b00};
       else
         next_snapshot[w] = {returned_word[w], 2'b00};
@@ -481,13 +485,13 @@ module bucket_engine
       d2_recent    <= next_forward ? forward_recent : next_snapshot_recent;
       for (int w = 0; w < WAYS; w++) begin
         if (!next_forward) begin
-          d2_shift[w] <= next_snapshot_epochs[w][3:0];
+          d2_shift[w] <= 4'(next_snapshot_epochs[w]);
           d2_flush[w] <= flush_of(next_snapshot_epochs[w]);
         end else if (forward_written[w]) begin
           d2_shift[w] <= fresh_epochs[3:0];
           d2_flush[w] <= fresh_flush;
         end else begin
-          d2_shift[w] <= carried_epochs[w][3:0];
+          d2_shift[w] <= 4'(carried_epochs[w]);
           d2_flush[w] <= carried_flush[w];
         end
       end
@@ -614,8 +618,8 @@ module bucket_engine
     case (d3_kind)
       OP_SYN:
         if (d3_missed) begin
-          d3_verdict.code = d3_victim_found ? d3_insert_code : d3_untracked_code;
-          d3_verdict.reason = d3_victim_found ? d3_insert_reason : REASON_UNTRACKED;
+          d3_verdict.code = verdict_code_t'(d3_victim_found ? d3_insert_code : d3_untracked_code);
+          d3_verdict.reason = reason_t'(d3_victim_found ? d3_insert_reason : REASON_UNTRACKED);
         end else if (d3_over_rate) begin
           d3_verdict.code = d3_rate_code;
           d3_verdict.reason = REASON_RATE;
