@@ -18,6 +18,7 @@ ci: lint pins check-selftest model-test engine-tb tb-ci synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk
+include tb/four_state/four_state.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS, outside CI
 statistic:

@@ -1,0 +1,113 @@
+// Both SRAM banks with pin delays, checked in a four-state simulator.
+`timescale 1ns / 1ps
+
+module sram_bench;
+
+  localparam realtime CORE_PERIOD = 15.0;
+  localparam realtime MEM_PHASE   = 3.047;    // mem_clk lag, as MEM_CLK_PHASE_STEPS = 13
+
+  // PLUSARGS
+  int    commands = 4000;
+  string fault = "none";
+  logic  plant_undriven = 1'b0;
+  logic  plant_turnaround = 1'b0;
+
+  initial begin
+    void'($value$plusargs("commands=%d", commands));
+    void'($value$plusargs("fault=%s", fault));
+    plant_undriven = fault == "undriven";
+    plant_turnaround = fault == "turnaround";
+    if (fault != "none" && !plant_undriven && !plant_turnaround)
+      $fatal(1, "unknown fault %s", fault);
+  end
+
+  // CLOCKS AND RESET
+  // mem_clk starts only after a few core_clk edges. The pin pipeline has no
+  // reset, and until core_clk has loaded a deselect the control pins show
+  // the X of the unloaded issue register (the cleared ODDRX1F state on the
+  // board), which the parts would flag.
+  logic core_clk = 1'b0;
+  logic mem_clk = 1'b0;
+  logic rst = 1'b1;
+  logic run = 1'b0;
+
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+
+  initial begin
+    repeat (4) @(posedge core_clk);
+    #(MEM_PHASE);
+    forever begin
+      mem_clk = 1'b1;
+      #(CORE_PERIOD / 4);
+      mem_clk = 1'b0;
+      #(CORE_PERIOD / 4);
+    end
+  end
+
+  initial begin
+    repeat (8) @(posedge core_clk);
+    rst <= 1'b0;
+    repeat (2) @(posedge core_clk);
+    run <= 1'b1;
+  end
+
+  // BANKS
+  logic [1:0] done;
+  logic [1:0] part_error;
+  int         mismatches [2];
+  int         reads_checked [2];
+  int         writes_issued [2];
+
+  sram_bench_bank #(.SEED(11)) bank0 (
+    .clk              (core_clk),
+    .mem_clk          (mem_clk),
+    .rst              (rst),
+    .run              (run),
+    .commands         (commands),
+    .plant_undriven   (plant_undriven),
+    .plant_turnaround (plant_turnaround),
+    .done             (done[0]),
+    .part_error       (part_error[0]),
+    .mismatches       (mismatches[0]),
+    .reads_checked    (reads_checked[0]),
+    .writes_issued    (writes_issued[0])
+  );
+
+  sram_bench_bank #(.SEED(23)) bank1 (
+    .clk              (core_clk),
+    .mem_clk          (mem_clk),
+    .rst              (rst),
+    .run              (run),
+    .commands         (commands),
+    .plant_undriven   (1'b0),
+    .plant_turnaround (1'b0),
+    .done             (done[1]),
+    .part_error       (part_error[1]),
+    .mismatches       (mismatches[1]),
+    .reads_checked    (reads_checked[1]),
+    .writes_issued    (writes_issued[1])
+  );
+
+  // VERDICT
+  initial begin
+    fork
+      wait (&done);
+      begin
+        #(CORE_PERIOD * (3 * commands + 1000));
+        $fatal(1, "sram_bench: timed out, done %b", done);
+      end
+    join_any
+    disable fork;
+
+    for (int bank = 0; bank < 2; bank++)
+      $display("sram_bench: bank %0d, %0d read pairs checked, %0d writes, %0d mismatches, part flag %b",
+               bank, reads_checked[bank], writes_issued[bank], mismatches[bank], part_error[bank]);
+    if (|part_error || mismatches[0] != 0 || mismatches[1] != 0)
+      $fatal(1, "sram_bench: FAIL with fault %s", fault);
+    if (reads_checked[0] == 0 || reads_checked[1] == 0)
+      $fatal(1, "sram_bench: FAIL, no read was checked");
+    $display("sram_bench: PASS with fault %s", fault);
+    $finish;
+  end
+
+endmodule
