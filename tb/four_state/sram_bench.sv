@@ -44,11 +44,26 @@ module sram_bench;
     end
   end
 
+  // The mid-traffic reset rises half a cycle after bank 0 takes a write pair,
+  // so the pair's data beats go out under reset, and lasts eight cycles. It
+  // stays clear of the edge that takes a command.
+  int unsigned reset_cycle = 0;
+
   initial begin
     repeat (8) @(posedge core_clk);
     rst <= 1'b0;
     repeat (2) @(posedge core_clk);
     run <= 1'b1;
+
+    wait (bank0.issued >= commands / 2);
+    do
+      @(posedge core_clk);
+    while (!(bank0.cmd_valid && bank0.cmd_write && &bank0.cmd_beats));
+    @(negedge core_clk);
+    rst = 1'b1;
+    reset_cycle = bank0.cycle;
+    repeat (8) @(posedge core_clk);
+    rst <= 1'b0;
   end
 
   // BANKS
@@ -99,6 +114,7 @@ module sram_bench;
     join_any
     disable fork;
 
+    $display("sram_bench: reset from cycle %0d for eight cycles", reset_cycle);
     for (int bank = 0; bank < 2; bank++)
       $display("sram_bench: bank %0d, %0d read pairs checked, %0d writes, %0d mismatches, part flag %b",
                bank, reads_checked[bank], writes_issued[bank], mismatches[bank], part_error[bank]);

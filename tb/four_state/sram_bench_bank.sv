@@ -120,7 +120,8 @@ module sram_bench_bank
 
   // COMMAND STREAM
   // Reads come in pairs of adjacent ways and writes in pairs or alone with
-  // the second beat deselected, a command in every cycle. A read due right
+  // the second beat deselected, a command in every cycle, also under reset,
+  // so the first cycle after a reset carries one. A read due right
   // after a write gives way to an idle cycle, as in the engine, unless the
   // turnaround fault is planted. Writes are more frequent than in lookups
   // (one beat to four read beats) to load the bus with direction changes.
@@ -203,7 +204,7 @@ module sram_bench_bank
     cmd_valid <= 1'b0;
     cmd_write <= 1'b0;
     cmd_beats <= 2'b00;
-    if (run && !rst && issued < commands && !turnaround) begin
+    if (run && issued < commands && !turnaround) begin
       if (choice < 11) begin
         base = random_address() & ~WORD_ADDRESS_BITS'(1);
         cmd_valid <= 1'b1;
@@ -222,12 +223,14 @@ module sram_bench_bank
   end
 
   // READ CHECK
-  // rd_valid is unknown until the first edge under reset, so the check
-  // starts once rst is low.
+  // A reset clears the read return pipeline, so reads still outstanding are
+  // dropped. rd_valid is unknown until the first edge under reset.
   always @(posedge clk) begin
     int slot;
     slot = expect_head % TRACK;
-    if (!rst && rd_valid !== 1'b0) begin
+    if (rst) begin
+      expect_head = expect_tail;
+    end else if (rd_valid !== 1'b0) begin
       if (expect_head == expect_tail) begin
         mismatches = mismatches + 1;
         $error("%m: rd_valid %b with no read outstanding at cycle %0d", rd_valid, cycle);
@@ -246,7 +249,7 @@ module sram_bench_bank
         expect_head = expect_head + 1;
         reads_checked <= reads_checked + 1;
       end
-    end else if (!rst && expect_head != expect_tail && cycle > expect_cycle[slot]) begin
+    end else if (expect_head != expect_tail && cycle > expect_cycle[slot]) begin
       mismatches = mismatches + 1;
       $error("%m: read due at cycle %0d never returned", expect_cycle[slot]);
       expect_head = expect_head + 1;
