@@ -395,8 +395,12 @@ They initialise as after configuration.
 The contention and undriven checks are exact only in a four-state simulator.
 Verilator resolves two enabled drivers as their OR and reads an undriven bus
 as zero, so there a contention is seen only where the other side drives a one
-against a zero, and an undriven write beat is not seen at all. The DR-2 test
-should therefore also run the controller with its parts in Icarus.
+against a zero, and an undriven write beat is not seen at all. Both
+controllers therefore also run with their parts in Icarus (``make
+sram-4state``), at pin delays, under back-to-back command pairs with one
+mid-traffic reset. Each read pair is compared with the data written, and the
+run fails on any part flag. ``make sram-4state-faults`` plants an undriven
+write pair and a read pair right after a write pair, and each must fail.
 
 Open points
 -----------
