@@ -6,6 +6,7 @@
 
 Bench* bench = nullptr;
 CoreWatch* core_watch = nullptr;
+AgeMonitor age_monitor;
 
 void fail(const std::string& message) { bench->score.error(message, bench->sim.now_ps()); }
 
@@ -40,6 +41,8 @@ extern "C" void tb_op_accepted(int bank, int kind, int bucket, int fingerprint, 
   if (op.kind != ddos::OP_AGE && op.bucket >= bench->bucket_limit)
     fail("bank op on bucket " + std::to_string(op.bucket) + ", outside the cleared part of the table");
   bench->score.op_accepted(static_cast<unsigned>(bank), op, bench->sim.now_ps());
+  if (op.kind == ddos::OP_AGE)
+    age_monitor.op(static_cast<unsigned>(bank), op.bucket, core_watch->cycles, core_watch->last_pause_cycle);
 }
 
 std::set<uint32_t> taken_tags;
@@ -217,4 +220,131 @@ void compare_table() {
     }
   }
   std::printf("table compare: %zu buckets, %d words differ\n", b.score.recent_buckets.size(), mismatches);
+}
+
+// Waits until both engines have been idle for 20 core cycles, so that the
+// data beats of their last writes are in the parts.
+bool wait_engines_idle(double timeout_ns) {
+  Bench& b = *bench;
+  uint64_t end = b.sim.now_ps() + static_cast<uint64_t>(timeout_ns * 1000);
+  while (b.sim.now_ps() < end) {
+    if (!wait_for([&] { return b.sim.top->engines_idle_tap; }, (end - b.sim.now_ps()) / 1000.0)) return false;
+    uint64_t start_cycle = core_watch->cycles;
+    if (wait_for([&] { return !b.sim.top->engines_idle_tap || core_watch->cycles >= start_cycle + 20; }, 1e3) &&
+        b.sim.top->engines_idle_tap)
+      return true;
+  }
+  return false;
+}
+
+// Every word of the cleared buckets of both banks must equal the model's.
+int compare_cleared_table(const std::string& label) {
+  Bench& b = *bench;
+  if (!wait_engines_idle(20e3)) {
+    fail(label + ": engines never idle for the table compare");
+    return -1;
+  }
+  int mismatches = 0;
+  for (unsigned bank = 0; bank < 2; bank++) {
+    for (uint32_t address = 0; address < b.bucket_limit * 4; address++) {
+      long long low;
+      int high;
+      tb_sram_peek(static_cast<int>(bank), static_cast<int>(address), &low, &high);
+      ddos::Word72 expected = b.score.table.word(bank, address);
+      if (static_cast<uint64_t>(low) == expected.low && static_cast<uint8_t>(high) == expected.high) continue;
+      if (++mismatches <= 5) {
+        char text[160];
+        std::snprintf(text, sizeof text, "%s: bank %u bucket %u way %u holds %02x%016llx, model %02x%016llx",
+                      label.c_str(), bank, address / 4, address % 4, static_cast<unsigned>(high) & 0xFF,
+                      static_cast<unsigned long long>(low), expected.high,
+                      static_cast<unsigned long long>(expected.low));
+        fail(text);
+      }
+    }
+  }
+  std::printf("%s: %u buckets per bank, %d words differ from the model\n", label.c_str(), b.bucket_limit,
+              mismatches);
+  return mismatches;
+}
+
+// AGE OP PERIOD
+void AgeMonitor::op(unsigned bank, uint32_t bucket, uint64_t cycle, uint64_t last_pause_cycle) {
+  Bank& record = banks[bank];
+  if (record.seen) {
+    uint64_t interval = cycle - record.last_cycle;
+    if (last_pause_cycle >= record.last_cycle) {
+      record.paused++;
+      record.paused_maximum = std::max(record.paused_maximum, interval);
+    } else {
+      record.intervals++;
+      record.minimum = std::min(record.minimum, interval);
+      record.maximum = std::max(record.maximum, interval);
+      record.total += interval;
+    }
+    if (bucket != ((record.last_bucket + 1) & (BANK_BUCKETS - 1))) record.out_of_order++;
+  }
+  record.seen = true;
+  record.last_cycle = cycle;
+  record.last_bucket = bucket;
+}
+
+void AgeMonitor::restart() {
+  for (Bank& record : banks) {
+    Bank kept;
+    kept.seen = record.seen;
+    kept.last_cycle = record.last_cycle;
+    kept.last_bucket = record.last_bucket;
+    record = kept;
+  }
+}
+
+double AgeMonitor::core_period_ns() const {
+  uint64_t cycles = core_watch->cycles;
+  if (cycles < 2) return 15.0;
+  return (bench->sim.now_ps() - core_watch->first_edge_ps) / 1e3 / static_cast<double>(cycles - 1);
+}
+
+std::string AgeMonitor::summary() const {
+  std::string text;
+  for (unsigned bank = 0; bank < 2; bank++) {
+    const Bank& record = banks[bank];
+    char line[320];
+    if (record.intervals == 0) {
+      std::snprintf(line, sizeof line, "bank %u: no AGE op interval measured\n", bank);
+    } else {
+      double mean = static_cast<double>(record.total) / record.intervals;
+      double sweep_s = BANK_BUCKETS * record.maximum * core_period_ns() * 1e-9;
+      std::snprintf(line, sizeof line,
+                    "bank %u: %llu intervals, min %llu, max %llu, mean %.2f core cycles, sweep at the max %.3f s "
+                    "(core_clk %.4f ns), %llu across a clear or reset (max %llu), %llu out of order\n",
+                    bank, (unsigned long long)record.intervals, (unsigned long long)record.minimum,
+                    (unsigned long long)record.maximum, mean, sweep_s, core_period_ns(),
+                    (unsigned long long)record.paused, (unsigned long long)record.paused_maximum,
+                    (unsigned long long)record.out_of_order);
+    }
+    text += line;
+  }
+  return text;
+}
+
+int AgeMonitor::check(const std::string& where, uint64_t minimum_intervals) const {
+  int errors = 0;
+  for (unsigned bank = 0; bank < 2; bank++) {
+    const Bank& record = banks[bank];
+    std::string prefix = where + ": bank " + std::to_string(bank) + " ";
+    if (record.intervals < minimum_intervals) {
+      fail(prefix + "measured " + std::to_string(record.intervals) + " AGE op intervals, fewer than " +
+           std::to_string(minimum_intervals));
+      errors++;
+    }
+    if (record.maximum > AGE_PERIOD_LIMIT) {
+      fail(prefix + "went " + std::to_string(record.maximum) + " core cycles without an AGE op");
+      errors++;
+    }
+    if (record.out_of_order) {
+      fail(prefix + "had " + std::to_string(record.out_of_order) + " AGE ops off the sweep order");
+      errors++;
+    }
+  }
+  return errors;
 }

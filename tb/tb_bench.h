@@ -112,6 +112,8 @@ class CoreWatch : public Agent {
     if (core_clk == last_core_clk_) return;
     last_core_clk_ = core_clk;
     if (!core_clk) return;
+    if (cycles++ == 0) first_edge_ps = now_ps;
+    if (top->clearing_tap || top->core_rst_tap) last_pause_cycle = cycles;
 
     if (top->clear_start_tap && !was_clear_start_) {
       bench_.score.table_clear_started();
@@ -138,6 +140,9 @@ class CoreWatch : public Agent {
     was_core_rst_ = core_rst;
   }
 
+  uint64_t cycles = 0;
+  uint64_t first_edge_ps = 0;
+  uint64_t last_pause_cycle = 0;    // last cycle with clearing or core_rst high
   int clears = 0;
   int core_resets = 0;
   bool swap_pending_at_reset = false;
@@ -182,6 +187,36 @@ class CoreWatch : public Agent {
 };
 
 extern CoreWatch* core_watch;
+
+// AGE OP PERIOD
+// Core cycles between the AGE ops of one bank. An interval that spans a clear
+// or a core reset is kept apart, because the sweep timer stops for both.
+constexpr uint64_t AGE_PERIOD_LIMIT = 254;
+constexpr uint32_t BANK_BUCKETS = 524288;
+
+struct AgeMonitor {
+  struct Bank {
+    bool seen = false;
+    uint64_t last_cycle = 0;
+    uint32_t last_bucket = 0;
+    uint64_t intervals = 0;
+    uint64_t minimum = UINT64_MAX;
+    uint64_t maximum = 0;
+    uint64_t total = 0;
+    uint64_t paused = 0;            // intervals across a clear or a core reset
+    uint64_t paused_maximum = 0;
+    uint64_t out_of_order = 0;      // AGE op not on the bucket after the previous one
+  };
+  std::array<Bank, 2> banks;
+
+  void op(unsigned bank, uint32_t bucket, uint64_t cycle, uint64_t last_pause_cycle);
+  void restart();                   // drops the figures, keeps the last op of each bank
+  double core_period_ns() const;
+  std::string summary() const;
+  int check(const std::string& where, uint64_t minimum_intervals) const;   // errors raised
+};
+
+extern AgeMonitor age_monitor;
 extern std::set<uint32_t> taken_tags;   // descriptors the front end took from the RX FIFO
 
 // STIMULUS
@@ -212,6 +247,8 @@ extern const std::map<uint16_t, ddos::Policy> POLICIES;
 
 void power_on();
 void compare_table();
+bool wait_engines_idle(double timeout_ns);
+int compare_cleared_table(const std::string& label);
 std::string plusarg(const std::string& name, const std::string& fallback);
 
 // TEST REGISTRY

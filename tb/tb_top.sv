@@ -28,6 +28,9 @@ module tb_top
   output logic                clear_start_tap,
   output logic                swap_pending_tap,
   output logic                active_copy_tap,
+  output logic                rx_clock_present_tap,
+  output logic [8:0]          rx_fifo_level_tap,   // core side, write pointer as synchronized
+  output logic                engines_idle_tap,
   output logic [31:0]         clear_pairs,
   output logic [1:0]          sram_error
 );
@@ -135,6 +138,9 @@ module tb_top
   assign clear_start_tap    = |dut.clear_start;
   assign swap_pending_tap   = dut.swap_pending;
   assign active_copy_tap    = dut.active_copy;
+  assign rx_clock_present_tap = dut.rx_clock_present;
+  assign rx_fifo_level_tap  = dut.receiver.output_side.write_pointer - dut.receiver.output_side.read_pointer;
+  assign engines_idle_tap   = &dut.engine_idle;
   assign clear_pairs        = CLEAR_PAIRS;
 
   import "DPI-C" function void tb_op_accepted(input int bank, input int kind, input int bucket,
