@@ -49,7 +49,7 @@ tb-ci: $(TB_SHORT)
 	python3 tb/run_shards.py --shards $(TB_SHARDS) --log-dir $(TB_BUILD)/ci -- $(TB_SHORT) +test=ci
 
 tb-long: $(TB_FULL)
-	$(TB_FULL) +test=long +count=100000
+	$(TB_FULL) +test=long +count=500000
 
 tb-smoke-delayed: $(TB_BUILD)/delayed/Vtb_top
 	$(TB_BUILD)/delayed/Vtb_top +test=smoke

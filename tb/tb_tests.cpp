@@ -511,20 +511,6 @@ static void test_counter_wrap() {
   if (value != expected) fail("pass counter reads " + std::to_string(value) + ", expected " + std::to_string(expected));
 }
 
-// LONG RUN
-static void test_long() {
-  uint64_t long_count = std::stoull(plusarg("count", "100000"));
-  Source flooder = sources_from(0xC6336401, 1)[0];
-  std::vector<Source> pool = sources_from(0x0A000000, 4096);
-  for (uint64_t i = 0; i < long_count; i++) {
-    uint64_t pick = bench->random() % 10;
-    const Source source = pick < 5 ? random_source() : pick < 8 ? pool[bench->random() % pool.size()] : flooder;
-    bench->sender.queue(descriptor(pick < 9 ? Kind::Syn : Kind::Complete, source, 1));
-    if (bench->sender.queued() > 1000) wait_for([] { return bench->sender.queued() < 500; }, 1e6);
-  }
-  drain(200e3);
-}
-
 // REGISTRATION
 static RegisterTest register_smoke("smoke", 100, test_smoke);
 static RegisterTest register_crc_stall("crc_stall", 110, test_crc_stall);
@@ -548,4 +534,3 @@ static RegisterTest register_header_flood("header_flood", 280, test_header_flood
 static RegisterTest register_stop_phases("stop_phases", 290, test_stop_phases);
 static RegisterTest register_error_storm("error_storm", 300, test_error_storm);
 static RegisterTest register_counter_wrap("counter_wrap", 310, test_counter_wrap);
-static RegisterTest register_long("long", 1000, test_long, false);

@@ -1,0 +1,91 @@
+#include <chrono>
+#include <cstdio>
+
+#include "tb_bench.h"
+
+// The full-rate run: one power-on with the full clear, then 20M descriptors/s
+// of a spoofed flood, a one-source flood and clients that complete their
+// handshakes, with the descriptor clock stopped for 20 us halfway.
+static void test_long() {
+  Bench& b = *bench;
+  auto wall_start = std::chrono::steady_clock::now();
+  uint64_t count = std::stoull(plusarg("count", "500000"));
+  uint64_t drop_at = count / 2;
+
+  // CLIENTS AND FLOODERS
+  struct Client {
+    Source source;
+    int step = 0;       // 0 SYN, 1 validated ACK, then SYNs
+  };
+  std::vector<Client> clients;
+  for (const Source& source : sources_from(0x0A000000, 4096)) clients.push_back({source, 0});
+  Source flooder = sources_from(0xC6336401, 1)[0];
+
+  uint32_t first_tag = b.next_tag;
+  uint64_t sent_before = b.score.descriptors_sent;
+  uint64_t verdicts_before = b.score.verdicts_received;
+  uint64_t shed_before = b.score.reason_counts[ddos::SHED];
+  uint64_t drop_before = b.score.code_counts[1 * 4 + ddos::DROP];
+  uint64_t completes = 0, spoofed = 0, flood = 0;
+  uint64_t stop_ps = 0, back_ps = 0, locked_ps = 0;
+  age_monitor.restart();
+
+  // TRAFFIC
+  for (uint64_t i = 0; i < count; i++) {
+    uint64_t pick = b.random() % 10;
+    if (pick < 5) {
+      b.sender.queue(descriptor(Kind::Syn, random_source(), 1));
+      spoofed++;
+    } else if (pick < 9) {
+      Client& client = clients[b.random() % clients.size()];
+      Kind kind = client.step == 1 ? Kind::Complete : Kind::Syn;
+      completes += kind == Kind::Complete;
+      client.step = std::min(client.step + 1, 2);
+      b.sender.queue(descriptor(kind, client.source, 1));
+    } else {
+      b.sender.queue(descriptor(Kind::Syn, flooder, 1));
+      flood++;
+    }
+    if (b.sender.queued() > 1000) wait_for([] { return bench->sender.queued() < 500; }, 1e6);
+
+    // clock drop with about 500 descriptors still queued
+    if (i == drop_at) {
+      stop_ps = b.sim.now_ps();
+      b.sender.stop_clock(stop_ps, 20000);
+      b.sim.run_for_ns(20000);
+      back_ps = b.sim.now_ps();
+      if (b.sim.top->rx_locked_tap) fail("rx_locked still high after a 20 us clock stop");
+      locked_ps = wait_rx_lock(RESYNC_LIMIT_NS);
+      if (!locked_ps) fail("no lock within 50 us of the clock's return");
+      b.score.mark_in_flight_lost(stop_ps - 1000000, (locked_ps ? locked_ps : back_ps) + 500000);
+    }
+  }
+  drain(200e3);
+
+  // FIGURES
+  uint64_t lost = 0;
+  for (uint32_t tag = first_tag; tag < b.next_tag; tag++) {
+    const SentDescriptor* record = b.score.record(tag);
+    if (record && record->crc_good && record->verdicts == 0 && record->may_be_lost) lost++;
+  }
+  age_monitor.check("long", count / 100);
+  int differ = compare_cleared_table("long, final table compare");
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+
+  std::printf("long: %llu descriptors (%llu spoofed, %llu from one source, %llu validated ACKs), %llu verdicts, "
+              "worst latency %.1f ns\n",
+              (unsigned long long)(b.score.descriptors_sent - sent_before), (unsigned long long)spoofed,
+              (unsigned long long)flood, (unsigned long long)completes,
+              (unsigned long long)(b.score.verdicts_received - verdicts_before),
+              b.score.test_max_latency_ps / 1e3);
+  std::printf("long: %llu SHED, %llu DROP verdicts, %llu without a verdict in the clock drop window, lock %.2f us "
+              "after the clock's return, %d table words differ, traffic %.2f ms simulated in %.0f s\n",
+              (unsigned long long)(b.score.reason_counts[ddos::SHED] - shed_before),
+              (unsigned long long)(b.score.code_counts[1 * 4 + ddos::DROP] - drop_before), (unsigned long long)lost,
+              locked_ps ? (locked_ps - back_ps) / 1e6 : -1.0, differ,
+              (b.sim.now_ps() - (b.score.record(first_tag) ? b.score.record(first_tag)->last_bit_ps : 0)) / 1e9,
+              wall);
+  std::printf("%s", age_monitor.summary().c_str());
+}
+
+static RegisterTest register_long("long", 490, test_long, false);
