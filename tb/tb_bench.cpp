@@ -46,10 +46,13 @@ extern "C" void tb_op_accepted(int bank, int kind, int bucket, int fingerprint, 
 }
 
 std::set<uint32_t> taken_tags;
+uint64_t double_takes = 0;
 
 extern "C" void tb_descriptor_taken(int tag, int crc_ok) {
-  if (!taken_tags.insert(static_cast<uint32_t>(tag)).second && crc_ok)
+  if (!taken_tags.insert(static_cast<uint32_t>(tag)).second && crc_ok) {
+    double_takes++;
     fail("descriptor with tag " + std::to_string(tag) + " taken twice from the RX FIFO");
+  }
 }
 
 // The CI binary clears only the low buckets of each bank, so every source

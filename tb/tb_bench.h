@@ -218,6 +218,7 @@ struct AgeMonitor {
 
 extern AgeMonitor age_monitor;
 extern std::set<uint32_t> taken_tags;   // descriptors the front end took from the RX FIFO
+extern uint64_t double_takes;
 
 // STIMULUS
 enum class Kind { Syn, Complete, Close, AckOnly, Other };

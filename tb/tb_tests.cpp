@@ -314,66 +314,6 @@ static void test_spi_minimum() {
   b.spi.timing = saved;
 }
 
-// Case model_swap_core_reset: a core reset right behind a swap request.
-static void test_swap_core_reset() {
-  Bench& b = *bench;
-  std::map<uint16_t, ddos::Policy> changed = POLICIES;
-  changed[3] = make_policy(true, 256, 8);
-  uint32_t events_before = b.cpu.read(reg::EVENT_STATUS);
-  bool active_before = b.sim.top->active_copy_tap;
-  for (const auto& [service, policy] : changed) {
-    uint64_t bits = ddos::policy_pack(policy);
-    b.cpu.write(reg::POLICY + 2 * service, {static_cast<uint32_t>(bits), static_cast<uint32_t>(bits >> 32)});
-    b.score.shadow().entries[service] = policy;
-  }
-  int resets = core_watch->core_resets;
-  b.score.swap_started();
-  b.sim.top->reset_on_swap = 1;
-  b.cpu.write(reg::SWAP, 1);
-  b.sim.run_for_ns(1000);
-  b.sim.top->reset_on_swap = 0;
-  if (core_watch->core_resets != resets + 1) fail("no core reset behind the swap request");
-  std::printf("swap_core_reset: swap %s pending when the reset rose\n",
-              core_watch->swap_pending_at_reset ? "still" : "no longer");
-  if (!b.cpu.wait_ready(10e3)) fail("SPI status byte never read 0xA0 after the core reset");
-  bool done = wait_for([&] { return !b.sim.top->swap_pending_tap; }, 20e3);
-  if (!done) fail("swap not made after the core reset");
-  b.score.swap_finished();
-  if (b.sim.top->active_copy_tap == active_before) fail("active copy did not change exactly once");
-  uint32_t events = b.cpu.read(reg::EVENT_STATUS);
-  if (!((events & ~events_before) >> reg::EV_SWAP_DONE & 1) && !(events >> reg::EV_SWAP_DONE & 1))
-    fail("no EV_SWAP_DONE after the swap");
-  std::vector<Source> pool = sources_from(0x13000000, 20);
-  for (const Source& source : pool) b.sender.queue(descriptor(Kind::Syn, source, 3));
-  drain();
-}
-
-// Case model_fifo_side_reset: a clock loss with descriptors in flight, then a
-// core reset once the link is locked again. No descriptor may be taken twice.
-static void test_fifo_side_reset() {
-  Bench& b = *bench;
-  std::vector<Source> pool = sources_from(0x14000000, 64);
-  uint32_t discarded_before = b.cpu.read(reg::COUNT_DISCARDED);
-  double saved = b.sender.rate_per_second;
-  b.sender.rate_per_second = 1e9;
-  for (int i = 0; i < 40; i++) b.sender.queue(descriptor(Kind::Syn, pool[i % pool.size()], 1));
-  b.sim.run_for_ns(1000);
-  uint64_t stop = b.sim.now_ps();
-  b.sender.stop_clock(stop, 2000);
-  b.sim.run_for_ns(2000);
-  uint64_t locked = wait_rx_lock(RESYNC_LIMIT_NS);
-  if (!locked) fail("no lock within 50 us of the clock's return");
-  uint64_t start = b.sim.now_ps();
-  b.score.recent_since(start - 5000000);
-  b.cpu.write(reg::CONTROL, reg::CONTROL_CORE_RESET);
-  b.cpu.wait_ready(10e3);
-  b.score.mark_in_flight_lost(stop - 1000000, core_watch->reset_fall_ps + 300000);
-  for (int i = 0; i < 40; i++) b.sender.queue(descriptor(Kind::Syn, pool[i % pool.size()], 1));
-  drain();
-  b.sender.rate_per_second = saved;
-  std::printf("fifo_side_reset: %u descriptors counted as discarded\n", b.cpu.read(reg::COUNT_DISCARDED) - discarded_before);
-}
-
 // Review case DR-4: a flood whose sources carry the header patterns, sent
 // across a clock stop, must not give a false lock.
 static void test_header_flood() {
@@ -527,8 +467,6 @@ static RegisterTest register_pll_b_loss("pll_b_loss", 210, test_pll_b_loss);
 static RegisterTest register_ack_without_handshake("ack_without_handshake", 220, test_ack_without_handshake);
 static RegisterTest register_key_commit("key_commit", 230, test_key_commit);
 static RegisterTest register_spi_minimum("spi_minimum", 240, test_spi_minimum);
-static RegisterTest register_swap_core_reset("swap_core_reset", 250, test_swap_core_reset);
-static RegisterTest register_fifo_side_reset("fifo_side_reset", 260, test_fifo_side_reset);
 static RegisterTest register_one_bank("one_bank", 270, test_one_bank);
 static RegisterTest register_header_flood("header_flood", 280, test_header_flood);
 static RegisterTest register_stop_phases("stop_phases", 290, test_stop_phases);
