@@ -420,10 +420,23 @@ Directed tests
 --------------
 
 Each counterexample that concerns the design is a test description in
-tests/cases, named model_*.txt, for the top-level testbench. The model's
-cycle counts do not carry over to the RTL, so events are placed relative to
-what the engine does. A file has one event or expectation per line, and a line
-that begins with # is a comment.
+tests/cases, named model_*.txt. The model's cycle counts do not carry over to
+the RTL, so events are placed relative to what the engine does. A file has one
+event or expectation per line, and text from # to the end of a line is a
+comment. Both testbenches read the files when they run, so an edit to a case
+changes its test, and a line that a testbench does not understand fails the
+test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Read by
+   * - model_reset_splits_age, model_write_queue_depth, model_reset_read_return
+     - the engine unit testbench, which takes every case that begins with
+       ``engine N``
+   * - model_swap_core_reset, model_fifo_side_reset
+     - the top-level tests swap_core_reset and fifo_side_reset
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +466,56 @@ that begins with # is a comment.
      - wait until the condition holds (rx_locked, a FIFO level)
    * - ``expect ...``
      - the outcome the testbench must check
+
+The top-level testbench maps each line onto one action, in file order, and
+checks the expectations after the actions. The test case_files fails when a
+model case is read by neither testbench, and it reads tests/cases/bad_model_case.txt,
+which the reader must reject on exactly the lines marked ``# unparsed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Top-level action or check
+   * - ``np send descriptor``
+     - a SYN for service 1 from a new source, in back-to-back frames. The model's
+       tag is not reused, because the testbench never reuses a tag, so a replay
+       shows as a second take of one tag.
+   * - ``np send idle``
+     - exactly one idle frame before the next descriptor
+   * - ``wait rx_fifo level=N``
+     - the last bit of every frame is on the pins, then the core side of the RX
+       FIFO holds at least N descriptors (2 us time-out)
+   * - ``stop rx_clk until heartbeat_lost``, ``start rx_clk``
+     - the NP clock stops until rx_clock_present falls, then restarts
+   * - ``wait rx_locked``
+     - rx_locked within 50 us. Descriptors from 1 us before the stop to 0.5 us
+       after the lock may go without a verdict.
+   * - ``reset core cycles=N``
+     - a core soft reset written over SPI. The design sets the length (about
+       18 cycles), and the test fails if it is shorter than N.
+   * - ``reset core ... before the swap is made``
+     - the register file's core_soft_reset forced for one cycle right after
+       the swap request. It must directly follow ``cpu request swap``.
+   * - ``cpu write policy shadow service=S word=W``
+     - word W of a new entry for S (enabled, rate limit 256, half-open limit 8,
+       or 128 and 4 if the active entry already has those). Before a swap the
+       shadow of services 1 to 4 is first made equal to the active copy.
+   * - ``cpu request swap``
+     - a SWAP write, then a wait of up to 20 us for swap_pending to fall
+   * - ``expect no descriptor taken twice from the rx fifo``
+     - no tag taken twice by the front end, and at least one case descriptor
+       taken
+   * - ``expect every good descriptor gets one verdict or is counted as discarded``
+     - the good descriptors without a verdict are no more than the advance of
+       COUNT_DISCARDED
+   * - ``expect swap made after the reset ends``
+     - one core reset, swap_pending high when it rose, low now, and
+       active_copy changed
+   * - ``expect done event raised once``
+     - EV_SWAP_DONE set, and the records of the event log placed since the case
+       began count it exactly once
+   * - ``expect every descriptor after the swap reads the new entry of service S``
+     - 20 SYNs for S after the swap, each answered and checked against the new
+       entry alone, and at least one of them would get a different op or
+       verdict under the old entry

@@ -405,6 +405,8 @@ struct CaseRun {
   }
 
   void run() {
+    // consume the event records of earlier tests
+    b.cpu.write(reg::EVENT_STATUS + 3, b.cpu.read(reg::EVENT_STATUS + 2));
     discarded_before = b.cpu.read(reg::COUNT_DISCARDED);
     double_takes_before = double_takes;
     double saved = b.sender.rate_per_second;
