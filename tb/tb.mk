@@ -65,7 +65,7 @@ tb-plants: $(TB_SHORT)
 	@echo "tb-plants: the latency, policy, loss count and port checks each fail on their planted fault"
 
 tb-long: $(TB_FULL)
-	$(TB_FULL) +test=long +count=100000
+	$(TB_FULL) +test=long +count=500000
 
 tb-smoke-delayed: $(TB_BUILD)/delayed/Vtb_top
 	$(TB_BUILD)/delayed/Vtb_top +test=smoke
