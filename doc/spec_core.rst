@@ -95,11 +95,22 @@ Arrival stamp
 
 Each descriptor comes with its 16-bit arrival stamp (desc_stamp, defined in
 *Descriptor and verdict links*). The front end carries it with the side
-fields and in the hold queue, puts it in the op record (op_t.stamp) and in
-every immediate verdict (verdict_t.stamp). The engines copy op.stamp into the
-verdict of the op, and the merge passes it through. The stamp takes no part in
-any decision, admission included. AGE ops carry a zero stamp and give no
-verdict.
+fields and in the hold queue, and puts it in every immediate verdict
+(verdict_t.stamp). The stamp of a lookup op does not enter the engine. It
+leaves the front end beside the op (op_stamp) and waits in a 128-entry stamp
+queue per bank, which is pushed when the engine takes a lookup op and popped
+when the merge takes a verdict of that engine. The head of the queue is the
+stamp of that verdict, because an engine answers its lookups in the order in
+which they enter its queue, and AGE ops give no verdict. An engine holds at
+most about 70 lookups (two queues of 32, the decision stages and four verdict
+slots). In simulation the queue also keeps the tags and stops the run on a
+verdict out of op order. The stamp takes no part in any decision, admission
+included.
+
+We keep the stamp out of the engine queues on purpose. Carried in op_t, it
+widened both queues of each engine by 16 bits, and place and route of commit
+658df99 (grade 8, seed 1) then put core_clk at 66.43 MHz, failing on the
+engine's path from allocation to the write enable of its decision queue.
 
 The core side of the TX FIFO counts the descriptors inside the core for
 COUNT_CORE_LOSSES (*Interface*, Losses and their counts). A descriptor enters

@@ -520,9 +520,6 @@ the policy table.
    * - new_action, rate_action, half_open_action, untracked_action
      - 2 each
      - from the policy entry
-   * - stamp
-     - 16
-     - arrival stamp of the descriptor, copied into the verdict
 
 Ops on one bank are decided in the order in which they enter its queue, and an
 op sees the result of every earlier op on its bucket. The reference model is fed

@@ -280,7 +280,6 @@ module bucket_engine
   logic [31:0]     d2_tag;
   logic [12:0]     d2_service;
   logic [7:0]      d2_port;
-  logic [15:0]     d2_stamp;
   logic [7:0]      d2_half_open_limit;
   entry_index_t    d2_entry;
   entry_t [WAYS-1:0] d2_bucket_in;
@@ -359,7 +358,6 @@ module bucket_engine
       d2_tag             <= next_op.tag;
       d2_service         <= next_op.service;
       d2_port            <= next_op.port;
-      d2_stamp           <= next_op.stamp;
       d2_half_open_limit <= next_op.half_open_limit;
       d2_entry           <= copy_entry;
       d2_rate_floor      <= next_op.rate_limit - 12'd16;
@@ -535,7 +533,6 @@ module bucket_engine
   logic [31:0]            d3_tag;
   logic [12:0]            d3_service;
   logic [7:0]             d3_port;
-  logic [15:0]            d3_stamp;
   op_kind_t               d3_kind;
   logic                   d3_missed;
   logic                   d3_victim_found;
@@ -567,7 +564,6 @@ module bucket_engine
       d3_tag            <= d2_tag;
       d3_service        <= d2_service;
       d3_port           <= d2_port;
-      d3_stamp          <= d2_stamp;
       d3_kind           <= d2_kind;
       d3_missed         <= decide_missed;
       d3_victim_found   <= decide_victim_found;
@@ -613,7 +609,7 @@ module bucket_engine
     d3_verdict.tag = d3_tag;
     d3_verdict.service = d3_service;
     d3_verdict.port = d3_port;
-    d3_verdict.stamp = d3_stamp;
+    d3_verdict.stamp = '0;     // filled in from the stamp queue beside the engine
     d3_verdict.code = VERDICT_PASS;
     d3_verdict.reason = REASON_KNOWN;
     case (d3_kind)

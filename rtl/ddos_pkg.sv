@@ -129,7 +129,6 @@ package ddos_pkg;
     logic [1:0]  rate_action;
     logic [1:0]  half_open_action;
     logic [1:0]  untracked_action;
-    logic [15:0] stamp;
   } op_t;
 
   // EVENT CLASSES

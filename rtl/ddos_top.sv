@@ -99,6 +99,8 @@ module ddos_top
   // FRONT END
   logic [1:0]   op_valid, op_ready, op_done, engine_idle, clear_start, clear_busy;
   op_t [1:0]    op;
+  logic [1:0][STAMP_BITS-1:0] op_stamp, engine_stamp;
+  verdict_t [1:0] engine_verdict;
   logic [2:0]   merge_valid, merge_ready;
   verdict_t [2:0] merge_verdict;
   logic [9:0]   tx_fifo_level;
@@ -127,6 +129,7 @@ module ddos_top
     .op_valid        (op_valid),
     .op_ready        (op_ready),
     .op              (op),
+    .op_stamp        (op_stamp),
     .op_done         (op_done),
     .engine_idle     (engine_idle),
     .clear_start     (clear_start),
@@ -167,7 +170,7 @@ module ddos_top
     .op            (op[0]),
     .verdict_valid (merge_valid[1]),
     .verdict_ready (merge_ready[1]),
-    .verdict       (merge_verdict[1]),
+    .verdict       (engine_verdict[0]),
     .op_done       (op_done[0]),
     .clear_start   (clear_start[0]),
     .clear_busy    (clear_busy[0]),
@@ -191,7 +194,7 @@ module ddos_top
     .op            (op[1]),
     .verdict_valid (merge_valid[2]),
     .verdict_ready (merge_ready[2]),
-    .verdict       (merge_verdict[2]),
+    .verdict       (engine_verdict[1]),
     .op_done       (op_done[1]),
     .clear_start   (clear_start[1]),
     .clear_busy    (clear_busy[1]),
@@ -250,6 +253,28 @@ module ddos_top
     .sram_bw_n   (sram1_bw_n),
     .sram_oe_n   (sram1_oe_n)
   );
+
+  // ARRIVAL STAMPS OF BANK OPS
+  // An engine answers its lookups in the order they enter its queue, so each
+  // stamp waits beside the engine and joins its verdict at the merge. This
+  // keeps the engine queues at their width.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_stamps
+    stamp_queue stamps_of_bank (
+      .clk        (core_clk),
+      .rst        (core_rst),
+      .push       (op_valid[bank] && op_ready[bank] && op[bank].kind != OP_AGE),
+      .push_stamp (op_stamp[bank]),
+      .push_tag   (op[bank].tag),
+      .pop        (merge_valid[bank + 1] && merge_ready[bank + 1]),
+      .pop_tag    (engine_verdict[bank].tag),
+      .head       (engine_stamp[bank])
+    );
+
+    always_comb begin
+      merge_verdict[bank + 1] = engine_verdict[bank];
+      merge_verdict[bank + 1].stamp = engine_stamp[bank];
+    end
+  end
 
   // VERDICT MERGE AND LINK
   logic        out_valid, out_ready;

@@ -24,6 +24,7 @@ module descriptor_front
   output logic [1:0]           op_valid,
   input  logic [1:0]           op_ready,
   output op_t [1:0]            op,
+  output logic [1:0][STAMP_BITS-1:0] op_stamp,  // arrival stamp of a lookup op
   input  logic [1:0]           op_done,
   input  logic [1:0]           engine_idle,
   output logic [1:0]           clear_start,
@@ -420,7 +421,6 @@ module descriptor_front
         loaded.tag              = head.tag;
         loaded.service          = head.service;
         loaded.port             = head.port;
-        loaded.stamp            = head.stamp;
         loaded.rate_limit       = head.rate_limit;
         loaded.half_open_limit  = head.half_open_limit;
         loaded.new_action       = head.new_action;
@@ -432,6 +432,7 @@ module descriptor_front
 
     always_ff @(posedge clk) begin
       if (age_load[bank] || load_lookup[bank]) op_held[bank] <= loaded;
+      if (load_lookup[bank]) op_stamp[bank] <= head.stamp;
     end
 
     // The tick is attached as the op enters its queue.

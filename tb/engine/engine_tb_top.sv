@@ -69,8 +69,7 @@ module engine_tb_top
     new_action:       op_actions[7:6],
     rate_action:      op_actions[5:4],
     half_open_action: op_actions[3:2],
-    untracked_action: op_actions[1:0],
-    stamp:            '0
+    untracked_action: op_actions[1:0]
   };
 
   assign verdict_tag     = verdict.tag;

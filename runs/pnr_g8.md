@@ -131,3 +131,26 @@ On seed 1 the worst core_clk path now starts at the RX FIFO's EBR output (4.26 n
 ![placement](pnr_g8_s1_run4.png)
 
 Hold was not checked, because nextpnr gives no hold figure for this device.
+
+## Run 5: arrival stamps in the engine queues, core_clk fails
+
+Run 5 synthesized commit 658df99, which adds the verdict deadline and the loss counts, and placed and routed it with seed 1 (`make synth`, then `make pnr SPEED=8 SEED=1`). Synthesis gave 20,476 LUT4, 2,482 CCU2C, 856 TRELLIS_DPR16X4, 14,787 flip-flops and 118 DP16KD, against 20,200, 2,363, 816, 13,849 and 117 for the base commit e234479 synthesized the same way. Place and route took 44 min on a heavily loaded machine.
+
+```
+ERROR: Max frequency for clock                   '$glbnet$core_clk': 66.43 MHz (FAIL at 66.67 MHz)
+Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 129.33 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock            '$glbnet$receiver.rx_clk': 125.82 MHz (PASS at 120.02 MHz)
+```
+
+| Clock | Run 4, seed 1 | Run 5, seed 1 | Target |
+|---|---|---|---|
+| core_clk | 77.29 MHz | 66.43 MHz (fail) | 66.67 MHz |
+| rx_clk | 131.08 MHz | 125.82 MHz | 120.02 MHz |
+| tx_clk | 156.86 MHz | 129.33 MHz | 120.02 MHz |
+| spi_sclk | 121.83 MHz | 126.58 MHz | 25.00 MHz |
+
+The failing path is 15.05 ns, 12.05 ns of it routing. It starts at the head register of engine 0's op queue, runs through the allocation and coalescing logic, and ends at the write enable of the decision queue's LUT RAM, 2.91 ns away. The commit had carried the 16-bit stamp in op_t, which widened both queues of each engine and spread their LUT RAM. The fix keeps the stamp out of the engine: a stamp queue per bank beside the engine pairs each stamp with its verdict at the merge input, and the engine is back to the netlist of the base commit apart from a constant stamp field in its verdict.
+
+tx_clk lost 27 MHz and still passes. Its worst path now runs through the framer's 16-bit age subtraction into the prefetch control. All 12 clock pairs are within their crossing bounds (`scripts/check_crossings.py` run by hand on this log, because `make pnr` stops at the failed clock first).
+
+Not run: place and route of the fix, the other three seeds, hold, and the bitstream.
