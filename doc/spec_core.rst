@@ -98,7 +98,7 @@ Each descriptor comes with its 16-bit arrival stamp (desc_stamp, defined in
 fields and in the hold queue, and puts it in every immediate verdict
 (verdict_t.stamp). The stamp of a lookup op does not enter the engine. It
 leaves the front end beside the op (op_stamp) and waits in a 128-entry stamp
-queue per bank, which is pushed when the engine takes a lookup op and popped
+queue per bank (one EBR each), which is pushed when the engine takes a lookup op and popped
 when the merge takes a verdict of that engine. The head of the queue is the
 stamp of that verdict, because an engine answers its lookups in the order in
 which they enter its queue, and AGE ops give no verdict. An engine holds at

@@ -153,4 +153,6 @@ The failing path is 15.05 ns, 12.05 ns of it routing. It starts at the head regi
 
 tx_clk lost 27 MHz and still passes. Its worst path now runs through the framer's 16-bit age subtraction into the prefetch control. All 12 clock pairs are within their crossing bounds (`scripts/check_crossings.py` run by hand on this log, because `make pnr` stops at the failed clock first).
 
+The fix, commit a7031fa, synthesizes to 20,303 LUT4, 2,498 CCU2C, 824 TRELLIS_DPR16X4, 14,597 flip-flops and 120 DP16KD. Yosys maps each 128 x 16 stamp queue to one EBR, and the TX FIFO takes a third EBR for the stamp.
+
 Not run: place and route of the fix, the other three seeds, hold, and the bitstream.
