@@ -24,7 +24,7 @@ module tb_top
   input  logic [2:0]          hold_crossing,     // RX FIFO write pointer, TX FIFO write pointer, SPI request
   input  logic [1:0]          hold_release_cycle,// cycle after the reset that first sees the real value
   input  logic                verdict_on_release,// one verdict offered to the TX FIFO after a core reset
-  input  logic [60:0]         release_verdict,   // verdict_t of that verdict
+  input  logic [63:0]         release_verdict,   // wire word of that verdict, check code included
 
   output logic                core_clk_tap,
   output logic                clearing_tap,
@@ -286,12 +286,11 @@ module tb_top
 
   // No verdict can leave the core pipeline in the first cycle after a core
   // reset, so the TX FIFO write enable and entry are forced for that cycle,
-  // with a fresh stamp. The late test is forced off because it reads the
+  // with the current stamp. The late test is forced off because it reads the
   // merge's stale output. All three are combinational, so they follow the
   // design again on release.
   logic verdict_armed = 1'b0, verdict_reset_seen = 1'b0, verdict_forcing = 1'b0, verdict_done = 1'b0;
-  verdict_t verdict_forced;
-  logic [55:0] verdict_body;
+  logic [79:0] verdict_entry;
 
   // With +plant=ports the verdict is written in the reset instead, which the
   // port monitor must catch.
@@ -355,9 +354,8 @@ module tb_top
     end else if (dut.core_rst && !(plant_ports && verdict_reset_seen)) begin
       verdict_reset_seen = 1'b1;
     end else if (verdict_reset_seen && (core_cycles_out == 2'd1 || plant_ports)) begin
-      verdict_forced = verdict_t'(release_verdict);
-      verdict_body = {verdict_forced.tag, verdict_forced.code, verdict_forced.reason, 3'b000, verdict_forced.service};
-      force dut.transmitter.input_side.ram_data = {dut.stamp_now, verdict_body, link_pkg::crc8_verdict(verdict_body)};
+      verdict_entry = {dut.stamp_now, release_verdict};
+      force dut.transmitter.input_side.ram_data = verdict_entry;
       force dut.transmitter.input_side.late = 1'b0;
       if (plant_ports) force dut.transmitter.input_side.ram_write = 1'b1;
       else             force dut.transmitter.input_side.ram_write = dut.transmitter.input_side.verdict_ready;

@@ -36,11 +36,6 @@ static ddos::Verdict phantom_verdict(std::set<uint32_t>& injected) {
   return result.verdict;
 }
 
-static uint64_t pack_verdict(const ddos::Verdict& verdict) {
-  return static_cast<uint64_t>(verdict.tag) << 29 | static_cast<uint64_t>(verdict.code & 3) << 27 |
-         static_cast<uint64_t>(verdict.reason & 0x3F) << 21 | static_cast<uint64_t>(verdict.service & 0x1FFF) << 8;
-}
-
 // The SPI write runs in the background so that a force can be placed just
 // before the reset it carries reaches the core.
 static void control_write_with(uint32_t value, double lead_ns, const std::function<void()>& before_reset) {
@@ -330,7 +325,7 @@ static void test_core_reset_release(int release_cycle) {
   b.cpu.write(reg::SCRATCH, scratch);
 
   ddos::Verdict verdict = phantom_verdict(injected);
-  b.sim.top->release_verdict = pack_verdict(verdict);
+  b.sim.top->release_verdict = ddos::verdict_word(verdict);
   b.sim.top->verdict_on_release = 1;
   b.sim.top->hold_crossing = 5;
   uint64_t freeze_ps = b.sim.now_ps() + 20000;
