@@ -220,34 +220,15 @@ module tb_top
   // FAULTS FORCED INSIDE THE DESIGN
 
   // The SPI port cannot place a core reset within the few cycles between a
-  // swap request and the swap, so the directed case forces the reset request
-  // of the register file instead. The force is applied and released on
-  // falling edges, so exactly one rising edge sees it.
-  logic reset_forced = 1'b0;
-
-  always @(negedge dut.core_clk) begin
-    if (reset_forced) begin
-      release dut.core_soft_reset;
-      reset_forced = 1'b0;
-    end else if (reset_on_swap && dut.swap_request) begin
-      force dut.core_soft_reset = 1'b1;
-      reset_forced = 1'b1;
-    end
-  end
-
-  // A lock loss of PLL B cannot be made at the pins either, because both PLLs
-  // take the oscillator.
-  always @(pll_b_unlock)
-    if (pll_b_unlock) force dut.pll_b_locked = 1'b0;
-    else              release dut.pll_b_locked;
-
-  // The soft reset request is a flop, which keeps a forced value after
-  // release, so it is forced low for one cycle before it is let go.
+  // swap request and the swap, nor while the SPI path is held, so these cases
+  // force the reset request of the register file instead. The request is a
+  // flop, which keeps a forced value after release, so it is forced low for
+  // one cycle before it is let go and exactly one rising edge sees it high.
   logic [1:0] pulse_step = '0;
 
   always @(negedge dut.core_clk)
     case (pulse_step)
-      2'd0: if (core_reset_pulse) begin
+      2'd0: if (core_reset_pulse || reset_on_swap && dut.swap_request) begin
         force dut.core_soft_reset = 1'b1;
         pulse_step = 2'd1;
       end
@@ -259,8 +240,14 @@ module tb_top
         release dut.core_soft_reset;
         pulse_step = 2'd3;
       end
-      default: if (!core_reset_pulse) pulse_step = 2'd0;
+      default: if (!core_reset_pulse && !reset_on_swap) pulse_step = 2'd0;
     endcase
+
+  // A lock loss of PLL B cannot be made at the pins either, because both PLLs
+  // take the oscillator.
+  always @(pll_b_unlock)
+    if (pll_b_unlock) force dut.pll_b_locked = 1'b0;
+    else              release dut.pll_b_locked;
 
   always @(hold_rx_read)
     if (hold_rx_read) force dut.desc_ready = 1'b0;
