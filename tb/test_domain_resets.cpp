@@ -305,7 +305,8 @@ static void test_tx_reset_release(int release_cycle) {
 // - one verdict forced onto the TX FIFO write port in the first cycle.
 // In cycle 1 the RX FIFO reader loads the pointer, so the descriptors it
 // hid are flushed and counted as discarded. In cycle 2 they are read and
-// answered.
+// answered. The SRAM controllers take core_rst and have no reset of their
+// own, so this case covers their side too.
 static void test_core_reset_release(int release_cycle) {
   Bench& b = *bench;
   std::string name = "core_reset_cycle_" + std::to_string(release_cycle);
