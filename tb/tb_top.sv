@@ -24,7 +24,7 @@ module tb_top
   input  logic [2:0]          hold_crossing,     // RX FIFO write pointer, TX FIFO write pointer, SPI request
   input  logic [1:0]          hold_release_cycle,// cycle after the reset that first sees the real value
   input  logic                verdict_on_release,// one verdict offered to the TX FIFO after a core reset
-  input  logic [60:0]         release_verdict,   // verdict_t of that verdict
+  input  logic [63:0]         release_verdict,   // wire word of that verdict, check code included
   input  logic                desc_stall,        // front end takes no descriptor
 
   output logic                core_clk_tap,
@@ -227,34 +227,15 @@ module tb_top
   // FAULTS FORCED INSIDE THE DESIGN
 
   // The SPI port cannot place a core reset within the few cycles between a
-  // swap request and the swap, so the directed case forces the reset request
-  // of the register file instead. The force is applied and released on
-  // falling edges, so exactly one rising edge sees it.
-  logic reset_forced = 1'b0;
-
-  always @(negedge dut.core_clk) begin
-    if (reset_forced) begin
-      release dut.core_soft_reset;
-      reset_forced = 1'b0;
-    end else if (reset_on_swap && dut.swap_request) begin
-      force dut.core_soft_reset = 1'b1;
-      reset_forced = 1'b1;
-    end
-  end
-
-  // A lock loss of PLL B cannot be made at the pins either, because both PLLs
-  // take the oscillator.
-  always @(pll_b_unlock)
-    if (pll_b_unlock) force dut.pll_b_locked = 1'b0;
-    else              release dut.pll_b_locked;
-
-  // The soft reset request is a flop, which keeps a forced value after
-  // release, so it is forced low for one cycle before it is let go.
+  // swap request and the swap, nor while the SPI path is held, so these cases
+  // force the reset request of the register file instead. The request is a
+  // flop, which keeps a forced value after release, so it is forced low for
+  // one cycle before it is let go and exactly one rising edge sees it high.
   logic [1:0] pulse_step = '0;
 
   always @(negedge dut.core_clk)
     case (pulse_step)
-      2'd0: if (core_reset_pulse) begin
+      2'd0: if (core_reset_pulse || reset_on_swap && dut.swap_request) begin
         force dut.core_soft_reset = 1'b1;
         pulse_step = 2'd1;
       end
@@ -266,8 +247,14 @@ module tb_top
         release dut.core_soft_reset;
         pulse_step = 2'd3;
       end
-      default: if (!core_reset_pulse) pulse_step = 2'd0;
+      default: if (!core_reset_pulse && !reset_on_swap) pulse_step = 2'd0;
     endcase
+
+  // A lock loss of PLL B cannot be made at the pins either, because both PLLs
+  // take the oscillator.
+  always @(pll_b_unlock)
+    if (pll_b_unlock) force dut.pll_b_locked = 1'b0;
+    else              release dut.pll_b_locked;
 
   // The front end stops taking descriptors, so the RX FIFO fills.
   always @(hold_rx_read or desc_stall)
@@ -294,12 +281,11 @@ module tb_top
 
   // No verdict can leave the core pipeline in the first cycle after a core
   // reset, so the TX FIFO write enable and entry are forced for that cycle,
-  // with a fresh stamp. The late test is forced off because it reads the
+  // with the current stamp. The late test is forced off because it reads the
   // merge's stale output. All three are combinational, so they follow the
   // design again on release.
   logic verdict_armed = 1'b0, verdict_reset_seen = 1'b0, verdict_forcing = 1'b0, verdict_done = 1'b0;
-  verdict_t verdict_forced;
-  logic [55:0] verdict_body;
+  logic [79:0] verdict_entry;
 
   // With +plant=ports the verdict is written in the reset instead, which the
   // port monitor must catch.
@@ -363,9 +349,8 @@ module tb_top
     end else if (dut.core_rst && !(plant_ports && verdict_reset_seen)) begin
       verdict_reset_seen = 1'b1;
     end else if (verdict_reset_seen && (core_cycles_out == 2'd1 || plant_ports)) begin
-      verdict_forced = verdict_t'(release_verdict);
-      verdict_body = {verdict_forced.tag, verdict_forced.code, verdict_forced.reason, 3'b000, verdict_forced.service};
-      force dut.transmitter.input_side.ram_data = {dut.stamp_now, verdict_body, link_pkg::crc8_verdict(verdict_body)};
+      verdict_entry = {dut.stamp_now, release_verdict};
+      force dut.transmitter.input_side.ram_data = verdict_entry;
       force dut.transmitter.input_side.late = 1'b0;
       if (plant_ports) force dut.transmitter.input_side.ram_write = 1'b1;
       else             force dut.transmitter.input_side.ram_write = dut.transmitter.input_side.verdict_ready;

@@ -36,11 +36,6 @@ static ddos::Verdict phantom_verdict(std::set<uint32_t>& injected) {
   return result.verdict;
 }
 
-static uint64_t pack_verdict(const ddos::Verdict& verdict) {
-  return static_cast<uint64_t>(verdict.tag) << 29 | static_cast<uint64_t>(verdict.code & 3) << 27 |
-         static_cast<uint64_t>(verdict.reason & 0x3F) << 21 | static_cast<uint64_t>(verdict.service & 0x1FFF) << 8;
-}
-
 // The SPI write runs in the background so that a force can be placed just
 // before the reset it carries reaches the core.
 static void control_write_with(uint32_t value, double lead_ns, const std::function<void()>& before_reset) {
@@ -310,7 +305,8 @@ static void test_tx_reset_release(int release_cycle) {
 // - one verdict forced onto the TX FIFO write port in the first cycle.
 // In cycle 1 the RX FIFO reader loads the pointer, so the descriptors it
 // hid are flushed and counted as discarded. In cycle 2 they are read and
-// answered.
+// answered. The SRAM controllers take core_rst and have no reset of their
+// own, so this case covers their side too.
 static void test_core_reset_release(int release_cycle) {
   Bench& b = *bench;
   std::string name = "core_reset_cycle_" + std::to_string(release_cycle);
@@ -330,7 +326,7 @@ static void test_core_reset_release(int release_cycle) {
   b.cpu.write(reg::SCRATCH, scratch);
 
   ddos::Verdict verdict = phantom_verdict(injected);
-  b.sim.top->release_verdict = pack_verdict(verdict);
+  b.sim.top->release_verdict = ddos::verdict_word(verdict);
   b.sim.top->verdict_on_release = 1;
   b.sim.top->hold_crossing = 5;
   uint64_t freeze_ps = b.sim.now_ps() + 20000;
