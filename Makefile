@@ -12,7 +12,7 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins loops synth constraint-check check-selftest pack faults pnr pnr-seeds bitstream model statistic
+.PHONY: ci lint pins loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds bitstream model statistic
 
 ci: lint pins check-selftest model-test engine-tb tb-ci synth pack faults
 
@@ -45,10 +45,15 @@ NETLIST ?= $(BUILD)/synth/ddos_top.json
 
 loops: $(BUILD)/synth/ddos_top.json
 
-synth: $(BUILD)/synth/ddos_top.json constraint-check
+synth: $(BUILD)/synth/ddos_top.json constraint-check timebase-check
 
 constraint-check: $(NETLIST)
 	python3 scripts/check_constraints.py --netlist $(NETLIST) --clock osc_clk_pin --clock rx_clk_pin --clock spi_sclk_pin $(LPF)
+
+# The simulation builds shorten the tick, the aging sweep and the clear, and
+# the netlist must carry the specified values.
+timebase-check: $(NETLIST)
+	python3 scripts/check_timebase.py --netlist $(NETLIST)
 
 # CHECKS ON BAD INPUTS
 # Each check must fail on its bad input, so a check that passes anything is caught.
@@ -59,7 +64,11 @@ check-selftest: $(BUILD)/synth/ddos_top.json
 	! python3 scripts/check_constraints.py --netlist $< --clock osc_clk_pin tests/cases/bad_constraints.lpf > $(BUILD)/selftest/constraints.log
 	! python3 scripts/check_nextpnr_log.py tests/cases/bad_pnr.log > $(BUILD)/selftest/nextpnr.log
 	! python3 scripts/check_crossings.py --spec doc/spec_clocks.rst tests/cases/bad_crossings.log > $(BUILD)/selftest/crossings.log
-	@echo "check-selftest: the loop, constraint, nextpnr log and crossing checks each fail on their bad input"
+	yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -D SYNTHESIS $(subst -G,-G ,$(TB_SHORT_TIME)) -G CLEAR_PAIRS=$(TB_SHORT_CLEAR) \
+	  -v $(YOSYS_CELLS) $(RTL); hierarchy -top ddos_top -purge_lib; proc; opt_clean; write_json $(BUILD)/selftest/short_time.json"
+	! python3 scripts/check_timebase.py --netlist $(BUILD)/selftest/short_time.json > $(BUILD)/selftest/timebase.log
+	grep -q "FAIL front.tick_divider" $(BUILD)/selftest/timebase.log
+	@echo "check-selftest: the loop, constraint, nextpnr log, crossing and time base checks each fail on their bad input"
 
 # PACKING
 pack: $(NETLIST)

@@ -98,6 +98,52 @@ The time base is a 30-bit counter whose top 10 bits are now, one tick every
 from hash_key during power_on_rst and on every key_commit. The hash reads it
 only in its first stage, so a descriptor is hashed entirely with one key.
 
+Shortened time base
+~~~~~~~~~~~~~~~~~~~
+
+A handshake time can only be shown to survive a wrap of the time base if a
+simulation reaches the wrap, and at full size that is 16.1 s. The tick and
+the aging sweep are therefore parameters of ddos_top, set to the specified
+values by default:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - CI testbench
+     - Sets
+   * - TICK_DIVIDER_BITS
+     - 20
+     - 7
+     - core cycles per tick, as a power of two
+   * - SWEEP_BUCKET_BITS
+     - 19
+     - 6
+     - the sweep covers buckets 0 to 2^SWEEP_BUCKET_BITS - 1 of each bank
+   * - CLEAR_PAIRS
+     - 2^20
+     - 4,096
+     - word pairs written by a table clear
+
+We shorten the tick and the sweep by the same factor, so that every limit
+held in ticks keeps its meaning. At full size a sweep takes 524,288 x 250
+cycles, which is 125 ticks of 2^20 cycles. In the CI testbench it takes
+64 x 250 = 16,000 cycles, which is 125 ticks of 128 cycles, and the time
+base wraps after 131,072 cycles (1.97 ms). Elaboration stops with an error
+when a sweep would take more than 127 ticks.
+
+Note that the CI testbench keeps its traffic in buckets 0 to 2,047, so only
+the lowest 64 of them are aged there. A test that relies on aging must place
+its sources in those buckets.
+
+The synthesis flow checks that the netlist carries the specified values
+(make timebase-check, run by make synth). The widths of the tick divider
+(20 bits), now (10), both sweep pointers (19) and both clear counters (21)
+are counted in flip-flops, and any other count fails the build. make
+check-selftest elaborates the design with the CI testbench values and
+requires the check to fail on it.
+
 
 Policy table
 ------------
@@ -191,7 +237,10 @@ is high for one cycle with reg_rdata valid. Offsets are from 0x010000.
      - zero, writes ignored
 
 A read returns the corrected entry. An uncorrectable entry is returned as
-stored and sets READ_UNCORRECTABLE. A write to the active copy is refused.
+stored and sets READ_UNCORRECTABLE. A write to the active copy is refused. A
+shadow commit that reaches the sequencer while a swap is pending is refused
+as well, because the copy that it names becomes the active copy in that
+cycle.
 
 .. list-table:: POLICY_STATUS
    :header-rows: 1

@@ -102,6 +102,18 @@ struct OpEffect {
   unsigned freed = 0;           // AGE: entries freed
 };
 
+// TIME BASE
+// The tick is 2^20 core cycles and the sweep covers every bucket of a bank.
+// A simulation build shortens both by the same factor.
+struct TimeBase {
+  unsigned tick_divider_bits = 20;
+  unsigned sweep_bucket_bits = 19;
+  uint16_t tick(uint64_t cycle) const { return static_cast<uint16_t>((cycle >> tick_divider_bits) & 0x3FF); }
+  uint32_t sweep_buckets() const { return uint32_t{1} << sweep_bucket_bits; }
+  uint32_t next_sweep_bucket(uint32_t bucket) const { return (bucket + 1) & (sweep_buckets() - 1); }
+  uint64_t tick_cycles() const { return uint64_t{1} << tick_divider_bits; }
+};
+
 // PURE FUNCTIONS
 uint32_t crc32c(const uint8_t* data, size_t length);
 uint8_t crc8(const uint8_t* data, size_t length);

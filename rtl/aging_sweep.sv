@@ -1,6 +1,7 @@
 // Sweep pointers and AGE op timing of the two banks.
 module aging_sweep #(
-  parameter int INTERVAL = 250           // core cycles between AGE ops of one bank
+  parameter int INTERVAL    = 250,        // core cycles between AGE ops of one bank
+  parameter int BUCKET_BITS = 19          // the sweep covers buckets 0 to 2**BUCKET_BITS - 1
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -16,6 +17,7 @@ module aging_sweep #(
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [7:0] timer;                   // cycles since the last AGE op entered
     logic       waiting;
+    logic [BUCKET_BITS-1:0] pointer;
 
     // The op is loaded one cycle before it can enter, so it is due two cycles early.
     assign due[bank] = timer >= 8'(INTERVAL - 2) && !waiting && !pause;
@@ -37,9 +39,11 @@ module aging_sweep #(
 
     // The pointer survives a core reset so that repeated resets never starve the end of the bank.
     always_ff @(posedge clk) begin
-      if (power_on_rst)        bucket[bank] <= '0;
-      else if (accepted[bank]) bucket[bank] <= bucket[bank] + 1'b1;
+      if (power_on_rst)        pointer <= '0;
+      else if (accepted[bank]) pointer <= pointer + 1'b1;
     end
+
+    assign bucket[bank] = 19'(pointer);
   end
 
 endmodule

@@ -2,7 +2,9 @@
 module ddos_top
   import ddos_pkg::*;
 #(
-  parameter int CLEAR_PAIRS = 1 << 20   // write pairs of a table clear, shortened only in simulation
+  parameter int CLEAR_PAIRS       = 1 << 20,           // write pairs of a table clear, shortened only in simulation
+  parameter int TICK_DIVIDER_BITS = TICK_CYCLES_LOG2,  // core cycles per tick as a power of two, likewise
+  parameter int SWEEP_BUCKET_BITS = BUCKET_BITS        // buckets per bank visited by aging, likewise
 ) (
   input  logic                 osc_clk_pin,
   input  logic                 reset_n_pin,
@@ -105,7 +107,10 @@ module ddos_top
   logic [2:0]                  window_req, window_ack;
   logic [2:0][31:0]            window_rdata;
 
-  descriptor_front front (
+  descriptor_front #(
+    .TICK_DIVIDER_BITS (TICK_DIVIDER_BITS),
+    .SWEEP_BUCKET_BITS (SWEEP_BUCKET_BITS)
+  ) front (
     .clk             (core_clk),
     .rst             (core_rst),
     .power_on_rst    (core_power_on_rst),

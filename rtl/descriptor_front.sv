@@ -7,7 +7,9 @@ module descriptor_front
   parameter int VERDICT_COST   = 5,      // half core cycles per verdict waiting for the link
   parameter int QUEUE_LIMIT    = 120,    // half core cycles, 900 ns
   parameter int AGING_INTERVAL = 250,    // core cycles between AGE ops of one bank
-  parameter int SCRUB_INTERVAL = 64      // core cycles between scrub steps
+  parameter int SCRUB_INTERVAL = 64,     // core cycles between scrub steps
+  parameter int TICK_DIVIDER_BITS = TICK_CYCLES_LOG2,   // shortened only in simulation
+  parameter int SWEEP_BUCKET_BITS = BUCKET_BITS         // likewise
 ) (
   input  logic                 clk,              // core_clk
   input  logic                 rst,
@@ -73,7 +75,14 @@ module descriptor_front
   endfunction
 
   // TIME BASE
-  logic [TICK_CYCLES_LOG2-1:0] tick_divider;
+  logic [TICK_DIVIDER_BITS-1:0] tick_divider;
+
+  // Aging must visit every bucket within 127 ticks, or a stored time can be
+  // read as recent again after the time base wraps. A simulation build that
+  // shortens the tick must shorten the sweep with it.
+  if (longint'(AGING_INTERVAL) << SWEEP_BUCKET_BITS > longint'(127) << TICK_DIVIDER_BITS) begin : g_sweep_too_long
+    $error("aging sweep of 2**%0d buckets is longer than 127 ticks", SWEEP_BUCKET_BITS);
+  end
 
   always_ff @(posedge clk) begin
     if (power_on_rst) {now, tick_divider} <= '0;
@@ -338,7 +347,7 @@ module descriptor_front
     .shed
   );
 
-  aging_sweep #(.INTERVAL(AGING_INTERVAL)) sweep (
+  aging_sweep #(.INTERVAL(AGING_INTERVAL), .BUCKET_BITS(SWEEP_BUCKET_BITS)) sweep (
     .clk, .rst, .power_on_rst,
     .pause(clearing),
     .issued(age_load),

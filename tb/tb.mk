@@ -6,12 +6,17 @@ TB_JOBS ?= 3
 # traffic there. tb-long runs the full clear.
 TB_SHORT_CLEAR ?= 4096
 
+# The same binaries tick every 128 core cycles, so the time base wraps in
+# 131,072 cycles, and aging sweeps buckets 0 to 63 of each bank in 16,000
+# cycles, which is 125 ticks as at full size.
+TB_SHORT_TIME ?= -GTICK_DIVIDER_BITS=7 -GSWEEP_BUCKET_BITS=6
+
 TB_PACKAGES = rtl/ddos_pkg.sv $(filter-out rtl/ddos_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 TB_RTL = $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 TB_SIM = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram_part.sv
 TB_SOURCES = $(sort $(wildcard tb/*.cpp))
 TB_SHARDS ?= 6
-TB_DEPS = tb/tb_top.sv $(TB_RTL) $(TB_SIM) $(TB_SOURCES) $(wildcard tb/*.h) $(TB_MODEL_LIB)
+TB_DEPS = tb/tb_top.sv tb/tb.mk $(TB_RTL) $(TB_SIM) $(TB_SOURCES) $(wildcard tb/*.h) $(TB_MODEL_LIB)
 TB_SHORT = $(TB_BUILD)/short/Vtb_top
 TB_FULL = $(TB_BUILD)/full/Vtb_top
 
@@ -24,7 +29,7 @@ include tests/model/model_test.mk
 define tb_binary
 $(TB_BUILD)/$(1)/Vtb_top: $(TB_DEPS)
 	verilator --cc --exe --build --timing -j $(TB_JOBS) --top-module tb_top \
-	  -Wno-fatal -Wno-lint -Wno-style --x-assign fast --x-initial fast \
+	  -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style --x-assign fast --x-initial fast \
 	  --timescale 1ns/1ps $(3) -GCLEAR_PAIRS=$(2) \
 	  -MAKEFLAGS "OPT_FAST=-O2" \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath model)" -LDFLAGS "$(TB_MODEL_LIB)" \
@@ -32,10 +37,10 @@ $(TB_BUILD)/$(1)/Vtb_top: $(TB_DEPS)
 	  $(TB_SIM) $(TB_RTL) tb/tb_top.sv $(abspath $(TB_SOURCES))
 endef
 
-$(eval $(call tb_binary,short,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY))
+$(eval $(call tb_binary,short,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,full,1048576,+define+SIM_ZERO_DELAY))
-$(eval $(call tb_binary,delayed,$(TB_SHORT_CLEAR),))
-$(eval $(call tb_binary,coverage,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY --coverage-line))
+$(eval $(call tb_binary,delayed,$(TB_SHORT_CLEAR),$(TB_SHORT_TIME)))
+$(eval $(call tb_binary,coverage,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY --coverage-line $(TB_SHORT_TIME)))
 
 tb-build: $(TB_SHORT)
 

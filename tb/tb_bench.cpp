@@ -180,7 +180,10 @@ void power_on() {
   b.sim.top->reset_n = 0;
   b.sim.run_for_ns(2000);
   b.bucket_limit = b.sim.top->clear_pairs / 2;
-  std::printf("cleared buckets per bank: %u\n", b.bucket_limit);
+  b.score.time_base.tick_divider_bits = b.sim.top->tick_divider_bits;
+  b.score.time_base.sweep_bucket_bits = b.sim.top->sweep_bucket_bits;
+  std::printf("cleared buckets per bank: %u, tick of %llu core cycles, aging sweep of %u buckets per bank\n",
+              b.bucket_limit, (unsigned long long)b.score.time_base.tick_cycles(), b.score.time_base.sweep_buckets());
   b.sim.top->reset_n = 1;
   if (!wait_for([&] { return b.sim.top->power_on_reset_tap; }, 20e3)) fail("power-on reset never asserted");
   if (!wait_for([&] { return !b.sim.top->power_on_reset_tap; }, 400e3)) fail("power-on reset never released");

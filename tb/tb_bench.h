@@ -113,6 +113,11 @@ class CoreWatch : public Agent {
     last_core_clk_ = core_clk;
     if (!core_clk) return;
 
+    // The reset level seen after the previous edge is the one this edge sampled.
+    if (was_power_on_rst_) bench_.score.time_base_cycles = 0;
+    else bench_.score.time_base_cycles++;
+    was_power_on_rst_ = top->core_power_on_rst_tap;
+
     if (top->clear_start_tap && !was_clear_start_) {
       bench_.score.table_clear_started();
       clears++;
@@ -179,6 +184,7 @@ class CoreWatch : public Agent {
   bool last_core_clk_ = false;
   bool was_clear_start_ = false;
   bool was_core_rst_ = false;
+  bool was_power_on_rst_ = true;
 };
 
 extern CoreWatch* core_watch;

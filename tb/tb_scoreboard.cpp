@@ -93,8 +93,18 @@ void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps
   recent_ops_.emplace_back(time_ps, place);
   if (recent_ops_.size() > 4096) recent_ops_.pop_front();
   if (time_ps >= recent_from_ps_) recent_buckets.insert(place);
+
+  uint16_t tick = time_base.tick(time_base_cycles);
+  if (op.now != tick)
+    error("bank " + std::to_string(bank) + " op carries tick " + std::to_string(op.now) + ", time base gives " +
+          std::to_string(tick), time_ps);
+
   if (op.kind == ddos::OP_AGE) {
     age_ops++;
+    if (op.bucket != next_age_bucket_[bank & 1])
+      error("bank " + std::to_string(bank) + " AGE op on bucket " + std::to_string(op.bucket) + ", sweep expects " +
+            std::to_string(next_age_bucket_[bank & 1]), time_ps);
+    next_age_bucket_[bank & 1] = time_base.next_sweep_bucket(op.bucket);
     ddos::Verdict unused;
     table.apply(bank, op, &unused);
     return;
@@ -124,6 +134,7 @@ void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps
 
   record.op_seen = true;
   record.bank = bank;
+  record.now = op.now;
   table.apply(bank, op, &record.predicted);
 }
 

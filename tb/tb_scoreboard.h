@@ -21,6 +21,7 @@ struct SentDescriptor {
   bool may_be_lost = false;     // sent into a link drop or a reset
   bool op_seen = false;
   unsigned bank = 0;
+  uint16_t now = 0;             // tick carried by the bank op
   ddos::Verdict predicted;      // from the bank op, when op_seen
   ddos::Verdict received;
   int verdicts = 0;
@@ -58,6 +59,10 @@ class Scoreboard {
   ddos::Policy default_policy;
   uint64_t latency_limit_ps = LATENCY_LIMIT_PS;
   bool default_policy_possible = false;   // set while an uncorrectable policy entry is planted
+
+  // TIME BASE, counted at core_clk from the release of the power-on reset
+  ddos::TimeBase time_base;
+  uint64_t time_base_cycles = 0;
 
   // DESIGN SIDE
   void op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps);
@@ -107,6 +112,7 @@ class Scoreboard {
   uint64_t recent_from_ps_ = UINT64_MAX;
   uint64_t late_from_ps_ = 0;
   uint64_t late_to_ps_ = 0;
+  uint32_t next_age_bucket_[2] = {0, 0};
   int errors_ = 0;
 };
 

@@ -67,6 +67,7 @@ int link_selftest() {
   second.flags = 0x02;
   loop.score.sent(first, true, loop.time_ps);
   loop.score.sent(second, true, loop.time_ps);
+  loop.score.time_base_cycles = 5 * loop.score.time_base.tick_cycles();
   ddos::FrontResult result = ddos::front(key, first, policy, 5, false);
   loop.score.op_accepted(result.bank, result.op, loop.time_ps);
   ddos::Verdict right;
@@ -79,6 +80,19 @@ int link_selftest() {
   loop.send({});
   expect(loop.score.errors() == 0 && loop.score.verdicts_received == 2, "right verdicts accepted");
 
+  // AGE ops off the time base or off the sweep
+  ddos::Op age;
+  age.kind = ddos::OP_AGE;
+  age.now = 6;
+  int errors = loop.score.errors();
+  loop.score.op_accepted(0, age, loop.time_ps);
+  expect(loop.score.errors() == errors + 1, "wrong tick caught");
+  age.now = 5;
+  age.bucket = 2;
+  errors = loop.score.errors();
+  loop.score.op_accepted(0, age, loop.time_ps);
+  expect(loop.score.errors() == errors + 1, "AGE op off the sweep caught");
+
   // wrong code, duplicate, unknown tag, broken check code, late verdict
   ddos::Descriptor third = selftest_descriptor(3);
   loop.score.sent(third, true, loop.time_ps);
@@ -87,7 +101,7 @@ int link_selftest() {
   ddos::Verdict wrong = right;
   wrong.tag = 3;
   wrong.code = ddos::DROP;
-  int errors = loop.score.errors();
+  errors = loop.score.errors();
   loop.send({ddos::verdict_word(wrong)});
   expect(loop.score.errors() == errors + 1, "wrong code caught");
 

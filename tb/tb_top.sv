@@ -2,7 +2,9 @@
 module tb_top
   import ddos_pkg::*;
 #(
-  parameter int CLEAR_PAIRS = 1 << 20
+  parameter int CLEAR_PAIRS       = 1 << 20,
+  parameter int TICK_DIVIDER_BITS = TICK_CYCLES_LOG2,
+  parameter int SWEEP_BUCKET_BITS = BUCKET_BITS
 ) (
   input  logic                osc_clk,
   input  logic                reset_n,
@@ -28,7 +30,10 @@ module tb_top
   output logic                clear_start_tap,
   output logic                swap_pending_tap,
   output logic                active_copy_tap,
+  output logic                core_power_on_rst_tap,
   output logic [31:0]         clear_pairs,
+  output logic [7:0]          tick_divider_bits,
+  output logic [7:0]          sweep_bucket_bits,
   output logic [1:0]          sram_error
 );
 
@@ -41,7 +46,11 @@ module tb_top
   logic [3:0]       part_error;
   wire              miso;
 
-  ddos_top #(.CLEAR_PAIRS(CLEAR_PAIRS)) dut (
+  ddos_top #(
+    .CLEAR_PAIRS       (CLEAR_PAIRS),
+    .TICK_DIVIDER_BITS (TICK_DIVIDER_BITS),
+    .SWEEP_BUCKET_BITS (SWEEP_BUCKET_BITS)
+  ) dut (
     .osc_clk_pin  (osc_clk),
     .reset_n_pin  (reset_n),
     .rx_clk_pin   (rx_clk),
@@ -135,7 +144,10 @@ module tb_top
   assign clear_start_tap    = |dut.clear_start;
   assign swap_pending_tap   = dut.swap_pending;
   assign active_copy_tap    = dut.active_copy;
+  assign core_power_on_rst_tap = dut.core_power_on_rst;
   assign clear_pairs        = CLEAR_PAIRS;
+  assign tick_divider_bits  = 8'(TICK_DIVIDER_BITS);
+  assign sweep_bucket_bits  = 8'(SWEEP_BUCKET_BITS);
 
   import "DPI-C" function void tb_op_accepted(input int bank, input int kind, input int bucket,
       input int fingerprint, input int now, input int tag, input int service, input int port,

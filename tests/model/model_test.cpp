@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -587,6 +588,103 @@ static void test_aging() {
   check(wrap.word(1, 4) == Word72{}, "AGE frees entry at age 256 across the wrap");
 }
 
+// TIME BASE
+static void test_time_base() {
+  TimeBase full;
+  check(full.tick(0) == 0 && full.tick((1u << 20) - 1) == 0 && full.tick(1u << 20) == 1, "tick of 2^20 cycles");
+  check(full.tick(uint64_t{1023} << 20) == 1023 && full.tick(uint64_t{1024} << 20) == 0, "time base wraps after 1024 ticks");
+  check(full.sweep_buckets() == 524288 && full.next_sweep_bucket(524287) == 0, "sweep over every bucket");
+
+  TimeBase short_time;
+  short_time.tick_divider_bits = 7;
+  short_time.sweep_bucket_bits = 6;
+  check(short_time.tick(127) == 0 && short_time.tick(128) == 1 && short_time.tick(131072) == 0, "short tick of 128 cycles");
+  check(short_time.next_sweep_bucket(63) == 0, "short sweep over 64 buckets");
+
+  // A sweep must visit every bucket within 127 ticks at either size.
+  for (const TimeBase& base : {full, short_time}) {
+    uint64_t sweep_cycles = uint64_t{250} * base.sweep_buckets();
+    check(sweep_cycles <= 127 * base.tick_cycles() && sweep_cycles / base.tick_cycles() == 125, "sweep of 125 ticks");
+  }
+}
+
+// Review case DR-7: a source that completed one handshake and then sends only
+// SYNs is never idle. Its handshake time must be cleared by aging, or the
+// source ranks as recently completed again one wrap later. Only the ops on
+// the source's bucket are applied, AGE ops at the times the sweep reaches it.
+struct WrapResult {
+  int recent_wrong = 0;        // SYNs whose COMPLETED or KNOWN disagrees with the true handshake age
+  int after_wrap = 0;          // SYNs more than one wrap after the handshake
+  int completed_after_wrap = 0;
+  bool cleared_to_none = false;
+};
+
+static WrapResult run_past_wrap(const TimeBase& base, bool aging) {
+  const uint32_t bucket = 5;
+  const uint64_t aging_interval = 250;
+  const uint64_t tick = base.tick_cycles();
+  const uint64_t complete_at = 10 * tick + 17;
+  const uint64_t end = complete_at + 1200 * tick;
+  Table table(base.sweep_buckets());
+  Verdict verdict;
+  WrapResult result;
+
+  uint64_t next_age = bucket * aging_interval;
+  uint64_t next_syn = complete_at + 4 * tick;
+  Op complete = lookup(OP_COMPLETE, bucket, 0x0ABCDEF, base.tick(complete_at));
+  bool completed = false;
+
+  while (next_syn < end) {
+    uint64_t cycle = std::min(next_age, next_syn);
+    if (!completed && complete_at <= cycle) {
+      table.apply(0, complete, &verdict);
+      completed = true;
+      continue;
+    }
+    if (cycle == next_age) {
+      Op age;
+      age.kind = OP_AGE;
+      age.bucket = bucket;
+      age.now = base.tick(cycle);
+      if (aging) table.apply(0, age, &verdict);
+      next_age += aging_interval * base.sweep_buckets();
+      Entry entry = entry_unpack(table.word(0, bucket * 4));
+      if (completed && entry.valid && !entry.hs_valid && entry.hs_time == 0) result.cleared_to_none = true;
+      continue;
+    }
+    Op syn = lookup(OP_SYN, bucket, 0x0ABCDEF, base.tick(cycle));
+    table.apply(0, syn, &verdict);
+    uint64_t elapsed = (cycle >> base.tick_divider_bits) - (complete_at >> base.tick_divider_bits);
+    bool truly_recent = elapsed <= 64;
+    if ((verdict.reason == COMPLETED) != truly_recent || (verdict.reason != COMPLETED && verdict.reason != KNOWN))
+      result.recent_wrong++;
+    if (elapsed >= 1024) {
+      result.after_wrap++;
+      if (verdict.reason == COMPLETED) result.completed_after_wrap++;
+    }
+    next_syn += 4 * tick;
+  }
+  return result;
+}
+
+static void test_syn_only_past_wrap() {
+  TimeBase full;
+  TimeBase short_time;
+  short_time.tick_divider_bits = 7;
+  short_time.sweep_bucket_bits = 6;
+  for (const TimeBase& base : {full, short_time}) {
+    std::string size = base.tick_divider_bits == 20 ? "full time base" : "short time base";
+    WrapResult aged = run_past_wrap(base, true);
+    check(aged.after_wrap >= 40, "SYN-only source runs past one wrap, " + size);
+    check(aged.recent_wrong == 0, "SYN-only source COMPLETED only within 64 ticks, " + size);
+    check(aged.cleared_to_none, "aging clears the handshake time to none, " + size);
+
+    // Without aging the same source is taken as recently completed after the wrap.
+    WrapResult unaged = run_past_wrap(base, false);
+    check(unaged.completed_after_wrap > 0 && unaged.recent_wrong > 0, "wrap hazard shown without aging, " + size);
+  }
+}
+
 static void test_decay() {
   Verdict verdict;
   Table table(2);
@@ -677,6 +775,8 @@ int main() {
   test_complete_and_close();
   test_victims();
   test_aging();
+  test_time_base();
+  test_syn_only_past_wrap();
   test_decay();
   test_front();
   std::printf("%d passed, %d failed\n", passed, failed);
