@@ -18,6 +18,7 @@
 using namespace tb;
 
 extern "C" void tb_sram_peek(int bank, int address, long long* low, int* high);
+extern "C" void tb_policy_peek(int address, long long* low, int* high);
 
 // REGISTER MAP
 namespace reg {

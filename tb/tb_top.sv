@@ -20,6 +20,7 @@ module tb_top
 
   input  logic                reset_on_swap,     // core reset in the cycle of a swap request
   input  logic                pll_b_unlock,      // PLL B lock loss with its clock running
+  input  logic                swap_on_commit,    // swap request in the cycle of a shadow commit
 
   output logic                core_clk_tap,
   output logic                clearing_tap,
@@ -31,6 +32,7 @@ module tb_top
   output logic                swap_pending_tap,
   output logic                active_copy_tap,
   output logic                core_power_on_rst_tap,
+  output logic [13:0]         scrub_pointer_tap,
   output logic [31:0]         clear_pairs,
   output logic [7:0]          tick_divider_bits,
   output logic [7:0]          sweep_bucket_bits,
@@ -145,6 +147,7 @@ module tb_top
   assign swap_pending_tap   = dut.swap_pending;
   assign active_copy_tap    = dut.active_copy;
   assign core_power_on_rst_tap = dut.core_power_on_rst;
+  assign scrub_pointer_tap  = dut.front.policies.scrub_pointer;
   assign clear_pairs        = CLEAR_PAIRS;
   assign tick_divider_bits  = 8'(TICK_DIVIDER_BITS);
   assign sweep_bucket_bits  = 8'(SWEEP_BUCKET_BITS);
@@ -184,6 +187,16 @@ module tb_top
     high = int'(word[71:64]);
   endfunction
 
+  // POLICY TABLE CONTENTS
+  export "DPI-C" function tb_policy_peek;
+
+  function automatic void tb_policy_peek(input int address, output longint low, output int high);
+    logic [71:0] word;
+    word = dut.front.policies.copies.words[address[13:0]];
+    low  = longint'(word[63:0]);
+    high = int'(word[71:64]);
+  endfunction
+
   // FAULTS FORCED INSIDE THE DESIGN
 
   // The SPI port cannot place a core reset within the few cycles between a
@@ -199,6 +212,21 @@ module tb_top
     end else if (reset_on_swap && dut.swap_request) begin
       force dut.core_soft_reset = 1'b1;
       reset_forced = 1'b1;
+    end
+  end
+
+  // A shadow commit meets a pending swap only if the swap request comes in
+  // the cycle of the commit request, which two SPI accesses never do.
+  logic swap_forced = 1'b0;
+
+  always @(negedge dut.core_clk) begin
+    if (swap_forced) begin
+      release dut.swap_request;
+      swap_forced = 1'b0;
+    end else if (swap_on_commit && dut.window_req[0] && dut.reg_write && !dut.reg_addr[15] &&
+                 !dut.reg_addr[14] && dut.reg_addr[0]) begin
+      force dut.swap_request = 1'b1;
+      swap_forced = 1'b1;
     end
   end
 
