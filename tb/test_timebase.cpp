@@ -75,6 +75,24 @@ static void test_syn_only_wrap() {
            describe(record->received));
   }
   compare_table();
+
+  // The stored entry holds the none code, hs_valid and hs_time both zero.
+  ddos::HashResult place = ddos::hash(b.key, source.address, source.vrf, source.ipv6);
+  bool found = false;
+  for (uint32_t way = 0; way < 4; way++) {
+    long long low;
+    int high;
+    tb_sram_peek(static_cast<int>(place.bank), static_cast<int>(place.bucket * 4 + way), &low, &high);
+    ddos::Word72 word;
+    word.low = static_cast<uint64_t>(low);
+    word.high = static_cast<uint8_t>(high);
+    ddos::Entry entry = ddos::entry_unpack(word);
+    if (!entry.valid || entry.fingerprint != place.fingerprint) continue;
+    found = true;
+    if (entry.hs_valid || entry.hs_time != 0) fail("handshake time of the SYN-only source not cleared to none");
+  }
+  if (!found) fail("SYN-only source not found in its bucket");
+
   std::printf("syn_only_wrap: %zu SYNs, %d COMPLETED, %d KNOWN, %d after the wrap of which %d at tick age 64 or "
               "less, handshake at tick %u\n",
               tags.size(), completed, known, wrapped, wrapped_young, handshake_tick);
