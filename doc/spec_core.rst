@@ -115,11 +115,11 @@ values by default:
      - Sets
    * - TICK_DIVIDER_BITS
      - 20
-     - 7
+     - 6
      - core cycles per tick, as a power of two
    * - SWEEP_BUCKET_BITS
      - 19
-     - 6
+     - 5
      - the sweep covers buckets 0 to 2^SWEEP_BUCKET_BITS - 1 of each bank
    * - CLEAR_PAIRS
      - 2^20
@@ -129,12 +129,12 @@ values by default:
 We shorten the tick and the sweep by the same factor, so that every limit
 held in ticks keeps its meaning. At full size a sweep takes 524,288 x 250
 cycles, which is 125 ticks of 2^20 cycles. In the CI testbench it takes
-64 x 250 = 16,000 cycles, which is 125 ticks of 128 cycles, and the time
-base wraps after 131,072 cycles (1.97 ms). Elaboration stops with an error
-when a sweep would take more than 127 ticks.
+32 x 250 = 8,000 cycles, which is 125 ticks of 64 cycles, and the time base
+wraps after 65,536 cycles (0.98 ms). Elaboration stops with an error when a
+sweep would take more than 127 ticks.
 
 Note that the CI testbench keeps its traffic in buckets 0 to 2,047, so only
-the lowest 64 of them are aged there. A test that relies on aging must place
+the lowest 32 of them are aged there. A test that relies on aging must place
 its sources in those buckets.
 
 The synthesis flow checks that the netlist carries the specified values

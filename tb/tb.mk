@@ -6,10 +6,10 @@ TB_JOBS ?= 3
 # traffic there. tb-long runs the full clear.
 TB_SHORT_CLEAR ?= 4096
 
-# The same binaries tick every 128 core cycles, so the time base wraps in
-# 131,072 cycles, and aging sweeps buckets 0 to 63 of each bank in 16,000
+# The same binaries tick every 64 core cycles, so the time base wraps in
+# 65,536 cycles, and aging sweeps buckets 0 to 31 of each bank in 8,000
 # cycles, which is 125 ticks as at full size.
-TB_SHORT_TIME ?= -GTICK_DIVIDER_BITS=7 -GSWEEP_BUCKET_BITS=6
+TB_SHORT_TIME ?= -GTICK_DIVIDER_BITS=6 -GSWEEP_BUCKET_BITS=5
 
 TB_PACKAGES = rtl/ddos_pkg.sv $(filter-out rtl/ddos_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 TB_RTL = $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard rtl/*.sv)))

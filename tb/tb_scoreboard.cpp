@@ -105,6 +105,9 @@ void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps
       error("bank " + std::to_string(bank) + " AGE op on bucket " + std::to_string(op.bucket) + ", sweep expects " +
             std::to_string(next_age_bucket_[bank & 1]), time_ps);
     next_age_bucket_[bank & 1] = time_base.next_sweep_bucket(op.bucket);
+    if (last_age_cycle_[bank & 1] != 0)
+      longest_age_gap = std::max(longest_age_gap, time_base_cycles - last_age_cycle_[bank & 1]);
+    last_age_cycle_[bank & 1] = time_base_cycles;
     ddos::Verdict unused;
     table.apply(bank, op, &unused);
     return;

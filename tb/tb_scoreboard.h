@@ -63,6 +63,7 @@ class Scoreboard {
   // TIME BASE, counted at core_clk from the release of the power-on reset
   ddos::TimeBase time_base;
   uint64_t time_base_cycles = 0;
+  uint64_t longest_age_gap = 0;   // core cycles between AGE ops of one bank, since last zeroed
 
   // DESIGN SIDE
   void op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps);
@@ -113,6 +114,7 @@ class Scoreboard {
   uint64_t late_from_ps_ = 0;
   uint64_t late_to_ps_ = 0;
   uint32_t next_age_bucket_[2] = {0, 0};
+  uint64_t last_age_cycle_[2] = {0, 0};
   int errors_ = 0;
 };
 

@@ -44,6 +44,7 @@ static void test_syn_only_wrap() {
   }
   uint64_t handshake_ps = handshake->verdict_ps;
   uint16_t handshake_tick = handshake->now;
+  b.score.longest_age_gap = 0;
 
   // SYNs until 1,100 ticks after the handshake
   std::vector<uint32_t> tags;
@@ -97,6 +98,12 @@ static void test_syn_only_wrap() {
               "less, handshake at tick %u\n",
               tags.size(), completed, known, wrapped, wrapped_young, handshake_tick);
   if (wrapped_young < 8) fail("too few SYNs reached the young tick ages after the wrap");
+
+  // An AGE op must enter each bank queue at least every 254 cycles, or the sweep can exceed 127 ticks.
+  double sweep_ticks = static_cast<double>(b.score.longest_age_gap) * time_base.sweep_buckets() / time_base.tick_cycles();
+  std::printf("syn_only_wrap: longest gap between AGE ops of one bank %llu cycles, a sweep of at most %.1f ticks\n",
+              (unsigned long long)b.score.longest_age_gap, sweep_ticks);
+  if (b.score.longest_age_gap > 254 || b.score.longest_age_gap == 0) fail("AGE ops further apart than 254 cycles");
 }
 
 static RegisterTest register_syn_only_wrap("syn_only_wrap", 600, test_syn_only_wrap);

@@ -596,10 +596,10 @@ static void test_time_base() {
   check(full.sweep_buckets() == 524288 && full.next_sweep_bucket(524287) == 0, "sweep over every bucket");
 
   TimeBase short_time;
-  short_time.tick_divider_bits = 7;
-  short_time.sweep_bucket_bits = 6;
-  check(short_time.tick(127) == 0 && short_time.tick(128) == 1 && short_time.tick(131072) == 0, "short tick of 128 cycles");
-  check(short_time.next_sweep_bucket(63) == 0, "short sweep over 64 buckets");
+  short_time.tick_divider_bits = 6;
+  short_time.sweep_bucket_bits = 5;
+  check(short_time.tick(63) == 0 && short_time.tick(64) == 1 && short_time.tick(65536) == 0, "short tick of 64 cycles");
+  check(short_time.next_sweep_bucket(31) == 0, "short sweep over 32 buckets");
 
   // A sweep must visit every bucket within 127 ticks at either size.
   for (const TimeBase& base : {full, short_time}) {
@@ -670,8 +670,8 @@ static WrapResult run_past_wrap(const TimeBase& base, bool aging) {
 static void test_syn_only_past_wrap() {
   TimeBase full;
   TimeBase short_time;
-  short_time.tick_divider_bits = 7;
-  short_time.sweep_bucket_bits = 6;
+  short_time.tick_divider_bits = 6;
+  short_time.sweep_bucket_bits = 5;
   for (const TimeBase& base : {full, short_time}) {
     std::string size = base.tick_divider_bits == 20 ? "full time base" : "short time base";
     WrapResult aged = run_past_wrap(base, true);
