@@ -1,17 +1,20 @@
 # Shortened time base and policy table tests
 
-The time base wraps after 1,024 ticks of 2^20 core cycles (16.1 s), so until now no simulation of the RTL could show review case DR-7, and the top-level CI set never read the policy window, planted an ECC error or saw the scrubber at work. We made the tick and the aging sweep parameters of ddos_top, with the CI binaries at a tick of 128 cycles and a sweep of 64 buckets per bank. Both shrink by the same factor, so a sweep still takes 125 ticks and every limit held in ticks keeps its meaning. The derivation and the synthesis check are in *Core front end and verdict merge* (Shortened time base).
+The time base wraps after 1,024 ticks of 2^20 core cycles (16.1 s), so until now no simulation of the RTL could show review case DR-7, and the top-level CI set never read the policy window, planted an ECC error or saw the scrubber at work. We made the tick and the aging sweep parameters of ddos_top, with the CI binaries at a tick of 64 cycles and a sweep of 32 buckets per bank. Both shrink by the same factor, so a sweep still takes 125 ticks and every limit held in ticks keeps its meaning. The derivation and the synthesis check are in *Core front end and verdict merge* (Shortened time base).
 
 ## DR-7 in the RTL
 
 syn_only_wrap sends one validated ACK and then a SYN every four ticks for 1,100 ticks, from a source in a swept bucket. The scoreboard now also checks the tick of every bank op against the model's time base and the bucket of every AGE op against the sweep order.
 
 ```
-syn_only_wrap: 275 SYNs, 16 COMPLETED, 259 KNOWN, 25 after the wrap of which 16 at tick age 64 or less, handshake at tick 85
-TEST syn_only_wrap PASS (2116.1 us simulated in 36.6 s, ...)
+syn_only_wrap: 275 SYNs, 16 COMPLETED, 259 KNOWN, 25 after the wrap of which 16 at tick age 64 or less, handshake at tick 261
+syn_only_wrap: longest gap between AGE ops of one bank 250 cycles, a sweep of at most 125.0 ticks
+TEST syn_only_wrap PASS (1060.1 us simulated in 25.1 s, ...)
 ```
 
-The 16 COMPLETED verdicts are the SYNs at tick ages 4 to 64. The 16 SYNs that came round to those ages after the wrap were all KNOWN, because the sweep had cleared the handshake time, and the stored entry holds hs_valid and hs_time at zero. The model unit tests run the same case at both sizes and show the wrong COMPLETED verdicts after the wrap when aging is left out.
+A first version ticked every 128 cycles and swept 64 buckets. It gave the same verdict counts, but the test took 37 to 211 s depending on the load of the machine, so we halved both.
+
+The 16 COMPLETED verdicts are the SYNs up to tick age 64. The 16 SYNs that came round to those ages after the wrap were all KNOWN, because the sweep had cleared the handshake time, and the stored entry holds hs_valid and hs_time at zero. The model unit tests run the same case at both sizes and show the wrong COMPLETED verdicts after the wrap when aging is left out.
 
 ## Policy table
 
@@ -29,20 +32,20 @@ The cause is the SPI port's read-ahead. During a read the port fetches the word 
 
 ## Before and after
 
-| Figure | e234479 | c6e0987 |
+| Figure | e234479 | 9850512 |
 |---|---|---|
 | Model unit tests | 98 passed | 113 passed |
 | tb-ci pass lines (six shards) | 29 of 29 | 33 of 34 |
-| tb-ci wall time | 23 s | 47 to 84 s |
+| tb-ci wall time | 23 s | 45 s |
 | Line coverage, policy_table | 97 of 130, 74.6% | 134 of 135, 99.3% |
-| Line coverage, RTL | 1,547 of 1,621, 95.4% | 1,555 of 1,588, 97.9% |
+| Line coverage, RTL | 1,547 of 1,621, 95.4% | 1,568 of 1,601, 97.9% |
 | LUT4 after synth_ecp5 | 20,200 | 20,213 |
 | TRELLIS_FF after synth_ecp5 | 13,849 | 13,849 |
 
-The coverage figures come from `make tb-coverage` on each commit. Lines with coverage points differ between the two builds for files that did not change (admission.sv 21 and 17), and we have not traced why. The only uncovered line of policy_table is the sequencer's default branch. Line coverage does not show that a scrub write-back colliding with a lookup was never made.
+The coverage figures come from `make tb-coverage` on each commit. The synthesis figures are from commit c6e0987, whose RTL is the same. Lines with coverage points differ between builds for files that did not change (admission.sv 21 and 17), and we have not traced why. The only uncovered line of policy_table is the sequencer's default branch. Line coverage does not show that a scrub write-back colliding with a lookup was never made.
 
 ## Not run
 
 - Place and route was not repeated. The synthesized netlist kept its flip-flop count and grew by 13 LUT4.
 - SCRUB_PASSES was read but never seen to advance, because a pass takes 15.7 ms, about six minutes of simulation.
-- The full-size binary was built and its smoke test started with the specified time base. tb-long was not rerun.
+- The full-size binary, with the specified time base, passed its smoke test after the 15.7 ms clear (31.7 ms simulated in 552 s, 38 AGE ops checked against the sweep order).
