@@ -44,8 +44,18 @@ The cause is the SPI port's read-ahead. During a read the port fetches the word 
 
 The coverage figures come from `make tb-coverage` on each commit. The synthesis figures are from commit c6e0987, whose RTL is the same. Lines with coverage points differ between builds for files that did not change (admission.sv 21 and 17), and we have not traced why. The only uncovered line of policy_table is the sequencer's default branch. Line coverage does not show that a scrub write-back colliding with a lookup was never made.
 
+## Full-size and delayed runs
+
+The full-size binary, which keeps the specified time base, and the delayed binary still pass with the new tick and sweep checks in the scoreboard. The host was heavily loaded, so the wall times are long.
+
+| Run | Commit | Result |
+|---|---|---|
+| `make tb-long` (full clear, 100,000 descriptors at 20M/s) | c6e0987 | 100,000 verdicts, 2,690 AGE ops in sweep order, worst latency 883.0 ns, 36.7 ms simulated in 4,036 s |
+| full binary, smoke | a1aa3ba | pass, 38 AGE ops in sweep order, 31.7 ms simulated in 552 s |
+| `make tb-smoke-delayed` (CI time base, delayed pin models) | 9850512 | pass, worst latency 857.7 ns |
+
 ## Not run
 
 - Place and route was not repeated. The synthesized netlist kept its flip-flop count and grew by 13 LUT4.
 - SCRUB_PASSES was read but never seen to advance, because a pass takes 15.7 ms, about six minutes of simulation.
-- The full-size binary, with the specified time base, passed its smoke test after the 15.7 ms clear (31.7 ms simulated in 552 s, 38 AGE ops checked against the sweep order).
+- The statistic was not rerun. Its program keeps its own full-size tick and sweep, and the model's decision code did not change.
