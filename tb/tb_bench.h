@@ -18,6 +18,7 @@
 using namespace tb;
 
 extern "C" void tb_sram_peek(int bank, int address, long long* low, int* high);
+extern "C" void tb_policy_peek(int address, long long* low, int* high);
 
 // REGISTER MAP
 namespace reg {
@@ -119,6 +120,11 @@ class CoreWatch : public Agent {
     if (cycles++ == 0) first_edge_ps = now_ps;
     if (top->clearing_tap || top->core_rst_tap) last_pause_cycle = cycles;
 
+    // The reset level seen after the previous edge is the one this edge sampled.
+    if (was_power_on_rst_) bench_.score.time_base_cycles = 0;
+    else bench_.score.time_base_cycles++;
+    was_power_on_rst_ = top->core_power_on_rst_tap;
+
     if (top->clear_start_tap && !was_clear_start_) {
       bench_.score.table_clear_started();
       clears++;
@@ -198,6 +204,7 @@ class CoreWatch : public Agent {
   bool was_clear_start_ = false;
   bool was_core_rst_ = false;
   bool was_locked_ = false;
+  bool was_power_on_rst_ = true;
 };
 
 extern CoreWatch* core_watch;

@@ -2,7 +2,9 @@
 module tb_top
   import ddos_pkg::*;
 #(
-  parameter int CLEAR_PAIRS = 1 << 20
+  parameter int CLEAR_PAIRS       = 1 << 20,
+  parameter int TICK_DIVIDER_BITS = TICK_CYCLES_LOG2,
+  parameter int SWEEP_BUCKET_BITS = BUCKET_BITS
 ) (
   input  logic                osc_clk,
   input  logic                reset_n,
@@ -26,6 +28,7 @@ module tb_top
   input  logic                verdict_on_release,// one verdict offered to the TX FIFO after a core reset
   input  logic [63:0]         release_verdict,   // wire word of that verdict, check code included
   input  logic                desc_stall,        // front end takes no descriptor
+  input  logic                swap_on_commit,    // swap request in the cycle of a shadow commit
 
   output logic                core_clk_tap,
   output logic                clearing_tap,
@@ -36,11 +39,15 @@ module tb_top
   output logic                clear_start_tap,
   output logic                swap_pending_tap,
   output logic                active_copy_tap,
+  output logic                core_power_on_rst_tap,
+  output logic [13:0]         scrub_pointer_tap,
+  output logic [31:0]         clear_pairs,
+  output logic [7:0]          tick_divider_bits,
+  output logic [7:0]          sweep_bucket_bits,
+  output logic [1:0]          sram_error,
   output logic                rx_clock_present_tap,
   output logic [8:0]          rx_fifo_level_tap,   // core side, write pointer as synchronized
   output logic                engines_idle_tap,
-  output logic [31:0]         clear_pairs,
-  output logic [1:0]          sram_error,
 
   output logic                rx_rst_tap,
   output logic                tx_rst_tap,
@@ -61,7 +68,11 @@ module tb_top
   logic [3:0]       part_error;
   wire              miso;
 
-  ddos_top #(.CLEAR_PAIRS(CLEAR_PAIRS)) dut (
+  ddos_top #(
+    .CLEAR_PAIRS       (CLEAR_PAIRS),
+    .TICK_DIVIDER_BITS (TICK_DIVIDER_BITS),
+    .SWEEP_BUCKET_BITS (SWEEP_BUCKET_BITS)
+  ) dut (
     .osc_clk_pin  (osc_clk),
     .reset_n_pin  (reset_n),
     .rx_clk_pin   (rx_clk),
@@ -155,10 +166,14 @@ module tb_top
   assign clear_start_tap    = |dut.clear_start;
   assign swap_pending_tap   = dut.swap_pending;
   assign active_copy_tap    = dut.active_copy;
+  assign core_power_on_rst_tap = dut.core_power_on_rst;
+  assign scrub_pointer_tap  = dut.front.policies.scrub_pointer;
+  assign clear_pairs        = CLEAR_PAIRS;
+  assign tick_divider_bits  = 8'(TICK_DIVIDER_BITS);
+  assign sweep_bucket_bits  = 8'(SWEEP_BUCKET_BITS);
   assign rx_clock_present_tap = dut.rx_clock_present;
   assign rx_fifo_level_tap  = dut.receiver.output_side.write_pointer - dut.receiver.output_side.read_pointer;
   assign engines_idle_tap   = &dut.engine_idle;
-  assign clear_pairs        = CLEAR_PAIRS;
   assign rx_rst_tap         = dut.receiver.rx_rst;
   assign tx_rst_tap         = dut.transmitter.tx_rst;
   assign rx_fifo_level      = dut.receiver.framer.write_pointer - dut.receiver.output_side.read_pointer;
@@ -224,6 +239,16 @@ module tb_top
     high = int'(word[71:64]);
   endfunction
 
+  // POLICY TABLE CONTENTS
+  export "DPI-C" function tb_policy_peek;
+
+  function automatic void tb_policy_peek(input int address, output longint low, output int high);
+    logic [71:0] word;
+    word = dut.front.policies.copies.words[address[13:0]];
+    low  = longint'(word[63:0]);
+    high = int'(word[71:64]);
+  endfunction
+
   // FAULTS FORCED INSIDE THE DESIGN
 
   // The SPI port cannot place a core reset within the few cycles between a
@@ -249,6 +274,21 @@ module tb_top
       end
       default: if (!core_reset_pulse && !reset_on_swap) pulse_step = 2'd0;
     endcase
+
+  // A shadow commit meets a pending swap only if the swap request comes in
+  // the cycle of the commit request, which two SPI accesses never do.
+  logic swap_forced = 1'b0;
+
+  always @(negedge dut.core_clk) begin
+    if (swap_forced) begin
+      release dut.swap_request;
+      swap_forced = 1'b0;
+    end else if (swap_on_commit && dut.window_req[0] && dut.reg_write && !dut.reg_addr[15] &&
+                 !dut.reg_addr[14] && dut.reg_addr[0]) begin
+      force dut.swap_request = 1'b1;
+      swap_forced = 1'b1;
+    end
+  end
 
   // A lock loss of PLL B cannot be made at the pins either, because both PLLs
   // take the oscillator.
