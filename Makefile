@@ -12,9 +12,9 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins loops synth constraint-check check-selftest pack faults pnr pnr-seeds bitstream model statistic
+.PHONY: ci lint pins sram-budget loops synth constraint-check check-selftest pack faults pnr pnr-seeds bitstream model statistic
 
-ci: lint pins check-selftest model-test engine-tb tb-ci synth pack faults
+ci: lint pins sram-budget check-selftest model-test engine-tb tb-ci synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk
@@ -33,6 +33,10 @@ lint:
 # PIN PLAN
 pins:
 	python3 scripts/pinplan.py --check --out $(BUILD)/pins
+
+# SRAM INTERFACE BUDGET
+sram-budget:
+	python3 scripts/sram_budget.py
 
 # SYNTHESIS
 $(BUILD)/synth/ddos_top.json: $(RTL) flow/synth.ys flow/loops.ys
@@ -59,7 +63,9 @@ check-selftest: $(BUILD)/synth/ddos_top.json
 	! python3 scripts/check_constraints.py --netlist $< --clock osc_clk_pin tests/cases/bad_constraints.lpf > $(BUILD)/selftest/constraints.log
 	! python3 scripts/check_nextpnr_log.py tests/cases/bad_pnr.log > $(BUILD)/selftest/nextpnr.log
 	! python3 scripts/check_crossings.py --spec doc/spec_clocks.rst tests/cases/bad_crossings.log > $(BUILD)/selftest/crossings.log
-	@echo "check-selftest: the loop, constraint, nextpnr log and crossing checks each fail on their bad input"
+	! python3 scripts/sram_budget.py --phase-steps 13 --taps 0 > $(BUILD)/selftest/sram_budget.log
+	grep -q "read hold has 0.02 ns" $(BUILD)/selftest/sram_budget.log
+	@echo "check-selftest: the loop, constraint, nextpnr log, crossing and SRAM budget checks each fail on their bad input"
 
 # PACKING
 pack: $(NETLIST)

@@ -88,7 +88,7 @@ exact. The loop filter attributes are the ones ecppll writes for both PLLs.
 Phases follow the convention of ecppll, in which equal CPHASE and FPHASE
 settings give aligned outputs. MEM_CLK_PHASE_STEPS is the lag of mem_clk
 behind core_clk in eighths of a VCO period (0.234 ns), from 0 to 31. The
-default of 13 (3.047 ns) is the value that the SRAM timing budget in
+default of 12 (2.812 ns) is the value that the SRAM timing budget in
 *SRAM interface* derives. The simulation model
 uses the same convention, which we have not checked against silicon.
 

@@ -183,9 +183,9 @@ Pins and I/O cells
      - kept in the same cells as the other outputs so that all pins share one
        clock-to-pad timing
    * - sram_dq[71:0]
-     - ODDRX1F, IDDRX1F and OFS1P3BX on core_clk, BB
+     - ODDRX1F, IDDRX1F and OFS1P3BX on core_clk, DELAYG (42 taps), BB
      - the OFS1P3BX drives T and is packed into the I/O cell as its tristate
-       register
+       register, the DELAYG sits in the input path before the IDDRX1F
 
 The tristate register is an OFS1P3BX with its preset tied low, so it powers up
 set and the bus stays released. Yosys maps it to a TRELLIS_FF marked for I/O
@@ -204,6 +204,8 @@ All times are in nanoseconds from a core_clk rising edge at the I/O cells.
 mem_clk lags core_clk by the PLL phase p. The SRAM clock pin rises at mem_clk
 plus the same ODDRX1F and buffer delay as the address pins, so address and
 clock delays cancel except for their mismatch, and the budget reduces to p.
+Read data passes a DELAYG input delay of 42 taps between the pad and its
+IDDRX1F, which moves the read window later by the same amount at every beat.
 The method follows the ECP5 and ECP5-5G High-Speed I/O Interface technical
 note (sections Transmit Centered Interfaces and Receive Aligned Interface):
 the forwarded clock is centred in the output data, and the read data is
@@ -211,6 +213,12 @@ captured by core_clk at a fixed phase.
 
 Figures
 ~~~~~~~
+
+The FPGA cell figures are the maximum values of the Project Trellis timing
+database for speed grades 8 and 7, which is the timing model of nextpnr-ecp5
+(IOLOGIC modes ODDRX1F, TSREG and IDDRX1F, PIO type LVCMOS25). Every other
+figure is assumed and must be replaced by the part's data sheet, a board
+flight-time extraction and the ECP5 data sheet before the board is built.
 
 .. list-table::
    :header-rows: 1
@@ -220,33 +228,37 @@ Figures
      - Grade 7
      - Source
    * - ODDRX1F clock to output
-     - 0.74
-     - 0.87
-     - nextpnr-ecp5 timing model
+     - 0.743
+     - 0.865
+     - timing database
    * - tristate register clock to output
-     - 0.76
-     - 0.90
-     - nextpnr-ecp5 timing model
+     - 0.763
+     - 0.898
+     - timing database
    * - LVCMOS25 output buffer, data
-     - 1.77
-     - 1.84
-     - nextpnr-ecp5 timing model
+     - 1.766
+     - 1.844
+     - timing database
    * - LVCMOS25 output buffer, enable
-     - 1.94
-     - 2.05
-     - nextpnr-ecp5 timing model
+     - 1.940
+     - 2.050
+     - timing database
    * - LVCMOS25 input buffer
-     - 0.88
-     - 0.94
-     - nextpnr-ecp5 timing model
+     - 0.876
+     - 0.940
+     - timing database
    * - IDDRX1F setup, hold
-     - 0.31, 0.20
-     - 0.35, 0.22
-     - nextpnr-ecp5 timing model
-   * - fastest on-die delay
-     - 0.7 of the model
-     - 0.7 of the model
-     - assumed, the model has one corner
+     - 0.305, 0.197
+     - 0.353, 0.215
+     - timing database
+   * - DELAYG tap at the slow corner
+     - 0.025
+     - 0.025
+     - assumed, no data-sheet figure was available to us
+   * - fastest on-die delay, the DELAYG included
+     - 0.7 of the slow corner
+     - 0.7 of the slow corner
+     - assumed, the database has one corner
    * - clock skew, PLL jitter and mismatch of matched paths
      - 0.45
      - 0.45
@@ -284,6 +296,10 @@ Figures
      - 0.8 to 1.3
      - assumed
 
+nextpnr-ecp5 writes DEL_VALUE of a USER_DEFINED DELAYG into the I/O logic
+unchanged, so 42 taps are 1.05 ns at the slow corner and 0.74 ns at the fast
+corner with the assumed figures.
+
 Checks
 ~~~~~~
 
@@ -296,15 +312,21 @@ part figures at their worst, and the smaller slack is kept.
   7.5 ns later.
 - Write data: launched one core cycle later by the DQ cells, and valid only
   once the enable has reached the pad.
-- Read capture: beat 0 is driven after the second mem_clk edge of its pair
-  and taken on the falling core_clk edge of the next cycle (22.5 ns), beat 1
-  on the rising edge that follows (30 ns).
+- Read capture: beat 0 is driven after the second mem_clk edge of its pair,
+  passes the input buffer and the DELAYG, and is taken on the falling core_clk
+  edge of the next cycle (22.5 ns). Beat 1 is taken on the rising edge that
+  follows (30 ns).
 - Read to write: the part must turn off (tKQHZ after the edge that ends its
   last read slot) before the FPGA drivers turn on at the next core_clk edge.
 - Write to read: the part must not turn on (tKQLZ after the edge that takes
   the last write beat) before the FPGA drivers turn off.
 
-Slack at the chosen phase (p = 3.047 ns):
+``scripts/sram_budget.py`` computes the checks from the figures above for both
+grades, takes the phase from MEM_CLK_PHASE_STEPS and the tap count from
+READ_DELAY_TAPS in the RTL, and fails if a check other than the next-cycle
+write to read has less than 0.25 ns. ``make sram-budget`` runs it in CI.
+
+Slack at the chosen phase (p = 2.812 ns, 42 taps):
 
 .. list-table::
    :header-rows: 1
@@ -312,49 +334,72 @@ Slack at the chosen phase (p = 3.047 ns):
    * - Check
      - Grade 8
      - Grade 7
+     - Limiting terms
    * - address and control setup
-     - 0.50
-     - 0.50
+     - 0.26
+     - 0.26
+     - SRAM setup, address flight spread, skew
    * - address and control hold
-     - 3.40
-     - 3.40
+     - 3.64
+     - 3.64
+     -
    * - write data setup
-     - 0.70
-     - 0.66
+     - 0.47
+     - 0.42
+     - output enable path, SRAM setup
    * - write data hold
-     - 3.30
-     - 3.30
+     - 3.54
+     - 3.54
+     -
    * - read setup
-     - 1.66
-     - 1.35
+     - 0.85
+     - 0.54
+     - tKQ, DELAYG at the slow corner
    * - read hold
-     - 0.02
-     - 0.19
+     - 0.52
+     - 0.69
+     - tKQX, fast-corner factor, IDDRX1F hold
    * - read to write, turnaround
-     - 0.24
-     - 0.27
+     - 0.47
+     - 0.50
+     - tKQHZ, fast enable path
    * - write to read, next cycle
-     - -2.90
-     - -2.94
+     - -3.13
+     - -3.18
+     - never issued
    * - write to read, one idle cycle
-     - 12.10
-     - 12.06
+     - 11.87
+     - 11.82
+     -
 
 The write-to-read line in the next cycle fails by about 3 ns at every phase,
-which is the reason for the idle cycle. Every other check passes for p from
-3.047 to 3.281 ns, and no phase outside that range passes them all.
+which is the reason for the idle cycle. With the input delay, every other
+check passes for p from 2.578 to 3.281 ns (11 to 14 steps) on both grades.
 
-Phase choice
-~~~~~~~~~~~~
+Phase and delay choice
+~~~~~~~~~~~~~~~~~~~~~~
 
-mem_clk is the PLL's CLKOS output and lags core_clk by 13 eighths of a VCO
-period (VCO 533.33 MHz, 1.875 ns), which is 3.047 ns or 146 degrees of
-mem_clk. This is MEM_CLK_PHASE_STEPS = 13 in clock_reset. The window is only
-two fine steps wide, and the read hold slack at grade 8 is 0.02 ns, so the
-budget closes on the assumed figures with almost nothing to spare. The tightest
-terms are the SRAM's tKQ and tKQX spread, the 0.7 fast-corner factor and the
-0.45 ns skew allowance. A real part's data sheet and a board flight-time
-extraction must replace the assumed rows before the pinout is frozen.
+mem_clk is the PLL's CLKOS output and lags core_clk by 12 eighths of a VCO
+period (VCO 533.33 MHz, 1.875 ns), which is 2.812 ns or 135 degrees of
+mem_clk. This is MEM_CLK_PHASE_STEPS = 12 in clock_reset.
+
+Without the input delay the read window alone limits the phase. At 13 steps
+read setup had 1.66 ns and read hold 0.02 ns on grade 8, and only 13 and 14
+steps passed every check. The delay moves read slack from setup to hold, so
+the phase range is then set by the address setup at the low end and by the
+read-to-write turnaround at the high end. These two checks depend only on p
+and the assumed figures, and together they leave 0.74 ns to share. The middle
+of the passing range (11 to 14 steps) lies between 12 and 13 steps. At 13 steps
+the turnaround has 0.24 ns, and at 12 steps every check has at least 0.26 ns,
+so we chose 12. The least slack on both grades is then the address and control
+setup (0.26 ns), whose terms are the SRAM setup, the 0.5 ns spread between the
+clock and address flight times and the skew allowance, all assumed.
+
+The tap count balances the read window over both grades at 12 steps. Grade 8
+limits hold and grade 7 limits setup, and 42 taps give 0.52 ns and 0.54 ns
+for the two. If the real tap is between 20 and 30 ps instead of 25 ps, the
+read checks keep at least 0.31 ns on both grades. A tap count change needs the
+phase to be derived again.
 
 Simulation models
 -----------------
@@ -388,9 +433,11 @@ access. The ``error`` output goes high on the first flag and stays high.
        previous edges
 
 The ECP5 cell models (ODDRX1F, IDDRX1F, OFS1P3BX, OB and BB) carry the grade 8
-timing model's nominal delays, so a simulation with the chosen phase places
-the SRAM edges and the capture edges as on the board, without flight time.
-They initialise as after configuration.
+timing model's nominal delays, and the DELAYG model adds 25 ps per tap, so a
+simulation with the chosen phase places the SRAM edges and the capture edges
+as on the board, without flight time. They initialise as after configuration.
+With SIM_ZERO_DELAY every model runs without delay, and the BB input keeps a
+single delay that stands for the whole read round trip.
 
 The contention and undriven checks are exact only in a four-state simulator.
 Verilator resolves two enabled drivers as their OR and reads an undriven bus
@@ -411,5 +458,10 @@ Open points
   outputs one cycle after the rising-edge sample) are taken from the cell
   descriptions and are what the models implement. They set R and have not
   been checked on hardware.
-- nextpnr-ecp5 times no path through the pads, so none of the budget above is
-  checked by the flow.
+- nextpnr-ecp5 times no path through the pads (see *Clocks, crossings and
+  resets*, section Hold), so the flow checks none of the budget above against
+  the routed design. ``make sram-budget`` checks it against its own figures
+  only.
+- The DELAYG tap delay, its spread over process, voltage and temperature and
+  the number of taps that nextpnr-ecp5 writes for the named modes are not
+  confirmed from an ECP5 data sheet.

@@ -1,6 +1,6 @@
 // PLLs, power-on reset and the per-domain reset synchronizers.
 module clock_reset #(
-  parameter int MEM_CLK_PHASE_STEPS   = 13,  // mem_clk lag behind core_clk, eighths of a VCO period
+  parameter int MEM_CLK_PHASE_STEPS   = 12,  // mem_clk lag behind core_clk, eighths of a VCO period
   parameter int POWER_ON_STRETCH_LOG2 = 12,  // osc_clk cycles after lock and pin release
   parameter int SOFT_RESET_CYCLES     = 16
 ) (

@@ -29,6 +29,11 @@ module sram_ctrl
 
   localparam int READ_LATENCY = 6;  // core cycles from command to rd_valid
 
+  // Read data passes 42 input delay taps (about 1.05 ns) before its IDDRX1F.
+  // Without them the read hold slack is almost nil at every usable mem_clk
+  // phase. Change this only together with MEM_CLK_PHASE_STEPS.
+  localparam int READ_DELAY_TAPS = 42;
+
   // ACCEPT
   // The tristate register is single rate, so the bus keeps one direction for a
   // whole core cycle. A read pair right after a write pair would start driving
@@ -122,6 +127,7 @@ module sram_ctrl
   for (genvar bit_index = 0; bit_index < 72; bit_index++) begin : g_data
     logic pad_out;
     logic pad_in;
+    logic pad_delayed;
     logic pad_tristate;
 
     ODDRX1F out_ddr (
@@ -131,8 +137,9 @@ module sram_ctrl
     );
     OFS1P3BX tristate_ff (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(~write_drive), .Q(pad_tristate));
     BB pad (.I(pad_out), .T(pad_tristate), .O(pad_in), .B(sram_dq[bit_index]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(READ_DELAY_TAPS)) in_delay (.A(pad_in), .Z(pad_delayed));
     IDDRX1F in_ddr (
-      .SCLK(clk), .RST(1'b0), .D(pad_in),
+      .SCLK(clk), .RST(1'b0), .D(pad_delayed),
       .Q0(capture_second[bit_index]), .Q1(capture_first[bit_index])
     );
   end

@@ -11,7 +11,8 @@ module BB (
   // T high releases the pad
 `ifdef SIM_ZERO_DELAY
   // The part model also runs without delays, so the input keeps one delay
-  // that stands for the read round trip (7.54 ns with the pin delays).
+  // that stands for the read round trip (8.59 ns with the pin delays and the
+  // DELAYG of the controller).
   // Without it the controller takes each read beat one SRAM cycle early. The
   // delay must stay below the 7.5 ns SRAM cycle, because a continuous
   // assignment drops pulses shorter than its delay, and 6 ns puts the

@@ -11,7 +11,7 @@ ENGINE_TB_ENGINE ?= rtl/bucket_engine.sv
 
 ENGINE_TB_RTL = rtl/ddos_pkg.sv $(ENGINE_TB_ENGINE) rtl/engine_decide.sv rtl/engine_fifo.sv \
   rtl/engine_write_queue.sv rtl/sram_ctrl.sv
-ENGINE_TB_SIM = sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv sim/ecp5/OB.sv sim/ecp5/BB.sv \
+ENGINE_TB_SIM = sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv sim/ecp5/OB.sv sim/ecp5/BB.sv sim/ecp5/DELAYG.v \
   sim/ecp5/OFS1P3BX.sv sim/sram_part.sv
 ENGINE_TB_SV = tb/engine/engine_tb_memory.sv tb/engine/engine_tb_top.sv
 ENGINE_TB_CPP = tb/engine/engine_tb.cpp tb/engine/engine_bench.cpp
