@@ -467,77 +467,121 @@ reset is a write-side reset, and the write pointer is kept.
 LVDS timing budget
 ------------------
 
-The NP sends the descriptor clock centred in the data eye (an assumption about
-the NP, marked A below). The receiver uses the generic DDR x2 receive
-interface with the edge clock centred, which needs DELAYG in ECLK_CENTERED mode
-and no trained delay. The figures marked A are assumed and must be replaced by
-the NP's and the board's data. The FPGA figures are the example of the
-"ECP5 and ECP5-5G High-Speed I/O Interface" technical note, section "Receive
-Centered Interface" (0.320 ns setup and hold for GDDRX2_RX.ECLK.Centered at
-its maximum speed) and section "Transmit Aligned Interface" (0.16 ns for
-GDDRX2_TX.Aligned). The note says the data sheet's External Switching
-Characteristics give the current figures, so they are marked A too until they
-are checked against the data sheet for grades 8 and 7.
+Both links run at 480 Mb/s, so one bit time (UI) is 2083 ps. The NP sends the
+descriptor clock centred in the data eye, and we capture with the generic DDR
+x2 receive interface with a centred edge clock. Each data pair passes a DELAYG
+in ECLK_CENTERED mode, for which nextpnr-ecp5 writes a fixed 11 taps, and no
+trained delay is used. The verdict link leaves edge aligned, clock and data
+from identical ODDRX2F cells and LVDS buffers, and the NP delays its capture by
+a quarter clock period (1042 ps).
 
-.. list-table:: Descriptor link, one bit time (UI) of 2083 ps
+The FPGA figures come from the ECP5 and ECP5-5G High-Speed I/O Interface
+technical note. Its section Receive Centered Interface gives 0.320 ns setup
+and 0.320 ns hold for GDDRX2_RX.ECLK.Centered at the maximum speed, and its
+section Transmit Aligned Interface gives 0.16 ns before and after the clock
+for GDDRX2_TX.Aligned. The note gives one example and no speed grade, and it
+points to the External Switching Characteristics of the data sheet, which we
+do not hold. We therefore take the example as the grade 8 figure and mark it
+assumed. For grade 7 we scale it by the grade 7 to grade 8 ratio of the
+nextpnr-ecp5 timing database, which is 1.10 for the IDDRX2F setup and hold
+window (420 ps against 382 ps) and 1.165 for the ODDRX2F edge clock to output
+delay (1136 ps against 975 ps). Every row marked A is assumed and must be
+replaced by the ECP5 data sheet, the NP data sheet and a board extraction.
+
+Descriptor link
+~~~~~~~~~~~~~~~
+
+.. list-table::
    :header-rows: 1
 
-   * - Item
-     - ps
+   * - Item, ps
+     - Grade 8
+     - Grade 7
      - Source
-   * - FPGA setup and hold window
+   * - FPGA setup and hold window, GDDRX2_RX.ECLK.Centered
      - 640
-     - A, technical note example
+     - 704
+     - A, technical note example, grade 7 scaled
+   * - DELAYG spread, 11 taps between 0.7 and 1.0 of 25 ps
+     - 83
+     - 83
+     - A, tap as in *SRAM interface*
    * - NP data valid window loss, clock to data skew
+     - 500
      - 500
      - A
    * - board skew between clock and data pairs
      - 100
+     - 100
      - A, pairs matched within about 7 mm
    * - jitter between clock and data
      - 100
+     - 100
      - A
-   * - duty cycle distortion, 5% of the 240 MHz clock
+   * - duty cycle distortion, 5% of a UI
+     - 104
      - 104
      - A
    * - total
-     - 1444
+     - 1527
+     - 1591
      -
-   * - margin
-     - 639 (307 each side)
+   * - margin, of 2083
+     - 556, 278 each side
+     - 492, 246 each side
      -
 
-.. list-table:: Verdict link, one bit time (UI) of 2083 ps
+The DELAYG row may count twice what the data-sheet window already includes for
+the centred mode. We keep it until the data sheet says otherwise.
+
+Verdict link
+~~~~~~~~~~~~
+
+.. list-table::
    :header-rows: 1
 
-   * - Item
-     - ps
+   * - Item, ps
+     - Grade 8
+     - Grade 7
      - Source
-   * - FPGA data to clock skew at the pins, twice 160
+   * - FPGA data to clock skew at the pins, before and after the clock
      - 320
-     - A, technical note example
+     - 373
+     - A, technical note example, grade 7 scaled
    * - board skew
      - 100
+     - 100
      - A
-   * - NP setup and hold window
+   * - NP setup and hold window, its capture delay included
+     - 500
      - 500
      - A
    * - jitter between clock and data
      - 100
+     - 100
      - A
    * - duty cycle distortion
+     - 104
      - 104
      - A
    * - total
      - 1124
+     - 1177
      -
-   * - margin
-     - 959, if the NP centres its capture
+   * - margin, of 2083
+     - 959, 479 each side
+     - 906, 453 each side
      -
 
-The internal paths from the IDDRX2F to the fabric and from the fabric to the
-ODDRX2F are timed by nextpnr in rx_clk and tx_clk.
+The margins assume that the NP centres its capture a quarter clock period
+after each edge. The database spread between clock and data cells is 6 ps on
+grade 8 and 12 ps on grade 7, so the assumed skew is set by the edge clock
+and the pads, not by the cells.
 
+Neither link budget is checked by the flow. nextpnr times the paths from the
+IDDRX2F to the fabric and from the fabric to the ODDRX2F in rx_clk and tx_clk,
+with fixed I/O logic figures, and no path through the pads or on the edge
+clocks (see *Clocks, crossings and resets*, section Hold).
 
 What the testbench must drive
 -----------------------------
