@@ -63,6 +63,16 @@ check-selftest: $(BUILD)/synth/ddos_top.json
 	! python3 scripts/check_constraints.py --netlist $< --clock osc_clk_pin tests/cases/bad_constraints.lpf > $(BUILD)/selftest/constraints.log
 	! python3 scripts/check_nextpnr_log.py tests/cases/bad_pnr.log > $(BUILD)/selftest/nextpnr.log
 	! python3 scripts/check_crossings.py --spec doc/spec_clocks.rst tests/cases/bad_crossings.log > $(BUILD)/selftest/crossings.log
+	! python3 scripts/check_nextpnr_log.py tests/cases/bad_pnr_hold.log > $(BUILD)/selftest/nextpnr_hold.log
+	grep -q "hold: Warning: Hold/min time violation" $(BUILD)/selftest/nextpnr_hold.log
+	! python3 scripts/check_nextpnr_log.py tests/cases/bad_pnr_no_paths.log > $(BUILD)/selftest/nextpnr_no_paths.log
+	grep -q "no critical path report after routing" $(BUILD)/selftest/nextpnr_no_paths.log
+	yosys -q -p "read_verilog -sv tests/cases/hold_related_clocks.sv; synth_ecp5 -top hold_related_clocks -json $(BUILD)/selftest/hold.json"
+	! nextpnr-ecp5 $(DEVICE_FLAGS) --speed 8 --lpf tests/cases/hold_related_clocks.lpf --json $(BUILD)/selftest/hold.json \
+	  --log $(BUILD)/selftest/hold_nextpnr.log > /dev/null 2>&1
+	! python3 scripts/check_nextpnr_log.py $(BUILD)/selftest/hold_nextpnr.log > $(BUILD)/selftest/nextpnr_hold_run.log
+	grep -q "hold: ERROR: Hold/min time violation" $(BUILD)/selftest/nextpnr_hold_run.log
+	grep -q "related clocks: Info: Clock to clock delay" $(BUILD)/selftest/nextpnr_hold_run.log
 	! python3 scripts/sram_budget.py --phase-steps 13 --taps 0 > $(BUILD)/selftest/sram_budget.log
 	grep -q "read hold has 0.02 ns" $(BUILD)/selftest/sram_budget.log
 	@echo "check-selftest: the loop, constraint, nextpnr log, crossing and SRAM budget checks each fail on their bad input"

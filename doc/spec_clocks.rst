@@ -241,6 +241,95 @@ Timing exceptions
   damaged status byte, and the CPU polls again.
 
 
+Hold
+----
+
+nextpnr-ecp5 analyses hold after routing, but only for some path classes, and
+it prints nothing about hold when no path fails. We read common/kernel/timing.cc
+and common/kernel/timing_log.cc of nextpnr commit a0356aa and a recent
+ecp5/arch.cc and ecp5/pack.cc, not the exact 0.11.1 sources, and ran the
+installed 0.11.1 on small designs. The basis below is what each seed's run
+record cites.
+
+- ``timing_analysis()`` in common/kernel/timing.cc runs the analyser with
+  ``setup_only`` false and ``with_clock_skew`` true, so hold slack is computed
+  and the clock network delay of both flops enters it. ``router1()`` in
+  common/route/router1.cc calls it at the end of routing with path reports on.
+  Our flow routes with router1 (the logs show ``Router1 time``). We have not
+  read what router2 reports.
+- ``TimingAnalyser::get_min_delay_violations()`` in common/kernel/timing.cc
+  collects failing hold paths. ``log_crit_paths()`` in
+  common/kernel/timing_log.cc prints a line ``N Hold/min time violations``
+  and one ``Hold/min time violation for ...`` line per path, as an error, or
+  as a warning when timing failures are allowed. Nothing is printed for N = 0.
+  The same function prints the ``Critical path report`` sections, so a log
+  that has them after routing and has no hold line passed the analysis.
+- Endpoints are only register inputs (``TMG_REGISTER_INPUT`` in
+  ``Arch::getPortTimingClass()`` in ecp5/arch.cc). ``Arch::getPortClockingInfo()``
+  takes the hold time of fabric flops (DI, M, CE, LSR), LUT RAM write ports,
+  DP16KD and MULT18X18D ports from the timing database (0.232 ns for a
+  flop's DI on grade 8). I/O logic cells get a fixed 0 ns hold, 0.1 ns setup
+  and 0.5 ns clock to output against their CLK pin, not database figures.
+- Paths launched in the asynchronous domain (pads) are skipped, and so is
+  every pair of different clock domains that ``identify_related_domains()``
+  does not relate. A clock is never related to itself, so a path between the
+  two edges of one clock is skipped as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Hold analysed by nextpnr
+     - Covered instead by
+   * - fabric register to register, one clock, one edge (flops, LUT RAM,
+       DP16KD)
+     - yes, database hold, routed clock skew included
+     -
+   * - fabric to the I/O logic registers (ODDRX1F, ODDRX2F, tristate
+       register) and I/O logic outputs (IDDRX1F, IDDRX2F) to fabric, on SCLK
+     - yes, with the fixed 0 ns hold and 0.5 ns clock to output
+     - nothing for the real cell figures
+   * - pad to input register or to fabric (SRAM read capture, LVDS capture,
+       SPI and reset inputs)
+     - no
+     - *SRAM interface* and *Descriptor and verdict links* budgets, the SPI
+       timing of *SPI port and register map*
+   * - output register or fabric to pad (SRAM address, control and write
+       data, verdict link, SPI output)
+     - no
+     - the same budgets
+   * - edge clock side of IDDRX2F and ODDRX2F (rx_eclk, tx_eclk)
+     - no, the I/O logic is timed against CLK only
+     - the LVDS budgets
+   * - between two edges of one clock (SPI falling-edge flops)
+     - no
+     - nothing, the edges are half an SCLK period apart
+   * - between unrelated clocks (every crossing in the table above)
+     - no
+     - synchronizers and the routed bounds of *Crossings*
+   * - between related clocks (two clock nets with one common driver)
+     - yes, with the clock offset of the wrong sign
+     - none exist in this design
+
+The sign was seen on the installed 0.11.1 with tests/cases/hold_related_clocks.sv,
+in which one flop is clocked through eight LUTs (1.44 ns later) and the next
+flop by the clock itself. nextpnr reports a hold violation there, although the
+late launch edge adds hold margin. With the two clocks swapped it reports no
+violation, although the data then changes 0.84 ns after the launch edge and
+the capture edge comes 1.44 ns after it. ``identify_related_domains()``
+stores the capture clock delay less the launch clock delay, and
+``compute_slack()`` and ``get_min_delay_violations()`` add it to the hold slack
+where it should be subtracted. The routed log of the whole design on grade 8
+seed 1 (runs/sram_read_delay.md) has no ``Clock to clock delay`` line, so no
+pair of its clocks is related.
+
+``scripts/check_nextpnr_log.py`` fails on any hold line, on a log without a
+critical path report after routing and on a ``Clock to clock delay`` line.
+``make check-selftest`` shows it failing on tests/cases/bad_pnr_hold.log,
+on tests/cases/bad_pnr_no_paths.log and on a fresh nextpnr run of
+tests/cases/hold_related_clocks.sv.
+
+
 Resets of one domain
 --------------------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# Reads a nextpnr-ecp5 log and fails on errors, ignored constraints, or a clock
-# that misses its target. A log without its closing lines is a failed run.
+# Reads a nextpnr-ecp5 log and fails on errors, ignored constraints, a clock
+# that misses its target or a hold violation. A log without its closing lines
+# or without the final timing report is a failed run.
 import argparse
 import re
 import sys
@@ -12,6 +13,10 @@ IGNORED = [
     re.compile(r"no clock constraint", re.I),
 ]
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+HOLD = re.compile(r"Hold/min time violation", re.I)
+ROUTED = re.compile(r"^Info: (Router1 time|Routing complete)")
+PATH_REPORT = re.compile(r"^Info: Critical path report for ")
+RELATED = re.compile(r"Clock to clock delay")
 UTIL = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_IO|EHXPLLL|MULT18X18D):\s+(\d+)/\s*(\d+)")
 
 
@@ -60,6 +65,23 @@ def main():
                 problems.append("clock %s misses its target" % name)
         if not any("Program finished normally" in line for line in lines[-5:]):
             problems.append("log does not end normally")
+
+        # Hold is reported only by the timing analysis after routing, and only
+        # when it fails, so that analysis must be seen to have run.
+        routed = [index for index, line in enumerate(lines) if ROUTED.match(line)]
+        if not routed:
+            problems.append("no routing completion line in the log")
+        elif not any(PATH_REPORT.match(line) for line in lines[routed[-1]:]):
+            problems.append("no critical path report after routing, so hold was not analysed")
+        for line in lines:
+            if HOLD.search(line):
+                problems.append("hold: " + line.strip())
+
+        # nextpnr applies the offset between related clocks with the wrong
+        # sign, so neither setup nor hold of such a pair can be trusted.
+        for line in lines:
+            if RELATED.search(line):
+                problems.append("related clocks: " + line.strip())
 
     for problem in problems:
         print("check_nextpnr_log: " + problem)
