@@ -470,10 +470,21 @@ LVDS timing budget
 Both links run at 480 Mb/s, so one bit time (UI) is 2083 ps. The NP sends the
 descriptor clock centred in the data eye, and we capture with the generic DDR
 x2 receive interface with a centred edge clock. Each data pair passes a DELAYG
-in ECLK_CENTERED mode, for which nextpnr-ecp5 writes a fixed 11 taps, and no
-trained delay is used. The verdict link leaves edge aligned, clock and data
+in ECLK_CENTERED mode, for which the nextpnr-ecp5 packer looks up 11 taps, and
+no trained delay is used. The verdict link leaves edge aligned, clock and data
 from identical ODDRX2F cells and LVDS buffers, and the NP delays its capture by
 a quarter clock period (1042 ps).
+
+The routed design does not have those 11 taps. Yosys hands every DELAYG to
+nextpnr with DEL_VALUE set, 0 when the RTL leaves it out, and the DELAYG
+packing in ecp5/pack.cc lets an integer DEL_VALUE replace the tap count of
+the mode. The configuration of the grade 8 seed 1 run in
+runs/sram_read_delay.md has DEL_VALUE 0 on all ten rx_data_pin cells. The
+budget below is for the intended 11 taps. With 0 taps the data reaches the
+IDDRX2F 275 ps earlier at the assumed tap, which leaves 3 ps on grade 8 and
+-29 ps on grade 7 at the hold side. The fix belongs in the receiver, which
+must give the tap count itself (USER_DEFINED with DEL_VALUE 11, or a DEL_VALUE
+string of the form DELAYn, which the packer ignores).
 
 The FPGA figures come from the ECP5 and ECP5-5G High-Speed I/O Interface
 technical note. Its section Receive Centered Interface gives 0.320 ns setup
@@ -620,3 +631,6 @@ Open points
   two bits per pulse, only two of the four bit phases are reachable, and the
   fallback is a 4-to-1 bit select in the fabric (about 80 LUTs).
 - All figures marked A in the timing budget.
+- The receiver's DELAYG cells are routed with 0 taps instead of the 11 of the
+  ECLK_CENTERED mode, which takes the grade 7 receive hold margin below zero
+  (see LVDS timing budget).

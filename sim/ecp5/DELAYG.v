@@ -9,20 +9,12 @@ module DELAYG #(
   output Z
 );
 
-  // Named modes take the tap counts that nextpnr-ecp5 writes for them.
-  /* verilator lint_off WIDTHEXPAND */
-  localparam integer TAPS =
-      DEL_MODE == "USER_DEFINED"  ? DEL_VALUE :
-      DEL_MODE == "ECLK_CENTERED" ? 11 :
-      DEL_MODE == "ECLK_ALIGNED"  ? 21 :
-      DEL_MODE == "SCLK_CENTERED" ? 39 :
-      DEL_MODE == "SCLK_ALIGNED"  ? 50 :
-      DEL_MODE == "SCLK_ZEROHOLD" ? 59 : -1;
-  /* verilator lint_on WIDTHEXPAND */
-
+  // Yosys passes DEL_VALUE, 0 unless set, with every instance, and
+  // nextpnr-ecp5 then writes DEL_VALUE into the I/O logic whatever DEL_MODE
+  // names. The model follows the flow, so DEL_MODE has no effect here.
   initial
-    if (TAPS < 0 || TAPS > 127)
-      $fatal(1, "DELAYG model: unsupported DEL_MODE or DEL_VALUE");
+    if (DEL_VALUE < 0 || DEL_VALUE > 127)
+      $fatal(1, "DELAYG model: DEL_VALUE %0d is outside 0 to 127", DEL_VALUE);
 
 `ifdef SIM_ZERO_DELAY
   assign Z = A;
@@ -30,7 +22,7 @@ module DELAYG #(
   // assumed tap delay, slow corner
   localparam real TAP = 0.025;
 
-  assign #(TAPS * TAP) Z = A;
+  assign #(DEL_VALUE * TAP) Z = A;
 `endif
 
 endmodule
