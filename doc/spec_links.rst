@@ -478,8 +478,8 @@ a quarter clock period (1042 ps).
 The routed design does not have those 11 taps. Yosys hands every DELAYG to
 nextpnr with DEL_VALUE set, 0 when the RTL leaves it out, and the DELAYG
 packing in ecp5/pack.cc lets an integer DEL_VALUE replace the tap count of
-the mode. The configuration of the grade 8 seed 1 run in
-runs/sram_read_delay.md has DEL_VALUE 0 on all ten rx_data_pin cells. The
+the mode. The configuration of the grade 8 seed 1 run of commit 8d5bdaf
+(runs/sram_read_delay.md) has DEL_VALUE 0 on all ten rx_data_pin cells. The
 budget below is for the intended 11 taps. With 0 taps the data reaches the
 IDDRX2F 275 ps earlier at the assumed tap, which leaves 3 ps on grade 8 and
 -29 ps on grade 7 at the hold side. The fix belongs in the receiver, which

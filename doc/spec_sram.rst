@@ -326,7 +326,8 @@ grades, takes the phase from MEM_CLK_PHASE_STEPS and the tap count from
 READ_DELAY_TAPS in the RTL, and fails if a check other than the next-cycle
 write to read has less than 0.25 ns. ``make sram-budget`` runs it in CI.
 
-Slack at the chosen phase (p = 2.812 ns, 42 taps):
+Slack at the chosen phase (p = 2.812 ns, 42 taps), as ``make sram-budget``
+gives it at commit 8d5bdaf:
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +388,14 @@ Without the input delay the read window alone limits the phase. At 13 steps
 read setup had 1.66 ns and read hold 0.02 ns on grade 8, and only 13 and 14
 steps passed every check. The delay moves read slack from setup to hold, so
 the phase range is then set by the address setup at the low end and by the
-read-to-write turnaround at the high end. These two checks depend only on p
-and the assumed figures, and together they leave 0.74 ns to share. The middle
+read-to-write turnaround at the high end. Neither depends on the input delay,
+and together they leave about 0.73 ns to share on grade 8. The middle
 of the passing range (11 to 14 steps) lies between 12 and 13 steps. At 13 steps
 the turnaround has 0.24 ns, and at 12 steps every check has at least 0.26 ns,
 so we chose 12. The least slack on both grades is then the address and control
-setup (0.26 ns), whose terms are the SRAM setup, the 0.5 ns spread between the
-clock and address flight times and the skew allowance, all assumed.
+setup (0.26 ns), whose terms are the SRAM setup, the 0.6 ns by which the
+address flight can exceed the clock flight and the skew allowance, all
+assumed.
 
 The tap count balances the read window over both grades at 12 steps. Grade 8
 limits hold and grade 7 limits setup, and 42 taps give 0.52 ns and 0.54 ns
