@@ -12,7 +12,7 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins sram-budget loops synth constraint-check check-selftest pack faults pnr pnr-seeds bitstream model statistic
+.PHONY: ci lint pins sram-budget loops synth constraint-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model statistic
 
 ci: lint pins sram-budget check-selftest model-test engine-tb tb-ci synth pack faults
 
@@ -95,6 +95,10 @@ pnr: $(BUILD)/synth/ddos_top.json
 	python3 scripts/placement_png.py $(BUILD)/pnr/g$(SPEED)_s$(SEED)/routed.json $(BUILD)/pnr/g$(SPEED)_s$(SEED)/placement.png || true
 	python3 scripts/check_nextpnr_log.py $(BUILD)/pnr/g$(SPEED)_s$(SEED)/nextpnr.log
 	python3 scripts/check_crossings.py --spec doc/spec_clocks.rst $(BUILD)/pnr/g$(SPEED)_s$(SEED)/nextpnr.log
+
+# Input delay taps in the routed design, outside CI
+io-delays:
+	python3 scripts/check_io_delays.py $(BUILD)/pnr/g$(SPEED)_s$(SEED)/routed.json
 
 pnr-seeds:
 	$(MAKE) -j4 $(foreach s,$(SEEDS),pnr-seed-$(s))

@@ -484,7 +484,9 @@ budget below is for the intended 11 taps. With 0 taps the data reaches the
 IDDRX2F 275 ps earlier at the assumed tap, which leaves 3 ps on grade 8 and
 -29 ps on grade 7 at the hold side. The fix belongs in the receiver, which
 must give the tap count itself (USER_DEFINED with DEL_VALUE 11, or a DEL_VALUE
-string of the form DELAYn, which the packer ignores).
+string of the form DELAYn, which the packer ignores). ``make io-delays`` reads
+the routed netlist after ``make pnr`` and fails while any of the ten pins has
+other than 11 taps.
 
 The FPGA figures come from the ECP5 and ECP5-5G High-Speed I/O Interface
 technical note. Its section Receive Centered Interface gives 0.320 ns setup

@@ -298,7 +298,9 @@ flight-time extraction and the ECP5 data sheet before the board is built.
 
 nextpnr-ecp5 writes DEL_VALUE of a USER_DEFINED DELAYG into the I/O logic
 unchanged, so 42 taps are 1.05 ns at the slow corner and 0.74 ns at the fast
-corner with the assumed figures.
+corner with the assumed figures. ``make io-delays`` checks after ``make pnr``
+that every DQ pin whose read data is captured has READ_DELAY_TAPS in the
+routed netlist.
 
 Checks
 ~~~~~~

@@ -47,7 +47,14 @@ and 1 of each bank carry no delay, because the engine never uses read bits 1:0
 and Yosys removes their IDDRX1F and DELAYG, leaving 140 IDDRX1F in the netlist.
 The ten rx_data_pin cells have DEL_VALUE 0, not the 11 taps of their
 ECLK_CENTERED mode (see *Descriptor and verdict links*, section LVDS timing
-budget).
+budget). `make io-delays`, added after this run, reads the same routed netlist
+and fails on those ten pins only:
+
+```
+check_io_delays: 140 SRAM data pins with captured reads, 10 descriptor link pins
+check_io_delays: rx_data_pin[0]$tr_io$IOL has 0 taps, not 11
+check_io_delays: FAIL
+```
 
 ```
 Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 152.93 MHz (PASS at 120.02 MHz)
