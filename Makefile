@@ -12,9 +12,9 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds bitstream model statistic
+.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model statistic
 
-ci: lint pins check-selftest model-test engine-tb tb-ci tb-plants synth pack faults
+ci: lint pins sram-budget check-selftest model-test engine-tb tb-ci tb-plants synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk
@@ -34,6 +34,10 @@ lint:
 # PIN PLAN
 pins:
 	python3 scripts/pinplan.py --check --out $(BUILD)/pins
+
+# SRAM INTERFACE BUDGET
+sram-budget:
+	python3 scripts/sram_budget.py
 
 # SYNTHESIS
 $(BUILD)/synth/ddos_top.json: $(RTL) flow/synth.ys flow/loops.ys
@@ -69,7 +73,19 @@ check-selftest: $(BUILD)/synth/ddos_top.json
 	  -v $(YOSYS_CELLS) $(RTL); hierarchy -top ddos_top -purge_lib; proc; opt_clean; write_json $(BUILD)/selftest/short_time.json"
 	! python3 scripts/check_timebase.py --netlist $(BUILD)/selftest/short_time.json > $(BUILD)/selftest/timebase.log
 	grep -q "FAIL front.tick_divider" $(BUILD)/selftest/timebase.log
-	@echo "check-selftest: the loop, constraint, nextpnr log, crossing and time base checks each fail on their bad input"
+	! python3 scripts/check_nextpnr_log.py tests/cases/bad_pnr_hold.log > $(BUILD)/selftest/nextpnr_hold.log
+	grep -q "hold: Warning: Hold/min time violation" $(BUILD)/selftest/nextpnr_hold.log
+	! python3 scripts/check_nextpnr_log.py tests/cases/bad_pnr_no_paths.log > $(BUILD)/selftest/nextpnr_no_paths.log
+	grep -q "no critical path report after routing" $(BUILD)/selftest/nextpnr_no_paths.log
+	yosys -q -p "read_verilog -sv tests/cases/hold_related_clocks.sv; synth_ecp5 -top hold_related_clocks -json $(BUILD)/selftest/hold.json"
+	! nextpnr-ecp5 $(DEVICE_FLAGS) --speed 8 --lpf tests/cases/hold_related_clocks.lpf --json $(BUILD)/selftest/hold.json \
+	  --log $(BUILD)/selftest/hold_nextpnr.log > /dev/null 2>&1
+	! python3 scripts/check_nextpnr_log.py $(BUILD)/selftest/hold_nextpnr.log > $(BUILD)/selftest/nextpnr_hold_run.log
+	grep -q "hold: ERROR: Hold/min time violation" $(BUILD)/selftest/nextpnr_hold_run.log
+	grep -q "related clocks: Info: Clock to clock delay" $(BUILD)/selftest/nextpnr_hold_run.log
+	! python3 scripts/sram_budget.py --phase-steps 13 --taps 0 > $(BUILD)/selftest/sram_budget.log
+	grep -q "read hold has 0.02 ns" $(BUILD)/selftest/sram_budget.log
+	@echo "check-selftest: the loop, constraint, nextpnr log, crossing, time base and SRAM budget checks each fail on their bad input"
 
 # PACKING
 pack: $(NETLIST)
@@ -89,6 +105,10 @@ pnr: $(BUILD)/synth/ddos_top.json
 	python3 scripts/placement_png.py $(BUILD)/pnr/g$(SPEED)_s$(SEED)/routed.json $(BUILD)/pnr/g$(SPEED)_s$(SEED)/placement.png || true
 	python3 scripts/check_nextpnr_log.py $(BUILD)/pnr/g$(SPEED)_s$(SEED)/nextpnr.log
 	python3 scripts/check_crossings.py --spec doc/spec_clocks.rst $(BUILD)/pnr/g$(SPEED)_s$(SEED)/nextpnr.log
+
+# Input delay taps in the routed design, outside CI
+io-delays:
+	python3 scripts/check_io_delays.py $(BUILD)/pnr/g$(SPEED)_s$(SEED)/routed.json
 
 pnr-seeds:
 	$(MAKE) -j4 $(foreach s,$(SEEDS),pnr-seed-$(s))
