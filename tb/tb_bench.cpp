@@ -319,6 +319,8 @@ void check_losses(const std::string& test, uint32_t first_tag, const LossCounts&
 
   uint32_t taken = after.taken_in_reset - before.taken_in_reset;
   if (taken) fail(test + ": " + std::to_string(taken) + " transfers accepted by a port whose domain was in reset");
+}
+
 // Waits until both engines have been idle for 20 core cycles, so that the
 // data beats of their last writes are in the parts.
 bool wait_engines_idle(double timeout_ns) {
@@ -378,7 +380,7 @@ void AgeMonitor::op(unsigned bank, uint32_t bucket, uint64_t cycle, uint64_t las
       record.maximum = std::max(record.maximum, interval);
       record.total += interval;
     }
-    if (bucket != ((record.last_bucket + 1) & (BANK_BUCKETS - 1))) record.out_of_order++;
+    if (bucket != bench->score.time_base.next_sweep_bucket(record.last_bucket)) record.out_of_order++;
   }
   record.seen = true;
   record.last_cycle = cycle;

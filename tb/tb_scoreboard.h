@@ -105,8 +105,6 @@ class Scoreboard {
   uint64_t outstanding_ = 0;
   std::deque<std::pair<uint64_t, uint64_t>> recent_ops_;   // time, bank << 19 | bucket
   uint64_t recent_from_ps_ = UINT64_MAX;
-  uint64_t late_from_ps_ = 0;
-  uint64_t late_to_ps_ = 0;
   uint32_t next_age_bucket_[2] = {0, 0};
   uint64_t last_age_cycle_[2] = {0, 0};
   int errors_ = 0;

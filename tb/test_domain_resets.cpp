@@ -24,13 +24,14 @@ static void later_batch(uint64_t base) {
   drain();
 }
 
-// A verdict for a descriptor that is never sent, of a disabled service so
-// that the scoreboard expects it without a bank op.
+// A verdict for a descriptor that is never sent, of a service that no test
+// enables, so that the scoreboard expects it without a bank op.
 static ddos::Verdict phantom_verdict(std::set<uint32_t>& injected) {
   Bench& b = *bench;
-  ddos::Descriptor d = descriptor(Kind::Syn, sources_from(0x1F000000, 1)[0], 3);
-  ddos::FrontResult result = ddos::front(b.key, d, b.score.active().entries[3], 0, false);
-  if (result.to_table) fail("service 3 is expected to be disabled");
+  constexpr uint16_t DISABLED_SERVICE = 7;
+  ddos::Descriptor d = descriptor(Kind::Syn, sources_from(0x1F000000, 1)[0], DISABLED_SERVICE);
+  ddos::FrontResult result = ddos::front(b.key, d, b.score.active().entries[DISABLED_SERVICE], 0, false);
+  if (result.to_table) fail("service 7 is expected to be disabled");
   injected.insert(d.tag);
   b.score.sent(d, true, b.sim.now_ps());
   return result.verdict;
