@@ -55,7 +55,12 @@ module admission #(
     if (rst) begin
       shed <= '0;
     end else begin
+`ifdef BREAK_ADMISSION_FLAG
+      // Planted break: the registered flag is formed against a limit two ops too high.
+      for (int bank = 0; bank < 2; bank++) shed[bank] <= bank_backlog[bank] > 16'(QUEUE_LIMIT + 2 * LOOKUP_COST);
+`else
       for (int bank = 0; bank < 2; bank++) shed[bank] <= bank_backlog[bank] > 16'(QUEUE_LIMIT);
+`endif
     end
   end
 

@@ -415,10 +415,26 @@ module bucket_engine
     if (rst)
       verdict_room <= 1'b1;
     else
+`ifdef BREAK_ENGINE_VERDICT_ROOM
+      // Planted break: the verdict of the op being decided is left out.
+      verdict_room <= (verdict_count + (VERDICT_DEPTH + 1)'(verdict_push) - (VERDICT_DEPTH + 1)'(verdict_pop)) <
+                      (VERDICT_DEPTH + 1)'(VERDICT_DEPTH);
+`else
       verdict_room <= (verdict_count + (VERDICT_DEPTH + 1)'(verdict_push) - (VERDICT_DEPTH + 1)'(verdict_pop)
                        + (VERDICT_DEPTH + 1)'(d2_fire && d2_kind != OP_AGE)) <
                       (VERDICT_DEPTH + 1)'(VERDICT_DEPTH);
+`endif
   end
+
+`ifndef SYNTHESIS
+  // VERDICT ROOM CHECK
+  // The flag is a cycle old and the verdict of a decision is pushed a cycle
+  // later, so it must count the op being decided.
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!(verdict_push && !verdict_pop && verdict_count == (VERDICT_DEPTH + 1)'(VERDICT_DEPTH)))
+        else $error("bucket_engine: verdict pushed into a full verdict queue");
+`endif
   assign d2_fire = d2_valid && verdict_room && write_room;
 
   assign decide_bucket = d2_bucket_in;

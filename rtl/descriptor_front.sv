@@ -338,6 +338,19 @@ module descriptor_front
     .shed
   );
 
+`ifndef SYNTHESIS
+  // SHED LAG CHECK
+  // The shed flag is a cycle old. Within that cycle the backlog can grow by
+  // one loaded op and one verdict written to the TX FIFO, and the latency
+  // budget's margin counts on no more than that.
+  always_ff @(posedge clk)
+    for (int bank = 0; bank < 2; bank++)
+      if (!rst && load_lookup[bank])
+        assert (admit.bank_backlog[bank] <= 16'(QUEUE_LIMIT + LOOKUP_COST + VERDICT_COST))
+          else $error("descriptor_front: lookup loaded for bank %0d at a backlog of %0d half cycles", bank,
+                      admit.bank_backlog[bank]);
+`endif
+
   aging_sweep #(.INTERVAL(AGING_INTERVAL)) sweep (
     .clk, .rst, .power_on_rst,
     .pause(clearing),

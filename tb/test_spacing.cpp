@@ -13,6 +13,8 @@ static void test_rx_fifo_full() {
   b.sender.rate_per_second = 1e9;
   uint32_t first_tag = b.next_tag;
   uint32_t discarded_before = b.cpu.read(reg::COUNT_DISCARDED);
+  uint64_t shed_before = b.score.reason_counts[ddos::SHED];
+  uint64_t late_before = b.score.late_verdicts;
   for (int i = 0; i < 360; i++) b.sender.queue(descriptor(Kind::Syn, pool[b.random() % pool.size()], 1));
 
   b.sim.run_for_ns(1000);
@@ -39,8 +41,9 @@ static void test_rx_fifo_full() {
   if (discarded != unanswered)
     fail(std::to_string(discarded) + " descriptors counted as discarded, " + std::to_string(unanswered) +
          " without a verdict");
-  std::printf("rx_fifo_full: %u discarded at a full RX FIFO, %llu verdicts past 2 us while it drained\n", discarded,
-              (unsigned long long)b.score.late_verdicts);
+  std::printf("rx_fifo_full: %u discarded at a full RX FIFO, %llu verdicts past 2 us while it drained, %llu SHED\n",
+              discarded, (unsigned long long)(b.score.late_verdicts - late_before),
+              (unsigned long long)(b.score.reason_counts[ddos::SHED] - shed_before));
 }
 
 static RegisterTest register_rx_fifo_full("rx_fifo_full", 750, test_rx_fifo_full);

@@ -40,6 +40,7 @@ $(eval $(call engine_tb_binary,full,1048576,))
 $(eval $(call engine_tb_binary,memory,$(ENGINE_TB_SHORT_CLEAR),+define+ENGINE_TB_BEHAVIORAL))
 $(eval $(call engine_tb_binary,break_match,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_MATCH))
 $(eval $(call engine_tb_binary,break_write_room,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_WRITE_ROOM))
+$(eval $(call engine_tb_binary,break_verdict_room,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_VERDICT_ROOM))
 
 engine-tb-build: $(ENGINE_TB_BUILD)/short/Vengine_tb_top $(ENGINE_TB_BUILD)/memory/Vengine_tb_top
 
@@ -53,10 +54,14 @@ engine-tb-long: $(ENGINE_TB_BUILD)/full/Vengine_tb_top
 	$(ENGINE_TB_BUILD)/full/Vengine_tb_top +set=long +seed=$(ENGINE_TB_SEED) +cases=tests/cases
 
 # Planted spacing breaks, outside CI, run by spacing-breaks.
-engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB_BUILD)/break_write_room/Vengine_tb_top
+engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB_BUILD)/break_write_room/Vengine_tb_top \
+                       $(ENGINE_TB_BUILD)/break_verdict_room/Vengine_tb_top
 	! $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  > $(ENGINE_TB_BUILD)/break_match/run.log 2>&1
 	grep "bucket_engine: early hit" $(ENGINE_TB_BUILD)/break_match/run.log
 	! $(ENGINE_TB_BUILD)/break_write_room/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  > $(ENGINE_TB_BUILD)/break_write_room/run.log 2>&1
 	grep "engine_write_queue: " $(ENGINE_TB_BUILD)/break_write_room/run.log
+	! $(ENGINE_TB_BUILD)/break_verdict_room/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
+	  > $(ENGINE_TB_BUILD)/break_verdict_room/run.log 2>&1
+	grep "bucket_engine: verdict pushed" $(ENGINE_TB_BUILD)/break_verdict_room/run.log
