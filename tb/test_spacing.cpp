@@ -14,6 +14,7 @@ static void test_rx_fifo_full() {
   b.sender.rate_per_second = 1e9;
   LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
+  uint64_t shed_before = b.score.reason_counts[ddos::SHED];
   for (int i = 0; i < 360; i++) b.sender.queue(descriptor(Kind::Syn, pool[b.random() % pool.size()], 1));
 
   b.sim.run_for_ns(1000);
@@ -33,8 +34,8 @@ static void test_rx_fifo_full() {
   uint32_t discarded = after.discarded - before.discarded;
   if (discarded == 0) fail("no descriptor was discarded, so the RX FIFO never filled");
   check_losses("rx_fifo_full", first_tag, before);
-  std::printf("rx_fifo_full: %u discarded at a full RX FIFO, %u late drops while it drained\n", discarded,
-              after.late_drops - before.late_drops);
+  std::printf("rx_fifo_full: %u discarded at a full RX FIFO, %u late drops while it drained, %llu SHED\n", discarded,
+              after.late_drops - before.late_drops, (unsigned long long)(b.score.reason_counts[ddos::SHED] - shed_before));
 }
 
 static RegisterTest register_rx_fifo_full("rx_fifo_full", 750, test_rx_fifo_full);
