@@ -201,6 +201,11 @@ module top_bench
     spi_transfer(8, {8'h02, address, data, 64'h0}, miso_bits);
   endtask
 
+  task automatic spi_write_pair(input logic [23:0] address, input logic [63:0] data);
+    logic [127:0] miso_bits;
+    spi_transfer(12, {8'h02, address, data[31:0], data[63:32], 32'h0}, miso_bits);
+  endtask
+
   task automatic spi_read(input logic [23:0] address, output logic [31:0] data);
     logic [127:0] miso_bits;
     spi_transfer(9, {8'h0B, address, 96'h0}, miso_bits);
@@ -215,6 +220,74 @@ module top_bench
         return;
     end
     $fatal(1, "top_bench: FAIL, status byte never read 0xA0 after %s", after);
+  endtask
+
+  // REGISTERS
+  localparam logic [23:0] ADDR_ID      = 24'h000000;
+  localparam logic [23:0] ADDR_STATUS  = 24'h000002;   // bit 1 swap pending
+  localparam logic [23:0] ADDR_CONTROL = 24'h000003;   // bit 0 rx, 1 tx, 2 core reset
+  localparam logic [23:0] ADDR_SWAP    = 24'h00000D;
+  localparam logic [23:0] ADDR_POLICY  = 24'h010000;   // service s at 2s and 2s + 1
+  localparam logic [31:0] ID_VALUE     = 32'h53594E46;
+
+  // DESCRIPTORS
+  // The descriptors go straight onto the receiver's output, because the bench
+  // has no link encoder. Each is a SYN from its own source to service 0,
+  // which takes the lookup path once its policy is loaded.
+  int descriptors_sent = 0;
+  int verdicts = 0;
+  int unknown_verdicts = 0;
+  int engine_ops = 0;
+
+  always @(posedge dut.core_clk)
+    for (int bank = 0; bank < 2; bank++)
+      if (dut.front.op_valid[bank] === 1'b1 && dut.front.op_ready[bank] === 1'b1)
+        engine_ops++;
+
+  always @(posedge dut.core_clk)
+    if (dut.out_valid === 1'b1 && dut.out_ready === 1'b1) begin
+      verdicts++;
+      if ($isunknown(dut.out_verdict)) begin
+        unknown_verdicts++;
+        $error("top_bench: verdict with unknown bits %b", dut.out_verdict);
+      end
+    end
+
+  descriptor_t injected = '0;
+
+  task automatic send_descriptors(int count);
+    for (int index = 0; index < count; index++) begin
+      @(negedge dut.core_clk);
+      injected = '0;
+      injected.source = {32'h0, 32'hC633_6400 + 32'(descriptors_sent)};
+      injected.flags[FLAG_SYN] = 1'b1;
+      injected.port = 8'(index);
+      injected.tag = 32'(descriptors_sent);
+      force dut.front.desc = injected;
+      force dut.front.desc_crc_ok = 1'b1;
+      force dut.front.desc_valid = 1'b1;
+      do
+        @(posedge dut.core_clk);
+      while (dut.front.desc_ready !== 1'b1);
+      descriptors_sent++;
+    end
+    @(negedge dut.core_clk);
+    release dut.front.desc_valid;
+    release dut.front.desc_crc_ok;
+    release dut.front.desc;
+    #(5_000.0);
+  endtask
+
+  task automatic load_policy();
+    logic [31:0] status;
+    spi_write_pair(ADDR_POLICY, 64'(DEFAULT_POLICY_RESET));
+    spi_write(ADDR_SWAP, 32'h1);
+    for (int poll = 0; poll < 200; poll++) begin
+      spi_read(ADDR_STATUS, status);
+      if (status[1] === 1'b0)
+        return;
+    end
+    $fatal(1, "top_bench: FAIL, policy swap did not finish");
   endtask
 
   // PART FLAGS
@@ -232,11 +305,6 @@ module top_bench
     if (part_flags() != flags_at_arm)
       $error("top_bench: %0d SRAM part flags by the end of %s", part_flags() - flags_at_arm, after);
   endtask
-
-  // REGISTERS
-  localparam logic [23:0] ADDR_ID      = 24'h000000;
-  localparam logic [23:0] ADDR_CONTROL = 24'h000003;   // bit 0 rx, 1 tx, 2 core reset
-  localparam logic [31:0] ID_VALUE     = 32'h53594E46;
 
   // RESET WATCH
   // Each soft reset must be seen to assert and release inside the device, so
@@ -265,7 +333,7 @@ module top_bench
       #(100.0);
     end
     wait_ready(name);
-    #(2_000.0);
+    send_descriptors(16);
     check_parts(name);
   endtask
 
@@ -313,6 +381,8 @@ module top_bench
     spi_read(ADDR_ID, id);
     if (id !== ID_VALUE)
       $fatal(1, "top_bench: FAIL, ID read %h", id);
+    load_policy();
+    send_descriptors(16);
     check_parts("power-on");
 
     soft_reset(RX, "rx reset");
@@ -324,9 +394,13 @@ module top_bench
 
     $display("top_bench: soft resets seen: rx %0d, tx %0d, core %0d; unknown control outputs %0d; part flags %0d",
              soft_resets[RX], soft_resets[TX], soft_resets[CORE], unknowns, part_flags() - flags_at_arm);
+    $display("top_bench: %0d descriptors, %0d engine ops, %0d verdicts, %0d with unknown bits",
+             descriptors_sent, engine_ops, verdicts, unknown_verdicts);
     if (soft_resets[RX] != 1 || soft_resets[TX] != 1 || soft_resets[CORE] != 1)
       $fatal(1, "top_bench: FAIL, a soft reset was not seen");
-    if (unknowns != 0 || part_flags() != flags_at_arm)
+    if (verdicts != descriptors_sent)
+      $fatal(1, "top_bench: FAIL, %0d verdicts for %0d descriptors", verdicts, descriptors_sent);
+    if (unknowns != 0 || unknown_verdicts != 0 || part_flags() != flags_at_arm)
       $fatal(1, "top_bench: FAIL, plant_x %b", plant_x);
     $display("top_bench: PASS, plant_x %b", plant_x);
     $finish;
