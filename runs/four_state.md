@@ -83,11 +83,15 @@ and each run must end with a FAIL and the part flag named below.
 
 `make four-state` runs `ddos_top` with four part models, CLEAR_PAIRS of 256,
 a 25 MHz oscillator and a 240 MHz descriptor link clock with every lane at
-zero, so the receiver never locks and no descriptor arrives. After the
-power-on reset the bench polls the SPI status byte, reads ID, and then writes
-CONTROL for an rx, a tx and a core reset in turn. It waits for each domain
-reset to assert and release and polls the status byte again. From the release
-of the power-on reset to the end it watches these outputs:
+zero, so the receiver never locks. After the power-on reset the bench polls
+the SPI status byte, reads ID, loads DEFAULT_POLICY_RESET into service 0 and
+swaps the policy table. It then writes CONTROL for an rx, a tx and a core
+reset in turn, waits for each domain reset to release and polls the status
+byte again. After power-on and after each reset it puts 16 SYN descriptors
+from new sources onto the receiver's output (forced at the front end's
+inputs, because the bench has no link encoder), so lookups run on both SRAM
+buses and verdicts leave on the verdict link. From the release of the
+power-on reset to the end it watches these outputs:
 
 | Output | When a level is required |
 |---|---|
@@ -98,13 +102,18 @@ of the power-on reset to the end it watches these outputs:
 | spi_miso | at each SCLK rising edge with CS_n low |
 
 A value counts once it has been stable for 1 ps. Any SRAM part flag raised
-after the power-on reset also fails the run.
+after the power-on reset, a verdict with an unknown bit, or a missing verdict
+also fails the run.
 
 ```
 top_bench: power-on reset released at 172060.0 ns, 8 part flags before it
 top_bench: soft resets seen: rx 1, tx 1, core 1; unknown control outputs 0; part flags 0
+top_bench: 64 descriptors, 104 engine ops, 64 verdicts, 0 with unknown bits
 top_bench: PASS, plant_x 0
 ```
+
+Every verdict was a pass for a new source (REASON_NEW). The 40 ops beyond the
+lookups are the aging sweep's.
 
 `make four-state-plant` holds the verdict link scrambler state at X through
 the tx domain reset and releases it just after, as if the register had no
@@ -123,16 +132,17 @@ at zero. The bench counts part flags only from the release.
 
 ## Wall time
 
-Measured one after another at commit df29456 on a loaded 15-core machine.
-The figures above come from the same runs.
+The SRAM figures come from commit df29456 and the whole-device figures from
+commit 024b6a6, on a 15-core machine shared with other builds. Wall time
+there varied up to tenfold with the load, while user time stayed put.
 
 | Target | Simulated | Wall time | In CI |
 |---|---|---|---|
 | `icarus-read` | elaboration only | 1.0 s | yes |
 | `sram-4state` | 77 us | 21.0 s | yes |
 | `sram-4state-faults` | two runs of 1,000 commands | 11.0 s | yes |
-| `four-state` | 217 us | 71.7 s | no |
-| `four-state-plant` | 173 us | 38.3 s | no |
+| `four-state` | 255 us | 112 s | no |
+| `four-state-plant` | 173 us | 67 s | no |
 
 The CI set grows by about 33 s.
 
@@ -142,10 +152,12 @@ The CI set grows by about 33 s.
   filling 2M words takes about 13 s per part in Icarus. The parts see only
   the low bits, and the bench itself watches the full address while a bank
   is selected.
-- The whole-device run carries no descriptor, so the engines make only the
-  table clears and aging reads, and the rx reset meets an unlocked link.
+- The descriptors bypass the receiver, so its frame path, FIFO and CRC check
+  carry no data in four states, and the rx reset meets an unlocked link.
+- The 64 lookups all miss and insert. Hits, evictions, shedding and the
+  other verdicts are not run in four states.
 - The power-on stretch runs at full length (4,096 oscillator cycles), which
-  is most of the 72 s.
+  is about two thirds of the simulated time.
 - The bucket engine unit testbench has a C++ harness with DPI and was not run
   in Icarus.
 - CI installs Icarus from the distribution when it is missing, and those
