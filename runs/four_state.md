@@ -112,8 +112,9 @@ top_bench: 64 descriptors, 104 engine ops, 64 verdicts, 0 with unknown bits
 top_bench: PASS, plant_x 0
 ```
 
-Every verdict was a pass for a new source (REASON_NEW). The 40 ops beyond the
-lookups are the aging sweep's.
+In an earlier run of the same stimulus every verdict was a pass for a new
+source (REASON_NEW). The other 40 ops are not lookups. We take them to be the
+aging sweep's AGE ops but did not check them one by one.
 
 `make four-state-plant` holds the verdict link scrambler state at X through
 the tx domain reset and releases it just after, as if the register had no
