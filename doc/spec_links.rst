@@ -133,8 +133,8 @@ Capture
 
 The NP's clock enters on the PCLK pair of bank 6 and drives ECLKSYNCB
 (rx_eclk, 240 MHz) and CLKDIVF (rx_clk, 120 MHz). Each data pair passes a
-DELAYG with DEL_MODE "ECLK_CENTERED", which matches the data path to the edge
-clock tree, and an IDDRX2F. Q0 of the IDDRX2F is the first bit received, so
+DELAYG of 11 taps, the tap count that nextpnr-ecp5 gives the ECLK_CENTERED
+mode, which matches the data path to the edge clock tree, and an IDDRX2F. Q0 of the IDDRX2F is the first bit received, so
 lane l of the word gets W[39-l] from Q0, W[29-l] from Q1, W[19-l] from Q2 and
 W[9-l] from Q3. The ECLKSYNCB STOP and CLKDIVF RST inputs, and the IDDRX2F
 RST, are driven from core_clk by the restart sequence below.
@@ -595,23 +595,20 @@ LVDS timing budget
 Both links run at 480 Mb/s, so one bit time (UI) is 2083 ps. The NP sends the
 descriptor clock centred in the data eye, and we capture with the generic DDR
 x2 receive interface with a centred edge clock. Each data pair passes a DELAYG
-in ECLK_CENTERED mode, for which the nextpnr-ecp5 packer looks up 11 taps, and
-no trained delay is used. The verdict link leaves edge aligned, clock and data
+of 11 taps, the count that the nextpnr-ecp5 packer looks up for ECLK_CENTERED
+mode, and no trained delay is used. The verdict link leaves edge aligned, clock and data
 from identical ODDRX2F cells and LVDS buffers, and the NP delays its capture by
 a quarter clock period (1042 ps).
 
-The routed design does not have those 11 taps. Yosys hands every DELAYG to
-nextpnr with DEL_VALUE set, 0 when the RTL leaves it out, and the DELAYG
-packing in ecp5/pack.cc lets an integer DEL_VALUE replace the tap count of
-the mode. The configuration of the grade 8 seed 1 run of commit 8d5bdaf
-(runs/sram_read_delay.md) has DEL_VALUE 0 on all ten rx_data_pin cells. The
-budget below is for the intended 11 taps. With 0 taps the data reaches the
-IDDRX2F 275 ps earlier at the assumed tap, which leaves 3 ps on grade 8 and
--29 ps on grade 7 at the hold side. The fix belongs in the receiver, which
-must give the tap count itself (USER_DEFINED with DEL_VALUE 11, or a DEL_VALUE
-string of the form DELAYn, which the packer ignores). ``make io-delays`` reads
-the routed netlist after ``make pnr`` and fails while any of the ten pins has
-other than 11 taps.
+The 11 taps are written out in the RTL (DEL_MODE "USER_DEFINED", DEL_VALUE
+11). Yosys hands every DELAYG to nextpnr with DEL_VALUE set, 0 when the RTL
+leaves it out, and the DELAYG packing in ecp5/pack.cc lets an integer
+DEL_VALUE replace the tap count of the mode. Commit 8d5bdaf named only the
+mode, and its grade 8 seed 1 run (runs/sram_read_delay.md) had DEL_VALUE 0 on
+all ten rx_data_pin cells, which at the assumed tap leaves 3 ps on grade 8 and
+-29 ps on grade 7 at the hold side. ``make io-delays`` reads the routed
+netlist after ``make pnr`` and fails while any of the ten pins has other than
+11 taps.
 
 The FPGA figures come from the ECP5 and ECP5-5G High-Speed I/O Interface
 technical note. Its section Receive Centered Interface gives 0.320 ns setup
@@ -754,6 +751,3 @@ Open points
 -----------
 
 - All figures marked A in the timing budget.
-- The receiver's DELAYG cells are routed with 0 taps instead of the 11 of the
-  ECLK_CENTERED mode, which takes the grade 7 receive hold margin below zero
-  (see LVDS timing budget).

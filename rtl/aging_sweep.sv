@@ -22,19 +22,21 @@ module aging_sweep #(
     // The op is loaded one cycle before it can enter, so it is due two cycles early.
     assign due[bank] = timer >= 8'(INTERVAL - 2) && !waiting && !pause;
 
+    // The timer runs on through a core reset, so that an AGE op is due as soon
+    // as the reset ends and back-to-back resets cannot stop the sweep.
     always_ff @(posedge clk) begin
-      if (rst) begin
-        timer   <= '0;
-        waiting <= 1'b0;
-      end else begin
-        if (accepted[bank]) begin
-          timer   <= '0;
-          waiting <= 1'b0;
-        end else begin
-          if (!pause && timer != '1) timer <= timer + 1'b1;
-          if (issued[bank]) waiting <= 1'b1;
-        end
-      end
+      if (power_on_rst)
+        timer <= '0;
+      else if (accepted[bank])
+        timer <= '0;
+      else if (!pause && timer != '1)
+        timer <= timer + 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)                 waiting <= 1'b0;
+      else if (accepted[bank]) waiting <= 1'b0;
+      else if (issued[bank])   waiting <= 1'b1;
     end
 
     // The pointer survives a core reset so that repeated resets never starve the end of the bank.

@@ -59,7 +59,9 @@ module rx_link
   for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
     logic delayed;
 
-    DELAYG #(.DEL_MODE("ECLK_CENTERED")) delay (
+    // The tap count of the centred mode is given outright, because nextpnr
+    // takes the DEL_VALUE that Yosys always passes (0 when unset) over the mode.
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(11)) delay (
       .A (rx_data_pin[lane]),
       .Z (delayed)
     );
