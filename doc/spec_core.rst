@@ -254,7 +254,7 @@ is high for one cycle with reg_rdata valid. Offsets are from 0x010000.
      - read
      - active entry bits 63:32
    * - 0x8000
-     - read
+     - read, write 1 to clear
      - POLICY_STATUS, see below
    * - 0x8001
      - read, write
@@ -283,14 +283,24 @@ cycle.
      - copy used by lookups
    * - 2
      - WRITE_REFUSED
-     - a write was refused since POLICY_STATUS was last read, cleared by the
-       read
+     - a write was refused since the bit was last cleared, sticky, cleared by
+       writing 1
    * - 3
      - READ_UNCORRECTABLE
-     - the last entry read through the window was uncorrectable
+     - an upper word (offset 2 x service + 1) read through the window belonged
+       to an uncorrectable entry since the bit was last cleared, sticky,
+       cleared by writing 1
    * - 31:16
      - SCRUB_PASSES
      - scrub passes completed, wrapping
+
+No read of the window changes a status bit. The SPI port reads one word ahead
+of the CPU (*SPI port and register map*), so a read-sensitive bit would
+describe or clear something the CPU has not read. A CPU that checks one entry
+clears READ_UNCORRECTABLE, reads both words of the entry, lower word first,
+and then reads POLICY_STATUS. The word read ahead after the upper word is the
+lower word of the next entry or POLICY_STATUS itself, neither of which sets
+the flag. Bits 0, 1 and 31:16 ignore writes.
 
 ECC_TEST_MASK is XORed into the check bits of the next committed shadow entry
 and then cleared. One mask bit gives a check-bit error. The check pattern of

@@ -219,6 +219,8 @@ module policy_table
               step           <= STEP_WRITE;
             end else begin
               if (request_offset == MASK_OFFSET) test_mask <= request_wdata[7:0];
+              if (request_offset == STATUS_OFFSET && request_wdata[2]) write_refused <= 1'b0;
+              if (request_offset == STATUS_OFFSET && request_wdata[3]) read_uncorrectable <= 1'b0;
               if (in_active) write_refused <= 1'b1;
               reg_ack <= 1'b1;
             end
@@ -230,8 +232,7 @@ module policy_table
               step           <= STEP_READ;
             end else begin
               if (request_offset == STATUS_OFFSET) begin
-                reg_rdata     <= {scrub_passes, 12'b0, read_uncorrectable, write_refused, active_copy, swap_pending};
-                write_refused <= 1'b0;
+                reg_rdata <= {scrub_passes, 12'b0, read_uncorrectable, write_refused, active_copy, swap_pending};
               end else if (request_offset == MASK_OFFSET) begin
                 reg_rdata <= {24'b0, test_mask};
               end else begin
@@ -269,8 +270,10 @@ module policy_table
               reg_rdata <= word_high ? access_word[63:32] : access_word[31:0];
             else
               reg_rdata <= word_high ? access_corrected[63:32] : access_corrected[31:0];
-            read_uncorrectable <= secded_uncorrectable(access_syndrome);
-            reg_ack            <= 1'b1;
+            // The SPI port reads a word ahead, so only the upper word, which a
+            // CPU reads last, may set the flag, and no read clears it.
+            if (word_high && secded_uncorrectable(access_syndrome)) read_uncorrectable <= 1'b1;
+            reg_ack <= 1'b1;
             step               <= STEP_IDLE;
           end else if (secded_corrected(access_syndrome)) begin
             step <= STEP_ENCODE;
