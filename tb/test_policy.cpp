@@ -143,6 +143,7 @@ static void test_policy_window() {
   if (read_entry(ACTIVE, spare) != active_before) fail("shadow commit changed the active copy");
 
   // POLICY_STATUS
+  b.cpu.write(POLICY_STATUS, WRITE_REFUSED | READ_UNCORRECTABLE);
   status = b.cpu.read(POLICY_STATUS);
   if ((status & SWAP_PENDING) || ((status & ACTIVE_COPY) != 0) != (active == 1) || (status & READ_UNCORRECTABLE))
     fail("POLICY_STATUS reads " + hex(status) + " after clean reads");
@@ -159,9 +160,12 @@ static void test_policy_window() {
   // refused write to the active copy
   b.cpu.write(ACTIVE + 2u * spare, {0x11111111, 0x22222222});
   uint32_t refused = b.cpu.read(POLICY_STATUS);
-  uint32_t after = b.cpu.read(POLICY_STATUS);
+  uint32_t again = b.cpu.read(POLICY_STATUS);
+  b.cpu.write(POLICY_STATUS, WRITE_REFUSED);
+  uint32_t cleared = b.cpu.read(POLICY_STATUS);
   if (!(refused & WRITE_REFUSED)) fail("write to the active copy not reported as refused");
-  if (after & WRITE_REFUSED) fail("WRITE_REFUSED not cleared by reading POLICY_STATUS");
+  if (!(again & WRITE_REFUSED)) fail("WRITE_REFUSED cleared by reading POLICY_STATUS");
+  if (cleared & WRITE_REFUSED) fail("WRITE_REFUSED not cleared by writing 1 to it");
   if (read_entry(ACTIVE, spare) != active_before) fail("write to the active copy changed it");
 
   write_shadow(spare, 0);
@@ -285,7 +289,7 @@ static void test_policy_commit_refused() {
   unsigned active = active_copy();
   uint64_t shadow_before = read_entry(SHADOW, service);
   uint64_t active_before = read_entry(ACTIVE, service);
-  b.cpu.read(POLICY_STATUS);
+  b.cpu.write(POLICY_STATUS, WRITE_REFUSED);
   b.cpu.write(reg::EVENT_STATUS, EV_SWAP_DONE);
 
   b.score.swap_started();
@@ -298,11 +302,12 @@ static void test_policy_commit_refused() {
   b.score.swap_finished();
 
   uint32_t status = b.cpu.read(POLICY_STATUS);
-  uint32_t again = b.cpu.read(POLICY_STATUS);
+  b.cpu.write(POLICY_STATUS, WRITE_REFUSED);
+  uint32_t cleared = b.cpu.read(POLICY_STATUS);
   if (active_copy() == active) fail("no swap was made");
   if (!(b.cpu.read(reg::EVENT_STATUS) & EV_SWAP_DONE)) fail("no EV_SWAP_DONE for the forced swap");
   if (!(status & WRITE_REFUSED)) fail("commit during the pending swap not reported as refused");
-  if (again & WRITE_REFUSED) fail("WRITE_REFUSED not cleared by reading POLICY_STATUS");
+  if (cleared & WRITE_REFUSED) fail("WRITE_REFUSED not cleared by writing 1 to it");
   uint64_t new_active = read_entry(ACTIVE, service);
   uint64_t new_shadow = read_entry(SHADOW, service);
   if (new_active != shadow_before || new_shadow != active_before)
@@ -310,34 +315,92 @@ static void test_policy_commit_refused() {
   if (peek(0, service).data == value || peek(1, service).data == value) fail("refused commit stored in the table");
 }
 
-// POLICY_STATUS must describe the entry that the CPU read, and WRITE_REFUSED
-// must stay set until the CPU reads POLICY_STATUS. Note that the SPI port
-// reads one word ahead of the CPU, so a window read that changes a status
-// bit acts on the word after the last one the CPU takes.
+// The SPI port fetches the word after the last one that the CPU takes, so
+// each status check below follows a read whose extra word would have set or
+// cleared a read-sensitive bit.
 static void test_policy_read_status() {
   Bench& b = *bench;
   const uint16_t clean = 4092;
   const uint16_t broken = 4093;
+  const uint16_t after_broken = 4094;
+  const uint16_t last = 8191;
+  const uint32_t last_word = ACTIVE + 2u * last + 1;   // offset 0x7FFF, read ahead is POLICY_STATUS
+  const uint32_t sticky = WRITE_REFUSED | READ_UNCORRECTABLE;
   const uint64_t value = ddos::policy_pack(make_policy(false, 100, 10));
+  unsigned active = active_copy();
+  auto expect = [&](uint32_t bits, uint32_t wanted, const std::string& when) {
+    uint32_t status = b.cpu.read(POLICY_STATUS);
+    if ((status & bits) != wanted) fail("POLICY_STATUS reads " + hex(status) + " " + when);
+  };
+
+  // An uncorrectable last entry would set READ_UNCORRECTABLE on every read of offset 0x7FFF.
+  Stored last_stored = peek(active, last);
+  if (last_stored.check != ddos::secded_encode(last_stored.data)) fail("active entry of service 8191 is not clean");
+
+  // plant a clean, an uncorrectable and a clean entry
   write_shadow(clean, value);
   b.cpu.write(ECC_TEST_MASK, 0x03);
   write_shadow(broken, value);
-  write_shadow(broken + 1, value);
+  write_shadow(after_broken, value);
+  if (b.cpu.read(ECC_TEST_MASK) != 0) fail("ECC_TEST_MASK not cleared by the commit");
+  if (peek(1 - active, broken).check != (ddos::secded_encode(value) ^ 0x03)) fail("uncorrectable entry not planted");
+  b.cpu.write(POLICY_STATUS, sticky);
+  expect(sticky, 0, "after writing 1 to bits 2 and 3");
 
-  read_entry(SHADOW, broken);
-  if (!(b.cpu.read(POLICY_STATUS) & READ_UNCORRECTABLE))
-    fail("READ_UNCORRECTABLE clear after reading an uncorrectable entry, the next entry being clean");
+  // WRITE_REFUSED across reads
+  uint64_t active_before = read_entry(ACTIVE, clean);
+  b.cpu.write(ACTIVE + 2u * clean, {0x11111111, 0x22222222});
+  expect(WRITE_REFUSED, WRITE_REFUSED, "after a write to the active copy");
+  expect(WRITE_REFUSED, WRITE_REFUSED, "on the second read after a refused write");
+  b.cpu.read(last_word);
+  expect(WRITE_REFUSED, WRITE_REFUSED, "after a one-word read of offset 0x7FFF");
+  std::vector<uint32_t> across = b.cpu.read(ACTIVE + 2u * last, 3);
+  if (!(across[2] & WRITE_REFUSED))
+    fail("POLICY_STATUS reads " + hex(across[2]) + " as the third word of a read from offset 0x7FFE");
+  expect(WRITE_REFUSED, WRITE_REFUSED, "after a read from offset 0x7FFE through POLICY_STATUS");
+  if (read_entry(ACTIVE, clean) != active_before) fail("write to the active copy changed it");
+
+  // READ_UNCORRECTABLE set by upper words only
   read_entry(SHADOW, clean);
-  if (b.cpu.read(POLICY_STATUS) & READ_UNCORRECTABLE)
-    fail("READ_UNCORRECTABLE set after reading a clean entry, the next entry being uncorrectable");
+  expect(READ_UNCORRECTABLE, 0, "after reading a clean entry whose next entry is uncorrectable");
+  b.cpu.read(SHADOW + 2u * broken + 1);
+  expect(READ_UNCORRECTABLE, READ_UNCORRECTABLE, "after reading the upper word of an uncorrectable entry");
+  read_entry(SHADOW, after_broken);
+  read_entry(SHADOW, clean);
+  expect(READ_UNCORRECTABLE, READ_UNCORRECTABLE, "after later reads of clean entries");
+  b.cpu.read(last_word);
+  expect(READ_UNCORRECTABLE, READ_UNCORRECTABLE, "after a one-word read of offset 0x7FFF");
 
-  // The active copy of service 8191 ends just below POLICY_STATUS.
-  b.cpu.write(ACTIVE + 2u * clean, 0);
-  b.cpu.read(ACTIVE + 2u * 8191 + 1);
-  if (!(b.cpu.read(POLICY_STATUS) & WRITE_REFUSED))
-    fail("WRITE_REFUSED lost before the CPU read POLICY_STATUS");
+  // cleared by writing 1
+  b.cpu.write(POLICY_STATUS, 0);
+  expect(sticky, sticky, "after writing 0");
+  b.cpu.write(POLICY_STATUS, READ_UNCORRECTABLE);
+  expect(sticky, WRITE_REFUSED, "after writing 1 to bit 3 alone");
+  b.cpu.write(POLICY_STATUS, WRITE_REFUSED);
+  expect(sticky, 0, "after writing 1 to bit 2");
 
-  for (uint16_t service : {clean, broken, static_cast<uint16_t>(broken + 1)}) write_shadow(service, 0);
+  // one entry checked as the CPU would, lower word first
+  read_entry(SHADOW, broken);
+  expect(READ_UNCORRECTABLE, READ_UNCORRECTABLE, "after reading both words of an uncorrectable entry");
+  b.cpu.write(POLICY_STATUS, READ_UNCORRECTABLE);
+  read_entry(SHADOW, after_broken);
+  expect(READ_UNCORRECTABLE, 0, "after reading a clean entry that follows an uncorrectable one");
+
+  // read-only bits
+  // SCRUB_PASSES may step once between the two reads, which shows as the scrub pointer wrapping.
+  uint32_t pointer_before = b.sim.top->scrub_pointer_tap;
+  uint32_t before = b.cpu.read(POLICY_STATUS);
+  b.cpu.write(POLICY_STATUS, ~before & 0xFFFF0003u);
+  b.sim.run_for_ns(500);
+  uint32_t after = b.cpu.read(POLICY_STATUS);
+  bool wrapped = b.sim.top->scrub_pointer_tap < pointer_before;
+  uint32_t passes = ((before >> 16) + (wrapped ? 1 : 0)) & 0xFFFF;
+  if ((after & 0x3) != (before & 0x3) || (after >> 16) != passes || (after & sticky))
+    fail("POLICY_STATUS reads " + hex(after) + " after writing " + hex(~before & 0xFFFF0003u) + " over " + hex(before));
+  if (active_copy() != active) fail("write to POLICY_STATUS changed the active copy");
+  if (b.cpu.read(reg::STATUS) & reg::STATUS_SWAP_PENDING) fail("write to POLICY_STATUS requested a swap");
+
+  for (uint16_t service : {clean, broken, after_broken}) write_shadow(service, 0);
 }
 
 static RegisterTest register_policy_window("policy_window", 610, test_policy_window);
