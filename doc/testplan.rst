@@ -34,6 +34,15 @@ Testbench
        both policy copies as loaded
    * - SRAM watch
      - fails the run on the first protocol flag of any SRAM part
+   * - port monitor
+     - counts transfers accepted by a port whose clock domain is in reset
+       (RX FIFO writes in rx reset, TX FIFO reads in tx reset, descriptor,
+       op, register and TX FIFO write transfers in core reset or while the
+       tx restart sequence holds the TX FIFO)
+   * - AGE op monitor
+     - the interval between the AGE ops of each bank in core cycles, with
+       intervals across a clear or a core reset kept apart, and the bucket
+       order of the sweep
 
 The link format follows the link specification (bit order, scrambler, idle
 frame with the CRC-32C of 160 zero bits) and the CPU model follows the SPI
@@ -47,8 +56,29 @@ which op_valid and op_ready are both high at a front-end output, so the model
 applies each bank's ops in exactly the order in which they entered that bank's
 queue. The model's table is emptied when the front end pulses clear_start,
 because every op accepted before that pulse is decided on the old contents.
-All hierarchical paths into the design are in the shell's last three
-sections.
+
+Tests and the CI runner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test is a C++ function in a file tb/test_<topic>.cpp (the first ones are
+in tb/tb_tests.cpp), registered with a name and a rank:
+
+::
+
+   static RegisterTest register_shedding("shedding", 400, test_shedding);
+
+Tests run in the order of their rank. ``+test=NAME`` runs one test after the
+power-on, and ``+test=ci`` runs the CI set. A test registered with
+``in_ci = false`` (only ``long`` at present) runs only when it is named.
+
+``make tb-ci`` starts tb/run_shards.py, which runs the CI binary as six
+shards side by side. Shard k of N makes its own power-on and runs every Nth
+CI test in rank order, and shard 0 also runs the link self-test. Every test
+runs even after an earlier one failed, so a miss does not hide the others,
+and each test drains its traffic before the next starts. The runner adds up
+the ``N passed, M failed`` line of every shard. A shard that prints no such
+line, or exits nonzero with no failed test, counts as a failure, and the
+target fails unless every shard passed.
 
 Checks
 ------
@@ -58,7 +88,8 @@ Every verdict at the pins is checked as follows.
 - Its tag must belong to a descriptor that was sent with a good CRC and has
   had no verdict yet. A second verdict for one tag is a duplicate and fails.
 - The time from the descriptor's last bit to the verdict's last sampled bit
-  must be at most 2 us.
+  must be at most 2 us. The bound holds in every test, with no exception
+  after a link outage.
 - If a bank op was seen for the tag, the verdict must equal the model's
   verdict for that op in tag, code, reason and service.
 - Otherwise it must be a verdict decided without the table (NOT_CONTROL,
@@ -69,12 +100,18 @@ Every verdict at the pins is checked as follows.
 
 Every bank op must match the op that the model's front end builds from its
 descriptor under one key and one policy version, field for field, so a mix of
-two policy versions fails. A lookup op on a bucket outside the cleared part
-of the table fails too. At the end of each test every descriptor sent with a
-good CRC must have its verdict, unless it was sent inside a window that the
-test marks as lossy.
+two policy versions fails. The tick of every op must equal the model's time
+base, and every AGE op must fall on the bucket after the previous one of its
+bank. A lookup op on a bucket outside the cleared part of the table fails
+too.
 
-.. list-table:: Lossy windows
+Lossy windows
+~~~~~~~~~~~~~
+
+At the end of each test every descriptor sent with a good CRC must have its
+verdict, unless it was sent inside a window that the test marks as lossy.
+
+.. list-table::
    :header-rows: 1
 
    * - Event
@@ -94,57 +131,150 @@ test marks as lossy.
    * - PLL B lock loss
      - last bit from 2 us before the loss to 0.5 us after the verdict clock
        returns
+   * - FIFO held by a force
+     - last bit from 2 us before the force to its release or to the end of
+       the reset's own window, and to the end of the test in rx_fifo_full
 
-A PLL B lock loss holds every verdict in the core while the verdict link
-restarts. The held verdicts then drain at 26.7M/s against 20M/s of new ones,
-which takes about three times the outage, so the 2 us bound is waived for
-descriptors sent up to 15 us after the verdict clock returns. The test
-reports how many verdicts used the waiver.
+Loss accounting
+~~~~~~~~~~~~~~~
+
+A window only allows a loss. check_losses (tb_bench.cpp) then makes the design
+account for every descriptor that went without a verdict, using the loss
+counts of the interface specification. It reads the counts before the test's
+traffic and after its drain, and makes two comparisons.
+
+- From the RX FIFO on, nothing may go uncounted. The good frames must equal
+  the verdicts plus the core CRC errors, core losses, late drops and tx
+  losses. After a core reset the difference must lie within the discarded
+  count, which includes the descriptors flushed by the reset.
+- At the pins, the unanswered descriptors must lie between the sum of those
+  counts and that sum plus the CRC and header errors (less the frames the test
+  damaged on purpose) plus the descriptors sent within 1 us of a time when
+  the receiver was out of lock. The receiver cannot count a descriptor that
+  it never framed, so the upper end is looser.
+
+The same call fails the test if the port monitor counted a transfer in a
+reset. check_losses is called by link_drop, slip_extra, slip_missing,
+rx_reset, tx_reset, core_reset, pll_b_loss, header_flood, stop_phases,
+error_storm, swap_core_reset, fifo_side_reset, rx_fifo_full and by every test
+of test_domain_resets.cpp except spi_chip_select_reset.
+
+pll_b_loss and tx_reset check in addition that the verdicts missing at the NP
+equal the late drops plus the tx losses, and that the first descriptor sent
+after the NP has locked again is answered inside 2 us.
+
+Table after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a core reset the ops that were in flight may or may not have been
 written. The shell reads every word of the buckets touched in the 5 us before
 the reset from the SRAM parts when core_rst falls, fails the run on a word
 that is not a well-formed entry (reserved bits set, or an invalid entry that
-is not all zero), and loads the words into the model.
+is not all zero), and loads the words into the model. compare_table then
+checks the touched buckets once the engines are quiet, and
+compare_cleared_table checks every word of the cleared part of both banks.
+
+Forces in the shell
+~~~~~~~~~~~~~~~~~~~
+
+Some cases cannot be made at the pins, so the shell forces a signal inside the
+design. Each force is an input of tb_top, set by the test that needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Forced signal
+     - Why it is needed
+     - Tests
+   * - pll_b_unlock
+     - pll_b_locked low, with the clock running
+     - Both PLLs take the oscillator, so PLL B cannot lose lock alone from
+       the pins.
+     - pll_b_loss
+   * - reset_on_swap, core_reset_pulse
+     - core_soft_reset of the register file, high for one cycle, low for one
+       and then released
+     - The SPI port cannot place a core reset within the few cycles between a
+       swap request and the swap, nor while the SPI request path is held. The
+       request is a flop and keeps a forced value, so it is forced low for a
+       cycle before release and exactly one edge sees it high.
+     - swap_core_reset, core_reset_cycle_1, core_reset_cycle_2
+   * - swap_on_commit
+     - swap_request in the cycle of a shadow commit
+     - Two SPI accesses are microseconds apart, so a commit never meets a
+       swap request otherwise.
+     - policy_commit_refused
+   * - hold_rx_read, desc_stall
+     - desc_ready low
+     - The NP cannot hold the front end back, so the RX FIFO would never
+       fill.
+     - rx_fifo_rx_reset, rx_fifo_core_reset, rx_fifo_full
+   * - hold_tx_read
+     - the framer's fetch low
+     - The NP cannot hold the verdict link back, so the TX FIFO would never
+       fill.
+     - tx_fifo_core_reset, tx_fifo_tx_reset
+   * - hold_crossing, hold_release_cycle
+     - the RX FIFO write pointer at the core side, the TX FIFO write pointer
+       at the tx side and the SPI request synchronizer, frozen before a reset
+       and let go in cycle 1 or 2 after it
+     - The pins cannot make a pointer or a request reach the far side of its
+       crossing in a chosen cycle after a reset.
+     - tx_reset_cycle_1/_2, core_reset_cycle_1/_2
+   * - verdict_on_release, release_verdict
+     - one TX FIFO write, with the current stamp, in the first core cycle
+       after a core reset
+     - No verdict can leave the core pipeline in that cycle. The late test
+       is forced off for the write because it reads the merge's stale
+       output.
+     - core_reset_cycle_1/_2
+
+The SRAM side has no reset of its own apart from the core, so it has no test
+of its own. The first rx_clk cycle after an rx reset is covered by sending at
+line rate (rx_reset_line_rate), not by a forced placement.
 
 Reduced runs
 ------------
 
-A full table clear takes 1,048,576 core cycles (15.7 ms) per bank, and every
-run has two, at power-on and at the key commit. The CI set shortens this in
-two ways, and tb-long does neither.
+A full table clear takes 1,048,576 core cycles (15.7 ms) per bank, every run
+has two (at power-on and at the key commit), and the time base ticks every
+2^20 core cycles. The CI binary shortens both, and the binary of tb-long
+does neither.
 
 - The CI binary is built with CLEAR_PAIRS = 4096, so each engine clears only
   words 0 to 8191 (buckets 0 to 2047) of its bank. Every source that the CI
   tests send is drawn by rejection from sources that hash below bucket 2048
   under every key that can be in use, so about one draw in 256 is kept (one
-  in 65,536 for the key commit test, which needs both keys). The sweep
-  pointer starts at bucket 0 and stays far below 2048 in a CI run.
+  in 65,536 for the key commit test, which needs both keys).
+- The same binary ticks every 64 core cycles (TICK_DIVIDER_BITS = 6) and
+  sweeps 32 buckets per bank (SWEEP_BUCKET_BITS = 5). A sweep is then 32 x
+  250 = 8,000 cycles, which is 125 ticks as at full size, so every limit held
+  in ticks keeps its meaning, and the time base wraps after 65,536 cycles.
+  make synth runs scripts/check_timebase.py, which fails unless the
+  synthesized netlist has the specified widths (tick divider 20, now 10,
+  sweep pointers 19, clear counters 21).
 - The cell models (OB, BB, ODDRX1F) and the SRAM part model are built with
   SIM_ZERO_DELAY, which drops their pin delays. The BB input then keeps one
   delay of 6 ns for the whole read round trip, so that the controller samples
   the same beat as with the pin delays. With zero-delay pins the part checks
   bus contention only at the end of each slot, so the turnaround timing of
-  the SRAM bus is covered by the engine unit testbench, which keeps the
-  delays. That testbench also passes 18 of 18 with SIM_ZERO_DELAY.
+  the SRAM bus is covered by the engine unit testbench and sram-4state, which
+  keep the delays.
 
-The CI set shares one power-on and its key commit across its tests, and only
-key_commit clears the table again. tb-long is built with the full clear and
-runs 100,000 descriptors from one power-on.
+The CI set shares the power-on of its shard and the key commit in it, and
+only key_commit clears the table again. tb-long runs the full clear and the
+full time base from one power-on. make tb-smoke-delayed runs smoke on a binary
+with the CI time base and the pin delays kept.
 
 Tests
 -----
 
-Tests are chosen with the plusarg ``+test=NAME``. The CI set (``+test=ci``,
-``make tb-ci``) runs the self-test, one power-on and every test below except
-``long`` in one simulation, in the order of the table. Every test runs even
-after an earlier one failed, so a miss does not hide the others, and each
-test drains its traffic and checks that every descriptor has its verdict
-before the next starts. The run ends with a line ``N passed, M failed`` and
-exits nonzero on any failure.
+The CI set, in rank order, and the one test outside it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 60 20
 
    * - Test
      - Stimulus and checks
@@ -158,7 +288,7 @@ exits nonzero on any failure.
    * - power_on
      - reset pin, power-on reset release, power-on clear, status byte poll
        until 0xA0, ID register, both links locked, key write and commit,
-       clear, policy load for services 1 to 4 and a swap
+       clear, policy load for services 1 to 4 and a swap (once per shard)
      -
    * - smoke
      - 300 mixed descriptors over 64 IPv4 and 16 IPv6 sources and 4 services
@@ -166,8 +296,9 @@ exits nonzero on any failure.
        source, 200 spoofed sources
      -
    * - crc_stall
-     - ten bursts of 20 SYNs with one in four CRCs broken, idle gaps growing
-       from 0.5 to 5 us, COUNT_CRC_ERRORS equal to the frames broken
+     - ten bursts of 20 SYNs with one in four CRCs broken but never four in a
+       row (four drop the lock by design), idle gaps growing from 0.5 to
+       5 us, COUNT_CRC_ERRORS equal to the frames broken
      -
    * - line_rate
      - 3,000 SYNs from random sources in back-to-back frames (24M/s)
@@ -190,20 +321,21 @@ exits nonzero on any failure.
      - DR-4
    * - rx_reset, tx_reset
      - soft reset written over SPI during a 600-descriptor stream, lock back
-       within 50 us, every later descriptor answered
-     - DR-3
+       within 50 us, every later descriptor answered, and for tx_reset the
+       missing verdicts equal to the late drops plus the tx losses
+     - DR-3, DF-2
    * - core_reset
      - core soft reset written over SPI during a 600-descriptor stream in one
        transfer with a SCRATCH write, which is the first access after the
-       reset and must read back; the reset must happen exactly once, and the
-       table is reloaded and checked as above
+       reset and must read back. The reset must happen exactly once, and the
+       touched buckets are reloaded and compared.
      - SR-2, DR-5
    * - pll_b_loss
-     - PLL B lock lost for 3 us during a 600-descriptor stream, with its
-       clock running; the verdict link restarts, every later descriptor is
-       answered, and every word of the buckets touched is compared with the
-       model once the engines are quiet
-     - DR-3, DR-5
+     - PLL B lock lost for 3 us during a 600-descriptor stream. The verdict
+       link restarts, the missing verdicts equal the late drops plus the tx
+       losses, the first descriptor after the return is answered in time,
+       and the touched buckets equal the model.
+     - DR-3, DR-5, DF-2
    * - ack_without_handshake
      - SYN, five ACKs without HS_VALID, SYN (must be KNOWN), a validated ACK
        (HANDSHAKE), SYN (must be COMPLETED)
@@ -216,339 +348,509 @@ exits nonzero on any failure.
      - one-word SCRATCH writes with chip select rising 10 ns after the last
        SCLK rise, each read back after the minimum chip-select high time
      - DR-1
-   * - swap_core_reset
-     - case model_swap_core_reset: shadow writes for service 3, a swap
-       request and a core reset one cycle behind it, so the swap is still
-       pending when the reset rises; the swap must be made after the reset,
-       EV_SWAP_DONE set, and later descriptors of service 3 must carry the
-       new entry
-     - PM-4
-   * - fifo_side_reset
-     - case model_fifo_side_reset: a 2 us clock stop at line rate, then a
-       core reset once the link is locked again; no descriptor may be
-       answered twice and later descriptors must be answered
-     - SR-1
    * - one_bank
      - 2,000 SYNs whose sources all hash to bank 0, at 20M/s
      - DR-14
    * - header_flood
      - 400 SYNs at line rate from sources whose bytes are the header
-       patterns 0xB2 and 0x4D, across a 2 us clock stop; lock back within
-       50 us and never lost again during the flood
+       patterns 0xB2 and 0x4D, across a 2 us clock stop. Lock must be back
+       within 50 us and never lost again during the flood.
      - DR-4
    * - stop_phases
      - the clock stopped for 1 us at each of the 20 bit times of a
-       descriptor frame, 30 descriptors at line rate around each stop; lock
-       back within 50 us, and the advance of COUNT_GOOD_FRAMES equal to the
-       verdicts received plus the advance of ST_CORE_CRC_ERROR
+       descriptor frame, 30 descriptors at line rate around each stop. Lock
+       must be back within 50 us, and the advance of COUNT_GOOD_FRAMES must
+       equal the verdicts received plus the advance of ST_CORE_CRC_ERROR.
      - DR-6, DR-8
    * - error_storm
      - 300 frames at line rate with every second CRC broken, then a 2 us
-       clock stop; the event log must hold a clock-loss record and CRC error
-       records counting exactly 150
+       clock stop. The event log must hold a clock-loss record and CRC error
+       records counting exactly 150.
      - DR-9
    * - counter_wrap
      - the pass counter of service 4 set to 0xFFFFFFF0 and 40 passes added,
        read while the verdicts arrive (no step back, no jump over 40) and
        after them (exact value past the wrap)
      - DR-10
-   * - long
-     - 100,000 descriptors at 20M/s (``+count=`` changes it): half spoofed,
-       30% from 4,096 sources, 10% from one source, a tenth COMPLETE
-     - DR-13
-
-The two model cases are written by hand from their files in tests/cases,
-which the testbench does not parse. The RX FIFO level of one descriptor that
-model_fifo_side_reset waits for is not reached, because the front end takes
-every descriptor within a few cycles.
-
-The SPI port cannot place a core reset within the few cycles between a swap
-request and the swap, so swap_core_reset forces the register file's
-core_soft_reset output for one core cycle, in the cycle after the swap
-request.
-
-For the same reason no SPI access can reach the core in the first cycle after
-a core reset ends (the reset lasts 18 cycles, a write word takes 32 SCLK
-cycles). The core_reset test therefore checks the first access after the
-reset, and the RX FIFO side, where the first descriptor is taken 4 cycles
-(60 ns) after core_rst falls. A lock loss of PLL B cannot be made at the pins
-either, because both PLLs take the oscillator, so pll_b_loss forces the
-lock output of PLL B low while its clock keeps running.
+   * - shedding
+     - 4,000 distinct new sources, all in bank 0, in back-to-back frames
+       (24M/s) with aging running. SHED verdicts must appear, ST_SHED_BANK0
+       must equal the SHED verdicts seen, ST_SHED_BANK1 must not move, and
+       the AGE op period must hold.
+     - DR-14
+   * - core_reset_table
+     - core reset written over SPI 20 us into 1,500 descriptors on both
+       banks, then every word of the cleared part of both banks (16,384
+       words) compared with the model
+     - DR-5
+   * - aging_period
+     - 3,000 descriptors on both banks at 20M/s (spoofed, repeated and
+       one-source), with at least 30 AGE op intervals per bank, none over 254
+       core cycles and all in sweep order
+     - DR-11
+   * - swap_core_reset
+     - case file model_swap_core_reset: shadow writes for service 3, a swap
+       request and a core reset one cycle behind it, so the swap is still
+       pending when the reset rises. The swap must be made after the reset,
+       EV_SWAP_DONE raised once, and later descriptors of service 3 must
+       carry the new entry.
+     - PM-4
+   * - fifo_side_reset
+     - case file model_fifo_side_reset: the case's 3 descriptors, a clock
+       stop until the heartbeat is lost, then a core reset once the link is
+       locked again. No descriptor may be taken twice, and every good one is
+       answered or counted as discarded.
+     - SR-1
+   * - case_files
+     - every tests/cases/model_*.txt is read by a test (the top-level cases
+       above, or the engine testbench for those that start with
+       ``engine N``), and bad_model_case.txt is rejected on exactly its
+       marked lines
+     -
+   * - rx_fifo_rx_reset
+     - RX FIFO filled by holding its reader, then an rx reset. Each held
+       descriptor is read once after the release and its verdict dropped as
+       late, with exact counts.
+     - DR-3, SR-1
+   * - rx_fifo_core_reset
+     - RX FIFO filled as above, then a core reset, which flushes it. Every
+       flushed descriptor is counted as discarded and none is answered.
+     - DR-3, SR-1
+   * - tx_fifo_core_reset
+     - TX FIFO filled by holding the framer's fetch, then a core reset. The
+       write pointer is kept, so each held verdict is read once and dropped
+       as late, and none is sent twice.
+     - DR-3, SR-1
+   * - tx_fifo_tx_reset
+     - TX FIFO filled as above, then a tx reset. Every held verdict is
+       counted as a tx loss and none is sent.
+     - DR-3, SR-1
+   * - rx_reset_line_rate
+     - rx reset during a line-rate stream, so that a frame is on the pins
+       in the first cycle after the reset, and lock within 50 us
+     -
+   * - tx_reset_cycle_1, tx_reset_cycle_2
+     - TX FIFO write pointer frozen at the tx side before a tx reset and let
+       go in cycle 1 or 2 after it. In cycle 1 the hidden verdicts must be
+       skipped as tx losses, and in cycle 2 each must be sent once or
+       dropped late.
+     - DF-10
+   * - core_reset_cycle_1, core_reset_cycle_2
+     - RX FIFO write pointer and SPI request frozen before a forced core
+       reset and let go in cycle 1 or 2, and one verdict forced onto the TX
+       FIFO in cycle 1. The hidden descriptors must be flushed in cycle 1 and
+       all answered in cycle 2, the SCRATCH write of that cycle must read
+       back, and the forced verdict must be taken and reach the NP once.
+     - SR-2
+   * - spi_chip_select_reset
+     - SPI transfers cut inside a data word, inside a read and inside the
+       address, each followed by a transfer at the minimum chip-select high
+       and setup times. SCRATCH, ID and the status byte must be unchanged.
+     - DR-1
+   * - event_seal
+     - three CRC errors read after a seal, and two more placed between the
+       read and the close. The second round must read exactly those two, and
+       a second seal or a tail write past the seal must be ignored.
+     - DF-3
+   * - syn_only_wrap
+     - one validated ACK, then a SYN every four ticks for 1,100 ticks from a
+       swept source, past one wrap of the time base. COMPLETED is allowed
+       only up to tick age 64 and never after the wrap, the stored entry must
+       hold hs_valid and hs_time at zero, and AGE ops must be at most 254
+       cycles apart.
+     - DR-7
+   * - policy_window
+     - both copies, POLICY_STATUS and ECC_TEST_MASK through the window, a
+       refused write to the active copy
+     -
+   * - policy_ecc
+     - a single-bit error planted with ECC_TEST_MASK is corrected by every
+       lookup (ST_ECC_CORRECTED, EV_POLICY_CORRECTED) and written back by the
+       scrubber (ST_SCRUB_FIXED). A double-bit error gives the default
+       policy's verdict (ST_ECC_UNCORRECT, EV_POLICY_UNCORRECT) and is left
+       as stored.
+     - DR-9
+   * - policy_commit_refused
+     - a swap request forced in the cycle of a shadow commit, which must be
+       refused with WRITE_REFUSED while neither copy takes the value
+     -
+   * - policy_read_status
+     - POLICY_STATUS after reads of an uncorrectable and a clean entry, and
+       WRITE_REFUSED kept until the CPU reads the status
+     - DF-6
+   * - rx_fifo_full
+     - the front end stalled for 13 us at the full frame rate, so the
+       receiver judges descriptors against a full RX FIFO. Every descriptor
+       is answered, discarded at the full FIFO or dropped late, with exact
+       counts.
+     -
+   * - long (outside CI)
+     - ``make tb-long``: full clear and time base, 500,000 descriptors at
+       20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
+       that complete their handshakes, 10% from one source, a 20 us clock
+       stop halfway. The AGE op period and sweep order are checked, and
+       every word of both banks is compared with the model at the end.
+     - DR-5, DR-11, DR-13
 
 Results
 -------
 
-``make tb-ci`` on the current design, CLEAR_PAIRS = 4096, 20 MHz SCLK. The
-latency is the worst of the test, from the descriptor's last bit to the
-verdict's last bit. The lost column counts descriptors inside a marked lossy
-window that got no verdict.
+The Result and Run columns give the last recorded result of each test and
+the commit it was recorded at. The figures come from the branch runs made as
+each test was written, and a figure names its own commit only where the
+record gives one. The CI run of fb47d0c (deadline RTL, tests up to
+event_seal) passed 40 of 40 pass lines, and the CI run of 9850512 (shortened
+time base and policy tests) passed 33 of 34 in 45 s on six shards. No tb-ci
+run of the merged design is recorded yet, and every figure here will be
+taken again on it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 10 50 18
 
    * - Test
      - Result
-     - Simulated
-     - Worst latency
-     - Lost in windows
-     - Notes
-   * - selftest
+     - Figures
+     - Run
+   * - smoke, line_rate, counters, swap, link_drop, slip_extra,
+       slip_missing, rx_reset, core_reset, ack_without_handshake,
+       key_commit, spi_minimum, one_bank, header_flood, stop_phases,
+       error_storm, counter_wrap
      - pass
-     -
-     -
-     -
-     - all eight bad cases caught
-   * - power_on
-     - pass
-     - 336.6 us
-     -
-     -
-     -
-   * - smoke
-     - pass
-     - 32.9 us
-     - 857.7 ns
-     - 0
-     -
+     - Worst latency outside the verdict-link outage tests 890.0 ns
+       (line_rate, CI run of 658df99). one_bank sheds nothing at 20M/s.
+       Lock within 1.71 us in every link test after the fabric bit
+       alignment (133fade).
+     - fb47d0c
    * - crc_stall
      - pass
-     - 46.3 us
-     - 816.4 ns
-     - 0
-     -
-   * - line_rate
-     - pass
-     - 128.0 us
-     - 866.4 ns
-     - 0
-     - no SHED verdict
-   * - counters
-     - pass
-     - 19.1 us
-     - 792.6 ns
-     - 0
-     -
-   * - swap
-     - pass
-     - 33.2 us
-     - 824.6 ns
-     - 0
-     -
-   * - link_drop
-     - pass
-     - 42.9 us
-     - 831.3 ns
-     - 28
-     - lock 1.43 us after the clock's return
-   * - slip_extra
-     - pass
-     - 23.0 us
-     - 788.4 ns
-     - 17
-     - lock 0.93 us after the slip
-   * - slip_missing
-     - pass
-     - 23.0 us
-     - 831.0 ns
-     - 14
-     - lock 0.81 us after the slip
-   * - rx_reset
-     - pass
-     - 32.7 us
-     - 834.2 ns
-     - 24
-     - lock 4.47 us after the start of the register write (3.2 us of SPI)
+     - failed when run alone before bad frames were capped at three in a row
+     - fb47d0c
    * - tx_reset
      - pass
-     - 33.0 us
-     - 1276.9 ns
-     - 3
-     - NP locked 4.36 us after the start of the register write
-   * - core_reset
-     - pass
-     - 33.0 us
-     - 836.6 ns
-     - 15
-     - reset 270 ns, first descriptor taken 60 ns after release, 5 words reloaded, 316 buckets equal to the model
+     - 3 verdicts missing, 3 late drops, worst latency 1,958.5 ns
+     - fb47d0c
    * - pll_b_loss
      - pass
-     - 33.0 us
-     - 1986.7 ns
-     - 2
-     - 158 verdicts past 2 us with the bound waived, 168 SHED, 416 buckets equal to the model
-   * - ack_without_handshake
+     - 73 verdicts missing, which are 71 late drops and 2 tx losses. The
+       first descriptor after the return was answered in 1,770.9 ns, and the
+       worst latency was 1,912.6 ns.
+     - fb47d0c
+   * - shedding
      - pass
-     - 3.2 us
-     - 752.5 ns
-     - 0
+     - 351 SHED verdicts at 0096be2 and up to 357 in later runs, the first
+       about 4.1 to 4.3 us in, with ST_SHED_BANK0 equal to the SHED
+       verdicts. Worst latency 1,308.6 ns alone and 1,276 ns in CI.
+     - 0096be2
+   * - core_reset_table
+     - pass
+     - 0 of 16,384 words differ from the model
+     - 0096be2
+   * - aging_period
+     - pass
+     - AGE op interval per bank 250 cycles (minimum equal to maximum), sweep
+       order kept
+     - 0096be2
+   * - swap_core_reset, fifo_side_reset, case_files
+     - pass
+     - Every model case is read by a test, and the bad case is rejected on
+       its marked lines. The file-driven fifo_side_reset sends only the
+       case's 3 descriptors.
+     - no commit recorded (test as of 4fe6e98)
+   * - rx_fifo_rx_reset
+     - pass
+     - 89 descriptors in the RX FIFO at the reset, held 8.95 us, 143 late
+       drops, counts exact
+     - fb47d0c
+   * - rx_fifo_core_reset
+     - pass
+     - 88 descriptors in the RX FIFO, 94 discarded and 94 unanswered
+     - fb47d0c
+   * - tx_fifo_core_reset
+     - pass
+     - 192 verdicts held, 192 late drops, no duplicate
+     - fb47d0c
+   * - tx_fifo_tx_reset
+     - pass
+     - 161 verdicts held, 161 tx losses, none sent
+     - fb47d0c
+   * - rx_reset_line_rate
+     - pass
+     - lock 0.73 us after the reset ends
+     - fb47d0c
+   * - tx_reset_cycle_1, tx_reset_cycle_2
+     - pass
+     - 6 hidden verdicts skipped as tx losses (cycle 1), 5 dropped late
+       (cycle 2), none sent
+     - fb47d0c
+   * - core_reset_cycle_1, core_reset_cycle_2
+     - pass
+     - 7 hidden descriptors discarded (cycle 1) and 7 answered (cycle 2),
+       SCRATCH reads back, forced verdict accepted once
+     - fb47d0c
+   * - spi_chip_select_reset
+     - pass
      -
-   * - key_commit
+     - fb47d0c
+   * - event_seal
      - pass
-     - 81.4 us
-     - 802.3 ns
-     - 0
-     - 123 CLEARING verdicts, 50 sources NEW after the clear
-   * - spi_minimum
+     - 3 events read, 2 placed between the read and the close and read in
+       the next round, 5 counted by the receiver
+     - fb47d0c
+   * - syn_only_wrap
      - pass
-     - 20.6 us
-     -
-     - 0
-     -
-   * - swap_core_reset
+     - 275 SYNs, 16 COMPLETED up to tick age 64, the 25 after the wrap all
+       KNOWN (16 of them at tick age 64 or less), longest AGE op gap 250
+       cycles, 25 s
+     - 9850512
+   * - policy_window, policy_ecc, policy_commit_refused
      - pass
-     - 35.2 us
-     - 779.2 ns
-     - 0
-     - swap still pending when core_rst rose
-   * - fifo_side_reset
+     - see Misses for the fixed RTL
+     - 9850512
+   * - policy_read_status
+     - fail
+     - see Misses
+     - 9850512
+   * - rx_fifo_full
      - pass
-     - 20.2 us
-     - 772.9 ns
-     - 19
-     - 2 descriptors counted as discarded
-   * - one_bank
+     - 186 SHED verdicts at a6251b8. With the loss check added later
+       (c3ce9af), 58 discarded at a full FIFO and 283 late drops, counts
+       exact.
+     - a6251b8
+   * - long
      - pass
-     - 103.0 us
-     - 831.2 ns
-     - 0
-     - no SHED verdict
-   * - header_flood
-     - pass
-     - 21.6 us
-     - 809.5 ns
-     - 36
-     -
-   * - stop_phases
-     - pass
-     - 464.8 us
-     - 832.6 ns
-     - 342
-     - failed before the receiver fix, see Misses
-   * - error_storm
-     - pass
-     - 44.5 us
-     - 788.8 ns
-     - 0
-     - CRC error count 150 of 150
-   * - counter_wrap
-     - pass
-     - 12.5 us
-     - 770.7 ns
-     - 0
-     -
+     - see below
+     - edf3453
 
-The worst latency over the whole run is 1986.7 ns, in pll_b_loss, for a
-descriptor sent just after the waived window, while the verdicts held by the
-outage were still draining. Outside that test the worst is 1276.9 ns, in
-tx_reset. The whole CI run simulates 1.63 ms (about 109,000 core cycles) in
-38.4 s, 2,500 to 4,700 core cycles per second depending on the load of the
-machine, and about 2.3 million design evaluations per simulated millisecond.
-``make tb-ci`` from an empty build folder took 1 min 39 s with three jobs, the
-model library and the build included.
+``make tb-long`` ran at commit edf3453, before the verdict deadline RTL:
 
-Two runs are outside CI.
+- 499,999 descriptors and 499,968 verdicts, the 31 missing all in the
+  clock-stop window, lock 1.56 us after the 20 us stop
+- worst latency 912.8 ns, 0 SHED and 114,665 DROP verdicts
+- all 4,194,304 words of both banks equal to the model
+- 6,673 AGE op intervals per bank, each 250 cycles, so a sweep takes
+  524,288 x 250 x 14.9995 ns = 1.966 s (derived, because a full sweep would
+  take about 11 h to simulate)
+- 21 min 38 s of wall time
 
-- ``make tb-long`` (full clear, 100,000 descriptors) passed: 100,000 verdicts
-  for 100,000 descriptors, worst latency 883.0 ns, 2,690 AGE ops. The
-  power-on with its two full clears simulated 31.7 ms in 682 s, and the
-  traffic 5.0 ms in 123 s, about 2,700 to 3,100 core cycles per second. The
-  whole target took 14 min 19 s with two build jobs. It was run once, before
-  pll_b_loss and the tests after one_bank were added. The long test itself
-  has not changed since.
-- ``make tb-smoke-delayed`` builds the CI binary with the pin delays of the
-  cell and part models kept and runs smoke. It passed with the same verdicts
-  and the same worst latency (857.7 ns) as the zero-delay binary, at 288 core
-  cycles per second, which is why the CI binary drops the delays. The same
-  binary with ``+test=line_rate`` (3,000 random lookups at 24M/s on both
-  banks with the part's flags watched) passed too, worst latency 890.0 ns,
-  at 247 core cycles per second.
+It will be run again on the final design.
 
-The checks were seen to fail on bad input. The self-test is part of every CI
-run, and two faults can be planted in the testbench's own expectations with
-``+plant=``: ``latency`` lowers the bound to 500 ns and ``policy`` changes
-the rate limit of service 2 in the scoreboard's copy. Both make smoke fail
-(the first on every verdict's latency, the second on the first bank op of
-service 2).
+``make tb-smoke-delayed`` passed at 9850512 with worst latency 857.7 ns, the
+same as the zero-delay binary. The full-size binary passed smoke at a1aa3ba
+with 38 AGE ops in sweep order.
+
+The model unit tests pass 113 (98 before the time base work), among them a
+SYN-only source past a wrap at both time bases. The engine unit testbench has
+19 cases, engine_write_room being the newest.
 
 Coverage
 --------
 
 ``make tb-coverage`` builds the CI binary with Verilator line coverage, runs
-the CI set and summarizes the lines of rtl/ that carry a coverage point. The
-CI set covers 1,581 of 1,660 such lines (95.2%). The lowest files are
-policy_table (74.6%), tx_control (81.8%) and engine_decide (87.3%). In
-policy_table the CI set never reads the policy window (neither copy, nor the
-status or test-mask registers), never makes a shadow write refused by a
-pending swap, and never has the scrubber correct and write back an entry, so
-ECC error injection and the scrubber are untested at the top level. Verilator counts a line once however many points it holds, and
-lines without a point (declarations, plain assignments) are not counted.
+the CI set on six shards, merges the shards' files and fails below 90% of the
+lines of rtl/ that carry a coverage point. At 9850512 the CI set covered
+1,568 of 1,601 such lines (97.9%), and policy_table went from 74.6% to 99.3%
+with the policy tests. The only uncovered line of policy_table is the
+sequencer's default branch. Verilator counts a line once however many points
+it holds, and lines without a point (declarations, plain assignments) are
+not counted. The figure will be taken again on the final design.
+
+Assertions on values computed a cycle ahead
+-------------------------------------------
+
+Several flags are registered a cycle ahead of their use, which is exact only
+because of a spacing rule. Each rule has an assertion in the RTL (outside
+SYNTHESIS), enabled with ``--assert`` in every testbench binary, and a direct
+test that drives the value to its limit. ``make spacing-breaks`` (outside CI)
+builds one binary per planted break and requires the covering test to fail
+on the assertion. All six breaks are caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Value
+     - Spacing rule
+     - Assertion in
+     - Covering test
+     - Break
+   * - RX FIFO room flag
+     - one judgement per 5-cycle frame, the write pointer steps 2 cycles
+       after an accept
+     - rx_frame.sv
+     - rx_fifo_full, line-rate tests
+     - BREAK_RX_ROOM_SPACING
+   * - engine early way hit, recent, shift and flush
+     - found a cycle before the decision
+     - bucket_engine.sv
+     - engine-tb CI set
+     - BREAK_ENGINE_MATCH
+   * - write queue room (stall above 20 of 32 beats)
+     - the flag is a cycle old and two decisions are in flight, so three AGE
+       ops of 4 beats fill exactly 32
+     - engine_write_queue.sv
+     - engine case engine_write_room
+     - BREAK_ENGINE_WRITE_ROOM
+   * - engine verdict room
+     - counts the op being decided
+     - bucket_engine.sv
+     - engine-tb CI set
+     - BREAK_ENGINE_VERDICT_ROOM
+   * - counter forwarding match
+     - every stage advances each cycle
+     - service_counters.sv
+     - counters
+     - BREAK_COUNTER_MATCH
+   * - shed flag (admission.sv)
+     - a cycle old, backlog at most the limit plus one op and one verdict
+       (133 half cycles)
+     - descriptor_front.sv
+     - rx_fifo_full
+     - BREAK_ADMISSION_FLAG
+
+The event log grant spacing, the verdict merge's hold of a CPU request, the
+SPI port's read-ahead and the rx counts widened in core_clk (two steps
+between samples) were read for the same hazard and have no assertion.
+
+Four-state runs
+---------------
+
+Icarus Verilog 13 runs the checks that Verilator cannot make exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 10 20
+
+   * - Target
+     - Run and result
+     - In CI
+     - Run
+   * - icarus-read
+     - iverilog -g2012 elaborates the whole design with -DSYNTHESIS (after
+       five rewrites in bucket_engine.sv, proven equivalent in Yosys)
+     - yes
+     - a2ab9dc
+   * - sram-4state
+     - both SRAM controllers with their I/O cells and part models at pin
+       delays, 4,000 commands per bank and a reset mid-traffic, with 0
+       mismatches and 0 part flags
+     - yes
+     - df29456
+   * - sram-4state-faults
+     - an undriven write pair and a read pair after a write pair, each
+       caught by the part model
+     - yes
+     - df29456
+   * - four-state
+     - the whole device through power-on and the rx, tx and core resets, 64
+       descriptors forced at the front end's inputs, no unknown control
+       output, 112 s
+     - no
+     - 024b6a6
+   * - four-state-plant
+     - the verdict scrambler left unknown through the tx reset, caught at
+       the verdict link pins
+     - no
+     - 024b6a6
+
+The receiver carries no frames in the whole-device run, and the parts are
+wired with 12 address bits in both benches. CE_n is unknown for two mem_clk
+edges inside the power-on reset, because the issue register of sram_ctrl has
+no reset. The bench counts part flags only from the release.
+
+Checks on bad inputs
+--------------------
+
+Every check that the project writes is seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Target
+     - Bad inputs that must fail
+     - In CI
+   * - check-selftest
+     - a combinational loop, a constraint for a port that does not exist,
+       nextpnr logs with a failed clock, a hold line and no critical path
+       report after routing, a fresh nextpnr run on related clocks, a
+       crossing log with a delay over its bound, the CI time base in a
+       synthesized netlist, and the SRAM budget at 13 phase steps with 0
+       taps (read hold 0.02 ns)
+     - yes
+   * - tb-plants
+     - smoke with the bound lowered to 500 ns (latency) and with the rate
+       limit of service 2 changed in the scoreboard (policy), rx_reset with
+       one late drop added to the count read (losses), core_reset_cycle_1
+       with the forced verdict written inside the reset (ports)
+     - yes
+   * - case_files
+     - tests/cases/bad_model_case.txt, rejected on exactly its marked lines
+     - yes
+   * - sram-4state-faults
+     - an undriven write pair and a read pair after a write pair
+     - yes
+   * - faults
+     - the planted faults of tests/cases/faults.tsv in the decision RTL, the
+       model and the pin constraints, each caught by its named check
+     - yes
+   * - spacing-breaks
+     - the six planted spacing breaks above
+     - no
+   * - four-state-plant
+     - the unknown scrambler state
+     - no
+
+The self-test of the link checks runs in every CI run on shard 0.
 
 Misses
 ------
 
-There is no open miss in the CI set. stop_phases failed at 2 to 4 of the 20
-phases until the receiver was fixed (0 and 19 in one CI run, 0, 1, 18 and 19
-in an earlier one, because the receiver's frame moves against the NP's with
-the clock drift). At each, one descriptor whose frame was judged just before
-the clock stopped was counted in COUNT_GOOD_FRAMES, never taken by the front
-end, given no verdict and not counted as discarded. The minimal sequence is
-the first iteration of the test: 30 descriptors at line rate, and the clock
-stopped for 1 us at bit time 0 of a descriptor frame, 600 ns after the first
-one.
+- policy_read_status failed on the RTL before a92b641 and stays in the CI
+  set. The SPI port reads one word ahead, so READ_UNCORRECTABLE described
+  the entry after the one read, and a read of the active copy's last word
+  cleared WRITE_REFUSED before the CPU saw it. a92b641 makes both bits
+  sticky and cleared by writing 1, and only an upper-word read sets
+  READ_UNCORRECTABLE. The test is being rewritten for that rule. As written
+  it expects the flag to clear after a clean entry is read, so it will fail
+  on a92b641, where it has not been run.
+- policy_window and policy_commit_refused also expect a read of
+  POLICY_STATUS to clear WRITE_REFUSED. They have not been run on a92b641,
+  and as written they will fail there until they clear the bit by a write.
+- No tb-ci, coverage or tb-long run of the merged design is recorded.
 
-The cause was in the receiver's frame unit. The good count advanced on the
-first word, while the write pointer advanced one rx_clk edge later from
-second_word, which is in the rx domain reset, so a clock stop between the two
-edges lost the descriptor. The receiver now counts a descriptor as good when
-its pointer advances, and counts it as discarded when a reset falls between
-its two words (see the link specification, RX FIFO). Completing the
-descriptor when the clock returned was tried first, and fifo_side_reset then
-failed on a verdict 2.72 us after its descriptor, so a descriptor caught by a
-clock stop is dropped instead. The CI set then passed 24 of 24.
+stop_phases failed at 2 to 4 of its 20 phases until the receiver counted a
+descriptor as good only when its pointer advanced (d3e76e4). It has passed
+since.
 
 Weak points
 -----------
 
-- The line_rate and one_bank tests gave no SHED verdict. The confined
-  traffic kept each bank within its raw rate, so DR-14 shows the 2 us bound
-  under an aimed load but not the shedding itself.
+- A verdict dropped as late at the framer still takes its slot, so a stale
+  backlog after an outage delays the later verdicts.
+- The write queue room rule has zero margin (three AGE ops of 4 beats fill
+  the 32 beats exactly).
+- The 2 us margin after a tx outage is thin (1,958.5 ns in tx_reset).
+- Aging has no visible effect in tb-long, which covers about 3.6 ticks, so
+  the effect of the sweep on entries is shown only at the CI time base.
+- A break that delays the shed flag by one to three cycles was not caught.
+  The assertion and rx_fifo_full catch the planted break, a limit two ops
+  too high.
+- The AGE op monitor reports the interval across a core reset but checks it
+  against no bound, and spi_chip_select_reset and core_reset_table do not
+  call check_losses, so the loss and port checks do not cover them.
+- A test's random draws and table state carry over from the tests before it
+  in its shard, so a new test can change the stimulus of others. crc_stall
+  failed when run alone, with another draw of broken frames, until they were
+  capped at three in a row.
 - The SRAM bus turnaround is checked only coarsely at the top level, as
   stated under Reduced runs.
-- The drift of the NP clock is on a 400 us sine, and the CI run sees only
-  about two and a half periods of it.
+- The drift of the NP clock is on a 400 us sine, and a shard sees only a few
+  periods of it.
 - Lossy windows are set from the events that the testbench sees, with margins
   of 0.3 to 2 us, and are not derived from the receiver's pipeline depth.
+  The loss counts bound the losses inside them.
 - A run of broken CRCs costs the lock after 4 frames, as the link
   specification requires, so error_storm breaks every second frame. The
-  storm therefore tests the counting of one event class and the clock-loss
-  record, not a storm of back-to-back errors.
-- A SHED verdict waits in the verdict merge and the TX FIFO like any other,
-  so after the verdict link is held (pll_b_loss) even shed descriptors pass
-  the bound until the backlog drains. Admission decides the shed at once,
-  but the SHED verdict itself queues behind the backlog.
-- DR-7 needs a SYN-only source to live past one wrap of the time base
-  (16.1 s), which no simulation reaches without a shorter time base, and
-  the design has no parameter for it.
-
-Planned
--------
-
-These cases are not written yet.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Test
-   * - DR-2
-     - the delayed line_rate run in CI, which would add about 4 minutes
-   * - DR-3, SR-1
-     - each side of each FIFO reset alone while the FIFO holds many entries
-       (the FIFOs hold only a few entries in the tests above)
-   * - DR-5
-     - a compare of the whole cleared table, rather than the buckets
-       touched, after a core reset
-   * - DR-7
-     - a SYN-only source running past one wrap of the time base
-   * - DR-11
-     - the sweep period reported from a full-length run
+  storm tests the counting of one event class and the clock-loss record, not
+  a storm of back-to-back errors.
