@@ -6,9 +6,10 @@ and who worked from the requirements and the plan alone. Each row below is a
 fault that was shown with a concrete case, the fix taken into the plan or the
 specification, and the test or run that covers it. A second set of cases, found
 by reading the plan against the requirements, follows in rows SR-1 to SR-4.
-Rows from the protocol models are marked PM, and faults in the plan found
-while designing a unit are marked DF. A test shown as planned does not exist
-yet.
+Rows from the protocol models are marked PM. Rows marked DF are design faults
+found later, while a unit was designed or while the tests and runs of the
+design were written, in the plan or in the RTL. Each is given with the case
+that showed it, and the run that failed on it where there was one.
 
 Findings
 --------
@@ -31,7 +32,9 @@ Findings
        by core_clk from a toggle. Busy bit and minimum chip-select high time.
      - Top-level testbench spi_minimum: one-word write with the minimum
        chip-select hold, read after the minimum high time, command on the
-       first SCLK edge.
+       first SCLK edge. spi_chip_select_reset: transfers cut by chip select
+       inside a word, each followed by one at the minimum high and setup
+       times.
    * - DR-2
      - The X1 I/O cells have a single-rate tristate register, so a read pair
        followed by a mixed write and read pair puts both directions in one
@@ -43,14 +46,20 @@ Findings
      - SRAM part model flags contention and undriven write beats. Engine unit
        testbench with the delayed part models, and line_rate of the top-level
        testbench. Pipeline model checks one direction per core cycle.
+       Four-state runs sram-4state (both controllers with I/O cells and part
+       models at pin delays, 4,000 commands a bank, 0 mismatches, 0 part
+       flags) and sram-4state-faults (undriven write pair and read pair after
+       a write pair each caught).
    * - DR-3
      - Resetting one side of a FIFO alone clears its pointer while the other
        side keeps its own, so hundreds of stale entries are replayed.
      - serious
      - Pointers cleared only at power-on. See SR-1 for the refined rule.
      - Top-level testbench rx_reset, tx_reset, core_reset and
-       fifo_side_reset. Message model. A FIFO holding many entries at the
-       reset is not yet tested.
+       fifo_side_reset. Message model. Each side of each FIFO reset with the
+       FIFO well filled: rx_fifo_rx_reset (89 descriptors), rx_fifo_core_reset
+       (88), tx_fifo_core_reset (192 verdicts) and tx_fifo_tx_reset (161),
+       no entry replayed.
    * - DR-4
      - A clock glitch slips word alignment without stopping the clock, and
        lock on the header alone can be imitated by chosen source bits.
@@ -65,37 +74,49 @@ Findings
      - The SRAM controllers finish the data beats of issued writes before
        taking the reset. PLL B lock loss resets only the tx domain.
      - Top-level testbench core_reset (table compare on the touched buckets)
-       and pll_b_loss. Engine unit testbench reset_mid_traffic.
+       and pll_b_loss. core_reset_table compares every word of the cleared
+       table (16,384 words, 0 differ). tb-long compares all 4,194,304 words of
+       both banks (0 differ, commit edf3453). Engine unit testbench
+       reset_mid_traffic.
    * - DR-6
      - The heartbeat toggle sits inside the rx reset, so the return of the
        clock is never seen.
      - serious
      - Heartbeat divider reset only at power-on. The restart sequence repeats
        while lock is not found.
-     - Top-level testbench link_drop (lock 1.43 us after the clock's return)
-       and stop_phases.
+     - Top-level testbench link_drop and stop_phases (lock within 1.71 us of
+       the clock's return after the fabric bit alignment, commit 133fade).
    * - DR-7
      - A SYN-only source that completed one handshake ranks as recent again
        after the time base wraps.
      - moderate
      - Aging clears handshake times older than one second. The time base
        wraps after 1024 ticks, more than twice one second plus the sweep.
-     - Model unit test across the wrap.
+     - Model unit tests across the wrap at both time bases. Top-level
+       testbench syn_only_wrap at the CI time base (tick of 64 cycles, the
+       same 125-tick sweep): 16 COMPLETED up to tick age 64, and the 25 SYNs
+       after the wrap all KNOWN. make synth checks that the netlist keeps the
+       specified widths.
    * - DR-8
      - Clock loss strands intact descriptors, a runt edge corrupts a FIFO
        write, and error pulses are lost by a pulse synchronizer.
      - moderate
      - CRC checked again on the core side, discarded descriptors counted,
        error counts crossed as gray-coded counters.
-     - Top-level testbench stop_phases, all 20 bit times of a frame.
+     - Top-level testbench stop_phases, all 20 bit times of a frame. The loss
+       check of the reset and outage tests matches the good frames against
+       the verdicts and the loss counts, and rx_fifo_full counts the
+       descriptors discarded at a full FIFO.
    * - DR-9
      - An error storm overwrites rare event records, and corrected policy
        errors accumulate.
      - moderate
      - Repeating classes logged once and counted until read. Scrubber writes
        corrected entries back.
-     - Top-level testbench error_storm. A scrubbed single-bit error is
-       planned for the top-level testbench.
+     - Top-level testbench error_storm. policy_ecc: a single-bit error
+       planted with ECC_TEST_MASK is corrected on lookup and written back by
+       the scrubber (ST_SCRUB_FIXED +1), a double-bit error is left as
+       stored.
    * - DR-10
      - 24-bit counters wrap in 0.70 s on one service at line rate.
      - moderate
@@ -106,8 +127,10 @@ Findings
      - minor
      - At least one aging op every 254 cycles (1.998 s).
      - The reference model's statistic run reports 1.998 s for the 254-cycle
-       bound. The RTL issues one AGE op every 250 cycles (1.966 s), which a
-       full-length RTL run does not yet report (planned).
+       bound. Top-level testbench aging_period: AGE op interval 250 cycles in
+       each bank, in sweep order. tb-long (commit edf3453): 6,673 intervals
+       per bank, each 250 cycles, so a sweep takes 1.966 s (derived, a full
+       sweep is not simulated).
    * - DR-12
      - A descriptor with its CRC does not fit one 144-bit FIFO word.
      - minor
@@ -118,16 +141,19 @@ Findings
        the ODDRX2F latency.
      - minor
      - Row set to 200 ns, fixed total about 720 ns.
-     - Latency budget in cycles (fixed path 817 ns), and the worst latency of
-       every top-level test.
+     - Latency budget in cycles (fixed path 825 ns) and the verdict deadline
+       (LATE_LIMIT 118 core cycles). Every top-level test checks the 2 us
+       bound with no waiver. tb-long worst latency 912.8 ns (commit edf3453,
+       before the deadline RTL).
    * - DR-14
      - A bank sustains 18.7M lookups/s at 70%, less than 20M/s, so an aimed
        load is not absorbed.
      - minor
      - Admission control sheds an aimed load, and the keyed hash prevents
        aiming.
-     - Top-level testbench one_bank. It shows the 2 us bound under an aimed
-       load, but the load it reaches does not make the front end shed.
+     - Top-level testbench one_bank (20M/s on one bank, no SHED verdict) and
+       shedding (4,000 new sources on bank 0 at 24M/s, 351 to 357 SHED
+       verdicts equal to ST_SHED_BANK0, worst latency 1,308.6 ns).
    * - SR-1
      - The verdict FIFO holds write 20 and read 16 when the core alone is
        reset. The core loads a synchronized read pointer of 16 while the
@@ -139,7 +165,10 @@ Findings
        other side's pointer, and a stale write pointer can only make the FIFO
        look emptier.
      - Message model (fault_write_side_loads must fail). Top-level testbench
-       fifo_side_reset, core_reset and tx_reset.
+       fifo_side_reset, core_reset and tx_reset. rx_fifo_core_reset and
+       tx_fifo_core_reset reset the write side of a well-filled FIFO, and
+       tx_reset_cycle_1/_2 and core_reset_cycle_1/_2 let the synchronized
+       pointer reach the reader in cycle 1 or 2 after its reset.
    * - SR-2
      - The core's copy of the SPI request toggle is cleared by a core reset,
        so a core-reset command written over SPI is taken again after every
@@ -147,7 +176,9 @@ Findings
      - serious
      - The core's toggle synchronizer and stored copy are reset only at
        power-on.
-     - Top-level testbench core_reset, which fails if the reset repeats.
+     - Top-level testbench core_reset, which fails if the reset repeats, and
+       core_reset_cycle_1/_2, whose SCRATCH write reaches the core in cycle 1
+       or 2 after the reset and reads back.
    * - SR-3
      - Nothing defines a completed handshake. If an ACK without an entry
        counts, spoofed ACKs fill the table with protected sources. If it does
@@ -180,7 +211,9 @@ Findings
      - minor
      - The decision stalls while the write queue holds more than 20 of its 32
        beats.
-     - Case model_write_queue_depth (engine unit testbench).
+     - Case model_write_queue_depth (engine unit testbench). Engine case
+       engine_write_room drives the queue to its threshold, and the queue's
+       assertion catches the planted break of make spacing-breaks.
    * - PM-3
      - Read data of a command issued just before a core reset, returned after
        it, is taken for a read that the engine never issued.
@@ -196,7 +229,8 @@ Findings
      - serious
      - A pending swap survives a core reset and is made after it.
      - Link message model (fault_reset_clears_swap must fail). Top-level
-       testbench swap_core_reset.
+       testbench swap_core_reset, read from the case file
+       model_swap_core_reset.
    * - DF-1
      - The single-rate tristate register keeps write data on the bus until the
        next core-clock edge, while the part starts driving read data of a read
@@ -208,3 +242,109 @@ Findings
        lookups/s at the lone cost and 70% efficiency.
      - Engine unit testbench with the SRAM controller and part models, which
        stop on such a read. The first engine failed this test.
+   * - DF-2
+     - PLL B loses lock for 3 us during a 600-descriptor stream at 20M/s. The
+       verdicts decided meanwhile wait in the TX FIFO and drain at 26.7M/s
+       against 20M/s of new ones, so 158 verdicts in pll_b_loss left later
+       than 2 us (the testbench waived them at the time).
+     - serious
+     - Each descriptor carries an arrival stamp, and a verdict older than
+       LATE_LIMIT (118 core cycles, 1,770 ns) is dropped at the TX FIFO
+       write and at slot placement, counted in COUNT_LATE_DROPS (0x15) with
+       EV_LATE_DROP (14). The verdict link is drained for 120 ns before a tx
+       clock stop, and 8 frames of empty slots follow the release. The stamp
+       first went through the engine queues and failed core_clk at 66.43 MHz
+       (run 6), so each bank now has a stamp queue beside its engine.
+     - Top-level testbench pll_b_loss (73 missing, 71 late drops and 2 tx
+       losses, worst 1,912.6 ns) and tx_reset (3 late drops, worst
+       1,958.5 ns) with no waiver, tx_fifo_core_reset (192 held verdicts
+       dropped late).
+   * - DF-3
+     - The CPU reads an open event record and then moves EVENT_TAIL past it.
+       An event of the same class that arrives between the read and the move
+       is merged into the record and never read.
+     - moderate
+     - The log is read by seal. A write to EVENT_SEAL seals the open
+       records, and later events go to new open records. A second seal is
+       ignored while sealed records are unconsumed, and a tail write past the
+       seal is ignored.
+     - Top-level testbench event_seal: 3 CRC errors read, 2 placed between
+       the read and the close and read in the next round, 5 counted by the
+       receiver.
+   * - DF-4
+     - A tx reset drops the verdicts in the TX FIFO and a core reset flushes
+       descriptors and ops in flight, and no counter moves, so the NP sees
+       missing verdicts that the CPU cannot account for.
+     - moderate
+     - COUNT_TX_LOSSES (0x16), COUNT_CORE_LOSSES (0x17) and EV_VERDICT_LOST
+       (15).
+     - The loss check of the top-level testbench in 13 reset and outage
+       tests and 9 of the new reset tests (tx_fifo_tx_reset 161 tx losses).
+       tb-plants fails it with one count added.
+   * - DF-5
+     - Lock rested on each IDDRX2F ALIGNWD pulse slipping the word by one
+       bit. The "ECP5 and ECP5-5G High-Speed I/O Interface" technical note,
+       section "BW_ALIGN", gives a two-bit step for the 7:1 cell. With such a
+       step two of the four bit phases are never reached, and a link that
+       comes up at one of them never locks.
+     - serious
+     - ALIGNWD tied low and the word aligned in the fabric by a 2-bit offset
+       over the current and previous lane words (*Descriptor and verdict
+       links*, Bit alignment). The fixed path grows from 817 to 825 ns, and
+       the margin under QUEUE_LIMIT falls from 28 to 20 ns.
+     - Every offset is reached in the top-level link tests, which lock
+       within 1.71 us as before (commit 133fade). Run 5 placed and routed it
+       on seed 1 (rx_clk 135.81 MHz).
+   * - DF-6
+     - The SPI port reads one word ahead. A CPU that reads both words of an
+       uncorrectable entry gets READ_UNCORRECTABLE for the next entry, and a
+       read of the active copy's last word (offset 0x7FFF) reads
+       POLICY_STATUS ahead and clears WRITE_REFUSED before the CPU sees it.
+     - moderate
+     - No read changes a status bit. WRITE_REFUSED and READ_UNCORRECTABLE are
+       sticky and cleared by writing 1, and only an upper-word read sets
+       READ_UNCORRECTABLE (commit a92b641).
+     - Top-level testbench policy_read_status, which failed on the old RTL.
+       It is being rewritten for the new rule and has not been run on the
+       fix.
+   * - DF-7
+     - A core reset cleared the AGE op timer, so the interval that spans a
+       reset was 357 core cycles (up to about 518) against the bound of 254,
+       and core resets repeated within the interval would have stopped the
+       sweep.
+     - moderate
+     - The timer and the sweep pointer are reset only at power-on, so the
+       interval across a reset stays 250 cycles (commit 74953c1).
+     - The AGE op monitor of the top-level testbench reports the interval
+       across a reset apart from the others, but no test checks it against
+       the bound. The figures of 357 and 250 cycles are those recorded with
+       the fix.
+   * - DF-8
+     - With mem_clk at 13 phase steps (3.047 ns) and no input delay, the SRAM
+       read hold check keeps 0.02 ns on grade 8, on assumed part, board and
+       cell figures.
+     - serious
+     - Read data delayed by 42 DELAYG taps and mem_clk moved to 12 phase
+       steps (2.812 ns). Every check keeps at least 0.26 ns on grades 8 and 7,
+       the address setup being the limit.
+     - make sram-budget in CI, and check-selftest, which fails the budget at
+       13 steps and 0 taps. make io-delays passed the 140 SRAM pins at 42
+       taps on the routed grade 8 seed 1 design.
+   * - DF-9
+     - The ten descriptor-link DELAYG cells were meant to run in the
+       ECLK_CENTERED mode, but Yosys passes DEL_VALUE 0, which nextpnr takes
+       over the mode. The routed grade 8 seed 1 design has 0 taps instead of
+       11, which takes the grade 7 receive hold margin to -29 ps.
+     - serious
+     - DEL_VALUE 11 given outright (commit 74953c1).
+     - make io-delays on the routed design, which failed on the ten receiver
+       pins before the fix. It has not been run on a routing of the fix.
+   * - DF-10
+     - On the earlier RTL, a verdict that reached the tx
+       reader in cycle 2 after a tx reset's release was left in slot 1 of
+       frame 0 and lost without a count. The pins cannot make this timing.
+     - minor
+     - The first 8 frames after a release carry empty slots, so such a
+       verdict is sent or dropped as late and counted.
+     - Top-level testbench tx_reset_cycle_2 (TX FIFO write pointer frozen
+       and let go in cycle 2, 5 verdicts dropped late, none sent).
