@@ -175,13 +175,13 @@ tx_clk lost 27 MHz and still passes. Its worst path now runs through the framer'
 
 The fix, commit a7031fa, synthesizes to 20,303 LUT4, 2,498 CCU2C, 824 TRELLIS_DPR16X4, 14,597 flip-flops and 120 DP16KD. Yosys maps each 128 x 16 stamp queue to one EBR, and the TX FIFO takes a third EBR for the stamp.
 
-Not run in run 5: the other three seeds, hold, and the bitstream.
+Not run in run 6: the other three seeds, hold, and the bitstream.
 
-## Run 6: stamp queues beside the engines
+## Run 7: stamp queues beside the engines
 
-Run 6 synthesized commit a7031fa and placed and routed it with seed 1 (`make synth`, then `make pnr SPEED=8 SEED=1`). Every clock meets its target, and all 12 clock pairs are within their crossing bounds.
+Run 7 synthesized commit a7031fa and placed and routed it with seed 1 (`make synth`, then `make pnr SPEED=8 SEED=1`). Every clock meets its target, and all 12 clock pairs are within their crossing bounds.
 
-| Clock | Run 4, seed 1 | Run 5, seed 1 | Run 6, seed 1 | Target |
+| Clock | Run 4, seed 1 | Run 6, seed 1 | Run 7, seed 1 | Target |
 |---|---|---|---|---|
 | core_clk | 77.29 MHz | 66.43 MHz (fail) | 70.31 MHz | 66.67 MHz |
 | rx_clk | 131.08 MHz | 125.82 MHz | 120.98 MHz | 120.02 MHz |
@@ -190,4 +190,35 @@ Run 6 synthesized commit a7031fa and placed and routed it with seed 1 (`make syn
 
 The worst core_clk path is still the engine's path from the op queue head to its decision queue, now in engine 1 (14.22 ns, 10.91 ns routing), and it has 0.78 ns of slack against 7.29 ns in run 4. The worst rx_clk path ends at the room flag of the frame judgement (8.27 ns, 5.41 ns routing) and has 0.06 ns of slack. That path has no stamp logic on it, and it is the netlist-dependent receiver margin of known issue 2.
 
-Not run in run 6: the other three seeds, hold, and the bitstream.
+Not run in run 7: the other three seeds, hold, and the bitstream.
+
+## Run 8: the merged design on four seeds
+
+Run 8 is the first run of the design with every change of this round merged: the fabric word alignment, the arrival stamps and loss counts, the shortened-time-base parameters, the SRAM read delay of 42 taps at phase 12, the receiver's DELAYG with its 11 taps written out, the AGE timer kept through a core reset and the write-1-to-clear POLICY_STATUS. Commit a92b641 was synthesized with `make synth` and placed and routed with `make pnr-seeds` (seeds 1 to 4 side by side, 15 min 23 s of wall time on a loaded machine). Every clock passes on all four seeds, the log check finds no hold line and a critical path report after routing on each, all 12 clock pairs are within their crossing bounds on each, and `make io-delays` on seed 1 finds 42 taps on the 140 SRAM data pins that carry reads and 11 taps on the ten descriptor lanes.
+
+```
+Info: Max frequency for clock                   '$glbnet$core_clk': 67.78 MHz (PASS at 66.67 MHz)
+Info: Max frequency for clock            '$glbnet$receiver.rx_clk': 121.94 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 121.51 MHz (PASS at 120.02 MHz)
+```
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+|---|---|---|---|---|---|
+| core_clk | 71.63 MHz | 67.78 MHz | 68.86 MHz | 68.79 MHz | 66.67 MHz |
+| rx_clk | 121.94 MHz | 129.57 MHz | 129.40 MHz | 139.55 MHz | 120.02 MHz |
+| tx_clk | 121.51 MHz | 138.45 MHz | 131.27 MHz | 131.53 MHz | 120.02 MHz |
+| spi_sclk | 147.80 MHz | 129.47 MHz | 110.33 MHz | 125.09 MHz | 25.00 MHz |
+
+The worst path of each clock, from the reports after routing:
+
+| Seed | core_clk | rx_clk | tx_clk |
+|---|---|---|---|
+| 1 | merge verdict register to a counter EBR address, 3.71 ns logic and 10.25 ns routing | room flag of the frame judgement, 2.95 + 5.25 ns | framer loss count, 2.95 + 5.28 ns |
+| 2 | stamp queue pointer to a counter EBR address, 3.71 + 11.04 ns | room flag, 2.95 + 4.76 ns | tx view of the stamp clock to the scrambler, 2.64 + 4.59 ns |
+| 3 | core reset synchronizer to the enables of the front end's op registers, 1.65 + 12.87 ns | room flag, 2.87 + 4.86 ns | framer fetch through the age carry chain to the scrambler, 2.30 + 5.32 ns |
+| 4 | engine 1 forwarding loop, d2_bucket_in to d2_bucket_in, 2.91 + 11.62 ns | room flag, 2.88 + 4.29 ns | framer loss count, 2.97 + 4.63 ns |
+
+Synthesis gives 32,020 LUT cells (TRELLIS_COMB) and 14,525 flip-flops in place, 120 EBRs and no multipliers. Every core_clk path above is at least 70% routing, and the worst now start or end at the per-service counters and the merge, which sit between the engines (`scripts/placement_png.py --regions`). Margins are thin: core_clk keeps 0.24 ns on seed 2, rx_clk 0.13 ns and tx_clk 0.10 ns on seed 1. Seed 1 is the committed seed, and seeds 2 to 4 pass as well.
+
+Hold: nextpnr analyses hold for register paths within one clock and prints a line only for a violation (basis in *Clocks, crossings and resets*, Hold). No seed prints one. Paths through the pads, the edge-clock side of the IDDRX2F and ODDRX2F cells, the SPI falling-edge flops and paths between unrelated clocks are not analysed for hold. The bitstream of seed 1 packs with ecppack.
+
