@@ -50,6 +50,18 @@ synth: $(BUILD)/synth/ddos_top.json constraint-check
 constraint-check: $(NETLIST)
 	python3 scripts/check_constraints.py --netlist $(NETLIST) --clock osc_clk_pin --clock rx_clk_pin --clock spi_sclk_pin $(LPF)
 
+# UNIT UTILIZATION, outside CI
+# The hierarchy is kept from read_slang through synthesis, so the counts
+# differ a little from the flattened netlist that is placed.
+$(BUILD)/units/ddos_top.json: $(RTL) flow/synth_units.ys
+	mkdir -p $(BUILD)/units
+	yosys -l $(BUILD)/units/yosys.log -p "$(subst read_slang,read_slang --keep-hierarchy,$(READ_RTL)); script flow/synth_units.ys; write_json $@.tmp" > /dev/null
+	mv $@.tmp $@
+
+utilization: $(BUILD)/units/ddos_top.json $(BUILD)/synth/ddos_top.json
+	! python3 scripts/unit_utilization.py $(BUILD)/synth/ddos_top.json > /dev/null
+	python3 scripts/unit_utilization.py $< --flat $(BUILD)/synth/ddos_top.json | tee $(BUILD)/units/utilization.md
+
 # CHECKS ON BAD INPUTS
 # Each check must fail on its bad input, so a check that passes anything is caught.
 check-selftest: $(BUILD)/synth/ddos_top.json
