@@ -12,12 +12,13 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins loops synth constraint-check check-selftest pack faults pnr pnr-seeds bitstream model statistic
+.PHONY: ci lint pins loops synth constraint-check check-selftest pack faults pnr pnr-seeds bitstream model statistic utilization
 
 ci: lint pins check-selftest model-test engine-tb tb-ci synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk
+include tb/netlist.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS, outside CI
 statistic:

@@ -23,6 +23,7 @@ std::string plusarg(const std::string& name, const std::string& fallback) {
 extern "C" void tb_op_accepted(int bank, int kind, int bucket, int fingerprint, int now, int tag, int service,
                                int port, int rate_limit, int half_open_limit, int new_action, int rate_action,
                                int half_open_action, int untracked_action) {
+  if (bench->pins_only) return;
   ddos::Op op;
   op.kind = static_cast<uint8_t>(kind);
   op.bucket = static_cast<uint32_t>(bucket);
@@ -118,15 +119,46 @@ bool wait_for(const std::function<bool()>& done, double timeout_ns) {
   return bench->sim.run_until(done, timeout_ns);
 }
 
+// Polls STATUS until the masked bits read as wanted. A read takes about 3 us,
+// so a long wait reads only every 20 us.
+bool wait_status(uint32_t mask, uint32_t wanted, double timeout_ns) {
+  Bench& b = *bench;
+  uint64_t end = b.sim.now_ps() + static_cast<uint64_t>(timeout_ns * 1000);
+  double interval_ns = timeout_ns > 200e3 ? 20e3 : 0;
+  while (b.sim.now_ps() < end && !b.cpu.failed) {
+    if ((b.cpu.read(reg::STATUS) & mask) == wanted) return true;
+    b.sim.run_for_ns(interval_ns);
+  }
+  return false;
+}
+
 double clear_timeout_ns() { return bench->sim.top->clear_pairs * 15.0 * 1.1 + 20e3; }
 
 bool wait_clear_done() {
+  if (bench->pins_only) {
+    if (!wait_status(reg::STATUS_CLEARING, 0, clear_timeout_ns())) return false;
+    bench->score.set_clearing_possible(false);
+    return true;
+  }
   return wait_for([] { return !bench->sim.top->clearing_tap; }, clear_timeout_ns());
 }
 
 uint64_t wait_rx_lock(double timeout_ns) {
-  if (!wait_for([] { return bench->sim.top->rx_locked_tap; }, timeout_ns)) return 0;
+  if (bench->pins_only) {
+    if (!wait_status(reg::STATUS_RX_LOCKED, reg::STATUS_RX_LOCKED, timeout_ns)) return 0;
+  } else if (!wait_for([] { return bench->sim.top->rx_locked_tap; }, timeout_ns)) {
+    return 0;
+  }
   return bench->sim.now_ps();
+}
+
+// A STATUS read right after the key commit or at power-on sees the clear
+// running, because it lasts at least 61 us.
+static bool wait_clear_start(int clears_before) {
+  if (!bench->pins_only) return wait_for([&] { return core_watch->clears > clears_before; }, 20e3);
+  if (!wait_status(reg::STATUS_CLEARING, reg::STATUS_CLEARING, 20e3)) return false;
+  bench->score.table_clear_started();
+  return true;
 }
 
 // CPU SEQUENCES
@@ -136,7 +168,7 @@ void commit_key() {
   b.score.set_key(b.key);
   int clears = core_watch->clears;
   b.cpu.write(reg::KEY_COMMIT, 1);
-  if (!wait_for([&] { return core_watch->clears > clears; }, 20e3)) fail("key commit started no clear");
+  if (!wait_clear_start(clears)) fail("key commit started no clear");
   if (!wait_clear_done()) fail("table clear did not end");
   b.score.key_settled();
   b.live_keys = {b.key};
@@ -182,10 +214,16 @@ void power_on() {
   b.bucket_limit = b.sim.top->clear_pairs / 2;
   std::printf("cleared buckets per bank: %u\n", b.bucket_limit);
   b.sim.top->reset_n = 1;
-  if (!wait_for([&] { return b.sim.top->power_on_reset_tap; }, 20e3)) fail("power-on reset never asserted");
-  if (!wait_for([&] { return !b.sim.top->power_on_reset_tap; }, 400e3)) fail("power-on reset never released");
-  if (!wait_for([&] { return core_watch->clears > 0; }, 20e3)) fail("no clear after power-on");
-  if (!wait_clear_done()) fail("power-on clear did not end");
+  if (b.pins_only) {
+    if (!b.cpu.wait_ready(420e3)) fail("SPI status byte never read 0xA0 after power-on");
+    if (!wait_clear_start(0)) fail("no clear after power-on");
+    if (!wait_clear_done()) fail("power-on clear did not end");
+  } else {
+    if (!wait_for([&] { return b.sim.top->power_on_reset_tap; }, 20e3)) fail("power-on reset never asserted");
+    if (!wait_for([&] { return !b.sim.top->power_on_reset_tap; }, 400e3)) fail("power-on reset never released");
+    if (!wait_for([&] { return core_watch->clears > 0; }, 20e3)) fail("no clear after power-on");
+    if (!wait_clear_done()) fail("power-on clear did not end");
+  }
   if (!b.cpu.wait_ready(20e3)) fail("SPI status byte never read 0xA0 after power-on");
   uint32_t id = b.cpu.read(reg::ID);
   if (id != reg::ID_VALUE) fail("ID register reads " + std::to_string(id));

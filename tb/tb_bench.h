@@ -50,6 +50,12 @@ constexpr int EV_SWAP_DONE = 11;
 
 constexpr double RESYNC_LIMIT_NS = 50e3;
 
+#ifdef TB_NETLIST
+constexpr bool NETLIST_BUILD = true;
+#else
+constexpr bool NETLIST_BUILD = false;
+#endif
+
 struct Bench {
   Sim sim;
   Scoreboard score;
@@ -63,6 +69,7 @@ struct Bench {
   std::array<uint32_t, 4> key = {0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344};
   std::vector<std::array<uint32_t, 4>> live_keys;   // sources must stay in the cleared buckets under each
   uint32_t bucket_limit = 0;
+  bool pins_only = false;   // no taps into the design, as on the netlist
 
   Bench(int argc, char** argv)
       : sim(argc, argv),
@@ -201,6 +208,7 @@ ddos::Descriptor descriptor(Kind kind, const Source& source, uint16_t service);
 ddos::Policy make_policy(bool enable, uint16_t rate_limit, uint8_t half_open_limit);
 
 bool wait_for(const std::function<bool()>& done, double timeout_ns);
+bool wait_status(uint32_t mask, uint32_t wanted, double timeout_ns);
 double clear_timeout_ns();
 bool wait_clear_done();
 uint64_t wait_rx_lock(double timeout_ns);

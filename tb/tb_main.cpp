@@ -10,6 +10,8 @@ namespace tb {
 int link_selftest();
 }
 
+static const std::set<std::string> PINS_ONLY_TESTS = {"smoke"};
+
 // A shard k/N runs power-on and every Nth test of the CI set, so that the CI
 // set can run as N processes side by side.
 int main(int argc, char** argv) {
@@ -47,11 +49,22 @@ int main(int argc, char** argv) {
     return 1;
   }
 
+  // The netlist keeps none of the internal signals that the taps read, so
+  // only tests that need no tap run there.
   bench = new Bench(argc, argv);
+  bench->pins_only = NETLIST_BUILD || plusarg("pins_only", "0") != "0";
+  bench->score.predict_at_send = bench->pins_only;
+  for (const TestEntry& test : wanted) {
+    if (bench->pins_only && PINS_ONLY_TESTS.count(test.name) == 0) {
+      std::printf("test %s needs the internal taps and cannot run on pins only\n0 passed, 1 failed\n",
+                  test.name.c_str());
+      return 1;
+    }
+  }
   SramWatch sram_watch(*bench);
   bench->sim.add(&sram_watch);
   core_watch = new CoreWatch(*bench);
-  bench->sim.add(core_watch);
+  if (!bench->pins_only) bench->sim.add(core_watch);
   svSetScope(svGetScopeFromName("TOP.tb_top"));
 
   auto wall_start = std::chrono::steady_clock::now();

@@ -42,9 +42,41 @@ void Scoreboard::sent(const ddos::Descriptor& descriptor, bool crc_good, uint64_
   record.crc_good = crc_good;
   record.last_bit_ps = last_bit_ps;
   if (sent_.count(descriptor.tag)) error("testbench reused a tag", last_bit_ps);
-  sent_[descriptor.tag] = record;
   descriptors_sent++;
   if (crc_good) outstanding_++;
+  if (predict_at_send && crc_good) predict(record, last_bit_ps);
+  sent_[descriptor.tag] = record;
+}
+
+// Without the bank monitor each descriptor's op is applied to the model when
+// the descriptor is sent, with a time stamp of zero. That matches the bank
+// order and the verdict only while no descriptor is shed and no lookup meets
+// a full bucket, because the front end keeps arrival order per bank and the
+// stamps then only decide between victims. Either event fails the run.
+void Scoreboard::predict(SentDescriptor& record, uint64_t time_ps) {
+  const ddos::Policy& policy = copies_[active_].entries[record.descriptor.service];
+  ddos::FrontResult result = ddos::front(key_, record.descriptor, policy, 0, false);
+  record.predicted_at_send = true;
+  if (!result.to_table) {
+    record.predicted = result.verdict;
+    return;
+  }
+
+  ddos::OpEffect effect;
+  table.apply(result.bank, result.op, &record.predicted, &effect);
+  ops_seen++;
+  record.bank = result.bank;
+  note_bucket(result.bank, result.op.bucket, time_ps);
+  if (effect.evicted || record.predicted.reason == ddos::UNTRACKED)
+    error("tag " + std::to_string(record.descriptor.tag) + " meets a full bucket, which the pins-only "
+          "prediction cannot order", time_ps);
+}
+
+void Scoreboard::note_bucket(unsigned bank, uint32_t bucket, uint64_t time_ps) {
+  uint64_t place = (uint64_t(bank) << 19) | bucket;
+  recent_ops_.emplace_back(time_ps, place);
+  if (recent_ops_.size() > 4096) recent_ops_.pop_front();
+  if (time_ps >= recent_from_ps_) recent_buckets.insert(place);
 }
 
 void Scoreboard::mark_in_flight_lost(uint64_t from_ps, uint64_t to_ps) {
@@ -89,10 +121,7 @@ void Scoreboard::swap_finished() {
 
 void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps) {
   ops_seen++;
-  uint64_t place = (uint64_t(bank) << 19) | op.bucket;
-  recent_ops_.emplace_back(time_ps, place);
-  if (recent_ops_.size() > 4096) recent_ops_.pop_front();
-  if (time_ps >= recent_from_ps_) recent_buckets.insert(place);
+  note_bucket(bank, op.bucket, time_ps);
   if (op.kind == ddos::OP_AGE) {
     age_ops++;
     ddos::Verdict unused;
@@ -178,7 +207,7 @@ void Scoreboard::verdict_received(const ddos::Verdict& verdict, uint64_t time_ps
   if (latency > latency_limit_ps && !late_allowed)
     error("latency " + std::to_string(latency / 1000) + " ns over the bound: " + describe(verdict), time_ps);
 
-  if (record.op_seen) {
+  if (record.op_seen || record.predicted_at_send) {
     if (!same_on_wire(verdict, record.predicted))
       error("verdict " + describe(verdict) + " expected " + describe(record.predicted), time_ps);
     return;

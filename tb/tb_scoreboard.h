@@ -20,6 +20,7 @@ struct SentDescriptor {
   uint64_t last_bit_ps = 0;
   bool may_be_lost = false;     // sent into a link drop or a reset
   bool op_seen = false;
+  bool predicted_at_send = false;   // pins-only prediction, in place of the bank op
   unsigned bank = 0;
   ddos::Verdict predicted;      // from the bank op, when op_seen
   ddos::Verdict received;
@@ -58,6 +59,7 @@ class Scoreboard {
   ddos::Policy default_policy;
   uint64_t latency_limit_ps = LATENCY_LIMIT_PS;
   bool default_policy_possible = false;   // set while an uncorrectable policy entry is planted
+  bool predict_at_send = false;           // no bank monitor: ops are applied in the order sent
 
   // DESIGN SIDE
   void op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps);
@@ -94,6 +96,8 @@ class Scoreboard {
 
  private:
   std::vector<ddos::Verdict> immediate_candidates(const SentDescriptor& record) const;
+  void predict(SentDescriptor& record, uint64_t time_ps);
+  void note_bucket(unsigned bank, uint32_t bucket, uint64_t time_ps);
 
   std::map<uint32_t, SentDescriptor> sent_;
   std::array<uint32_t, 4> key_{};

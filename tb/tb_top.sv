@@ -41,7 +41,12 @@ module tb_top
   logic [3:0]       part_error;
   wire              miso;
 
+  // The netlist has no parameters, because its clear length is set at synthesis.
+`ifdef NETLIST
+  ddos_top dut (
+`else
   ddos_top #(.CLEAR_PAIRS(CLEAR_PAIRS)) dut (
+`endif
     .osc_clk_pin  (osc_clk),
     .reset_n_pin  (reset_n),
     .rx_clk_pin   (rx_clk),
@@ -125,7 +130,21 @@ module tb_top
 
   assign sram_error = {|part_error[3:2], |part_error[1:0]};
 
+  assign clear_pairs = CLEAR_PAIRS;
+
   // MONITOR TAPS
+  // The netlist keeps no internal names, so its bench sees the pins only.
+`ifdef NETLIST
+  assign core_clk_tap       = 1'b0;
+  assign clearing_tap       = 1'b0;
+  assign power_on_reset_tap = 1'b0;
+  assign core_rst_tap       = 1'b0;
+  assign rx_locked_tap      = 1'b0;
+  assign desc_taken_tap     = 1'b0;
+  assign clear_start_tap    = 1'b0;
+  assign swap_pending_tap   = 1'b0;
+  assign active_copy_tap    = 1'b0;
+`else
   assign core_clk_tap       = dut.core_clk;
   assign clearing_tap       = dut.clearing;
   assign power_on_reset_tap = dut.power_on_reset;
@@ -135,7 +154,6 @@ module tb_top
   assign clear_start_tap    = |dut.clear_start;
   assign swap_pending_tap   = dut.swap_pending;
   assign active_copy_tap    = dut.active_copy;
-  assign clear_pairs        = CLEAR_PAIRS;
 
   import "DPI-C" function void tb_op_accepted(input int bank, input int kind, input int bucket,
       input int fingerprint, input int now, input int tag, input int service, input int port,
@@ -161,6 +179,8 @@ module tb_top
     end
   end
 
+`endif
+
   // SRAM CONTENTS
   export "DPI-C" function tb_sram_peek;
 
@@ -173,6 +193,7 @@ module tb_top
   endfunction
 
   // FAULTS FORCED INSIDE THE DESIGN
+`ifndef NETLIST
 
   // The SPI port cannot place a core reset within the few cycles between a
   // swap request and the swap, so the directed case forces the reset request
@@ -195,5 +216,6 @@ module tb_top
   always @(pll_b_unlock)
     if (pll_b_unlock) force dut.pll_b_locked = 1'b0;
     else              release dut.pll_b_locked;
+`endif
 
 endmodule
