@@ -12,13 +12,14 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model statistic
+.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model statistic utilization
 
 ci: lint pins sram-budget check-selftest model-test engine-tb tb-ci tb-plants synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk
 include tb/four_state/four_state.mk
+include tb/netlist.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS, outside CI
 statistic:
@@ -59,6 +60,18 @@ constraint-check: $(NETLIST)
 # the netlist must carry the specified values.
 timebase-check: $(NETLIST)
 	python3 scripts/check_timebase.py --netlist $(NETLIST)
+
+# UNIT UTILIZATION, outside CI
+# The hierarchy is kept from read_slang through synthesis, so the counts
+# differ a little from the flattened netlist that is placed.
+$(BUILD)/units/ddos_top.json: $(RTL) flow/synth_units.ys
+	mkdir -p $(BUILD)/units
+	yosys -l $(BUILD)/units/yosys.log -p "$(subst read_slang,read_slang --keep-hierarchy,$(READ_RTL)); script flow/synth_units.ys; write_json $@.tmp" > /dev/null
+	mv $@.tmp $@
+
+utilization: $(BUILD)/units/ddos_top.json $(BUILD)/synth/ddos_top.json
+	! python3 scripts/unit_utilization.py $(BUILD)/synth/ddos_top.json > /dev/null
+	python3 scripts/unit_utilization.py $< --flat $(BUILD)/synth/ddos_top.json | tee $(BUILD)/units/utilization.md
 
 # CHECKS ON BAD INPUTS
 # Each check must fail on its bad input, so a check that passes anything is caught.

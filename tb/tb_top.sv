@@ -68,11 +68,16 @@ module tb_top
   logic [3:0]       part_error;
   wire              miso;
 
+  // The netlist has no parameters, because its clear length is set at synthesis.
+`ifdef NETLIST
+  ddos_top dut (
+`else
   ddos_top #(
     .CLEAR_PAIRS       (CLEAR_PAIRS),
     .TICK_DIVIDER_BITS (TICK_DIVIDER_BITS),
     .SWEEP_BUCKET_BITS (SWEEP_BUCKET_BITS)
   ) dut (
+`endif
     .osc_clk_pin  (osc_clk),
     .reset_n_pin  (reset_n),
     .rx_clk_pin   (rx_clk),
@@ -156,7 +161,33 @@ module tb_top
 
   assign sram_error = {|part_error[3:2], |part_error[1:0]};
 
+  assign clear_pairs       = CLEAR_PAIRS;
+  assign tick_divider_bits = 8'(TICK_DIVIDER_BITS);
+  assign sweep_bucket_bits = 8'(SWEEP_BUCKET_BITS);
+
   // MONITOR TAPS
+  // The netlist keeps no internal names, so its bench sees the pins only.
+`ifdef NETLIST
+  assign core_clk_tap       = 1'b0;
+  assign clearing_tap       = 1'b0;
+  assign power_on_reset_tap = 1'b0;
+  assign core_rst_tap       = 1'b0;
+  assign rx_locked_tap      = 1'b0;
+  assign desc_taken_tap     = 1'b0;
+  assign clear_start_tap    = 1'b0;
+  assign swap_pending_tap   = 1'b0;
+  assign active_copy_tap    = 1'b0;
+  assign core_power_on_rst_tap = 1'b0;
+  assign scrub_pointer_tap  = '0;
+  assign rx_clock_present_tap = 1'b0;
+  assign rx_fifo_level_tap  = '0;
+  assign engines_idle_tap   = 1'b0;
+  assign rx_rst_tap         = 1'b0;
+  assign tx_rst_tap         = 1'b0;
+  assign rx_fifo_level      = '0;
+  assign tx_fifo_level      = '0;
+  assign taken_in_reset     = '0;
+`else
   assign core_clk_tap       = dut.core_clk;
   assign clearing_tap       = dut.clearing;
   assign power_on_reset_tap = dut.power_on_reset;
@@ -168,9 +199,6 @@ module tb_top
   assign active_copy_tap    = dut.active_copy;
   assign core_power_on_rst_tap = dut.core_power_on_rst;
   assign scrub_pointer_tap  = dut.front.policies.scrub_pointer;
-  assign clear_pairs        = CLEAR_PAIRS;
-  assign tick_divider_bits  = 8'(TICK_DIVIDER_BITS);
-  assign sweep_bucket_bits  = 8'(SWEEP_BUCKET_BITS);
   assign rx_clock_present_tap = dut.rx_clock_present;
   assign rx_fifo_level_tap  = dut.receiver.output_side.write_pointer - dut.receiver.output_side.read_pointer;
   assign engines_idle_tap   = &dut.engine_idle;
@@ -228,6 +256,8 @@ module tb_top
     end
   end
 
+`endif
+
   // SRAM CONTENTS
   export "DPI-C" function tb_sram_peek;
 
@@ -244,12 +274,17 @@ module tb_top
 
   function automatic void tb_policy_peek(input int address, output longint low, output int high);
     logic [71:0] word;
+`ifdef NETLIST
+    word = '0;
+`else
     word = dut.front.policies.copies.words[address[13:0]];
+`endif
     low  = longint'(word[63:0]);
     high = int'(word[71:64]);
   endfunction
 
   // FAULTS FORCED INSIDE THE DESIGN
+`ifndef NETLIST
 
   // The SPI port cannot place a core reset within the few cycles between a
   // swap request and the swap, nor while the SPI path is held, so these cases
@@ -420,5 +455,7 @@ module tb_top
 
   always @(posedge dut.core_clk)
     if (verdict_forcing && dut.transmitter.input_side.verdict_ready) release_verdict_taken = 1'b1;
+
+`endif
 
 endmodule
