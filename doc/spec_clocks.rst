@@ -149,6 +149,13 @@ verdicts even while the tx domain is in reset, each of them leaves at most
 LATE_LIMIT after its own arrival or a few core cycles after the one before,
 which gives under 30 us. This is an estimate, not a simulated figure.
 
+A table clear does not add to that wait. A clear lasts 1,048,576 core cycles,
+exactly 16 wraps, so an op held across it would look young again. The front
+end starts a clear only when both op output registers are empty (the DRAIN
+step of the clear sequence), every op already queued is decided before the
+engines start writing, and lookups that arrive during the clear get their
+CLEARING verdict at once, so no stamped item waits for a clear to end.
+
 
 Crossings
 ---------

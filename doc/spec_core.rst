@@ -294,9 +294,12 @@ cycle.
      - SCRUB_PASSES
      - scrub passes completed, wrapping
 
-No read of the window changes a status bit. The SPI port reads one word ahead
-of the CPU (*SPI port and register map*), so a read-sensitive bit would
-describe or clear something the CPU has not read. A CPU that checks one entry
+No read of the window clears a status bit. The SPI port reads one word ahead
+of the CPU (*SPI port and register map*), so a bit cleared by a read would be
+lost for something the CPU has not read. READ_UNCORRECTABLE is still set by
+reads, including the read ahead: a one-word read of the lower word of an
+uncorrectable entry sets it, because the word read ahead is that entry's
+upper word. A CPU that checks one entry
 clears READ_UNCORRECTABLE, reads both words of the entry, lower word first,
 and then reads POLICY_STATUS. The word read ahead after the upper word is the
 lower word of the next entry or POLICY_STATUS itself, neither of which sets

@@ -377,7 +377,11 @@ gives it at commit 8d5bdaf:
 
 The write-to-read line in the next cycle fails by about 3 ns at every phase,
 which is the reason for the idle cycle. With the input delay, every other
-check passes for p from 2.578 to 3.281 ns (11 to 14 steps) on both grades.
+check has slack of zero or more for p from 2.578 to 3.281 ns (11 to 14 steps)
+on both grades. Against the 0.25 ns that ``make sram-budget`` requires, only
+12 steps passes: 11 steps leaves the address setup 0.03 ns, 13 steps leaves
+the read-to-write turnaround 0.24 ns, and 14 steps leaves the turnaround
+0.005 ns and the grade 7 read setup 0.07 ns. There is no spare step.
 
 Phase and delay choice
 ~~~~~~~~~~~~~~~~~~~~~~

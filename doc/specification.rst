@@ -409,7 +409,10 @@ Clearing
 After power-on and after every key commit, the table is cleared. Lookups stop
 entering the bank queues, every op already queued completes, and each bank then
 writes all 2,097,152 words as zero, two words per core cycle, which takes
-1,048,576 cycles (15.7 ms). Aging pauses. While a clear is running, a
+1,048,576 cycles (15.7 ms). Aging pauses. The request for a clear survives a
+core reset, so a core reset during a clear starts the clear again from the
+first word once the reset ends, and lookups get CLEARING verdicts until it
+completes. The end-of-clear event is raised only by a completed clear. While a clear is running, a
 descriptor that would have become a lookup op gets the policy's untracked
 action with reason CLEARING and does not touch the table. The STATUS register
 shows the clear, and an event is logged when it ends. The reference model
