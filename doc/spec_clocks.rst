@@ -243,10 +243,28 @@ mechanism that the link plan fixes.
      - asynchronous assert, release synchronized in each domain
      - 8.3 ns
    * - core_clk, rx_clk and tx_clk
-     - rx_soft_reset, tx_soft_reset
-     - one core_clk cycle (15 ns), longer than an rx_clk or tx_clk period, so
-       a two-flop synchronizer in the receiving domain always sees it
+     - domain reset (hold of the rx and tx restart sequences, which take
+       rx_soft_reset and tx_soft_reset in core_clk)
+     - asynchronous assert, two-flop release synchronizer in the receiving
+       domain; the sequence holds it for at least 8 core cycles
      - 6 ns
+   * - core_clk, rx_clk
+     - reset watch (the rx domain has seen its reset)
+     - two-flop synchronizer, reset only at power-on
+     - 8.3 ns
+   * - rx_clk, core_clk
+     - lock state of the frame judgement (rx_locked, lock time-out)
+     - two-flop synchronizer, reset only at power-on
+     - 8.3 ns
+   * - tx_clk, core_clk
+     - running (the tx domain has left reset and is framing)
+     - two-flop synchronizer, reset only at power-on
+     - 8.3 ns
+   * - core_clk, rx and tx clock primitives
+     - ECLKSYNCB STOP, CLKDIVF RST, IDDRX2F and ODDRX2F RST
+     - flops of the restart sequences in core_clk, each step held for 8 core
+       cycles, so no fabric flop captures them
+     - not applicable
    * - PLL B, tx_clk and core_clk
      - pll_b_locked
      - two-flop synchronizers in the transmitter and in the register file
@@ -261,8 +279,9 @@ mechanism that the link plan fixes.
        SRAM budget
      - not applicable
 
-The soft reset bound is tighter than the period so that the pulse is still
-wider than one rx_clk period after routing skew.
+The domain reset bound is tighter than the other link bounds so that the
+release reaches every flop of the synchronizer well inside one rx_clk or tx_clk
+period.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
