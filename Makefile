@@ -14,7 +14,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model statistic utilization
 
-ci: lint pins sram-budget check-selftest model-test engine-tb tb-ci tb-plants synth pack faults
+ci: lint pins sram-budget check-selftest model-test engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk

@@ -338,7 +338,8 @@ Findings
      - serious
      - DEL_VALUE 11 given outright (commit 74953c1).
      - make io-delays on the routed design, which failed on the ten receiver
-       pins before the fix. It has not been run on a routing of the fix.
+       pins before the fix and passes on run 8 seed 1 (commit a92b641, 11 taps
+       on the ten lanes, 42 on the 140 SRAM data pins that carry reads).
    * - DF-10
      - On the earlier RTL, a verdict that reached the tx
        reader in cycle 2 after a tx reset's release was left in slot 1 of

@@ -71,7 +71,10 @@ netlist-fault: $(NETLIST_BUILD)/fault/obj/Vtb_top
 
 # The netlist bench's pins-only mode on the RTL, and its scoreboard failing on
 # a planted policy fault in the model.
-tb-pins-only: $(TB_SHORT)
-	$(TB_SHORT) +test=smoke +pins_only=1
-	! $(TB_SHORT) +test=smoke +pins_only=1 +plant=policy > $(TB_BUILD)/pins_only_plant.log
+# The pins-only scoreboard predicts each verdict at the time its descriptor is
+# sent, so this binary keeps the specified tick, under which the tick cannot
+# change between the send and the lookup in a run this short.
+tb-pins-only: $(TB_BUILD)/pins_only/Vtb_top
+	$(TB_BUILD)/pins_only/Vtb_top +test=smoke +pins_only=1
+	! $(TB_BUILD)/pins_only/Vtb_top +test=smoke +pins_only=1 +plant=policy > $(TB_BUILD)/pins_only_plant.log
 	grep -m1 "^ERROR" $(TB_BUILD)/pins_only_plant.log

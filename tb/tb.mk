@@ -40,6 +40,7 @@ endef
 $(eval $(call tb_binary,short,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,full,1048576,+define+SIM_ZERO_DELAY))
 $(eval $(call tb_binary,delayed,$(TB_SHORT_CLEAR),$(TB_SHORT_TIME)))
+$(eval $(call tb_binary,pins_only,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY))
 $(eval $(call tb_binary,coverage,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY --coverage-line $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_rx_room,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_RX_ROOM_SPACING $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_counter_match,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_COUNTER_MATCH $(TB_SHORT_TIME)))
