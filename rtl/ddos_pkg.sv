@@ -60,7 +60,6 @@ package ddos_pkg;
   // VERDICT DEADLINE
   localparam int STAMP_BITS = 16;          // stamp clock, core cycles
   localparam int LATE_LIMIT = 118;         // oldest age in core cycles that may still be framed
-  localparam int RESTART_IDLE_FRAMES = 8;  // empty frames after every tx release
 
   // POLICY ENTRY
   typedef struct packed {

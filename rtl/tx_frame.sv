@@ -2,7 +2,9 @@
 module tx_frame
   import ddos_pkg::*;
   import link_pkg::*;
-(
+#(
+  parameter int PREAMBLE_FRAMES = 24       // empty frames after every release
+) (
   input  logic        clk,                 // tx_clk
   input  logic        rst,                 // tx domain reset
   input  logic        power_on_rst,        // tx_clk, power-on only
@@ -28,6 +30,7 @@ module tx_frame
   logic [63:0] next_verdict;
   logic [15:0] next_stamp;
   logic        take, late;
+  logic        checked, stale, discard;   // registered age test of the prefetched verdict
   logic [1:0]  held;                       // fetched and not yet placed or dropped
   logic [10:0] pending_losses;
   logic [10:0] new_losses;
@@ -37,7 +40,7 @@ module tx_frame
   assign write_pointer = gray_to_binary10(write_gray);
 
   // PREFETCH
-  assign fetch = started && !fetching && (!ready || take) && write_pointer != read_pointer;
+  assign fetch = started && !fetching && (!ready || take || discard) && write_pointer != read_pointer;
   assign ram_read = fetch;
   assign ram_address = read_pointer[8:0];
 
@@ -72,9 +75,9 @@ module tx_frame
       loss_count <= '0;
       loss_gray <= '0;
     end else begin
-      held <= started ? held + 2'(fetch) - 2'(take) : 2'd0;
+      held <= started ? held + 2'(fetch) - 2'(take) - 2'(discard) : 2'd0;
       pending_losses <= pending_losses + new_losses - 11'(count_loss);
-      if (take && late) begin
+      if ((take && late) || discard) begin
         late_count <= late_count + 6'd1;
         late_gray <= (late_count + 6'd1) ^ ((late_count + 6'd1) >> 1);
       end
@@ -89,34 +92,46 @@ module tx_frame
       started <= 1'b0;
       fetching <= 1'b0;
       ready <= 1'b0;
+      checked <= 1'b0;
+      stale <= 1'b0;
       next_verdict <= '0;
       next_stamp <= '0;
     end else begin
       started <= 1'b1;
       fetching <= fetch;
+      stale <= late;
+      checked <= ready && !take && !discard;
       if (fetching) begin
         next_verdict <= ram_data[63:0];
         next_stamp <= ram_data[79:64];
         ready <= 1'b1;
-      end else if (take) begin
+      end else if (take || discard) begin
         ready <= 1'b0;
       end
     end
 
+  // A verdict found late in the prefetch register is skipped without a slot.
+  // The test is a cycle old, and the age only grows, so it never skips a
+  // verdict that the placement test would pass.
+  assign discard = ready && checked && stale;
+
   assign running = started;
 
   // FRAME
+  localparam int PREAMBLE_BITS = $clog2(PREAMBLE_FRAMES + 1);
+
   logic [3:0]  cycle;
-  logic [3:0]  idle_frames;               // empty frames sent since release
+  logic [PREAMBLE_BITS-1:0] idle_frames;  // empty frames sent since release
   logic        placing;
   logic [7:0]  header [2];
   logic [63:0] slot [2];
   logic [15:0] raw;
 
-  // A late verdict is taken from the prefetch register and leaves its slot empty.
+  // A verdict that turns late after its prefetch test is still taken and
+  // leaves its slot empty. This placement test is the one the bound rests on.
   assign late = STAMP_BITS'(stamp_now - next_stamp) > STAMP_BITS'(LATE_LIMIT);
-  assign placing = idle_frames == 4'(RESTART_IDLE_FRAMES) && !quiesce;
-  assign take = ready && placing && (cycle == 4'd8 || cycle == 4'd3);
+  assign placing = idle_frames == PREAMBLE_BITS'(PREAMBLE_FRAMES) && !quiesce;
+  assign take = ready && checked && !stale && placing && (cycle == 4'd8 || cycle == 4'd3);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -128,8 +143,8 @@ module tx_frame
       slot[1] <= '0;
     end else begin
       cycle <= (cycle == 4'd8) ? 4'd0 : cycle + 4'd1;
-      if (cycle == 4'd8 && idle_frames != 4'(RESTART_IDLE_FRAMES))
-        idle_frames <= idle_frames + 4'd1;
+      if (cycle == 4'd8 && idle_frames != PREAMBLE_BITS'(PREAMBLE_FRAMES))
+        idle_frames <= idle_frames + PREAMBLE_BITS'(1);
       if (cycle == 4'd8 || cycle == 4'd3) begin
         header[cycle == 4'd3] <= take && !late ? HEADER_DATA : HEADER_IDLE;
         slot[cycle == 4'd3] <= take && !late ? next_verdict : 64'd0;

@@ -447,3 +447,13 @@ int AgeMonitor::check(const std::string& where, uint64_t minimum_intervals) cons
   }
   return errors;
 }
+
+// A verdict written during the preamble after a tx release is late by the
+// first slot. The descriptors sent up to then are marked once they are all
+// on record, so the simulation runs on to the end of the preamble first.
+void mark_tx_return_lost(uint64_t from_ps, uint64_t back_ps) {
+  Bench& b = *bench;
+  uint64_t end_ps = back_ps + TX_PREAMBLE_PS;
+  if (b.sim.now_ps() < end_ps) b.sim.run_for_ns((end_ps - b.sim.now_ps()) / 1e3);
+  b.score.mark_in_flight_lost(from_ps, end_ps);
+}

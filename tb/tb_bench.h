@@ -54,6 +54,7 @@ constexpr int EV_SWAP_DONE = 11;
 
 
 constexpr double RESYNC_LIMIT_NS = 50e3;
+constexpr uint64_t TX_PREAMBLE_PS = 2000000;   // verdict clock return to the first slot, 1.95 us rounded up
 
 struct Bench {
   Sim sim;
@@ -262,6 +263,7 @@ bool wait_for(const std::function<bool()>& done, double timeout_ns);
 double clear_timeout_ns();
 bool wait_clear_done();
 uint64_t wait_rx_lock(double timeout_ns);
+void mark_tx_return_lost(uint64_t from_ps, uint64_t back_ps);
 void drain(double timeout_ns = 50e3);
 
 void commit_key();

@@ -196,7 +196,7 @@ static void test_tx_fifo_tx_reset() {
   if (!wait_for([&] { return b.receiver.locked(); }, 10e3)) fail("verdict link not locked again within 10 us");
   b.receiver.break_allowed = false;
 
-  b.score.mark_in_flight_lost(hold_ps - 2000000, (back ? back : reset_ps) + 500000);
+  mark_tx_return_lost(hold_ps - 2000000, back ? back : reset_ps);
   drain(100e3);
   later_batch(0x18700000);
 
@@ -278,7 +278,7 @@ static void test_tx_reset_release(int release_cycle) {
   std::vector<uint32_t> hidden;
   for (const auto& [tag, written_ps] : verdict_written_ps)
     if (tag >= first_tag && written_ps > freeze_ps + 30000 && written_ps < reset_ps) hidden.push_back(tag);
-  b.score.mark_in_flight_lost(freeze_ps - 2000000, (back ? back : reset_ps) + 500000);
+  mark_tx_return_lost(freeze_ps - 2000000, back ? back : reset_ps);
   drain(100e3);
   later_batch(0x18C00000 + 0x100000 * release_cycle);
 
