@@ -167,7 +167,8 @@ rx, tx and core resets, and cleared only at power-on.
      - COUNT_CORE_LOSSES
      - EV_VERDICT_LOST
    * - verdict that could leave after the bound, dropped at the core side of
-       the TX FIFO or at the framer
+       the TX FIFO, in the prefetch register or at the framer, including the
+       verdicts that wait through the preamble after a tx domain reset
      - COUNT_LATE_DROPS
      - EV_LATE_DROP
    * - verdict lost in a tx domain reset: in the TX FIFO at release,
@@ -207,7 +208,10 @@ see them:
   drain, about 170 ns in all, and a real PLL can send a bad clock in that
   time. In simulation the clock stays good, and these frames arrive.
 - verdicts that an NP discards while it resynchronizes, if it needs more than
-  the 8 frames of empty slots that follow every tx domain reset.
+  the 24 frames of empty slots (1,800 ns) that follow every tx domain reset.
+  The preamble covers an NP that locks as our receiver does, one header frame
+  and 8 good frames after a 300 ns search and an 817 ns clock restart
+  (*Descriptor and verdict links*, Preamble).
 
 With these exceptions, the descriptors that the NP sent and that got no
 verdict over an interval equal the advance of COUNT_DISCARDED,

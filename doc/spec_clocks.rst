@@ -392,7 +392,7 @@ replaying old entries.
      - loss of PLL B lock, tx_soft_reset, power-on
      - 120 ns of drain with empty slots, then the transmitter cleared,
        verdicts in the TX FIFO dropped on release, the verdict link sends no
-       frames and then 8 frames of empty slots; the lost verdicts counted in
+       frames and then 24 frames of empty slots; the lost verdicts counted in
        COUNT_TX_LOSSES
      - TX FIFO core side (verdict_ready low); a late verdict is still taken
        and dropped by the core side, which is not in reset

@@ -41,9 +41,9 @@ counted at its slower bound.
    * - TX FIFO write with the check code
      - 1 core_clk
      - 15
-   * - TX FIFO pointer crossing and prefetch
-     - 4 tx_clk
-     - 33
+   * - TX FIFO pointer crossing, prefetch and its age test
+     - 5 tx_clk
+     - 42
    * - wait for a free slot, at most one frame and a half
      - 13.5 tx_clk
      - 113
@@ -52,7 +52,7 @@ counted at its slower bound.
      - 54
    * - fixed total
      -
-     - 825
+     - 833
 
 The plan estimated 720 ns. The difference is mostly the SRAM read latency of 6
 core cycles, which the X1 cells and the part's pipeline set, and the front

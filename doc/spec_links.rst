@@ -490,12 +490,13 @@ stamp of the verdict's descriptor. Neither the port field nor the stamp is
 sent. fifo_level is the write pointer less the synchronized read pointer, from 0 to
 512, and may be up to four entries high because of the crossing.
 
-In tx_clk a prefetch register takes the next verdict from the FIFO. The frame
-counter runs 0 to 8. At the end of cycle 8 the prefetched verdict, if any,
-becomes slot 0 of the next frame, and at the end of cycle 3 the next one
-becomes slot 1, so a verdict written to an empty FIFO waits at most one frame
-and half (13.5 cycles, 113 ns) plus the crossing. The scrambler works on the
-8 or 16 payload bits of each cycle. Taps 39 and 58 are always further back than
+In tx_clk a prefetch register takes the next verdict from the FIFO, and its
+age is tested there in the cycle after the load (Verdict deadline). The frame
+counter runs 0 to 8. At the end of cycle 8 the prefetched and tested verdict,
+if any, becomes slot 0 of the next frame, and at the end of cycle 3 the next
+one becomes slot 1, so a verdict written to an empty FIFO waits at most one
+frame and half (13.5 cycles, 113 ns) plus the crossing and the test. The
+scrambler works on the 8 or 16 payload bits of each cycle. Taps 39 and 58 are always further back than
 16 bits, so every cycle needs only the stored state.
 
 The forwarded clock is an ODDRX2F with the constant pattern 1, 0, 1, 0, so the
@@ -516,27 +517,40 @@ verdict whose age is greater than LATE_LIMIT is late. *Latency budget*
 derives the limit so that a verdict that is not late when placed in a slot
 has its last bit at the pins within 2 us of its descriptor's last bit.
 
-The age is tested at two points, and a late verdict is dropped and counted in
-COUNT_LATE_DROPS at either of them:
+The age is tested at three points, and a late verdict is dropped and counted
+once in COUNT_LATE_DROPS at the first of them that finds it late:
 
 - at the core side of the TX FIFO, with the core's own view of the stamp
   clock. A late verdict offered there is taken and not written, even while
   the tx domain is in reset or the FIFO is full. This keeps verdicts that
   waited out a verdict link outage from reaching the FIFO, and keeps every
   verdict moving, so no age can wrap.
+- in the prefetch register, with the stamp clock as synchronized into tx_clk.
+  A late verdict there is skipped. The register is emptied and the next
+  entry is read, and no slot is used.
 - at the framer, in the cycle that places the prefetched verdict in a slot,
-  with the stamp clock as synchronized into tx_clk. A late verdict leaves its
-  slot empty. This is the last point before framing and the one that the
-  bound rests on.
+  with the same view of the stamp clock. A late verdict leaves its slot empty.
+  This is the last point before framing and the one that the bound rests on.
 
 A verdict that is not late at the core side can still be late at the framer,
-for instance after waiting behind a full FIFO. The core-side test is not
-needed for the bound.
+for instance after waiting behind a full FIFO or through the preamble after a
+tx release. Without the prefetch test each of these verdicts would take a
+slot and leave it empty, so a backlog of late verdicts would hold up the
+verdicts behind it until they were late too. Neither the core-side nor the
+prefetch test is needed for the bound.
 
-After every release of the tx domain reset, the framer sends 8 frames of empty
-slots (600 ns) before it places the first verdict. An NP that follows the lock
-rule recommended below is locked and descrambling by then, so it loses no
-verdict to its own resynchronization.
+The prefetch test is registered so that the age subtraction drives only a
+flop and the slot headers, and the FIFO read logic sees a registered flag.
+The flag is computed from the age in the cycle before it is used. The stamp
+clock never steps back, so a verdict that was late a cycle earlier is late
+now, and the prefetch test never drops a verdict that the placement test
+would pass. A verdict that turns late in that last cycle is placed as an
+empty slot by the placement test. A verdict is placed only when the flag
+belongs to it (one cycle after the load) and is clear. A skip takes three
+tx_clk cycles (test, read, load), so late verdicts leave the FIFO at 40M/s,
+above the slot rate of 26.7M/s. The framer's late count advances by at most
+one per tx_clk cycle, because a skipped verdict is never placed in the same
+cycle.
 
 Transmit reset
 ~~~~~~~~~~~~~~
@@ -551,8 +565,8 @@ before STOP stops the clock at 120 ns. The sequencer waits in RESET while
 PLL B is unlocked and raises EV_TX_RESET when it leaves RUN. The forwarded clock stops during the
 sequence, so the NP sees a verdict link clock loss and must resynchronize.
 On release the reader takes the synchronized write pointer, which drops the
-verdicts still in the FIFO, and the first 8 frames carry empty slots. A core
-reset is a write-side reset, and the write pointer is kept.
+verdicts still in the FIFO, and the frames of the preamble (below) carry empty
+slots. A core reset is a write-side reset, and the write pointer is kept.
 
 The verdicts that a tx domain reset loses are counted in COUNT_TX_LOSSES:
 
@@ -587,6 +601,50 @@ a burst of losses being drained from a pending count, so 6 bits are enough.
    * - EV_VERDICT_LOST (15)
      - COUNT_TX_LOSSES advances, or a core reset has lost descriptors
        (*Interface*, Losses and their counts)
+
+Preamble
+~~~~~~~~
+
+After every release of the tx domain reset the framer sends PREAMBLE_FRAMES
+(24) frames of empty slots, 1,800 ns at 120 MHz, before it places the first
+verdict. The preamble must cover the time that an NP following the lock rule
+recommended below needs to find the frames and lock, so that the first slot
+with a verdict reaches an NP that is already descrambling. Counted from the
+return of the verdict clock in the START step, we take our receiver's figures
+for the parts that do not depend on the frame length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ns
+   * - NP clock watch and restart, as the receiver (312 + 505)
+     - 817
+   * - NP search, as the receiver
+     - 300
+   * - one header frame and 8 good frames, 9 verdict frames of 75 ns
+     - 675
+   * - check latency and lock flag, as the receiver (7 rx_clk and 3 core_clk)
+     - 103
+   * - NP locked
+     - 1,895
+   * - less START step and tx reset synchronizer before the first frame
+     - -145
+   * - preamble needed
+     - 1,750
+
+This is 23.3 frames, and we send 24. An NP whose search or restart is slower
+than ours loses the first verdicts after a release without a count, and an
+NP that sees a false header in its search needs the preamble to be longer
+still. The NP's own figures must replace ours here.
+
+Because the preamble is longer than LATE_LIMIT (1,770 ns), the verdicts of
+descriptors that arrived up to about the release are late by the first slot,
+and so are the verdicts that the core had held through a verdict link
+outage. They are skipped by the prefetch test and counted in
+COUNT_LATE_DROPS.
+A longer preamble therefore costs verdicts that are counted, whereas a short
+one costs verdicts that the NP discards uncounted.
 
 
 LVDS timing budget
