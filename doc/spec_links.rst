@@ -539,8 +539,9 @@ slot and leave it empty, so a backlog of late verdicts would hold up the
 verdicts behind it until they were late too. Neither the core-side nor the
 prefetch test is needed for the bound.
 
-The prefetch test is registered so that the age subtraction drives only a
-flop and the slot headers, and the FIFO read logic sees a registered flag.
+The prefetch test is registered so that the age subtraction drives only
+flops (the flag, the slot headers and the framer late count), and the FIFO
+read logic sees a registered flag.
 The flag is computed from the age in the cycle before it is used. The stamp
 clock never steps back, so a verdict that was late a cycle earlier is late
 now, and the prefetch test never drops a verdict that the placement test
