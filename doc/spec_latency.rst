@@ -19,9 +19,10 @@ counted at its slower bound.
    * - Stage
      - Cycles
      - ns
-   * - pins to the word register, IDDRX2F gearing and bit alignment
-     - 3 rx_clk
-     - 25
+   * - pins to the word register, IDDRX2F gearing and the fabric bit
+       alignment with up to three bit times of offset
+     - 3 rx_clk + 3 UI
+     - 31.3
    * - last word to the published RX FIFO write pointer (frame, descramble,
        CRC)
      - 9 rx_clk
@@ -43,26 +44,96 @@ counted at its slower bound.
      - 15
    * - TX FIFO pointer crossing and prefetch
      - 4 tx_clk
-     - 33
+     - 33.3
    * - wait for a free slot, at most one frame and a half
      - 13.5 tx_clk
-     - 113
-   * - serialization of the slot and ODDRX2F
-     - 6.5 tx_clk
-     - 54
+     - 112.5
+   * - slot placement to the verdict's last bit at the pins (word register
+       for slot 1, ODDRX2F, last word)
+     - 8 tx_clk
+     - 66.7
+   * - I/O buffers and clock insertion at both links (assumed)
+     -
+     - 10
    * - fixed total
      -
-     - 825
+     - 853.8
 
 The plan estimated 720 ns. The difference is mostly the SRAM read latency of 6
 core cycles, which the X1 cells and the part's pipeline set, and the front
 end's ten hash rounds, one per cycle.
 
+Verdict deadline
+----------------
+
+The framer drops a verdict whose age D, the stamp clock in tx_clk less the
+arrival stamp, is greater than LATE_LIMIT core cycles. The true latency L of
+a verdict differs from 15 ns x D by the sum of the terms below. We set
+LATE_LIMIT from their greatest sum, so that a verdict which passes the test
+never leaves late, and the admission limit from their least sum, so that a
+verdict which admission lets through is not dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Least, ns
+     - Greatest, ns
+   * - descriptor's last bit at the pins to the word register
+     - 16.7
+     - 31.3
+   * - word register to the write that takes the stamp, 8 rx_clk
+     - 66.7
+     - 66.7
+   * - stamp clock granularity, one core cycle either way
+     - -15.0
+     - 15.0
+   * - age of the rx_clk view of the stamp clock, routed bound 8.3 ns and
+       three rx_clk registers
+     - -33.3
+     - 0
+   * - age of the tx_clk view of the stamp clock, routed bound 8.3 ns and
+       three tx_clk registers
+     - 0
+     - 33.3
+   * - slot placement to the end of the verdict's last bit time at the pins:
+       5 tx_clk through the word register for slot 1, 2 into the ODDRX2F and
+       1 for the last word at the pins
+     - 66.7
+     - 66.7
+   * - I/O buffers and clock insertion at both links (assumed)
+     - 0
+     - 10.0
+   * - total
+     - 101.7
+     - 222.9
+
+The greatest first term is three rx_clk cycles and three bit times of offset
+in the fabric bit alignment. For the least we count only the two rx_clk
+cycles of the IDDRX2F gearing at offset zero, which keeps the threshold below
+on the safe side. An older rx_clk view of the stamp clock makes the stamp
+smaller and the age larger, so it only shrinks the gap.
+
+A verdict may be placed when 222.9 ns + 15 ns x D is at most 2,000 ns, that
+is D at most 118.5. LATE_LIMIT stays at 118 cycles (1,770 ns), which leaves
+7.1 ns.
+
+A verdict is dropped only when D is 119 or more, a measured age of at least
+1,785 ns. Its true latency is then at least 1,785 + 101.7 = 1,886.7 ns. Every
+verdict that admission lets through must therefore have a true latency of at
+most 1,886.7 ns, and that is the figure the next section works to. A verdict
+held up by something that admission does not measure (a verdict link outage,
+a tx or core reset) can still reach the threshold, and it is then dropped and
+counted in COUNT_LATE_DROPS rather than sent late. In tx_reset of the CI run
+of commit 658df99 a verdict passed the test with a true latency of
+1,925.1 ns, which lies inside the 2 us bound as the greatest sum requires.
+
 Queueing and admission
 ----------------------
 
-That leaves 1,175 ns for queueing. We keep a margin for what the admission
-measure does not see:
+With a fixed path of 853.8 ns, the drop threshold of 1,886.7 ns leaves
+1,032.9 ns for queueing. We keep a margin for what the admission measure does
+not see:
 
 .. list-table::
    :header-rows: 1
@@ -80,64 +151,23 @@ measure does not see:
    * - margin total
      - 255
 
-The admission limit is therefore 920 ns, and we set QUEUE_LIMIT to 120 half
-core cycles (900 ns). A lookup is charged at its lone cost of 8 SRAM beats
-(60 ns), so a bank with an empty TX FIFO sheds from its 16th outstanding op.
-A verdict waiting in the TX FIFO is charged 37.5 ns, the time of one slot.
-The measure counts every outstanding op, including those whose latency is
-already in the fixed path, so it is pessimistic.
+The admission limit is therefore 777.9 ns, and we set QUEUE_LIMIT to 103 half
+core cycles (772.5 ns). A verdict admitted at the limit, with every margin
+item at its worst, has a true latency of at most 853.8 + 772.5 + 255 =
+1,881.3 ns. That is 5.4 ns below the drop threshold and 118.7 ns inside the
+2 us bound.
+
+A lookup is charged at its lone cost of 8 SRAM beats (60 ns), so a bank with
+an empty TX FIFO sheds from its 13th outstanding op. A verdict waiting in the
+TX FIFO is charged 37.5 ns, the time of one slot. The measure counts every
+outstanding op, including those whose latency is already in the fixed path,
+so it is pessimistic.
 
 At the operating point each bank receives about 10M ops/s, and a bank decides
 misses at 0.338 ops per core cycle (22.5M/s) in the engine unit testbench, so
-its load is 0.44 and a queue of 15 ops is rarely reached. The one-bank test of
+its load is 0.44 and a queue of 12 ops is rarely reached. The one-bank test of
 the top-level testbench, with all descriptors steered to one bank, is the case
 in which shedding must appear.
-
-Verdict deadline
-----------------
-
-The framer drops a verdict whose age D, the stamp clock in tx_clk less the
-arrival stamp, is greater than LATE_LIMIT core cycles. The test must never pass
-a verdict that leaves late, so every term between the measured age and the
-true latency is taken at its maximum:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - ns
-   * - descriptor's last bit at the pins to the word register, two rx_clk
-       cycles and up to three bit times of ALIGNWD offset in the IDDRX2F
-     - 25.0
-   * - word register to the write that takes the stamp, 8 rx_clk
-     - 66.7
-   * - stamp clock granularity, one core cycle
-     - 15.0
-   * - age of the tx_clk view of the stamp clock, routed bound 8.3 ns and
-       three tx_clk registers
-     - 33.3
-   * - slot placement to the end of the verdict's last bit time at the pins:
-       5 tx_clk through the word register for slot 1, 2 into the ODDRX2F and
-       1 for the last word at the pins
-     - 66.7
-   * - I/O buffers and clock insertion at both links (assumed)
-     - 10.0
-   * - total
-     - 216.7
-
-An older rx_clk view of the stamp clock only makes the stamp smaller and the
-age larger, so its crossing adds nothing. A verdict may therefore be placed
-when 216.7 ns + 15 ns x D is at most 2,000 ns, that is D at most 118.9. We set
-LATE_LIMIT to 118 cycles (1,770 ns), which leaves 13.3 ns.
-
-The measured age is below the true latency by 216.7 ns at most and by about
-150 ns at least, so no verdict with a true latency under about 1,900 ns is
-dropped. In the CI run of commit 658df99 the worst latency outside the two
-verdict link outage tests is 890.0 ns (line_rate), and admission keeps
-queueing inside the budget above, whose margin items are counted at their
-worst. In tx_reset of the same run a verdict passed the test with a true
-latency of 1,925.1 ns, so its measured age was at least 155 ns below that. A verdict that admission lets through at the very end of the
-budget can still be dropped rather than sent late.
 
 Checks
 ------
