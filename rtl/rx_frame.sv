@@ -348,6 +348,7 @@ module rx_frame
   logic [4:0] increment;
   logic       pointer_step;
   logic [5:0] count [5];
+  logic [5:0] count_step [5];
   logic [5:0] count_gray [5];
 
 `ifdef BREAK_RX_ROOM_SPACING
@@ -359,9 +360,19 @@ module rx_frame
   assign pointer_step = second_word;
 `endif
 
+  // Discards that arrive together are drained into the counter at one a cycle.
+  // A larger step would change several bits of the gray code that core_clk samples.
   assign new_discards = 3'(discard) + (reset_seen ? 3'(in_flight) : 3'd0) + 3'(second_lost);
   assign count_discard = pending_discards != 3'd0 || new_discards != 3'd0;
   assign increment = {lock_lost, count_discard, count_header_error, count_crc_error, second_word};
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) count_step[i] = 6'(increment[i]);
+`ifdef BREAK_RX_DISCARD_DRAIN
+    // Planted break: the discards of one cycle step the counter at once.
+    count_step[3] = 6'(new_discards);
+`endif
+  end
 
   always_ff @(posedge clk or posedge power_on_rst)
     if (power_on_rst) begin
@@ -389,9 +400,9 @@ module rx_frame
       pending_discards <= pending_discards + new_discards - 3'(count_discard);
 
       for (int i = 0; i < 5; i++)
-        if (increment[i]) begin
-          count[i] <= count[i] + 6'd1;
-          count_gray[i] <= (count[i] + 6'd1) ^ ((count[i] + 6'd1) >> 1);
+        if (count_step[i] != 6'd0) begin
+          count[i] <= count[i] + count_step[i];
+          count_gray[i] <= (count[i] + count_step[i]) ^ ((count[i] + count_step[i]) >> 1);
         end
     end
 

@@ -242,6 +242,14 @@ module rx_link
         last[i] <= binary;
         total[i] <= total[i] + 32'(step) + (i == 3 ? 32'(flushed) : 32'd0);
       end
+
+`ifndef SYNTHESIS
+    // COUNT STEP CHECK
+    always_ff @(posedge core_clk or posedge core_por)
+      if (!core_por)
+        assert (step <= 6'd2)
+          else $error("rx_link: count %0d advanced by %0d in one core_clk cycle", i, step);
+`endif
   end
 
   assign count_good_frames = total[0];
