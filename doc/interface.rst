@@ -154,9 +154,12 @@ rx, tx and core resets, and cleared only at power-on.
    * - frame judged in LOCK with a bad header
      - COUNT_HEADER_ERRORS
      - EV_RX_HEADER_ERROR
-   * - descriptor dropped by the receiver: RX FIFO full, frame cut by an rx
-       reset or clock loss after word 0 was seen in ACQUIRE or LOCK, RX FIFO
-       emptied by a core reset
+   * - descriptor dropped by the receiver: RX FIFO full, frame with 0xB2 at
+       word 0 seen in ACQUIRE or LOCK and judged outside LOCK (frames 2 to 9
+       of an acquisition, frames in the check pipeline at a failed
+       acquisition, a lock loss, an rx reset or a clock loss), descriptor cut
+       between its two RX FIFO words by an rx reset, RX FIFO emptied by a core
+       reset
      - COUNT_DISCARDED
      - EV_RX_DISCARD
    * - descriptor whose CRC fails again on the core side
@@ -196,10 +199,13 @@ appears only after tx_clk runs again.
 The following losses are not counted, because no logic that survives them can
 see them:
 
-- descriptors sent while the receiver is out of lock, and frames cut by a
-  clock stop or slip before word 0 reached the receiver in ACQUIRE or LOCK.
-  Without lock the receiver does not know where a frame starts. The NP must
-  expect no verdict while rx_locked is low or the clock is stopped.
+- descriptors whose word 0 reached the receiver in HUNT or SETTLE, and the
+  first frame of each acquisition, whose word 0 is the header word found in
+  HUNT. Without lock the receiver does not know where a frame starts. The NP
+  must expect no verdict while rx_locked is low or the clock is stopped.
+- descriptors after a bit slip. Their headers no longer sit where the
+  receiver expects word 0. Up to 4 of them are judged in LOCK and counted as
+  header or CRC errors, and the rest are judged in HUNT without a count.
 - verdicts damaged on the verdict link, which the NP finds by the CRC-8 or the
   slot header. The engine counts them as sent.
 - verdicts in frames sent between a loss of PLL B lock and the clock stop.

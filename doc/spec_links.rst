@@ -257,6 +257,31 @@ or LOCK and which was not yet judged (at most 3) is counted as discarded. This
 count is made by logic outside the rx domain reset once rx_clk runs again, so
 after a clock loss it appears when the clock returns.
 
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+A frame is marked when its word 0 arrives in ACQUIRE or LOCK with header 0xB2.
+A marked frame that is judged in any state but LOCK is counted as discarded.
+In a resynchronization this gives:
+
+- an acquisition that reaches LOCK counts frames 2 to 9, the ones judged in
+  ACQUIRE after the first, so at most 8
+- an acquisition that fails counts the marked frames judged in ACQUIRE, the
+  failing one included, and those still in the check pipeline when the
+  search returns to HUNT (at most 3)
+- a lock loss counts the marked frames still in the check pipeline after the
+  fourth bad frame (at most 3)
+
+The receiver cannot count these losses:
+
+- the first frame of each acquisition, whose word 0 is the header word found
+  in HUNT and is not marked
+- frames whose word 0 arrives in HUNT or SETTLE
+- frames after a bit slip. Their headers no longer sit where the receiver
+  expects word 0, so they are not marked. Up to 4 of them are judged in LOCK
+  and counted as header or CRC errors, and those judged after the lock loss,
+  in HUNT, are not counted.
+
 RX FIFO
 ~~~~~~~
 
@@ -423,9 +448,29 @@ Status and events
 ~~~~~~~~~~~~~~~~~
 
 Every count is kept in rx_clk as a 6-bit counter outside the rx domain reset,
-crossed as a gray code, and widened to 32 bits in core_clk. A count can
-advance by at most two between core_clk samples, so 6 bits are enough. The
-32-bit counts are cleared only at power-on and wrap.
+crossed as a gray code, and widened to 32 bits in core_clk. Each counter
+steps by at most one per rx_clk cycle, so its gray code changes in one bit at
+a time and a core_clk sample always reads a value that the counter held. A
+count can then advance by at most two between core_clk samples, and 6 bits
+are enough. The 32-bit counts are cleared only at power-on and wrap.
+
+Good frames, CRC errors, header errors and lock losses arise at most once a
+frame. Discards can arrive several at once. A reset can leave up to 3
+unjudged marked frames and one descriptor between its two words, all seen in
+the first rx_clk cycle after the clock returns. These go into a 3-bit pending
+count, which is drained into the discard counter at one per rx_clk cycle.
+Stepping the counter by the whole number would change several gray code bits
+at once. A core_clk sample taken then could read a value that the counter never
+held, and the 32-bit count could end up 64 too high.
+
+The top-level testbench asserts in core_clk that no count advances by more
+than two between samples, and make spacing-breaks shows the assertion firing
+in stop_phases on a build that steps the discard counter at once
+(BREAK_RX_DISCARD_DRAIN).
+
+A core reset empties the RX FIFO, and the number of descriptors flushed (up
+to 256) is added to count_discarded in core_clk in one step. This sum is made
+in the core domain after the gray code crossing, so it needs no drain.
 
 .. list-table::
    :header-rows: 1
