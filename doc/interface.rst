@@ -174,8 +174,9 @@ rx, tx and core resets, and cleared only at power-on.
        verdicts that wait through the preamble after a tx domain reset
      - COUNT_LATE_DROPS
      - EV_LATE_DROP
-   * - verdict lost in a tx domain reset: in the TX FIFO at release,
-       prefetched, or in a frame cut by the clock stop
+   * - verdict lost in a tx domain reset: in the TX FIFO at release, or read
+       from it and not yet placed in a slot (a placed verdict leaves before
+       the clock stops, because the restart sequence drains the link first)
      - COUNT_TX_LOSSES
      - EV_VERDICT_LOST
 

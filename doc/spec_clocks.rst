@@ -459,7 +459,10 @@ Run so far:
   Icarus: output periods of 15.000, 7.500 and 4.1667 ns, mem_clk 3.750 ns
   behind core_clk at a phase of 16 steps, the power-on stretch, an 18-cycle
   soft reset that does not repeat, and the reset pin. The phase check fails,
-  as it should, when the phase is set to 8 steps.
+  as it should, when the phase is set to 8 steps. That run predates the
+  SRAM read delay, and the design value is now 12 steps (2.812 ns). The
+  top-level binaries and the delayed smoke test run the model at 12 steps,
+  but no run has measured the phase at that value.
 
 Not run: routed delays of the crossings, which need the top level, and the
 reset sequences of the links, which belong to *Descriptor and verdict links*.
