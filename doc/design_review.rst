@@ -345,7 +345,155 @@ Findings
        reader in cycle 2 after a tx reset's release was left in slot 1 of
        frame 0 and lost without a count. The pins cannot make this timing.
      - minor
-     - The first 8 frames after a release carry empty slots, so such a
-       verdict is sent or dropped as late and counted.
+     - The first frames after a release carry empty slots (8, then 24 after
+       CR-6), so such a verdict is sent or dropped as late and counted.
      - Top-level testbench tx_reset_cycle_2 (TX FIFO write pointer frozen
        and let go in cycle 2, 5 verdicts dropped late, none sent).
+
+
+Review of the changed architecture
+----------------------------------
+
+The arrival stamps and late drops, the sealed event log read, the fabric word
+alignment, the time base parameters, the SRAM read delay, the write-1-to-clear
+POLICY_STATUS bits and the AGE timer change were reviewed from the
+requirements and the specification documents alone, without the RTL or the
+tests, by a reviewer who had no part in them. The rows below are its
+findings. CR-1 was checked against the RTL and does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CR-1
+     - A clear lasts 1,048,576 core cycles, exactly 16 wraps of the stamp
+       clock. A lookup held in an op register across a clear would look 70
+       cycles old and leave 15.7 ms late.
+     - none
+     - No fault. The clear sequence waits in its DRAIN step until both op
+       registers are empty, queued ops are decided before the clear writes,
+       and lookups during the clear get CLEARING verdicts at once. The stamp
+       clock section now says so.
+     - key_commit (CLEARING verdicts during the clear, every later source
+       NEW).
+   * - CR-2
+     - A late verdict still spent a verdict slot, so after a 2 us outage at
+       20M/s the 37 late verdicts at the head of the TX FIFO pushed 48
+       verdicts past the limit, 23 of them verdicts that reached the merge
+       after the link had returned.
+     - moderate
+     - The age is tested in the prefetch register and late verdicts are
+       skipped without a slot. The placement test stays.
+     - tx_reset_cycle_2 (late drops 24 to 8 with the skip alone),
+       pll_b_loss (77 to 55), runs/tx_late_skip.md.
+   * - CR-3
+     - Admission allowed a true latency of 1,980 ns while the framer drops at
+       a true latency as low as 1,887 ns, and the fixed path left out the
+       fabric bit offset, the slot-to-pins time and the I/O term.
+     - moderate
+     - Fixed path recounted (862.1 ns with the prefetch age test), QUEUE_LIMIT
+       taken from the drop threshold: 102 half cycles (765 ns), an admitted
+       verdict at most 1,882.1 ns.
+     - shedding (SHED verdicts, every verdict within 2 us, shed count equal
+       to SHED verdicts), runs/queue_limit.md. The limit case itself is
+       derived, not produced by a test.
+   * - CR-4
+     - After a bit slip, the two frames whose word 0 arrived in LOCK but are
+       judged in HUNT with a misaligned header are lost and counted nowhere.
+     - moderate
+     - Not changed in the RTL. *Interface* and the link specification list
+       these frames among the losses that cannot be counted.
+     - slip_extra and slip_missing, whose loss check is a range at the pins.
+   * - CR-5
+     - Frames judged in ACQUIRE with a good header are counted as discarded,
+       while *Interface* said no frame sent out of lock is counted.
+     - moderate
+     - The documents now agree with the RTL: frames 2 to 9 of an acquisition
+       and the pipeline frames at a failed acquisition, a lock loss or a
+       reset are counted, the first frame and frames in HUNT or SETTLE are
+       not.
+     - The loss check of every test that loses lock (link_drop, stop_phases,
+       rx_reset, header_flood).
+   * - CR-6
+     - The 8 empty frames after a tx release are shorter than the lock time
+       of an NP that follows the recommended lock rule, so the first verdict
+       frames after a release were lost uncounted.
+     - moderate
+     - PREAMBLE_FRAMES set to 24 (1.8 us), derived from the recommended rule
+       and our receiver's search and clock restart figures.
+     - tx_reset, pll_b_loss and the tx reset tests, whose verdicts that wait
+       through the preamble are dropped and counted.
+   * - CR-7
+     - A core reset during a table clear had no stated outcome.
+     - moderate
+     - The request for a clear survives a core reset, so the clear starts
+       again after the reset. The specification now states it.
+     - Not tested at the top level.
+   * - CR-8
+     - An rx reset can add up to four discards in one rx_clk edge, which a
+       6-bit gray-coded counter sampled in core_clk can misread, leaving the
+       32-bit count 64 high.
+     - moderate
+     - Discards of a reset go to a pending count that reaches the gray
+       counter at one per rx_clk. A core-side flush is added in core_clk.
+     - Assertion that no receiver count advances by more than two between
+       samples, with the planted break BREAK_RX_DISCARD_DRAIN (make
+       spacing-breaks, stop_phases fails on it).
+   * - CR-9
+     - An AGE op lost in a core reset is not repeated, so its bucket waits one
+       more sweep and misses the 127-tick bound. Three skips in a row of one
+       bucket would exceed the time base's wrap limit.
+     - minor
+     - None. Listed in the README's known issues.
+     - None.
+   * - CR-10
+     - The first term of the deadline table still described ALIGNWD. With
+       the fabric alignment the greatest gap is 222.9 ns.
+     - minor
+     - Term rewritten. LATE_LIMIT stays 118 with 7.1 ns to spare.
+     - Derivation in *Latency budget*.
+   * - CR-11
+     - *Interface* counted verdicts in frames cut by the clock stop, while the
+       link specification has the drain step send every placed verdict.
+     - minor
+     - *Interface* corrected.
+     - tx_reset and the tx reset tests (missing verdicts equal the counts).
+   * - CR-12
+     - The crossing table lacked the restart sequences' domain reset
+       release, reset watch, lock state and running flag, and placed the
+       soft resets in the link domains.
+     - minor
+     - Rows added and the soft reset row corrected.
+     - scripts/check_crossings.py on every seed of the release runs.
+   * - CR-13
+     - The policy window was said to be free of read effects, but
+       READ_UNCORRECTABLE is set by reads, including the read-ahead.
+     - minor
+     - Wording corrected: no read clears a status bit.
+     - policy_read_status.
+   * - CR-14
+     - The SRAM phase range of 11 to 14 steps holds only at zero slack. At
+       the 0.25 ns bar only 12 steps passes.
+     - minor
+     - Stated in *SRAM interface*.
+     - make sram-budget.
+   * - CR-15
+     - The PLL model's phase check on record ran at 16 steps, not at the
+       design value of 12.
+     - minor
+     - None. Listed in the README's known issues.
+     - None at 12 steps.
+
+Checked by the reviewer and found to hold: the link loads, the stamp clock
+crossing and its 983 us wrap, the drain before a tx clock stop, the tx and
+core loss counts, the lock search with the fabric alignment (1,595 ns, five
+failed attempts inside 50 us), the SRAM budget at 12 steps and 42 taps on both
+grades, the time base scaling of the CI binaries, the event log seal with the
+read-ahead, the POLICY_STATUS check procedure, the SPI dummy cycles and the
+admission arithmetic.
+
