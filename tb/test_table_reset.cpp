@@ -13,6 +13,7 @@ static void test_core_reset_table() {
   // baseline before the reset
   if (compare_cleared_table("core_reset_table before") != 0) return;
 
+  LossCounts before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
   for (int i = 0; i < 1500; i++) {
     Kind kind = i % 10 == 9 ? Kind::Complete : Kind::Syn;
@@ -41,6 +42,7 @@ static void test_core_reset_table() {
               (start - stream_start) / 1e6, b.score.recent_buckets.size(),
               core_watch->resynchronized_words - resynchronized, differ);
   std::printf("%s", age_monitor.summary().c_str());
+  check_losses("core_reset_table", first_tag, before);
 }
 
 static RegisterTest register_core_reset_table("core_reset_table", 410, test_core_reset_table);
