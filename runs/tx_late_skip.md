@@ -32,8 +32,24 @@ pll_b_loss: first verdict after the return 1962.4 ns, first descriptor after the
 
 The first `make tb-ci` of cc7645e's RTL failed two tests, both on the testbench's own windows. tx_fifo_tx_reset found no verdict for a descriptor sent 548 ns after the verdict clock returned, outside the 500 ns window it marked. pll_b_loss, in CI shard 5 after link_drop, lost the first descriptor after our NP model relocked (0.75 us after the return, inside the preamble). Both losses were counted. The window was moved to the end of the preamble, and the marking now waits until then, because descriptors sent later are not yet on record when it runs.
 
+## Place and route
+
+We synthesized the RTL of cc7645e (`make synth`, clean, constraint and time base checks passed) and placed and routed it on grade 8 with seed 1 (`make pnr SPEED=8 SEED=1`, 13 min). Every clock passes and all 12 clock pairs are within their crossing bounds.
+
+```
+Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 128.82 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock            '$glbnet$receiver.rx_clk': 138.75 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock                   '$glbnet$core_clk': 69.57 MHz (PASS at 66.67 MHz)
+```
+
+| Run | tx_clk | Worst tx_clk path |
+|---|---|---|
+| 658df99, seed 1 (*pnr_g8*, run 6) | 129.33 MHz | age subtraction into the prefetch control |
+| cc7645e, seed 1 | 128.82 MHz | write pointer decode into the pending loss count |
+
+The age subtraction is no longer on the worst tx_clk path. The other three seeds were not run.
+
 ## Not checked
 
-- Place and route of cc7645e was not finished within the time of this change, so the tx_clk figure after the change is not known. The age subtraction now feeds the flag register and the slot headers, as before, and the framer late count.
 - The preamble rests on our receiver's figures for the NP's clock restart and search. No NP figures are held.
 - The worked case above (20M/s, 2 us outage) was not run as its own test.
