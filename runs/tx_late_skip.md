@@ -44,7 +44,7 @@ Info: Max frequency for clock                   '$glbnet$core_clk': 69.57 MHz (P
 
 | Run | tx_clk | Worst tx_clk path |
 |---|---|---|
-| 658df99, seed 1 (*pnr_g8*, run 6) | 129.33 MHz | age subtraction into the prefetch control |
+| 658df99, seed 1 (*Place and route of the whole design, speed grade 8*, Run 6) | 129.33 MHz | age subtraction into the prefetch control |
 | cc7645e, seed 1 | 128.82 MHz | write pointer decode into the pending loss count |
 
 The age subtraction is no longer on the worst tx_clk path. The other three seeds were not run.
