@@ -93,7 +93,7 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	grep "rx_frame: room flag" $(TB_BUILD)/break_rx_room/run.log
 	! $(TB_BUILD)/break_counter_match/Vtb_top +test=counters > $(TB_BUILD)/break_counter_match/run.log 2>&1
 	grep "service_counters: early match" $(TB_BUILD)/break_counter_match/run.log
-	! $(TB_BUILD)/break_admission_flag/Vtb_top +test=rx_fifo_full > $(TB_BUILD)/break_admission_flag/run.log 2>&1
+	! $(TB_BUILD)/break_admission_flag/Vtb_top +test=shedding > $(TB_BUILD)/break_admission_flag/run.log 2>&1
 	grep "descriptor_front: lookup loaded" $(TB_BUILD)/break_admission_flag/run.log
 	! $(TB_BUILD)/break_rx_discard_drain/Vtb_top +test=stop_phases > $(TB_BUILD)/break_rx_discard_drain/run.log 2>&1
 	grep "rx_link: count 3 advanced" $(TB_BUILD)/break_rx_discard_drain/run.log

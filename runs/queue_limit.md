@@ -23,4 +23,10 @@ shedding: 4000 descriptors at 24.00M/s to bank 0, 359 SHED (first 3.25 us after 
 
 rx_fifo_full shows no SHED verdict at either commit. Its descriptors wait in the full RX FIFO, ahead of admission, and are dropped late while it drains, so it does not exercise the limit. The shedding test is the only CI test that sheds.
 
+The same holds for the planted admission break (BREAK_ADMISSION_FLAG). make spacing-breaks ran it in rx_fifo_full, which passed on the break at 07b8a5a as well as after the change, so the break was no longer caught. It now runs in shedding, which fails on it:
+
+```
+%Error: descriptor_front.sv:365: Assertion failed in TOP.tb_top.dut.front.unnamedblk3: descriptor_front: lookup loaded for bank 0 at a backlog of 122 half cycles
+```
+
 Not checked here: a verdict admitted exactly at the limit with every margin item at its worst is not produced by any test, so the 5.4 ns is a derived figure only. The least first deadline term (two rx_clk cycles) leaves out the fabric register, which is on the safe side, and the I/O term is an assumption.
