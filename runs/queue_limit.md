@@ -29,7 +29,7 @@ The same holds for the planted admission break (BREAK_ADMISSION_FLAG). make spac
 %Error: descriptor_front.sv:365: Assertion failed in TOP.tb_top.dut.front.unnamedblk3: descriptor_front: lookup loaded for bank 0 at a backlog of 122 half cycles
 ```
 
-Not checked here: a verdict admitted exactly at the limit with every margin item at its worst is not produced by any test, so the 5.4 ns is a derived figure only. The least first deadline term (two rx_clk cycles) leaves out the fabric register, which is on the safe side, and the I/O term is an assumption.
+Not checked here: a verdict admitted exactly at the limit with every margin item at its worst is not produced by any test, so the margin below the threshold is a derived figure only. The least first deadline term (two rx_clk cycles) leaves out the fabric register, which is on the safe side, and the I/O term is an assumption.
 
 ## Merged with the prefetch age test
 
