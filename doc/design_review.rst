@@ -141,7 +141,7 @@ Findings
        the ODDRX2F latency.
      - minor
      - Row set to 200 ns, fixed total about 720 ns.
-     - Latency budget in cycles (fixed path 825 ns) and the verdict deadline
+     - Latency budget in cycles (fixed path 862.1 ns) and the verdict deadline
        (LATE_LIMIT 118 core cycles). Every top-level test checks the 2 us
        bound with no waiver. tb-long worst latency 912.8 ns (commit edf3453,
        before the deadline RTL).
@@ -290,8 +290,8 @@ Findings
      - serious
      - ALIGNWD tied low and the word aligned in the fabric by a 2-bit offset
        over the current and previous lane words (*Descriptor and verdict
-       links*, Bit alignment). The fixed path grows from 817 to 825 ns, and
-       the margin under QUEUE_LIMIT falls from 28 to 20 ns.
+       links*, Bit alignment). The fixed path grows by one rx_clk cycle, and
+       CR-3 later took QUEUE_LIMIT from the recounted path.
      - Every offset is reached in the top-level link tests, which lock
        within 1.71 us as before (commit 133fade). Run 5 placed and routed it
        on seed 1 (rx_clk 135.81 MHz).
@@ -439,8 +439,10 @@ findings. CR-1 was checked against the RTL and does not hold.
        6-bit gray-coded counter sampled in core_clk can misread, leaving the
        32-bit count 64 high.
      - moderate
-     - Discards of a reset go to a pending count that reaches the gray
-       counter at one per rx_clk. A core-side flush is added in core_clk.
+     - No RTL change was needed: the receiver already moves the discards of
+       a reset through a pending count at one per rx_clk, and a core reset's
+       flush is added in core_clk after the crossing. The specification now
+       states both, and an assertion checks the counts.
      - Assertion that no receiver count advances by more than two between
        samples, with the planted break BREAK_RX_DISCARD_DRAIN (make
        spacing-breaks, stop_phases fails on it).

@@ -703,14 +703,21 @@ on the assertion. All six breaks are caught.
      - BREAK_COUNTER_MATCH
    * - shed flag (admission.sv)
      - a cycle old, backlog at most the limit plus one op and one verdict
-       (133 half cycles)
      - descriptor_front.sv
-     - rx_fifo_full
+     - shedding
      - BREAK_ADMISSION_FLAG
+   * - receiver counts widened in core_clk
+     - each count advances by at most two between core_clk samples, the
+       discards of a reset drained at one per rx_clk
+     - rx_link.sv
+     - stop_phases
+     - BREAK_RX_DISCARD_DRAIN
 
-The event log grant spacing, the verdict merge's hold of a CPU request, the
-SPI port's read-ahead and the rx counts widened in core_clk (two steps
-between samples) were read for the same hazard and have no assertion.
+The event log grant spacing, the verdict merge's hold of a CPU request and the
+SPI port's read-ahead were read for the same hazard and have no assertion.
+The admission break ran in rx_fifo_full at first, which no longer sheds
+because its descriptors wait ahead of admission, and it passed there, so it
+moved to shedding, which fails on it.
 
 Four-state runs
 ---------------

@@ -87,7 +87,7 @@ Figures below name the run and the commit they come from. The run records in
 | Line coverage of the RTL by the CI set (release bar 90%) | @@COVERAGE@@ | `make tb-coverage`, commit @@COVERAGE_COMMIT@@ |
 | Four-state runs in Icarus | both SRAM controllers at pin delays under back-to-back pairs with 0 mismatches and 0 part flags (CI); whole device with no unknown control output after power-on and the rx, tx and core resets | `make sram-4state`, `make four-state`, `runs/four_state.md` |
 | Smoke test on the synthesized netlist | 600 of 600 verdicts equal to the model on the placed netlist and on a short-clear netlist; a copy with one inverted LUT fails | `make netlist-smoke-full`, `make netlist-smoke`, commit f6d6698, `runs/netlist_smoke.md` |
-| Assertions on values computed a cycle ahead | 6 assertions, 6 of 6 planted breaks caught | `make spacing-breaks`, `doc/testplan.rst` |
+| Assertions on values computed a cycle ahead | 7 assertions, 7 of 7 planted breaks caught | `make spacing-breaks`, commit @@BREAKS_COMMIT@@, `doc/testplan.rst` |
 | Planted faults (decision RTL, model, pin constraints) | 3 of 3 caught | `make faults`, CI run of commit @@CI_COMMIT@@, `tests/cases/faults.tsv` |
 | Synthesis and packing for LFE5U-85F CABGA554 | @@SYNTH@@ | `make synth pack`, run 9 |
 
