@@ -105,6 +105,8 @@ module ddos_top
   verdict_t [1:0] engine_verdict;
   logic [2:0]   merge_valid, merge_ready;
   verdict_t [2:0] merge_verdict;
+  verdict_t       front_verdict;
+  verdict_t [1:0] stamped_verdict;
   logic [9:0]   tx_fifo_level;
   logic [127:0] hash_key;
   logic         key_commit, swap_request, swap_pending, active_copy, clearing;
@@ -141,7 +143,7 @@ module ddos_top
     .clear_busy      (clear_busy),
     .verdict_valid   (merge_valid[0]),
     .verdict_ready   (merge_ready[0]),
-    .verdict         (merge_verdict[0]),
+    .verdict         (front_verdict),
     .tx_fifo_level   (tx_fifo_level),
     .hash_key        (hash_key),
     .key_commit      (key_commit),
@@ -276,10 +278,14 @@ module ddos_top
     );
 
     always_comb begin
-      merge_verdict[bank + 1] = engine_verdict[bank];
-      merge_verdict[bank + 1].stamp = engine_stamp[bank];
+      stamped_verdict[bank] = engine_verdict[bank];
+      stamped_verdict[bank].stamp = engine_stamp[bank];
     end
   end
+
+  // One driver for the whole merge input, because Icarus takes no mix of a
+  // port and processes on one variable.
+  assign merge_verdict = {stamped_verdict, front_verdict};
 
   // VERDICT MERGE AND LINK
   logic        out_valid, out_ready;

@@ -39,8 +39,10 @@ module rx_align
   // The raw words are registered before the select to keep logic off the
   // path from the IDDRX2F outputs.
   always_ff @(posedge clk) begin
-    current <= lane_bits;
-    previous <= current;
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      current[lane]  <= lane_bits[lane];
+      previous[lane] <= current[lane];
+    end
     word <= selected;
   end
 

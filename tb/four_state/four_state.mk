@@ -3,7 +3,7 @@ FOUR_STATE_BUILD = $(BUILD)/four_state
 ICARUS_PACKAGES = rtl/ddos_pkg.sv $(filter-out rtl/ddos_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 ICARUS_RTL = $(ICARUS_PACKAGES) $(filter-out $(ICARUS_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 ICARUS_CELLS = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
-SRAM_BENCH_SOURCES = rtl/ddos_pkg.sv rtl/sram_ctrl.sv sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv \
+SRAM_BENCH_SOURCES = rtl/ddos_pkg.sv rtl/sram_ctrl.sv sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv sim/ecp5/DELAYG.v \
   sim/ecp5/OB.sv sim/ecp5/BB.sv sim/ecp5/OFS1P3BX.sv sim/sram_part.sv \
   tb/four_state/sram_bench_bank.sv tb/four_state/sram_bench.sv
 TOP_BENCH_SOURCES = $(ICARUS_RTL) $(ICARUS_CELLS) sim/sram_part.sv tb/four_state/top_bench.sv
