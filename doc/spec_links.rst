@@ -304,10 +304,13 @@ Pointers count descriptors and are 9 bits wide (8 address bits
 and a wrap bit), crossing as gray codes through two flops.
 
 The room flag used by the judgement is registered a cycle ahead, off the
-accept path. This is exact because descriptors are judged at most once a frame
-of 5 cycles and the write pointer steps 2 cycles after an accept, so the
+accept path, and is computed from the decoded read pointer of the cycle
+before, so the gray decode and the subtraction sit in separate cycles. This is
+exact for the write pointer, because descriptors are judged at most once a
+frame of 5 cycles and the write pointer steps 2 cycles after an accept, so the
 pointer has been still for at least 3 cycles at every judgement. The flag can
-only lag a read, which makes it show the FIFO full for one cycle too long. A
+only lag a read, which makes it show the FIFO full for up to two cycles too
+long. A
 testbench assertion in rx_frame checks both rules at every judgement of a data
 frame in LOCK, and the rx_fifo_full test fills the FIFO so that judgements
 meet a full FIFO.
@@ -452,7 +455,10 @@ crossed as a gray code, and widened to 32 bits in core_clk. Each counter
 steps by at most one per rx_clk cycle, so its gray code changes in one bit at
 a time and a core_clk sample always reads a value that the counter held. A
 count can then advance by at most two between core_clk samples, and 6 bits
-are enough. The 32-bit counts are cleared only at power-on and wrap.
+are enough. Each step is registered once before it reaches the counter, to
+keep the frame judgement and the counter's adder in separate cycles, so a count
+appears one rx_clk cycle after its frame is judged. The 32-bit counts are
+cleared only at power-on and wrap.
 
 Good frames, CRC errors, header errors and lock losses arise at most once a
 frame. Discards can arrive several at once. A reset can leave up to 3

@@ -252,17 +252,23 @@ module rx_frame
 
   assign read_pointer = gray_to_binary9(read_gray);
 
-  // The room flag is a cycle old, which is exact here. Descriptors are judged
-  // at most once a frame, so the write pointer has been still for at least
-  // two cycles when the next one is judged, and the read pointer only grows.
-  always_ff @(posedge clk)
-    room <= (write_pointer - read_pointer) != 9'd256;
+  // The room flag is computed from a read pointer registered a cycle earlier,
+  // to keep the gray decode and the subtraction in separate cycles at 120 MHz.
+  // Descriptors are judged at most once a frame, so the write pointer has been
+  // still for at least two cycles when the next one is judged. The read
+  // pointer only grows, so its older view can only make the FIFO look fuller.
+  logic [8:0] read_pointer_seen;
+
+  always_ff @(posedge clk) begin
+    read_pointer_seen <= read_pointer;
+    room <= (write_pointer - read_pointer_seen) != 9'd256;
+  end
 
 `ifndef SYNTHESIS
   // ROOM FLAG CHECK
-  // The flag may still show the FIFO full in the cycle after the reader frees
-  // an entry. Any other difference from the direct test is an error.
-  logic [8:0] write_pointer_last, read_pointer_last;
+  // The flag may still show the FIFO full in the two cycles after the reader
+  // frees an entry. Any other difference from the direct test is an error.
+  logic [8:0] write_pointer_last, read_pointer_last, read_pointer_before;
   logic       room_direct;
 
   assign room_direct = (write_pointer - read_pointer) != 9'd256;
@@ -270,10 +276,11 @@ module rx_frame
   always_ff @(posedge clk) begin
     write_pointer_last <= write_pointer;
     read_pointer_last <= read_pointer;
+    read_pointer_before <= read_pointer_last;
     if (judge && state == LOCK && judge_class == CLASS_DATA && judge_crc_ok) begin
       assert (write_pointer == write_pointer_last)
         else $error("rx_frame: room flag used one cycle after a write pointer step");
-      assert (room == room_direct || (!room && read_pointer != read_pointer_last))
+      assert (room == room_direct || (!room && read_pointer != read_pointer_before))
         else $error("rx_frame: room flag %0d against %0d descriptors in the RX FIFO", room,
                     write_pointer - read_pointer);
     end
@@ -349,6 +356,7 @@ module rx_frame
   logic       pointer_step;
   logic [5:0] count [5];
   logic [5:0] count_step [5];
+  logic [5:0] count_step_seen [5];     // steps a cycle late, off the judgement path
   logic [5:0] count_gray [5];
 
 `ifdef BREAK_RX_ROOM_SPACING
@@ -383,6 +391,7 @@ module rx_frame
       pending_discards <= '0;
       for (int i = 0; i < 5; i++) begin
         count[i] <= '0;
+        count_step_seen[i] <= '0;
         count_gray[i] <= '0;
       end
     end else begin
@@ -399,11 +408,13 @@ module rx_frame
         in_flight <= in_flight + 2'(mark_start) - 2'(judge_valid && judge_marked);
       pending_discards <= pending_discards + new_discards - 3'(count_discard);
 
-      for (int i = 0; i < 5; i++)
-        if (count_step[i] != 6'd0) begin
-          count[i] <= count[i] + count_step[i];
-          count_gray[i] <= (count[i] + count_step[i]) ^ ((count[i] + count_step[i]) >> 1);
+      for (int i = 0; i < 5; i++) begin
+        count_step_seen[i] <= count_step[i];
+        if (count_step_seen[i] != 6'd0) begin
+          count[i] <= count[i] + count_step_seen[i];
+          count_gray[i] <= (count[i] + count_step_seen[i]) ^ ((count[i] + count_step_seen[i]) >> 1);
         end
+      end
     end
 
   assign good_gray = count_gray[0];
