@@ -266,12 +266,21 @@ module ddos_top
   // stamp waits beside the engine and joins its verdict at the merge. This
   // keeps the engine queues at their width.
   for (genvar bank = 0; bank < 2; bank++) begin : g_stamps
+    // Named signals, because Icarus misreads op[bank].kind in a port expression.
+    op_kind_t   bank_kind;
+    logic [31:0] bank_tag;
+    logic       push_lookup;
+
+    assign bank_kind = op[bank].kind;
+    assign bank_tag = op[bank].tag;
+    assign push_lookup = op_valid[bank] && op_ready[bank] && bank_kind != OP_AGE;
+
     stamp_queue stamps_of_bank (
       .clk        (core_clk),
       .rst        (core_rst),
-      .push       (op_valid[bank] && op_ready[bank] && op[bank].kind != OP_AGE),
+      .push       (push_lookup),
       .push_stamp (op_stamp[bank]),
-      .push_tag   (op[bank].tag),
+      .push_tag   (bank_tag),
       .pop        (merge_valid[bank + 1] && merge_ready[bank + 1]),
       .pop_tag    (engine_verdict[bank].tag),
       .head       (engine_stamp[bank])

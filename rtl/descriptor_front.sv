@@ -353,19 +353,6 @@ module descriptor_front
     .shed
   );
 
-`ifndef SYNTHESIS
-  // SHED LAG CHECK
-  // The shed flag is a cycle old. Within that cycle the backlog can grow by
-  // one loaded op and one verdict written to the TX FIFO, and the latency
-  // budget's margin counts on no more than that.
-  always_ff @(posedge clk)
-    for (int bank = 0; bank < 2; bank++)
-      if (!rst && load_lookup[bank])
-        assert (admit.bank_backlog[bank] <= 16'(QUEUE_LIMIT + LOOKUP_COST + VERDICT_COST))
-          else $error("descriptor_front: lookup loaded for bank %0d at a backlog of %0d half cycles", bank,
-                      admit.bank_backlog[bank]);
-`endif
-
   aging_sweep #(.INTERVAL(AGING_INTERVAL), .BUCKET_BITS(SWEEP_BUCKET_BITS)) sweep (
     .clk, .rst, .power_on_rst,
     .pause(clearing),
@@ -382,6 +369,19 @@ module descriptor_front
   logic       head_to_bank;
   logic [1:0] load_lookup;
   verdict_t   head_verdict;
+
+`ifndef SYNTHESIS
+  // SHED LAG CHECK
+  // The shed flag is a cycle old. Within that cycle the backlog can grow by
+  // one loaded op and one verdict written to the TX FIFO, and the latency
+  // budget's margin counts on no more than that.
+  always_ff @(posedge clk)
+    for (int bank = 0; bank < 2; bank++)
+      if (!rst && load_lookup[bank])
+        assert (admit.bank_backlog[bank] <= 16'(QUEUE_LIMIT + LOOKUP_COST + VERDICT_COST))
+          else $error("descriptor_front: lookup loaded for bank %0d at a backlog of %0d half cycles", bank,
+                      admit.bank_backlog[bank]);
+`endif
 
   assign verdict_free = !verdict_valid || verdict_ready;
   assign op_free      = ~op_valid | op_ready;

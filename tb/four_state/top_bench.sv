@@ -264,6 +264,7 @@ module top_bench
       injected.port = 8'(index);
       injected.tag = 32'(descriptors_sent);
       force dut.front.desc = injected;
+      force dut.front.desc_stamp = dut.stamp_now;
       force dut.front.desc_crc_ok = 1'b1;
       force dut.front.desc_valid = 1'b1;
       do
@@ -274,6 +275,7 @@ module top_bench
     @(negedge dut.core_clk);
     release dut.front.desc_valid;
     release dut.front.desc_crc_ok;
+    release dut.front.desc_stamp;
     release dut.front.desc;
     #(5_000.0);
   endtask
