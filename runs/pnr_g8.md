@@ -222,6 +222,8 @@ Synthesis gives 32,020 LUT cells (TRELLIS_COMB) and 14,525 flip-flops in place, 
 
 Hold: nextpnr analyses hold for register paths within one clock and prints a line only for a violation (basis in *Clocks, crossings and resets*, Hold). No seed prints one. Paths through the pads, the edge-clock side of the IDDRX2F and ODDRX2F cells, the SPI falling-edge flops and paths between unrelated clocks are not analysed for hold. The bitstream of seed 1 packs with ecppack.
 
+![Run 8, seed 1](pnr_g8_s1_run8.png)
+
 
 ## Run 9: the admission limit and the prefetch age test
 
@@ -278,3 +280,45 @@ On every seed the log check finds no hold line and a critical path report after 
 Commit 5755eb2, the last RTL change after run 10, only gives the stamp queue's push inputs named signals and moves a simulation assertion, for Icarus. Its synthesis still differs from run 10's netlist (20,378 LUT4 against 20,427, the other cell counts equal), so run 11 places and routes it again. Not run: grade 7.
 
 ![Run 10, seed 1](pnr_g8_s1_run10.png)
+
+## Run 11: the landed RTL
+
+Run 11 placed and routed commit 5755eb2, the RTL of this record (`make synth pnr-seeds`, 14 min 25 s of wall time). Seeds 1, 2 and 3 meet every clock, so the committed seed and two others pass. Seed 4 misses tx_clk on the same placement test as in run 10.
+
+```
+Info: Max frequency for clock                   '$glbnet$core_clk': 69.49 MHz (PASS at 66.67 MHz)
+Info: Max frequency for clock            '$glbnet$receiver.rx_clk': 147.71 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 126.52 MHz (PASS at 120.02 MHz)
+```
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+|---|---|---|---|---|---|
+| core_clk | 69.49 MHz | 67.24 MHz | 67.42 MHz | 69.41 MHz | 66.67 MHz |
+| rx_clk | 147.71 MHz | 135.74 MHz | 149.88 MHz | 141.52 MHz | 120.02 MHz |
+| tx_clk | 126.52 MHz | 128.53 MHz | 127.71 MHz | 112.56 MHz (fail) | 120.02 MHz |
+| spi_sclk | 124.88 MHz | 128.34 MHz | 121.98 MHz | 120.80 MHz | 25.00 MHz |
+
+| Seed | core_clk worst path | rx_clk worst path | tx_clk worst path |
+|---|---|---|---|
+| 1 | engine 1 decision queue head to d2_hit, 2.56 ns logic and 11.84 ns routing | frame epoch to the accept, 2.02 + 4.76 ns | placement age test to the loss count, 3.03 + 4.87 ns |
+| 2 | engine 1 forwarding loop, d2_bucket_in to d2_hit, 2.91 + 11.96 ns | frame epoch to the accept, 2.02 + 5.35 ns | placement age test to the late count, 2.36 + 5.42 ns |
+| 3 | engine 0 op queue head to its enable, 2.56 + 12.28 ns | frame epoch to the accept, 2.02 + 4.66 ns | placement age test to the loss count, 2.95 + 4.88 ns |
+| 4 | engine 1 op queue head to its read index, 3.11 + 11.29 ns | frame epoch to the discard count, 2.19 + 4.87 ns | tx view of the stamp clock to the late count, 2.36 + 6.53 ns |
+
+Every core_clk path is an engine path at about 80% routing, and core_clk keeps between 0.13 ns (seed 2) and 0.61 ns (seed 1) of slack. rx_clk keeps at least 1.0 ns on every seed. tx_clk keeps 0.2 to 0.5 ns on seeds 1 to 3 and fails on seed 4, where the tx view of the stamp clock reaches the combinational age test and the late-drop counter 8.9 ns away. Registering the placement test would need LATE_LIMIT and the admission limit derived again, so it is a known issue.
+
+On every seed the log check finds no hold line and a critical path report after routing, and all 12 clock pairs are within their crossing bounds. On seed 1 `make io-delays` passes (42 taps on the 140 SRAM data pins that carry reads, 11 on the ten descriptor lanes) and the bitstream packs. The placement uses 32,019 TRELLIS_COMB cells (30,328 LUT4 in use), 14,542 flip-flops and 120 of 208 EBRs. Not run: grade 7.
+
+| Unit (seed 1) | Cells | EBRs | Columns | Rows |
+|---|---|---|---|---|
+| engine0 | 11,503 | 0 | 16 to 74 | 5 to 43 |
+| engine1 | 11,485 | 0 | 96 to 122 | 18 to 80 |
+| front.hash | 4,210 | 0 | 60 to 106 | 45 to 67 |
+| front.policies | 2,242 | 64 | 22 to 77 | 23 to 45 |
+| merge | 2,608 | 44 | 55 to 93 | 62 to 80 |
+| receiver | 3,167 | 3 | 32 to 65 | 43 to 72 |
+| transmitter | 1,164 | 3 | 88 to 108 | 67 to 76 |
+| sram0 | 761 | 0 | 0 to 74 | 0 to 67 |
+| sram1 | 761 | 0 | 111 to 126 | 9 to 91 |
+
+![Run 11, seed 1](pnr_g8_s1_run11.png)
