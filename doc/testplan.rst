@@ -495,165 +495,140 @@ The CI set, in rank order, and the one test outside it.
 Results
 -------
 
-The Result and Run columns give the last recorded result of each test and
-the commit it was recorded at. The figures come from the branch runs made as
-each test was written, and a figure names its own commit only where the
-record gives one. The CI run of fb47d0c (deadline RTL, tests up to
-event_seal) passed 40 of 40 pass lines, and the CI run of 9850512 (shortened
-time base and policy tests) passed 33 of 34 in 45 s on six shards. No tb-ci
-run of the merged design is recorded yet, and every figure here will be
-taken again on it.
+Every figure below comes from one run of the CI set on six shards at commit
+5755eb2, whose RTL and testbench are those of this record: 50 pass lines (43
+tests, the link self-test and a power-on in each shard) in 45 s. A loss line
+gives descriptors sent, answered, and the counts that the loss check compared.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 50 18
+   :widths: 22 8 70
 
    * - Test
      - Result
      - Figures
-     - Run
-   * - smoke, line_rate, counters, swap, link_drop, slip_extra,
-       slip_missing, rx_reset, core_reset, ack_without_handshake,
-       key_commit, spi_minimum, one_bank, header_flood, stop_phases,
-       error_storm, counter_wrap
+   * - smoke, crc_stall, line_rate, counters, swap, ack_without_handshake,
+       key_commit, spi_minimum, counter_wrap, error_storm
      - pass
-     - Worst latency outside the verdict-link outage tests 890.0 ns
-       (line_rate, CI run of 658df99). one_bank sheds nothing at 20M/s.
-       Lock within 1.71 us in every link test after the fabric bit
-       alignment (133fade).
-     - fb47d0c
-   * - crc_stall
+     - worst latency 883.6 ns (line_rate at 24M/s), 123 CLEARING verdicts in
+       key_commit, 150 of 150 CRC errors counted in error_storm
+   * - one_bank
      - pass
-     - failed when run alone before bad frames were capped at three in a row
-     - fb47d0c
+     - 0 SHED at 20M/s to one bank, worst 874.6 ns
+   * - link_drop, slip_extra, slip_missing, rx_reset, header_flood,
+       stop_phases
+     - pass
+     - lock 1.77 us after the clock's return (link_drop), 1.11 and 0.93 us
+       after a slip, 4.31 us after an rx soft reset, worst 1.72 us over the
+       20 stop phases. Losses within the counted range in each, for example
+       link_drop 399 sent, 364 answered, 9 discarded, 35 near an unlocked
+       time.
+   * - core_reset
+     - pass
+     - reset 270 ns, first descriptor taken 60 ns after release, 600 sent,
+       584 answered, 6 discarded and 10 core losses
    * - tx_reset
      - pass
-     - 3 verdicts missing, 3 late drops, worst latency 1,958.5 ns
-     - fb47d0c
+     - 26 verdicts missing at the NP, 26 late drops, first descriptor after
+       the return answered in 1,512.7 ns, worst 1,946.0 ns
    * - pll_b_loss
      - pass
-     - 73 verdicts missing, which are 71 late drops and 2 tx losses. The
-       first descriptor after the return was answered in 1,770.9 ns, and the
-       worst latency was 1,912.6 ns.
-     - fb47d0c
+     - 97 missing, 96 late drops and 1 tx loss, 59 SHED, first descriptor
+       after the return answered in 1,720.6 ns, worst 1,962.4 ns, table
+       compare 0 of 344 buckets differ
    * - shedding
      - pass
-     - 351 SHED verdicts at 0096be2 and up to 357 in later runs, the first
-       about 4.1 to 4.3 us in, with ST_SHED_BANK0 equal to the SHED
-       verdicts. Worst latency 1,308.6 ns alone and 1,276 ns in CI.
-     - 0096be2
+     - 4,000 bank 0 sources at 24.00M/s, 357 SHED (first 3.25 us in),
+       ST_SHED_BANK0 +357, worst 1,206.8 ns, AGE op every 250 cycles
    * - core_reset_table
      - pass
-     - 0 of 16,384 words differ from the model
-     - 0096be2
+     - 0 of 16,384 cleared words differ before and after the reset, 1,500
+       sent, 1,485 answered, 5 discarded and 10 core losses
    * - aging_period
      - pass
-     - AGE op interval per bank 250 cycles (minimum equal to maximum), sweep
-       order kept
-     - 0096be2
+     - 41 intervals per bank, all 250 cycles, in sweep order
    * - swap_core_reset, fifo_side_reset, case_files
      - pass
-     - Every model case is read by a test, and the bad case is rejected on
-       its marked lines. The file-driven fifo_side_reset sends only the
-       case's 3 descriptors.
-     - no commit recorded (test as of 4fe6e98)
+     - cases read from their files, reset 270 ns, swap made after it; 1 of
+       3 answered and 2 discarded in fifo_side_reset; 10 bad lines rejected
    * - rx_fifo_rx_reset
      - pass
-     - 89 descriptors in the RX FIFO at the reset, held 8.95 us, 143 late
-       drops, counts exact
-     - fb47d0c
+     - 89 in the RX FIFO at the reset, held 8.94 us, 137 late drops, counts
+       exact
    * - rx_fifo_core_reset
      - pass
-     - 88 descriptors in the RX FIFO, 94 discarded and 94 unanswered
-     - fb47d0c
+     - 88 in the RX FIFO, 94 discarded and 94 unanswered
    * - tx_fifo_core_reset
      - pass
-     - 192 verdicts held, 192 late drops, no duplicate
-     - fb47d0c
+     - 193 verdicts in the TX FIFO, held 13.90 us, 193 late drops
    * - tx_fifo_tx_reset
      - pass
-     - 161 verdicts held, 161 tx losses, none sent
-     - fb47d0c
+     - 160 verdicts in the TX FIFO, 160 tx losses and 24 late drops, none
+       sent
    * - rx_reset_line_rate
      - pass
-     - lock 0.73 us after the reset ends
-     - fb47d0c
+     - lock 0.49 us after the reset ended
    * - tx_reset_cycle_1, tx_reset_cycle_2
      - pass
-     - 6 hidden verdicts skipped as tx losses (cycle 1), 5 dropped late
-       (cycle 2), none sent
-     - fb47d0c
+     - 6 hidden verdicts counted as tx losses (cycle 1), 5 dropped as late
+       (cycle 2), none reached the NP; worst 1,956.8 ns
    * - core_reset_cycle_1, core_reset_cycle_2
      - pass
-     - 7 hidden descriptors discarded (cycle 1) and 7 answered (cycle 2),
-       SCRATCH reads back, forced verdict accepted once
-     - fb47d0c
-   * - spi_chip_select_reset
+     - 7 hidden descriptors flushed (cycle 1) and 7 answered (cycle 2), the
+       forced verdict reached the NP once
+   * - spi_chip_select_reset, event_seal
      - pass
-     -
-     - fb47d0c
-   * - event_seal
-     - pass
-     - 3 events read, 2 placed between the read and the close and read in
-       the next round, 5 counted by the receiver
-     - fb47d0c
+     - 3 CRC errors read in the first round and the 2 placed between read
+       and close in the second
    * - syn_only_wrap
      - pass
-     - 275 SYNs, 16 COMPLETED up to tick age 64, the 25 after the wrap all
-       KNOWN (16 of them at tick age 64 or less), longest AGE op gap 250
-       cycles, 25 s
-     - 9850512
-   * - policy_window, policy_ecc, policy_commit_refused
+     - 275 SYNs, 16 COMPLETED up to tick age 64, none after the wrap, entry
+       holds the none code, AGE ops at most 250 cycles apart
+   * - policy_window, policy_ecc, policy_commit_refused, policy_read_status
      - pass
-     - see Misses for the fixed RTL
-     - 9850512
-   * - policy_read_status
-     - fail
-     - see Misses
-     - 9850512
+     - single-bit error corrected and scrubbed, double-bit error gives the
+       default policy, write-1-to-clear status bits
    * - rx_fifo_full
      - pass
-     - 186 SHED verdicts at a6251b8. With the loss check added later
-       (c3ce9af), 58 discarded at a full FIFO and 283 late drops, counts
-       exact.
-     - a6251b8
-   * - long
+     - 59 discarded at a full RX FIFO, 282 late drops, counts exact
+   * - long (``make tb-long``)
      - pass
      - see below
-     - edf3453
 
-``make tb-long`` ran at commit edf3453, before the verdict deadline RTL:
+``make tb-long`` ran on commit 5755eb2 with the full clears (the same figures came out at d795e21 and 3031b29):
 
-- 499,999 descriptors and 499,968 verdicts, the 31 missing all in the
-  clock-stop window, lock 1.56 us after the 20 us stop
-- worst latency 912.8 ns, 0 SHED and 114,665 DROP verdicts
-- all 4,194,304 words of both banks equal to the model
+- 499,999 descriptors on the pins (250,166 spoofed, 50,069 from one
+  source, 4,096 validated ACKs among the clients) and 499,968 verdicts, each
+  checked against the model and the 2 us bound, worst latency 907.1 ns
+- 0 SHED and 114,665 DROP verdicts; the 31 descriptors without a verdict
+  were all sent in the window of the 20 us clock drop, and lock came back
+  1.56 us after the clock's return. The run does not read the loss
+  counters, so those 31 are not compared with them here
+- all 4,194,304 words of both banks equal to the model at the end
 - 6,673 AGE op intervals per bank, each 250 cycles, so a sweep takes
   524,288 x 250 x 14.9995 ns = 1.966 s (derived, because a full sweep would
   take about 11 h to simulate)
-- 21 min 38 s of wall time
+- 19 min 47 s of wall time, of which 10 min 15 s are the power-on and the
+  two full clears
 
-It will be run again on the final design.
+``make tb-smoke-delayed`` passed at 5755eb2 with worst latency 874.5 ns, the same as the zero-delay binary. ``make tb-pins-only``, in CI,
+passes the smoke test in the pins-only mode and fails on its planted policy
+fault.
 
-``make tb-smoke-delayed`` passed at 9850512 with worst latency 857.7 ns, the
-same as the zero-delay binary. The full-size binary passed smoke at a1aa3ba
-with 38 AGE ops in sweep order.
-
-The model unit tests pass 113 (98 before the time base work), among them a
-SYN-only source past a wrap at both time bases. The engine unit testbench has
-19 cases, engine_write_room being the newest.
+The model unit tests pass 113, among them a SYN-only source past a wrap at
+both time bases. The engine unit testbench passes its 19 cases.
 
 Coverage
 --------
 
 ``make tb-coverage`` builds the CI binary with Verilator line coverage, runs
 the CI set on six shards, merges the shards' files and fails below 90% of the
-lines of rtl/ that carry a coverage point. At 9850512 the CI set covered
-1,568 of 1,601 such lines (97.9%), and policy_table went from 74.6% to 99.3%
-with the policy tests. The only uncovered line of policy_table is the
+lines of rtl/ that carry a coverage point. At commit 5755eb2 the CI set
+covers 1,682 of 1,715 such lines (98.1%). The lowest file is tx_control
+(84.0%), and policy_table is at 99.3%, its only uncovered line being the
 sequencer's default branch. Verilator counts a line once however many points
 it holds, and lines without a point (declarations, plain assignments) are
-not counted. The figure will be taken again on the final design.
+not counted.
 
 Assertions on values computed a cycle ahead
 -------------------------------------------
@@ -813,51 +788,53 @@ The self-test of the link checks runs in every CI run on shard 0.
 Misses
 ------
 
-- policy_read_status failed on the RTL before a92b641 and stays in the CI
-  set. The SPI port reads one word ahead, so READ_UNCORRECTABLE described
-  the entry after the one read, and a read of the active copy's last word
-  cleared WRITE_REFUSED before the CPU saw it. a92b641 makes both bits
-  sticky and cleared by writing 1, and only an upper-word read sets
-  READ_UNCORRECTABLE. The test is being rewritten for that rule. As written
-  it expects the flag to clear after a clean entry is read, so it will fail
-  on a92b641, where it has not been run.
-- policy_window and policy_commit_refused also expect a read of
-  POLICY_STATUS to clear WRITE_REFUSED. They have not been run on a92b641,
-  and as written they will fail there until they clear the bit by a write.
-- No tb-ci, coverage or tb-long run of the merged design is recorded.
+No test of the CI set fails at 5755eb2. Earlier misses and their fixes:
 
-stop_phases failed at 2 to 4 of its 20 phases until the receiver counted a
-descriptor as good only when its pointer advanced (d3e76e4). It has passed
-since.
+- policy_read_status failed on the RTL before a92b641: the SPI port reads one
+  word ahead, so READ_UNCORRECTABLE described the entry after the one read,
+  and a read of the active copy's last word cleared WRITE_REFUSED before the
+  CPU saw it. Both bits are now sticky and cleared by writing 1, and the test
+  was rewritten for that rule.
+- stop_phases failed at 2 to 4 of its 20 phases until the receiver counted a
+  descriptor as good only when its pointer advanced (d3e76e4).
+- crc_stall failed when run alone, with another draw of broken frames,
+  until a run of bad frames was capped at three.
+
+Not run at the top level: a core reset during a table clear (review row
+CR-7), a verdict admitted exactly at the admission limit with every margin
+item at its worst, and the transmitter's worked case of a 2 us outage at
+20M/s on its own.
 
 Weak points
 -----------
 
-- A verdict dropped as late at the framer still takes its slot, so a stale
-  backlog after an outage delays the later verdicts.
 - The write queue room rule has zero margin (three AGE ops of 4 beats fill
-  the 32 beats exactly).
-- The 2 us margin after a tx outage is thin (1,958.5 ns in tx_reset).
-- Aging has no visible effect in tb-long, which covers about 3.6 ticks, so
-  the effect of the sweep on entries is shown only at the CI time base.
+  the 32 beats exactly). A milder break of the threshold was not caught.
+- After a verdict link outage the first verdicts come close to the bound
+  (1,962.4 ns in pll_b_loss, 1,956.8 ns in tx_reset_cycle_2). Anything
+  slower is dropped as late and counted.
+- Aging has no visible effect in tb-long, which covers about 4 ticks, so the
+  effect of the sweep on entries is shown only at the CI time base.
 - A break that delays the shed flag by one to three cycles was not caught.
-  The assertion and rx_fifo_full catch the planted break, a limit two ops
-  too high.
-- The AGE op monitor reports the interval across a core reset but checks it
-  against no bound, and spi_chip_select_reset and core_reset_table do not
-  call check_losses, so the loss and port checks do not cover them.
+  The assertion and shedding catch the planted break, a limit two ops too
+  high. rx_fifo_full no longer sheds, because its descriptors wait ahead of
+  admission and are dropped as late.
+- The AGE op monitor reports the interval across a core reset (253 cycles in
+  core_reset_table) but checks it against no bound, and
+  spi_chip_select_reset does not call check_losses.
 - A test's random draws and table state carry over from the tests before it
-  in its shard, so a new test can change the stimulus of others. crc_stall
-  failed when run alone, with another draw of broken frames, until they were
-  capped at three in a row.
+  in its shard, so a new test can change the stimulus of others.
 - The SRAM bus turnaround is checked only coarsely at the top level, as
-  stated under Reduced runs.
+  stated under Reduced runs. The four-state SRAM runs check it exactly.
 - The drift of the NP clock is on a 400 us sine, and a shard sees only a few
   periods of it.
 - Lossy windows are set from the events that the testbench sees, with margins
   of 0.3 to 2 us, and are not derived from the receiver's pipeline depth.
-  The loss counts bound the losses inside them.
+  The loss counts bound the losses inside them, exactly from the RX FIFO on
+  and as a range at the pins while the receiver is out of lock.
 - A run of broken CRCs costs the lock after 4 frames, as the link
   specification requires, so error_storm breaks every second frame. The
   storm tests the counting of one event class and the clock-loss record, not
   a storm of back-to-back errors.
+- The pins-only and netlist smoke runs predict verdicts in send order and
+  drop the per-op checks, so they show function at the pins only.
