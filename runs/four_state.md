@@ -163,3 +163,27 @@ The CI set grows by about 33 s.
   in Icarus.
 - CI installs Icarus from the distribution when it is missing, and those
   packages may be older than 13.0. Only 13.0 was run.
+
+## On the merged design
+
+The runs above were made before the verdict deadline, the fabric word
+alignment and the SRAM read delay were merged. On the merged design the
+Icarus read first failed on two constructs that Verilator takes (a port and
+processes driving one merge input, and a whole unpacked array assigned in
+the aligner), and the SRAM bench lacked the new DELAYG cells. After those
+were rewritten (ae76011), the whole-device run stopped in the stamp queue's
+order check: Icarus evaluated `op[bank].kind != OP_AGE` in the port
+expression as true for every op, so each AGE op pushed a stamp. With the push
+taken from named signals, and the bench forcing the descriptor's stamp along
+with the descriptor, commit 5755eb2 passes:
+
+```
+top_bench: soft resets seen: rx 1, tx 1, core 1; unknown control outputs 0; part flags 0
+top_bench: 64 descriptors, 106 engine ops, 64 verdicts, 0 with unknown bits
+top_bench: PASS, plant_x 0
+four-state-plant: the scrambler state left unknown through reset is caught at the verdict link pins
+```
+
+sram-4state passes at 5755eb2 with the read delay and mem_clk at 12 steps
+(2,394 and 2,398 read pairs, 0 mismatches, 0 part flags), and both planted bus
+faults fail as before. `make four-state four-state-plant` took 2 min 11 s.
