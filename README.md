@@ -19,7 +19,7 @@ with Yosys, nextpnr-ecp5 and ecppack from SystemVerilog.
 | `tb/` | top-level testbench (Verilator), the bucket engine unit testbench, the four-state benches (Icarus) and the netlist build |
 | `tests/` | model unit tests, test inputs (`tests/cases/`) |
 | `flow/`, `scripts/` | synthesis scripts and the checks run on constraints, logs and planted faults |
-| `doc/` | specification, interface, design review, test plan, models |
+| `doc/` | specification, interface, pin and bank plan, clocks and resets, floorplan, design review, test plan, models |
 | `runs/` | records of the runs that decided something |
 
 ## Build and test
