@@ -29,7 +29,7 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing any missing tool. A run from a clean
-clone with an empty HOME took @@CI_TIME@@ (commit @@CI_COMMIT@@). It runs, in
+clone with an empty HOME took 12 min 12 s (commit e05558d). It runs, in
 order: lint, the pin plan check, the SRAM timing budget, the checks on bad
 inputs (loop, constraint, nextpnr log, crossing, time base and SRAM budget
 checks, each shown failing), the model unit tests, the bucket engine unit
@@ -68,9 +68,9 @@ Figures below name the run and the commit they come from. The run records in
 |---|---|---|
 | Product statistic: recent completers evicted under a full-rate spoofed flood, table half full | 0.679% (bound 1%) | `make statistic`, commit 4235e61, `runs/statistic.md` |
 | Protocol models: bucket pipeline and link messages | 4 runs pass, 24 planted faults each caught | `make model`, `doc/models.rst` |
-| Reference model unit tests | 113 passed, 0 failed | `make model-test`, CI run of commit @@CI_COMMIT@@ |
-| Bucket engine unit testbench against the model, with the SRAM controller and part models at pin delays | 19 passed, 0 failed | `make engine-tb`, CI run of commit @@CI_COMMIT@@ |
-| Top-level CI set at the pins (both links, SPI, both SRAM banks), every verdict against the model, the 2 us bound with no waiver, losses against the loss counts | 43 tests pass in six shards (50 pass lines with the selftest and six power-ons) | `make tb-ci`, CI run of commit @@CI_COMMIT@@, `doc/testplan.rst` |
+| Reference model unit tests | 113 passed, 0 failed | `make model-test`, CI run of commit e05558d |
+| Bucket engine unit testbench against the model, with the SRAM controller and part models at pin delays | 19 passed, 0 failed | `make engine-tb`, CI run of commit e05558d |
+| Top-level CI set at the pins (both links, SPI, both SRAM banks), every verdict against the model, the 2 us bound with no waiver, losses against the loss counts | 43 tests pass in six shards (50 pass lines with the selftest and six power-ons) | `make tb-ci`, CI run of commit e05558d, `doc/testplan.rst` |
 | Full-rate run at 20M descriptors/s with both floods, handshakes, aging and a clock drop | 499,968 verdicts for 499,999 descriptors, the 31 others in the clock-drop window; worst latency 907.1 ns; all 4,194,304 words of both banks equal to the model; AGE op every 250 cycles (sweep 1.966 s, derived) | `make tb-long`, commit 5755eb2, `doc/testplan.rst` |
 | Resynchronization after a descriptor clock drop (limit 50 us) | lock 1.56 us after the clock's return in the full-rate run, worst 1.77 us after a clock's return in the CI set (link_drop, stop_phases) | `make tb-long`, `make tb-ci`, commit 5755eb2 |
 | Shedding at 24M/s to one bank | SHED verdicts appear, shed count equals SHED verdicts seen, every verdict within 2 us | test shedding, `doc/testplan.rst` |
@@ -88,7 +88,7 @@ Figures below name the run and the commit they come from. The run records in
 | Four-state runs in Icarus | both SRAM controllers at pin delays under back-to-back pairs with 0 mismatches and 0 part flags (CI); whole device with no unknown control output after power-on and the rx, tx and core resets | `make sram-4state`, `make four-state`, commit 5755eb2, `runs/four_state.md` |
 | Smoke test on the synthesized netlist | 600 of 600 verdicts equal to the model on the placed netlist and on a short-clear netlist; a copy with one inverted LUT fails | `make netlist-smoke-full`, `make netlist-smoke`, commit f6d6698, `runs/netlist_smoke.md` |
 | Assertions on values computed a cycle ahead | 7 assertions, 7 of 7 planted breaks caught | `make spacing-breaks`, commit 3031b29, `doc/testplan.rst` |
-| Planted faults (decision RTL, model, pin constraints) | 3 of 3 caught | `make faults`, CI run of commit @@CI_COMMIT@@, `tests/cases/faults.tsv` |
+| Planted faults (decision RTL, model, pin constraints) | 3 of 3 caught | `make faults`, CI run of commit e05558d, `tests/cases/faults.tsv` |
 | Synthesis and packing for LFE5U-85F CABGA554 | 32,019 LUT cells in place (20,378 LUT4, 2,503 CCU2C and 824 DPR16X4 from synthesis), 14,542 flip-flops, 120 EBRs, no multipliers | `make synth pack`, run 11 |
 
 ### Open
