@@ -40,7 +40,7 @@ The 4096-pair netlist differs from the placed one only where CLEAR_PAIRS reaches
 |---|---|---|---|---|
 | `make netlist-smoke` | 4096-pair clear | power_on and smoke pass, 600 verdicts for 600 descriptors, all equal to the model, worst latency 812.7 ns | 46 min 44 s | 25.6 s |
 | `make netlist-fault` | 4096-pair clear, one LUT inverted | smoke fails as required, 23 of 600 verdicts differ from the model (NEW against KNOWN or COMPLETED, and the reverse) | 23 min 43 s | 23.6 s |
-| `make netlist-smoke-full` | placed netlist | not finished when this record was written, see below | 30 min 27 s | |
+| `make netlist-smoke-full` | placed netlist | power_on and smoke pass, 600 verdicts for 600 descriptors, all equal to the model, worst latency 815.6 ns | 30 min 27 s | 30 min 22 s |
 | `make tb-pins-only` | RTL, CI binary | smoke passes in pins-only mode, and fails with the policy fault planted in the model | 1 min 34 s (with tb-ci) | 26 s |
 
 ```
@@ -49,6 +49,16 @@ cleared buckets per bank: 2048
 TEST power_on PASS (348.5 us simulated in 23.8 s, 745565 steps)
 TEST smoke PASS (32.9 us simulated in 1.5 s, 1435 core cycles/s, 78013 steps, worst latency 812.7 ns, 0 lost in marked windows)
 scoreboard: 600 sent, 600 verdicts, 468 ops (0 AGE), 0 lost to drops or resets, worst latency 812.7 ns, 381.5 us simulated in 25.4 s
+2 passed, 0 failed
+```
+
+The placed netlist was run as `build/netlist/full/obj/Vtb_top +test=smoke`, the command of its target. Its two full clears take almost all of the run.
+
+```
+cleared buckets per bank: 524288
+TEST power_on PASS (31708.0 us simulated in 1819.6 s, 74313327 steps)
+TEST smoke PASS (32.7 us simulated in 2.3 s, 946 core cycles/s, 77460 steps, worst latency 815.6 ns, 0 lost in marked windows)
+scoreboard: 600 sent, 600 verdicts, 468 ops (0 AGE), 0 lost to drops or resets, worst latency 815.6 ns, 31740.7 us simulated in 1821.9 s
 2 passed, 0 failed
 ```
 
