@@ -58,8 +58,8 @@ Findings
      - Top-level testbench rx_reset, tx_reset, core_reset and
        fifo_side_reset. Message model. Each side of each FIFO reset with the
        FIFO well filled: rx_fifo_rx_reset (89 descriptors), rx_fifo_core_reset
-       (88), tx_fifo_core_reset (192 verdicts) and tx_fifo_tx_reset (161),
-       no entry replayed.
+       (88), tx_fifo_core_reset (193 verdicts) and tx_fifo_tx_reset (160),
+       no entry replayed (commit 5755eb2).
    * - DR-4
      - A clock glitch slips word alignment without stopping the clock, and
        lock on the header alone can be imitated by chosen source bits.
@@ -76,7 +76,7 @@ Findings
      - Top-level testbench core_reset (table compare on the touched buckets)
        and pll_b_loss. core_reset_table compares every word of the cleared
        table (16,384 words, 0 differ). tb-long compares all 4,194,304 words of
-       both banks (0 differ, commit edf3453). Engine unit testbench
+       both banks (0 differ, commit 5755eb2). Engine unit testbench
        reset_mid_traffic.
    * - DR-6
      - The heartbeat toggle sits inside the rx reset, so the return of the
@@ -84,8 +84,8 @@ Findings
      - serious
      - Heartbeat divider reset only at power-on. The restart sequence repeats
        while lock is not found.
-     - Top-level testbench link_drop and stop_phases (lock within 1.71 us of
-       the clock's return after the fabric bit alignment, commit 133fade).
+     - Top-level testbench link_drop and stop_phases (lock within 1.77 us of
+       the clock's return, commit 5755eb2).
    * - DR-7
      - A SYN-only source that completed one handshake ranks as recent again
        after the time base wraps.
@@ -128,7 +128,7 @@ Findings
      - At least one aging op every 254 cycles (1.998 s).
      - The reference model's statistic run reports 1.998 s for the 254-cycle
        bound. Top-level testbench aging_period: AGE op interval 250 cycles in
-       each bank, in sweep order. tb-long (commit edf3453): 6,673 intervals
+       each bank, in sweep order. tb-long (commit 5755eb2): 6,673 intervals
        per bank, each 250 cycles, so a sweep takes 1.966 s (derived, a full
        sweep is not simulated).
    * - DR-12
@@ -143,8 +143,7 @@ Findings
      - Row set to 200 ns, fixed total about 720 ns.
      - Latency budget in cycles (fixed path 862.1 ns) and the verdict deadline
        (LATE_LIMIT 118 core cycles). Every top-level test checks the 2 us
-       bound with no waiver. tb-long worst latency 912.8 ns (commit edf3453,
-       before the deadline RTL).
+       bound with no waiver. tb-long worst latency 907.1 ns (commit 5755eb2).
    * - DR-14
      - A bank sustains 18.7M lookups/s at 70%, less than 20M/s, so an aimed
        load is not absorbed.
@@ -152,8 +151,8 @@ Findings
      - Admission control sheds an aimed load, and the keyed hash prevents
        aiming.
      - Top-level testbench one_bank (20M/s on one bank, no SHED verdict) and
-       shedding (4,000 new sources on bank 0 at 24M/s, 351 to 357 SHED
-       verdicts equal to ST_SHED_BANK0, worst latency 1,308.6 ns).
+       shedding (4,000 new sources on bank 0 at 24M/s, 357 SHED verdicts
+       equal to ST_SHED_BANK0, worst latency 1,206.8 ns, commit 5755eb2).
    * - SR-1
      - The verdict FIFO holds write 20 and read 16 when the core alone is
        reset. The core loads a synchronized read pointer of 16 while the
@@ -252,13 +251,14 @@ Findings
        LATE_LIMIT (118 core cycles, 1,770 ns) is dropped at the TX FIFO
        write and at slot placement, counted in COUNT_LATE_DROPS (0x15) with
        EV_LATE_DROP (14). The verdict link is drained for 120 ns before a tx
-       clock stop, and 8 frames of empty slots follow the release. The stamp
+       clock stop, and 24 frames of empty slots follow the release (CR-6).
+       The stamp
        first went through the engine queues and failed core_clk at 66.43 MHz
        (run 6), so each bank now has a stamp queue beside its engine.
-     - Top-level testbench pll_b_loss (73 missing, 71 late drops and 2 tx
-       losses, worst 1,912.6 ns) and tx_reset (3 late drops, worst
-       1,958.5 ns) with no waiver, tx_fifo_core_reset (192 held verdicts
-       dropped late).
+     - Top-level testbench pll_b_loss (97 missing, 96 late drops and 1 tx
+       loss, worst 1,962.4 ns) and tx_reset (26 late drops, worst
+       1,946.0 ns) with no waiver, tx_fifo_core_reset (193 held verdicts
+       dropped late), all at commit 5755eb2.
    * - DF-3
      - The CPU reads an open event record and then moves EVENT_TAIL past it.
        An event of the same class that arrives between the read and the move
@@ -278,8 +278,8 @@ Findings
      - moderate
      - COUNT_TX_LOSSES (0x16), COUNT_CORE_LOSSES (0x17) and EV_VERDICT_LOST
        (15).
-     - The loss check of the top-level testbench in 13 reset and outage
-       tests and 9 of the new reset tests (tx_fifo_tx_reset 161 tx losses).
+     - The loss check of the top-level testbench in 14 reset and outage
+       tests and 9 of the new reset tests (tx_fifo_tx_reset 160 tx losses).
        tb-plants fails it with one count added.
    * - DF-5
      - Lock rested on each IDDRX2F ALIGNWD pulse slipping the word by one
@@ -292,9 +292,9 @@ Findings
        over the current and previous lane words (*Descriptor and verdict
        links*, Bit alignment). The fixed path grows by one rx_clk cycle, and
        CR-3 later took QUEUE_LIMIT from the recounted path.
-     - Every offset is reached in the top-level link tests, which lock
-       within 1.71 us as before (commit 133fade). Run 5 placed and routed it
-       on seed 1 (rx_clk 135.81 MHz).
+     - Every offset is reached in the top-level link tests, which locked
+       within 1.71 us at commit 133fade and within 1.77 us at 5755eb2. Run 5
+       placed and routed it on seed 1 (rx_clk 135.81 MHz).
    * - DF-6
      - The SPI port reads one word ahead. A CPU that reads both words of an
        uncorrectable entry gets READ_UNCORRECTABLE for the next entry, and a
@@ -304,9 +304,8 @@ Findings
      - No read changes a status bit. WRITE_REFUSED and READ_UNCORRECTABLE are
        sticky and cleared by writing 1, and only an upper-word read sets
        READ_UNCORRECTABLE (commit a92b641).
-     - Top-level testbench policy_read_status, which failed on the old RTL.
-       It is being rewritten for the new rule and has not been run on the
-       fix.
+     - Top-level testbench policy_read_status, which failed on the old RTL,
+       rewritten for the new rule (572f816) and passing at 5755eb2.
    * - DF-7
      - A core reset cleared the AGE op timer, so the interval that spans a
        reset was 357 core cycles (up to about 518) against the bound of 254,
@@ -314,11 +313,11 @@ Findings
        sweep.
      - moderate
      - The timer and the sweep pointer are reset only at power-on, so the
-       interval across a reset stays 250 cycles (commit 74953c1).
+       interval across a reset is 250 to 253 cycles (commit 74953c1).
      - The AGE op monitor of the top-level testbench reports the interval
        across a reset apart from the others, but no test checks it against
-       the bound. The figures of 357 and 250 cycles are those recorded with
-       the fix.
+       the bound. core_reset_table recorded 357 cycles before the fix and 253
+       at commit 5755eb2.
    * - DF-8
      - With mem_clk at 13 phase steps (3.047 ns) and no input delay, the SRAM
        read hold check keeps 0.02 ns on grade 8, on assumed part, board and

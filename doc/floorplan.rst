@@ -55,7 +55,7 @@ Placement
      - 6,911
      - 0
      - 55 to 106
-     - 37 to 69
+     - 39 to 69
      - the middle of the die, between the receiver and both engines
    * - verdict merge and counters (merge)
      - 2,608
@@ -81,6 +81,12 @@ Placement
      - 37 to 83
      - 37 to 60
      - the middle left, towards bank 8
+   * - stamp queues and other top-level cells
+     - 2,920
+     - 2
+     - 37 to 111
+     - 14 to 69
+     - spread between the units they join
 
 The SRAM controllers hold little logic beside their I/O registers, which sit
 in the pads, so their extents follow the pin rows of their banks. Each engine
@@ -99,18 +105,19 @@ Timing against the placement
 Every worst core_clk path of run 11 is inside one engine (op queue, decision
 queue and forwarding loop), at about 80% routing, with 0.13 to 0.61 ns of
 slack over the four seeds. The merge and counter paths that were worst in
-run 8 no longer are. rx_clk keeps at least 1.0 ns. tx_clk is the clock at
+run 8 no longer are. rx_clk keeps at least 0.97 ns. tx_clk is the clock at
 risk: its placement age test runs from the tx view of the stamp clock to the
 late-drop and loss counters, and seed 4 misses 120.02 MHz on it.
 
-The plan allowed a pre-place script to keep each engine's decision stage
-compact if the placer spread it. No such script has been written or run, and
-the placement above is the placer's own.
+A pre-place script could keep each engine's decision stage compact if the
+placer spread it. No such script has been written or run, and the placement
+above is the placer's own.
 
 Checked and not checked
 -----------------------
 
 The table and the picture come from the routed design of run 11, seed 1. The
 same script on seeds 2 to 4 puts every unit in the same region, with its
-extents moving by at most six columns or three rows. Grade 7 has not been placed, and this note will be checked again
-against the release netlist.
+extents moving by at most six columns or three rows (run 11 record). Grade 7
+has not been placed, and this note will be checked again against the release
+netlist.

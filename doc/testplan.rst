@@ -123,14 +123,14 @@ verdict, unless it was sent inside a window that the test marks as lossy.
      - last bit from 2 us before the register write to 0.5 us after
        rx_locked rises again
    * - tx soft reset
-     - last bit from 2 us before the register write to 0.5 us after the
-       verdict clock returns
+     - last bit from 2 us before the register write to 2 us after the
+       verdict clock returns, the end of the preamble
    * - core soft reset
      - every descriptor without a verdict when core_rst rises, and every one
        with its last bit up to 0.3 us after core_rst falls
    * - PLL B lock loss
-     - last bit from 2 us before the loss to 0.5 us after the verdict clock
-       returns
+     - last bit from 2 us before the loss to 2 us after the verdict clock
+       returns, the end of the preamble
    * - FIFO held by a force
      - last bit from 2 us before the force to its release or to the end of
        the reset's own window, and to the end of the test in rx_fifo_full
@@ -156,8 +156,9 @@ traffic and after its drain, and makes two comparisons.
 The same call fails the test if the port monitor counted a transfer in a
 reset. check_losses is called by link_drop, slip_extra, slip_missing,
 rx_reset, tx_reset, core_reset, pll_b_loss, header_flood, stop_phases,
-error_storm, swap_core_reset, fifo_side_reset, rx_fifo_full and by every test
-of test_domain_resets.cpp except spi_chip_select_reset.
+error_storm, swap_core_reset, fifo_side_reset, rx_fifo_full,
+core_reset_table and by every test of test_domain_resets.cpp except
+spi_chip_select_reset.
 
 pll_b_loss and tx_reset check in addition that the verdicts missing at the NP
 equal the late drops plus the tx losses, and that the first descriptor sent
@@ -595,7 +596,8 @@ gives descriptors sent, answered, and the counts that the loss check compared.
      - pass
      - see below
 
-``make tb-long`` ran on commit 5755eb2 with the full clears (the same figures came out at d795e21 and 3031b29):
+``make tb-long`` ran on commit 5755eb2 with the full clears. Runs at d795e21
+and 3031b29 gave the same figures.
 
 - 499,999 descriptors on the pins (250,166 spoofed, 50,069 from one
   source, 4,096 validated ACKs among the clients) and 499,968 verdicts, each
@@ -611,7 +613,8 @@ gives descriptors sent, answered, and the counts that the loss check compared.
 - 19 min 47 s of wall time, of which 10 min 15 s are the power-on and the
   two full clears
 
-``make tb-smoke-delayed`` passed at 5755eb2 with worst latency 874.5 ns, the same as the zero-delay binary. ``make tb-pins-only``, in CI,
+``make tb-smoke-delayed`` passed at 5755eb2 with worst latency 874.5 ns, the
+same as smoke in the zero-delay CI binary. ``make tb-pins-only``, in CI,
 passes the smoke test in the pins-only mode and fails on its planted policy
 fault.
 
@@ -638,7 +641,8 @@ because of a spacing rule. Each rule has an assertion in the RTL (outside
 SYNTHESIS), enabled with ``--assert`` in every testbench binary, and a direct
 test that drives the value to its limit. ``make spacing-breaks`` (outside CI)
 builds one binary per planted break and requires the covering test to fail
-on the assertion. All six breaks are caught.
+on the assertion. All seven breaks are caught (``make spacing-breaks`` at
+commit 3031b29).
 
 .. list-table::
    :header-rows: 1
@@ -709,31 +713,32 @@ Icarus Verilog 13 runs the checks that Verilator cannot make exactly.
      - Run
    * - icarus-read
      - iverilog -g2012 elaborates the whole design with -DSYNTHESIS (after
-       five rewrites in bucket_engine.sv, proven equivalent in Yosys)
+       five rewrites in bucket_engine.sv, proven equivalent in Yosys, and
+       three in ddos_top.sv and rx_align.sv)
      - yes
-     - a2ab9dc
+     - 5755eb2
    * - sram-4state
      - both SRAM controllers with their I/O cells and part models at pin
        delays, 4,000 commands per bank and a reset mid-traffic, with 0
-       mismatches and 0 part flags
+       mismatches and 0 part flags, read delay and phase as in the design
      - yes
-     - df29456
+     - 5755eb2
    * - sram-4state-faults
      - an undriven write pair and a read pair after a write pair, each
        caught by the part model
      - yes
-     - df29456
+     - 5755eb2
    * - four-state
      - the whole device through power-on and the rx, tx and core resets, 64
-       descriptors forced at the front end's inputs, no unknown control
-       output, 112 s
+       descriptors forced at the front end's inputs, 106 engine ops, no
+       unknown control output, 2 min 11 s with the plant below
      - no
-     - 024b6a6
+     - 5755eb2
    * - four-state-plant
      - the verdict scrambler left unknown through the tx reset, caught at
        the verdict link pins
      - no
-     - 024b6a6
+     - 5755eb2
 
 The receiver carries no frames in the whole-device run, and the parts are
 wired with 12 address bits in both benches. CE_n is unknown for two mem_clk
@@ -777,7 +782,7 @@ Every check that the project writes is seen to fail on a bad input.
        model and the pin constraints, each caught by its named check
      - yes
    * - spacing-breaks
-     - the six planted spacing breaks above
+     - the seven planted spacing breaks above
      - no
    * - four-state-plant
      - the unknown scrambler state

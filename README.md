@@ -53,7 +53,7 @@ Targets outside CI:
 | `make netlist-smoke`, `make netlist-smoke-full`, `make netlist-fault` | the smoke test on the synthesized netlist with Yosys's installed cell library, and a planted netlist fault |
 | `make utilization` | cells per unit with the hierarchy kept, beside the requirements' estimates |
 | `make engine-tb-long` | the engine unit testbench with the full clear |
-| `make pnr SPEED=8 SEED=1`, `make pnr-seeds` | place and route of the whole design with the log, crossing and placement checks, one seed or seeds 1 to 4 |
+| `make pnr SPEED=8 SEED=1`, `make pnr-seeds` | place and route of the whole design with the log and crossing checks and a placement picture, one seed or seeds 1 to 4 |
 | `make io-delays`, `make bitstream` | the delay taps of the routed design, and packing |
 | `flow/ooc_engine.sh` | the bucket engine alone, out of context, grades 8 and 7 |
 
@@ -110,11 +110,12 @@ reason.
    engine paths at about 80% routing. On grade 7 the engine alone reached
    74.42 MHz, and the loop is expected to fail there.
 2. tx_clk fails on seed 4 of run 11 (112.56 MHz against 120.02) and keeps
-   0.2 to 0.5 ns on the other seeds. Its worst path is the combinational
+   0.43 to 0.55 ns on the other seeds. Its worst path is the combinational
    placement age test (a 16-bit subtraction and compare) into the late-drop
    and loss counters. Registering it would need LATE_LIMIT and the admission
    limit derived again. rx_clk, which failed on one seed of run 9, has at
-   least 1.0 ns on every seed since its room flag and count paths were split.
+   least 0.93 ns on every seed of runs 10 and 11 since its room flag and
+   count paths were split.
 3. Hold is analysed by nextpnr only for register paths within one clock and
    to and from the I/O registers with fixed figures. Paths through the pads,
    the edge-clock side of the IDDRX2F and ODDRX2F cells, the SPI falling-edge

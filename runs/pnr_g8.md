@@ -197,7 +197,7 @@ Not run in run 7: the other three seeds, hold, and the bitstream.
 Run 8 is the first run of the design with every change of this round merged: the fabric word alignment, the arrival stamps and loss counts, the shortened-time-base parameters, the SRAM read delay of 42 taps at phase 12, the receiver's DELAYG with its 11 taps written out, the AGE timer kept through a core reset and the write-1-to-clear POLICY_STATUS. Commit a92b641 was synthesized with `make synth` and placed and routed with `make pnr-seeds` (seeds 1 to 4 side by side, 15 min 23 s of wall time on a loaded machine). Every clock passes on all four seeds, the log check finds no hold line and a critical path report after routing on each, all 12 clock pairs are within their crossing bounds on each, and `make io-delays` on seed 1 finds 42 taps on the 140 SRAM data pins that carry reads and 11 taps on the ten descriptor lanes.
 
 ```
-Info: Max frequency for clock                   '$glbnet$core_clk': 67.78 MHz (PASS at 66.67 MHz)
+Info: Max frequency for clock                   '$glbnet$core_clk': 71.63 MHz (PASS at 66.67 MHz)
 Info: Max frequency for clock            '$glbnet$receiver.rx_clk': 121.94 MHz (PASS at 120.02 MHz)
 Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 121.51 MHz (PASS at 120.02 MHz)
 ```
@@ -261,7 +261,7 @@ Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 130.80 MHz (
 | 3 | engine 1 forwarding loop, d2_bucket_in to d2_recent, 3.10 + 11.66 ns | tx view of the stamp clock to the late-drop counter enable, 2.36 + 5.54 ns |
 | 4 | engine 0 op queue, 3.49 + 11.19 ns | the placement age test to the late-drop counter enable, 2.29 + 6.47 ns |
 
-rx_clk gained 27 MHz or more on every seed, and its worst path is now the frame judgement into the discard count (6.7 to 7.4 ns). core_clk is back on the engines, at 75 to 78% routing, and keeps 0.33 ns on seed 1. tx_clk now fails on one seed on the combinational placement test: the 16-bit age subtraction and compare feed the late-drop counter's enable in the same cycle. Registering that test would need LATE_LIMIT and the admission limit derived again, so it is left as a known issue.
+rx_clk gained 15 MHz or more on every seed against run 9, and its worst path is now the frame judgement into the discard count (6.7 to 7.4 ns). core_clk is back on the engines, at 75 to 78% routing, and keeps 0.31 ns on seed 1. tx_clk now fails on one seed on the combinational placement test: the 16-bit age subtraction and compare feed the late-drop counter's enable in the same cycle. Registering that test would need LATE_LIMIT and the admission limit derived again, so it is left as a known issue.
 
 On every seed the log check finds no hold line and a critical path report after routing, and all 12 clock pairs are within their crossing bounds. On seed 1, `make io-delays` finds 42 taps on the 140 SRAM data pins that carry reads and 11 on the ten descriptor lanes, and the bitstream packs. The placement uses 32,068 TRELLIS_COMB cells (30,377 LUT4 in use), 14,542 flip-flops and 120 of 208 EBRs. Where each unit sits, from `scripts/placement_png.py --regions` on seed 1:
 
@@ -305,7 +305,7 @@ Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 126.52 MHz (
 | 3 | engine 0 op queue head to its enable, 2.56 + 12.28 ns | frame epoch to the accept, 2.02 + 4.66 ns | placement age test to the loss count, 2.95 + 4.88 ns |
 | 4 | engine 1 op queue head to its read index, 3.11 + 11.29 ns | frame epoch to the discard count, 2.19 + 4.87 ns | tx view of the stamp clock to the late count, 2.36 + 6.53 ns |
 
-Every core_clk path is an engine path at about 80% routing, and core_clk keeps between 0.13 ns (seed 2) and 0.61 ns (seed 1) of slack. rx_clk keeps at least 1.0 ns on every seed. tx_clk keeps 0.2 to 0.5 ns on seeds 1 to 3 and fails on seed 4, where the tx view of the stamp clock reaches the combinational age test and the late-drop counter 8.9 ns away. Registering the placement test would need LATE_LIMIT and the admission limit derived again, so it is a known issue.
+Every core_clk path is an engine path at about 80% routing, and core_clk keeps between 0.13 ns (seed 2) and 0.61 ns (seed 1) of slack. rx_clk keeps at least 0.97 ns on every seed. tx_clk keeps 0.43 to 0.55 ns on seeds 1 to 3 and fails on seed 4, where the tx view of the stamp clock reaches the combinational age test and the late-drop counter 8.9 ns away. Registering the placement test would need LATE_LIMIT and the admission limit derived again, so it is a known issue.
 
 On every seed the log check finds no hold line and a critical path report after routing, and all 12 clock pairs are within their crossing bounds. On seed 1 `make io-delays` passes (42 taps on the 140 SRAM data pins that carry reads, 11 on the ten descriptor lanes) and the bitstream packs. The placement uses 32,019 TRELLIS_COMB cells (30,328 LUT4 in use), 14,542 flip-flops and 120 of 208 EBRs. Not run: grade 7.
 
@@ -320,5 +320,10 @@ On every seed the log check finds no hold line and a critical path report after 
 | transmitter | 1,164 | 3 | 88 to 108 | 67 to 76 |
 | sram0 | 761 | 0 | 0 to 74 | 0 to 67 |
 | sram1 | 761 | 0 | 111 to 126 | 9 to 91 |
+| front (steering, op build, clear control) | 2,701 | 0 | 55 to 94 | 39 to 69 |
+| spi, registers, log | 524, 328, 3,561 | 0, 0, 4 | 53 to 61, 54 to 83, 37 to 72 | 44 to 60, 41 to 49, 37 to 53 |
+| other (stamp queues and top level) | 2,920 | 2 | 37 to 111 | 14 to 69 |
+
+The same script on seeds 2 to 4 gives engine0 in columns 16 to 76 and rows 5 to 44, engine1 in columns 95 to 122 and rows 18 to 80, the policy table in columns 21 to 78 and rows 21 to 47, the merge in columns 56 to 99 and rows 59 to 81, the receiver in columns 34 to 66 and rows 43 to 74, and the transmitter in columns 94 to 110 and rows 67 to 78.
 
 ![Run 11, seed 1](pnr_g8_s1_run11.png)
