@@ -16,6 +16,7 @@ module tx_frame
   output logic [9:0]  read_gray,
 
   input  logic [STAMP_BITS-1:0] stamp_now, // stamp clock, tx_clk view
+  input  logic [STAMP_BITS-1:0] stamp_gray, // the same a cycle ahead, gray coded
   input  logic        quiesce,             // synchronized, no verdict placed while set
 
   output logic        running,
@@ -29,8 +30,8 @@ module tx_frame
   logic        fetch, fetching, ready;
   logic [63:0] next_verdict;
   logic [15:0] next_stamp;
-  logic        take, late;
-  logic        checked, stale, discard;   // registered age test of the prefetched verdict
+  logic        take, late, discard;
+  logic        checked;                    // prefetched verdict held for a cycle
   logic [1:0]  held;                       // fetched and not yet placed or dropped
   logic [10:0] pending_losses;
   logic [10:0] new_losses;
@@ -77,7 +78,7 @@ module tx_frame
     end else begin
       held <= started ? held + 2'(fetch) - 2'(take) - 2'(discard) : 2'd0;
       pending_losses <= pending_losses + new_losses - 11'(count_loss);
-      if ((take && late) || discard) begin
+      if (discard) begin
         late_count <= late_count + 6'd1;
         late_gray <= (late_count + 6'd1) ^ ((late_count + 6'd1) >> 1);
       end
@@ -93,13 +94,11 @@ module tx_frame
       fetching <= 1'b0;
       ready <= 1'b0;
       checked <= 1'b0;
-      stale <= 1'b0;
       next_verdict <= '0;
       next_stamp <= '0;
     end else begin
       started <= 1'b1;
       fetching <= fetch;
-      stale <= late;
       checked <= ready && !take && !discard;
       if (fetching) begin
         next_verdict <= ram_data[63:0];
@@ -110,10 +109,48 @@ module tx_frame
       end
     end
 
-  // A verdict found late in the prefetch register is skipped without a slot.
-  // The test is a cycle old, and the age only grows, so it never skips a
-  // verdict that the placement test would pass.
-  assign discard = ready && checked && stale;
+  // AGE TEST
+  // The test is computed a cycle ahead, for both values that the tx view of
+  // the stamp clock can take next, and the step of its gray code selects one.
+  // That is exact whenever checked is set, because next_stamp then held the
+  // same value in the cycle before and the view moves by at most one a cycle.
+  logic [STAMP_BITS-1:0] age_now;
+  logic [STAMP_BITS-1:0] stamp_gray_seen;
+  logic        late_if_still, late_if_step, stamp_step;
+
+  assign age_now = stamp_now - next_stamp;
+
+`ifdef BREAK_TX_LATE_AHEAD
+  logic [STAMP_BITS-1:0] stamp_gray_before;
+  always_ff @(posedge clk) stamp_gray_before <= stamp_gray_seen;
+`endif
+
+  always_ff @(posedge clk) begin
+    late_if_still <= age_now > STAMP_BITS'(LATE_LIMIT);
+    late_if_step  <= age_now >= STAMP_BITS'(LATE_LIMIT);
+    stamp_gray_seen <= stamp_gray;
+`ifdef BREAK_TX_LATE_AHEAD
+    // Planted break: the step is taken a cycle late.
+    stamp_step <= stamp_gray_seen != stamp_gray_before;
+`else
+    stamp_step <= stamp_gray != stamp_gray_seen;
+`endif
+  end
+
+  assign late = stamp_step ? late_if_step : late_if_still;
+
+`ifndef SYNTHESIS
+  // LATE TEST CHECK
+  always_ff @(posedge clk)
+    if (ready && checked)
+      assert (late == (STAMP_BITS'(stamp_now - next_stamp) > STAMP_BITS'(LATE_LIMIT)))
+        else $error("tx_frame: late test %0d computed ahead against an age of %0d", late,
+                    STAMP_BITS'(stamp_now - next_stamp));
+`endif
+
+  // A verdict is placed only if it passes this test in the cycle of its slot.
+  // One that fails is skipped without a slot, in that cycle or earlier.
+  assign discard = ready && checked && late;
 
   assign running = started;
 
@@ -127,11 +164,8 @@ module tx_frame
   logic [63:0] slot [2];
   logic [15:0] raw;
 
-  // A verdict that turns late after its prefetch test is still taken and
-  // leaves its slot empty. This placement test is the one the bound rests on.
-  assign late = STAMP_BITS'(stamp_now - next_stamp) > STAMP_BITS'(LATE_LIMIT);
   assign placing = idle_frames == PREAMBLE_BITS'(PREAMBLE_FRAMES) && !quiesce;
-  assign take = ready && checked && !stale && placing && (cycle == 4'd8 || cycle == 4'd3);
+  assign take = ready && checked && !late && placing && (cycle == 4'd8 || cycle == 4'd3);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -146,8 +180,8 @@ module tx_frame
       if (cycle == 4'd8 && idle_frames != PREAMBLE_BITS'(PREAMBLE_FRAMES))
         idle_frames <= idle_frames + PREAMBLE_BITS'(1);
       if (cycle == 4'd8 || cycle == 4'd3) begin
-        header[cycle == 4'd3] <= take && !late ? HEADER_DATA : HEADER_IDLE;
-        slot[cycle == 4'd3] <= take && !late ? next_verdict : 64'd0;
+        header[cycle == 4'd3] <= take ? HEADER_DATA : HEADER_IDLE;
+        slot[cycle == 4'd3] <= take ? next_verdict : 64'd0;
       end
     end
 

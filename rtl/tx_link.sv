@@ -132,6 +132,7 @@ module tx_link
     .write_gray   (write_gray_tx),
     .read_gray    (read_gray),
     .stamp_now    (stamp_tx),
+    .stamp_gray   (stamp_gray_tx),
     .quiesce      (quiesce_tx),
     .running      (running_tx),
     .word         (word),
