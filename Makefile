@@ -12,7 +12,7 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model statistic utilization
+.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model statistic utilization release
 
 ci: lint pins sram-budget check-selftest model-test engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
@@ -129,8 +129,17 @@ pnr-seeds:
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
-bitstream: pnr
+# Packs the routed design of SEED, which make pnr must have written.
+bitstream:
+	test -s $(BUILD)/pnr/g$(SPEED)_s$(SEED)/ddos_top.config
 	ecppack $(BUILD)/pnr/g$(SPEED)_s$(SEED)/ddos_top.config $(BUILD)/pnr/g$(SPEED)_s$(SEED)/ddos_top.bit
+	@echo "bitstream: $$(stat -c %s $(BUILD)/pnr/g$(SPEED)_s$(SEED)/ddos_top.bit) bytes from seed $(SEED), grade $(SPEED)"
+
+# RELEASE RUNS, outside CI
+# Every full-size run from a clean checkout, with a summary in build/release.
+# SEED is the committed seed.
+release:
+	python3 scripts/release.py --build $(BUILD) --seed $(SEED) --seeds $(SEEDS) --speed $(SPEED)
 
 # PLANTED FAULTS
 faults: $(NETLIST)

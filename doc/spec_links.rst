@@ -568,7 +568,7 @@ verdict whose age is greater than LATE_LIMIT is late. *Latency budget*
 derives the limit so that a verdict that is not late when placed in a slot
 has its last bit at the pins within 2 us of its descriptor's last bit.
 
-The age is tested at three points, and a late verdict is dropped and counted
+The age is tested at two points, and a late verdict is dropped and counted
 once in COUNT_LATE_DROPS at the first of them that finds it late:
 
 - at the core side of the TX FIFO, with the core's own view of the stamp
@@ -576,29 +576,29 @@ once in COUNT_LATE_DROPS at the first of them that finds it late:
   the tx domain is in reset or the FIFO is full. This keeps verdicts that
   waited out a verdict link outage from reaching the FIFO, and keeps every
   verdict moving, so no age can wrap.
-- in the prefetch register, with the stamp clock as synchronized into tx_clk.
-  A late verdict there is skipped. The register is emptied and the next
-  entry is read, and no slot is used.
-- at the framer, in the cycle that places the prefetched verdict in a slot,
-  with the same view of the stamp clock. A late verdict leaves its slot empty.
-  This is the last point before framing and the one that the bound rests on.
+- in the prefetch register, with the stamp clock as synchronized into
+  tx_clk, in every cycle from the one after the load until the verdict is
+  placed. A late verdict there is skipped. The register is emptied, the next
+  entry is read and no slot is used. The test in the cycle that places the
+  verdict in a slot is the one that the bound rests on.
 
-A verdict that is not late at the core side can still be late at the framer,
-for instance after waiting behind a full FIFO or through the preamble after a
-tx release. Without the prefetch test each of these verdicts would take a
-slot and leave it empty, so a backlog of late verdicts would hold up the
-verdicts behind it until they were late too. Neither the core-side nor the
-prefetch test is needed for the bound.
+A verdict that is not late at the core side can still be late in the
+prefetch register, for instance after waiting behind a full FIFO or through
+the preamble after a tx release. If such verdicts took slots and left them
+empty, a backlog of late verdicts would hold up the verdicts behind it until
+they were late too. The core-side test is not needed for the bound.
 
-The prefetch test is registered so that the age subtraction drives only
-flops (the flag, the slot headers and the framer late count), and the FIFO
-read logic sees a registered flag.
-The flag is computed from the age in the cycle before it is used. The stamp
-clock never steps back, so a verdict that was late a cycle earlier is late
-now, and the prefetch test never drops a verdict that the placement test
-would pass. A verdict that turns late in that last cycle is placed as an
-empty slot by the placement test. A verdict is placed only when the flag
-belongs to it (one cycle after the load) and is clear. A skip takes three
+The prefetch test is computed a cycle ahead so that the age subtraction
+drives only two flops, and the slot headers, the late count and the FIFO read
+logic see a registered flag. In each cycle the framer registers both outcomes
+of the test on the current age, one for a stamp view that stays and one for a
+view that steps by one, and registers whether the gray-coded view steps. The
+view moves by at most one per tx_clk cycle, and the prefetched stamp is the
+same in the two cycles whenever the test is used, so the selected flag equals
+the direct test exactly. An assertion compares the two in every such cycle,
+and a planted break of the step select is caught by tx_reset (make
+spacing-breaks). A verdict is placed only when the flag belongs to it (one
+cycle after the load) and is clear. A skip takes three
 tx_clk cycles (test, read, load), so late verdicts leave the FIFO at 40M/s,
 above the slot rate of 26.7M/s. The framer's late count advances by at most
 one per tx_clk cycle, because a skipped verdict is never placed in the same

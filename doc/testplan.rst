@@ -691,6 +691,12 @@ commit 3031b29).
      - rx_link.sv
      - stop_phases
      - BREAK_RX_DISCARD_DRAIN
+   * - framer late flag
+     - the prefetched stamp holds for a cycle before the flag is used, and
+       the tx_clk view of the stamp clock steps by at most one a cycle
+     - tx_frame.sv
+     - tx_reset
+     - BREAK_TX_LATE_AHEAD
 
 The event log grant spacing, the verdict merge's hold of a CPU request and the
 SPI port's read-ahead were read for the same hazard and have no assertion.

@@ -103,3 +103,4 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	! $(TB_BUILD)/break_tx_late_ahead/Vtb_top +test=tx_reset > $(TB_BUILD)/break_tx_late_ahead/run.log 2>&1
 	grep -m1 "tx_frame: late test" $(TB_BUILD)/break_tx_late_ahead/run.log
 	$(MAKE) engine-spacing-breaks
+	@echo "spacing-breaks: each planted break fails its test on the assertion that guards the value"
