@@ -75,8 +75,9 @@ Read data is written by core_clk into a read data register, which the SPI side
 copies into its shift register on the falling edge that launches the first
 bit. During an auto-increment read the port requests the next word on the
 first rising edge of the current one, so the port always reads one word ahead
-of the CPU. Every register read in this map is free of side effects, and the
-windows must keep it that way.
+of the CPU. No register read in this map has a side effect, except that a read
+of the upper word of an uncorrectable policy entry sets READ_UNCORRECTABLE
+(*Core front end and verdict merge*, Register window).
 
 Reset and busy
 ~~~~~~~~~~~~~~
@@ -202,7 +203,7 @@ set, and a late answer is ignored.
      - front end, see *Core front end and verdict merge*
    * - 0x020000 to 0x02FFFF
      - window 1, per-service counters
-     - verdict merge, see *Core front end and verdict merge*
+     - verdict merge, see *Interface*, Counter window
    * - 0x030000 to 0x03FFFF
      - window 2, event log
      - event log, below
@@ -324,7 +325,8 @@ included.
      - STAT0 to STAT15
      - R
      - power-on, 0
-     - STATn counts the core cycles in which stats[n] is set, modulo 2^32
+     - STATn counts the pulses of statistic bit n from the front end and
+       both engines, modulo 2^32
 
 The three loss counts are defined in *Interface* (Losses and their counts).
 They wrap modulo 2^32, like the receiver counts, and 0x000018 to 0x00001F read
@@ -434,9 +436,8 @@ Statistics:
      - 0x00002D to 0x00002F
      - unused inputs, read as counted
 
-A statistics input counts at most one per core cycle, so two units that pulse
-one bit in the same cycle are counted once. Each counter read is a single
-32-bit word and is consistent.
+Two units that pulse one bit in the same cycle are both counted. Each counter
+read is a single 32-bit word and is consistent.
 
 
 Event log
@@ -521,8 +522,8 @@ The CPU reads the log in four steps:
 
 The seal takes effect in the core cycle of the write. Every record placed
 before that cycle is sealed, and EVENT_SEAL takes the value of EVENT_HEAD in
-that cycle. Events that came before the seal but were not yet added to the
-ring copy of their record are not added to the sealed record. They open a new
+that cycle. Events that came before the seal and whose ring write had not been
+granted by the seal cycle are not added to the sealed record. They open a new
 record of their class, which is placed after the seal and carries the time
 stamp of its placement. An event in the cycle of the seal also goes to the new
 record. A sealed record is final two core cycles after the seal, long before
@@ -542,12 +543,14 @@ Requests that meet
 
 - Bus accesses are serialized by the SPI port, so two accesses never meet on
   a register. A write followed by a read of the same address returns the
-  written value.
+  written value for a plain read-write register, and *Interface* gives the
+  others.
 - A CPU write to a register in the same cycle as a hardware update is
   resolved for the hardware update in EVENT_STATUS. STATn and the STATUS
   inputs have no CPU write.
 - A KEY_COMMIT or SWAP write during a clear or a swap is passed on as
-  another pulse. What the front end does with it is in *Core front end and verdict merge*.
+  another pulse. What the front end does with it is in *Interface*, Requests
+  that meet.
 - An event in the same cycle as a seal goes to the new open record of its
   class.
 
