@@ -8,14 +8,15 @@ engine specification*, the link layers in *Descriptor and verdict links*, the
 SRAM bus in *SRAM interface*, the resets and their lengths in *Clocks,
 crossings and resets* and the balls in *Pin and bank plan*.
 
-We use three resets throughout:
+The Reset column of the register tables names one of:
 
 - power-on, asserted by reset_n_pin low or by PLL A out of lock, which resets
   every domain;
 - core, asserted by every core soft reset and by power-on;
 - none, for EBR contents, which only configuration sets (to zero).
 
-The rx and tx domains also have resets of their own, listed under Ports.
+The rx and tx domains have resets of their own as well, which the port table
+covers.
 
 
 Ports
@@ -765,3 +766,43 @@ ST_CORE_CRC_ERROR, COUNT_CORE_LOSSES, COUNT_LATE_DROPS and COUNT_TX_LOSSES,
 plus the advance of COUNT_CRC_ERRORS and COUNT_HEADER_ERRORS less the damaged
 idle frames. A reset or outage test can check this once the tx counts have
 settled, with tx_clk running and 1 us after the last loss.
+
+
+Verification status
+-------------------
+
+The outcomes above were read from the RTL of commit dc293a1. Each top-level
+test of the CI set checks every verdict against the model, the 2 us bound and
+the SRAM parts' protocol flags, and the tests that check losses also require
+that no port took a transfer in reset. We read the tests for what each of them
+checks beyond that. The following statements are checked by no top-level test
+in make ci:
+
+- ports: PLL A lock loss as a power-on reset, the power-on stretch, MISO high
+  impedance with CS_n high and all ones in power-on, the busy bit during a
+  core reset, irq_n_pin in every respect, the pin levels during a tx restart,
+  CE_n and WE_n before the first core_clk edge, and the refusal of SPI
+  requests during a core reset (the first access after it is checked);
+- own registers: VERSION, STATUS.rx_clock_present, tx_pll_locked, busy and
+  bus_timeout, several CONTROL bits in one write, a soft reset outside RUN,
+  the read back of HASH_KEYn and DEFAULT_POLICY, COUNT_LOCK_LOSSES, the STATn
+  of engine statistics and the sum of both engines, unused addresses, and the
+  survival of the default policy and of the clear request across a core
+  reset;
+- policy window: the shared holding register and its core reset, a refused
+  commit that keeps ECC_TEST_MASK, the other offsets, the scrubber's restart
+  after a core reset, active_copy back to 0 at a later power-on, a swap request
+  during a commit's write step, a second swap, a CPU commit against a scrub
+  step, a scrub write-back that collides with a lookup, and a DEFAULT_POLICY
+  update against uncorrectable lookups;
+- counter window: code 3 and the upper offsets, counters kept through resets,
+  counts of verdicts later dropped, a write among counts, and a core reset
+  against counts;
+- event log: EVENT_MASK, the answer time, events during a core reset, an event
+  against a W1C write or a seal in the same cycle, a ring write in the seal
+  cycle, reads of open records, time stamps, and the events EV_RX_DISCARD,
+  EV_RX_HEADER_ERROR, EV_CORE_CRC_ERROR, EV_LATE_DROP and EV_VERDICT_LOST;
+- key and clear: a staged key without a commit, the cycle figures of a
+  commit, a commit during a clear, and a core reset during a clear;
+- losses: damaged idle frames inside the error counts, and the cycle in which
+  EV_VERDICT_LOST follows a core reset.
