@@ -501,9 +501,9 @@ Policy table
        log, in which every class is masked.
    * - a CPU commit and the scrubber on one word
      - the sequencer runs one at a time, and a scrub step cannot be entered
-       by a CPU access. If the scrubber reads the word first, it writes back
-       the old corrected value and the commit follows, so a CPU write is
-       never lost.
+       by a CPU access. If the scrubber reads the word first, any write-back
+       carries the old value corrected, and the commit follows it, so a CPU
+       write is never lost.
    * - a scrub write-back and a lookup of the same word in one cycle
      - the write-back is dropped and not counted in ST_SCRUB_FIXED. The
        lookup corrects the word, and the next pass repairs it.
@@ -789,12 +789,12 @@ in make ci:
   of engine statistics and the sum of both engines, unused addresses, and the
   survival of the default policy and of the clear request across a core
   reset;
-- policy window: the shared holding register and its core reset, a refused
-  commit that keeps ECC_TEST_MASK, the other offsets, the scrubber's restart
-  after a core reset, active_copy back to 0 at a later power-on, a swap request
-  during a commit's write step, a second swap, a CPU commit against a scrub
-  step, a scrub write-back that collides with a lookup, and a DEFAULT_POLICY
-  update against uncorrectable lookups;
+- policy window: the one holding register of all services and its core
+  reset, a refused commit that keeps ECC_TEST_MASK, the other offsets, the
+  scrubber's restart after a core reset, active_copy back to 0 at a later
+  power-on, a swap request during a commit's write step, a second swap, a CPU
+  commit against a scrub step, a scrub write-back that collides with a lookup,
+  and a DEFAULT_POLICY update against uncorrectable lookups;
 - counter window: code 3 and the upper offsets, counters kept through resets,
   counts of verdicts later dropped, a write among counts, and a core reset
   against counts;
