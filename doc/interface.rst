@@ -50,11 +50,12 @@ Ports
      - out, LVDS
      - forwarded 240 MHz DDR clock, edge aligned, and verdict frames of two
        slots back to back, empty slots when no verdict is due
-     - a tx restart sends one step of empty slots (DRAIN), then the clock
-       stops and all five pairs hold a constant level (low in our cell models
-       once the RESET step has reset the ODDRX2F cells), then the clock runs
-       again with the lanes at zero for the START step, then the preamble of
-       empty slots, then verdicts. A core reset does not touch the link.
+     - a tx restart places no new verdict for one step (DRAIN), so frames
+       that already hold verdicts leave. Then the clock stops and all five
+       pairs hold a constant level (low in our cell models once the RESET
+       step has reset the ODDRX2F cells), then the clock runs again with the
+       lanes at zero for the START step, then the preamble of empty slots,
+       then verdicts. A core reset does not touch the link.
    * - spi_sclk_pin, spi_cs_n_pin, spi_mosi_pin
      - in, LVCMOS33
      - SPI mode 0, *SPI port and register map*, Transfers
