@@ -714,7 +714,7 @@ through rx, tx and core resets, and cleared only at power-on.
      - COUNT_CORE_LOSSES
      - EV_VERDICT_LOST
    * - verdict that could leave after the bound, dropped at the core side of
-       the TX FIFO, in the prefetch register or at the framer, including the
+       the TX FIFO or in the framer's prefetch register, including the
        verdicts that wait through the preamble after a tx domain reset
      - COUNT_LATE_DROPS
      - EV_LATE_DROP
