@@ -327,3 +327,41 @@ On every seed the log check finds no hold line and a critical path report after 
 The same script on seeds 2 to 4 gives engine0 in columns 16 to 76 and rows 5 to 44, engine1 in columns 95 to 122 and rows 18 to 80, the policy table in columns 21 to 78 and rows 21 to 47, the merge in columns 56 to 99 and rows 59 to 81, the receiver in columns 34 to 66 and rows 43 to 74, and the transmitter in columns 94 to 110 and rows 67 to 78.
 
 ![Run 11, seed 1](pnr_g8_s1_run11.png)
+
+## Run 12: the framer's late test registered
+
+Runs 10 and 11 failed tx_clk on seed 4 through the framer's combinational late test, a 16-bit subtraction of the prefetched stamp from the tx view of the stamp clock and a compare, which fed the late count, the slot headers and the FIFO read in the same cycle. Commit a847dc9 computes the test a cycle ahead: the framer registers the outcome for a stamp view that stays and for one that steps by one, and a registered step of the view's gray code selects between them. The prefetched stamp holds in the cycle before the flag is used, so the flag equals the direct test exactly, and LATE_LIMIT and QUEUE_LIMIT stay as derived. An assertion compares the two, and its planted break (BREAK_TX_LATE_AHEAD) fails tx_reset. The CI set passes 50 of 50 on the change.
+
+Run 12 placed and routed commit a847dc9 (`make synth pack pnr-seeds`, 14 min 57 s of wall time). All four seeds meet every clock.
+
+```
+Info: Max frequency for clock                   '$glbnet$core_clk': 68.38 MHz (PASS at 66.67 MHz)
+Info: Max frequency for clock            '$glbnet$receiver.rx_clk': 132.38 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 130.43 MHz (PASS at 120.02 MHz)
+```
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+|---|---|---|---|---|---|
+| core_clk | 68.38 MHz | 68.05 MHz | 67.23 MHz | 72.71 MHz | 66.67 MHz |
+| rx_clk | 132.38 MHz | 147.30 MHz | 150.40 MHz | 137.85 MHz | 120.02 MHz |
+| tx_clk | 130.43 MHz | 129.00 MHz | 135.01 MHz | 143.55 MHz | 120.02 MHz |
+| spi_sclk | 130.45 MHz | 135.98 MHz | 121.71 MHz | 130.24 MHz | 25.00 MHz |
+
+| Seed | core_clk worst path | rx_clk worst path | tx_clk worst path |
+|---|---|---|---|
+| 1 | engine 1 op queue head to its read index, 3.29 ns logic and 11.33 ns routing | frame result to the discard count, 2.38 + 5.18 ns | fetch control to the loss count, 2.95 + 4.71 ns |
+| 2 | engine 0 op queue head to its enable, 2.56 + 12.14 ns | lock state to the discard count, 2.38 + 4.41 ns | fetch control to the loss count, 3.01 + 4.74 ns |
+| 3 | engine 1 op queue head to its enable, 2.56 + 12.32 ns | frame result to the result epoch, 2.38 + 4.27 ns | fetch control to the read pointer enable, 2.02 + 5.39 ns |
+| 4 | engine 1 op queue head to its read index, 3.29 + 10.46 ns | frame result to the result epoch, 2.38 + 4.88 ns | fetch control to the loss count, 3.01 + 3.96 ns |
+
+| Clock | Run 11 (5755eb2), least slack over seeds 1 to 4 | Run 12 (a847dc9) |
+|---|---|---|
+| core_clk | 0.13 ns | 0.12 ns |
+| rx_clk | 0.97 ns | 0.78 ns |
+| tx_clk | -0.55 ns (seed 4 fails) | 0.58 ns |
+
+The age test no longer appears in any tx_clk report. The worst tx_clk paths now run from the fetch control into the loss count and the read pointer, and keep 0.58 to 1.36 ns. core_clk stays on the engines' op queues at 78 to 83% routing with 0.12 to 0.92 ns of slack, and its thinnest seed is seed 3 (67.23 MHz).
+
+On every seed the log check finds no hold line and a critical path report after routing, and all 12 clock pairs are within their crossing bounds. The placement uses 32,131 TRELLIS_COMB cells, 14,559 flip-flops and 120 of 208 EBRs. Synthesis gives 20,490 LUT4, 2,503 CCU2C, 824 DPR16X4 and 14,703 flip-flops. The units sit in the regions of run 11, each extent within three columns or rows of it. Not run in this record: io-delays and packing (both are in the release run), grade 7.
+
+![Run 12, seed 1](pnr_g8_s1_run12.png)
