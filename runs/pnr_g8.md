@@ -360,7 +360,7 @@ Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 130.43 MHz (
 | rx_clk | 0.97 ns | 0.78 ns |
 | tx_clk | -0.55 ns (seed 4 fails) | 0.58 ns |
 
-The age test no longer appears in any tx_clk report. The worst tx_clk paths now run from the fetch control into the loss count and the read pointer, and keep 0.58 to 1.37 ns. core_clk stays on the engines' op queues at 78 to 83% routing with 0.13 to 1.25 ns of slack, and its thinnest seed is seed 3 (67.23 MHz).
+The age test no longer appears in any tx_clk report. The worst tx_clk paths now run from the fetch control into the loss count and the read pointer, and keep 0.58 to 1.37 ns. core_clk stays on the engines' op queues at 76 to 83% routing with 0.13 to 1.25 ns of slack, and its thinnest seed is seed 3 (67.23 MHz).
 
 On every seed the log check finds no hold line and a critical path report after routing, and all 12 clock pairs are within their crossing bounds. The placement uses 32,131 TRELLIS_COMB cells, 14,559 flip-flops and 120 of 208 EBRs. Synthesis gives 20,490 LUT4, 2,503 CCU2C, 824 DPR16X4 and 14,703 flip-flops. The units sit in the regions of run 11, each extent within three columns or rows of it. Not run in this record: io-delays and packing (both are in the release run), grade 7.
 
