@@ -44,6 +44,10 @@ module tb_top
   output logic [31:0]         clear_pairs,
   output logic [7:0]          tick_divider_bits,
   output logic [7:0]          sweep_bucket_bits,
+  output logic                mem_clk_tap,
+  output logic                rx_fabric_clk_tap,
+  output logic                tx_fabric_clk_tap,
+  output logic [7:0]          mem_clk_phase_steps,
   output logic [1:0]          sram_error,
   output logic                rx_clock_present_tap,
   output logic [8:0]          rx_fifo_level_tap,   // core side, write pointer as synchronized
@@ -182,6 +186,10 @@ module tb_top
   assign rx_clock_present_tap = 1'b0;
   assign rx_fifo_level_tap  = '0;
   assign engines_idle_tap   = 1'b0;
+  assign mem_clk_tap        = 1'b0;
+  assign rx_fabric_clk_tap  = 1'b0;
+  assign tx_fabric_clk_tap  = 1'b0;
+  assign mem_clk_phase_steps = '0;
   assign rx_rst_tap         = 1'b0;
   assign tx_rst_tap         = 1'b0;
   assign rx_fifo_level      = '0;
@@ -202,6 +210,10 @@ module tb_top
   assign rx_clock_present_tap = dut.rx_clock_present;
   assign rx_fifo_level_tap  = dut.receiver.output_side.write_pointer - dut.receiver.output_side.read_pointer;
   assign engines_idle_tap   = &dut.engine_idle;
+  assign mem_clk_tap        = dut.mem_clk;
+  assign rx_fabric_clk_tap  = dut.receiver.rx_clk;
+  assign tx_fabric_clk_tap  = dut.transmitter.tx_clk;
+  assign mem_clk_phase_steps = 8'(dut.clocks.MEM_CLK_PHASE_STEPS);
   assign rx_rst_tap         = dut.receiver.rx_rst;
   assign tx_rst_tap         = dut.transmitter.tx_rst;
   assign rx_fifo_level      = dut.receiver.framer.write_pointer - dut.receiver.output_side.read_pointer;
