@@ -456,13 +456,53 @@ Run so far:
 - Yosys synth_ecp5 of the reset unit, with both EHXPLLL instances keeping
   their dividers, phases and attributes.
 - The reset unit with the EHXPLLL simulation model in Verilator and in
-  Icarus: output periods of 15.000, 7.500 and 4.1667 ns, mem_clk 3.750 ns
-  behind core_clk at a phase of 16 steps, the power-on stretch, an 18-cycle
-  soft reset that does not repeat, and the reset pin. The phase check fails,
-  as it should, when the phase is set to 8 steps. That run predates the
-  SRAM read delay, and the design value is now 12 steps (2.812 ns). The
-  top-level binaries and the delayed smoke test run the model at 12 steps,
-  but no run has measured the phase at that value.
+  Icarus, in a unit run that predates the SRAM read delay: output periods of
+  15.000, 7.500 and 4.1667 ns, mem_clk 3.750 ns behind core_clk at 16 steps
+  (failing, as it should, at 8 steps), the power-on stretch, an 18-cycle soft
+  reset that does not repeat, and the reset pin.
+- The top-level test clocks, in the CI set, on the PLL model at the design's
+  12 steps. It records 4 us of rising edges after power-on and fails unless
+  mem_clk follows every core_clk edge by MEM_CLK_PHASE_STEPS eighths of a VCO
+  period, and unless the core_clk, mem_clk, rx_clk and tx_clk periods match
+  their sources (PLL outputs against the oscillator pin, rx_clk against the
+  descriptor clock pin) and lie within 200 ppm of nominal.
+
+The tolerance is 2 ps for one period or one lag and 1 ps for a mean period.
+Every edge lies on the simulator's 1 ps grid, and the model anchors its VCO on
+the latest oscillator edge, which lies on the same grid. One step is 234 ps.
+
+.. list-table:: Test clocks run alone (``+test=clocks``) at commit 823a0bb
+   :header-rows: 1
+
+   * - Clock
+     - Expected period
+     - Mean period
+     - Single periods
+   * - core_clk
+     - 14,999.55 ps
+     - 14,999.55 ps
+     - 14,998 to 15,001 ps
+   * - mem_clk
+     - 7,499.78 ps
+     - 7,499.77 ps
+     - 7,498 to 7,501 ps
+   * - tx_clk
+     - 8,333.09 ps
+     - 8,333.08 ps
+     - 8,332 to 8,334 ps
+   * - rx_clk
+     - 8,332.65 ps
+     - 8,332.65 ps
+     - 8,332 to 8,333 ps
+
+The expected periods include the bench oscillator's 30 ppm offset and the
+drift of the NP's clock, so rx_clk reads differently in the CI set (8,334.11
+ps there, as expected in that run). mem_clk followed core_clk by 2,811 to
+2,813 ps over 266 edges, against 2,812.42 ps for 12 steps. ``make tb-plants``
+runs the test twice more with the expectations moved, by one step
+(``+plant=phase``) and by 3 ps on every period (``+plant=period``), and both
+runs must fail.
 
 Not run: routed delays of the crossings, which need the top level, and the
 reset sequences of the links, which belong to *Descriptor and verdict links*.
+The phase of the real PLL is not checked against the model's convention.
