@@ -98,7 +98,9 @@ check-selftest: $(BUILD)/synth/ddos_top.json
 	grep -q "related clocks: Info: Clock to clock delay" $(BUILD)/selftest/nextpnr_hold_run.log
 	! python3 scripts/sram_budget.py --phase-steps 13 --taps 0 > $(BUILD)/selftest/sram_budget.log
 	grep -q "read hold has 0.02 ns" $(BUILD)/selftest/sram_budget.log
-	@echo "check-selftest: the loop, constraint, nextpnr log, crossing, time base and SRAM budget checks each fail on their bad input"
+	! python3 scripts/pinplan.py --top tests/cases/pin_without_ball.sv --out $(BUILD)/selftest/pins > $(BUILD)/selftest/pinplan.log 2>&1
+	grep -q "ports of ddos_top without a pin: spare_pin" $(BUILD)/selftest/pinplan.log
+	@echo "check-selftest: the loop, constraint, nextpnr log, crossing, time base, SRAM budget and pin plan checks each fail on their bad input"
 
 # PACKING
 pack: $(NETLIST)
