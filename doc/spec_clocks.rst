@@ -49,6 +49,10 @@ Bank 8 has no clock-capable pin, so osc_clk and SCLK both enter through fabric
 routing. Their added insertion delay and jitter belong to the clock and SPI
 budgets.
 
+The clock constraints give the oscillator pin 25 MHz, the descriptor clock pin
+240 MHz and the SCLK pin 25 MHz. SCLK is timed above its 20 MHz maximum, so its
+fabric paths keep some margin. nextpnr derives the PLL and divider outputs.
+
 PLL settings
 ~~~~~~~~~~~~
 
@@ -88,9 +92,11 @@ exact. The loop filter attributes are the ones ecppll writes for both PLLs.
 Phases follow the convention of ecppll, in which equal CPHASE and FPHASE
 settings give aligned outputs. MEM_CLK_PHASE_STEPS is the lag of mem_clk
 behind core_clk in eighths of a VCO period (0.234 ns), from 0 to 31. The
-default of 12 (2.812 ns) is the value that the SRAM timing budget in
-*SRAM interface* derives. The simulation model
-uses the same convention, which we have not checked against silicon.
+default of 12 (2.812 ns, 135 degrees of mem_clk) is the value that the SRAM
+timing budget in *SRAM interface* derives. Asked for a second output at 135
+degrees, ecppll sets its CPHASE one above that of the first output and its
+FPHASE to 4, as the RTL does for 12 steps. The simulation model uses the same
+convention, which we have not checked against silicon.
 
 
 Power-on and core resets
@@ -105,8 +111,8 @@ Power-on and core resets
      - Resets
    * - power_on_reset
      - reset_n_pin low or PLL A unlocked, asynchronously
-     - 4,096 osc_clk cycles (163.84 us) after both are released, counted
-       behind a two-flop synchronizer
+     - on the 4,099th osc_clk edge (164 us) after both are released, a
+       count of 4,096 behind a two-flop synchronizer
      - every domain
    * - core_power_on_rst
      - power_on_reset, asynchronously
@@ -192,7 +198,8 @@ mechanism that the link plan fixes.
      - 15 ns
    * - core_clk, tx_clk
      - TX FIFO write pointer
-     - gray code, two-flop synchronizer
+     - gray code, two-flop synchronizer; the data stays in the EBR and is
+       read only after its pointer has arrived
      - 8.3 ns
    * - tx_clk, core_clk
      - TX FIFO read pointer
@@ -233,27 +240,32 @@ mechanism that the link plan fixes.
      - chip-select clear
      - asynchronous assert and release, a timing exception below
      - 10 ns
+   * - core_clk, spi_clk
+     - power-on reset of the SCLK flops (core_power_on_rst)
+     - asynchronous assert and release, a timing exception below
+     - none
    * - osc_clk, core_clk
      - power_on_reset
      - asynchronous assert, two-flop release synchronizers for core_rst and
-       core_power_on_rst
+       core_power_on_rst, and a three-flop one for the core side of each link
      - 15 ns
    * - osc_clk, rx_clk and tx_clk
      - power_on_reset
-     - asynchronous assert, release synchronized in each domain
+     - asynchronous assert, three-flop release synchronizer in each domain
      - 8.3 ns
    * - core_clk, rx_clk and tx_clk
      - domain reset (hold of the rx and tx restart sequences, which take
        rx_soft_reset and tx_soft_reset in core_clk)
-     - asynchronous assert, two-flop release synchronizer in the receiving
-       domain; the sequence holds it for at least 8 core cycles
+     - asynchronous assert, three-flop release synchronizer in the receiving
+       domain; the sequence holds it for at least 24 core cycles
      - 6 ns
    * - core_clk, rx_clk
      - reset watch (the rx domain has seen its reset)
      - two-flop synchronizer, reset only at power-on
      - 8.3 ns
    * - rx_clk, core_clk
-     - lock state of the frame judgement (rx_locked, lock time-out)
+     - locked flag of the frame judgement, from which the clock watch makes
+       rx_locked and the lock time-out in core_clk
      - two-flop synchronizer, reset only at power-on
      - 8.3 ns
    * - tx_clk, core_clk
@@ -265,9 +277,10 @@ mechanism that the link plan fixes.
      - flops of the restart sequences in core_clk, each step held for 8 core
        cycles, so no fabric flop captures them
      - not applicable
-   * - PLL B, tx_clk and core_clk
+   * - PLL B, core_clk
      - pll_b_locked
-     - two-flop synchronizers in the transmitter and in the register file
+     - two-flop synchronizers in core_clk, one for the transmitter's restart
+       sequence and one for the STATUS register; no tx_clk flop takes it
      - 15 ns
    * - reset_n_pin and PLL A, osc_clk
      - reset sources
@@ -408,7 +421,7 @@ replaying old entries.
      - Effect
      - Ports that refuse transfers
    * - rx
-     - descriptor clock loss, rx_soft_reset, power-on
+     - descriptor clock loss, 7.68 us without lock, rx_soft_reset, power-on
      - receiver cleared, descriptors not yet through the CRC discarded and
        counted, the heartbeat divider kept running; the core and the table
        are not touched
@@ -503,6 +516,10 @@ runs the test twice more with the expectations moved, by one step
 (``+plant=phase``) and by 3 ps on every period (``+plant=period``), and both
 runs must fail.
 
-Not run: routed delays of the crossings, which need the top level, and the
-reset sequences of the links, which belong to *Descriptor and verdict links*.
-The phase of the real PLL is not checked against the model's convention.
+The routed crossing delays are checked against the table after every place
+and route. In run 11 of *Place and route of the whole design, speed grade 8*
+(commit 5755eb2) all 12 clock pairs were within their bounds on seeds 1 to 4.
+
+Not run: the reset sequences of the links, which belong to *Descriptor and
+verdict links*, and any check of the real PLL's phase against the model's
+convention.
