@@ -349,6 +349,50 @@ Findings
      - Top-level testbench tx_reset_cycle_2 (TX FIFO write pointer frozen
        and let go in cycle 2, 5 verdicts dropped late, none sent).
 
+   * - DF-11
+     - DEFAULT_POLICY is written as two words in two accesses, so an
+       uncorrectable lookup decoded between them uses the new half of one
+       word and the old half of the other.
+     - minor
+     - None. Stated in *Interface*. The default policy is changed rarely and
+       is used only for entries that fail their check.
+     - None.
+   * - DF-12
+     - The policy window holds one lower word for all services, and a core
+       reset clears it. An upper-word write after a core reset, or after the
+       lower word of another service, commits an entry with valid check bits
+       that the CPU did not write, and raises no flag.
+     - minor
+     - None. *Interface* states the rule that the CPU writes the lower and
+       then the upper word of one entry, with no other window write or core
+       reset between them.
+     - None.
+   * - DF-13
+     - After a reset from reset_n_pin, lookups use policy copy 0 whichever
+       copy was active, while both copies and the counters keep their
+       contents.
+     - minor
+     - None. Stated in *Interface*. After a board reset the CPU reloads the
+       policy table and the counters it uses.
+     - None.
+   * - DF-14
+     - A core reset drops the last two stages of the counter pipeline, so a
+       verdict taken by the TX FIFO in the cycle before the reset can leave
+       uncounted, and a counted verdict held in the merge's output register
+       can be lost. A counter can end one above or one below its verdicts.
+     - minor
+     - None. Stated in *Interface*, Requests that meet.
+     - None.
+   * - DF-15
+     - A SWAP written in the cycle in which a pending swap is made is lost,
+       and a SWAP while one is pending merges with it. A window answer that
+       came after a bus time-out would answer the next access to that window.
+     - minor
+     - None. Neither can happen. A swap is made within a few core cycles of
+       its request, while two SPI writes are a whole SPI access apart, and
+       every window answers within 13 core cycles of the 16 that the
+       time-out allows.
+     - None.
 
 Review of the changed architecture
 ----------------------------------
@@ -487,8 +531,11 @@ findings. CR-1 was checked against the RTL and does not hold.
      - The PLL model's phase check on record ran at 16 steps, not at the
        design value of 12.
      - minor
-     - None. Listed in the README's known issues.
-     - None at 12 steps.
+     - The top-level testbench measures the lag at the design's 12 steps
+       on every core_clk edge of its window (2,811 to 2,813 ps against
+       2,812.41 ps) and the clock periods against their sources.
+     - Top-level testbench clocks, in the CI set, and its planted phase and
+       period faults in tb-plants.
 
 Checked by the reviewer and found to hold: the link loads, the stamp clock
 crossing and its 983 us wrap, the drain before a tx clock stop, the tx and

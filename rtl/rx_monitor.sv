@@ -30,7 +30,8 @@ module rx_monitor (
   } state_t;
 
   // The edge clock is stopped before the rx domain reset is asserted, so the
-  // asynchronous assertion never meets a running rx_clk.
+  // asynchronous assertion never meets a running rx_clk. On a clock loss the
+  // reset is asserted at once, because rx_clk has already stopped.
   state_t      state;
   logic        heartbeat_last;
   logic        edge_seen;
