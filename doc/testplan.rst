@@ -485,6 +485,14 @@ The CI set, in rank order, and the one test outside it.
        is answered, discarded at the full FIFO or dropped late, with exact
        counts.
      -
+   * - clocks
+     - 4 us of clock edges after power-on: mem_clk follows every core_clk
+       edge by MEM_CLK_PHASE_STEPS eighths of the VCO period within 2 ps,
+       core_clk, mem_clk and tx_clk are 3/8, 3/16 and 5/24 of the oscillator
+       pin's period and rx_clk twice the descriptor clock pin's, within 1 ps
+       on the mean and 2 ps per period, and every clock is within 200 ppm of
+       its nominal frequency
+     - CR-15
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
@@ -768,14 +776,17 @@ Every check that the project writes is seen to fail on a bad input.
        nextpnr logs with a failed clock, a hold line and no critical path
        report after routing, a fresh nextpnr run on related clocks, a
        crossing log with a delay over its bound, the CI time base in a
-       synthesized netlist, and the SRAM budget at 13 phase steps with 0
-       taps (read hold 0.02 ns)
+       synthesized netlist, the SRAM budget at 13 phase steps with 0
+       taps (read hold 0.02 ns), and a top level with a port that the pin
+       plan does not place
      - yes
    * - tb-plants
      - smoke with the bound lowered to 500 ns (latency) and with the rate
        limit of service 2 changed in the scoreboard (policy), rx_reset with
        one late drop added to the count read (losses), core_reset_cycle_1
-       with the forced verdict written inside the reset (ports)
+       with the forced verdict written inside the reset (ports), clocks
+       expecting one more phase step (phase) and with 3 ps added to every
+       expected period (period)
      - yes
    * - case_files
      - tests/cases/bad_model_case.txt, rejected on exactly its marked lines
@@ -788,7 +799,7 @@ Every check that the project writes is seen to fail on a bad input.
        model and the pin constraints, each caught by its named check
      - yes
    * - spacing-breaks
-     - the seven planted spacing breaks above
+     - the eight planted spacing breaks above
      - no
    * - four-state-plant
      - the unknown scrambler state
