@@ -3,10 +3,11 @@ Floorplan
 
 The floorplan is set by the pins. nextpnr places the design with its static
 placer and no region constraints, and the units settle beside the I/O they
-serve. This note describes the placement of run 11 (commit 5755eb2, grade 8,
-seed 1) and the reasons for it. The die is 127 columns by 96 rows, with row 0
-at the top. Extents below are the 10th to 90th percentile of each unit's
-cells, so a few stray cells do not stretch a unit over the die
+serve. This note describes the placement of the release netlist (run 12,
+commit a847dc9, grade 8, seed 1, the same netlist and placement as the
+release run) and the reasons for it. The die is 127 columns by 96 rows, with
+row 0 at the top. Extents below are the 10th to 90th percentile of each
+unit's cells, so a few stray cells do not stretch a unit over the die
 (``scripts/placement_png.py --regions``).
 
 Placement
@@ -25,64 +26,64 @@ Placement
      - 761
      - 0
      - 0 to 74
-     - 0 to 67
+     - 0 to 71
      - SRAM bank 0 pins in banks 0, 1, 6 and 7 (top left and left)
    * - bucket engine 0 (engine0)
-     - 11,503
+     - 11,558
      - 0
-     - 16 to 74
-     - 5 to 43
+     - 14 to 76
+     - 5 to 44
      - its controller, top left
    * - SRAM controller 1 (sram1)
      - 761
      - 0
-     - 111 to 126
-     - 9 to 91
+     - 110 to 126
+     - 8 to 92
      - SRAM bank 1 pins in banks 1, 2, 3 and 4 (right)
    * - bucket engine 1 (engine1)
-     - 11,485
+     - 11,540
      - 0
      - 96 to 122
-     - 18 to 80
+     - 18 to 79
      - its controller, right
    * - policy table (front.policies)
-     - 2,242
+     - 2,252
      - 64
-     - 22 to 77
+     - 24 to 77
      - 23 to 45
      - the EBR rows below engine 0
    * - key hashing (front.hash) and the rest of the front end
-     - 6,911
+     - 6,953
      - 0
-     - 55 to 106
-     - 39 to 69
+     - 58 to 106
+     - 38 to 68
      - the middle of the die, between the receiver and both engines
    * - verdict merge and counters (merge)
-     - 2,608
+     - 2,637
      - 44
-     - 55 to 93
-     - 62 to 80
+     - 59 to 96
+     - 60 to 79
      - the EBR rows of the lower middle, towards the transmitter
    * - receiver
-     - 3,167
+     - 3,073
      - 3
-     - 32 to 65
-     - 43 to 72
+     - 36 to 66
+     - 43 to 74
      - the descriptor link in bank 6 (left, lower)
    * - transmitter
-     - 1,164
+     - 1,193
      - 3
-     - 88 to 108
-     - 67 to 76
+     - 94 to 108
+     - 67 to 75
      - the verdict link in bank 3 (right, lower)
    * - SPI port, registers and event log
-     - 4,413
+     - 4,422
      - 4
-     - 37 to 83
-     - 37 to 60
+     - 36 to 85
+     - 35 to 55
      - the middle left, towards bank 8
    * - stamp queues and other top-level cells
-     - 2,920
+     - 2,964
      - 2
      - 37 to 111
      - 14 to 69
@@ -97,27 +98,186 @@ twice and travels with the op through the engine queue, so it is not on an
 engine's loop. The counters' 44 EBRs sit below the hash, on the way from both
 engines to the transmitter.
 
-.. image:: ../runs/pnr_g8_s1_run11.png
+.. image:: ../runs/pnr_g8_s1_run12.png
 
 Timing against the placement
 ----------------------------
 
-Every worst core_clk path of run 11 is inside one engine (op queue, decision
-queue and forwarding loop), at about 80% routing, with 0.13 to 0.61 ns of
-slack over the four seeds. The merge and counter paths that were worst in
-run 8 no longer are. rx_clk keeps at least 0.97 ns. tx_clk is the clock at
-risk: its placement age test runs from the tx view of the stamp clock to the
-late-drop and loss counters, and seed 4 misses 120.02 MHz on it.
+Every worst core_clk path of run 12 is inside one engine, from the head of
+its op queue to the queue's read index or enable, at 76 to 83% routing, with
+0.13 to 1.25 ns of slack over the four seeds. The merge and counter paths
+that were worst in run 8 no longer are. rx_clk keeps at least 0.78 ns and
+tx_clk at least 0.58 ns, now that the framer's late test is registered and
+no longer runs from the tx view of the stamp clock to the late count in one
+cycle.
 
 A pre-place script could keep each engine's decision stage compact if the
 placer spread it. No such script has been written or run, and the placement
 above is the placer's own.
 
+Utilization per unit
+--------------------
+
+The release RTL synthesized with its hierarchy kept (``make utilization``,
+run by ``make release``) gives the counts below beside the requirements'
+estimates. LUTs counts each CCU2C as two LUT4, and LUT RAM (DPR16X4) is
+listed apart, because nextpnr packs each into several LUT sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - EBR
+     - LUTs
+     - Estimate LUTs
+     - Estimate RAMs
+   * - Descriptor link receiver
+     - 2,008
+     - 138
+     - 0
+     - 1,694
+     - 3
+     - 2,284
+     - 2,800
+     - 4
+   * - Verdict link transmitter
+     - 608
+     - 104
+     - 0
+     - 608
+     - 3
+     - 816
+     - 1,400
+     - 2
+   * - Key hashing, bank steering
+     - 1,788
+     - 664
+     - 76
+     - 2,926
+     - 0
+     - 3,116
+     - 3,500
+     - 0
+   * - Bucket engine 0
+     - 5,480
+     - 519
+     - 380
+     - 2,438
+     - 0
+     - 6,518
+     - 10,500
+     - 8
+   * - Bucket engine 1
+     - 5,614
+     - 519
+     - 380
+     - 2,438
+     - 0
+     - 6,652
+     - 10,500
+     - 8
+   * - SRAM controller 0
+     - 8
+     - 0
+     - 0
+     - 628
+     - 0
+     - 8
+     - 1,600
+     - 0
+   * - SRAM controller 1
+     - 8
+     - 0
+     - 0
+     - 628
+     - 0
+     - 8
+     - 1,600
+     - 0
+   * - Policy table, shadowed, ECC
+     - 1,697
+     - 24
+     - 0
+     - 689
+     - 64
+     - 1,745
+     - 3,500
+     - 64
+   * - Per-service counters
+     - 1,007
+     - 48
+     - 0
+     - 550
+     - 44
+     - 1,103
+     - 4,200
+     - 32
+   * - Aging, overload control
+     - 46
+     - 86
+     - 0
+     - 74
+     - 0
+     - 218
+     - 2,200
+     - 2
+   * - SPI port, event log
+     - 2,193
+     - 397
+     - 6
+     - 1,793
+     - 4
+     - 2,987
+     - 1,900
+     - 4
+   * - Verdict merge
+     - 563
+     - 0
+     - 0
+     - 638
+     - 0
+     - 563
+     -
+     -
+   * - Clocks, resets, top level
+     - 145
+     - 55
+     - 0
+     - 168
+     - 2
+     - 255
+     -
+     -
+   * - Total
+     - 21,165
+     - 2,554
+     - 842
+     - 15,272
+     - 120
+     - 26,273
+     - 43,700
+     - 124
+
+With the hierarchy kept, Yosys cannot propagate constants or merge registers
+across an instance boundary, so these counts run 3.3% (LUT4) and 3.9% (FF)
+above the flattened netlist that is placed (20,490 LUT4, 2,503 CCU2C, 824
+DPR16X4, 14,703 FF, 120 EBR). Every unit stays within its LUT estimate except
+the SPI port and event log (2,987 against 1,900). The engines use LUT RAM
+instead of their 8 EBRs each, the counters take 44 EBRs against 32, the
+transmitter 3 against 2 and the stamp queues at the top level 2, and the
+total of 120 EBRs stays under the estimate of 124. No multiplier is
+used. The estimates are not targets, and no unit was padded or cut towards
+them.
+
 Checked and not checked
 -----------------------
 
-The table and the picture come from the routed design of run 11, seed 1. The
-same script on seeds 2 to 4 puts every unit in the same region, with its
-extents moving by at most six columns or three rows (run 11 record). Grade 7
-has not been placed, and this note will be checked again against the release
-netlist.
+The placement table and the picture come from the routed design of run 12,
+seed 1, and the release run on the same netlist gave the same clock figures
+on all four seeds. The same script on seeds 2 to 4 puts every unit in the
+same region, its extents moving by at most eight columns (the register file
+on seed 4) and ten rows (the transmitter's top edge on seed 3). Grade 7 has not been placed.
