@@ -17,6 +17,7 @@ module tb_top
   input  logic                spi_mosi,
   output logic                spi_miso,
   output logic                irq_n,
+  output logic                spi_miso_released, // MISO pin not driven
 
   input  logic                reset_on_swap,     // core reset in the cycle of a swap request
   input  logic                pll_b_unlock,      // PLL B lock loss with its clock running
@@ -107,8 +108,10 @@ module tb_top
     .sram1_oe_n   (sram_oe_n[1])
   );
 
-  // A released MISO reads as one, as with the board's pull-up.
-  assign spi_miso = (miso === 1'b0) ? 1'b0 : 1'b1;
+  // A released MISO reads as one, as with the board's pull-up. Verilator
+  // gives a released net the value zero, so the release is tested for z first.
+  assign spi_miso_released = (miso === 1'bz);
+  assign spi_miso = spi_miso_released || miso !== 1'b0;
 
   // SRAM PARTS, two x36 per bank
   sram_part bank0_part0 (
