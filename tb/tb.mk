@@ -66,12 +66,14 @@ tb-plants: $(TB_SHORT)
 	$(TB_SHORT) +test=smoke +plant=policy > $(TB_BUILD)/plants/policy.log & \
 	$(TB_SHORT) +test=rx_reset +plant=losses > $(TB_BUILD)/plants/losses.log & \
 	$(TB_SHORT) +test=core_reset_cycle_1 +plant=ports > $(TB_BUILD)/plants/ports.log & \
+	$(TB_SHORT) +test=irq_pin +plant=irq > $(TB_BUILD)/plants/irq.log & \
 	wait
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/latency.log && grep -q "over the bound" $(TB_BUILD)/plants/latency.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/policy.log && grep -q "does not match its descriptor" $(TB_BUILD)/plants/policy.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/losses.log && grep -q "good frames against" $(TB_BUILD)/plants/losses.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/ports.log && grep -q "accepted by a port whose domain was in reset" $(TB_BUILD)/plants/ports.log
-	@echo "tb-plants: the latency, policy, loss count and port checks each fail on their planted fault"
+	grep -q "passed, [1-9]" $(TB_BUILD)/plants/irq.log && grep -q "irq_n_pin low 1 us after the class" $(TB_BUILD)/plants/irq.log
+	@echo "tb-plants: the latency, policy, loss count, port and interrupt pin checks each fail on their planted fault"
 
 tb-long: $(TB_FULL)
 	$(TB_FULL) +test=long +count=500000

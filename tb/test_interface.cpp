@@ -102,11 +102,11 @@ PinWatch& pins() {
 
 bool irq_low() { return !bench->sim.top->irq_n; }
 
-// The pin must reach the level within the time, which covers the SPI write's
-// path into the core.
+// Checked 1 us after the SPI access, which covers its path into the core. A
+// wait for the level would pass at once on a pin that never moved.
 void expect_irq(bool low, const std::string& when) {
-  if (!wait_for([&] { return irq_low() == low; }, 1000))
-    fail(std::string("irq_n_pin stays ") + (low ? "high" : "low") + " " + when);
+  bench->sim.run_for_ns(1000);
+  if (irq_low() != low) fail(std::string("irq_n_pin ") + (low ? "high" : "low") + " 1 us " + when);
 }
 
 // Good frames on both sides keep the lock.
@@ -173,7 +173,7 @@ uint64_t policy_word(const ddos::Policy& policy) { return ddos::policy_pack(poli
 static void test_irq_pin() {
   Bench& b = *bench;
   PinWatch& watch = pins();
-  bool plant = plusarg("plant", "") == "irq";
+  bool plant = plusarg("plant", "") == "irq";   // expects the pin to stay high on the unmask, to see the check fail
   const uint32_t crc_bit = 1u << EV_RX_CRC_ERROR;
 
   uint32_t mask = b.cpu.read(EVENT_MASK);
@@ -233,7 +233,7 @@ static void test_irq_pin() {
 
   b.cpu.write(EVENT_MASK, ALL_CLASSES);
   b.cpu.write(reg::EVENT_STATUS, ALL_CLASSES);
-  expect_irq(false, "with every class masked at the end");
+  expect_irq(false, "after every class is masked at the end");
   drain();
 }
 
