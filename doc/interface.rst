@@ -776,34 +776,84 @@ The outcomes above were read from the RTL of commit dc293a1. Each top-level
 test of the CI set checks every verdict against the model, the 2 us bound and
 the SRAM parts' protocol flags, and the tests that check losses also require
 that no port took a transfer in reset. We read the tests for what each of them
-checks beyond that. The following statements are checked by no top-level test
-in make ci:
+checks beyond that.
 
-- ports: PLL A lock loss as a power-on reset, the power-on stretch, MISO high
-  impedance with CS_n high and all ones in power-on, the busy bit during a
-  core reset, irq_n_pin in every respect, the pin levels during a tx restart,
-  CE_n and WE_n before the first core_clk edge, and the refusal of SPI
-  requests during a core reset (the first access after it is checked);
-- own registers: VERSION, STATUS.rx_clock_present, tx_pll_locked, busy and
-  bus_timeout, several CONTROL bits in one write, a soft reset outside RUN,
-  the read back of HASH_KEYn and DEFAULT_POLICY, COUNT_LOCK_LOSSES, the STATn
-  of engine statistics and the sum of both engines, unused addresses, and the
-  survival of the default policy and of the clear request across a core
-  reset;
-- policy window: the one holding register of all services and its core
-  reset, a refused commit that keeps ECC_TEST_MASK, the other offsets, the
-  scrubber's restart after a core reset, active_copy back to 0 at a later
-  power-on, a swap request during a commit's write step, a second swap, a CPU
-  commit against a scrub step, a scrub write-back that collides with a lookup,
-  and a DEFAULT_POLICY update against uncorrectable lookups;
-- counter window: code 3 and the upper offsets, counters kept through resets,
-  counts of verdicts later dropped, a write among counts, and a core reset
-  against counts;
-- event log: EVENT_MASK, the answer time, events during a core reset, an event
-  against a W1C write or a seal in the same cycle, a ring write in the seal
-  cycle, reads of open records, time stamps, and the events EV_RX_DISCARD,
-  EV_RX_HEADER_ERROR, EV_CORE_CRC_ERROR, EV_LATE_DROP and EV_VERDICT_LOST;
-- key and clear: a staged key without a commit, the cycle figures of a
-  commit, a commit during a clear, and a core reset during a clear;
+The interface tests check these statements at the pins and over SPI. All
+eight pass in make tb-ci on commit fc3599b, and make tb-plants runs irq_pin
+with a planted wrong expectation of the pin, which its check catches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Statements checked
+   * - irq_pin
+     - EVENT_MASK reset value and read back, irq_n_pin high with the set
+       class masked, low within 1 us of unmasking it, high again after masking
+       or a written 1 to its EVENT_STATUS bit, low after a new event of an
+       unmasked class, high in every step of a core reset and after it until
+       a set class is unmasked, EVENT_MASK and EVENT_STATUS cleared by the
+       reset
+   * - spi_pins
+     - MISO high impedance with CS_n high and driven with CS_n low, zero under
+       the address and dummy bits, the status byte busy right after a core
+       reset is written and while bit 0 leaves during a core reset, a write
+       and a read whose requests reach the core in its reset dropped and read
+       as zero, with no bus access
+   * - register_map
+     - ID and VERSION, writes to read-only registers ignored, W registers and
+       STAT13 to STAT15 read zero, unused addresses of every region (own
+       registers, policy, counter and event log windows, unmapped) read zero
+       and ignore writes, a counter write read back, HASH_KEYn read back with
+       traffic still judged under the committed key, DEFAULT_POLICY reset
+       value and read back
+   * - core_reset_state
+     - after a core reset, SCRATCH cleared, staged HASH_KEYn, DEFAULT_POLICY
+       and the counters kept, EVENT_MASK all ones and the log pointers zero,
+       the link flags of STATUS unchanged, the policy holding register cleared
+       (an upper word then commits a zero lower word), and one holding
+       register for all services
+   * - status_bits
+     - STATUS in normal operation, bus_timeout clear and a written 1 to it
+       harmless, clearing and busy right after a key commit, rx_clock_present
+       and rx_locked low with the descriptor clock stopped, COUNT_LOCK_LOSSES
+       not advanced by a clock loss, tx_pll_locked low with PLL B out of lock
+   * - events_tx_reset
+     - after a tx restart under traffic, the EV_LATE_DROP and EV_VERDICT_LOST
+       records count at least one and at most the advance of
+       COUNT_LATE_DROPS and COUNT_TX_LOSSES, one EV_TX_RESET, and their
+       EVENT_STATUS bits
+   * - events_slip
+     - after a bit slip, COUNT_LOCK_LOSSES one up, EV_RX_LOCK_LOST and
+       EV_RX_LOCKED records of one each, EV_RX_HEADER_ERROR, EV_RX_CRC_ERROR
+       and EV_RX_DISCARD records within the advance of their counts
+   * - events_core_reset
+     - one EV_VERDICT_LOST in the emptied log after a core reset that lost
+       descriptors, its EVENT_STATUS bit, and irq_n_pin high throughout with
+       every class masked
+
+The following statements are checked by no top-level test in make ci:
+
+- ports: PLL A lock loss as a power-on reset, the power-on stretch, MISO all
+  ones in power-on, irq_n_pin during power-on and its delay of one core cycle,
+  the pin levels during a tx restart, and CE_n and WE_n before the first
+  core_clk edge;
+- own registers: STATUS.busy from swap_pending and bus_timeout set by a window
+  time-out, several CONTROL bits in one write, a soft reset outside RUN, the
+  STATn of engine statistics and the sum of both engines, and the survival of
+  the clear request across a core reset;
+- policy window: a refused commit that keeps ECC_TEST_MASK, the scrubber's
+  restart after a core reset, active_copy back to 0 at a later power-on, a
+  swap request during a commit's write step, a second swap, a CPU commit
+  against a scrub step, a scrub write-back that collides with a lookup, and a
+  DEFAULT_POLICY update against uncorrectable lookups;
+- counter window: counters kept through rx, tx and power-on resets, counts of
+  verdicts later dropped, a write among counts, and a core reset against
+  counts;
+- event log: the answer time, events during a core reset, an event against a
+  W1C write or a seal in the same cycle, a ring write in the seal cycle, reads
+  of open records, time stamps, and the event EV_CORE_CRC_ERROR;
+- key and clear: the cycle figures of a commit, a commit during a clear, and a
+  core reset during a clear;
 - losses: damaged idle frames inside the error counts, and the cycle in which
   EV_VERDICT_LOST follows a core reset.
