@@ -493,6 +493,41 @@ The CI set, in rank order, and the one test outside it.
        on the mean and 2 ps per period, and every clock is within 200 ppm of
        its nominal frequency
      - CR-15
+   * - irq_pin
+     - EVENT_MASK's reset value and read back, irq_n_pin high while a set
+       class is masked, low 1 us after it is unmasked, high again after a
+       mask or a write of 1 to its EVENT_STATUS bit, and high through a core
+       reset, whose end clears EVENT_MASK and EVENT_STATUS
+     -
+   * - spi_pins
+     - MISO released with CS_n high and driven with it low, zero under the
+       address and dummy bits, the status byte during a core reset (0xA1),
+       and a write and a read whose requests reach the core in its reset
+       (write dropped, read zero, no bus access)
+     -
+   * - register_map
+     - ID, VERSION, read-only and write-only registers, 11 unused addresses
+       reading zero after a write of all ones, a counter write read back,
+       HASH_KEYn read back with traffic still judged under the committed key,
+       and DEFAULT_POLICY's reset value and read back
+     -
+   * - core_reset_state
+     - the registers after a core reset (SCRATCH, staged key, DEFAULT_POLICY,
+       counters, EVENT_MASK, log pointers, STATUS link flags), and the one
+       policy holding register, cleared by the reset and shared by all
+       services
+     - DF-12
+   * - status_bits
+     - STATUS in normal operation, bus_timeout unchanged by a write of 1,
+       clearing and busy after a key commit, rx_clock_present and rx_locked
+       with the descriptor clock stopped, tx_pll_locked through a PLL B loss
+     -
+   * - events_tx_reset, events_slip, events_core_reset
+     - the EV_LATE_DROP, EV_VERDICT_LOST, EV_TX_RESET, EV_RX_LOCK_LOST,
+       EV_RX_LOCKED, EV_RX_HEADER_ERROR, EV_RX_CRC_ERROR and EV_RX_DISCARD
+       records against the advance of their counters, their EVENT_STATUS
+       bits, and irq_n_pin through a core reset, each with check_losses
+     -
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
@@ -786,7 +821,8 @@ Every check that the project writes is seen to fail on a bad input.
        one late drop added to the count read (losses), core_reset_cycle_1
        with the forced verdict written inside the reset (ports), clocks
        expecting one more phase step (phase) and with 3 ps added to every
-       expected period (period)
+       expected period (period), irq_pin expecting the pin to stay high when
+       a set class is unmasked (irq)
      - yes
    * - case_files
      - tests/cases/bad_model_case.txt, rejected on exactly its marked lines
