@@ -857,6 +857,11 @@ No test of the CI set fails at 5755eb2. Earlier misses and their fixes:
   descriptor as good only when its pointer advanced (d3e76e4).
 - crc_stall failed when run alone, with another draw of broken frames,
   until a run of bad frames was capped at three.
+- spi_pins failed on its first run because the testbench read a released
+  MISO as zero (Verilator gives a released net the value zero), while the
+  interface note specifies a pull-up on the board. The bench now tests the
+  pin for high impedance first. No earlier test was affected, because the
+  CPU model samples MISO only while CS_n is low.
 
 Not run at the top level: a core reset during a table clear (review row
 CR-7), a verdict admitted exactly at the admission limit with every margin
@@ -896,3 +901,12 @@ Weak points
   a storm of back-to-back errors.
 - The pins-only and netlist smoke runs predict verdicts in send order and
   drop the per-op checks, so they show function at the pins only.
+- The event record checks of events_tx_reset, events_slip and
+  events_core_reset accept any record count from one up to the advance of
+  the matching counter, because several advances in one core cycle give one
+  event pulse. events_slip repeats its slip up to three times until a header
+  error is counted.
+- No test makes a second power-on inside a shard, so the power-on cases of
+  *Interface* (PLL A lock loss, the power-on stretch, MISO and irq_n_pin
+  during power-on) are not checked. The note lists them, with the other
+  statements that no test checks.
