@@ -12,7 +12,7 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model statistic utilization release
+.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic utilization release
 
 ci: lint pins sram-budget check-selftest model-test engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
@@ -27,6 +27,10 @@ statistic:
 
 model:
 	$(MAKE) -k -C model/murphi all BUILD=$(abspath $(BUILD))/murphi
+
+# Every planted fault of the models must be caught, and every equivalent one must pass.
+model-faults:
+	$(MAKE) -k -j4 -C model/murphi faults equivalent BUILD=$(abspath $(BUILD))/murphi
 
 # LINT
 lint:

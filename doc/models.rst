@@ -407,8 +407,17 @@ the Makefile in the build copy.
      - verdict for a packet that is not parked
    * - swap never made
      - liveness, every swap completes
-   * - CPU polls swap_pending (counterexample 4)
+   * - CPU polls swap_pending and a core reset clears a pending swap
+       (counterexample 4)
      - swap reported done but not made
+
+The fault list first held a CPU that polls swap_pending on its own. Once a
+core reset keeps a pending swap, that CPU is safe, and the run finds no error
+in all 48,468 states, so the fault is equivalent. It stays as the run
+fault_cpu_polls_pending of ``make -C model/murphi equivalent``, which must
+pass, and the fault drawn in its place combines the polling CPU with a reset
+that clears the swap. The equivalent fault was found when the faults were
+run for the release, where it was the one of 25 not caught.
 
 The write-side pointer fault is the review case of the clocking note in small.
 The receiver's copy of the read pointer lags the core's, the released receiver

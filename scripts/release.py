@@ -57,7 +57,7 @@ def release_steps(seed, seeds, speed):
         Step("netlist_fault", make("netlist-fault"), cores=4,
              required=[r"^netlist-fault: the smoke test fails"], shown=[r"^netlist-fault: "]),
         Step("tb_long", make("tb-long"), cores=2,
-             required=[r"^TEST long PASS", r"^\d+ passed, 0 failed"], shown=[r"^TEST long", r"^scoreboard: ", r"^long: "]),
+             required=[r"^TEST long PASS", r"^\d+ passed, 0 failed"], shown=[r"^TEST long", r"^scoreboard: ", r"^long: ", r"^bank \d: \d+ intervals"]),
         Step("coverage", make("tb-coverage"), cores=6,
              required=[r"^coverage_summary: RTL .* against"], shown=[r"^coverage_summary: RTL", r"passed, \d+ failed"]),
         Step("smoke_delayed", make("tb-smoke-delayed"), cores=2,
@@ -73,6 +73,9 @@ def release_steps(seed, seeds, speed):
         Step("model", make("model"), cores=2,
              required=[rf"^{run}: PASS" for run in ("bucket_pipeline", "bucket_one_entry", "link_messages", "link_policy")],
              shown=[r": PASS|: FAIL"]),
+        Step("model_faults", make("model-faults"), cores=4,
+             required=[r"^fault_polls_reset_clears_swap: CAUGHT", r"^fault_cpu_polls_pending: PASS"],
+             shown=[r": FAIL"]),
     ]
     return steps
 

@@ -15,13 +15,17 @@ FAULTS = fault_reset_clears_swap fault_op_atomic_reset fault_no_coalesce fault_n
          fault_write_side_loads fault_sync_in_reset fault_no_core_crc \
          fault_swap_mid_lookup fault_heartbeat_in_reset fault_no_restart_repeat \
          fault_double_outcome fault_overwrite fault_untimely_release fault_swap_stuck \
-         fault_cpu_polls_pending
+         fault_polls_reset_clears_swap
 
-.PHONY: all faults $(RUNS) $(FAULTS)
+EQUIVALENT = fault_cpu_polls_pending
+
+.PHONY: all faults equivalent $(RUNS) $(FAULTS) $(EQUIVALENT)
 
 all: $(RUNS)
 
 faults: $(FAULTS)
+
+equivalent: $(EQUIVALENT)
 
 # MODELS
 bucket_pipeline:
@@ -120,7 +124,12 @@ fault_swap_stuck:
 	$(CHECK) $@ $(LINK) 'every swap completes' $(call set,SWAPS,2) $(quiet_link) \
 	  's/^  swap_request & (core.stage != ADDRESS | BUG_SWAP_MID_LOOKUP)$$/  swap_request \& false/'
 
+fault_polls_reset_clears_swap:
+	$(CHECK) $@ $(LINK) 'swap reported done but not made' $(call set,SWAPS,2) $(quiet_link) \
+	  $(call set,CPU_POLLS_PENDING,true) $(call set,RESET_CLEARS_SWAP,true)
+
+# EQUIVALENT FAULTS
+# A CPU that polls swap_pending is safe once a core reset keeps the pending
+# swap, so this run must explore every state without an error.
 fault_cpu_polls_pending:
-	$(CHECK) $@ $(LINK) 'swap reported done but not made' $(call set,SWAPS,2) \
-	  $(call set,CLOCK_STOPS,0) $(call set,SEARCH_MISSES,0) $(call set,TX_RESETS,0) \
-	  $(call set,BAD_CRCS,0) $(call set,CPU_POLLS_PENDING,true)
+	$(CHECK) $@ $(LINK) pass $(call set,SWAPS,2) $(quiet_link) $(call set,CPU_POLLS_PENDING,true)
