@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-POINT = re.compile(r"^([ %])(\d{6}) ")
+POINT = re.compile(r"^([ %])(\d{6,}) ")
 
 
 def main():

@@ -37,6 +37,8 @@ def release_steps(seed, seeds, speed):
         Step("synth", make("synth"), cores=1,
              required=[r"^check_constraints: \d+ ports, each with a site", r"^check_timebase: time base, aging sweep and clear counter as specified"],
              shown=[r"^check_constraints: ", r"^check_timebase: "]),
+        Step("engine_tb_long", make("engine-tb-long"), cores=2,
+             required=[r"^\d+ passed, 0 failed"], shown=[r"passed, \d+ failed"]),
         Step("pack", make("pack"), after=["synth"],
              required=[r"^check_nextpnr_log: pass"], shown=[r"^check_nextpnr_log: TRELLIS_"]),
     ]
@@ -66,8 +68,6 @@ def release_steps(seed, seeds, speed):
              required=[r"^top_bench: PASS", r"^four-state-plant: "], shown=[r"^top_bench: ", r"^four-state-plant: "]),
         Step("spacing_breaks", make("spacing-breaks"), cores=4,
              required=[r"^spacing-breaks: "], shown=[r"^spacing-breaks: "]),
-        Step("engine_tb_long", make("engine-tb-long"), cores=2,
-             required=[r"^\d+ passed, 0 failed"], shown=[r"passed, \d+ failed"]),
         Step("statistic", make("statistic"), cores=1,
              required=[r"^product statistic: .* meets"], shown=[r"^product statistic: "]),
         Step("model", make("model"), cores=2,

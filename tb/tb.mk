@@ -85,8 +85,12 @@ tb-long: $(TB_FULL)
 tb-smoke-delayed: $(TB_BUILD)/delayed/Vtb_top
 	$(TB_BUILD)/delayed/Vtb_top +test=smoke
 
-# Line coverage of the RTL over the CI set, outside CI.
+# Line coverage of the RTL over the CI set, outside CI. The summary is first
+# run on a sample with a count of seven digits and a missed line, below the bar.
 tb-coverage: $(TB_BUILD)/coverage/Vtb_top
+	mkdir -p $(TB_BUILD)/coverage
+	! python3 scripts/coverage_summary.py --minimum 90 tests/cases/coverage/annotated tests/cases/coverage/rtl > $(TB_BUILD)/coverage/sample.log
+	grep -q "RTL 2 of 3 lines" $(TB_BUILD)/coverage/sample.log
 	python3 tb/run_shards.py --shards $(TB_SHARDS) --log-dir $(TB_BUILD)/coverage/logs --coverage $(TB_BUILD)/coverage/coverage -- $(TB_BUILD)/coverage/Vtb_top +test=ci
 	verilator_coverage --write $(TB_BUILD)/coverage/coverage.dat $(TB_BUILD)/coverage/coverage_*.dat
 	rm -rf $(TB_BUILD)/coverage/annotated
