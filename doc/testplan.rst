@@ -539,10 +539,13 @@ The CI set, in rank order, and the one test outside it.
 Results
 -------
 
-Every figure below comes from one run of the CI set on six shards at commit
-5755eb2, whose RTL and testbench are those of this record: 50 pass lines (43
-tests, the link self-test and a power-on in each shard) in 45 s. A loss line
-gives descriptors sent, answered, and the counts that the loss check compared.
+Every figure in the table comes from one run of ``make ci`` at commit
+7f6d707 in a clean clone, whose CI set gave 59 pass lines (52 tests, the link
+self-test and a power-on in each shard) on six shards in 48 s. The whole of
+``make ci`` took 17 min 28 s. A loss line gives descriptors sent, answered,
+and the counts that the loss check compared. The figures of the 43 tests that
+were in the CI set at 5755eb2 are the same as in the run at that commit,
+because the tests added since then rank after them in every shard.
 
 .. list-table::
    :header-rows: 1
@@ -635,12 +638,46 @@ gives descriptors sent, answered, and the counts that the loss check compared.
    * - rx_fifo_full
      - pass
      - 59 discarded at a full RX FIFO, 282 late drops, counts exact
+   * - clocks
+     - pass
+     - mean periods of core_clk 14,999.54 ps, mem_clk 7,499.77 ps, tx_clk
+       8,333.08 ps and rx_clk 8,334.11 ps, each equal to its expected value
+       within 0.01 ps, single periods within 1.8 ps of the mean. The
+       oscillator pin measured 39,998.80 ps and the descriptor clock pin
+       4,167.06 ps, so the clocks are -30.4, -30.0, -30.0 and +93.8 ppm from
+       nominal. mem_clk lags core_clk by 2,811 to 2,813 ps over 266 edges
+       against 2,812.41 ps for 12 steps.
+   * - irq_pin, register_map, core_reset_state, status_bits
+     - pass
+     - no figures beyond the pass line. Worst latency 781.5 ns (irq_pin) and
+       825.7 ns (register_map), and core_reset_state and status_bits send no
+       descriptors.
+   * - spi_pins
+     - pass
+     - MISO driven in 0 of 4,796 steps with CS_n high and released in 0 of
+       8,520 steps with CS_n low
+   * - events_tx_reset
+     - pass
+     - EV_LATE_DROP count 27 in one record and EV_VERDICT_LOST count 1 in
+       one record, each equal to its counter's advance. 300 sent, 272
+       answered, 27 late drops and 1 tx loss, worst 1,950.4 ns.
+   * - events_slip
+     - pass
+     - one slip and one lock loss. EV_RX_HEADER_ERROR 3, EV_RX_CRC_ERROR 1,
+       EV_RX_DISCARD 7 and EV_RX_LOCK_LOST 1, each in one record and equal
+       to its counter's advance. 200 sent, 180 answered, 7 discarded, 20
+       near an unlocked time.
+   * - events_core_reset
+     - pass
+     - 10 core losses and EV_VERDICT_LOST count 1 in one record. 600 sent,
+       585 answered, 5 discarded and 10 core losses.
    * - long (``make tb-long``)
      - pass
      - see below
 
-``make tb-long`` ran on commit 5755eb2 with the full clears. Runs at d795e21
-and 3031b29 gave the same figures.
+``make tb-long`` ran with the full clears in the release run of commit
+7f6d707 (``make release`` in a clean clone). Its figures are the same as at
+5755eb2, d795e21 and 3031b29, apart from the wall time.
 
 - 499,999 descriptors on the pins (250,166 spoofed, 50,069 from one
   source, 4,096 validated ACKs among the clients) and 499,968 verdicts, each
@@ -653,28 +690,41 @@ and 3031b29 gave the same figures.
 - 6,673 AGE op intervals per bank, each 250 cycles, so a sweep takes
   524,288 x 250 x 14.9995 ns = 1.966 s (derived, because a full sweep would
   take about 11 h to simulate)
-- 19 min 47 s of wall time, of which 10 min 15 s are the power-on and the
-  two full clears
+- 25 min 44 s of simulation, of which 14 min 13 s are the power-on and the
+  two full clears, and 27.0 min for the step with its build. The release
+  runs it at the same time as its other steps, and a run at 5755eb2 took
+  19 min 47 s.
 
-``make tb-smoke-delayed`` passed at 5755eb2 with worst latency 874.5 ns, the
-same as smoke in the zero-delay CI binary. ``make tb-pins-only``, in CI,
-passes the smoke test in the pins-only mode and fails on its planted policy
-fault.
+``make tb-smoke-delayed`` passed in the same release run with worst latency
+874.5 ns, the same as smoke in the zero-delay CI binary. ``make
+tb-pins-only``, in CI at 7f6d707, passes the smoke test in the pins-only
+mode (worst latency 858.6 ns) and fails on its planted policy fault.
 
-The model unit tests pass 113, among them a SYN-only source past a wrap at
-both time bases. The engine unit testbench passes its 19 cases.
+In CI at 7f6d707 the model unit tests pass 113, among them a SYN-only source
+past a wrap at both time bases, and the engine unit testbench passes its 19
+cases.
 
 Coverage
 --------
 
 ``make tb-coverage`` builds the CI binary with Verilator line coverage, runs
 the CI set on six shards, merges the shards' files and fails below 90% of the
-lines of rtl/ that carry a coverage point. At commit 5755eb2 the CI set
-covers 1,682 of 1,715 such lines (98.1%). The lowest file is tx_control
-(84.0%), and policy_table is at 99.3%, its only uncovered line being the
-sequencer's default branch. Verilator counts a line once however many points
-it holds, and lines without a point (declarations, plain assignments) are
-not counted.
+lines of rtl/ that carry a coverage point. In the release run of commit
+7f6d707 the CI set covers 1,609 of 1,640 such lines (98.1%). Over all of its
+points, the shell and the cell and part models included, Verilator gives
+92.0% (2,133 of 2,294).
+
+- The lowest file is tx_control (42 of 50 lines, 84.0%). Its 8 uncovered
+  lines are a PLL B lock loss in the UNRESET and START states of the restart
+  and the default state.
+- Next come engine_decide (88.5%) and rx_frame (96.7%).
+- policy_table is at 99.3%, its only uncovered line being the sequencer's
+  default branch.
+
+At 5755eb2 the same target counted 1,682 of 1,715 lines. The RTL has grown
+since then, and the cause of the smaller count was not traced. Verilator
+counts a line once however many points it holds, and lines without a point
+(declarations, plain assignments) are not counted.
 
 Assertions on values computed a cycle ahead
 -------------------------------------------
@@ -684,8 +734,8 @@ because of a spacing rule. Each rule has an assertion in the RTL (outside
 SYNTHESIS), enabled with ``--assert`` in every testbench binary, and a direct
 test that drives the value to its limit. ``make spacing-breaks`` (outside CI)
 builds one binary per planted break and requires the covering test to fail
-on the assertion. All seven breaks are caught (``make spacing-breaks`` at
-commit 3031b29).
+on the assertion. All eight breaks are caught (``make spacing-breaks`` in
+the release run of commit 7f6d707).
 
 .. list-table::
    :header-rows: 1
@@ -750,7 +800,9 @@ moved to shedding, which fails on it.
 Four-state runs
 ---------------
 
-Icarus Verilog 13 runs the checks that Verilator cannot make exactly.
+Icarus Verilog 13 runs the checks that Verilator cannot make exactly. The
+runs in CI are those of ``make ci`` at 7f6d707, and the others come from the
+release run of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -765,29 +817,31 @@ Icarus Verilog 13 runs the checks that Verilator cannot make exactly.
        five rewrites in bucket_engine.sv, proven equivalent in Yosys, and
        three in ddos_top.sv and rx_align.sv)
      - yes
-     - 5755eb2
+     - 7f6d707
    * - sram-4state
      - both SRAM controllers with their I/O cells and part models at pin
        delays, 4,000 commands per bank and a reset mid-traffic, with 0
-       mismatches and 0 part flags, read delay and phase as in the design
+       mismatches and 0 part flags (2,394 and 2,398 read pairs checked), read
+       delay and phase as in the design
      - yes
-     - 5755eb2
+     - 7f6d707
    * - sram-4state-faults
      - an undriven write pair and a read pair after a write pair, each
        caught by the part model
      - yes
-     - 5755eb2
+     - 7f6d707
    * - four-state
      - the whole device through power-on and the rx, tx and core resets, 64
        descriptors forced at the front end's inputs, 106 engine ops, no
-       unknown control output, 2 min 11 s with the plant below
+       unknown control output, 64 verdicts without an unknown bit, 3.3 min
+       with the plant below as a release step
      - no
-     - 5755eb2
+     - 7f6d707
    * - four-state-plant
      - the verdict scrambler left unknown through the tx reset, caught at
        the verdict link pins
      - no
-     - 5755eb2
+     - 7f6d707
 
 The receiver carries no frames in the whole-device run, and the parts are
 wired with 12 address bits in both benches. CE_n is unknown for two mem_clk
@@ -846,7 +900,7 @@ The self-test of the link checks runs in every CI run on shard 0.
 Misses
 ------
 
-No test of the CI set fails at 5755eb2. Earlier misses and their fixes:
+No test of the CI set fails at 7f6d707. Earlier misses and their fixes:
 
 - policy_read_status failed on the RTL before a92b641: the SPI port reads one
   word ahead, so READ_UNCORRECTABLE described the entry after the one read,
@@ -874,8 +928,8 @@ Weak points
 - The write queue room rule has zero margin (three AGE ops of 4 beats fill
   the 32 beats exactly). A milder break of the threshold was not caught.
 - After a verdict link outage the first verdicts come close to the bound
-  (1,962.4 ns in pll_b_loss, 1,956.8 ns in tx_reset_cycle_2). Anything
-  slower is dropped as late and counted.
+  (1,962.4 ns in pll_b_loss, 1,956.8 ns in tx_reset_cycle_2 and 1,950.4 ns
+  in events_tx_reset). Anything slower is dropped as late and counted.
 - Aging has no visible effect in tb-long, which covers about 4 ticks, so the
   effect of the sweep on entries is shown only at the CI time base.
 - A break that delays the shed flag by one to three cycles was not caught.
