@@ -704,6 +704,39 @@ In CI at 7f6d707 the model unit tests pass 113, among them a SYN-only source
 past a wrap at both time bases, and the engine unit testbench passes its 19
 cases.
 
+Release runs
+~~~~~~~~~~~~
+
+The release run of 7f6d707 also ran the smoke test on the synthesized
+netlist, in the pins-only mode, and the engine unit testbench at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Target
+     - Result
+     - Time
+   * - netlist-smoke-full
+     - the netlist that nextpnr places, with the full clears. power_on and
+       smoke pass with 600 verdicts for 600 descriptors, all equal to the
+       model, worst latency 841.0 ns.
+     - 32 min 28 s of simulation, 40.0 min with the build
+   * - netlist-fault
+     - the netlist with the CI clear and one LUT4 of the 256 named
+       engine0.decide.* changed (insert_LUT4_C, INIT A0E0 to 5F1F). smoke
+       fails as it must, with 11 verdicts unlike the model (KNOWN against
+       NEW or COMPLETED, and COMPLETED against RATE).
+     - 10.1 min with the build
+   * - engine-tb-long
+     - the full clear of 1,048,576 pairs, then the CI cases with 20 times
+       their ops. clear, the three mix cases, distances, one_source_flood,
+       spoofed_flood, time_wrap_aging, lone_write and reset_mid_traffic
+       passed (reset_mid_traffic 80,000 ops, latency 7 to 187 cycles).
+       clear_mid_traffic, the case files and the coverage case had not ended
+       when these figures were taken, so the run has no result yet.
+     - clear 918.7 s, no end after 45 min
+
 Coverage
 --------
 
