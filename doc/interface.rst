@@ -772,15 +772,16 @@ settled, with tx_clk running and 1 us after the last loss.
 Verification status
 -------------------
 
-The outcomes above were read from the RTL of commit dc293a1. Each top-level
-test of the CI set checks every verdict against the model, the 2 us bound and
-the SRAM parts' protocol flags, and the tests that check losses also require
-that no port took a transfer in reset. We read the tests for what each of them
-checks beyond that.
+The outcomes above were read from the RTL of commit dc293a1. The RTL changed
+after it only inside the verdict framer, which no port or register shows. Each
+top-level test of the CI set checks every verdict against the model, the 2 us
+bound and the SRAM parts' protocol flags, and the tests that check losses also
+require that no port took a transfer in reset. We read the tests for what each
+of them checks beyond that.
 
-The interface tests check these statements at the pins and over SPI. All
-eight pass in make tb-ci on commit fc3599b, and make tb-plants runs irq_pin
-with a planted wrong expectation of the pin, which its check catches.
+The interface tests check these statements at the pins and over SPI. All eight
+pass in make tb-ci at the release commit 54986c1, and make tb-plants runs
+irq_pin with a planted wrong expectation of the pin, which its check catches.
 
 .. list-table::
    :header-rows: 1
