@@ -354,7 +354,7 @@ Info: Max frequency for clock         '$glbnet$transmitter.tx_clk': 130.43 MHz (
 | 3 | engine 1 op queue head to its enable, 2.56 + 12.32 ns | frame result to the result epoch, 2.38 + 4.27 ns | fetch control to the read pointer enable, 2.02 + 5.39 ns |
 | 4 | engine 1 op queue head to its read index, 3.29 + 10.46 ns | frame result to the result epoch, 2.38 + 4.88 ns | fetch control to the loss count, 3.01 + 3.96 ns |
 
-The other two clocks have the same worst path on every seed. spi_sclk's runs from the request register to the MISO output flop on the falling edge, half a period (1.12 to 1.29 ns logic and 2.54 to 2.81 ns routing against 20 ns), and osc_clk's is the power-on release counter (1.36 + 0.85 ns against 40 ns).
+The other two clocks keep wide margins. spi_sclk's worst path runs from the request register to a falling-edge flop, the MISO output flop on seeds 1, 3 and 4 and the busy status path on seed 2, in half a period (1.12 to 1.29 ns logic and 2.54 to 2.81 ns routing against 20 ns), and osc_clk's is the power-on release counter (1.36 + 0.85 ns against 40 ns).
 
 | Clock | Run 11 (5755eb2), least slack over seeds 1 to 4 | Run 12 (a847dc9) |
 |---|---|---|
