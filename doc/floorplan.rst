@@ -5,7 +5,7 @@ The floorplan is set by the pins. nextpnr places the design with its static
 placer and no region constraints, and the units settle beside the I/O they
 serve. This note describes the placement of the release netlist (run 12,
 commit a847dc9, grade 8, seed 1, the same netlist and placement as the
-release run) and the reasons for it. The die is 127 columns by 96 rows, with
+release run of commit 54986c1) and the reasons for it. The die is 127 columns by 96 rows, with
 row 0 at the top. Extents below are the 10th to 90th percentile of each
 unit's cells, so a few stray cells do not stretch a unit over the die
 (``scripts/placement_png.py --regions``).
@@ -277,7 +277,7 @@ Checked and not checked
 -----------------------
 
 The placement table and the picture come from the routed design of run 12,
-seed 1, and the release run on the same netlist gave the same clock figures
-on all four seeds. The same script on seeds 2 to 4 puts every unit in the
+seed 1, and the release run of commit 54986c1 on the same netlist gave the
+same clock figures on all four seeds. The same script on seeds 2 to 4 puts every unit in the
 same region, its extents moving by at most eight columns (the register file
 on seed 4) and ten rows (the transmitter's top edge on seed 3). Grade 7 has not been placed.

@@ -539,13 +539,15 @@ The CI set, in rank order, and the one test outside it.
 Results
 -------
 
-Every figure in the table comes from one run of ``make ci`` at commit
-7f6d707 in a clean clone, whose CI set gave 59 pass lines (52 tests, the link
-self-test and a power-on in each shard) on six shards in 48 s. The whole of
-``make ci`` took 17 min 28 s. A loss line gives descriptors sent, answered,
-and the counts that the loss check compared. The figures of the 43 tests that
-were in the CI set at 5755eb2 are the same as in the run at that commit,
-because the tests added since then rank after them in every shard.
+Every figure in the table comes from one run of ``make ci`` at the release
+commit 54986c1 in a clean clone, whose CI set gave 59 pass lines (52 tests,
+the link self-test and a power-on in each shard) on six shards in 58 s. The
+whole of ``make ci`` took 18 min 24 s, beside the release run. A run at
+7f6d707, with the same RTL and tests, gave the same figures. A loss line gives
+descriptors sent, answered, and the counts that the loss check compared. The
+figures of the 43 tests that were in the CI set at 5755eb2 are the same as in
+the run at that commit, because the tests added since then rank after them in
+every shard.
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +678,7 @@ because the tests added since then rank after them in every shard.
      - see below
 
 ``make tb-long`` ran with the full clears in the release run of commit
-7f6d707 (``make release`` in a clean clone). Its figures are the same as at
+54986c1 (``make release`` in a clean clone). Its figures are the same as at
 5755eb2, d795e21 and 3031b29, apart from the wall time.
 
 - 499,999 descriptors on the pins (250,166 spoofed, 50,069 from one
@@ -690,24 +692,24 @@ because the tests added since then rank after them in every shard.
 - 6,673 AGE op intervals per bank, each 250 cycles, so a sweep takes
   524,288 x 250 x 14.9995 ns = 1.966 s (derived, because a full sweep would
   take about 11 h to simulate)
-- 25 min 44 s of simulation, of which 14 min 13 s are the power-on and the
-  two full clears, and 27.0 min for the step with its build. The release
+- 26 min 0 s of simulation, of which 14 min 8 s are the power-on and the
+  two full clears, and 27.5 min for the step with its build. The release
   runs it at the same time as its other steps, and a run at 5755eb2 took
   19 min 47 s.
 
 ``make tb-smoke-delayed`` passed in the same release run with worst latency
 874.5 ns, the same as smoke in the zero-delay CI binary. ``make
-tb-pins-only``, in CI at 7f6d707, passes the smoke test in the pins-only
+tb-pins-only``, in CI at 54986c1, passes the smoke test in the pins-only
 mode (worst latency 858.6 ns) and fails on its planted policy fault.
 
-In CI at 7f6d707 the model unit tests pass 113, among them a SYN-only source
+In CI at 54986c1 the model unit tests pass 113, among them a SYN-only source
 past a wrap at both time bases, and the engine unit testbench passes its 19
 cases.
 
 Release runs
 ~~~~~~~~~~~~
 
-The release run of 7f6d707 also ran the smoke test on the synthesized
+The release run of 54986c1 also ran the smoke test on the synthesized
 netlist, in the pins-only mode, and the engine unit testbench at full size.
 
 .. list-table::
@@ -721,21 +723,19 @@ netlist, in the pins-only mode, and the engine unit testbench at full size.
      - the netlist that nextpnr places, with the full clears. power_on and
        smoke pass with 600 verdicts for 600 descriptors, all equal to the
        model, worst latency 841.0 ns.
-     - 32 min 28 s of simulation, 40.0 min with the build
+     - 48 min 19 s of simulation, 54.5 min with the build
    * - netlist-fault
      - the netlist with the CI clear and one LUT4 of the 256 named
        engine0.decide.* changed (insert_LUT4_C, INIT A0E0 to 5F1F). smoke
        fails as it must, with 11 verdicts unlike the model (KNOWN against
        NEW or COMPLETED, and COMPLETED against RATE).
-     - 10.1 min with the build
+     - 12.2 min with the build
    * - engine-tb-long
      - the full clear of 1,048,576 pairs, then the CI cases with 20 times
-       their ops. clear, the three mix cases, distances, one_source_flood,
-       spoofed_flood, time_wrap_aging, lone_write and reset_mid_traffic
-       passed (reset_mid_traffic 80,000 ops, latency 7 to 187 cycles).
-       clear_mid_traffic, the case files and the coverage case had not ended
-       when these figures were taken, so the run has no result yet.
-     - clear 918.7 s, no end after 45 min
+       their ops, the case files and the coverage case. All 19 pass
+       (reset_mid_traffic 80,000 ops with latency 7 to 187 cycles,
+       clear_mid_traffic with a second full clear).
+     - clear 1,105.7 s, 66.9 min in all
 
 Coverage
 --------
@@ -743,19 +743,24 @@ Coverage
 ``make tb-coverage`` builds the CI binary with Verilator line coverage, runs
 the CI set on six shards, merges the shards' files and fails below 90% of the
 lines of rtl/ that carry a coverage point. In the release run of commit
-7f6d707 the CI set covers 1,609 of 1,640 such lines (98.1%). Over all of its
+54986c1 the CI set covers 1,854 of 1,885 such lines (98.4%). Over all of its
 points, the shell and the cell and part models included, Verilator gives
 92.0% (2,133 of 2,294).
 
 - The lowest file is tx_control (42 of 50 lines, 84.0%). Its 8 uncovered
   lines are a PLL B lock loss in the UNRESET and START states of the restart
   and the default state.
-- Next come engine_decide (88.5%) and rx_frame (96.7%).
+- Next come engine_decide (95.4%) and rx_frame (96.8%).
 - policy_table is at 99.3%, its only uncovered line being the sequencer's
   default branch.
 
-At 5755eb2 the same target counted 1,682 of 1,715 lines. The RTL has grown
-since then, and the cause of the smaller count was not traced. Verilator
+Up to commit 7f6d707 the summary counted only lines whose count had six
+digits, so it skipped every line hit a million times or more. At 7f6d707 it
+reported 1,609 of 1,640 lines (98.1%) on an annotation that holds 1,854 of
+1,885, and the figure of 1,682 of 1,715 at 5755eb2 was low for the same
+reason. The summary now takes any number of digits, and ``make tb-coverage``
+first runs it on a sample with a seven-digit count and a missed line, which
+must give 2 of 3 lines and fail the bar. Verilator
 counts a line once however many points it holds, and lines without a point
 (declarations, plain assignments) are not counted.
 
@@ -768,7 +773,7 @@ SYNTHESIS), enabled with ``--assert`` in every testbench binary, and a direct
 test that drives the value to its limit. ``make spacing-breaks`` (outside CI)
 builds one binary per planted break and requires the covering test to fail
 on the assertion. All eight breaks are caught (``make spacing-breaks`` in
-the release run of commit 7f6d707).
+the release run of commit 54986c1).
 
 .. list-table::
    :header-rows: 1
@@ -834,7 +839,7 @@ Four-state runs
 ---------------
 
 Icarus Verilog 13 runs the checks that Verilator cannot make exactly. The
-runs in CI are those of ``make ci`` at 7f6d707, and the others come from the
+runs in CI are those of ``make ci`` at 54986c1, and the others come from the
 release run of that commit.
 
 .. list-table::
@@ -850,31 +855,31 @@ release run of that commit.
        five rewrites in bucket_engine.sv, proven equivalent in Yosys, and
        three in ddos_top.sv and rx_align.sv)
      - yes
-     - 7f6d707
+     - 54986c1
    * - sram-4state
      - both SRAM controllers with their I/O cells and part models at pin
        delays, 4,000 commands per bank and a reset mid-traffic, with 0
        mismatches and 0 part flags (2,394 and 2,398 read pairs checked), read
        delay and phase as in the design
      - yes
-     - 7f6d707
+     - 54986c1
    * - sram-4state-faults
      - an undriven write pair and a read pair after a write pair, each
        caught by the part model
      - yes
-     - 7f6d707
+     - 54986c1
    * - four-state
      - the whole device through power-on and the rx, tx and core resets, 64
        descriptors forced at the front end's inputs, 106 engine ops, no
-       unknown control output, 64 verdicts without an unknown bit, 3.3 min
+       unknown control output, 64 verdicts without an unknown bit, 3.6 min
        with the plant below as a release step
      - no
-     - 7f6d707
+     - 54986c1
    * - four-state-plant
      - the verdict scrambler left unknown through the tx reset, caught at
        the verdict link pins
      - no
-     - 7f6d707
+     - 54986c1
 
 The receiver carries no frames in the whole-device run, and the parts are
 wired with 12 address bits in both benches. CE_n is unknown for two mem_clk
@@ -933,7 +938,7 @@ The self-test of the link checks runs in every CI run on shard 0.
 Misses
 ------
 
-No test of the CI set fails at 7f6d707. Earlier misses and their fixes:
+No test of the CI set fails at 54986c1. Earlier misses and their fixes:
 
 - policy_read_status failed on the RTL before a92b641: the SPI port reads one
   word ahead, so READ_UNCORRECTABLE described the entry after the one read,

@@ -29,21 +29,33 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing any missing tool. A run from a clean
-clone with an empty HOME took 12 min 12 s (commit e05558d). It runs, in
+clone with an empty HOME took 18 min 24 s (commit 54986c1, while the release
+run shared the machine). It runs, in
 order: lint, the pin plan check, the SRAM timing budget, the checks on bad
-inputs (loop, constraint, nextpnr log, crossing, time base and SRAM budget
-checks, each shown failing), the model unit tests, the bucket engine unit
-testbench, the top-level CI set in six parallel shards, the testbench's own
-planted faults, the pins-only smoke test, synthesis of the whole design with
-the constraint and time base checks, packing for the device, the planted
+inputs (loop, constraint, nextpnr log, crossing, time base, SRAM budget and
+pin plan checks, each shown failing), the model unit tests, the bucket engine
+unit testbench, the top-level CI set in six parallel shards, the testbench's
+own planted faults, the pins-only smoke test, synthesis of the whole design
+with the constraint and time base checks, packing for the device, the planted
 faults in the design, the Icarus read of the RTL, and the four-state SRAM
 runs with their planted bus faults.
+
+The release runs are
+
+    make release
+
+which runs, from a clean checkout and several at a time, every target in the
+table below except the 4096-pair `make netlist-smoke` and the out-of-context
+engine runs, and writes `build/release/summary.md`. It fails unless every step
+passes with its result lines, and place and route passes on the committed
+seed (1) and at least one of seeds 2 to 4. At commit 54986c1 it took 67.0 min
+on a 15-core machine (`runs/release_g8.md`).
 
 Targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make model` | both Murphi models with rumur (from Debian) |
+| `make model`, `make model-faults` | both Murphi models with rumur (from Debian), and their planted faults, each caught, with the one equivalent fault passing |
 | `make statistic` | the product statistic from the reference model at full size |
 | `make tb-long` | the full-rate run: full clears, both floods, handshakes, aging, a clock drop mid-burst, every verdict and both whole banks against the model |
 | `make tb-coverage` | the CI set with Verilator line coverage, summarized for `rtl/` (fails below 90%) |
@@ -54,10 +66,17 @@ Targets outside CI:
 | `make utilization` | cells per unit with the hierarchy kept, beside the requirements' estimates |
 | `make engine-tb-long` | the engine unit testbench with the full clear |
 | `make pnr SPEED=8 SEED=1`, `make pnr-seeds` | place and route of the whole design with the log and crossing checks and a placement picture, one seed or seeds 1 to 4 |
-| `make io-delays`, `make bitstream` | the delay taps of the routed design, and packing |
+| `make io-delays`, `make bitstream` | the delay taps of the routed design, and packing of the routed seed |
 | `flow/ooc_engine.sh` | the bucket engine alone, out of context, grades 8 and 7 |
 
 ## Status
+
+Release 1.0 is the complete engine closed on speed grade 8. Its commit is
+54986c1, on which `make release` ran every full-size run from a clean
+checkout in 67.0 min (`runs/release_g8.md`), and `make ci` passed from a clean
+clone with an empty HOME in 18 min 24 s. The commits after it change documents
+and run records only. The pinout is frozen at this release for both grades.
+Grade 7 and the later change have not been started.
 
 Figures below name the run and the commit they come from. The run records in
 `runs/` hold the report excerpts, and the test plan holds every test's result.
@@ -66,38 +85,40 @@ Figures below name the run and the commit they come from. The run records in
 
 | Item | Figure | Source |
 |---|---|---|
-| Product statistic: recent completers evicted under a full-rate spoofed flood, table half full | 0.679% (bound 1%) | `make statistic`, commit 4235e61, `runs/statistic.md` |
-| Protocol models: bucket pipeline and link messages | 4 runs pass, 24 planted faults each caught | `make model`, `doc/models.rst` |
-| Reference model unit tests | 113 passed, 0 failed | `make model-test`, CI run of commit e05558d |
-| Bucket engine unit testbench against the model, with the SRAM controller and part models at pin delays | 19 passed, 0 failed | `make engine-tb`, CI run of commit e05558d |
-| Top-level CI set at the pins (both links, SPI, both SRAM banks), every verdict against the model, the 2 us bound with no waiver, losses against the loss counts | 43 tests pass in six shards (50 pass lines with the selftest and six power-ons) | `make tb-ci`, CI run of commit e05558d, `doc/testplan.rst` |
-| Full-rate run at 20M descriptors/s with both floods, handshakes, aging and a clock drop | 499,968 verdicts for 499,999 descriptors, the 31 others in the clock-drop window; worst latency 907.1 ns; all 4,194,304 words of both banks equal to the model; AGE op every 250 cycles (sweep 1.966 s, derived) | `make tb-long`, commit 5755eb2, `doc/testplan.rst` |
-| Resynchronization after a descriptor clock drop (limit 50 us) | lock 1.56 us after the clock's return in the full-rate run, worst 1.77 us after a clock's return in the CI set (link_drop, stop_phases) | `make tb-long`, `make tb-ci`, commit 5755eb2 |
-| Shedding at 24M/s to one bank | SHED verdicts appear, shed count equals SHED verdicts seen, every verdict within 2 us | test shedding, `doc/testplan.rst` |
+| Every clock on grade 8 on the committed seed and on at least one other, no allow-fail option | all four seeds meet every clock: core_clk 67.23 to 72.71 MHz (target 66.67), rx_clk 132.38 to 150.40 MHz (120.02), tx_clk 129.00 to 143.55 MHz (120.02); committed seed 1 | `make release` at 54986c1, same netlist and figures as run 12, `runs/pnr_g8.md` |
+| Hold on grade 8 for the paths nextpnr analyses | no hold violation on any seed | release run; basis in *Clocks, crossings and resets*, Hold |
+| Routed crossings against the clocking specification's bounds | 12 clock pairs within bounds on seeds 1 to 4 | release run |
+| Bitstream | packs (seed 1) | `make bitstream` in the release run |
+| Delay taps in the routed design | 42 taps on the 140 SRAM data pins that carry reads, 11 on the ten descriptor lanes | `make io-delays`, release run, seed 1 |
+| Product statistic: recent completers evicted under a full-rate spoofed flood, table half full | 0.679% (bound 1%) | `make statistic` in the release run, first run at commit 4235e61, `runs/statistic.md` |
+| Protocol models: bucket pipeline and link messages | 4 runs pass; 25 planted faults each caught, and the one fault shown equivalent explores every state without an error | `make model model-faults` in the release run, `doc/models.rst` |
+| Reference model unit tests | 113 passed, 0 failed | `make model-test`, CI run of 54986c1 |
+| Bucket engine unit testbench against the model, with the SRAM controller and part models at pin delays | 19 passed in CI; the long set with the full clear passes | `make engine-tb` in CI, `make engine-tb-long` in the release run |
+| Top-level CI set at the pins (both links, SPI, interrupt, both SRAM banks), every verdict against the model, the 2 us bound with no waiver, losses against the loss counts | 52 tests pass in six shards (59 pass lines with the link self-test and six power-ons) | `make tb-ci`, CI run of 54986c1, `doc/testplan.rst` |
+| Full-rate run at 20M descriptors/s with both floods, handshakes, aging and a clock drop | 499,968 verdicts for 499,999 descriptors, the 31 others in the clock-drop window; worst latency 907.1 ns; all 4,194,304 words of both banks equal to the model; AGE op every 250 cycles (sweep 1.966 s, derived) | `make tb-long` in the release run, `doc/testplan.rst` |
+| Resynchronization after a descriptor clock drop (limit 50 us) | lock 1.56 us after the clock's return in the full-rate run, at most 1.8 us in the CI set | release run, CI run of 54986c1 |
+| Shedding at 24M/s to one bank | SHED verdicts appear, shed count equals SHED verdicts seen, every verdict within 2 us | test shedding |
 | No verdict leaves after 2 us after a verdict link outage | late verdicts dropped and counted, missing verdicts equal to the counts | tests pll_b_loss, tx_reset and the FIFO reset tests |
-| Every clock on grade 8 on the committed seed and on at least one other, no allow-fail option | seeds 1, 2 and 3 meet every clock: worst core_clk 67.24 MHz (target 66.67), rx_clk 135.74 MHz (120.02), tx_clk 126.52 MHz (120.02); seed 4 misses tx_clk (112.56 MHz) | `make synth pnr-seeds`, run 11, commit 5755eb2, `runs/pnr_g8.md` |
-| Hold on grade 8 for the paths nextpnr analyses | no hold violation on any seed | run 11; basis in *Clocks, crossings and resets*, Hold |
-| Routed crossings against the clocking specification's bounds | 12 clock pairs within bounds on seeds 1 to 4 | run 11 |
-| Bitstream | packs (seed 1) | `ecppack`, run 11 |
-| SRAM interface budget, grades 8 and 7 (bar 0.25 ns per check) | least 0.26 ns (address setup), read data through 42 DELAYG taps, mem_clk at 12 phase steps | `make sram-budget` in CI, `doc/spec_sram.rst` |
+| SRAM interface budget, grades 8 and 7 (bar 0.25 ns per check) | least 0.26 ns (address setup), read data through 42 DELAYG taps, mem_clk at 12 phase steps, the lag measured in the testbench at 2,811 to 2,813 ps against 2,812.41 ps | `make sram-budget` and test clocks in CI, `doc/spec_sram.rst` |
 | LVDS budgets, both links, grades 8 and 7 | receive 278 and 246 ps per side, transmit 479 and 453 ps | `doc/spec_links.rst`, assumed figures marked |
-| Delay taps in the routed design | 42 taps on the 140 SRAM data pins that carry reads, 11 on the ten descriptor lanes | `make io-delays`, run 11 seed 1 |
-| Pin plan: every port with its ball, bank and standard, 253 of 259 pins | checked against the netlist and the bank voltages | `make pins synth` |
+| Pin plan: every port with its ball, bank, direction and standard, 253 of 259 pins | checked against the RTL ports, the netlist, the device database and the bank voltages | `make pins synth` |
 | No combinational loop | 0 SCCs | `make synth` |
-| Line coverage of the RTL by the CI set (release bar 90%) | 98.1% of 1,715 lines with coverage points, lowest tx_control 84.0% | `make tb-coverage`, commit 5755eb2 |
-| Four-state runs in Icarus | both SRAM controllers at pin delays under back-to-back pairs with 0 mismatches and 0 part flags (CI); whole device with no unknown control output after power-on and the rx, tx and core resets | `make sram-4state`, `make four-state`, commit 5755eb2, `runs/four_state.md` |
-| Smoke test on the synthesized netlist | 600 of 600 verdicts equal to the model on the placed netlist and on a short-clear netlist; a copy with one inverted LUT fails | `make netlist-smoke-full`, `make netlist-smoke`, commit f6d6698, `runs/netlist_smoke.md` |
-| Assertions on values computed a cycle ahead | 7 assertions, 7 of 7 planted breaks caught | `make spacing-breaks`, commit 3031b29, `doc/testplan.rst` |
-| Planted faults (decision RTL, model, pin constraints) | 3 of 3 caught | `make faults`, CI run of commit e05558d, `tests/cases/faults.tsv` |
-| Synthesis and packing for LFE5U-85F CABGA554 | 32,019 LUT cells in place (20,378 LUT4, 2,503 CCU2C and 824 DPR16X4 from synthesis), 14,542 flip-flops, 120 EBRs, no multipliers | `make synth pack`, run 11 |
+| Line coverage of the RTL by the CI set (release bar 90%) | 98.4% of 1,885 lines with coverage points, lowest tx_control 84.0% | `make tb-coverage` in the release run |
+| Smoke test on the synthesized netlist, with Yosys's installed cell library | 600 of 600 verdicts equal to the model on the netlist that is placed; a copy with one inverted LUT fails | `make netlist-smoke-full`, `make netlist-fault` in the release run, `runs/netlist_smoke.md` |
+| Four-state runs in Icarus | whole device with no unknown control output after power-on and the rx, tx and core resets, and its planted unknown caught; both SRAM controllers at pin delays with 0 mismatches (CI) | `make four-state four-state-plant` in the release run, `make sram-4state` in CI, `runs/four_state.md` |
+| Smoke test with the cell and part models' pin delays | passes, worst latency 874.5 ns | `make tb-smoke-delayed` in the release run |
+| Assertions on values computed a cycle ahead | 8 assertions, 8 of 8 planted breaks caught | `make spacing-breaks` in the release run, `doc/testplan.rst` |
+| Planted faults (decision RTL, model, pin constraints) | 3 of 3 caught | `make faults`, CI run of 54986c1, `tests/cases/faults.tsv` |
+| Synthesis and packing for LFE5U-85F CABGA554 | 32,131 LUT cells in place (20,490 LUT4, 2,503 CCU2C and 824 DPR16X4 from synthesis), 14,559 flip-flops, 120 EBRs, no multipliers | release run |
+| Utilization per unit beside the requirements' estimates | every unit within its LUT estimate except the SPI port and event log (2,987 against 1,900) | `make utilization` in the release run, `doc/floorplan.rst` |
 
 ### Open
 
 | Item | Best figure | Source |
 |---|---|---|
 | Bucket engine out of context, aim about 100 MHz on grade 8 | 88.19 MHz (grade 7: 74.42 MHz) | `runs/engine_ooc.md` |
-| core_clk and tx_clk margins in the full device | core_clk 0.13 to 0.61 ns of slack over seeds 1 to 4; tx_clk fails on seed 4 | run 11 |
-| Release 1.0 checks from one make target on a clean checkout, grade 7 and the later change | not started | |
+| core_clk margin in the full device | 0.13 to 1.25 ns of slack over seeds 1 to 4, least on seed 3 | run 12 and the release run |
+| Release 2 on grade 7, and the later change | not started | |
 
 ## Known issues
 
@@ -106,78 +127,87 @@ reason.
 
 1. The bucket engine alone reaches 88.19 MHz out of context on grade 8, short
    of the aim of about 100 MHz. In the full device core_clk passes on all
-   four seeds of run 11 with 0.13 to 0.61 ns of slack, its worst paths being
-   engine paths at about 80% routing. On grade 7 the engine alone reached
-   74.42 MHz, and the loop is expected to fail there.
-2. tx_clk fails on seed 4 of run 11 (112.56 MHz against 120.02) and keeps
-   0.43 to 0.55 ns on the other seeds. Its worst path is the combinational
-   placement age test (a 16-bit subtraction and compare) into the late-drop
-   and loss counters. Registering it would need LATE_LIMIT and the admission
-   limit derived again. rx_clk, which failed on one seed of run 9, has at
-   least 0.93 ns on every seed of runs 10 and 11 since its room flag and
-   count paths were split.
-3. Hold is analysed by nextpnr only for register paths within one clock and
+   four seeds of the release run with 0.13 to 1.25 ns of slack, its worst
+   paths being the engines' op queues at 76 to 83% routing. On grade 7 the
+   engine alone reached 74.42 MHz, and the loop is expected to fail there.
+2. Hold is analysed by nextpnr only for register paths within one clock and
    to and from the I/O registers with fixed figures. Paths through the pads,
    the edge-clock side of the IDDRX2F and ODDRX2F cells, the SPI falling-edge
    flops and paths between clocks are not analysed for hold, and no other
    timer was run. nextpnr applies a related-clock offset with the wrong sign,
    so the log check rejects related clocks (this design has none).
-4. The crossing check takes one delay per pair of clocks from nextpnr, so a
+3. The crossing check takes one delay per pair of clocks from nextpnr, so a
    pair is held to the tightest bound of its crossings rather than each
    signal to its own.
-5. Every SRAM budget check keeps at least 0.26 ns only at phase 12, on assumed
+4. Every SRAM budget check keeps at least 0.26 ns only at phase 12, on assumed
    part, board, tap and skew figures, and only that phase meets the 0.25 ns
-   bar. nextpnr checks none of the pad timing. The PLL model's mem_clk phase
-   was last measured in a unit run at 16 steps, not at the design's 12.
-6. The LVDS budgets use the ECP5 high-speed I/O technical note's example
+   bar. nextpnr checks none of the pad timing. The testbench measures the
+   mem_clk lag of the PLL simulation model, not of the device.
+5. The LVDS budgets use the ECP5 high-speed I/O technical note's example
    figures scaled for grade 7, all marked assumed. The verdict link clock
    leaves edge-aligned, so the NP must delay its capture by a quarter period.
-7. The CI set shortens the table clear (4,096 word pairs per bank), the tick
+6. The CI set shortens the table clear (4,096 word pairs per bank), the tick
    (64 core cycles) and the aging sweep (32 buckets), and its pin models have
    zero delay. The full-size runs are `make tb-long`, `make tb-smoke-delayed`
    and the engine unit testbench with pin delays.
-8. Several cases need a testbench force, because the pins cannot make them:
+7. Several cases need a testbench force, because the pins cannot make them:
    PLL B lock loss, a core reset behind a swap request, the FIFO readers held
    back, synchronizer outputs released in the first cycle after a reset, a
    verdict offered in the first cycle after a core reset, the front end
-   stalled, and a swap request in the cycle of a shadow commit.
-9. Some losses cannot be counted, and *Interface* lists them: descriptors sent
+   stalled, a swap request in the cycle of a shadow commit, and SPI requests
+   that reach the core during its reset.
+8. Some losses cannot be counted, and *Interface* lists them: descriptors sent
    while the receiver is out of lock or searching, frames lost after a bit
    slip, verdicts on frames cut by a real PLL B loss, and damaged idle frames
    inside the error counts. The loss check at the pins is a range for tests
    that lose lock, and exact from the RX FIFO on.
-10. A core reset empties the event log. The event log is now read by seal, so
-    the CPU closes exactly what it read, and CPU software that writes the
-    tail without a seal is ignored.
-11. The product statistic rests on one seed, leaves about 0.3 points of
+9. A core reset empties the event log. The event log is read by seal, so the
+   CPU closes exactly what it read, and CPU software that writes the tail
+   without a seal is ignored.
+10. The product statistic rests on one seed, leaves about 0.3 points of
     margin, and does not model admission.
-12. A full aging sweep (2 s) is not simulated. The AGE op interval (250
+11. A full aging sweep (2 s) is not simulated. The AGE op interval (250
     cycles) is measured, and the 1.966 s sweep is derived from it. In the
     full-rate run aging has no visible effect, because the run covers about 4
     ticks against the 256-tick idle limit, so aging is shown with the
     shortened time base in syn_only_wrap only.
-13. An AGE op lost in a core reset is not repeated, so its bucket waits one
+12. An AGE op lost in a core reset is not repeated, so its bucket waits one
     more sweep, which breaks the 127-tick bound for that bucket (one skip
     stays inside the time base's wrap limit, three in a row would not).
-14. The write queue's room threshold has zero margin (three AGE ops of four
+13. The write queue's room threshold has zero margin (three AGE ops of four
     beats fill the 32 beats exactly). An assertion and an engine case cover
     it, but a milder break of the threshold was not caught.
-15. Verdicts near the bound can be dropped rather than sent: the admission
+14. Verdicts near the bound can be dropped rather than sent: the admission
     limit keeps an admitted verdict 4.6 ns under the drop threshold only with
     the margin items as derived, and after a verdict link outage the first
     verdicts come within about 40 ns of 2 us.
-16. The verdict link sends 24 empty frames (1.8 us) after every tx release, a
+15. The verdict link sends 24 empty frames (1.8 us) after every tx release, a
     length derived from our own receiver's lock figures, because no NP
     figures are held.
-17. The netlist smoke test checks verdicts in send order at the pins only. It
-    drops the per-op checks, the AGE ops and the taken-twice check, runs in
-    two states with zero-delay models, and was run on the netlist of commit
-    f6d6698, not on the final one.
-18. The four-state whole-device run forces descriptors at the front end's
+16. The netlist smoke test checks verdicts in send order at the pins only. It
+    drops the per-op checks, the AGE ops and the taken-twice check, and runs
+    in two states with zero-delay models, so it shows the netlist's function
+    and not its timing.
+17. The four-state whole-device run forces descriptors at the front end's
     inputs, so the receiver carries no frames in four states, and its SRAM
     parts are wired with 12 address bits. CE_n is unknown for two mem_clk
     edges inside the power-on reset.
-19. The design takes about 32,000 LUT cells in place against the
-    requirements' estimate of 43,700, and the SPI port, registers and event
-    log about 3,200 LUTs against 1,900 (`make utilization`, commit 2036e5c).
-    The estimates are not targets.
+18. The design takes 32,131 LUT cells in place against the requirements'
+    estimate of 43,700, and the SPI port, registers and event log 2,987 LUTs
+    against 1,900 (`make utilization`, release run). The estimates are not
+    targets.
+19. Four interface cases are stated in *Interface* and left as they are
+    (review rows DF-11 to DF-14): the two DEFAULT_POLICY words change in
+    separate accesses, one lower-word holding register serves every service
+    and a core reset clears it, lookups use policy copy 0 after a reset from
+    reset_n_pin while both copies and the counters keep their contents, and a
+    core reset can leave a verdict counter one above or below its verdicts.
+20. spi_miso_pin has no pull mode in the constraints, so the board must hold
+    the line while MISO is released. The testbench models that pull-up.
+21. Many interface statements are checked by no test, among them every
+    power-on case (a second power-on inside a shard is not supported), and
+    *Interface*, Verification status lists them. The event record checks
+    accept any count from one up to the advance of the matching counter.
+22. Whether the bank 8 balls that have configuration functions are free for
+    user I/O depends on the board's configuration mode, which the
+    constraints do not set (no SYSCONFIG), and was not checked.
