@@ -511,14 +511,14 @@ the latest oscillator edge, which lies on the same grid. One step is 234 ps.
 The expected periods include the bench oscillator's 30 ppm offset and the
 drift of the NP's clock, so rx_clk reads differently in the CI set (8,334.11
 ps there, as expected in that run). mem_clk followed core_clk by 2,811 to
-2,813 ps over 266 edges, against 2,812.42 ps for 12 steps. ``make tb-plants``
+2,813 ps over 266 edges, against 2,812.41 ps for 12 steps. ``make tb-plants``
 runs the test twice more with the expectations moved, by one step
 (``+plant=phase``) and by 3 ps on every period (``+plant=period``), and both
 runs must fail.
 
 The routed crossing delays are checked against the table after every place
-and route. In run 11 of *Place and route of the whole design, speed grade 8*
-(commit 5755eb2) all 12 clock pairs were within their bounds on seeds 1 to 4.
+and route. In the release run of commit 54986c1 (run 12's netlist and
+placement) all 12 clock pairs were within their bounds on seeds 1 to 4.
 
 Not run: the reset sequences of the links, which belong to *Descriptor and
 verdict links*, and any check of the real PLL's phase against the model's
