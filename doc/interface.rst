@@ -343,8 +343,10 @@ Counter window
 ~~~~~~~~~~~~~~
 
 The verdict merge counts, for every service, the verdicts of each code as it
-passes them towards the TX FIFO. A verdict that is later dropped as late or
-lost in a reset has been counted.
+passes them towards the TX FIFO, and for every ingress port the cookie
+handshakes among them (*Flow-protection engine specification*, Cookie
+handshake counts). A verdict that is later dropped as late or lost in a reset
+has been counted.
 
 .. list-table::
    :header-rows: 1
@@ -358,14 +360,24 @@ lost in a reset has been counted.
      - none
      - the 32-bit count of that service and code, wrapping. A write sets the
        counter to the written value.
-   * - 4 x service + 3, and 0x8000 and up
+   * - 4 x service + 3
+     - R
+     - none
+     - read zero, writes ignored
+   * - 0x8000 + port, port 0 to 255
+     - RW
+     - none
+     - the 32-bit count of cookie handshakes from that ingress port, wrapping.
+       A write sets the count to the written value.
+   * - 0x8100 and up
      - R
      - none
      - read zero, writes ignored
 
-The counters are EBR words and no reset clears them, power-on included. Only
-configuration sets them to zero. A counter access answers in the sixth core
-cycle after reg_req, and the other offsets in the second.
+The counters and the port counts are EBR words and no reset clears them,
+power-on included. Only configuration sets them to zero. A counter or port
+count access answers in the sixth core cycle after reg_req, and the other
+offsets in the second.
 
 Event log window
 ~~~~~~~~~~~~~~~~
@@ -546,6 +558,18 @@ Counters and statistics
    * - a counter write and counts of that counter
      - the write sets the value in its slot. Counts of earlier slots are
        overwritten, and counts of later slots add to the written value.
+   * - a port count read or write and a cookie handshake of that port
+     - as for a counter. The access and the verdict cannot share a slot, so
+       a verdict that waits in the merge while the access takes the slot is
+       counted in a later slot, after the read or on top of the written
+       value.
+   * - cookie handshakes of one port in consecutive slots
+     - each is counted. Every slot starts from the result of the slot before
+       it, which is forwarded until it is written back, so a read in the next
+       slot sees all of them.
+   * - a cookie handshake's service count and port count
+     - both are made in the verdict's one slot, so a read in a later slot sees
+       both and a read in an earlier slot sees neither
    * - a CPU counter access and the merge
      - the access takes the merge's slot, so no verdict moves through the
        merge in that cycle
@@ -555,7 +579,10 @@ Counters and statistics
        before the reset is therefore sent without a count, while a verdict
        counted and still in the merge's output register is lost. A core
        reset can leave a counter one above or one below the verdicts of its
-       kind that were sent.
+       kind that were sent, and a port count one above or one below the
+       cookie handshakes of its port whose verdicts were sent. Cookie
+       handshakes lost in the core before the merge are not counted and
+       are among COUNT_CORE_LOSSES.
    * - a STATn or COUNT_* read and an increment
      - the read takes the 32-bit value of one cycle, before or after the
        increment

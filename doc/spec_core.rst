@@ -123,6 +123,18 @@ widened both queues of each engine by 16 bits, and place and route of commit
 658df99 (grade 8, seed 1) then put core_clk at 66.43 MHz, failing on the
 engine's path from allocation to the write enable of its decision queue.
 
+Cookie handshake bit
+~~~~~~~~~~~~~~~~~~~~
+
+The accept stage also forms the cookie bit, set for a COMPLETE op with COOKIE
+set (*Flow-protection engine specification*, Cookie handshake counts). It
+travels like the stamp: with the side fields and in the hold queue, into
+every immediate verdict (verdict_t.cookie), and beside a lookup op
+(op_cookie) into the stamp queue of its bank, which is 17 bits wide and still
+one EBR. The engine sets verdict_t.cookie to zero, and the bit from the head
+of the stamp queue replaces it with the stamp. The engine queues keep their
+width for the reason given above.
+
 The core side of the TX FIFO counts the descriptors inside the core for
 COUNT_CORE_LOSSES (*Interface*, Losses and their counts). A descriptor enters
 when the front end takes it and leaves when its verdict is taken by the TX
@@ -463,7 +475,13 @@ the counter window takes the cycle's slot instead, and no verdict moves then.
 
 Every granted verdict and every CPU counter access becomes one slot of the
 counter pipeline. The counters of a service are one 96-bit EBR word (PASS,
-COOKIE and DROP, 32 bits each) in 44 EBRs.
+COOKIE and DROP, 32 bits each) in 44 EBRs. The cookie handshake count of a
+port is one 32-bit word of a second memory of 256 words, read and written in
+the same slot as the service word. A verdict slot reads its service's word
+and its port's word, adds one to the lane of its code, and adds one to the
+port word when its cookie bit is set. A CPU access reads or writes one lane
+of a service word, or the port word at offsets 0x8000 to 0x80FF, and both
+words are written back in every slot.
 
 .. list-table:: Counter pipeline, cycles from the grant (cycle 0)
    :header-rows: 1
@@ -491,12 +509,17 @@ them, and with it the forwarding, did not change. A slot reads its word three
 cycles before the result of the slot ahead of it is in the EBR, so the results
 in the write stage and the two cycles after it are compared with the slot one
 cycle ahead, and the newest match replaces the word read. Back-to-back updates
-of one service therefore count exactly.
+of one service therefore count exactly. The port words take the same stages
+and their own three comparisons of the 8-bit port, so back-to-back cookie
+handshakes of one port count exactly as well. Writing both words back in
+every slot keeps one rule for the forwarding, since every slot in flight holds
+the newest value of its service and of its port.
 
 A core reset drops the slots granted in its first cycle and the two cycles
 before. The write stage takes no reset, so a result that reached the sum stage
 is written. A CPU counter access answers in the sixth cycle after reg_req.
 
 In simulation an assertion compares the match flags with the results still in
-flight (BREAK_COUNTER_MATCH), and a copy of every counter checks the word that
-each slot starts from (BREAK_COUNTER_ENTRY).
+flight (BREAK_COUNTER_MATCH, BREAK_PORT_COUNT_MATCH), and a copy of every
+counter and port count checks the word that each slot starts from
+(BREAK_COUNTER_ENTRY).

@@ -202,7 +202,7 @@ set, and a late answer is ignored.
      - window 0, policy table
      - front end, see *Core front end and verdict merge*
    * - 0x020000 to 0x02FFFF
-     - window 1, per-service counters
+     - window 1, per-service counters and per-port cookie handshake counts
      - verdict merge, see *Interface*, Counter window
    * - 0x030000 to 0x03FFFF
      - window 2, event log

@@ -94,7 +94,12 @@ Flags:
    * - 5
      - IPV6
      - source is an IPv6 prefix
-   * - 7:6
+   * - 6
+     - COOKIE
+     - the ACK that HS_VALID marks carried a SYN cookie, which the NP
+       validated, rather than the sequence number of a SYN-ACK that the NP sent
+       with its own state
+   * - 7
      - reserved
      -
 
@@ -135,6 +140,9 @@ The flags select what the engine does with a descriptor.
 
 A descriptor whose service is disabled (policy enable bit clear) gets pass with
 reason DISABLED and no table access.
+
+COOKIE changes no op kind and no verdict. It only selects the descriptors
+counted per port (Cookie handshake counts, below).
 
 
 Verdict
@@ -213,8 +221,51 @@ no final XOR, over the seven bytes of bits 63:8, bit 63 first.
      - CLEARING
      - the table is being cleared
 
-Internally a verdict also carries the descriptor's ingress port, which is used
-by the counters and not sent.
+Internally a verdict also carries the descriptor's ingress port and whether
+the descriptor is a cookie handshake. Both are used by the counters and not
+sent.
+
+
+Cookie handshake counts
+-----------------------
+
+The engine keeps, for each of the 256 ingress ports, a count of the handshakes
+that the NP completed with a SYN cookie. A descriptor is a cookie handshake
+when its flags are ACK=1, HS_VALID=1, COOKIE=1, SYN=0 and RST=0, that is a
+COMPLETE op with COOKIE set. FIN and IPV6 may take either value. COOKIE with
+any other combination is ignored.
+
+A cookie handshake is counted once, for its port field, when its verdict
+passes the verdict merge, in the same counter slot that counts the verdict for
+its service. The count therefore follows the NP's handshakes, not the table,
+and every verdict reason counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cookie handshake
+     - Counted
+   * - verdict from the table (reason HANDSHAKE)
+     - yes
+   * - service disabled (DISABLED)
+     - yes
+   * - shed by admission control (SHED)
+     - yes
+   * - taken while the table is clearing (CLEARING)
+     - yes
+   * - verdict counted, then dropped as late or lost in a tx reset
+     - yes, as its service count
+   * - CRC-32C fails at the receiver or in the core
+     - no. No verdict is formed and the flags cannot be trusted.
+   * - discarded by the receiver (header error, FIFO full, link not locked)
+     - no
+   * - lost in a core reset before its verdict reaches the merge
+     - no. It is counted in COUNT_CORE_LOSSES as every such descriptor is.
+
+The counts are 32 bits and wrap. At 20M cookie handshakes per second on one
+port a count wraps after 214 s. They are read and written through the counter
+window with the service counters' snapshot rule, and no reset clears them
+(*Interface*, Counter window).
 
 
 Keyed hash

@@ -79,7 +79,7 @@ uint8_t hamming_checks(uint64_t data) {
 
 bool Verdict::operator==(const Verdict& other) const {
   return tag == other.tag && code == other.code && reason == other.reason &&
-         service == other.service && port == other.port;
+         service == other.service && port == other.port && cookie == other.cookie;
 }
 
 // CHECK CODES
@@ -280,12 +280,15 @@ uint8_t op_kind(uint8_t flags) {
   return OP_NONE;
 }
 
+bool cookie_handshake(uint8_t flags) { return op_kind(flags) == OP_COMPLETE && (flags & 0x40); }
+
 // FRONT END
 FrontResult front(const std::array<uint32_t, 4>& key, const Descriptor& descriptor,
                   const Policy& policy, uint16_t now, bool clearing) {
   FrontResult result;
   uint16_t service = descriptor.service & 0x1FFF;
   uint8_t kind = op_kind(descriptor.flags);
+  bool cookie = cookie_handshake(descriptor.flags);
 
   if (kind == OP_NONE) {
     result.verdict = make_verdict(descriptor.tag, PASS, NOT_CONTROL, service, descriptor.port);
@@ -293,11 +296,13 @@ FrontResult front(const std::array<uint32_t, 4>& key, const Descriptor& descript
   }
   if (!policy.enable) {
     result.verdict = make_verdict(descriptor.tag, PASS, DISABLED, service, descriptor.port);
+    result.verdict.cookie = cookie;
     return result;
   }
   if (clearing) {
     result.verdict = make_verdict(descriptor.tag, action_code(policy.untracked_action), CLEARING,
                                   service, descriptor.port);
+    result.verdict.cookie = cookie;
     return result;
   }
 
@@ -317,12 +322,41 @@ FrontResult front(const std::array<uint32_t, 4>& key, const Descriptor& descript
   result.op.rate_action = policy.rate_action & 3;
   result.op.half_open_action = policy.half_open_action & 3;
   result.op.untracked_action = policy.untracked_action & 3;
+  result.op.cookie = cookie;
   return result;
 }
 
 Verdict shed_verdict(const Descriptor& descriptor, const Policy& policy) {
-  return make_verdict(descriptor.tag, action_code(policy.overload_action), SHED,
-                      descriptor.service, descriptor.port);
+  Verdict verdict = make_verdict(descriptor.tag, action_code(policy.overload_action), SHED,
+                                 descriptor.service, descriptor.port);
+  verdict.cookie = cookie_handshake(descriptor.flags);
+  return verdict;
+}
+
+// COUNTERS
+Counters::Counters() : services_(8192 * 3, 0) { ports_.fill(0); }
+
+void Counters::count(const Verdict& verdict) {
+  if (verdict.code <= DROP) ++services_[(verdict.service & 0x1FFF) * 3 + verdict.code];
+  if (verdict.cookie) ++ports_[verdict.port];
+}
+
+uint32_t Counters::service(uint16_t service, uint8_t code) const {
+  return code <= DROP ? services_[(service & 0x1FFF) * 3 + code] : 0;
+}
+
+uint32_t Counters::read(uint32_t offset) const {
+  if (offset < kPortBase) return service(static_cast<uint16_t>(offset >> 2), offset & 3);
+  if (offset < kPortBase + 256) return ports_[offset - kPortBase];
+  return 0;
+}
+
+void Counters::write(uint32_t offset, uint32_t value) {
+  if (offset < kPortBase) {
+    if ((offset & 3) <= DROP) services_[(offset >> 2) * 3 + (offset & 3)] = value;
+  } else if (offset < kPortBase + 256) {
+    ports_[offset - kPortBase] = value;
+  }
 }
 
 }  // namespace ddos

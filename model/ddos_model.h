@@ -69,6 +69,7 @@ struct Op {
   uint8_t rate_action = 0;
   uint8_t half_open_action = 0;
   uint8_t untracked_action = 0;
+  bool cookie = false;          // cookie handshake, returned in the verdict
 };
 
 struct Verdict {
@@ -77,6 +78,7 @@ struct Verdict {
   uint8_t reason = NEW;
   uint16_t service = 0;
   uint8_t port = 0;
+  bool cookie = false;          // counted for its port, not sent
   bool operator==(const Verdict& other) const;
 };
 
@@ -129,6 +131,7 @@ SecdedResult secded_decode(uint64_t data, uint8_t check);
 Word72 entry_pack(const Entry& entry);
 Entry entry_unpack(const Word72& word);
 uint8_t op_kind(uint8_t flags);   // OP_SYN, OP_COMPLETE, OP_CLOSE or OP_NONE
+bool cookie_handshake(uint8_t flags);   // COMPLETE with COOKIE set
 
 // TABLE OF BOTH BANKS
 class Table {
@@ -160,5 +163,27 @@ FrontResult front(const std::array<uint32_t, 4>& key, const Descriptor& descript
                   const Policy& policy, uint16_t now, bool clearing);
 
 Verdict shed_verdict(const Descriptor& descriptor, const Policy& policy);
+
+// COUNTERS OF THE VERDICT MERGE
+// Every verdict that passes the merge is counted for its service and code,
+// and a cookie handshake also for its port. Every count wraps at 32 bits.
+class Counters {
+ public:
+  static constexpr uint32_t kPortBase = 0x8000;   // counter window offset of port 0
+
+  Counters();
+  void count(const Verdict& verdict);
+  uint32_t service(uint16_t service, uint8_t code) const;
+  uint32_t port(uint8_t port) const { return ports_[port]; }
+
+  // Counter window: 4 x service + code, and kPortBase + port. Other offsets
+  // read zero and ignore writes.
+  uint32_t read(uint32_t offset) const;
+  void write(uint32_t offset, uint32_t value);
+
+ private:
+  std::vector<uint32_t> services_;   // 8192 services x 3 codes
+  std::array<uint32_t, 256> ports_;
+};
 
 }  // namespace ddos

@@ -129,6 +129,7 @@ bool Table::apply(unsigned bank, const Op& op, Verdict* verdict, OpEffect* effec
   outcome.tag = op.tag;
   outcome.service = op.service & 0x1FFF;
   outcome.port = op.port;
+  outcome.cookie = op.cookie;
 
   int written = -1;
   Entry update;
