@@ -376,8 +376,15 @@ has been counted.
 
 The counters and the port counts are EBR words and no reset clears them,
 power-on included. Only configuration sets them to zero. A counter or port
-count access answers in the sixth core cycle after reg_req, and the other
-offsets in the second.
+count access takes a counter slot and answers in the sixth core cycle after
+reg_req. The other offsets take no slot and answer in the second.
+
+Each read is a snapshot of one word in one slot. A burst over the 256 port
+counts is 256 snapshots of different slots, so a sum over ports, or a port
+count set beside a service counter, is not consistent across the burst. A
+count cleared by writing zero loses the handshakes counted between the read
+and the write, so software that needs exact totals keeps differences of
+successive reads modulo 2^32 instead.
 
 Event log window
 ~~~~~~~~~~~~~~~~
@@ -466,7 +473,9 @@ Register bus and SPI
      - the read sees the write, within the register's width, for SCRATCH,
        HASH_KEYn, DEFAULT_POLICY_LO and _HI, EVENT_MASK, ECC_TEST_MASK and
        the shadow upper word (unless ECC_TEST_MASK planted a data-bit error).
-       A counter reads the written value plus the verdicts counted since.
+       A counter reads the written value plus the verdicts counted since,
+       and a port count the written value plus the cookie handshakes of its
+       port counted since.
        W1C bits, W registers, EVENT_SEAL, EVENT_TAIL and refused or ignored
        writes read as the tables above say. The shadow lower word reads the
        stored entry until an upper-word write commits it.

@@ -126,8 +126,8 @@ engine's path from allocation to the write enable of its decision queue.
 Cookie handshake bit
 ~~~~~~~~~~~~~~~~~~~~
 
-The accept stage also forms the cookie bit, set for a COMPLETE op with COOKIE
-set (*Flow-protection engine specification*, Cookie handshake counts). It
+The accept stage also forms the cookie bit, set for a COMPLETE op with
+COOKIE_ACK set (*Flow-protection engine specification*, Cookie handshake counts). It
 travels like the stamp: with the side fields and in the hold queue, into
 every immediate verdict (verdict_t.cookie), and beside a lookup op
 (op_cookie) into the stamp queue of its bank, which is 17 bits wide and still
@@ -480,8 +480,11 @@ port is one 32-bit word of a second memory of 256 words, read and written in
 the same slot as the service word. A verdict slot reads its service's word
 and its port's word, adds one to the lane of its code, and adds one to the
 port word when its cookie bit is set. A CPU access reads or writes one lane
-of a service word, or the port word at offsets 0x8000 to 0x80FF, and both
-words are written back in every slot.
+of a service word, or the port word at offsets 0x8000 to 0x80FF. Both words
+are written back in every slot. A CPU slot takes its service from offset bits
+14:2 and its port from offset bits 7:0, and the word that it does not address
+passes through unchanged, so a service access never changes a port count and
+a port access never changes a service counter.
 
 .. list-table:: Counter pipeline, cycles from the grant (cycle 0)
    :header-rows: 1

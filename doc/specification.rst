@@ -95,7 +95,7 @@ Flags:
      - IPV6
      - source is an IPv6 prefix
    * - 6
-     - COOKIE
+     - COOKIE_ACK
      - the ACK that HS_VALID marks carried a SYN cookie, which the NP
        validated, rather than the sequence number of a SYN-ACK that the NP sent
        with its own state
@@ -141,7 +141,7 @@ The flags select what the engine does with a descriptor.
 A descriptor whose service is disabled (policy enable bit clear) gets pass with
 reason DISABLED and no table access.
 
-COOKIE changes no op kind and no verdict. It only selects the descriptors
+COOKIE_ACK changes no op kind and no verdict. It only selects the descriptors
 counted per port (Cookie handshake counts, below).
 
 
@@ -231,14 +231,16 @@ Cookie handshake counts
 
 The engine keeps, for each of the 256 ingress ports, a count of the handshakes
 that the NP completed with a SYN cookie. A descriptor is a cookie handshake
-when its flags are ACK=1, HS_VALID=1, COOKIE=1, SYN=0 and RST=0, that is a
-COMPLETE op with COOKIE set. FIN and IPV6 may take either value. COOKIE with
-any other combination is ignored.
+when its flags are ACK=1, HS_VALID=1, COOKIE_ACK=1, SYN=0 and RST=0, that
+is a COMPLETE op with COOKIE_ACK set. FIN and IPV6 may take either value.
+COOKIE_ACK with any other combination is ignored.
 
-A cookie handshake is counted once, for its port field, when its verdict
-passes the verdict merge, in the same counter slot that counts the verdict for
-its service. The count therefore follows the NP's handshakes, not the table,
-and every verdict reason counts:
+A cookie handshake is counted once, for its port field, in the counter slot
+that counts its verdict for its service as the verdict passes the verdict
+merge. It is counted when that slot is not dropped by a core reset. The count
+therefore follows the NP's handshakes, not the table, and every verdict counts,
+drop included. The CPU cannot tell from the port counts how many of the ACKs
+were then dropped.
 
 .. list-table::
    :header-rows: 1
@@ -257,13 +259,21 @@ and every verdict reason counts:
      - yes, as its service count
    * - CRC-32C fails at the receiver or in the core
      - no. No verdict is formed and the flags cannot be trusted.
-   * - discarded by the receiver (header error, FIFO full, link not locked)
+   * - any descriptor in COUNT_DISCARDED
      - no
-   * - lost in a core reset before its verdict reaches the merge
+   * - lost in a core reset before its verdict is granted by the merge,
+       including a verdict waiting in a merge input buffer
      - no. It is counted in COUNT_CORE_LOSSES as every such descriptor is.
+   * - granted by the merge in the last cycles before a core reset
+     - as the counter slot fares in the reset (*Interface*, Counters and
+       statistics). A verdict can be sent without its count, or counted and
+       then lost in the merge's output register.
+   * - flags that match no op kind (NOT_CONTROL)
+     - never a cookie handshake
 
-The counts are 32 bits and wrap. At 20M cookie handshakes per second on one
-port a count wraps after 214 s. They are read and written through the counter
+The counts are 32 bits and wrap. At the descriptor link's highest rate
+(24.0M/s) on one port a count wraps after 179 s, which bounds the CPU's
+polling interval as it does for the service counters. They are read and written through the counter
 window with the service counters' snapshot rule, and no reset clears them
 (*Interface*, Counter window).
 

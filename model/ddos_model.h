@@ -69,7 +69,7 @@ struct Op {
   uint8_t rate_action = 0;
   uint8_t half_open_action = 0;
   uint8_t untracked_action = 0;
-  bool cookie = false;          // cookie handshake, returned in the verdict
+  bool cookie = false;          // cookie handshake, carried into the verdict
 };
 
 struct Verdict {
@@ -131,7 +131,7 @@ SecdedResult secded_decode(uint64_t data, uint8_t check);
 Word72 entry_pack(const Entry& entry);
 Entry entry_unpack(const Word72& word);
 uint8_t op_kind(uint8_t flags);   // OP_SYN, OP_COMPLETE, OP_CLOSE or OP_NONE
-bool cookie_handshake(uint8_t flags);   // COMPLETE with COOKIE set
+bool cookie_handshake(uint8_t flags);   // COMPLETE with COOKIE_ACK set
 
 // TABLE OF BOTH BANKS
 class Table {

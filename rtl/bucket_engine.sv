@@ -765,6 +765,7 @@ module bucket_engine
     d3_verdict.service = d3_service;
     d3_verdict.port = d3_port;
     d3_verdict.stamp = '0;     // filled in from the stamp queue beside the engine
+    d3_verdict.cookie = 1'b0;  // likewise
     d3_verdict.code = VERDICT_PASS;
     d3_verdict.reason = REASON_KNOWN;
     case (d3_kind)

@@ -14,6 +14,7 @@ package ddos_pkg;
   localparam int FLAG_FIN      = 3;
   localparam int FLAG_HS_VALID = 4;  // processor has validated the cookie or sequence number
   localparam int FLAG_IPV6     = 5;
+  localparam int FLAG_COOKIE_ACK = 6;  // the validated ACK carried a SYN cookie
 
   typedef struct packed {
     logic [63:0] source;     // IPv6 /64 prefix, or IPv4 address in bits 31:0
@@ -55,6 +56,7 @@ package ddos_pkg;
     logic [12:0]   service;
     logic [7:0]    port;
     logic [15:0]   stamp;    // arrival stamp of the descriptor, not sent
+    logic          cookie;   // cookie handshake, counted for its port, not sent
   } verdict_t;  // the wire word adds three zero bits and the CRC-8 check code
 
   // VERDICT DEADLINE

@@ -119,6 +119,7 @@ module ddos_top
   logic [1:0]   op_valid, op_ready, op_done, engine_idle, clear_start, clear_busy;
   op_t [1:0]    op;
   logic [1:0][STAMP_BITS-1:0] op_stamp, engine_stamp;
+  logic [1:0]   op_cookie, engine_cookie;
   verdict_t [1:0] engine_verdict;
   logic [2:0]   merge_valid, merge_ready;
   verdict_t [2:0] merge_verdict;
@@ -154,6 +155,7 @@ module ddos_top
     .op_ready        (op_ready),
     .op              (op),
     .op_stamp        (op_stamp),
+    .op_cookie       (op_cookie),
     .op_done         (op_done),
     .engine_idle     (engine_idle),
     .clear_start     (clear_start),
@@ -278,10 +280,10 @@ module ddos_top
     .sram_oe_n   (sram1_oe_n)
   );
 
-  // ARRIVAL STAMPS OF BANK OPS
+  // ARRIVAL STAMPS AND COOKIE BITS OF BANK OPS
   // An engine answers its lookups in the order they enter its queue, so each
-  // stamp waits beside the engine and joins its verdict at the merge. This
-  // keeps the engine queues at their width.
+  // stamp and cookie bit waits beside the engine and joins its verdict at the
+  // merge. This keeps the engine queues at their width.
   for (genvar bank = 0; bank < 2; bank++) begin : g_stamps
     // Named signals, because Icarus misreads op[bank].kind in a port expression.
     op_kind_t   bank_kind;
@@ -297,15 +299,18 @@ module ddos_top
       .rst        (core_rst[bank == 0 ? RESET_ENGINE0 : RESET_ENGINE1]),
       .push       (push_lookup),
       .push_stamp (op_stamp[bank]),
+      .push_cookie(op_cookie[bank]),
       .push_tag   (bank_tag),
       .pop        (merge_valid[bank + 1] && merge_ready[bank + 1]),
       .pop_tag    (engine_verdict[bank].tag),
-      .head       (engine_stamp[bank])
+      .head       (engine_stamp[bank]),
+      .head_cookie(engine_cookie[bank])
     );
 
     always_comb begin
       stamped_verdict[bank] = engine_verdict[bank];
       stamped_verdict[bank].stamp = engine_stamp[bank];
+      stamped_verdict[bank].cookie = engine_cookie[bank];
     end
   end
 

@@ -27,6 +27,7 @@ module descriptor_front
   input  logic [1:0]           op_ready,
   output op_t [1:0]            op,
   output logic [1:0][STAMP_BITS-1:0] op_stamp,  // arrival stamp of a lookup op
+  output logic [1:0]           op_cookie,        // lookup op of a cookie handshake
   input  logic [1:0]           op_done,
   input  logic [1:0]           engine_idle,
   output logic [1:0]           clear_start,
@@ -107,6 +108,7 @@ module descriptor_front
     logic [12:0] service;
     logic [7:0]  port;
     logic [15:0] stamp;
+    logic        cookie;
   } side_t;
 
   side_t       side [HASH_LATENCY+1];
@@ -120,18 +122,20 @@ module descriptor_front
   assign accept = desc_valid && desc_ready;
 
   always_comb begin
-    logic syn, ack, rst_flag, fin, hs_valid;
+    logic syn, ack, rst_flag, fin, hs_valid, cookie;
     syn      = desc.flags[FLAG_SYN];
     ack      = desc.flags[FLAG_ACK];
     rst_flag = desc.flags[FLAG_RST];
     fin      = desc.flags[FLAG_FIN];
     hs_valid = desc.flags[FLAG_HS_VALID];
+    cookie   = desc.flags[FLAG_COOKIE_ACK];
 
     incoming.crc_ok  = desc_crc_ok;
     incoming.tag     = desc.tag;
     incoming.service = desc.service;
     incoming.port    = desc.port;
     incoming.stamp   = desc_stamp;
+    incoming.cookie  = ack && hs_valid && !syn && !rst_flag && cookie;
     incoming.lookup  = 1'b1;
     if (syn && !ack && !rst_flag && !fin)           incoming.kind = OP_SYN;
     else if (ack && hs_valid && !syn && !rst_flag)  incoming.kind = OP_COMPLETE;
@@ -226,6 +230,7 @@ module descriptor_front
     logic [12:0] service;
     logic [7:0]  port;
     logic [15:0] stamp;
+    logic        cookie;
     logic        bank;
     logic [18:0] bucket;
     logic [27:0] fingerprint;
@@ -257,6 +262,7 @@ module descriptor_front
     hold_in.service          = last_side.service;
     hold_in.port             = last_side.port;
     hold_in.stamp            = last_side.stamp;
+    hold_in.cookie           = last_side.cookie;
     hold_in.bank             = hash_bank;
     hold_in.bucket           = hash_bucket;
     hold_in.fingerprint      = hash_fingerprint;
@@ -452,6 +458,7 @@ module descriptor_front
     head_verdict.service = head.service;
     head_verdict.port    = head.port;
     head_verdict.stamp   = head.stamp;
+    head_verdict.cookie  = head.cookie;
     if (!head.lookup) begin
       head_verdict.code   = VERDICT_PASS;
       head_verdict.reason = REASON_NOT_CONTROL;
@@ -510,6 +517,7 @@ module descriptor_front
     always_ff @(posedge clk) begin
       if (op_free[bank]) op_held[bank] <= loaded;
       if (op_free[bank]) op_stamp[bank] <= head.stamp;
+      if (op_free[bank]) op_cookie[bank] <= head.cookie;
     end
 
     // The tick is attached as the op enters its queue.

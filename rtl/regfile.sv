@@ -47,7 +47,7 @@ module regfile
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h5359_4E46;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0001;
 
   // OWN REGISTER OFFSETS
   localparam logic [15:0] ADDR_ID                  = 16'h0000;

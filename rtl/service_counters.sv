@@ -1,4 +1,4 @@
-// Per-service pass, cookie and drop counters in EBR with a read-modify-write pipeline.
+// Per-service verdict counters and per-port cookie handshake counts in EBR, with a read-modify-write pipeline.
 module service_counters (
   input  logic        clk,
   input  logic        rst,
@@ -9,6 +9,9 @@ module service_counters (
   input  logic        slot_write,        // CPU access sets the counter to slot_wdata
   input  logic [12:0] slot_service,
   input  logic [1:0]  slot_code,         // 3 selects no counter
+  input  logic [7:0]  slot_port,
+  input  logic        slot_cookie,       // verdict of a cookie handshake
+  input  logic        slot_port_access,  // CPU access to the port count instead of a counter
   input  logic [31:0] slot_wdata,
 
   output logic        access_done,
@@ -21,16 +24,21 @@ module service_counters (
     logic        write;
     logic [12:0] service;
     logic [1:0]  code;
+    logic [7:0]  port;
+    logic        cookie;
+    logic        port_access;
     logic [31:0] wdata;
   } slot_t;
 
   // The pipeline forwards every result that has not yet been written back, so the EBR
   // collision check is not needed. Without the attribute Yosys adds bypass logic.
   (* no_rw_check *) logic [95:0] words [8192];
+  (* no_rw_check *) logic [31:0] port_words [256];
 
 `ifndef SYNTHESIS
   // Simulation starts from the all-zero contents that configuration gives the EBRs.
   initial for (int i = 0; i < 8192; i++) words[i] = '0;
+  initial for (int i = 0; i < 256; i++) port_words[i] = '0;
 `endif
 
   slot_t       entry_slot;    // slot registered beside the EBRs, read issued
@@ -49,14 +57,26 @@ module service_counters (
   logic [2:0]  match;         // sum_slot service equals write, late, last slot
   logic [95:0] base_word;
 
+  logic [7:0]  write_port;
+  logic [7:0]  late_port;
+  logic [31:0] read_port_word;
+  logic [31:0] memory_port_word;
+  logic [31:0] sum_port_word;
+  logic [31:0] write_port_word;
+  logic [31:0] late_port_word;
+  logic [31:0] last_port_word;
+  logic [2:0]  port_match;    // sum_slot port equals write, late, last slot
+  logic [31:0] base_port_word;
+
   // ENTRY STAGE
   // The slot is registered before the EBR address and enable pins, so the
   // merge's grant logic ends at a register instead of crossing to the EBR rows.
   always_ff @(posedge clk) begin
     if (rst) entry_slot.valid <= 1'b0;
     else     entry_slot.valid <= slot_valid;
-    {entry_slot.access, entry_slot.write, entry_slot.service, entry_slot.code, entry_slot.wdata} <=
-      {slot_access, slot_write, slot_service, slot_code, slot_wdata};
+    {entry_slot.access, entry_slot.write, entry_slot.service, entry_slot.code, entry_slot.port,
+     entry_slot.cookie, entry_slot.port_access, entry_slot.wdata} <=
+      {slot_access, slot_write, slot_service, slot_code, slot_port, slot_cookie, slot_port_access, slot_wdata};
   end
 
   // MEMORY
@@ -68,6 +88,11 @@ module service_counters (
     if (entry_slot.valid) read_word <= words[entry_slot.service];
 `endif
     if (write_valid) words[write_service] <= write_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_slot.valid) read_port_word <= port_words[entry_slot.port];
+    if (write_valid) port_words[write_port] <= write_port_word;
   end
 
   // PIPELINE
@@ -85,16 +110,26 @@ module service_counters (
       late_valid       <= write_valid;
     end
     write_valid <= sum_slot.valid;
-    {read_slot.access, read_slot.write, read_slot.service, read_slot.code, read_slot.wdata} <=
-      {entry_slot.access, entry_slot.write, entry_slot.service, entry_slot.code, entry_slot.wdata};
-    {sum_slot.access, sum_slot.write, sum_slot.service, sum_slot.code, sum_slot.wdata} <=
-      {read_slot.access, read_slot.write, read_slot.service, read_slot.code, read_slot.wdata};
+    {read_slot.access, read_slot.write, read_slot.service, read_slot.code, read_slot.port, read_slot.cookie,
+     read_slot.port_access, read_slot.wdata} <=
+      {entry_slot.access, entry_slot.write, entry_slot.service, entry_slot.code, entry_slot.port, entry_slot.cookie,
+       entry_slot.port_access, entry_slot.wdata};
+    {sum_slot.access, sum_slot.write, sum_slot.service, sum_slot.code, sum_slot.port, sum_slot.cookie,
+     sum_slot.port_access, sum_slot.wdata} <=
+      {read_slot.access, read_slot.write, read_slot.service, read_slot.code, read_slot.port, read_slot.cookie,
+       read_slot.port_access, read_slot.wdata};
     write_service <= sum_slot.service;
     late_service  <= write_service;
     memory_word <= read_word;
     write_word  <= sum_word;
     late_word   <= write_word;
     last_word   <= late_word;
+    write_port       <= sum_slot.port;
+    late_port        <= write_port;
+    memory_port_word <= read_port_word;
+    write_port_word  <= sum_port_word;
+    late_port_word   <= write_port_word;
+    last_port_word   <= late_port_word;
   end
 
   // FORWARDING
@@ -109,6 +144,14 @@ module service_counters (
     match[1] <= read_slot.valid && write_valid    && read_slot.service == write_service;
 `endif
     match[2] <= read_slot.valid && late_valid     && read_slot.service == late_service;
+    port_match[0] <= read_slot.valid && sum_slot.valid && read_slot.port == sum_slot.port;
+`ifdef BREAK_PORT_COUNT_MATCH
+    // Planted break: a port update two slots ahead is not forwarded.
+    port_match[1] <= 1'b0;
+`else
+    port_match[1] <= read_slot.valid && write_valid    && read_slot.port == write_port;
+`endif
+    port_match[2] <= read_slot.valid && late_valid     && read_slot.port == late_port;
   end
 
 `ifndef SYNTHESIS
@@ -118,15 +161,22 @@ module service_counters (
   // still in flight.
   logic        last_valid;
   logic [12:0] last_service;
+  logic [7:0]  last_port;
 
   always_ff @(posedge clk) begin
     last_valid <= !rst && late_valid;
     last_service <= late_service;
-    if (!rst && sum_slot.valid)
+    last_port <= late_port;
+    if (!rst && sum_slot.valid) begin
       assert (match == {last_valid && last_service == sum_slot.service,
                         late_valid && late_service == sum_slot.service,
                         write_valid && write_service == sum_slot.service})
         else $error("service_counters: early match %b differs for service %0d", match, sum_slot.service);
+      assert (port_match == {last_valid && last_port == sum_slot.port,
+                             late_valid && late_port == sum_slot.port,
+                             write_valid && write_port == sum_slot.port})
+        else $error("service_counters: early match %b differs for port %0d", port_match, sum_slot.port);
+    end
   end
 `endif
 
@@ -137,21 +187,40 @@ module service_counters (
     else               base_word = memory_word;
   end
 
+  always_comb begin
+    if (port_match[0])      base_port_word = write_port_word;
+    else if (port_match[1]) base_port_word = late_port_word;
+    else if (port_match[2]) base_port_word = last_port_word;
+    else                    base_port_word = memory_port_word;
+  end
+
   // UPDATE
-  function automatic logic [95:0] updated(logic [95:0] word, logic access, logic write, logic [1:0] code,
-                                          logic [31:0] wdata);
+  function automatic logic [95:0] updated(logic [95:0] word, logic access, logic write, logic port_access,
+                                          logic [1:0] code, logic [31:0] wdata);
     updated = word;
     for (int lane = 0; lane < 3; lane++) begin
       if (code == 2'(lane)) begin
         if (!access)
           updated[lane*32 +: 32] = word[lane*32 +: 32] + 1'b1;
-        else if (write)
+        else if (write && !port_access)
           updated[lane*32 +: 32] = wdata;
       end
     end
   endfunction
 
-  assign sum_word = updated(base_word, sum_slot.access, sum_slot.write, sum_slot.code, sum_slot.wdata);
+  function automatic logic [31:0] port_updated(logic [31:0] word, logic access, logic write, logic port_access,
+                                               logic cookie, logic [31:0] wdata);
+    port_updated = word;
+    if (!access && cookie)
+      port_updated = word + 1'b1;
+    else if (access && write && port_access)
+      port_updated = wdata;
+  endfunction
+
+  assign sum_word = updated(base_word, sum_slot.access, sum_slot.write, sum_slot.port_access, sum_slot.code,
+                            sum_slot.wdata);
+  assign sum_port_word = port_updated(base_port_word, sum_slot.access, sum_slot.write, sum_slot.port_access,
+                                      sum_slot.cookie, sum_slot.wdata);
 
 `ifndef SYNTHESIS
   // COUNT CHECK
@@ -159,16 +228,25 @@ module service_counters (
   // each slot must start from whatever the pipeline's depth. A result that
   // reaches the sum stage is always written, reset or not.
   logic [95:0] expected_words [8192];
+  logic [31:0] expected_port_words [256];
 
   initial for (int i = 0; i < 8192; i++) expected_words[i] = '0;
+  initial for (int i = 0; i < 256; i++) expected_port_words[i] = '0;
 
   always_ff @(posedge clk)
     if (sum_slot.valid) begin
       assert (base_word == expected_words[sum_slot.service])
         else $error("service_counters: service %0d starts from %h, expected %h", sum_slot.service, base_word,
                     expected_words[sum_slot.service]);
+      assert (base_port_word == expected_port_words[sum_slot.port])
+        else $error("service_counters: port %0d starts from %h, expected %h", sum_slot.port, base_port_word,
+                    expected_port_words[sum_slot.port]);
       expected_words[sum_slot.service] <= updated(expected_words[sum_slot.service], sum_slot.access,
-                                                  sum_slot.write, sum_slot.code, sum_slot.wdata);
+                                                  sum_slot.write, sum_slot.port_access, sum_slot.code,
+                                                  sum_slot.wdata);
+      expected_port_words[sum_slot.port] <= port_updated(expected_port_words[sum_slot.port], sum_slot.access,
+                                                         sum_slot.write, sum_slot.port_access, sum_slot.cookie,
+                                                         sum_slot.wdata);
     end
 `endif
 
@@ -176,12 +254,15 @@ module service_counters (
   always_ff @(posedge clk) begin
     if (rst) access_done <= 1'b0;
     else     access_done <= sum_slot.valid && sum_slot.access;
-    case (sum_slot.code)
-      2'd0:    access_rdata <= base_word[31:0];
-      2'd1:    access_rdata <= base_word[63:32];
-      2'd2:    access_rdata <= base_word[95:64];
-      default: access_rdata <= '0;
-    endcase
+    if (sum_slot.port_access)
+      access_rdata <= base_port_word;
+    else
+      case (sum_slot.code)
+        2'd0:    access_rdata <= base_word[31:0];
+        2'd1:    access_rdata <= base_word[63:32];
+        2'd2:    access_rdata <= base_word[95:64];
+        default: access_rdata <= '0;
+      endcase
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Arrival stamps of one bank's lookups, kept beside its bucket engine in op order.
+// Arrival stamps and cookie bits of one bank's lookups, kept beside its bucket engine in op order.
 module stamp_queue
   import ddos_pkg::*;
 #(
@@ -9,21 +9,23 @@ module stamp_queue
 
   input  logic                  push,    // lookup op taken by the engine
   input  logic [STAMP_BITS-1:0] push_stamp,
+  input  logic                  push_cookie,
   input  logic [31:0]           push_tag,
   input  logic                  pop,     // engine verdict taken by the merge
   input  logic [31:0]           pop_tag,
-  output logic [STAMP_BITS-1:0] head
+  output logic [STAMP_BITS-1:0] head,
+  output logic                  head_cookie
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
-  logic [STAMP_BITS-1:0] storage [DEPTH];
+  logic [STAMP_BITS:0]   storage [DEPTH];
   logic [INDEX_BITS:0]   write_pointer, read_pointer;
 
   always_ff @(posedge clk)
-    if (push) storage[write_pointer[INDEX_BITS-1:0]] <= push_stamp;
+    if (push) storage[write_pointer[INDEX_BITS-1:0]] <= {push_cookie, push_stamp};
 
-  assign head = storage[read_pointer[INDEX_BITS-1:0]];
+  assign {head_cookie, head} = storage[read_pointer[INDEX_BITS-1:0]];
 
   always_ff @(posedge clk)
     if (rst) begin

@@ -39,7 +39,7 @@ module tx_input
   assign ram_address = write_pointer[8:0];
 
   logic unused_port;
-  assign unused_port = ^verdict.port;
+  assign unused_port = ^{verdict.port, verdict.cookie};
 
   assign body = {verdict.tag, verdict.code, verdict.reason, 3'b000, verdict.service};
   assign ram_data = {verdict.stamp, body, crc8_verdict(body)};

@@ -69,6 +69,7 @@ module verdict_merge
   logic        access_busy;
   logic        access_take;
   logic        access_counter;
+  logic        access_port;
   logic        access_done;
   logic [31:0] access_rdata;
 
@@ -85,7 +86,8 @@ module verdict_merge
     end
   end
 
-  assign access_counter = !held_offset[15] && held_offset[1:0] != 2'd3;
+  assign access_port    = held_offset[15:8] == 8'h80;
+  assign access_counter = (!held_offset[15] && held_offset[1:0] != 2'd3) || access_port;
   assign access_take    = held && !access_busy && !reg_ack && access_counter;
 
   always_ff @(posedge clk) begin
@@ -170,6 +172,9 @@ module verdict_merge
     .slot_write(held_write),
     .slot_service(access_take ? held_offset[14:2] : chosen.service),
     .slot_code(access_take ? held_offset[1:0] : chosen.code),
+    .slot_port(access_take ? held_offset[7:0] : chosen.port),
+    .slot_cookie(chosen.cookie),
+    .slot_port_access(access_port),
     .slot_wdata(held_wdata),
     .access_done,
     .access_rdata

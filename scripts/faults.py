@@ -3,6 +3,7 @@
 # in a copy of the checkout and runs the check named in the row, which must
 # fail. Rows are never rewritten by this script.
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -47,7 +48,13 @@ SOURCES = {
     "rtl": (["rtl/engine_decide.sv"], "engine-tb"),
     "model": (["model/ddos_table.cpp"], "model-test"),
     "constraints": (["constraints/pins.lpf", "constraints/clocks.lpf"], "constraint-check pack"),
+    "port-counts": (["rtl/service_counters.sv"], "tb-port-counts"),
 }
+
+# The port count kind takes only synthesized lines that name a port signal, so
+# its fault lands in the port count path and not in a simulation check.
+LINE_FILTERS = {"port-counts": r"\bport|_port\b|port_"}
+OPERATORS["port-counts"] = OPERATORS["rtl"]
 
 
 def read_table(root):
@@ -69,12 +76,25 @@ def read_table(root):
 
 def candidate_lines(root, kind):
     files, _ = SOURCES[kind]
+    line_filter = LINE_FILTERS.get(kind)
     candidates = []
     for relative in files:
         with open(os.path.join(root, relative)) as handle:
+            built = []   # per open `ifdef, whether its current branch is synthesized
             for number, text in enumerate(handle, 1):
                 stripped = text.strip()
-                if not stripped or stripped.startswith(("//", "#")):
+                if line_filter:
+                    if stripped.startswith(("`ifdef", "`ifndef")):
+                        name = stripped.split()[1]
+                        defined = not name.startswith("BREAK_")
+                        built.append(defined if stripped.startswith("`ifdef") else not defined)
+                    elif stripped.startswith("`else") and built:
+                        built[-1] = not built[-1]
+                    elif stripped.startswith("`endif") and built:
+                        built.pop()
+                    if not all(built) or not re.search(line_filter, text):
+                        continue
+                if not stripped or stripped.startswith(("//", "#", "`")):
                     continue
                 for operator, pattern, replacement in OPERATORS[kind]:
                     if re.search(pattern, text.rstrip("\n")):
@@ -132,13 +152,25 @@ def run(args):
     missed = []
     caught = []
     gone = []
-    for row in rows:
-        copy = os.path.join(os.path.abspath(args.build), row["id"])
+    planted = []
+
+    def make_copy(name):
+        copy = os.path.join(os.path.abspath(args.build), name)
         shutil.rmtree(copy, ignore_errors=True)
         for relative in tracked_files(args.root):
             target = os.path.join(copy, relative)
             os.makedirs(os.path.dirname(target), exist_ok=True)
             shutil.copy2(os.path.join(args.root, relative), target)
+        return copy
+
+    # Every check also runs once on an unchanged copy, because a check that
+    # fails there would count each of its faults as caught.
+    clean = []
+    for number, check_name in enumerate(sorted({row["check"] for row in rows})):
+        clean.append(({"id": "clean%d" % number, "check": check_name}, make_copy("clean%d" % number)))
+
+    for row in rows:
+        copy = make_copy(row["id"])
         path = os.path.join(copy, row["file"])
         with open(path) as handle:
             lines = handle.read().split("\n")
@@ -155,12 +187,32 @@ def run(args):
         lines[number - 1] = row["planted"]
         with open(path, "w") as handle:
             handle.write("\n".join(lines))
+        planted.append((row, copy))
+
+    # The checks run side by side, one process each.
+    def check(row, copy):
         build = os.path.join(copy, "build")
         command = ["make", "-C", copy, "BUILD=" + build, "NETLIST=" + args.netlist] + row["check"].split()
         log_path = os.path.join(os.path.abspath(args.build), row["id"] + ".log")
         with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-        if result.returncode == 0:
+            return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(planted) + len(clean)) as pool:
+        codes = list(pool.map(lambda item: check(*item), planted + clean))
+
+    broken = set()
+    for (row, copy), code in zip(clean, codes[len(planted):]):
+        if code != 0:
+            print("faults: %s fails on the unchanged design (log %s.log)" % (row["check"], row["id"]))
+            broken.add(row["check"])
+            missed.append(row["id"])
+
+    for (row, copy), code in zip(planted, codes):
+        if row["check"] in broken:
+            print("faults: %s not judged, its check fails without it" % row["id"])
+            missed.append(row["id"])
+            continue
+        if code == 0:
             print("faults: %s NOT caught by %s (%s:%s %s)"
                   % (row["id"], row["check"], row["file"], row["line"], row["operator"]))
             missed.append(row["id"])

@@ -22,7 +22,7 @@ TB_FULL = $(TB_BUILD)/full/Vtb_top
 
 include tests/model/model_test.mk
 
-.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-plants tb-long tb-smoke-delayed tb-coverage spacing-breaks
+.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-plants tb-port-counts tb-long tb-smoke-delayed tb-coverage spacing-breaks
 
 # The cell and part models run without their pin delays in the CI and long
 # binaries. The delayed binary keeps them and runs outside CI.
@@ -58,6 +58,7 @@ $(eval $(call tb_binary,break_rx_read_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_D
 $(eval $(call tb_binary,break_policy_copy_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_POLICY_COPY_AHEAD $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_front_credit,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_FRONT_CREDIT $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_core_reset_copy,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_CORE_RESET_COPY $(TB_SHORT_TIME)))
+$(eval $(call tb_binary,break_port_count_match,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_PORT_COUNT_MATCH $(TB_SHORT_TIME)))
 
 tb-build: $(TB_SHORT)
 
@@ -92,6 +93,12 @@ tb-plants: $(TB_SHORT)
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/flood.log && grep -q "one-source flood shed" $(TB_BUILD)/plants/flood.log && grep -q "backlog reached" $(TB_BUILD)/plants/flood.log
 	@echo "tb-plants: the latency, policy, loss count, port, clock phase, clock period, interrupt pin and flood shedding checks each fail on their planted fault"
 
+# The port count tests alone, the check of the planted fault in the port count path
+tb-port-counts: $(TB_SHORT)
+	$(TB_SHORT) +test=port_counts
+	$(TB_SHORT) +test=port_count_wrap
+	$(TB_SHORT) +test=port_counts_core_reset
+
 tb-long: $(TB_FULL)
 	$(TB_FULL) +test=long +count=500000
 
@@ -120,7 +127,8 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
                 $(TB_BUILD)/break_rx_crc_ahead/Vtb_top $(TB_BUILD)/break_rx_stamp_split/Vtb_top \
                 $(TB_BUILD)/break_counter_entry/Vtb_top $(TB_BUILD)/break_losses_verdict/Vtb_top \
                 $(TB_BUILD)/break_rx_read_ahead/Vtb_top $(TB_BUILD)/break_policy_copy_ahead/Vtb_top \
-                $(TB_BUILD)/break_front_credit/Vtb_top $(TB_BUILD)/break_core_reset_copy/Vtb_top
+                $(TB_BUILD)/break_front_credit/Vtb_top $(TB_BUILD)/break_core_reset_copy/Vtb_top \
+                $(TB_BUILD)/break_port_count_match/Vtb_top
 	! $(TB_BUILD)/break_rx_room/Vtb_top +test=rx_fifo_full > $(TB_BUILD)/break_rx_room/run.log 2>&1
 	grep "rx_frame: room flag" $(TB_BUILD)/break_rx_room/run.log
 	! $(TB_BUILD)/break_counter_match/Vtb_top +test=counters > $(TB_BUILD)/break_counter_match/run.log 2>&1
@@ -153,5 +161,7 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	grep -m1 "descriptor_front: [0-9]* hold credits" $(TB_BUILD)/break_front_credit/run.log
 	! $(TB_BUILD)/break_core_reset_copy/Vtb_top +test=core_reset > $(TB_BUILD)/break_core_reset_copy/run.log 2>&1
 	grep -m1 "clock_reset: core reset copies" $(TB_BUILD)/break_core_reset_copy/run.log
+	! $(TB_BUILD)/break_port_count_match/Vtb_top +test=port_counts > $(TB_BUILD)/break_port_count_match/run.log 2>&1
+	grep -m1 "service_counters: early match [01]* differs for port" $(TB_BUILD)/break_port_count_match/run.log
 	$(MAKE) engine-spacing-breaks
 	@echo "spacing-breaks: each planted break fails its test on the assertion that guards the value"

@@ -19,7 +19,7 @@ constexpr uint32_t EVENT_TAIL = reg::EVENT_STATUS + 3;
 constexpr uint32_t EVENT_SEAL = reg::EVENT_STATUS + 5;
 constexpr uint32_t EVENT_RECORDS = reg::EVENT_STATUS + 0x800;
 
-constexpr uint32_t VERSION_VALUE = 0x00010000;
+constexpr uint32_t VERSION_VALUE = 0x00020001;
 constexpr uint32_t DEFAULT_POLICY_HI_VALUE = 0x92A10008;
 constexpr uint32_t ALL_CLASSES = 0xFFFF;
 constexpr uint8_t STATUS_IDLE = 0xA0;
@@ -361,7 +361,7 @@ static void test_register_map() {
   uint32_t policy_status = b.cpu.read(POLICY_STATUS);
   std::vector<uint32_t> counters = b.cpu.read(reg::COUNTERS + 4 * COUNTER_SERVICE, 3);
   const uint32_t unused[] = {0x000005, 0x00001F, 0x00FFFF, reg::POLICY + 0x8002, reg::POLICY + 0xFFFF,
-                             reg::COUNTERS + 4 * COUNTER_SERVICE + 3, reg::COUNTERS + 0x8000, reg::EVENT_STATUS + 6,
+                             reg::COUNTERS + 4 * COUNTER_SERVICE + 3, reg::COUNTERS + 0x8100, reg::EVENT_STATUS + 6,
                              reg::EVENT_STATUS + 0x1000, 0x040000, 0xFFFFFF};
   for (uint32_t address : unused) {
     b.cpu.write(address, 0xFFFFFFFF);
