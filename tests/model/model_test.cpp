@@ -763,6 +763,477 @@ static void test_front() {
         "shed verdict");
 }
 
+// COOKIE HANDSHAKES
+
+constexpr uint8_t FLAG_SYN = 0x01, FLAG_ACK = 0x02, FLAG_RST = 0x04, FLAG_FIN = 0x08;
+constexpr uint8_t FLAG_HS_VALID = 0x10, FLAG_IPV6 = 0x20, FLAG_COOKIE = 0x40, FLAG_RESERVED = 0x80;
+
+static bool has(uint8_t flags, uint8_t bit) { return (flags & bit) != 0; }
+
+// Op kinds from the table of flag combinations. COOKIE and the reserved bit
+// select nothing.
+static uint8_t reference_op_kind(uint8_t flags) {
+  bool syn = has(flags, FLAG_SYN), ack = has(flags, FLAG_ACK), rst = has(flags, FLAG_RST);
+  bool fin = has(flags, FLAG_FIN), hs_valid = has(flags, FLAG_HS_VALID);
+  if (syn && !ack && !rst && !fin) return OP_SYN;
+  if (ack && hs_valid && !syn && !rst) return OP_COMPLETE;
+  if ((rst || fin) && !syn && !hs_valid) return OP_CLOSE;
+  return OP_NONE;
+}
+
+static bool reference_cookie_handshake(uint8_t flags) {
+  return has(flags, FLAG_ACK) && has(flags, FLAG_HS_VALID) && has(flags, FLAG_COOKIE) &&
+         !has(flags, FLAG_SYN) && !has(flags, FLAG_RST);
+}
+
+static uint8_t action_code(uint8_t action) { return action == 3 ? uint8_t{DROP} : action; }
+
+static void test_cookie_handshake_flags() {
+  bool rule = true, complete_with_cookie = true;
+  int handshakes = 0;
+  for (unsigned value = 0; value < 256; value++) {
+    uint8_t flags = static_cast<uint8_t>(value);
+    bool expected = reference_cookie_handshake(flags);
+    rule &= cookie_handshake(flags) == expected;
+    complete_with_cookie &= expected == (reference_op_kind(flags) == OP_COMPLETE && has(flags, FLAG_COOKIE));
+    handshakes += expected;
+  }
+  check(rule, "cookie handshake over all 256 flag values");
+
+  // FIN, IPV6 and the reserved bit are free, so 8 of the 256 values qualify.
+  check(handshakes == 8 && complete_with_cookie, "cookie handshake reference is a COMPLETE op with COOKIE");
+
+  const uint8_t handshake = FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE;
+  check(cookie_handshake(handshake) && cookie_handshake(handshake | FLAG_FIN) &&
+            cookie_handshake(handshake | FLAG_IPV6) && cookie_handshake(handshake | FLAG_FIN | FLAG_IPV6),
+        "cookie handshake with FIN and IPV6 free");
+  check(cookie_handshake(handshake | FLAG_RESERVED), "cookie handshake ignores the reserved flag bit");
+  check(!cookie_handshake(FLAG_ACK | FLAG_HS_VALID), "COMPLETE without COOKIE is no cookie handshake");
+  check(!cookie_handshake(FLAG_ACK | FLAG_COOKIE) && !cookie_handshake(FLAG_HS_VALID | FLAG_COOKIE),
+        "COOKIE without ACK or HS_VALID is no cookie handshake");
+  check(!cookie_handshake(handshake | FLAG_SYN) && !cookie_handshake(handshake | FLAG_RST),
+        "COOKIE with SYN or RST is no cookie handshake");
+}
+
+struct Situation {
+  const char* name;
+  bool enable;
+  bool clearing;
+  bool shed;
+};
+
+static const Situation situations[] = {
+    {"table op", true, false, false},
+    {"service disabled", false, false, false},
+    {"clearing", true, true, false},
+    {"disabled while clearing", false, true, false},
+    {"shed", true, false, true},
+};
+
+struct CookiePath {
+  bool route = true;     // immediate or table, op kind, code and reason
+  bool cookie = true;    // cookie bit of the op and of the verdict
+  bool counted = true;   // port counts after the verdict is counted
+};
+
+// One descriptor through front(), then Table::apply or shed_verdict, and its
+// verdict counted. Each field is false when that part went wrong.
+static CookiePath run_cookie_path(uint8_t flags, const Situation& situation, Table& table) {
+  std::array<uint32_t, 4> key = {0x11111111, 0x22222222, 0x33333333, 0x44444444};
+  Policy policy;
+  policy.enable = situation.enable;
+  policy.new_action = 0;
+  policy.rate_action = 2;
+  policy.half_open_action = 1;
+  policy.untracked_action = 1;
+  policy.overload_action = 3;
+  policy.rate_limit = 4095;
+  policy.half_open_limit = 255;
+
+  Descriptor descriptor;
+  descriptor.source = 0x0A000000u + flags;
+  descriptor.vrf = 3;
+  descriptor.service = 6001;
+  descriptor.flags = flags;
+  descriptor.port = 0xA5;
+  descriptor.tag = 0x7000 + flags;
+
+  uint8_t kind = reference_op_kind(flags);
+  bool cookie = reference_cookie_handshake(flags);
+  FrontResult result = front(key, descriptor, policy, 40, situation.clearing);
+  CookiePath path;
+  Verdict verdict;
+
+  // Dispatch order: NOT_CONTROL, DISABLED, CLEARING, then SHED or the table.
+  if (kind == OP_NONE || !situation.enable || situation.clearing) {
+    verdict = result.verdict;
+    path.route = !result.to_table;
+    if (kind == OP_NONE)
+      path.route &= verdict.code == PASS && verdict.reason == NOT_CONTROL;
+    else if (!situation.enable)
+      path.route &= verdict.code == PASS && verdict.reason == DISABLED;
+    else
+      path.route &= verdict.code == action_code(policy.untracked_action) && verdict.reason == CLEARING;
+  } else {
+    path.route = result.to_table && result.op.kind == kind && result.op.port == descriptor.port &&
+                 result.op.tag == descriptor.tag;
+    path.cookie = result.op.cookie == cookie;
+    if (situation.shed) {
+      verdict = shed_verdict(descriptor, policy);
+      path.route &= verdict.code == action_code(policy.overload_action) && verdict.reason == SHED;
+    } else {
+      // The bucket is folded into the small table, since the decision is not under test here.
+      Op op = result.op;
+      op.bucket %= table.buckets_per_bank();
+      path.route &= table.apply(result.bank, op, &verdict);
+      if (kind == OP_COMPLETE) path.route &= verdict.code == PASS && verdict.reason == HANDSHAKE;
+      if (kind == OP_CLOSE) path.route &= verdict.code == PASS && verdict.reason == CLOSE;
+      if (kind == OP_SYN) path.route &= verdict.reason <= UNTRACKED;
+    }
+  }
+  path.route &= verdict.tag == descriptor.tag && verdict.service == descriptor.service &&
+                verdict.port == descriptor.port;
+  path.cookie &= verdict.cookie == cookie;
+
+  Counters counters;
+  counters.count(verdict);
+  uint32_t other_ports = 0;
+  for (unsigned port = 0; port < 256; port++)
+    if (port != descriptor.port) other_ports += counters.port(static_cast<uint8_t>(port));
+  path.counted = counters.port(descriptor.port) == (cookie ? 1u : 0u) &&
+                 counters.read(Counters::kPortBase + descriptor.port) == (cookie ? 1u : 0u) && other_ports == 0;
+  return path;
+}
+
+static void test_cookie_front() {
+  for (const Situation& situation : situations) {
+    Table table(16);
+    CookiePath all;
+    for (unsigned value = 0; value < 256; value++) {
+      CookiePath path = run_cookie_path(static_cast<uint8_t>(value), situation, table);
+      all.route &= path.route;
+      all.cookie &= path.cookie;
+      all.counted &= path.counted;
+    }
+    std::string name = situation.name;
+    check(all.route, "front " + name + ": code and reason over all flag values");
+    check(all.cookie, "front " + name + ": cookie bit over all flag values");
+    check(all.counted, "front " + name + ": port counted exactly for cookie handshakes");
+  }
+
+  // Named cases, each through every situation
+  struct NamedFlags {
+    const char* name;
+    uint8_t flags;
+  };
+  const NamedFlags cases[] = {
+      {"cookie handshake", FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE},
+      {"cookie handshake with FIN and IPV6", FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE | FLAG_FIN | FLAG_IPV6},
+      {"COMPLETE without COOKIE", FLAG_ACK | FLAG_HS_VALID},
+      {"NOT_CONTROL COOKIE alone", FLAG_COOKIE},
+      {"NOT_CONTROL ACK with COOKIE, no HS_VALID", FLAG_ACK | FLAG_COOKIE},
+      {"NOT_CONTROL HS_VALID with COOKIE, no ACK", FLAG_HS_VALID | FLAG_COOKIE},
+      {"NOT_CONTROL SYN-ACK with HS_VALID and COOKIE", FLAG_SYN | FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE},
+      {"NOT_CONTROL RST-ACK with HS_VALID and COOKIE", FLAG_RST | FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE},
+      {"COOKIE without HS_VALID on a FIN-ACK CLOSE", FLAG_FIN | FLAG_ACK | FLAG_COOKIE},
+      {"COOKIE without HS_VALID on a RST CLOSE", FLAG_RST | FLAG_COOKIE},
+      {"COOKIE with SYN", FLAG_SYN | FLAG_COOKIE},
+      {"COOKIE with SYN and HS_VALID", FLAG_SYN | FLAG_HS_VALID | FLAG_COOKIE},
+      {"COOKIE with RST-ACK, no HS_VALID", FLAG_RST | FLAG_ACK | FLAG_COOKIE},
+  };
+  for (const NamedFlags& named : cases) {
+    bool ok = true;
+    for (const Situation& situation : situations) {
+      Table table(16);
+      CookiePath path = run_cookie_path(named.flags, situation, table);
+      ok &= path.route && path.cookie && path.counted;
+    }
+    check(ok, std::string("front ") + named.name + " in every situation");
+  }
+
+  // The op's bit is returned on a miss, a hit and a full bucket
+  std::array<uint32_t, 4> key = {5, 6, 7, 8};
+  Policy policy;
+  policy.enable = true;
+  Descriptor descriptor;
+  descriptor.source = 0xC0A80001;
+  descriptor.service = 12;
+  descriptor.port = 200;
+  descriptor.tag = 0xBEEF;
+  descriptor.flags = FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE;
+  FrontResult cookie_op = front(key, descriptor, policy, 300, false);
+  descriptor.flags = FLAG_ACK | FLAG_HS_VALID;
+  FrontResult plain_op = front(key, descriptor, policy, 300, false);
+  check(cookie_op.to_table && cookie_op.op.kind == OP_COMPLETE && cookie_op.op.cookie, "front cookie op carries the bit");
+  check(plain_op.to_table && plain_op.op.kind == OP_COMPLETE && !plain_op.op.cookie, "front plain COMPLETE op bit clear");
+
+  Table table(4);
+  Verdict verdict;
+  Op op = cookie_op.op;
+  op.bucket = 1;
+  OpEffect effect;
+  table.apply(0, op, &verdict, &effect);
+  check(verdict.cookie && verdict.reason == HANDSHAKE && verdict.code == PASS && verdict.port == 200 && effect.inserted,
+        "apply returns the cookie bit on a miss");
+  table.apply(0, op, &verdict, &effect);
+  check(verdict.cookie && verdict.reason == HANDSHAKE && effect.hit, "apply returns the cookie bit on a hit");
+  Op plain = plain_op.op;
+  plain.bucket = 1;
+  table.apply(0, plain, &verdict, &effect);
+  check(!verdict.cookie && verdict.reason == HANDSHAKE && effect.hit, "apply keeps the bit clear for a plain COMPLETE");
+
+  Table full(2);
+  for (unsigned way = 0; way < 4; way++)
+    full.set_word(1, 4 + way, reference_entry(true, 10 + way, 0, 0, 290, true, 299 - way));
+  op.bucket = 1;
+  full.apply(1, op, &verdict, &effect);
+  check(verdict.cookie && verdict.reason == HANDSHAKE && effect.evicted, "apply returns the cookie bit with an eviction");
+}
+
+// COUNTERS
+
+static Verdict counted_verdict(uint16_t service, uint8_t code, uint8_t reason, uint8_t port, bool cookie) {
+  Verdict verdict;
+  verdict.tag = 0x55AA0000u | port;
+  verdict.code = code;
+  verdict.reason = reason;
+  verdict.service = service;
+  verdict.port = port;
+  verdict.cookie = cookie;
+  return verdict;
+}
+
+static uint32_t service_offset(uint16_t service, uint8_t code) { return 4u * service + code; }
+
+static bool ports_all(const Counters& counters, uint32_t value) {
+  bool same = true;
+  for (unsigned port = 0; port < 256; port++) same &= counters.port(static_cast<uint8_t>(port)) == value;
+  return same;
+}
+
+static void test_counters() {
+  Counters counters;
+  bool zero = ports_all(counters, 0);
+  for (uint32_t offset = 0; offset < 0x10000; offset++) zero &= counters.read(offset) == 0;
+  check(zero, "counters start at zero over the whole window");
+
+  // per service and code
+  const uint16_t services[] = {0, 1, 4095, 8191};
+  for (uint16_t service : services)
+    for (uint8_t code = PASS; code <= DROP; code++)
+      for (unsigned n = 0; n <= code + (service & 3u); n++)
+        counters.count(counted_verdict(service, code, KNOWN, 9, false));
+  bool per_code = true;
+  for (uint16_t service : services)
+    for (uint8_t code = PASS; code <= DROP; code++) {
+      uint32_t expected = code + (service & 3) + 1u;
+      per_code &= counters.service(service, code) == expected &&
+                  counters.read(service_offset(service, code)) == expected;
+    }
+  check(per_code, "count per service and code");
+  check(counters.service(2, PASS) == 0 && counters.service(8190, DROP) == 0 && counters.read(service_offset(1, 3)) == 0,
+        "count leaves other services alone");
+  check(ports_all(counters, 0), "non-cookie verdicts leave every port count at zero");
+
+  // every reason and code without the cookie bit
+  Counters plain;
+  for (uint8_t reason = NEW; reason <= CLEARING; reason++)
+    for (uint8_t code = PASS; code <= DROP; code++)
+      plain.count(counted_verdict(100, code, reason, static_cast<uint8_t>(reason * 20), false));
+  check(ports_all(plain, 0), "non-cookie verdicts of every reason and code never counted for a port");
+  check(plain.service(100, PASS) == 12 && plain.service(100, COOKIE) == 12 && plain.service(100, DROP) == 12,
+        "non-cookie verdicts counted for their service");
+
+  // every reason with the cookie bit, each on its own port
+  Counters cookie;
+  for (uint8_t reason = NEW; reason <= CLEARING; reason++)
+    cookie.count(counted_verdict(7, static_cast<uint8_t>(reason % 3), reason, static_cast<uint8_t>(3 + reason), true));
+  bool every_reason = true;
+  for (unsigned port = 0; port < 256; port++)
+    every_reason &= cookie.port(static_cast<uint8_t>(port)) == (port >= 3 && port < 15 ? 1u : 0u);
+  check(every_reason, "cookie verdicts of every reason counted for their port");
+  check(cookie.service(7, PASS) == 4 && cookie.service(7, COOKIE) == 4 && cookie.service(7, DROP) == 4,
+        "cookie verdict also counted once for its service");
+
+  // the four reasons that can carry a cookie handshake, one port
+  Counters reasons;
+  const uint8_t table_reasons[] = {HANDSHAKE, DISABLED, SHED, CLEARING};
+  for (uint8_t reason : table_reasons) reasons.count(counted_verdict(50, PASS, reason, 77, true));
+  check(reasons.port(77) == 4 && reasons.read(Counters::kPortBase + 77) == 4 && reasons.service(50, PASS) == 4,
+        "HANDSHAKE, DISABLED, SHED and CLEARING cookie verdicts each counted");
+
+  // all 256 ports, port p counted p + 1 times
+  Counters ports;
+  for (unsigned port = 0; port < 256; port++)
+    for (unsigned n = 0; n <= port; n++)
+      ports.count(counted_verdict(static_cast<uint16_t>(n % 8192), DROP, HANDSHAKE, static_cast<uint8_t>(port), true));
+  bool all_ports = true;
+  for (unsigned port = 0; port < 256; port++)
+    all_ports &= ports.port(static_cast<uint8_t>(port)) == port + 1 &&
+                 ports.read(Counters::kPortBase + port) == port + 1;
+  check(all_ports, "all 256 ports counted apart");
+
+  // 32-bit wrap
+  Counters wrap;
+  wrap.write(Counters::kPortBase + 42, 0xFFFFFFFEu);
+  wrap.count(counted_verdict(5, PASS, HANDSHAKE, 42, true));
+  bool port_top = wrap.port(42) == 0xFFFFFFFFu;
+  wrap.count(counted_verdict(5, PASS, HANDSHAKE, 42, true));
+  check(port_top && wrap.port(42) == 0 && wrap.read(Counters::kPortBase + 42) == 0 && wrap.port(41) == 0 &&
+            wrap.port(43) == 0,
+        "port count wraps at 32 bits");
+  wrap.write(service_offset(8191, COOKIE), 0xFFFFFFFFu);
+  wrap.count(counted_verdict(8191, COOKIE, HALF_OPEN, 1, false));
+  check(wrap.service(8191, COOKIE) == 0 && wrap.read(service_offset(8191, COOKIE)) == 0 &&
+            wrap.service(8191, PASS) == 0 && wrap.service(8191, DROP) == 0,
+        "service count wraps at 32 bits");
+
+  // window: service lanes
+  Counters window;
+  window.write(service_offset(3, PASS), 0x01020304u);
+  window.write(service_offset(3, COOKIE), 0xA5A5A5A5u);
+  window.write(service_offset(3, DROP), 0xFFFFFFFFu);
+  window.write(service_offset(8191, DROP), 0x80000000u);
+  check(window.read(service_offset(3, PASS)) == 0x01020304u && window.read(service_offset(3, COOKIE)) == 0xA5A5A5A5u &&
+            window.read(service_offset(3, DROP)) == 0xFFFFFFFFu && window.service(3, COOKIE) == 0xA5A5A5A5u &&
+            window.read(service_offset(8191, DROP)) == 0x80000000u,
+        "window write and read at 4 x service + code");
+  window.write(service_offset(3, 3), 0x12345678u);
+  window.write(service_offset(8191, 3), 0x12345678u);
+  check(window.read(service_offset(3, 3)) == 0 && window.read(service_offset(8191, 3)) == 0 &&
+            window.read(service_offset(3, DROP)) == 0xFFFFFFFFu && window.read(service_offset(4, PASS)) == 0 &&
+            window.read(Counters::kPortBase) == 0,
+        "window 4 x service + 3 reads zero and ignores writes");
+
+  // window: port counts
+  window.write(Counters::kPortBase + 0, 0x0BADCAFEu);
+  window.write(Counters::kPortBase + 255, 0xDEADBEEFu);
+  check(window.read(Counters::kPortBase) == 0x0BADCAFEu && window.port(0) == 0x0BADCAFEu &&
+            window.read(Counters::kPortBase + 255) == 0xDEADBEEFu && window.port(255) == 0xDEADBEEFu &&
+            window.port(1) == 0 && window.port(254) == 0,
+        "window write and read at 0x8000 + port, ports 0 and 255");
+
+  // window: past the port counts, nothing else may change
+  Counters before = window;
+  const uint32_t beyond[] = {0x8100, 0x8101, 0x81FF, 0x8200, 0xC000, 0xFFFC, 0xFFFF};
+  bool beyond_zero = true;
+  for (uint32_t offset : beyond) {
+    window.write(offset, 0x5A5A5A5Au);
+    beyond_zero &= window.read(offset) == 0;
+  }
+  bool unchanged = true;
+  for (uint32_t offset = 0; offset < 0x8100; offset++) unchanged &= window.read(offset) == before.read(offset);
+  check(beyond_zero, "window 0x8100 and up reads zero");
+  check(unchanged, "window writes at 0x8100 and up ignored");
+
+  // a write replaces earlier counts and later counts add to it
+  for (int n = 0; n < 2; n++) window.count(counted_verdict(3, COOKIE, HANDSHAKE, 9, true));
+  window.write(service_offset(3, COOKIE), 1000);
+  window.write(Counters::kPortBase + 9, 500);
+  for (int n = 0; n < 3; n++) window.count(counted_verdict(3, COOKIE, HANDSHAKE, 9, true));
+  window.count(counted_verdict(3, COOKIE, UNTRACKED, 9, false));
+  check(window.read(service_offset(3, COOKIE)) == 1004 && window.read(Counters::kPortBase + 9) == 503,
+        "counts after a write add to the written value");
+}
+
+// A mixed stream through the front end, the table and admission, with the
+// port counts predicted from the flags alone.
+static void test_cookie_count_sequence() {
+  std::mt19937_64 random(8);
+  std::array<uint32_t, 4> key = {0x0F1E2D3C, 0x4B5A6978, 0x8796A5B4, 0xC3D2E1F0};
+  const uint16_t services[] = {0, 17, 4095, 8191};
+  Policy policies[4];
+  for (int i = 0; i < 4; i++) {
+    policies[i].enable = i != 2;
+    policies[i].new_action = static_cast<uint8_t>(i & 1);
+    policies[i].rate_action = 2;
+    policies[i].half_open_action = 1;
+    policies[i].untracked_action = static_cast<uint8_t>(1 + (i & 1));
+    policies[i].overload_action = static_cast<uint8_t>(2 + (i & 1));
+    policies[i].rate_limit = static_cast<uint16_t>(64 << i);
+    policies[i].half_open_limit = static_cast<uint8_t>(4 << i);
+  }
+  const uint8_t common_flags[] = {
+      FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE, FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE | FLAG_FIN,
+      FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE | FLAG_IPV6, FLAG_ACK | FLAG_HS_VALID, FLAG_SYN, FLAG_SYN | FLAG_COOKIE,
+      FLAG_ACK | FLAG_COOKIE, FLAG_RST | FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE, FLAG_FIN | FLAG_ACK | FLAG_COOKIE};
+  const uint8_t common_ports[] = {0, 1, 7, 128, 255};
+
+  Table table;
+  Counters counters;
+  std::array<uint32_t, 256> expected{};
+  std::array<uint32_t, 4> per_service{};
+  int cookie_reasons[12] = {};
+  int crc_dropped = 0;
+  bool crc_caught = true;
+  const int steps = 20000;
+
+  for (int step = 0; step < steps; step++) {
+    bool clearing = step >= 6000 && step < 7000;
+    if (step == 6000) table.clear();
+    if (step == 12000) {
+      counters.write(Counters::kPortBase + 7, 0xFFFFFFF0u);
+      expected[7] = 0xFFFFFFF0u;
+    }
+
+    int which = static_cast<int>(random() % 4);
+    Descriptor descriptor;
+    descriptor.source = 0x0A000000u + random() % 64;
+    descriptor.vrf = static_cast<uint16_t>(random() % 2);
+    descriptor.service = services[which];
+    descriptor.flags = random() % 2 ? common_flags[random() % 9] : static_cast<uint8_t>(random());
+    descriptor.port = random() % 2 ? common_ports[random() % 5] : static_cast<uint8_t>(random());
+    descriptor.tag = static_cast<uint32_t>(step);
+
+    // A descriptor whose CRC fails gets no verdict and no count.
+    std::array<uint8_t, 24> bytes = pack_descriptor(descriptor);
+    if (random() % 50 == 0) {
+      int bit = static_cast<int>(random() % 192);
+      bytes[bit / 8] ^= static_cast<uint8_t>(1 << (bit % 8));
+    }
+    Descriptor received;
+    if (!unpack_descriptor(bytes, &received)) {
+      crc_caught &= bytes != pack_descriptor(descriptor);
+      crc_dropped++;
+      continue;
+    }
+
+    uint16_t now = static_cast<uint16_t>((step / 50) & 0x3FF);
+    FrontResult result = front(key, received, policies[which], now, clearing);
+    Verdict verdict = result.verdict;
+    if (result.to_table) {
+      if (random() % 10 == 0)
+        verdict = shed_verdict(received, policies[which]);
+      else
+        table.apply(result.bank, result.op, &verdict);
+    }
+    counters.count(verdict);
+
+    per_service[which]++;
+    if (reference_cookie_handshake(descriptor.flags)) {
+      expected[descriptor.port]++;
+      if (verdict.reason < 12) cookie_reasons[verdict.reason]++;
+    }
+  }
+
+  bool ports_match = true;
+  for (unsigned port = 0; port < 256; port++)
+    ports_match &= counters.port(static_cast<uint8_t>(port)) == expected[port] &&
+                   counters.read(Counters::kPortBase + port) == expected[port];
+  check(ports_match, "sequence: every port count equals the cookie handshakes sent to it");
+  check(expected[7] < 0xFFFFFFF0u, "sequence: port 7 wrapped after its write");
+
+  bool services_match = true;
+  for (int i = 0; i < 4; i++)
+    services_match &= counters.service(services[i], PASS) + counters.service(services[i], COOKIE) +
+                          counters.service(services[i], DROP) == per_service[i];
+  check(services_match, "sequence: every verdict counted once for its service");
+  check(crc_caught && crc_dropped > 200, "sequence: descriptors with a bad CRC dropped uncounted");
+  check(cookie_reasons[HANDSHAKE] > 0 && cookie_reasons[DISABLED] > 0 && cookie_reasons[SHED] > 0 &&
+            cookie_reasons[CLEARING] > 0,
+        "sequence: cookie handshakes reach HANDSHAKE, DISABLED, SHED and CLEARING");
+}
+
 int main() {
   test_crc();
   test_descriptor();
@@ -779,6 +1250,10 @@ int main() {
   test_syn_only_past_wrap();
   test_decay();
   test_front();
+  test_cookie_handshake_flags();
+  test_cookie_front();
+  test_counters();
+  test_cookie_count_sequence();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }
