@@ -724,3 +724,103 @@ the RTL was tested.
      - minor
      - Corrected from the folded engine's runs.
      - Engine and top-level CI runs named in the notes.
+
+
+Review of the cookie handshake counts
+-------------------------------------
+
+The later change (the COOKIE_ACK flag, the per-port counts and their counter
+window offsets) was reviewed from the requirements, the plan and the changed
+notes alone, without the RTL or the tests, by a reviewer who had no part in
+them. The notes were corrected as stated in each row before the RTL was
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CH-1
+     - A cookie handshake granted two cycles before a core reset and taken
+       by the TX FIFO is sent without a count under the interface note's
+       reset rule, while the specification said every verdict through the
+       merge is counted. A verdict waiting in a merge input buffer, the
+       receiver's discards and NOT_CONTROL had no row.
+     - moderate
+     - A handshake is counted when its counter slot is not dropped by a core
+       reset. The specification's table gains the reset rows, every
+       descriptor in COUNT_DISCARDED, and NOT_CONTROL.
+     - port_counts_core_reset (counts within the reset rule and the core
+       losses)
+   * - CH-2
+     - The port word that a CPU service access writes back, and the service
+       word of a port access, were not given. A CPU slot left out of the port
+       comparisons would write back a stale port word and lose a count.
+     - moderate
+     - A CPU slot takes its service from offset bits 14:2 and its port from
+       bits 7:0, the word it does not address passes through unchanged, and
+       every slot is compared like a verdict slot.
+     - port_counts (reads during updates, exact counts at the end) and the
+       early match assertion on every slot (BREAK_PORT_COUNT_MATCH)
+   * - CH-3
+     - The wrap time was given at 20M/s (214 s). At the link's 24.0M/s on one
+       port a count wraps after 179 s, so a CPU that polls every 200 s misses
+       a whole wrap.
+     - minor
+     - 179 s at 24.0M/s, bounding the polling interval.
+     - port_count_wrap (a count carried across 2^32 and read as consistent
+       snapshots)
+   * - CH-4
+     - The notes described port counts that no RTL or test had yet built,
+       and the interface note's verification status did not list them.
+     - moderate
+     - The RTL and tests followed, and the verification status names the
+       tests that check the new statements.
+     - Interface note, Verification status
+   * - CH-5
+     - VERSION stayed 0x0001_0000, so a CPU could not tell a bitstream
+       without port counts (reads zero) from one with no handshakes.
+     - minor
+     - VERSION 0x0002_0001 from this release.
+     - register_map
+   * - CH-6
+     - A cookie ACK shed or taken while clearing under a drop action is
+       counted although the handshake was then dropped. The flag's name
+       COOKIE collided with the verdict code and the counter lane.
+     - minor
+     - The specification states that every verdict counts, drop included,
+       and that the CPU cannot separate the dropped ones. The flag is
+       COOKIE_ACK.
+     - port_counts (shed and disabled handshakes counted)
+   * - CH-7
+     - The write-then-read case of the interface note named only the
+       service counters.
+     - minor
+     - It now gives the port count's outcome.
+     - port_count_wrap (a written value plus the handshakes since)
+   * - CH-8
+     - The port memory's EBR count and place were not given, and the plan's
+       totals differ (138 and 122).
+     - minor
+     - The floorplan note gives the EBRs placed for this release and the
+       counter unit's cost beside the estimate.
+     - make utilization and the grade 7 runs of this release
+   * - CH-9
+     - Three statements were only implied: offsets that take no counter
+       slot answer in the second cycle, a burst over many counts is many
+       snapshots, and clearing by writing zero loses counts.
+     - minor
+     - Stated in the interface note's counter window.
+     - register_map (the unused counter offsets)
+
+Checked by the reviewer and found to hold: the free flag bit, the COMPLETE and
+CLOSE combinations with COOKIE_ACK, the dispatch order for immediate verdicts,
+the stamp queue's 128 x 17 bits in one EBR against 74 lookups held, the three
+forwarding comparisons against slots one to three ahead, the core reset's
+one above or one below, the address map, the counter slot load (about 37% of
+66.67M slots/s at the link's highest rate with SPI at its limit) and the wrap
+at 20M/s.

@@ -479,6 +479,63 @@ against 32,131 and 14,559 for release 1.0, and 120 EBRs as before. Every
 unit stays within its LUT estimate except the SPI port and event log, as in
 release 1.0.
 
+Utilization per unit, release 2.1
+---------------------------------
+
+The port counts add to the counter unit a 256-word port memory, the port
+field and cookie bit of every slot, three 8-bit comparisons, the forwarded
+port words and a 32-bit incrementer. Both columns below come from ``make
+utilization``, before at commit a536760 (release 2) and after at commit
+25d9d36. The estimate is the counter unit's 4,200 LUTs and 32 RAMs plus the
+later change's tenth and two RAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter unit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - EBR
+     - LUTs
+   * - release 2
+     - 1,006
+     - 48
+     - 0
+     - 600
+     - 44
+     - 1,102
+   * - release 2.1
+     - 1,224
+     - 64
+     - 0
+     - 777
+     - 45
+     - 1,352
+   * - change
+     - +218
+     - +16
+     - 0
+     - +177
+     - +1
+     - +250
+   * - estimate of the change
+     -
+     -
+     -
+     -
+     - +2
+     - +420
+
+The port memory of 256 x 32 bits fits one EBR in its 512 x 36 mode, so the
+change takes one EBR where the plan counted two, and 250 LUTs against 420.
+Around the unit, the merge's port offset decode and slot fields add 38 LUT4
+and 7 FF, and the cookie bit in the front end's hold queue and output
+registers 4 LUT4, 2 DPR16X4 and 14 FF. The stamp queues stay at one EBR
+each. The design with its hierarchy kept grows from 27,697 to 27,985 LUTs and
+from 120 to 121 EBRs.
+
 Checked and not checked
 -----------------------
 

@@ -29,7 +29,8 @@ UNITS = [
     ("", "Clocks, resets, top level"),
 ]
 
-# Estimates of the requirements' unit table: LUTs and block RAMs per unit.
+# Estimates of the requirements' unit table: LUTs and block RAMs per unit. The
+# counters carry the later change's tenth and two RAMs for the port counts.
 ESTIMATES = {
     "Descriptor link receiver": (2800, 4),
     "Verdict link transmitter": (1400, 2),
@@ -39,7 +40,7 @@ ESTIMATES = {
     "SRAM controller 0": (1600, 0),
     "SRAM controller 1": (1600, 0),
     "Policy table, shadowed, ECC": (3500, 64),
-    "Per-service counters": (4200, 32),
+    "Per-service counters": (4620, 34),
     "Aging, overload control": (2200, 2),
     "SPI port, event log": (1900, 4),
 }

@@ -220,3 +220,39 @@ The netlist of run 3 was placed and routed once on grade 8, seed 1, with the opt
 ```
 timing_endpoints: core_clk 84.88 MHz against 66.67 MHz, 0 of 51659 endpoints fail
 ```
+
+## Run 4: release 2.1, the cookie handshake counts
+
+Run 4 placed and routed commit 25d9d36, release 2's design with the per-port counts in the counter unit and the cookie bit in the front end and stamp queues, with `make pnr-seeds SPEED=7` (no `--timing-allow-fail`). Every clock is met on all four seeds, no log has a hold line and the 12 clock pairs are within their bounds on every seed. The closure record is the release run.
+
+| Seed | core_clk | rx_clk | tx_clk | spi_sclk | osc_clk |
+|---|---|---|---|---|---|
+| 1 | 72.67 MHz | 168.35 MHz | 163.05 MHz | 100.26 MHz | 395.26 MHz |
+| 2 | 70.29 MHz | 156.45 MHz | 160.57 MHz | 111.83 MHz | 395.26 MHz |
+| 3 | 69.66 MHz | 169.29 MHz | 143.35 MHz | 100.44 MHz | 395.26 MHz |
+| 4 | 70.64 MHz | 167.03 MHz | 142.88 MHz | 112.69 MHz | 407.66 MHz |
+| target | 66.67 MHz | 120.02 MHz | 120.02 MHz | 25.00 MHz | 25.00 MHz |
+
+```
+timing_endpoints: core_clk 69.66 MHz against 66.67 MHz, 0 of 52872 endpoints fail
+timing_endpoints: receiver.rx_clk 169.29 MHz against 120.02 MHz, 0 of 2947 endpoints fail
+timing_endpoints: transmitter.tx_clk 143.35 MHz against 120.02 MHz, 0 of 1203 endpoints fail
+check_crossings: 12 clock pairs within their bounds
+```
+
+The worst path of each clock, from the logs:
+
+| Seed | Clock | Worst path | Logic + routing |
+|---|---|---|---|
+| 1 | core_clk | the front end's hold queue output to a front end stat pulse | 2.75 + 11.01 ns |
+| 2 | core_clk | a core reset copy (`clocks.g_core_reset[3]`) to a front end stat pulse | 2.75 + 11.48 ns |
+| 3 | core_clk | engine 0's clear state to a front end stat pulse | 2.75 + 11.61 ns |
+| 4 | core_clk | the reset copy of seed 2 to the same stat pulse | 2.75 + 11.41 ns |
+| 1 | rx_clk | within the RX FIFO write data registers | 1.71 + 4.23 ns |
+| 2 | rx_clk | the aligner's slip to its idle header flag | 1.71 + 4.68 ns |
+| 1 | tx_clk | the framer's write pointer copy to the read pointer's enable | 1.71 + 4.43 ns |
+| 4 | tx_clk | the write pointer synchronizer to the framer's read pointer | 2.12 + 4.88 ns |
+
+No worst path runs through the counter unit. Every core_clk worst path ends at the front end's stat pulses, which are formed from the dispatch decision, and routing is 80 to 81% of each. The first net of seed 2 runs from the reset copy at (59,59) to (86,29), 3.40 ns. The worst core_clk slack is 0.36 ns (seed 3), against 0.15 ns in run 3. The port memory is placed at X69/Y70 beside the counter EBRs. The placement uses 34,328 TRELLIS_COMB cells (33,759 in run 3), 18,589 flip-flops (18,114) and 121 EBRs (120).
+
+![Run 4, seed 1](pnr_g7_s1_run4.png)
