@@ -204,3 +204,26 @@ Not run or not shown here:
 - No place and route of the whole device with these cuts. The five families are paths between units, so only a full-device run can show that they now fit 15 ns on grade 7, and the new routes (the synchronizer to each reset copy, each copy to its unit, the counter entry stage to the EBR rows) are timed only there.
 - The core reset synchronizer, its copies and `core_losses` are not out-of-context units.
 - Seeds 3 and 4, and the front end at dbdc7af on grade 8.
+
+## Release 2.1: the counter unit with the port counts
+
+The counters alone and the merge with them were run again at commit 25d9d36 (`make ooc-service_counters ooc-verdict_merge`, grades 7 and 8, seeds 1 and 2, aim 88.9 MHz). Both keep more than 30 MHz above the aim on grade 7, and the worst path is still the service counter EBR's output into `memory_word`, so the port memory and its comparisons are not the limit.
+
+| Unit | Grade 7, seeds 1 and 2, release 2 | Grade 7, release 2.1 | Grade 8, release 2 | Grade 8, release 2.1 |
+|---|---|---|---|---|
+| service_counters | 120.29, 117.69 MHz | 118.93, 121.71 MHz | 140.77, 139.68 MHz | 138.52, 140.53 MHz |
+| verdict_merge with the counters | 123.93, 119.70 MHz | 123.52, 119.32 MHz | 144.89, 137.61 MHz | 146.48, 140.73 MHz |
+
+| Unit | Seed | Worst path on grade 7, release 2.1 | Logic + routing |
+|---|---|---|---|
+| service_counters | 1, 2 | counter EBR output to `memory_word` | 5.46 + 2.75 to 2.95 ns |
+| verdict_merge | 1, 2 | counter EBR output to `memory_word` | 5.46 + 2.63 to 2.92 ns |
+
+| Unit, after synthesis | LUT4 | CCU2C | LUT RAM (DPR16X4) | Flip-flops | EBR |
+|---|---|---|---|---|---|
+| service_counters, release 2 | 1,010 | 48 | 0 | 600 | 44 |
+| service_counters, release 2.1 | 1,223 | 64 | 0 | 777 | 45 |
+| verdict_merge with the counters, release 2 | 1,460 | 48 | 0 | 1,238 | 44 |
+| verdict_merge with the counters, release 2.1 | 1,769 | 64 | 0 | 1,422 | 45 |
+
+The front end and the stamp queue gained one bit each and were not run alone again.
