@@ -256,3 +256,15 @@ The worst path of each clock, from the logs:
 No worst path runs through the counter unit. Every core_clk worst path ends at the front end's stat pulses, which are formed from the dispatch decision, and routing is 80 to 81% of each. The first net of seed 2 runs from the reset copy at (59,59) to (86,29), 3.40 ns. The worst core_clk slack is 0.36 ns (seed 3), against 0.15 ns in run 3. The port memory is placed at X69/Y70 beside the counter EBRs. The placement uses 34,328 TRELLIS_COMB cells (33,759 in run 3), 18,589 flip-flops (18,114) and 121 EBRs (120).
 
 ![Run 4, seed 1](pnr_g7_s1_run4.png)
+
+### Run 4 netlist on grade 8
+
+The netlist of run 4 was placed and routed once on grade 8, seed 1, with `make pnr SPEED=8 SEED=1` and without `--timing-allow-fail`. Every clock is met, no log line reports hold, and the 12 clock pairs are within their bounds.
+
+| Clock | Fmax | Target | Worst path, logic + routing |
+|---|---|---|---|
+| core_clk | 76.77 MHz | 66.67 MHz | a core reset copy (`clocks.g_core_reset[5]`) to engine 1's op queue, 2.41 + 10.61 ns |
+| rx_clk | 181.16 MHz | 120.02 MHz | within the RX FIFO write data registers, 1.48 + 4.05 ns |
+| tx_clk | 167.93 MHz | 120.02 MHz | the framer's late step to the read pointer's enable, 1.48 + 4.48 ns |
+
+core_clk is 8.11 MHz below the grade 8 route of run 3 (84.88 MHz). Its worst path is again a core reset copy routed across the device (10.61 ns of routing), as on grade 7 in run 3, and not the counter unit.
