@@ -23,7 +23,7 @@ std::string plusarg(const std::string& name, const std::string& fallback) {
 // DPI MONITOR
 extern "C" void tb_op_accepted(int bank, int kind, int bucket, int fingerprint, int now, int tag, int service,
                                int port, int rate_limit, int half_open_limit, int new_action, int rate_action,
-                               int half_open_action, int untracked_action) {
+                               int half_open_action, int untracked_action, int cookie) {
   if (bench->pins_only) return;
   ddos::Op op;
   op.kind = static_cast<uint8_t>(kind);
@@ -39,6 +39,7 @@ extern "C" void tb_op_accepted(int bank, int kind, int bucket, int fingerprint, 
   op.rate_action = static_cast<uint8_t>(rate_action);
   op.half_open_action = static_cast<uint8_t>(half_open_action);
   op.untracked_action = static_cast<uint8_t>(untracked_action);
+  op.cookie = cookie != 0;
   if (op.kind != ddos::OP_AGE && op.bucket >= bench->bucket_limit)
     fail("bank op on bucket " + std::to_string(op.bucket) + ", outside the cleared part of the table");
   bench->score.op_accepted(static_cast<unsigned>(bank), op, bench->sim.now_ps());
@@ -64,6 +65,41 @@ extern "C" void tb_descriptor_taken(int tag, int crc_ok) {
 std::map<uint32_t, uint64_t> verdict_written_ps;
 
 extern "C" void tb_verdict_written(int tag) { verdict_written_ps[static_cast<uint32_t>(tag)] = bench->sim.now_ps(); }
+
+// Every verdict that enters the merge must carry its descriptor's port, and
+// the cookie bit exactly when the descriptor is a cookie handshake.
+extern "C" void tb_verdict_merged(int tag, int port, int cookie) {
+  if (bench->pins_only) return;
+  const SentDescriptor* record = bench->score.record(static_cast<uint32_t>(tag));
+  if (!record) return;   // the scoreboard reports the verdict of an unknown tag
+  bool expected = ddos::cookie_handshake(record->descriptor.flags);
+  if ((cookie != 0) != expected || static_cast<uint8_t>(port) != record->descriptor.port) {
+    char text[160];
+    std::snprintf(text, sizeof text, "verdict of tag %u enters the merge with port %d and cookie bit %d, "
+                  "descriptor has port %u and flags %02x", static_cast<uint32_t>(tag), port, cookie,
+                  record->descriptor.port, record->descriptor.flags);
+    fail(text);
+  }
+}
+
+PortSlotMonitor port_slots;
+
+void PortSlotMonitor::slot(int64_t cycle, bool access, bool write, bool port_access, uint8_t port, bool cookie) {
+  if (!access && cookie) {
+    cookie_updates++;
+    if (last_update[port] == cycle - 1) back_to_back++;
+    last_update[port] = cycle;
+  }
+  if (access && port_access && !write) {
+    port_reads++;
+    int64_t distance = cycle - last_update[port];
+    if (distance >= 1 && distance <= 3) read_after[distance]++;
+  }
+}
+
+extern "C" void tb_counter_slot(int cycle, int access, int write, int port_access, int port, int cookie) {
+  port_slots.slot(cycle, access != 0, write != 0, port_access != 0, static_cast<uint8_t>(port), cookie != 0);
+}
 
 // The CI binary clears only the low buckets of each bank, so every source
 // must hash below that limit under every key that can still be in use.
@@ -111,8 +147,15 @@ ddos::Descriptor descriptor(Kind kind, const Source& source, uint16_t service) {
     case Kind::Close: d.flags = (source.address & 1) ? 0x04 : 0x0A; break;
     case Kind::AckOnly: d.flags = 0x02; break;
     case Kind::Other: d.flags = 0x03; break;
+    case Kind::CookieComplete: d.flags = 0x52; break;
   }
   if (source.ipv6) d.flags |= 0x20;
+  return d;
+}
+
+ddos::Descriptor descriptor(Kind kind, const Source& source, uint16_t service, uint8_t port) {
+  ddos::Descriptor d = descriptor(kind, source, service);
+  d.port = port;
   return d;
 }
 
@@ -273,6 +316,31 @@ void compare_table() {
     }
   }
   std::printf("table compare: %zu buckets, %d words differ\n", b.score.recent_buckets.size(), mismatches);
+}
+
+// PORT COUNTS
+uint32_t port_count_plant = 0;
+
+std::vector<uint32_t> read_port_counts() { return bench->cpu.read(reg::PORT_COUNTS, 256); }
+
+void set_port_counts(const std::vector<uint32_t>& values) { bench->cpu.write(reg::PORT_COUNTS, values); }
+
+uint32_t expected_port_count(uint8_t port) {
+  return bench->score.counts.port(port) + (port == 0x5A ? port_count_plant : 0);
+}
+
+int check_port_counts(const std::string& label, const std::vector<uint32_t>& values) {
+  int mismatches = 0;
+  for (unsigned port = 0; port < 256 && port < values.size(); port++) {
+    uint32_t expected = expected_port_count(static_cast<uint8_t>(port));
+    if (values[port] == expected) continue;
+    if (++mismatches <= 8)
+      fail(label + ": port " + std::to_string(port) + " count reads " + std::to_string(values[port]) +
+           ", model " + std::to_string(expected));
+  }
+  if (values.size() != 256) fail(label + ": " + std::to_string(values.size()) + " port counts read");
+  std::printf("%s: %d of 256 port counts differ from the model\n", label.c_str(), mismatches);
+  return mismatches;
 }
 
 uint32_t loss_count_plant = 0;

@@ -40,6 +40,8 @@ constexpr uint32_t COUNT_CORE_LOSSES = 0x000017;
 constexpr uint32_t STAT_CORE_CRC_ERROR = 0x000020;
 constexpr uint32_t POLICY = 0x010000;       // shadow entry of service s: bits 31:0 at 2s, bits 63:32 at 2s + 1
 constexpr uint32_t COUNTERS = 0x020000;     // 4 x service + code
+constexpr uint32_t PORT_COUNTS = 0x028000;  // cookie handshakes of ingress port p at PORT_COUNTS + p
+constexpr uint32_t COUNTER_WINDOW_END = 0x030000;
 constexpr uint32_t EVENT_STATUS = 0x030000;
 
 constexpr uint32_t ID_VALUE = 0x53594E46;
@@ -90,6 +92,13 @@ struct Bench {
     sim.add(&receiver);
     sim.add(&spi);
     live_keys = {key};
+
+    // A CPU write to the counter window sets the model's count as well.
+    cpu.on_write = [this](uint32_t address, const std::vector<uint32_t>& words) {
+      for (size_t i = 0; i < words.size(); i++)
+        if (address + i >= reg::COUNTERS && address + i < reg::COUNTER_WINDOW_END)
+          score.counts.write(static_cast<uint32_t>(address + i - reg::COUNTERS), words[i]);
+    };
   }
 };
 
@@ -252,12 +261,29 @@ struct AgeMonitor {
 };
 
 extern AgeMonitor age_monitor;
+
+// COUNTER SLOT MONITOR
+// Slots of the counter pipeline as the merge grants them: cookie handshake
+// counts of one port in consecutive cycles, and port count reads 1 to 3
+// cycles after a count of their port, which only the forwarding can serve.
+struct PortSlotMonitor {
+  uint64_t cookie_updates = 0;
+  uint64_t port_reads = 0;
+  uint64_t back_to_back = 0;
+  std::array<uint64_t, 4> read_after{};   // by distance in cycles, 1 to 3
+  std::array<int64_t, 256> last_update{};
+
+  PortSlotMonitor() { last_update.fill(-8); }
+  void slot(int64_t cycle, bool access, bool write, bool port_access, uint8_t port, bool cookie);
+};
+
+extern PortSlotMonitor port_slots;
 extern std::set<uint32_t> taken_tags;   // descriptors the front end took from the RX FIFO
 extern std::map<uint32_t, uint64_t> verdict_written_ps;   // last TX FIFO write of each tag
 extern uint64_t double_takes;
 
 // STIMULUS
-enum class Kind { Syn, Complete, Close, AckOnly, Other };
+enum class Kind { Syn, Complete, Close, AckOnly, Other, CookieComplete };
 
 struct Source {
   uint64_t address = 0;
@@ -270,6 +296,7 @@ Source make_source(uint64_t value, bool ipv6);
 std::vector<Source> sources_from(uint64_t base, size_t count, bool ipv6 = false);
 Source random_source(bool ipv6 = false);
 ddos::Descriptor descriptor(Kind kind, const Source& source, uint16_t service);
+ddos::Descriptor descriptor(Kind kind, const Source& source, uint16_t service, uint8_t port);
 ddos::Policy make_policy(bool enable, uint16_t rate_limit, uint8_t half_open_limit);
 
 bool wait_for(const std::function<bool()>& done, double timeout_ns);
@@ -302,6 +329,13 @@ struct LossCounts {
   int core_resets = 0;
   uint32_t taken_in_reset = 0;   // testbench monitor of the ports
 };
+
+// PORT COUNTS
+std::vector<uint32_t> read_port_counts();
+void set_port_counts(const std::vector<uint32_t>& values);   // all 256, model as well
+extern uint32_t port_count_plant;   // added to the model's count of port 0x5A, to see the checks fail
+uint32_t expected_port_count(uint8_t port);
+int check_port_counts(const std::string& label, const std::vector<uint32_t>& values);   // mismatches
 
 extern uint32_t loss_count_plant;   // added to the late drops read, to see the check fail
 LossCounts read_loss_counts();

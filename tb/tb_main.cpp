@@ -75,6 +75,7 @@ int main(int argc, char** argv) {
   if (plant == "latency") bench->score.latency_limit_ps = 500000;
   if (plant == "policy") bench->score.active_now().entries[2].rate_limit = 47;
   if (plant == "losses") loss_count_plant = 1;
+  if (plant == "port_counts") port_count_plant = 2;
   double setup_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
   bool setup_ok = bench->score.errors() == 0 && !bench->cpu.failed;
   std::printf("TEST power_on %s (%.1f us simulated in %.1f s, %llu steps)\n", setup_ok ? "PASS" : "FAIL",

@@ -188,10 +188,14 @@ void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps
   if (!matched) error("bank " + std::to_string(bank) + " op does not match its descriptor, tag " +
                       std::to_string(op.tag), time_ps);
 
+  // The cookie bit of the verdict is the model's, so that the counts stay the
+  // model's even when the op's own bit is wrong.
+  ddos::Op applied = op;
+  applied.cookie = ddos::cookie_handshake(record.descriptor.flags);
   record.op_seen = true;
   record.bank = bank;
   record.now = op.now;
-  table.apply(bank, op, &record.predicted);
+  table.apply(bank, applied, &record.predicted);
 }
 
 std::vector<ddos::Verdict> Scoreboard::immediate_candidates(const SentDescriptor& record) const {
@@ -242,12 +246,18 @@ void Scoreboard::verdict_received(const ddos::Verdict& verdict, uint64_t time_ps
   if (record.op_seen || record.predicted_at_send) {
     if (!same_on_wire(verdict, record.predicted))
       error("verdict " + describe(verdict) + " expected " + describe(record.predicted), time_ps);
+    counts.count(record.predicted);
+    record.counted = true;
     return;
   }
 
   // No bank op was seen, so only a verdict decided without the table can be right.
-  for (const ddos::Verdict& candidate : immediate_candidates(record))
-    if (same_on_wire(verdict, candidate)) return;
+  for (const ddos::Verdict& candidate : immediate_candidates(record)) {
+    if (!same_on_wire(verdict, candidate)) continue;
+    counts.count(candidate);
+    record.counted = true;
+    return;
+  }
   std::string expected;
   for (const ddos::Verdict& candidate : immediate_candidates(record)) expected += " [" + describe(candidate) + "]";
   error("verdict " + describe(verdict) + " without a bank op, expected one of" + expected, time_ps);

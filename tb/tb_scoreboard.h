@@ -28,6 +28,7 @@ struct SentDescriptor {
   int verdicts = 0;
   uint64_t verdict_ps = 0;
   bool checked = false;         // counted by an earlier final check
+  bool counted = false;         // in the model's counts of the verdict merge
 };
 
 struct PolicyVersion {
@@ -91,6 +92,11 @@ class Scoreboard {
   std::map<uint32_t, uint64_t> code_counts;   // service * 4 + code
   uint64_t outstanding() const { return outstanding_; }
   std::map<int, uint64_t> reason_counts;
+
+  // Model counts of the verdict merge, made from the model's verdict of every
+  // verdict received. A verdict counted and then lost after the merge (late
+  // drop, tx loss, core reset) is missing from them.
+  ddos::Counters counts;
 
   ddos::Table table;
   uint64_t waiting() const;                    // descriptors that must still get a verdict

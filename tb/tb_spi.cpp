@@ -123,6 +123,7 @@ void Cpu::write(uint32_t address, const std::vector<uint32_t>& words) {
   for (uint32_t word : words)
     for (int shift = 24; shift >= 0; shift -= 8) transfer.mosi.push_back(static_cast<uint8_t>(word >> shift));
   run(transfer);
+  if (on_write) on_write(address, words);
 }
 
 uint8_t Cpu::status_byte() {

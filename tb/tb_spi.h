@@ -2,6 +2,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <vector>
 
 #include "tb_sim.h"
@@ -54,6 +55,7 @@ class Cpu {
   uint8_t status_byte();                           // a transfer of one ignored command byte
   bool wait_ready(double timeout_ns);              // polls until the status byte reads 0xA0
   bool failed = false;
+  std::function<void(uint32_t, const std::vector<uint32_t>&)> on_write;   // after every write transfer
 
  private:
   void run(SpiTransfer& transfer);

@@ -276,7 +276,7 @@ module tb_top
   import "DPI-C" function void tb_op_accepted(input int bank, input int kind, input int bucket,
       input int fingerprint, input int now, input int tag, input int service, input int port,
       input int rate_limit, input int half_open_limit, input int new_action, input int rate_action,
-      input int half_open_action, input int untracked_action);
+      input int half_open_action, input int untracked_action, input int cookie);
 
   import "DPI-C" function void tb_op_done(input int bank);
 
@@ -300,9 +300,32 @@ module tb_top
             int'(dut.front.op[bank].service), int'(dut.front.op[bank].port),
             int'(dut.front.op[bank].rate_limit), int'(dut.front.op[bank].half_open_limit),
             int'(dut.front.op[bank].new_action), int'(dut.front.op[bank].rate_action),
-            int'(dut.front.op[bank].half_open_action), int'(dut.front.op[bank].untracked_action));
+            int'(dut.front.op[bank].half_open_action), int'(dut.front.op[bank].untracked_action),
+            int'(dut.front.op_cookie[bank]));
       end
     end
+  end
+
+  // VERDICT MERGE AND COUNTER SLOTS
+  import "DPI-C" function void tb_verdict_merged(input int tag, input int port, input int cookie);
+
+  import "DPI-C" function void tb_counter_slot(input int cycle, input int access, input int write,
+      input int port_access, input int port, input int cookie);
+
+  always @(posedge dut.core_clk)
+    for (int source = 0; source < 3; source++)
+      if (dut.merge.in_valid[source] && dut.merge.in_ready[source])
+        tb_verdict_merged(int'(dut.merge.in_verdict[source].tag), int'(dut.merge.in_verdict[source].port),
+                          int'(dut.merge.in_verdict[source].cookie));
+
+  int slot_cycle = 0;
+
+  always @(posedge dut.core_clk) begin
+    slot_cycle <= slot_cycle + 1;
+    if (dut.merge.counters.slot_valid)
+      tb_counter_slot(slot_cycle, int'(dut.merge.counters.slot_access), int'(dut.merge.counters.slot_write),
+                      int'(dut.merge.counters.slot_port_access), int'(dut.merge.counters.slot_port),
+                      int'(dut.merge.counters.slot_cookie));
   end
 
   // An op counts as done only if core_rst stays low in the cycle after its

@@ -361,7 +361,8 @@ static void test_register_map() {
   uint32_t policy_status = b.cpu.read(POLICY_STATUS);
   std::vector<uint32_t> counters = b.cpu.read(reg::COUNTERS + 4 * COUNTER_SERVICE, 3);
   const uint32_t unused[] = {0x000005, 0x00001F, 0x00FFFF, reg::POLICY + 0x8002, reg::POLICY + 0xFFFF,
-                             reg::COUNTERS + 4 * COUNTER_SERVICE + 3, reg::COUNTERS + 0x8100, reg::EVENT_STATUS + 6,
+                             reg::COUNTERS + 4 * COUNTER_SERVICE + 3, reg::COUNTERS + 0x8100,
+                             reg::COUNTERS + 0xFFFF, reg::EVENT_STATUS + 6,
                              reg::EVENT_STATUS + 0x1000, 0x040000, 0xFFFFFF};
   for (uint32_t address : unused) {
     b.cpu.write(address, 0xFFFFFFFF);
@@ -379,6 +380,13 @@ static void test_register_map() {
   std::vector<uint32_t> values = {0x01234567, 0x89ABCDEF, 0xFEDCBA98};
   b.cpu.write(reg::COUNTERS + 4 * COUNTER_SERVICE, values);
   if (b.cpu.read(reg::COUNTERS + 4 * COUNTER_SERVICE, 3) != values) fail("counters of service 200 do not read back");
+
+  // port counts at both ends of their offsets, the write past port 255 ignored
+  b.cpu.write(reg::PORT_COUNTS, 0x13579BDF);
+  b.cpu.write(reg::PORT_COUNTS + 255, {0x2468ACE0, 0xFFFFFFFF});
+  if (b.cpu.read(reg::PORT_COUNTS) != 0x13579BDF) fail("port count 0 does not read back");
+  if (b.cpu.read(reg::PORT_COUNTS + 255, 2) != std::vector<uint32_t>{0x2468ACE0, 0})
+    fail("port count 255 and the offset after it do not read 0x2468ACE0 and zero");
 
   // HASH_KEYn read the staged words, and traffic keeps the committed key
   std::vector<uint32_t> staged = {0x0BADC0DE, 0x5EED1234, 0x77777777, 0xA5A5A5A5};
