@@ -71,7 +71,8 @@ tb-smoke: $(TB_SHORT)
 tb-ci: $(TB_SHORT)
 	python3 tb/run_shards.py --shards $(TB_SHARDS) --log-dir $(TB_BUILD)/ci -- $(TB_SHORT) +test=ci
 
-# Faults planted in the testbench's own expectations. Each run must fail on its check.
+# Faults planted in the testbench's own expectations. Each run must fail on its check, and the
+# port_counts run on each of its three.
 tb-plants: $(TB_SHORT)
 	mkdir -p $(TB_BUILD)/plants
 	$(TB_SHORT) +test=smoke +plant=latency > $(TB_BUILD)/plants/latency.log & \
@@ -82,6 +83,8 @@ tb-plants: $(TB_SHORT)
 	$(TB_SHORT) +test=clocks +plant=period > $(TB_BUILD)/plants/period.log & \
 	$(TB_SHORT) +test=irq_pin +plant=irq > $(TB_BUILD)/plants/irq.log & \
 	$(TB_SHORT) +test=one_source_flood +plant=flood > $(TB_BUILD)/plants/flood.log & \
+	$(TB_SHORT) +test=port_counts +plant=port_counts > $(TB_BUILD)/plants/port_counts.log & \
+	$(TB_SHORT) +test=port_counts_core_reset +plant=port_counts > $(TB_BUILD)/plants/port_reset.log & \
 	wait
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/latency.log && grep -q "over the bound" $(TB_BUILD)/plants/latency.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/policy.log && grep -q "does not match its descriptor" $(TB_BUILD)/plants/policy.log
@@ -91,7 +94,11 @@ tb-plants: $(TB_SHORT)
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/period.log && grep -q "core_clk period off its source" $(TB_BUILD)/plants/period.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/irq.log && grep -q "irq_n_pin low 1 us after the class" $(TB_BUILD)/plants/irq.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/flood.log && grep -q "one-source flood shed" $(TB_BUILD)/plants/flood.log && grep -q "backlog reached" $(TB_BUILD)/plants/flood.log
-	@echo "tb-plants: the latency, policy, loss count, port, clock phase, clock period, interrupt pin and flood shedding checks each fail on their planted fault"
+	grep -q "passed, [1-9]" $(TB_BUILD)/plants/port_counts.log && grep -q "port_counts, end: port 90 count reads" $(TB_BUILD)/plants/port_counts.log
+	grep -q "its count passed only" $(TB_BUILD)/plants/port_counts.log
+	grep -q "no cookie handshake count followed" $(TB_BUILD)/plants/port_counts.log && grep -q "no port count read came 3 cycles" $(TB_BUILD)/plants/port_counts.log
+	grep -q "passed, [1-9]" $(TB_BUILD)/plants/port_reset.log && grep -q "end: port 90 count reads" $(TB_BUILD)/plants/port_reset.log
+	@echo "tb-plants: the latency, policy, loss count, port, clock phase, clock period, interrupt pin, flood shedding, port count, port count read and forwarding case checks each fail on their planted fault"
 
 # The port count tests alone, the check of the planted fault in the port count path
 tb-port-counts: $(TB_SHORT)
@@ -119,7 +126,9 @@ tb-coverage: $(TB_BUILD)/coverage/Vtb_top
 
 # Planted spacing breaks, outside CI. Each binary carries one break and must
 # fail its test on the assertion that guards the value, or for the engine's
-# forwarding breaks, on the model compare.
+# forwarding breaks, on the model compare. The port count break must fail on
+# both, the second time with the assertions' error limit lifted so that the
+# test reaches its own checks.
 spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_match/Vtb_top \
                 $(TB_BUILD)/break_admission_flag/Vtb_top $(TB_BUILD)/break_rx_discard_drain/Vtb_top \
                 $(TB_BUILD)/break_tx_late_ahead/Vtb_top $(TB_BUILD)/break_aging_no_resume/Vtb_top \
@@ -163,5 +172,7 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	grep -m1 "clock_reset: core reset copies" $(TB_BUILD)/break_core_reset_copy/run.log
 	! $(TB_BUILD)/break_port_count_match/Vtb_top +test=port_counts > $(TB_BUILD)/break_port_count_match/run.log 2>&1
 	grep -m1 "service_counters: early match [01]* differs for port" $(TB_BUILD)/break_port_count_match/run.log
+	! $(TB_BUILD)/break_port_count_match/Vtb_top +test=port_counts +verilator+error+limit+1000000 > $(TB_BUILD)/break_port_count_match/model.log 2>&1
+	grep -m1 "port_counts, end: port [0-9]* count reads" $(TB_BUILD)/break_port_count_match/model.log
 	$(MAKE) engine-spacing-breaks
 	@echo "spacing-breaks: each planted break fails its test on the assertion that guards the value"
