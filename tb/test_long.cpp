@@ -5,7 +5,9 @@
 
 // The full-rate run: one power-on with the full clear, then 20M descriptors/s
 // of a spoofed flood, a one-source flood and clients that complete their
-// handshakes, with the descriptor clock stopped for 20 us halfway.
+// handshakes, with the descriptor clock stopped for 20 us halfway. Half the
+// clients complete with a SYN cookie and repeat the cookie ACK now and then,
+// each from its own ingress port, so every port count moves.
 static void test_long() {
   Bench& b = *bench;
   auto wall_start = std::chrono::steady_clock::now();
@@ -16,9 +18,14 @@ static void test_long() {
   struct Client {
     Source source;
     int step = 0;       // 0 SYN, 1 validated ACK, then SYNs
+    uint8_t port = 0;
+    bool cookie = false;
   };
   std::vector<Client> clients;
-  for (const Source& source : sources_from(0x0A000000, 4096)) clients.push_back({source, 0});
+  for (const Source& source : sources_from(0x0A000000, 4096)) {
+    uint8_t port = static_cast<uint8_t>(clients.size() / 2 * 37);
+    clients.push_back({source, 0, port, clients.size() % 2 == 1});
+  }
   Source flooder = sources_from(0xC6336401, 1)[0];
 
   uint32_t first_tag = b.next_tag;
@@ -26,9 +33,12 @@ static void test_long() {
   uint64_t verdicts_before = b.score.verdicts_received;
   uint64_t shed_before = b.score.reason_counts[ddos::SHED];
   uint64_t drop_before = b.score.code_counts[1 * 4 + ddos::DROP];
-  uint64_t completes = 0, spoofed = 0, flood = 0;
+  uint64_t completes = 0, cookie_acks = 0, spoofed = 0, flood = 0;
   uint64_t stop_ps = 0, back_ps = 0, locked_ps = 0;
   age_monitor.restart();
+  std::vector<uint32_t> port_start(256);
+  for (uint32_t port = 0; port < 256; port++) port_start[port] = 0xC0DE0000u + port * 0x01000101u;
+  set_port_counts(port_start);
 
   // TRAFFIC
   for (uint64_t i = 0; i < count; i++) {
@@ -39,9 +49,11 @@ static void test_long() {
     } else if (pick < 9) {
       Client& client = clients[b.random() % clients.size()];
       Kind kind = client.step == 1 ? Kind::Complete : Kind::Syn;
-      completes += kind == Kind::Complete;
+      if (client.cookie && (client.step == 1 || (client.step == 2 && b.random() % 4 == 0))) kind = Kind::CookieComplete;
+      completes += client.step == 1;
+      cookie_acks += kind == Kind::CookieComplete;
       client.step = std::min(client.step + 1, 2);
-      b.sender.queue(descriptor(kind, client.source, 1));
+      b.sender.queue(descriptor(kind, client.source, 1, client.port));
     } else {
       b.sender.queue(descriptor(Kind::Syn, flooder, 1));
       flood++;
@@ -70,19 +82,24 @@ static void test_long() {
   }
   age_monitor.check("long", count / 100);
   int differ = compare_cleared_table("long, final table compare");
+  int ports_differ = check_port_counts("long, port counts", read_port_counts());
+  uint32_t ports_moved = 0;
+  for (uint32_t port = 0; port < 256; port++) ports_moved += b.score.counts.port(static_cast<uint8_t>(port)) != port_start[port];
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
 
-  std::printf("long: %llu descriptors (%llu spoofed, %llu from one source, %llu validated ACKs), %llu verdicts, "
-              "worst latency %.1f ns\n",
+  if (ports_moved != 256) fail("long: " + std::to_string(ports_moved) + " of 256 port counts moved");
+  std::printf("long: %llu descriptors (%llu spoofed, %llu from one source, %llu validated ACKs, %llu cookie "
+              "handshakes), %llu verdicts, worst latency %.1f ns\n",
               (unsigned long long)(b.score.descriptors_sent - sent_before), (unsigned long long)spoofed,
-              (unsigned long long)flood, (unsigned long long)completes,
+              (unsigned long long)flood, (unsigned long long)completes, (unsigned long long)cookie_acks,
               (unsigned long long)(b.score.verdicts_received - verdicts_before),
               b.score.test_max_latency_ps / 1e3);
   std::printf("long: %llu SHED, %llu DROP verdicts, %llu without a verdict in the clock drop window, lock %.2f us "
-              "after the clock's return, %d table words differ, traffic %.2f ms simulated in %.0f s\n",
+              "after the clock's return, %d table words and %d port counts differ, traffic %.2f ms simulated in "
+              "%.0f s\n",
               (unsigned long long)(b.score.reason_counts[ddos::SHED] - shed_before),
               (unsigned long long)(b.score.code_counts[1 * 4 + ddos::DROP] - drop_before), (unsigned long long)lost,
-              locked_ps ? (locked_ps - back_ps) / 1e6 : -1.0, differ,
+              locked_ps ? (locked_ps - back_ps) / 1e6 : -1.0, differ, ports_differ,
               (b.sim.now_ps() - (b.score.record(first_tag) ? b.score.record(first_tag)->last_bit_ps : 0)) / 1e9,
               wall);
   std::printf("%s", age_monitor.summary().c_str());
