@@ -25,7 +25,7 @@ static bool same_op(const ddos::Op& a, const ddos::Op& b) {
          a.service == b.service && a.port == b.port && a.rate_limit == b.rate_limit &&
          a.half_open_limit == b.half_open_limit && a.new_action == b.new_action &&
          a.rate_action == b.rate_action && a.half_open_action == b.half_open_action &&
-         a.untracked_action == b.untracked_action;
+         a.untracked_action == b.untracked_action && a.cookie == b.cookie;
 }
 
 Scoreboard::Scoreboard() : table(524288) {}
