@@ -48,6 +48,11 @@ Testbench
      - op_valid and op_ready, the op kind and bucket, op_done of each bank
        and core_rst as sampled at every core_clk edge, with no rule applied
        (used by core_reset_age)
+   * - counter slot monitor
+     - every slot of the counter pipeline as the merge grants it, counting
+       cookie handshake counts of one port in consecutive cycles and port
+       count reads 1, 2 and 3 cycles after a count of their port (used by
+       port_counts)
 
 The link format follows the link specification (bit order, scrambler, idle
 frame with the CRC-32C of 160 zero bits) and the CPU model follows the SPI
@@ -61,6 +66,16 @@ which op_valid and op_ready are both high at a front-end output, so the model
 applies each bank's ops in exactly the order in which they entered that bank's
 queue. The model's table is emptied when the front end pulses clear_start,
 because every op accepted before that pulse is decided on the old contents.
+
+The scoreboard also keeps the model's counts of the verdict merge (the
+reference model's Counters), one count per service and code and one per
+ingress port. Every verdict received is counted as the model's verdict for
+its descriptor, with the descriptor's port and the model's cookie bit, and a
+CPU write to the counter window sets the model's count as well. A verdict
+that is counted and then lost after the merge (late drop, tx loss, core
+reset) is missing from these counts, so a test compares them exactly only
+where it has no such loss, and port_counts_core_reset applies the margins of
+*Interface* instead.
 
 Tests and the CI runner
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,8 +119,11 @@ Every verdict at the pins is checked as follows.
   after it falls.
 
 Every bank op must match the op that the model's front end builds from its
-descriptor under one key and one policy version, field for field, so a mix of
-two policy versions fails. The tick of every op must equal the model's time
+descriptor under one key and one policy version, field for field (the cookie
+bit beside the op included), so a mix of two policy versions fails. Every
+verdict that enters the verdict merge from any of its three inputs must carry
+its descriptor's port, and its cookie bit must be set exactly when the
+descriptor is a cookie handshake. The tick of every op must equal the model's time
 base, and every AGE op must fall on the bucket after the previous one of its
 bank. After a core reset the first AGE op of a bank must fall on the bucket of
 the oldest AGE op that the bank's engine had not decided, if there was one.
@@ -169,8 +187,8 @@ The same call fails the test if the port monitor counted a transfer in a
 reset. check_losses is called by link_drop, slip_extra, slip_missing,
 rx_reset, tx_reset, core_reset, pll_b_loss, header_flood, stop_phases,
 error_storm, swap_core_reset, fifo_side_reset, rx_fifo_full,
-core_reset_table and by every test of test_domain_resets.cpp except
-spi_chip_select_reset.
+core_reset_table, port_counts, port_count_wrap, port_counts_core_reset and by
+every test of test_domain_resets.cpp except spi_chip_select_reset.
 
 pll_b_loss and tx_reset check in addition that the verdicts missing at the NP
 equal the late drops plus the tx losses, and that the first descriptor sent
@@ -556,8 +574,10 @@ The CI set, in rank order, and the one test outside it.
        (write dropped, read zero, no bus access)
      -
    * - register_map
-     - ID, VERSION, read-only and write-only registers, 11 unused addresses
-       reading zero after a write of all ones, a counter write read back,
+     - ID, VERSION, read-only and write-only registers, 12 unused addresses
+       reading zero after a write of all ones (counter offsets 0x8100 and
+       0xFFFF among them), a counter write read back, port counts 0 and 255
+       written and read back with the write past port 255 ignored,
        HASH_KEYn read back with traffic still judged under the committed key,
        and DEFAULT_POLICY's reset value and read back
      -
@@ -596,12 +616,37 @@ The CI set, in rank order, and the one test outside it.
        done AGE ops on one bucket must stay within the bound in core cycles.
        See Core resets and the aging sweep.
      - CR-9
+   * - port_counts
+     - cookie handshakes from all 256 ports among COOKIE_ACK descriptors
+       that must not be counted, then shed at bank 0, during a clear and to
+       a disabled service, then back to back from one port at 24M/s and
+       14M/s, with port counts read while they move. Every read within the
+       values the model's count passed through, every port count and the
+       service counters of the services used equal to the model at the end,
+       and the forwarding cases made. See Port counts.
+     -
+   * - port_count_wrap
+     - port counts set below a carry out of bit 31 (ports 16 and 255), bit 23
+       (port 17) and bit 15 (port 18), read while cookie handshakes cross
+       it, on both sides of it, and exact at the end. The read of port 255
+       runs on to offset 0x8100, which must read zero.
+     -
+   * - port_counts_core_reset
+     - cookie handshakes from all 256 ports with five core soft resets in
+       mid-traffic. The port counts are kept through the resets, each is
+       within one of the model's count of its answered cookie handshakes,
+       and the cookie handshakes taken by the front end and never answered
+       are among COUNT_CORE_LOSSES. See Port counts.
+     -
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
        that complete their handshakes, 10% from one source, a 20 us clock
-       stop halfway. The AGE op period and sweep order are checked, and
-       every word of both banks is compared with the model at the end.
+       stop halfway. Half the clients complete with a cookie ACK, each from
+       one of the 256 ingress ports, and repeat it on a quarter of their
+       later descriptors. The AGE op period and sweep order are checked,
+       every word of both banks is compared with the model at the end, and
+       so is every port count, which must all have moved.
      - DR-5, DR-11, DR-13
 
 One-source flood
@@ -739,6 +784,193 @@ for example one that takes an op_done in the cycle before core_rst rises as
 done, or one that does not load the sweep pointer from the oldest AGE op not
 done. No such break exists yet, so make spacing-breaks does not show this
 test catching a faulty design.
+
+Port counts
+~~~~~~~~~~~
+
+port_counts, port_count_wrap and port_counts_core_reset take their
+expectations from *Flow-protection engine specification* (Cookie handshake
+counts) and *Interface* (Counter window, Counters and statistics), and their
+counts from the scoreboard's model counts, not from the RTL.
+
+A port count read over SPI is a snapshot of one slot somewhere inside its
+transfer. The tests keep every read with the times at which its transfer
+started and ended, and check it after the drain. A read must equal the port's
+starting value plus k, where k is at least the number of the port's cookie
+handshakes counted before the transfer started and at most the number counted
+before it ended. A verdict takes its count slot before the TX FIFO takes it,
+so the time of its TX FIFO write orders it against the read. Two reads of one
+port in a row must not step back, except by a wrap. A torn value on a carry,
+a lost count and a count read from the wrong slot all fall outside the range.
+
+A burst over all 256 counts takes 410 us at 20 MHz, so the tests write a
+pattern to a quarter of the ports only (ports 128 to 191 in port_counts, 0 to
+63 in port_counts_core_reset). The other ports start from the model's counts
+since power-on. No other CI test sends a cookie handshake, so they match. A
+test added later that loses a counted cookie handshake and runs before these
+in its shard would make them fail without a fault in the design.
+
+port_counts sends, in order:
+
+- to all ports, in a shuffled order: two cookie handshakes per port on
+  services 1 and 4, among them FIN set, the reserved bit 7 set and, on every
+  eighth port, IPV6 with an IPv6 source; one to a disabled service on every
+  fourth port; one SYN on every second port; and on every port one
+  descriptor that must not be counted, from the list SYN; SYN, ACK,
+  HS_VALID; SYN, ACK; RST, ACK, HS_VALID; RST, FIN, ACK, HS_VALID; RST; RST,
+  FIN; ACK without HS_VALID; ACK, FIN without HS_VALID; HS_VALID without
+  ACK; COOKIE_ACK alone; FIN; and ACK, HS_VALID without COOKIE_ACK, with and
+  without FIN. Every cookie handshake at a position of 12 modulo 24 goes out
+  with a bad CRC. Reads of 16 words at random offsets run meanwhile.
+- 1,600 new sources in bank 0 at 24M/s, every other one a cookie
+  handshake, until admission sheds. At least one cookie handshake must get
+  a SHED verdict.
+- 120 cookie handshakes at 2M/s across a key commit of the unchanged key.
+  At least one must get a CLEARING verdict.
+- 600 cookie handshakes from port 165 at 24M/s and three bursts of 900 at
+  14M/s, from 48 sources on both banks, one repeated source and the
+  disabled service, so that verdicts reach the merge from all three inputs.
+  Port 165 is read alone, and ports 164 to 166 together, all the while.
+
+The counter slot monitor must then have seen at least one count of a port in
+the cycle after a count of the same port, and at least one port count read
+1, 2 and 3 cycles after a count of its port. At 24M/s the counts of one port
+come 2 or 3 cycles apart and a read slot pushes the next count back, so a
+read 3 cycles after a count needs the wider spacing of the 14M/s bursts. At
+the end every port count must equal the model's, and the three counters of
+services 1, 4 and the disabled service must have moved exactly as the
+model's.
+
+port_counts_core_reset writes CONTROL.core_reset over SPI once 25 us into
+1,200 descriptors (every port first, then two in three a cookie handshake on
+a random port), reads ports 0 to 63 after the drain, and then writes it four
+more times, each into 300 cookie handshakes at 24M/s from eight ports. At
+the end it sends 600 more and reads all 256. The checks follow the core reset
+row of *Interface*, Counters and statistics:
+
+- every port count is within one of the model's count of the cookie
+  handshakes of its port that were answered. The count above is the verdict
+  counted and lost in the merge's output register, and the count below the
+  verdict that the TX FIFO took in the last cycle before the reset, so at
+  most one port can be above and one below for each reset;
+- the cookie handshakes that the front end took and that got no verdict are
+  at most the advance of COUNT_CORE_LOSSES, and at least one was lost, so
+  that the case is made;
+- the touched buckets equal the model after the first reset and at the end,
+  and check_losses accounts for every descriptor.
+
+The resets are written over SPI, so they fall where the transfer ends and
+are not aimed at a slot. In our runs two ports ended one below the model and
+none above, so the upper margin has been checked only as a bound.
+
+Each new check was seen to fail once. ``make tb-plants`` runs port_counts
+with ``+plant=port_counts``, which adds 2 to the model's count of port 90,
+moves every read range up by one and leaves out the one-port section. The
+run must fail on the final compare, on the read ranges and on the forwarding
+cases. The same plant in port_counts_core_reset must fail the margin of one.
+``make spacing-breaks`` runs port_counts on BREAK_PORT_COUNT_MATCH twice,
+once to the RTL assertion and once with ``+verilator+error+limit+1000000``,
+in which the test's own checks must fail. We ran these two lines by hand at
+a8f62a1, whose test differs from c2089c9 only in the bank op compare. The
+first run stopped on "early match 000 differs for port 200". The second
+failed with 47 reads outside their ranges and port 165 ending 636 and port
+200 one below the model. The whole of ``make spacing-breaks`` was not run.
+The other checks were seen to fail
+in a scratch copy of the tests at commit a8f62a1, not committed, with one
+fault each selected by a plusarg. The rows of the bank op's cookie bit, the
+read past port 255 and the TX FIFO write were run at c2089c9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the testbench's expectation
+     - Test
+     - Outcome
+   * - cookie bit expected inverted at the merge for descriptors with FIN
+     - port_counts
+     - fail, verdicts entering the merge with a wrong cookie bit
+   * - cookie bit of every bank op of port 64 inverted
+     - port_counts
+     - fail, bank ops that do not match their descriptors
+   * - shed and clearing sections left out, disabled service replaced by
+       service 1
+     - port_counts
+     - fail on each of the three cases
+   * - one more count expected on one service counter
+     - port_counts
+     - fail, the counter of service 3 code 0 moved by 482, model by 483
+   * - each read of port 165 after its first taken as one below the one
+       before
+     - port_counts
+     - fail, reads stepped back and outside the range
+   * - the TX FIFO write of one counted verdict forgotten
+     - port_counts
+     - fail, the verdict never written
+   * - the zero read past port 255 expected nonzero
+     - port_count_wrap
+     - fail on every such read
+   * - reads left out during the 3M/s phase
+     - port_count_wrap
+     - fail, no port read on both sides of its carry
+   * - one more handshake expected at the end
+     - port_count_wrap
+     - fail on all four ports
+   * - 10 fewer core losses read
+     - port_counts_core_reset
+     - fail at both checkpoints
+   * - margins allowed for no reset
+     - port_counts_core_reset
+     - fail, one port count one below after 0 resets
+   * - the core resets left out
+     - port_counts_core_reset
+     - fail, no cookie handshake lost in the core
+   * - one more expected in port count 0 in register_map
+     - register_map
+     - fail
+
+In the first scratch run the inverted bank op cookie bit passed, because
+same_op left the bit out. The compare was added in c2089c9, and the row was
+run again there. The first runs of the other two rows passed because the
+fault missed its case (port_counts makes no read past port 255, and the
+forgotten write fell on a tag that is not a cookie handshake), so they were
+aimed again and run at c2089c9.
+
+In ``make tb-ci`` at commit c2089c9 the three tests pass with these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Test
+     - Result
+     - Figures
+   * - port_counts
+     - pass
+     - 4,774 cookie handshakes counted (84 shed, 89 during the clear, 478 to
+       a disabled service, 3,300 from port 165), 22 sent with a bad CRC and
+       220 COOKIE_ACK descriptors not counted; 114 port count reads, 74 of
+       them while the count moved, none outside its range; 347 counts of a
+       port in the cycle after one of the same port, and 9, 13 and 3 reads
+       1, 2 and 3 cycles after a count of their port; all 256 port counts and
+       the 9 service counters equal to the model; 1,039 us simulated in
+       32.6 s
+   * - port_count_wrap
+     - pass
+     - 30 reads, 29 while the count moved, none outside its range. Port 16
+       from 0xFFFFFFC0 to 0x00000040, port 17 from 0x00FFFFC8 to
+       0x01000038, port 18 from 0x5A5AFFD0 to 0x5A5B0030 and port 255 from
+       0xFFFFFFE0 to 0x00000020; 188 us simulated in 6.0 s
+   * - port_counts_core_reset
+     - pass
+     - 5 core resets. 2,644 cookie handshakes taken by the front end, 2,590
+       answered and 2,588 in the port counts, 2 ports one below the model
+       and none above; 54 taken and unanswered against 56 core losses;
+       3,000 sent, 2,906 answered, 38 discarded; 816 us simulated in 24.8 s
+
+The CI set then passes 67 pass lines on six shards in 80 s, the same time as
+before the three tests, because they run last in shards 3, 4 and 5 and shard
+2 is still the longest. ``make tb-plants`` took 38 s against 20 s before,
+because its port_counts run is its longest.
 
 Results
 -------
@@ -1397,6 +1629,11 @@ builds. The five top-level breaks were not run again after the fold.
      - clock_reset.sv
      - core_reset (caught at the power-on before it)
      - BREAK_CORE_RESET_COPY
+   * - port count forwarding match
+     - every stage advances each cycle
+     - service_counters.sv
+     - port_counts, which also fails on its model compare
+     - BREAK_PORT_COUNT_MATCH
 
 The event log grant spacing, the verdict merge's hold of a CPU request and the
 SPI port's read-ahead were read for the same hazard and have no assertion.
