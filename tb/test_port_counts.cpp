@@ -146,24 +146,17 @@ void run_reads_until_quiet(const std::function<void()>& read_step, double timeou
 
 }  // namespace
 
-// Descriptors with COOKIE set that are not cookie handshakes, and cookie
-// handshakes with the flags that may take either value.
-struct FlagCase {
-  uint8_t flags;
-  const char* name;
+// COOKIE_ACK descriptors that are not cookie handshakes, and cookie
+// handshakes with the flags that may take either value
+static const uint8_t NOT_COUNTED[] = {
+    0x41, 0x53, 0x43,         // SYN; SYN, ACK, HS_VALID; SYN, ACK
+    0x56, 0x5E, 0x44, 0x4C,   // RST, ACK, HS_VALID; the same with FIN; RST; RST, FIN
+    0x42, 0x4A, 0x50,         // ACK without HS_VALID; the same with FIN; HS_VALID without ACK
+    0x40, 0x48,               // COOKIE_ACK alone; FIN
+    0x12, 0x1A,               // ACK, HS_VALID without COOKIE_ACK; the same with FIN
 };
 
-static const FlagCase NOT_COUNTED[] = {
-    {0x41, "SYN"},          {0x53, "SYN, ACK, HS_VALID"}, {0x43, "SYN, ACK"},
-    {0x56, "RST, ACK, HS_VALID"}, {0x5E, "RST, FIN, ACK, HS_VALID"}, {0x44, "RST"},
-    {0x4C, "RST, FIN"},     {0x42, "ACK without HS_VALID"}, {0x4A, "ACK, FIN without HS_VALID"},
-    {0x50, "HS_VALID without ACK"}, {0x40, "COOKIE alone"}, {0x48, "FIN"},
-    {0x12, "ACK, HS_VALID without COOKIE"}, {0x1A, "ACK, HS_VALID, FIN without COOKIE"},
-};
-
-static const FlagCase COUNTED[] = {
-    {0x52, "ACK, HS_VALID"}, {0x5A, "ACK, HS_VALID, FIN"}, {0xD2, "ACK, HS_VALID, reserved bit 7"},
-};
+static const uint8_t COUNTED[] = {0x52, 0x5A, 0xD2};   // plain, FIN, reserved bit 7
 
 // PORT COUNTS
 // Cookie handshakes from all 256 ports among descriptors that must not be
@@ -198,9 +191,9 @@ static void test_port_counts() {
 
   // ALL PORTS
   // Two cookie handshakes from each port on the table's services, one to the
-  // disabled service for every fourth port, and on every port one descriptor
-  // with COOKIE that is not counted, in a shuffled order. Every 24th cookie
-  // handshake goes out with a bad CRC, so never four in a row.
+  // disabled service for every fourth port, and on every port one COOKIE_ACK
+  // descriptor that is not counted, in a shuffled order. A cookie handshake
+  // at 12 modulo 24 goes out with a bad CRC, so never four in a row.
   std::vector<ddos::Descriptor> mixed;
   std::vector<bool> crc_good;
   auto add = [&](const ddos::Descriptor& d, bool good = true) {
@@ -211,11 +204,11 @@ static void test_port_counts() {
     uint8_t p = static_cast<uint8_t>(port);
     add(descriptor(Kind::CookieComplete, random_source(), 1, p));
     ddos::Descriptor variant = descriptor(Kind::CookieComplete, random_source(port % 8 == 0), 4, p);
-    if (port % 8 != 0) variant.flags = COUNTED[port % 3].flags;
+    if (port % 8 != 0) variant.flags = COUNTED[port % 3];
     add(variant);
     if (port % 4 == 0) add(descriptor(Kind::CookieComplete, random_source(), disabled, p));
     ddos::Descriptor other = descriptor(Kind::Syn, random_source(), 1 + (port & 1) * 3, p);
-    other.flags = NOT_COUNTED[port % (sizeof NOT_COUNTED / sizeof NOT_COUNTED[0])].flags;
+    other.flags = NOT_COUNTED[port % sizeof NOT_COUNTED];
     add(other);
     if (port % 2 == 0) add(descriptor(Kind::Syn, random_source(), 4, p));
   }
@@ -323,7 +316,7 @@ static void test_port_counts() {
            " cycles after a count of its port");
 
   std::printf("port_counts: %llu cookie handshakes sent with a good CRC (%llu shed, %llu during the clear, %llu to a "
-              "disabled service, %llu from port %u at the full rate), %d with a bad CRC, %llu with COOKIE not "
+              "disabled service, %llu from port %u at the full rate), %d with a bad CRC, %llu with COOKIE_ACK not "
               "counted\n",
               (unsigned long long)cookie_sent, (unsigned long long)shed, (unsigned long long)clearing,
               (unsigned long long)disabled_seen, (unsigned long long)busy, busy_port, bad_crc,
