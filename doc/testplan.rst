@@ -860,8 +860,9 @@ row of *Interface*, Counters and statistics:
   and check_losses accounts for every descriptor.
 
 The resets are written over SPI, so they fall where the transfer ends and
-are not aimed at a slot. In our runs two ports ended one below the model and
-none above, so the upper margin has been checked only as a bound.
+are not aimed at a slot. In the CI run at c2089c9 two ports ended one below
+the model and none above, so the upper margin has been checked only as a
+bound.
 
 Each new check was seen to fail once. ``make tb-plants`` runs port_counts
 with ``+plant=port_counts``, which adds 2 to the model's count of port 90,
@@ -1140,6 +1141,23 @@ every shard.
   two full clears, and 27.5 min for the step with its build. The release
   runs it at the same time as its other steps, and a run at 5755eb2 took
   19 min 47 s.
+
+``make tb-long`` at commit c2089c9, with the cookie handshakes added, passed
+in 23 min 52 s with its build, the power-on and both clears taking 12 min
+56 s:
+
+- 499,999 descriptors (250,428 spoofed, 49,942 from one source, 4,096
+  validated ACKs among the clients, 25,940 cookie handshakes from all 256
+  ports) and 499,968 verdicts, worst latency 961.4 ns, 0 SHED and 92,287 DROP
+- the 31 descriptors without a verdict all in the window of the clock drop,
+  lock 1.57 us after the clock's return
+- all 4,194,304 words of both banks and all 256 port counts equal to the
+  model at the end, every port count moved from its written start
+- 6,892 AGE op intervals per bank, each 250 cycles
+
+The release figures above come from before the change, so they include no
+port count, and the mix of client descriptors changed with it, which moves
+the DROP count.
 
 ``make tb-smoke-delayed`` passed in the same release run with worst latency
 874.5 ns, the same as smoke in the zero-delay CI binary. ``make
