@@ -97,6 +97,7 @@ tb-plants: $(TB_SHORT)
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/port_counts.log && grep -q "port_counts, end: port 90 count reads" $(TB_BUILD)/plants/port_counts.log
 	grep -q "its count passed only" $(TB_BUILD)/plants/port_counts.log
 	grep -q "no cookie handshake count followed" $(TB_BUILD)/plants/port_counts.log && grep -q "no port count read came 3 cycles" $(TB_BUILD)/plants/port_counts.log
+	grep -q "no service counter access came" $(TB_BUILD)/plants/port_counts.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/port_reset.log && grep -q "end: port 90 count reads" $(TB_BUILD)/plants/port_reset.log
 	@echo "tb-plants: the latency, policy, loss count, port, clock phase, clock period, interrupt pin, flood shedding, port count, port count read and forwarding case checks each fail on their planted fault"
 

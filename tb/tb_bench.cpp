@@ -84,21 +84,31 @@ extern "C" void tb_verdict_merged(int tag, int port, int cookie) {
 
 PortSlotMonitor port_slots;
 
-void PortSlotMonitor::slot(int64_t cycle, bool access, bool write, bool port_access, uint8_t port, bool cookie) {
-  if (!access && cookie) {
-    cookie_updates++;
-    if (last_update[port] == cycle - 1) back_to_back++;
-    last_update[port] = cycle;
+void PortSlotMonitor::slot(int64_t cycle, bool access, bool write, bool port_access, uint16_t service,
+                           uint8_t port, bool cookie) {
+  if (!access) {
+    if (cookie) {
+      cookie_updates++;
+      if (last_update[port] == cycle - 1) back_to_back++;
+      last_update[port] = cycle;
+    }
+    last_service_update[service & 0x1FFF] = cycle;
+    return;
   }
-  if (access && port_access && !write) {
+  int64_t port_distance = cycle - last_update[port];
+  int64_t service_distance = cycle - last_service_update[service & 0x1FFF];
+  if (port_access && !write) {
     port_reads++;
-    int64_t distance = cycle - last_update[port];
-    if (distance >= 1 && distance <= 3) read_after[distance]++;
+    if (port_distance >= 1 && port_distance <= 3) read_after[port_distance]++;
   }
+  if (port_access && service_distance >= 1 && service_distance <= 3) port_access_after_service++;
+  if (!port_access && port_distance >= 1 && port_distance <= 3) service_access_after_port++;
 }
 
-extern "C" void tb_counter_slot(int cycle, int access, int write, int port_access, int port, int cookie) {
-  port_slots.slot(cycle, access != 0, write != 0, port_access != 0, static_cast<uint8_t>(port), cookie != 0);
+extern "C" void tb_counter_slot(int cycle, int access, int write, int port_access, int service, int port,
+                                int cookie) {
+  port_slots.slot(cycle, access != 0, write != 0, port_access != 0, static_cast<uint16_t>(service),
+                  static_cast<uint8_t>(port), cookie != 0);
 }
 
 // The CI binary clears only the low buckets of each bank, so every source

@@ -266,15 +266,21 @@ extern AgeMonitor age_monitor;
 // Slots of the counter pipeline as the merge grants them: cookie handshake
 // counts of one port in consecutive cycles, and port count reads 1 to 3
 // cycles after a count of their port, which only the forwarding can serve.
+// A CPU slot also writes back the word that it does not address (the port
+// of offset bits 7:0, the service of bits 14:2), so those meetings are
+// counted as well.
 struct PortSlotMonitor {
   uint64_t cookie_updates = 0;
   uint64_t port_reads = 0;
   uint64_t back_to_back = 0;
   std::array<uint64_t, 4> read_after{};   // by distance in cycles, 1 to 3
+  uint64_t service_access_after_port = 0;   // within 3 cycles of a count of its port field
+  uint64_t port_access_after_service = 0;   // within 3 cycles of a count of its service field
   std::array<int64_t, 256> last_update{};
+  std::vector<int64_t> last_service_update = std::vector<int64_t>(8192, -8);
 
   PortSlotMonitor() { last_update.fill(-8); }
-  void slot(int64_t cycle, bool access, bool write, bool port_access, uint8_t port, bool cookie);
+  void slot(int64_t cycle, bool access, bool write, bool port_access, uint16_t service, uint8_t port, bool cookie);
 };
 
 extern PortSlotMonitor port_slots;

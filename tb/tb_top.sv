@@ -310,7 +310,7 @@ module tb_top
   import "DPI-C" function void tb_verdict_merged(input int tag, input int port, input int cookie);
 
   import "DPI-C" function void tb_counter_slot(input int cycle, input int access, input int write,
-      input int port_access, input int port, input int cookie);
+      input int port_access, input int service, input int port, input int cookie);
 
   always @(posedge dut.core_clk)
     for (int source = 0; source < 3; source++)
@@ -324,8 +324,8 @@ module tb_top
     slot_cycle <= slot_cycle + 1;
     if (dut.merge.counters.slot_valid)
       tb_counter_slot(slot_cycle, int'(dut.merge.counters.slot_access), int'(dut.merge.counters.slot_write),
-                      int'(dut.merge.counters.slot_port_access), int'(dut.merge.counters.slot_port),
-                      int'(dut.merge.counters.slot_cookie));
+                      int'(dut.merge.counters.slot_port_access), int'(dut.merge.counters.slot_service),
+                      int'(dut.merge.counters.slot_port), int'(dut.merge.counters.slot_cookie));
   end
 
   // An op counts as done only if core_rst stays low in the cycle after its

@@ -173,6 +173,8 @@ static void test_port_counts() {
   uint32_t window_plant = plant ? 1 : 0;
   bool plant_cases = plant;
   const uint8_t busy_port = 0xA5;
+  const uint16_t busy_service = busy_port >> 2;   // named by bits 14:2 of the port's offset
+  const uint32_t busy_lane = reg::COUNTERS + busy_port;   // service 41 code 1, whose bits 7:0 name the port
   const uint16_t disabled = disabled_service();
   drain();
 
@@ -183,7 +185,7 @@ static void test_port_counts() {
   std::vector<uint32_t> pattern = port_pattern(0x9E3779B9);
   b.cpu.write(reg::PORT_COUNTS + 0x80, std::vector<uint32_t>(pattern.begin() + 0x80, pattern.begin() + 0xC0));
   PortValues base = model_port_counts();
-  ServiceCounts services_before = service_counts({1, disabled, 4});
+  ServiceCounts services_before = service_counts({1, disabled, 4, busy_service});
   LossCounts losses_before = read_loss_counts();
   uint32_t first_tag = b.next_tag;
   PortSlotMonitor slots_before = port_slots;
@@ -259,7 +261,10 @@ static void test_port_counts() {
   // read over and over while they arrive. At the full rate the counts of the
   // port come two or three cycles apart and a read slot pushes the next one
   // back, so a read three cycles after a count needs the wider spacing of the
-  // three later bursts at 14M/s. About one read in six lands there.
+  // three later bursts at 14M/s. About one read in six lands there. Some go
+  // to the service that the port's offset names, and a service counter
+  // whose offset names the port is read as well, so that each kind of CPU
+  // slot meets counts of the word it passes through.
   uint32_t busy_first_tag = b.next_tag;
   std::vector<Source> pool = sources_from(0x1B500000, 48);
   Source repeated = sources_from(0x1B5F0000, 1)[0];
@@ -268,13 +273,15 @@ static void test_port_counts() {
     for (int i = 0; i < (burst == 0 ? 600 : 900); i++) {
       int pick = static_cast<int>(b.random() % 8);
       const Source& source = pick < 5 ? pool[b.random() % pool.size()] : repeated;
-      uint16_t service = pick == 7 ? disabled : static_cast<uint16_t>(pick < 3 ? 1 : 4);
+      uint16_t service = pick == 7 ? disabled : pick == 6 ? busy_service : static_cast<uint16_t>(pick < 3 ? 1 : 4);
       b.sender.queue(descriptor(Kind::CookieComplete, source, service, busy_port));
     }
     int step = 0;
     auto read_step = [&] {
-      if (step++ % 3) read_ports(busy_port, 1, reads);
-      else read_ports(busy_port - 1, 3, reads);
+      int which = step++ % 4;
+      if (which == 0) read_ports(busy_port - 1, 3, reads);
+      else if (which == 3) b.cpu.read(busy_lane);
+      else read_ports(busy_port, 1, reads);
     };
     run_reads_until_quiet(read_step, 200e3);
     drain();
@@ -314,6 +321,10 @@ static void test_port_counts() {
     if (read_after[distance] == 0)
       fail("port_counts: no port count read came " + std::to_string(distance) +
            " cycles after a count of its port");
+  uint64_t service_after_port = port_slots.service_access_after_port - slots_before.service_access_after_port;
+  uint64_t port_after_service = port_slots.port_access_after_service - slots_before.port_access_after_service;
+  if (service_after_port == 0) fail("port_counts: no service counter access came within 3 cycles of a count of its port");
+  if (port_after_service == 0) fail("port_counts: no port count access came within 3 cycles of a count of its service");
 
   std::printf("port_counts: %llu cookie handshakes sent with a good CRC (%llu shed, %llu during the clear, %llu to a "
               "disabled service, %llu from port %u at the full rate), %d with a bad CRC, %llu with COOKIE_ACK not "
@@ -323,11 +334,13 @@ static void test_port_counts() {
               (unsigned long long)not_counted);
   std::printf("port_counts: counter slots with %llu cookie counts, %llu port count reads, %llu counts of a port "
               "in the cycle after one of the same port, reads 1, 2 and 3 cycles after a count of their port: "
-              "%llu, %llu, %llu\n",
+              "%llu, %llu, %llu; %llu service counter accesses within 3 cycles of a count of their port, %llu port "
+              "count accesses within 3 cycles of a count of their service\n",
               (unsigned long long)(port_slots.cookie_updates - slots_before.cookie_updates),
               (unsigned long long)(port_slots.port_reads - slots_before.port_reads),
               (unsigned long long)back_to_back, (unsigned long long)read_after[1],
-              (unsigned long long)read_after[2], (unsigned long long)read_after[3]);
+              (unsigned long long)read_after[2], (unsigned long long)read_after[3],
+              (unsigned long long)service_after_port, (unsigned long long)port_after_service);
   check_losses("port_counts", first_tag, losses_before);
 }
 
