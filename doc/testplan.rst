@@ -50,8 +50,10 @@ Testbench
        (used by core_reset_age)
    * - counter slot monitor
      - every slot of the counter pipeline as the merge grants it, counting
-       cookie handshake counts of one port in consecutive cycles and port
-       count reads 1, 2 and 3 cycles after a count of their port (used by
+       cookie handshake counts of one port in consecutive cycles, port count
+       reads 1, 2 and 3 cycles after a count of their port, and CPU slots
+       within 3 cycles of a count of the word that they pass through (the
+       port of a service access, the service of a port access) (used by
        port_counts)
 
 The link format follows the link specification (bit order, scrambler, idle
@@ -831,14 +833,20 @@ port_counts sends, in order:
   14M/s, from 48 sources on both banks, one repeated source and the
   disabled service, so that verdicts reach the merge from all three inputs.
   Port 165 is read alone, and ports 164 to 166 together, all the while.
+  Some of them go to service 41, which offset bits 14:2 of port 165's count
+  name, and counter offset 0xA5 (service 41, code 1), whose bits 7:0 name
+  port 165, is read among them. A CPU slot writes back the word that it
+  does not address as well (*Core front end and verdict merge*, Verdict
+  merge and counters), so both kinds of CPU slot meet counts of that word.
 
 The counter slot monitor must then have seen at least one count of a port in
-the cycle after a count of the same port, and at least one port count read
-1, 2 and 3 cycles after a count of its port. At 24M/s the counts of one port
+the cycle after a count of the same port, at least one port count read 1, 2
+and 3 cycles after a count of its port, and at least one CPU slot of each
+kind within 3 cycles of a count of the word that it passes through. At 24M/s the counts of one port
 come 2 or 3 cycles apart and a read slot pushes the next count back, so a
 read 3 cycles after a count needs the wider spacing of the 14M/s bursts. At
 the end every port count must equal the model's, and the three counters of
-services 1, 4 and the disabled service must have moved exactly as the
+services 1, 4, 41 and the disabled service must have moved exactly as the
 model's.
 
 port_counts_core_reset writes CONTROL.core_reset over SPI once 25 us into
@@ -860,7 +868,7 @@ row of *Interface*, Counters and statistics:
   and check_losses accounts for every descriptor.
 
 The resets are written over SPI, so they fall where the transfer ends and
-are not aimed at a slot. In the CI run at c2089c9 two ports ended one below
+are not aimed at a slot. In the CI run at e20db63 two ports ended one below
 the model and none above, so the upper margin has been checked only as a
 bound.
 
@@ -868,14 +876,14 @@ Each new check was seen to fail once. ``make tb-plants`` runs port_counts
 with ``+plant=port_counts``, which adds 2 to the model's count of port 90,
 moves every read range up by one and leaves out the one-port section. The
 run must fail on the final compare, on the read ranges and on the forwarding
-cases. The same plant in port_counts_core_reset must fail the margin of one.
+cases, the service access near a port count among them. The same plant in port_counts_core_reset must fail the margin of one.
 ``make spacing-breaks`` runs port_counts on BREAK_PORT_COUNT_MATCH twice,
 once to the RTL assertion and once with ``+verilator+error+limit+1000000``,
 in which the test's own checks must fail. We ran these two lines by hand at
-a8f62a1, whose test differs from c2089c9 only in the bank op compare. The
-first run stopped on "early match 000 differs for port 200". The second
-failed with 47 reads outside their ranges and port 165 ending 636 and port
-200 one below the model. The whole of ``make spacing-breaks`` was not run.
+e20db63. The first run stopped on "early match 000 differs for port 165".
+The second failed with 40 of 101 reads outside their ranges and port 165
+ending 574 below the model. The whole of ``make spacing-breaks`` was not
+run.
 The other checks were seen to fail
 in a scratch copy of the tests at commit a8f62a1, not committed, with one
 fault each selected by a plusarg. The rows of the bank op's cookie bit, the
@@ -928,6 +936,18 @@ read past port 255 and the TX FIFO write were run at c2089c9.
    * - one more expected in port count 0 in register_map
      - register_map
      - fail
+   * - one-port section and the reads during the all-port traffic left out
+     - port_counts
+     - fail on every forwarding case, the port access near a count of its
+       service included (the plant of tb-plants leaves that case made once
+       by the all-port reads)
+
+Two faults were also planted in a scratch copy of service_counters.sv at
+commit e3f8f86 with the test of e20db63, each with the RTL assertions' error limit lifted. With a
+service access left out of the port comparisons, port_counts ended with port
+165 four below the model. With a port access left out of the service
+comparisons, it ended with service 41 eight and service 4 one below the
+model. These are the faults of review row CH-2.
 
 In the first scratch run the inverted bank op cookie bit passed, because
 same_op left the bit out. The compare was added in c2089c9, and the row was
@@ -936,7 +956,7 @@ fault missed its case (port_counts makes no read past port 255, and the
 forgotten write fell on a tag that is not a cookie handshake), so they were
 aimed again and run at c2089c9.
 
-In ``make tb-ci`` at commit c2089c9 the three tests pass with these figures.
+In ``make tb-ci`` at commit e20db63 the three tests pass with these figures.
 
 .. list-table::
    :header-rows: 1
@@ -947,20 +967,21 @@ In ``make tb-ci`` at commit c2089c9 the three tests pass with these figures.
      - Figures
    * - port_counts
      - pass
-     - 4,774 cookie handshakes counted (84 shed, 89 during the clear, 478 to
+     - 4,774 cookie handshakes counted (71 shed, 89 during the clear, 881 to
        a disabled service, 3,300 from port 165), 22 sent with a bad CRC and
-       220 COOKIE_ACK descriptors not counted; 114 port count reads, 74 of
-       them while the count moved, none outside its range; 347 counts of a
-       port in the cycle after one of the same port, and 9, 13 and 3 reads
-       1, 2 and 3 cycles after a count of their port; all 256 port counts and
-       the 9 service counters equal to the model; 1,039 us simulated in
-       32.6 s
+       220 COOKIE_ACK descriptors not counted; 101 port count reads, 67 of
+       them while the count moved, none outside its range; 392 counts of a
+       port in the cycle after one of the same port, 9, 8 and 4 reads 1, 2
+       and 3 cycles after a count of their port, 6 service counter accesses
+       and 13 port count accesses within 3 cycles of a count of the word
+       that they pass through; all 256 port counts and the 12 service
+       counters equal to the model; 1,054 us simulated in 31.0 s
    * - port_count_wrap
      - pass
      - 30 reads, 29 while the count moved, none outside its range. Port 16
        from 0xFFFFFFC0 to 0x00000040, port 17 from 0x00FFFFC8 to
        0x01000038, port 18 from 0x5A5AFFD0 to 0x5A5B0030 and port 255 from
-       0xFFFFFFE0 to 0x00000020; 188 us simulated in 6.0 s
+       0xFFFFFFE0 to 0x00000020; 188 us simulated in 5.7 s
    * - port_counts_core_reset
      - pass
      - 5 core resets. 2,644 cookie handshakes taken by the front end, 2,590
@@ -968,10 +989,10 @@ In ``make tb-ci`` at commit c2089c9 the three tests pass with these figures.
        and none above; 54 taken and unanswered against 56 core losses;
        3,000 sent, 2,906 answered, 38 discarded; 816 us simulated in 24.8 s
 
-The CI set then passes 67 pass lines on six shards in 80 s, the same time as
-before the three tests, because they run last in shards 3, 4 and 5 and shard
-2 is still the longest. ``make tb-plants`` took 38 s against 20 s before,
-because its port_counts run is its longest.
+The CI set then passes 67 pass lines on six shards in 76 s, against 80 s
+before the three tests at 7b7aeea on the same machine, because they run last
+in shards 3, 4 and 5 and shard 2 is still the longest. ``make tb-plants``
+took 39 s against 20 s before, because its port_counts run is its longest.
 
 Results
 -------
