@@ -780,7 +780,8 @@ committed.
      - moderate
      - The RTL and tests followed, and the verification status names the
        tests that check the new statements.
-     - Interface note, Verification status
+     - Interface note, Verification status (port_counts, port_count_wrap,
+       port_counts_core_reset, register_map)
    * - CH-5
      - VERSION stayed 0x0001_0000, so a CPU could not tell a bitstream
        without port counts (reads zero) from one with no handshakes.
@@ -815,7 +816,8 @@ committed.
        snapshots, and clearing by writing zero loses counts.
      - minor
      - Stated in the interface note's counter window.
-     - register_map (the unused counter offsets)
+     - register_map (the offsets 0x8100 and 0xFFFF read zero and ignore
+       writes). No test checks the answer cycle.
 
 Checked by the reviewer and found to hold: the free flag bit, the COMPLETE and
 CLOSE combinations with COOKIE_ACK, the dispatch order for immediate verdicts,

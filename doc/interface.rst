@@ -819,16 +819,19 @@ settled, with tx_clk running and 1 us after the last loss.
 Verification status
 -------------------
 
-The outcomes above were read from the RTL of commit dc293a1. The RTL changed
-after it only inside the verdict framer, which no port or register shows. Each
+The outcomes above were read from the RTL of commit dc293a1, with the cycle
+figures of release 2's changes taken in from their notes. The port count
+statements of release 2.1 were written with its RTL at commit 25d9d36. Each
 top-level test of the CI set checks every verdict against the model, the 2 us
 bound and the SRAM parts' protocol flags, and the tests that check losses also
 require that no port took a transfer in reset. We read the tests for what each
 of them checks beyond that.
 
-The interface tests check these statements at the pins and over SPI. All eight
-pass in make tb-ci at the release commit 54986c1, and make tb-plants runs
-irq_pin with a planted wrong expectation of the pin, which its check catches.
+The interface tests check these statements at the pins and over SPI. The
+first eight passed in make tb-ci at the release commit 54986c1, and all eleven
+pass in make ci from a clean clone of commit 34fce33. make tb-plants runs
+irq_pin and port_counts with planted wrong expectations, which their checks
+catch.
 
 .. list-table::
    :header-rows: 1
@@ -849,10 +852,12 @@ irq_pin with a planted wrong expectation of the pin, which its check catches.
        and a read whose requests reach the core in its reset dropped and read
        as zero, with no bus access
    * - register_map
-     - ID and VERSION, writes to read-only registers ignored, W registers and
+     - ID and VERSION (0x0002_0001), writes to read-only registers ignored, W registers and
        STAT13 to STAT15 read zero, unused addresses of every region (own
        registers, policy, counter and event log windows, unmapped) read zero
-       and ignore writes, a counter write read back, HASH_KEYn read back with
+       and ignore writes (counter offsets 0x8100 and 0xFFFF among them), a
+       counter write read back, the port counts of ports 0 and 255 written
+       and read back, HASH_KEYn read back with
        traffic still judged under the committed key, DEFAULT_POLICY reset
        value and read back
    * - core_reset_state
@@ -879,6 +884,21 @@ irq_pin with a planted wrong expectation of the pin, which its check catches.
      - one EV_VERDICT_LOST in the emptied log after a core reset that lost
        descriptors, its EVENT_STATUS bit, and irq_n_pin high throughout with
        every class masked
+   * - port_counts
+     - which descriptors count for their port (cookie handshakes from all
+       256 ports, shed, during a clear and to a disabled service; COOKIE_ACK
+       with SYN, with RST, without HS_VALID, with a bad CRC and in NOT_CONTROL
+       combinations never), every port count and the touched service
+       counters equal to the model, consecutive slots of one port, reads
+       while a count moves within the values it passed through, and CPU
+       slots that pass a word through next to counts of that word
+   * - port_count_wrap
+     - a written port count plus the handshakes counted since, carries out of
+       bits 15, 23 and 31 read as consistent values on both sides
+   * - port_counts_core_reset
+     - port counts kept through five core resets in mid-traffic, each within
+       one of the model, and the handshakes taken and not answered within
+       COUNT_CORE_LOSSES
 
 The following statements are checked by no top-level test in make ci:
 
@@ -896,8 +916,9 @@ The following statements are checked by no top-level test in make ci:
   against a scrub step, a scrub write-back that collides with a lookup, and a
   DEFAULT_POLICY update against uncorrectable lookups;
 - counter window: counters kept through rx, tx and power-on resets, counts of
-  verdicts later dropped, a write among counts, and a core reset against
-  counts;
+  verdicts later dropped, a write among counts, a core reset against service
+  counts, a port count left one above by a core reset (allowed by the tests,
+  never produced), and the answer cycle of offsets that take no slot;
 - event log: the answer time, events during a core reset, an event against a
   W1C write or a seal in the same cycle, a ring write in the seal cycle, reads
   of open records, time stamps, and the event EV_CORE_CRC_ERROR;
