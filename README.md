@@ -29,16 +29,16 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing any missing tool. A run from a clean
-clone with an empty HOME took 20 min 42 s (commit 4cbb0a2, nothing else
-running). It
-runs, in order: lint, the pin plan check, the SRAM timing budget, the checks
+clone with an empty HOME took 18 min 49 s (commit 062e855, nothing else
+running). It runs, in order: lint, the pin plan check, the SRAM timing budget, the checks
 on bad inputs (loop, constraint, nextpnr log, crossing, time base, SRAM budget,
 pin plan and failing endpoint checks, each shown failing), the model unit tests, the statistic
 summary and a reduced statistic run, each shown failing on its bad input, the
 bucket engine unit testbench, the top-level CI set in six parallel shards, the
 testbench's own planted faults, the pins-only smoke test, synthesis of the
 whole design with the constraint and time base checks, packing for the device,
-the planted faults in the design, the Icarus read of the RTL, and the
+the planted faults in the design (each fault's check also run on an unchanged
+copy), the Icarus read of the RTL, and the
 four-state SRAM runs with their planted bus faults.
 
 The release runs are
@@ -51,7 +51,8 @@ out-of-context runs, and writes `build/release/summary.md`. It fails unless
 every step passes with its result lines, and place and route passes on the
 committed seed (1) and at least one of seeds 2 to 4. On grade 8 at commit
 54986c1 it took 67.0 min on a 15-core machine (`runs/release_g8.md`), and on
-grade 7 at commit 57f4b11 69.9 min (`runs/release_g7.md`).
+grade 7 at commit 57f4b11 69.9 min (`runs/release_g7.md`) and at commit
+34fce33 (release 2.1) 81.4 min beside a CI run (`runs/release_g7_2_1.md`).
 
 Targets outside CI:
 
@@ -59,7 +60,8 @@ Targets outside CI:
 |---|---|
 | `make model`, `make model-faults` | both Murphi models with rumur (from Debian), and their planted faults, each caught, with the equivalent faults passing |
 | `make statistic` | the product statistic from the reference model at full size, for six hash keys and traffic seeds, six runs at a time |
-| `make tb-long` | the full-rate run: full clears, both floods, handshakes, aging, a clock drop mid-burst, every verdict and both whole banks against the model |
+| `make tb-long` | the full-rate run: full clears, both floods, handshakes, cookie handshakes from all 256 ports, aging, a clock drop mid-burst, every verdict, every port count and both whole banks against the model |
+| `make tb-port-counts` | the three port count tests alone, the check of the planted fault in the port count path |
 | `make tb-coverage` | the CI set with Verilator line coverage, summarized for `rtl/` (fails below 90%) |
 | `make tb-smoke-delayed` | the smoke test with the cell and part models' pin delays |
 | `make spacing-breaks` | the assertions on values computed a cycle ahead, each seen to fail on its planted break |
@@ -72,6 +74,49 @@ Targets outside CI:
 | `make ooc-units` (`flow/ooc_unit.sh`) | each unit alone, out of context, grades 7 and 8, seeds 1 and 2, aimed a third above its clock; `flow/ooc_engine.sh` repeats the bucket engine's earlier runs at 100 MHz |
 
 ## Status
+
+Release 2.1 is release 2 with the later change: a count of the handshakes
+that the NP completed with a SYN cookie, kept per ingress port (256 ports,
+32 bits each) beside the per-service counters and read over SPI with their
+snapshot rule. The NP marks such an ACK with descriptor flag COOKIE_ACK
+(bit 6), and the descriptor link's rate and framing are unchanged
+(*Flow-protection engine specification*, Cookie handshake counts;
+*Interface*, Counter window). Its commit is 34fce33, on which `make release
+SPEED=7` ran every full-size run from a clean checkout in 81.4 min
+(`runs/release_g7_2_1.md`). Every step passed there, the planted netlist fault and the Murphi faults included. All four seeds meet every clock on grade
+7 with no allow-fail option. `make ci` passed from a clean clone of 34fce33
+with an empty HOME in 24 min 52 s beside the release run, and from a clean
+clone of 062e855 in 18 min 49 s with nothing else running. The commits after
+34fce33 change documents and run records only.
+
+The change beside release 2's figures (*Floorplan*, Utilization per unit,
+release 2.1):
+
+| Change | LUTs and flip-flops | Latency |
+|---|---|---|
+| Port counts in the counter unit: a 256-word port memory read and written in every counter slot, three 8-bit forwarding compares | +218 LUT4, +16 CCU2C, +177 FF, +1 EBR; +250 LUTs against the estimate of +420 LUTs and 2 RAMs | none; a port count read answers in the sixth core cycle, as a counter read |
+| Cookie bit from the accept stage through the hold queue, the immediate verdicts and the stamp queues; the merge's port offset decode | front end +4 LUT4, +2 DPR16X4, +14 FF; merge +38 LUT4, +7 FF; the stamp queues stay one EBR each | none |
+| Whole design | 27,985 LUTs with the hierarchy kept (27,697), 34,328 LUT cells in place (33,759), 18,589 FF (18,114), 121 EBRs (120) | worst latency of the full-rate run 961.4 ns (966.1 ns) |
+
+### Met on grade 7, release 2.1
+
+| Item | Figure | Source |
+|---|---|---|
+| Every clock on grade 7 on the committed seed and on at least one other, no allow-fail option | all four seeds meet every clock: core_clk 68.39 to 70.64 MHz (target 66.67), rx_clk 156.45 to 172.15 MHz (120.02), tx_clk 142.88 to 160.57 MHz (120.02); committed seed 1 | `make release SPEED=7` at 34fce33, `runs/release_g7_2_1.md` |
+| Hold and routed crossings | no hold line on any seed; 12 clock pairs within bounds on seeds 1 to 4; no failing endpoint | release run |
+| The same netlist on grade 8 | every clock met on seed 1: core_clk 76.77 MHz, rx_clk 181.16 MHz, tx_clk 167.93 MHz | `runs/pnr_g7.md`, run 4 on grade 8 |
+| Counter unit alone on grade 7, aim a third above 66.67 MHz | 118.93 and 121.71 MHz on seeds 1 and 2 (aim 88.9), with the merge 123.52 and 119.32 MHz | `make ooc-service_counters ooc-verdict_merge` at 25d9d36, `runs/unit_ooc.md` |
+| Which descriptors count, in the reference model | model unit tests over all 256 flag values, each verdict reason, shed and clearing, the window offsets and 32-bit wraps: 177 passed (64 new) | `make model-test`, CI run of 34fce33 |
+| Port counts at the pins, every count against the model | port_counts: all 256 ports, 4,774 handshakes (71 shed, 89 during a clear, 881 to a disabled service), 392 back-to-back slots of one port, 101 reads while counts moved, CPU slots next to counts of the word they pass through; port_count_wrap: carries out of bits 15, 23 and 31 read as consistent snapshots; port_counts_core_reset: five core resets, each port within one of the model, the unanswered handshakes within COUNT_CORE_LOSSES | `make tb-ci`, CI run of 34fce33, `doc/testplan.rst` |
+| Full-rate run with cookie handshakes from all 256 ports beside both floods | 499,968 verdicts for 499,999 descriptors (31 in the clock-drop window), 25,940 cookie handshakes, all 256 port counts and both banks equal to the model, worst latency 961.4 ns | `make tb-long` in the release run |
+| Planted fault in the port count path | F5 (a forwarding compare inverted) caught by `make tb-port-counts`; each fault's check also passes on an unchanged copy | `make faults`, CI run of 34fce33 |
+| Assertions on values computed a cycle ahead | 25 of 25 planted breaks caught (17 top-level, 8 in the engine testbench), BREAK_PORT_COUNT_MATCH among them | `make spacing-breaks` in the release run |
+| Line coverage of the RTL by the CI set (bar 90%) | 98.6% of 2,128 lines | `make tb-coverage` in the release run |
+| Smoke test on the synthesized netlist | 600 of 600 verdicts equal to the model, worst latency 915.1 ns; the planted netlist fault is caught | release run |
+| Review of the change from the notes alone | nine findings (CH-1 to CH-9), each fixed in the notes before the RTL was committed | `doc/design_review.rst` |
+| Top-level CI set | 60 tests pass in six shards (67 pass lines with the link self-test and six power-ons) | `make ci` at 34fce33 |
+
+### Release 2, grade 7
 
 Release 2 is the engine of release 1.0 closed on speed grade 7, with the
 same pinout, descriptor and verdict rates, 2 us bound and product statistic.
@@ -106,12 +151,12 @@ figures (*Floorplan*, Utilization per unit, release 2):
 Release 1.0 is the complete engine closed on speed grade 8, commit 54986c1
 (`runs/release_g8.md`). Its record is kept below. The release 2 netlist was
 also routed once on grade 8 and meets every clock there. The pinout is
-frozen for both grades. The later change has not been started.
+frozen for both grades.
 
 Figures below name the run and the commit they come from. The run records in
 `runs/` hold the report excerpts, and the test plan holds every test's result.
 
-### Met on grade 7, release 2
+Met on grade 7, release 2:
 
 | Item | Figure | Source |
 |---|---|---|
@@ -178,23 +223,23 @@ Figures below name the run and the commit they come from. The run records in
 
 | Item | Best figure | Source |
 |---|---|---|
-| The later change (a per-port count of cookie-completed handshakes) | not started | |
-| core_clk margin on grade 7 | 0.15 ns of slack on seed 2, 1.15 to 2.59 ns on seeds 1, 3 and 4 | release run, `runs/pnr_g7.md` run 3 |
+| core_clk margin on grade 7 | release 2.1: 0.38 ns of slack on seed 1, 0.64 to 0.84 ns on seeds 2 to 4 | release run of 34fce33, `runs/release_g7_2_1.md` |
 
 ## Known issues
 
 Each item is a missed target, an unchecked part or a weakness, with its
 reason.
 
-1. core_clk has little margin on grade 7: the release run keeps 0.15 ns of
-   slack on seed 2 and 1.15 to 2.59 ns on the other seeds. The worst paths of
-   seeds 1 and 2 run from a core reset copy, a register of the clock
-   and reset unit that the placer can put far from the unit it serves, into
-   engine 1's issue stage. No pre-place region holds the copies. On grade 8
-   the release 1.0 netlist kept 0.13 to 1.25 ns, and the release 2 netlist
-   routed once on grade 8 reaches 84.88 MHz. The folded engine alone reaches
-   94.53 and 98.05 MHz on grade 7 (aim 88.9); it was not timed alone on
-   grade 8.
+1. core_clk has little margin on grade 7: the release 2.1 run keeps 0.38 ns
+   of slack on seed 1 and 0.64 to 0.84 ns on the other seeds (release 2:
+   0.15 ns on seed 2, 1.15 to 2.59 ns on the others). Every worst path of
+   release 2.1 ends at the front end's stat pulses, and two of them start at
+   a core reset copy, a register of the clock and reset unit that the placer
+   can put far from the unit it serves. No pre-place region holds the copies.
+   On grade 8 the release 1.0 netlist kept 0.13 to 1.25 ns, and the release
+   2 and 2.1 netlists routed once on grade 8 reach 84.88 and 76.77 MHz. The
+   folded engine alone reaches 94.53 and 98.05 MHz on grade 7 (aim 88.9); it
+   was not timed alone on grade 8.
 2. Hold is analysed by nextpnr only for register paths within one clock and
    to and from the I/O registers with fixed figures. Paths through the pads,
    the edge-clock side of the IDDRX2F and ODDRX2F cells, the SPI falling-edge
@@ -274,16 +319,21 @@ reason.
     inputs, so the receiver carries no frames in four states, and its SRAM
     parts are wired with 12 address bits. CE_n is unknown for two mem_clk
     edges inside the power-on reset.
-18. The design takes 33,759 LUT cells in place on grade 7 (32,131 for
-    release 1.0) against the requirements' estimate of 43,700, and the SPI
-    port, registers and event log 3,014 LUTs against 1,900 (`make
-    utilization`, grade 7 release run). The estimates are not targets.
+18. The design takes 34,328 LUT cells in place on grade 7 in release 2.1
+    (33,759 in release 2, 32,131 in release 1.0) against the requirements'
+    estimate of 44,120 with the later change, and the SPI port, registers
+    and event log 2,963 LUTs against 1,900 (`make utilization`, release
+    2.1). The port counts took 250 LUTs and one EBR against the later
+    change's estimate of 420 LUTs and two RAMs, because the 256 x 32 port
+    memory fits one EBR in its 512 x 36 mode. The estimates are not targets.
 19. Four interface cases are stated in *Interface* and left as they are
     (review rows DF-11 to DF-14): the two DEFAULT_POLICY words change in
     separate accesses, one lower-word holding register serves every service
     and a core reset clears it, lookups use policy copy 0 after a reset from
     reset_n_pin while both copies and the counters keep their contents, and a
-    core reset can leave a verdict counter one above or below its verdicts.
+    core reset can leave a verdict counter one above or below its verdicts,
+    and a port count one above or below the cookie handshakes of its port
+    whose verdicts were sent.
 20. spi_miso_pin has the pad's weak pull-up (PULLMODE=UP), which the
     constraint check requires and the routed configuration of the grade 7
     release run shows. It applies only once the device is configured, and
@@ -329,7 +379,23 @@ reason.
     of those checks, which later commits fixed, and the two steps passed
     again from clean clones of 88eb105 and d10ce64. The netlist is the same
     in all three commits.
-29. `make ci` from a clean clone took 20 min 42 s at 4cbb0a2 on an otherwise
-    idle machine, a little over the aim of twenty minutes. The engine
-    testbench's CI set and the top-level shards grew with the grade 7 tests,
-    and the statistic self-test joined CI.
+29. nextpnr's placer is not exactly reproducible here. The release run of
+    34fce33 and run 4 of 25d9d36 placed the same netlist (same file
+    checksum) with the same options, and seeds 2 to 4 gave the same figures,
+    but seed 1 gave core_clk 68.39 MHz in the release run against 72.67 MHz
+    in run 4. The two logs first differ in the last digit of the analytic
+    placer's potential in its first iterations, so a rerun of a seed can
+    move its slack by some tenths of a nanosecond.
+30. The port count tests have known limits. port_counts sets only 64 ports to
+    a written pattern (writing all 256 costs 410 us of SPI time), and the
+    rest start from the model's count since power-on, so a later test in the
+    same shard that loses a cookie handshake after the merge would fail it
+    without a design fault. The model counts the verdicts received, so exact
+    compares hold only in tests without late drops or tx losses, and the core
+    reset test uses the interface note's one above or one below. Its resets
+    are written over SPI and not aimed at a cycle, so no port has yet ended
+    one above the model, and that side is checked only as a bound. Some
+    forwarding cases of port_counts occur only a few times (4 reads three
+    cycles after a count, 6 service accesses next to a count of their port),
+    and the test fails if any reaches zero. The answer cycle of offsets that
+    take no counter slot is checked by no test.
