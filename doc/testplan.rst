@@ -1005,6 +1005,14 @@ lines passing. The per-test figures of those runs were not copied into the
 table, so where a test's figures changed with the fold, the sections below
 give them from the runs that their writers made.
 
+For release 2.1, ``make ci`` from a clean clone of 34fce33 passed all 67 pass
+lines (60 tests, the link self-test and six power-ons) on six shards in 85 s,
+beside the release run, and from a clean clone of 062e855, with the same RTL
+and tests, in 66 s. The grade 7 release run of 34fce33 ran the CI set again
+under coverage with the same 67 lines passing, and its full-rate run passed
+with 25,940 cookie handshakes and every port count equal to the model
+(*Port counts*, above, gives the three new tests' figures).
+
 Every figure in the table comes from one run of ``make ci`` at the release
 commit 54986c1 in a clean clone, whose CI set gave 59 pass lines (52 tests,
 the link self-test and a power-on in each shard) on six shards in 58 s. The
