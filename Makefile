@@ -12,7 +12,7 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
+.PHONY: ci lint regmap-header pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
 
 ci: lint pins sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
@@ -52,6 +52,10 @@ model-faults:
 # LINT
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ns/1ps flow/lint.vlt --top-module ddos_top $(SIM_MODELS) $(RTL)
+
+# REGISTER MAP
+regmap-header:
+	python3 scripts/regmap.py header sw/ddos_regs.h
 
 # PIN PLAN
 pins:
