@@ -25,12 +25,6 @@ module event_log
   localparam int COUNT_BITS    = 24;
   localparam int CLASS_BITS    = 4;
 
-  localparam logic [15:0] ADDR_STATUS  = 16'h0000;
-  localparam logic [15:0] ADDR_MASK    = 16'h0001;
-  localparam logic [15:0] ADDR_HEAD    = 16'h0002;
-  localparam logic [15:0] ADDR_TAIL    = 16'h0003;
-  localparam logic [15:0] ADDR_OPEN    = 16'h0004;
-  localparam logic [15:0] ADDR_SEAL    = 16'h0005;
   localparam logic [4:0]  RECORD_BLOCK = 5'b00001;     // offsets 0x0800 to 0x0FFF
 
   typedef logic [POINTER_BITS-1:0] pointer_t;
@@ -85,9 +79,9 @@ module event_log
   logic     seal;
 
   assign tail_new   = reg_wdata[POINTER_BITS-1:0];
-  assign tail_write = bus_write && offset == ADDR_TAIL
+  assign tail_write = bus_write && offset == ADDR_EVENT_TAIL
                    && pointer_t'(tail_new - tail) <= pointer_t'(sealed - tail);
-  assign seal       = bus_write && offset == ADDR_SEAL && tail == sealed;
+  assign seal       = bus_write && offset == ADDR_EVENT_SEAL && tail == sealed;
 
   // CLASS STATE
 
@@ -265,11 +259,11 @@ module event_log
       mask      <= '1;
       interrupt <= 1'b0;
     end else begin
-      if (bus_write && offset == ADDR_STATUS)
+      if (bus_write && offset == ADDR_EVENT_STATUS)
         status <= (status & ~reg_wdata[EVENT_CLASSES-1:0]) | events;
       else
         status <= status | events;
-      if (bus_write && offset == ADDR_MASK) mask <= reg_wdata[EVENT_CLASSES-1:0];
+      if (bus_write && offset == ADDR_EVENT_MASK) mask <= reg_wdata[EVENT_CLASSES-1:0];
       interrupt <= |(status & ~mask);
     end
 
@@ -295,12 +289,12 @@ module event_log
       register_data <= '0;
       if (reg_req && !reg_write)
         case (offset)
-          ADDR_STATUS: register_data <= 32'(status);
-          ADDR_MASK:   register_data <= 32'(mask);
-          ADDR_HEAD:   register_data <= 32'(head);
-          ADDR_TAIL:   register_data <= 32'(tail);
-          ADDR_OPEN:   register_data <= 32'(active);
-          ADDR_SEAL:   register_data <= 32'(sealed);
+          ADDR_EVENT_STATUS: register_data <= 32'(status);
+          ADDR_EVENT_MASK:   register_data <= 32'(mask);
+          ADDR_EVENT_HEAD:   register_data <= 32'(head);
+          ADDR_EVENT_TAIL:   register_data <= 32'(tail);
+          ADDR_EVENT_OPEN:   register_data <= 32'(active);
+          ADDR_EVENT_SEAL:   register_data <= 32'(sealed);
           default: ;
         endcase
 

@@ -46,32 +46,6 @@ module regfile
   input  logic [2:0][STATS-1:0] stats            // front end, engine 0, engine 1
 );
 
-  localparam logic [31:0] ID_VALUE      = 32'h5359_4E46;
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0001;
-
-  // OWN REGISTER OFFSETS
-  localparam logic [15:0] ADDR_ID                  = 16'h0000;
-  localparam logic [15:0] ADDR_VERSION             = 16'h0001;
-  localparam logic [15:0] ADDR_STATUS              = 16'h0002;
-  localparam logic [15:0] ADDR_CONTROL             = 16'h0003;
-  localparam logic [15:0] ADDR_SCRATCH             = 16'h0004;
-  localparam logic [15:0] ADDR_HASH_KEY0           = 16'h0008;
-  localparam logic [15:0] ADDR_KEY_COMMIT          = 16'h000C;
-  localparam logic [15:0] ADDR_SWAP                = 16'h000D;
-  localparam logic [15:0] ADDR_DEFAULT_POLICY_LO   = 16'h000E;
-  localparam logic [15:0] ADDR_DEFAULT_POLICY_HI   = 16'h000F;
-  localparam logic [15:0] ADDR_COUNT_GOOD_FRAMES   = 16'h0010;
-  localparam logic [15:0] ADDR_COUNT_CRC_ERRORS    = 16'h0011;
-  localparam logic [15:0] ADDR_COUNT_HEADER_ERRORS = 16'h0012;
-  localparam logic [15:0] ADDR_COUNT_DISCARDED     = 16'h0013;
-  localparam logic [15:0] ADDR_COUNT_LOCK_LOSSES   = 16'h0014;
-  localparam logic [15:0] ADDR_COUNT_LATE_DROPS    = 16'h0015;
-  localparam logic [15:0] ADDR_COUNT_TX_LOSSES     = 16'h0016;
-  localparam logic [15:0] ADDR_COUNT_CORE_LOSSES   = 16'h0017;
-  localparam logic [15:0] ADDR_STAT0               = 16'h0020;
-
-  localparam int STATUS_BUS_TIMEOUT = 7;
-
   // DECODE
 
   logic [7:0]  region;
