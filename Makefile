@@ -12,9 +12,9 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint regmap-header pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
+.PHONY: ci lint regmap regmap-selftest regmap-header pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
 
-ci: lint pins sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
+ci: lint regmap regmap-selftest pins sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk
@@ -54,6 +54,15 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ns/1ps flow/lint.vlt --top-module ddos_top $(SIM_MODELS) $(RTL)
 
 # REGISTER MAP
+regmap:
+	python3 scripts/regmap.py check --scratch $(BUILD)/regmap
+
+# The check must fail on a register address changed in the package, the
+# header and a note table, on a reset cell it cannot parse and on a literal
+# address in the decode, each in a scratch copy.
+regmap-selftest:
+	python3 scripts/regmap.py check --selftest --scratch $(BUILD)/regmap-selftest
+
 regmap-header:
 	python3 scripts/regmap.py header sw/ddos_regs.h
 

@@ -220,7 +220,8 @@ Own registers
 
 Reset "power-on" means the register keeps its value through a core soft
 reset. Reset "core" means it is cleared by every core reset, power-on
-included.
+included. The fields of STATUS have resets of their own, which *Interface*
+gives (Own registers).
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +245,7 @@ included.
    * - 0x000002
      - STATUS
      - R, bit 7 W1C
-     - core
+     - per field
      - see below
    * - 0x000003
      - CONTROL
@@ -285,27 +286,27 @@ included.
    * - 0x000010
      - COUNT_GOOD_FRAMES
      - R
-     - receiver
+     - power-on, 0
      - count_good_frames of the receiver
    * - 0x000011
      - COUNT_CRC_ERRORS
      - R
-     - receiver
+     - power-on, 0
      - count_crc_errors
    * - 0x000012
      - COUNT_HEADER_ERRORS
      - R
-     - receiver
+     - power-on, 0
      - count_header_errors
    * - 0x000013
      - COUNT_DISCARDED
      - R
-     - receiver
+     - power-on, 0
      - count_discarded
    * - 0x000014
      - COUNT_LOCK_LOSSES
      - R
-     - receiver
+     - power-on, 0
      - count_lock_losses
    * - 0x000015
      - COUNT_LATE_DROPS

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import re
+import shutil
+import subprocess
 import sys
 import tomllib
 from pathlib import Path
@@ -140,10 +143,969 @@ def header_text(regmap):
     return "\n".join(lines)
 
 
+# SOURCE ITEMS
+
+class Item:
+    def __init__(self, kind, entry, scope, address=None, parent=None):
+        self.kind = kind                 # register, array, field, word, unused, region
+        self.entry = entry
+        self.scope = scope               # own, policy, counters, events
+        self.address = address           # absolute word address, or offset in a window
+        self.parent = parent
+        self.name = entry.get("name") or entry.get("term")
+
+    def get(self, key, default=None):
+        return self.entry.get(key, default)
+
+    def label(self):
+        if self.kind == "field":
+            return f"{self.parent.name}.{self.name}"
+        return self.name
+
+
+class SourceMap:
+    def __init__(self, regmap):
+        self.regmap = regmap
+        self.bases = {region["name"]: region["first"] for region in regmap["region"] if "window" in region}
+        self.items = {scope: [] for scope in ("own", "policy", "counters", "events")}
+
+        for entry in regmap["register"]:
+            self.add_register(entry, "own", entry["address"])
+        for entry in regmap["array"]:
+            self.items["own"].append(Item("array", entry, "own", entry["first"]))
+        for entry in regmap.get("unused", []):
+            self.items["own"].append(Item("unused", entry, "own"))
+        for scope in ("policy", "counters", "events"):
+            window = regmap[scope]
+            for entry in window.get("register", []):
+                self.add_register(entry, scope, entry["offset"])
+            for entry in window.get("word", []):
+                word = Item("word", entry, scope, entry["offset"])
+                self.items[scope].append(word)
+                for field in entry.get("field", []):
+                    self.items[scope].append(Item("field", field, scope, parent=word))
+            for entry in window.get("unused", []):
+                self.items[scope].append(Item("unused", entry, scope, entry.get("offset")))
+
+    def add_register(self, entry, scope, address):
+        register = Item("register", entry, scope, address)
+        self.items[scope].append(register)
+        for field in entry.get("field", []):
+            self.items[scope].append(Item("field", field, scope, parent=register))
+
+    def value(self, item):
+        if item.get("reset") == "constant" and "constant" in item.entry:
+            return self.regmap["constant"][item.get("constant")]
+        return item.get("value")
+
+    def named(self, scope, kinds=("register", "array", "word", "unused")):
+        return [item for item in self.items[scope] if item.kind in kinds]
+
+    def resolve(self, scope, text):
+        text = " ".join(text.split())
+        whole = [item for item in self.items[scope]
+                 if item.kind in ("word", "unused", "register") and item.name == text]
+        grouped = [item for item in self.items[scope] if item.get("group") == text]
+        if whole or grouped:
+            return whole or grouped
+        found = []
+        for token in text.split(", "):
+            span = re.fullmatch(r"([A-Z_]+?)0 to \1(\d+)", token)
+            dotted = re.fullmatch(r"([A-Z_0-9]+)\.(\w+)", token)
+            if span:
+                matches = [item for item in self.items[scope] if item.kind == "array"
+                           and item.name == span.group(1) and item.get("count") == int(span.group(2)) + 1]
+            elif dotted:
+                matches = [item for item in self.items[scope] if item.kind == "field"
+                           and item.parent.name == dotted.group(1) and item.name == dotted.group(2)]
+            else:
+                matches = [item for item in self.items[scope]
+                           if item.kind in ("register", "word") and item.name == token]
+            if len(matches) != 1:
+                raise ParseError(f"no register, field or word named '{token}' in the register map")
+            found += matches
+        return found
+
+
+class ParseError(Exception):
+    pass
+
+
+# NOTE CELLS
+
+RESET_CLASSES = ("power-on", "core", "none", "constant")
+ACCESS_WORDS = {"read": "R", "read, write": "RW", "read, write 1 to clear": "R, W1C"}
+
+
+def parse_number(text):
+    if re.fullmatch(r"0x[0-9A-Fa-f_]+", text):
+        return int(text.replace("_", ""), 16)
+    if re.fullmatch(r"\d+", text):
+        return int(text)
+    return None
+
+
+def parse_access(text):
+    text = ACCESS_WORDS.get(text, text)
+    match = re.fullmatch(r"(R|RW|W)(?:, (W1C|bits? (\d+(?::\d+)?) W1C|bits (\d+:\d+)))?", text)
+    if not match:
+        raise ParseError(f"cannot parse access '{text}'")
+    w1c_bits = None
+    if match.group(3):
+        w1c_bits = {match.group(3)}
+    return {"base": match.group(1), "w1c": bool(match.group(2)) and not match.group(4),
+            "w1c_bits": w1c_bits, "bits": match.group(4)}
+
+
+def parse_reset(text, classes):
+    note = {"pulse": False, "class": None, "value": None, "symbol": None, "holding": None}
+    holding = re.fullmatch(r"([\w-]+) for the entry, ([\w-]+) for the holding register", text)
+    if holding:
+        note["class"], note["holding"] = holding.groups()
+        return note
+    if text == "as its two sources":
+        note["class"] = "derived"
+        return note
+    if text == "per field":
+        note["class"] = "fields"
+        return note
+    pulse = re.match(r"pulses?, ", text)
+    if pulse:
+        note["pulse"] = True
+        text = text[pulse.end():]
+    head, _, rest = text.partition(", ")
+    if head in RESET_CLASSES:
+        note["class"] = head
+        text = rest
+    if not text:
+        return note
+    symbol = re.fullmatch(r"(DEFAULT_POLICY_RESET)(?: bits (\d+:\d+))?(?: \((0x[0-9A-Fa-f_]+)\))?", text)
+    words = {"low": 0, "high": 1, "copy 0": 0, "copy 1": 1, "all classes masked": (1 << classes) - 1}
+    if parse_number(text) is not None:
+        note["value"] = parse_number(text)
+    elif text in words:
+        note["value"] = words[text]
+    elif symbol:
+        note["symbol"] = symbol.group(1) + (f" bits {symbol.group(2)}" if symbol.group(2) else "")
+        if symbol.group(3):
+            note["value"] = parse_number(symbol.group(3))
+    else:
+        raise ParseError(f"cannot parse reset '{text}'")
+    return note
+
+
+# RST LIST TABLES
+
+class Table:
+    def __init__(self, path, line, title, section, context):
+        self.path = path
+        self.line = line
+        self.title = title
+        self.section = section
+        self.context = context
+        self.header_rows = None
+        self.rows = []                   # (line, cells)
+
+    def where(self, line=None):
+        return f"{self.path}:{line or self.line}"
+
+
+def read_tables(root, path):
+    lines = (root / path).read_text().splitlines()
+    tables = []
+    section = ""
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        below = lines[index + 1] if index + 1 < len(lines) else ""
+        if line.strip() and re.fullmatch(r"([=\-~^])\1{2,}", below) and len(below) >= len(line.strip()):
+            section = line.strip()
+        directive = re.match(r"( *)\.\. list-table::(.*)", line)
+        if not directive:
+            index += 1
+            continue
+        indent = len(directive.group(1))
+        context = next((text.strip() for text in reversed(lines[:index]) if text.strip()), "")
+        table = Table(path, index + 1, directive.group(2).strip(), section, context)
+        index += 1
+        cell_indent = None
+        while index < len(lines):
+            line = lines[index]
+            stripped = line.strip()
+            depth = len(line) - len(line.lstrip())
+            if stripped and depth <= indent:
+                break
+            option = re.fullmatch(r":([\w-]+):(.*)", stripped)
+            if option and not table.rows:
+                if option.group(1) == "header-rows":
+                    table.header_rows = int(option.group(2))
+            elif stripped.startswith("* - "):
+                table.rows.append((index + 1, [stripped[4:]]))
+                cell_indent = depth + 2
+            elif stripped.startswith("- ") and depth == cell_indent:
+                table.rows[-1][1].append(stripped[2:])
+            elif stripped == "-" and depth == cell_indent:
+                table.rows[-1][1].append("")
+            elif stripped and table.rows:
+                table.rows[-1][1][-1] = (table.rows[-1][1][-1] + " " + stripped).strip()
+            elif stripped:
+                raise ParseError(f"{path}:{index + 1}: cannot parse table line '{stripped}'")
+            index += 1
+        tables.append(table)
+    return tables
+
+
+# COMPARISON
+
+class Checker:
+    def __init__(self, root):
+        self.root = root
+        self.errors = []
+        self.regmap = load_map(root / SOURCE)
+        self.source = SourceMap(self.regmap)
+        self.classes = len(self.regmap["events"]["class"])
+        self.rows = 0
+        self.tables = 0
+        self.case_items = 0
+
+    def fail(self, where, message):
+        self.errors.append(f"{where}: {message}")
+
+    def compare_access(self, where, item, text):
+        note = parse_access(text)
+        source = parse_access(item.get("access"))
+        if (note["base"], note["w1c"] or bool(note["w1c_bits"])) != (source["base"], source["w1c"]):
+            self.fail(where, f"{item.label()}: access {text} in the note, {item.get('access')} in the register map")
+            return
+        if note["w1c_bits"] is not None:
+            fields = {field["bits"] for field in item.get("field", []) if "W1C" in field["access"]}
+            if note["w1c_bits"] != fields:
+                self.fail(where, f"{item.label()}: W1C bits {sorted(note['w1c_bits'])} in the note, "
+                                 f"{sorted(fields)} in the register map")
+        if note["bits"] is not None and note["bits"] != item.get("bits"):
+            self.fail(where, f"{item.label()}: bits {note['bits']} in the note, {item.get('bits')} in the register map")
+
+    def compare_reset(self, where, item, text):
+        note = parse_reset(text, self.classes)
+        label = item.label()
+        if note["class"] and note["class"] != item.get("reset"):
+            self.fail(where, f"{label}: reset {note['class']} in the note, {item.get('reset')} in the register map")
+        if note["pulse"] and not item.get("pulse"):
+            self.fail(where, f"{label}: a pulse in the note, not in the register map")
+        if note["holding"] and note["holding"] != item.get("holding_reset"):
+            self.fail(where, f"{label}: holding register reset {note['holding']} in the note, "
+                             f"{item.get('holding_reset')} in the register map")
+        if note["symbol"] and not (item.get("value_source") or "").startswith(note["symbol"]):
+            self.fail(where, f"{label}: reset value {note['symbol']} in the note, "
+                             f"{item.get('value_source')} in the register map")
+        if note["value"] is not None and note["value"] != self.source.value(item):
+            value = self.source.value(item)
+            shown = "none" if value is None else f"0x{value:X}"
+            self.fail(where, f"{label}: reset value 0x{note['value']:X} in the note, {shown} in the register map")
+
+    def resolve(self, where, scope, text):
+        try:
+            return self.source.resolve(scope, text)
+        except ParseError as error:
+            self.fail(where, str(error))
+            return []
+
+    def row_cells(self, table, line, cells, count):
+        if len(cells) != count:
+            self.fail(table.where(line), f"row has {len(cells)} cells, the table has {count}")
+            return None
+        return cells
+
+    def table_header(self, table):
+        if table.header_rows != 1 or not table.rows:
+            raise ParseError(f"{table.where()}: table without one header row")
+        return tuple(table.rows[0][1]), table.rows[1:]
+
+    def counted(self, rows):
+        self.tables += 1
+        self.rows += len(rows)
+        return rows
+
+    def require_all(self, where, expected, seen, what):
+        for item in expected:
+            if item not in seen:
+                self.fail(where, f"{item.label()} of the register map is not in {what}")
+
+    # NAME, ACCESS AND RESET ROWS
+    def access_reset_table(self, table, rows, scope):
+        seen = []
+        for line, cells in rows:
+            cells = self.row_cells(table, line, cells, 4)
+            if not cells:
+                continue
+            where = table.where(line)
+            for item in self.resolve(where, scope, cells[0]):
+                seen.append(item)
+                self.guard(where, self.compare_access, item, cells[1])
+                self.guard(where, self.compare_reset, item, cells[2])
+        return seen
+
+    def guard(self, where, function, item, text):
+        try:
+            function(where, item, text)
+        except ParseError as error:
+            self.fail(where, f"{item.label()}: {error}")
+
+    def covered(self, scope, seen):
+        missing = []
+        for item in self.source.named(scope):
+            fields = [field for field in self.source.items[scope]
+                      if field.kind == "field" and field.parent is item and field.name != "reserved"]
+            if item in seen or (fields and all(field in seen for field in fields)):
+                continue
+            missing.append(item)
+        return missing
+
+    # SPI NOTE
+
+    def absolute_address(self, where, item, text):
+        base = self.source.bases.get(item.scope, 0)
+        stride = re.fullmatch(r"(0x[0-9A-Fa-f_]+) \+ (\d*)i", text)
+        span = re.fullmatch(r"(0x[0-9A-Fa-f_]+) to (0x[0-9A-Fa-f_]+)", text)
+        if item.kind == "word":
+            if not stride:
+                raise ParseError(f"cannot parse address '{text}' of {item.label()}")
+            note = (parse_number(stride.group(1)), int(stride.group(2) or 1))
+            expected = (base + item.address, item.get("stride"))
+            shown = (f"0x{note[0]:06X} + {note[1]}i", f"0x{expected[0]:06X} + {expected[1]}i")
+        elif item.kind == "array":
+            if not span:
+                raise ParseError(f"cannot parse address '{text}' of {item.label()}")
+            note = (parse_number(span.group(1)), parse_number(span.group(2)))
+            expected = (item.address, item.address + item.get("count") - 1)
+            shown = (f"0x{note[0]:06X} to 0x{note[1]:06X}", f"0x{expected[0]:06X} to 0x{expected[1]:06X}")
+        else:
+            if parse_number(text) is None:
+                raise ParseError(f"cannot parse address '{text}' of {item.label()}")
+            note = parse_number(text)
+            expected = base + item.address if item.scope != "own" else item.address
+            shown = (f"0x{note:06X}", f"0x{expected:06X}")
+        if note != expected:
+            self.fail(where, f"{item.label()}: address {shown[0]} in the note, {shown[1]} in the register map")
+
+    def spi_register_table(self, table, rows, seen):
+        for line, cells in rows:
+            cells = self.row_cells(table, line, cells, 5)
+            if not cells:
+                continue
+            where = table.where(line)
+            scope = "events" if cells[1].startswith(("EVENT_", "RECORD")) else "own"
+            items = self.resolve(where, scope, cells[1])
+            if len(items) != 1:
+                if items:
+                    self.fail(where, f"row names {len(items)} items, one expected")
+                continue
+            item = items[0]
+            seen.append(item)
+            self.guard(where, self.absolute_address, item, cells[0])
+            self.guard(where, self.compare_access, item, cells[2])
+            self.guard(where, self.compare_reset, item, cells[3])
+
+    def field_table(self, table, rows, register):
+        seen = []
+        fields = [field for field in register.get("field", [])]
+        for line, cells in rows:
+            cells = self.row_cells(table, line, cells, 3)
+            if not cells:
+                continue
+            where = table.where(line)
+            bits, name = cells[0], cells[1]
+            if not re.fullmatch(r"\d+(:\d+)?", bits):
+                self.fail(where, f"cannot parse bits '{bits}' of {register.name}.{name}")
+                continue
+            matches = [field for field in fields if field["name"] == name and (name != "reserved" or field["bits"] == bits)]
+            if not matches:
+                self.fail(where, f"{register.name}.{name} at bits {bits} is not a field of the register map")
+                continue
+            seen.append(matches[0]["name"] + matches[0]["bits"])
+            if matches[0]["bits"] != bits:
+                self.fail(where, f"{register.name}.{name}: bits {bits} in the note, {matches[0]['bits']} in the register map")
+        for field in fields:
+            if field["name"] != "reserved" and field["name"] + field["bits"] not in seen:
+                self.fail(table.where(), f"{register.name}.{field['name']} of the register map is not in the table")
+
+    def region_table(self, table, rows):
+        seen = []
+        for line, cells in rows:
+            cells = self.row_cells(table, line, cells, 3)
+            if not cells:
+                continue
+            where = table.where(line)
+            span = re.fullmatch(r"(0x[0-9A-Fa-f_]+) to (0x[0-9A-Fa-f_]+)", cells[0])
+            if not span:
+                self.fail(where, f"cannot parse region '{cells[0]}'")
+                continue
+            first, last = parse_number(span.group(1)), parse_number(span.group(2))
+            window = re.fullmatch(r"window (\d+), (.*)", cells[1])
+            meaning = window.group(2) if window else cells[1]
+            matches = [region for region in self.regmap["region"] if region["meaning"] == meaning]
+            if len(matches) != 1:
+                self.fail(where, f"region '{meaning}' is not in the register map")
+                continue
+            region = matches[0]
+            seen.append(region["name"])
+            if (first, last) != (region["first"], region["last"]):
+                self.fail(where, f"region {region['name']}: 0x{first:06X} to 0x{last:06X} in the note, "
+                                 f"0x{region['first']:06X} to 0x{region['last']:06X} in the register map")
+            index = int(window.group(1)) if window else None
+            if index != region.get("window"):
+                self.fail(where, f"region {region['name']}: window {index} in the note, {region.get('window')} in the register map")
+            unit = cells[2].split(", ")[0].split("; ")[0]
+            if unit != region["unit"]:
+                self.fail(where, f"region {region['name']}: served by {unit} in the note, {region['unit']} in the register map")
+        for region in self.regmap["region"]:
+            if region["name"] not in seen:
+                self.fail(table.where(), f"region {region['name']} of the register map is not in the table")
+
+    def statistic_table(self, table, rows):
+        stat = next(item for item in self.source.items["own"] if item.kind == "array" and item.name == "STAT")
+        names = {entry["index"]: entry["name"] for entry in self.regmap["statistic"]}
+        seen = set()
+        for line, cells in rows:
+            cells = self.row_cells(table, line, cells, 4)
+            if not cells:
+                continue
+            where = table.where(line)
+            for address_text, name in (cells[0:2], cells[2:4]):
+                span = re.fullmatch(r"(0x[0-9A-Fa-f_]+) to (0x[0-9A-Fa-f_]+)", address_text)
+                if span and name.startswith("unused"):
+                    first, last = parse_number(span.group(1)), parse_number(span.group(2))
+                    indexes = range(first - stat.address, last - stat.address + 1)
+                    for index in indexes:
+                        if index in names:
+                            self.fail(where, f"STAT{index} is ST_{names[index]} in the register map, unused in the note")
+                        seen.add(index)
+                    continue
+                address = parse_number(address_text)
+                if address is None or not name.startswith("ST_"):
+                    self.fail(where, f"cannot parse statistic '{address_text}' '{name}'")
+                    continue
+                index = address - stat.address
+                seen.add(index)
+                if names.get(index) != name[3:]:
+                    self.fail(where, f"{name}: STAT{index} in the note, "
+                                     f"{'STAT' + str(next((i for i, n in names.items() if n == name[3:]), '?'))} in the register map")
+        for index in range(stat.get("count")):
+            if index not in seen:
+                self.fail(table.where(), f"STAT{index} of the register map is not in the table")
+
+    def check_spi_note(self, path):
+        skip = {
+            ("Command", "Name", "After the address"): "SPI commands",
+            ("Bits", "Value", "Meaning"): "SPI status byte",
+            ("Parameter", "Value", "Note"): "SPI timing",
+            ("Step", "Worst case"): "read round trip",
+        }
+        seen = []
+        for table in read_tables(self.root, path):
+            header, rows = self.table_header(table)
+            if header in skip:
+                continue
+            rows = self.counted(rows)
+            if header == ("Word addresses", "Region", "Served by"):
+                self.region_table(table, rows)
+            elif header == ("Address", "Name", "Access", "Reset", "Meaning"):
+                self.spi_register_table(table, rows, seen)
+            elif header in (("Bit", "Name", "Meaning"), ("Bit", "Name", "Effect")):
+                name = re.match(r"[A-Z_]+", table.context)
+                registers = [item for item in self.source.items["own"]
+                             if item.kind == "register" and name and item.name == name.group(0)]
+                if not registers:
+                    self.fail(table.where(), f"field table after '{table.context}' names no register of the map")
+                    continue
+                self.field_table(table, rows, registers[0])
+            elif header == ("Address", "Counter", "Address", "Counter"):
+                self.statistic_table(table, rows)
+            else:
+                self.fail(table.where(), f"table with header {', '.join(header)} is not a known kind")
+        expected = self.source.named("own", ("register", "array")) + self.source.named("events", ("register", "word"))
+        self.require_all(path, expected, seen, "its register tables")
+
+    # INTERFACE NOTE
+
+    def counter_offsets(self, where, text):
+        counters = self.regmap["counters"]
+        items = self.source.items["counters"]
+        service = re.fullmatch(r"(\d+) x (\w+) \+ (\w+), \3 ((?:\d+, )*\d+ or \d+) \(([A-Z, ]+)\)", text)
+        unused_stride = re.fullmatch(r"(\d+) x (\w+) \+ (\d+)", text)
+        indexed = re.fullmatch(r"(0x[0-9A-Fa-f]+) \+ (\w+), \2 (\d+) to (\d+)", text)
+        above = re.fullmatch(r"(0x[0-9A-Fa-f]+) and up", text)
+        if service:
+            stride, index, minor = int(service.group(1)), service.group(2), service.group(3)
+            values = [int(value) for value in re.split(r", | or ", service.group(4))]
+            names = service.group(5).split(", ")
+            codes = [(code["value"], code["name"]) for code in counters["code"]]
+            if list(zip(values, names)) != codes:
+                self.fail(where, f"counter codes {list(zip(values, names))} in the note, {codes} in the register map")
+            matches = [item for item in items if item.kind == "word" and as_list(item.get("index")) == [index, minor]]
+            for item in matches:
+                if as_list(item.get("stride"))[0] != stride or item.address != 0:
+                    self.fail(where, f"{item.label()}: offset {stride} x {index} + {minor} in the note, "
+                                     f"0x{item.address:04X} + {as_list(item.get('stride'))} in the register map")
+            return matches
+        if unused_stride:
+            stride, offset = int(unused_stride.group(1)), int(unused_stride.group(3))
+            return [item for item in items if item.kind == "unused" and item.get("stride") == stride
+                    and item.address == offset] or self.missing(where, text)
+        if indexed:
+            offset = parse_number(indexed.group(1))
+            index, first, last = indexed.group(2), int(indexed.group(3)), int(indexed.group(4))
+            matches = [item for item in items if item.kind == "word" and item.get("index") == index]
+            for item in matches:
+                if (offset, first, last + 1) != (item.address, 0, item.get("count")):
+                    self.fail(where, f"{item.label()}: offset 0x{offset:04X} + {index}, {index} {first} to {last} "
+                                     f"in the note, 0x{item.address:04X} + {index}, {index} 0 to "
+                                     f"{item.get('count') - 1} in the register map")
+            return matches or self.missing(where, text)
+        if above:
+            offset = parse_number(above.group(1))
+            matches = [item for item in items if item.kind == "unused" and "stride" not in item.entry]
+            for item in matches:
+                if item.address != offset:
+                    self.fail(where, f"unused counter offsets: from 0x{offset:04X} in the note, "
+                                     f"from 0x{item.address:04X} in the register map")
+            return matches
+        raise ParseError(f"cannot parse counter offset '{text}'")
+
+    def missing(self, where, text):
+        self.fail(where, f"'{text}' is not in the register map")
+        return []
+
+    def check_interface_note(self, path):
+        skip = {
+            ("Port", "Direction, standard", "Normal operation", "In reset and after"): "ports",
+            ("Boundary", "Reset behind it", "While in reset", "First transfer after"): "transfers in reset",
+            ("Case", "Outcome"): "requests that meet",
+            ("Where and why", "Count", "Event"): "losses",
+            ("Test", "Statements checked"): "verification status",
+        }
+        scopes = {
+            ("Register or field", "Access", "Reset", "Effects"): "own",
+            ("Word or field", "Access", "Reset", "Effects"): "policy",
+            ("Register", "Access", "Reset", "Effects"): "events",
+        }
+        done = set()
+        for table in read_tables(self.root, path):
+            header, rows = self.table_header(table)
+            if header in skip:
+                continue
+            rows = self.counted(rows)
+            if header in scopes:
+                scope = scopes[header]
+                seen = self.access_reset_table(table, rows, scope)
+            elif header == ("Offset from the window base", "Access", "Reset", "Contents"):
+                scope = "counters"
+                seen = []
+                for line, cells in rows:
+                    cells = self.row_cells(table, line, cells, 4)
+                    if not cells:
+                        continue
+                    where = table.where(line)
+                    try:
+                        items = self.counter_offsets(where, cells[0])
+                    except ParseError as error:
+                        self.fail(where, str(error))
+                        continue
+                    for item in items:
+                        seen.append(item)
+                        self.guard(where, self.compare_access, item, cells[1])
+                        self.guard(where, self.compare_reset, item, cells[2])
+            else:
+                self.fail(table.where(), f"table with header {', '.join(header)} is not a known kind")
+                continue
+            done.add(scope)
+            for item in self.covered(scope, seen):
+                self.fail(table.where(), f"{item.label()} of the register map is not in the table")
+        for scope in ("own", "policy", "counters", "events"):
+            if scope not in done:
+                self.fail(path, f"no table of the {scope} registers")
+
+    # CORE NOTE, POLICY WINDOW
+
+    def check_core_note(self, path):
+        tables = [table for table in read_tables(self.root, path) if table.section == "Register window"]
+        policy = self.source.items["policy"]
+        if len(tables) != 2:
+            self.fail(path, f"Register window has {len(tables)} tables, the window table and POLICY_STATUS expected")
+            return
+        header, rows = self.table_header(tables[0])
+        rows = self.counted(rows)
+        if header != ("Offset", "Access", "Contents"):
+            self.fail(tables[0].where(), f"table with header {', '.join(header)} is not the window table")
+            return
+        seen = []
+        for line, cells in rows:
+            cells = self.row_cells(tables[0], line, cells, 3)
+            if not cells:
+                continue
+            where = tables[0].where(line)
+            strided = re.fullmatch(r"(0x[0-9A-Fa-f]+) \+ (\d+) x (\w+)", cells[0])
+            if strided:
+                offset, stride = parse_number(strided.group(1)), int(strided.group(2))
+                entry = re.match(r"(shadow|active) entry bits (31:0|63:32)", cells[2])
+                if not entry:
+                    self.fail(where, f"cannot parse contents '{cells[2]}'")
+                    continue
+                name = f"{entry.group(1)} entry, {'lower' if entry.group(2) == '31:0' else 'upper'} word"
+                matches = [item for item in policy if item.kind == "word" and item.name == name]
+                if not matches:
+                    self.fail(where, f"'{name}' is not in the register map")
+                    continue
+                item = matches[0]
+                if (offset, stride) != (item.address, item.get("stride")):
+                    self.fail(where, f"{name}: offset 0x{offset:04X} + {stride} x {strided.group(3)} in the note, "
+                                     f"0x{item.address:04X} + {item.get('stride')} x {item.get('index')} in the register map")
+            elif cells[0] == "others":
+                item = next(item for item in policy if item.kind == "unused")
+            elif parse_number(cells[0]) is not None:
+                name = cells[2].split(", ")[0]
+                matches = [item for item in policy if item.kind == "register" and item.name == name]
+                if not matches:
+                    self.fail(where, f"'{name}' is not in the register map")
+                    continue
+                item = matches[0]
+                if parse_number(cells[0]) != item.address:
+                    self.fail(where, f"{name}: offset 0x{parse_number(cells[0]):04X} in the note, "
+                                     f"0x{item.address:04X} in the register map")
+                bits = re.search(r"bits (\d+:\d+)", cells[2])
+                if bits and bits.group(1) != item.get("bits"):
+                    self.fail(where, f"{name}: bits {bits.group(1)} in the note, {item.get('bits')} in the register map")
+            else:
+                self.fail(where, f"cannot parse offset '{cells[0]}'")
+                continue
+            seen.append(item)
+            access = cells[1]
+            if item.kind == "unused" and cells[2].startswith("zero, writes ignored"):
+                access = "R"
+            self.guard(where, self.compare_access, item, access)
+        for item in self.covered("policy", seen):
+            self.fail(tables[0].where(), f"{item.label()} of the register map is not in the table")
+
+        header, rows = self.table_header(tables[1])
+        rows = self.counted(rows)
+        registers = [item for item in policy if item.kind == "register" and item.name == tables[1].title]
+        if header != ("Bits", "Name", "Meaning") or not registers:
+            self.fail(tables[1].where(), f"table '{tables[1].title}' is not a field table of a policy window register")
+            return
+        self.field_table(tables[1], rows, registers[0])
+
+    # SPECIFICATION, POLICY ENTRY
+
+    def check_policy_entry(self, path):
+        tables = [table for table in read_tables(self.root, path) if table.section == "Policy entry"]
+        if len(tables) != 1:
+            self.fail(path, f"Policy entry has {len(tables)} tables, one expected")
+            return
+        header, rows = self.table_header(tables[0])
+        rows = self.counted(rows)
+        if header != ("Bits", "Field", "Meaning"):
+            self.fail(tables[0].where(), f"table with header {', '.join(header)} is not the policy entry")
+            return
+        entry = Item("register", {"name": "policy entry", "field": self.regmap["policy"]["entry"]}, "policy")
+        self.field_table(tables[0], rows, entry)
+        note = [cells[0] for _, cells in rows]
+        source = [field["bits"] for field in self.regmap["policy"]["entry"]]
+        if note != source:
+            self.fail(tables[0].where(), f"policy entry bits {note} in the note, {source} in the register map")
+
+    # RTL
+
+    def package_constants(self, path):
+        text = (self.root / path).read_text()
+        constants = {}
+        for match in re.finditer(r"localparam\s+(?:logic\s*\[(\d+):0\]|int)\s+(\w+)\s*=\s*([^;]+);", text):
+            value = sv_number(match.group(3).strip())
+            if value is not None:
+                constants[match.group(2)] = (value, text[:match.start()].count("\n") + 1)
+        return text, constants
+
+    def check_package(self, path):
+        text, constants = self.package_constants(path)
+        own = {item.name: item for item in self.source.named("own", ("register", "array"))}
+        events = {item.name: item for item in self.source.named("events", ("register",))}
+        for name in ("ID_VALUE", "VERSION_VALUE"):
+            if name not in constants:
+                self.fail(path, f"{name} is not in the package")
+            elif constants[name][0] != self.regmap["constant"][name]:
+                self.fail(f"{path}:{constants[name][1]}", f"{name} is 0x{constants[name][0]:08X} in the package, "
+                                                         f"0x{self.regmap['constant'][name]:08X} in the register map")
+        named = set()
+        for name, (value, line) in constants.items():
+            if not name.startswith("ADDR_"):
+                continue
+            key = name[5:]
+            item = own.get(key) or own.get(key[:-1] if key.endswith("0") else None) or events.get(key)
+            if item is None or (item.kind == "array" and not key.endswith("0")):
+                self.fail(f"{path}:{line}", f"{name} is not a register of the register map")
+                continue
+            named.add(item.name)
+            if value != item.address:
+                self.fail(f"{path}:{line}", f"{item.name}: {name} is 0x{value:04X} in the package, "
+                                            f"0x{item.address:04X} in the register map")
+        for item in list(own.values()) + list(events.values()):
+            if item.name not in named:
+                suffix = "0" if item.kind == "array" else ""
+                self.fail(path, f"{item.name} of the register map has no ADDR_{item.name}{suffix} in the package")
+
+        # Field bits named <REGISTER>_<FIELD>
+        for item in self.source.items["own"]:
+            if item.kind != "field":
+                continue
+            name = f"{item.parent.name}_{item.name.upper()}"
+            if name in constants and constants[name][0] != bit_range(item.get("bits"))[1]:
+                self.fail(f"{path}:{constants[name][1]}", f"{item.label()}: {name} is {constants[name][0]} in the "
+                                                         f"package, bit {item.get('bits')} in the register map")
+
+        self.compare_numbered(path, constants, "ST_", self.regmap["statistic"], "statistic")
+        self.compare_numbered(path, constants, "EV_", self.regmap["events"]["class"], "event class")
+        sizes = {"EVENT_CLASSES": self.classes, "STATS": own["STAT"].get("count"),
+                 "REG_ADDRESS_BITS": 24}
+        for name, size in sizes.items():
+            if name not in constants or constants[name][0] != size:
+                self.fail(path, f"{name} is {constants.get(name, ('missing',))[0]} in the package, {size} in the register map")
+
+        self.check_policy_type(path, text, constants)
+
+    def compare_numbered(self, path, constants, prefix, entries, what):
+        package = {name[len(prefix):]: value for name, (value, _) in constants.items() if name.startswith(prefix)}
+        source = {entry["name"]: entry["index"] for entry in entries}
+        if package != source:
+            for name in sorted(set(package) | set(source)):
+                if package.get(name) != source.get(name):
+                    self.fail(path, f"{what} {name}: {prefix}{name} is {package.get(name)} in the package, "
+                                    f"{source.get(name)} in the register map")
+
+    def check_policy_type(self, path, text, constants):
+        struct = re.search(r"typedef struct packed \{([^{}]*)\}\s*policy_t;", text)
+        reset = re.search(r"localparam policy_t DEFAULT_POLICY_RESET\s*=\s*\{([^}]*)\};", text)
+        if not struct or not reset:
+            self.fail(path, "policy_t or DEFAULT_POLICY_RESET is not in the package")
+            return
+        widths = [int(high) + 1 if high else 1 for high in
+                  re.findall(r"logic\s*(?:\[(\d+):0\])?\s*\w+;", struct.group(1))]
+        source = [bit_range(field["bits"]) for field in self.regmap["policy"]["entry"]]
+        if widths != [high - low + 1 for high, low in source] or sum(widths) != 64:
+            self.fail(path, f"policy_t field widths {widths}, the register map's policy entry "
+                            f"{[high - low + 1 for high, low in source]}")
+            return
+        value = 0
+        parts = [part.strip() for part in reset.group(1).split(",")]
+        for part, width in zip(parts, widths):
+            literal = re.fullmatch(r"(\d+)'([bdh])([0-9A-Fa-f_]+)", part)
+            if not literal or int(literal.group(1)) != width:
+                self.fail(path, f"cannot parse DEFAULT_POLICY_RESET part '{part}'")
+                return
+            value = (value << width) | int(literal.group(3).replace("_", ""), {"b": 2, "d": 10, "h": 16}[literal.group(2)])
+        for name, shift in (("DEFAULT_POLICY_LO", 0), ("DEFAULT_POLICY_HI", 32)):
+            item = next(item for item in self.source.items["own"] if item.name == name)
+            if item.get("value") != (value >> shift) & 0xFFFFFFFF:
+                self.fail(path, f"{name}: reset 0x{(value >> shift) & 0xFFFFFFFF:08X} from DEFAULT_POLICY_RESET, "
+                                f"0x{item.get('value'):08X} in the register map")
+
+    def check_decode(self, path, constants):
+        text = (self.root / path).read_text()
+        arrays = {item.name: item.get("count") for item in self.source.items["own"] if item.kind == "array"}
+        items = 0
+        for block in re.finditer(r"case\s*\(\s*offset\s*\)(.*?)endcase", text, re.S):
+            start = text[:block.start(1)].count("\n") + 1
+            for number, line in enumerate(block.group(1).splitlines()):
+                label = re.match(r"\s*([\w' +,]+?)\s*:(?!:)", line)
+                if not label or label.group(1) == "default":
+                    continue
+                where = f"{path}:{start + number}"
+                for expression in label.group(1).split(","):
+                    items += 1
+                    self.case_item(where, expression.strip(), constants, arrays)
+        if items == 0:
+            self.fail(path, "no case item on offset found")
+        self.case_items += items
+        for match in re.finditer(r"offset\s*==\s*(" + LITERAL + r")", text):
+            self.fail(f"{path}:{text[:match.start()].count(chr(10)) + 1}",
+                      f"offset compared with the literal {match.group(1)}")
+
+    def case_item(self, where, expression, constants, arrays):
+        label = expression
+        offset = re.fullmatch(r"(ADDR_\w+?)0 \+ (\d+'d)?(\d+)", expression)
+        if offset and arrays.get(offset.group(1)[5:]) and int(offset.group(3)) < arrays[offset.group(1)[5:]]:
+            expression = offset.group(1) + "0"
+        if re.fullmatch(r"ADDR_\w+", expression):
+            if expression not in constants:
+                self.fail(where, f"case item {expression} is not a package constant")
+        elif re.search(LITERAL, expression):
+            self.fail(where, f"case item '{label}' decodes a literal address")
+        else:
+            self.fail(where, f"cannot parse case item '{label}'")
+
+    def check_window_rtl(self):
+        checks = [
+            ("rtl/policy_table.sv", "STATUS_OFFSET", "policy", "POLICY_STATUS", lambda item: item.address),
+            ("rtl/policy_table.sv", "MASK_OFFSET", "policy", "ECC_TEST_MASK", lambda item: item.address),
+            ("rtl/event_log.sv", "RECORD_BLOCK", "events", "RECORD i, word 0", lambda item: item.address >> 11),
+        ]
+        for path, constant, scope, name, expected in checks:
+            _, constants = self.package_constants(path)
+            item = next(item for item in self.source.items[scope] if item.name == name)
+            if constant not in constants:
+                self.fail(path, f"{name}: {constant} is not in the module")
+            elif constants[constant][0] != expected(item):
+                self.fail(f"{path}:{constants[constant][1]}", f"{name}: {constant} is 0x{constants[constant][0]:X} "
+                                                             f"in the module, 0x{expected(item):X} from the register map")
+
+    # HEADER
+
+    def check_header(self, scratch):
+        path = self.root / HEADER
+        if not path.exists():
+            self.fail(HEADER, "missing")
+            return
+        committed = path.read_text()
+        generated = header_text(self.regmap)
+        if committed != generated:
+            ours, theirs = header_macros(generated), header_macros(committed)
+            for name in sorted(set(ours) | set(theirs)):
+                if ours.get(name) != theirs.get(name):
+                    self.fail(HEADER, f"{name} is {theirs.get(name, 'missing')}, generated {ours.get(name, 'missing')}")
+            if ours == theirs:
+                line = next(number for number, (a, b) in
+                            enumerate(zip(committed.splitlines() + [""], generated.splitlines() + [""]), 1) if a != b)
+                self.fail(f"{HEADER}:{line}", "differs from the generated header")
+        self.compile_header(scratch, generated)
+
+    def compile_header(self, scratch, generated):
+        scratch.mkdir(parents=True, exist_ok=True)
+        (scratch / "ddos_regs.h").write_text(generated)
+        uses = []
+        for name, parameters in re.findall(r"^#define (DDOS_\w+)(\([\w, ]+\))?", generated, re.M):
+            if name == "DDOS_REGS_H":
+                continue
+            arguments = "(" + ", ".join("1" for _ in parameters.split(",")) + ")" if parameters else ""
+            uses.append(f"    (unsigned long long)({name}{arguments}),")
+        program = "\n".join(['#include "ddos_regs.h"', "", "const unsigned long long values[] = {"] + uses +
+                            ["};", "", "int main(void) { return (int)(values[0] & 1u); }", ""])
+        for compiler, source in (("gcc -std=c99", "use.c"), ("g++", "use.cpp")):
+            (scratch / source).write_text(program)
+            command = compiler.split() + ["-Wall", "-Wextra", "-Werror", "-pedantic", "-c", source, "-o", source + ".o"]
+            if shutil.which(command[0]) is None:
+                self.fail(HEADER, f"{command[0]} is not installed, so the header was not compiled")
+                continue
+            result = subprocess.run(command, cwd=scratch, capture_output=True, text=True)
+            if result.returncode != 0:
+                self.fail(HEADER, f"{' '.join(command)} fails:\n{result.stderr}")
+
+    def run(self, scratch):
+        steps = [
+            (self.check_package, "rtl/ddos_pkg.sv"),
+            (lambda path: self.check_decode(path, self.package_constants("rtl/ddos_pkg.sv")[1]), "rtl/regfile.sv"),
+            (lambda path: self.check_decode(path, self.package_constants("rtl/ddos_pkg.sv")[1]), "rtl/event_log.sv"),
+            (lambda path: self.check_window_rtl(), None),
+            (lambda path: self.check_header(scratch), None),
+            (self.check_spi_note, "doc/spec_spi.rst"),
+            (self.check_interface_note, "doc/interface.rst"),
+            (self.check_core_note, "doc/spec_core.rst"),
+            (self.check_policy_entry, "doc/specification.rst"),
+        ]
+        for step, path in steps:
+            try:
+                step(path)
+            except (ParseError, OSError, KeyError, StopIteration) as error:
+                self.fail(path or "register map", f"check stopped: {type(error).__name__} {error}")
+        return self.errors
+
+
+LITERAL = r"\d+'[hdb][0-9A-Fa-f_]+|\b\d+\b"
+
+
+def sv_number(text):
+    sized = re.fullmatch(r"(\d+)'([hdb])([0-9A-Fa-f_]+)", text)
+    if sized:
+        return int(sized.group(3).replace("_", ""), {"h": 16, "d": 10, "b": 2}[sized.group(2)])
+    if re.fullmatch(r"\d+", text):
+        return int(text)
+    return None
+
+
+def header_macros(text):
+    return dict(re.findall(r"^#define (DDOS_\w+(?:\([\w, ]+\))?)\s+(.*)$", text, re.M))
+
+
+# SELF-TEST
+
+# Each case changes one register in a scratch copy, and the check must fail and name it.
+SELFTEST_CASES = [
+    ("package", "rtl/ddos_pkg.sv", "ADDR_SCRATCH             = 16'h0004", "ADDR_SCRATCH             = 16'h0005", "SCRATCH"),
+    ("header", HEADER, "DDOS_REG_KEY_COMMIT                          0x00000Cu",
+     "DDOS_REG_KEY_COMMIT                          0x00000Bu", "KEY_COMMIT"),
+    ("spi note", "doc/spec_spi.rst", "   * - 0x00000D\n     - SWAP", "   * - 0x00000E\n     - SWAP", "SWAP"),
+    ("interface note", "doc/interface.rst", "   * - 0x8000 + port, port 0 to 255",
+     "   * - 0x8001 + port, port 0 to 255", "port count"),
+    ("unparsed row", "doc/spec_spi.rst", "     - COUNT_LOCK_LOSSES\n     - R\n     - power-on, 0",
+     "     - COUNT_LOCK_LOSSES\n     - R\n     - at power-on", "COUNT_LOCK_LOSSES: cannot parse reset 'at power-on'"),
+    ("literal decode", "rtl/regfile.sv", "          ADDR_SCRATCH:    scratch", "          16'h0004:        scratch",
+     "case item '16'h0004' decodes a literal address"),
+]
+COPIED = ["doc", "rtl", "sw"]
+
+
+def selftest(scratch):
+    failures = []
+    if scratch.exists():
+        shutil.rmtree(scratch)
+    clean = scratch / "clean"
+    for folder in COPIED:
+        shutil.copytree(ROOT / folder, clean / folder)
+    errors = Checker(clean).run(clean / "build")
+    if errors:
+        failures.append("the unchanged copy fails the check:\n  " + "\n  ".join(errors))
+    for name, path, old, new, expected in SELFTEST_CASES:
+        case = scratch / name.replace(" ", "_")
+        shutil.copytree(clean, case, ignore=shutil.ignore_patterns("build"))
+        text = (case / path).read_text()
+        if text.count(old) != 1:
+            failures.append(f"{name}: '{old.splitlines()[0].strip()}' is not in {path} exactly once")
+            continue
+        (case / path).write_text(text.replace(old, new))
+        errors = Checker(case).run(case / "build")
+        if not errors:
+            failures.append(f"{name}: the check passes with {path} changed")
+        elif not any(expected in error for error in errors):
+            failures.append(f"{name}: the check fails without naming '{expected}':\n  " + "\n  ".join(errors))
+        else:
+            print(f"{name}: caught, " + next(error for error in errors if expected in error))
+    return failures
+
+
+# COMMANDS
+
 def command_header(arguments):
     regmap = load_map(ROOT / SOURCE)
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text(header_text(regmap))
+    return 0
+
+
+def command_check(arguments):
+    scratch = Path(arguments.scratch)
+    if arguments.selftest:
+        failures = selftest(scratch)
+        for failure in failures:
+            print(f"FAIL {failure}")
+        print(f"regmap self-test: {len(SELFTEST_CASES) - len(failures)} of {len(SELFTEST_CASES)} changes caught"
+              if not failures else "regmap self-test failed")
+        return 1 if failures else 0
+    checker = Checker(ROOT)
+    errors = checker.run(scratch)
+    for error in errors:
+        print(f"FAIL {error}")
+    if errors:
+        print(f"regmap: {len(errors)} disagreements with {SOURCE}")
+        return 1
+    print(f"regmap: the package, {checker.case_items} case items of the register decode, {HEADER} and "
+          f"{checker.rows} rows in {checker.tables} note tables agree with {SOURCE}")
     return 0
 
 
@@ -152,8 +1114,13 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     header = commands.add_parser("header")
     header.add_argument("out")
+    check = commands.add_parser("check")
+    check.add_argument("--selftest", action="store_true")
+    check.add_argument("--scratch", default="build/regmap")
     arguments = parser.parse_args()
-    return command_header(arguments)
+    if arguments.command == "header":
+        return command_header(arguments)
+    return command_check(arguments)
 
 
 if __name__ == "__main__":
