@@ -557,6 +557,49 @@ Requests that meet
   class.
 
 
+Register map source
+-------------------
+
+The map has one machine-readable source, doc/register_map.toml. It holds the
+bus regions, every own register with its address, access, reset and a short
+meaning, the HASH_KEY and STAT arrays, the fields of STATUS, CONTROL,
+POLICY_STATUS and the event log registers, the layouts of the three windows,
+the policy entry, the statistic bits, the event classes and the ID and VERSION
+values. A change to the map, a new VERSION included, is made there first.
+
+The C header for the control CPU, sw/ddos_regs.h, is generated from the source
+by ``make regmap-header`` and committed. ``make regmap`` checks the rest
+against the source in CI:
+
+- ID_VALUE, VERSION_VALUE, every ADDR_* constant and STATUS_BUS_TIMEOUT of the
+  package, and that every own and event log register has its ADDR_* constant.
+  The ST_* and EV_* numbers, policy_t and DEFAULT_POLICY_RESET are compared
+  as well.
+- STATUS_OFFSET and MASK_OFFSET of the policy table and RECORD_BLOCK of the
+  event log, which stay in those modules.
+- Every case item of the register file's and the event log's decode, which
+  must be a package constant. An array base plus an index below the array's
+  length is allowed.
+- The committed header, byte for byte against a fresh one. It is also
+  compiled with gcc -std=c99 and with g++, both with -Wall -Wextra -Werror
+  -pedantic.
+- The address or offset, name, access and reset of every row of the register
+  tables in this note, of the own register and window tables of *Interface*,
+  of the Register window tables of *Core front end and verdict merge* and of
+  the Policy entry table of *Flow-protection engine specification*.
+
+We parse the note tables and compare them rather than generate them, so that
+they keep their wording. A row that the check cannot parse fails it, and so
+does a table whose header it does not know. ``make regmap-selftest`` runs the
+check on scratch copies with one change each and requires it to fail and name
+the register: an address changed in the package, in the header, in the own
+register table above and in the counter window of *Interface*, a reset cell
+that cannot be parsed and a literal address in the register file's decode.
+The bit selects with which the policy table tells shadow from active offsets,
+and the counter window's decode in the verdict merge, are not checked, because
+they compare address bits and not named constants.
+
+
 Verification status
 -------------------
 

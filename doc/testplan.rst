@@ -1788,6 +1788,14 @@ Every check that the project writes is seen to fail on a bad input.
      - the planted faults of tests/cases/faults.tsv in the decision RTL, the
        model and the pin constraints, each caught by its named check
      - yes
+   * - regmap-selftest
+     - scratch copies with the address of SCRATCH changed in the package,
+       KEY_COMMIT in the C header, SWAP in the SPI note's own register table
+       and the port counts in the interface note's counter window, a reset
+       cell that cannot be parsed and a literal case item in the register
+       file, each failing with the register named, and the unchanged copy
+       passing
+     - yes
    * - statistic-selftest
      - statistic reports in tests/cases/statistic/ with a figure of exactly
        1%, a verdict that disagrees with its counts, no completions and no
@@ -1806,6 +1814,11 @@ Every check that the project writes is seen to fail on a bad input.
      - no
 
 The self-test of the link checks runs in every CI run on shard 0.
+
+At commit 6b1631f, ``make regmap`` took 0.6 s (112 rows in 13 note tables,
+29 case items and the header compiled twice) and ``make regmap-selftest``
+1.2 s, in the worktree with nothing else running. Both took 1.9 s together in
+a clean clone of that commit.
 
 Misses
 ------

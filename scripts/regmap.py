@@ -440,6 +440,8 @@ class Checker:
                 continue
             where = table.where(line)
             for item in self.resolve(where, scope, cells[0]):
+                if item in seen:
+                    self.fail(where, f"{item.label()} is in the table twice")
                 seen.append(item)
                 self.guard(where, self.compare_access, item, cells[1])
                 self.guard(where, self.compare_reset, item, cells[2])
@@ -501,6 +503,8 @@ class Checker:
                     self.fail(where, f"row names {len(items)} items, one expected")
                 continue
             item = items[0]
+            if item in seen:
+                self.fail(where, f"{item.label()} is in the note's register tables twice")
             seen.append(item)
             self.guard(where, self.absolute_address, item, cells[0])
             self.guard(where, self.compare_access, item, cells[2])
@@ -712,6 +716,8 @@ class Checker:
                         self.fail(where, str(error))
                         continue
                     for item in items:
+                        if item in seen:
+                            self.fail(where, f"{item.label()} is in the table twice")
                         seen.append(item)
                         self.guard(where, self.compare_access, item, cells[1])
                         self.guard(where, self.compare_reset, item, cells[2])
