@@ -25,7 +25,8 @@ ATTRIBUTES = {
     "PULLMODE": {"UP", "DOWN", "NONE"},
 }
 
-# The CPU must read a released MISO as one, and the pad default is a pull-down.
+# The CPU must read a released MISO as one, and its output pad has no pull
+# unless the LPF sets one.
 REQUIRED_ATTRIBUTES = {"spi_miso_pin": ("PULLMODE", "UP")}
 
 
