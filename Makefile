@@ -12,9 +12,9 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
+.PHONY: ci lint pins pin-list pin-list-netlist pin-list-selftest sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
 
-ci: lint pins sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
+ci: lint pins pin-list pin-list-selftest sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk
@@ -57,6 +57,57 @@ lint:
 pins:
 	python3 scripts/pinplan.py --check --out $(BUILD)/pins
 
+# BOARD PIN LIST
+pin-list:
+	python3 scripts/pin_list.py --check --out $(BUILD)/pin_list
+
+pin-list-netlist: $(NETLIST)
+	python3 scripts/pin_list.py --check --out $(BUILD)/pin_list --netlist $(NETLIST)
+
+# Every copy carries one fault, and the check must fail on it and name it.
+# The unchanged copies must pass first, so that each failure is the fault's.
+PIN_CASES = $(BUILD)/selftest/pin_list
+PIN_CHECK = python3 scripts/pin_list.py --check --out $(PIN_CASES)/out
+
+pin-list-selftest:
+	mkdir -p $(PIN_CASES)
+	cp constraints/pins.lpf $(PIN_CASES)/same.lpf
+	cp doc/pin_list.csv $(PIN_CASES)/same.csv
+	$(PIN_CHECK) --lpf $(PIN_CASES)/same.lpf --list $(PIN_CASES)/same.csv > $(PIN_CASES)/same.log
+	sed 's/SITE "AD3"/SITE "AC2"/' constraints/pins.lpf > $(PIN_CASES)/moved_ball.lpf
+	! $(PIN_CHECK) --lpf $(PIN_CASES)/moved_ball.lpf > $(PIN_CASES)/moved_ball.log 2>&1
+	grep -q "LOCATE irq_n_pin on AC2, but the list has it on AD3" $(PIN_CASES)/moved_ball.log
+	sed '/"sram0_addr\[0\]"/s/LVCMOS25/LVCMOS33/' constraints/pins.lpf > $(PIN_CASES)/standard.lpf
+	! $(PIN_CHECK) --lpf $(PIN_CASES)/standard.lpf > $(PIN_CASES)/standard.log 2>&1
+	grep -q "IOBUF sram0_addr\[0\] is LVCMOS33, but the list has LVCMOS25" $(PIN_CASES)/standard.log
+	sed '/"spi_miso_pin"/s/ PULLMODE=UP//' constraints/pins.lpf > $(PIN_CASES)/no_pull.lpf
+	! $(PIN_CHECK) --lpf $(PIN_CASES)/no_pull.lpf > $(PIN_CASES)/no_pull.log 2>&1
+	grep -q "the LPF gives spi_miso_pin on AF2 pull NONE, but the list has UP" $(PIN_CASES)/no_pull.log
+	sed '/"rx_data_pin\[4\]"/s/ DIFFRESISTOR=100//' constraints/pins.lpf > $(PIN_CASES)/no_termination.lpf
+	! $(PIN_CHECK) --lpf $(PIN_CASES)/no_termination.lpf > $(PIN_CASES)/no_termination.log 2>&1
+	grep -q "the LPF gives rx_data_pin\[4\] on R4 pull NONE, but the list has NONE DIFFRESISTOR=100" $(PIN_CASES)/no_termination.log
+	sed '/"irq_n_pin"/s/LVCMOS33/LVCMOS33 DRIVE=16/' constraints/pins.lpf > $(PIN_CASES)/drive.lpf
+	! $(PIN_CHECK) --lpf $(PIN_CASES)/drive.lpf > $(PIN_CASES)/drive.log 2>&1
+	grep -q "the LPF gives irq_n_pin on AD3 drive 16, but the list has 8" $(PIN_CASES)/drive.log
+	sed 's/^LOCATE COMP "irq_n_pin" SITE "AD3";/LOCATE COMP irq_n_pin SITE AD3;/' constraints/pins.lpf > $(PIN_CASES)/unparsed.lpf
+	! $(PIN_CHECK) --lpf $(PIN_CASES)/unparsed.lpf > $(PIN_CASES)/unparsed.log 2>&1
+	grep -q "cannot parse: LOCATE COMP irq_n_pin SITE AD3;" $(PIN_CASES)/unparsed.log
+	sed '/^N5,/d' doc/pin_list.csv > $(PIN_CASES)/deleted_row.csv
+	! $(PIN_CHECK) --list $(PIN_CASES)/deleted_row.csv > $(PIN_CASES)/deleted_row.log 2>&1
+	grep -q "port bit sram0_bw_n\[4\] of ddos_top has no row" $(PIN_CASES)/deleted_row.log
+	sed '/^J3,/d' doc/pin_list.csv > $(PIN_CASES)/deleted_complement.csv
+	! $(PIN_CHECK) --list $(PIN_CASES)/deleted_complement.csv > $(PIN_CASES)/deleted_complement.log 2>&1
+	grep -q "complement ball J3 of rx_clk_pin has no row" $(PIN_CASES)/deleted_complement.log
+	sed 's/^AD3,irq_n_pin/AE1,irq_n_pin/' doc/pin_list.csv > $(PIN_CASES)/twice.csv
+	! $(PIN_CHECK) --list $(PIN_CASES)/twice.csv > $(PIN_CASES)/twice.log 2>&1
+	grep -q "ball AE1 appears twice" $(PIN_CASES)/twice.log
+	sed 's/^P23,tx_clk_pin,3,2.5,/P23,tx_clk_pin,3,3.3,/' doc/pin_list.csv > $(PIN_CASES)/vccio.csv
+	! $(PIN_CHECK) --list $(PIN_CASES)/vccio.csv > $(PIN_CASES)/vccio.log 2>&1
+	grep -q "P23 gives bank 3 at 3.3 V, but the bank table has 2.5 V" $(PIN_CASES)/vccio.log
+	! $(PIN_CHECK) --netlist tests/cases/pin_list_pull_netlist.json > $(PIN_CASES)/netlist.log 2>&1
+	grep -q "the netlist gives spi_miso_pin PULLMODE=DOWN, but the plan takes none from it" $(PIN_CASES)/netlist.log
+	@echo "pin-list-selftest: the pin list check fails on a moved ball, a changed I/O standard, a lost pull-up, a lost termination, a set drive, an unparsed LPF line, two deleted rows, a ball listed twice, a wrong bank voltage and a netlist pull mode"
+
 # SRAM INTERFACE BUDGET
 sram-budget:
 	python3 scripts/sram_budget.py
@@ -72,7 +123,7 @@ NETLIST ?= $(BUILD)/synth/ddos_top.json
 
 loops: $(BUILD)/synth/ddos_top.json
 
-synth: $(BUILD)/synth/ddos_top.json constraint-check timebase-check
+synth: $(BUILD)/synth/ddos_top.json constraint-check timebase-check pin-list-netlist
 
 constraint-check: $(NETLIST)
 	python3 scripts/check_constraints.py --netlist $(NETLIST) --clock osc_clk_pin --clock rx_clk_pin --clock spi_sclk_pin $(LPF)
