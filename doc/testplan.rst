@@ -1767,6 +1767,15 @@ Every check that the project writes is seen to fail on a bad input.
        8 plan with spi_miso_pin on the flash's MISO ball, and a bitstream rule
        with quad reads
      - yes
+   * - pin-list-selftest
+     - copies of pins.lpf with irq_n_pin moved to a reserved ball,
+       sram0_addr[0] at LVCMOS33, the pull-up of spi_miso_pin and the
+       termination of rx_data_pin[4] removed, DRIVE=16 on irq_n_pin and a
+       LOCATE line without quotes, copies of the pin list with the row of
+       sram0_bw_n[4] and that of the complement ball J3 deleted, irq_n_pin on
+       a ball that another row holds and a bank 3 ball at 3.3 V, and a netlist
+       whose MISO pad has PULLMODE=DOWN
+     - yes
    * - tb-plants
      - smoke with the bound lowered to 500 ns (latency) and with the rate
        limit of service 2 changed in the scoreboard (policy), rx_reset with
@@ -1806,6 +1815,28 @@ Every check that the project writes is seen to fail on a bad input.
      - no
 
 The self-test of the link checks runs in every CI run on shard 0.
+
+The pin list self-test first runs the check on unchanged copies of the LPF
+and the list, which must pass, so that each later failure comes from its
+fault. Each faulted run must fail and print its own message. We timed the
+pin list targets at bef7321 on a machine loaded by other runs (load average
+about 20 on 15 cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Wall time
+     - In CI
+   * - pin-list
+     - 0.8 s
+     - yes
+   * - pin-list-selftest
+     - 7.9 s
+     - yes
+   * - pin-list-netlist
+     - 2.9 s on the synthesized netlist
+     - yes, in synth
 
 Misses
 ------
