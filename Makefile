@@ -12,9 +12,9 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint regmap regmap-selftest regmap-header pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
+.PHONY: ci lint regmap regmap-selftest regmap-header driver driver-selftest pins sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
 
-ci: lint regmap regmap-selftest pins sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
+ci: lint regmap regmap-selftest driver driver-selftest pins sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
 include tb/tb.mk
 include tb/engine/engine_tb.mk
@@ -65,6 +65,46 @@ regmap-selftest:
 
 regmap-header:
 	python3 scripts/regmap.py header sw/ddos_regs.h
+
+# CONTROL CPU DRIVER
+# Built as C99 and as C++, so that a C++ testbench can compile the source or
+# link the C object. The link program calls the C object from C++ with a hook
+# that fails, which ddos_init must report.
+DRIVER_FLAGS := -Wall -Wextra -Werror -pedantic -O2 -Isw
+DRIVER_DEPS := sw/ddos_driver.c sw/ddos_driver.h sw/ddos_regs.h
+
+driver: $(BUILD)/sw/ddos_driver.o $(BUILD)/sw/ddos_driver_cxx.o $(BUILD)/sw/driver_link
+	$(BUILD)/sw/driver_link
+
+$(BUILD)/sw/ddos_driver.o: $(DRIVER_DEPS)
+	mkdir -p $(BUILD)/sw
+	gcc -std=c99 $(DRIVER_FLAGS) -c $< -o $@
+
+$(BUILD)/sw/ddos_driver_cxx.o: $(DRIVER_DEPS)
+	mkdir -p $(BUILD)/sw
+	g++ -x c++ -std=c++17 $(DRIVER_FLAGS) -c $< -o $@
+
+$(BUILD)/sw/driver_link: tests/cases/driver_link.cpp $(BUILD)/sw/ddos_driver.o
+	g++ -std=c++17 $(DRIVER_FLAGS) $^ -o $@
+
+# A scratch copy with one unused variable must fail both builds with that
+# warning, and the unchanged copy must build.
+DRIVER_SELFTEST := $(BUILD)/sw/selftest
+
+driver-selftest:
+	rm -rf $(DRIVER_SELFTEST)
+	mkdir -p $(DRIVER_SELFTEST)
+	cp sw/ddos_driver.c $(DRIVER_SELFTEST)/unchanged.c
+	gcc -std=c99 $(DRIVER_FLAGS) -c $(DRIVER_SELFTEST)/unchanged.c -o $(DRIVER_SELFTEST)/unchanged.o
+	sed '/^enum ddos_result ddos_init(/,/^{/ s/^{/{\n  uint32_t planted_unused;/' sw/ddos_driver.c > $(DRIVER_SELFTEST)/planted.c
+	! cmp -s sw/ddos_driver.c $(DRIVER_SELFTEST)/planted.c
+	! LC_ALL=C gcc -std=c99 $(DRIVER_FLAGS) -c $(DRIVER_SELFTEST)/planted.c -o $(DRIVER_SELFTEST)/planted.o \
+	  > $(DRIVER_SELFTEST)/gcc.log 2>&1
+	grep -q "unused variable 'planted_unused'" $(DRIVER_SELFTEST)/gcc.log
+	! LC_ALL=C g++ -x c++ -std=c++17 $(DRIVER_FLAGS) -c $(DRIVER_SELFTEST)/planted.c -o $(DRIVER_SELFTEST)/planted_cxx.o \
+	  > $(DRIVER_SELFTEST)/g++.log 2>&1
+	grep -q "unused variable 'planted_unused'" $(DRIVER_SELFTEST)/g++.log
+	@echo "driver-selftest: the driver builds fail on a planted unused variable with gcc and g++"
 
 # PIN PLAN
 pins:
