@@ -1796,6 +1796,11 @@ Every check that the project writes is seen to fail on a bad input.
        file, each failing with the register named, and the unchanged copy
        passing
      - yes
+   * - driver-selftest
+     - a scratch copy of the control CPU driver with an unused variable in
+       ddos_init, which gcc -std=c99 and g++ must both refuse with that
+       warning, and the unchanged copy building
+     - yes
    * - statistic-selftest
      - statistic reports in tests/cases/statistic/ with a figure of exactly
        1%, a verdict that disagrees with its counts, no completions and no
@@ -1819,6 +1824,12 @@ At commit 6b1631f, ``make regmap`` took 0.6 s (112 rows in 13 note tables,
 29 case items and the header compiled twice) and ``make regmap-selftest``
 1.2 s, in the worktree with nothing else running. Both took 1.9 s together in
 a clean clone of that commit.
+
+At commit 8c27b8a, ``make driver`` took 0.7 to 0.9 s (both builds, the C++
+link program and its run) and ``make driver-selftest`` 1.1 to 1.3 s in two
+runs each, and ``make driver driver-selftest regmap`` 3.3 s from an empty
+build folder, in the worktree with nothing else running. The driver's behaviour against the design is described
+in *Control CPU driver*, Timing, and is not checked in CI.
 
 Misses
 ------

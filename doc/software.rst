@@ -1,0 +1,490 @@
+Control CPU driver
+==================
+
+The reference driver in sw/ddos_driver.h and sw/ddos_driver.c gives the
+control CPU every operation that the engine's registers offer in normal
+service. It is written in C99 and also compiles as C++. It reaches the engine
+only through two hooks that the board software supplies, one that performs a
+whole SPI transfer and one that waits. It allocates no memory, keeps no global
+state and makes no OS call, so all of its state is in one device struct that
+the caller owns. Register addresses and fields come from the generated header
+sw/ddos_regs.h (*SPI port and register map*, Register map source).
+
+The driver is single-threaded. Every function runs its transfers to the end
+before it returns, and no function may be entered again while another is
+running on the same device. The caller serializes the calls, interrupt
+service included.
+
+
+Hooks and device
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hook
+     - C type
+     - Must do
+   * - transfer
+     - ``int (*)(void *context, const uint8_t *out, uint8_t *in, size_t length)``
+     - perform exactly one transfer of ``length`` bytes with CS_n low for the
+       whole call, and return 0 when it completed or nonzero when it did not
+   * - wait
+     - ``void (*)(void *context, uint32_t microseconds)``
+     - return after at least that many microseconds have passed at the
+       device
+
+The transfer hook drives CS_n low, shifts out ``out[0]`` to
+``out[length - 1]`` MSB first in SPI mode 0, stores the MISO bits sampled on
+the same rising edges into ``in[0]`` to ``in[length - 1]``, and raises CS_n
+after the last bit. ``in[0]`` is then the status byte that MISO carries under
+the command byte, which the driver checks on every transfer. The hook must
+keep the limits of *SPI port and register map*, Timing: SCLK at 20 MHz or
+slower with high and low times of 22.5 ns or more, 20 ns from CS_n falling to
+the first rising edge, 10 ns from the last rising edge to CS_n rising and 50 ns
+with CS_n high before the next transfer starts. The driver relies on these
+limits and never polls between transfers, because at them a transfer never
+finds the core side busy (*SPI port and register map*, Reset and busy). A hook
+must not split a call into several transfers, since a write word cut short by
+CS_n rising is dropped.
+
+The wait hook is called only between two polls of a bounded wait. Every bound
+counts the waits and not the transfers, so the real time before a time-out is
+longer than the bound, never shorter.
+
+.. list-table:: struct ddos_device
+   :header-rows: 1
+
+   * - Field
+     - Set by
+     - Meaning
+   * - transfer, wait, context
+     - caller
+     - the hooks and the pointer passed to both
+   * - poll_interval_us
+     - caller
+     - wait between two polls, 1 or more
+   * - version
+     - ddos_init
+     - VERSION as read
+   * - out, in
+     - driver
+     - transfer buffers of DDOS_TRANSFER_BYTES (1,029 bytes) each
+
+A burst of up to DDOS_BURST_WORDS (256) words is one transfer. A longer burst
+is split into transfers of 256 words, which reads and writes the same words,
+because every word is its own register access (*SPI port and register map*,
+Transfers).
+
+.. list-table:: Transfers
+   :header-rows: 1
+
+   * - Transfer
+     - Bytes out
+     - Bytes in
+   * - status poll
+     - 0x00
+     - the status byte
+   * - read of n words
+     - 0x0B, address bits 23:16, 15:8 and 7:0, one dummy byte, 4n zero bytes
+     - the status byte, four bytes that are ignored, then the n words MSB
+       first
+   * - write of n words
+     - 0x02, three address bytes, the n words MSB first
+     - the status byte, then bytes that are ignored
+
+The port reads one word ahead, so a read of n words makes n + 1 register
+reads (*SPI port and register map*, Core side). No read of the map has a side
+effect except on READ_UNCORRECTABLE, which the policy functions allow for.
+
+
+Status codes
+------------
+
+Every function returns an ``enum ddos_result``. Where a function gives a code
+other than DDOS_OK it stops at that step, and its outputs are valid only where
+the table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Returned when
+   * - DDOS_OK
+     - every step completed
+   * - DDOS_TIMEOUT
+     - a bounded wait ran out
+   * - DDOS_BAD_ARGUMENT
+     - a null pointer, a hook missing, poll_interval_us of 0, a service,
+       port, address range or mask out of range, or a policy entry with a
+       reserved bit set
+   * - DDOS_MISMATCH
+     - ID or the major version differs, a read-back differs from what was
+       written, a key commit shows no clear, or a core reset left SCRATCH set
+   * - DDOS_REFUSED
+     - the engine refused or ignored a write that the notes define as
+       refusable: a shadow commit during a pending swap, a seal while an
+       earlier seal is unconsumed, a tail write past EVENT_SEAL
+   * - DDOS_BUSY
+     - STATUS.busy is set before a key commit or a shadow write, or
+       swap_pending before a swap
+   * - DDOS_UNCORRECTABLE
+     - a policy entry read back with an uncorrectable error; the entry is
+       returned as stored
+   * - DDOS_TRANSFER_FAILED
+     - the transfer hook returned nonzero, or a status byte lacked its fixed
+       pattern 1010000 in bits 7:1
+
+A status byte of 0xFF, as a port in power-on reset or a released MISO gives,
+fails every transfer except the ready poll, which waits for it to change.
+
+
+Call sequences
+--------------
+
+Each list gives the transfers in order. STATUS, POLICY_STATUS and the event
+log registers are those of *SPI port and register map* (Own registers, Event
+log) and *Core front end and verdict merge* (Register window).
+
+Start-up
+~~~~~~~~
+
+``ddos_wait_ready(device, timeout_us)`` polls the status byte until it reads
+0xA0. A busy status byte (0xA1) or 0xFF is polled again after
+poll_interval_us, and any other value gives DDOS_TRANSFER_FAILED. This is the
+poll that *Interface*, Transfers in reset, asks for after power-on and after
+every core soft reset.
+
+``ddos_init(device, timeout_us)``:
+
+1. the ready poll, bounded by timeout_us;
+2. read ID and VERSION in one burst.
+
+ID must equal DDOS_ID_VALUE and VERSION bits 31:16 the major version of
+DDOS_VERSION_VALUE. The minor version may differ, and VERSION is kept in the
+device either way. The power-on reset is released 164 us after reset_n_pin
+has risen and PLL A has locked (*Clocks, crossings and resets*, Power-on and
+core resets), so a bound of 1,000 us from then covers it. The driver does not wait for the power-on table clear,
+which the caller does with ``ddos_clear_wait``.
+
+Register access and status
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ddos_read``, ``ddos_write``, ``ddos_read_burst`` and ``ddos_write_burst``
+make the transfers above and nothing else. The range must lie inside the 24-bit
+word address space. ``ddos_status_read`` reads STATUS once and decodes every
+field. ``ddos_link_status_read`` reads STATUS and then the eight counts from
+COUNT_GOOD_FRAMES to COUNT_CORE_LOSSES in one burst. The counts wrap modulo
+2^32 and run a few core cycles behind the receiver (*Interface*, Own
+registers).
+
+Policy table
+~~~~~~~~~~~~
+
+``ddos_policy_write(device, service, entry)`` writes one shadow entry:
+
+1. read STATUS, and give DDOS_BUSY if busy is set, because the CPU must not
+   write the shadow copy while it is (*SPI port and register map*, Own
+   registers, STATUS);
+2. write WRITE_REFUSED and READ_UNCORRECTABLE to POLICY_STATUS, clearing
+   both;
+3. write the lower and the upper word in one burst. The upper word commits
+   the entry with the lower word from the holding register (*Interface*,
+   Policy window);
+4. read both words back in one burst, lower word first;
+5. read POLICY_STATUS.
+
+WRITE_REFUSED gives DDOS_REFUSED, READ_UNCORRECTABLE gives
+DDOS_UNCORRECTABLE, and a read-back that differs gives DDOS_MISMATCH. The
+driver clears the flag that it reports. The entry layout is that of
+*Flow-protection engine specification*, Policy entry, and
+``ddos_policy_encode`` and ``ddos_policy_decode`` convert it from and to its
+fields.
+
+``ddos_policy_read(device, copy, service, entry)`` reads the shadow or the
+active entry:
+
+1. write READ_UNCORRECTABLE to POLICY_STATUS;
+2. read both words in one burst, lower word first;
+3. read POLICY_STATUS, and give DDOS_UNCORRECTABLE after clearing the flag
+   if it is set.
+
+This is the sequence of *Core front end and verdict merge*, Register window.
+The word read ahead after the upper word is the lower word of the next entry
+or POLICY_STATUS, and neither sets the flag.
+
+``ddos_policy_swap(device)``:
+
+1. read STATUS, and give DDOS_BUSY if swap_pending is set;
+2. write SWAP;
+3. poll STATUS until swap_pending is low and active_copy is the inverse of
+   step 1, bounded by DDOS_SWAP_TIMEOUT_US (100 us).
+
+The swap is made within 7 core cycles of the request (*Core front end and
+verdict merge*, Swap), so the first poll normally sees it. The driver waits for
+active_copy as well, because a SWAP write consumed by a core reset would also
+leave swap_pending low. When the call returns, no descriptor reads the old
+copy any more, and the shadow offsets name the copy that was active, which
+still holds the previous version (*Interface*, Requests that meet, Policy
+table). Verdicts decided on the old version can still leave after the return.
+
+Hash key and table clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ddos_key_write(device, key)`` writes HASH_KEY0 to HASH_KEY3 in one burst
+and reads them back in one burst. A staged key has no effect until the commit
+(*Interface*, Requests that meet, Key and clear), so this step needs no busy
+check.
+
+``ddos_key_commit(device, timeout_us)``:
+
+1. read STATUS, and give DDOS_BUSY if busy is set (*SPI port and register
+   map*, Own registers, STATUS);
+2. write KEY_COMMIT;
+3. read STATUS, which must show clearing, because clearing rises within four
+   core cycles of the commit (*SPI port and register map*, Own registers);
+4. poll STATUS until clearing is low, bounded by timeout_us.
+
+A clear writes 1,048,576 word pairs per bank in 15.7 ms in the full design
+(*Flow-protection engine specification*, Clearing) and 4,096 pairs in the CI
+build, after the ops already queued have completed. We pass 20,000 us for the
+full design and 1,000 us for the CI build. Step 3 needs a clear longer than
+one STATUS read after the commit (about 1.7 us at 20 MHz), which both sizes
+exceed by far.
+
+``ddos_clear_wait(device, timeout_us)`` is step 4 alone. It serves after
+power-on and after a core reset that cut a clear, which restarts from the
+first word (*Interface*, Own registers, STATUS.clearing).
+
+Counters
+~~~~~~~~
+
+``ddos_counter_read(device, service, counts)`` reads the PASS, COOKIE and
+DROP counts of one service in one burst of three words.
+``ddos_port_count_read`` reads one port count, ``ddos_port_counts_read``
+all 256 in one burst, and ``ddos_port_count_write`` writes one.
+
+Each word is a snapshot of one counter slot (*Interface*, Counter window).
+The three codes of a service are three snapshots, and a burst over the ports
+is 256 snapshots, so neither is consistent as a set. A port count written by
+the CPU adds the handshakes of later slots, so a written value is not read
+back. Software that needs exact totals keeps differences of successive reads
+modulo 2^32 instead of clearing a count.
+
+Event log
+~~~~~~~~~
+
+The four steps of *SPI port and register map*, Event log, are split over three
+functions, with a fourth that runs them in order. A window holds the tail and
+the seal as 11-bit indices, ring index and wrap bit.
+
+``ddos_event_seal(device, window)``:
+
+1. read EVENT_TAIL, EVENT_OPEN and EVENT_SEAL in one burst;
+2. write EVENT_SEAL;
+3. read the three again, which give the window.
+
+If EVENT_TAIL differed from EVENT_SEAL in step 1, the seal write was ignored,
+and the function gives DDOS_REFUSED with the window of the earlier seal. That
+window is valid and must be read and consumed first (*Interface*, Event log
+window). A window of more than 1,024 records gives DDOS_MISMATCH.
+
+``ddos_event_read(device, window, records, capacity, count)`` reads up to
+capacity records from the window's tail, two words each, in bursts of at most
+16 records that break at the end of the ring. It moves the window's tail past
+the records read. Only sealed records are read, because an open record can
+change under the read.
+
+``ddos_event_consume(device, window)`` writes the window's tail to EVENT_TAIL
+and reads it back. A tail that was not taken, because it lies past
+EVENT_SEAL, gives DDOS_REFUSED.
+
+``ddos_event_collect(device, records, capacity, count)`` seals, and on
+DDOS_REFUSED reads and consumes the earlier seal's records and seals again.
+It then reads and consumes the new records. At most 32 records are
+unconsumed at any time, so a capacity of DDOS_EVENTS_UNCONSUMED_MAX (32)
+always takes all of them. With less, the rest stay sealed for the next call.
+
+Interrupts
+~~~~~~~~~~
+
+``ddos_interrupt_mask(device, mask)`` writes EVENT_MASK and reads it back.
+Every reset masks all 16 classes, so the caller unmasks after ``ddos_init``
+and after every ``ddos_core_reset`` (*Interface*, Ports, irq_n_pin).
+
+``ddos_interrupt_service(device, interrupt)``:
+
+1. read EVENT_STATUS and EVENT_MASK in one burst. The causes are the status
+   bits of unmasked classes;
+2. write the causes to EVENT_STATUS, clearing them;
+3. read STATUS, and write 1 to bus_timeout if it is set;
+4. ``ddos_event_collect`` into the interrupt struct.
+
+The causes are cleared before the seal. An event after step 2 sets its bit
+again and keeps irq_n_pin low, so a record that this call leaves open always
+has an interrupt behind it. An event in the cycle of the clearing write also
+leaves its bit set (*Interface*, Requests that meet, Event log). Cleared in
+the other order, an event between the seal and the clear would leave an open
+record with no interrupt. Set bits of masked classes are left alone, and
+their records are collected with the others. bus_timeout raises no interrupt
+and is reported here because it is the only other W1C bit that the CPU
+clears.
+
+Core reset
+~~~~~~~~~~
+
+``ddos_core_reset(device)``:
+
+1. write a mark to SCRATCH;
+2. write core_soft_reset to CONTROL;
+3. the ready poll, bounded by DDOS_RESET_TIMEOUT_US (100 us);
+4. read SCRATCH, which must read zero.
+
+The reset rises in the third core cycle after the CONTROL write and lasts 18
+cycles (*Clocks, crossings and resets*, Power-on and core resets). The busy
+bit covers the write and the reset without a gap, and no transfer other than
+a status poll is made until it is clear, because a request that reaches the
+core during the reset is consumed without a bus access (*SPI port and
+register map*, Reset and busy). The first request after core_rst falls is
+performed normally (*Interface*, Transfers in reset), so step 4 is a real
+read. SCRATCH is cleared by every core reset, so the mark shows that this one
+was taken.
+
+After the call the event log is empty with every class masked, the policy
+holding register is zero, a clear that the reset cut runs again, and a pending
+swap is made. The hash key, the default policy, both policy copies and all
+counts are kept (*Interface*, Own registers).
+
+
+Testbench hooks
+---------------
+
+The testbench's SpiAgent and Sim give both hooks directly:
+
+- transfer: build an SpiTransfer whose mosi holds the ``length`` bytes of
+  ``out``, start it with ``SpiAgent::start`` at ``Sim::now_ps()``, run
+  ``Sim::run_until`` until the transfer is done with a time-out of a few
+  microseconds above its length, copy miso into ``in``, and return nonzero on
+  the time-out;
+- wait: ``Sim::run_for_ns(1000.0 * microseconds)``.
+
+The SpiAgent ends a transfer after the CS_n high time, at the port's limits
+by default, so calls back to back keep the timing rules. A poll_interval_us
+of 1 keeps the waits short in simulated time.
+
+The testbench's Cpu class tells the scoreboard about counter writes
+(``Cpu::on_write``), and its helpers tell it about policy writes, swaps and
+key commits. Transfers made through the hook bypass all of this, so a test
+that calls the driver makes the same scoreboard calls around each driver call
+that changes state.
+
+
+Timing
+------
+
+A scratch test, which is not part of the repository, ran every function
+against the CI build of the testbench (``make tb-build``) at commit 8c27b8a,
+through hooks built as above with SCLK at 20 MHz and poll_interval_us of 1,
+without traffic. Every call gave the expected code, the refused, busy,
+uncorrectable, time-out and bad argument cases included. Simulated times of
+the calls that passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Transfers
+     - Time
+   * - ddos_init
+     - 2
+     - 5.66 us
+   * - ddos_read, ddos_status_read
+     - 1
+     - 3.63 us
+   * - ddos_write
+     - 1
+     - 3.23 us
+   * - ddos_link_status_read
+     - 2
+     - 18.46 us
+   * - ddos_policy_write
+     - 5
+     - 20.55 us
+   * - ddos_policy_read
+     - 3
+     - 12.09 us
+   * - ddos_policy_swap
+     - 3
+     - 10.49 us
+   * - ddos_key_write
+     - 2
+     - 16.46 us
+   * - ddos_key_commit, CI clear of 4,096 pairs
+     - 3 and 14 polls
+     - 74.31 us
+   * - ddos_counter_read
+     - 1
+     - 6.83 us
+   * - ddos_port_counts_read
+     - 1
+     - 411.63 us
+   * - ddos_event_seal
+     - 3
+     - 16.89 us
+   * - ddos_interrupt_service, three records
+     - 9
+     - 47.47 us
+   * - ddos_core_reset
+     - 3 and 2 polls
+     - 11.95 us
+
+A policy load of all 8,192 entries takes about 170 ms at 20 MHz. The scratch
+test also made a core reset during a clear, after which STATUS showed clearing
+again, ``ddos_key_commit`` gave DDOS_BUSY and ``ddos_clear_wait`` returned
+after the rerun clear, whose EV_CLEAR_DONE record the next interrupt service
+collected.
+
+
+Not done by the driver
+----------------------
+
+- rx_soft_reset and tx_soft_reset, the ECC test mask, the default policy, the
+  STAT counters, the service counter writes and the scrubber's pass count.
+  Each is one raw access.
+- Locking. Calls from an interrupt and from a task on the same device must be
+  serialized by the caller.
+- A core reset or power-on made by anything other than ``ddos_core_reset``
+  during a call. A power-on that a transfer meets fails the call with
+  DDOS_TRANSFER_FAILED through the status byte, but a request consumed in a foreign core reset reads as
+  zero and can end a poll early.
+- Repeating a write that met a reset (*Interface*, Requests that meet,
+  Register bus and SPI). The caller repeats the call.
+- Keeping the two policy copies equal. After a swap the shadow holds the
+  previous version, and the caller writes the entries it changed again before
+  the next swap if it wants both copies the same.
+- Loading the policy table or the key at start-up, unmasking interrupts and
+  waiting for the power-on clear. The caller sequences these after
+  ``ddos_init``.
+- Time stamps. Records are returned with their wrap bits, tick and cycle
+  fields, and the caller relates them to its own time.
+
+
+Verification status
+-------------------
+
+Run in make ci (*Test plan*, Checks on bad inputs):
+
+- ``make driver`` builds the driver with gcc -std=c99 and with g++ as C++17,
+  both at -Wall -Wextra -Werror -pedantic, links the C object with a C++
+  caller (tests/cases/driver_link.cpp) and runs it, which requires
+  ``ddos_init`` to report a failing hook.
+- ``make driver-selftest`` builds a scratch copy with an unused variable
+  planted in ``ddos_init`` and requires both compilers to fail on it, and the
+  unchanged copy to build.
+
+The link check was seen to fail once, with an undefined reference to
+``ddos_init``, on a scratch copy of the header without its extern "C" block.
+
+Not run: a top-level test of the driver in make ci, with traffic, resets of
+other domains or the full-size clear. The scratch test above is the only run
+against the design, and it is not repeatable from the repository.
