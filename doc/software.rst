@@ -150,10 +150,10 @@ Start-up
 ~~~~~~~~
 
 ``ddos_wait_ready(device, timeout_us)`` polls the status byte until it reads
-0xA0. A busy status byte (0xA1) or 0xFF is polled again after
-poll_interval_us, and any other value gives DDOS_TRANSFER_FAILED. This is the
-poll that *Interface*, Transfers in reset, asks for after power-on and after
-every core soft reset.
+0xA0. Any other value, a busy status byte (0xA1), 0xFF in power-on reset or
+whatever an unconfigured pad gives, is polled again after poll_interval_us.
+This is the poll that *Interface*, Transfers in reset, asks for after
+power-on and after every core soft reset.
 
 ``ddos_init(device, timeout_us)``:
 

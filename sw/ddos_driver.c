@@ -9,7 +9,6 @@
 #define HEADER_BYTES            4u
 #define READ_DATA_START         5u   /* header and one byte of dummy cycles */
 #define STATUS_PATTERN_MASK     0xFEu
-#define STATUS_POWER_ON         0xFFu
 #define ADDRESS_LIMIT           0x1000000u
 
 /* FIELDS */
@@ -126,6 +125,9 @@ const char *ddos_result_name(enum ddos_result result)
   return "unknown";
 }
 
+/* Any status byte other than 0xA0 is polled again, because the pad of an
+   unconfigured device can read anything and a port in power-on reset reads
+   0xFF. */
 enum ddos_result ddos_wait_ready(struct ddos_device *device, uint32_t timeout_us)
 {
   uint64_t waited = 0;
@@ -141,8 +143,6 @@ enum ddos_result ddos_wait_ready(struct ddos_device *device, uint32_t timeout_us
       return result;
     if (status == DDOS_STATUS_READY)
       return DDOS_OK;
-    if ((status & STATUS_PATTERN_MASK) != DDOS_STATUS_READY && status != STATUS_POWER_ON)
-      return DDOS_TRANSFER_FAILED;
     if (waited >= timeout_us)
       return DDOS_TIMEOUT;
     device->wait(device->context, device->poll_interval_us);
