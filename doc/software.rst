@@ -383,8 +383,8 @@ Timing
 ------
 
 A scratch test, which is not part of the repository, ran every function
-against the CI build of the testbench (``make tb-build``) at commit 8c27b8a,
-through hooks built as above with SCLK at 20 MHz and poll_interval_us of 1,
+against the CI build of the testbench (``make tb-build``) at commits 8c27b8a
+and 61c35c5, with the same results at both, through hooks built as above with SCLK at 20 MHz and poll_interval_us of 1,
 without traffic. Every call gave the expected code, the refused, busy,
 uncorrectable, time-out and bad argument cases included. Simulated times of
 the calls that passed:

@@ -1825,10 +1825,10 @@ At commit 6b1631f, ``make regmap`` took 0.6 s (112 rows in 13 note tables,
 1.2 s, in the worktree with nothing else running. Both took 1.9 s together in
 a clean clone of that commit.
 
-At commit 8c27b8a, ``make driver`` took 0.7 to 0.9 s (both builds, the C++
-link program and its run) and ``make driver-selftest`` 1.1 to 1.3 s in two
-runs each, and ``make driver driver-selftest regmap`` 3.3 s from an empty
-build folder, in the worktree with nothing else running. The driver's behaviour against the design is described
+At commit 61c35c5, ``make driver`` took 1.0 s (both builds, the C++ link
+program and its run) and ``make driver-selftest`` 1.3 to 1.4 s in two runs
+each, and ``make driver driver-selftest regmap`` 2.7 s with no driver objects
+built, in the worktree with nothing else running. The driver's behaviour against the design is described
 in *Control CPU driver*, Timing, and is not checked in CI.
 
 Misses
