@@ -373,8 +373,8 @@ by default, so calls back to back keep the timing rules. A poll_interval_us
 of 1 keeps the waits short in simulated time.
 
 The testbench's Cpu class tells the scoreboard about counter writes
-(``Cpu::on_write``), and its helpers tell it about policy writes, swaps and
-key commits. Transfers made through the hook bypass all of this, so a test
+(``Cpu::on_write``), and ``load_policies`` and ``commit_key`` tell it about
+policy writes, swaps and key commits. Transfers made through the hook bypass all of this, so a test
 that calls the driver makes the same scoreboard calls around each driver call
 that changes state.
 
