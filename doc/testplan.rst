@@ -1805,6 +1805,11 @@ Every check that the project writes is seen to fail on a bad input.
        file, each failing with the register named, and the unchanged copy
        passing
      - yes
+   * - driver-selftest
+     - a scratch copy of the control CPU driver with an unused variable in
+       ddos_init, which gcc -std=c99 and g++ must both refuse with that
+       warning, and the unchanged copy building
+     - yes
    * - statistic-selftest
      - statistic reports in tests/cases/statistic/ with a figure of exactly
        1%, a verdict that disagrees with its counts, no completions and no
@@ -1850,6 +1855,12 @@ about 20 on 15 cores):
    * - pin-list-netlist
      - 2.9 s on the synthesized netlist
      - yes, in synth
+
+At commit 61c35c5, ``make driver`` took 1.0 s (both builds, the C++ link
+program and its run) and ``make driver-selftest`` 1.3 to 1.4 s in two runs
+each, and ``make driver driver-selftest regmap`` 2.7 s with no driver objects
+built, in the worktree with nothing else running. The driver's behaviour against the design is described
+in *Control CPU driver*, Timing, and is not checked in CI.
 
 Misses
 ------
