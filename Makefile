@@ -12,7 +12,7 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint regmap regmap-selftest regmap-header driver driver-selftest pins pin-list pin-list-netlist pin-list-selftest sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds io-delays bitstream model model-faults statistic statistic-selftest utilization release
+.PHONY: ci lint regmap regmap-selftest regmap-header driver driver-selftest pins pin-list pin-list-netlist pin-list-selftest sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds pnr-held margin held-selftest io-delays bitstream model model-faults statistic statistic-selftest utilization release
 
 ci: lint regmap regmap-selftest driver driver-selftest pins pin-list pin-list-selftest sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
@@ -242,7 +242,29 @@ check-selftest: $(BUILD)/synth/ddos_top.json
 	! python3 scripts/timing_endpoints.py --require-met --sdf tests/cases/endpoints.sdf tests/cases/endpoints_failing.json > $(BUILD)/selftest/endpoints.log 2>&1
 	grep -q "front.start -> merge.late.DI, 0.86 ns logic and 9.50 ns routing" $(BUILD)/selftest/endpoints.log
 	grep -q "1 endpoints fail their clock" $(BUILD)/selftest/endpoints.log
-	@echo "check-selftest: the loop, constraint, nextpnr log, crossing, time base, SRAM budget, pin plan, configuration ball and failing endpoint checks each fail on their bad input"
+	! python3 scripts/check_margin.py $(MARGIN_BARS) tests/cases/margin_below.log > $(BUILD)/selftest/margin.log
+	grep -q "core_clk below its bar" $(BUILD)/selftest/margin.log
+	! python3 scripts/check_margin.py --bar mem_clk=140 tests/cases/margin_below.log > $(BUILD)/selftest/margin_missing.log
+	grep -q "has no Fmax for mem_clk" $(BUILD)/selftest/margin_missing.log
+	$(MAKE) --no-print-directory held-selftest
+	@echo "check-selftest: the loop, constraint, nextpnr log, crossing, time base, SRAM budget, pin plan, configuration ball, failing endpoint, margin and held timing checks each fail on their bad input"
+
+# A small counter is routed, timed again on grade 8 with its routing held, and
+# then timed from a copy that lost one net's routing, which must fail.
+HELD_CASE = $(BUILD)/selftest/held
+
+held-selftest:
+	rm -rf $(HELD_CASE) && mkdir -p $(HELD_CASE)/run $(HELD_CASE)/unrouted
+	yosys -q -p "read_verilog -sv tests/cases/held_counter.sv; synth_ecp5 -top held_counter -json $(HELD_CASE)/counter.json"
+	nextpnr-ecp5 $(DEVICE_FLAGS) --speed 7 $(PNR_FLAGS) --lpf tests/cases/held_counter.lpf --json $(HELD_CASE)/counter.json \
+	  --textcfg $(HELD_CASE)/run/ddos_top.config --write $(HELD_CASE)/run/routed.json --log $(HELD_CASE)/run/nextpnr.log > /dev/null 2>&1
+	python3 scripts/fixed_timing.py --run $(HELD_CASE)/run --out $(HELD_CASE)/held --speed 8 --lpf tests/cases/held_counter.lpf
+	cp $(HELD_CASE)/run/nextpnr.log $(HELD_CASE)/run/ddos_top.config $(HELD_CASE)/unrouted/
+	sed '0,/"ROUTING": "X/s/"ROUTING": "X[^"]*"/"ROUTING": " "/' $(HELD_CASE)/run/routed.json > $(HELD_CASE)/unrouted/routed.json
+	! cmp -s $(HELD_CASE)/run/routed.json $(HELD_CASE)/unrouted/routed.json
+	! python3 scripts/fixed_timing.py --run $(HELD_CASE)/unrouted --out $(HELD_CASE)/held_bad --speed 8 \
+	  --lpf tests/cases/held_counter.lpf > $(HELD_CASE)/held_bad.log
+	grep -q "FAIL the router did not report 0 arcs" $(HELD_CASE)/held_bad.log
 
 # PACKING
 pack: $(NETLIST)
@@ -255,13 +277,20 @@ pack: $(NETLIST)
 # PLACE AND ROUTE, outside CI
 # The log names only the worst path of each clock, so every failing endpoint
 # is listed from the detailed report and the SDF, even when the log check fails.
-PNR_RUN = $(BUILD)/pnr/g$(SPEED)_s$(SEED)
+PNR_RUN = $(BUILD)/pnr/g$(SPEED)_s$(SEED)$(PNR_SUFFIX)
+
+# One placer thread, because the static placer's threads share one FFT work
+# area, and two runs of one netlist and seed have been seen to part there.
+PNR_FLAGS := --placer static --threads 1
+
+# The release bar: every clock keeps 10% above its frequency on every seed.
+MARGIN_BARS := --bar core_clk=73.3 --bar rx_clk=132 --bar tx_clk=132
 
 pnr: $(BUILD)/synth/ddos_top.json
 	mkdir -p $(PNR_RUN)
 	rm -f $(PNR_RUN)/report.json $(PNR_RUN)/ddos_top.sdf
 	nextpnr-ecp5 $(DEVICE_FLAGS) --speed $(SPEED) $(foreach f,$(LPF),--lpf $(f)) --json $< \
-	  --placer static --seed $(SEED) --textcfg $(PNR_RUN)/ddos_top.config \
+	  $(PNR_FLAGS) --seed $(SEED) --textcfg $(PNR_RUN)/ddos_top.config \
 	  --report $(PNR_RUN)/report.json --detailed-timing-report --sdf $(PNR_RUN)/ddos_top.sdf \
 	  --write $(PNR_RUN)/routed.json --log $(PNR_RUN)/nextpnr.log > /dev/null 2>&1 || true
 	python3 scripts/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png || true
@@ -281,13 +310,32 @@ pnr-seeds:
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
+# The release bar on every seed that make pnr has routed.
+margin:
+	python3 scripts/check_margin.py $(MARGIN_BARS) $(foreach s,$(SEEDS),$(BUILD)/pnr/g$(SPEED)_s$(s)/nextpnr.log)
+
+# The routed design of SPEED and SEED timed on HELD_SPEED with its placement
+# and routing held, setup and hold, with the checks of make pnr.
+HELD_SPEED ?= 8
+HELD_RUN = $(PNR_RUN)_on_g$(HELD_SPEED)
+
+pnr-held:
+	test -s $(PNR_RUN)/routed.json
+	rm -rf $(HELD_RUN)
+	python3 scripts/fixed_timing.py --run $(PNR_RUN) --out $(HELD_RUN) --speed $(HELD_SPEED) --lpf constraints/pins.lpf
+	python3 scripts/check_nextpnr_log.py $(HELD_RUN)/nextpnr.log; log_status=$$?; \
+	  python3 scripts/timing_endpoints.py --require-met --clock core_clk --clock rx_clk --clock tx_clk --design $(HELD_RUN)/routed.json \
+	    --sdf $(HELD_RUN)/ddos_top.sdf $(HELD_RUN)/report.json > $(HELD_RUN)/endpoints.txt; endpoint_status=$$?; \
+	  cat $(HELD_RUN)/endpoints.txt; test $$log_status -eq 0 && test $$endpoint_status -eq 0
+	python3 scripts/check_crossings.py --spec doc/spec_clocks.rst $(HELD_RUN)/nextpnr.log
+
 # Packs the routed design of SEED, which make pnr must have written.
 # Flash reads stay at x1 on D0 and D1, because D2 and D3 carry spi_miso_pin and
 # reset_n_pin. MCLK stays at 2.4 MHz until the board's flash is known.
 bitstream:
 	test -s $(PNR_RUN)/ddos_top.config
 	ecppack --spimode fast-read --freq 2.4 $(PNR_RUN)/ddos_top.config $(PNR_RUN)/ddos_top.bit
-	@echo "bitstream: $$(stat -c %s $(PNR_RUN)/ddos_top.bit) bytes from seed $(SEED), grade $(SPEED)"
+	@echo "bitstream: $$(stat -c %s $(PNR_RUN)/ddos_top.bit) bytes from seed $(SEED), grade $(SPEED)$(PNR_SUFFIX), SHA-256 $$(sha256sum < $(PNR_RUN)/ddos_top.bit | cut -d' ' -f1)"
 
 # UNITS OUT OF CONTEXT, outside CI
 # Each unit alone on both grades and two seeds, aimed a third above its clock.

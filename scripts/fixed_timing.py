@@ -129,8 +129,10 @@ def main():
     lpf_path = os.path.join(args.out, "clocks.lpf")
     with open(lpf_path, "w") as lpf:
         for name, frequency in sorted(clocks.items()):
-            routed_name = "$glbnet$" + name if "$glbnet$" + name in module["netnames"] else name
-            if routed_name not in module["netnames"]:
+            # A clock promoted to a global keeps its constraint on the global net.
+            candidates = ["$glbnet$" + name, "$glbnet$" + name + "$TRELLIS_IO_IN", name]
+            routed_name = next((net for net in candidates if net in module["netnames"]), None)
+            if routed_name is None:
                 fail("clock net %s is not in the routed design" % name)
             lpf.write('FREQUENCY NET "%s" %.6f MHZ;\n' % (routed_name, frequency))
 

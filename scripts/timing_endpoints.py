@@ -405,6 +405,7 @@ def main():
                         help="a clock that the report must time (name without $glbnet$ or its last part)")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels that name a unit")
     parser.add_argument("--require-met", action="store_true", help="fail when any endpoint fails")
+    parser.add_argument("--margin", type=float, default=0.0, help="also list endpoints with less slack than this, ns")
     args = parser.parse_args()
 
     clocks, critical, arrivals, driven = read_report(args.report)
@@ -465,7 +466,7 @@ def main():
         achieved = 1000.0 * required / period / (required - slack)
         if capture_clock not in worst or achieved < worst[capture_clock]:
             worst[capture_clock] = achieved
-        if slack < 0:
+        if slack < args.margin:
             failing[capture_clock].append((slack, (cell, port), launch, setup))
 
     for name, (achieved, target) in clocks.items():
@@ -485,9 +486,10 @@ def main():
     for name in sorted(clocks, key=short_clock):
         achieved, target = clocks[name]
         entries = sorted(failing[name])
-        failing_count += len(entries)
-        print("timing_endpoints: %s %.2f MHz against %.2f MHz, %d of %d endpoints fail%s"
+        failing_count += sum(1 for entry in entries if entry[0] < 0)
+        print("timing_endpoints: %s %.2f MHz against %.2f MHz, %d of %d endpoints %s%s"
               % (short_clock(name), achieved, target, len(entries), endpoint_count[name],
+                 "fail" if args.margin == 0 else "have less than %.3f ns of slack" % args.margin,
                  ", worst slack %.3f ns" % entries[0][0] if entries else ""))
         families = defaultdict(list)
         for slack, endpoint, launch, setup in entries:
