@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -18,6 +19,7 @@ class Step:
     required: list = field(default_factory=list)   # regexes that must match a log line
     shown: list = field(default_factory=list)      # regexes of lines copied to the summary
     own_verdict: bool = True                       # False: judged with other steps
+    after_failed: bool = False                     # runs once the steps before it end, even if they failed
     state: str = "waiting"
     started: float = 0.0
     finished: float = 0.0
@@ -48,11 +50,35 @@ def release_steps(seed, seeds, speed):
                           shown=[clock_line, r"^check_crossings: \d+ clock pairs", r"^check_nextpnr_log: (pass|FAIL)",
                                  r"^timing_endpoints: "],
                           own_verdict=False))
+    # The committed seed is built a second time, and once more twice on the
+    # other grade, so that the record shows whether a rebuild repeats it.
+    other = 8 if speed == 7 else 7
+    pnr_required = [r"^check_nextpnr_log: pass", r"^check_crossings: \d+ clock pairs within"]
+    pnr_shown = [clock_line, r"^check_crossings: \d+ clock pairs", r"^check_nextpnr_log: (pass|FAIL)", r"^timing_endpoints: "]
     steps += [
+        Step("pnr_repeat", make("pnr", SEED=seed, SPEED=speed, PNR_SUFFIX="_repeat"), after=["synth"],
+             required=pnr_required, shown=pnr_shown),
+        Step(f"pnr_g{other}", make("pnr", SEED=seed, SPEED=other), after=["synth"],
+             required=pnr_required, shown=pnr_shown, own_verdict=False),
+        Step(f"pnr_g{other}_repeat", make("pnr", SEED=seed, SPEED=other, PNR_SUFFIX="_repeat"), after=["synth"],
+             required=pnr_required, shown=pnr_shown, own_verdict=False),
+        Step("margin", make("margin", SPEED=speed, SEEDS=" ".join(map(str, seeds))),
+             after=[f"pnr_seed{s}" for s in seeds], required=[r"^check_margin: every clock meets its bar"],
+             shown=[r"^check_margin: "], after_failed=True),
+        Step(f"held_g{other}", make("pnr-held", SEED=seed, SPEED=speed, HELD_SPEED=other), after=[f"pnr_seed{seed}"],
+             required=[r"^fixed_timing: grade \d timing of ", r"^check_nextpnr_log: pass", r"^check_crossings: \d+ clock pairs within"],
+             shown=[r"^fixed_timing: ", clock_line, r"^check_crossings: \d+ clock pairs", r"^check_nextpnr_log: (pass|FAIL)",
+                    r"^timing_endpoints: "], own_verdict=False, after_failed=True),
         Step("io_delays", make("io-delays", SEED=seed, SPEED=speed), after=[f"pnr_seed{seed}"],
              required=[r"^check_io_delays: pass"], shown=[r"^check_io_delays: "]),
         Step("bitstream", make("bitstream", SEED=seed, SPEED=speed), after=[f"pnr_seed{seed}"],
              required=[r"^bitstream: "], shown=[r"^bitstream: "]),
+        Step("bitstream_repeat", make("bitstream", SEED=seed, SPEED=speed, PNR_SUFFIX="_repeat"), after=["pnr_repeat"],
+             required=[r"^bitstream: "], shown=[r"^bitstream: "]),
+        Step(f"bitstream_g{other}", make("bitstream", SEED=seed, SPEED=other), after=[f"pnr_g{other}"],
+             required=[r"^bitstream: "], shown=[r"^bitstream: "], own_verdict=False),
+        Step(f"bitstream_g{other}_repeat", make("bitstream", SEED=seed, SPEED=other, PNR_SUFFIX="_repeat"),
+             after=[f"pnr_g{other}_repeat"], required=[r"^bitstream: "], shown=[r"^bitstream: "], own_verdict=False),
         Step("utilization", make("utilization"), after=["synth"], cores=1,
              required=[r"^\| Total"], shown=[r"^\| Total"]),
         Step("netlist_smoke", make("netlist-smoke-full"), after=["synth"], cores=4,
@@ -117,11 +143,12 @@ def run(steps, log_dir, cores):
             if step.state != "waiting":
                 continue
             before = [by_name[name] for name in step.after]
-            if any(other.state == "skipped" or (other.state == "done" and other.returncode != 0) for other in before):
+            if not step.after_failed and any(other.state == "skipped" or (other.state == "done" and other.returncode != 0)
+                                             for other in before):
                 step.state = "skipped"
                 print(f"release: {step.name} skipped, a step before it failed", flush=True)
                 continue
-            if not all(other.state == "done" for other in before):
+            if not all(other.state in ("done", "skipped") for other in before):
                 continue
             if busy > 0 and busy + step.cores > cores:
                 continue
@@ -169,6 +196,43 @@ def main():
     if not pnr_ok:
         failures.append("pnr")
 
+    # IMAGES
+    other = 8 if args.speed == 7 else 7
+    def digest(path):
+        if not os.path.isfile(path):
+            return None
+        with open(path, "rb") as handle:
+            return hashlib.sha256(handle.read()).hexdigest()
+    image_lines = ["## Images", "", "| Build | Routed design SHA-256 | Bitstream SHA-256 |", "|---|---|---|"]
+    builds = {}
+    for grade in (args.speed, other):
+        for suffix in ("", "_repeat"):
+            run_dir = os.path.join(args.build, "pnr", f"g{grade}_s{args.seed}{suffix}")
+            builds[(grade, suffix)] = (digest(os.path.join(run_dir, "routed.json")), digest(os.path.join(run_dir, "ddos_top.bit")))
+            image_lines.append(f"| grade {grade}, seed {args.seed}{', again' if suffix else ''} | "
+                               f"{builds[(grade, suffix)][0] or 'missing'} | {builds[(grade, suffix)][1] or 'missing'} |")
+    image_lines.append("")
+    for grade in (args.speed, other):
+        first, again = builds[(grade, "")], builds[(grade, "_repeat")]
+        same = None not in first and first == again
+        image_lines.append(f"Grade {grade}: the two builds of seed {args.seed} are "
+                           f"{'byte-identical in the routed design and the bitstream' if same else 'NOT identical'}.")
+        if not same:
+            failures.append(f"repeat_g{grade}")
+    held = passed(next(step for step in steps if step.name == f"held_g{other}"))
+    other_met = passed(next(step for step in steps if step.name == f"pnr_g{other}")) and \
+        passed(next(step for step in steps if step.name == f"bitstream_g{other}"))
+    if held:
+        image_lines.append(f"The grade {args.speed} design meets every clock on grade {other} with its placement and routing "
+                           f"held, so one image ships for both grades: {builds[(args.speed, '')][1]}.")
+    elif other_met:
+        image_lines.append(f"The grade {args.speed} design does not meet grade {other} with its routing held, so two images "
+                           f"ship: grade {args.speed} {builds[(args.speed, '')][1]}, grade {other} {builds[(other, '')][1]}.")
+    else:
+        image_lines.append(f"No image closes on grade {other}.")
+        failures.append(f"images_g{other}")
+    image_lines.append("")
+
     summary = [f"# Release runs, commit {commit}{' (with local changes)' if dirty else ''}", "",
                f"Grade {args.speed}, committed seed {args.seed}, seeds {' '.join(map(str, args.seeds))}. "
                f"Wall time {wall / 60:.1f} min on {args.cores} cores.", "",
@@ -183,6 +247,7 @@ def main():
         summary.append(f"| {step.name} | {result} | {minutes} |")
     summary += ["", f"Place and route: seeds meeting every clock with clean checks: "
                 f"{' '.join(map(str, seeds_met)) or 'none'} ({'pass' if pnr_ok else 'FAIL'}: the committed seed and one other are needed).", ""]
+    summary += image_lines
     for step in steps:
         if step.lines:
             summary += [f"## {step.name}", "", "```"] + step.lines[:40] + ["```", ""]
