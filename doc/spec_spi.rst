@@ -239,9 +239,10 @@ gives (Own registers).
    * - 0x000001
      - VERSION
      - R
-     - 0x0002_0001
-     - major version in bits 31:16, minor in 15:0. Version 2.1 adds the port
-       counts of the counter window, and earlier bitstreams read 0x0001_0000.
+     - 0x0002_0002
+     - major version in bits 31:16, minor in 15:0. Version 2.1 added the port
+       counts of the counter window and 2.2 changes no function, and
+       bitstreams before 2.1 read 0x0001_0000.
    * - 0x000002
      - STATUS
      - R, bit 7 W1C
