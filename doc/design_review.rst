@@ -826,3 +826,39 @@ forwarding comparisons against slots one to three ahead, the core reset's
 one above or one below, the address map, the counter slot load (about 37% of
 66.67M slots/s at the link's highest rate with SPI at its limit) and the wrap
 at 20M/s.
+
+Review of the release 2.2 and 2.3 plan
+--------------------------------------
+
+The plan for the production build, the hand-off and the operator tools was
+reviewed from the requirements and the plan alone by reviewers who had no part
+in it. The rows that bear on release 2.2 are below. The rows on the exemption
+list and the source commands are carried in with that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R3-5
+     - Running the bucket pipeline model at the RTL's read latency of 6
+       multiplies a state space that already takes about two minutes at
+       latency 2, past the five-minute limit for a model run.
+     - moderate
+     - Every run stays under five minutes. The fidelity work is split into
+       cut-down runs (latency 6 with three ops, per-way flags and the late
+       free at latency 2), and the models note says what each leaves out.
+     - make model, each run's time and state count in the models note, and
+       the planted break of the per-way flags caught by make model-faults
+   * - R3-7
+     - make ci took 18 min 49 s alone and up to 24 min 52 s beside other
+       runs, and both releases add tests without a time figure.
+     - minor
+     - The driver runs as a test inside an existing shard's binary, and each
+       new test has a time figure in the test plan.
+     - make ci from a clean clone with its wall time in the README, and the
+       driver test in the CI binary's shard list
