@@ -494,12 +494,14 @@ findings. CR-1 was checked against the RTL and does not hold.
        more sweep and misses the 127-tick bound. Three skips in a row of one
        bucket would exceed the time base's wrap limit.
      - minor
-     - The sweep keeps the bucket of the oldest AGE op not yet decided in
-       each bank and goes back to it at a core reset, so every AGE op that
-       the engine had not decided is issued again. The interval bound with
-       the repeats is in *Core front end and verdict merge* (Aging sweep).
-       An AGE op decided before the reset whose write beats the reset drops
-       is still not repeated, and stays in the README's known issues.
+     - The sweep keeps the bucket of the oldest AGE op not finished in each
+       bank and goes back to it at a core reset. An AGE op is finished when
+       the SRAM controller has taken its last write beat, which the engine
+       reports on age_written, so an AGE op decided before the reset whose
+       write beats the reset drops is issued again as well. A repeat ages
+       the bucket as one AGE op at the later tick would. The rule, the proof
+       and the interval bound with the repeats are in *Core front end and
+       verdict merge* (Aging sweep).
      - Top-level testbench core_reset_age (CI): core resets from 1 to 250
        cycles after an AGE op enters (54 in the run of 4b01a10), with the
        repeats, the first AGE op's timing and the interval bound checked at

@@ -597,6 +597,10 @@ Counters and statistics
        increment
    * - two units pulse one statistic bit in one cycle
      - both are counted
+   * - ST_AGED_FREE and a core reset
+     - an entry freed by an AGE op that the reset makes the sweep repeat is
+       counted again when the repeat frees it too. Freed entries whose
+       pulses were still due at the reset are not counted.
 
 Event log
 ~~~~~~~~~
@@ -676,12 +680,14 @@ Bank ops
        ordinary op, so a lookup sees the bucket aged if it entered the queue
        after the AGE op and unaged otherwise.
    * - an AGE op and a core reset
-     - an AGE op that entered the bank queue and had no op_done at least two
-       cycles before core_rst rose is issued again after the reset, from the
-       oldest such op on and in sweep order. An AGE op whose op_done came
-       earlier is not repeated, and the reset can split it between the ways
-       of its bucket (*Bucket engine*, Reset, and *Core front end and
-       verdict merge*, Aging sweep)
+     - an AGE op that entered the bank queue and whose last write beat the
+       SRAM controller had not taken before core_rst rose (no age_written in
+       or before the first cycle of core_rst) is issued again after the
+       reset, from the oldest such op on and in sweep order. The repeat
+       leaves the bucket as one AGE op at its own tick would, whichever of
+       the first op's beats reached the SRAM. An AGE op whose last beat was
+       taken is not repeated, and its write completes (*Bucket engine*,
+       Reset, and *Core front end and verdict merge*, Aging sweep)
 
 The verdict of a lookup op is the one that the reference model gives when it
 is fed each bank's ops in the order in which they entered that bank's queue.

@@ -393,49 +393,121 @@ pauses while the table is cleared.
    * - resume
      - 19
      - power-on only
-     - bucket of the oldest AGE op that is not done
-   * - op kinds
-     - 128 x 1
-     - pointers by core reset
-     - one bit per op that the engine accepted and has not decided, set for
-       an AGE op
+     - bucket of the oldest AGE op that is not finished
+   * - written
+     - 1
+     - none
+     - the engine's age_written, registered
 
-Done AGE ops
-~~~~~~~~~~~~
+Finished AGE ops
+~~~~~~~~~~~~~~~~
 
-The front end registers the acceptance of every op (op_valid and op_ready)
-and every op_done, pushes one bit per accepted op into the op kinds queue, and
-pops it on op_done. This relies on the engine deciding its ops in the order
-in which it accepted them, with one op_done pulse per op. An AGE op is done in
-the cycle after its op_done pulse if core_rst is low in both cycles, and
-resume then advances by one. In simulation an assertion stops the run on an
-op_done with no op outstanding and on more than 128 ops outstanding.
+An AGE op is finished when the SRAM controller has taken the write command
+that carries its last write beat. From then on no core reset can stop the
+write, because the controller's pin pipeline has no reset and completes the
+data beats of every command it took. Any earlier point can still be lost. A
+beat that has left the write queue is presented in the next cycle, and the
+controller refuses a command presented in the first cycle of core_rst.
+
+The engine reports each finished AGE op with a pulse on age_written
+(*Bucket engine*, Write pairing and retirement). The pulse adds no latency
+to any op or verdict.
+
+.. list-table:: Engine to sweep, one signal per bank
+   :header-rows: 1
+
+   * - Signal
+     - Timing
+   * - age_written[bank]
+     - high for one cycle per AGE op, two cycles after the cycle in which the
+       op's last write beat (way 3) leaves the write queue, if core_rst is
+       low in the cycle between them, in which the command is presented and
+       taken. Pulses come in the order in which the AGE ops entered the bank
+       queue. A command taken in the last cycle before core_rst rises gives
+       its pulse in the first cycle of core_rst. No pulse comes in any later
+       cycle of the reset, and none after it for an op from before it.
+
+AGE ops finish in the order in which they entered, because the engine decides
+its ops in that order, its write queue is first in, first out, and the
+controller takes commands in order. A count of pulses is therefore enough.
+The sweep registers age_written in a register without reset (written), and
+resume advances by one at the end of the cycle after each pulse, in a core
+reset as well. With no other traffic, age_written comes 4 cycles after the
+op's op_done, when its four beats leave as two pairs. With the write queue at
+its bound of 28 beats, the last beat left alone for the lone-beat wait of 8
+cycles and a second read pair in the way, it comes within 30 cycles of
+op_done.
+
+In simulation an assertion counts the AGE ops that entered and have not
+finished (n) and stops the run when resume is not pointer - n outside a core
+reset, or when a pulse comes with no such op.
 
 Core reset
 ~~~~~~~~~~
 
-A core reset loses every op inside the engine. The pointer is loaded from
-resume in every cycle of core_rst, so the sweep goes back to the oldest AGE
-op that is not done. Of the AGE ops that entered the bank queue, exactly those
-whose op_done did not come at least two cycles before core_rst rose are issued
-again. They are the last n AGE ops of the bank, and the sweep issues their
-buckets again in order and then goes on. An AGE op held in the op register and
-not yet accepted is lost as well, and it is issued again as before, because
-only acceptance moves the pointer. The timer runs through the reset, so the
-first AGE op after it enters 250 cycles after the previous AGE op entered, or
-within 4 cycles of the release if that time has passed.
+A core reset loses every op inside the engine and every write beat in its
+write queue. The pointer is loaded from resume in every cycle of core_rst, so
+the sweep goes back to the oldest AGE op that is not finished, issues its
+bucket and those of the later AGE ops again in order, and then goes on. An
+AGE op is issued again exactly when its age_written did not come in or before
+the first cycle of core_rst. These are
 
-An AGE op that is done is not repeated, even when the reset drops some of its
-write beats from the engine's write queue (*Bucket engine*, Reset). The ways
-of those beats keep their earlier contents until the next sweep.
+- the AGE ops that the engine had not decided;
+- the decided ones whose last beat was still in the write queue;
+- the one whose last beat was in the command presented in the first cycle of
+  core_rst, which the controller refuses.
+
+A pulse in the first cycle of core_rst reaches resume at the end of the
+second. A core reset lasts at least 18 cycles (*Clocks, crossings and
+resets*), so the last load of the pointer already takes it into account.
+An AGE op held in the op register and not yet accepted is lost as well, and
+it is issued again as before, because only acceptance moves the pointer. The
+timer runs through the reset, so the first AGE op after it enters 250 cycles
+after the previous AGE op entered, or within 4 cycles of the release if that
+time has passed.
+
+Repeated AGE ops
+~~~~~~~~~~~~~~~~
+
+An AGE op writes its four ways as beats 0 to 3 in way order, so a repeated AGE
+op can find that the first one, two or three ways of its first write reached
+the SRAM and the others did not. Earlier lookups on the bucket either reached
+the SRAM or were lost like any op in a reset. We show that the repeat leaves
+every way exactly as a single AGE op at its own tick would.
+
+Write A_t for aging at tick t (*Flow-protection engine specification*, Aging):
+a valid way that is idle at t is freed, otherwise a valid way whose handshake
+is not recent at t has its handshake cleared, and anything else is kept. Take
+a way x, the first op's tick t0 and the repeat's later tick t1. Every stored
+time is at most 256 + 127 ticks old when the repeat reads it
+(*Flow-protection engine specification*, Time base), so each age at t1 is the
+age at t0 plus t1 - t0, without a wrap. Then A_t1(A_t0(x)) = A_t1(x):
+
+- x invalid: neither op changes it.
+- x idle at t0: A_t0 frees it, and x is idle at t1 as well, so both sides
+  are zero.
+- x not idle at t0 with a handshake that is not recent: A_t0 clears the
+  handshake. At t1 the handshake is older still, so A_t1(x) clears it too,
+  or frees the way if it is idle by then, as it frees the cleared way.
+- anything else: A_t0 keeps x, and both sides are A_t1(x).
+
+Each way of the bucket holds x or A_t0(x) when the repeat reads it, so the
+repeat writes A_t1(x) in every way. Aging changes no stamp, rate or half-open
+count, so nothing else depends on which beats reached the SRAM. The same holds
+for a repeat of an AGE op whose writes all reached the SRAM. A repeat is
+therefore harmless, and the only cost of repeating from an earlier point is
+one more interval of the sweep.
+
+A way freed by both ops is counted in ST_AGED_FREE twice (*Interface*, Counters
+and statistics).
 
 Bound on the AGE interval
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Take two AGE ops on one bucket that are both done and have no done AGE op on
-that bucket between them. Between their entries the pointer moves on by the
-2^19 buckets of the bank (2^SWEEP_BUCKET_BITS in simulation), so 2^19 + n AGE
-ops enter, where n is the number of AGE ops repeated after the core resets in
+Take two finished AGE ops on one bucket with no finished AGE op on that
+bucket between them. Between their entries the pointer moves on by the 2^19
+buckets of the bank (2^SWEEP_BUCKET_BITS in simulation), so 2^19 + n AGE ops
+enter, where n is the number of AGE ops repeated after the core resets in
 that time. Each interval is 250 cycles while the engine takes ops, and one
 that spans a reset of L cycles is at most L + 4 longer. The time between the
 two entries is therefore at most
@@ -448,21 +520,22 @@ to the limit of 127 hold 7,710 such resets in one sweep. With the
 specification's bound of 254 cycles per interval in place of 250, the same
 count gives 127 ticks plus 254 n and the sum of (L + 4) cycles.
 
-A single reset adds to n the AGE ops of the bank that it found inside the
-engine. With AGE ops 250 cycles apart that is at most one, unless the engine
-held an AGE op for more than 250 cycles, which it can do while verdict_ready
-stays low.
+A single reset adds to n the AGE ops of the bank that it found unfinished.
+With AGE ops 250 cycles apart that is at most one, unless an AGE op took more
+than 250 cycles from its entry to its age_written. The engine can hold an AGE
+op that long only while verdict_ready stays low, since its write beats leave
+within 30 cycles of op_done.
+
+Every bucket is therefore visited by a finished AGE op within the bound, and no
+reset leaves the ways of a split AGE op unaged until the next sweep. The
+stored-time argument of the *Flow-protection engine specification* (Time
+base) holds through core resets with the margin above.
 
 Note that a repeat costs the same 272 cycles at the CI time base, where the
 margin is much smaller. There a sweep is 8,000 cycles against a limit of
 127 x 64 = 8,128, so a single repeated AGE op takes its bucket past 127
 ticks. A test at that time base checks the interval in cycles against the
 bound above.
-
-The ways left unaged by a split AGE op wait up to one more sweep. A stored
-time is then never older than 256 + 2 x 127 ticks when it is read, and a
-handshake time never older than 65 + 2 x 127, so the wrap of 1,024 ticks still
-exceeds twice the sum of the recent limit and two sweeps (638 ticks).
 
 
 Verdict merge and counters

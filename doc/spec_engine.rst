@@ -217,12 +217,17 @@ Reset
 ~~~~~
 
 A core reset empties the queue, the in-flight table and the write queue. The
-controller completes the data beats of every write command already issued, so
-no word is ever left half written. Ops in flight at the reset are lost. Each
-word of their buckets holds either its value before the op or after it, so a
-reset can split an AGE op between ways, and every word of the table remains a
-well-formed entry. The table, the hash key and the
-policy table are kept.
+controller completes the data beats of every write command that it took, so
+no word is ever left half written, and it takes no command in the first cycle
+of the reset. Ops in flight at the reset are lost, and so are the write beats
+still queued. Each word of their buckets holds either its value before the op
+or after it, so a reset can split an AGE op between ways, and every word of
+the table remains a well-formed entry. The table, the hash key and the policy
+table are kept.
+
+The engine reports every AGE op whose last write beat the controller took
+(age_written), and the aging sweep issues every other AGE op again after the
+reset (*Core front end and verdict merge*, Aging sweep).
 
 Implementation
 --------------
@@ -324,6 +329,16 @@ Write pairing and retirement
 - The beat count of an entry falls at the end of the second cycle after its
   write is presented, the entry is freed one cycle later, and a new read of
   that bucket can be presented no earlier than 5 cycles after the write.
+- Each beat in the write queue carries a flag that is set on the last beat
+  of an AGE op (way 3 of a four-beat push). The flag of a command is
+  registered beside it, and ``age_written`` is high in the cycle after a
+  command with the flag is presented with ``rst`` low, which is two cycles
+  after the beat leaves the write queue. The SRAM controller takes every
+  command presented with ``rst`` low, because its ready is low only in a core
+  reset, whose copies rise on the same edge. In simulation an assertion
+  checks that a command with the flag carries way 3 of the oldest decided
+  AGE op that has had no ``age_written``, and that no such op is left once
+  the write queue and the command are empty.
 - A read pair is presented only when no write is due and the command
   presented in the cycle before was not a write pair. The issue stage
   allocates at most one entry per cycle and coalesces at most one op per cycle.
@@ -364,6 +379,10 @@ op's issue and ST_LONE_WRITE in the cycle its write is presented. An AGE op
 that frees several entries adds them to a counter, and ST_AGED_FREE pulses
 once per cycle while the counter is not zero, so a count of pulses equals the
 count of freed entries. The other stat bits are zero.
+
+``age_written`` is reset by ``rst``. A command presented in the last cycle
+before ``rst`` rises gives its pulse in the first cycle of ``rst``, and no
+other pulse comes during ``rst`` or after it for a beat queued before it.
 
 ``op_ready`` is low during ``rst``, and the first op is accepted in the first
 cycle after ``rst`` falls. A command is chosen in one cycle and presented in

@@ -462,9 +462,11 @@ at most 133,169,152 cycles (1.998 s). The AGE timer is reset only at
 power-on. A core reset holds the op back, and the next AGE op enters within 4
 cycles of the reset's release once its interval has passed, so the interval
 that spans a core reset is longer by at most the reset and those 4 cycles,
-and repeated core resets cannot stop the sweep. Every AGE op that the reset
-finds in its engine undecided is issued again after it, and each of them
-adds one interval to the sweep. The exact rule and the bound that follows are
+and repeated core resets cannot stop the sweep. Every AGE op whose last write
+beat the SRAM controller had not taken when the reset came is issued again
+after it, and each of them adds one interval to the sweep. Aging a way twice
+gives the same result as aging it once at the later tick, so a repeat is
+harmless whatever part of the first write reached the SRAM. The exact rule and the bound that follows are
 in *Core front end and verdict merge* (Aging sweep).
 
 Clearing
