@@ -18,6 +18,7 @@ module bucket_engine
   input  logic                          verdict_ready,
   output verdict_t                      verdict,
   output logic                          op_done,    // pulse per op decided, AGE included
+  output logic                          age_written, // pulse per AGE op whose last write beat was taken
 
   // TABLE CLEAR
   input  logic                          clear_start,
@@ -822,6 +823,7 @@ module bucket_engine
   logic [1:0][3:0]                      write_entry;
   logic [1:0][WORD_ADDRESS_BITS-1:0]    write_address;
   logic [1:0][69:0]                     write_data;
+  logic [1:0]                           write_age_end;
   logic [WAYS-1:0][69:0]                last_words;
   logic [3:0]                           lone_wait;
   logic                                 lone_expired;
@@ -842,7 +844,8 @@ module bucket_engine
     .count        (write_count),
     .head_entry   (write_entry),
     .head_address (write_address),
-    .head_data    (write_data)
+    .head_data    (write_data),
+    .head_age_end (write_age_end)
   );
 
   assign lone_expired = lone_wait >= 4'(LONE_WAIT);
@@ -961,6 +964,71 @@ module bucket_engine
       mem_addr[1]   <= {issue_op.bucket, 2'd1};
     end
   end
+
+  // AGE OP WRITTEN
+  // The controller takes every command presented outside a core reset, and
+  // its pin pipeline finishes a taken write even through a reset. A command
+  // presented in the first cycle of rst is refused, so the pulse follows the
+  // presentation rather than the beat leaving the queue.
+  logic command_age_end;                     // presented command holds an AGE op's last beat
+
+  always_ff @(posedge clk)
+    command_age_end <= write_due && (write_age_end[0] || (!write_lone && write_age_end[1]));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      age_written <= 1'b0;
+    else
+`ifdef BREAK_AGING_WRITE_RESUME
+      // Planted break: an AGE op counts as written once it is decided.
+      age_written <= d3_valid && !d3_lookup;
+`else
+      age_written <= mem_cmd_valid && command_age_end;
+`endif
+  end
+
+`ifndef SYNTHESIS
+  // AGE WRITE CHECK
+  // Buckets of the decided AGE ops without age_written, oldest first. A
+  // command with the flag must carry way 3 of the oldest, and none may be
+  // left once the queue and the command are empty.
+  logic [BUCKET_BITS-1:0] unwritten [16];
+  logic [4:0]             unwritten_count;
+  logic [3:0]             unwritten_head;
+  logic                   age_decided;
+  logic [BUCKET_BITS-1:0] oldest_unwritten;
+
+  assign age_decided = d3_valid && !d3_lookup;
+  assign oldest_unwritten = unwritten[unwritten_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unwritten_count <= '0;
+      unwritten_head  <= '0;
+    end else begin
+      if (age_decided)
+        unwritten[4'(unwritten_head + 4'(unwritten_count))] <= d3_bucket;
+      unwritten_count <= unwritten_count + 5'(age_decided) - 5'(age_written);
+      unwritten_head  <= unwritten_head + 4'(age_written);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(mem_cmd_valid && command_age_end)
+              || (unwritten_count != 0
+                  && (mem_addr[0] == {oldest_unwritten, 2'd3}
+                      || (mem_cmd_beats[1] && mem_addr[1] == {oldest_unwritten, 2'd3}))))
+        else $error("bucket_engine: command flagged as an AGE op's last beat writes words %0h and %0h with %0d decided AGE ops unwritten, the oldest on bucket %0d",
+                    mem_addr[0], mem_addr[1], unwritten_count, oldest_unwritten);
+      assert (!(age_written && unwritten_count == 0))
+        else $error("bucket_engine: age_written with no decided AGE op unwritten");
+      assert (!(unwritten_count != 0 && write_count == 0 && !mem_cmd_valid && !age_written && !age_decided))
+        else $error("bucket_engine: %0d decided AGE ops without age_written and no write beat left", unwritten_count);
+      assert (!(age_decided && unwritten_count == 5'd16))
+        else $error("bucket_engine: more than 16 decided AGE ops without age_written");
+    end
+`endif
 
   // STATISTICS
   // An AGE op can free up to four entries, and the freed count is paid out

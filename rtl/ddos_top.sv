@@ -116,7 +116,7 @@ module ddos_top
   );
 
   // FRONT END
-  logic [1:0]   op_valid, op_ready, op_done, engine_idle, clear_start, clear_busy;
+  logic [1:0]   op_valid, op_ready, op_done, age_written, engine_idle, clear_start, clear_busy;
   op_t [1:0]    op;
   logic [1:0][STAMP_BITS-1:0] op_stamp, engine_stamp;
   logic [1:0]   op_cookie, engine_cookie;
@@ -157,6 +157,7 @@ module ddos_top
     .op_stamp        (op_stamp),
     .op_cookie       (op_cookie),
     .op_done         (op_done),
+    .age_written     (age_written),
     .engine_idle     (engine_idle),
     .clear_start     (clear_start),
     .clear_busy      (clear_busy),
@@ -198,6 +199,7 @@ module ddos_top
     .verdict_ready (merge_ready[1]),
     .verdict       (engine_verdict[0]),
     .op_done       (op_done[0]),
+    .age_written   (age_written[0]),
     .clear_start   (clear_start[0]),
     .clear_busy    (clear_busy[0]),
     .idle          (engine_idle[0]),
@@ -222,6 +224,7 @@ module ddos_top
     .verdict_ready (merge_ready[2]),
     .verdict       (engine_verdict[1]),
     .op_done       (op_done[1]),
+    .age_written   (age_written[1]),
     .clear_start   (clear_start[1]),
     .clear_busy    (clear_busy[1]),
     .idle          (engine_idle[1]),

@@ -29,6 +29,7 @@ module descriptor_front
   output logic [1:0][STAMP_BITS-1:0] op_stamp,  // arrival stamp of a lookup op
   output logic [1:0]           op_cookie,        // lookup op of a cookie handshake
   input  logic [1:0]           op_done,
+  input  logic [1:0]           age_written,      // the SRAM controller took an AGE op's last write beat
   input  logic [1:0]           engine_idle,
   output logic [1:0]           clear_start,
   input  logic [1:0]           clear_busy,
@@ -414,8 +415,7 @@ module descriptor_front
     .pause(clearing),
     .issued(age_load),
     .accepted(age_accepted),
-    .op_accepted,
-    .op_done,
+    .age_written,
     .due(age_due),
     .bucket(age_bucket)
   );

@@ -18,11 +18,12 @@ module engine_write_queue
   output logic [5:0]            count,
   output logic [1:0][3:0]       head_entry,
   output logic [1:0][WORD_ADDRESS_BITS-1:0] head_address,
-  output logic [1:0][69:0]      head_data
+  output logic [1:0][69:0]      head_data,
+  output logic [1:0]            head_age_end    // last beat of an AGE op
 );
 
   localparam int ROW_BITS = $clog2(BANK_DEPTH);
-  localparam int BEAT_BITS = 4 + WORD_ADDRESS_BITS + 70;
+  localparam int BEAT_BITS = 1 + 4 + WORD_ADDRESS_BITS + 70;
 
   logic [ROW_BITS+1:0] write_index;   // beat number, low two bits pick the bank
   logic [ROW_BITS+1:0] read_index;
@@ -44,7 +45,8 @@ module engine_write_queue
 
   // BANKS
   // Beat n lives in bank n mod 4, so the four beats of an AGE op land in four
-  // banks in one cycle and a pair always reads two different banks.
+  // banks in one cycle and a pair always reads two different banks. Only an
+  // AGE op pushes four beats, and its way 3 beat is its last.
   logic [WAYS-1:0][BEAT_BITS-1:0] bank_read;
 
   for (genvar b = 0; b < WAYS; b++) begin : g_bank
@@ -55,6 +57,7 @@ module engine_write_queue
     logic [ROW_BITS-1:0]  read_row;
     logic [1:0]           way;
     logic                 enable;
+    logic                 age_end;
 
     assign write_offset = 2'(b) - write_index[1:0];
     assign read_offset = 2'(b) - read_index[1:0];
@@ -62,10 +65,11 @@ module engine_write_queue
     assign read_row = ROW_BITS'((read_index + (ROW_BITS + 2)'(read_offset)) >> 2);
     assign way = push_all ? write_offset : single_way;
     assign enable = push_all || (push_one && write_offset == 2'd0);
+    assign age_end = push_all && way == 2'd3;
 
     always_ff @(posedge clk)
       if (enable)
-        storage[write_row] <= {push_entry, push_bucket, way, push_data[way]};
+        storage[write_row] <= {age_end, push_entry, push_bucket, way, push_data[way]};
 
     assign bank_read[b] = storage[read_row];
   end
@@ -74,7 +78,7 @@ module engine_write_queue
   for (genvar k = 0; k < 2; k++) begin : g_head
     logic [1:0] bank;
     assign bank = read_index[1:0] + 2'(k);
-    assign {head_entry[k], head_address[k], head_data[k]} = bank_read[bank];
+    assign {head_age_end[k], head_entry[k], head_address[k], head_data[k]} = bank_read[bank];
   end
 
   // POINTERS

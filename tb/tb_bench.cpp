@@ -52,6 +52,11 @@ extern "C" void tb_op_done(int bank) {
   bench->score.op_done(static_cast<unsigned>(bank), bench->sim.now_ps());
 }
 
+extern "C" void tb_age_written(int bank) {
+  if (bench->pins_only) return;
+  bench->score.age_written(static_cast<unsigned>(bank), bench->sim.now_ps());
+}
+
 std::set<uint32_t> taken_tags;
 uint64_t double_takes = 0;
 

@@ -120,31 +120,43 @@ void Scoreboard::swap_finished() {
 }
 
 void Scoreboard::op_done(unsigned bank, uint64_t time_ps) {
-  if (undone_[bank & 1].empty()) {
+  if (undone_[bank & 1] == 0) {
     error("bank " + std::to_string(bank) + " op_done with no op outstanding", time_ps);
     return;
   }
-  undone_[bank & 1].pop_front();
+  undone_[bank & 1]--;
 }
 
-// A core reset loses every op that the engine had not done. The sweep then
-// starts again from the oldest lost AGE op, and lost lookups stay lost.
+void Scoreboard::age_written(unsigned bank, uint64_t time_ps) {
+  if (unfinished_[bank & 1].empty()) {
+    error("bank " + std::to_string(bank) + " age_written with no AGE op unfinished", time_ps);
+    return;
+  }
+  unfinished_[bank & 1].pop_front();
+}
+
+// A core reset loses every op inside the engine and every AGE op whose last
+// write beat the SRAM controller had not taken. The pulse of a beat taken in
+// the cycle before the reset comes in its first cycle, so the sweep is
+// rewound to the oldest unfinished AGE op when the bank next takes an op.
 void Scoreboard::core_reset_started(bool power_on) {
   for (unsigned bank = 0; bank < 2; bank++) {
-    bool rewound = false;
-    for (const auto& [age, bucket] : undone_[bank]) {
-      if (!age || power_on) continue;
-      if (!rewound) next_age_bucket_[bank] = bucket;
-      rewound = true;
-      age_repeats++;
-    }
-    undone_[bank].clear();
+    undone_[bank] = 0;
+    rewind_[bank] = !power_on;
+    if (power_on) unfinished_[bank].clear();
   }
 }
 
 void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps) {
+  if (rewind_[bank & 1]) {
+    rewind_[bank & 1] = false;
+    if (!unfinished_[bank & 1].empty()) next_age_bucket_[bank & 1] = unfinished_[bank & 1].front();
+    age_repeats += unfinished_[bank & 1].size();
+    unfinished_[bank & 1].clear();
+  }
   ops_seen++;
-  undone_[bank & 1].push_back({op.kind == ddos::OP_AGE, op.bucket});
+  undone_[bank & 1]++;
+  if (op.kind == ddos::OP_AGE) unfinished_[bank & 1].push_back(op.bucket);
   note_bucket(bank, op.bucket, time_ps);
 
   uint16_t tick = time_base.tick(time_base_cycles);

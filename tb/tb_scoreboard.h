@@ -67,7 +67,8 @@ class Scoreboard {
   // DESIGN SIDE
   void op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps);
   void op_done(unsigned bank, uint64_t time_ps);
-  void core_reset_started(bool power_on);   // the sweep goes back to the oldest AGE op not done
+  void age_written(unsigned bank, uint64_t time_ps);
+  void core_reset_started(bool power_on);   // the sweep goes back to the oldest AGE op not finished
   void verdict_received(const ddos::Verdict& verdict, uint64_t time_ps);
   void link_error(const std::string& what, uint64_t time_ps);
 
@@ -119,7 +120,9 @@ class Scoreboard {
   std::deque<std::pair<uint64_t, uint64_t>> recent_ops_;   // time, bank << 19 | bucket
   uint64_t recent_from_ps_ = UINT64_MAX;
   uint32_t next_age_bucket_[2] = {0, 0};
-  std::deque<std::pair<bool, uint32_t>> undone_[2];   // ops accepted and not done: AGE, bucket
+  uint64_t undone_[2] = {0, 0};        // ops accepted and not done
+  std::deque<uint32_t> unfinished_[2];  // buckets of the AGE ops accepted and not finished
+  bool rewind_[2] = {false, false};     // a core reset came since the bank last took an op
   uint64_t last_age_cycle_[2] = {0, 0};
   int errors_ = 0;
 };

@@ -93,31 +93,44 @@ int link_selftest() {
   loop.score.op_accepted(0, age, loop.time_ps);
   expect(loop.score.errors() == errors + 1, "AGE op off the sweep caught");
 
-  // AGE ops around a core reset: the sweep must go back to the oldest one not done
+  // AGE ops around a core reset: the sweep must go back to the oldest one not
+  // finished, and a pulse in the reset's first cycle finishes its op
   Scoreboard sweep;
   sweep.time_base_cycles = 5 * sweep.time_base.tick_cycles();
   ddos::Op aged;
   aged.kind = ddos::OP_AGE;
   aged.now = 5;
   for (aged.bucket = 0; aged.bucket < 3; aged.bucket++) sweep.op_accepted(1, aged, loop.time_ps);
-  sweep.op_done(1, loop.time_ps);
+  for (int op = 0; op < 3; op++) sweep.op_done(1, loop.time_ps);
+  sweep.age_written(1, loop.time_ps);
   sweep.core_reset_started(false);
+  sweep.age_written(1, loop.time_ps);
   errors = sweep.errors();
+  aged.bucket = 2;
   sweep.op_accepted(1, aged, loop.time_ps);
-  expect(sweep.errors() == errors + 1, "AGE op not repeated after a core reset caught");
+  expect(sweep.errors() == errors && sweep.age_repeats == 1, "decided AGE op repeated, written ones not");
+
+  sweep.core_reset_started(false);
+  aged.bucket = 3;
+  sweep.op_accepted(1, aged, loop.time_ps);
+  expect(sweep.errors() == errors + 1, "decided AGE op not repeated after a core reset caught");
 
   sweep.core_reset_started(false);
   sweep.op_accepted(1, aged, loop.time_ps);
   expect(sweep.errors() == errors + 1 && sweep.age_repeats == 3, "lost AGE op repeated accepted");
 
   sweep.op_done(1, loop.time_ps);
+  sweep.age_written(1, loop.time_ps);
   sweep.core_reset_started(false);
   sweep.op_accepted(1, aged, loop.time_ps);
-  expect(sweep.errors() == errors + 2, "repeat of a done AGE op caught");
+  expect(sweep.errors() == errors + 2, "repeat of a finished AGE op caught");
 
   sweep.core_reset_started(false);
   sweep.op_done(1, loop.time_ps);
   expect(sweep.errors() == errors + 3, "op_done with no op outstanding caught");
+  sweep.age_written(1, loop.time_ps);
+  sweep.age_written(1, loop.time_ps);
+  expect(sweep.errors() == errors + 4, "age_written with no AGE op unfinished caught");
 
   // wrong code, duplicate, unknown tag, broken check code, late verdict
   ddos::Descriptor third = selftest_descriptor(3);

@@ -280,6 +280,8 @@ module tb_top
 
   import "DPI-C" function void tb_op_done(input int bank);
 
+  import "DPI-C" function void tb_age_written(input int bank);
+
   import "DPI-C" function void tb_descriptor_taken(input int tag, input int crc_ok);
 
   import "DPI-C" function void tb_verdict_written(input int tag);
@@ -339,14 +341,20 @@ module tb_top
     end
   end
 
+  // A pulse in the first cycle of a core reset counts, because the write of
+  // its command completes.
+  always @(posedge dut.core_clk)
+    for (int bank = 0; bank < 2; bank++)
+      if (dut.age_written[bank]) tb_age_written(bank);
+
   // BANK PORTS AS SAMPLED
   // Raw port values at every core_clk edge, with no rule applied, for tests
   // that apply the aging rules themselves.
   import "DPI-C" function void tb_bank_ports(input int core_rst, input int accepted, input int done,
-      input int kinds, input int bucket0, input int bucket1);
+      input int written, input int kinds, input int bucket0, input int bucket1);
 
   always @(posedge dut.core_clk)
-    tb_bank_ports(int'(dut.core_rst), int'(dut.op_valid & dut.op_ready), int'(dut.op_done),
+    tb_bank_ports(int'(dut.core_rst), int'(dut.op_valid & dut.op_ready), int'(dut.op_done), int'(dut.age_written),
                   int'({dut.op[1].kind, dut.op[0].kind}), int'(dut.op[0].bucket), int'(dut.op[1].bucket));
 
 `endif

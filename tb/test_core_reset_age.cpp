@@ -14,7 +14,7 @@ struct BankOp {
   bool age = false;
   uint32_t bucket = 0;
   uint64_t entry = 0;
-  uint64_t done = 0;   // cycle of its op_done pulse
+  uint64_t done = 0;   // cycle of its op_done pulse, 0 before it
 };
 
 struct AgeEntry {
@@ -28,7 +28,9 @@ struct ResetBank {
   uint64_t age_entry = 0;          // last AGE op that entered before the rise
   uint32_t age_bucket = 0;
   int done_before = -1;            // its op_done, cycles before the rise, -1 if none came
-  std::vector<uint32_t> lost;      // buckets of the AGE ops not done, oldest first
+  int written_before = -1;         // its age_written, cycles before the rise, -1 if none came
+  int decided_lost = 0;            // lost AGE ops that had their op_done
+  std::vector<uint32_t> lost;      // buckets of the AGE ops not finished, oldest first
   bool first_seen = false;
   bool first_checked = false;
   bool release_case = false;       // first AGE op due within 4 cycles of the release
@@ -45,23 +47,25 @@ struct ResetRecord {
   ResetBank banks[2];
 };
 
-// The aging sweep's rules applied to the raw bank ports. An op is done when
-// core_rst is low in the cycle of its op_done and in the next one. Ops are
-// decided in the order in which they entered, one op_done each. At a core
-// reset every AGE op not done is issued again, oldest first, and the sweep
-// then goes on. The first AGE op after the reset enters 250 cycles after the
-// one before it, or within 4 cycles of the release once that time has passed.
+// The aging sweep's rules applied to the raw bank ports. Ops are decided in
+// the order in which they entered, one op_done each, and AGE ops finish in
+// that order, one age_written each, in a cycle with core_rst low or in the
+// first cycle of a core reset. At a core reset every AGE op not finished is
+// issued again, oldest first, and the sweep then goes on. The first AGE op
+// after the reset enters 250 cycles after the one before it, or within 4
+// cycles of the release once that time has passed.
 class AgeResetMonitor {
  public:
   struct Bank {
-    std::deque<BankOp> outstanding;
-    bool pending = false;                 // op_done seen in the cycle before
-    BankOp pending_op;
+    std::deque<BankOp> outstanding;       // entered, no op_done yet
+    std::deque<BankOp> unfinished;        // AGE ops entered, no age_written yet
     bool age_seen = false;
     uint64_t last_entry = 0;
     uint32_t last_bucket = 0;
     bool last_has_done = false;           // the last AGE op had its op_done
     uint64_t last_done = 0;
+    bool last_has_written = false;        // the last AGE op had its age_written
+    uint64_t last_written = 0;
     bool expected_known = false;
     uint32_t expected = 0;                // bucket of the next AGE op when nothing is lost
     std::deque<uint32_t> to_repeat;
@@ -70,11 +74,14 @@ class AgeResetMonitor {
     std::map<uint32_t, uint64_t> last_done_entry;   // bucket, entry of its last done AGE op
     std::vector<AgeEntry> entries;
     bool done_known = false;
-    uint32_t done_bucket = 0;             // last done AGE op
-    uint64_t done_cycle = 0;
+    uint32_t done_bucket = 0;             // last finished AGE op
+    uint64_t done_cycle = 0;              // its age_written
     int decision_cycles = 18;             // entry to op_done of the last AGE op decided
+    uint64_t write_minimum = UINT64_MAX;  // op_done to age_written of an AGE op
+    uint64_t write_maximum = 0;
 
-    uint64_t age_done = 0;
+    uint64_t age_done = 0;                // finished AGE ops
+    uint64_t decided_lost = 0;
     uint64_t lost = 0;
     uint64_t repeated = 0;
     uint64_t plain_minimum = UINT64_MAX;
@@ -103,7 +110,7 @@ class AgeResetMonitor {
   Bank banks[2];
   std::vector<ResetRecord> resets;
 
-  void sample(bool rst, unsigned accepted, unsigned done, unsigned kinds, const uint32_t buckets[2]);
+  void sample(bool rst, unsigned accepted, unsigned done, unsigned written, unsigned kinds, const uint32_t buckets[2]);
 
   // The next AGE op of the bank is known to enter 250 cycles after its last one.
   bool predictable(unsigned bank) const {
@@ -115,7 +122,7 @@ class AgeResetMonitor {
  private:
   void start_reset();
   void accept(unsigned bank, bool age, uint32_t bucket, bool rst);
-  void finish(unsigned bank, const BankOp& op);
+  void finish(unsigned bank, const BankOp& op, uint64_t written);
   void check_first(unsigned bank, uint32_t bucket);
 };
 
@@ -127,18 +134,36 @@ std::string bucket_list(const std::vector<uint32_t>& buckets) {
   return text + "}";
 }
 
-void AgeResetMonitor::sample(bool rst, unsigned accepted, unsigned done, unsigned kinds, const uint32_t buckets[2]) {
+void AgeResetMonitor::sample(bool rst, unsigned accepted, unsigned done, unsigned written, unsigned kinds,
+                             const uint32_t buckets[2]) {
   cycle++;
   bool rise = rst && !core_rst;
   bool fall = !rst && core_rst;
   core_rst = rst;
 
-  // op_done of the previous cycle
+  // A pulse in the first cycle of a reset finishes its op before the reset counts the lost ones.
   for (unsigned bank = 0; bank < 2; bank++) {
     Bank& state = banks[bank];
-    if (state.pending && !rst) {
-      finish(bank, state.pending_op);
-      state.pending = false;
+    if (!(written >> bank & 1) || !synchronized) continue;
+    std::string prefix = "bank " + std::to_string(bank) + " age_written ";
+    if (rst && !rise) {
+      fail(prefix + "in a later cycle of a core reset");
+    } else if (state.unfinished.empty()) {
+      fail(prefix + "with no AGE op unfinished");
+    } else {
+      BankOp op = state.unfinished.front();
+      state.unfinished.pop_front();
+      if (op.done == 0) {
+        fail(prefix + "for the AGE op on bucket " + std::to_string(op.bucket) + " before its op_done");
+      } else {
+        state.write_minimum = std::min(state.write_minimum, cycle - op.done);
+        state.write_maximum = std::max(state.write_maximum, cycle - op.done);
+      }
+      if (op.entry == state.last_entry) {
+        state.last_has_written = true;
+        state.last_written = cycle;
+      }
+      finish(bank, op, cycle);
     }
   }
 
@@ -154,13 +179,17 @@ void AgeResetMonitor::sample(bool rst, unsigned accepted, unsigned done, unsigne
       if (state.outstanding.empty()) {
         fail("bank " + std::to_string(bank) + " op_done with no op outstanding at the port");
       } else {
-        state.pending_op = state.outstanding.front();
-        state.pending_op.done = cycle;
+        BankOp op = state.outstanding.front();
+        op.done = cycle;
         state.outstanding.pop_front();
-        state.pending = true;
-        if (state.pending_op.age && state.pending_op.entry == state.last_entry) {
-          state.last_has_done = true;
-          state.last_done = cycle;
+        if (op.age) {
+          for (BankOp& waiting : state.unfinished)
+            if (waiting.entry == op.entry) waiting.done = cycle;
+          state.decision_cycles = static_cast<int>(op.done - op.entry);
+          if (op.entry == state.last_entry) {
+            state.last_has_done = true;
+            state.last_done = cycle;
+          }
         }
       }
     }
@@ -176,7 +205,7 @@ void AgeResetMonitor::start_reset() {
     synchronized = true;
     for (Bank& state : banks) {
       state.outstanding.clear();
-      state.pending = false;
+      state.unfinished.clear();
       state.to_repeat.clear();
       state.expected_known = false;
       state.reset_since_entry = true;
@@ -196,15 +225,16 @@ void AgeResetMonitor::start_reset() {
     found.age_entry = state.last_entry;
     found.age_bucket = state.last_bucket;
     found.done_before = state.last_has_done ? static_cast<int>(cycle - state.last_done) : -1;
+    found.written_before = state.last_has_written ? static_cast<int>(cycle - state.last_written) : -1;
 
-    std::vector<BankOp> lost;
-    if (state.pending) lost.push_back(state.pending_op);
-    lost.insert(lost.end(), state.outstanding.begin(), state.outstanding.end());
-    for (const BankOp& op : lost)
-      if (op.age) found.lost.push_back(op.bucket);
+    for (const BankOp& op : state.unfinished) {
+      found.lost.push_back(op.bucket);
+      found.decided_lost += op.done != 0;
+    }
     state.lost += found.lost.size();
+    state.decided_lost += found.decided_lost;
     state.outstanding.clear();
-    state.pending = false;
+    state.unfinished.clear();
 
     // The lost ones come back first, ahead of any still waiting from an earlier reset.
     state.to_repeat.insert(state.to_repeat.begin(), found.lost.begin(), found.lost.end());
@@ -220,6 +250,7 @@ void AgeResetMonitor::accept(unsigned bank, bool age, uint32_t bucket, bool rst)
   if (rst) fail("bank " + std::to_string(bank) + " took an op while core_rst was high");
   if (synchronized) state.outstanding.push_back({age, bucket, cycle, 0});
   if (!age) return;
+  if (synchronized) state.unfinished.push_back({age, bucket, cycle, 0});
 
   if (synchronized) {
     bool repeat = !state.to_repeat.empty();
@@ -237,7 +268,7 @@ void AgeResetMonitor::accept(unsigned bank, bool age, uint32_t bucket, bool rst)
         text += " as a repeat of an AGE op lost in a core reset";
       }
       if (state.done_known && bucket == state.done_bucket)
-        text += ". Bucket " + std::to_string(bucket) + " was done, op_done " +
+        text += ". Bucket " + std::to_string(bucket) + " was finished, age_written " +
                 std::to_string(state.awaiting >= 0 ? resets[state.awaiting].rise - state.done_cycle : 0) +
                 " cycles before the reset";
       fail(text);
@@ -257,6 +288,7 @@ void AgeResetMonitor::accept(unsigned bank, bool age, uint32_t bucket, bool rst)
   state.last_entry = cycle;
   state.last_bucket = bucket;
   state.last_has_done = false;
+  state.last_has_written = false;
   state.reset_since_entry = false;
 }
 
@@ -291,15 +323,13 @@ void AgeResetMonitor::check_first(unsigned bank, uint32_t bucket) {
   }
 }
 
-// A done AGE op closes the interval since the last done AGE op on its bucket.
-void AgeResetMonitor::finish(unsigned bank, const BankOp& op) {
-  if (!op.age) return;
+// A finished AGE op closes the interval since the last finished AGE op on its bucket.
+void AgeResetMonitor::finish(unsigned bank, const BankOp& op, uint64_t written) {
   Bank& state = banks[bank];
   state.age_done++;
-  state.decision_cycles = static_cast<int>(op.done - op.entry);
   state.done_known = true;
   state.done_bucket = op.bucket;
-  state.done_cycle = op.done;
+  state.done_cycle = written;
 
   auto previous = state.last_done_entry.find(op.bucket);
   if (previous != state.last_done_entry.end()) {
@@ -392,16 +422,17 @@ bool reset_after_age(unsigned bank, int delay, const std::vector<Source>& swept)
 
 }  // namespace
 
-extern "C" void tb_bank_ports(int core_rst, int accepted, int done, int kinds, int bucket0, int bucket1) {
+extern "C" void tb_bank_ports(int core_rst, int accepted, int done, int written, int kinds, int bucket0,
+                              int bucket1) {
   if (!monitor.active) return;
   uint32_t buckets[2] = {static_cast<uint32_t>(bucket0), static_cast<uint32_t>(bucket1)};
   monitor.sample(core_rst != 0, static_cast<unsigned>(accepted), static_cast<unsigned>(done),
-                 static_cast<unsigned>(kinds), buckets);
+                 static_cast<unsigned>(written), static_cast<unsigned>(kinds), buckets);
 }
 
 // Review case CR-9. Core resets in mid-traffic at a sweep of delays after an
-// AGE op enters, from before its decision to past the next AGE op's due
-// cycle. The shell's bank ports are checked against the sweep's rules with
+// AGE op enters, from before its decision to past its write and the next AGE
+// op's due cycle. The shell's bank ports are checked against the sweep's rules with
 // no help from the scoreboard, which checks the same resets on its own.
 static void test_core_reset_age() {
   Bench& b = *bench;
@@ -470,8 +501,9 @@ static void test_core_reset_age() {
                 (unsigned long long)(reset.release - reset.rise));
     for (unsigned bank = 0; bank < 2; bank++) {
       const ResetBank& found = reset.banks[bank];
-      std::printf(" | bank %u: AGE op %3lld before, op_done %3d before, again %s", bank,
-                  (long long)(reset.rise - found.age_entry), found.done_before, bucket_list(found.lost).c_str());
+      std::printf(" | bank %u: AGE op %3lld before, op_done %3d before, age_written %3d before, again %s", bank,
+                  (long long)(reset.rise - found.age_entry), found.done_before, found.written_before,
+                  bucket_list(found.lost).c_str());
       if (found.first_seen)
         std::printf(", next on %u at +%lld", found.first_bucket,
                     (long long)found.first_entry - (long long)found.age_entry);
@@ -499,9 +531,14 @@ static void test_core_reset_age() {
                 (unsigned long long)state.timing_unchecked,
                 (unsigned long long)(state.plain_minimum == UINT64_MAX ? 0 : state.plain_minimum),
                 (unsigned long long)state.plain_maximum);
-    std::printf("core_reset_age: bank %u, %llu done AGE ops, %llu intervals between done AGE ops on one bucket "
-                "(%llu with repeats), longest %llu cycles against a bound of %llu, least slack across a reset %lld cycles, "
-                "%llu longer than 127 ticks\n",
+    std::printf("core_reset_age: bank %u, %llu decided AGE ops lost before their age_written, age_written %llu to "
+                "%llu cycles after op_done\n",
+                bank, (unsigned long long)state.decided_lost,
+                (unsigned long long)(state.write_minimum == UINT64_MAX ? 0 : state.write_minimum),
+                (unsigned long long)state.write_maximum);
+    std::printf("core_reset_age: bank %u, %llu finished AGE ops, %llu intervals between finished AGE ops on one "
+                "bucket (%llu with repeats), longest %llu cycles against a bound of %llu, least slack across a reset "
+                "%lld cycles, %llu longer than 127 ticks\n",
                 bank, (unsigned long long)state.age_done, (unsigned long long)state.intervals,
                 (unsigned long long)state.intervals_with_repeats, (unsigned long long)state.interval_maximum,
                 (unsigned long long)state.interval_maximum_bound,
@@ -513,6 +550,7 @@ static void test_core_reset_age() {
     if (just_before == 0) fail(prefix + "had no reset one cycle after an AGE op's op_done");
     if (two_before == 0) fail(prefix + "had no reset two cycles after an AGE op's op_done");
     if (later == 0) fail(prefix + "had no reset long after an AGE op's decision");
+    if (state.decided_lost == 0) fail(prefix + "had no reset between an AGE op's op_done and its age_written");
     if (on_time == 0 || release == 0) fail(prefix + "did not see both cases of the first AGE op's timing");
     if (state.lost == 0 || state.repeated != state.lost)
       fail(prefix + "lost " + std::to_string(state.lost) + " AGE ops and issued " + std::to_string(state.repeated) +

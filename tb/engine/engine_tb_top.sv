@@ -33,6 +33,7 @@ module engine_tb_top
   output logic [12:0]                   verdict_service,
   output logic [7:0]                    verdict_port,
   output logic                          op_done,
+  output logic                          age_written,
 
   input  logic                          clear_start,
   input  logic                          mem_hold,          // engine sees mem_ready low
@@ -101,6 +102,7 @@ module engine_tb_top
     .verdict_ready (verdict_ready),
     .verdict       (verdict),
     .op_done       (op_done),
+    .age_written   (age_written),
     .clear_start   (clear_start),
     .clear_busy    (clear_busy),
     .idle          (idle),
