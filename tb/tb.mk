@@ -48,6 +48,7 @@ $(eval $(call tb_binary,break_admission_flag,$(TB_SHORT_CLEAR),+define+SIM_ZERO_
 $(eval $(call tb_binary,break_rx_discard_drain,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_RX_DISCARD_DRAIN $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_tx_late_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_TX_LATE_AHEAD $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_aging_no_resume,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_AGING_NO_RESUME $(TB_SHORT_TIME)))
+$(eval $(call tb_binary,break_aging_write_resume,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_AGING_WRITE_RESUME $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_tx_word_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_TX_WORD_AHEAD $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_rx_judge_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_RX_JUDGE_AHEAD $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_rx_crc_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_RX_CRC_AHEAD $(TB_SHORT_TIME)))
@@ -127,9 +128,9 @@ tb-coverage: $(TB_BUILD)/coverage/Vtb_top
 
 # Planted spacing breaks, outside CI. Each binary carries one break and must
 # fail its test on the assertion that guards the value, or for the engine's
-# forwarding breaks, on the model compare. The port count break must fail on
-# both, the second time with the assertions' error limit lifted so that the
-# test reaches its own checks.
+# forwarding breaks, on the model compare. The port count and both aging
+# breaks must fail on both, the second time with the assertions' error limit
+# lifted so that the test reaches its own checks.
 spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_match/Vtb_top \
                 $(TB_BUILD)/break_admission_flag/Vtb_top $(TB_BUILD)/break_rx_discard_drain/Vtb_top \
                 $(TB_BUILD)/break_tx_late_ahead/Vtb_top $(TB_BUILD)/break_aging_no_resume/Vtb_top \
@@ -138,7 +139,7 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
                 $(TB_BUILD)/break_counter_entry/Vtb_top $(TB_BUILD)/break_losses_verdict/Vtb_top \
                 $(TB_BUILD)/break_rx_read_ahead/Vtb_top $(TB_BUILD)/break_policy_copy_ahead/Vtb_top \
                 $(TB_BUILD)/break_front_credit/Vtb_top $(TB_BUILD)/break_core_reset_copy/Vtb_top \
-                $(TB_BUILD)/break_port_count_match/Vtb_top
+                $(TB_BUILD)/break_port_count_match/Vtb_top $(TB_BUILD)/break_aging_write_resume/Vtb_top
 	! $(TB_BUILD)/break_rx_room/Vtb_top +test=rx_fifo_full > $(TB_BUILD)/break_rx_room/run.log 2>&1
 	grep "rx_frame: room flag" $(TB_BUILD)/break_rx_room/run.log
 	! $(TB_BUILD)/break_counter_match/Vtb_top +test=counters > $(TB_BUILD)/break_counter_match/run.log 2>&1
@@ -150,7 +151,13 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	! $(TB_BUILD)/break_tx_late_ahead/Vtb_top +test=tx_reset > $(TB_BUILD)/break_tx_late_ahead/run.log 2>&1
 	grep -m1 "tx_frame: late test" $(TB_BUILD)/break_tx_late_ahead/run.log
 	! $(TB_BUILD)/break_aging_no_resume/Vtb_top +test=core_reset_age > $(TB_BUILD)/break_aging_no_resume/run.log 2>&1
-	grep -m1 "as the first after the core reset" $(TB_BUILD)/break_aging_no_resume/run.log
+	grep -m1 "aging_sweep: bank [01] resumes at bucket" $(TB_BUILD)/break_aging_no_resume/run.log
+	! $(TB_BUILD)/break_aging_no_resume/Vtb_top +test=core_reset_age +verilator+error+limit+1000000 > $(TB_BUILD)/break_aging_no_resume/model.log 2>&1
+	grep -m1 "as the first after the core reset" $(TB_BUILD)/break_aging_no_resume/model.log
+	! $(TB_BUILD)/break_aging_write_resume/Vtb_top +test=smoke > $(TB_BUILD)/break_aging_write_resume/run.log 2>&1
+	grep -m1 "bucket_engine: command flagged as an AGE op's last beat" $(TB_BUILD)/break_aging_write_resume/run.log
+	! $(TB_BUILD)/break_aging_write_resume/Vtb_top +test=core_reset_age_write +verilator+error+limit+1000000 > $(TB_BUILD)/break_aging_write_resume/model.log 2>&1
+	grep -m1 "aging: bucket" $(TB_BUILD)/break_aging_write_resume/model.log
 	! $(TB_BUILD)/break_tx_word_ahead/Vtb_top +test=smoke > $(TB_BUILD)/break_tx_word_ahead/run.log 2>&1
 	grep -m1 "tx_frame: frame word" $(TB_BUILD)/break_tx_word_ahead/run.log
 	! $(TB_BUILD)/break_rx_judge_ahead/Vtb_top +test=smoke > $(TB_BUILD)/break_rx_judge_ahead/run.log 2>&1
