@@ -503,11 +503,16 @@ findings. CR-1 was checked against the RTL and does not hold.
        and the interval bound with the repeats are in *Core front end and
        verdict merge* (Aging sweep).
      - Top-level testbench core_reset_age (CI): core resets from 1 to 250
-       cycles after an AGE op enters (54 in the run of 4b01a10), with the
-       repeats, the first AGE op's timing and the interval bound checked at
-       the bank ports. The scoreboard checks the bucket of the first AGE
-       op after every core reset, and the self-test shows it catching a
-       missed repeat.
+       cycles after an AGE op enters (61 in the run of 53b972a, which
+       repeated 24 decided AGE ops in the two banks), with the repeats,
+       the first AGE op's timing and the interval bound checked at the bank
+       ports. The scoreboard checks the bucket of the first AGE op after
+       every core reset, and the self-test shows it catching a decided AGE
+       op that is not repeated. Assertions in the sweep and the engine
+       guard resume and age_written, with the planted breaks
+       BREAK_AGING_NO_RESUME and BREAK_AGING_WRITE_RESUME (make
+       spacing-breaks). core_reset_age_write, which that target runs on the
+       second break, is not in the tree at ce25ecf.
    * - CR-10
      - The first term of the deadline table still described ALIGNWD. With
        the fabric alignment the greatest gap is 222.9 ns.

@@ -128,13 +128,16 @@ its descriptor's port, and its cookie bit must be set exactly when the
 descriptor is a cookie handshake. The tick of every op must equal the model's time
 base, and every AGE op must fall on the bucket after the previous one of its
 bank. After a core reset the first AGE op of a bank must fall on the bucket of
-the oldest AGE op that the bank's engine had not decided, if there was one.
-For this the scoreboard keeps the ops of each bank from acceptance to
-op_done, and takes an op as decided under the rule of *Core front end and
-verdict merge* (Aging sweep). The self-test makes it fail on a missed repeat.
-core_reset_age is the only CI test that resets the core while AGE ops are
-undecided, and it checks the same rule again from the bank port probe with
-its own code. A lookup op on a bucket outside the cleared part of the table
+the oldest AGE op that had not finished, if there was one. For this the
+scoreboard keeps the buckets of each bank's AGE ops from acceptance to their
+age_written pulse, counts a pulse in the first cycle of the reset, and
+rewinds the sweep when the bank next takes an op, under the rule of *Core
+front end and verdict merge* (Aging sweep). The self-test makes it fail on a
+decided AGE op that is not repeated, on a finished one that is, on an
+op_done with no op outstanding and on an age_written with no AGE op
+unfinished. core_reset_age is the only CI test that aims core resets at AGE
+ops, and it checks the same rule again from the bank port probe with its own
+code. A lookup op on a bucket outside the cleared part of the table
 fails too.
 
 Lossy windows
@@ -612,11 +615,12 @@ The CI set, in rank order, and the one test outside it.
      - core resets forced with core_reset_pulse during traffic on both
        banks, 1 to 40 cycles after an AGE op enters, at 60, 150 and 229 to
        250 cycles, and more aimed at the cycle of its op_done, then one sweep
-       without resets. At every reset the AGE ops not done must be issued
-       again oldest first in sweep order and no done one may come back, the
-       first AGE op must keep its timing, and every interval between two
-       done AGE ops on one bucket must stay within the bound in core cycles.
-       See Core resets and the aging sweep.
+       without resets. At every reset the AGE ops not finished must be issued
+       again oldest first in sweep order and no finished one may come back,
+       decided AGE ops among the repeats, the first AGE op must keep its
+       timing, and every interval between two finished AGE ops on one bucket
+       must stay within the bound in core cycles. See Core resets and the
+       aging sweep.
      - CR-9
    * - port_counts
      - cookie handshakes from all 256 ports among COOKIE_ACK descriptors
@@ -703,22 +707,26 @@ Core resets and the aging sweep
 
 core_reset_age takes its expectations from *Core front end and verdict
 merge* (Aging sweep) and *Interface* (Bank ops), not from the RTL. It reads
-the bank port probe and keeps, for each bank, the ops that entered and have
-not had their op_done, in order. An op is done when core_rst is low in the
-cycle of its op_done and in the next one. At the rise of core_rst every op
-still outstanding is lost, and so is one whose op_done came in the cycle
-before the rise. The lost AGE ops of a bank must then be issued again, oldest
-first, ahead of the rest of the sweep.
+the bank port probe, which gives core_rst, the acceptances, op_done and
+age_written of both banks in every core cycle. For each bank it keeps the ops
+that entered and have not had their op_done, in order, and the AGE ops that
+have not had their age_written. An AGE op is finished at its age_written,
+which must come after its op_done, in a cycle with core_rst low or in the
+first cycle of a reset. At the rise of core_rst every AGE op not finished is
+lost. The lost AGE ops of a bank must then be issued again, oldest first,
+ahead of the rest of the sweep.
 
 The resets are forced with core_reset_pulse, because an SPI write cannot place
-one to a core cycle. core_rst rises 2 cycles after the test sets the input,
-which the test measures at every reset. The two banks' sweeps run in step, so
-each reset lands at about the same delay in both. The test aims each reset at
-one AGE op of one bank, alternating the bank:
+one to a core cycle. core_rst rises a few cycles after the test sets the
+input (4 in the run at 53b972a), which the test measures at every reset. The
+two banks' sweeps run in step, so each reset lands at about the same delay in
+both. The test aims each reset at one AGE op of one bank, alternating the
+bank:
 
 - 1 to 40 cycles after the op enters, in steps of one, which places the
-  reset before the op's op_done, on it and after it (op_done comes about 16
-  cycles after entry under this traffic);
+  reset before the op's op_done, between its op_done and its age_written, and
+  after both (op_done comes about 16 cycles after entry under this traffic,
+  and age_written 4 to 14 cycles after op_done);
 - 60 and 150 cycles after it;
 - 229 to 250 cycles after it, so that the reset holds back the next AGE op,
   which is due at 250;
@@ -736,29 +744,31 @@ The checks are as follows.
 
 - Every AGE op must fall on the expected bucket: the oldest lost one after a
   reset, and the bucket after the previous AGE op otherwise. A miss names the
-  lost buckets, and says so when the bucket was a done AGE op.
+  lost buckets, and says so when the bucket was a finished AGE op.
 - The first AGE op after a reset must enter exactly 250 cycles after the
   previous AGE op of its bank when that is 4 or more cycles past the release.
   Otherwise it must enter 0 to 4 cycles after the release, and not before the
   250 cycles.
-- Two done AGE ops on one bucket, with no done AGE op on that bucket between
-  them, must enter at most 250 x (32 + n) plus the sum of (L + 4) over the
-  resets between them core cycles apart, where n is the number of repeated
-  AGE ops that entered in that time and L the length of each reset. The check
-  is made in core cycles, because at the CI time base a single repeat takes a
-  bucket past 127 ticks.
-- An op_done with no op outstanding, or an op taken while core_rst is high,
-  fails.
+- Two finished AGE ops on one bucket, with no finished AGE op on that bucket
+  between them, must enter at most 250 x (32 + n) plus the sum of (L + 4)
+  over the resets between them core cycles apart, where n is the number of
+  repeated AGE ops that entered in that time and L the length of each reset.
+  The check is made in core cycles, because at the CI time base a single
+  repeat takes a bucket past 127 ticks.
+- An op_done with no op outstanding, an age_written with no AGE op
+  unfinished, before the op's op_done or in a later cycle of a reset, and an
+  op taken while core_rst is high, fail.
 - Each bank must have seen at least one reset before the op's op_done, one
   with op_done one cycle before the rise, one with op_done two cycles before,
-  one later, a first AGE op at exactly 250 cycles and one near the release,
-  at least one repeated AGE op, as many repeats as lost AGE ops, and an
-  interval closed across a repeat. A case that is not
-  reached fails the test.
+  one later, one that finds a decided AGE op without its age_written, a
+  first AGE op at exactly 250 cycles and one near the release, at least one
+  repeated AGE op, as many repeats as lost AGE ops, and an interval closed
+  across a repeat. A case that is not reached fails the test.
 - The cleared part of both banks is compared with the model at the end, and
   the losses are checked with check_losses.
 
-The checks were each seen to fail once, in a scratch build that was not
+The checks of the first version of the test, which took an AGE op as done
+at its op_done, were each seen to fail once, in a scratch build that was not
 committed and is not run by CI. Each fault was selected by a plusarg in a
 copy of the test:
 
@@ -780,12 +790,43 @@ copy of the test:
    * - none
      - pass
 
-These faults are in the testbench, not the design. A planted break of the
-rule itself would need an ``ifdef BREAK_`` block in the aging sweep's RTL,
-for example one that takes an op_done in the cycle before core_rst rises as
-done, or one that does not load the sweep pointer from the oldest AGE op not
-done. No such break exists yet, so make spacing-breaks does not show this
-test catching a faulty design.
+The checks added with age_written were seen to fail in the same way, in a
+scratch copy of the test at ce25ecf with one fault each selected by an
+environment variable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the test's expectation
+     - Outcome
+   * - age_written in the first cycle of a reset not counted
+     - fail, 2 errors, the first AGE op after the reset on a bucket that was
+       not expected (one reset in each bank had its pulse in its first cycle)
+   * - AGE op taken as finished at its op_done
+     - fail, 41 errors, decided AGE ops repeated where none was expected
+   * - op_done of an AGE op not recorded
+     - fail, 41 errors, age_written before its op_done
+   * - every age_written in a reset taken as in a later cycle
+     - fail, 4 errors, age_written in a later cycle of a core reset and the
+       first AGE op after it
+   * - every age_written taken twice
+     - fail, 41 errors, age_written with no AGE op unfinished
+   * - none
+     - pass
+
+Two planted breaks of the rule sit in the RTL. BREAK_AGING_NO_RESUME keeps
+the sweep pointer through a core reset. The sweep's resume check stops
+core_reset_age on it at the first reset that lost an AGE op, and with the
+error limit lifted the test's repeat check fails as well.
+BREAK_AGING_WRITE_RESUME pulses age_written a cycle after an AGE op's
+op_done, which is the rule before age_written. The engine's AGE write check
+stops smoke on it at the first flagged command. core_reset_age takes
+age_written as the engine gives it, so with the error limit lifted it fails
+on the break only through its coverage check (no reset found a decided AGE
+op unfinished in either bank). The test that checks age_written against the
+write beats and the 127-tick bound through core resets is core_reset_age_write,
+which ``make spacing-breaks`` runs on this break and which is not in the
+tree at ce25ecf.
 
 Port counts
 ~~~~~~~~~~~
@@ -1323,6 +1364,54 @@ the model at the end. Of 6,757 descriptors sent, 5,881 were answered, and
 the 876 others were counted as 345 discarded and 531 core losses, worst
 latency 908.1 ns.
 
+The rule with age_written was run in ``make tb-ci`` at commit 53b972a, on six
+shards in 47 s with 67 of 67 pass lines. core_reset_age ran in shard 2 and
+took 8.6 s (404.9 us simulated), and the scoreboard of that shard counted 62
+AGE ops repeated after a core reset. The first reset was followed by 61
+checked ones, 11 of them aimed again at the cycle of op_done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Bank 0
+     - Bank 1
+   * - AGE op without op_done at the rise, op_done 1 cycle before, 2
+       cycles before, earlier
+     - 18, 4, 5, 34
+     - 20, 3, 2, 36
+   * - AGE ops lost and issued again
+     - 31 and 31
+     - 31 and 31
+   * - decided AGE ops among them, lost before their age_written
+     - 13
+     - 11
+   * - age_written after op_done
+     - 4 to 14 cycles
+     - 4 to 14 cycles
+   * - first AGE op after the reset exactly 250 cycles after the last, and
+       within 4 cycles of the release
+     - 53 and 8
+     - 53 and 8
+   * - intervals between finished AGE ops on one bucket (with repeats)
+     - 33 (30)
+     - 33 (30)
+   * - longest interval against its bound, in core cycles
+     - 11,336 against 12,196
+     - 11,086 against 11,924
+   * - least slack of an interval across a reset
+     - 245 cycles
+     - 245 cycles
+   * - intervals longer than 127 ticks (8,128 cycles)
+     - 30
+     - 30
+
+Every other AGE op interval was 250 cycles, and all 4,096 cleared buckets
+equalled the model at the end. Of 7,275 descriptors sent, 6,264 were
+answered, and the 1,011 others were counted as 409 discarded and 602 core
+losses.
+
 Folded engine unit tests
 ------------------------
 
@@ -1517,6 +1606,16 @@ firing, so the target fails there and stops before the verdict room break,
 which we ran by hand. The engine and its testbench are the same as at commit
 dbdc7af, so this miss comes with the folded engine and not with the cuts.
 
+With age_written we ran the recipe of ``make spacing-breaks`` at ce25ecf line
+by line, on the binaries that the target builds. Every top-level break was
+caught, both aging breaks on their assertions and BREAK_AGING_NO_RESUME also
+on the test's repeat check with the error limit lifted. The line that runs
+core_reset_age_write on BREAK_AGING_WRITE_RESUME fails, because that test is
+not in the tree, so the target as a whole fails at ce25ecf. ``make
+engine-spacing-breaks`` at the same commit caught all eight engine breaks in
+14 min 10 s with the builds. On both write room breaks the engine's AGE
+write check fires too, after the write queue's own assertion.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 30 16 16 16
@@ -1577,10 +1676,18 @@ dbdc7af, so this miss comes with the folded engine and not with the cuts.
      - tx_reset
      - BREAK_TX_LATE_AHEAD
    * - AGE sweep pointer after a core reset
-     - goes back to the oldest AGE op not yet done
-     - (the test's own repeat check)
+     - goes back to the oldest AGE op not finished, resume equal to the
+       pointer less the AGE ops not finished
+     - aging_sweep.sv, and the test's own repeat check
      - core_reset_age
      - BREAK_AGING_NO_RESUME
+   * - command flag of an AGE op's last beat, registered with the command
+     - a flagged command carries way 3 of the oldest decided AGE op without
+       age_written, and no such op is left with the write queue and the
+       command empty
+     - bucket_engine.sv, and core_reset_age_write (not in the tree)
+     - smoke, core_reset_age_write
+     - BREAK_AGING_WRITE_RESUME
    * - framer word of the next cycle
      - the slot registers load only at the end of cycles 8 and 3, from the
        same placement decision that selects the word ahead
@@ -1810,7 +1917,11 @@ The self-test of the link checks runs in every CI run on shard 0.
 Misses
 ------
 
-No test of the CI set fails at 54986c1. Earlier misses and their fixes:
+No test of the CI set fails at 54986c1, nor in ``make tb-ci`` at 53b972a.
+``make spacing-breaks`` fails at ce25ecf on its line for
+BREAK_AGING_WRITE_RESUME, which runs core_reset_age_write, a test that is not
+in the tree, and every other line of the target passes. Earlier misses and
+their fixes:
 
 - policy_read_status failed on the RTL before a92b641: the SPI port reads one
   word ahead, so READ_UNCORRECTABLE described the entry after the one read,
@@ -1872,17 +1983,23 @@ Weak points
   core_reset_table) but checks it against no bound, and
   spi_chip_select_reset does not call check_losses. Only core_reset_age
   checks the first AGE op after a reset, and only after its own resets.
-- No planted break of the AGE repeat rule exists in the RTL, so
-  core_reset_age has been seen to fail only on faults in its own
-  expectations, in a scratch build.
+- core_reset_age takes age_written from the engine and checks the sweep
+  against it, so it fails on BREAK_AGING_WRITE_RESUME only through its
+  coverage check. The pulse against the write beats is checked by the
+  engine's assertion and is left to core_reset_age_write, which is not in
+  the tree at ce25ecf, so the spacing-breaks line of that break fails there.
+- In the scratch runs of core_reset_age alone at ce25ecf, only one reset per
+  bank had an age_written in its first cycle, the case in which a pulse
+  finishes its op during the reset (the fault that ignores such a pulse gave
+  2 errors). The test does not aim at it and does not require it.
 - The two banks' sweeps run in step, so each reset lands at nearly the same
   delay in both banks. Each bank sees op_done one and two cycles before the
   rise only two to four times per run.
 - At every core reset the shell reloads the touched buckets from the parts
-  into the model, so core_reset_age does not check which ways of a done AGE
-  op the reset kept (the split AGE op of the README's known issues). It
-  checks only that every word is well formed and that the table matches the
-  model at the end.
+  into the model, so core_reset_age does not check which ways of a split AGE
+  op reached the SRAM or that its repeat aged them. It checks only that
+  every word is well formed and that the table matches the model at the
+  end.
 - The resets of core_reset_age are forced at the register file's
   core_soft_reset, not written over SPI, and all last 18 cycles.
 - A test's random draws and table state carry over from the tests before it
