@@ -349,6 +349,22 @@ module tb_top
     tb_bank_ports(int'(dut.core_rst), int'(dut.op_valid & dut.op_ready), int'(dut.op_done),
                   int'({dut.op[1].kind, dut.op[0].kind}), int'(dut.op[0].bucket), int'(dut.op[1].bucket));
 
+  // SRAM COMMANDS AS SAMPLED
+  // The same bank ports in one call with each engine's command port and its
+  // controller's ready, so that a test can follow write beats into the
+  // controller in the cycle order of the ports.
+  import "DPI-C" function void tb_bank_commands(input int core_rst, input int accepted, input int done,
+      input int kinds, input int bucket0, input int bucket1, input int command_valid, input int command_write,
+      input int command_ready, input int command_beats, input int address0, input int address1,
+      input int address2, input int address3);
+
+  always @(posedge dut.core_clk)
+    tb_bank_commands(int'(core_rst), int'(dut.op_valid & dut.op_ready), int'(dut.op_done),
+                     int'({dut.op[1].kind, dut.op[0].kind}), int'(dut.op[0].bucket), int'(dut.op[1].bucket),
+                     int'(dut.mem_cmd_valid), int'(dut.mem_cmd_write), int'(dut.mem_ready),
+                     int'({dut.mem_cmd_beats[1], dut.mem_cmd_beats[0]}), int'(dut.mem_addr[0][0]),
+                     int'(dut.mem_addr[0][1]), int'(dut.mem_addr[1][0]), int'(dut.mem_addr[1][1]));
+
 `endif
 
   // SRAM CONTENTS
