@@ -48,6 +48,11 @@ Testbench
      - op_valid and op_ready, the op kind and bucket, op_done of each bank
        and core_rst as sampled at every core_clk edge, with no rule applied
        (used by core_reset_age)
+   * - SRAM command probe
+     - the same bank port signals, each engine's mem_cmd_valid,
+       mem_cmd_write, mem_cmd_beats and two word addresses, and each
+       controller's ready, in one call at every core_clk edge (used by
+       core_reset_age_write)
    * - counter slot monitor
      - every slot of the counter pipeline as the merge grants it, counting
        cookie handshake counts of one port in consecutive cycles, port count
@@ -132,10 +137,10 @@ the oldest AGE op that the bank's engine had not decided, if there was one.
 For this the scoreboard keeps the ops of each bank from acceptance to
 op_done, and takes an op as decided under the rule of *Core front end and
 verdict merge* (Aging sweep). The self-test makes it fail on a missed repeat.
-core_reset_age is the only CI test that resets the core while AGE ops are
-undecided, and it checks the same rule again from the bank port probe with
-its own code. A lookup op on a bucket outside the cleared part of the table
-fails too.
+core_reset_age and core_reset_age_write are the only CI tests that reset the
+core while AGE ops are undecided, and each checks its rule again from its own
+probe with its own code. A lookup op on a bucket outside the cleared part of
+the table fails too.
 
 Lossy windows
 ~~~~~~~~~~~~~
@@ -238,7 +243,7 @@ design. Each force is an input of tb_top, set by the test that needs it.
        reset on a swap also sets the synchronizer, and the units are in reset
        from the next cycle.
      - swap_core_reset, core_reset_cycle_1, core_reset_cycle_2,
-       core_reset_age
+       core_reset_age, core_reset_age_write
    * - swap_on_commit
      - swap_request in the cycle of a shadow commit
      - Two SPI accesses are microseconds apart, so a commit never meets a
@@ -640,6 +645,19 @@ The CI set, in rank order, and the one test outside it.
        and the cookie handshakes taken by the front end and never answered
        are among COUNT_CORE_LOSSES. See Port counts.
      -
+   * - core_reset_age_write
+     - core resets forced with core_reset_pulse at every offset from 0 to
+       12 cycles after an AGE op's op_done, on both banks, and one cycle
+       after its last write beat, first with the engines idle around the
+       AGE op and then under traffic at 20M/s and 4M/s, then one sweep
+       without resets. Every AGE op whose four write beats did not all
+       reach the SRAM controller must be issued again before the sweep goes
+       on, every word of the sweep must have an AGE write within the bound
+       on the AGE interval, and both banks must equal the model at the end.
+       It fails on the RTL at ca28317, which does not repeat such ops. 17.9 s
+       of shard 0 in ``make tb-ci`` at ca28317. See AGE write beats and core
+       resets.
+     -
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
@@ -786,6 +804,169 @@ for example one that takes an op_done in the cycle before core_rst rises as
 done, or one that does not load the sweep pointer from the oldest AGE op not
 done. No such break exists yet, so make spacing-breaks does not show this
 test catching a faulty design.
+
+AGE write beats and core resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_reset_age_write checks the rule that an AGE op whose write beats a core
+reset drops from the write queue is issued again after the reset, so that
+every bucket is visited within the bound on the AGE interval through any
+reset. The RTL at ca28317 repeats only the AGE ops that were not done at the
+rise, which the README lists among its known issues, so the test fails there
+until the rule is in the RTL. An AGE op whose four beats all reached the
+controller before the reset may be repeated or not.
+
+The test reads the SRAM command probe. An AGE op is complete at a reset when
+its op_done came at least two cycles before the rise and the controller took
+all four of its beats (mem_cmd_valid, mem_cmd_write and ready high). The
+controller's ready is low in reset, so a pair presented in the first cycle
+of the reset is refused.
+
+We take the span from op_done (cycle D) to the cycle in which the controller
+takes the op's last beat. The op pushes its four beats at the end of its
+result cycle, which is the cycle of op_done (*Bucket engine*, Write pairing
+and retirement).
+
+- With no beat queued ahead, the pairs are presented in D + 2 and D + 3, so
+  a rise in D + 1 or D + 2 cuts all four beats, one in D + 3 cuts two, and
+  one in D + 4 comes after the last beat.
+- With one beat queued ahead, the pairs are that beat with way 0 in D + 2
+  and ways 1 and 2 in D + 3, and way 3 is left alone. With no beat to pair
+  with it, it goes when its lone wait runs out, in D + 12. This is the lone
+  write of a single miss, which the note puts 10 cycles after op_done, with
+  the beat alone from D + 3 instead of D + 1.
+- Each further pair queued ahead and each second read pair that takes the
+  command slot adds a cycle.
+
+The test therefore requires offsets 0 to 12 from op_done on each bank, and
+one reset one cycle after an op's last beat. Offset 0 is the rise in the
+cycle of op_done, offset 1 leaves the op not done by the front end's rule,
+and each offset from 2 to 12 must cut at least one beat of the op. Spans up
+to 14 cycles were seen under traffic (table below). Offsets past 12 are hit
+when they occur but are not required.
+
+The resets are forced with core_reset_pulse. core_rst rises 4 cycles after
+the test sets the input at ca28317, which the test measures at every reset.
+The two banks' sweeps run in step, so every reset lands on an AGE op of each
+bank.
+
+- A first reset puts the probe's queues in step with the engines. One
+  sweep without resets then gives every word an AGE write before the first
+  checked reset.
+- Offsets 0 to 4 are aimed with the engines idle. No descriptor is sent in
+  the 150 cycles before the AGE op, which then misses, reaches op_done a
+  fixed time after it enters (measured on a first idle AGE op without a
+  reset) and has nothing queued ahead. Each offset is tried up
+  to three times until both banks have it.
+- Offsets 4 to 12 are aimed under traffic, at 20M/s and 4M/s in turn. At the
+  full rate a lone last beat nearly always finds a partner within its lone
+  wait, so offsets 11 and 12 come from the lower rate. The test follows the
+  newest AGE op of each bank from its op_done, cycle by cycle, and sets the
+  input as soon as the rise would fall at an offset that the bank has not
+  had while beats are still queued. It lets a cycle go when the last pair is
+  about to follow (two beats taken) or a lone last beat is about to go (a
+  lookup decided in that cycle or the one before, or its lone wait run out).
+  It stops when both banks have every offset, or after 120 tries of one
+  AGE op per bank each.
+- One sweep without resets closes the intervals of the words aged during the
+  resets.
+
+Traffic runs on service 1, half from random sources and half from 48
+sources in the 32 buckets that the CI sweep ages, as in core_reset_age.
+
+The checks are as follows.
+
+- At every rise the AGE ops of each bank since the last reset that are not
+  complete are owed, oldest first, ahead of any still owed from an earlier
+  reset. The first AGE op after the reset must be on the oldest owed bucket,
+  or on a done AGE op of the bank whose op_done came within 500 cycles
+  before the rise, and the sweep then runs on in order. Every owed bucket
+  that the sweep passes over fails with ``aging: bucket B of bank K was not
+  issued again after the core reset at cycle C (case), the sweep went on at
+  bucket N``, where the case gives op_done's cycle before the rise and the
+  beats taken.
+- Every word of the 32 swept buckets keeps the entry cycle of the AGE op
+  whose beat for it the controller took last. Two such writes must enter at
+  most 250 x (32 + n) plus the sum of (L + 4) over the resets between them
+  core cycles apart, n being the repeated AGE ops and L the length of each
+  reset (*Core front end and verdict merge*, Bound on the AGE interval). At
+  the end every word must have had an AGE write and must be within the same
+  bound of the bank's last AGE op. A miss fails with ``aging: bucket B way W
+  of bank K aged ...`` or ``... had no AGE write ...``.
+- The bound is checked in core cycles, because at the CI time base a single
+  repeat takes a bucket past 127 ticks (8,128 cycles), as the note says.
+  The count of intervals past 127 ticks is printed but not checked.
+- The four beats of an AGE op leave in way order as one run. A beat belongs
+  to the op only if it continues that run from D + 2 on, and a broken run
+  starts again. A lookup on the same bucket decided within 24 cycles before
+  the op's op_done can write a word of the bucket just ahead of the run, so
+  such an op is left out of the offset counts, and a cut run of it is not
+  taken as an AGE write.
+- An AGE op whose beats are not all taken 200 cycles after its op_done
+  fails, and so does an AGE op out of sweep order.
+- The cleared part of both banks is compared with the model at the end, and
+  the losses are checked with check_losses.
+- A bank without a reset at any offset from 0 to 12 inside the op's span,
+  or without one a cycle after a last beat, fails the test.
+
+The figures are from shard 0 of ``make tb-ci`` at ca28317, where the test
+ran last, after 11 other tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Bank 0
+     - Bank 1
+   * - op_done to last beat with no reset, cycles: count
+     - 3: 67, 4: 34, 5: 10, 6: 5, 7: 4, 10: 6, 11: 1, 12: 7, 13: 1, 14: 1
+     - 3: 79, 4: 24, 5: 8, 6: 2, 7: 5, 8: 2, 10: 6, 11: 2, 12: 6, 13: 1
+   * - resets at offset 0, 1, and cutting beats at 2 to 12
+     - 1, 1, and 1 to 3 each
+     - 1, 1, and 1 to 2 each
+   * - resets one cycle after the last beat
+     - 3
+     - 6
+   * - left out as ambiguous
+     - 2
+     - 2
+   * - owed AGE ops issued again, and passed over
+     - 2 and 14
+     - 3 and 14
+   * - word intervals, and over the bound
+     - 447 and 24
+     - 444 and 21
+   * - longest word interval against its bound, core cycles
+     - 24,500 against 9,160
+     - 24,750 against 9,410
+
+There were 32 resets after the first, 5 with the engines idle and 27 under
+traffic, and 48 AGE ops under traffic were passed over. The test simulated
+615.1 us in 17.9 s, shard 0 took 40.8 s in all, and the six shards took 66
+s, 67 pass lines passing and this test failing. The first failure was
+``aging: bucket 14 of bank 0 was not issued again after the core reset at
+cycle 9818 (op_done 2 cycles before the rise, 0 of 4 write beats taken), the
+sweep went on at bucket 15``. Every owed AGE op that the RTL repeated had no
+op_done at least two cycles before the rise. Both banks equalled the model at
+the end, because the shell reloads the touched buckets into the model at
+every reset. Run alone at the same commit the test made 34 resets in 13.4 s
+and failed the same way.
+
+The break binary ``break_aging_no_resume`` at ca28317 fails the test as
+well, first with ``aging: bucket 20 of bank 0 was not issued again after the
+core reset at cycle 9265 (not decided), the sweep went on at bucket 21``,
+and 0 AGE ops are issued again in either bank.
+
+The test was also run on two scratch copies of the aging sweep, not
+committed, each with the scoreboard's sweep order check switched off,
+because that check still follows the old rule. In the first an AGE op
+counts as done 16 cycles after its op_done, so that every op with a beat
+left is issued again. The test passed, with 29 AGE ops issued again in each
+bank, 14 and 15 of them not owed, and no word interval over the bound (least
+slack 22 cycles). In the second the wait is 4 cycles, which covers only the
+span with nothing queued ahead, and the test failed on offsets 6 to 12, 7
+owed ops passed over in each bank, with their word intervals over the bound.
 
 Port counts
 ~~~~~~~~~~~
@@ -1835,6 +2016,13 @@ No test of the CI set fails at 54986c1. Earlier misses and their fixes:
   engine, which the link cuts do not touch, and the cause was not looked
   into.
 
+core_reset_age_write fails at ca28317, because the RTL does not issue again
+an AGE op that is done but whose write beats a core reset dropped (AGE write
+beats and core resets). It stays in the CI set as a listed miss until the
+rule is in the RTL. On a design that follows the rule, the scoreboard's sweep
+order check and the expectation of core_reset_age, which both take a done
+AGE op as never repeated, fail as well and must move to the rule with it.
+
 Not run at the top level: a core reset during a table clear (review row
 CR-7), a verdict admitted exactly at the admission limit with every margin
 item at its worst, and the transmitter's worked case of a 2 us outage at
@@ -1882,7 +2070,22 @@ Weak points
   into the model, so core_reset_age does not check which ways of a done AGE
   op the reset kept (the split AGE op of the README's known issues). It
   checks only that every word is well formed and that the table matches the
-  model at the end.
+  model at the end. The table compare of core_reset_age_write passes on the
+  old rule for the same reason, and only its repeat and interval checks
+  find the dropped beats.
+- core_reset_age_write takes write beats to an AGE op from the command bus
+  alone. An op with a lookup on its bucket decided within 24 cycles before
+  its op_done is left out of the offset counts (2 per bank at ca28317), and
+  lookups writing the ways of the bucket in order just ahead of a cut run
+  would be taken for the op's own beats.
+- core_reset_age_write lets a done AGE op come back after a reset only if
+  its op_done came within 500 cycles before the rise. The rule sets no such
+  limit.
+- Offsets past 12 cycles from op_done, which need two or more beats queued
+  ahead or a second read pair in the command slot, are not required, and no
+  reset hit one at ca28317. The bound on the AGE interval is checked in
+  core cycles at the CI time base only, and no run with the full time base
+  makes core resets.
 - The resets of core_reset_age are forced at the register file's
   core_soft_reset, not written over SPI, and all last 18 cycles.
 - A test's random draws and table state carry over from the tests before it
