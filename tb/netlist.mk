@@ -9,7 +9,8 @@ YOSYS_DATDIR := $(shell yosys-config --datdir)
 # I/O flop wrappers, which the netlist does not use.
 NETLIST_CELLS = -DNO_INCLUDES +incdir+$(YOSYS_DATDIR)/ecp5 -v $(YOSYS_DATDIR)/ecp5/cells_sim.v -v $(YOSYS_DATDIR)/simcells.v
 NETLIST_SIM = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram_part.sv
-NETLIST_TB = rtl/ddos_pkg.sv tb/tb_top.sv flow/netlist.vlt $(NETLIST_SIM) $(TB_SOURCES) $(wildcard tb/*.h) $(TB_MODEL_LIB)
+NETLIST_TB = rtl/ddos_pkg.sv tb/tb_top.sv flow/netlist.vlt $(NETLIST_SIM) $(TB_SOURCES) $(wildcard tb/*.h) $(TB_MODEL_LIB) \
+             $(TB_DRIVER_OBJ)
 
 .PHONY: netlist-smoke netlist-smoke-full netlist-fault tb-pins-only
 
@@ -39,11 +40,13 @@ $(NETLIST_BUILD)/%/ddos_top.v: $(NETLIST_BUILD)/%/ddos_top.json
 # Splitting the generated functions keeps the C++ compile to minutes.
 define netlist_binary
 $(NETLIST_BUILD)/$(1)/obj/Vtb_top: $(NETLIST_BUILD)/$(1)/ddos_top.v $(NETLIST_TB)
+	rm -f $$@
 	verilator --cc --exe --build --timing -j $(NETLIST_JOBS) --top-module tb_top \
 	  -Wno-fatal -Wno-lint -Wno-style --x-assign fast --x-initial fast \
 	  --timescale 1ns/1ps +define+NETLIST+SIM_ZERO_DELAY -GCLEAR_PAIRS=$(2) \
 	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1" \
-	  -CFLAGS "-std=c++17 -O2 -DTB_NETLIST -I$(abspath model)" -LDFLAGS "$(TB_MODEL_LIB)" \
+	  -CFLAGS "-std=c++17 -O2 -DTB_NETLIST -I$(abspath model) -I$(abspath sw)" \
+	  -LDFLAGS "$(abspath $(TB_DRIVER_OBJ)) $(TB_MODEL_LIB)" \
 	  --Mdir $(NETLIST_BUILD)/$(1)/obj -o Vtb_top \
 	  flow/netlist.vlt $(NETLIST_SIM) $(NETLIST_BUILD)/$(1)/ddos_top.v rtl/ddos_pkg.sv tb/tb_top.sv \
 	  $(abspath $(TB_SOURCES)) $(NETLIST_CELLS)

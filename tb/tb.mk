@@ -16,7 +16,10 @@ TB_RTL = $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard rtl/*.sv))
 TB_SIM = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)) sim/sram_part.sv
 TB_SOURCES = $(sort $(wildcard tb/*.cpp))
 TB_SHARDS ?= 6
-TB_DEPS = tb/tb_top.sv tb/tb.mk $(TB_RTL) $(TB_SIM) $(TB_SOURCES) $(wildcard tb/*.h) $(TB_MODEL_LIB)
+
+# The driver test links the control CPU driver as the C99 object of make driver.
+TB_DRIVER_OBJ = $(BUILD)/sw/ddos_driver.o
+TB_DEPS = tb/tb_top.sv tb/tb.mk $(TB_RTL) $(TB_SIM) $(TB_SOURCES) $(wildcard tb/*.h) $(TB_MODEL_LIB) $(TB_DRIVER_OBJ)
 TB_SHORT = $(TB_BUILD)/short/Vtb_top
 TB_FULL = $(TB_BUILD)/full/Vtb_top
 
@@ -26,13 +29,17 @@ include tests/model/model_test.mk
 
 # The cell and part models run without their pin delays in the CI and long
 # binaries. The delayed binary keeps them and runs outside CI.
+# Verilator's own make does not relink for a changed library or object given
+# with -LDFLAGS, so the binary is removed first.
 define tb_binary
 $(TB_BUILD)/$(1)/Vtb_top: $(TB_DEPS)
+	rm -f $$@
 	verilator --cc --exe --build --timing -j $(TB_JOBS) --top-module tb_top \
 	  -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style --x-assign fast --x-initial fast --assert \
 	  --timescale 1ns/1ps $(3) -GCLEAR_PAIRS=$(2) \
 	  -MAKEFLAGS "OPT_FAST=-O2" \
-	  -CFLAGS "-std=c++17 -O2 -I$(abspath model)" -LDFLAGS "$(TB_MODEL_LIB)" \
+	  -CFLAGS "-std=c++17 -O2 -I$(abspath model) -I$(abspath sw)" \
+	  -LDFLAGS "$(abspath $(TB_DRIVER_OBJ)) $(TB_MODEL_LIB)" \
 	  --Mdir $(TB_BUILD)/$(1) -o Vtb_top \
 	  $(TB_SIM) $(TB_RTL) tb/tb_top.sv $(abspath $(TB_SOURCES))
 endef
