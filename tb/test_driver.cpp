@@ -604,6 +604,12 @@ static void test_driver() {
   uint32_t good_before_stop = b.cpu.read(reg::COUNT_GOOD_FRAMES);
   if (crc_counted != 2) fail("driver: COUNT_CRC_ERRORS moved by " + std::to_string(crc_counted) + " from the link status for 2 broken frames");
 
+  // The CRC error records are sealed and left unconsumed, so that the
+  // service meets a refused seal and must consume them first.
+  b.cpu.write(EVENT_SEAL, 1);
+  if ((b.cpu.read(EVENT_SEAL) & POINTER_MASK) == (b.cpu.read(EVENT_TAIL) & POINTER_MASK))
+    fail("driver: no CRC error record sealed ahead of the service");
+
   std::vector<Source> stop_pool = sources_from(0x1C410000, 64);
   for (int i = 0; i < 200; i++) b.sender.queue(descriptor(Kind::Syn, stop_pool[b.random() % stop_pool.size()], 1));
   b.sim.run_for_ns(3000);
@@ -629,7 +635,12 @@ static void test_driver() {
   b.sim.run_for_ns(1000);
   if (b.sim.top->irq_n) fail("driver: irq_n_pin high with two unmasked causes set");
   ddos_interrupt interrupt{};
+  logged = hooks.log.size();
   expect(ddos_interrupt_service(&device, &interrupt), DDOS_OK, "ddos_interrupt_service");
+  int seals = 0;
+  for (size_t i = logged; i < hooks.log.size(); i++)
+    seals += hooks.log[i].command() == COMMAND_WRITE && hooks.log[i].address() == EVENT_SEAL;
+  if (seals != 2) fail("driver: ddos_interrupt_service wrote EVENT_SEAL " + std::to_string(seals) + " times, not twice");
   if (interrupt.classes != causes) fail("driver: ddos_interrupt_service decoded causes " + hex(interrupt.classes) + ", " + hex(causes) + " made");
   if (interrupt.bus_timeout) fail("driver: ddos_interrupt_service reported a bus time-out in normal operation");
   uint32_t event_status = b.cpu.read(reg::EVENT_STATUS);
