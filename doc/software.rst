@@ -376,7 +376,9 @@ The testbench's Cpu class tells the scoreboard about counter writes
 (``Cpu::on_write``), and ``load_policies`` and ``commit_key`` tell it about
 policy writes, swaps and key commits. Transfers made through the hook bypass all of this, so a test
 that calls the driver makes the same scoreboard calls around each driver call
-that changes state.
+that changes state. The top-level test driver (tb/test_driver.cpp) has hooks
+built this way, which also log every transfer, and makes those calls
+(*Test plan*, Driver test).
 
 
 Timing
@@ -472,7 +474,7 @@ Not done by the driver
 Verification status
 -------------------
 
-Run in make ci (*Test plan*, Checks on bad inputs):
+Run in make ci (*Test plan*, Checks on bad inputs and Driver test):
 
 - ``make driver`` builds the driver with gcc -std=c99 and with g++ as C++17,
   both at -Wall -Wextra -Werror -pedantic, links the C object with a C++
@@ -481,10 +483,23 @@ Run in make ci (*Test plan*, Checks on bad inputs):
 - ``make driver-selftest`` builds a scratch copy with an unused variable
   planted in ``ddos_init`` and requires both compilers to fail on it, and the
   unchanged copy to build.
+- ``make tb-ci`` runs the top-level test driver, which links the C object
+  into the CI build of the testbench and calls every function of the driver
+  against the design, with traffic where the function allows it. Results
+  are checked against the testbench's model, its taps and its own register
+  reads. Every status code is made at least once, though not from every
+  cause (below). It was
+  seen to fail once, on a scratch copy whose header had the port count base
+  moved by one.
 
 The link check was seen to fail once, with an undefined reference to
 ``ddos_init``, on a scratch copy of the header without its extern "C" block.
 
-Not run: a top-level test of the driver in make ci, with traffic, resets of
-other domains or the full-size clear. The scratch test above is the only run
-against the design, and it is not repeatable from the repository.
+Not run: calls that meet an rx or tx reset or a core reset from elsewhere,
+a core reset during a clear, the full-size clear, SCLK below 20 MHz, event
+reads across the end of the ring, and DDOS_MISMATCH from ID, version, a
+missing clear or SCRATCH, DDOS_TRANSFER_FAILED from a status byte, DDOS_BUSY
+from a swap, the time-outs other than the key commit's, and a bus_timeout
+report. *Test plan*, Driver test, says which of these the testbench cannot
+make. The scratch test of the Timing section is not repeatable
+from the repository, and the committed test replaces it.

@@ -189,8 +189,8 @@ The same call fails the test if the port monitor counted a transfer in a
 reset. check_losses is called by link_drop, slip_extra, slip_missing,
 rx_reset, tx_reset, core_reset, pll_b_loss, header_flood, stop_phases,
 error_storm, swap_core_reset, fifo_side_reset, rx_fifo_full,
-core_reset_table, port_counts, port_count_wrap, port_counts_core_reset and by
-every test of test_domain_resets.cpp except spi_chip_select_reset.
+core_reset_table, port_counts, port_count_wrap, port_counts_core_reset, driver
+and by every test of test_domain_resets.cpp except spi_chip_select_reset.
 
 pll_b_loss and tx_reset check in addition that the verdicts missing at the NP
 equal the late drops plus the tx losses, and that the first descriptor sent
@@ -243,7 +243,7 @@ design. Each force is an input of tb_top, set by the test that needs it.
      - swap_request in the cycle of a shadow commit
      - Two SPI accesses are microseconds apart, so a commit never meets a
        swap request otherwise.
-     - policy_commit_refused
+     - policy_commit_refused, driver
    * - swap_on_lookup
      - swap_request while a descriptor sits one stage before the policy
        stage and the sequencer stays idle
@@ -640,6 +640,17 @@ The CI set, in rank order, and the one test outside it.
        and the cookie handshakes taken by the front end and never answered
        are among COUNT_CORE_LOSSES. See Port counts.
      -
+   * - driver
+     - the reference C driver of *Control CPU driver* called through hooks
+       over the CPU model's SPI agent, for every driver function, with
+       traffic where the function allows it: policy write, read, swap and
+       its done wait, key write, commit and clear wait, counter and port
+       count snapshots, port count write, event log seal, read and tail
+       write, interrupt service of two causes, link status and core reset.
+       Each result is checked against the scoreboard's model, the taps or
+       the interface note, and every status code that the bench can make is
+       made. See Driver test.
+     -
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
@@ -808,9 +819,10 @@ a lost count and a count read from the wrong slot all fall outside the range.
 A burst over all 256 counts takes 410 us at 20 MHz, so the tests write a
 pattern to a quarter of the ports only (ports 128 to 191 in port_counts, 0 to
 63 in port_counts_core_reset). The other ports start from the model's counts
-since power-on. No other CI test sends a cookie handshake, so they match. A
-test added later that loses a counted cookie handshake and runs before these
-in its shard would make them fail without a fault in the design.
+since power-on. Apart from these three, only driver sends cookie handshakes,
+and it ranks after them and loses none, so they match. A test added later
+that loses a counted cookie handshake and runs before these in its shard
+would make them fail without a fault in the design.
 
 port_counts sends, in order:
 
@@ -993,6 +1005,225 @@ The CI set then passes 67 pass lines on six shards in 76 s, against 80 s
 before the three tests at 7b7aeea on the same machine, because they run last
 in shards 3, 4 and 5 and shard 2 is still the longest. ``make tb-plants``
 took 39 s against 20 s before, because its port_counts run is its longest.
+
+Driver test
+~~~~~~~~~~~
+
+driver runs the reference driver of *Control CPU driver* against the CI
+binary. The binary links the driver's C99 object, the one that make driver
+builds with warnings as errors, and the test's two hooks are in
+tb/test_driver.cpp:
+
+- transfer: the driver's bytes go out as one SpiTransfer on the CPU model's
+  SPI agent at its default timing (SCLK at 20 MHz and the minimum chip-select
+  times), the simulation runs until the agent has raised CS_n and held it
+  high for 50 ns, MISO is copied back, and the transfer is logged with its
+  start and end times;
+- wait: the simulation runs for the time asked. poll_interval_us is 1.
+
+Calls through the hooks bypass Cpu::on_write, load_policies and commit_key,
+so the test makes their scoreboard calls itself. The model's shadow entry is
+set after each accepted policy write, swap_started and swap_finished
+surround ddos_policy_swap and the forced swap, set_key comes before each key
+commit and key_settled after its clear, both keys are live while traffic can
+meet the commit, and Cpu::on_write follows each port count write. The checks
+take their addresses from the testbench's register map, not from the
+driver's header, and read registers back through the CPU model wherever the
+driver's answer is checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Section
+     - Calls and stimulus
+     - Checked against
+   * - start-up
+     - ddos_init, then 13 calls with a bad argument (poll interval 0, no
+       wait hook, a burst past the address space or of no words, service
+       8192 in a policy write, read and counter read, a reserved policy bit,
+       action 4 to ddos_policy_encode, port 256 to the port count read and
+       write, mask bit 16, tail 0x800) and one call through a failing hook
+     - VERSION 0x0002_0001, also as the CPU model reads it.
+       DDOS_BAD_ARGUMENT with no transfer made, DDOS_TRANSFER_FAILED
+   * - link status
+     - ddos_link_status_read on a quiet, locked link
+     - lock flags set, the eight counts as the CPU model reads them
+   * - policy table
+     - ddos_policy_encode and ddos_policy_decode. A write to service 77
+       and ddos_policy_swap while SYNs to it arrive at 4M/s, reads of both
+       copies. A write met by a swap forced in its commit cycle
+       (swap_on_commit). Writes with a double-bit and a single-bit error
+       planted through ECC_TEST_MASK, and their reads.
+     - the model's entry layout. The model's active entry before and after
+       the swap, the previous version in the shadow (*Interface*, Requests
+       that meet, Policy table), active_copy turned and swap_pending low at
+       the return, verdicts decided on the new entry. DDOS_REFUSED with
+       neither copy changed and WRITE_REFUSED cleared. DDOS_UNCORRECTABLE
+       with the entry returned as stored and the stored check bits.
+       DDOS_MISMATCH with the corrected word read back.
+   * - hash key and clear
+     - ddos_key_write, ddos_key_commit with a 1,000 us bound, then again
+       with 5 us. During the second clear ddos_key_commit and
+       ddos_policy_write, then ddos_clear_wait. 240 SYNs at 2M/s run across
+       both clears.
+     - HASH_KEYn as staged, one clear per commit and clearing low at each
+       return (taps). DDOS_TIMEOUT with the clear running, DDOS_BUSY with no
+       register written, CLEARING verdicts seen.
+   * - counters and port counts
+     - four port counts written (one 8 below its wrap), then 240
+       descriptors at 0.5M/s, two in three cookie handshakes, on those
+       ports and services 1 and 4. Single port count and service counter
+       reads, then the burst over all 256 ports, run meanwhile.
+     - each write read back by the CPU model. Each snapshot within the
+       values that the model's count passed through during its transfer,
+       as under Port counts. The other ports equal to the model. After the
+       drain, the four port counts and the movement of the six service
+       counters equal to the model's.
+   * - event log
+     - three CRC errors, seal and read, two more, a second seal and a tail
+       write past the seal, then consume, seal, read and consume
+     - the window against EVENT_TAIL and EVENT_SEAL, each record's fields
+       against its two words, CRC error counts of 3 and 2 and
+       COUNT_CRC_ERRORS up by 5. DDOS_REFUSED for the seal and the tail
+       write, with EVENT_SEAL and EVENT_TAIL unchanged.
+   * - interrupt service
+     - EV_RX_CLOCK_LOST and EV_RX_CRC_ERROR unmasked. Two CRC errors,
+       sealed and left unconsumed, then a 10 us descriptor clock stop among
+       200 SYNs, with ddos_link_status_read before, during and after it.
+       Then ddos_interrupt_service.
+     - irq_n_pin high before, low with the causes set and high 1 us after
+       the service. The two classes decoded exactly, bus_timeout clear, the
+       causes' EVENT_STATUS bits cleared and the masked EV_RX_LOCKED bit
+       left set. Two EVENT_SEAL writes (the refused seal path) and the log
+       consumed, CRC error records equal to the count's advance, a
+       clock-loss record and one EV_RX_LOCKED. Lock flags low during the
+       stop and COUNT_LOCK_LOSSES unmoved by it. check_losses.
+   * - core reset
+     - ddos_core_reset 8 us into 300 SYNs at 20M/s, then ddos_status_read
+     - one core reset. In the transfer log a nonzero mark written to
+       SCRATCH, core_soft_reset to CONTROL, busy status bytes, then 0xA0,
+       and as the first access after core_rst fell a SCRATCH read returning
+       zero. STATUS decoded as the taps give it, EVENT_MASK all ones, the
+       touched buckets and check_losses.
+
+Every status code of the driver is made at least once: DDOS_TIMEOUT by the
+key commit, DDOS_MISMATCH by the policy read-back, DDOS_REFUSED by the policy
+commit, the seal and the tail write, DDOS_BUSY by the key commit and the
+policy write, DDOS_UNCORRECTABLE by the policy write and read, and
+DDOS_TRANSFER_FAILED by the hook. The test does not cover:
+
+- DDOS_MISMATCH from ID, the major version, a key commit that shows no clear
+  or SCRATCH after a reset, and DDOS_TRANSFER_FAILED from a status byte
+  without its pattern. The bench has no wrong device, loses no commit and
+  makes no second power-on.
+- DDOS_BUSY from ddos_policy_swap and its time-out. The swap is made within
+  7 core cycles of the request, so no SPI transfer finds it pending.
+- The bus_timeout report of the interrupt service, because no window misses
+  the bus limit in the bench.
+- The time-outs of the ready poll and of ddos_clear_wait, event reads that
+  break at the end of the ring or exceed 16 records, bursts of more than 256
+  words and SCLK below 20 MHz. The bench can make these, and they were left
+  out to keep the test short. The full-size clear with its 20,000 us bound
+  is not in the CI binary.
+- Calls that meet an rx or tx reset, a core reset made outside the driver,
+  and a core reset during a clear, which the bench can make and the test
+  does not.
+- An access in the first core cycle after a core reset. The driver's first
+  access comes after its ready poll, 1.56 us after core_rst falls.
+  core_reset_cycle_1 and core_reset_cycle_2 place one with forces.
+
+In ``make tb-ci`` at commit e403e25 driver passed twice, with 1,464 us
+simulated in 3.47M steps and a worst latency of 949.2 ns. It took 40.2 s and
+34.7 s of wall time at a load average of 15 to 16 on 15 cores, and 36.0 s when
+run alone (``+test=driver``, after its own power-on). Of the simulated time,
+the sections took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Simulated
+   * - start-up
+     - 11.3 us
+   * - link status
+     - 40.6 us
+   * - policy table
+     - 254.6 us
+   * - hash key and clear
+     - 175.5 us
+   * - counters and port counts
+     - 547.3 us, of which the burst over 256 ports is 411 us
+   * - event log
+     - 140.6 us
+   * - interrupt service
+     - 226.9 us
+   * - core reset
+     - 67.1 us
+
+Both runs gave the same figures: 195 CLEARING verdicts among the 240 SYNs of
+the key section, 160 cookie handshakes counted on the four ports, 20
+snapshots in traffic (9 of them while the count moved) and none outside its
+range, 4 records in the interrupt service, and the first access 1.56 us
+after core_rst fell. The interrupt section sent 202 descriptors, of which
+169 were answered, 10 counted as discarded and 33 sent near the unlocked
+time. The core reset section sent 300, of which 284 were answered, 6
+discarded and 10 counted as core losses.
+
+driver ranks last in the CI set, so it joins shard 0, the lightest, and moves
+no other test. We ran the CI set of the parent commit 33e4179 and of the test
+back to back, on a machine loaded by other runs, because shards 1 to 5 run the
+same tests in both and their spread shows the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Shard 0
+     - Longest of shards 1 to 5
+     - Whole set
+   * - 6
+     - 33e4179
+     - 31.1 s
+     - 58.5 s (shard 2)
+     - 59 s
+   * - 6
+     - e403e25
+     - 69.3 s
+     - 65.7 s (shard 2)
+     - 70 s
+   * - 7
+     - 33e4179
+     - 32.6 s
+     - 69.9 s (shard 2)
+     - 70 s
+   * - 7
+     - e403e25
+     - 60.6 s
+     - 59.4 s (shard 2)
+     - 61 s
+
+Within a pair the longest shard went from 58.5 to 69.3 s and from 69.9 to
+60.6 s, while shard 2, with the same tests in both, went from 58.5 to 65.7 s
+and from 69.9 to 59.4 s, so the load moves the figures as much as the test
+does. We therefore compare shard 0 with the longest of the other shards of
+the same run. Shard 0 is now about as long as the longest shard. It was the
+longest in three of seven such pairs (the two above and one of two at
+a587e75, whose test simulated 1,459 us), by 5.5%, 2.0% and 7.7%, and shorter
+in the other four (the other one at a587e75 and three at a9110ad, whose test
+simulated 1,428 us). Measured this way the longest shard grows by less than 10%, and
+the rank stays. No run on an idle machine was made.
+
+The test was seen to fail once, at e403e25, on a copy of sw/ in the build
+folder whose generated header had DDOS_COUNTERS_PORT_BASE changed from 0x8000
+to 0x8001. The copy was compiled with the flags of make driver and linked
+into a CI binary built in its own folder. driver failed with 11 errors: three
+port counts that the CPU model read back with the value written for the port
+below, because every write landed one port up, three snapshots outside their
+ranges, port 48 nonzero in the burst against zero in
+the model, and all four final port counts unlike the model. The copy was not
+committed, and CI does not run it.
 
 Results
 -------
@@ -1826,6 +2057,10 @@ Every check that the project writes is seen to fail on a bad input.
      - four faults in the test's own expectations, listed under Core resets
        and the aging sweep, each run once and not committed
      - no
+   * - driver, scratch copy
+     - the driver built from a copy of sw/ with the port count base of its
+       header moved by one, run once and not committed (Driver test)
+     - no
 
 The self-test of the link checks runs in every CI run on shard 0.
 
@@ -1859,8 +2094,8 @@ about 20 on 15 cores):
 At commit 61c35c5, ``make driver`` took 1.0 s (both builds, the C++ link
 program and its run) and ``make driver-selftest`` 1.3 to 1.4 s in two runs
 each, and ``make driver driver-selftest regmap`` 2.7 s with no driver objects
-built, in the worktree with nothing else running. The driver's behaviour against the design is described
-in *Control CPU driver*, Timing, and is not checked in CI.
+built, in the worktree with nothing else running. The driver runs against the design in CI as
+the top-level test driver (Driver test).
 
 Misses
 ------
@@ -1973,6 +2208,15 @@ Weak points
   8,000 cycles, are not counted by the test.
 - QUEUE_LIMIT is typed into one_source_flood from *Core front end and
   verdict merge*, not read from the design's parameter.
+- driver checks each burst word of the port counts against the model's
+  values over the whole 411 us transfer, so that range is loose, and it
+  takes the other ports as equal to the model, which an earlier test in its
+  shard that lost a counted cookie handshake would break. Its refused policy
+  commit needs the swap_on_commit force, because the driver's own busy check
+  keeps a commit away from a swap that it requested.
+- driver makes shard 0 about as long as the longest shard, so a later test
+  added at the end of the CI set lands in shard 1, and one added before it
+  moves driver to another shard.
 - No test makes a second power-on inside a shard, so the power-on cases of
   *Interface* (PLL A lock loss, the power-on stretch, MISO and irq_n_pin
   during power-on) are not checked. The note lists them, with the other

@@ -36,7 +36,7 @@ the board pin list check and its self-test, the SRAM timing budget, the checks
 on bad inputs (loop, constraint, nextpnr log, crossing, time base, SRAM budget,
 pin plan and failing endpoint checks, each shown failing), the model unit tests, the statistic
 summary and a reduced statistic run, each shown failing on its bad input, the
-bucket engine unit testbench, the top-level CI set in six parallel shards, the
+bucket engine unit testbench, the top-level CI set in six parallel shards (the control CPU driver's top-level test among them), the
 testbench's own planted faults, the pins-only smoke test, synthesis of the
 whole design with the constraint, time base and netlist pull mode checks, packing for the device,
 the planted faults in the design (each fault's check also run on an unchanged
