@@ -74,13 +74,22 @@ def release_steps(seed, seeds, speed):
              shown=[r"^product statistic: ", r"^\| \d+ \| [0-9A-F]{8} "]),
         Step("model", make("model"), cores=3,
              required=[rf"^{run}: PASS" for run in ("bucket_pipeline", "bucket_memory_stalls", "bucket_liveness",
+                                                    "bucket_way_flags", "bucket_way_flags_stalls",
+                                                    "bucket_read_latency", "bucket_read_latency_four",
                                                     "link_messages", "link_policy")]
                       + [r"^bucket_one_entry: CAUGHT"],
              shown=[r": PASS|: CAUGHT|: FAIL"]),
         Step("model_faults", make("model-faults"), cores=12,
              required=[r"^fault_polls_reset_clears_swap: CAUGHT", r"^fault_cpu_polls_pending: PASS",
                        r"^fault_compare_once: CAUGHT", r"^fault_early_retire: PASS",
-                       r"^fault_compare_outcome_kept: PASS"],
+                       r"^fault_compare_outcome_kept: PASS", r"^fault_time_limit: CAUGHT"]
+                      + [rf"^fault_{fault}\.{run}: CAUGHT" for fault in ("flag_unwritten", "flag_age", "no_forward")
+                         for run in ("way_flags", "way_flags_stalls", "read_latency", "read_latency_four")]
+                      + [rf"^fault_{fault}\.{run}: PASS"
+                         for fault, run in (("compare_once", "way_flags"), ("compare_once", "read_latency_four"),
+                                            ("early_retire", "way_flags"), ("early_retire", "read_latency"),
+                                            ("compare_outcome_kept", "way_flags"),
+                                            ("compare_outcome_kept", "read_latency"))],
              shown=[r": FAIL"]),
     ]
     return steps

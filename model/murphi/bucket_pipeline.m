@@ -9,11 +9,11 @@ const
   DECISION_DEPTH: 2;
   WRITE_DEPTH: 16;
   ROOM_THRESHOLD: 4;      -- 20 of 32 in the design, the same margin of 12
-  READ_LATENCY: 2;        -- core cycles from read command to data at the engine
+  READ_LATENCY: 2;        -- core cycles from read command to data at the engine, 6 in the design
   LONE_TIMEOUT: 2;        -- 8 cycles in the design, scaled down
   RESETS: 1;
   MEM_STALLS: false;      -- mem_ready may be low in any cycle
-  STALL_BOUND: 4;         -- longest run of ready cycles without progress
+  STALL_BOUND: READ_LATENCY + 2;  -- longest run of ready cycles without progress
 
   -- RULE CHOICES
   -- The controller drops the read data of commands issued before a core reset.
@@ -21,6 +21,15 @@ const
   -- Stricter than the reset rule, which holds per word. Kept to show that a
   -- reset can split an AGE op.
   CHECK_OP_ATOMIC_RESET: false;
+  -- An entry is freed in the cycle after its counts reach zero (bucket engine
+  -- note, Write pairing and retirement). The early free comes a cycle sooner
+  -- and is kept as a harder case for the entry holds.
+  LATE_FREE: false;
+  -- The way hits of an op forwarded at a gap of two are found from the input
+  -- of the op ahead and corrected for the ways that op writes (bucket engine
+  -- note, Decision). Off, the whole bucket is forwarded and no flag is checked.
+  WAY_FLAGS: false;
+
   -- Reduced runs do not reach every cover, and the full run does not
   -- finish the liveness check in five minutes.
   COVERS: true;
@@ -44,6 +53,8 @@ const
   BUG_COUNT_AT_COMMAND: false;
   BUG_READ_AFTER_WRITE: false;
   BUG_ROOM_LATE: false;
+  BUG_FLAG_UNWRITTEN: false;
+  BUG_FLAG_AGE: false;
 
 type
   OpId: 0..OPS;
@@ -112,6 +123,7 @@ type
     op: Op;
     entry: EntryIndex;
     result: Words;
+    base: Words;          -- decision 1 input, for the way flags
   end;
 
 var
@@ -152,6 +164,7 @@ var
     op: Op;
     entry: EntryIndex;
     data: Words;
+    flagged: Words;       -- way values the early flags were found from
     path: Path;
     waited: boolean;      -- held for room after its pre-decision
   end;
@@ -198,6 +211,7 @@ begin
   undefine stage.op;
   undefine stage.entry;
   undefine stage.result;
+  undefine stage.base;
 end;
 
 procedure FreeEntry(e: EntryIndex);
@@ -240,6 +254,7 @@ begin
   undefine input.op;
   undefine input.entry;
   undefine input.data;
+  undefine input.flagged;
   undefine input.path;
   undefine input.waited;
 end;
@@ -315,6 +330,26 @@ begin
   return false;
 end;
 
+function Drained(e: EntryIndex): boolean;
+begin
+  return table[e].used & table[e].ops = 0 & table[e].writes = 0 & table[e].halves = 2;
+end;
+
+-- Written flags as the forwarding select uses them. An op forwarded at a gap
+-- of two takes the flags of a written way from the op ahead and those of any
+-- other way from that op's input. The planted faults flag the victim of a
+-- lookup that does not insert, and drop the ways that an AGE op frees or
+-- clears.
+function Written(kind: Kind; w: WayIndex): boolean;
+begin
+  switch kind
+  case LOOKUP_NONE: return BUG_FLAG_UNWRITTEN & w = 1;
+  case LOOKUP_WAY1: return w = 1;
+  case LOOKUP_WAY2: return w = 2;
+  else              return !BUG_FLAG_AGE;
+  end;
+end;
+
 function Quiet(): boolean;
 begin
   return queue_count = 0 & !issue.valid & pending_count = 0 & write_count = 0
@@ -365,6 +400,7 @@ var
   enter_decision: boolean;
   pre_decide: boolean;
   new_input_data: Words;
+  new_input_flagged: Words;
   new_input_path: Path;
   new_decision_2: Stage;
   command: Command;
@@ -394,6 +430,7 @@ var
   kept_by_compare: boolean;
   kept_by_issue: boolean;
   room_hold: boolean;
+  drained: array [EntryIndex] of boolean;
 begin
   start_queue_count := queue_count;
   start_write_count := write_count;
@@ -410,6 +447,7 @@ begin
   allocation_wait := false;
   kept_by_compare := false;
   kept_by_issue := false;
+  for i: EntryIndex do drained[i] := Drained(i); end;
 
   -- COPY READ
   -- The head's copy is read every cycle and used by its pre-decision in the
@@ -448,6 +486,9 @@ begin
     result := input.data;
     assert input.op.id = next_decision "op decided out of order";
     assert result = golden[input.op.bucket] "decision did not see every earlier op on its bucket";
+    if WAY_FLAGS then
+      assert input.flagged = golden[input.op.bucket] "early way flags differ from the bucket";
+    end;
 
     gap_two := input.path = FORWARD & !input.waited;
     gap_three := input.path = RESULT & !input.waited;
@@ -470,6 +511,7 @@ begin
     new_decision_2.op := input.op;
     new_decision_2.entry := e;
     new_decision_2.result := result;
+    if WAY_FLAGS then new_decision_2.base := input.data; end;
     progress := true;
   end;
 
@@ -478,6 +520,7 @@ begin
   -- two cycles), the result register (three), the second result register
   -- (four) or the registered copy read (five or more).
   pre_decide := false;
+  undefine new_input_flagged;
   if !input.valid & copy_read.valid then
     if copy_read.slot = pick & pending_count > pick then
       pre_decide := true;
@@ -495,6 +538,13 @@ begin
       else
         new_input_data := copy_read.data;
         new_input_path := COPY;
+      end;
+      if WAY_FLAGS & new_input_path = FORWARD then
+        for w: WayIndex do
+          new_input_flagged[w] := Written(decision_2.op.kind, w) ? decision_2.op.id : decision_2.base[w];
+        end;
+      elsif WAY_FLAGS then
+        new_input_flagged := new_input_data;
       end;
     end;
   end;
@@ -758,6 +808,7 @@ begin
     undefine late_result.op;
   end;
   result_stage := decision_2;
+  undefine result_stage.base;
   if decision_2.valid then progress := true; end;
 
   -- The forwarding select loads the input register while the op ahead is
@@ -768,6 +819,7 @@ begin
     input.op := pending[pick].op;
     input.entry := pending[pick].entry;
     input.data := new_input_data;
+    input.flagged := new_input_flagged;
     input.path := new_input_path;
     input.waited := false;
     for i: Slot do
@@ -786,7 +838,7 @@ begin
   -- An entry with no op and no write is kept while the compare of this cycle
   -- matches it or the op in the issue stage has it.
   for i: EntryIndex do
-    if table[i].used & table[i].ops = 0 & table[i].writes = 0 & table[i].halves = 2 then
+    if (LATE_FREE & drained[i]) | (!LATE_FREE & Drained(i)) then
       if held_by_compare & held_entry = i then
         kept_by_compare := true;
       elsif held_by_issue & issue_entry = i then

@@ -5,6 +5,7 @@ model=$2
 expect=$3
 shift 3
 dir=${BUILD:-build}
+limit=${LIMIT:-300}
 mkdir -p "$dir"
 
 # VARIANT
@@ -31,7 +32,7 @@ fi
 
 # RUN
 start=$(date +%s)
-timeout 300 "$dir/$name" > "$dir/$name.log" 2>&1
+timeout "$limit" "$dir/$name" > "$dir/$name.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, .*/\1/p' "$dir/$name.log" | tail -1)
@@ -39,7 +40,7 @@ found=$(grep -m1 -E 'Assertion failed|invariant .* failed|liveness property .* v
 figures="${states:-no} states, ${seconds} s"
 
 if [ $status -eq 124 ]; then
-  echo "$name: FAIL, time-out after 300 s ($figures)"
+  echo "$name: FAIL, time-out after $limit s ($figures)"
   exit 1
 fi
 if [ "$expect" = pass ]; then
