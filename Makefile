@@ -46,8 +46,12 @@ model:
 	$(MAKE) -k -C model/murphi all BUILD=$(abspath $(BUILD))/murphi
 
 # Every planted fault of the models must be caught, and every equivalent one must pass.
+# The equivalent runs explore every state, so they run two at a time to stay
+# well inside the runner's time limit on a shared machine.
 model-faults:
-	$(MAKE) -k -j4 -C model/murphi faults equivalent BUILD=$(abspath $(BUILD))/murphi
+	$(MAKE) -k -j4 -C model/murphi faults BUILD=$(abspath $(BUILD))/murphi; \
+	faults=$$?; \
+	$(MAKE) -k -j2 -C model/murphi equivalent BUILD=$(abspath $(BUILD))/murphi && exit $$faults
 
 # LINT
 lint:
