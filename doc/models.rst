@@ -10,7 +10,12 @@ policy swap. Both are checked with rumur (Debian package rumur) by
 ``make -C model/murphi all``, which is wired to ``make model`` and runs outside
 CI. The generated C is compiled with ``cc -O2 -mcx16`` and every run uses three
 threads. A run fails on any error, on a counterexample, on a rumur or compiler
-error, on a cover that is never reached and on a time-out of 300 s.
+error, on a cover that is never reached and on a time-out. The runner
+(model/murphi/check.sh) stops the verifier after 300 s of wall time and fails
+the run, and it prints each run's state count and verifier time on its
+result line. Generating and compiling the verifier takes about 10 s more and
+is not counted. The run fault_time_limit sets the limit to 5 s on
+bucket_pipeline and must see that run fail with a time-out.
 
 Both models are as small as the collisions allow. Idle fields are undefined
 so that states that differ only in stale contents are merged.
@@ -37,7 +42,12 @@ and free. It has the stalls of the note and no others:
 The bypasses are the three of the pre-decision: the forwarding select (a gap of
 two cycles between decision 1 cycles), the result register (three) and the
 second result register (four). A gap of five or more takes the registered copy
-read. The core cycle is one Murphi rule, and its parameters are the
+read. At a gap of two the whole bucket of the op ahead is forwarded, as in the
+RTL. The way hits, recent flags and decay shifts of the forwarded op are found
+a cycle early, and the note corrects them per way: a way that the op ahead
+writes takes its flags from that op, and any other way keeps the flags found
+from that op's input. The runs with the way flags model this split, and the
+other runs take the flags from the forwarded bucket. The core cycle is one Murphi rule, and its parameters are the
 environment's choices for that cycle: no op or an op of one of eight kinds (two
 buckets by four kinds), verdict_ready and mem_ready. A core reset is a second
 rule that stands for one cycle.
@@ -50,7 +60,7 @@ rule that stands for one cycle.
      - Model
    * - ops in one run
      - unbounded
-     - 4 (3 in bucket_liveness)
+     - 4 (3 in bucket_liveness and bucket_read_latency)
    * - buckets, ways
      - 524,288, 4
      - 2, 4
@@ -65,19 +75,32 @@ rule that stands for one cycle.
      - 16 beats, 4 (the same 12 beats above the threshold)
    * - read latency, command to data at the engine
      - 6 core cycles
-     - 2 core cycles
+     - 2 core cycles (6 in bucket_read_latency and bucket_read_latency_four)
+   * - queue head words
+     - registered
+     - not registered
    * - lone-write time-out
      - 8 core cycles
      - 2 core cycles
    * - retirement
      - 2 cycles after the command
      - 2 cycles after the command
+   * - entry free
+     - the cycle after both counts are zero
+     - the cycle in which they reach zero, or as in the design in the four
+       runs with the note's timing
+   * - flags at a gap of two
+     - per way
+     - from the forwarded bucket, or per way in the four runs with the note's
+       timing
    * - mem_ready
      - from the controller
-     - high, or free in every cycle (bucket_memory_stalls, bucket_liveness)
+     - high, or free in every cycle (bucket_memory_stalls, bucket_liveness,
+       bucket_way_flags_stalls, bucket_read_latency)
    * - core resets
      - any
-     - 1 (none in bucket_memory_stalls)
+     - 1 (none in bucket_memory_stalls, bucket_way_flags_stalls and
+       bucket_read_latency_four)
 
 Data is abstracted to op numbers. A lookup that hits or inserts writes its own
 number into one way (way 1, which is in the first read pair, or way 2, which is
@@ -96,6 +119,9 @@ the late-write data beats, one core cycle after the write command.
      - assertion at decision 1 (data, order)
    * - ops are decided in arrival order
      - assertion at decision 1 (order)
+   * - the early flags of every decision 1 input were found from its bucket,
+       way by way (runs with the way flags)
+     - assertion at decision 1 (data)
    * - no read is issued for a bucket that has a write beat queued or whose
        data beat has not reached the bank
      - assertion at the read command (ownership)
@@ -131,8 +157,8 @@ the late-write data beats, one core cycle after the write command.
        entering decision 1 in the cycle after its pre-decision), a write pair
        in the allocation cycle of a miss with an op on its bucket behind it,
        an entry kept only by the compare stage, an entry kept only by the issue
-       stage and a decision 1 held for write room, and bucket_memory_stalls
-       reaches the room bound of 12 beats
+       stage and a decision 1 held for write room, and every run with
+       mem_ready free reaches the room bound of 12 beats
      - rumur covers, a run fails if one is never reached
 
 Deadlock detection of rumur is switched off, because a finished run stays in
@@ -143,30 +169,23 @@ shows that every run with verdict_ready and mem_ready high comes to an end.
 Run configurations
 ~~~~~~~~~~~~~~~~~~
 
-The full model has 6.6M states. In a run with the liveness check, made while
-the model was written and stopped by the time-out, rumur explored every state
-in about two minutes and then proved the liveness of about 1.8M of them before
-the 300 s ran out. The model is therefore checked in four runs.
+The model with four ops, one reset and mem_ready high has 6.6M states at the
+short read latency. In a run with the liveness check, made while the model
+was written and stopped by the time-out, rumur explored every state in about
+two minutes and then proved the liveness of about 1.8M of them before the
+300 s ran out. At the read latency of 6 the same configuration has 10.9M
+states and took 190 s on the shared machine, and the liveness check on three
+ops with a reset and mem_ready free took 221 s. Both are too close to the
+limit, so neither is a run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Configuration
-     - Leaves out
-   * - bucket_pipeline
-     - 4 ops, one reset, mem_ready high
-     - liveness, mem_ready low
-   * - bucket_memory_stalls
-     - 4 ops, mem_ready free in every cycle
-     - liveness, resets
-   * - bucket_liveness
-     - 3 ops, one reset, mem_ready free, liveness checked
-     - covers, because three ops cannot keep an entry for the issue stage
-       (the run fault_cover_unreached shows it)
-   * - bucket_one_entry
-     - one in-flight entry, covers off, must show a deadlock
-     - (see counterexample 5)
+The model is therefore checked in eight runs, listed with their figures in
+Runs. Four of them have the note's timing: the entry free a cycle after the
+counts reach zero and the per-way flags, at the short latency in
+bucket_way_flags and bucket_way_flags_stalls, and at the read latency of 6
+in bucket_read_latency and bucket_read_latency_four. The other four keep the
+early free and take the flags from the forwarded bucket. The early free is
+kept because it is a harder case for the entry holds, and because the planted
+fault of the compare hold is caught there with mem_ready high.
 
 Decisions
 ~~~~~~~~~
@@ -192,10 +211,26 @@ follows. The RTL must match them or the model must be changed with it.
   push of its beats. The note counts ops "not yet decided", and a count that
   falls at decision 1 frees the entry before its beats are queued
   (counterexample 6).
-- An entry is freed at the end of the cycle in which its op count and beat
-  count are zero, unless the compare of that cycle matches it or the op in the
-  issue stage during that cycle has it. The RTL frees it one cycle later, so
-  every free in the model comes at least as early as in the RTL.
+- An entry is freed when its op count and beat count are zero, unless the
+  compare of that cycle matches it or the op in the issue stage during that
+  cycle has it. In the runs with the note's timing, the counts are those at
+  the start of the cycle, so the entry is freed at the end of the cycle after
+  they reach zero, as the RTL does. The other runs use the counts at the end
+  of the cycle and free the entry one cycle earlier.
+- With the note's free, an op in the issue stage can join an entry in the
+  cycle in which its counts are already zero, so the issue-stage hold is
+  needed with a decision queue that is not full. bucket_read_latency reaches
+  the cover of that hold with three ops, which cannot reach it with the early
+  free (fault_cover_unreached).
+- The flags of a forwarded op are checked as the op numbers they were found
+  from. A way that the op ahead writes takes that op's number, and any other
+  way takes its value in that op's decision 1 input, which the model keeps
+  through decision 2 as the RTL keeps the input register. The written ways
+  are those of the op's kind: the way of a lookup that hits or inserts, none
+  for a lookup that misses without inserting, and all four for an AGE op,
+  whose freed and cleared ways the note corrects. This checks which ways the
+  note corrects, not the arithmetic of the hit, recent and shift flags, which
+  the engine's early match assertion checks in simulation.
 - The copy read is made of the decision queue head in every cycle, from the
   copy as it was at the start of the cycle, and is dropped when the head moves
   on. Read data is written into the copy at the end of its return cycle.
@@ -215,15 +250,20 @@ Leaves out
 ~~~~~~~~~~
 
 The decision arithmetic, the victim choice and the hash are not modeled,
-because the data check needs only which ops a decision saw. At a gap of two
-cycles the note finds the way hits of the next op from op k's decision 1 input
-and the ways that op k writes, and the model forwards the whole bucket, so it
-checks which result reaches the op but not that split. The verdict output
-queue is represented by verdict_ready alone. The clear sequence, the
-statistics, bank 1 and the order between banks are left out. Sizes are cut as
-in the table above, so the model does not show the depth that a write queue
-or a decision queue needs at full size, and no run has both resets and
-mem_ready low with four ops.
+because the data check needs only which ops a decision saw. The bucket copy
+is one array per entry, where the RTL keeps a copy written by read returns
+and one written by decisions with a flag per way that selects the newer, so
+the model does not check that an allocation clears those select flags. The
+verdict output queue is represented by verdict_ready alone. The clear
+sequence, the statistics, bank 1 and the order between banks are left out.
+
+Every run leaves out the registered head words of the two queues and has a
+lone-write time-out of 2 cycles instead of 8. Sizes are cut as in the table
+above, so the model does not show the depth that a write queue or a decision
+queue needs at full size. The liveness check runs only on three ops at the
+short latency with the early free. No run has both resets and mem_ready low
+with four ops, and at the read latency of 6 the runs have either three ops or
+no reset and mem_ready high.
 
 
 Link message model
@@ -340,46 +380,82 @@ it. The policy table's SECDED, scrubber and refused commits are left out.
 Runs
 ----
 
-The figures are from ``make model`` at commit 7744f54, one run at a time.
+The figures are from ``make model`` at commit c04fdf1, one run at a time, on
+the shared machine with a load average of 9 to 17 from other work. The whole
+target took 13 min 23 s. Every bucket run also leaves out what Leaves out
+lists for the model.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 34 11 7 30
 
    * - Run
      - Configuration
      - States
      - Time
-     - Result
+     - Leaves out
    * - bucket_pipeline
-     - 4 ops, one reset, no liveness check
+     - 4 ops, read latency 2, early free, flags from the bucket, one reset,
+       mem_ready high
      - 6,599,358
-     - 131 s
-     - no error, every cover reached
+     - 109 s
+     - liveness, mem_ready low, the note's timing
    * - bucket_memory_stalls
-     - 4 ops, mem_ready free, no reset, no liveness check
+     - as bucket_pipeline, mem_ready free, no reset
      - 5,220,946
-     - 155 s
-     - no error, every cover reached
+     - 127 s
+     - liveness, resets, the note's timing
    * - bucket_liveness
-     - 3 ops, one reset, mem_ready free, covers off
+     - 3 ops, read latency 2, early free, flags from the bucket, one reset,
+       mem_ready free, liveness checked, covers off
      - 605,114
-     - 58 s
-     - no error
+     - 45 s
+     - covers, because three ops cannot keep an entry for the issue stage
+       with the early free (the run fault_cover_unreached shows it), four
+       ops, the note's timing
    * - bucket_one_entry
-     - one in-flight entry, covers off
-     - 102,876
+     - as bucket_pipeline with one in-flight entry, covers off, must show a
+       deadlock
+     - 131,333
      - 2 s
-     - engine made no progress (counterexample 5), as required
+     - (see counterexample 5)
+   * - bucket_way_flags
+     - 4 ops, read latency 2, the note's free and per-way flags, one reset,
+       mem_ready high
+     - 6,951,292
+     - 111 s
+     - liveness, mem_ready low, read latency 6
+   * - bucket_way_flags_stalls
+     - as bucket_way_flags, mem_ready free, no reset
+     - 5,448,437
+     - 127 s
+     - liveness, resets, read latency 6
+   * - bucket_read_latency
+     - 3 ops, read latency 6, the note's free and per-way flags, one reset,
+       mem_ready free
+     - 2,025,562
+     - 46 s
+     - liveness, four ops
+   * - bucket_read_latency_four
+     - 4 ops, read latency 6, the note's free and per-way flags, no reset,
+       mem_ready high
+     - 4,989,451
+     - 72 s
+     - liveness, resets, mem_ready low
    * - link_messages
      - the model as written, pending swap kept over a core reset
      - 5,617,980
-     - 69 s
-     - no error
+     - 59 s
+     - see Leaves out of the link model
    * - link_policy
      - two swaps, no link events
      - 48,468
      - 0 s
-     - no error
+     - link events
+
+Every bucket run passed, with every cover reached where covers are on, and
+bucket_one_entry stopped on "engine made no progress" as it must. The
+longest run took 127 s, which leaves 173 s to the limit.
 
 In the *Release 1.0 runs, grade 8* record, the bucket pipeline model of the
 unfolded engine had 1,127,000 states in one run with the liveness check
