@@ -568,10 +568,13 @@ Every check was seen to fail on a planted fault. ``make -C model/murphi
 faults`` runs them all and fails if any is not caught with its expected
 message. A fault is a constant switch in the model or a one-line edit made by
 the Makefile in the build copy. The figures below are from ``make
-model-faults`` at commit 7744f54, four runs at a time. The bucket faults run
-on the configuration of bucket_pipeline, except fault_write_depth and
-fault_room_late (bucket_memory_stalls), fault_lone_liveness (bucket_liveness)
-and fault_cover_unreached (three ops).
+model-faults`` at commit db7bc8d, with the faults four at a time and the
+equivalent runs two at a time, on the shared machine with a load average of
+7 to 21. The whole target took 22 min 54 s, caught all 110 faults and passed
+all 13 equivalent runs. The bucket faults run on the configuration of
+bucket_pipeline, except fault_write_depth and fault_room_late
+(bucket_memory_stalls), fault_lone_liveness (bucket_liveness) and
+fault_cover_unreached (three ops).
 
 .. list-table::
    :header-rows: 1
@@ -581,101 +584,105 @@ and fault_cover_unreached (three ops).
      - States, time
    * - reset check per op instead of per word (counterexample 1)
      - reset split the write beats of one op
-     - 205,231, 9 s
+     - 349,971, 7 s
    * - no coalescing, a hit allocates a second entry
      - one entry per bucket
-     - 2,478, 0 s
+     - 564, 0 s
    * - no forwarding select (gap of two cycles)
      - decision did not see every earlier op on its bucket
-     - 102,893, 4 s
+     - 19,489, 1 s
    * - no result register at the pre-decision (gap of three cycles)
      - decision did not see every earlier op on its bucket
-     - 64,286, 2 s
+     - 26,952, 1 s
    * - no second result register (gap of four cycles)
      - decision did not see every earlier op on its bucket
-     - 182,477, 3 s
+     - 16,914, 0 s
    * - compare made once, on the op's first cycle at the head, with its hold
        on the entry in that cycle only
      - op joined an entry that does not hold its bucket
-     - 111,678, 2 s
+     - 50,448, 1 s
    * - no hold for the entry matched by the compare stage
      - op joined an entry that does not hold its bucket
-     - 19,124, 1 s
+     - 395,257, 7 s
    * - no hold for the entry of the op in the issue stage
      - op joined an entry that does not hold its bucket
-     - 905,912, 14 s
+     - 638,308, 12 s
    * - op count falls at decision 1 (counterexample 6)
      - result written to an entry that does not hold its bucket
-     - 60,602, 1 s
+     - 19,713, 1 s
    * - beat count raised at the beat's command instead of its push
-     - read issued for a bucket with a write outstanding
-     - 28,436, 1 s
+     - the beat count's underflow in this run, or read issued for a bucket
+       with a write outstanding
+     - 31,617, 1 s
    * - lone write shares its cycle with a read pair
      - read and write data on the bus in one core cycle
-     - 112,262, 4 s
+     - 218,185, 4 s
    * - read pair in the cycle after a write
      - read pair in the cycle after a write
-     - 40,643, 1 s
+     - 255,100, 5 s
    * - reset cuts the data beat of an issued write
      - no word is ever cut
-     - 165,538, 6 s
+     - 40,580, 1 s
    * - no lone-write time-out
      - engine made no progress
-     - 221,124, 6 s
+     - 797,043, 22 s
    * - no lone-write time-out, progress bound removed, three ops
      - liveness, every op decided and every write retired
      - 425,256, 88 s
    * - pre-decision takes the second op when the head waits for data
      - op decided out of order
-     - 42,247, 1 s
+     - 26,257, 0 s
    * - data beat writes a stale value
      - bank holds the last decided state when quiet
-     - 234,826, 6 s
+     - 22,278, 0 s
    * - arrival drops an op
      - every arrived op decided when quiet
      - 1, 0 s
    * - controller keeps read data over a core reset
      - read data with no read outstanding
-     - 1,080, 0 s
+     - 605, 0 s
    * - write queue of 8 beats, mem_ready free
      - write queue overflow
-     - 781,408, 21 s
+     - 71,672, 2 s
    * - room flag two cycles old, mem_ready free
      - write queue within its room margin
-     - 1,224,160, 30 s
+     - 1,130,052, 33 s
    * - covers checked with three ops
      - cover "entry kept by the issue stage" not hit
-     - 393,252, 6 s
+     - 393,252, 7 s
+   * - runner limit cut to 5 s on the configuration of bucket_pipeline
+     - time-out, the run fails
+     - 5 s
    * - pending swap cleared by a core reset (counterexample 4)
      - liveness, every swap completes
-     - 6,047,394, 122 s
+     - 6,047,394, 113 s
    * - write-side reset loads the synchronized read pointer
      - stale entry replayed
-     - 28,301, 0 s
+     - 82,190, 1 s
    * - pointer synchronizers cleared by a side reset
      - stale entry replayed
-     - 30,340, 0 s
+     - 67,565, 0 s
    * - no CRC check after the RX FIFO
      - verdict for a damaged descriptor
-     - 98,328, 0 s
+     - 48,370, 0 s
    * - swap and done flag while a lookup is in flight
      - descriptor saw a torn or older policy entry
-     - 2,079, 0 s
+     - 9,575, 0 s
    * - heartbeat divider held in the rx reset
      - liveness, every descriptor settled
-     - 1,396,996, 20 s
+     - 1,396,996, 28 s
    * - restart sequence run only once
      - liveness, every descriptor settled
-     - 4,287,828, 63 s
+     - 4,287,828, 59 s
    * - verdict frame kept on the wire over a tx reset
      - second outcome for one descriptor
-     - 74,953, 0 s
+     - 46,432, 1 s
    * - flushed entry left marked as written
      - entry overwritten before it was read
-     - 405,728, 1 s
+     - 26,724, 0 s
    * - NP frees a packet that is still waiting
      - verdict for a packet that is not parked
-     - 95,229, 0 s
+     - 43,245, 0 s
    * - swap never made
      - liveness, every swap completes
      - 10,248, 0 s
@@ -683,6 +690,160 @@ and fault_cover_unreached (three ops).
        (counterexample 4)
      - swap reported done but not made
      - 147, 0 s
+
+The bucket faults are planted again on the four runs with the note's timing,
+as fault_NAME.RUN on that run's configuration, where RUN is the run's name
+without bucket_. Two faults of the per-way
+flags are planted on those runs only, and both are caught by the assertion
+that the early way flags equal the bucket at decision 1:
+
+- flag_unwritten: a lookup that misses without inserting flags its victim way
+  as written, so the op behind it takes that way's flags from the lookup
+  although the way did not change
+- flag_age: an AGE op flags no way, so the op behind it keeps the flags found
+  from the AGE op's input for the ways that the AGE op freed or cleared
+
+A fault is left off a run that cannot reach its case. The three reset faults
+are not run where there is no reset, and fault_write_depth and
+fault_room_late are not run where mem_ready stays high. fault_room_late is
+not run on bucket_read_latency either, because three ops push at most the 12
+beats that the room margin allows. fault_lone_liveness and
+fault_cover_unreached belong to their own configurations and are not
+repeated. Every repeated fault was caught with the message of the table
+above, with two differences. fault_count_at_command stopped on the beat
+count's underflow in every repeat. fault_free_in_issue can also stop on
+"engine made no progress", as it did on three of the four runs here, because
+with the note's free the entry can be freed at the end of the cycle in which
+the op joins it, and the op then waits for data forever.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Fault
+     - bucket_way_flags
+     - bucket_way_flags_stalls
+     - bucket_read_latency
+     - bucket_read_latency_four
+   * - op_atomic_reset
+     - 161,499, 3 s
+     - not run
+     - 40,606, 1 s
+     - not run
+   * - reset_cuts_write
+     - 147,389, 4 s
+     - not run
+     - 120,588, 3 s
+     - not run
+   * - reset_keeps_reads
+     - 677, 0 s
+     - not run
+     - 24,443, 0 s
+     - not run
+   * - no_coalesce
+     - 453, 0 s
+     - 12,358, 1 s
+     - 3,299, 0 s
+     - 457, 0 s
+   * - no_forward
+     - 15,686, 0 s
+     - 11,306, 1 s
+     - 124,612, 3 s
+     - 24,832, 1 s
+   * - count_at_command
+     - 61,014, 1 s
+     - 606,488, 27 s
+     - 232,946, 6 s
+     - 65,698, 2 s
+   * - mixed_pair
+     - 189,304, 4 s
+     - 473,312, 21 s
+     - 113,205, 3 s
+     - 31,350, 1 s
+   * - no_lone_timeout
+     - 474,715, 10 s
+     - 857,721, 25 s
+     - 18,061, 0 s
+     - 64,608, 2 s
+   * - decide_ahead
+     - 95,430, 3 s
+     - 213,473, 10 s
+     - 30,521, 1 s
+     - 27,368, 0 s
+   * - stale_bank
+     - 49,783, 1 s
+     - 146,979, 4 s
+     - 235,275, 8 s
+     - 81,058, 3 s
+   * - lost_op
+     - 1, 0 s
+     - 1, 0 s
+     - 1, 0 s
+     - 1, 0 s
+   * - write_depth
+     - not run
+     - 732,729, 31 s
+     - 303,667, 12 s
+     - not run
+   * - room_late
+     - not run
+     - 614,982, 25 s
+     - not run
+     - not run
+   * - no_result_bypass
+     - 35,634, 1 s
+     - 170,288, 10 s
+     - 156,575, 8 s
+     - 202,726, 9 s
+   * - no_second_result_bypass
+     - 158,309, 3 s
+     - 286,409, 15 s
+     - 164,113, 8 s
+     - 285,716, 12 s
+   * - compare_once
+     - no error in 7,060,348 states, equivalent run
+     - 343,752, 17 s
+     - 183,647, 8 s
+     - no error in 5,145,355 states, equivalent run
+   * - free_matched
+     - 7,943, 0 s
+     - 795,154, 30 s
+     - 34,899, 2 s
+     - 81,753, 3 s
+   * - free_in_issue
+     - 16,634, 1 s
+     - 417,116, 16 s
+     - 438,781, 19 s
+     - 123,328, 5 s
+   * - count_at_decision
+     - 9,307, 0 s
+     - 53,489, 2 s
+     - 14,329, 0 s
+     - 25,579, 0 s
+   * - read_after_write
+     - 86,501, 3 s
+     - 233,687, 10 s
+     - 198,568, 10 s
+     - 382,279, 14 s
+   * - flag_unwritten
+     - 23,791, 1 s
+     - 272,678, 9 s
+     - 167,811, 7 s
+     - 13,186, 0 s
+   * - flag_age
+     - 48,731, 2 s
+     - 146,713, 4 s
+     - 56,818, 3 s
+     - 26,319, 1 s
+
+The compare made once with its hold cut to the first cycle (compare_once) is
+caught on the two runs with the note's timing where mem_ready can be low, and
+finds no error on the two where mem_ready stays high. With the early free it
+is caught with mem_ready high (fault_compare_once). We have not worked out
+by hand which order of ops the late free closes. Both runs without an error
+are kept as equivalent runs (fault_compare_once.way_flags and
+fault_compare_once.read_latency_four), so that a later change of the model
+that exposes the fault there fails ``make model-faults``.
 
 The fault list first held a CPU that polls swap_pending on its own. Once a
 core reset keeps a pending swap, that CPU is safe, and the run finds no error
@@ -702,7 +863,54 @@ outcome of the first compare through a wait is safe as long as the compare
 of every cycle still holds the matched entry, because only the issue stage
 allocates and the op in it is the one the waiting op was compared with
 (fault_compare_outcome_kept, 6,708,670 states). The fault drawn in its place
-also limits the hold to the first cycle.
+also limits the hold to the first cycle. Both stay equivalent on the four
+runs with the note's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Equivalent run
+     - States
+     - Time
+   * - fault_cpu_polls_pending
+     - 48,468
+     - 1 s
+   * - fault_early_retire
+     - 6,475,006
+     - 134 s
+   * - fault_early_retire.way_flags
+     - 6,496,964
+     - 106 s
+   * - fault_early_retire.way_flags_stalls
+     - 5,114,381
+     - 140 s
+   * - fault_early_retire.read_latency
+     - 1,888,656
+     - 50 s
+   * - fault_early_retire.read_latency_four
+     - 4,662,361
+     - 90 s
+   * - fault_compare_outcome_kept
+     - 6,708,670
+     - 133 s
+   * - fault_compare_outcome_kept.way_flags
+     - 7,060,348
+     - 141 s
+   * - fault_compare_outcome_kept.way_flags_stalls
+     - 5,611,061
+     - 155 s
+   * - fault_compare_outcome_kept.read_latency
+     - 2,057,562
+     - 54 s
+   * - fault_compare_outcome_kept.read_latency_four
+     - 5,145,355
+     - 75 s
+   * - fault_compare_once.way_flags
+     - 7,060,348
+     - 113 s
+   * - fault_compare_once.read_latency_four
+     - 5,145,355
+     - 80 s
 
 The write-side pointer fault is the review case of the clocking note in small.
 The receiver's copy of the read pointer lags the core's, the released receiver
