@@ -179,7 +179,9 @@ ops with a reset and mem_ready free took 221 s. Both are too close to the
 limit, so neither is a run.
 
 The model is therefore checked in eight runs, listed with their figures in
-Runs. Four of them have the note's timing: the entry free a cycle after the
+Runs. Every run is the one source with its constants (OPS, READ_LATENCY,
+LATE_FREE, WAY_FLAGS, RESETS, MEM_STALLS and the covers) set by the Makefile
+in a build copy. Four of them have the note's timing: the entry free a cycle after the
 counts reach zero and the per-way flags, at the short latency in
 bucket_way_flags and bucket_way_flags_stalls, and at the read latency of 6
 in bucket_read_latency and bucket_read_latency_four. The other four keep the
