@@ -10,7 +10,12 @@ policy swap. Both are checked with rumur (Debian package rumur) by
 ``make -C model/murphi all``, which is wired to ``make model`` and runs outside
 CI. The generated C is compiled with ``cc -O2 -mcx16`` and every run uses three
 threads. A run fails on any error, on a counterexample, on a rumur or compiler
-error, on a cover that is never reached and on a time-out of 300 s.
+error, on a cover that is never reached and on a time-out. The runner
+(model/murphi/check.sh) stops the verifier after 300 s of wall time and fails
+the run, and it prints each run's state count and verifier time on its
+result line. Generating and compiling the verifier takes about 10 s more and
+is not counted. The run fault_time_limit sets the limit to 5 s on
+bucket_pipeline and must see that run fail with a time-out.
 
 Both models are as small as the collisions allow. Idle fields are undefined
 so that states that differ only in stale contents are merged.
@@ -37,7 +42,12 @@ and free. It has the stalls of the note and no others:
 The bypasses are the three of the pre-decision: the forwarding select (a gap of
 two cycles between decision 1 cycles), the result register (three) and the
 second result register (four). A gap of five or more takes the registered copy
-read. The core cycle is one Murphi rule, and its parameters are the
+read. At a gap of two the whole bucket of the op ahead is forwarded, as in the
+RTL. The way hits, recent flags and decay shifts of the forwarded op are found
+a cycle early, and the note corrects them per way: a way that the op ahead
+writes takes its flags from that op, and any other way keeps the flags found
+from that op's input. The runs with the way flags model this split, and the
+other runs take the flags from the forwarded bucket. The core cycle is one Murphi rule, and its parameters are the
 environment's choices for that cycle: no op or an op of one of eight kinds (two
 buckets by four kinds), verdict_ready and mem_ready. A core reset is a second
 rule that stands for one cycle.
@@ -50,7 +60,7 @@ rule that stands for one cycle.
      - Model
    * - ops in one run
      - unbounded
-     - 4 (3 in bucket_liveness)
+     - 4 (3 in bucket_liveness and bucket_read_latency)
    * - buckets, ways
      - 524,288, 4
      - 2, 4
@@ -65,19 +75,32 @@ rule that stands for one cycle.
      - 16 beats, 4 (the same 12 beats above the threshold)
    * - read latency, command to data at the engine
      - 6 core cycles
-     - 2 core cycles
+     - 2 core cycles (6 in bucket_read_latency and bucket_read_latency_four)
+   * - queue head words
+     - registered
+     - not registered
    * - lone-write time-out
      - 8 core cycles
      - 2 core cycles
    * - retirement
      - 2 cycles after the command
      - 2 cycles after the command
+   * - entry free
+     - the cycle after both counts are zero
+     - the cycle in which they reach zero, or as in the design in the four
+       runs with the note's timing
+   * - flags at a gap of two
+     - per way
+     - from the forwarded bucket, or per way in the four runs with the note's
+       timing
    * - mem_ready
      - from the controller
-     - high, or free in every cycle (bucket_memory_stalls, bucket_liveness)
+     - high, or free in every cycle (bucket_memory_stalls, bucket_liveness,
+       bucket_way_flags_stalls, bucket_read_latency)
    * - core resets
      - any
-     - 1 (none in bucket_memory_stalls)
+     - 1 (none in bucket_memory_stalls, bucket_way_flags_stalls and
+       bucket_read_latency_four)
 
 Data is abstracted to op numbers. A lookup that hits or inserts writes its own
 number into one way (way 1, which is in the first read pair, or way 2, which is
@@ -96,6 +119,9 @@ the late-write data beats, one core cycle after the write command.
      - assertion at decision 1 (data, order)
    * - ops are decided in arrival order
      - assertion at decision 1 (order)
+   * - the early flags of every decision 1 input were found from its bucket,
+       way by way (runs with the way flags)
+     - assertion at decision 1 (data)
    * - no read is issued for a bucket that has a write beat queued or whose
        data beat has not reached the bank
      - assertion at the read command (ownership)
@@ -131,8 +157,8 @@ the late-write data beats, one core cycle after the write command.
        entering decision 1 in the cycle after its pre-decision), a write pair
        in the allocation cycle of a miss with an op on its bucket behind it,
        an entry kept only by the compare stage, an entry kept only by the issue
-       stage and a decision 1 held for write room, and bucket_memory_stalls
-       reaches the room bound of 12 beats
+       stage and a decision 1 held for write room, and every run with
+       mem_ready free reaches the room bound of 12 beats
      - rumur covers, a run fails if one is never reached
 
 Deadlock detection of rumur is switched off, because a finished run stays in
@@ -143,30 +169,25 @@ shows that every run with verdict_ready and mem_ready high comes to an end.
 Run configurations
 ~~~~~~~~~~~~~~~~~~
 
-The full model has 6.6M states. In a run with the liveness check, made while
-the model was written and stopped by the time-out, rumur explored every state
-in about two minutes and then proved the liveness of about 1.8M of them before
-the 300 s ran out. The model is therefore checked in four runs.
+The model with four ops, one reset and mem_ready high has 6.6M states at the
+short read latency. In a run with the liveness check, made while the model
+was written and stopped by the time-out, rumur explored every state in about
+two minutes and then proved the liveness of about 1.8M of them before the
+300 s ran out. At the read latency of 6 the same configuration has 10.9M
+states and took 190 s on the shared machine, and the liveness check on three
+ops with a reset and mem_ready free took 221 s. Both are too close to the
+limit, so neither is a run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Configuration
-     - Leaves out
-   * - bucket_pipeline
-     - 4 ops, one reset, mem_ready high
-     - liveness, mem_ready low
-   * - bucket_memory_stalls
-     - 4 ops, mem_ready free in every cycle
-     - liveness, resets
-   * - bucket_liveness
-     - 3 ops, one reset, mem_ready free, liveness checked
-     - covers, because three ops cannot keep an entry for the issue stage
-       (the run fault_cover_unreached shows it)
-   * - bucket_one_entry
-     - one in-flight entry, covers off, must show a deadlock
-     - (see counterexample 5)
+The model is therefore checked in eight runs, listed with their figures in
+Runs. Every run is the one source with its constants (OPS, READ_LATENCY,
+LATE_FREE, WAY_FLAGS, RESETS, MEM_STALLS and the covers) set by the Makefile
+in a build copy. Four of them have the note's timing: the entry free a cycle after the
+counts reach zero and the per-way flags, at the short latency in
+bucket_way_flags and bucket_way_flags_stalls, and at the read latency of 6
+in bucket_read_latency and bucket_read_latency_four. The other four keep the
+early free and take the flags from the forwarded bucket. The early free is
+kept because it is a harder case for the entry holds, and because the planted
+fault of the compare hold is caught there with mem_ready high.
 
 Decisions
 ~~~~~~~~~
@@ -192,10 +213,26 @@ follows. The RTL must match them or the model must be changed with it.
   push of its beats. The note counts ops "not yet decided", and a count that
   falls at decision 1 frees the entry before its beats are queued
   (counterexample 6).
-- An entry is freed at the end of the cycle in which its op count and beat
-  count are zero, unless the compare of that cycle matches it or the op in the
-  issue stage during that cycle has it. The RTL frees it one cycle later, so
-  every free in the model comes at least as early as in the RTL.
+- An entry is freed when its op count and beat count are zero, unless the
+  compare of that cycle matches it or the op in the issue stage during that
+  cycle has it. In the runs with the note's timing, the counts are those at
+  the start of the cycle, so the entry is freed at the end of the cycle after
+  they reach zero, as the RTL does. The other runs use the counts at the end
+  of the cycle and free the entry one cycle earlier.
+- With the note's free, an op in the issue stage can join an entry in the
+  cycle in which its counts are already zero, so the issue-stage hold is
+  needed with a decision queue that is not full. bucket_read_latency reaches
+  the cover of that hold with three ops, which cannot reach it with the early
+  free (fault_cover_unreached).
+- The flags of a forwarded op are checked as the op numbers they were found
+  from. A way that the op ahead writes takes that op's number, and any other
+  way takes its value in that op's decision 1 input, which the model keeps
+  through decision 2 as the RTL keeps the input register. The written ways
+  are those of the op's kind: the way of a lookup that hits or inserts, none
+  for a lookup that misses without inserting, and all four for an AGE op,
+  whose freed and cleared ways the note corrects. This checks which ways the
+  note corrects, not the arithmetic of the hit, recent and shift flags, which
+  the engine's early match assertion checks in simulation.
 - The copy read is made of the decision queue head in every cycle, from the
   copy as it was at the start of the cycle, and is dropped when the head moves
   on. Read data is written into the copy at the end of its return cycle.
@@ -215,15 +252,20 @@ Leaves out
 ~~~~~~~~~~
 
 The decision arithmetic, the victim choice and the hash are not modeled,
-because the data check needs only which ops a decision saw. At a gap of two
-cycles the note finds the way hits of the next op from op k's decision 1 input
-and the ways that op k writes, and the model forwards the whole bucket, so it
-checks which result reaches the op but not that split. The verdict output
-queue is represented by verdict_ready alone. The clear sequence, the
-statistics, bank 1 and the order between banks are left out. Sizes are cut as
-in the table above, so the model does not show the depth that a write queue
-or a decision queue needs at full size, and no run has both resets and
-mem_ready low with four ops.
+because the data check needs only which ops a decision saw. The bucket copy
+is one array per entry, where the RTL keeps a copy written by read returns
+and one written by decisions with a flag per way that selects the newer, so
+the model does not check that an allocation clears those select flags. The
+verdict output queue is represented by verdict_ready alone. The clear
+sequence, the statistics, bank 1 and the order between banks are left out.
+
+Every run leaves out the registered head words of the two queues and has a
+lone-write time-out of 2 cycles instead of 8. Sizes are cut as in the table
+above, so the model does not show the depth that a write queue or a decision
+queue needs at full size. The liveness check runs only on three ops at the
+short latency with the early free. No run has both resets and mem_ready low
+with four ops, and at the read latency of 6 the runs have either three ops or
+no reset and mem_ready high.
 
 
 Link message model
@@ -340,46 +382,82 @@ it. The policy table's SECDED, scrubber and refused commits are left out.
 Runs
 ----
 
-The figures are from ``make model`` at commit 7744f54, one run at a time.
+The figures are from ``make model`` at commit c04fdf1, one run at a time, on
+the shared machine with a load average of 9 to 17 from other work. The whole
+target took 13 min 23 s. Every bucket run also leaves out what Leaves out
+lists for the model.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 34 11 7 30
 
    * - Run
      - Configuration
      - States
      - Time
-     - Result
+     - Leaves out
    * - bucket_pipeline
-     - 4 ops, one reset, no liveness check
+     - 4 ops, read latency 2, early free, flags from the bucket, one reset,
+       mem_ready high
      - 6,599,358
-     - 131 s
-     - no error, every cover reached
+     - 109 s
+     - liveness, mem_ready low, the note's timing
    * - bucket_memory_stalls
-     - 4 ops, mem_ready free, no reset, no liveness check
+     - as bucket_pipeline, mem_ready free, no reset
      - 5,220,946
-     - 155 s
-     - no error, every cover reached
+     - 127 s
+     - liveness, resets, the note's timing
    * - bucket_liveness
-     - 3 ops, one reset, mem_ready free, covers off
+     - 3 ops, read latency 2, early free, flags from the bucket, one reset,
+       mem_ready free, liveness checked, covers off
      - 605,114
-     - 58 s
-     - no error
+     - 45 s
+     - covers, because three ops cannot keep an entry for the issue stage
+       with the early free (the run fault_cover_unreached shows it), four
+       ops, the note's timing
    * - bucket_one_entry
-     - one in-flight entry, covers off
-     - 102,876
+     - as bucket_pipeline with one in-flight entry, covers off, must show a
+       deadlock
+     - 131,333
      - 2 s
-     - engine made no progress (counterexample 5), as required
+     - (see counterexample 5)
+   * - bucket_way_flags
+     - 4 ops, read latency 2, the note's free and per-way flags, one reset,
+       mem_ready high
+     - 6,951,292
+     - 111 s
+     - liveness, mem_ready low, read latency 6
+   * - bucket_way_flags_stalls
+     - as bucket_way_flags, mem_ready free, no reset
+     - 5,448,437
+     - 127 s
+     - liveness, resets, read latency 6
+   * - bucket_read_latency
+     - 3 ops, read latency 6, the note's free and per-way flags, one reset,
+       mem_ready free
+     - 2,025,562
+     - 46 s
+     - liveness, four ops
+   * - bucket_read_latency_four
+     - 4 ops, read latency 6, the note's free and per-way flags, no reset,
+       mem_ready high
+     - 4,989,451
+     - 72 s
+     - liveness, resets, mem_ready low
    * - link_messages
      - the model as written, pending swap kept over a core reset
      - 5,617,980
-     - 69 s
-     - no error
+     - 59 s
+     - see Leaves out of the link model
    * - link_policy
      - two swaps, no link events
      - 48,468
      - 0 s
-     - no error
+     - link events
+
+Every bucket run passed, with every cover reached where covers are on, and
+bucket_one_entry stopped on "engine made no progress" as it must. The
+longest run took 127 s, which leaves 173 s to the limit.
 
 In the *Release 1.0 runs, grade 8* record, the bucket pipeline model of the
 unfolded engine had 1,127,000 states in one run with the liveness check
@@ -492,10 +570,13 @@ Every check was seen to fail on a planted fault. ``make -C model/murphi
 faults`` runs them all and fails if any is not caught with its expected
 message. A fault is a constant switch in the model or a one-line edit made by
 the Makefile in the build copy. The figures below are from ``make
-model-faults`` at commit 7744f54, four runs at a time. The bucket faults run
-on the configuration of bucket_pipeline, except fault_write_depth and
-fault_room_late (bucket_memory_stalls), fault_lone_liveness (bucket_liveness)
-and fault_cover_unreached (three ops).
+model-faults`` at commit db7bc8d, with the faults four at a time and the
+equivalent runs two at a time, on the shared machine with a load average of
+7 to 21. The whole target took 22 min 54 s, caught all 110 faults and passed
+all 13 equivalent runs. The bucket faults run on the configuration of
+bucket_pipeline, except fault_write_depth and fault_room_late
+(bucket_memory_stalls), fault_lone_liveness (bucket_liveness) and
+fault_cover_unreached (three ops).
 
 .. list-table::
    :header-rows: 1
@@ -505,101 +586,105 @@ and fault_cover_unreached (three ops).
      - States, time
    * - reset check per op instead of per word (counterexample 1)
      - reset split the write beats of one op
-     - 205,231, 9 s
+     - 349,971, 7 s
    * - no coalescing, a hit allocates a second entry
      - one entry per bucket
-     - 2,478, 0 s
+     - 564, 0 s
    * - no forwarding select (gap of two cycles)
      - decision did not see every earlier op on its bucket
-     - 102,893, 4 s
+     - 19,489, 1 s
    * - no result register at the pre-decision (gap of three cycles)
      - decision did not see every earlier op on its bucket
-     - 64,286, 2 s
+     - 26,952, 1 s
    * - no second result register (gap of four cycles)
      - decision did not see every earlier op on its bucket
-     - 182,477, 3 s
+     - 16,914, 0 s
    * - compare made once, on the op's first cycle at the head, with its hold
        on the entry in that cycle only
      - op joined an entry that does not hold its bucket
-     - 111,678, 2 s
+     - 50,448, 1 s
    * - no hold for the entry matched by the compare stage
      - op joined an entry that does not hold its bucket
-     - 19,124, 1 s
+     - 395,257, 7 s
    * - no hold for the entry of the op in the issue stage
      - op joined an entry that does not hold its bucket
-     - 905,912, 14 s
+     - 638,308, 12 s
    * - op count falls at decision 1 (counterexample 6)
      - result written to an entry that does not hold its bucket
-     - 60,602, 1 s
+     - 19,713, 1 s
    * - beat count raised at the beat's command instead of its push
-     - read issued for a bucket with a write outstanding
-     - 28,436, 1 s
+     - the beat count's underflow in this run, or read issued for a bucket
+       with a write outstanding
+     - 31,617, 1 s
    * - lone write shares its cycle with a read pair
      - read and write data on the bus in one core cycle
-     - 112,262, 4 s
+     - 218,185, 4 s
    * - read pair in the cycle after a write
      - read pair in the cycle after a write
-     - 40,643, 1 s
+     - 255,100, 5 s
    * - reset cuts the data beat of an issued write
      - no word is ever cut
-     - 165,538, 6 s
+     - 40,580, 1 s
    * - no lone-write time-out
      - engine made no progress
-     - 221,124, 6 s
+     - 797,043, 22 s
    * - no lone-write time-out, progress bound removed, three ops
      - liveness, every op decided and every write retired
      - 425,256, 88 s
    * - pre-decision takes the second op when the head waits for data
      - op decided out of order
-     - 42,247, 1 s
+     - 26,257, 0 s
    * - data beat writes a stale value
      - bank holds the last decided state when quiet
-     - 234,826, 6 s
+     - 22,278, 0 s
    * - arrival drops an op
      - every arrived op decided when quiet
      - 1, 0 s
    * - controller keeps read data over a core reset
      - read data with no read outstanding
-     - 1,080, 0 s
+     - 605, 0 s
    * - write queue of 8 beats, mem_ready free
      - write queue overflow
-     - 781,408, 21 s
+     - 71,672, 2 s
    * - room flag two cycles old, mem_ready free
      - write queue within its room margin
-     - 1,224,160, 30 s
+     - 1,130,052, 33 s
    * - covers checked with three ops
      - cover "entry kept by the issue stage" not hit
-     - 393,252, 6 s
+     - 393,252, 7 s
+   * - runner limit cut to 5 s on the configuration of bucket_pipeline
+     - time-out, the run fails
+     - 5 s
    * - pending swap cleared by a core reset (counterexample 4)
      - liveness, every swap completes
-     - 6,047,394, 122 s
+     - 6,047,394, 113 s
    * - write-side reset loads the synchronized read pointer
      - stale entry replayed
-     - 28,301, 0 s
+     - 82,190, 1 s
    * - pointer synchronizers cleared by a side reset
      - stale entry replayed
-     - 30,340, 0 s
+     - 67,565, 0 s
    * - no CRC check after the RX FIFO
      - verdict for a damaged descriptor
-     - 98,328, 0 s
+     - 48,370, 0 s
    * - swap and done flag while a lookup is in flight
      - descriptor saw a torn or older policy entry
-     - 2,079, 0 s
+     - 9,575, 0 s
    * - heartbeat divider held in the rx reset
      - liveness, every descriptor settled
-     - 1,396,996, 20 s
+     - 1,396,996, 28 s
    * - restart sequence run only once
      - liveness, every descriptor settled
-     - 4,287,828, 63 s
+     - 4,287,828, 59 s
    * - verdict frame kept on the wire over a tx reset
      - second outcome for one descriptor
-     - 74,953, 0 s
+     - 46,432, 1 s
    * - flushed entry left marked as written
      - entry overwritten before it was read
-     - 405,728, 1 s
+     - 26,724, 0 s
    * - NP frees a packet that is still waiting
      - verdict for a packet that is not parked
-     - 95,229, 0 s
+     - 43,245, 0 s
    * - swap never made
      - liveness, every swap completes
      - 10,248, 0 s
@@ -607,6 +692,160 @@ and fault_cover_unreached (three ops).
        (counterexample 4)
      - swap reported done but not made
      - 147, 0 s
+
+The bucket faults are planted again on the four runs with the note's timing,
+as fault_NAME.RUN on that run's configuration, where RUN is the run's name
+without bucket_. Two faults of the per-way
+flags are planted on those runs only, and both are caught by the assertion
+that the early way flags equal the bucket at decision 1:
+
+- flag_unwritten: a lookup that misses without inserting flags its victim way
+  as written, so the op behind it takes that way's flags from the lookup
+  although the way did not change
+- flag_age: an AGE op flags no way, so the op behind it keeps the flags found
+  from the AGE op's input for the ways that the AGE op freed or cleared
+
+A fault is left off a run that cannot reach its case. The three reset faults
+are not run where there is no reset, and fault_write_depth and
+fault_room_late are not run where mem_ready stays high. fault_room_late is
+not run on bucket_read_latency either, because three ops push at most the 12
+beats that the room margin allows. fault_lone_liveness and
+fault_cover_unreached belong to their own configurations and are not
+repeated. Every repeated fault was caught with the message of the table
+above, with two differences. fault_count_at_command stopped on the beat
+count's underflow in every repeat. fault_free_in_issue can also stop on
+"engine made no progress", as it did on three of the four runs here, because
+with the note's free the entry can be freed at the end of the cycle in which
+the op joins it, and the op then waits for data forever.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Fault
+     - bucket_way_flags
+     - bucket_way_flags_stalls
+     - bucket_read_latency
+     - bucket_read_latency_four
+   * - op_atomic_reset
+     - 161,499, 3 s
+     - not run
+     - 40,606, 1 s
+     - not run
+   * - reset_cuts_write
+     - 147,389, 4 s
+     - not run
+     - 120,588, 3 s
+     - not run
+   * - reset_keeps_reads
+     - 677, 0 s
+     - not run
+     - 24,443, 0 s
+     - not run
+   * - no_coalesce
+     - 453, 0 s
+     - 12,358, 1 s
+     - 3,299, 0 s
+     - 457, 0 s
+   * - no_forward
+     - 15,686, 0 s
+     - 11,306, 1 s
+     - 124,612, 3 s
+     - 24,832, 1 s
+   * - count_at_command
+     - 61,014, 1 s
+     - 606,488, 27 s
+     - 232,946, 6 s
+     - 65,698, 2 s
+   * - mixed_pair
+     - 189,304, 4 s
+     - 473,312, 21 s
+     - 113,205, 3 s
+     - 31,350, 1 s
+   * - no_lone_timeout
+     - 474,715, 10 s
+     - 857,721, 25 s
+     - 18,061, 0 s
+     - 64,608, 2 s
+   * - decide_ahead
+     - 95,430, 3 s
+     - 213,473, 10 s
+     - 30,521, 1 s
+     - 27,368, 0 s
+   * - stale_bank
+     - 49,783, 1 s
+     - 146,979, 4 s
+     - 235,275, 8 s
+     - 81,058, 3 s
+   * - lost_op
+     - 1, 0 s
+     - 1, 0 s
+     - 1, 0 s
+     - 1, 0 s
+   * - write_depth
+     - not run
+     - 732,729, 31 s
+     - 303,667, 12 s
+     - not run
+   * - room_late
+     - not run
+     - 614,982, 25 s
+     - not run
+     - not run
+   * - no_result_bypass
+     - 35,634, 1 s
+     - 170,288, 10 s
+     - 156,575, 8 s
+     - 202,726, 9 s
+   * - no_second_result_bypass
+     - 158,309, 3 s
+     - 286,409, 15 s
+     - 164,113, 8 s
+     - 285,716, 12 s
+   * - compare_once
+     - no error in 7,060,348 states, equivalent run
+     - 343,752, 17 s
+     - 183,647, 8 s
+     - no error in 5,145,355 states, equivalent run
+   * - free_matched
+     - 7,943, 0 s
+     - 795,154, 30 s
+     - 34,899, 2 s
+     - 81,753, 3 s
+   * - free_in_issue
+     - 16,634, 1 s
+     - 417,116, 16 s
+     - 438,781, 19 s
+     - 123,328, 5 s
+   * - count_at_decision
+     - 9,307, 0 s
+     - 53,489, 2 s
+     - 14,329, 0 s
+     - 25,579, 0 s
+   * - read_after_write
+     - 86,501, 3 s
+     - 233,687, 10 s
+     - 198,568, 10 s
+     - 382,279, 14 s
+   * - flag_unwritten
+     - 23,791, 1 s
+     - 272,678, 9 s
+     - 167,811, 7 s
+     - 13,186, 0 s
+   * - flag_age
+     - 48,731, 2 s
+     - 146,713, 4 s
+     - 56,818, 3 s
+     - 26,319, 1 s
+
+The compare made once with its hold cut to the first cycle (compare_once) is
+caught on the two runs with the note's timing where mem_ready can be low, and
+finds no error on the two where mem_ready stays high. With the early free it
+is caught with mem_ready high (fault_compare_once). We have not worked out
+by hand which order of ops the late free closes. Both runs without an error
+are kept as equivalent runs (fault_compare_once.way_flags and
+fault_compare_once.read_latency_four), so that a later change of the model
+that exposes the fault there fails ``make model-faults``.
 
 The fault list first held a CPU that polls swap_pending on its own. Once a
 core reset keeps a pending swap, that CPU is safe, and the run finds no error
@@ -626,7 +865,54 @@ outcome of the first compare through a wait is safe as long as the compare
 of every cycle still holds the matched entry, because only the issue stage
 allocates and the op in it is the one the waiting op was compared with
 (fault_compare_outcome_kept, 6,708,670 states). The fault drawn in its place
-also limits the hold to the first cycle.
+also limits the hold to the first cycle. Both stay equivalent on the four
+runs with the note's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Equivalent run
+     - States
+     - Time
+   * - fault_cpu_polls_pending
+     - 48,468
+     - 1 s
+   * - fault_early_retire
+     - 6,475,006
+     - 134 s
+   * - fault_early_retire.way_flags
+     - 6,496,964
+     - 106 s
+   * - fault_early_retire.way_flags_stalls
+     - 5,114,381
+     - 140 s
+   * - fault_early_retire.read_latency
+     - 1,888,656
+     - 50 s
+   * - fault_early_retire.read_latency_four
+     - 4,662,361
+     - 90 s
+   * - fault_compare_outcome_kept
+     - 6,708,670
+     - 133 s
+   * - fault_compare_outcome_kept.way_flags
+     - 7,060,348
+     - 141 s
+   * - fault_compare_outcome_kept.way_flags_stalls
+     - 5,611,061
+     - 155 s
+   * - fault_compare_outcome_kept.read_latency
+     - 2,057,562
+     - 54 s
+   * - fault_compare_outcome_kept.read_latency_four
+     - 5,145,355
+     - 75 s
+   * - fault_compare_once.way_flags
+     - 7,060,348
+     - 113 s
+   * - fault_compare_once.read_latency_four
+     - 5,145,355
+     - 80 s
 
 The write-side pointer fault is the review case of the clocking note in small.
 The receiver's copy of the read pointer lags the core's, the released receiver
