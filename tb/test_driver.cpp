@@ -725,4 +725,4 @@ static void test_driver() {
   for (const auto& [name, us] : section_us) std::printf("driver: %s, %.1f us simulated\n", name.c_str(), us);
 }
 
-static RegisterTest register_driver("driver", 960, test_driver);
+static RegisterTest register_driver("driver", 959, test_driver);
