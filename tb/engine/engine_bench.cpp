@@ -239,6 +239,8 @@ void Bench::sample() {
                 top_->tap_addr0, top_->tap_addr1, top_->tap_rd_valid ? " rd_valid" : "",
                 top_->op_valid && top_->op_ready ? " op accepted" : "", top_->op_done ? " op_done" : "");
 
+  if (record_commands && top_->issue_probe) issue_trace.push_back({cycle_, top_->issue_probe});
+
   if (top_->tap_rd_valid) {
     ++read_returns_;
     if (record_commands) read_returns.push_back(cycle_);
@@ -469,12 +471,18 @@ void Bench::begin_test(const std::string& name) {
   record_commands = false;
   commands.clear();
   read_returns.clear();
+  issue_trace.clear();
   test_name_ = name;
   test_errors_ = 0;
+  test_start_ = std::chrono::steady_clock::now();
   reset_counters();
   latency = Latency{};
   lone_writes = 0;
   ops_accepted = 0;
+}
+
+double Bench::test_seconds() const {
+  return std::chrono::duration<double>(std::chrono::steady_clock::now() - test_start_).count();
 }
 
 void Bench::reset_counters() {

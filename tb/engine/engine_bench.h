@@ -1,6 +1,7 @@
 #pragma once
 
 #include <array>
+#include <chrono>
 #include <cstdint>
 #include <deque>
 #include <map>
@@ -95,6 +96,7 @@ class Bench {
   void begin_test(const std::string& name);
   void fail(const std::string& message);
   unsigned test_errors() const { return test_errors_; }
+  double test_seconds() const;
   bool drain(uint64_t timeout_cycles = 5000);
   void check_counts();
   void check_table();
@@ -118,6 +120,7 @@ class Bench {
   bool record_commands = false;
   std::vector<Command> commands;
   std::vector<uint64_t> read_returns;
+  std::vector<std::pair<uint64_t, unsigned>> issue_trace;   // cycle and issue probe bits, while recording
 
   // FIGURES
   Latency latency;
@@ -192,6 +195,7 @@ class Bench {
   // per test counts
   std::string test_name_;
   unsigned test_errors_ = 0;
+  std::chrono::steady_clock::time_point test_start_;
   uint64_t op_done_ = 0;
   uint64_t ops_counted_ = 0;
   uint64_t read_commands_ = 0;

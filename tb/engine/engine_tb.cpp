@@ -210,7 +210,8 @@ struct Runner {
     if (counts) bench.check_counts();
     bench.check_table();
     bool ok = bench.test_errors() == 0;
-    std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), figures.empty() ? "" : "  ", figures.c_str());
+    std::printf("%s %s%s%s (%.1f s)\n", ok ? "PASS" : "FAIL", name.c_str(), figures.empty() ? "" : "  ", figures.c_str(),
+                bench.test_seconds());
     std::fflush(stdout);
     if (ok)
       ++passed;
@@ -494,6 +495,7 @@ struct Runner {
     bench.record_commands = true;
     bench.commands.clear();
     bench.read_returns.clear();
+    bench.issue_trace.clear();
   }
 
   // Read latency R of the pair presented in the given cycle, from the order
@@ -553,47 +555,180 @@ struct Runner {
     finish(name, text + ", " + latency_text());
   }
 
-  // Two same-source SYNs back to back on a bucket with no entry, behind the
-  // write beats of two misses. The offset of the pair is swept so that the
-  // write pair falls in the first op's allocation cycle at one offset.
+  // Two ops of one source on a bucket with no entry, the first held in the
+  // issue stage by the write commands of misses on other buckets while the
+  // second compares. A write command presented in cycle t blocks the
+  // allocations of cycles t - 1 and t, so with the first op in the issue
+  // stage from a + 3 a lone write or a write pair presented at a + 3 or a + 4
+  // holds it for one or two cycles, and two write pairs in a row (an AGE
+  // op's four beats) presented from a + 3 or a + 4 hold it for two or three.
+  // The second op meets the wait if it reaches the compare stage in one of
+  // those cycles, that is 1 to W cycles behind the first for a wait of W.
+  // That gives eleven positions, each run with a SYN and with another kind
+  // as the second op, and each must show the meeting in the issue probe.
   void coalesce_behind_write_pair() {
     const std::string name = "coalesce_behind_write_pair";
     if (!wanted(name)) return;
     bench.begin_test(name);
-    std::string offsets;
-    for (unsigned offset = 8; offset <= 30; ++offset) {
+
+    // WRITERS
+    // Each pattern is timed alone first, from its first acceptance to its
+    // first write command.
+    struct Writer {
+      const char* name;
+      unsigned commands;
+      unsigned beats;
+      uint64_t delay;
+    };
+    Writer writers[3] = {{"lone write", 1, 1, 0}, {"write pair", 1, 3, 0}, {"two write pairs", 2, 3, 0}};
+    auto send_writers = [&](unsigned pattern, uint64_t start) {
+      std::vector<uint32_t> buckets;
+      if (pattern == 2) {
+        buckets.push_back(fresh_bucket());
+        send_at(age(buckets[0], 100), start);
+        return buckets;
+      }
+      for (unsigned n = 0; n < pattern + 1; ++n) {
+        buckets.push_back(fresh_bucket());
+        send_at(lookup(ddos::OP_SYN, buckets[n], fresh_source(), 100), start + n);
+      }
+      return buckets;
+    };
+    auto writes_by = [&](const std::vector<uint32_t>& buckets) {
+      std::vector<engine_tb::Command> writes;
+      for (const auto& command : bench.commands) {
+        if (!command.write) continue;
+        bool ours = false;
+        for (uint32_t bucket : buckets)
+          ours = ours || command.address[0] / 4 == bucket || ((command.beats & 2) && command.address[1] / 4 == bucket);
+        if (ours) writes.push_back(command);
+      }
+      return writes;
+    };
+
+    std::string timing;
+    for (unsigned pattern = 0; pattern < 3; ++pattern) {
       bench.drain();
       start_recording();
-      uint32_t first_bucket = fresh_bucket();
-      uint32_t second_bucket = fresh_bucket();
-      uint32_t bucket = fresh_bucket();
-      uint32_t fingerprint = fresh_source();
       uint64_t start = bench.cycle() + 1;
-      send_at(lookup(ddos::OP_SYN, first_bucket, fresh_source(), 100), start);
-      send_at(lookup(ddos::OP_SYN, second_bucket, fresh_source(), 100), start + 1);
-      uint64_t index = send_at(lookup(ddos::OP_SYN, bucket, fingerprint, 100), start + offset);
-      send_at(lookup(ddos::OP_SYN, bucket, fingerprint, 100), start + offset + 1);
+      auto buckets = send_writers(pattern, start);
       bench.drain();
-
-      uint64_t accepted = bench.accept_cycle_of(index);
-      std::string where = "offset " + std::to_string(offset) + ": ";
-      if (accepted != start + offset || bench.accept_cycle_of(index + 1) != accepted + 1)
-        bench.fail(where + "the pair was not accepted back to back in its cycles");
-      bool due = false;
-      for (const auto& command : bench.commands)
-        due = due || (command.write && command.beats == 3 && command.cycle == accepted + 4);
-      auto reads = reads_of(bucket);
-      if (due)
-        offsets += " " + std::to_string(offset) + " (first read at a + " +
-                   (reads.empty() ? std::string("?") : std::to_string(reads[0].cycle - accepted)) + ")";
-      if (reads.size() != 2)
-        bench.fail(where + std::to_string(reads.size()) + " read pairs of the bucket, one read is 2 pairs");
-      unsigned ways = ways_holding(bucket, fingerprint);
-      if (ways != 1) bench.fail(where + "the source is in " + std::to_string(ways) + " ways");
+      auto writes = writes_by(buckets);
+      bool shaped = writes.size() == writers[pattern].commands;
+      for (size_t n = 0; shaped && n < writes.size(); ++n)
+        shaped = writes[n].beats == writers[pattern].beats && writes[n].cycle == writes[0].cycle + n;
+      if (!shaped) {
+        bench.fail(std::string("the ") + writers[pattern].name + " pattern gave " + std::to_string(writes.size()) +
+                   " write commands of another shape");
+        bench.record_commands = false;
+        finish(name, "");
+        return;
+      }
+      writers[pattern].delay = writes[0].cycle - start;
+      timing += std::string(pattern ? ", " : "") + writers[pattern].name + " at +" + std::to_string(writes[0].cycle - start);
     }
+
+    // POSITIONS
+    struct Position {
+      unsigned pattern;
+      unsigned presented;   // first write command at a + presented
+      unsigned wait;
+      unsigned distance;
+    };
+    std::vector<Position> positions;
+    for (unsigned pattern = 0; pattern < 3; ++pattern)
+      for (unsigned presented = 3; presented <= 4; ++presented) {
+        unsigned wait = presented - 3 + writers[pattern].commands;
+        for (unsigned distance = 1; distance <= wait; ++distance) positions.push_back({pattern, presented, wait, distance});
+      }
+
+    const char* kind_names[] = {"SYN", "COMPLETE", "CLOSE", "AGE"};
+    unsigned rounds = 0, met = 0;
+    std::map<unsigned, unsigned> met_by_wait;
+    std::set<uint64_t> first_reads;
+    for (size_t index = 0; index < positions.size(); ++index)
+      for (unsigned pass = 0; pass < 2; ++pass) {
+        const Position& position = positions[index];
+        uint8_t kind = pass == 0 ? ddos::OP_SYN : 1 + index % 3;
+        ++rounds;
+        bench.drain();
+        start_recording();
+        uint64_t start = bench.cycle() + 1;
+        auto writer_buckets = send_writers(position.pattern, start);
+        uint32_t bucket = fresh_bucket();
+        uint32_t fingerprint = fresh_source();
+        uint64_t a = start + writers[position.pattern].delay - position.presented;
+        uint64_t first = send_at(lookup(ddos::OP_SYN, bucket, fingerprint, 100), a);
+        ddos::Op op = kind == ddos::OP_AGE ? age(bucket, 100) : lookup(kind, bucket, fingerprint, 100);
+        uint64_t second = send_at(op, a + position.distance);
+        bench.drain();
+
+        std::string where = std::string(writers[position.pattern].name) + " at a + " +
+                            std::to_string(position.presented) + ", " + kind_names[kind] + " " +
+                            std::to_string(position.distance) + " behind: ";
+        if (bench.accept_cycle_of(first) != a || bench.accept_cycle_of(second) != a + position.distance)
+          bench.fail(where + "the ops were not accepted in their cycles");
+        auto writes = writes_by(writer_buckets);
+        if (writes.empty() || writes[0].cycle != a + position.presented)
+          bench.fail(where + "the first write command came at a + " +
+                     (writes.empty() ? std::string("?") : std::to_string(writes[0].cycle - a)));
+
+        // The first op waits in the issue stage from a + 3 and allocates in
+        // the cycle in which the second op moves on to take its entry.
+        uint64_t allocated = 0;
+        unsigned waited = 0, blocked = 0, compared = 0;
+        bool joined = false;
+        for (const auto& sample : bench.issue_trace) {
+          if (sample.first < a + 3) continue;
+          if (sample.first != a + 3 + waited) break;
+          if (sample.second & 2) {
+            allocated = sample.first;
+            joined = (sample.second & 4) && (sample.second & 8);
+            break;
+          }
+          if (!(sample.second & 1)) break;
+          ++waited;
+          blocked += (sample.second & 0x30) != 0;
+          compared += (sample.second & 4) != 0;
+        }
+        bool meeting = allocated && joined && compared > 0 && blocked == waited;
+        if (allocated != a + 3 + position.wait || waited != position.wait || blocked != waited)
+          bench.fail(where + "the first op waited " + std::to_string(waited) + " cycles in the issue stage (" +
+                     std::to_string(blocked) + " behind a write) and " +
+                     (allocated ? "allocated at a + " + std::to_string(allocated - a) : std::string("did not allocate")) +
+                     ", expected a wait of " + std::to_string(position.wait));
+        if (compared != position.wait - position.distance + 1)
+          bench.fail(where + "the second op compared in " + std::to_string(compared) + " cycles of the wait, expected " +
+                     std::to_string(position.wait - position.distance + 1));
+        if (!joined) bench.fail(where + "the second op did not move on in the first op's allocation cycle");
+        if (meeting) {
+          ++met;
+          ++met_by_wait[position.wait];
+        }
+
+        auto reads = reads_of(bucket);
+        if (reads.size() != 2)
+          bench.fail(where + std::to_string(reads.size()) + " read pairs of the bucket, one read is 2 pairs");
+        else
+          first_reads.insert(reads[0].cycle - a);
+        if (allocated && !reads.empty() && reads[0].cycle != allocated + 1)
+          bench.fail(where + "first read at a + " + std::to_string(reads[0].cycle - a) + ", a cycle after the allocation expected");
+        if (kind == ddos::OP_SYN) {
+          unsigned ways = ways_holding(bucket, fingerprint);
+          if (ways != 1) bench.fail(where + "the source is in " + std::to_string(ways) + " ways");
+        }
+      }
     bench.record_commands = false;
-    if (offsets.empty()) bench.fail("no offset put a write pair in the first op's allocation cycle (a + 3)");
-    finish(name, "write pair presented at a + 4 at offset" + offsets + ", " + latency_text());
+    if (met != rounds) bench.fail(std::to_string(rounds - met) + " of " + std::to_string(rounds) + " rounds made no meeting");
+
+    std::string text = timing + " of the first acceptance; " + std::to_string(met) + " of " + std::to_string(rounds) +
+                       " rounds over " + std::to_string(positions.size()) + " positions met the wait (";
+    for (const auto& entry : met_by_wait)
+      text += (entry.first == met_by_wait.begin()->first ? "" : ", ") + std::to_string(entry.second) + " with a wait of " +
+              std::to_string(entry.first);
+    text += "), first read at a +";
+    for (uint64_t cycle : first_reads) text += " " + std::to_string(cycle);
+    finish(name, text + ", " + latency_text());
   }
 
   // Ops on one bucket at decision gaps of 2 to 6 cycles. Each train of 17
@@ -745,6 +880,102 @@ struct Runner {
         bench.fail("an op coalesced after an earlier one had read: " + sequence);
     }
     if (earliest_read != UINT64_MAX) text += ", c coalesced, r read at w + " + std::to_string(earliest_read) + " or later";
+    finish(name, text + ", " + latency_text());
+  }
+
+  // The sweep of retire_before_issue with the entry's last beat in a write
+  // pair, once as its first beat and once as its second. A SYN miss on another
+  // bucket, a cycle after or before the first op, gives the partner beat.
+  void retire_before_issue_pair() {
+    const std::string name = "retire_before_issue_pair";
+    if (!wanted(name)) return;
+    bench.begin_test(name);
+    std::string text;
+
+    for (unsigned lane = 0; lane < 2; ++lane) {
+      auto send_pair = [&](uint32_t bucket, uint32_t fingerprint, uint64_t start) {
+        uint32_t partner = fresh_bucket();
+        send_at(lookup(ddos::OP_SYN, lane ? partner : bucket, lane ? fresh_source() : fingerprint, 100), start);
+        send_at(lookup(ddos::OP_SYN, lane ? bucket : partner, lane ? fingerprint : fresh_source(), 100), start + 1);
+      };
+      auto in_lane = [&](const engine_tb::Command& command, uint32_t bucket) {
+        return command.beats == 3 && command.address[lane] / 4 == bucket;
+      };
+
+      // The pair alone gives the cycle of its write after the first acceptance.
+      bench.drain();
+      start_recording();
+      uint32_t bucket = fresh_bucket();
+      uint64_t start = bench.cycle() + 1;
+      send_pair(bucket, fresh_source(), start);
+      bench.drain();
+      auto writes = writes_of(bucket);
+      if (writes.size() != 1 || !in_lane(writes[0], bucket)) {
+        bench.fail("the bucket's write is not beat " + std::to_string(lane + 1) + " of one write pair");
+        continue;
+      }
+      uint64_t write_delay = writes[0].cycle - start;
+
+      // The second op's compare runs from four cycles before the pair to six
+      // after it, as SYN and as the other kinds, with a miss one cycle behind.
+      std::map<int, std::string> outcomes[2];
+      uint64_t earliest_read = UINT64_MAX;
+      for (unsigned pass = 0; pass < 2; ++pass)
+        for (int offset = -4; offset <= 6; ++offset) {
+          bench.drain();
+          start_recording();
+          bucket = fresh_bucket();
+          uint32_t fingerprint = fresh_source();
+          start = bench.cycle() + 1;
+          send_pair(bucket, fingerprint, start);
+          uint8_t kind = pass == 0 ? ddos::OP_SYN : 1 + (offset + 4) % 3;
+          ddos::Op second = kind == ddos::OP_AGE ? age(bucket, 100) : lookup(kind, bucket, fingerprint, 100);
+          uint64_t due = start + write_delay + offset - 2;
+          uint64_t later = send_at(second, due);
+          send_at(lookup(ddos::OP_SYN, fresh_bucket(), fresh_source(), 100), due + 1);
+          bench.drain();
+
+          writes = writes_of(bucket);
+          if (writes.empty() || !in_lane(writes[0], bucket)) {
+            bench.fail(engine_tb::describe(second) + ": the bucket's first write is not beat " + std::to_string(lane + 1) +
+                       " of a write pair");
+            continue;
+          }
+          uint64_t write = writes[0].cycle;
+          int distance = int(bench.accept_cycle_of(later) + 2) - int(write);
+          std::string where = "beat " + std::to_string(lane + 1) + ", compare at w " + (distance < 0 ? "- " : "+ ") +
+                              std::to_string(std::abs(distance)) + " (" + engine_tb::describe(second) + "): ";
+          if (bench.accept_cycle_of(later) != due) bench.fail(where + "second op not accepted in its cycle");
+          auto reads = reads_of(bucket);
+          if (reads.size() == 2) {
+            outcomes[pass][distance] += "c";
+          } else if (reads.size() == 4) {
+            outcomes[pass][distance] += "r";
+            earliest_read = std::min(earliest_read, reads[2].cycle - write);
+            if (reads[2].cycle < write + 5)
+              bench.fail(where + "bucket read at w + " + std::to_string(reads[2].cycle - write) + ", earlier than w + 5");
+          } else {
+            bench.fail(where + std::to_string(reads.size()) + " read pairs of the bucket");
+          }
+        }
+
+      text += std::string(lane ? "; " : "") + "beat " + std::to_string(lane + 1) + ": pair at a + " +
+              std::to_string(write_delay) + ", compare at w";
+      for (unsigned pass = 0; pass < 2; ++pass) {
+        std::string sequence;
+        for (const auto& outcome : outcomes[pass]) {
+          sequence += outcome.second;
+          text += (outcome.first < 0 ? " " : " +") + std::to_string(outcome.first) + outcome.second;
+        }
+        text += pass == 0 ? " (SYN), and" : " (other kinds)";
+        if (sequence.find('c') == std::string::npos || sequence.find('r') == std::string::npos)
+          bench.fail("beat " + std::to_string(lane + 1) + ": the sweep did not cross the retirement: " + sequence);
+        if (sequence.find("rc") != std::string::npos)
+          bench.fail("beat " + std::to_string(lane + 1) + ": an op coalesced after an earlier one had read: " + sequence);
+      }
+      if (earliest_read != UINT64_MAX) text += ", read at w + " + std::to_string(earliest_read) + " or later";
+    }
+    bench.record_commands = false;
     finish(name, text + ", " + latency_text());
   }
 
@@ -1213,7 +1444,7 @@ struct Runner {
     if (!bench.coalesced_total) bench.fail("no coalesced op");
     if (!bench.lone_total) bench.fail("no lone write");
     bool ok = bench.test_errors() == 0;
-    std::printf("%s coverage\n", ok ? "PASS" : "FAIL");
+    std::printf("%s coverage (%.1f s)\n", ok ? "PASS" : "FAIL", bench.test_seconds());
     ok ? ++passed : ++failed;
   }
 };
@@ -1308,6 +1539,7 @@ int main(int argc, char** argv) {
   runner.coalesce_behind_write_pair();
   runner.gaps_two_to_six();
   runner.retire_before_issue();
+  runner.retire_before_issue_pair();
   runner.write_room_bound();
   runner.latency_figures();
 

@@ -51,7 +51,8 @@ module engine_tb_top
   output logic                          tap_ready,
   output logic                          tap_rd_valid,
 
-  output logic [1:0]                    memory_error
+  output logic [1:0]                    memory_error,
+  output logic [5:0]                    issue_probe       // issue stage as seen inside the engine
 );
 
   op_t      op;
@@ -124,6 +125,16 @@ module engine_tb_top
   assign tap_wdata1   = mem_wdata[1];
   assign tap_ready    = mem_ready;
   assign tap_rd_valid = mem_rd_valid;
+
+  // ISSUE STAGE PROBE
+  assign issue_probe = {
+    mem_cmd_valid && mem_cmd_write,                                                           // 5 write presented
+    engine.write_due,                                                                         // 4 write chosen
+    engine.op_pop,                                                                            // 3 head op moves on
+    engine.op_head_valid && engine.issue_valid && engine.op_head.bucket == engine.issue_op.bucket, // 2 head on its bucket
+    engine.allocate,                                                                          // 1 miss allocates
+    engine.issue_valid && !engine.issue_joins && !engine.allocate                             // 0 miss waits
+  };
 
   // TABLE ACCESS FROM C++
   export "DPI-C" function engine_tb_peek;
