@@ -173,7 +173,12 @@ module policy_table
   // compare is made in the encode step against the request being registered, which is exact
   // because a scrub write always follows that step and keeps its address.
   always_ff @(posedge clk)
+`ifdef BREAK_SCRUB_COLLISION_AHEAD
+    // Planted break: the compare takes the lookup registered a cycle earlier.
+    write_collides <= step == STEP_ENCODE && lookup_enable && lookup_address == access_address;
+`else
     write_collides <= step == STEP_ENCODE && lookup_valid && {copy_next, lookup_service} == access_address;
+`endif
 
 `ifndef SYNTHESIS
   // COLLISION CHECK

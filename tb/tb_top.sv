@@ -67,7 +67,24 @@ module tb_top
   output logic                release_verdict_taken,
   output logic [7:0]          swap_lookup_hits,  // policy reads in the first cycle of a new active copy
   output logic [7:0]          read_overlap_stalls, // cycles stalled by stall_read_overlap
-  output logic [31:0]         taken_in_reset     // transfers accepted by a port whose domain is in reset
+  output logic [31:0]         taken_in_reset,    // transfers accepted by a port whose domain is in reset
+
+  input  logic                aim_scrub_lookup,  // descriptor held, then taken so its lookup meets a scrub write-back
+  input  logic                aim_scrub_commit,  // SPI request held until the scrub step of aim_scrub_word reads it
+  input  logic                scrub_revisit,     // scrub pointer set back to aim_scrub_word once
+  input  logic [13:0]         aim_scrub_word,
+  input  logic [1:0]          aim_port_reset,    // core reset aimed at a cookie handshake verdict, 1 above, 2 below
+  output logic [2:0]          scrub_aim_step,
+  output logic                scrub_aim_found,   // a descriptor was waiting when taken
+  output logic [7:0]          scrub_collisions,  // scrub write-backs dropped on the collision flag
+  output logic [7:0]          aim_scrub_writes,  // scrub write-backs to aim_scrub_word
+  output logic [7:0]          aim_cpu_writes,    // CPU writes to aim_scrub_word
+  output logic [7:0]          commit_waits,      // cycles a commit waited on a scrub step of aim_scrub_word
+  output logic                cpu_after_scrub,   // the last CPU write to the word followed its last scrub write-back
+  output logic [63:0]         aim_scrub_data,    // data bits of the last scrub write-back to aim_scrub_word
+  output logic [7:0]          port_resets_aimed,
+  output logic [7:0]          aimed_port,
+  output logic [31:0]         aimed_tag
 );
 
   // SRAM BUSES
@@ -596,6 +613,234 @@ module tb_top
   always @(posedge dut.core_clk)
     if (verdict_forcing && dut.transmitter.input_side.verdict_ready) release_verdict_taken = 1'b1;
 
+`endif
+
+  // SCRUB MEETINGS AND AIMED CORE RESETS
+`ifdef NETLIST
+  assign scrub_aim_step    = '0;
+  assign scrub_aim_found   = 1'b0;
+  assign scrub_collisions  = '0;
+  assign aim_scrub_writes  = '0;
+  assign aim_cpu_writes    = '0;
+  assign commit_waits      = '0;
+  assign cpu_after_scrub   = 1'b0;
+  assign aim_scrub_data    = '0;
+  assign port_resets_aimed = '0;
+  assign aimed_port        = '0;
+  assign aimed_tag         = '0;
+`else
+  // Step values of the policy sequencer
+  localparam logic [2:0] POLICY_IDLE  = 3'd0;
+  localparam logic [2:0] POLICY_READ  = 3'd1;
+  localparam logic [2:0] POLICY_WRITE = 3'd6;
+
+  // Scrub write-backs and CPU writes of the aimed word
+  int cycle_count = 0, last_scrub_write = -1, last_cpu_write = -1;
+  logic [7:0] dropped = '0, scrub_writes = '0, cpu_writes = '0, waits = '0;
+  logic [63:0] scrub_data = '0;
+
+  always @(posedge dut.core_clk) begin
+    cycle_count <= cycle_count + 1;
+    if (!core_rst && dut.front.policies.step == POLICY_WRITE) begin
+      if (dut.front.policies.by_scrubber && dut.front.policies.write_collides) dropped <= dropped + 8'd1;
+      if (dut.front.policies.access_address == aim_scrub_word) begin
+        if (!dut.front.policies.by_scrubber) begin
+          cpu_writes <= cpu_writes + 8'd1;
+          last_cpu_write <= cycle_count;
+        end else if (!dut.front.policies.write_collides) begin
+          scrub_writes <= scrub_writes + 8'd1;
+          scrub_data <= dut.front.policies.access_wdata[63:0];
+          last_scrub_write <= cycle_count;
+        end
+      end
+    end
+    if (!core_rst && dut.front.policies.commit_request && dut.front.policies.step != POLICY_IDLE
+        && dut.front.policies.by_scrubber && dut.front.policies.access_address == aim_scrub_word)
+      waits <= waits + 8'd1;
+  end
+
+  assign scrub_collisions = dropped;
+  assign aim_scrub_writes = scrub_writes;
+  assign aim_cpu_writes   = cpu_writes;
+  assign commit_waits     = waits;
+  assign cpu_after_scrub  = last_cpu_write > last_scrub_write && last_scrub_write >= 0;
+  assign aim_scrub_data   = scrub_data;
+
+  // The NP cannot put a descriptor on a chosen core cycle, so one is held at
+  // the RX FIFO output from the scrub step before and taken with desc_ready
+  // forced high. It is taken in the cycle in which the sequencer starts the
+  // scrub step of the word, delayed so that its lookup is registered in the
+  // encode step, five cycles later, and read in the write-back cycle.
+  logic [2:0] aim_step = '0;     // 1 holding, 2 counting down, 3 taken, 4 done
+  int aim_wait = 0;
+  logic aim_found = 1'b0;
+
+  always @(negedge dut.core_clk) begin
+    if (!aim_scrub_lookup) begin
+      if (aim_step != 3'd0 && aim_step != 3'd4) release dut.desc_ready;
+      aim_step = '0;
+    end else begin
+      if (aim_step == 3'd0 && dut.front.policies.scrub_pointer == aim_scrub_word
+          && dut.front.policies.step == POLICY_IDLE) begin
+        force dut.desc_ready = 1'b0;
+        aim_found = 1'b0;
+        aim_step = 3'd1;
+      end else if (aim_step == 3'd1 && dut.front.policies.step == POLICY_IDLE && dut.front.policies.scrub_due
+                   && !dut.front.policies.held && !dut.swap_pending
+                   && dut.front.policies.scrub_pointer == aim_scrub_word) begin
+        aim_wait = 4 - dut.front.POLICY_STAGE;
+        aim_step = 3'd2;
+      end else if (aim_step == 3'd3) begin
+        release dut.desc_ready;
+        aim_step = 3'd4;
+      end
+      if (aim_step == 3'd2) begin
+        if (aim_wait == 0) begin
+          aim_found = dut.desc_valid;
+          force dut.desc_ready = 1'b1;
+          aim_step = 3'd3;
+        end else begin
+          aim_wait = aim_wait - 1;
+        end
+      end
+    end
+  end
+
+  assign scrub_aim_step  = aim_step;
+  assign scrub_aim_found = aim_found;
+
+  // A CPU commit reaches the sequencer while the scrub step of its word runs
+  // only if its SPI request crosses in the right cycles, so the request
+  // synchronizer is frozen and let go in the read cycle of that step. The
+  // synchronizer is a flop, so it is forced to the new value for a cycle
+  // before it is released.
+  logic [1:0] commit_step = '0;   // 1 frozen, 2 let go, 3 released
+  logic [1:0] commit_frozen;
+
+  always @(negedge dut.core_clk) begin
+    if (!aim_scrub_commit) begin
+      if (commit_step == 2'd1 || commit_step == 2'd2) release dut.spi.request_sync;
+      commit_step = '0;
+    end else case (commit_step)
+      2'd0: begin
+        commit_frozen = dut.spi.request_sync;
+        force dut.spi.request_sync = commit_frozen;
+        commit_step = 2'd1;
+      end
+      2'd1: if (dut.front.policies.step == POLICY_READ && dut.front.policies.by_scrubber
+                && dut.front.policies.access_address == aim_scrub_word) begin
+        commit_frozen = {2{dut.spi.hold_toggle}};
+        force dut.spi.request_sync = commit_frozen;
+        commit_step = 2'd2;
+      end
+      2'd2: begin
+        release dut.spi.request_sync;
+        commit_step = 2'd3;
+      end
+      default: ;
+    endcase
+  end
+
+  // The scrubber takes 15.7 ms per pass, so its pointer is set back to the
+  // word for the next visit. The pointer is a flop and keeps the value.
+  logic [1:0] revisit_step = '0;
+
+  always @(negedge dut.core_clk)
+    case (revisit_step)
+      2'd0: if (scrub_revisit && dut.front.policies.step == POLICY_IDLE && !dut.front.policies.scrub_due) begin
+        force dut.front.policies.scrub_pointer = aim_scrub_word;
+        revisit_step = 2'd1;
+      end
+      2'd1: begin
+        release dut.front.policies.scrub_pointer;
+        revisit_step = 2'd2;
+      end
+      default: if (!scrub_revisit) revisit_step = 2'd0;
+    endcase
+
+  // With the TX FIFO ready, a verdict is taken in the cycle after its grant,
+  // so no reset leaves a counted verdict in the merge's output register. For
+  // one above, the TX FIFO is forced not ready while a cookie handshake's
+  // verdict sits there and the units enter the reset three cycles after its
+  // counter slot, the last slot a reset keeps. For one below they enter it
+  // two cycles after the slot, which the reset drops, and the TX FIFO takes
+  // the verdict in the cycle between. Both resets set the reset
+  // synchronizer, as reset_on_swap does, so the units follow in the next cycle.
+  logic [2:0] port_step = '0;    // 1 verdict seen, 2 reset set, 3 reset let go, 4 in reset
+  logic [7:0] port_aims = '0;
+  logic [7:0] port_held = '0;
+  logic [31:0] tag_held = '0;
+  logic ready_forced = 1'b0;
+  logic out_loaded = 1'b0;       // the merge granted a verdict at the last edge
+
+  always @(posedge dut.core_clk) out_loaded <= dut.merge.grant != '0;
+
+  always @(negedge dut.core_clk) begin
+    case (port_step)
+      3'd0: if (aim_port_reset != 2'd0 && !core_rst && out_loaded && dut.out_valid && dut.out_verdict.cookie) begin
+        port_held = dut.out_verdict.port;
+        tag_held = dut.out_verdict.tag;
+        if (aim_port_reset == 2'd1) begin
+          force dut.transmitter.input_side.verdict_ready = 1'b0;
+          ready_forced = 1'b1;
+          port_step = 3'd1;
+        end else begin
+          force dut.core_soft_reset = 1'b1;
+          force dut.clocks.core_reset_sync = 2'b11;
+          port_step = 3'd2;
+        end
+      end
+      3'd1: begin
+        force dut.core_soft_reset = 1'b1;
+        force dut.clocks.core_reset_sync = 2'b11;
+        port_step = 3'd2;
+      end
+      3'd2: begin
+        force dut.core_soft_reset = 1'b0;
+        release dut.clocks.core_reset_sync;
+        port_aims = port_aims + 8'd1;
+        port_step = 3'd3;
+      end
+      3'd3: begin
+        release dut.core_soft_reset;
+        if (ready_forced) release dut.transmitter.input_side.verdict_ready;
+        ready_forced = 1'b0;
+        port_step = 3'd4;
+      end
+      default: if (aim_port_reset == 2'd0) port_step = 3'd0;
+    endcase
+  end
+
+  assign port_resets_aimed = port_aims;
+  assign aimed_port        = port_held;
+  assign aimed_tag         = tag_held;
+
+  // COUNTER WINDOW ANSWERS
+  import "DPI-C" function void tb_counter_window_answer(input int offset, input int write, input int cycles,
+      input int slots);
+
+  int window_start = 0, window_slots = 0, window_offset = 0, window_write = 0;
+  logic window_open = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    if (core_rst) begin
+      window_open <= 1'b0;
+    end else begin
+      if (dut.merge.reg_req) begin
+        window_open   <= 1'b1;
+        window_start  <= cycle_count;
+        window_offset <= int'(dut.merge.reg_addr[15:0]);
+        window_write  <= int'(dut.merge.reg_write);
+        window_slots  <= 0;
+      end else if (window_open && dut.merge.access_take) begin
+        window_slots <= window_slots + 1;
+      end
+      if (window_open && dut.merge.reg_ack) begin
+        tb_counter_window_answer(window_offset, window_write, cycle_count - window_start, window_slots);
+        window_open <= 1'b0;
+      end
+    end
+  end
 `endif
 
 endmodule
