@@ -613,7 +613,8 @@ plan was fixed as stated in each row before the RTL was changed.
        the compare stage or held by the issue stage is never freed.
      - Bucket pipeline model with a write pair due in a miss's allocation
        cycle and one entry per bucket as an invariant. Engine tests
-       coalesce_behind_write_pair and retire_before_issue, with the breaks
+       coalesce_behind_write_pair, retire_before_issue and
+       retire_before_issue_pair, with the breaks
        BREAK_ENGINE_ISSUE_COMPARE and BREAK_ENGINE_FREE_HELD caught by
        engine-spacing-breaks.
    * - R2-4

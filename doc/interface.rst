@@ -828,10 +828,11 @@ require that no port took a transfer in reset. We read the tests for what each
 of them checks beyond that.
 
 The interface tests check these statements at the pins and over SPI. The
-first eight passed in make tb-ci at the release commit 54986c1, and all eleven
-pass in make ci from a clean clone of commit 34fce33. make tb-plants runs
-irq_pin and port_counts with planted wrong expectations, which their checks
-catch.
+first eight passed in make tb-ci at the release commit 54986c1, and the next
+three pass in make ci from a clean clone of commit 34fce33. The last four
+pass in make tb-ci at commit 4afb238, where make ci was not run. make
+tb-plants runs irq_pin and port_counts with planted wrong expectations, which
+their checks catch.
 
 .. list-table::
    :header-rows: 1
@@ -899,6 +900,22 @@ catch.
      - port counts kept through five core resets in mid-traffic, each within
        one of the model, and the handshakes taken and not answered within
        COUNT_CORE_LOSSES
+   * - policy_scrub_collision
+     - a scrub write-back and a lookup of the same word in one cycle: the
+       write-back dropped and not counted in ST_SCRUB_FIXED, the lookup
+       corrected, the word repaired by the scrubber's next visit (brought
+       forward by a force, in place of the next pass)
+   * - policy_scrub_commit
+     - a CPU commit against a scrub step of its word: the step writes the old
+       value back corrected, and the commit follows it and is kept
+   * - counter_window_answer
+     - reg_ack in the sixth core cycle after reg_req for counter and port
+       count offsets and in the second for the offsets that take no slot,
+       which read zero and ignore writes
+   * - port_counts_reset_margins
+     - a port count left one above by a core reset, with the TX FIFO not
+       ready, and one below, each from a reset aimed at the counter slot of a
+       cookie handshake's verdict
 
 The following statements are checked by no top-level test in make ci:
 
@@ -912,13 +929,12 @@ The following statements are checked by no top-level test in make ci:
   the clear request across a core reset;
 - policy window: a refused commit that keeps ECC_TEST_MASK, the scrubber's
   restart after a core reset, active_copy back to 0 at a later power-on, a
-  swap request during a commit's write step, a second swap, a CPU commit
-  against a scrub step, a scrub write-back that collides with a lookup, and a
-  DEFAULT_POLICY update against uncorrectable lookups;
+  swap request during a commit's write step, a second swap, the scrubber's
+  next pass itself after a dropped write-back, and a DEFAULT_POLICY update
+  against uncorrectable lookups;
 - counter window: counters kept through rx, tx and power-on resets, counts of
-  verdicts later dropped, a write among counts, a core reset against service
-  counts, a port count left one above by a core reset (allowed by the tests,
-  never produced), and the answer cycle of offsets that take no slot;
+  verdicts later dropped, a write among counts, and a core reset against
+  service counts;
 - event log: the answer time, events during a core reset, an event against a
   W1C write or a seal in the same cycle, a ring write in the seal cycle, reads
   of open records, time stamps, and the event EV_CORE_CRC_ERROR;

@@ -55,6 +55,16 @@ Testbench
        within 3 cycles of a count of the word that they pass through (the
        port of a service access, the service of a port access) (used by
        port_counts)
+   * - policy sequencer monitor
+     - scrub write-backs dropped on the collision flag, the scrub and CPU
+       writes of one chosen word with the data of the last scrub write-back
+       and the order of the two, and the cycles in which a commit waits on
+       that word's scrub step (used by policy_scrub_collision and
+       policy_scrub_commit)
+   * - counter window timer
+     - the core cycles from the merge's reg_req to its reg_ack for every
+       counter window access, and the counter slots that the access takes
+       (used by counter_window_answer)
 
 The link format follows the link specification (bit order, scrambler, idle
 frame with the CRC-32C of 160 zero bits) and the CPU model follows the SPI
@@ -189,8 +199,9 @@ The same call fails the test if the port monitor counted a transfer in a
 reset. check_losses is called by link_drop, slip_extra, slip_missing,
 rx_reset, tx_reset, core_reset, pll_b_loss, header_flood, stop_phases,
 error_storm, swap_core_reset, fifo_side_reset, rx_fifo_full,
-core_reset_table, port_counts, port_count_wrap, port_counts_core_reset and by
-every test of test_domain_resets.cpp except spi_chip_select_reset.
+core_reset_table, port_counts, port_count_wrap, port_counts_core_reset,
+port_counts_reset_margins and by every test of test_domain_resets.cpp except
+spi_chip_select_reset.
 
 pll_b_loss and tx_reset check in addition that the verdicts missing at the NP
 equal the late drops plus the tx losses, and that the first descriptor sent
@@ -279,6 +290,35 @@ design. Each force is an input of tb_top, set by the test that needs it.
        is forced off for the write because it reads the merge's stale
        output.
      - core_reset_cycle_1/_2
+   * - aim_scrub_lookup, aim_scrub_word
+     - desc_ready low from the scrub step before the word's, then high in
+       the cycle in which the sequencer starts the scrub step of
+       aim_scrub_word, so the held descriptor is taken then
+     - The NP cannot place a policy lookup in a chosen core cycle, and the
+       collision needs it registered in the encode step, 5 cycles after the
+       scrub step starts.
+     - policy_scrub_collision
+   * - aim_scrub_commit
+     - the SPI request synchronizer, frozen before a commit's transfer and
+       let go in the read cycle of the scrub step of aim_scrub_word
+     - A request crosses into the core at any phase, so a commit seldom
+       lands inside the 6-cycle scrub step of its own word.
+     - policy_scrub_commit
+   * - scrub_revisit
+     - the scrub pointer, set back to aim_scrub_word once while the
+       sequencer is idle
+     - The next pass over the word comes 15.7 ms later, beyond the CI set.
+     - policy_scrub_collision
+   * - aim_port_reset
+     - for one above, the TX FIFO's verdict_ready low from the cycle after a
+       cookie handshake verdict's grant until the reset; for both margins,
+       core_soft_reset and the core reset synchronizer set as for
+       reset_on_swap, so the units enter the reset three or two cycles after
+       the verdict's counter slot
+     - While the TX FIFO is ready it takes every verdict in the cycle after
+       its grant, so no reset leaves a counted verdict in the merge's output
+       register, and a reset written over SPI cannot be aimed at a slot.
+     - port_counts_reset_margins
 
 The SRAM side has no reset of its own apart from the core, so it has no test
 of its own. The first rx_clk cycle after an rx reset is covered by sending at
@@ -640,6 +680,44 @@ The CI set, in rank order, and the one test outside it.
        and the cookie handshakes taken by the front end and never answered
        are among COUNT_CORE_LOSSES. See Port counts.
      -
+   * - policy_scrub_collision
+     - a single-bit error planted with ECC_TEST_MASK in an entry 160 words
+       ahead of the scrub pointer and swapped into the active copy, then a
+       SYN of that service held at the RX FIFO output and taken so that its
+       lookup is registered in the encode step of the word's scrub step.
+       Exactly one write-back dropped on the collision flag, the word left as
+       stored and ST_SCRUB_FIXED unmoved, the SYN answered from the corrected
+       entry with ST_ECC_CORRECTED and EV_POLICY_CORRECTED, and the
+       scrubber's next visit writing the corrected entry back and counting
+       it. See Policy scrubber meetings.
+     -
+   * - policy_scrub_commit
+     - a single-bit error planted in a shadow entry 100 words ahead of the
+       scrub pointer, then a commit of a new value whose SPI request is held
+       until the scrub step of its word reads it. The commit waits on the
+       step, the step writes the old value back corrected and counts it, and
+       the commit follows with the CPU's value and clean check bits. See
+       Policy scrubber meetings.
+     -
+   * - counter_window_answer
+     - the counter window offsets that take no counter slot (4 x service + 3
+       for services 0, 1, 41 and 8191, 0x8100, 0x8101, 0x81A5, 0x81FF,
+       0x8200, 0x9000, 0xA0A5, 0xC000, 0xFF00 and 0xFFFE) read twice and
+       written with all ones once, and seven counter and port count offsets
+       read twice, during 400 cookie handshakes at 24M/s. Every window access
+       answers in the cycle that *Interface*, Counter window gives, the
+       offsets without a slot read zero, and the ports and services named by
+       their low bits move as the model's counts. See Port counts.
+     -
+   * - port_counts_reset_margins
+     - four core resets aimed at the counter slot of a cookie handshake
+       verdict, during cookie handshakes from ports 96 to 111, two with the
+       verdict held in the merge's output register and two with it taken by
+       the TX FIFO in the cycle before the reset. Each reset moves its port
+       exactly one above or one below the model, every other port moves as
+       the model's, and check_losses accounts for every descriptor. See Port
+       counts.
+     -
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
@@ -808,9 +886,11 @@ a lost count and a count read from the wrong slot all fall outside the range.
 A burst over all 256 counts takes 410 us at 20 MHz, so the tests write a
 pattern to a quarter of the ports only (ports 128 to 191 in port_counts, 0 to
 63 in port_counts_core_reset). The other ports start from the model's counts
-since power-on. No other CI test sends a cookie handshake, so they match. A
-test added later that loses a counted cookie handshake and runs before these
-in its shard would make them fail without a fault in the design.
+since power-on. No other CI test before them sends a cookie handshake, so
+they match. counter_window_answer and port_counts_reset_margins send some but
+rank after them. A test added later that loses a counted cookie handshake and
+runs before these in its shard would make them fail without a fault in the
+design.
 
 port_counts sends, in order:
 
@@ -869,8 +949,38 @@ row of *Interface*, Counters and statistics:
 
 The resets are written over SPI, so they fall where the transfer ends and
 are not aimed at a slot. In the CI run at e20db63 two ports ended one below
-the model and none above, so the upper margin has been checked only as a
-bound.
+the model and none above.
+
+port_counts_reset_margins makes both margins on purpose. The counter pipeline
+keeps the slots that come three or more cycles before the first cycle of a
+core reset and drops the later ones. A verdict taken by the TX FIFO in the
+cycle after its grant is therefore both counted and sent whenever its slot
+is kept, and a port ends one above only if the TX FIFO refuses for the two
+cycles after the grant, as it does when it is full or while the tx domain
+restarts. The shell watches the merge for a cookie handshake's verdict that
+entered the output register at the last edge and then sets the core reset
+synchronizer, so the units enter the reset in the next cycle:
+
+- one above: the TX FIFO is held not ready from that cycle, and the units
+  enter the reset three cycles after the verdict's slot, the last slot that a
+  reset keeps. The verdict is counted and lost in the output register;
+- one below: the units enter the reset two cycles after the slot, the first
+  one that a reset drops, and the TX FIFO takes the verdict in the cycle in
+  between. The verdict is sent and not counted.
+
+The test alternates the two over four resets in traffic on ports 96 to 111.
+Its port counts are compared by how far they move from a read before the
+first reset, so losses in earlier tests of the shard do not count, and at the
+end the 16 ports are written with the model's counts for any later test.
+
+counter_window_answer times every access of the counter window in the shell,
+from the merge's reg_req to its reg_ack, and counts the counter slots that the
+access takes. *Interface*, Counter window gives reg_ack in the sixth core cycle
+after reg_req with one slot for the counter and port count offsets and in the
+second with none for the others. The SPI port's read-ahead adds the word after
+each one read, so 34 offsets are timed. The test compares the counts named by
+the offsets' low bits (ports 0, 1, 165 and 255, services 0, 1, 41 and 8191) by
+how far they move, for the same reason.
 
 Each new check was seen to fail once. ``make tb-plants`` runs port_counts
 with ``+plant=port_counts``, which adds 2 to the model's count of port 90,
@@ -993,6 +1103,111 @@ The CI set then passes 67 pass lines on six shards in 76 s, against 80 s
 before the three tests at 7b7aeea on the same machine, because they run last
 in shards 3, 4 and 5 and shard 2 is still the longest. ``make tb-plants``
 took 39 s against 20 s before, because its port_counts run is its longest.
+
+In ``make tb-ci`` at commit 4afb238 the two later tests pass with these
+figures, counter_window_answer last in shard 2 and port_counts_reset_margins
+last in shard 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 58 12
+
+   * - Test
+     - Result
+     - Figures
+     - Wall time
+   * - counter_window_answer
+     - pass
+     - 66 accesses without a counter slot answered in cycle 2 and 32 with one
+       in cycle 6, none off the rule, 34 offsets; the aliased counts moved as
+       the model's; 287 us simulated
+     - 5.0 s
+   * - port_counts_reset_margins
+     - pass
+     - ports 111 and 110 one above after the resets with the verdict held,
+       ports 102 and 101 one below after those with it taken, the held
+       verdicts never at the NP and the taken ones there once, all 16 ports
+       as aimed at the end; 800 sent, 730 answered, 32 discarded, 38 core
+       losses; 189 us simulated
+     - 3.3 s
+
+Each check of the two was seen to fail once in a scratch copy of the tests
+made before commit 4afb238 and not committed, with the answer cycle of the offsets without a
+slot expected as 3 (every such access failed) and with the one-above resets
+left out of the expected margins (both rounds and the final compare failed,
+and the test reported no port left one above).
+
+Policy scrubber meetings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Interface*, Requests that meet, gives two cases in which the scrubber meets
+another user of a policy word. A scrub write-back and a lookup of the same
+word in one cycle collide in the EBR, so the write-back is dropped on a flag
+that the sequencer registers in the encode step. A CPU commit and a scrub
+step of one word cannot collide, because the sequencer runs one sequence at
+a time, and the commit waits for the step. Neither case happens at a known
+time in normal traffic, so each test plants a single-bit error with
+ECC_TEST_MASK in a word a little ahead of the scrub pointer and aims the
+other request at its scrub step with a force of the shell.
+
+- policy_scrub_collision holds a SYN of the word's service at the RX FIFO
+  output and lets the front end take it in the cycle in which the sequencer
+  starts the word's scrub step. Its lookup is then registered in the encode
+  step and reads the word in the write-back cycle. The shell counts the
+  write-backs dropped on the registered flag (write_collides in the write
+  step), and the test requires exactly one, the word unchanged, ST_SCRUB_FIXED
+  unmoved, the SYN answered COOKIE NEW from the corrected entry (the planted
+  bit is the low bit of new_action), ST_ECC_CORRECTED one up and
+  EV_POLICY_CORRECTED set. The shell then sets the scrub pointer back to the
+  word in place of the next pass, and the next visit must write the corrected
+  entry back, count it in ST_SCRUB_FIXED and leave a later lookup nothing to
+  correct.
+- policy_scrub_commit writes the lower word of a new value, then holds the
+  SPI request of the upper word (the commit) until the scrub step of the word
+  reads it. The commit must wait while that step runs, the step must write
+  the old value back corrected and count it, and the commit must be written
+  after it, so the word ends with the CPU's value and clean check bits and
+  reads back through the window. No write-back may be dropped.
+
+The notes leave three points open. Neither says that a dropped write-back
+leaves no trace that the CPU can read (there is no event or count of it), nor
+which of a commit and a due scrub step goes first when both wait for an idle
+sequencer (the RTL takes the commit first, and the scrub step then finds the
+new value clean). The next pass is 15.7 ms later, so the CI set shows the
+repair by the next visit after a forced pointer and not by the pass itself.
+
+The planted break BREAK_SCRUB_COLLISION_AHEAD (policy_table.sv) forms the flag
+from the lookup registered a cycle earlier. ``make spacing-breaks`` requires
+policy_scrub_collision to fail on it with the assertion's message. We ran the
+break binary by hand before commit 4afb238: it stopped on "policy_table:
+collision flag 0 for a write to 333", and with the assertions' error limit
+lifted the test's own checks failed as well (no write-back dropped, the word
+written back, ST_SCRUB_FIXED counted). policy_scrub_commit was seen to fail
+in a scratch copy, not committed, with the request not held, when the commit
+went first and the scrub step wrote nothing back.
+
+In ``make tb-ci`` at commit 4afb238 both pass, last in shards 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 58 12
+
+   * - Test
+     - Result
+     - Figures
+     - Wall time
+   * - policy_scrub_collision
+     - pass
+     - word 235 (service 235 of copy 0), one write-back dropped on the flag,
+       ST_SCRUB_FIXED +0 and then +1 for the next visit, ST_ECC_CORRECTED +1,
+       worst latency 1,477.0 ns for the held SYN; 225 us simulated
+     - 5.1 s
+   * - policy_scrub_commit
+     - pass
+     - word 1259 (service 1259), the commit waited 4 cycles on the scrub
+       step, the old value was written back corrected and then the CPU's
+       value, ST_SCRUB_FIXED +1; 112 us simulated
+     - 1.8 s
 
 Results
 -------
@@ -1335,9 +1550,12 @@ controller takes. ``op_done`` comes two cycles after decision 1 for every op,
 so the gaps between ``op_done`` pulses are the gaps in decision 1. The
 testbench input ``mem_hold`` holds the engine's ``mem_ready`` low while the
 controller still takes a command chosen the cycle before, and a command
-presented after a held cycle fails the test.
+presented after a held cycle fails the test. The shell also brings out an
+issue stage probe, sampled every cycle: a miss waiting in the issue stage,
+its allocation, the head of the op queue on the same bucket, the head moving
+on, and a write chosen or presented.
 
-The six tests run in the CI set after the second clear and draw from their
+The seven tests run in the CI set after the second clear and draw from their
 own generator, so the tests before them keep their stimulus. Each takes empty
 buckets from the middle of the cleared range.
 
@@ -1356,10 +1574,18 @@ buckets from the middle of the cleared range.
      - every op accepted in its cycle, no ``op_done`` one cycle after
        another, at least half of the gaps three cycles
    * - coalesce_behind_write_pair
-     - two SYN misses back to back, then two SYNs of one source back to
-       back on an empty bucket, 8 to 30 cycles later
-     - the bucket read once (two read pairs), the source in one way, and a
-       write pair presented at a + 4 at one offset at least
+     - a SYN on an empty bucket, then an op of the same source 1 to W cycles
+       behind it, while write commands of misses on other buckets hold the
+       first op in the issue stage for W cycles: a lone write or a write pair
+       presented at a + 3 or a + 4 (W of 1 or 2), or an AGE op's two write
+       pairs from a + 3 or a + 4 (W of 2 or 3). These eleven positions are
+       run with a SYN and with a COMPLETE, CLOSE or AGE as the second op, 22
+       rounds in all.
+     - in every round the probe must show the first op waiting exactly W
+       cycles behind a write, the second op at the compare stage in W - d +
+       1 of those cycles and moving on in the allocation cycle; the bucket
+       read once (two read pairs), its first read in the cycle after the
+       allocation, and a SYN source in one way
    * - gaps_two_to_six
      - for each gap of 2 to 6 cycles, two trains of 17 ops holding every
        ordered pair of SYN, COMPLETE, CLOSE and AGE, behind an op whose
@@ -1374,6 +1600,12 @@ buckets from the middle of the cleared range.
        behind
      - the op coalesces or reads the bucket at w + 5 or later, both outcomes
        in the sweep, none coalesced after a later compare read
+   * - retire_before_issue_pair
+     - as retire_before_issue, with the miss's beat as the first or as the
+       second beat of a write pair, its partner a SYN miss on another bucket
+       one cycle after or before it
+     - as retire_before_issue, for each beat, and the bucket's first write
+       in the intended beat of a pair
    * - write_room_bound
      - four rounds on a bucket with its entry in flight: ``mem_ready`` held
        low, then 0 to 3 SYNs and 12 AGE ops back to back, so 1 to 4 beats
@@ -1426,6 +1658,60 @@ apart in one_source_24m, no write pair at a + 4 in
 coalesce_behind_write_pair (that engine allocates at a + 2), queue peaks of
 29, 30, 31 and 32 beats, and a miss at a + 13, a coalesced op at a + 6 and one
 op per cycle in latency_figures.
+
+At commit 8065e30 coalesce_behind_write_pair was rewritten, retire_before_issue_pair
+was added and every PASS line gives its wall time. The old sweep placed the
+pair 8 to 30 cycles behind two misses, and by the note's rule only offsets 16
+and 17 put a write command into the first op's wait, of which it counted 16.
+The new test takes its positions from the rule itself, so every round must
+meet the wait. ``make engine-tb`` at commit 4afb238 passes all 30 tests in
+101.1 s, 6.6 s of it a rebuild of the behavioral binary, against 100.0 s for
+the 29 tests at commit 4a12b4a. Both ran on a machine loaded by other runs
+(load 9 to 16), and the two binaries run side by side took 121.8 s and
+129.2 s, so the load moves the total by more than the new test adds. The old
+coalesce_behind_write_pair took about 2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 62 12
+
+   * - Test
+     - Figures at 4afb238
+     - Wall time
+   * - one_source_24m
+     - as above
+     - 5.6 s
+   * - coalesce_behind_write_pair
+     - write commands timed alone at +26 (lone write), +20 (write pair) and
+       +18 (two write pairs) from the writers' first acceptance; 22 of 22
+       rounds met the wait, 4 with a wait of one cycle, 12 of two and 6 of
+       three, first read of the bucket at a + 5, 6 or 7
+     - 0.9 s
+   * - gaps_two_to_six
+     - as above
+     - 0.9 s
+   * - retire_before_issue
+     - as above
+     - 1.0 s
+   * - retire_before_issue_pair
+     - the pair at a + 20 for either beat. Compares up to w + 3 coalesce and
+       from w + 4 read, the first read at w + 6, for both beats, as SYN and
+       as the other kinds.
+     - 1.9 s
+   * - write_room_bound
+     - as above
+     - 0.5 s
+   * - latency_figures
+     - as above
+     - 0.1 s
+
+BREAK_ENGINE_ISSUE_COMPARE fails the new coalesce_behind_write_pair (the
+second op reads the bucket again and gets NEW where the model gives KNOWN),
+and BREAK_ENGINE_FREE_HELD fails retire_before_issue_pair as well as
+retire_before_issue. We ran both by hand at 8065e30 before ``make
+spacing-breaks``. The meeting check was seen to fail once in a scratch build,
+not committed, with every pair placed two cycles late (2 of 22 rounds met
+the wait).
 
 Link register cuts
 ~~~~~~~~~~~~~~~~~~
@@ -1506,9 +1792,10 @@ cuts.
 
 The grade 7 cuts outside the engine move six values by a cycle, each with
 its own assertion and break (the rows from BREAK_COUNTER_ENTRY on). The
-scrubber's collision flag, formed a cycle ahead as well, has an assertion in
-policy_table but no break, and we have not checked that any test makes a
-collision. In
+scrubber's collision flag, formed a cycle ahead as well, had an assertion in
+policy_table and no break, and no test was known to make a collision, until
+policy_scrub_collision and BREAK_SCRUB_COLLISION_AHEAD (see Policy scrubber
+meetings). In
 ``make spacing-breaks`` on commit d69648f all 11 breaks of the top-level
 testbench are caught, and of the engine's BREAK_ENGINE_MATCH and
 BREAK_ENGINE_VERDICT_ROOM are caught. BREAK_ENGINE_WRITE_ROOM is not: the
@@ -1681,6 +1968,12 @@ builds. The five top-level breaks were not run again after the fold.
      - service_counters.sv
      - port_counts, which also fails on its model compare
      - BREAK_PORT_COUNT_MATCH
+   * - scrub write-back collision flag
+     - formed in the encode step against the lookup request being
+       registered, which the write step follows at the same address
+     - policy_table.sv
+     - policy_scrub_collision
+     - BREAK_SCRUB_COLLISION_AHEAD
 
 The event log grant spacing, the verdict merge's hold of a CPU request and the
 SPI port's read-ahead were read for the same hazard and have no assertion.
@@ -1851,14 +2144,17 @@ Weak points
 - write_room_bound holds ``mem_ready`` low for about 60 cycles, which the SRAM
   controller does only in reset. The bound is shown with the bench's hold,
   not with the controller.
-- retire_before_issue retires a lone write beat only. The retirement of an
-  entry's last beat inside a write pair, or of the last of an AGE op's four
-  beats, is not swept. Without the miss behind the new op, a freed entry was
+- retire_before_issue and retire_before_issue_pair sweep the retirement of a
+  lone beat and of either beat of a write pair. The last of an AGE op's four
+  beats is not swept. Without the miss behind the new op, a freed entry was
   not reused in time and the held-entry break showed only as idle high with
   ops outstanding.
-- coalesce_behind_write_pair puts the write pair in the allocation cycle at
-  one offset of 23. If the pipeline timing moves, that offset moves with it,
-  and the test fails if no offset hits.
+- coalesce_behind_write_pair times its write commands alone before the
+  rounds, so a change of the engine's timing moves its aim with it. Only
+  waits behind a write command are swept. An op held in the issue stage by
+  the second read pair of the miss before it, by ``mem_ready`` low or by a
+  full in-flight table meets the op behind it in the same way and is not
+  swept.
 - After a verdict link outage the first verdicts come close to the bound
   (1,962.4 ns in pll_b_loss, 1,956.8 ns in tx_reset_cycle_2 and 1,950.4 ns
   in events_tx_reset). Anything slower is dropped as late and counted.
