@@ -644,10 +644,11 @@ struct Runner {
 
     const char* kind_names[] = {"SYN", "COMPLETE", "CLOSE", "AGE"};
     unsigned rounds = 0, met = 0;
+    bool stuck = false;
     std::map<unsigned, unsigned> met_by_wait;
     std::set<uint64_t> first_reads;
-    for (size_t index = 0; index < positions.size(); ++index)
-      for (unsigned pass = 0; pass < 2; ++pass) {
+    for (size_t index = 0; index < positions.size() && !stuck; ++index)
+      for (unsigned pass = 0; pass < 2 && !stuck; ++pass) {
         const Position& position = positions[index];
         uint8_t kind = pass == 0 ? ddos::OP_SYN : 1 + index % 3;
         ++rounds;
@@ -661,7 +662,7 @@ struct Runner {
         uint64_t first = send_at(lookup(ddos::OP_SYN, bucket, fingerprint, 100), a);
         ddos::Op op = kind == ddos::OP_AGE ? age(bucket, 100) : lookup(kind, bucket, fingerprint, 100);
         uint64_t second = send_at(op, a + position.distance);
-        bench.drain();
+        stuck = !bench.drain();
 
         std::string where = std::string(writers[position.pattern].name) + " at a + " +
                             std::to_string(position.presented) + ", " + kind_names[kind] + " " +
@@ -719,6 +720,7 @@ struct Runner {
         }
       }
     bench.record_commands = false;
+    if (stuck) bench.fail("the sweep stopped at an engine that did not drain");
     if (met != rounds) bench.fail(std::to_string(rounds - met) + " of " + std::to_string(rounds) + " rounds made no meeting");
 
     std::string text = timing + " of the first acceptance; " + std::to_string(met) + " of " + std::to_string(rounds) +
@@ -823,8 +825,9 @@ struct Runner {
     // by the compare's distance from the write as it came.
     std::map<int, std::string> outcomes[2];
     uint64_t earliest_read = UINT64_MAX;
-    for (unsigned pass = 0; pass < 2; ++pass)
-      for (int offset = -4; offset <= 6; ++offset) {
+    bool stuck = false;
+    for (unsigned pass = 0; pass < 2 && !stuck; ++pass)
+      for (int offset = -4; offset <= 6 && !stuck; ++offset) {
         bench.drain();
         start_recording();
         bucket = fresh_bucket();
@@ -839,7 +842,7 @@ struct Runner {
         // A miss right behind takes the lowest free entry, which is the
         // first op's if it was freed under the second.
         send_at(lookup(ddos::OP_SYN, fresh_bucket(), fresh_source(), 100), due + 1);
-        bench.drain();
+        stuck = !bench.drain();
 
         writes = writes_of(bucket);
         if (writes.empty()) {
@@ -865,6 +868,7 @@ struct Runner {
         }
       }
     bench.record_commands = false;
+    if (stuck) bench.fail("the sweep stopped at an engine that did not drain");
 
     std::string text = "write at a + " + std::to_string(write_delay) + ", compare at w";
     for (unsigned pass = 0; pass < 2; ++pass) {
@@ -891,8 +895,9 @@ struct Runner {
     if (!wanted(name)) return;
     bench.begin_test(name);
     std::string text;
+    bool stuck = false;
 
-    for (unsigned lane = 0; lane < 2; ++lane) {
+    for (unsigned lane = 0; lane < 2 && !stuck; ++lane) {
       auto send_pair = [&](uint32_t bucket, uint32_t fingerprint, uint64_t start) {
         uint32_t partner = fresh_bucket();
         send_at(lookup(ddos::OP_SYN, lane ? partner : bucket, lane ? fresh_source() : fingerprint, 100), start);
@@ -920,8 +925,8 @@ struct Runner {
       // after it, as SYN and as the other kinds, with a miss one cycle behind.
       std::map<int, std::string> outcomes[2];
       uint64_t earliest_read = UINT64_MAX;
-      for (unsigned pass = 0; pass < 2; ++pass)
-        for (int offset = -4; offset <= 6; ++offset) {
+      for (unsigned pass = 0; pass < 2 && !stuck; ++pass)
+        for (int offset = -4; offset <= 6 && !stuck; ++offset) {
           bench.drain();
           start_recording();
           bucket = fresh_bucket();
@@ -933,7 +938,7 @@ struct Runner {
           uint64_t due = start + write_delay + offset - 2;
           uint64_t later = send_at(second, due);
           send_at(lookup(ddos::OP_SYN, fresh_bucket(), fresh_source(), 100), due + 1);
-          bench.drain();
+          stuck = !bench.drain();
 
           writes = writes_of(bucket);
           if (writes.empty() || !in_lane(writes[0], bucket)) {
@@ -976,6 +981,7 @@ struct Runner {
       if (earliest_read != UINT64_MAX) text += ", read at w + " + std::to_string(earliest_read) + " or later";
     }
     bench.record_commands = false;
+    if (stuck) bench.fail("the sweep stopped at an engine that did not drain");
     finish(name, text + ", " + latency_text());
   }
 
