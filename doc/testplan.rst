@@ -1131,11 +1131,12 @@ last in shard 3.
        losses; 189 us simulated
      - 3.3 s
 
-Each check of the two was seen to fail once in a scratch copy of the tests
-made before commit 4afb238 and not committed, with the answer cycle of the offsets without a
-slot expected as 3 (every such access failed) and with the one-above resets
-left out of the expected margins (both rounds and the final compare failed,
-and the test reported no port left one above).
+Each check of the two was made to fail once in scratch builds, not
+committed. Before commit 4afb238 the answer cycle of the offsets without a
+slot was expected as 3 (every such access failed) and the one-above resets
+were left out of the expected margins (both rounds and the final compare
+failed, and the test reported no port left one above). At 66b0eaa each
+check's condition was inverted.
 
 Policy scrubber meetings
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1182,9 +1183,13 @@ policy_scrub_collision to fail on it with the assertion's message. We ran the
 break binary by hand before commit 4afb238: it stopped on "policy_table:
 collision flag 0 for a write to 333", and with the assertions' error limit
 lifted the test's own checks failed as well (no write-back dropped, the word
-written back, ST_SCRUB_FIXED counted). policy_scrub_commit was seen to fail
-in a scratch copy, not committed, with the request not held, when the commit
-went first and the scrub step wrote nothing back.
+written back, ST_SCRUB_FIXED counted), and ``make spacing-breaks`` at 4afb238
+caught it on the same message. policy_scrub_commit was seen to fail in a
+scratch copy, not committed, with the request not held, when the commit went
+first and the scrub step wrote nothing back. In scratch builds at 66b0eaa
+every check of both tests was made to fail once by inverting its condition,
+except the guard that stops policy_scrub_collision when its setup lets the
+scrubber pass the word, which was never reached.
 
 In ``make tb-ci`` at commit 4afb238 both pass, last in shards 0 and 1.
 
@@ -1708,10 +1713,12 @@ coalesce_behind_write_pair took about 2 s.
 BREAK_ENGINE_ISSUE_COMPARE fails the new coalesce_behind_write_pair (the
 second op reads the bucket again and gets NEW where the model gives KNOWN),
 and BREAK_ENGINE_FREE_HELD fails retire_before_issue_pair as well as
-retire_before_issue. We ran both by hand at 8065e30 before ``make
-spacing-breaks``. The meeting check was seen to fail once in a scratch build,
-not committed, with every pair placed two cycles late (2 of 22 rounds met
-the wait).
+retire_before_issue, by hand at 8065e30 and in ``make spacing-breaks`` at
+4afb238. The meeting check was seen to fail once in a scratch build, not
+committed, with every pair placed two cycles late (2 of 22 rounds met the
+wait). In two more scratch builds at 66b0eaa every check of the two tests
+was made to fail once by inverting its condition, each reported on its
+first round.
 
 Link register cuts
 ~~~~~~~~~~~~~~~~~~
@@ -1934,6 +1941,20 @@ model.
 ``make engine-spacing-breaks`` at commit f1c450e caught all eight engine
 breaks, the five of the folded engine included, in 19 min 48 s with the
 builds. The five top-level breaks were not run again after the fold.
+
+``make spacing-breaks`` at commit 4afb238 caught all 26 breaks, the 18 of the
+top-level testbench (BREAK_SCRUB_COLLISION_AHEAD among them) and the 8 of the
+engine testbench, in 55 min 32 s with the builds, on a machine loaded by
+other runs (load 9 to 19). Under BREAK_ENGINE_FREE_HELD,
+BREAK_ENGINE_ISSUE_COMPARE and BREAK_ENGINE_MATCH the engine left ops behind,
+and the retirement and coalescing sweeps ran every later round into the
+5,000-cycle drain time-out: retire_before_issue took 170.5 s,
+retire_before_issue_pair 414.4 s and coalesce_behind_write_pair 186.4 s and
+189.5 s. Since commit 66b0eaa a sweep stops at the first engine that does
+not drain, and ``make engine-spacing-breaks`` there caught all eight engine
+breaks again in 8 min 49 s, with those four runs at 10.0 to 13.1 s. The
+top-level breaks were not run again at 66b0eaa, which changes only the
+engine testbench.
 
    * - descriptors inside the core (COUNT_CORE_LOSSES)
      - the takes and the core reset reach the count through one register
