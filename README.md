@@ -293,14 +293,18 @@ reason.
     full-rate run aging has no visible effect, because the run covers about 4
     ticks against the 256-tick idle limit, so aging is shown with the
     shortened time base in syn_only_wrap only.
-12. An AGE op that the engine has decided but whose write beats are still
-    queued when a core reset comes is not repeated, so the ways of the
-    dropped beats wait one more sweep and miss the 127-tick bound (one skip
-    stays inside the time base's wrap limit). AGE ops not yet decided are
-    issued again after the reset, as core_reset_age shows, and its planted
-    break BREAK_AGING_NO_RESUME is caught. The test's resets are forced, and
-    it hits the cases one and two cycles after an op_done only a few times
-    per bank, aiming each try from what the last reset found.
+12. An AGE op is now repeated after a core reset unless the SRAM controller
+    took its last write beat (*Core front end and verdict merge*, Aging
+    sweep), and core_reset_age_write aims resets at offsets 0 to 12 after an
+    AGE op's decision on both banks. Offsets past 12 occur under traffic only
+    by chance and are not required, the test links write beats to AGE ops
+    from the command bus alone, and it lets a finished AGE op come back only
+    within 500 cycles of the reset. Only about one reset per bank per run
+    lands with an age_written pulse in the reset's first cycle, and no test
+    aims at that case. The rule assumes that the SRAM controller refuses
+    commands only during a core reset. ST_AGED_FREE can count an entry twice
+    when a repeat frees it again. No Murphi model covers the repeat, and the
+    change had no review by someone outside it.
 13. The write queue keeps four beats spare at its bound (28 of 32), and a
     threshold one beat too high overflows in write_room_bound. That test
     holds mem_ready low from the bench, which the SRAM controller does only
@@ -353,25 +357,42 @@ reason.
     the board. The list of functions comes from the ball names in the Trellis
     database, because the ECP5 sysCONFIG usage guide was not at hand, and it
     must be checked against the guide before the board is laid out.
-23. The bucket pipeline model is cut down to run within five minutes: a read
-    latency of 2 cycles instead of 6, no registered queue head words,
-    entries freed a cycle earlier than in the RTL, and the whole bucket
-    forwarded at a gap of two instead of the note's per-way flags. Its
-    liveness check runs on three ops only, and no run combines resets with
-    mem_ready low on four ops. With one entry the table deadlocks (the
-    compare stage's hold), which the design's 16 entries rule out.
-24. Some engine tests of the fold are narrow: coalesce_behind_write_pair
-    meets the critical cycle at one offset of 23, and retire_before_issue
-    sweeps the retirement of a lone write beat only. The engine CI set took
-    130 s on a loaded machine against an aim of about a minute.
+23. The bucket pipeline model is cut down to run within five minutes. Four of
+    its eight runs have the RTL's entry free and per-way forwarding flags.
+    Two of those are at the read latency of 6: three ops with a core reset
+    and mem_ready low, or four ops with neither. The other runs use a read
+    latency of 2, and the four older runs keep the earlier free and
+    whole-bucket forwarding. No run has the registered queue head words, and
+    the lone-write time-out is 2 cycles instead of 8. The liveness check runs
+    on three ops only, at latency 2 with the earlier free, and no run
+    combines resets with mem_ready low on four ops. The model checks which
+    ways take their gap-two flags from the op ahead, not the flag
+    arithmetic, and keeps one bucket copy per entry, so the copy select flags
+    are not checked. With the RTL's free and mem_ready always high, the
+    planted compare-made-once fault finds no error, and it is caught where
+    mem_ready can be low. With one entry the table deadlocks (the compare
+    stage's hold), which the design's 16 entries rule out.
+24. The engine tests of the fold now sweep every position that the note's
+    stall rule gives (coalesce_behind_write_pair, 11 positions, each shown
+    to meet the wait by an issue-stage probe) and the retirement of a write
+    pair as well as a lone beat. Only waits behind a write are swept, not
+    holds by the second read pair of a miss, mem_ready low or a full table,
+    and the last of an AGE op's four beats is not swept. The engine CI set
+    takes 100 to 135 s on a loaded machine against an aim of about a minute.
 25. Out of context the receiver's rx_clk side misses the 160 MHz aim on seed
     1 by 0.155 ns (156.13 MHz), and the transmitter's tx_clk side has
     little headroom on seed 2 (160.59 MHz), limited by the TX FIFO RAM's
     clock to output straight into the prefetch register. In the full device
     both clocks keep more than 10% on every seed of run 3.
-26. The scrubber's collision flag, now registered a cycle ahead, has an
-    assertion but no planted break, and no test was checked to produce a
-    collision.
+26. A CPU write and a scrub write-back cannot collide, because the sequencer
+    runs one sequence at a time, so the registered collision flag covers a
+    scrub write-back meeting a lookup of the same word. policy_scrub_collision
+    produces that meeting and BREAK_SCRUB_COLLISION_AHEAD is caught. The test
+    brings the repairing visit forward by forcing the scrub pointer back
+    instead of simulating the next pass (15.7 ms). A dropped write-back
+    leaves no event or count that the CPU can read, and the notes do not
+    say which of a commit and a due scrub step goes first (the RTL takes the
+    commit).
 27. In the grade 7 release run the planted netlist fault was not caught,
     because the first LUT under `engine0.decide` of the folded netlist
     drives only a stat pulse. The fault now takes the verdict formation's
@@ -382,23 +403,67 @@ reason.
     of those checks, which later commits fixed, and the two steps passed
     again from clean clones of 88eb105 and d10ce64. The netlist is the same
     in all three commits.
-29. nextpnr's placer is not exactly reproducible here. The release run of
-    34fce33 and run 4 of 25d9d36 placed the same netlist (same file
-    checksum) with the same options, and seeds 2 to 4 gave the same figures,
-    but seed 1 gave core_clk 68.39 MHz in the release run against 72.67 MHz
-    in run 4. The two logs first differ in the last digit of the analytic
-    placer's potential in its first iterations, so a rerun of a seed can
-    move its slack by some tenths of a nanosecond.
+29. nextpnr's static placer was seen to part between two runs of one
+    netlist and seed: run 4 and the release run of release 2.1 on seed 1
+    (72.67 against 68.39 MHz), and one of 30 short runs with eight threads,
+    from the first gradient step on (`runs/repeatability.md`). Its thread
+    pool runs each cell group's FFT on its own thread over one shared work
+    area, a race that we read in its source but did not prove by rebuilding
+    the tool. `make pnr` now runs one placer thread, and none of 28 short runs
+    and two full runs parted. The release script builds the committed seed
+    twice on each grade and fails if the two differ.
 30. The port count tests have known limits. port_counts sets only 64 ports to
     a written pattern (writing all 256 costs 410 us of SPI time), and the
     rest start from the model's count since power-on, so a later test in the
     same shard that loses a cookie handshake after the merge would fail it
     without a design fault. The model counts the verdicts received, so exact
-    compares hold only in tests without late drops or tx losses, and the core
-    reset test uses the interface note's one above or one below. Its resets
-    are written over SPI and not aimed at a cycle, so no port has yet ended
-    one above the model, and that side is checked only as a bound. Some
+    compares hold only in tests without late drops or tx losses. A port
+    count one above the model needs the TX FIFO to refuse the verdict for
+    the two cycles after its grant, which port_counts_reset_margins forces
+    (with the reset aimed through the core reset synchronizer), and the
+    interface note's reset row does not state that condition. Some
     forwarding cases of port_counts occur only a few times (4 reads three
     cycles after a count, 6 service accesses next to a count of their port),
-    and the test fails if any reaches zero. The answer cycle of offsets that
-    take no counter slot is checked by no test.
+    and the test fails if any reaches zero.
+31. The register map check (`make regmap`) compares the package's address
+    constants, the register file's case items, the generated C header and
+    the note tables with `doc/register_map.toml`. It does not check decodes
+    that use address bits (the counter window's port offsets in the merge,
+    the policy table's shadow and active split), the field positions of the
+    STATUS read and the CONTROL bits in the register file beyond
+    STATUS.bus_timeout, the testbench's own copies of the map (`tb_bench.h`,
+    the interface, driver and four-state tests), or the notes' meaning
+    columns. Bit layouts that the notes do not give (the event log pointers'
+    index and wrap split, record word 1) come from the RTL alone.
+32. The board pin list's pull and drive values are decoded from the Trellis
+    database bits and not confirmed against Lattice documentation or a
+    device. nextpnr cannot set DRIVE on 2.5 V pads, and the SRAM pads'
+    default bits match no DRIVE code of the database, so their drive current
+    must come from the data sheet before signal-integrity work. Every
+    single-ended input keeps the pad pull-down, spi_cs_n_pin and reset_n_pin
+    included, so an undriven chip select reads as selected and an undriven
+    reset as asserted. The CSV carries no generated note of its own, which
+    is in *Pin and bank plan*, Board pin list.
+33. The reference driver's waits assume that the driver makes every core
+    reset itself, because a core reset from elsewhere during a call makes a
+    read return zero, which can end a STATUS poll early. It takes no locks,
+    so calls from an interrupt handler and a task must be serialized by the
+    caller. Its wait bounds count the waits and not the transfers, so a time
+    out comes later than the bound.
+34. The driver test does not produce a mismatch of ID, VERSION or SCRATCH, a
+    bad status byte, a busy or timed-out swap, the bus time-out report, the
+    ready poll's and the clear wait's time-outs, event reads across the ring
+    end, bursts over 256 words, SCLK below 20 MHz, or a call meeting an rx,
+    tx or outside core reset. Its first access after the driver's core reset
+    comes after the ready poll, 1.56 us after the reset ends; the first-cycle
+    access is covered by core_reset_cycle_1 and _2 with forces. The refused
+    policy commit needs a force. Verilator's make does not relink when a
+    library given through its linker flags changes, which the bench and
+    netlist builds now handle and the engine testbench's build does not.
+35. The grade 8 timing of the grade 7 image (`make pnr-held`) reads the
+    routed design back into nextpnr. Its configuration lacks the constant
+    input ties of EBR ports and one dedicated arc on the rx_clk input, which
+    come from the packer's state, so it checks timing and not the image. On
+    grade 7 the held analysis gives higher delays than the run's own at
+    5,619 sinks and lower at none (66.87 against 68.39 MHz for release 2.1's
+    seed 1), so it errs on the safe side, but its cause was not found.
