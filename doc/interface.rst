@@ -589,9 +589,12 @@ Counters and statistics
        counted and still in the merge's output register is lost. A core
        reset can leave a counter one above or one below the verdicts of its
        kind that were sent, and a port count one above or one below the
-       cookie handshakes of its port whose verdicts were sent. Cookie
-       handshakes lost in the core before the merge are not counted and
-       are among COUNT_CORE_LOSSES.
+       cookie handshakes of its port whose verdicts were sent. One above
+       needs a counted verdict that the TX FIFO has not taken when the
+       reset comes, which happens only while the FIFO refuses (full, or the
+       tx domain restarting), because a ready FIFO takes a verdict in the
+       cycle after its grant. Cookie handshakes lost in the core before the
+       merge are not counted and are among COUNT_CORE_LOSSES.
    * - a STATn or COUNT_* read and an increment
      - the read takes the 32-bit value of one cycle, before or after the
        increment

@@ -420,8 +420,7 @@ reason.
     compares hold only in tests without late drops or tx losses. A port
     count one above the model needs the TX FIFO to refuse the verdict for
     the two cycles after its grant, which port_counts_reset_margins forces
-    (with the reset aimed through the core reset synchronizer), and the
-    interface note's reset row does not state that condition. Some
+    (with the reset aimed through the core reset synchronizer). Some
     forwarding cases of port_counts occur only a few times (4 reads three
     cycles after a count, 6 service accesses next to a count of their port),
     and the test fails if any reaches zero.
