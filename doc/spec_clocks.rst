@@ -118,7 +118,7 @@ Power-on and core resets
      - power_on_reset, asynchronously
      - two core_clk cycles after power_on_reset
      - state that must survive a core soft reset
-   * - core_rst, one copy per unit
+   * - core_rst, one or more copies per unit
      - power_on_reset asynchronously, the core soft reset on core_clk
      - one core_clk cycle after the core reset synchronizer, which releases
        two cycles after power_on_reset
@@ -131,32 +131,64 @@ clock running. A lock glitch of PLL A is treated as a power-on reset.
 The register file's core_soft_reset pulse starts a counter that takes only
 the power-on reset, so it keeps counting while the core reset it drives is
 asserted. The counter runs for 17 cycles and sets both flops of the core reset
-synchronizer on core_clk. Every core unit takes core_rst from its own
-register, which follows the synchronizer's second flop by one cycle, so a
-unit's reset rises in the third cycle after the pulse and stays high for 18
-core cycles. PLL B lock goes to the transmitter, which resets the tx domain
-itself.
+synchronizer on core_clk. The synchronizer's second flop is the reset
+request, and every core unit registers it in its own reset_copy, so a unit's
+reset rises in the third cycle after the pulse and stays high for 18 core
+cycles. PLL B lock goes to the transmitter, which resets the tx domain itself.
 
 The copies replace one reset net that reached every core flop from one place.
 On grade 7 that net took 12.6 ns of routing to the front end's desc_ready.
-Each copy is a flop with a single load route from the synchronizer and its
-own unit as fanout, and Yosys is told to keep the copies apart. The copies are
-preset by power_on_reset and loaded from the synchronizer, whose second flop
-is still high when power_on_reset falls, so they cannot go metastable and all
-leave the power-on reset on one edge, one cycle after the synchronizer. The
-soft reset reaches them through registers alone, a path that nextpnr times,
-whereas the single net before was set through the synchronizer's asynchronous
-set and reached the units through an untimed path.
+Release 2.1 kept one copy per unit in the clock and reset unit, and a copy
+that fed logic across a large unit still took up to 11.9 ns of routing. The
+copies are now instances of reset_copy inside the units, and the large units
+have more than one, each with its own group of loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Loads
+   * - front end
+     - dispatch_reset, lookup_reset, admit_reset
+     - accept stage, hold queue, dispatch, clear and outputs; side pipeline
+       and policy table; admission and aging sweep
+   * - each bucket engine
+     - engine_reset, port_reset (in ddos_top)
+     - decision, write queue and clear; op_ready, op queue and issue stage
+   * - each SRAM controller
+     - sram_reset (in ddos_top)
+     - the controller
+   * - each stamp queue
+     - queue_reset (in ddos_top)
+     - the queue
+   * - receiver, transmitter, merge, loss count, SPI port, register file,
+       event log
+     - core_reset
+     - the unit
+
+The engines and SRAM controllers take their copies as ports, from
+instances beside them in ddos_top, because the engine's unit testbench and
+its model cases drive the reset of the cycle in which it takes effect. The
+placer does not see the hierarchy, so a copy's place is set by its loads in
+either case.
+
+Only the request net spans the die, and it goes from one flop to about 20
+flops with nothing between them. Yosys is told to keep the copies apart. Every
+copy is preset by core_power_on_rst, the links' copies included, and loaded
+from the request, which is still high when the preset falls, so the copies
+cannot go metastable and all leave the power-on reset on one edge. The soft reset reaches them
+through registers alone, a path that nextpnr times.
 
 Because all copies switch on the same core_clk edges, units enter and leave
 the core reset together, and no interface between two core units sees one
 side out of reset before the other. core_power_on_rst has its own
 synchronizer, so it is released in the same cycle as the core reset
-synchronizer or one cycle apart, and the copies are released at the earliest
-in the same cycle as core_power_on_rst, never before it. The core side of each
-link releases its own power-on synchronizer, as before. In simulation an
-assertion in clock_reset checks in every cycle that all copies equal the
-synchronizer's second flop of the cycle before (BREAK_CORE_RESET_COPY).
+synchronizer or one cycle apart, and the copies are released one cycle after
+the later of the two, never before core_power_on_rst.
+The core side of each link releases its own power-on synchronizer, as before.
+In simulation an assertion in every reset_copy checks in every cycle that the
+copy equals the request of the cycle before (BREAK_CORE_RESET_COPY).
 
 
 Stamp clock

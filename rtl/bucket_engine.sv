@@ -7,6 +7,7 @@ module bucket_engine
 ) (
   input  logic                          clk,        // core_clk
   input  logic                          rst,
+  input  logic                          port_rst,   // the same reset, own copy for op_ready, op queue and issue
 
   // OPS IN
   input  logic                          op_valid,
@@ -78,11 +79,11 @@ module bucket_engine
   op_t  op_head;
   logic op_pop;
 
-  assign op_ready = !rst && (clear_state == CLEAR_IDLE) && !op_queue_full;
+  assign op_ready = !port_rst && (clear_state == CLEAR_IDLE) && !op_queue_full;
 
   engine_fifo #(.WIDTH($bits(op_t)), .DEPTH(QUEUE_DEPTH)) op_queue (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (port_rst),
     .push       (op_valid && op_ready),
     .push_data  (op),
     .full       (op_queue_full),
@@ -159,7 +160,7 @@ module bucket_engine
   assign op_pop = op_head_valid && (!issue_valid || issue_done);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (port_rst)
       issue_valid <= 1'b0;
     else if (op_pop)
       issue_valid <= 1'b1;

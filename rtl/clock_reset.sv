@@ -2,8 +2,7 @@
 module clock_reset #(
   parameter int MEM_CLK_PHASE_STEPS   = 12,  // mem_clk lag behind core_clk, eighths of a VCO period
   parameter int POWER_ON_STRETCH_LOG2 = 12,  // osc_clk cycles after lock and pin release
-  parameter int SOFT_RESET_CYCLES     = 17,
-  parameter int CORE_RESET_COPIES     = 1
+  parameter int SOFT_RESET_CYCLES     = 17
 ) (
   input  logic osc_clk_pin,      // 25 MHz, bank 8 through fabric routing
   input  logic reset_n_pin,
@@ -16,7 +15,7 @@ module clock_reset #(
 
   output logic power_on_reset,   // asynchronous assert, every domain
   input  logic core_soft_reset,  // core_clk pulse from the register file
-  output logic [CORE_RESET_COPIES-1:0] core_rst,  // one per unit, asynchronous assert, released on core_clk
+  output logic core_reset_request,  // to every unit's own reset_copy registers
   output logic core_power_on_rst // core_clk, power-on only
 );
 
@@ -181,37 +180,9 @@ module clock_reset #(
     else if (soft_active) core_reset_sync <= '1;
     else                  core_reset_sync <= {core_reset_sync[0], 1'b0};
 
-  // One registered copy per unit, so that no reset net spans the die. Every
-  // copy follows the synchronizer by one cycle, so all units enter and leave
-  // the core reset on the same edges. The keep stops Yosys merging the copies.
-  for (genvar unit = 0; unit < CORE_RESET_COPIES; unit++) begin : g_core_reset
-    logic copy;
-
-    (* keep *)
-    always_ff @(posedge core_clk or posedge power_on_reset)
-      if (power_on_reset) copy <= 1'b1;
-`ifdef BREAK_CORE_RESET_COPY
-      // Planted break: the first copy is loaded with the synchronizer's input stage.
-      else if (unit == 0) copy <= core_reset_sync[0];
-`endif
-      else                copy <= core_reset_sync[1];
-
-    assign core_rst[unit] = copy;
-  end
-
-`ifndef SYNTHESIS
-  // COPY CHECK
-  logic released_before;
-
-  always_ff @(posedge core_clk or posedge power_on_reset)
-    if (power_on_reset) begin
-      released_before <= 1'b0;
-    end else begin
-      released_before <= !core_reset_sync[1];
-      assert (core_rst == {CORE_RESET_COPIES{!released_before}})
-        else $error("clock_reset: core reset copies %b, synchronizer a cycle before %b", core_rst, !released_before);
-    end
-`endif
+  // Each unit registers the request in its own reset_copy, placed beside
+  // its loads, so no reset net with logic behind it spans the die.
+  assign core_reset_request = core_reset_sync[1];
 
   sync_reset core_power_on_sync (
     .clk       (core_clk),

@@ -1,7 +1,7 @@
 // Count of descriptors lost inside the core by core resets.
 module core_losses (
   input  logic        clk,                 // core_clk
-  input  logic        rst,                 // core_rst
+  input  logic        reset_request,
   input  logic        power_on_rst,        // core_clk, power-on only
 
   input  logic        desc_taken,          // front end takes a descriptor
@@ -11,6 +11,11 @@ module core_losses (
   output logic [31:0] count,
   output logic        lost_event           // after a reset that lost descriptors
 );
+
+  // CORE RESET
+  logic rst;
+
+  reset_copy core_reset (.clk, .power_on_rst, .request(reset_request), .rst);
 
   // INPUT REGISTERS
   // The takes and the reset are registered together before the count, because

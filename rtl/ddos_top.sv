@@ -40,29 +40,15 @@ module ddos_top
 );
 
   // CLOCKS AND RESETS
-  // Each unit takes the core reset from its own register, placed near it, and
-  // the stamp queues take their engine's. All copies switch on the same edge.
-  localparam int RESET_RECEIVER    = 0;
-  localparam int RESET_FRONT       = 1;
-  localparam int RESET_ENGINE0     = 2;
-  localparam int RESET_ENGINE1     = 3;
-  localparam int RESET_SRAM0       = 4;
-  localparam int RESET_SRAM1       = 5;
-  localparam int RESET_MERGE       = 6;
-  localparam int RESET_TRANSMITTER = 7;
-  localparam int RESET_LOSSES      = 8;
-  localparam int RESET_SPI         = 9;
-  localparam int RESET_REGISTERS   = 10;
-  localparam int RESET_LOG         = 11;
-  localparam int RESET_COPIES      = 12;
-
+  // Every unit registers the core reset request in its own reset_copy, so
+  // all units enter and leave the core reset on the same edge.
   logic core_clk, mem_clk, tx_eclk;
   logic pll_a_locked, pll_b_locked;
   logic power_on_reset, core_power_on_rst;
-  logic [RESET_COPIES-1:0] core_rst;
+  logic core_reset_request;
   logic core_soft_reset, rx_soft_reset, tx_soft_reset;
 
-  clock_reset #(.CORE_RESET_COPIES(RESET_COPIES)) clocks (
+  clock_reset clocks (
     .osc_clk_pin       (osc_clk_pin),
     .reset_n_pin       (reset_n_pin),
     .core_clk          (core_clk),
@@ -72,8 +58,8 @@ module ddos_top
     .pll_b_locked      (pll_b_locked),
     .power_on_reset    (power_on_reset),
     .core_soft_reset   (core_soft_reset),
-    .core_rst          (core_rst),
-    .core_power_on_rst (core_power_on_rst)
+    .core_reset_request (core_reset_request),
+    .core_power_on_rst  (core_power_on_rst)
   );
 
   // DESCRIPTOR LINK
@@ -98,7 +84,8 @@ module ddos_top
     .power_on_reset      (power_on_reset),
     .rx_soft_reset       (rx_soft_reset),
     .core_clk            (core_clk),
-    .core_rst            (core_rst[RESET_RECEIVER]),
+    .core_power_on_rst   (core_power_on_rst),
+    .core_reset_request  (core_reset_request),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc                (desc),
@@ -131,6 +118,7 @@ module ddos_top
   policy_t      default_policy;
   logic [9:0]   now;
   logic [STATS-1:0] front_stats;
+  logic             front_crc_drop;
   logic [STATS-1:0] engine_stats [2];
 
   logic                        reg_req, reg_write, reg_ack;
@@ -144,8 +132,8 @@ module ddos_top
     .SWEEP_BUCKET_BITS (SWEEP_BUCKET_BITS)
   ) front (
     .clk             (core_clk),
-    .rst             (core_rst[RESET_FRONT]),
     .power_on_rst    (core_power_on_rst),
+    .reset_request   (core_reset_request),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
     .desc            (desc),
@@ -179,6 +167,7 @@ module ddos_top
     .reg_ack         (window_ack[0]),
     .reg_rdata       (window_rdata[0]),
     .stats           (front_stats),
+    .core_crc_drop   (front_crc_drop),
     .events          (front_events)
   );
 
@@ -188,9 +177,23 @@ module ddos_top
   logic [1:0][1:0][WORD_ADDRESS_BITS-1:0] mem_addr;
   logic [1:0][1:0][71:0]                 mem_wdata, mem_rd_data;
 
+  // The engines and SRAM controllers take their reset copies here, beside
+  // their instances, so their ports keep the timing of the unit testbench.
+  logic [1:0] engine_rst, engine_port_rst, sram_rst;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_reset
+    reset_copy engine_reset (.clk(core_clk), .power_on_rst(core_power_on_rst), .request(core_reset_request),
+                             .rst(engine_rst[bank]));
+    reset_copy port_reset (.clk(core_clk), .power_on_rst(core_power_on_rst), .request(core_reset_request),
+                           .rst(engine_port_rst[bank]));
+    reset_copy sram_reset (.clk(core_clk), .power_on_rst(core_power_on_rst), .request(core_reset_request),
+                           .rst(sram_rst[bank]));
+  end
+
   bucket_engine #(.BANK(0), .CLEAR_PAIRS(CLEAR_PAIRS)) engine0 (
     .clk           (core_clk),
-    .rst           (core_rst[RESET_ENGINE0]),
+    .rst           (engine_rst[0]),
+    .port_rst      (engine_port_rst[0]),
     .op_valid      (op_valid[0]),
     .op_ready      (op_ready[0]),
     .op            (op[0]),
@@ -214,7 +217,8 @@ module ddos_top
 
   bucket_engine #(.BANK(1), .CLEAR_PAIRS(CLEAR_PAIRS)) engine1 (
     .clk           (core_clk),
-    .rst           (core_rst[RESET_ENGINE1]),
+    .rst           (engine_rst[1]),
+    .port_rst      (engine_port_rst[1]),
     .op_valid      (op_valid[1]),
     .op_ready      (op_ready[1]),
     .op            (op[1]),
@@ -239,7 +243,7 @@ module ddos_top
   sram_ctrl sram0 (
     .clk         (core_clk),
     .mem_clk     (mem_clk),
-    .rst         (core_rst[RESET_SRAM0]),
+    .rst         (sram_rst[0]),
     .cmd_valid   (mem_cmd_valid[0]),
     .cmd_write   (mem_cmd_write[0]),
     .cmd_beats   (mem_cmd_beats[0]),
@@ -261,7 +265,7 @@ module ddos_top
   sram_ctrl sram1 (
     .clk         (core_clk),
     .mem_clk     (mem_clk),
-    .rst         (core_rst[RESET_SRAM1]),
+    .rst         (sram_rst[1]),
     .cmd_valid   (mem_cmd_valid[1]),
     .cmd_write   (mem_cmd_write[1]),
     .cmd_beats   (mem_cmd_beats[1]),
@@ -283,12 +287,21 @@ module ddos_top
   // ARRIVAL STAMPS AND COOKIE BITS OF BANK OPS
   // An engine answers its lookups in the order they enter its queue, so each
   // stamp and cookie bit waits beside the engine and joins its verdict at the
-  // merge. This keeps the engine queues at their width.
+  // merge. This keeps the engine queues at their width. Each queue has its own
+  // reset copy, which switches on the same edge as its engine's.
   for (genvar bank = 0; bank < 2; bank++) begin : g_stamps
     // Named signals, because Icarus misreads op[bank].kind in a port expression.
     op_kind_t   bank_kind;
     logic [31:0] bank_tag;
     logic       push_lookup;
+    logic       queue_rst;
+
+    reset_copy queue_reset (
+      .clk          (core_clk),
+      .power_on_rst (core_power_on_rst),
+      .request      (core_reset_request),
+      .rst          (queue_rst)
+    );
 
     assign bank_kind = op[bank].kind;
     assign bank_tag = op[bank].tag;
@@ -296,7 +309,7 @@ module ddos_top
 
     stamp_queue stamps_of_bank (
       .clk        (core_clk),
-      .rst        (core_rst[bank == 0 ? RESET_ENGINE0 : RESET_ENGINE1]),
+      .rst        (queue_rst),
       .push       (push_lookup),
       .push_stamp (op_stamp[bank]),
       .push_cookie(op_cookie[bank]),
@@ -319,19 +332,22 @@ module ddos_top
   assign merge_verdict = {stamped_verdict, front_verdict};
 
   // VERDICT MERGE AND LINK
-  logic        out_valid, out_ready;
+  logic        out_valid, out_ready, out_late;
   verdict_t    out_verdict;
   logic [31:0] count_late_drops, count_tx_losses;
 
   verdict_merge merge (
     .clk         (core_clk),
-    .rst         (core_rst[RESET_MERGE]),
+    .power_on_rst (core_power_on_rst),
+    .reset_request (core_reset_request),
     .in_valid    (merge_valid),
     .in_ready    (merge_ready),
     .in_verdict  (merge_verdict),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_verdict (out_verdict),
+    .out_late    (out_late),
+    .stamp_now   (stamp_now),
     .reg_req     (window_req[1]),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -346,10 +362,12 @@ module ddos_top
     .power_on_reset (power_on_reset),
     .tx_soft_reset  (tx_soft_reset),
     .core_clk       (core_clk),
-    .core_rst       (core_rst[RESET_TRANSMITTER]),
+    .core_power_on_rst  (core_power_on_rst),
+    .core_reset_request (core_reset_request),
     .verdict_valid  (out_valid),
     .verdict_ready  (out_ready),
     .verdict        (out_verdict),
+    .verdict_late   (out_late),
     .fifo_level     (tx_fifo_level),
     .stamp_now      (stamp_now),
     .stamp_gray     (stamp_gray),
@@ -366,10 +384,10 @@ module ddos_top
 
   core_losses losses (
     .clk           (core_clk),
-    .rst           (core_rst[RESET_LOSSES]),
     .power_on_rst  (core_power_on_rst),
+    .reset_request (core_reset_request),
     .desc_taken    (desc_valid && desc_ready),
-    .desc_dropped  (front_stats[ST_CORE_CRC_ERROR]),
+    .desc_dropped  (front_crc_drop),
     .verdict_taken (out_valid && out_ready),
     .count         (count_core_losses),
     .lost_event    (core_loss_event)
@@ -390,8 +408,8 @@ module ddos_top
     .spi_miso_pin (spi_miso),
     .spi_miso_oe  (spi_miso_oe),
     .clk          (core_clk),
-    .rst          (core_rst[RESET_SPI]),
-    .power_on_rst (core_power_on_rst),
+    .power_on_rst  (core_power_on_rst),
+    .reset_request (core_reset_request),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -404,8 +422,8 @@ module ddos_top
 
   regfile registers (
     .clk                 (core_clk),
-    .rst                 (core_rst[RESET_REGISTERS]),
     .power_on_rst        (core_power_on_rst),
+    .reset_request       (core_reset_request),
     .reg_req             (reg_req),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
@@ -441,7 +459,8 @@ module ddos_top
 
   event_log log (
     .clk       (core_clk),
-    .rst       (core_rst[RESET_LOG]),
+    .power_on_rst  (core_power_on_rst),
+    .reset_request (core_reset_request),
     .events    (rx_events | tx_events | front_events | loss_events),
     .now       (now),
     .reg_req   (window_req[2]),

@@ -12,8 +12,8 @@ module descriptor_front
   parameter int SWEEP_BUCKET_BITS = BUCKET_BITS         // likewise
 ) (
   input  logic                 clk,              // core_clk
-  input  logic                 rst,
   input  logic                 power_on_rst,     // core_clk, power-on only
+  input  logic                 reset_request,
 
   // DESCRIPTORS FROM THE RX FIFO
   input  logic                 desc_valid,
@@ -57,7 +57,8 @@ module descriptor_front
   output logic                 reg_ack,
   output logic [31:0]          reg_rdata,
 
-  output logic [STATS-1:0]     stats,
+  output logic [STATS-1:0]     stats,            // one cycle after the event
+  output logic                 core_crc_drop,    // ST_CORE_CRC_ERROR a cycle ahead of stats, for the loss count
   output logic [EVENT_CLASSES-1:0] events
 );
 
@@ -68,6 +69,16 @@ module descriptor_front
 
   policy_t policy;
 
+  // CORE RESET COPIES
+  // The front end spans the hash, the policy table and the dispatch logic, so
+  // each group takes its own copy and the placer can put it beside its loads.
+  logic rst;          // accept stage, hold queue, dispatch, clear, outputs
+  logic lookup_rst;   // side pipeline and policy table
+  logic admit_rst;    // admission and aging sweep
+
+  reset_copy dispatch_reset (.clk, .power_on_rst, .request(reset_request), .rst);
+  reset_copy lookup_reset (.clk, .power_on_rst, .request(reset_request), .rst(lookup_rst));
+  reset_copy admit_reset (.clk, .power_on_rst, .request(reset_request), .rst(admit_rst));
 
   function automatic verdict_code_t action_code(logic [1:0] action);
     case (action)
@@ -147,7 +158,7 @@ module descriptor_front
   end
 
   always_ff @(posedge clk) begin
-    if (rst) side_valid[0] <= 1'b0;
+    if (lookup_rst) side_valid[0] <= 1'b0;
     else     side_valid[0] <= accept;
     side[0]       <= incoming;
     accept_source <= desc.source;
@@ -173,7 +184,7 @@ module descriptor_front
 
   for (genvar stage = 1; stage <= HASH_LATENCY; stage++) begin : g_side
     always_ff @(posedge clk) begin
-      if (rst) side_valid[stage] <= 1'b0;
+      if (lookup_rst) side_valid[stage] <= 1'b0;
       else     side_valid[stage] <= side_valid[stage-1];
       side[stage] <= side[stage-1];
     end
@@ -192,7 +203,7 @@ module descriptor_front
   assign last_side   = side[HASH_LATENCY];
 
   policy_table #(.SCRUB_INTERVAL(SCRUB_INTERVAL)) policies (
-    .clk, .rst, .power_on_rst,
+    .clk, .rst(lookup_rst), .power_on_rst,
     .lookup_valid(side_valid[POLICY_STAGE] && policy_side.crc_ok),
     .lookup_service(policy_side.service),
     .lookup_policy(policy),
@@ -404,13 +415,13 @@ module descriptor_front
   admission #(
     .LOOKUP_COST(LOOKUP_COST), .VERDICT_COST(VERDICT_COST), .QUEUE_LIMIT(QUEUE_LIMIT)
   ) admit (
-    .clk, .rst,
+    .clk, .rst(admit_rst),
     .op_accepted, .op_done, .op_held(op_valid), .tx_fifo_level,
     .shed
   );
 
   aging_sweep #(.INTERVAL(AGING_INTERVAL), .BUCKET_BITS(SWEEP_BUCKET_BITS)) sweep (
-    .clk, .rst, .power_on_rst,
+    .clk, .rst(admit_rst), .power_on_rst,
     .pause(clearing),
     .issued(age_load),
     .accepted(age_accepted),
@@ -427,6 +438,8 @@ module descriptor_front
   logic       head_to_bank;
   logic [1:0] load_lookup;
   verdict_t   head_verdict;
+  logic       crc_drop;                // head dropped for its CRC
+  logic       immediate;               // head answered here
 
 `ifndef SYNTHESIS
   // SHED LAG CHECK
@@ -478,14 +491,11 @@ module descriptor_front
   op_t [1:0] op_held;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_op
+    // op_is_age is read only beside op_valid, so it takes no reset.
     always_ff @(posedge clk) begin
-      if (rst) begin
-        op_valid[bank]  <= 1'b0;
-        op_is_age[bank] <= 1'b0;
-      end else if (op_free[bank]) begin
-        op_valid[bank]  <= age_load[bank] || load_lookup[bank];
-        op_is_age[bank] <= age_load[bank];
-      end
+      if (rst)                 op_valid[bank] <= 1'b0;
+      else if (op_free[bank])  op_valid[bank] <= age_load[bank] || load_lookup[bank];
+      if (op_free[bank])       op_is_age[bank] <= age_load[bank];
     end
 
     op_t loaded;
@@ -530,7 +540,7 @@ module descriptor_front
   // VERDICT OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (rst)               verdict_valid <= 1'b0;
-    else if (verdict_free) verdict_valid <= pop && !head_drop && !head_to_bank;
+    else if (verdict_free) verdict_valid <= immediate;
   end
 
   always_ff @(posedge clk) begin
@@ -538,32 +548,55 @@ module descriptor_front
   end
 
   // STATISTICS AND EVENTS
-  logic immediate;
+  // A head that is dropped or answered here pops whatever the engines say, so
+  // these pulses are formed from the head alone and not from pop. That keeps
+  // op_ready, which comes from the far side of the die, off their registers.
+  logic [STATS-1:0] stat_pulses;
 
-  assign immediate = pop && !head_drop && !head_to_bank;
+  assign crc_drop  = head_valid && head_drop;
+  assign immediate = head_valid && !head_drop && !head_to_bank && verdict_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stats  <= '0;
-      events <= '0;
+      stat_pulses <= '0;
+      events      <= '0;
     end else begin
-      stats  <= '0;
-      events <= '0;
-      stats[ST_CORE_CRC_ERROR]     <= pop && head_drop;
-      events[EV_CORE_CRC_ERROR]    <= pop && head_drop;
-      stats[ST_NOT_CONTROL]        <= immediate && !head.lookup;
-      stats[ST_SHED_BANK0]         <= immediate && head_verdict.reason == REASON_SHED && !head.bank;
-      stats[ST_SHED_BANK1]         <= immediate && head_verdict.reason == REASON_SHED && head.bank;
-      events[EV_SHED]              <= immediate && head_verdict.reason == REASON_SHED;
-      stats[ST_ECC_CORRECTED]      <= lookup_corrected;
-      events[EV_POLICY_CORRECTED]  <= lookup_corrected;
-      stats[ST_ECC_UNCORRECT]      <= lookup_uncorrectable;
-      events[EV_POLICY_UNCORRECT]  <= lookup_uncorrectable || scrub_uncorrectable;
-      stats[ST_SCRUB_FIXED]        <= scrub_fixed;
-      events[EV_SWAP_DONE]         <= swap_done;
-      events[EV_CLEAR_DONE]        <= clear_end;
+      stat_pulses <= '0;
+      events      <= '0;
+      stat_pulses[ST_CORE_CRC_ERROR] <= crc_drop;
+      events[EV_CORE_CRC_ERROR]      <= crc_drop;
+      stat_pulses[ST_NOT_CONTROL]    <= immediate && !head.lookup;
+      stat_pulses[ST_SHED_BANK0]     <= immediate && head_verdict.reason == REASON_SHED && !head.bank;
+      stat_pulses[ST_SHED_BANK1]     <= immediate && head_verdict.reason == REASON_SHED && head.bank;
+      events[EV_SHED]                <= immediate && head_verdict.reason == REASON_SHED;
+      stat_pulses[ST_ECC_CORRECTED]  <= lookup_corrected;
+      events[EV_POLICY_CORRECTED]    <= lookup_corrected;
+      stat_pulses[ST_ECC_UNCORRECT]  <= lookup_uncorrectable;
+      events[EV_POLICY_UNCORRECT]    <= lookup_uncorrectable || scrub_uncorrectable;
+      stat_pulses[ST_SCRUB_FIXED]    <= scrub_fixed;
+      events[EV_SWAP_DONE]           <= swap_done;
+      events[EV_CLEAR_DONE]          <= clear_end;
     end
   end
+
+  assign core_crc_drop = stat_pulses[ST_CORE_CRC_ERROR];
+
+  // The STAT counters sit in the register file, so the pulses are registered
+  // once more before they leave. The copy needs no reset, because stat_pulses
+  // is cleared in the core reset and the counters take only the power-on reset.
+  always_ff @(posedge clk) begin
+    stats <= stat_pulses;
+  end
+
+`ifndef SYNTHESIS
+  // PULSE CHECK
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (crc_drop == (pop && head_drop) && immediate == (pop && !head_drop && !head_to_bank))
+        else $error("descriptor_front: pulses crc_drop %b and immediate %b differ from pop %b", crc_drop, immediate,
+                    pop);
+    end
+`endif
 
   // The engines drain and clear on their own, so the front end needs no idle flag.
   logic unused;

@@ -24,10 +24,13 @@ module engine_fifo #(
   logic [INDEX_BITS:0] stored;   // words behind the head
   logic [INDEX_BITS:0] total;    // words including the head
   logic                load;
+  logic                taken;    // head word leaves
+  logic                almost;   // one word short of full
 
-  assign load  = (stored != 0) && (!head_valid || pop);
-  assign full  = total == (INDEX_BITS + 1)'(DEPTH);
-  assign empty = total == 0;
+  assign load   = (stored != 0) && (!head_valid || pop);
+  assign taken  = pop && head_valid;
+  assign almost = total == (INDEX_BITS + 1)'(DEPTH - 1);
+  assign empty  = total == 0;
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -44,14 +47,32 @@ module engine_fifo #(
       read_index  <= '0;
       stored      <= '0;
       total       <= '0;
+      full        <= 1'b0;
       head_valid  <= 1'b0;
     end else begin
       write_index <= write_index + INDEX_BITS'(push);
       read_index  <= read_index + INDEX_BITS'(load);
       stored      <= stored + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(load);
-      total       <= total + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop && head_valid);
+      total       <= total + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(taken);
+      // full is registered from the next count, so the engine's ready and
+      // issue logic start from a flop instead of a compare of total.
+`ifdef BREAK_ENGINE_FIFO_FULL
+      // Planted break: a take from a full queue is not seen.
+      if (push && !taken) full <= almost;
+`else
+      if (push && !taken)      full <= almost;
+      else if (taken && !push) full <= 1'b0;
+`endif
       head_valid  <= load || (head_valid && !pop);
     end
   end
+
+`ifndef SYNTHESIS
+  // FULL FLAG CHECK
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (full == (total == (INDEX_BITS + 1)'(DEPTH)))
+        else $error("engine_fifo: full flag %b with %0d words", full, total);
+`endif
 
 endmodule

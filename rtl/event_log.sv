@@ -3,7 +3,8 @@ module event_log
   import ddos_pkg::*;
 (
   input  logic                 clk,              // core_clk
-  input  logic                 rst,
+  input  logic                 power_on_rst,     // core_clk, power-on only
+  input  logic                 reset_request,
   input  logic [EVENT_CLASSES-1:0] events,
   input  logic [9:0]           now,
 
@@ -18,6 +19,11 @@ module event_log
   output logic                 interrupt
   /* verilator lint_on SYMRSVDWORD */
 );
+
+  // CORE RESET
+  logic rst;
+
+  reset_copy core_reset (.clk, .power_on_rst, .request(reset_request), .rst);
 
   localparam int RECORDS       = 1024;
   localparam int INDEX_BITS    = 10;

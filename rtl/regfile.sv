@@ -3,7 +3,7 @@ module regfile
   import ddos_pkg::*;
 (
   input  logic                 clk,              // core_clk
-  input  logic                 rst,
+  input  logic                 reset_request,
   input  logic                 power_on_rst,
 
   // BUS FROM THE SPI PORT
@@ -45,6 +45,11 @@ module regfile
   input  logic [31:0]          count_core_losses,
   input  logic [2:0][STATS-1:0] stats            // front end, engine 0, engine 1
 );
+
+  // CORE RESET
+  logic rst;
+
+  reset_copy core_reset (.clk, .power_on_rst, .request(reset_request), .rst);
 
   // DECODE
 

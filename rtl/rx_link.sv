@@ -13,7 +13,8 @@ module rx_link
 
   // CORE SIDE
   input  logic                 core_clk,
-  input  logic                 core_rst,         // synchronous to core_clk
+  input  logic                 core_power_on_rst,  // core_clk, power-on only, presets the reset copy
+  input  logic                 core_reset_request,
   output logic                 desc_valid,
   input  logic                 desc_ready,
   output descriptor_t          desc,
@@ -81,9 +82,10 @@ module rx_link
   end
 
   // RESETS
-  logic core_por, rx_por, rx_rst, rx_reset_seen, hold, hold_watch;
+  logic core_por, core_rst, rx_por, rx_rst, rx_reset_seen, hold, hold_watch;
 
   link_reset_sync core_por_sync (.clk(core_clk), .reset_in(power_on_reset), .reset_out(core_por));
+  reset_copy core_reset (.clk(core_clk), .power_on_rst(core_power_on_rst), .request(core_reset_request), .rst(core_rst));
   link_reset_sync rx_por_sync   (.clk(rx_clk),   .reset_in(power_on_reset), .reset_out(rx_por));
   link_reset_sync rx_rst_sync   (.clk(rx_clk),   .reset_in(hold),           .reset_out(rx_rst));
   link_sync rx_reset_watch (.clk(rx_clk), .rst(rx_por), .d(hold_watch), .q(rx_reset_seen));

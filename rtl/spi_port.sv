@@ -9,7 +9,7 @@ module spi_port
   output logic                 spi_miso_oe,
 
   input  logic                 clk,              // core_clk
-  input  logic                 rst,
+  input  logic                 reset_request,
   input  logic                 power_on_rst,     // core_clk, power-on only
 
   output logic                 reg_req,
@@ -19,6 +19,11 @@ module spi_port
   input  logic                 reg_ack,
   input  logic [31:0]          reg_rdata
 );
+
+  // CORE RESET
+  logic rst;
+
+  reset_copy core_reset (.clk, .power_on_rst, .request(reset_request), .rst);
 
   localparam logic [7:0] COMMAND_WRITE  = 8'h02;
   localparam logic [7:0] COMMAND_READ   = 8'h0B;

@@ -11,10 +11,12 @@ module tx_link
 
   // CORE SIDE
   input  logic                 core_clk,
-  input  logic                 core_rst,
+  input  logic                 core_power_on_rst,  // core_clk, power-on only, presets the reset copy
+  input  logic                 core_reset_request,
   input  logic                 verdict_valid,
   output logic                 verdict_ready,    // low while the tx domain is in reset, except for a late verdict
   input  verdict_t             verdict,
+  input  logic                 verdict_late,     // older than LATE_LIMIT now
   output logic [9:0]           fifo_level,       // verdicts waiting, core_clk view
   input  logic [STAMP_BITS-1:0] stamp_now,       // stamp clock, core_clk
   input  logic [STAMP_BITS-1:0] stamp_gray,      // the same, gray coded for tx_clk
@@ -48,9 +50,10 @@ module tx_link
   );
 
   // RESETS
-  logic core_por, tx_por, tx_rst, hold, quiesce, pll_locked;
+  logic core_por, core_rst, tx_por, tx_rst, hold, quiesce, pll_locked;
 
   link_reset_sync core_por_sync (.clk(core_clk), .reset_in(power_on_reset), .reset_out(core_por));
+  reset_copy core_reset (.clk(core_clk), .power_on_rst(core_power_on_rst), .request(core_reset_request), .rst(core_rst));
   link_reset_sync tx_por_sync   (.clk(tx_clk),   .reset_in(power_on_reset), .reset_out(tx_por));
   link_reset_sync tx_rst_sync   (.clk(tx_clk),   .reset_in(hold),           .reset_out(tx_rst));
   link_sync pll_sync (.clk(core_clk), .rst(core_por), .d(tx_pll_locked), .q(pll_locked));
@@ -90,6 +93,7 @@ module tx_link
     .verdict_valid (verdict_valid),
     .verdict_ready (verdict_ready),
     .verdict       (verdict),
+    .verdict_late  (verdict_late),
     .fifo_level    (fifo_level),
     .late_drop     (late_drop),
     .ram_write     (ram_write),
@@ -168,9 +172,12 @@ module tx_link
   );
 
   // COUNTS
-  // Both tx_clk counts advance by at most two between core_clk samples.
+  // Both tx_clk counts advance by at most two between core_clk samples. The
+  // core-side late drop is registered before the 32-bit add, so the count and
+  // EV_LATE_DROP follow the drop by one cycle.
   logic [5:0]  late_gray_core, loss_gray_core, late_last, loss_last, late_step, loss_step;
   logic [31:0] late_total, loss_total;
+  logic        late_drop_seen;
 
   link_sync #(.WIDTH(6)) late_sync (.clk(core_clk), .rst(core_por), .d(late_gray), .q(late_gray_core));
   link_sync #(.WIDTH(6)) loss_sync (.clk(core_clk), .rst(core_por), .d(loss_gray), .q(loss_gray_core));
@@ -184,10 +191,12 @@ module tx_link
       loss_last <= '0;
       late_total <= '0;
       loss_total <= '0;
+      late_drop_seen <= 1'b0;
     end else begin
       late_last <= gray_to_binary6(late_gray_core);
       loss_last <= gray_to_binary6(loss_gray_core);
-      late_total <= late_total + 32'(late_step) + 32'(late_drop);
+      late_drop_seen <= late_drop;
+      late_total <= late_total + 32'(late_step) + 32'(late_drop_seen);
       loss_total <= loss_total + 32'(loss_step);
     end
 
@@ -198,7 +207,7 @@ module tx_link
   always_comb begin
     events = '0;
     events[EV_TX_RESET] = reset_event;
-    events[EV_LATE_DROP] = late_step != 6'd0 || late_drop;
+    events[EV_LATE_DROP] = late_step != 6'd0 || late_drop_seen;
     events[EV_VERDICT_LOST] = loss_step != 6'd0;
   end
 

@@ -3,7 +3,8 @@ module verdict_merge
   import ddos_pkg::*;
 (
   input  logic                 clk,              // core_clk
-  input  logic                 rst,
+  input  logic                 power_on_rst,     // core_clk, power-on only
+  input  logic                 reset_request,
 
   input  logic [2:0]           in_valid,         // 0 front end, 1 engine 0, 2 engine 1
   output logic [2:0]           in_ready,
@@ -12,6 +13,8 @@ module verdict_merge
   output logic                 out_valid,
   input  logic                 out_ready,
   output verdict_t             out_verdict,
+  output logic                 out_late,         // out_verdict older than LATE_LIMIT now
+  input  logic [STAMP_BITS-1:0] stamp_now,
 
   // COUNTER WINDOW OF THE REGISTER BUS
   input  logic                 reg_req,
@@ -21,6 +24,11 @@ module verdict_merge
   output logic                 reg_ack,
   output logic [31:0]          reg_rdata
 );
+
+  // CORE RESET
+  logic rst;
+
+  reset_copy core_reset (.clk, .power_on_rst, .request(reset_request), .rst);
 
   logic unused;
   assign unused = ^reg_addr[REG_ADDRESS_BITS-1:16];
@@ -162,6 +170,40 @@ module verdict_merge
 
   always_ff @(posedge clk) begin
     if (grant != '0) out_verdict <= chosen;
+  end
+
+  // LATE FLAG
+  // The TX FIFO drops a verdict older than LATE_LIMIT. Its flag is formed
+  // here one cycle ahead, against the stamp clock's next value, for every
+  // verdict that can be in out_verdict next, so the FIFO's ready and the
+  // grant it feeds stay off the age subtractions. The stamp clock advances
+  // by exactly one per core cycle, and (age + 1) > LATE_LIMIT is taken as
+  // age > LATE_LIMIT - 1 without the wrap at 16'hFFFF.
+  function automatic logic late_next(logic [STAMP_BITS-1:0] now, logic [STAMP_BITS-1:0] stamp);
+    logic [STAMP_BITS-1:0] age;
+    age = now - stamp;
+    return age > STAMP_BITS'(LATE_LIMIT - 1) && age != '1;
+  endfunction
+
+  logic [2:0] head_late;
+  logic       held_late;
+
+  for (genvar source = 0; source < 3; source++) begin : g_late
+    assign head_late[source] = late_next(stamp_now, buffer_head[source].stamp);
+  end
+
+`ifdef BREAK_MERGE_LATE_HELD
+  // Planted break: a held verdict is aged against the stamp clock's present value.
+  assign held_late = STAMP_BITS'(stamp_now - out_verdict.stamp) > STAMP_BITS'(LATE_LIMIT);
+`else
+  assign held_late = late_next(stamp_now, out_verdict.stamp);
+`endif
+
+  always_ff @(posedge clk) begin
+    if (grant[2])      out_late <= head_late[2];
+    else if (grant[1]) out_late <= head_late[1];
+    else if (grant[0]) out_late <= head_late[0];
+    else               out_late <= held_late;
   end
 
   // COUNTERS

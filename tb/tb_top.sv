@@ -209,11 +209,11 @@ module tb_top
   assign swap_lookup_hits   = '0;
   assign read_overlap_stalls = '0;
 `else
-  // Every unit has its own copy of the core reset, and all copies switch on
-  // the same edge (an assertion in clock_reset), so any set copy means the
-  // core is in reset.
+  // Every unit has its own copies of the core reset, and all copies switch on
+  // the same edge (an assertion in reset_copy), so the front end's dispatch
+  // copy stands for the core reset.
   logic core_rst;
-  assign core_rst = |dut.core_rst;
+  assign core_rst = dut.front.rst;
 
   assign core_clk_tap       = dut.core_clk;
   assign clearing_tap       = dut.clearing;
@@ -346,7 +346,7 @@ module tb_top
       input int kinds, input int bucket0, input int bucket1);
 
   always @(posedge dut.core_clk)
-    tb_bank_ports(int'(dut.core_rst), int'(dut.op_valid & dut.op_ready), int'(dut.op_done),
+    tb_bank_ports(int'(dut.front.rst), int'(dut.op_valid & dut.op_ready), int'(dut.op_done),
                   int'({dut.op[1].kind, dut.op[0].kind}), int'(dut.op[0].bucket), int'(dut.op[1].bucket));
 
 `endif

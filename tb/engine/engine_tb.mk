@@ -46,6 +46,7 @@ $(eval $(call engine_tb_binary,break_issue_compare,$(ENGINE_TB_SHORT_CLEAR),+def
 $(eval $(call engine_tb_binary,break_free_held,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FREE_HELD))
 $(eval $(call engine_tb_binary,break_gap3,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_GAP3))
 $(eval $(call engine_tb_binary,break_gap4,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_GAP4))
+$(eval $(call engine_tb_binary,break_fifo_full,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FIFO_FULL))
 
 engine-tb-build: $(ENGINE_TB_BUILD)/short/Vengine_tb_top $(ENGINE_TB_BUILD)/memory/Vengine_tb_top
 
@@ -65,7 +66,8 @@ engine-tb-long: $(ENGINE_TB_BUILD)/full/Vengine_tb_top
 engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB_BUILD)/break_write_room/Vengine_tb_top \
                        $(ENGINE_TB_BUILD)/break_verdict_room/Vengine_tb_top $(ENGINE_TB_BUILD)/break_write_room_one/Vengine_tb_top \
                        $(ENGINE_TB_BUILD)/break_issue_compare/Vengine_tb_top $(ENGINE_TB_BUILD)/break_free_held/Vengine_tb_top \
-                       $(ENGINE_TB_BUILD)/break_gap3/Vengine_tb_top $(ENGINE_TB_BUILD)/break_gap4/Vengine_tb_top
+                       $(ENGINE_TB_BUILD)/break_gap3/Vengine_tb_top $(ENGINE_TB_BUILD)/break_gap4/Vengine_tb_top \
+                       $(ENGINE_TB_BUILD)/break_fifo_full/Vengine_tb_top
 	! $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  > $(ENGINE_TB_BUILD)/break_match/run.log 2>&1
 	grep "bucket_engine: early hit" $(ENGINE_TB_BUILD)/break_match/run.log
@@ -91,3 +93,6 @@ engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB
 	! $(ENGINE_TB_BUILD)/break_gap4/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  +only=gaps_two_to_six > $(ENGINE_TB_BUILD)/break_gap4/run.log 2>&1
 	grep "write beat of op" $(ENGINE_TB_BUILD)/break_gap4/run.log
+	! $(ENGINE_TB_BUILD)/break_fifo_full/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
+	  +only=mix_full_rate > $(ENGINE_TB_BUILD)/break_fifo_full/run.log 2>&1
+	grep -m1 "engine_fifo: full flag" $(ENGINE_TB_BUILD)/break_fifo_full/run.log

@@ -94,6 +94,7 @@ module engine_tb_top
   bucket_engine #(.BANK(0), .CLEAR_PAIRS(CLEAR_PAIRS)) engine (
     .clk           (core_clk),
     .rst           (rst),
+    .port_rst      (rst),
     .op_valid      (op_valid),
     .op_ready      (op_ready),
     .op            (op),

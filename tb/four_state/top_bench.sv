@@ -323,7 +323,7 @@ module top_bench
   always @(posedge dut.core_soft_reset) soft_resets[CORE]++;
   always @(negedge dut.receiver.rx_rst)    releases[RX]++;
   always @(negedge dut.transmitter.tx_rst) releases[TX]++;
-  always @(negedge dut.core_rst[0])        releases[CORE]++;
+  always @(negedge dut.front.rst)          releases[CORE]++;
 
   task automatic soft_reset(int domain, string name);
     int previous;
@@ -368,7 +368,7 @@ module top_bench
     join_any
     disable fork;
     fork
-      wait (dut.power_on_reset === 1'b0 && dut.core_rst === '0);
+      wait (dut.power_on_reset === 1'b0 && dut.front.rst === 1'b0);
       #(400_000.0) $fatal(1, "top_bench: FAIL, power-on reset never released");
     join_any
     disable fork;
