@@ -12,7 +12,7 @@ SPEED ?= 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint regmap regmap-selftest regmap-header driver driver-selftest pins pin-list pin-list-netlist pin-list-selftest sram-budget loops synth constraint-check timebase-check check-selftest pack faults pnr pnr-seeds pnr-held margin held-selftest io-delays bitstream model model-faults statistic statistic-selftest utilization release
+.PHONY: ci lint regmap regmap-selftest regmap-header driver driver-selftest pins pin-list pin-list-netlist pin-list-selftest sram-budget loops synth constraint-check timebase-check reset-copy-check check-selftest pack faults pnr pnr-seeds pnr-held margin held-selftest io-delays bitstream model model-faults statistic statistic-selftest utilization release
 
 ci: lint regmap regmap-selftest driver driver-selftest pins pin-list pin-list-selftest sram-budget check-selftest model-test statistic-selftest engine-tb tb-ci tb-plants tb-pins-only synth pack faults
 
@@ -176,10 +176,15 @@ NETLIST ?= $(BUILD)/synth/ddos_top.json
 
 loops: $(BUILD)/synth/ddos_top.json
 
-synth: $(BUILD)/synth/ddos_top.json constraint-check timebase-check pin-list-netlist
+synth: $(BUILD)/synth/ddos_top.json constraint-check timebase-check reset-copy-check pin-list-netlist
 
 constraint-check: $(NETLIST)
 	python3 scripts/check_constraints.py --netlist $(NETLIST) --clock osc_clk_pin --clock rx_clk_pin --clock spi_sclk_pin $(LPF)
+
+# Every reset_copy keeps its own flop: 7 unit copies, 3 in the front end and
+# 10 beside the engines, SRAM controllers and stamp queues.
+reset-copy-check: $(NETLIST)
+	python3 scripts/check_reset_copies.py --netlist $(NETLIST) --minimum 20
 
 # The simulation builds shorten the tick, the aging sweep and the clear, and
 # the netlist must carry the specified values.
@@ -246,8 +251,12 @@ check-selftest: $(BUILD)/synth/ddos_top.json
 	grep -q "core_clk below its bar" $(BUILD)/selftest/margin.log
 	! python3 scripts/check_margin.py --bar mem_clk=140 tests/cases/margin_below.log > $(BUILD)/selftest/margin_missing.log
 	grep -q "has no Fmax for mem_clk" $(BUILD)/selftest/margin_missing.log
+	yosys -q -p "read_slang tests/cases/merged_reset_copies.sv; synth_ecp5 -top merged_reset_copies -json $(BUILD)/selftest/merged_reset_copies.json"
+	! python3 scripts/check_reset_copies.py --netlist $(BUILD)/selftest/merged_reset_copies.json --top merged_reset_copies \
+	  --minimum 2 > $(BUILD)/selftest/reset_copies.log
+	grep -q "2 copies share one flip-flop" $(BUILD)/selftest/reset_copies.log
 	$(MAKE) --no-print-directory held-selftest
-	@echo "check-selftest: the loop, constraint, nextpnr log, crossing, time base, SRAM budget, pin plan, configuration ball, failing endpoint, margin and held timing checks each fail on their bad input"
+	@echo "check-selftest: the loop, constraint, nextpnr log, crossing, time base, SRAM budget, pin plan, configuration ball, failing endpoint, margin, reset copy and held timing checks each fail on their bad input"
 
 # A small counter is routed, timed again on grade 8 with its routing held, and
 # then timed from a copy that lost one net's routing, which must fail.

@@ -267,7 +267,9 @@ Own registers
      - power-on, 0
      - STATn adds, in every core cycle, the number of units (front end,
        engine 0, engine 1) that pulse statistic bit n, and wraps. No unit
-       drives bits 13 to 15, so STAT13 to STAT15 read zero.
+       drives bits 13 to 15, so STAT13 to STAT15 read zero. The front end's
+       pulses pass one more register than the engines' and reach the count
+       one cycle later.
    * - unused addresses of the own region, addresses above the event log
        window
      - R
@@ -785,7 +787,11 @@ masked every class, so the record raises no interrupt until the CPU unmasks
 it.
 
 COUNT_TX_LOSSES and the framer's part of COUNT_LATE_DROPS are made in tx_clk
-and appear in core_clk a few cycles after the event. A tx domain reset loss
+and appear in core_clk a few cycles after the event. A late drop at the core
+side of the TX FIFO is registered before the 32-bit count, so it appears in
+COUNT_LATE_DROPS and raises EV_LATE_DROP two core cycles after the drop. An
+EV_LATE_DROP whose drop came in the last cycle before a core reset is not
+logged, which makes no difference, because the reset empties the log. A tx domain reset loss
 appears only after tx_clk runs again.
 
 The following losses are not counted, because no logic that survives them can

@@ -157,8 +157,8 @@ have more than one, each with its own group of loads:
      - engine_reset, port_reset (in ddos_top)
      - decision, write queue and clear; op_ready, op queue and issue stage
    * - each SRAM controller
-     - sram_reset (in ddos_top)
-     - the controller
+     - sram_reset, ready_reset (in ddos_top)
+     - the controller; its ready output, which feeds the engine's issue logic
    * - each stamp queue
      - queue_reset (in ddos_top)
      - the queue

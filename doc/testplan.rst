@@ -1672,10 +1672,20 @@ builds. The five top-level breaks were not run again after the fold.
      - smoke
      - BREAK_FRONT_CREDIT
    * - per-unit copies of core_rst
-     - every copy follows the synchronizer's second flop by one cycle
-     - clock_reset.sv
+     - every copy follows the reset request by one cycle
+     - reset_copy.sv
      - core_reset (caught at the power-on before it)
      - BREAK_CORE_RESET_COPY
+   * - late flag beside out_verdict
+     - the stamp clock advances by exactly one per core cycle
+     - verdict_merge.sv, checked in tx_input.sv
+     - tx_reset, in which verdicts wait in the merge and turn late
+     - BREAK_MERGE_LATE_HELD
+   * - engine queue full flags
+     - registered from the next word count
+     - engine_fifo.sv
+     - mix_full_rate (engine testbench), in which the decision queue fills
+     - BREAK_ENGINE_FIFO_FULL
    * - port count forwarding match
      - every stage advances each cycle
      - service_counters.sv
@@ -1764,8 +1774,9 @@ Every check that the project writes is seen to fail on a bad input.
        taps (read hold 0.02 ns), a top level with a port that the pin
        plan does not place, an LPF with spi_miso_pin lacking its pull-up, a
        misspelt IOBUF attribute and a pull mode that the device lacks, a bank
-       8 plan with spi_miso_pin on the flash's MISO ball, and a bitstream rule
-       with quad reads
+       8 plan with spi_miso_pin on the flash's MISO ball, a bitstream rule
+       with quad reads, and two core reset copies that Yosys merges
+       (``tests/cases/merged_reset_copies.sv``)
      - yes
    * - pin-list-selftest
      - copies of pins.lpf with irq_n_pin moved to a reserved ball,

@@ -179,7 +179,9 @@ module ddos_top
 
   // The engines and SRAM controllers take their reset copies here, beside
   // their instances, so their ports keep the timing of the unit testbench.
-  logic [1:0] engine_rst, engine_port_rst, sram_rst;
+  // The controller's ready has a copy of its own, because it feeds the
+  // engine's issue logic and the controller sits at the pins.
+  logic [1:0] engine_rst, engine_port_rst, sram_rst, sram_ready_rst;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_reset
     reset_copy engine_reset (.clk(core_clk), .power_on_rst(core_power_on_rst), .request(core_reset_request),
@@ -188,6 +190,8 @@ module ddos_top
                            .rst(engine_port_rst[bank]));
     reset_copy sram_reset (.clk(core_clk), .power_on_rst(core_power_on_rst), .request(core_reset_request),
                            .rst(sram_rst[bank]));
+    reset_copy ready_reset (.clk(core_clk), .power_on_rst(core_power_on_rst), .request(core_reset_request),
+                            .rst(sram_ready_rst[bank]));
   end
 
   bucket_engine #(.BANK(0), .CLEAR_PAIRS(CLEAR_PAIRS)) engine0 (
@@ -244,6 +248,7 @@ module ddos_top
     .clk         (core_clk),
     .mem_clk     (mem_clk),
     .rst         (sram_rst[0]),
+    .ready_rst   (sram_ready_rst[0]),
     .cmd_valid   (mem_cmd_valid[0]),
     .cmd_write   (mem_cmd_write[0]),
     .cmd_beats   (mem_cmd_beats[0]),
@@ -266,6 +271,7 @@ module ddos_top
     .clk         (core_clk),
     .mem_clk     (mem_clk),
     .rst         (sram_rst[1]),
+    .ready_rst   (sram_ready_rst[1]),
     .cmd_valid   (mem_cmd_valid[1]),
     .cmd_write   (mem_cmd_write[1]),
     .cmd_beats   (mem_cmd_beats[1]),

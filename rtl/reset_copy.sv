@@ -6,10 +6,13 @@ module reset_copy (
   output logic rst
 );
 
-  // The keep stops Yosys merging copies that share the request.
+  // The keep on the process stops Yosys merging copies that share the
+  // request, because a kept wire alone still lets opt_merge join the flops.
+  // The kept wire holds the name that the copy check looks for.
   (* keep *)
   logic copy;
 
+  (* keep *)
   always_ff @(posedge clk or posedge power_on_rst)
     if (power_on_rst) copy <= 1'b1;
     else              copy <= request;

@@ -5,6 +5,7 @@ module sram_ctrl
   input  logic                          clk,         // core_clk
   input  logic                          mem_clk,     // 133.33 MHz, drives the SRAM clock pins
   input  logic                          rst,         // core reset, taken after issued write beats
+  input  logic                          ready_rst,   // the same reset, own copy beside the engine's issue logic
 
   // ENGINE SIDE
   input  logic                          cmd_valid,
@@ -42,7 +43,7 @@ module sram_ctrl
   logic write_last;
   logic accept;
 
-  assign ready  = ~rst;
+  assign ready  = ~ready_rst;
   assign accept = cmd_valid & ready;
 
   always_ff @(posedge clk)

@@ -174,6 +174,7 @@ module engine_tb_top
     .clk         (core_clk),
     .mem_clk     (mem_clk),
     .rst         (rst),
+    .ready_rst   (rst),
     .cmd_valid   (mem_cmd_valid),
     .cmd_write   (mem_cmd_write),
     .cmd_beats   (mem_cmd_beats),

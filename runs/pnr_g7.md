@@ -268,3 +268,44 @@ The netlist of run 4 was placed and routed once on grade 8, seed 1, with `make p
 | tx_clk | 167.93 MHz | 120.02 MHz | the framer's late step to the read pointer's enable, 1.48 + 4.48 ns |
 
 core_clk is 8.11 MHz below the grade 8 route of run 3 (84.88 MHz). Its worst path is again a core reset copy routed across the device (10.61 ns of routing), as on grade 7 in run 3, and not the counter unit.
+
+## Run 5: margin cuts, reset copies merged
+
+Release 2.2 must keep core_clk at 73.3 MHz or more on each of seeds 1 to 4, and rx_clk and tx_clk at 132 MHz. We first placed the release 2.1 netlist (34fce33's RTL, commit 17acb07) again with `make pnr SPEED=7 SEED=1` and one placer thread, and it gave 68.39 MHz, the figure of the release run. Its worst path shows that the reset copy named in the release lists, `clocks.g_core_reset[3]`, is engine 1's and not the front end's, and that the path runs through engine 1's op_ready:
+
+```
+Info:   clk-to-q  0.46  0.46 Source clocks.g_core_reset[3].copy_TRELLIS_FF_Q.Q
+Info:    routing  3.41  3.87 Net core_rst[3] (63,63) -> (88,29)
+Info:    routing  2.87  8.40 Net front.op_free[1] (85,36) -> (70,65)
+Info:      logic  0.21 11.70 Source front.pop_LUT4_Z.F
+Info:      logic  0.21 12.61 Source front.immediate_LUT4_Z.F
+Info:      setup  0.00 14.62 Source front.stats_TRELLIS_FF_Q.DI
+```
+
+Likewise copies 4 and 5 are the SRAM controllers', which reach the engines' issue logic through mem_ready. Run 5 placed commit 5871bea, which makes these cuts:
+
+- The front end's pulses are formed from the head of the hold queue without pop. A head that is dropped or answered in the front end pops whatever the engines' op_ready says, so the result is the same and op_ready leaves their cone. The stat pulses are registered once more before the register file. An assertion compares the pulses with pop in every cycle.
+- The merge registers the late flag beside out_verdict, one cycle ahead against the stamp clock's next value, for each buffer head and for the held verdict. The TX FIFO's room test compares the gray pointers, and the core-side late drop is registered before the 32-bit count. verdict_ready is then a few gates of registers, and no age subtraction is left on the ready path.
+- The engine queues register their full flag from the next word count.
+- Every unit registers the reset request in its own reset_copy, with three copies in the front end and separate copies for each engine's port, its SRAM controller and its stamp queue.
+
+| Seed | core_clk | rx_clk | tx_clk |
+|---|---|---|---|
+| 1 | 63.12 MHz | 151.58 MHz | 135.30 MHz |
+| 2 | 68.16 MHz | 161.89 MHz | 139.70 MHz |
+| 3 | 69.27 MHz | 152.53 MHz | 133.83 MHz |
+| 4 | 63.77 MHz | 154.04 MHz | 155.47 MHz |
+
+Seeds 1 and 4 fail core_clk even at 66.67 MHz. Every endpoint within 1 ns of the clock's target starts at one flop:
+
+```
+timing_endpoints: core_clk 63.12 MHz against 66.67 MHz, 18 of 52880 endpoints have less than 1.000 ns of slack, worst slack -0.844 ns
+    -0.844 ns     13  log.core_reset -> engine1.op_queue
+                      log.core_reset.copy -> engine1.op_queue.stored.DI, 2.79 ns logic and 13.05 ns routing, 13 cells
+```
+
+Yosys had merged all 18 copies into the event log's, because reset_copy put its keep on the wire, and a kept wire does not stop opt_merge joining flops. One reset net reached every core flop again, which undid the cuts of release 2 and 2.1. The stat pulse family and the merge to transmitter family of release 2.1 are gone from the list, and no other core_clk endpoint is within 1.36 ns of its target (the 73.3 MHz bar). tx_clk, whose RTL did not change, drops to 133.83 MHz on seed 3.
+
+The fix moves the keep to the process, as in the copies of release 2.1, and `make synth` now runs `scripts/check_reset_copies.py`, which fails when two copies share a flop (check-selftest shows it failing on `tests/cases/merged_reset_copies.sv`).
+
+![Run 5, seed 1](pnr_g7_s1_run5.png)
