@@ -1686,6 +1686,11 @@ builds. The five top-level breaks were not run again after the fold.
      - engine_fifo.sv
      - mix_full_rate (engine testbench), in which the decision queue fills
      - BREAK_ENGINE_FIFO_FULL
+   * - CRC-8 beside out_verdict
+     - formed from the verdict that out_verdict takes, in the same cycle
+     - verdict_merge.sv, checked in tx_input.sv
+     - smoke
+     - BREAK_MERGE_CRC_AHEAD
    * - port count forwarding match
      - every stage advances each cycle
      - service_counters.sv
@@ -1701,6 +1706,16 @@ when it was added (commit d4579b6), but only because a refusal happened to
 meet the overlapping read when the stall began. After the core reset copies
 moved that phase it passed rx_fifo_full, so the directed test rx_read_stall
 was written for it.
+
+The margin cuts of release 2.2 add the last three rows. The front end's
+stat and event pulses, now formed without pop, are exact in the same cycle
+and have an assertion (descriptor_front.sv, PULSE CHECK) but no break. The TX
+FIFO's room test on the gray pointers has an assertion in tx_input.sv, but no
+test fills the FIFO, so it is only checked while the FIFO has room. A rewrite
+of the framer's held count in tx_frame.sv that took the fetch off the late
+test's path failed its own assertion around tx domain resets in three CI
+tests. We did not find why, and the framer keeps its adder with the take and
+the discard, which exclude each other, folded into one term.
 
 Four-state runs
 ---------------
@@ -1865,6 +1880,10 @@ about 20 on 15 cores):
      - yes
    * - pin-list-netlist
      - 2.9 s on the synthesized netlist
+     - yes, in synth
+   * - reset-copy-check
+     - 2.1 s on the synthesized netlist, and 2.2 s for its bad input in
+       check-selftest (commit 8db07a7, four place and route runs alongside)
      - yes, in synth
 
 At commit 61c35c5, ``make driver`` took 1.0 s (both builds, the C++ link

@@ -38,7 +38,7 @@ pin plan and failing endpoint checks, each shown failing), the model unit tests,
 summary and a reduced statistic run, each shown failing on its bad input, the
 bucket engine unit testbench, the top-level CI set in six parallel shards, the
 testbench's own planted faults, the pins-only smoke test, synthesis of the
-whole design with the constraint, time base and netlist pull mode checks, packing for the device,
+whole design with the constraint, time base, reset copy and netlist pull mode checks, packing for the device,
 the planted faults in the design (each fault's check also run on an unchanged
 copy), the Icarus read of the RTL, and the
 four-state SRAM runs with their planted bus faults.

@@ -309,3 +309,33 @@ Yosys had merged all 18 copies into the event log's, because reset_copy put its 
 The fix moves the keep to the process, as in the copies of release 2.1, and `make synth` now runs `scripts/check_reset_copies.py`, which fails when two copies share a flop (check-selftest shows it failing on `tests/cases/merged_reset_copies.sv`).
 
 ![Run 5, seed 1](pnr_g7_s1_run5.png)
+
+## Run 6: reset copies apart
+
+Run 6 placed commit 8db07a7, which keeps every reset copy as a flop of its own (20 in all, checked by `make synth`) and gives each SRAM controller's ready a copy of its own. ready is the controller's inverted reset and feeds the engine's issue logic, so in release 2.1 copies 4 and 5 reached the engines' op queues through it. `make pnr-seeds SPEED=7` took 15 min 31 s.
+
+| Seed | core_clk | rx_clk | tx_clk | spi_sclk | osc_clk |
+|---|---|---|---|---|---|
+| 1 | 82.38 MHz | 166.50 MHz | 156.67 MHz | 100.18 MHz | 407.66 MHz |
+| 2 | 77.91 MHz | 171.79 MHz | 127.63 MHz | 110.84 MHz | 395.26 MHz |
+| 3 | 80.12 MHz | 168.18 MHz | 161.79 MHz | 119.53 MHz | 395.26 MHz |
+| 4 | 74.53 MHz | 169.09 MHz | 151.13 MHz | 98.83 MHz | 395.26 MHz |
+
+core_clk meets the 73.3 MHz bar on every seed, and no core_clk endpoint of any seed has less than 1.36 ns of slack against 66.67 MHz. Every log passes its check, and the 12 clock pairs are within their bounds. `make margin SPEED=7` fails on one clock:
+
+```
+check_margin: build/pnr/g7_s2/nextpnr.log tx_clk    127.63 MHz MISSES the bar of 132.00 MHz (-3.3%)
+```
+
+The worst core_clk families are now the merge's out_verdict through the CRC-8 to the TX FIFO's write data (seed 4, 1.58 ns against 66.67 MHz, 0.22 ns against the bar) and engine 0's issue stage (2.05 ns). tx_clk fails on the framer's own logic, whose RTL has not changed since release 2.1; its place moved with the rest of the design:
+
+```
+     1.583 ns      3  merge -> transmitter.fifo_ram
+                      merge.out_verdict -> transmitter.fifo_ram.memory.0.0.DIA3, 2.95 ns logic and 10.47 ns routing, 11 cells
+     0.497 ns     22  transmitter.framer -> transmitter.framer
+                      transmitter.framer.stamp_step -> transmitter.framer.held.DI, 2.12 ns logic and 5.71 ns routing, 8 cells
+```
+
+The framer's held count adds the fetch and subtracts the take and the discard, and the fetch itself waits for the take or discard, so the late test's step select passes the fetch and a 2-bit adder on its way to held.
+
+![Run 6, seed 1](pnr_g7_s1_run6.png)
