@@ -1686,11 +1686,6 @@ builds. The five top-level breaks were not run again after the fold.
      - engine_fifo.sv
      - mix_full_rate (engine testbench), in which the decision queue fills
      - BREAK_ENGINE_FIFO_FULL
-   * - CRC-8 beside out_verdict
-     - formed from the verdict that out_verdict takes, in the same cycle
-     - verdict_merge.sv, checked in tx_input.sv
-     - smoke
-     - BREAK_MERGE_CRC_AHEAD
    * - port count forwarding match
      - every stage advances each cycle
      - service_counters.sv
@@ -1707,15 +1702,11 @@ meet the overlapping read when the stall began. After the core reset copies
 moved that phase it passed rx_fifo_full, so the directed test rx_read_stall
 was written for it.
 
-The margin cuts of release 2.2 add the last three rows. The front end's
+The margin cuts of release 2.2 add the last two rows. The front end's
 stat and event pulses, now formed without pop, are exact in the same cycle
 and have an assertion (descriptor_front.sv, PULSE CHECK) but no break. The TX
 FIFO's room test on the gray pointers has an assertion in tx_input.sv, but no
-test fills the FIFO, so it is only checked while the FIFO has room. A rewrite
-of the framer's held count in tx_frame.sv that took the fetch off the late
-test's path failed its own assertion around tx domain resets in three CI
-tests. We did not find why, and the framer keeps its adder with the take and
-the discard, which exclude each other, folded into one term.
+test fills the FIFO, so it is only checked while the FIFO has room.
 
 Four-state runs
 ---------------

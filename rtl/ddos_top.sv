@@ -339,7 +339,6 @@ module ddos_top
 
   // VERDICT MERGE AND LINK
   logic        out_valid, out_ready, out_late;
-  logic [7:0]  out_crc;
   verdict_t    out_verdict;
   logic [31:0] count_late_drops, count_tx_losses;
 
@@ -354,7 +353,6 @@ module ddos_top
     .out_ready   (out_ready),
     .out_verdict (out_verdict),
     .out_late    (out_late),
-    .out_crc     (out_crc),
     .stamp_now   (stamp_now),
     .reg_req     (window_req[1]),
     .reg_write   (reg_write),
@@ -376,7 +374,6 @@ module ddos_top
     .verdict_ready  (out_ready),
     .verdict        (out_verdict),
     .verdict_late   (out_late),
-    .verdict_crc    (out_crc),
     .fifo_level     (tx_fifo_level),
     .stamp_now      (stamp_now),
     .stamp_gray     (stamp_gray),

@@ -91,9 +91,7 @@ module tx_frame
       late_gray <= '0;
       loss_gray <= '0;
     end else begin
-      // A take needs the late test to pass and a discard needs it to fail,
-      // so one subtraction covers both and the late test meets one adder.
-      held <= started ? held + 2'(fetch) - 2'(take || discard) : 2'd0;
+      held <= started ? held + 2'(fetch) - 2'(take) - 2'(discard) : 2'd0;
 
       loss_open <= !started;
       loss_held <= held;

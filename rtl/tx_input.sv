@@ -13,7 +13,6 @@ module tx_input
   output logic        verdict_ready,
   input  verdict_t    verdict,
   input  logic        verdict_late,        // older than LATE_LIMIT, registered beside the verdict
-  input  logic [7:0]  verdict_crc,         // CRC-8 of the body, registered beside the verdict
   output logic [9:0]  fifo_level,
   output logic        late_drop,           // late verdict taken and not written
 
@@ -55,9 +54,6 @@ module tx_input
                     STAMP_BITS'(stamp_now - verdict.stamp));
       assert (room == (fifo_level != 10'd512))
         else $error("tx_input: room flag %b at a level of %0d", room, fifo_level);
-      assert (!verdict_valid || verdict_crc == crc8_verdict(body))
-        else $error("tx_input: CRC-8 %02h registered for a body whose CRC-8 is %02h", verdict_crc,
-                    crc8_verdict(body));
     end
 `endif
 
@@ -65,7 +61,7 @@ module tx_input
   assign unused_port = ^{verdict.port, verdict.cookie};
 
   assign body = {verdict.tag, verdict.code, verdict.reason, 3'b000, verdict.service};
-  assign ram_data = {verdict.stamp, body, verdict_crc};
+  assign ram_data = {verdict.stamp, body, crc8_verdict(body)};
 
   // never rewound, a core reset leaves the pointer where it is
   always_ff @(posedge clk or posedge power_on_rst)

@@ -17,7 +17,6 @@ module tx_link
   output logic                 verdict_ready,    // low while the tx domain is in reset, except for a late verdict
   input  verdict_t             verdict,
   input  logic                 verdict_late,     // older than LATE_LIMIT now
-  input  logic [7:0]           verdict_crc,      // CRC-8 of the verdict's wire body
   output logic [9:0]           fifo_level,       // verdicts waiting, core_clk view
   input  logic [STAMP_BITS-1:0] stamp_now,       // stamp clock, core_clk
   input  logic [STAMP_BITS-1:0] stamp_gray,      // the same, gray coded for tx_clk
@@ -95,7 +94,6 @@ module tx_link
     .verdict_ready (verdict_ready),
     .verdict       (verdict),
     .verdict_late  (verdict_late),
-    .verdict_crc   (verdict_crc),
     .fifo_level    (fifo_level),
     .late_drop     (late_drop),
     .ram_write     (ram_write),

@@ -1,7 +1,6 @@
 // Merge of the three verdict streams, per-service counters and the TX hand-off.
 module verdict_merge
   import ddos_pkg::*;
-  import link_pkg::*;
 (
   input  logic                 clk,              // core_clk
   input  logic                 power_on_rst,     // core_clk, power-on only
@@ -15,7 +14,6 @@ module verdict_merge
   input  logic                 out_ready,
   output verdict_t             out_verdict,
   output logic                 out_late,         // out_verdict older than LATE_LIMIT now
-  output logic [7:0]           out_crc,          // CRC-8 of out_verdict's wire body
   input  logic [STAMP_BITS-1:0] stamp_now,
 
   // COUNTER WINDOW OF THE REGISTER BUS
@@ -170,21 +168,8 @@ module verdict_merge
     end
   end
 
-  // The TX FIFO stores each verdict with its CRC-8, which is formed here
-  // beside out_verdict, so the FIFO's write data leaves a register.
-  logic [55:0] chosen_body;
-
-  assign chosen_body = {chosen.tag, chosen.code, chosen.reason, 3'b000, chosen.service};
-
   always_ff @(posedge clk) begin
     if (grant != '0) out_verdict <= chosen;
-`ifdef BREAK_MERGE_CRC_AHEAD
-    // Planted break: the CRC is taken from the front end's buffer head only.
-    if (grant != '0) out_crc <= crc8_verdict({buffer_head[0].tag, buffer_head[0].code, buffer_head[0].reason,
-                                              3'b000, buffer_head[0].service});
-`else
-    if (grant != '0) out_crc <= crc8_verdict(chosen_body);
-`endif
   end
 
   // LATE FLAG

@@ -60,7 +60,6 @@ $(eval $(call tb_binary,break_front_credit,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DE
 $(eval $(call tb_binary,break_core_reset_copy,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_CORE_RESET_COPY $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_port_count_match,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_PORT_COUNT_MATCH $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_merge_late_held,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_MERGE_LATE_HELD $(TB_SHORT_TIME)))
-$(eval $(call tb_binary,break_merge_crc_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_MERGE_CRC_AHEAD $(TB_SHORT_TIME)))
 
 tb-build: $(TB_SHORT)
 
@@ -140,8 +139,7 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
                 $(TB_BUILD)/break_counter_entry/Vtb_top $(TB_BUILD)/break_losses_verdict/Vtb_top \
                 $(TB_BUILD)/break_rx_read_ahead/Vtb_top $(TB_BUILD)/break_policy_copy_ahead/Vtb_top \
                 $(TB_BUILD)/break_front_credit/Vtb_top $(TB_BUILD)/break_core_reset_copy/Vtb_top \
-                $(TB_BUILD)/break_port_count_match/Vtb_top $(TB_BUILD)/break_merge_late_held/Vtb_top \
-                $(TB_BUILD)/break_merge_crc_ahead/Vtb_top
+                $(TB_BUILD)/break_port_count_match/Vtb_top $(TB_BUILD)/break_merge_late_held/Vtb_top
 	! $(TB_BUILD)/break_rx_room/Vtb_top +test=rx_fifo_full > $(TB_BUILD)/break_rx_room/run.log 2>&1
 	grep "rx_frame: room flag" $(TB_BUILD)/break_rx_room/run.log
 	! $(TB_BUILD)/break_counter_match/Vtb_top +test=counters > $(TB_BUILD)/break_counter_match/run.log 2>&1
@@ -180,7 +178,5 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	grep -m1 "port_counts, end: port [0-9]* count reads" $(TB_BUILD)/break_port_count_match/model.log
 	! $(TB_BUILD)/break_merge_late_held/Vtb_top +test=tx_reset > $(TB_BUILD)/break_merge_late_held/run.log 2>&1
 	grep -m1 "tx_input: late flag" $(TB_BUILD)/break_merge_late_held/run.log
-	! $(TB_BUILD)/break_merge_crc_ahead/Vtb_top +test=smoke > $(TB_BUILD)/break_merge_crc_ahead/run.log 2>&1
-	grep -m1 "tx_input: CRC-8" $(TB_BUILD)/break_merge_crc_ahead/run.log
 	$(MAKE) engine-spacing-breaks
 	@echo "spacing-breaks: each planted break fails its test on the assertion that guards the value"

@@ -339,3 +339,61 @@ The worst core_clk families are now the merge's out_verdict through the CRC-8 to
 The framer's held count adds the fetch and subtracts the take and the discard, and the fetch itself waits for the take or discard, so the late test's step select passes the fetch and a 2-bit adder on its way to held.
 
 ![Run 6, seed 1](pnr_g7_s1_run6.png)
+
+## Run 7: CRC-8 beside out_verdict
+
+Run 7 placed commit 539d14f, run 6's design with two more cuts for the two weakest families of run 6. The merge forms the verdict's CRC-8 beside out_verdict, so that the TX FIFO's write data leaves a register, and the framer's held count subtracts the take and the discard as one term. `make pnr-seeds SPEED=7` took 16 min 42 s beside the spacing break builds.
+
+| Seed | core_clk | rx_clk | tx_clk | spi_sclk | osc_clk |
+|---|---|---|---|---|---|
+| 1 | 65.29 MHz | 172.09 MHz | 144.24 MHz | 96.60 MHz | 395.26 MHz |
+| 2 | 67.45 MHz | 156.05 MHz | 154.11 MHz | 100.50 MHz | 395.26 MHz |
+| 3 | 65.95 MHz | 162.55 MHz | 156.79 MHz | 100.36 MHz | 395.26 MHz |
+| 4 | 62.52 MHz | 168.89 MHz | 148.48 MHz | 106.97 MHz | 407.66 MHz |
+
+tx_clk meets its bar on every seed, but core_clk fails even its 66.67 MHz target on seeds 1, 3 and 4. The CRC cut was wrong. out_crc is loaded from `chosen`, the output of the grant select, so the TX FIFO's ready now runs through the grant and the whole CRC-8 tree to a register:
+
+```
+    -0.994 ns      8  transmitter.running_sync -> merge
+                      transmitter.running_sync link_sync.sv:14 register -> merge.out_crc.DI, 3.79 ns logic and 12.21 ns routing, 16 cells
+    -0.317 ns      7  engine1.decision_queue -> engine1
+                      engine1.decision_queue.full -> engine1 bucket_engine.sv:171 register.DI, 3.58 ns logic and 11.74 ns routing, 15 cells
+```
+
+The CRC would have to be formed for each buffer head and selected by the grant, as the late flag is. The engines' issue stage, whose RTL did not change from run 6, maps to 15 and 16 cells (3.58 to 3.79 ns of logic) against 11 in run 6, so the margin of that family moves with the mapping of the rest of the netlist as well as with placement.
+
+We reverted both cuts, so the committed RTL is that of commit 8db07a7, which run 6 placed. It was not placed again after the revert.
+
+![Run 7, seed 1](pnr_g7_s1_run7.png)
+
+## Release 2.2 margin, result
+
+| Seed | core_clk, release 2.1 | core_clk, run 6 | change | tx_clk, release 2.1 | tx_clk, run 6 |
+|---|---|---|---|---|---|
+| 1 | 68.39 MHz | 82.38 MHz | +20.5% | 149.16 MHz | 156.67 MHz |
+| 2 | 70.29 MHz | 77.91 MHz | +10.8% | 160.57 MHz | 127.63 MHz |
+| 3 | 69.66 MHz | 80.12 MHz | +15.0% | 143.35 MHz | 161.79 MHz |
+| 4 | 70.64 MHz | 74.53 MHz | +5.5% | 142.88 MHz | 151.13 MHz |
+
+The release 2.1 figures are those of its release run, and seed 1 gave 68.39 MHz again when placed with one placer thread. core_clk meets the 73.3 MHz bar on all four seeds, and rx_clk keeps at least 166.50 MHz. tx_clk misses the 132 MHz bar on seed 2 (127.63 MHz, 6.3% above its target), so `make margin SPEED=7` fails for run 6. Its worst path is inside the framer, which these cuts do not touch.
+
+Cost of the cuts, from `make utilization` (hierarchy kept) before and after:
+
+| Unit | LUTs before | LUTs after | FF before | FF after |
+|---|---|---|---|---|
+| Descriptor link receiver | 2,480 | 2,485 | 1,872 | 1,873 |
+| Verdict link transmitter | 730 | 700 | 660 | 662 |
+| Front end (hash, policy lookup, dispatch) | 3,118 | 3,119 | 2,941 | 2,951 |
+| Bucket engine 0 | 7,191 | 7,179 | 4,044 | 4,046 |
+| Bucket engine 1 | 7,170 | 7,196 | 4,044 | 4,046 |
+| SPI port, event log | 2,963 | 3,002 | 1,793 | 1,796 |
+| Verdict merge | 601 | 610 | 645 | 647 |
+| Total | 27,985 | 28,024 | 19,072 | 19,093 |
+
+- Late flag in the merge, room test on the gray pointers and the registered late drop: the merge takes four 16-bit age compares (64 CCU2C) and the transmitter loses its subtraction and compare (30 LUTs), 2 flops each side.
+- Stat pulses without pop and their second register: 8 flops in the front end.
+- Full flags of the engine queues: 1 flop per queue. The engines' LUT counts move by -12 and +26, within the spread of the mapping.
+- Reset copies: 20 flops in place of 12. The SPI port and event log gain 39 LUTs, though their RTL changed only by the copy, so we count that as mapping spread too.
+- The flattened netlist placed in run 6 has 22,326 LUT4, 2,608 CCU2C and 18,754 flops, against 22,327, 2,559 and 18,733 for release 2.1.
+
+No cut adds a register to the verdict path, so the verdict latency is unchanged. The front end's STAT pulses reach their counts one core cycle later, and a core-side late drop reaches COUNT_LATE_DROPS and EV_LATE_DROP one cycle later. Both are stated in the interface notes.
