@@ -2498,10 +2498,20 @@ engine testbench.
      - smoke
      - BREAK_FRONT_CREDIT
    * - per-unit copies of core_rst
-     - every copy follows the synchronizer's second flop by one cycle
-     - clock_reset.sv
+     - every copy follows the reset request by one cycle
+     - reset_copy.sv
      - core_reset (caught at the power-on before it)
      - BREAK_CORE_RESET_COPY
+   * - late flag beside out_verdict
+     - the stamp clock advances by exactly one per core cycle
+     - verdict_merge.sv, checked in tx_input.sv
+     - tx_reset, in which verdicts wait in the merge and turn late
+     - BREAK_MERGE_LATE_HELD
+   * - engine queue full flags
+     - registered from the next word count
+     - engine_fifo.sv
+     - mix_full_rate (engine testbench), in which the decision queue fills
+     - BREAK_ENGINE_FIFO_FULL
    * - port count forwarding match
      - every stage advances each cycle
      - service_counters.sv
@@ -2523,6 +2533,12 @@ when it was added (commit d4579b6), but only because a refusal happened to
 meet the overlapping read when the stall began. After the core reset copies
 moved that phase it passed rx_fifo_full, so the directed test rx_read_stall
 was written for it.
+
+The margin cuts of release 2.2 add the last two rows. The front end's
+stat and event pulses, now formed without pop, are exact in the same cycle
+and have an assertion (descriptor_front.sv, PULSE CHECK) but no break. The TX
+FIFO's room test on the gray pointers has an assertion in tx_input.sv, but no
+test fills the FIFO, so it is only checked while the FIFO has room.
 
 Four-state runs
 ---------------
@@ -2596,8 +2612,9 @@ Every check that the project writes is seen to fail on a bad input.
        taps (read hold 0.02 ns), a top level with a port that the pin
        plan does not place, an LPF with spi_miso_pin lacking its pull-up, a
        misspelt IOBUF attribute and a pull mode that the device lacks, a bank
-       8 plan with spi_miso_pin on the flash's MISO ball, and a bitstream rule
-       with quad reads
+       8 plan with spi_miso_pin on the flash's MISO ball, a bitstream rule
+       with quad reads, and two core reset copies that Yosys merges
+       (``tests/cases/merged_reset_copies.sv``)
      - yes
    * - pin-list-selftest
      - copies of pins.lpf with irq_n_pin moved to a reserved ball,
@@ -2690,6 +2707,10 @@ about 20 on 15 cores):
      - yes
    * - pin-list-netlist
      - 2.9 s on the synthesized netlist
+     - yes, in synth
+   * - reset-copy-check
+     - 2.1 s on the synthesized netlist, and 2.2 s for its bad input in
+       check-selftest (commit 8db07a7, four place and route runs alongside)
      - yes, in synth
 
 At commit 61c35c5, ``make driver`` took 1.0 s (both builds, the C++ link

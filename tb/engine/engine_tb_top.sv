@@ -96,6 +96,7 @@ module engine_tb_top
   bucket_engine #(.BANK(0), .CLEAR_PAIRS(CLEAR_PAIRS)) engine (
     .clk           (core_clk),
     .rst           (rst),
+    .port_rst      (rst),
     .op_valid      (op_valid),
     .op_ready      (op_ready),
     .op            (op),
@@ -186,6 +187,7 @@ module engine_tb_top
     .clk         (core_clk),
     .mem_clk     (mem_clk),
     .rst         (rst),
+    .ready_rst   (rst),
     .cmd_valid   (mem_cmd_valid),
     .cmd_write   (mem_cmd_write),
     .cmd_beats   (mem_cmd_beats),

@@ -268,3 +268,132 @@ The netlist of run 4 was placed and routed once on grade 8, seed 1, with `make p
 | tx_clk | 167.93 MHz | 120.02 MHz | the framer's late step to the read pointer's enable, 1.48 + 4.48 ns |
 
 core_clk is 8.11 MHz below the grade 8 route of run 3 (84.88 MHz). Its worst path is again a core reset copy routed across the device (10.61 ns of routing), as on grade 7 in run 3, and not the counter unit.
+
+## Run 5: margin cuts, reset copies merged
+
+Release 2.2 must keep core_clk at 73.3 MHz or more on each of seeds 1 to 4, and rx_clk and tx_clk at 132 MHz. We first placed the release 2.1 netlist (34fce33's RTL, commit 17acb07) again with `make pnr SPEED=7 SEED=1` and one placer thread, and it gave 68.39 MHz, the figure of the release run. Its worst path shows that the reset copy named in the release lists, `clocks.g_core_reset[3]`, is engine 1's and not the front end's, and that the path runs through engine 1's op_ready:
+
+```
+Info:   clk-to-q  0.46  0.46 Source clocks.g_core_reset[3].copy_TRELLIS_FF_Q.Q
+Info:    routing  3.41  3.87 Net core_rst[3] (63,63) -> (88,29)
+Info:    routing  2.87  8.40 Net front.op_free[1] (85,36) -> (70,65)
+Info:      logic  0.21 11.70 Source front.pop_LUT4_Z.F
+Info:      logic  0.21 12.61 Source front.immediate_LUT4_Z.F
+Info:      setup  0.00 14.62 Source front.stats_TRELLIS_FF_Q.DI
+```
+
+Likewise copies 4 and 5 are the SRAM controllers', which reach the engines' issue logic through mem_ready. Run 5 placed commit 5871bea, which makes these cuts:
+
+- The front end's pulses are formed from the head of the hold queue without pop. A head that is dropped or answered in the front end pops whatever the engines' op_ready says, so the result is the same and op_ready leaves their cone. The stat pulses are registered once more before the register file. An assertion compares the pulses with pop in every cycle.
+- The merge registers the late flag beside out_verdict, one cycle ahead against the stamp clock's next value, for each buffer head and for the held verdict. The TX FIFO's room test compares the gray pointers, and the core-side late drop is registered before the 32-bit count. verdict_ready is then a few gates of registers, and no age subtraction is left on the ready path.
+- The engine queues register their full flag from the next word count.
+- Every unit registers the reset request in its own reset_copy, with three copies in the front end and separate copies for each engine's port, its SRAM controller and its stamp queue.
+
+| Seed | core_clk | rx_clk | tx_clk |
+|---|---|---|---|
+| 1 | 63.12 MHz | 151.58 MHz | 135.30 MHz |
+| 2 | 68.16 MHz | 161.89 MHz | 139.70 MHz |
+| 3 | 69.27 MHz | 152.53 MHz | 133.83 MHz |
+| 4 | 63.77 MHz | 154.04 MHz | 155.47 MHz |
+
+Seeds 1 and 4 fail core_clk even at 66.67 MHz. Every endpoint within 1 ns of the clock's target starts at one flop:
+
+```
+timing_endpoints: core_clk 63.12 MHz against 66.67 MHz, 18 of 52880 endpoints have less than 1.000 ns of slack, worst slack -0.844 ns
+    -0.844 ns     13  log.core_reset -> engine1.op_queue
+                      log.core_reset.copy -> engine1.op_queue.stored.DI, 2.79 ns logic and 13.05 ns routing, 13 cells
+```
+
+Yosys had merged all 18 copies into the event log's, because reset_copy put its keep on the wire, and a kept wire does not stop opt_merge joining flops. One reset net reached every core flop again, which undid the cuts of release 2 and 2.1. The stat pulse family and the merge to transmitter family of release 2.1 are gone from the list, and no other core_clk endpoint is within 1.36 ns of its target (the 73.3 MHz bar). tx_clk, whose RTL did not change, drops to 133.83 MHz on seed 3.
+
+The fix moves the keep to the process, as in the copies of release 2.1, and `make synth` now runs `scripts/check_reset_copies.py`, which fails when two copies share a flop (check-selftest shows it failing on `tests/cases/merged_reset_copies.sv`).
+
+![Run 5, seed 1](pnr_g7_s1_run5.png)
+
+## Run 6: reset copies apart
+
+Run 6 placed commit 8db07a7, which keeps every reset copy as a flop of its own (20 in all, checked by `make synth`) and gives each SRAM controller's ready a copy of its own. ready is the controller's inverted reset and feeds the engine's issue logic, so in release 2.1 copies 4 and 5 reached the engines' op queues through it. `make pnr-seeds SPEED=7` took 15 min 31 s.
+
+| Seed | core_clk | rx_clk | tx_clk | spi_sclk | osc_clk |
+|---|---|---|---|---|---|
+| 1 | 82.38 MHz | 166.50 MHz | 156.67 MHz | 100.18 MHz | 407.66 MHz |
+| 2 | 77.91 MHz | 171.79 MHz | 127.63 MHz | 110.84 MHz | 395.26 MHz |
+| 3 | 80.12 MHz | 168.18 MHz | 161.79 MHz | 119.53 MHz | 395.26 MHz |
+| 4 | 74.53 MHz | 169.09 MHz | 151.13 MHz | 98.83 MHz | 395.26 MHz |
+
+core_clk meets the 73.3 MHz bar on every seed, and no core_clk endpoint of any seed has less than 1.36 ns of slack against 66.67 MHz. Every log passes its check, and the 12 clock pairs are within their bounds. `make margin SPEED=7` fails on one clock:
+
+```
+check_margin: build/pnr/g7_s2/nextpnr.log tx_clk    127.63 MHz MISSES the bar of 132.00 MHz (-3.3%)
+```
+
+The worst core_clk families are now the merge's out_verdict through the CRC-8 to the TX FIFO's write data (seed 4, 1.58 ns against 66.67 MHz, 0.22 ns against the bar) and engine 0's issue stage (2.05 ns). tx_clk fails on the framer's own logic, whose RTL has not changed since release 2.1; its place moved with the rest of the design:
+
+```
+     1.583 ns      3  merge -> transmitter.fifo_ram
+                      merge.out_verdict -> transmitter.fifo_ram.memory.0.0.DIA3, 2.95 ns logic and 10.47 ns routing, 11 cells
+     0.497 ns     22  transmitter.framer -> transmitter.framer
+                      transmitter.framer.stamp_step -> transmitter.framer.held.DI, 2.12 ns logic and 5.71 ns routing, 8 cells
+```
+
+The framer's held count adds the fetch and subtracts the take and the discard, and the fetch itself waits for the take or discard, so the late test's step select passes the fetch and a 2-bit adder on its way to held.
+
+![Run 6, seed 1](pnr_g7_s1_run6.png)
+
+## Run 7: CRC-8 beside out_verdict
+
+Run 7 placed commit 539d14f, run 6's design with two more cuts for the two weakest families of run 6. The merge forms the verdict's CRC-8 beside out_verdict, so that the TX FIFO's write data leaves a register, and the framer's held count subtracts the take and the discard as one term. `make pnr-seeds SPEED=7` took 16 min 42 s beside the spacing break builds.
+
+| Seed | core_clk | rx_clk | tx_clk | spi_sclk | osc_clk |
+|---|---|---|---|---|---|
+| 1 | 65.29 MHz | 172.09 MHz | 144.24 MHz | 96.60 MHz | 395.26 MHz |
+| 2 | 67.45 MHz | 156.05 MHz | 154.11 MHz | 100.50 MHz | 395.26 MHz |
+| 3 | 65.95 MHz | 162.55 MHz | 156.79 MHz | 100.36 MHz | 395.26 MHz |
+| 4 | 62.52 MHz | 168.89 MHz | 148.48 MHz | 106.97 MHz | 407.66 MHz |
+
+tx_clk meets its bar on every seed, but core_clk fails even its 66.67 MHz target on seeds 1, 3 and 4. The CRC cut was wrong. out_crc is loaded from `chosen`, the output of the grant select, so the TX FIFO's ready now runs through the grant and the whole CRC-8 tree to a register:
+
+```
+    -0.994 ns      8  transmitter.running_sync -> merge
+                      transmitter.running_sync link_sync.sv:14 register -> merge.out_crc.DI, 3.79 ns logic and 12.21 ns routing, 16 cells
+    -0.317 ns      7  engine1.decision_queue -> engine1
+                      engine1.decision_queue.full -> engine1 bucket_engine.sv:171 register.DI, 3.58 ns logic and 11.74 ns routing, 15 cells
+```
+
+The CRC would have to be formed for each buffer head and selected by the grant, as the late flag is. The engines' issue stage, whose RTL did not change from run 6, maps to 15 and 16 cells (3.58 to 3.79 ns of logic) against 11 in run 6, so the margin of that family moves with the mapping of the rest of the netlist as well as with placement.
+
+We reverted both cuts, so the committed RTL is that of commit 8db07a7, which run 6 placed. It was not placed again after the revert.
+
+![Run 7, seed 1](pnr_g7_s1_run7.png)
+
+## Release 2.2 margin, result
+
+| Seed | core_clk, release 2.1 | core_clk, run 6 | change | tx_clk, release 2.1 | tx_clk, run 6 |
+|---|---|---|---|---|---|
+| 1 | 68.39 MHz | 82.38 MHz | +20.5% | 149.16 MHz | 156.67 MHz |
+| 2 | 70.29 MHz | 77.91 MHz | +10.8% | 160.57 MHz | 127.63 MHz |
+| 3 | 69.66 MHz | 80.12 MHz | +15.0% | 143.35 MHz | 161.79 MHz |
+| 4 | 70.64 MHz | 74.53 MHz | +5.5% | 142.88 MHz | 151.13 MHz |
+
+The release 2.1 figures are those of its release run, and seed 1 gave 68.39 MHz again when placed with one placer thread. core_clk meets the 73.3 MHz bar on all four seeds, and rx_clk keeps at least 166.50 MHz. tx_clk misses the 132 MHz bar on seed 2 (127.63 MHz, 6.3% above its target), so `make margin SPEED=7` fails for run 6. Its worst path is inside the framer, which these cuts do not touch.
+
+Cost of the cuts, from `make utilization` (hierarchy kept) before and after:
+
+| Unit | LUTs before | LUTs after | FF before | FF after |
+|---|---|---|---|---|
+| Descriptor link receiver | 2,480 | 2,485 | 1,872 | 1,873 |
+| Verdict link transmitter | 730 | 700 | 660 | 662 |
+| Front end (hash, policy lookup, dispatch) | 3,118 | 3,119 | 2,941 | 2,951 |
+| Bucket engine 0 | 7,191 | 7,179 | 4,044 | 4,046 |
+| Bucket engine 1 | 7,170 | 7,196 | 4,044 | 4,046 |
+| SPI port, event log | 2,963 | 3,002 | 1,793 | 1,796 |
+| Verdict merge | 601 | 610 | 645 | 647 |
+| Total | 27,985 | 28,024 | 19,072 | 19,093 |
+
+- Late flag in the merge, room test on the gray pointers and the registered late drop: the merge takes four 16-bit age compares (64 CCU2C) and the transmitter loses its subtraction and compare (30 LUTs), 2 flops each side.
+- Stat pulses without pop and their second register: 8 flops in the front end.
+- Full flags of the engine queues: 1 flop per queue. The engines' LUT counts move by -12 and +26, within the spread of the mapping.
+- Reset copies: 20 flops in place of 12. The SPI port and event log gain 39 LUTs, though their RTL changed only by the copy, so we count that as mapping spread too.
+- The flattened netlist placed in run 6 has 22,326 LUT4, 2,608 CCU2C and 18,754 flops, against 22,327, 2,559 and 18,733 for release 2.1.
+
+No cut adds a register to the verdict path, so the verdict latency is unchanged. The front end's STAT pulses reach their counts one core cycle later, and a core-side late drop reaches COUNT_LATE_DROPS and EV_LATE_DROP one cycle later. Both are stated in the interface notes.
