@@ -1679,7 +1679,7 @@ builds. The five top-level breaks were not run again after the fold.
    * - late flag beside out_verdict
      - the stamp clock advances by exactly one per core cycle
      - verdict_merge.sv, checked in tx_input.sv
-     - tx_reset, in which verdicts wait in the merge and turn late
+     - pll_b_loss, in which verdicts wait in the merge and turn late
      - BREAK_MERGE_LATE_HELD
    * - engine queue full flags
      - registered from the next word count
@@ -1707,6 +1707,16 @@ stat and event pulses, now formed without pop, are exact in the same cycle
 and have an assertion (descriptor_front.sv, PULSE CHECK) but no break. The TX
 FIFO's room test on the gray pointers has an assertion in tx_input.sv, but no
 test fills the FIFO, so it is only checked while the FIFO has room.
+
+``make spacing-breaks`` at commit edc2ed5 (RTL of 8db07a7) caught every
+top-level break up to BREAK_PORT_COUNT_MATCH and failed on
+BREAK_MERGE_LATE_HELD, because tx_reset passed with it: its restart is
+shorter than LATE_LIMIT, so no verdict turns late in the merge. The same
+binary fails pll_b_loss on the assertion (``tx_input: late flag 0 for a
+verdict of age 119``), run by hand, and the target now runs pll_b_loss. ``make
+engine-spacing-breaks`` at the same commit caught all nine engine breaks,
+BREAK_ENGINE_FIFO_FULL included (16 min 37 s with -j4). The whole target has
+not been run again after the change of test.
 
 Four-state runs
 ---------------

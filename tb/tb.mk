@@ -176,7 +176,7 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	grep -m1 "service_counters: early match [01]* differs for port" $(TB_BUILD)/break_port_count_match/run.log
 	! $(TB_BUILD)/break_port_count_match/Vtb_top +test=port_counts +verilator+error+limit+1000000 > $(TB_BUILD)/break_port_count_match/model.log 2>&1
 	grep -m1 "port_counts, end: port [0-9]* count reads" $(TB_BUILD)/break_port_count_match/model.log
-	! $(TB_BUILD)/break_merge_late_held/Vtb_top +test=tx_reset > $(TB_BUILD)/break_merge_late_held/run.log 2>&1
+	! $(TB_BUILD)/break_merge_late_held/Vtb_top +test=pll_b_loss > $(TB_BUILD)/break_merge_late_held/run.log 2>&1
 	grep -m1 "tx_input: late flag" $(TB_BUILD)/break_merge_late_held/run.log
 	$(MAKE) engine-spacing-breaks
 	@echo "spacing-breaks: each planted break fails its test on the assertion that guards the value"
