@@ -397,3 +397,27 @@ Cost of the cuts, from `make utilization` (hierarchy kept) before and after:
 - The flattened netlist placed in run 6 has 22,326 LUT4, 2,608 CCU2C and 18,754 flops, against 22,327, 2,559 and 18,733 for release 2.1.
 
 No cut adds a register to the verdict path, so the verdict latency is unchanged. The front end's STAT pulses reach their counts one core cycle later, and a core-side late drop reaches COUNT_LATE_DROPS and EV_LATE_DROP one cycle later. Both are stated in the interface notes.
+
+## Run 8: the merged release 2.2 netlist
+
+Run 8 placed the release 2.2 RTL, run 6's cuts merged with the other changes of the release (AGE ops repeated until their last write beat is taken, the scrubber's planted break, the register constants moved into the package, VERSION 0x0002_0002), with `make pnr-seeds SPEED=7` and one placer thread. Its netlist (SHA-256 0391ba94...) is that of the release commit d65a254, whose RTL, constraints and flow files it shares. For comparison the same release without run 6's cuts (commit 5a91049, netlist 79fc52c1...) was placed beside it with the same options. Each set took about 16 min.
+
+| Seed | core_clk, without the cuts | core_clk, run 8 | rx_clk, run 8 | tx_clk, run 8 |
+|---|---|---|---|---|
+| 1 | 75.94 MHz | 79.69 MHz | 163.75 MHz | 135.80 MHz |
+| 2 | 67.86 MHz | 78.39 MHz | 163.61 MHz | 154.39 MHz |
+| 3 | 70.92 MHz | 79.18 MHz | 156.67 MHz | 161.81 MHz |
+| 4 | 71.33 MHz | 83.02 MHz | 167.11 MHz | 136.18 MHz |
+| bar | 73.3 MHz | 73.3 MHz | 132 MHz | 132 MHz |
+
+`make margin SPEED=7` passes on run 8, every log passes its check, and the 12 clock pairs are within their bounds on every seed:
+
+```
+check_margin: build/pnr/g7_s1/nextpnr.log tx_clk    135.80 MHz meets the bar of 132.00 MHz (+2.9%)
+check_margin: build/pnr/g7_s4/nextpnr.log tx_clk    136.18 MHz meets the bar of 132.00 MHz (+3.2%)
+check_margin: every clock meets its bar in 4 logs
+```
+
+Without the cuts, core_clk misses the bar on seeds 2 to 4, so the cuts and not the placer's thread count give the margin. With them, no core_clk endpoint of any seed has less than 2.0 ns of slack against 66.67 MHz, 0.64 ns more than the bar needs. tx_clk is the weak clock on seeds 1 and 4, 0.97 and 0.99 ns against 120.02 MHz, where the bar needs 0.76 ns, on the framer's held count of run 6 (`transmitter.framer.stamp_step` and `late_if_still` to `held` DI, 1.92 ns logic and 5.4 ns routing, 7 cells).
+
+![Run 8, seed 1](pnr_g7_s1_run8.png)
