@@ -544,3 +544,22 @@ seed 1, and the release run of commit 54986c1 on the same netlist gave the
 same clock figures on all four seeds. The same script on seeds 2 to 4 puts every unit in the
 same region, its extents moving by at most eight columns (the register file
 on seed 4) and ten rows (the transmitter's top edge on seed 3). The grade 7 table comes from run 3, seed 1, and the other seeds of that run were not tabulated.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps the placer's own placement, with no pre-place region. In
+release 2.1 the worst core_clk paths ran from the core reset copies of the
+clock and reset unit, and from the merge's verdict through the TX FIFO's
+ready, across the die to the front end's stat pulses and the merge's output
+enable, at about 80% routing. Each unit now registers the core reset request
+in copies of its own (20 flops in place of 12), so the placer puts each copy
+beside its loads, and the stat pulses and the merge's late flag are
+registered before they cross to another unit. With these cuts every seed
+keeps at least 2.0 ns of core_clk slack on grade 7 (*Place and route, grade
+7*, run 8), and the unit costs are in the same record (run 6, 39 LUTs and 21
+flip-flops in all with the hierarchy kept). The weakest clock is now tx_clk,
+on the framer's held count, inside the transmitter beside the right-hand LVDS
+bank.
+
+.. image:: ../runs/pnr_g7_s1_run8.png
