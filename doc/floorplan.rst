@@ -556,7 +556,7 @@ enable, at about 80% routing. Each unit now registers the core reset request
 in copies of its own (20 flops in place of 12), so the placer puts each copy
 beside its loads, and the stat pulses and the merge's late flag are
 registered before they cross to another unit. With these cuts every seed
-keeps at least 2.0 ns of core_clk slack on grade 7 (*Place and route, grade
+keeps at least 2.0 ns of core_clk slack on grade 7 (*Place and route of the whole design, speed grade
 7*, run 8), and the unit costs are in the same record (run 6, 39 LUTs and 21
 flip-flops in all with the hierarchy kept). The weakest clock is now tx_clk,
 on the framer's held count, inside the transmitter beside the right-hand LVDS
