@@ -51,6 +51,7 @@ module sram_bench_bank
     .clk         (clk),
     .mem_clk     (mem_clk),
     .rst         (rst),
+    .ready_rst   (rst),
     .cmd_valid   (cmd_valid),
     .cmd_write   (cmd_write),
     .cmd_beats   (cmd_beats),
