@@ -860,13 +860,15 @@ list and the source commands are carried in with that release.
      - Every run stays under five minutes. The fidelity work is split into
        cut-down runs (latency 6 with three ops, per-way flags and the late
        free at latency 2), and the models note says what each leaves out.
-     - make model, each run's time and state count in the models note, and
-       the planted break of the per-way flags caught by make model-faults
+     - make model in the release 2.2 run, ten runs, the longest 156 s,
+       each run's time and state count in the models note; the two planted
+       breaks of the per-way flags caught by make model-faults
    * - R3-7
      - make ci took 18 min 49 s alone and up to 24 min 52 s beside other
        runs, and both releases add tests without a time figure.
      - minor
      - The driver runs as a test inside an existing shard's binary, and each
        new test has a time figure in the test plan.
-     - make ci from a clean clone with its wall time in the README, and the
-       driver test in the CI binary's shard list
+     - make ci from a clean clone of d1e1234 in 19 min 31 s beside the
+       release run, with the driver test in shard 0 of the CI binary (37.8
+       s) and each new test's time in the test plan

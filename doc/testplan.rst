@@ -1685,6 +1685,15 @@ under coverage with the same 67 lines passing, and its full-rate run passed
 with 25,940 cookie handshakes and every port count equal to the model
 (*Port counts*, above, gives the three new tests' figures).
 
+For release 2.2, ``make ci`` from a clean clone of d1e1234 passed all 73 pass
+lines (66 tests, the link self-test and six power-ons) on six shards in 66 s,
+and the whole of ``make ci`` took 19 min 31 s beside the release run. The
+driver test took 37.8 s of shard 0 there. At d65a254, the release commit, the
+four-state SRAM bench failed because its controller instance lacked the new
+ready_rst port, which d1e1234 connects. The engine CI set passed 30 of 30,
+the model unit tests 177 of 177, the register map self-test caught 6 of 6
+changes and the planted faults F2 to F5 were caught.
+
 Every figure in the table comes from one run of ``make ci`` at the release
 commit 54986c1 in a clean clone, whose CI set gave 59 pass lines (52 tests,
 the link self-test and a power-on in each shard) on six shards in 58 s. The
