@@ -50,11 +50,16 @@ The release runs are
 (or `SPEED=8`), which runs, from a clean checkout and several at a time, every
 target in the table below except the 4096-pair `make netlist-smoke` and the
 out-of-context runs, and writes `build/release/summary.md`. It fails unless
-every step passes with its result lines, and place and route passes on the
-committed seed (1) and at least one of seeds 2 to 4. On grade 8 at commit
+every step passes with its result lines, place and route passes on the
+committed seed (1) and at least one of seeds 2 to 4, every seed meets the
+release bar (`make margin`), and two builds of the committed seed give
+byte-identical routed designs and bitstreams on each grade. It also times the
+committed seed's routed design on the other grade with its routing held, and
+records the SHA-256 of every bitstream and the images that ship. On grade 8 at commit
 54986c1 it took 67.0 min on a 15-core machine (`runs/release_g8.md`), and on
 grade 7 at commit 57f4b11 69.9 min (`runs/release_g7.md`) and at commit
-34fce33 (release 2.1) 81.4 min beside a CI run (`runs/release_g7_2_1.md`).
+34fce33 (release 2.1) 81.4 min beside a CI run (`runs/release_g7_2_1.md`), and
+at commit d65a254 (release 2.2) 100.9 min beside a CI run (`runs/release_g7_2_2.md`).
 
 Targets outside CI:
 
@@ -74,9 +79,69 @@ Targets outside CI:
 | `make engine-tb-long` | the engine unit testbench with the full clear |
 | `make pnr SPEED=8 SEED=1`, `make pnr-seeds` | place and route of the whole design with the log and crossing checks, every failing endpoint by unit (`scripts/timing_endpoints.py`) and a placement picture, one seed or seeds 1 to 4 |
 | `make io-delays`, `make bitstream` | the delay taps of the routed design, and packing of the routed seed |
+| `make margin`, `make pnr-held` | the release bar on every routed seed's log, and a routed design timed on the other grade with its placement and routing held (`scripts/fixed_timing.py`) |
 | `make ooc-units` (`flow/ooc_unit.sh`) | each unit alone, out of context, grades 7 and 8, seeds 1 and 2, aimed a third above its clock; `flow/ooc_engine.sh` repeats the bucket engine's earlier runs at 100 MHz |
 
 ## Status
+
+Release 2.2 is release 2.1 with no change of function, made robust and
+repeatable on grade 7 and handed off to the board and CPU software teams. Its
+commit is d65a254, on which `make release SPEED=7` ran every full-size run
+from a clean checkout in 100.9 min (`runs/release_g7_2_2.md`). Every step passed there, the planted netlist fault and the Murphi faults included.
+All four seeds meet the release bar of core_clk at 73.3 MHz and rx_clk and
+tx_clk at 132 MHz, with no allow-fail option. Two builds of the committed
+seed give byte-identical routed designs and bitstreams on each grade, and the
+grade 7 image meets every clock on grade 8 with its placement and routing
+held, so one image ships for both grades. `make ci` from a clean clone of
+d65a254 failed in the four-state SRAM bench, whose controller instance lacked
+the new ready_rst port, so ready was unknown. Commit d1e1234 connects it and
+changes nothing else, and `make ci` passed from a clean clone of d1e1234 with
+an empty HOME in 19 min 31 s beside the release run. The commits after
+d1e1234 change documents and run records only, so the netlist is that of the
+release run. VERSION reads 0x0002_0002.
+
+The changes beside release 2.1's figures (`runs/pnr_g7.md`, runs 5 to 8):
+
+| Change | LUTs and flip-flops | Latency |
+|---|---|---|
+| Core reset copies in each unit (20 flops in place of 12, the front end three, each engine two), checked by `make synth` to stay apart | +8 FF | none; the reset reaches every unit on the same edge as before |
+| Stat pulses formed from the hold queue head and registered once more in the front end; the merge's late flag a cycle ahead of the TX FIFO, the FIFO room test on the gray pointers, the late drop registered before its count; the engine queues' full flags registered | merge +9 LUTs +2 FF, transmitter -30 LUTs +2 FF, front end +10 FF, +1 FF per engine queue | none on the verdict path; STAT counts and COUNT_LATE_DROPS move one core cycle later (*Interface*) |
+| AGE op repeated after a core reset until the SRAM controller takes its last write beat (`age_written`) | aging unit -62 LUTs -36 FF -16 LUT RAM, +2 FF per engine | none |
+| Whole design | 27,977 LUTs with the hierarchy kept (27,985), 34,354 LUT cells in place (34,328), 18,578 FF (18,589), 121 EBRs | worst latency of the full-rate run 961.4 ns (961.4 ns) |
+
+The hand-off: the board pin list `doc/pin_list.csv` generated from the pin
+plan (*Pin and bank plan*, Board pin list), one register map source
+`doc/register_map.toml` with the generated C header `sw/ddos_regs.h`, and the
+reference C driver `sw/ddos_driver.c` with its note (*Control CPU driver*).
+
+### Met on grade 7, release 2.2
+
+| Item | Figure | Source |
+|---|---|---|
+| Release bar on every seed: core_clk 73.3 MHz, rx_clk and tx_clk 132 MHz | seeds 1 to 4: core_clk 79.69, 78.39, 79.18, 83.02 MHz; rx_clk 163.75, 163.61, 156.67, 167.11 MHz; tx_clk 135.80, 154.39, 161.81, 136.18 MHz (release 2.1: 68.39 to 70.64 MHz core_clk) | `make release SPEED=7` at d65a254, step margin; `runs/pnr_g7.md`, run 8 |
+| Every clock on the committed seed and the others, no allow-fail option, hold and crossings | all four seeds meet every clock, no hold line, 12 clock pairs within bounds, no failing endpoint | release run |
+| Repeatable build | two builds of seed 1 on grade 7 give routed design dd9b8479... and bitstream 6750375a..., two on grade 8 give 2e1674ef... and 5babcecf..., each pair byte-identical; one placer thread (`runs/repeatability.md`) | release run |
+| One image for both grades | the grade 7 seed 1 design timed on grade 8 with its placement and routing held: core_clk 89.84 MHz, rx_clk 188.32 MHz, tx_clk 156.18 MHz, no hold line, 12 clock pairs within bounds, no failing endpoint; seed 1 routed on grade 8 on its own reaches core_clk 85.19 MHz | `make pnr-held` in the release run |
+| Shipped bitstream | grade 7, seed 1, 2,208,207 bytes, SHA-256 6750375a3a34d535ff13267dca8460198b2bf9f1ae5047e368b6ab42eb00db72, for grades 7 and 8 | release run |
+| Margin baseline at 73.3 MHz | release 2.1 netlist: 68.39 to 70.64 MHz, eight failing endpoint families listed | `runs/margin_baseline_g7.md` |
+| Aging through a core reset | core_reset_age_write aims resets at every offset 0 to 12 after an AGE op's decision on both banks, and fails on the release 2.1 RTL; BREAK_AGING_WRITE_RESUME caught | `make tb-ci`, `make spacing-breaks` in the release run |
+| Bucket pipeline model with the RTL's read latency, entry free and per-way flags | four new runs (2.0M to 7.0M states, 51 to 156 s in the release run), and all ten runs within the 300 s limit; 110 planted faults caught and 13 equivalent runs pass, the two breaks of the per-way flags among the caught | `make model` in the release run, `make model-faults`, `doc/models.rst` |
+| Engine tests of the fold | coalesce_behind_write_pair at all 11 positions of the note's rule, each shown to meet the wait; retire_before_issue_pair; 30 tests pass | `make engine-tb` |
+| Scrubber meetings | policy_scrub_collision produces the write-back meeting a lookup, policy_scrub_commit the commit waiting on a scrub step; BREAK_SCRUB_COLLISION_AHEAD caught | `make tb-ci`, `make spacing-breaks` |
+| Port count reset margins and the window's answer cycle | ports left one above and one below the model by aimed resets; 66 accesses without a counter slot answer in cycle 2 and 32 with one in cycle 6 | `make tb-ci` |
+| Board pin list | 259 rows (237 port bits, 6 reserved balls), checked against the LPF, the plan, `ddos_top` and the netlist; its self-test fails on 11 faulted copies | `make pin-list pin-list-selftest pin-list-netlist` in CI |
+| Register map source | the package, 29 case items, the C header and 112 note rows agree; the self-test fails on 6 changed copies | `make regmap regmap-selftest` in CI |
+| Reference driver | builds with gcc `-std=c99` and g++ at `-Wall -Wextra -Werror -pedantic`, fails on a planted warning; the driver test runs every driver function against the Verilated design in the CI binary, 1,469 us simulated in 32 to 40 s | `make driver driver-selftest tb-ci`, CI run of d1e1234 |
+| Top-level CI set | 66 tests pass in six shards (73 pass lines with the link self-test and six power-ons) | `make ci` at d1e1234 |
+| Full-rate run with both floods, cookie handshakes and a clock drop | 499,968 verdicts for 499,999 descriptors (31 in the clock-drop window), 25,940 cookie handshakes, every port count and both banks equal to the model, worst latency 961.4 ns | `make tb-long` in the release run |
+| Line coverage of the RTL by the CI set (bar 90%) | 98.6% of 2,155 lines | release run |
+| Smoke test on the synthesized netlist | 600 of 600 verdicts equal to the model, worst latency 915.1 ns; the planted netlist fault is caught | release run |
+| Assertions on values computed a cycle ahead | 29 of 29 planted breaks caught (20 top-level, 9 in the engine testbench), BREAK_AGING_WRITE_RESUME, BREAK_SCRUB_COLLISION_AHEAD, BREAK_MERGE_LATE_HELD and BREAK_ENGINE_FIFO_FULL among them | `make spacing-breaks` in the release run |
+| Product statistic | worst 0.6995% over six hash keys and traffic seeds (bound 1%) | release run |
+| Smoke test with pin delays, four-state run | smoke passes with the cell and part models' pin delays (worst 949.5 ns); no unknown control output in Icarus after power-on and every reset, its planted unknown caught | release run |
+
+### Release 2.1
+
 
 Release 2.1 is release 2 with the later change: a count of the handshakes
 that the NP completed with a SYN cookie, kept per ingress port (256 ports,
@@ -226,23 +291,23 @@ Met on grade 7, release 2:
 
 | Item | Best figure | Source |
 |---|---|---|
-| core_clk margin on grade 7 | release 2.1: 0.38 ns of slack on seed 1, 0.64 to 0.84 ns on seeds 2 to 4 | release run of 34fce33, `runs/release_g7_2_1.md` |
+| tx_clk margin on grade 7 | 135.80 and 136.18 MHz on seeds 1 and 4, 2.9% and 3.2% above the 132 MHz bar, on the framer's held count | release run of d65a254 |
 
 ## Known issues
 
 Each item is a missed target, an unchecked part or a weakness, with its
 reason.
 
-1. core_clk has little margin on grade 7: the release 2.1 run keeps 0.38 ns
-   of slack on seed 1 and 0.64 to 0.84 ns on the other seeds (release 2:
-   0.15 ns on seed 2, 1.15 to 2.59 ns on the others). Every worst path of
-   release 2.1 ends at the front end's stat pulses, and two of them start at
-   a core reset copy, a register of the clock and reset unit that the placer
-   can put far from the unit it serves. No pre-place region holds the copies.
-   On grade 8 the release 1.0 netlist kept 0.13 to 1.25 ns, and the release
-   2 and 2.1 netlists routed once on grade 8 reach 84.88 and 76.77 MHz. The
-   folded engine alone reaches 94.53 and 98.05 MHz on grade 7 (aim 88.9); it
-   was not timed alone on grade 8.
+1. The release 2.2 margin rests on one netlist. Its seeds keep 5.1 to 9.7
+   MHz of core_clk above the 73.3 MHz bar, but tx_clk keeps only 2.9% and
+   3.2% above its bar on seeds 1 and 4, on the framer's held count, whose
+   RTL is release 2.1's. Run 7 showed that a cut elsewhere can move core_clk
+   to 62.52 to 67.45 MHz, because the engines' issue stage maps to 15 or 16
+   cells instead of 11 and the placement moves, and release 2.1's netlist
+   with the aging change but without the cuts gave 67.86 to 75.94 MHz. The
+   release script checks the bar on every seed, so a later change that loses
+   it fails its release. No pre-place region is used. The same netlist routed
+   on grade 8 reaches core_clk 85.19 MHz on seed 1.
 2. Hold is analysed by nextpnr only for register paths within one clock and
    to and from the I/O registers with fixed figures. Paths through the pads,
    the edge-clock side of the IDDRX2F and ODDRX2F cells, the SPI falling-edge
@@ -326,11 +391,11 @@ reason.
     inputs, so the receiver carries no frames in four states, and its SRAM
     parts are wired with 12 address bits. CE_n is unknown for two mem_clk
     edges inside the power-on reset.
-18. The design takes 34,328 LUT cells in place on grade 7 in release 2.1
-    (33,759 in release 2, 32,131 in release 1.0) against the requirements'
-    estimate of 44,120 with the later change, and the SPI port, registers
-    and event log 2,963 LUTs against 1,900 (`make utilization`, release
-    2.1). The port counts took 250 LUTs and one EBR against the later
+18. The design takes 34,354 LUT cells in place on grade 7 in release 2.2
+    (34,328 in release 2.1, 33,759 in release 2, 32,131 in release 1.0)
+    against the requirements' estimate of 44,120 with the later change, and
+    the SPI port, registers and event log 2,996 LUTs against 1,900 (`make
+    utilization` in the release 2.2 run). The port counts took 250 LUTs and one EBR against the later
     change's estimate of 420 LUTs and two RAMs, because the 256 x 32 port
     memory fits one EBR in its 512 x 36 mode. The estimates are not targets.
 19. Four interface cases are stated in *Interface* and left as they are
@@ -398,11 +463,12 @@ reason.
     drives only a stat pulse. The fault now takes the verdict formation's
     first LUT and is caught (`runs/netlist_smoke.md`), on the netlist of
     the same RTL but after the release commit.
-28. No single release run of one commit passes every step on grade 7. The
-    release run of 57f4b11 failed netlist_fault and model_faults on faults
-    of those checks, which later commits fixed, and the two steps passed
-    again from clean clones of 88eb105 and d10ce64. The netlist is the same
-    in all three commits.
+28. The release commit of release 2.2, d65a254, does not pass `make ci`: its
+    four-state SRAM bench left the controller's new ready_rst port
+    unconnected, so ready was unknown. The release run of d65a254 passed every
+    step, and d1e1234 connects the port in the bench alone and passes `make
+    ci`. In release 2 the release run of 57f4b11 failed netlist_fault and
+    model_faults on faults of those checks, which later commits fixed.
 29. nextpnr's static placer was seen to part between two runs of one
     netlist and seed: run 4 and the release run of release 2.1 on seed 1
     (72.67 against 68.39 MHz), and one of 30 short runs with eight threads,
