@@ -96,7 +96,9 @@ held, so one image ships for both grades. `make ci` from a clean clone of
 d65a254 failed in the four-state SRAM bench, whose controller instance lacked
 the new ready_rst port, so ready was unknown. Commit d1e1234 connects it and
 changes nothing else, and `make ci` passed from a clean clone of d1e1234 with
-an empty HOME in 19 min 31 s beside the release run. The commits after
+an empty HOME in 19 min 31 s beside the release run, and from a clean clone
+of 0dc57d9 in 20 min 14 s with nothing else running, 14 s over the aim of
+twenty minutes. The commits after
 d1e1234 change documents and run records only, so the netlist is that of the
 release run. VERSION reads 0x0002_0002.
 
@@ -532,3 +534,9 @@ reason.
     grade 7 the held analysis gives higher delays than the run's own at
     5,619 sinks and lower at none (66.87 against 68.39 MHz for release 2.1's
     seed 1), so it errs on the safe side, but its cause was not found.
+36. `make ci` took 20 min 14 s from a clean clone of 0dc57d9 with nothing else
+    running, just over its aim of twenty minutes. The release adds the driver
+    test (about 38 s of shard 0), core_reset_age_write, four port count and
+    scrubber tests, and the pin list, register map and driver checks, each
+    with its time in the test plan, and the engine CI set takes 100 to 135 s
+    of it.
