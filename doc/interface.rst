@@ -696,8 +696,12 @@ Bank ops
 
 The verdict of a lookup op is the one that the reference model gives when it
 is fed each bank's ops in the order in which they entered that bank's queue.
-Verdicts decided without the table (NOT_CONTROL, DISABLED, CLEARING, SHED) are
-those of the model's front end.
+Verdicts decided without the table (NOT_CONTROL, DISABLED, EXEMPT, CLEARING,
+SHED) are those of the model's front end.
+
+The cases where the exemption list and the source commands meet other
+requests are in *Operator tools: exemption list and source commands*,
+Requests that meet.
 
 Links
 ~~~~~

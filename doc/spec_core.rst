@@ -83,10 +83,19 @@ The head of the hold queue is decided in this order:
    EV_CORE_CRC_ERROR;
 2. flags match no op kind: pass with reason NOT_CONTROL, ST_NOT_CONTROL;
 3. policy enable clear: pass with reason DISABLED;
-4. table clearing: the policy's untracked action with reason CLEARING;
-5. the bank's shed flag set: the policy's overload action with reason SHED,
+4. source on the exemption list: for a SYN op the entry's action, for a
+   COMPLETE or CLOSE op pass, with reason EXEMPT and ST_EXEMPT (*Operator
+   tools: exemption list and source commands*);
+5. table clearing: the policy's untracked action with reason CLEARING;
+6. the bank's shed flag set: the policy's overload action with reason SHED,
    ST_SHED_BANK0 or ST_SHED_BANK1 and EV_SHED;
-6. otherwise the op goes to op[bank].
+7. otherwise the op goes to op[bank].
+
+Rules 2 to 4 depend only on the hold queue entry, so their outcome is
+formed as the entry is written and dispatch reads one flag and a stored code
+and reason. A source op (PROBE or FORGET) does not pass through the hold
+queue: it waits in the source op register and is loaded into its bank's op
+register ahead of the head, after an AGE op.
 
 An action field of 3 gives drop in an immediate verdict. The op record carries
 the raw action fields. The head waits while its output register is full and

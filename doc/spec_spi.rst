@@ -447,7 +447,7 @@ Event log
 ---------
 
 The event log keeps a ring of 1024 records of 72 bits in four EBRs. Each of
-the 16 event classes (EV_* in the package) has at most one open record. The
+the 17 event classes (EV_* in the package) has at most one open record. The
 first event of a class places a record at the head of the ring with its time
 stamp and a count of one. Further events of that class only increase the count
 of its open record. Before reading, the CPU seals every open record, and a
@@ -505,7 +505,7 @@ changed}, which counts core cycles in step with the tick and wraps after
      - RECORD i, word 0
      - R
      - none
-     - class in bits 31:28, count in bits 23:0
+     - class in bits 31:27, count in bits 23:0
    * - 0x030801 + 2i
      - RECORD i, word 1
      - R

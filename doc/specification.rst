@@ -139,7 +139,9 @@ The flags select what the engine does with a descriptor.
      - no table access, verdict pass with reason NOT_CONTROL
 
 A descriptor whose service is disabled (policy enable bit clear) gets pass with
-reason DISABLED and no table access.
+reason DISABLED and no table access. A descriptor of a source on the
+exemption list gets reason EXEMPT and no table access (*Operator tools:
+exemption list and source commands*).
 
 COOKIE_ACK changes no op kind and no verdict. It only selects the descriptors
 counted per port (Cookie handshake counts, below).
@@ -220,6 +222,10 @@ no final XOR, over the seven bytes of bits 63:8, bit 63 first.
    * - 11
      - CLEARING
      - the table is being cleared
+   * - 12
+     - EXEMPT
+     - the source is on the exemption list (*Operator tools: exemption list
+       and source commands*)
 
 Internally a verdict also carries the descriptor's ingress port and whether
 the descriptor is a cookie handshake. Both are used by the counters and not
@@ -567,8 +573,9 @@ the policy table.
      - Bits
      - Meaning
    * - kind
-     - 2
-     - 0 SYN, 1 COMPLETE, 2 CLOSE, 3 AGE
+     - 3
+     - 0 SYN, 1 COMPLETE, 2 CLOSE, 3 AGE, 4 PROBE, 5 FORGET (source ops,
+       *Operator tools: exemption list and source commands*)
    * - bucket
      - 19
      - bucket within the bank
