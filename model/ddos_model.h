@@ -4,6 +4,7 @@
 #include <array>
 #include <cstddef>
 #include <cstdint>
+#include <utility>
 #include <vector>
 
 namespace ddos {
@@ -13,10 +14,12 @@ enum Code : uint8_t { PASS = 0, COOKIE = 1, DROP = 2 };
 
 enum Reason : uint8_t {
   NEW = 0, KNOWN = 1, COMPLETED = 2, RATE = 3, HALF_OPEN = 4, UNTRACKED = 5,
-  HANDSHAKE = 6, CLOSE = 7, NOT_CONTROL = 8, DISABLED = 9, SHED = 10, CLEARING = 11
+  HANDSHAKE = 6, CLOSE = 7, NOT_CONTROL = 8, DISABLED = 9, SHED = 10, CLEARING = 11, EXEMPT = 12
 };
 
-enum OpKind : uint8_t { OP_SYN = 0, OP_COMPLETE = 1, OP_CLOSE = 2, OP_AGE = 3, OP_NONE = 4 };
+enum OpKind : uint8_t {
+  OP_SYN = 0, OP_COMPLETE = 1, OP_CLOSE = 2, OP_AGE = 3, OP_PROBE = 4, OP_FORGET = 5, OP_NONE = 7
+};
 
 struct Descriptor {
   uint64_t source = 0;
@@ -100,8 +103,11 @@ struct OpEffect {
   bool inserted = false;
   bool evicted = false;         // a valid entry was replaced
   Entry evicted_entry;
-  int way = -1;                 // way written by a lookup op, -1 if none
+  int way = -1;                 // way written by a lookup op, way hit by a source op, -1 if none
   unsigned freed = 0;           // AGE: entries freed
+  Word72 stored;                // PROBE, FORGET: hit way's word before the op, zero on a miss
+  uint16_t decayed_rate = 0;    // PROBE, FORGET: hit way's rate decayed to the op's now
+  uint8_t decayed_half_open = 0;
 };
 
 // TIME BASE
@@ -133,12 +139,72 @@ Entry entry_unpack(const Word72& word);
 uint8_t op_kind(uint8_t flags);   // OP_SYN, OP_COMPLETE, OP_CLOSE or OP_NONE
 bool cookie_handshake(uint8_t flags);   // COMPLETE with COOKIE_ACK set
 
+// EXEMPTION LIST
+struct ListKey {
+  uint64_t source = 0;
+  uint16_t vrf = 0;
+  bool ipv6 = false;
+  bool operator==(const ListKey& other) const {
+    return source == other.source && vrf == other.vrf && ipv6 == other.ipv6;
+  }
+};
+
+struct Word84 {
+  uint32_t high = 0;  // bits 83:64
+  uint64_t low = 0;   // bits 63:0
+  bool operator==(const Word84& other) const { return high == other.high && low == other.low; }
+};
+
+enum CommandStatus : uint8_t {
+  STATUS_IDLE = 0, STATUS_DONE = 1, STATUS_DUPLICATE = 2, STATUS_NOT_FOUND = 3, STATUS_FULL = 4,
+  STATUS_ABORTED = 5, STATUS_CLEARING = 6
+};
+
+struct ListResult {
+  uint8_t status = STATUS_IDLE;
+  unsigned slot = 0;            // slot = 2048 x table + 2 x bucket + way
+  unsigned moves = 0;
+};
+
+struct ListLookup {
+  bool exempt = false;
+  bool cookie = false;          // action of the first matching slot
+  bool parity_error = false;    // a slot of the two buckets fails parity
+};
+
+constexpr unsigned kListSlots = 4096;
+constexpr unsigned kListMaxMoves = 16;
+
+unsigned list_index0(const ListKey& key);
+unsigned list_index1(const ListKey& key);
+Word84 list_word(const ListKey& key, bool cookie, bool valid = true);   // with good parity
+bool list_parity_ok(const Word84& word);
+ListKey list_word_key(const Word84& word);
+
+class ExemptList {
+ public:
+  ExemptList();
+  ListResult add(const ListKey& key, bool cookie, bool parity_test = false);
+  ListResult remove(const ListKey& key);
+  ListLookup lookup(const ListKey& key) const;
+  Word84 slot(unsigned index) const { return slots_[index]; }
+  void set_slot(unsigned index, const Word84& word) { slots_[index] = word; }
+  unsigned entries() const;     // valid slots with good parity
+  // Slot writes of the last command in the order the RTL presents them.
+  const std::vector<std::pair<unsigned, Word84>>& last_writes() const { return writes_; }
+
+ private:
+  std::vector<Word84> slots_;
+  std::vector<std::pair<unsigned, Word84>> writes_;
+};
+
 // TABLE OF BOTH BANKS
 class Table {
  public:
   explicit Table(uint32_t buckets_per_bank = 524288);
 
   // Applies one op to a bank. Returns true and fills verdict for lookup ops.
+  // Source ops return false and fill the source fields of effect.
   bool apply(unsigned bank, const Op& op, Verdict* verdict, OpEffect* effect = nullptr);
   void clear();
 
@@ -160,7 +226,11 @@ struct FrontResult {
 };
 
 FrontResult front(const std::array<uint32_t, 4>& key, const Descriptor& descriptor,
-                  const Policy& policy, uint16_t now, bool clearing);
+                  const Policy& policy, uint16_t now, bool clearing, const ExemptList* list = nullptr);
+
+// A source op (OP_PROBE or OP_FORGET) for the staged source, hashed as a descriptor.
+Op source_op(const std::array<uint32_t, 4>& key, const ListKey& source, uint8_t kind, uint16_t now,
+             unsigned* bank);
 
 Verdict shed_verdict(const Descriptor& descriptor, const Policy& policy);
 
