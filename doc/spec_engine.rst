@@ -143,6 +143,8 @@ fingerprint and now, and then corrected for the ways that op k changes:
   k's now.
 - A way that an AGE op frees has neither hit nor recent flag, and a way whose
   handshake it clears is not recent. An AGE op changes no stamp.
+- A way that a FORGET writes has neither hit nor recent flag. A PROBE
+  changes no way (*Operator tools: exemption list and source commands*).
 
 This is the only bypass into decision 1, and decision 2 through the
 forwarding select back to the decision 1 input register is the engine's
@@ -153,7 +155,8 @@ at which its write beats are counted, so an entry is never free while an op
 on it is in any decision stage.
 
 Each lookup op that hits or inserts pushes one write beat, and an AGE op pushes
-four. A lookup op that misses without inserting pushes none.
+four. A lookup op that misses without inserting pushes none, and so does a
+PROBE. A FORGET that hits pushes one beat, the all-zero word of its way.
 
 Rates
 ~~~~~

@@ -67,7 +67,9 @@ Storage
 
 The list has 4,096 slots in EBR: two tables (0 and 1) of 1,024 buckets by 2
 ways. Each (table, way) is one memory of 1,024 words of 84 bits in five
-1,024 x 18 EBRs, 20 EBRs in all. A slot's index is
+1,024 x 18 EBRs, 20 EBRs in all. The memories drop Yosys's read-during-write
+check, as the policy table's do, because the write hold below keeps the two
+ports off one address in a cycle. With the check Yosys doubles the EBRs. A slot's index is
 
     slot = 2048 x table + 2 x bucket + way      (12 bits)
 
@@ -97,18 +99,27 @@ Index functions
 ~~~~~~~~~~~~~~~
 
 The bucket of K in each table is a fixed function of the key. It does not use
-the hash key, so a new hash key leaves the list in place. Let K be padded with
-zeros to 90 bits and cut into nine chunks C(c) = K[10c+9 : 10c], c = 0 to 8.
-With rot(x, r) the rotation of a 10-bit value left by r bits and
-L(x) = x XOR ((x << 1) AND 0x3FF):
+the hash key, so a new hash key leaves the list in place. Three rounds of the
+keyed hash's round function (*Flow-protection engine specification*, Keyed
+hash) mix the key from a constant start state:
 
-    index0(K) = C(0) XOR C(1) XOR ... XOR C(8)
-    index1(K) = L(rot(C(0), 0)) XOR L(rot(C(1), 1)) XOR ... XOR L(rot(C(8), 8))
+    v0 = 0x736F6D65 XOR {VRF, 15 zero bits, IPV6}
+    v1 = 0x646F7261 XOR source[63:32]
+    v2 = 0x6C796765
+    v3 = 0x74656462 XOR source[31:0]
+    three SipHash rounds on (v0, v1, v2, v3)
+    h = v0 XOR v2
+    index0(K) = h[9:0], index1(K) = h[19:10]
 
-Both are linear over GF(2). index0 maps 1,024 consecutive values of bits 9:0
-onto 1,024 distinct buckets, and so does index1, because L and each rotation
-are invertible on 10 bits. Lookups never change the list, so a sender gains
-nothing by aiming descriptors at one bucket.
+Every key bit enters a different state bit and each round is a permutation
+of the state, so two keys never share the whole state. We first tried XOR
+folds of the key's 10-bit chunks. Those are linear and share a kernel, so
+operator lists cut on octet and nibble boundaries (for example hosts 1 to 8 of
+each of 256 /24 prefixes) took only 256 index0 values and reported FULL at
+the 198th entry, and five addresses differing in four bits filled both
+buckets of one key. The mix costs three pipeline stages, which fit in the
+cycles before the hold queue write. Lookups never change the list, so a sender
+gains nothing by aiming descriptors at one bucket.
 
 Lookup
 ~~~~~~
@@ -121,25 +132,25 @@ in the front-end pipeline table of *Core front end and verdict merge*):
 
    * - Cycle
      - Work
-   * - 1
-     - index0 and index1 formed from the accept-stage key and registered
-   * - 2
+   * - 1 to 3
+     - one mixing round per cycle on the accept-stage key, indexes
+       registered at the end of cycle 3
+   * - 4
      - lookup read: both ways of bucket index0 of table 0 and of bucket
        index1 of table 1 on the EBRs' lookup port (port A)
-   * - 3
-     - four slot words out of the EBRs
-   * - 4
-     - per slot: parity, valid and key compare, registered
    * - 5
+     - four slot words out of the EBRs, and per slot parity, valid and key
+       compare, registered
+   * - 6
      - result registered: exempt, action, parity error
-   * - 6 to 11
+   * - 7 to 11
      - result carried with the side fields into the hold queue entry
 
 A slot matches when it has good parity, is valid and its key bits equal K.
 The lookup result is exempt when any of the four slots matches, with the
 action of the first matching slot in the order (table 0 way 0, table 0 way 1,
 table 1 way 0, table 1 way 1). Two matching slots can only hold one key with
-one action (below). The result is decided six cycles before the hold queue
+one action (below). The result is decided five cycles before the hold queue
 entry is written, so the list adds no latency to any verdict.
 
 A lookup in which any of the four slots fails parity raises one event of class
@@ -219,13 +230,17 @@ software's error path, and is not for use in service.
 *Write hold (collision rule).* The DP16KD gives undefined read data when one
 port writes an address that the other port reads in the same cycle. A port B
 write to table t, bucket b is therefore held while a lookup read of table t,
-bucket b is presented in the same cycle (cycle 2 of that descriptor). It is
-presented again in the next cycle, and so on. Descriptors arrive at no more
-than one in 2.78 core cycles on average, so a held write waits at most until
-the RX FIFO's burst ends. Port B reads of the list logic are not held: two
+bucket b is presented in the same cycle (cycle 4 of that descriptor). The
+compare is made a cycle ahead, against the indexes registered at the end of
+cycle 3, so the EBR write enables come from a register. The write is
+presented again in the next cycle, and so on. The RX FIFO delivers at most
+one descriptor every two core cycles, so a held write waits one cycle at
+most. Port B reads of the list logic are not held: two
 reads of one address are no collision.
 
-*Core reset.* The EBR contents are kept through a core reset. The lookup
+*Core reset.* The EBR contents are kept through a core reset, and through a
+power-on reset without reconfiguration, which also resets the status
+registers to IDLE, so a command cut by it reports IDLE. The lookup
 pipeline and the command logic are reset. A command that was busy in the
 cycle before the reset ends with status ABORTED. Its writes are then those
 presented before the reset: an ADD without moves has written the new entry
@@ -306,8 +321,10 @@ Path through the front end
 1. The staged key enters the hash pipeline in the first cycle in which no
    descriptor is accepted, and is hashed with the key in use as a descriptor
    is. It takes no hold queue slot and never delays a descriptor.
-2. Ten cycles later its bank, bucket and fingerprint are registered in the
-   source op register.
+2. Its bank, bucket and fingerprint leave the hash with the side fields of
+   that cycle (cycle 11 from its entry) and are registered in the source op
+   register. Its pipeline slot makes no policy read, no list lookup and no
+   parity event.
 3. The source op is loaded into its bank's op register when that register is
    free and no AGE op is loaded into it in that cycle, ahead of the hold
    queue's head. If a table clear is pending or running then, the op is
@@ -335,8 +352,13 @@ forwarding included, like any op:
   from the copy or the SRAM, sees no entry for the source, so a SYN of the
   source misses and inserts it anew. A FORGET that misses writes nothing.
 - A source op gives no verdict, takes no stamp, pushes nothing into the stamp
-  queue and changes no counter or statistic. It counts as a decided op
-  (op_done).
+  queue and changes no counter and no table statistic (ST_INSERT, ST_EVICT,
+  ST_UNTRACKED, ST_AGED_FREE). The engine's traffic statistics count it as
+  any op: ST_COALESCED when it joins an entry in flight and ST_LONE_WRITE for
+  a FORGET beat written alone. It counts as a decided op (op_done).
+- In the forwarding rules (*Bucket engine*, Pipeline), a way that a FORGET
+  writes has neither a hit nor a recent handshake for the next op, at every
+  gap. A PROBE writes no way and a FORGET that hit writes one beat.
 
 Results
 ~~~~~~~
@@ -356,7 +378,9 @@ Core reset and table clear
 A core reset while a source command is busy ends it with ABORTED. The op is
 lost wherever it was. A FORGET decided before the reset whose write beat the
 controller had not taken is lost with the engine's write queue, so the entry
-can remain; the status is then ABORTED, never DONE. A source op already in a
+can remain; the status is then ABORTED, never DONE. A beat taken in the last
+cycle before the reset is written, but its pulse comes in the reset and the
+status is ABORTED too, so ABORTED means that the source must be probed again. A source op already in a
 bank queue when a key commit starts a clear is decided before the engine
 clears, on the table as it was, and ends with DONE (the clear waits for the
 bank queues to drain, *Bucket engine*, Clear).
@@ -491,10 +515,10 @@ For each case the outcome is given in the cycle in which the requests meet.
        together.
    * - ADD or REMOVE of a source whose descriptors are in flight
      - each descriptor takes the list as it stands at its lookup read (cycle
-       2). Lookups read in accept order, so the verdict changes at one
+       4). Lookups read in accept order, so the verdict changes at one
        descriptor: every descriptor whose lookup read comes after the write
        sees the new list, every earlier one the old. Descriptors already past
-       cycle 2 keep their result, including those waiting in the hold queue
+       cycle 4 keep their result, including those waiting in the hold queue
        or in a bank queue.
    * - a move and a lookup of either of the moved entry's buckets
      - the copy is written before the old slot is overwritten, so a lookup
@@ -547,3 +571,7 @@ For each case the outcome is given in the cycle in which the requests meet.
        is decided before the clear and ends DONE.
    * - a source op and a core reset between its decision and its result
      - ABORTED; the result registers keep the zero of the accepted command.
+   * - a source op behind a full verdict path
+     - the op waits in its bank queue behind the lookups ahead of it, which
+       wait for verdict_ready, so busy lasts as long as the TX side is held.
+       The software's time-out must allow for a verdict link that is down.

@@ -46,7 +46,8 @@ package ddos_pkg;
     REASON_NOT_CONTROL = 6'd8,
     REASON_DISABLED    = 6'd9,
     REASON_SHED        = 6'd10,
-    REASON_CLEARING    = 6'd11
+    REASON_CLEARING    = 6'd11,
+    REASON_EXEMPT      = 6'd12
   } reason_t;
 
   typedef struct packed {
@@ -109,12 +110,18 @@ package ddos_pkg;
   localparam int AGING_PERIOD_CYCLES = 254;
 
   // BANK OPS
-  typedef enum logic [1:0] {
-    OP_SYN      = 2'd0,
-    OP_COMPLETE = 2'd1,
-    OP_CLOSE    = 2'd2,
-    OP_AGE      = 2'd3
+  typedef enum logic [2:0] {
+    OP_SYN      = 3'd0,
+    OP_COMPLETE = 3'd1,
+    OP_CLOSE    = 3'd2,
+    OP_AGE      = 3'd3,
+    OP_PROBE    = 3'd4,
+    OP_FORGET   = 3'd5
   } op_kind_t;
+
+  function automatic logic is_lookup(op_kind_t kind);   // SYN, COMPLETE or CLOSE
+    return kind == OP_SYN || kind == OP_COMPLETE || kind == OP_CLOSE;
+  endfunction
 
   typedef struct packed {
     op_kind_t    kind;
@@ -133,7 +140,7 @@ package ddos_pkg;
   } op_t;
 
   // EVENT CLASSES
-  localparam int EVENT_CLASSES       = 16;
+  localparam int EVENT_CLASSES       = 17;
   localparam int EV_RX_CLOCK_LOST    = 0;
   localparam int EV_RX_LOCK_LOST     = 1;
   localparam int EV_RX_LOCKED        = 2;
@@ -150,6 +157,7 @@ package ddos_pkg;
   localparam int EV_SRAM_TIMEOUT     = 13;
   localparam int EV_LATE_DROP        = 14;
   localparam int EV_VERDICT_LOST     = 15;
+  localparam int EV_LIST_PARITY      = 16;
 
   // STATISTIC PULSES
   localparam int STATS             = 16;
@@ -166,10 +174,11 @@ package ddos_pkg;
   localparam int ST_COALESCED      = 10;
   localparam int ST_NOT_CONTROL    = 11;
   localparam int ST_SCRUB_FIXED    = 12;
+  localparam int ST_EXEMPT         = 13;
 
   // REGISTER MAP
   localparam logic [31:0] ID_VALUE      = 32'h5359_4E46;
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0002;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0003;
 
   localparam logic [15:0] ADDR_ID                  = 16'h0000;  // own register offsets
   localparam logic [15:0] ADDR_VERSION             = 16'h0001;
@@ -197,6 +206,41 @@ package ddos_pkg;
   localparam logic [15:0] ADDR_EVENT_TAIL          = 16'h0003;
   localparam logic [15:0] ADDR_EVENT_OPEN          = 16'h0004;
   localparam logic [15:0] ADDR_EVENT_SEAL          = 16'h0005;
+
+  localparam logic [15:0] ADDR_LIST_KEY_LO         = 16'h0000;  // operator window offsets
+  localparam logic [15:0] ADDR_LIST_KEY_HI         = 16'h0001;
+  localparam logic [15:0] ADDR_LIST_KEY_VRF        = 16'h0002;
+  localparam logic [15:0] ADDR_LIST_COMMAND        = 16'h0003;
+  localparam logic [15:0] ADDR_LIST_STATUS         = 16'h0004;
+  localparam logic [15:0] ADDR_SOURCE_KEY_LO       = 16'h0008;
+  localparam logic [15:0] ADDR_SOURCE_KEY_HI       = 16'h0009;
+  localparam logic [15:0] ADDR_SOURCE_KEY_VRF      = 16'h000A;
+  localparam logic [15:0] ADDR_SOURCE_COMMAND      = 16'h000B;
+  localparam logic [15:0] ADDR_SOURCE_STATUS       = 16'h000C;
+  localparam logic [15:0] ADDR_SOURCE_BUCKET       = 16'h000D;
+  localparam logic [15:0] ADDR_SOURCE_ENTRY_LO     = 16'h000E;
+  localparam logic [15:0] ADDR_SOURCE_ENTRY_MID    = 16'h000F;
+  localparam logic [15:0] ADDR_SOURCE_ENTRY_HI     = 16'h0010;
+  localparam logic [15:0] ADDR_SOURCE_DECAYED      = 16'h0011;
+  localparam logic [15:0] ADDR_LIST_SLOT0          = 16'h4000;
+
+  // OPERATOR COMMANDS
+  localparam logic [1:0] LIST_ADD      = 2'd1;
+  localparam logic [1:0] LIST_REMOVE   = 2'd2;
+  localparam logic [1:0] SOURCE_PROBE  = 2'd1;
+  localparam logic [1:0] SOURCE_FORGET = 2'd2;
+
+  typedef enum logic [3:0] {
+    COMMAND_IDLE      = 4'd0,
+    COMMAND_DONE      = 4'd1,
+    COMMAND_DUPLICATE = 4'd2,
+    COMMAND_NOT_FOUND = 4'd3,
+    COMMAND_FULL      = 4'd4,
+    COMMAND_ABORTED   = 4'd5,
+    COMMAND_CLEARING  = 4'd6
+  } command_status_t;
+
+  localparam int LIST_MAX_MOVES = 16;
 
   localparam int STATUS_BUS_TIMEOUT = 7;
 
