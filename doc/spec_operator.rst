@@ -139,18 +139,19 @@ in the front-end pipeline table of *Core front end and verdict merge*):
      - lookup read: both ways of bucket index0 of table 0 and of bucket
        index1 of table 1 on the EBRs' lookup port (port A)
    * - 5
-     - four slot words out of the EBRs, and per slot parity, valid and key
-       compare, registered
+     - four slot words out of the EBRs, registered
    * - 6
+     - per slot parity, valid and key compare, registered
+   * - 7
      - result registered: exempt, action, parity error
-   * - 7 to 11
+   * - 8 to 11
      - result carried with the side fields into the hold queue entry
 
 A slot matches when it has good parity, is valid and its key bits equal K.
 The lookup result is exempt when any of the four slots matches, with the
 action of the first matching slot in the order (table 0 way 0, table 0 way 1,
 table 1 way 0, table 1 way 1). Two matching slots can only hold one key with
-one action (below). The result is decided five cycles before the hold queue
+one action (below). The result is decided four cycles before the hold queue
 entry is written, so the list adds no latency to any verdict.
 
 A lookup in which any of the four slots fails parity raises one event of class
