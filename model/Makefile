@@ -2,7 +2,7 @@ BUILD ?= ../build/cmodel
 CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra -Werror
 
-MODEL_SOURCES := ddos_model.cpp ddos_table.cpp
+MODEL_SOURCES := ddos_model.cpp ddos_table.cpp exempt_list.cpp
 MODEL_OBJECTS := $(MODEL_SOURCES:%.cpp=$(BUILD)/%.o)
 
 .PHONY: lib statistic clean

@@ -284,7 +284,7 @@ bool cookie_handshake(uint8_t flags) { return op_kind(flags) == OP_COMPLETE && (
 
 // FRONT END
 FrontResult front(const std::array<uint32_t, 4>& key, const Descriptor& descriptor,
-                  const Policy& policy, uint16_t now, bool clearing) {
+                  const Policy& policy, uint16_t now, bool clearing, const ExemptList* list) {
   FrontResult result;
   uint16_t service = descriptor.service & 0x1FFF;
   uint8_t kind = op_kind(descriptor.flags);
@@ -298,6 +298,19 @@ FrontResult front(const std::array<uint32_t, 4>& key, const Descriptor& descript
     result.verdict = make_verdict(descriptor.tag, PASS, DISABLED, service, descriptor.port);
     result.verdict.cookie = cookie;
     return result;
+  }
+  if (list) {
+    ListKey source;
+    source.source = descriptor.source;
+    source.vrf = descriptor.vrf;
+    source.ipv6 = descriptor.flags & 0x20;
+    ListLookup listed = list->lookup(source);
+    if (listed.exempt) {
+      uint8_t code = kind == OP_SYN && listed.cookie ? static_cast<uint8_t>(COOKIE) : static_cast<uint8_t>(PASS);
+      result.verdict = make_verdict(descriptor.tag, code, EXEMPT, service, descriptor.port);
+      result.verdict.cookie = cookie;
+      return result;
+    }
   }
   if (clearing) {
     result.verdict = make_verdict(descriptor.tag, action_code(policy.untracked_action), CLEARING,
@@ -324,6 +337,18 @@ FrontResult front(const std::array<uint32_t, 4>& key, const Descriptor& descript
   result.op.untracked_action = policy.untracked_action & 3;
   result.op.cookie = cookie;
   return result;
+}
+
+Op source_op(const std::array<uint32_t, 4>& key, const ListKey& source, uint8_t kind, uint16_t now,
+             unsigned* bank) {
+  HashResult location = hash(key, source.source, source.vrf, source.ipv6);
+  Op op;
+  op.kind = kind;
+  op.bucket = location.bucket;
+  op.fingerprint = location.fingerprint;
+  op.now = now & 0x3FF;
+  if (bank) *bank = location.bank;
+  return op;
 }
 
 Verdict shed_verdict(const Descriptor& descriptor, const Policy& policy) {

@@ -90,7 +90,7 @@ void Table::set_word(unsigned bank, uint32_t address, const Word72& word) {
 bool Table::apply(unsigned bank, const Op& op, Verdict* verdict, OpEffect* effect) {
   OpEffect result;
   if (effect) *effect = result;
-  if (op.kind > OP_AGE) return false;
+  if (op.kind > OP_FORGET) return false;
 
   std::vector<Word72>& words = words_[bank & 1];
   size_t base = static_cast<size_t>(op.bucket % buckets_) * kWays;
@@ -124,6 +124,21 @@ bool Table::apply(unsigned bank, const Op& op, Verdict* verdict, OpEffect* effec
     if (ways[way].valid && ways[way].fingerprint == fingerprint) hit = static_cast<int>(way);
   }
   result.hit = hit >= 0;
+
+  // SOURCE OPS
+  if (op.kind == OP_PROBE || op.kind == OP_FORGET) {
+    if (hit >= 0) {
+      Entry decayed = ways[hit];
+      decay(decayed, now);
+      result.way = hit;
+      result.stored = words[base + hit];
+      result.decayed_rate = decayed.rate;
+      result.decayed_half_open = decayed.half_open;
+      if (op.kind == OP_FORGET) words[base + hit] = Word72{};
+    }
+    if (effect) *effect = result;
+    return false;
+  }
 
   Verdict outcome;
   outcome.tag = op.tag;

@@ -58,9 +58,9 @@ std::string hex(const ddos::Word72& word) {
 }
 
 std::string describe(const ddos::Op& op) {
-  static const char* kinds[] = {"SYN", "COMPLETE", "CLOSE", "AGE", "NONE"};
+  static const char* kinds[] = {"SYN", "COMPLETE", "CLOSE", "AGE", "PROBE", "FORGET", "RESERVED", "NONE"};
   std::ostringstream text;
-  text << kinds[op.kind < 5 ? op.kind : 4] << " bucket=" << op.bucket << " fp=0x" << std::hex
+  text << kinds[op.kind & 7] << " bucket=" << op.bucket << " fp=0x" << std::hex
        << op.fingerprint << std::dec << " now=" << op.now << " tag=" << op.tag << " limits=" << op.rate_limit
        << "/" << unsigned(op.half_open_limit) << " actions=" << unsigned(op.new_action)
        << unsigned(op.rate_action) << unsigned(op.half_open_action) << unsigned(op.untracked_action);
