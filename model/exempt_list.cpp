@@ -127,7 +127,7 @@ ListResult ExemptList::add(const ListKey& key, bool cookie, bool parity_test) {
   Word84 entry = list_word(key, cookie);
   if (parity_test) entry.high ^= kParityBit;
 
-  // candidate slots, a slot that fails parity ahead of an empty one
+  // duplicate
   for (unsigned slot : candidates) {
     if (matches(slots_[slot], key)) {
       result.status = STATUS_DUPLICATE;
@@ -135,6 +135,7 @@ ListResult ExemptList::add(const ListKey& key, bool cookie, bool parity_test) {
       return result;
     }
   }
+  // free candidate, a slot that fails parity ahead of an empty one
   for (unsigned pass = 0; pass < 2; ++pass) {
     for (unsigned slot : candidates) {
       const Word84& word = slots_[slot];
@@ -187,7 +188,9 @@ ListResult ExemptList::add(const ListKey& key, bool cookie, bool parity_test) {
     return result;
   }
 
-  // moves, from the end of the path
+  // Moves run from the end of the path, so every entry is copied to its
+  // other bucket before its old slot is overwritten and a lookup finds it
+  // throughout.
   for (unsigned n = length; n-- > 0;) {
     unsigned target = n + 1 == length ? static_cast<unsigned>(end) : path[n + 1];
     Word84 moved = slots_[path[n]];
