@@ -7,7 +7,6 @@ namespace {
 
 constexpr unsigned kIndexMask = 0x3FF;
 constexpr unsigned kTableSlots = 2048;
-constexpr unsigned kChunks = 9;
 
 // SLOT WORD FIELDS
 constexpr uint32_t kVrfMask = 0xFFFF;
@@ -21,28 +20,22 @@ inline unsigned parity64(uint64_t value) {
   return static_cast<unsigned>(value & 1);
 }
 
-// Key bits 80:0 in chunks of ten, zero past bit 80.
-unsigned chunk(const ListKey& key, unsigned index) {
-  uint64_t high = key.vrf | (key.ipv6 ? uint64_t{1} << 16 : 0);
-  unsigned low_bit = 10 * index;
-  uint64_t bits;
-  if (low_bit + 10 <= 64) {
-    bits = key.source >> low_bit;
-  } else if (low_bit < 64) {
-    bits = (key.source >> low_bit) | (high << (64 - low_bit));
-  } else {
-    bits = high >> (low_bit - 64);
+inline uint32_t rotl(uint32_t value, int count) { return (value << count) | (value >> (32 - count)); }
+
+// Three rounds of the keyed hash's round function from a constant state.
+uint32_t list_mix(const ListKey& key) {
+  uint32_t v0 = 0x736F6D65u ^ ((uint32_t{key.vrf} << 16) | (key.ipv6 ? 1u : 0u));
+  uint32_t v1 = 0x646F7261u ^ static_cast<uint32_t>(key.source >> 32);
+  uint32_t v2 = 0x6C796765u;
+  uint32_t v3 = 0x74656462u ^ static_cast<uint32_t>(key.source);
+  for (int round = 0; round < 3; ++round) {
+    v0 += v1; v1 = rotl(v1, 5) ^ v0; v0 = rotl(v0, 16);
+    v2 += v3; v3 = rotl(v3, 8) ^ v2;
+    v0 += v3; v3 = rotl(v3, 7) ^ v0;
+    v2 += v1; v1 = rotl(v1, 13) ^ v2; v2 = rotl(v2, 16);
   }
-  return static_cast<unsigned>(bits & kIndexMask);
+  return v0 ^ v2;
 }
-
-inline unsigned rotate(unsigned value, unsigned count) {
-  count %= 10;
-  if (count == 0) return value & kIndexMask;
-  return ((value << count) | (value >> (10 - count))) & kIndexMask;
-}
-
-inline unsigned spread(unsigned value) { return (value ^ (value << 1)) & kIndexMask; }
 
 inline unsigned slot_index(unsigned table, unsigned bucket, unsigned way) {
   return kTableSlots * table + 2 * bucket + way;
@@ -57,17 +50,9 @@ bool matches(const Word84& word, const ListKey& key) {
 }  // namespace
 
 // INDEX FUNCTIONS
-unsigned list_index0(const ListKey& key) {
-  unsigned index = 0;
-  for (unsigned c = 0; c < kChunks; ++c) index ^= chunk(key, c);
-  return index;
-}
+unsigned list_index0(const ListKey& key) { return list_mix(key) & kIndexMask; }
 
-unsigned list_index1(const ListKey& key) {
-  unsigned index = 0;
-  for (unsigned c = 0; c < kChunks; ++c) index ^= spread(rotate(chunk(key, c), c));
-  return index;
-}
+unsigned list_index1(const ListKey& key) { return (list_mix(key) >> 10) & kIndexMask; }
 
 // SLOT WORDS
 Word84 list_word(const ListKey& key, bool cookie, bool valid_bit) {
