@@ -589,3 +589,157 @@ void mark_tx_return_lost(uint64_t from_ps, uint64_t back_ps) {
   if (b.sim.now_ps() < end_ps) b.sim.run_for_ns((end_ps - b.sim.now_ps()) / 1e3);
   b.score.mark_in_flight_lost(from_ps, end_ps);
 }
+
+// EXEMPTION LIST
+ListStatus list_status(uint32_t word) {
+  ListStatus status;
+  status.word = word;
+  status.code = static_cast<uint8_t>(word & 0xF);
+  status.slot = (word >> 4) & 0xFFF;
+  status.moves = (word >> 16) & 0x1F;
+  status.refused = word >> 30 & 1;
+  status.busy = word >> 31 & 1;
+  return status;
+}
+
+ddos::ListKey list_key(const Source& source) {
+  ddos::ListKey key;
+  key.source = source.address;
+  key.vrf = source.vrf;
+  key.ipv6 = source.ipv6;
+  return key;
+}
+
+static std::string describe_key(const ddos::ListKey& key) {
+  char text[64];
+  std::snprintf(text, sizeof text, "%s %016llx vrf %u", key.ipv6 ? "IPv6" : "IPv4",
+                static_cast<unsigned long long>(key.source), key.vrf);
+  return text;
+}
+
+std::string describe_slot(const ddos::Word84& word) {
+  char text[48];
+  std::snprintf(text, sizeof text, "%05x_%016llx", word.high, static_cast<unsigned long long>(word.low));
+  return text;
+}
+
+void list_write(const ddos::ListKey& key, uint32_t command) {
+  uint32_t vrf = key.vrf | (key.ipv6 ? 1u << 16 : 0);
+  bench->cpu.write(list_reg::KEY_LO,
+                   {static_cast<uint32_t>(key.source), static_cast<uint32_t>(key.source >> 32), vrf, command});
+}
+
+ListStatus list_wait(double timeout_ns) {
+  Bench& b = *bench;
+  uint64_t end = b.sim.now_ps() + static_cast<uint64_t>(timeout_ns * 1000);
+  ListStatus status = list_status(b.cpu.read(list_reg::STATUS));
+  while (status.busy && b.sim.now_ps() < end && !b.cpu.failed) status = list_status(b.cpu.read(list_reg::STATUS));
+  if (status.busy) fail("LIST_STATUS still busy " + std::to_string(timeout_ns / 1e3) + " us after the command");
+  return status;
+}
+
+static const char* const STATUS_NAMES[] = {"IDLE", "DONE", "DUPLICATE", "NOT_FOUND", "FULL", "ABORTED", "CLEARING"};
+
+static std::string status_name(unsigned code) { return code < 7 ? STATUS_NAMES[code] : "code " + std::to_string(code); }
+
+// The slot is given for DONE, DUPLICATE and NOT_FOUND (zero), the moves for
+// an ADD that is DONE or DUPLICATE.
+bool list_check(const std::string& label, const ListStatus& status, const ddos::ListResult& expected) {
+  bool add = label.compare(0, 3, "ADD") == 0;
+  bool slot_given = expected.status == ddos::STATUS_DONE || expected.status == ddos::STATUS_DUPLICATE ||
+                    expected.status == ddos::STATUS_NOT_FOUND;
+  bool moves_given = add && slot_given;
+  bool same = status.code == expected.status && !status.refused && !status.busy &&
+              (!slot_given || status.slot == expected.slot) && (!moves_given || status.moves == expected.moves);
+  if (!same) {
+    char text[200];
+    std::snprintf(text, sizeof text, "%s: LIST_STATUS %08x (%s, slot %u, moves %u%s), model %s, slot %u, moves %u",
+                  label.c_str(), status.word, status_name(status.code).c_str(), status.slot, status.moves,
+                  status.refused ? ", refused" : "", status_name(expected.status).c_str(), expected.slot,
+                  expected.moves);
+    fail(text);
+  }
+  return same;
+}
+
+ListStatus list_add(const ddos::ListKey& key, bool cookie, bool parity_test) {
+  Bench& b = *bench;
+  b.score.list_command_started(b.sim.now_ps());
+  ddos::ListResult expected = b.score.list.add(key, cookie, parity_test);
+  list_write(key, list_reg::ADD | (cookie ? list_reg::ACTION_COOKIE : 0) | (parity_test ? list_reg::PARITY_TEST : 0));
+  ListStatus status = list_wait();
+  b.score.list_command_ended(b.sim.now_ps());
+  list_check("ADD " + describe_key(key), status, expected);
+  return status;
+}
+
+ListStatus list_remove(const ddos::ListKey& key) {
+  Bench& b = *bench;
+  b.score.list_command_started(b.sim.now_ps());
+  ddos::ListResult expected = b.score.list.remove(key);
+  list_write(key, list_reg::REMOVE);
+  ListStatus status = list_wait();
+  b.score.list_command_ended(b.sim.now_ps());
+  list_check("REMOVE " + describe_key(key), status, expected);
+  return status;
+}
+
+// Bursts of 64 slots, so that one transfer stays short.
+std::vector<ListSlot> list_read(unsigned first, unsigned count) {
+  std::vector<ListSlot> slots;
+  for (unsigned start = first; start < first + count; start += 64) {
+    unsigned length = std::min(64u, first + count - start);
+    std::vector<uint32_t> words = bench->cpu.read(list_reg::SLOTS + 4 * start, 4 * length);
+    for (unsigned i = 0; i < length; i++) {
+      ListSlot slot;
+      slot.word.low = words[4 * i] | (uint64_t{words[4 * i + 1]} << 32);
+      slot.word.high = words[4 * i + 2] & 0xFFFFF;
+      slot.parity_error = words[4 * i + 2] >> 20 & 1;
+      slot.spare = (words[4 * i + 2] >> 21) | words[4 * i + 3];
+      slots.push_back(slot);
+    }
+  }
+  return slots;
+}
+
+int compare_list(const std::string& label, const std::vector<unsigned>& slots) {
+  Bench& b = *bench;
+  std::vector<unsigned> sorted = slots;
+  std::sort(sorted.begin(), sorted.end());
+  sorted.erase(std::unique(sorted.begin(), sorted.end()), sorted.end());
+  int differ = 0;
+  for (size_t i = 0; i < sorted.size();) {
+    size_t j = i + 1;
+    while (j < sorted.size() && sorted[j] == sorted[j - 1] + 1) j++;
+    std::vector<ListSlot> read = list_read(sorted[i], static_cast<unsigned>(j - i));
+    for (size_t k = 0; k < read.size(); k++) {
+      unsigned index = sorted[i + k];
+      ddos::Word84 expected = b.score.list.slot(index);
+      bool parity_error = !ddos::list_parity_ok(expected);
+      if (read[k].word == expected && read[k].parity_error == parity_error && read[k].spare == 0) continue;
+      if (++differ <= 8)
+        fail(label + ": slot " + std::to_string(index) + " reads " + describe_slot(read[k].word) +
+             (read[k].parity_error ? " with its parity error bit" : "") +
+             (read[k].spare ? " with spare bits set" : "") + ", model " + describe_slot(expected));
+    }
+    i = j;
+  }
+  std::printf("%s: %zu slots read, %d differ from the model\n", label.c_str(), sorted.size(), differ);
+  return differ;
+}
+
+ExemptCount exempt_count() {
+  ExemptCount count;
+  count.statistic = bench->cpu.read(list_reg::ST_EXEMPT);
+  count.verdicts = bench->score.reason_counts[ddos::EXEMPT];
+  return count;
+}
+
+void check_exempt_count(const std::string& label, const ExemptCount& before) {
+  ExemptCount now = exempt_count();
+  uint32_t counted = now.statistic - before.statistic;
+  uint64_t seen = now.verdicts - before.verdicts;
+  if (counted != seen)
+    fail(label + ": ST_EXEMPT moved by " + std::to_string(counted) + " for " + std::to_string(seen) +
+         " EXEMPT verdicts");
+}

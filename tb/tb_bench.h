@@ -351,6 +351,56 @@ bool wait_engines_idle(double timeout_ns);
 int compare_cleared_table(const std::string& label);
 std::string plusarg(const std::string& name, const std::string& fallback);
 
+// EXEMPTION LIST
+// Operator window registers, the list's statistic and event class.
+namespace list_reg {
+constexpr uint32_t WINDOW = 0x040000;
+constexpr uint32_t KEY_LO = WINDOW + 0x0000;   // KEY_HI, KEY_VRF and COMMAND follow
+constexpr uint32_t COMMAND = WINDOW + 0x0003;
+constexpr uint32_t STATUS = WINDOW + 0x0004;
+constexpr uint32_t SLOTS = WINDOW + 0x4000;    // four words per slot, the last reads zero
+constexpr uint32_t ADD = 1;
+constexpr uint32_t REMOVE = 2;
+constexpr uint32_t ACTION_COOKIE = 1u << 4;
+constexpr uint32_t PARITY_TEST = 1u << 8;
+constexpr uint32_t ST_EXEMPT = 0x00002D;
+constexpr int EV_LIST_PARITY = 16;
+}  // namespace list_reg
+
+struct ListStatus {
+  uint32_t word = 0;
+  uint8_t code = 0;
+  unsigned slot = 0;
+  unsigned moves = 0;
+  bool refused = false;
+  bool busy = false;
+};
+
+struct ListSlot {
+  ddos::Word84 word;
+  bool parity_error = false;
+  uint32_t spare = 0;           // word 2 bits 31:21 and word 3, which read zero
+};
+
+ListStatus list_status(uint32_t word);
+ddos::ListKey list_key(const Source& source);
+void list_write(const ddos::ListKey& key, uint32_t command);   // staged key and command in one transfer
+ListStatus list_wait(double timeout_ns = 20e3);
+ListStatus list_add(const ddos::ListKey& key, bool cookie, bool parity_test = false);
+ListStatus list_remove(const ddos::ListKey& key);
+bool list_check(const std::string& label, const ListStatus& status, const ddos::ListResult& expected);
+std::vector<ListSlot> list_read(unsigned first, unsigned count);   // through the window
+int compare_list(const std::string& label, const std::vector<unsigned>& slots);   // slots that differ
+std::string describe_slot(const ddos::Word84& word);
+
+// ST_EXEMPT against the EXEMPT verdicts received, where the test loses none
+struct ExemptCount {
+  uint32_t statistic = 0;
+  uint64_t verdicts = 0;
+};
+ExemptCount exempt_count();
+void check_exempt_count(const std::string& label, const ExemptCount& before);
+
 // TEST REGISTRY
 // Tests run in the order of their rank. A test outside the CI set runs only
 // when it is named.

@@ -6,11 +6,12 @@
 namespace tb {
 
 static const char* const REASON_NAMES[] = {"NEW", "KNOWN", "COMPLETED", "RATE", "HALF_OPEN", "UNTRACKED",
-                                           "HANDSHAKE", "CLOSE", "NOT_CONTROL", "DISABLED", "SHED", "CLEARING"};
+                                           "HANDSHAKE", "CLOSE", "NOT_CONTROL", "DISABLED", "SHED", "CLEARING",
+                                           "EXEMPT"};
 
 std::string describe(const ddos::Verdict& verdict) {
   char text[96];
-  const char* reason = verdict.reason < 12 ? REASON_NAMES[verdict.reason] : "?";
+  const char* reason = verdict.reason < 13 ? REASON_NAMES[verdict.reason] : "?";
   std::snprintf(text, sizeof text, "tag %08x code %u reason %s service %u", verdict.tag, verdict.code, reason,
                 verdict.service);
   return text;
@@ -55,7 +56,7 @@ void Scoreboard::sent(const ddos::Descriptor& descriptor, bool crc_good, uint64_
 // stamps then only decide between victims. Either event fails the run.
 void Scoreboard::predict(SentDescriptor& record, uint64_t time_ps) {
   const ddos::Policy& policy = copies_[active_].entries[record.descriptor.service];
-  ddos::FrontResult result = ddos::front(key_, record.descriptor, policy, 0, false);
+  ddos::FrontResult result = ddos::front(key_, record.descriptor, policy, 0, false, &list);
   record.predicted_at_send = true;
   if (!result.to_table) {
     record.predicted = result.verdict;
@@ -193,8 +194,10 @@ void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps
   if (swapping_) policies.push_back(&copies_[1 - active_].entries[record.descriptor.service]);
   for (const auto* key : {&key_, &previous_key_}) {
     for (const ddos::Policy* policy : policies) {
-      ddos::FrontResult expected = ddos::front(*key, record.descriptor, *policy, op.now, false);
-      if (expected.to_table && expected.bank == bank && same_op(expected.op, op)) matched = true;
+      for (const ddos::ExemptList* candidate : lists_for(record)) {
+        ddos::FrontResult expected = ddos::front(*key, record.descriptor, *policy, op.now, false, candidate);
+        if (expected.to_table && expected.bank == bank && same_op(expected.op, op)) matched = true;
+      }
     }
   }
   if (!matched) error("bank " + std::to_string(bank) + " op does not match its descriptor, tag " +
@@ -216,11 +219,13 @@ std::vector<ddos::Verdict> Scoreboard::immediate_candidates(const SentDescriptor
   if (default_policy_possible) policies.push_back(&default_policy);
   if (swapping_) policies.push_back(&copies_[1 - active_].entries[record.descriptor.service]);
   for (const ddos::Policy* policy : policies) {
-    for (bool clearing : {false, true}) {
-      if (clearing && !clearing_possible_) continue;
-      ddos::FrontResult result = ddos::front(key_, record.descriptor, *policy, 0, clearing);
-      if (!result.to_table) candidates.push_back(result.verdict);
-      else if (!clearing) candidates.push_back(ddos::shed_verdict(record.descriptor, *policy));
+    for (const ddos::ExemptList* candidate : lists_for(record)) {
+      for (bool clearing : {false, true}) {
+        if (clearing && !clearing_possible_) continue;
+        ddos::FrontResult result = ddos::front(key_, record.descriptor, *policy, 0, clearing, candidate);
+        if (!result.to_table) candidates.push_back(result.verdict);
+        else if (!clearing) candidates.push_back(ddos::shed_verdict(record.descriptor, *policy));
+      }
     }
   }
   return candidates;
@@ -273,6 +278,22 @@ void Scoreboard::verdict_received(const ddos::Verdict& verdict, uint64_t time_ps
   std::string expected;
   for (const ddos::Verdict& candidate : immediate_candidates(record)) expected += " [" + describe(candidate) + "]";
   error("verdict " + describe(verdict) + " without a bank op, expected one of" + expected, time_ps);
+}
+
+// EXEMPTION LIST
+void Scoreboard::list_command_started(uint64_t time_ps) {
+  list_before_ = list;
+  list_change_from_ps_ = time_ps;
+  list_change_to_ps_ = UINT64_MAX;
+}
+
+void Scoreboard::list_command_ended(uint64_t time_ps) { list_change_to_ps_ = time_ps; }
+
+std::vector<const ddos::ExemptList*> Scoreboard::lists_for(const SentDescriptor& record) const {
+  std::vector<const ddos::ExemptList*> lists = {&list};
+  if (record.last_bit_ps <= list_change_to_ps_ && record.last_bit_ps + latency_limit_ps >= list_change_from_ps_)
+    lists.push_back(&list_before_);
+  return lists;
 }
 
 void Scoreboard::link_error(const std::string& what, uint64_t time_ps) { error("verdict link: " + what, time_ps); }

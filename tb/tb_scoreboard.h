@@ -104,7 +104,21 @@ class Scoreboard {
   void recent_since(uint64_t from_ps);         // collects the buckets of ops from this time on
   std::set<uint64_t> recent_buckets;           // bank << 19 | bucket
 
+  // EXEMPTION LIST
+  // The list as the design holds it after the last command. A descriptor
+  // sent while a command ran, or up to the verdict bound before it, may have
+  // been looked up in the list as it was before the command.
+  ddos::ExemptList list;
+  void list_command_started(uint64_t time_ps);
+  void list_command_ended(uint64_t time_ps);
+  void list_settled() { list_change_to_ps_ = 0; }   // every descriptor in flight takes the list as it is
+
  private:
+  std::vector<const ddos::ExemptList*> lists_for(const SentDescriptor& record) const;
+  ddos::ExemptList list_before_;
+  uint64_t list_change_from_ps_ = 0;
+  uint64_t list_change_to_ps_ = 0;
+
   std::vector<ddos::Verdict> immediate_candidates(const SentDescriptor& record) const;
   void predict(SentDescriptor& record, uint64_t time_ps);
   void note_bucket(unsigned bank, uint32_t bucket, uint64_t time_ps);

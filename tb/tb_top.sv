@@ -84,7 +84,9 @@ module tb_top
   output logic [63:0]         aim_scrub_data,    // data bits of the last scrub write-back to aim_scrub_word
   output logic [7:0]          port_resets_aimed,
   output logic [7:0]          aimed_port,
-  output logic [31:0]         aimed_tag
+  output logic [31:0]         aimed_tag,
+
+  input  logic [31:0]         crc_fault_tag      // descriptor of this tag taken with desc_crc_ok low
 );
 
   // SRAM BUSES
@@ -865,6 +867,16 @@ module tb_top
       end
     end
   end
+`endif
+
+  // EXEMPTION LIST
+`ifndef NETLIST
+  // A descriptor whose CRC fails at the core has a good frame CRC, so the NP
+  // cannot send one. desc_crc_ok is forced low while the chosen tag is
+  // presented, which the front end then takes as a core CRC error.
+  always @(negedge dut.core_clk)
+    if (crc_fault_tag != 0 && dut.desc_valid && dut.desc.tag == crc_fault_tag) force dut.desc_crc_ok = 1'b0;
+    else                                                                        release dut.desc_crc_ok;
 `endif
 
 endmodule
