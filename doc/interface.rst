@@ -166,7 +166,8 @@ Registers
 ---------
 
 Addresses and bit positions are given once, in *SPI port and register map*
-(Own registers, Event log) and in *Core front end and verdict merge* (Register
+(Own registers, Event log), in *Core front end and verdict merge* (Register
+window) and in *Operator tools: exemption list and source commands* (Operator
 window). The counter window is laid out only here. Access types:
 
 - R, read only. A write is ignored.
@@ -267,10 +268,10 @@ Own registers
      - power-on, 0
      - STATn adds, in every core cycle, the number of units (front end,
        engine 0, engine 1) that pulse statistic bit n, and wraps. No unit
-       drives bits 13 to 15, so STAT13 to STAT15 read zero. The front end's
+       drives bits 14 and 15, so STAT14 and STAT15 read zero. The front end's
        pulses pass one more register than the engines' and reach the count
        one cycle later.
-   * - unused addresses of the own region, addresses above the event log
+   * - unused addresses of the own region, addresses above the operator
        window
      - R
      - none

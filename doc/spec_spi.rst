@@ -6,7 +6,7 @@ event log through one SPI slave port. The port runs in mode 0 on the CPU's
 SCLK. Its shift logic lives in the SCLK domain and is cleared while chip select
 is high. Every completed request is handed to core_clk through a holding
 register and a toggle, and the core side performs it on the register bus. The
-register file decodes the bus into its own registers and three windows served
+register file decodes the bus into its own registers and four windows served
 by other units.
 
 
@@ -207,7 +207,11 @@ set, and a late answer is ignored.
    * - 0x030000 to 0x03FFFF
      - window 2, event log
      - event log, below
-   * - 0x040000 to 0xFFFFFF
+   * - 0x040000 to 0x04FFFF
+     - window 3, exemption list and source commands
+     - front end, see *Operator tools: exemption list and source commands*,
+       Operator window
+   * - 0x050000 to 0xFFFFFF
      - unmapped
      - register file; reads return zero, writes are ignored
 
@@ -239,10 +243,11 @@ gives (Own registers).
    * - 0x000001
      - VERSION
      - R
-     - 0x0002_0002
+     - 0x0002_0003
      - major version in bits 31:16, minor in 15:0. Version 2.1 added the port
-       counts of the counter window and 2.2 changes no function, and
-       bitstreams before 2.1 read 0x0001_0000.
+       counts of the counter window, 2.2 changes no function and 2.3 adds the
+       operator window, ST_EXEMPT and the event class EV_LIST_PARITY.
+       Bitstreams before 2.1 read 0x0001_0000.
    * - 0x000002
      - STATUS
      - R, bit 7 W1C
@@ -412,32 +417,36 @@ Statistics:
      - Counter
    * - 0x000020
      - ST_CORE_CRC_ERROR
-     - 0x000027
-     - ST_UNTRACKED
-   * - 0x000021
-     - ST_SHED_BANK0
      - 0x000028
      - ST_AGED_FREE
-   * - 0x000022
-     - ST_SHED_BANK1
+   * - 0x000021
+     - ST_SHED_BANK0
      - 0x000029
      - ST_LONE_WRITE
-   * - 0x000023
-     - ST_ECC_CORRECTED
+   * - 0x000022
+     - ST_SHED_BANK1
      - 0x00002A
      - ST_COALESCED
-   * - 0x000024
-     - ST_ECC_UNCORRECT
+   * - 0x000023
+     - ST_ECC_CORRECTED
      - 0x00002B
      - ST_NOT_CONTROL
-   * - 0x000025
-     - ST_INSERT
+   * - 0x000024
+     - ST_ECC_UNCORRECT
      - 0x00002C
      - ST_SCRUB_FIXED
+   * - 0x000025
+     - ST_INSERT
+     - 0x00002D
+     - ST_EXEMPT
    * - 0x000026
      - ST_EVICT
-     - 0x00002D to 0x00002F
+     - 0x00002E to 0x00002F
      - unused inputs, read as counted
+   * - 0x000027
+     - ST_UNTRACKED
+     -
+     -
 
 Two units that pulse one bit in the same cycle are both counted. Each counter
 read is a single 32-bit word and is consistent.
@@ -453,7 +462,7 @@ stamp and a count of one. Further events of that class only increase the count
 of its open record. Before reading, the CPU seals every open record, and a
 sealed record never changes again. The next event of a sealed class places a
 new open record. A class thus holds at most one sealed and one open record, at
-most 32 records are unconsumed, the ring never overflows, and a storm of one
+most 34 records are unconsumed, the ring never overflows, and a storm of one
 class cannot push out the record of another.
 
 Records are written within 20 core cycles of their event, and the time
@@ -478,7 +487,7 @@ changed}, which counts core cycles in step with the tick and wraps after
    * - 0x030001
      - EVENT_MASK
      - RW
-     - 0xFFFF
+     - 0x1_FFFF
      - bit n set masks class n from the interrupt
    * - 0x030002
      - EVENT_HEAD
@@ -564,18 +573,22 @@ Register map source
 The map has one machine-readable source, doc/register_map.toml. It holds the
 bus regions, every own register with its address, access, reset and a short
 meaning, the HASH_KEY and STAT arrays, the fields of STATUS, CONTROL,
-POLICY_STATUS and the event log registers, the layouts of the three windows,
-the policy entry, the statistic bits, the event classes and the ID and VERSION
-values. A change to the map, a new VERSION included, is made there first.
+POLICY_STATUS, the event log registers and the operator window registers, the
+layouts of the four windows, the operator window's command and status codes,
+the policy entry, the table entry, the list key and slot word, the statistic
+bits, the event classes and the ID and VERSION values. A change to the map, a
+new VERSION included, is made there first.
 
 The C header for the control CPU, sw/ddos_regs.h, is generated from the source
 by ``make regmap-header`` and committed. ``make regmap`` checks the rest
 against the source in CI:
 
 - ID_VALUE, VERSION_VALUE, every ADDR_* constant and STATUS_BUS_TIMEOUT of the
-  package, and that every own and event log register has its ADDR_* constant.
-  The ST_* and EV_* numbers, policy_t and DEFAULT_POLICY_RESET are compared
-  as well.
+  package, and that every own, event log and operator window register and
+  the list slot base have their ADDR_* constant. The ST_* and EV_* numbers,
+  policy_t, DEFAULT_POLICY_RESET and entry_t are compared as well, and so are
+  the command codes (LIST_ADD, LIST_REMOVE, SOURCE_PROBE, SOURCE_FORGET) with
+  their widths, command_status_t and LIST_MAX_MOVES.
 - STATUS_OFFSET and MASK_OFFSET of the policy table and RECORD_BLOCK of the
   event log, which stay in those modules.
 - Every case item of the register file's and the event log's decode, which
@@ -586,8 +599,11 @@ against the source in CI:
   -pedantic.
 - The address or offset, name, access and reset of every row of the register
   tables in this note, of the own register and window tables of *Interface*,
-  of the Register window tables of *Core front end and verdict merge* and of
-  the Policy entry table of *Flow-protection engine specification*.
+  of the Register window tables of *Core front end and verdict merge*, the
+  Policy entry and Table tables of *Flow-protection engine specification*,
+  and the offset, name, access and bit positions of every row of the Operator
+  window table of *Operator tools: exemption list and source commands*, with
+  its status code, key and slot word tables.
 
 We parse the note tables and compare them rather than generate them, so that
 they keep their wording. A row that the check cannot parse fails it, and so
@@ -595,10 +611,26 @@ does a table whose header it does not know. ``make regmap-selftest`` runs the
 check on scratch copies with one change each and requires it to fail and name
 the register: an address changed in the package, in the header, in the own
 register table above and in the counter window of *Interface*, a reset cell
-that cannot be parsed and a literal address in the register file's decode.
-The bit selects with which the policy table tells shadow from active offsets,
-and the counter window's decode in the verdict merge, are not checked, because
-they compare address bits and not named constants.
+that cannot be parsed, a literal address in the register file's decode, an
+operator window offset changed in the package, in the header and in the
+Operator window table, a status code changed in the package and a field width
+of entry_t.
+
+Not checked:
+
+- The bit selects with which the policy table tells shadow from active
+  offsets, and the counter window's decode in the verdict merge, because they
+  compare address bits and not named constants.
+- The register file's region decode, which gives each window its number from
+  the address bits, so the check does not see whether the operator region
+  reaches window 3.
+- The operator window's decode in the front end and the list. The check reads
+  the case items of the register file and the event log only, so the window
+  is tied to the map through the package constants alone. Field positions
+  inside the window's words, and the event record's class field, come from
+  the RTL's own bit selects.
+- The meaning cells of every table, and the verdict reasons and op kinds,
+  which the map does not hold.
 
 
 Verification status

@@ -75,6 +75,21 @@ def window_lines(prefix, window):
         if "field" in item:
             lines += ["", f"/* {item['name']} */"]
             lines += field_lines(f"{prefix}_{item['symbol']}", item["field"])
+            for field in item["field"]:
+                for code in field.get("code", []):
+                    lines.append(define(f"{prefix}_{item['symbol']}_{code['name']}", f"{code['value']}u"))
+    return lines
+
+
+def position_lines(prefix, fields):
+    lines = []
+    for field in fields:
+        if field["name"] == "reserved":
+            continue
+        high, low = bit_range(field["bits"])
+        name = f"{prefix}_{field['name'].upper()}"
+        lines.append(define(f"{name}_SHIFT", f"{low}u"))
+        lines.append(define(f"{name}_WIDTH", f"{high - low + 1}u"))
     return lines
 
 
@@ -139,8 +154,28 @@ def header_text(regmap):
     for event_class in events["class"]:
         lines.append(define(f"DDOS_EVENTS_CLASS_{event_class['name']}", f"{event_class['index']}u"))
 
+    entry = regmap["table"]["entry"]
+    lines += ["", f"/* TABLE ENTRY, {entry_width(entry)} bits, bit positions */"]
+    lines.append(define("DDOS_TABLE_ENTRY_WIDTH", f"{entry_width(entry)}u"))
+    lines += position_lines("DDOS_TABLE_ENTRY", entry)
+
+    operator = regmap["operator"]
+    lines += ["", "/* OPERATOR WINDOW, offsets from DDOS_WINDOW_OPERATOR_BASE */"]
+    lines.append(define(f"DDOS_OPERATOR_{operator['max_moves_symbol']}", f"{operator['max_moves']}u"))
+    lines += window_lines("DDOS_OPERATOR", operator)
+    lines += ["", "/* STATUS CODES of DDOS_OPERATOR_LIST_STATUS and DDOS_OPERATOR_SOURCE_STATUS */"]
+    for status in operator["status"]:
+        lines.append(define(f"DDOS_OPERATOR_STATUS_{status['name']}", f"{status['value']}u"))
+    lines += ["", "/* LIST KEY AND SLOT WORD, bit positions */"]
+    lines += position_lines("DDOS_OPERATOR_KEY", operator["key"])
+    lines += position_lines("DDOS_OPERATOR_SLOT", operator["slot"])
+
     lines += ["", "#endif", ""]
     return "\n".join(lines)
+
+
+def entry_width(fields):
+    return max(bit_range(field["bits"])[0] for field in fields) + 1
 
 
 # SOURCE ITEMS
@@ -149,7 +184,7 @@ class Item:
     def __init__(self, kind, entry, scope, address=None, parent=None):
         self.kind = kind                 # register, array, field, word, unused, region
         self.entry = entry
-        self.scope = scope               # own, policy, counters, events
+        self.scope = scope               # own, policy, counters, events, operator
         self.address = address           # absolute word address, or offset in a window
         self.parent = parent
         self.name = entry.get("name") or entry.get("term")
@@ -167,7 +202,7 @@ class SourceMap:
     def __init__(self, regmap):
         self.regmap = regmap
         self.bases = {region["name"]: region["first"] for region in regmap["region"] if "window" in region}
-        self.items = {scope: [] for scope in ("own", "policy", "counters", "events")}
+        self.items = {scope: [] for scope in ("own", "policy", "counters", "events", "operator")}
 
         for entry in regmap["register"]:
             self.add_register(entry, "own", entry["address"])
@@ -175,7 +210,7 @@ class SourceMap:
             self.items["own"].append(Item("array", entry, "own", entry["first"]))
         for entry in regmap.get("unused", []):
             self.items["own"].append(Item("unused", entry, "own"))
-        for scope in ("policy", "counters", "events"):
+        for scope in ("policy", "counters", "events", "operator"):
             window = regmap[scope]
             for entry in window.get("register", []):
                 self.add_register(entry, scope, entry["offset"])
@@ -576,6 +611,8 @@ class Checker:
                 continue
             where = table.where(line)
             for address_text, name in (cells[0:2], cells[2:4]):
+                if (address_text, name) == ("", "") and (line, cells) == rows[-1]:
+                    continue
                 span = re.fullmatch(r"(0x[0-9A-Fa-f_]+) to (0x[0-9A-Fa-f_]+)", address_text)
                 if span and name.startswith("unused"):
                     first, last = parse_number(span.group(1)), parse_number(span.group(2))
@@ -819,6 +856,172 @@ class Checker:
         if note != source:
             self.fail(tables[0].where(), f"policy entry bits {note} in the note, {source} in the register map")
 
+    # SPECIFICATION, TABLE ENTRY
+
+    def check_table_entry(self, path):
+        tables = [table for table in read_tables(self.root, path) if table.section == "Table"]
+        if len(tables) != 1:
+            self.fail(path, f"Table has {len(tables)} tables, the table entry expected")
+            return
+        header, rows = self.table_header(tables[0])
+        rows = self.counted(rows)
+        if header != ("Bits", "Field", "Meaning"):
+            self.fail(tables[0].where(), f"table with header {', '.join(header)} is not the table entry")
+            return
+        fields = self.regmap["table"]["entry"]
+        entry = Item("register", {"name": "table entry", "field": fields}, "table")
+        self.field_table(tables[0], rows, entry)
+        note = [cells[0] for _, cells in rows]
+        source = [field["bits"] for field in fields]
+        if note != source:
+            self.fail(tables[0].where(), f"table entry bits {note} in the note, {source} in the register map")
+
+    # OPERATOR NOTE
+
+    def check_operator_note(self, path):
+        skip = {
+            ("Cycle", "Work"): "lookup cycles",
+            ("Case", "Outcome"): "requests that meet",
+        }
+        operator = self.regmap["operator"]
+        done = []
+        for table in read_tables(self.root, path):
+            header, rows = self.table_header(table)
+            if header in skip:
+                continue
+            rows = self.counted(rows)
+            if header == ("Key bits", "Field"):
+                self.layout_table(table, rows, operator["key"], "list key")
+            elif header == ("Bits", "Field") and table.title == "Slot word":
+                self.layout_table(table, rows, operator["slot"], "slot word")
+            elif header == ("Code", "Name", "Meaning"):
+                self.status_table(table, rows)
+            elif header == ("Offset", "Name", "Access", "Contents"):
+                self.operator_window_table(table, rows)
+            else:
+                self.fail(table.where(), f"table with header {', '.join(header)} is not a known kind")
+                continue
+            done.append(header)
+        for header, what in ((("Key bits", "Field"), "list key"), (("Bits", "Field"), "slot word"),
+                             (("Code", "Name", "Meaning"), "status code"),
+                             (("Offset", "Name", "Access", "Contents"), "operator window")):
+            if done.count(header) != 1:
+                self.fail(path, f"{done.count(header)} {what} tables, one expected")
+
+    def layout_table(self, table, rows, fields, what):
+        note = []
+        for line, cells in rows:
+            cells = self.row_cells(table, line, cells, 2)
+            if not cells:
+                continue
+            if not re.fullmatch(r"\d+(:\d+)?", cells[0]):
+                self.fail(table.where(line), f"cannot parse bits '{cells[0]}' of the {what}")
+                continue
+            note.append((line, cells[0], cells[1]))
+        source = [(field["bits"], field["name"]) for field in fields]
+        if [bits for _, bits, _ in note] != [bits for bits, _ in source]:
+            self.fail(table.where(), f"{what} bits {[bits for _, bits, _ in note]} in the note, "
+                                     f"{[bits for bits, _ in source]} in the register map")
+            return
+        for (line, bits, text), (_, name) in zip(note, source):
+            if not re.search(rf"\b{re.escape(name)}\b", text, re.I):
+                self.fail(table.where(line), f"{what} bits {bits}: '{text}' in the note, {name} in the register map")
+
+    def status_table(self, table, rows):
+        note = []
+        for line, cells in rows:
+            cells = self.row_cells(table, line, cells, 3)
+            if not cells:
+                continue
+            if parse_number(cells[0]) is None:
+                self.fail(table.where(line), f"cannot parse status code '{cells[0]}'")
+                continue
+            note.append((parse_number(cells[0]), cells[1]))
+        source = [(status["value"], status["name"]) for status in self.regmap["operator"]["status"]]
+        for value, name in sorted(set(note) ^ set(source)):
+            side = "the note" if (value, name) in note else "the register map"
+            self.fail(table.where(), f"status {name} = {value} is only in {side}")
+
+    def operator_window_table(self, table, rows):
+        items = self.source.items["operator"]
+        seen = []
+        name = ""
+        for line, cells in rows:
+            cells = self.row_cells(table, line, cells, 4)
+            if not cells:
+                continue
+            where = table.where(line)
+            name = cells[1] or name
+            strided = re.fullmatch(r"(0x[0-9A-Fa-f]+) \+ (\d+) x (\w+)", cells[0])
+            if strided:
+                word = re.match(r"word (\d+): ", cells[3])
+                if not word:
+                    self.fail(where, f"cannot parse word contents '{cells[3]}'")
+                    continue
+                label = f"{name} word {word.group(1)}"
+                matches = [item for item in items if item.kind == "word" and item.name == label]
+                if not matches:
+                    self.fail(where, f"'{label}' is not in the register map")
+                    continue
+                item = matches[0]
+                offset, stride = parse_number(strided.group(1)), int(strided.group(2))
+                if (offset, stride, strided.group(3)) != (item.address, item.get("stride"), item.get("index")):
+                    self.fail(where, f"{label}: offset 0x{offset:04X} + {stride} x {strided.group(3)} in the note, "
+                                     f"0x{item.address:04X} + {item.get('stride')} x {item.get('index')} "
+                                     f"in the register map")
+                contents = cells[3][word.end():]
+            elif cells[0] == "others":
+                item = next(item for item in items if item.kind == "unused")
+                if not cells[3].startswith("zero, writes ignored"):
+                    self.fail(where, f"other offsets: '{cells[3]}' in the note, {item.get('meaning')} in the register map")
+                contents = None
+            elif parse_number(cells[0]) is not None:
+                matches = [item for item in items if item.kind == "register" and item.name == name]
+                if not matches:
+                    self.fail(where, f"'{name}' is not in the register map")
+                    continue
+                item = matches[0]
+                if parse_number(cells[0]) != item.address:
+                    self.fail(where, f"{name}: offset 0x{parse_number(cells[0]):04X} in the note, "
+                                     f"0x{item.address:04X} in the register map")
+                contents = cells[3]
+            else:
+                self.fail(where, f"cannot parse offset '{cells[0]}'")
+                continue
+            if item in seen:
+                self.fail(where, f"{item.label()} is in the table twice")
+            seen.append(item)
+            self.guard(where, self.compare_access, item, cells[2])
+            if contents is not None:
+                self.guard(where, self.compare_contents, item, contents)
+        for item in self.covered("operator", seen):
+            self.fail(table.where(), f"{item.label()} of the register map is not in the table")
+
+    def compare_contents(self, where, item, text):
+        fields = [field for field in item.get("field", []) if field["name"] != "reserved"]
+        if not fields:
+            part = re.search(r"\bbits (\d+(?::\d+)?)", text)
+            if not part or part.group(1) != item.get("part"):
+                self.fail(where, f"{item.label()}: '{text}' in the note, bits {item.get('part')} in the register map")
+            return
+        note = []
+        for piece in split_outside_parentheses(text):
+            bits = re.match(r"(?:bits? )?(\d+(?::\d+)?) ", piece)
+            if not bits:
+                raise ParseError(f"cannot parse '{piece}'")
+            note.append(bits.group(1))
+            codes = re.search(r"\(((?:\d+ [A-Z_]+, )*\d+ [A-Z_]+); [\d and]+ ignored\)", piece)
+            if codes:
+                listed = [(int(value), code) for value, code in re.findall(r"(\d+) ([A-Z_]+)", codes.group(1))]
+                field = next((field for field in fields if field["bits"] == bits.group(1)), {})
+                source = [(code["value"], code["name"]) for code in field.get("code", [])]
+                if listed != source:
+                    self.fail(where, f"{item.label()}: codes {listed} in the note, {source} in the register map")
+        source = [field["bits"] for field in fields]
+        if sorted(note) != sorted(source):
+            self.fail(where, f"{item.label()}: bits {', '.join(note)} in the note, {', '.join(source)} in the "
+                             f"register map")
+
     # RTL
 
     def package_constants(self, path):
@@ -834,6 +1037,9 @@ class Checker:
         text, constants = self.package_constants(path)
         own = {item.name: item for item in self.source.named("own", ("register", "array"))}
         events = {item.name: item for item in self.source.named("events", ("register",))}
+        operator = {item.name: item for item in self.source.named("operator", ("register",))}
+        operator.update({item.get("base_symbol"): item for item in self.source.named("operator", ("word",))
+                         if "base_symbol" in item.entry})
         for name in ("ID_VALUE", "VERSION_VALUE"):
             if name not in constants:
                 self.fail(path, f"{name} is not in the package")
@@ -845,11 +1051,12 @@ class Checker:
             if not name.startswith("ADDR_"):
                 continue
             key = name[5:]
-            item = own.get(key) or own.get(key[:-1] if key.endswith("0") else None) or events.get(key)
+            item = (own.get(key) or own.get(key[:-1] if key.endswith("0") else None) or events.get(key)
+                    or operator.get(key))
             if item is None or (item.kind == "array" and not key.endswith("0")):
                 self.fail(f"{path}:{line}", f"{name} is not a register of the register map")
                 continue
-            named.add(item.name)
+            named.add(key if item.kind == "word" else item.name)
             if value != item.address:
                 self.fail(f"{path}:{line}", f"{item.name}: {name} is 0x{value:04X} in the package, "
                                             f"0x{item.address:04X} in the register map")
@@ -857,6 +1064,9 @@ class Checker:
             if item.name not in named:
                 suffix = "0" if item.kind == "array" else ""
                 self.fail(path, f"{item.name} of the register map has no ADDR_{item.name}{suffix} in the package")
+        for key, item in operator.items():
+            if key not in named:
+                self.fail(path, f"{item.name} of the register map has no ADDR_{key} in the package")
 
         # Field bits named <REGISTER>_<FIELD>
         for item in self.source.items["own"]:
@@ -876,6 +1086,70 @@ class Checker:
                 self.fail(path, f"{name} is {constants.get(name, ('missing',))[0]} in the package, {size} in the register map")
 
         self.check_policy_type(path, text, constants)
+        self.check_entry_type(path, text)
+        self.check_operator_constants(path, text, constants)
+
+    def check_entry_type(self, path, text):
+        struct = re.search(r"typedef struct packed \{([^{}]*)\}\s*entry_t;", text)
+        if not struct:
+            self.fail(path, "entry_t is not in the package")
+            return
+        package = [(name, int(high) + 1 if high else 1) for high, name in
+                   re.findall(r"logic\s*(?:\[(\d+):0\])?\s*(\w+);", struct.group(1))]
+        source = [(field["name"], bit_range(field["bits"])[0] - bit_range(field["bits"])[1] + 1)
+                  for field in self.regmap["table"]["entry"]]
+        if package != source:
+            self.fail(path, f"entry_t fields {package}, the register map's table entry {source}")
+
+    def check_operator_constants(self, path, text, constants):
+        operator = self.regmap["operator"]
+
+        # command codes, LIST_ADD for the ADD code of LIST_COMMAND
+        widths = dict((name, int(high) + 1) for high, name in
+                      re.findall(r"localparam\s+logic\s*\[(\d+):0\]\s+(\w+)\s*=", text))
+        codes = set()
+        for register in operator["register"]:
+            for field in register.get("field", []):
+                high, low = bit_range(field["bits"])
+                for code in field.get("code", []):
+                    name = f"{register['name'].removesuffix('_COMMAND')}_{code['name']}"
+                    codes.add(name)
+                    if name not in constants:
+                        self.fail(path, f"{register['name']} code {code['name']}: {name} is not in the package")
+                    elif constants[name][0] != code["value"] or widths.get(name) != high - low + 1:
+                        self.fail(f"{path}:{constants[name][1]}",
+                                  f"{register['name']} code {code['name']}: {name} is {constants[name][0]} of "
+                                  f"{widths.get(name)} bits in the package, {code['value']} of {high - low + 1} "
+                                  f"bits in the register map")
+        for name, (_, line) in constants.items():
+            if re.fullmatch(r"(LIST|SOURCE)_\w+", name) and name not in codes and name != operator["max_moves_symbol"]:
+                self.fail(f"{path}:{line}", f"{name} is not a command code of the register map")
+
+        # status codes
+        enum = re.search(r"typedef enum logic \[(\d+):0\] \{([^{}]*)\}\s*command_status_t;", text)
+        if not enum:
+            self.fail(path, "command_status_t is not in the package")
+        else:
+            package = {name: sv_number(value) for name, value in
+                       re.findall(r"COMMAND_(\w+)\s*=\s*([\d'hdb_A-Fa-f]+)", enum.group(2))}
+            source = {status["name"]: status["value"] for status in operator["status"]}
+            for name in sorted(set(package) | set(source)):
+                if package.get(name) != source.get(name):
+                    self.fail(path, f"status {name}: COMMAND_{name} is {package.get(name)} in the package, "
+                                    f"{source.get(name)} in the register map")
+            for register in operator["register"]:
+                for field in register.get("field", []):
+                    if field["name"] == "CODE" and register["name"].endswith("_STATUS"):
+                        high, low = bit_range(field["bits"])
+                        if high - low + 1 != int(enum.group(1)) + 1:
+                            self.fail(path, f"{register['name']}.CODE is {high - low + 1} bits in the register map, "
+                                            f"command_status_t {int(enum.group(1)) + 1} in the package")
+
+        # move bound
+        symbol = operator["max_moves_symbol"]
+        if symbol not in constants or constants[symbol][0] != operator["max_moves"]:
+            self.fail(path, f"{symbol} is {constants.get(symbol, ('missing',))[0]} in the package, "
+                            f"{operator['max_moves']} in the register map")
 
     def compare_numbered(self, path, constants, prefix, entries, what):
         package = {name[len(prefix):]: value for name, (value, _) in constants.items() if name.startswith(prefix)}
@@ -1014,6 +1288,8 @@ class Checker:
             (self.check_interface_note, "doc/interface.rst"),
             (self.check_core_note, "doc/spec_core.rst"),
             (self.check_policy_entry, "doc/specification.rst"),
+            (self.check_table_entry, "doc/specification.rst"),
+            (self.check_operator_note, "doc/spec_operator.rst"),
         ]
         for step, path in steps:
             try:
@@ -1035,6 +1311,22 @@ def sv_number(text):
     return None
 
 
+def split_outside_parentheses(text):
+    pieces = []
+    depth = 0
+    start = 0
+    for index, character in enumerate(text):
+        if character == "(":
+            depth += 1
+        elif character == ")":
+            depth -= 1
+        elif depth == 0 and text.startswith(", ", index):
+            pieces.append(text[start:index])
+            start = index + 2
+    pieces.append(text[start:])
+    return pieces
+
+
 def header_macros(text):
     return dict(re.findall(r"^#define (DDOS_\w+(?:\([\w, ]+\))?)\s+(.*)$", text, re.M))
 
@@ -1053,6 +1345,14 @@ SELFTEST_CASES = [
      "     - COUNT_LOCK_LOSSES\n     - R\n     - at power-on", "COUNT_LOCK_LOSSES: cannot parse reset 'at power-on'"),
     ("literal decode", "rtl/regfile.sv", "          ADDR_SCRATCH:    scratch", "          16'h0004:        scratch",
      "case item '16'h0004' decodes a literal address"),
+    ("operator package", "rtl/ddos_pkg.sv", "ADDR_SOURCE_STATUS       = 16'h000C",
+     "ADDR_SOURCE_STATUS       = 16'h000D", "SOURCE_STATUS"),
+    ("operator header", HEADER, "DDOS_OPERATOR_LIST_SLOT0                     0x4000u",
+     "DDOS_OPERATOR_LIST_SLOT0                     0x4004u", "DDOS_OPERATOR_LIST_SLOT0"),
+    ("operator note", "doc/spec_operator.rst", "   * - 0x0004\n     - LIST_STATUS\n",
+     "   * - 0x0005\n     - LIST_STATUS\n", "LIST_STATUS"),
+    ("status code", "rtl/ddos_pkg.sv", "COMMAND_FULL      = 4'd4", "COMMAND_FULL      = 4'd7", "status FULL"),
+    ("table entry", "rtl/ddos_pkg.sv", "logic [9:0]  hs_time;", "logic [8:0]  hs_time;", "entry_t"),
 ]
 COPIED = ["doc", "rtl", "sw"]
 

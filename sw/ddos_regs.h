@@ -4,12 +4,13 @@
 
 /* CONSTANTS */
 #define DDOS_ID_VALUE                                0x53594E46u
-#define DDOS_VERSION_VALUE                           0x00020002u
+#define DDOS_VERSION_VALUE                           0x00020003u
 
 /* WINDOW BASES, word addresses */
 #define DDOS_WINDOW_POLICY_BASE                      0x010000u
 #define DDOS_WINDOW_COUNTERS_BASE                    0x020000u
 #define DDOS_WINDOW_EVENTS_BASE                      0x030000u
+#define DDOS_WINDOW_OPERATOR_BASE                    0x040000u
 
 /* OWN REGISTERS, word addresses */
 #define DDOS_REG_ID                                  0x000000u
@@ -76,6 +77,7 @@
 #define DDOS_STAT_COALESCED                          10u
 #define DDOS_STAT_NOT_CONTROL                        11u
 #define DDOS_STAT_SCRUB_FIXED                        12u
+#define DDOS_STAT_EXEMPT                             13u
 
 /* POLICY WINDOW, offsets from DDOS_WINDOW_POLICY_BASE */
 #define DDOS_POLICY_SERVICES                         8192u
@@ -156,8 +158,8 @@
 #define DDOS_EVENTS_SEAL_WRAP_MASK                   (0x1u << 10)
 
 /* RECORD i, word 0 */
-#define DDOS_EVENTS_RECORD_WORD0_CLASS_SHIFT         28u
-#define DDOS_EVENTS_RECORD_WORD0_CLASS_MASK          (0xFu << 28)
+#define DDOS_EVENTS_RECORD_WORD0_CLASS_SHIFT         27u
+#define DDOS_EVENTS_RECORD_WORD0_CLASS_MASK          (0x1Fu << 27)
 #define DDOS_EVENTS_RECORD_WORD0_COUNT_SHIFT         0u
 #define DDOS_EVENTS_RECORD_WORD0_COUNT_MASK          (0xFFFFFFu << 0)
 
@@ -170,7 +172,7 @@
 #define DDOS_EVENTS_RECORD_WORD1_CYCLES_MASK         (0xFFFFFu << 0)
 
 /* EVENT CLASSES, bit n of DDOS_EVENTS_STATUS, DDOS_EVENTS_MASK and DDOS_EVENTS_OPEN */
-#define DDOS_EVENTS_CLASSES                          16u
+#define DDOS_EVENTS_CLASSES                          17u
 #define DDOS_EVENTS_CLASS_RX_CLOCK_LOST              0u
 #define DDOS_EVENTS_CLASS_RX_LOCK_LOST               1u
 #define DDOS_EVENTS_CLASS_RX_LOCKED                  2u
@@ -187,5 +189,155 @@
 #define DDOS_EVENTS_CLASS_SRAM_TIMEOUT               13u
 #define DDOS_EVENTS_CLASS_LATE_DROP                  14u
 #define DDOS_EVENTS_CLASS_VERDICT_LOST               15u
+#define DDOS_EVENTS_CLASS_LIST_PARITY                16u
+
+/* TABLE ENTRY, 72 bits, bit positions */
+#define DDOS_TABLE_ENTRY_WIDTH                       72u
+#define DDOS_TABLE_ENTRY_VALID_SHIFT                 71u
+#define DDOS_TABLE_ENTRY_VALID_WIDTH                 1u
+#define DDOS_TABLE_ENTRY_FINGERPRINT_SHIFT           43u
+#define DDOS_TABLE_ENTRY_FINGERPRINT_WIDTH           28u
+#define DDOS_TABLE_ENTRY_HALF_OPEN_SHIFT             35u
+#define DDOS_TABLE_ENTRY_HALF_OPEN_WIDTH             8u
+#define DDOS_TABLE_ENTRY_RATE_SHIFT                  23u
+#define DDOS_TABLE_ENTRY_RATE_WIDTH                  12u
+#define DDOS_TABLE_ENTRY_STAMP_SHIFT                 13u
+#define DDOS_TABLE_ENTRY_STAMP_WIDTH                 10u
+#define DDOS_TABLE_ENTRY_HS_VALID_SHIFT              12u
+#define DDOS_TABLE_ENTRY_HS_VALID_WIDTH              1u
+#define DDOS_TABLE_ENTRY_HS_TIME_SHIFT               2u
+#define DDOS_TABLE_ENTRY_HS_TIME_WIDTH               10u
+
+/* OPERATOR WINDOW, offsets from DDOS_WINDOW_OPERATOR_BASE */
+#define DDOS_OPERATOR_LIST_MAX_MOVES                 16u
+#define DDOS_OPERATOR_LIST_KEY_LO                    0x0000u
+#define DDOS_OPERATOR_LIST_KEY_HI                    0x0001u
+#define DDOS_OPERATOR_LIST_KEY_VRF                   0x0002u
+#define DDOS_OPERATOR_LIST_COMMAND                   0x0003u
+#define DDOS_OPERATOR_LIST_STATUS                    0x0004u
+#define DDOS_OPERATOR_SOURCE_KEY_LO                  0x0008u
+#define DDOS_OPERATOR_SOURCE_KEY_HI                  0x0009u
+#define DDOS_OPERATOR_SOURCE_KEY_VRF                 0x000Au
+#define DDOS_OPERATOR_SOURCE_COMMAND                 0x000Bu
+#define DDOS_OPERATOR_SOURCE_STATUS                  0x000Cu
+#define DDOS_OPERATOR_SOURCE_BUCKET                  0x000Du
+#define DDOS_OPERATOR_SOURCE_ENTRY_LO                0x000Eu
+#define DDOS_OPERATOR_SOURCE_ENTRY_MID               0x000Fu
+#define DDOS_OPERATOR_SOURCE_ENTRY_HI                0x0010u
+#define DDOS_OPERATOR_SOURCE_DECAYED                 0x0011u
+#define DDOS_OPERATOR_LIST_SLOT0                     0x4000u
+#define DDOS_OPERATOR_LIST_SLOTS                     4096u
+#define DDOS_OPERATOR_LIST_SLOT_WORD0(slot)          (DDOS_OPERATOR_LIST_SLOT0 + 4u * (slot))
+#define DDOS_OPERATOR_LIST_SLOT_WORD1(slot)          (0x4001u + 4u * (slot))
+#define DDOS_OPERATOR_LIST_SLOT_WORD2(slot)          (0x4002u + 4u * (slot))
+
+/* LIST_KEY_VRF */
+#define DDOS_OPERATOR_LIST_KEY_VRF_VRF_SHIFT         0u
+#define DDOS_OPERATOR_LIST_KEY_VRF_VRF_MASK          (0xFFFFu << 0)
+#define DDOS_OPERATOR_LIST_KEY_VRF_IPV6_SHIFT        16u
+#define DDOS_OPERATOR_LIST_KEY_VRF_IPV6_MASK         (0x1u << 16)
+
+/* LIST_COMMAND */
+#define DDOS_OPERATOR_LIST_COMMAND_CODE_SHIFT        0u
+#define DDOS_OPERATOR_LIST_COMMAND_CODE_MASK         (0x3u << 0)
+#define DDOS_OPERATOR_LIST_COMMAND_ACTION_SHIFT      4u
+#define DDOS_OPERATOR_LIST_COMMAND_ACTION_MASK       (0x1u << 4)
+#define DDOS_OPERATOR_LIST_COMMAND_PARITY_TEST_SHIFT 8u
+#define DDOS_OPERATOR_LIST_COMMAND_PARITY_TEST_MASK  (0x1u << 8)
+#define DDOS_OPERATOR_LIST_COMMAND_ADD               1u
+#define DDOS_OPERATOR_LIST_COMMAND_REMOVE            2u
+
+/* LIST_STATUS */
+#define DDOS_OPERATOR_LIST_STATUS_CODE_SHIFT         0u
+#define DDOS_OPERATOR_LIST_STATUS_CODE_MASK          (0xFu << 0)
+#define DDOS_OPERATOR_LIST_STATUS_SLOT_SHIFT         4u
+#define DDOS_OPERATOR_LIST_STATUS_SLOT_MASK          (0xFFFu << 4)
+#define DDOS_OPERATOR_LIST_STATUS_MOVES_SHIFT        16u
+#define DDOS_OPERATOR_LIST_STATUS_MOVES_MASK         (0x1Fu << 16)
+#define DDOS_OPERATOR_LIST_STATUS_REFUSED_SHIFT      30u
+#define DDOS_OPERATOR_LIST_STATUS_REFUSED_MASK       (0x1u << 30)
+#define DDOS_OPERATOR_LIST_STATUS_BUSY_SHIFT         31u
+#define DDOS_OPERATOR_LIST_STATUS_BUSY_MASK          (0x1u << 31)
+
+/* SOURCE_KEY_VRF */
+#define DDOS_OPERATOR_SOURCE_KEY_VRF_VRF_SHIFT       0u
+#define DDOS_OPERATOR_SOURCE_KEY_VRF_VRF_MASK        (0xFFFFu << 0)
+#define DDOS_OPERATOR_SOURCE_KEY_VRF_IPV6_SHIFT      16u
+#define DDOS_OPERATOR_SOURCE_KEY_VRF_IPV6_MASK       (0x1u << 16)
+
+/* SOURCE_COMMAND */
+#define DDOS_OPERATOR_SOURCE_COMMAND_CODE_SHIFT      0u
+#define DDOS_OPERATOR_SOURCE_COMMAND_CODE_MASK       (0x3u << 0)
+#define DDOS_OPERATOR_SOURCE_COMMAND_PROBE           1u
+#define DDOS_OPERATOR_SOURCE_COMMAND_FORGET          2u
+
+/* SOURCE_STATUS */
+#define DDOS_OPERATOR_SOURCE_STATUS_CODE_SHIFT       0u
+#define DDOS_OPERATOR_SOURCE_STATUS_CODE_MASK        (0xFu << 0)
+#define DDOS_OPERATOR_SOURCE_STATUS_HIT_SHIFT        4u
+#define DDOS_OPERATOR_SOURCE_STATUS_HIT_MASK         (0x1u << 4)
+#define DDOS_OPERATOR_SOURCE_STATUS_WAY_SHIFT        5u
+#define DDOS_OPERATOR_SOURCE_STATUS_WAY_MASK         (0x3u << 5)
+#define DDOS_OPERATOR_SOURCE_STATUS_BANK_SHIFT       7u
+#define DDOS_OPERATOR_SOURCE_STATUS_BANK_MASK        (0x1u << 7)
+#define DDOS_OPERATOR_SOURCE_STATUS_REFUSED_SHIFT    30u
+#define DDOS_OPERATOR_SOURCE_STATUS_REFUSED_MASK     (0x1u << 30)
+#define DDOS_OPERATOR_SOURCE_STATUS_BUSY_SHIFT       31u
+#define DDOS_OPERATOR_SOURCE_STATUS_BUSY_MASK        (0x1u << 31)
+
+/* SOURCE_BUCKET */
+#define DDOS_OPERATOR_SOURCE_BUCKET_BUCKET_SHIFT     0u
+#define DDOS_OPERATOR_SOURCE_BUCKET_BUCKET_MASK      (0x7FFFFu << 0)
+#define DDOS_OPERATOR_SOURCE_BUCKET_TICK_SHIFT       20u
+#define DDOS_OPERATOR_SOURCE_BUCKET_TICK_MASK        (0x3FFu << 20)
+
+/* SOURCE_DECAYED */
+#define DDOS_OPERATOR_SOURCE_DECAYED_RATE_SHIFT      0u
+#define DDOS_OPERATOR_SOURCE_DECAYED_RATE_MASK       (0xFFFu << 0)
+#define DDOS_OPERATOR_SOURCE_DECAYED_HALF_OPEN_SHIFT 16u
+#define DDOS_OPERATOR_SOURCE_DECAYED_HALF_OPEN_MASK  (0xFFu << 16)
+
+/* LIST_SLOT word 2 */
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_VRF_SHIFT      0u
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_VRF_MASK       (0xFFFFu << 0)
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_IPV6_SHIFT     16u
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_IPV6_MASK      (0x1u << 16)
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_ACTION_SHIFT   17u
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_ACTION_MASK    (0x1u << 17)
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_VALID_SHIFT    18u
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_VALID_MASK     (0x1u << 18)
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_PARITY_SHIFT   19u
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_PARITY_MASK    (0x1u << 19)
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_PARITY_ERROR_SHIFT 20u
+#define DDOS_OPERATOR_LIST_SLOT_WORD2_PARITY_ERROR_MASK (0x1u << 20)
+
+/* STATUS CODES of DDOS_OPERATOR_LIST_STATUS and DDOS_OPERATOR_SOURCE_STATUS */
+#define DDOS_OPERATOR_STATUS_IDLE                    0u
+#define DDOS_OPERATOR_STATUS_DONE                    1u
+#define DDOS_OPERATOR_STATUS_DUPLICATE               2u
+#define DDOS_OPERATOR_STATUS_NOT_FOUND               3u
+#define DDOS_OPERATOR_STATUS_FULL                    4u
+#define DDOS_OPERATOR_STATUS_ABORTED                 5u
+#define DDOS_OPERATOR_STATUS_CLEARING                6u
+
+/* LIST KEY AND SLOT WORD, bit positions */
+#define DDOS_OPERATOR_KEY_SOURCE_SHIFT               0u
+#define DDOS_OPERATOR_KEY_SOURCE_WIDTH               64u
+#define DDOS_OPERATOR_KEY_VRF_SHIFT                  64u
+#define DDOS_OPERATOR_KEY_VRF_WIDTH                  16u
+#define DDOS_OPERATOR_KEY_IPV6_SHIFT                 80u
+#define DDOS_OPERATOR_KEY_IPV6_WIDTH                 1u
+#define DDOS_OPERATOR_SLOT_SOURCE_SHIFT              0u
+#define DDOS_OPERATOR_SLOT_SOURCE_WIDTH              64u
+#define DDOS_OPERATOR_SLOT_VRF_SHIFT                 64u
+#define DDOS_OPERATOR_SLOT_VRF_WIDTH                 16u
+#define DDOS_OPERATOR_SLOT_IPV6_SHIFT                80u
+#define DDOS_OPERATOR_SLOT_IPV6_WIDTH                1u
+#define DDOS_OPERATOR_SLOT_ACTION_SHIFT              81u
+#define DDOS_OPERATOR_SLOT_ACTION_WIDTH              1u
+#define DDOS_OPERATOR_SLOT_VALID_SHIFT               82u
+#define DDOS_OPERATOR_SLOT_VALID_WIDTH               1u
+#define DDOS_OPERATOR_SLOT_PARITY_SHIFT              83u
+#define DDOS_OPERATOR_SLOT_PARITY_WIDTH              1u
 
 #endif
