@@ -73,12 +73,15 @@ regmap-header:
 # CONTROL CPU DRIVER
 # Built as C99 and as C++, so that a C++ testbench can compile the source or
 # link the C object. The link program calls the C object from C++ with a hook
-# that fails, which ddos_init must report.
+# that fails, which ddos_init must report. The unit program checks the
+# decoders on words written out from the notes, and the list and source
+# commands against a fake operator window behind the hooks.
 DRIVER_FLAGS := -Wall -Wextra -Werror -pedantic -O2 -Isw
 DRIVER_DEPS := sw/ddos_driver.c sw/ddos_driver.h sw/ddos_regs.h
 
-driver: $(BUILD)/sw/ddos_driver.o $(BUILD)/sw/ddos_driver_cxx.o $(BUILD)/sw/driver_link
+driver: $(BUILD)/sw/ddos_driver.o $(BUILD)/sw/ddos_driver_cxx.o $(BUILD)/sw/driver_link $(BUILD)/sw/driver_unit
 	$(BUILD)/sw/driver_link
+	$(BUILD)/sw/driver_unit
 
 $(BUILD)/sw/ddos_driver.o: $(DRIVER_DEPS)
 	mkdir -p $(BUILD)/sw
@@ -91,9 +94,15 @@ $(BUILD)/sw/ddos_driver_cxx.o: $(DRIVER_DEPS)
 $(BUILD)/sw/driver_link: tests/cases/driver_link.cpp $(BUILD)/sw/ddos_driver.o
 	g++ -std=c++17 $(DRIVER_FLAGS) $^ -o $@
 
+$(BUILD)/sw/driver_unit: tests/cases/driver_unit.c $(BUILD)/sw/ddos_driver.o
+	gcc -std=c99 $(DRIVER_FLAGS) $^ -o $@
+
 # A scratch copy with one unused variable must fail both builds with that
-# warning, and the unchanged copy must build.
+# warning, and the unchanged copy must build. Each line of the plant list
+# changes one decoder or outcome in a scratch copy, and the unit program built
+# on that copy must fail and name the function.
 DRIVER_SELFTEST := $(BUILD)/sw/selftest
+DRIVER_PLANTS := tests/cases/driver_plants.txt
 
 driver-selftest:
 	rm -rf $(DRIVER_SELFTEST)
@@ -108,7 +117,21 @@ driver-selftest:
 	! LC_ALL=C g++ -x c++ -std=c++17 $(DRIVER_FLAGS) -c $(DRIVER_SELFTEST)/planted.c -o $(DRIVER_SELFTEST)/planted_cxx.o \
 	  > $(DRIVER_SELFTEST)/g++.log 2>&1
 	grep -q "unused variable 'planted_unused'" $(DRIVER_SELFTEST)/g++.log
-	@echo "driver-selftest: the driver builds fail on a planted unused variable with gcc and g++"
+	gcc -std=c99 $(DRIVER_FLAGS) tests/cases/driver_unit.c $(DRIVER_SELFTEST)/unchanged.o -o $(DRIVER_SELFTEST)/unit
+	$(DRIVER_SELFTEST)/unit > $(DRIVER_SELFTEST)/unit.log
+	plants=0; \
+	while IFS='|' read -r name function expression; do \
+	  sed "$$expression" sw/ddos_driver.c > $(DRIVER_SELFTEST)/$$name.c; \
+	  ! cmp -s sw/ddos_driver.c $(DRIVER_SELFTEST)/$$name.c || { echo "$$name: not planted"; exit 1; }; \
+	  gcc -std=c99 $(DRIVER_FLAGS) -O0 -c $(DRIVER_SELFTEST)/$$name.c -o $(DRIVER_SELFTEST)/$$name.o || exit 1; \
+	  gcc -std=c99 $(DRIVER_FLAGS) -O0 tests/cases/driver_unit.c $(DRIVER_SELFTEST)/$$name.o -o $(DRIVER_SELFTEST)/$$name || exit 1; \
+	  ! $(DRIVER_SELFTEST)/$$name > $(DRIVER_SELFTEST)/$$name.log || { echo "$$name: the unit program passes"; exit 1; }; \
+	  grep "^FAIL $$function:" $(DRIVER_SELFTEST)/$$name.log | head -1 | sed "s/^/$$name: caught, /"; \
+	  grep -q "^FAIL $$function:" $(DRIVER_SELFTEST)/$$name.log || { echo "$$name: $$function not named"; exit 1; }; \
+	  plants=$$((plants + 1)); \
+	done < $(DRIVER_PLANTS); \
+	test $$plants -eq $$(wc -l < $(DRIVER_PLANTS)) && test $$plants -gt 0 && \
+	echo "driver-selftest: the driver builds fail on a planted unused variable with gcc and g++, and the unit program on $$plants of $$plants planted decoder faults"
 
 # PIN PLAN
 pins:

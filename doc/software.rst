@@ -116,24 +116,40 @@ the table says so.
      - a bounded wait ran out
    * - DDOS_BAD_ARGUMENT
      - a null pointer, a hook missing, poll_interval_us of 0, a service,
-       port, address range or mask out of range, or a policy entry with a
-       reserved bit set
+       port, slot, address range or mask out of range, a policy entry with a
+       reserved bit set, or a list action or IPV6 flag above 1
    * - DDOS_MISMATCH
      - ID or the major version differs, a read-back differs from what was
-       written, a key commit shows no clear, or a core reset left SCRATCH set
+       written, a key commit shows no clear, a core reset left SCRATCH set, a
+       word fails its decode (below), a list or source command ends with a
+       status code that it cannot give, or the command register does not
+       hold the command that the call wrote
    * - DDOS_REFUSED
      - the engine refused or ignored a write that the notes define as
        refusable: a shadow commit during a pending swap, a seal while an
-       earlier seal is unconsumed, a tail write past EVENT_SEAL
+       earlier seal is unconsumed, a tail write past EVENT_SEAL, or a list or
+       source command whose status shows refused at its end
    * - DDOS_BUSY
-     - STATUS.busy is set before a key commit or a shadow write, or
-       swap_pending before a swap
+     - STATUS.busy is set before a key commit or a shadow write,
+       swap_pending before a swap, or the list's or the source command's busy
+       bit before a command
    * - DDOS_UNCORRECTABLE
      - a policy entry read back with an uncorrectable error; the entry is
        returned as stored
    * - DDOS_TRANSFER_FAILED
      - the transfer hook returned nonzero, or a status byte lacked its fixed
        pattern 1010000 in bits 7:1
+   * - DDOS_DUPLICATE
+     - a list ADD found the key listed already; the status gives its slot
+   * - DDOS_NOT_FOUND
+     - a list REMOVE found no slot holding the key
+   * - DDOS_FULL
+     - a list ADD found no free slot within 16 moves
+   * - DDOS_ABORTED
+     - a core reset cut a list or source command
+   * - DDOS_CLEARING
+     - a source command was refused because a table clear was pending or
+       running
 
 A status byte of 0xFF, as a port in power-on reset or a released MISO gives,
 fails every transfer except the ready poll, which waits for it to change.
@@ -259,6 +275,9 @@ first word (*Interface*, Own registers, STATUS.clearing).
 Counters
 ~~~~~~~~
 
+``ddos_exempt_count_read(device, count)`` reads STAT13, the count of exempt
+verdicts (ST_EXEMPT), which wraps modulo 2^32 and is reset at power-on only.
+
 ``ddos_counter_read(device, service, counts)`` reads the PASS, COOKIE and
 DROP counts of one service in one burst of three words.
 ``ddos_port_count_read`` reads one port count, ``ddos_port_counts_read``
@@ -301,15 +320,26 @@ EVENT_SEAL, gives DDOS_REFUSED.
 
 ``ddos_event_collect(device, records, capacity, count)`` seals, and on
 DDOS_REFUSED reads and consumes the earlier seal's records and seals again.
-It then reads and consumes the new records. At most 32 records are
-unconsumed at any time, so a capacity of DDOS_EVENTS_UNCONSUMED_MAX (32)
-always takes all of them. With less, the rest stay sealed for the next call.
+It then reads and consumes the new records. At most 34 records are
+unconsumed at any time, one sealed and one open per class, so a capacity of
+DDOS_EVENTS_UNCONSUMED_MAX (34) always takes all of them. With less, the rest
+stay sealed for the next call.
+
+``ddos_event_record_decode(word0, word1, record)`` splits a record's two words
+into class (bits 31:27), count, wrap bits, tick and cycles, and
+``ddos_event_read`` uses it for every record. A class of 17 or more, a bit set
+in 26:24 or a count of zero gives DDOS_MISMATCH. ``ddos_event_read`` then
+still returns every record and moves the window's tail past them, and
+``ddos_event_collect`` consumes them and gives DDOS_MISMATCH at its end, so a
+bad record cannot stop the log. ``ddos_event_class_name`` gives the EV_* name
+without its prefix (class 16 is LIST_PARITY) and NULL for a class that does
+not exist.
 
 Interrupts
 ~~~~~~~~~~
 
 ``ddos_interrupt_mask(device, mask)`` writes EVENT_MASK and reads it back.
-Every reset masks all 16 classes, so the caller unmasks after ``ddos_init``
+Every reset masks all 17 classes, so the caller unmasks after ``ddos_init``
 and after every ``ddos_core_reset`` (*Interface*, Ports, irq_n_pin).
 
 ``ddos_interrupt_service(device, interrupt)``:
@@ -354,6 +384,137 @@ After the call the event log is empty with every class masked, the policy
 holding register is zero, a clear that the reset cut runs again, and a pending
 swap is made. The hash key, the default policy, both policy copies and all
 counts are kept (*Interface*, Own registers).
+
+
+Exemption list
+~~~~~~~~~~~~~~
+
+The list and source commands are those of *Operator tools: exemption list and
+source commands*, Commands and Source commands. A key is a ``struct
+ddos_source_key``: the 64-bit source field (an IPv6 /64 prefix, or an IPv4
+address in bits 31:0 with bits 63:32 as the NP sends them), the VRF and the
+IPV6 flag.
+
+``ddos_list_add(device, key, action, timeout_us, status)`` and
+``ddos_list_remove(device, key, timeout_us, status)``:
+
+1. read LIST_COMMAND and LIST_STATUS in one burst, and give DDOS_BUSY if
+   busy is set. A command written while busy would be ignored and would only
+   set refused;
+2. write LIST_KEY_LO, LIST_KEY_HI, LIST_KEY_VRF and LIST_COMMAND in one burst.
+   The command copies the key words written before it;
+3. poll LIST_COMMAND and LIST_STATUS until busy is low, bounded by
+   timeout_us.
+
+The status is decoded into the caller's ``struct ddos_list_status`` (code,
+slot, moves, refused, busy) and gives the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LIST_STATUS at the end
+     - Result
+   * - refused set
+     - DDOS_REFUSED. Another writer met the command, and the status may be
+       its command's
+   * - DONE
+     - DDOS_OK, with the slot that holds the key (ADD) or the first slot that
+       matched (REMOVE), and the moves of an ADD
+   * - DUPLICATE after ADD
+     - DDOS_DUPLICATE, with the key's slot. The action is not changed
+   * - FULL after ADD
+     - DDOS_FULL, nothing written
+   * - NOT_FOUND after REMOVE
+     - DDOS_NOT_FOUND
+   * - ABORTED
+     - DDOS_ABORTED. The writes presented before the reset have been made
+   * - IDLE, CLEARING, a code above 6, or a code that the command cannot give
+     - DDOS_MISMATCH
+
+The last poll also reads LIST_COMMAND, which holds the last accepted command
+word. If it is not the word that step 2 wrote, the write was lost, the status
+is an earlier command's and the call gives DDOS_MISMATCH. A write lost in
+this way while the earlier command had the same command word is not seen.
+
+The notes give no cycle count for a command. An ADD with 16 moves makes at
+most 17 bucket reads, 16 slot reads and 17 slot writes on port B, and each
+waits at most one cycle for a window read or the write hold, so we expect a
+command to finish within a few hundred core cycles, before the first poll.
+DDOS_LIST_TIMEOUT_US (100 us) is a margin over that, not a measured figure.
+On DDOS_TIMEOUT the command can still be running. ``ddos_list_wait(device,
+timeout_us, status)`` is step 3 alone, with the same results, and a new
+command gives DDOS_BUSY until the old one has finished.
+
+``ddos_list_fill(device, entries, count, timeout_us, fill)`` adds the entries
+in order. DONE counts as added and DUPLICATE as a duplicate, whose listed
+action is left as it is. Any other result stops the fill and is returned,
+with fill->next naming the entry that gave it, so the first FULL is returned
+as DDOS_FULL with its entry. After a FULL, later entries may still fit, since
+they have other buckets, and the caller decides whether to go on from
+next + 1. A fill of n entries makes at least 3n transfers, about 20 us each
+by byte count at 20 MHz.
+
+``ddos_list_slot_read(device, slot, entry)`` reads the three words of one slot
+in one burst. ``ddos_list_slots_read(device, first, count, entries)`` reads a
+run of slots in bursts of 64 slots, four words each (the fourth reads zero),
+so the whole list of 4,096 slots takes 64 transfers. A slot read takes port B
+for one cycle and can show an entry in two slots during a move (*Operator
+tools: exemption list and source commands*, Commands). ``struct
+ddos_list_slot`` gives the key, action, valid, the parity bit as stored and
+the parity error bit.
+
+``ddos_list_status_decode`` and ``ddos_list_slot_decode`` convert the words.
+A status code above 6 or more than 16 moves gives DDOS_MISMATCH, and so does a
+slot whose error bit differs from the XOR of the 84 bits that its fields give
+back. ``ddos_command_code_name`` names every status code and gives NULL for
+others. The PARITY_TEST bit of LIST_COMMAND is not set by any call; a test
+sets it with one raw write.
+
+Source commands
+~~~~~~~~~~~~~~~
+
+``ddos_source_probe(device, key, timeout_us, result)`` and
+``ddos_source_forget(device, key, timeout_us, result)``:
+
+1. read SOURCE_COMMAND and SOURCE_STATUS in one burst, and give DDOS_BUSY if
+   busy is set;
+2. write SOURCE_KEY_LO, SOURCE_KEY_HI, SOURCE_KEY_VRF and SOURCE_COMMAND in
+   one burst;
+3. poll SOURCE_COMMAND and SOURCE_STATUS until busy is low, bounded by
+   timeout_us;
+4. read SOURCE_STATUS to SOURCE_DECAYED in one burst of six words.
+
+The result is decoded into ``struct ddos_source_result``: code, refused,
+busy, hit, way, bank, bucket, the op's tick, the three entry words, the
+stored entry with the fields of *Flow-protection engine specification*,
+Table, and the decayed rate and half-open count. Refused set gives
+DDOS_REFUSED, DONE gives DDOS_OK (a miss included, with hit 0), ABORTED gives
+DDOS_ABORTED and CLEARING gives DDOS_CLEARING. Any other code gives
+DDOS_MISMATCH, and so does a SOURCE_COMMAND word other than the one written
+after DONE or ABORTED. CLEARING is not compared with the command word,
+because the notes do not say whether a command refused for a clear is an
+accepted one.
+
+``ddos_source_result_decode`` checks a finished command against the rules
+of the window. A miss must return zero in way, entry and decayed values. A
+hit must return a valid entry, and the decayed rate and half-open count must
+equal the stored ones shifted right by ((tick >> 3) - (stamp >> 3)) mod 128,
+or zero for a shift of 12 or more (*Flow-protection engine specification*,
+Rate decay). ``ddos_table_entry_decode`` gives DDOS_MISMATCH for a reserved
+bit, for bits above 71 and for an invalid entry with any bit set. A result
+that fails these checks is still returned in full.
+
+A source op waits for the lookups ahead of it in its bank queue, and those
+wait for the verdict path (*Operator tools: exemption list and source
+commands*, Requests that meet). In normal operation each of them leaves
+within the 2 us verdict bound, so DDOS_SOURCE_TIMEOUT_US (100 us) leaves a
+wide margin. While the verdict link is down the op waits with it, for as
+long as the link takes to restart. On DDOS_TIMEOUT the result holds the status
+fields of the last poll and the command is still running.
+``ddos_source_wait(device, timeout_us, result)`` is steps 3 and 4 alone, and
+the caller repeats it, or gives up, as the link status suggests. A FORGET
+that ends in DDOS_ABORTED may have left the entry, so the source is probed
+again.
 
 
 Testbench hooks
@@ -440,7 +601,10 @@ the calls that passed:
      - 3 and 2 polls
      - 11.95 us
 
-A policy load of all 8,192 entries takes about 170 ms at 20 MHz. The scratch
+A policy load of all 8,192 entries takes about 170 ms at 20 MHz. The list,
+source command, exempt count and decode calls of release 2.3 came later and
+have no simulated times, because no design build with the operator window
+has run them. The scratch
 test also made a core reset during a clear, after which STATUS showed clearing
 again, ``ddos_key_commit`` gave DDOS_BUSY and ``ddos_clear_wait`` returned
 after the rerun clear, whose EV_CLEAR_DONE record the next interrupt service
@@ -451,8 +615,12 @@ Not done by the driver
 ----------------------
 
 - rx_soft_reset and tx_soft_reset, the ECC test mask, the default policy, the
-  STAT counters, the service counter writes and the scrubber's pass count.
-  Each is one raw access.
+  STAT counters other than STAT13, the service counter writes, the
+  scrubber's pass count and the list's PARITY_TEST bit. Each is one raw
+  access.
+- Finding a key in the list. The caller reads the slots with
+  ``ddos_list_slots_read`` and compares them, or uses the DUPLICATE and
+  NOT_FOUND outcomes.
 - Locking. Calls from an interrupt and from a task on the same device must be
   serialized by the caller.
 - A core reset or power-on made by anything other than ``ddos_core_reset``
@@ -480,9 +648,23 @@ Run in make ci (*Test plan*, Checks on bad inputs and Driver test):
   both at -Wall -Wextra -Werror -pedantic, links the C object with a C++
   caller (tests/cases/driver_link.cpp) and runs it, which requires
   ``ddos_init`` to report a failing hook.
+- ``make driver`` also builds and runs tests/cases/driver_unit.c, which
+  checks every decoder of the event record, the list status and slot, the
+  table entry and the source result on words written out from the notes'
+  bit positions, bad words included, and runs the list and source commands
+  against a fake operator window behind the hooks: every outcome, busy
+  before the write, refused, a lost command write, a time-out followed by a
+  wait, a fill that stops at FULL and a slot read in two bursts. It prints
+  its count of passed and failed checks.
 - ``make driver-selftest`` builds a scratch copy with an unused variable
   planted in ``ddos_init`` and requires both compilers to fail on it, and the
-  unchanged copy to build.
+  unchanged copy to build. It then builds the unit program on seven scratch
+  copies of the driver listed in tests/cases/driver_plants.txt, each with one
+  decoder or outcome broken (the record class at bit 28, any list status
+  code taken, the slot action from the IPV6 bit, the fingerprint one bit
+  off, the decay shift without its modulo, the source way from the hit bit
+  and FULL taken as DONE), and requires each run to fail and name the broken
+  function.
 - ``make tb-ci`` runs the top-level test driver, which links the C object
   into the CI build of the testbench and calls every function of the driver
   against the design, with traffic where the function allows it. Results
@@ -494,6 +676,13 @@ Run in make ci (*Test plan*, Checks on bad inputs and Driver test):
 
 The link check was seen to fail once, with an undefined reference to
 ``ddos_init``, on a scratch copy of the header without its extern "C" block.
+
+The list, source command and exempt count calls have not run against the
+design, because the RTL had no operator window when they were written, and
+the top-level test driver does not call them. The fake window of the unit program follows the
+notes as the driver reads them, so it cannot show a difference between the
+notes and the RTL, and it models no port reading ahead, no core reset and no
+timing.
 
 Not run: calls that meet an rx or tx reset or a core reset from elsewhere,
 a core reset during a clear, the full-size clear, SCLK below 20 MHz, event

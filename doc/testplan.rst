@@ -2669,14 +2669,19 @@ Every check that the project writes is seen to fail on a bad input.
      - scratch copies with the address of SCRATCH changed in the package,
        KEY_COMMIT in the C header, SWAP in the SPI note's own register table
        and the port counts in the interface note's counter window, a reset
-       cell that cannot be parsed and a literal case item in the register
-       file, each failing with the register named, and the unchanged copy
-       passing
+       cell that cannot be parsed, a literal case item in the register file,
+       the offset of SOURCE_STATUS in the package, the list slot base in the
+       C header, the offset of LIST_STATUS in the operator note, the value of
+       COMMAND_FULL and the width of entry_t's hs_time, each failing with the
+       register named, and the unchanged copy passing
      - yes
    * - driver-selftest
      - a scratch copy of the control CPU driver with an unused variable in
        ddos_init, which gcc -std=c99 and g++ must both refuse with that
-       warning, and the unchanged copy building
+       warning, and the unchanged copy building; seven scratch copies from
+       tests/cases/driver_plants.txt with one decoder or command outcome
+       broken each, on which the driver's unit program must fail and name
+       the function
      - yes
    * - statistic-selftest
      - statistic reports in tests/cases/statistic/ with a figure of exactly

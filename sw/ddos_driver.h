@@ -19,7 +19,12 @@ enum ddos_result {
   DDOS_REFUSED,           /* the design refused or ignored a write */
   DDOS_BUSY,              /* STATUS.busy or a pending swap forbids the step */
   DDOS_UNCORRECTABLE,     /* policy entry read with an uncorrectable error */
-  DDOS_TRANSFER_FAILED    /* hook error, or a status byte without its pattern */
+  DDOS_TRANSFER_FAILED,   /* hook error, or a status byte without its pattern */
+  DDOS_DUPLICATE,         /* list ADD: the key is listed already */
+  DDOS_NOT_FOUND,         /* list REMOVE: the key is not listed */
+  DDOS_FULL,              /* list ADD: no free slot within the move bound */
+  DDOS_ABORTED,           /* a core reset cut the command */
+  DDOS_CLEARING           /* source command refused, a table clear is pending or running */
 };
 
 /* HOOKS */
@@ -121,8 +126,11 @@ enum ddos_result ddos_port_count_read(struct ddos_device *device, unsigned port,
 enum ddos_result ddos_port_counts_read(struct ddos_device *device, uint32_t counts[DDOS_COUNTERS_PORTS]);
 enum ddos_result ddos_port_count_write(struct ddos_device *device, unsigned port, uint32_t count);
 
+/* STATISTICS */
+enum ddos_result ddos_exempt_count_read(struct ddos_device *device, uint32_t *count);
+
 /* EVENT LOG */
-#define DDOS_EVENTS_UNCONSUMED_MAX 32u   /* one sealed and one open record per class */
+#define DDOS_EVENTS_UNCONSUMED_MAX (2u * DDOS_EVENTS_CLASSES)   /* one sealed and one open record per class */
 
 struct ddos_event_record {
   uint8_t event_class;
@@ -137,6 +145,8 @@ struct ddos_event_window {
   uint32_t seal;
 };
 
+enum ddos_result ddos_event_record_decode(uint32_t word0, uint32_t word1, struct ddos_event_record *record);
+const char *ddos_event_class_name(unsigned event_class);
 enum ddos_result ddos_event_seal(struct ddos_device *device, struct ddos_event_window *window);
 enum ddos_result ddos_event_read(struct ddos_device *device, struct ddos_event_window *window,
                                  struct ddos_event_record *records, size_t capacity, size_t *count);
@@ -157,6 +167,109 @@ enum ddos_result ddos_interrupt_service(struct ddos_device *device, struct ddos_
 
 /* RESET */
 enum ddos_result ddos_core_reset(struct ddos_device *device);
+
+/* OPERATOR COMMANDS */
+#define DDOS_LIST_TIMEOUT_US    100u
+#define DDOS_SOURCE_TIMEOUT_US  100u
+
+enum ddos_command_code {
+  DDOS_COMMAND_IDLE = DDOS_OPERATOR_STATUS_IDLE,
+  DDOS_COMMAND_DONE = DDOS_OPERATOR_STATUS_DONE,
+  DDOS_COMMAND_DUPLICATE = DDOS_OPERATOR_STATUS_DUPLICATE,
+  DDOS_COMMAND_NOT_FOUND = DDOS_OPERATOR_STATUS_NOT_FOUND,
+  DDOS_COMMAND_FULL = DDOS_OPERATOR_STATUS_FULL,
+  DDOS_COMMAND_ABORTED = DDOS_OPERATOR_STATUS_ABORTED,
+  DDOS_COMMAND_CLEARING = DDOS_OPERATOR_STATUS_CLEARING
+};
+
+const char *ddos_command_code_name(unsigned code);
+
+struct ddos_source_key {
+  uint64_t source;                     /* IPv6 /64 prefix, or IPv4 address in bits 31:0 */
+  uint16_t vrf;
+  uint8_t ipv6;
+};
+
+/* EXEMPTION LIST */
+enum ddos_list_action {
+  DDOS_LIST_PASS = 0,
+  DDOS_LIST_COOKIE = 1
+};
+
+struct ddos_list_status {
+  uint8_t code;                        /* enum ddos_command_code */
+  uint16_t slot;
+  uint8_t moves;
+  uint8_t refused;
+  uint8_t busy;
+};
+
+struct ddos_list_slot {
+  struct ddos_source_key key;
+  uint8_t action;
+  uint8_t valid;
+  uint8_t parity;                      /* parity bit as stored */
+  uint8_t parity_error;
+};
+
+struct ddos_list_entry {
+  struct ddos_source_key key;
+  uint8_t action;
+};
+
+struct ddos_list_fill {
+  size_t added;
+  size_t duplicates;
+  size_t next;                         /* entry that stopped the fill, or the count */
+  struct ddos_list_status status;      /* of the last command */
+};
+
+enum ddos_result ddos_list_status_decode(uint32_t word, struct ddos_list_status *status);
+enum ddos_result ddos_list_slot_decode(const uint32_t words[3], struct ddos_list_slot *slot);
+enum ddos_result ddos_list_add(struct ddos_device *device, const struct ddos_source_key *key, unsigned action,
+                               uint32_t timeout_us, struct ddos_list_status *status);
+enum ddos_result ddos_list_remove(struct ddos_device *device, const struct ddos_source_key *key,
+                                  uint32_t timeout_us, struct ddos_list_status *status);
+enum ddos_result ddos_list_wait(struct ddos_device *device, uint32_t timeout_us, struct ddos_list_status *status);
+enum ddos_result ddos_list_slot_read(struct ddos_device *device, unsigned slot, struct ddos_list_slot *entry);
+enum ddos_result ddos_list_slots_read(struct ddos_device *device, unsigned first, size_t count,
+                                      struct ddos_list_slot *entries);
+enum ddos_result ddos_list_fill(struct ddos_device *device, const struct ddos_list_entry *entries, size_t count,
+                                uint32_t timeout_us, struct ddos_list_fill *fill);
+
+/* SOURCE COMMANDS */
+struct ddos_table_entry {
+  uint8_t valid;
+  uint32_t fingerprint;
+  uint8_t half_open;
+  uint16_t rate;                       /* SYNs with four fractional bits */
+  uint16_t stamp;
+  uint8_t hs_valid;
+  uint16_t hs_time;
+};
+
+struct ddos_source_result {
+  uint8_t code;                        /* enum ddos_command_code */
+  uint8_t refused;
+  uint8_t busy;
+  uint8_t hit;
+  uint8_t way;
+  uint8_t bank;
+  uint32_t bucket;
+  uint16_t tick;                       /* the op's now */
+  uint32_t entry_words[3];             /* SOURCE_ENTRY_LO, _MID and _HI */
+  struct ddos_table_entry entry;       /* as stored before the op */
+  uint16_t decayed_rate;
+  uint8_t decayed_half_open;
+};
+
+enum ddos_result ddos_table_entry_decode(const uint32_t words[3], struct ddos_table_entry *entry);
+enum ddos_result ddos_source_result_decode(const uint32_t words[6], struct ddos_source_result *result);
+enum ddos_result ddos_source_probe(struct ddos_device *device, const struct ddos_source_key *key,
+                                   uint32_t timeout_us, struct ddos_source_result *result);
+enum ddos_result ddos_source_forget(struct ddos_device *device, const struct ddos_source_key *key,
+                                    uint32_t timeout_us, struct ddos_source_result *result);
+enum ddos_result ddos_source_wait(struct ddos_device *device, uint32_t timeout_us, struct ddos_source_result *result);
 
 #ifdef __cplusplus
 }
