@@ -2709,7 +2709,10 @@ The self-test of the link checks runs in every CI run on shard 0.
 At commit 6b1631f, ``make regmap`` took 0.6 s (112 rows in 13 note tables,
 29 case items and the header compiled twice) and ``make regmap-selftest``
 1.2 s, in the worktree with nothing else running. Both took 1.9 s together in
-a clean clone of that commit.
+a clean clone of that commit. At commit 74be497, with the operator window,
+``make regmap`` took 0.7 s (157 rows in 18 note tables) and ``make
+regmap-selftest`` 2.2 s for its 11 changes, in the worktree with other runs
+loading the machine (load average 8 to 10 on 15 cores).
 
 The pin list self-test first runs the check on unchanged copies of the LPF
 and the list, which must pass, so that each later failure comes from its
@@ -2740,7 +2743,10 @@ about 20 on 15 cores):
 At commit 61c35c5, ``make driver`` took 1.0 s (both builds, the C++ link
 program and its run) and ``make driver-selftest`` 1.3 to 1.4 s in two runs
 each, and ``make driver driver-selftest regmap`` 2.7 s with no driver objects
-built, in the worktree with nothing else running. The driver runs against the design in CI as
+built, in the worktree with nothing else running. At commit 74be497 ``make
+driver`` took 2.8 s with the unit program (60 checks) and ``make
+driver-selftest`` 6.4 s with its seven plants, from an empty build folder and
+with the same load as the register map runs above. The driver runs against the design in CI as
 the top-level test driver (Driver test).
 
 Misses
