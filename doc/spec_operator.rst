@@ -370,8 +370,10 @@ hit ends with DONE when the SRAM controller takes its write beat (the same
 rule as age_written), so that DONE means the entry is gone from the SRAM or
 queued past any core reset. SOURCE_STATUS gives hit, way and bank,
 SOURCE_BUCKET the bucket and the op's tick, SOURCE_ENTRY_* the stored entry
-and SOURCE_DECAYED the decayed rate and half-open count. All result fields are
-zero on a miss and are cleared when a command is accepted.
+and SOURCE_DECAYED the decayed rate and half-open count. On a miss hit, way,
+the entry and the decayed fields are zero, while bank, bucket and tick are
+those of the op. Every result field is cleared when a command is accepted,
+including one that ends at once with CLEARING.
 
 Core reset and table clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
