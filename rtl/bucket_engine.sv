@@ -18,7 +18,7 @@ module bucket_engine
   output logic                          verdict_valid,
   input  logic                          verdict_ready,
   output verdict_t                      verdict,
-  output logic                          op_done,    // pulse per op decided, AGE included
+  output logic                          op_done,    // pulse per op decided, AGE and source ops included
   output logic                          age_written, // pulse per AGE op whose last write beat was taken
 
   // TABLE CLEAR
@@ -36,7 +36,18 @@ module bucket_engine
   input  logic                          mem_rd_valid,
   input  logic [1:0][71:0]              mem_rd_data,
 
-  output logic [STATS-1:0]              stats
+  output logic [STATS-1:0]              stats,
+
+  // SOURCE OP RESULT
+  output logic                          source_done,      // pulse: a source op left the result stage
+  output logic                          source_hit,
+  output logic [1:0]                    source_way,
+  output logic [71:0]                   source_entry,     // stored word of the hit way before the op, zero on a miss
+  output logic [11:0]                   source_rate,      // hit way's rate decayed to the op's now
+  output logic [7:0]                    source_half_open,
+  output logic [BUCKET_BITS-1:0]        source_bucket,
+  output logic [9:0]                    source_now,
+  output logic                          source_written    // pulse: the controller took a FORGET's write beat
 );
 
   localparam int ENTRIES = 16;
@@ -487,6 +498,7 @@ module bucket_engine
   logic                   decide_victim_found;
   logic [11:0]            decide_hit_rate;
   logic [7:0]             decide_hit_half_open;
+  entry_t                 decide_hit_entry;
   logic                   decide_hit_recent;
   logic                   decide_inserted;
   logic                   decide_evicted;
@@ -523,7 +535,7 @@ module bucket_engine
                       (VERDICT_DEPTH + 1)'(VERDICT_DEPTH);
 `else
       verdict_room <= (verdict_count + (VERDICT_DEPTH + 1)'(verdict_push) - (VERDICT_DEPTH + 1)'(verdict_pop)
-                       + (VERDICT_DEPTH + 1)'(d1_valid && d2_kind != OP_AGE)) <
+                       + (VERDICT_DEPTH + 1)'(d1_valid && is_lookup(d2_kind))) <
                       (VERDICT_DEPTH + 1)'(VERDICT_DEPTH);
 `endif
   end
@@ -548,8 +560,8 @@ module bucket_engine
   // The next op's way hits and recent handshakes are found against the
   // current bucket while this op is decided. A way this op writes takes its
   // fingerprint and, for COMPLETE, a handshake at this op's now, and a way an
-  // AGE op frees or clears has none, so the late select only picks between
-  // precomputed bits.
+  // AGE op frees or clears or a FORGET empties has none, so the late select
+  // only picks between precomputed bits.
   logic [WAYS-1:0] carried_hit;
   logic [WAYS-1:0] carried_recent;
   logic [WAYS-1:0] forward_hit;
@@ -578,12 +590,20 @@ module bucket_engine
     // way can no longer hit. Both shifts are finished before the late select.
     assign carried_epochs[w] = next_op.now[9:3] - d2_bucket_in[w].stamp[9:3];
     assign carried_flush[w] = flush_of(carried_epochs[w]);
-    assign forward_written[w] = (d2_kind != OP_AGE) && decide_written[w];
+    assign forward_written[w] = is_lookup(d2_kind) && decide_written[w];
 
     always_comb begin
       if (d2_kind == OP_AGE) begin
         forward_hit[w] = carried_hit[w] && !decide_freed_ways[w];
         forward_recent[w] = carried_recent[w] && d2_recent[w] && !decide_freed_ways[w];
+      end else if (d2_kind == OP_FORGET) begin
+`ifdef BREAK_ENGINE_FORGET_FORWARD
+        // Planted break: the way a FORGET empties is forwarded as still hit.
+        forward_hit[w] = carried_hit[w];
+`else
+        forward_hit[w] = carried_hit[w] && !decide_hit[w];
+`endif
+        forward_recent[w] = carried_recent[w] && !decide_hit[w];
       end else if (decide_written[w]) begin
         forward_hit[w] = same_fingerprint;
         if (d2_kind == OP_COMPLETE)
@@ -660,6 +680,7 @@ module bucket_engine
     .victim_found    (decide_victim_found),
     .hit_rate        (decide_hit_rate),
     .hit_half_open   (decide_hit_half_open),
+    .hit_entry       (decide_hit_entry),
     .hit_recent      (decide_hit_recent),
     .inserted        (decide_inserted),
     .evicted         (decide_evicted),
@@ -688,6 +709,12 @@ module bucket_engine
   logic [12:0]            d3_service;
   logic [7:0]             d3_port;
   op_kind_t               d3_kind;
+  logic                   d3_age;
+  logic                   d3_source;
+  logic                   d3_forget;
+  logic [9:0]             d3_now;
+  logic [1:0]             d3_hit_way;
+  entry_t                 d3_hit_entry;
   logic                   d3_missed;
   logic                   d3_victim_found;
   logic [11:0]            d3_hit_rate;
@@ -714,7 +741,10 @@ module bucket_engine
       d3_entry          <= d2_entry;
       d3_bucket         <= d2_bucket;
       d3_written        <= decide_written;
-      d3_lookup         <= d2_kind != OP_AGE;
+      d3_lookup         <= is_lookup(d2_kind);
+      d3_now            <= d2_now;
+      d3_hit_way        <= {decide_hit[3] || decide_hit[2], decide_hit[3] || decide_hit[1]};
+      d3_hit_entry      <= decide_hit_entry;
       d3_tag            <= d2_tag;
       d3_service        <= d2_service;
       d3_port           <= d2_port;
@@ -747,6 +777,10 @@ module bucket_engine
     else
       d3_valid <= d1_valid;
   end
+
+  assign d3_age = d3_kind == OP_AGE;
+  assign d3_source = d3_kind == OP_PROBE || d3_kind == OP_FORGET;
+  assign d3_forget = d3_kind == OP_FORGET;
 
   always_ff @(posedge clk)
     d4_bucket <= last_bucket;
@@ -825,6 +859,7 @@ module bucket_engine
   logic [1:0][WORD_ADDRESS_BITS-1:0]    write_address;
   logic [1:0][69:0]                     write_data;
   logic [1:0]                           write_age_end;
+  logic [1:0]                           write_forget;
   logic [WAYS-1:0][69:0]                last_words;
   logic [3:0]                           lone_wait;
   logic                                 lone_expired;
@@ -838,6 +873,7 @@ module bucket_engine
     .clk          (clk),
     .rst          (rst),
     .push_ways    (d3_valid ? d3_written : '0),
+    .push_forget  (d3_forget),
     .push_entry   (d3_entry),
     .push_bucket  (d3_bucket),
     .push_data    (last_words),
@@ -846,7 +882,8 @@ module bucket_engine
     .head_entry   (write_entry),
     .head_address (write_address),
     .head_data    (write_data),
-    .head_age_end (write_age_end)
+    .head_age_end (write_age_end),
+    .head_forget  (write_forget)
   );
 
   assign lone_expired = lone_wait >= 4'(LONE_WAIT);
@@ -982,7 +1019,7 @@ module bucket_engine
     else
 `ifdef BREAK_AGING_WRITE_RESUME
       // Planted break: an AGE op counts as written once it is decided.
-      age_written <= d3_valid && !d3_lookup;
+      age_written <= d3_valid && d3_age;
 `else
       age_written <= mem_cmd_valid && command_age_end;
 `endif
@@ -999,7 +1036,7 @@ module bucket_engine
   logic                   age_decided;
   logic [BUCKET_BITS-1:0] oldest_unwritten;
 
-  assign age_decided = d3_valid && !d3_lookup;
+  assign age_decided = d3_valid && d3_age;
   assign oldest_unwritten = unwritten[unwritten_head];
 
   always_ff @(posedge clk) begin
@@ -1031,6 +1068,111 @@ module bucket_engine
     end
 `endif
 
+  // FORGET WRITTEN
+  // Same rule as age_written. The front end runs one source op at a time, so
+  // a command never carries two FORGET beats there.
+  logic command_forget;                      // presented command holds a FORGET's beat
+
+  always_ff @(posedge clk)
+`ifdef BREAK_ENGINE_FORGET_WRITTEN
+    // Planted break: a FORGET beat in the second slot of a pair is not flagged.
+    command_forget <= write_due && write_forget[0];
+`else
+    command_forget <= write_due && (write_forget[0] || (!write_lone && write_forget[1]));
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      source_written <= 1'b0;
+    else
+      source_written <= mem_cmd_valid && command_forget;
+  end
+
+  // SOURCE OP RESULT
+  always_ff @(posedge clk) begin
+    if (rst)
+      source_done <= 1'b0;
+    else
+      source_done <= d3_valid && d3_source;
+  end
+
+  always_ff @(posedge clk) begin
+    if (d3_valid && d3_source) begin
+      source_hit       <= !d3_missed;
+      source_way       <= d3_hit_way;
+      source_entry     <= d3_hit_entry;
+      source_rate      <= d3_hit_rate;
+      source_half_open <= d3_hit_half_open;
+      source_bucket    <= d3_bucket;
+      source_now       <= d3_now;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // SOURCE OP CHECK
+  // A PROBE leaves its bucket as it was, and a FORGET writes exactly its hit
+  // way and leaves it invalid. Neither changes a table statistic.
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (d1_valid && d2_kind == OP_PROBE)
+        assert (decide_written == 0 && decide_result == d2_bucket_in)
+          else $error("bucket_engine: PROBE on bucket %0d changes its bucket", d2_bucket);
+      if (d1_valid && d2_kind == OP_FORGET)
+        for (int w = 0; w < WAYS; w++)
+          assert (decide_written[w] == decide_hit[w] && !(decide_hit[w] && decide_result[w].valid))
+            else $error("bucket_engine: FORGET on bucket %0d leaves way %0d written %0b valid %0b", d2_bucket, w,
+                        decide_written[w], decide_result[w].valid);
+      if (d3_valid && d3_source)
+        assert (!d3_inserted && !d3_evicted && !d3_untracked && d3_freed == 0)
+          else $error("bucket_engine: source op on bucket %0d counts a table statistic", d3_bucket);
+    end
+
+  // FORGET WRITE CHECK
+  // Words of the decided FORGET ops without source_written, oldest first,
+  // checked as the AGE ops are.
+  logic [WORD_ADDRESS_BITS-1:0] forgotten [16];
+  logic [4:0]                   forgotten_count;
+  logic [3:0]                   forgotten_head;
+  logic                         forget_decided;
+  logic [WORD_ADDRESS_BITS-1:0] oldest_forgotten;
+  logic [1:0]                   forget_slot;       // command slot that carries the oldest
+
+  assign forget_decided = d3_valid && d3_forget && d3_written != 0;
+  assign oldest_forgotten = forgotten[forgotten_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forgotten_count <= '0;
+      forgotten_head  <= '0;
+    end else begin
+      if (forget_decided)
+        forgotten[4'(forgotten_head + 4'(forgotten_count))] <= {d3_bucket, d3_hit_way};
+      forgotten_count <= forgotten_count + 5'(forget_decided) - 5'(source_written);
+      forgotten_head  <= forgotten_head + 4'(source_written);
+    end
+  end
+
+  always_comb begin
+    forget_slot[0] = mem_cmd_beats[0] && mem_addr[0] == oldest_forgotten && mem_wdata[0] == '0;
+    forget_slot[1] = mem_cmd_beats[1] && mem_addr[1] == oldest_forgotten && mem_wdata[1] == '0;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(mem_cmd_valid && command_forget) || (mem_cmd_write && forgotten_count != 0 && forget_slot != 0))
+        else $error("bucket_engine: command flagged as a FORGET beat writes words %0h and %0h with %0d decided FORGET ops unwritten, the oldest on word %0h",
+                    mem_addr[0], mem_addr[1], forgotten_count, oldest_forgotten);
+      assert (!(source_written && forgotten_count == 0))
+        else $error("bucket_engine: source_written with no decided FORGET unwritten");
+      assert (!(forgotten_count != 0 && write_count == 0 && !mem_cmd_valid && !source_written && !forget_decided))
+        else $error("bucket_engine: %0d decided FORGET ops without source_written and no write beat left", forgotten_count);
+      assert (!(forget_decided && forgotten_count == 5'd16))
+        else $error("bucket_engine: more than 16 decided FORGET ops without source_written");
+      assert (!(write_due && !write_lone && write_forget[0] && write_forget[1]))
+        else $error("bucket_engine: a write pair carries two FORGET beats, which source_written reports as one");
+    end
+`endif
+
   // STATISTICS
   // An AGE op can free up to four entries, and the freed count is paid out
   // as one ST_AGED_FREE pulse per cycle.
@@ -1042,7 +1184,7 @@ module bucket_engine
   always_ff @(posedge clk) begin
     if (rst)
       aged_pending <= '0;
-    else if (d3_valid && !d3_lookup)
+    else if (d3_valid && d3_age)
       aged_pending <= aged_pending + 8'(d3_freed) - 8'(aged_pulse);
     else
       aged_pending <= aged_pending - 8'(aged_pulse);

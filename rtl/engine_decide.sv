@@ -23,6 +23,7 @@ module engine_decide
   output logic                   victim_found,
   output logic [11:0]            hit_rate,          // decayed, before the increment
   output logic [7:0]             hit_half_open,
+  output entry_t                 hit_entry,         // hit way as stored, zero on a miss
   output logic                   hit_recent,
   output logic                   inserted,
   output logic                   evicted,
@@ -47,9 +48,11 @@ module engine_decide
   entry_t [WAYS-1:0]     kept;      // way when nothing is placed in it
   logic [WAYS-1:0][11:0] decayed_rate;
   logic [WAYS-1:0][7:0]  decayed_half_open;
-  logic                  lookup;
+  logic                  aging;
+  logic [WAYS-1:0]       changed;   // hit way that the op rewrites
 
-  assign lookup = kind != OP_AGE;
+  assign aging = kind == OP_AGE;
+  assign changed = (kind == OP_PROBE) ? '0 : hit_now;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     entry_t      way;
@@ -100,6 +103,8 @@ module engine_decide
           updated[w].hs_valid = 1'b1;
           updated[w].hs_time = now;
         end
+        OP_FORGET:
+          updated[w] = '0;
         default: ;
       endcase
     end
@@ -115,7 +120,7 @@ module engine_decide
       end
     end
 
-    assign kept[w] = !lookup ? aged[w] : (hit_now[w] ? updated[w] : way);
+    assign kept[w] = aging ? aged[w] : (changed[w] ? updated[w] : way);
   end
 
   // VICTIM ORDER
@@ -179,7 +184,7 @@ module engine_decide
   assign insert_now = missed_now && victim_found_now && (kind == OP_SYN || kind == OP_COMPLETE);
 
   for (genvar w = 0; w < WAYS; w++) begin : g_freed
-    assign freed_ways_now[w] = !lookup && bucket[w].valid && idle[w];
+    assign freed_ways_now[w] = aging && bucket[w].valid && idle[w];
   end
 
   always_comb begin
@@ -197,7 +202,8 @@ module engine_decide
   logic [WAYS-1:0]           recent_q;
   logic [WAYS-1:0]           invalid_q;
   logic                      complete_q;
-  logic                      lookup_q;
+  logic                      aging_q;
+  logic [WAYS-1:0]           changed_q;
   logic                      insert_q;
   logic [WAYS-1:0][11:0]     decayed_rate_q;
   logic [WAYS-1:0][7:0]      decayed_half_open_q;
@@ -212,7 +218,8 @@ module engine_decide
       recent_q      <= recent;
       invalid_q     <= invalid;
       complete_q    <= kind == OP_COMPLETE;
-      lookup_q      <= lookup;
+      aging_q       <= aging;
+      changed_q     <= changed;
       insert_q      <= insert_now;
       hit           <= hit_now;
       missed        <= missed_now;
@@ -227,6 +234,19 @@ module engine_decide
       freed         <= freed_now;
     end
   end
+
+  // STORED HIT WAY
+  entry_t hit_entry_now;
+
+  always_comb begin
+    hit_entry_now = '0;
+    for (int w = 0; w < WAYS; w++)
+      hit_entry_now = hit_entry_now | (hit_now[w] ? bucket[w] : '0);
+  end
+
+  always_ff @(posedge clk)
+    if (advance)
+      hit_entry <= hit_entry_now;
 
   // DECISION 2
   logic [WAYS-1:0] first_invalid;
@@ -262,7 +282,7 @@ module engine_decide
     assign result[w] = placed[w] ? fresh_q : kept_q[w];
   end
 
-  assign written = !lookup_q ? '1 : (hit | placed);
+  assign written = aging_q ? '1 : (changed_q | placed);
 
   // HIT WAY, for the verdict in the result stage
   always_comb begin

@@ -7,8 +7,9 @@ module engine_write_queue
   input  logic                  clk,
   input  logic                  rst,
 
-  // PUSH, one way of a lookup or the four ways of an AGE op
+  // PUSH, one way of a lookup or a FORGET, or the four ways of an AGE op
   input  logic [WAYS-1:0]       push_ways,
+  input  logic                  push_forget,     // the one way is a FORGET's
   input  logic [3:0]            push_entry,
   input  logic [BUCKET_BITS-1:0] push_bucket,
   input  logic [WAYS-1:0][69:0] push_data,
@@ -19,11 +20,12 @@ module engine_write_queue
   output logic [1:0][3:0]       head_entry,
   output logic [1:0][WORD_ADDRESS_BITS-1:0] head_address,
   output logic [1:0][69:0]      head_data,
-  output logic [1:0]            head_age_end    // last beat of an AGE op
+  output logic [1:0]            head_age_end,   // last beat of an AGE op
+  output logic [1:0]            head_forget     // beat of a FORGET op
 );
 
   localparam int ROW_BITS = $clog2(BANK_DEPTH);
-  localparam int BEAT_BITS = 1 + 4 + WORD_ADDRESS_BITS + 70;
+  localparam int BEAT_BITS = 2 + 4 + WORD_ADDRESS_BITS + 70;
 
   logic [ROW_BITS+1:0] write_index;   // beat number, low two bits pick the bank
   logic [ROW_BITS+1:0] read_index;
@@ -58,6 +60,7 @@ module engine_write_queue
     logic [1:0]           way;
     logic                 enable;
     logic                 age_end;
+    logic                 forget;
 
     assign write_offset = 2'(b) - write_index[1:0];
     assign read_offset = 2'(b) - read_index[1:0];
@@ -66,10 +69,11 @@ module engine_write_queue
     assign way = push_all ? write_offset : single_way;
     assign enable = push_all || (push_one && write_offset == 2'd0);
     assign age_end = push_all && way == 2'd3;
+    assign forget = push_one && push_forget;
 
     always_ff @(posedge clk)
       if (enable)
-        storage[write_row] <= {age_end, push_entry, push_bucket, way, push_data[way]};
+        storage[write_row] <= {age_end, forget, push_entry, push_bucket, way, push_data[way]};
 
     assign bank_read[b] = storage[read_row];
   end
@@ -78,7 +82,7 @@ module engine_write_queue
   for (genvar k = 0; k < 2; k++) begin : g_head
     logic [1:0] bank;
     assign bank = read_index[1:0] + 2'(k);
-    assign {head_age_end[k], head_entry[k], head_address[k], head_data[k]} = bank_read[bank];
+    assign {head_age_end[k], head_forget[k], head_entry[k], head_address[k], head_data[k]} = bank_read[bank];
   end
 
   // POINTERS
