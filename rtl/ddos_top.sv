@@ -120,6 +120,13 @@ module ddos_top
   logic [STATS-1:0] front_stats;
   logic             front_crc_drop;
   logic [STATS-1:0] engine_stats [2];
+  logic [1:0]                  engine_source_done, engine_source_hit, engine_source_written;
+  logic [1:0][1:0]             engine_source_way;
+  logic [1:0][71:0]            engine_source_entry;
+  logic [1:0][11:0]            engine_source_rate;
+  logic [1:0][7:0]             engine_source_half_open;
+  logic [1:0][BUCKET_BITS-1:0] engine_source_bucket;
+  logic [1:0][9:0]             engine_source_now;
 
   logic                        reg_req, reg_write, reg_ack;
   logic [REG_ADDRESS_BITS-1:0] reg_addr;
@@ -218,7 +225,16 @@ module ddos_top
     .mem_ready     (mem_ready[0]),
     .mem_rd_valid  (mem_rd_valid[0]),
     .mem_rd_data   (mem_rd_data[0]),
-    .stats         (engine_stats[0])
+    .stats         (engine_stats[0]),
+    .source_done      (engine_source_done[0]),
+    .source_hit       (engine_source_hit[0]),
+    .source_way       (engine_source_way[0]),
+    .source_entry     (engine_source_entry[0]),
+    .source_rate      (engine_source_rate[0]),
+    .source_half_open (engine_source_half_open[0]),
+    .source_bucket    (engine_source_bucket[0]),
+    .source_now       (engine_source_now[0]),
+    .source_written   (engine_source_written[0])
   );
 
   bucket_engine #(.BANK(1), .CLEAR_PAIRS(CLEAR_PAIRS)) engine1 (
@@ -244,7 +260,16 @@ module ddos_top
     .mem_ready     (mem_ready[1]),
     .mem_rd_valid  (mem_rd_valid[1]),
     .mem_rd_data   (mem_rd_data[1]),
-    .stats         (engine_stats[1])
+    .stats         (engine_stats[1]),
+    .source_done      (engine_source_done[1]),
+    .source_hit       (engine_source_hit[1]),
+    .source_way       (engine_source_way[1]),
+    .source_entry     (engine_source_entry[1]),
+    .source_rate      (engine_source_rate[1]),
+    .source_half_open (engine_source_half_open[1]),
+    .source_bucket    (engine_source_bucket[1]),
+    .source_now       (engine_source_now[1]),
+    .source_written   (engine_source_written[1])
   );
 
   sram_ctrl sram0 (
@@ -314,7 +339,7 @@ module ddos_top
 
     assign bank_kind = op[bank].kind;
     assign bank_tag = op[bank].tag;
-    assign push_lookup = op_valid[bank] && op_ready[bank] && bank_kind != OP_AGE;
+    assign push_lookup = op_valid[bank] && op_ready[bank] && is_lookup(bank_kind);
 
     stamp_queue stamps_of_bank (
       .clk        (core_clk),
