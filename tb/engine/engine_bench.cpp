@@ -26,8 +26,10 @@ constexpr unsigned ddos_stat_aged_free = 8;
 constexpr unsigned ddos_stat_lone_write = 9;
 constexpr unsigned ddos_stat_coalesced = 10;
 
-// OP_AGE has no verdict; every other kind the bench sends is a lookup.
-bool is_lookup(const ddos::Op& op) { return op.kind != ddos::OP_AGE; }
+// AGE and the source ops give no verdict.
+bool is_lookup(const ddos::Op& op) { return op.kind <= ddos::OP_CLOSE; }
+
+bool is_source(const ddos::Op& op) { return op.kind == ddos::OP_PROBE || op.kind == ddos::OP_FORGET; }
 
 bool well_formed(const ddos::Word72& word) {
   bool valid = (word.high >> 7) & 1;
@@ -154,7 +156,7 @@ void Bench::offer(const ddos::Op& op) {
   presented_ = op;
   op_presented_ = true;
   top_->op_valid = 1;
-  top_->op_kind = op.kind & 3;
+  top_->op_kind = op.kind & 7;
   top_->op_bucket = op.bucket & 0x7FFFF;
   top_->op_fingerprint = op.fingerprint & 0xFFFFFFF;
   top_->op_now = op.now & 0x3FF;
@@ -210,6 +212,8 @@ void Bench::sample() {
   }
 
   if (top_->verdict_valid && top_->verdict_ready) take_verdict();
+  if (top_->source_done) take_source_result();
+  if (top_->source_written) ++source_written_;
 
   if (top_->op_done) {
     for (const auto& record : outstanding_)
@@ -357,6 +361,15 @@ void Bench::accept(const ddos::Op& op) {
       ++beats_pending_[address];
       record.beats_due = 1;
     }
+  } else if (is_source(op)) {
+    sources_.push_back({op, effect, index});
+    ++expect_source_done_;
+    if (op.kind == ddos::OP_FORGET && effect.way >= 0) {
+      uint32_t address = op.bucket * 4 + effect.way;
+      beats_.push_back({address, record.after[effect.way], index, true});
+      ++beats_pending_[address];
+      record.beats_due = 1;
+    }
   } else {
     for (unsigned way = 0; way < 4; ++way) {
       uint32_t address = op.bucket * 4 + way;
@@ -371,8 +384,8 @@ void Bench::accept(const ddos::Op& op) {
   if (effect.evicted) ++expect_evict_, ++evicted_total;
   if (record.verdict_due || record.beats_due) outstanding_.push_back(record);
 
-  // distances between ops on one source and on one bucket
-  if (op.kind != ddos::OP_AGE) {
+  // distances between lookups on one source and on one bucket
+  if (is_lookup(op)) {
     uint64_t key = (static_cast<uint64_t>(op.bucket) << 28) | (op.fingerprint & 0xFFFFFFF);
     auto source = source_seen_.find(key);
     if (source != source_seen_.end()) ++source_distance[std::min<uint64_t>(cycle_ - source->second, 9)];
@@ -410,6 +423,36 @@ void Bench::take_verdict() {
     outstanding_.pop_front();
 }
 
+// A source op's result leaves the engine in decision order.
+void Bench::take_source_result() {
+  ++source_done_;
+  if (sources_.empty()) {
+    fail("source result with no source op outstanding");
+    return;
+  }
+  ExpectedSource expected = sources_.front();
+  sources_.pop_front();
+  const ddos::OpEffect& effect = expected.effect;
+  bool hit = effect.way >= 0;
+  ddos::Word72 entry = wide_word(top_->source_entry.data());
+  bool same = top_->source_hit == hit && top_->source_way == (hit ? unsigned(effect.way) : 0u) &&
+              entry == effect.stored && top_->source_rate == effect.decayed_rate &&
+              top_->source_half_open == effect.decayed_half_open && top_->source_bucket == expected.op.bucket &&
+              top_->source_now == (expected.op.now & 0x3FF);
+  if (!same) {
+    char text[256];
+    std::snprintf(text, sizeof text,
+                  "\n      got      hit=%u way=%u entry=%s rate=%u half_open=%u bucket=%u now=%u"
+                  "\n      expected hit=%u way=%u entry=%s rate=%u half_open=%u bucket=%u now=%u",
+                  unsigned(top_->source_hit), unsigned(top_->source_way), hex(entry).c_str(),
+                  unsigned(top_->source_rate), unsigned(top_->source_half_open), unsigned(top_->source_bucket),
+                  unsigned(top_->source_now), unsigned(hit), hit ? unsigned(effect.way) : 0u,
+                  hex(effect.stored).c_str(), unsigned(effect.decayed_rate), unsigned(effect.decayed_half_open),
+                  unsigned(expected.op.bucket), unsigned(expected.op.now & 0x3FF));
+    fail("source result of op " + std::to_string(expected.index) + " (" + describe(expected.op) + ")" + text);
+  }
+}
+
 void Bench::write_beat(uint32_t address, const ddos::Word72& data) {
   committed_.set_word(0, address, data);
   if (write_backlog_) --write_backlog_;
@@ -419,6 +462,7 @@ void Bench::write_beat(uint32_t address, const ddos::Word72& data) {
   }
   ExpectedBeat expected = beats_.front();
   beats_.pop_front();
+  if (expected.forget) ++forget_beats_taken_;
   if (--beats_pending_[expected.address] == 0) beats_pending_.erase(expected.address);
   if (expected.address != address || !(expected.data == data))
     fail("write beat of op " + std::to_string(expected.index) + ": got word " + std::to_string(address) + " = " +
@@ -496,6 +540,7 @@ void Bench::reset_counters() {
   write_backlog_peak = 0;
   stats_seen_.fill(0);
   expect_insert_ = expect_evict_ = expect_untracked_ = expect_freed_ = 0;
+  source_done_ = source_written_ = expect_source_done_ = forget_beats_taken_ = 0;
   lone_writes = 0;
 }
 
@@ -513,7 +558,7 @@ bool Bench::drain(uint64_t timeout_cycles) {
   unsigned idle_edges = 0;
   for (uint64_t n = 0; n < timeout_cycles; ++n) {
     tick();
-    bool quiet = verdicts_.empty() && beats_.empty() && op_slot_free();
+    bool quiet = verdicts_.empty() && beats_.empty() && sources_.empty() && op_slot_free();
     idle_edges = (quiet && idle()) ? idle_edges + 1 : 0;
     if (idle_edges >= 2) return true;
   }
@@ -534,6 +579,8 @@ void Bench::check_counts() {
   compare("ST_UNTRACKED pulses", stats_seen_[ddos_stat_untracked], expect_untracked_);
   compare("ST_AGED_FREE pulses", stats_seen_[ddos_stat_aged_free], expect_freed_);
   compare("ST_LONE_WRITE pulses against lone write commands", stats_seen_[ddos_stat_lone_write], lone_writes);
+  compare("source_done pulses", source_done_, expect_source_done_);
+  compare("source_written pulses against FORGET beats taken", source_written_, forget_beats_taken_);
   if (read_commands_ % 2) fail("odd number of read commands: " + std::to_string(read_commands_));
   compare("rd_valid pulses against read commands", read_returns_, read_commands_);
   compare("ST_COALESCED pulses against ops less bucket reads", stats_seen_[ddos_stat_coalesced],
@@ -622,6 +669,7 @@ void Bench::after_reset_checks() {
               verdicts_.size(), beats_.size());
   verdicts_.clear();
   beats_.clear();
+  sources_.clear();
   beats_pending_.clear();
   outstanding_.clear();
   decided_ = op_index_;
@@ -648,6 +696,7 @@ void Bench::recover() {
   }
   verdicts_.clear();
   beats_.clear();
+  sources_.clear();
   beats_pending_.clear();
   outstanding_.clear();
   decided_ = op_index_;

@@ -32,6 +32,14 @@ struct ExpectedBeat {
   uint32_t address = 0;
   ddos::Word72 data;
   uint64_t index = 0;
+  bool forget = false;
+};
+
+// Result of a PROBE or FORGET as the model gives it.
+struct ExpectedSource {
+  ddos::Op op;
+  ddos::OpEffect effect;
+  uint64_t index = 0;
 };
 
 // An op whose verdict or write beats are still outstanding.
@@ -150,6 +158,7 @@ class Bench {
   void after_edge();
   void accept(const ddos::Op& op);
   void take_verdict();
+  void take_source_result();
   void write_beat(uint32_t address, const ddos::Word72& data);
   void read_command(uint32_t address0, uint32_t address1);
   Bucket model_bucket(const ddos::Table& table, uint32_t bucket) const;
@@ -174,6 +183,7 @@ class Bench {
   ddos::Table committed_{524288};   // model table with only the beats the controller took
   std::deque<ExpectedVerdict> verdicts_;
   std::deque<ExpectedBeat> beats_;
+  std::deque<ExpectedSource> sources_;
   std::deque<Outstanding> outstanding_;
   std::unordered_map<uint32_t, unsigned> beats_pending_;   // word address to beats not yet issued
   std::unordered_map<uint64_t, uint64_t> source_seen_;
@@ -209,6 +219,10 @@ class Bench {
   uint64_t expect_evict_ = 0;
   uint64_t expect_untracked_ = 0;
   uint64_t expect_freed_ = 0;
+  uint64_t source_done_ = 0;
+  uint64_t source_written_ = 0;
+  uint64_t expect_source_done_ = 0;
+  uint64_t forget_beats_taken_ = 0;
 };
 
 std::string describe(const ddos::Op& op);

@@ -1418,6 +1418,72 @@ struct Runner {
         replay(directory + "/" + file, "case " + file);
   }
 
+  // SOURCE OPS
+  // PROBE and FORGET of one source, first each alone, then offered in
+  // consecutive cycles with lookups on the source's bucket, so that they are
+  // decided two cycles apart on one entry. Results, write beats and
+  // source_written pulses are checked against the model.
+  void source_ops() {
+    const std::string name = "source_ops";
+    if (!wanted(name)) return;
+    bench.begin_test(name);
+    uint32_t bucket = fresh_bucket();
+    uint32_t source = fresh_source();
+    uint32_t other = fresh_source();
+    auto source_op = [&](uint8_t kind, uint16_t tick) {
+      ddos::Op op;
+      op.kind = kind;
+      op.bucket = bucket;
+      op.fingerprint = source;
+      op.now = tick;
+      return op;
+    };
+
+    // alone
+    send(source_op(ddos::OP_PROBE, 300));
+    bench.drain();
+    for (unsigned k = 0; k < 3; ++k) send(lookup(ddos::OP_SYN, bucket, source, 300));
+    send(lookup(ddos::OP_COMPLETE, bucket, source, 301));
+    send(lookup(ddos::OP_SYN, bucket, other, 301));
+    bench.drain();
+    send(source_op(ddos::OP_PROBE, 317));
+    bench.drain();
+    send(source_op(ddos::OP_FORGET, 318));
+    bench.drain();
+    send(source_op(ddos::OP_PROBE, 318));
+    bench.drain();
+    send(source_op(ddos::OP_FORGET, 318));
+    bench.drain();
+
+    // back to back
+    std::vector<uint64_t> forgets;
+    for (unsigned round = 0; round < 4; ++round) {
+      uint16_t tick = 320 + 9 * round;
+      uint64_t first = bench.next_op_index();
+      send(lookup(ddos::OP_SYN, bucket, source, tick));
+      forgets.push_back(send(source_op(ddos::OP_FORGET, tick)));
+      send(lookup(ddos::OP_SYN, bucket, other, tick));
+      send(lookup(ddos::OP_SYN, bucket, source, tick));
+      send(source_op(ddos::OP_PROBE, tick));
+      send(lookup(ddos::OP_COMPLETE, bucket, source, tick));
+      forgets.push_back(send(source_op(ddos::OP_FORGET, tick)));
+      send(source_op(ddos::OP_PROBE, tick));
+      send(lookup(ddos::OP_CLOSE, bucket, source, tick));
+      send(source_op(ddos::OP_PROBE, tick));
+      if (bench.accept_cycle_of(bench.next_op_index() - 1) - bench.accept_cycle_of(first) != 9)
+        bench.fail("round " + std::to_string(round) + " not accepted in consecutive cycles");
+    }
+    bench.drain();
+
+    unsigned close_behind = 0;
+    for (uint64_t index : forgets)
+      close_behind += bench.done_cycle_of(index + 1) - bench.done_cycle_of(index) == 2;
+    if (close_behind < forgets.size())
+      bench.fail("only " + std::to_string(close_behind) + " of " + std::to_string(forgets.size()) +
+                 " FORGET ops followed two cycles later");
+    finish(name, std::to_string(close_behind) + " FORGET ops followed two cycles later, " + latency_text());
+  }
+
   // Stimulus quality over the whole run.
   void coverage() {
     if (!only.empty()) return;
@@ -1548,6 +1614,7 @@ int main(int argc, char** argv) {
   runner.retire_before_issue_pair();
   runner.write_room_bound();
   runner.latency_figures();
+  runner.source_ops();
 
   runner.replay_cases(cases);
   runner.coverage();

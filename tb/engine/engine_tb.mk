@@ -47,6 +47,8 @@ $(eval $(call engine_tb_binary,break_free_held,$(ENGINE_TB_SHORT_CLEAR),+define+
 $(eval $(call engine_tb_binary,break_gap3,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_GAP3))
 $(eval $(call engine_tb_binary,break_gap4,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_GAP4))
 $(eval $(call engine_tb_binary,break_fifo_full,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FIFO_FULL))
+$(eval $(call engine_tb_binary,break_forget_forward,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FORGET_FORWARD))
+$(eval $(call engine_tb_binary,break_forget_written,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FORGET_WRITTEN))
 
 engine-tb-build: $(ENGINE_TB_BUILD)/short/Vengine_tb_top $(ENGINE_TB_BUILD)/memory/Vengine_tb_top
 
@@ -67,7 +69,8 @@ engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB
                        $(ENGINE_TB_BUILD)/break_verdict_room/Vengine_tb_top $(ENGINE_TB_BUILD)/break_write_room_one/Vengine_tb_top \
                        $(ENGINE_TB_BUILD)/break_issue_compare/Vengine_tb_top $(ENGINE_TB_BUILD)/break_free_held/Vengine_tb_top \
                        $(ENGINE_TB_BUILD)/break_gap3/Vengine_tb_top $(ENGINE_TB_BUILD)/break_gap4/Vengine_tb_top \
-                       $(ENGINE_TB_BUILD)/break_fifo_full/Vengine_tb_top
+                       $(ENGINE_TB_BUILD)/break_fifo_full/Vengine_tb_top $(ENGINE_TB_BUILD)/break_forget_forward/Vengine_tb_top \
+                       $(ENGINE_TB_BUILD)/break_forget_written/Vengine_tb_top
 	! $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  > $(ENGINE_TB_BUILD)/break_match/run.log 2>&1
 	grep "bucket_engine: early hit" $(ENGINE_TB_BUILD)/break_match/run.log
@@ -96,3 +99,9 @@ engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB
 	! $(ENGINE_TB_BUILD)/break_fifo_full/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  +only=mix_full_rate > $(ENGINE_TB_BUILD)/break_fifo_full/run.log 2>&1
 	grep -m1 "engine_fifo: full flag" $(ENGINE_TB_BUILD)/break_fifo_full/run.log
+	! $(ENGINE_TB_BUILD)/break_forget_forward/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
+	  +only=source_ops > $(ENGINE_TB_BUILD)/break_forget_forward/run.log 2>&1
+	grep -m1 "bucket_engine: early hit" $(ENGINE_TB_BUILD)/break_forget_forward/run.log
+	! $(ENGINE_TB_BUILD)/break_forget_written/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
+	  +only=source_ops > $(ENGINE_TB_BUILD)/break_forget_written/run.log 2>&1
+	grep -m1 "bucket_engine: .* decided FORGET ops without source_written" $(ENGINE_TB_BUILD)/break_forget_written/run.log

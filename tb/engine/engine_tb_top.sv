@@ -13,7 +13,7 @@ module engine_tb_top
   // OPS
   input  logic                          op_valid,
   output logic                          op_ready,
-  input  logic [1:0]                    op_kind,
+  input  logic [2:0]                    op_kind,
   input  logic [18:0]                   op_bucket,
   input  logic [27:0]                   op_fingerprint,
   input  logic [9:0]                    op_now,
@@ -40,6 +40,17 @@ module engine_tb_top
   output logic                          clear_busy,
   output logic                          idle,
   output logic [STATS-1:0]              stats,
+
+  // SOURCE OP RESULT
+  output logic                          source_done,
+  output logic                          source_hit,
+  output logic [1:0]                    source_way,
+  output logic [71:0]                   source_entry,
+  output logic [11:0]                   source_rate,
+  output logic [7:0]                    source_half_open,
+  output logic [18:0]                   source_bucket,
+  output logic [9:0]                    source_now,
+  output logic                          source_written,
 
   // COMMAND TAP
   output logic                          tap_valid,
@@ -116,7 +127,16 @@ module engine_tb_top
     .mem_ready     (mem_ready && !mem_hold),
     .mem_rd_valid  (mem_rd_valid),
     .mem_rd_data   (mem_rd_data),
-    .stats         (stats)
+    .stats         (stats),
+    .source_done      (source_done),
+    .source_hit       (source_hit),
+    .source_way       (source_way),
+    .source_entry     (source_entry),
+    .source_rate      (source_rate),
+    .source_half_open (source_half_open),
+    .source_bucket    (source_bucket),
+    .source_now       (source_now),
+    .source_written   (source_written)
   );
 
   assign tap_valid    = mem_cmd_valid;
