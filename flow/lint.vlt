@@ -8,5 +8,3 @@ lint_off -rule SYNCASYNCNET -file "*rtl/reset_copy.sv"
 // PLL A lock only feeds the power-on reset inside clock_reset.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ddos_top.sv" -match "*pll_a_locked*"
 
-// The engines' source op results have no reader at the top level yet.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ddos_top.sv" -match "*engine_source_*"

@@ -131,8 +131,8 @@ module ddos_top
   logic                        reg_req, reg_write, reg_ack;
   logic [REG_ADDRESS_BITS-1:0] reg_addr;
   logic [31:0]                 reg_wdata, reg_rdata;
-  logic [2:0]                  window_req, window_ack;
-  logic [2:0][31:0]            window_rdata;
+  logic [3:0]                  window_req, window_ack;
+  logic [3:0][31:0]            window_rdata;
 
   descriptor_front #(
     .TICK_DIVIDER_BITS (TICK_DIVIDER_BITS),
@@ -153,6 +153,15 @@ module ddos_top
     .op_cookie       (op_cookie),
     .op_done         (op_done),
     .age_written     (age_written),
+    .source_done     (engine_source_done),
+    .source_hit      (engine_source_hit),
+    .source_way      (engine_source_way),
+    .source_entry    (engine_source_entry),
+    .source_rate     (engine_source_rate),
+    .source_half_open (engine_source_half_open),
+    .source_bucket   (engine_source_bucket),
+    .source_now      (engine_source_now),
+    .source_written  (engine_source_written),
     .engine_idle     (engine_idle),
     .clear_start     (clear_start),
     .clear_busy      (clear_busy),
@@ -174,6 +183,9 @@ module ddos_top
     .reg_wdata       (reg_wdata),
     .reg_ack         (window_ack[0]),
     .reg_rdata       (window_rdata[0]),
+    .operator_req    (window_req[3]),
+    .operator_ack    (window_ack[3]),
+    .operator_rdata  (window_rdata[3]),
     .stats           (front_stats),
     .core_crc_drop   (front_crc_drop),
     .events          (front_events)

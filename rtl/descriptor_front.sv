@@ -30,6 +30,17 @@ module descriptor_front
   output logic [1:0]           op_cookie,        // lookup op of a cookie handshake
   input  logic [1:0]           op_done,
   input  logic [1:0]           age_written,      // the SRAM controller took an AGE op's last write beat
+
+  // SOURCE OP RESULTS FROM THE ENGINES
+  input  logic [1:0]           source_done,
+  input  logic [1:0]           source_hit,
+  input  logic [1:0][1:0]      source_way,
+  input  logic [1:0][71:0]     source_entry,
+  input  logic [1:0][11:0]     source_rate,
+  input  logic [1:0][7:0]      source_half_open,
+  input  logic [1:0][18:0]     source_bucket,
+  input  logic [1:0][9:0]      source_now,
+  input  logic [1:0]           source_written,   // the SRAM controller took a FORGET's write beat
   input  logic [1:0]           engine_idle,
   output logic [1:0]           clear_start,
   input  logic [1:0]           clear_busy,
@@ -57,6 +68,11 @@ module descriptor_front
   input  logic [31:0]          reg_wdata,
   output logic                 reg_ack,
   output logic [31:0]          reg_rdata,
+
+  // OPERATOR WINDOW OF THE REGISTER BUS
+  input  logic                 operator_req,
+  output logic                 operator_ack,
+  output logic [31:0]          operator_rdata,
 
   output logic [STATS-1:0]     stats,            // one cycle after the event
   output logic                 core_crc_drop,    // ST_CORE_CRC_ERROR a cycle ahead of stats, for the loss count
@@ -158,13 +174,20 @@ module descriptor_front
     end
   end
 
+  // A source op takes the hash in a cycle without a descriptor. It has no
+  // side_valid, so it makes no policy read, no list lookup and no hold entry.
+  logic        source_pending;           // staged source waiting for a free hash cycle
+  logic        source_inject;
+  logic [80:0] source_key;               // {ipv6, vrf, source} of the running command
+
+  assign source_inject = source_pending && !accept;
+
   always_ff @(posedge clk) begin
     if (lookup_rst) side_valid[0] <= 1'b0;
     else     side_valid[0] <= accept;
     side[0]       <= incoming;
-    accept_source <= desc.source;
-    accept_vrf    <= desc.vrf;
-    accept_ipv6   <= desc.flags[FLAG_IPV6];
+    if (source_inject) {accept_ipv6, accept_vrf, accept_source} <= source_key;
+    else               {accept_ipv6, accept_vrf, accept_source} <= {desc.flags[FLAG_IPV6], desc.vrf, desc.source};
   end
 
   // HASH AND SIDE PIPELINE
@@ -182,6 +205,37 @@ module descriptor_front
     .bucket(hash_bucket),
     .fingerprint(hash_fingerprint)
   );
+
+  // EXEMPTION LIST
+  localparam int LIST_STAGE = 6;         // side stage at which the list result is registered
+
+  logic        list_exempt;
+  logic        list_cookie;
+  logic        list_parity_event;
+  logic        list_req;
+  logic        list_ack;
+  logic [31:0] list_rdata;
+  logic [HASH_LATENCY:LIST_STAGE] exempt_stage;
+  logic [HASH_LATENCY:LIST_STAGE] cookie_stage;
+
+  exempt_list list (
+    .clk, .power_on_rst, .reset_request,
+    .lookup_valid(side_valid[0]),
+    .lookup_key({accept_ipv6, accept_vrf, accept_source}),
+    .lookup_exempt(list_exempt),
+    .lookup_cookie(list_cookie),
+    .parity_event(list_parity_event),
+    .reg_req(list_req), .reg_write, .reg_offset(reg_addr[15:0]), .reg_wdata,
+    .reg_ack(list_ack), .reg_rdata(list_rdata)
+  );
+
+  assign exempt_stage[LIST_STAGE] = list_exempt;
+  assign cookie_stage[LIST_STAGE] = list_cookie;
+
+  always_ff @(posedge clk) begin
+    exempt_stage[HASH_LATENCY:LIST_STAGE+1] <= exempt_stage[HASH_LATENCY-1:LIST_STAGE];
+    cookie_stage[HASH_LATENCY:LIST_STAGE+1] <= cookie_stage[HASH_LATENCY-1:LIST_STAGE];
+  end
 
   for (genvar stage = 1; stage <= HASH_LATENCY; stage++) begin : g_side
     always_ff @(posedge clk) begin
@@ -246,7 +300,9 @@ module descriptor_front
     logic        bank;
     logic [18:0] bucket;
     logic [27:0] fingerprint;
-    logic        enable;
+    logic        answered;     // NOT_CONTROL, DISABLED or EXEMPT, with its code and reason
+    verdict_code_t answer_code;
+    reason_t     answer_reason;
     logic [1:0]  new_action;
     logic [1:0]  rate_action;
     logic [1:0]  half_open_action;
@@ -278,7 +334,16 @@ module descriptor_front
     hold_in.bank             = hash_bank;
     hold_in.bucket           = hash_bucket;
     hold_in.fingerprint      = hash_fingerprint;
-    hold_in.enable           = policy.enable;
+    hold_in.answered         = !last_side.lookup || !policy.enable || exempt_stage[HASH_LATENCY];
+    hold_in.answer_code      = VERDICT_PASS;
+    if (!last_side.lookup) begin
+      hold_in.answer_reason  = REASON_NOT_CONTROL;
+    end else if (!policy.enable) begin
+      hold_in.answer_reason  = REASON_DISABLED;
+    end else begin
+      hold_in.answer_reason  = REASON_EXEMPT;
+      if (last_side.kind == OP_SYN && cookie_stage[HASH_LATENCY]) hold_in.answer_code = VERDICT_COOKIE;
+    end
     hold_in.new_action       = policy.new_action;
     hold_in.rate_action      = policy.rate_action;
     hold_in.half_open_action = policy.half_open_action;
@@ -431,6 +496,45 @@ module descriptor_front
     .bucket(age_bucket)
   );
 
+  // SOURCE OP REGISTER
+  // The hashed source op waits here until its bank's op register is free,
+  // and goes in ahead of the head after an AGE op.
+  logic [HASH_LATENCY:0] source_stage;
+  logic        source_held;
+  logic        source_bank;
+  logic [18:0] source_bucket_held;
+  logic [27:0] source_fingerprint;
+  op_kind_t    source_kind;
+  logic [1:0]  source_load;
+  logic        source_cancel;          // table clear pending or running
+  logic        source_loaded;
+
+  assign source_cancel = source_held && (clearing || clear_needed);
+
+  always_comb begin
+    source_load = '0;
+    if (source_held && !source_cancel && !age_due[source_bank] && op_free[source_bank])
+      source_load[source_bank] = 1'b1;
+  end
+
+  assign source_loaded = source_load != '0;
+
+  always_ff @(posedge clk) begin
+    if (lookup_rst) source_stage <= '0;
+    else            source_stage <= {source_stage[HASH_LATENCY-1:0], source_inject};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)                                 source_held <= 1'b0;
+    else if (source_stage[HASH_LATENCY])     source_held <= 1'b1;
+    else if (source_loaded || source_cancel) source_held <= 1'b0;
+    if (source_stage[HASH_LATENCY]) begin
+      source_bank        <= hash_bank;
+      source_bucket_held <= hash_bucket;
+      source_fingerprint <= hash_fingerprint;
+    end
+  end
+
   // DISPATCH
   logic       verdict_free;
   logic [1:0] op_free;
@@ -458,11 +562,12 @@ module descriptor_front
   assign op_free      = ~op_valid | op_ready;
   assign age_load     = age_due & op_free;
   assign head_drop    = !head.crc_ok;
-  assign head_to_bank = head.lookup && head.enable && !clearing && !shed[head.bank];
+  assign head_to_bank = !head.answered && !clearing && !shed[head.bank];
 
   always_comb begin
     load_lookup = '0;
-    if (head_valid && !head_drop && head_to_bank && op_free[head.bank] && !age_load[head.bank])
+    if (head_valid && !head_drop && head_to_bank && op_free[head.bank] && !age_load[head.bank] &&
+        !source_load[head.bank])
       load_lookup[head.bank] = 1'b1;
 
     pop = head_valid && (head_drop || load_lookup != '0 || (!head_to_bank && verdict_free));
@@ -472,12 +577,9 @@ module descriptor_front
     head_verdict.port    = head.port;
     head_verdict.stamp   = head.stamp;
     head_verdict.cookie  = head.cookie;
-    if (!head.lookup) begin
-      head_verdict.code   = VERDICT_PASS;
-      head_verdict.reason = REASON_NOT_CONTROL;
-    end else if (!head.enable) begin
-      head_verdict.code   = VERDICT_PASS;
-      head_verdict.reason = REASON_DISABLED;
+    if (head.answered) begin
+      head_verdict.code   = head.answer_code;
+      head_verdict.reason = head.answer_reason;
     end else if (clearing) begin
       head_verdict.code   = action_code(head.untracked_action);
       head_verdict.reason = REASON_CLEARING;
@@ -494,7 +596,7 @@ module descriptor_front
     // op_is_age is read only beside op_valid, so it takes no reset.
     always_ff @(posedge clk) begin
       if (rst)                 op_valid[bank] <= 1'b0;
-      else if (op_free[bank])  op_valid[bank] <= age_load[bank] || load_lookup[bank];
+      else if (op_free[bank])  op_valid[bank] <= age_load[bank] || source_load[bank] || load_lookup[bank];
       if (op_free[bank])       op_is_age[bank] <= age_load[bank];
     end
 
@@ -505,6 +607,10 @@ module descriptor_front
       if (age_load[bank]) begin
         loaded.kind   = OP_AGE;
         loaded.bucket = age_bucket[bank];
+      end else if (source_held && !source_cancel && source_bank == 1'(bank)) begin
+        loaded.kind        = source_kind;
+        loaded.bucket      = source_bucket_held;
+        loaded.fingerprint = source_fingerprint;
       end else begin
         loaded.kind             = head.kind;
         loaded.bucket           = head.bucket;
@@ -576,6 +682,8 @@ module descriptor_front
       stat_pulses[ST_SCRUB_FIXED]    <= scrub_fixed;
       events[EV_SWAP_DONE]           <= swap_done;
       events[EV_CLEAR_DONE]          <= clear_end;
+      stat_pulses[ST_EXEMPT]         <= immediate && head.answered && head.answer_reason == REASON_EXEMPT;
+      events[EV_LIST_PARITY]         <= list_parity_event;
     end
   end
 
@@ -598,9 +706,165 @@ module descriptor_front
     end
 `endif
 
+  // SOURCE COMMANDS
+  // The staging, command and result registers take only the power-on reset,
+  // so a command cut by a core reset can report ABORTED.
+  logic [31:0]     source_stage_lo;
+  logic [31:0]     source_stage_hi;
+  logic [16:0]     source_stage_vrf;
+  logic [31:0]     source_command;
+  command_status_t source_status;
+  logic            source_busy;
+  logic            source_refused;
+  logic            source_waiting;          // FORGET hit, its write beat not yet taken
+  logic            source_result_hit;
+  logic [1:0]      source_result_way;
+  logic            source_result_bank;
+  logic [18:0]     source_result_bucket;
+  logic [9:0]      source_result_now;
+  logic [71:0]     source_result_entry;
+  logic [11:0]     source_result_rate;
+  logic [7:0]      source_result_half_open;
+  logic            source_req;
+  logic            source_write;
+  logic            command_write;
+  logic            result_bank;
+
+  assign list_req      = operator_req && (reg_addr[15:3] == '0 || reg_addr[15:14] == 2'b01);
+  assign source_req    = operator_req && !list_req;
+  assign source_write  = source_req && reg_write;
+  assign command_write = source_write && reg_addr[15:0] == ADDR_SOURCE_COMMAND &&
+                         (reg_wdata[1:0] == SOURCE_PROBE || reg_wdata[1:0] == SOURCE_FORGET);
+  assign result_bank   = source_done[1];
+
+  always_ff @(posedge clk) begin
+    if (power_on_rst) begin
+      source_stage_lo  <= '0;
+      source_stage_hi  <= '0;
+      source_stage_vrf <= '0;
+    end else if (source_write) begin
+      if (reg_addr[15:0] == ADDR_SOURCE_KEY_LO)  source_stage_lo  <= reg_wdata;
+      if (reg_addr[15:0] == ADDR_SOURCE_KEY_HI)  source_stage_hi  <= reg_wdata;
+      if (reg_addr[15:0] == ADDR_SOURCE_KEY_VRF) source_stage_vrf <= reg_wdata[16:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_on_rst) begin
+      source_command <= '0;
+      source_status  <= COMMAND_IDLE;
+      source_busy    <= 1'b0;
+      source_refused <= 1'b0;
+      source_pending <= 1'b0;
+      source_waiting <= 1'b0;
+      source_key     <= '0;
+      source_kind    <= OP_PROBE;
+      {source_result_hit, source_result_way, source_result_bank, source_result_bucket, source_result_now,
+       source_result_entry, source_result_rate, source_result_half_open} <= '0;
+    end else if (rst) begin
+      if (source_busy) source_status <= COMMAND_ABORTED;
+      source_busy    <= 1'b0;
+      source_pending <= 1'b0;
+      source_waiting <= 1'b0;
+    end else begin
+      if (source_inject) source_pending <= 1'b0;
+
+      if (command_write && source_busy) begin
+        source_refused <= 1'b1;
+      end else if (command_write) begin
+        source_refused <= 1'b0;
+        source_command <= {30'b0, reg_wdata[1:0]};
+        source_key     <= {source_stage_vrf, source_stage_hi, source_stage_lo};
+        source_kind    <= reg_wdata[1:0] == SOURCE_FORGET ? OP_FORGET : OP_PROBE;
+        {source_result_hit, source_result_way, source_result_bank, source_result_bucket, source_result_now,
+         source_result_entry, source_result_rate, source_result_half_open} <= '0;
+        if (clearing || clear_needed) begin
+          source_status <= COMMAND_CLEARING;
+        end else begin
+          source_status  <= COMMAND_IDLE;
+          source_busy    <= 1'b1;
+          source_pending <= 1'b1;
+        end
+      end
+
+      if (source_cancel) begin
+        source_status <= COMMAND_CLEARING;
+        source_busy   <= 1'b0;
+      end
+
+      if (source_done != '0) begin
+        source_result_hit       <= source_hit[result_bank];
+        source_result_way       <= source_way[result_bank];
+        source_result_bank      <= result_bank;
+        source_result_bucket    <= source_bucket[result_bank];
+        source_result_now       <= source_now[result_bank];
+        source_result_entry     <= source_entry[result_bank];
+        source_result_rate      <= source_rate[result_bank];
+        source_result_half_open <= source_half_open[result_bank];
+        if (source_kind == OP_FORGET && source_hit[result_bank]) begin
+          source_waiting <= 1'b1;
+        end else begin
+          source_status <= COMMAND_DONE;
+          source_busy   <= 1'b0;
+        end
+      end
+
+      if (source_waiting && source_written != '0) begin
+        source_waiting <= 1'b0;
+        source_status  <= COMMAND_DONE;
+        source_busy    <= 1'b0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // SOURCE COMMAND CHECK
+  // One source op is in flight at a time, and results come only for it.
+  always_ff @(posedge clk)
+    if (!rst && !power_on_rst) begin
+      assert (source_done != 2'b11 && (source_done == '0 || (source_busy && !source_waiting)))
+        else $error("descriptor_front: source result %b with busy %b and waiting %b", source_done, source_busy,
+                    source_waiting);
+      assert (!(source_written != '0 && !source_waiting) || source_done == '0)
+        else $error("descriptor_front: FORGET write pulse with its result");
+    end
+`endif
+
+  // OPERATOR WINDOW
+  logic        source_ack;
+  logic [31:0] source_rdata;
+
+  always_ff @(posedge clk) begin
+    if (power_on_rst) begin
+      source_ack   <= 1'b0;
+      source_rdata <= '0;
+    end else begin
+      source_ack   <= source_req;
+      source_rdata <= '0;
+      if (source_req && !reg_write)
+        case (reg_addr[15:0])
+          ADDR_SOURCE_KEY_LO:    source_rdata <= source_stage_lo;
+          ADDR_SOURCE_KEY_HI:    source_rdata <= source_stage_hi;
+          ADDR_SOURCE_KEY_VRF:   source_rdata <= 32'(source_stage_vrf);
+          ADDR_SOURCE_COMMAND:   source_rdata <= source_command;
+          ADDR_SOURCE_STATUS:    source_rdata <= {source_busy, source_refused, 22'b0, source_result_bank,
+                                                  source_result_way, source_result_hit, source_status};
+          ADDR_SOURCE_BUCKET:    source_rdata <= {2'b0, source_result_now, 1'b0, source_result_bucket};
+          ADDR_SOURCE_ENTRY_LO:  source_rdata <= source_result_entry[31:0];
+          ADDR_SOURCE_ENTRY_MID: source_rdata <= source_result_entry[63:32];
+          ADDR_SOURCE_ENTRY_HI:  source_rdata <= 32'(source_result_entry[71:64]);
+          ADDR_SOURCE_DECAYED:   source_rdata <= {8'b0, source_result_half_open, 4'b0, source_result_rate};
+          default: ;
+        endcase
+    end
+  end
+
+  assign operator_ack   = source_ack || list_ack;
+  assign operator_rdata = source_rdata | list_rdata;
+
   // The engines drain and clear on their own, so the front end needs no idle flag.
   logic unused;
   assign unused = ^{engine_idle, reg_addr[REG_ADDRESS_BITS-1:16], desc.service_reserved, desc.reserved,
-                    policy.reserved_a, policy.reserved_b, policy_side};
+                    policy.reserved_a, policy.reserved_b, policy_side, source_command[31:2]};
 
 endmodule

@@ -29,7 +29,7 @@ module event_log
   localparam int INDEX_BITS    = 10;
   localparam int POINTER_BITS  = INDEX_BITS + 1;
   localparam int COUNT_BITS    = 24;
-  localparam int CLASS_BITS    = 4;
+  localparam int CLASS_BITS    = 5;
 
   localparam logic [4:0]  RECORD_BLOCK = 5'b00001;     // offsets 0x0800 to 0x0FFF
 
@@ -41,10 +41,10 @@ module event_log
   assign offset    = reg_addr[15:0];
   assign bus_write = reg_req && reg_write;
 
-  // The register file decodes the window, and no register is wider than 16 bits.
+  // The register file decodes the window, and no register is wider than 17 bits.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_bits;
-  assign unused_bits = ^{reg_addr[23:16], reg_wdata[31:16]};
+  assign unused_bits = ^{reg_addr[23:16], reg_wdata[31:17]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // TIME STAMP
@@ -186,7 +186,7 @@ module event_log
   // RING WRITE
 
   // The write runs one cycle behind the grant. A class is granted at least
-  // every 16 cycles while dirty, so its pending count stays below 17.
+  // every 17 cycles while dirty, so its pending count stays below 18.
   logic                  write_valid;
   logic                  write_first;
   logic [CLASS_BITS-1:0] write_class;
@@ -228,7 +228,7 @@ module event_log
   // Two halves of two EBRs each. A count update rewrites only the count
   // half of a placed record.
   logic [31:0] stamp_mem [RECORDS];
-  logic [27:0] count_mem [RECORDS];
+  logic [28:0] count_mem [RECORDS];
 
   always_ff @(posedge clk)
     if (write_valid && write_first) stamp_mem[write_index] <= stamp;
@@ -239,7 +239,7 @@ module event_log
   // BUS READ PORT
   logic [INDEX_BITS-1:0] read_index;
   logic [31:0]           stamp_read;
-  logic [27:0]           count_read;
+  logic [28:0]           count_read;
 
   assign read_index = offset[INDEX_BITS:1];
 
@@ -309,7 +309,7 @@ module event_log
       if (read_pending)
         reg_rdata <= !read_record ? register_data
                    : read_word    ? stamp_read
-                   :                {count_read[27:24], 4'h0, count_read[COUNT_BITS-1:0]};
+                   :                {count_read[28:24], 3'h0, count_read[COUNT_BITS-1:0]};
     end
 
 endmodule

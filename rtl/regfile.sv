@@ -14,10 +14,10 @@ module regfile
   output logic                 reg_ack,
   output logic [31:0]          reg_rdata,
 
-  // WINDOWS: 0 policy, 1 counters, 2 event log
-  output logic [2:0]           window_req,
-  input  logic [2:0]           window_ack,
-  input  logic [2:0][31:0]     window_rdata,
+  // WINDOWS: 0 policy, 1 counters, 2 event log, 3 operator
+  output logic [3:0]           window_req,
+  input  logic [3:0]           window_ack,
+  input  logic [3:0][31:0]     window_rdata,
 
   // CONTROL
   output logic [127:0]         hash_key,
@@ -55,7 +55,7 @@ module regfile
 
   logic [7:0]  region;
   logic [15:0] offset;
-  logic [2:0]  window_hit;
+  logic [3:0]  window_hit;
   logic        own_hit;
   logic        own_write;
 
@@ -63,7 +63,7 @@ module regfile
   assign offset = reg_addr[15:0];
 
   always_comb
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       window_hit[i] = region == 8'(i + 1);
 
   assign own_hit    = window_hit == '0;
@@ -72,7 +72,7 @@ module regfile
 
   // WINDOW TRANSACTIONS
 
-  logic [2:0] window_open;
+  logic [3:0] window_open;
   logic [4:0] wait_cycles;
   logic       timeout_ack;
   logic       window_done;
@@ -223,7 +223,7 @@ module regfile
   always_comb begin
     reg_ack   = own_ack || timeout_ack || window_done;
     reg_rdata = own_rdata;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       if (window_open[i]) reg_rdata = window_rdata[i];
   end
 
