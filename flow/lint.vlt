@@ -7,3 +7,4 @@ lint_off -rule SYNCASYNCNET -file "*rtl/reset_copy.sv"
 
 // PLL A lock only feeds the power-on reset inside clock_reset.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ddos_top.sv" -match "*pll_a_locked*"
+
