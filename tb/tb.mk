@@ -25,7 +25,7 @@ TB_FULL = $(TB_BUILD)/full/Vtb_top
 
 include tests/model/model_test.mk
 
-.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-plants tb-port-counts tb-long tb-smoke-delayed tb-coverage spacing-breaks
+.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-plants tb-port-counts tb-list tb-list-fill tb-long tb-smoke-delayed tb-coverage spacing-breaks
 
 # The cell and part models run without their pin delays in the CI and long
 # binaries. The delayed binary keeps them and runs outside CI.
@@ -69,6 +69,8 @@ $(eval $(call tb_binary,break_core_reset_copy,$(TB_SHORT_CLEAR),+define+SIM_ZERO
 $(eval $(call tb_binary,break_port_count_match,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_PORT_COUNT_MATCH $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_scrub_collision_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_SCRUB_COLLISION_AHEAD $(TB_SHORT_TIME)))
 $(eval $(call tb_binary,break_merge_late_held,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_MERGE_LATE_HELD $(TB_SHORT_TIME)))
+$(eval $(call tb_binary,break_list_write_hold,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_LIST_WRITE_HOLD $(TB_SHORT_TIME)))
+$(eval $(call tb_binary,break_list_hold_ahead,$(TB_SHORT_CLEAR),+define+SIM_ZERO_DELAY +define+BREAK_LIST_HOLD_AHEAD $(TB_SHORT_TIME)))
 
 tb-build: $(TB_SHORT)
 
@@ -117,6 +119,16 @@ tb-port-counts: $(TB_SHORT)
 	$(TB_SHORT) +test=port_count_wrap
 	$(TB_SHORT) +test=port_counts_core_reset
 
+# The exemption list's verdict test alone, the check of the planted fault in
+# the list path
+tb-list: $(TB_SHORT)
+	$(TB_SHORT) +test=list_verdicts
+
+# The list filled to 2,048 random keys over SPI and every slot read through
+# the window, outside CI (about 51 ms simulated)
+tb-list-fill: $(TB_SHORT)
+	$(TB_SHORT) +test=list_fill_spi
+
 tb-long: $(TB_FULL)
 	$(TB_FULL) +test=long +count=500000
 
@@ -137,9 +149,9 @@ tb-coverage: $(TB_BUILD)/coverage/Vtb_top
 
 # Planted spacing breaks, outside CI. Each binary carries one break and must
 # fail its test on the assertion that guards the value, or for the engine's
-# forwarding breaks, on the model compare. The port count and both aging
-# breaks must fail on both, the second time with the assertions' error limit
-# lifted so that the test reaches its own checks.
+# forwarding breaks, on the model compare. The port count, both aging and
+# both list write hold breaks must fail on both, the second time with the
+# assertions' error limit lifted so that the test reaches its own checks.
 spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_match/Vtb_top \
                 $(TB_BUILD)/break_admission_flag/Vtb_top $(TB_BUILD)/break_rx_discard_drain/Vtb_top \
                 $(TB_BUILD)/break_tx_late_ahead/Vtb_top $(TB_BUILD)/break_aging_no_resume/Vtb_top \
@@ -149,7 +161,8 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
                 $(TB_BUILD)/break_rx_read_ahead/Vtb_top $(TB_BUILD)/break_policy_copy_ahead/Vtb_top \
                 $(TB_BUILD)/break_front_credit/Vtb_top $(TB_BUILD)/break_core_reset_copy/Vtb_top \
                 $(TB_BUILD)/break_port_count_match/Vtb_top $(TB_BUILD)/break_aging_write_resume/Vtb_top \
-                $(TB_BUILD)/break_scrub_collision_ahead/Vtb_top $(TB_BUILD)/break_merge_late_held/Vtb_top
+                $(TB_BUILD)/break_scrub_collision_ahead/Vtb_top $(TB_BUILD)/break_merge_late_held/Vtb_top \
+                $(TB_BUILD)/break_list_write_hold/Vtb_top $(TB_BUILD)/break_list_hold_ahead/Vtb_top
 	! $(TB_BUILD)/break_rx_room/Vtb_top +test=rx_fifo_full > $(TB_BUILD)/break_rx_room/run.log 2>&1
 	grep "rx_frame: room flag" $(TB_BUILD)/break_rx_room/run.log
 	! $(TB_BUILD)/break_counter_match/Vtb_top +test=counters > $(TB_BUILD)/break_counter_match/run.log 2>&1
@@ -196,5 +209,13 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	grep -m1 "policy_table: collision flag" $(TB_BUILD)/break_scrub_collision_ahead/run.log
 	! $(TB_BUILD)/break_merge_late_held/Vtb_top +test=pll_b_loss > $(TB_BUILD)/break_merge_late_held/run.log 2>&1
 	grep -m1 "tx_input: late flag" $(TB_BUILD)/break_merge_late_held/run.log
+	! $(TB_BUILD)/break_list_write_hold/Vtb_top +test=list_write_hold > $(TB_BUILD)/break_list_write_hold/run.log 2>&1
+	grep -m1 "exempt_list: port B writes table [01] way [01] bucket [0-9]* under a lookup read" $(TB_BUILD)/break_list_write_hold/run.log
+	! $(TB_BUILD)/break_list_write_hold/Vtb_top +test=list_write_hold +verilator+error+limit+1000000 > $(TB_BUILD)/break_list_write_hold/model.log 2>&1
+	grep -m1 "list_write_hold, ADD: EV_LIST_PARITY raised" $(TB_BUILD)/break_list_write_hold/model.log
+	! $(TB_BUILD)/break_list_hold_ahead/Vtb_top +test=list_write_hold > $(TB_BUILD)/break_list_hold_ahead/run.log 2>&1
+	grep -m1 "exempt_list: port B writes table [01] way [01] bucket [0-9]* under a lookup read" $(TB_BUILD)/break_list_hold_ahead/run.log
+	! $(TB_BUILD)/break_list_hold_ahead/Vtb_top +test=list_write_hold +verilator+error+limit+1000000 > $(TB_BUILD)/break_list_hold_ahead/model.log 2>&1
+	grep -m1 "list_write_hold, ADD: EV_LIST_PARITY raised" $(TB_BUILD)/break_list_hold_ahead/model.log
 	$(MAKE) engine-spacing-breaks
 	@echo "spacing-breaks: each planted break fails its test on the assertion that guards the value"

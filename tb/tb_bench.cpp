@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstdio>
+#include <unordered_map>
 
 #include "svdpi.h"
 #include "tb_bench.h"
@@ -684,12 +685,14 @@ ListStatus list_remove(const ddos::ListKey& key) {
   return status;
 }
 
-// Bursts of 64 slots, so that one transfer stays short.
+// Bursts of 64 slots, so that one transfer stays short. A single slot is
+// read as its three words.
 std::vector<ListSlot> list_read(unsigned first, unsigned count) {
   std::vector<ListSlot> slots;
   for (unsigned start = first; start < first + count; start += 64) {
     unsigned length = std::min(64u, first + count - start);
-    std::vector<uint32_t> words = bench->cpu.read(list_reg::SLOTS + 4 * start, 4 * length);
+    std::vector<uint32_t> words = bench->cpu.read(list_reg::SLOTS + 4 * start, length == 1 ? 3 : 4 * length);
+    words.resize(4 * length, 0);
     for (unsigned i = 0; i < length; i++) {
       ListSlot slot;
       slot.word.low = words[4 * i] | (uint64_t{words[4 * i + 1]} << 32);
@@ -742,4 +745,69 @@ void check_exempt_count(const std::string& label, const ExemptCount& before) {
   if (counted != seen)
     fail(label + ": ST_EXEMPT moved by " + std::to_string(counted) + " for " + std::to_string(seen) +
          " EXEMPT verdicts");
+}
+
+std::vector<ddos::ListKey> list_keys_on(unsigned count, uint16_t vrf, uint32_t base, int index0, int index1) {
+  std::unordered_map<unsigned, std::vector<ddos::ListKey>> by_pair;
+  std::vector<ddos::ListKey> keys;
+  for (uint32_t address = base;; address++) {
+    ddos::ListKey key;
+    key.source = address;
+    key.vrf = vrf;
+    unsigned first = ddos::list_index0(key), second = ddos::list_index1(key);
+    if (index0 < 0 && index1 < 0) {
+      std::vector<ddos::ListKey>& shared = by_pair[first << 10 | second];
+      shared.push_back(key);
+      if (shared.size() == count) return shared;
+      continue;
+    }
+    if ((index0 >= 0 && first != static_cast<unsigned>(index0)) || (index1 >= 0 && second != static_cast<unsigned>(index1)))
+      continue;
+    keys.push_back(key);
+    if (keys.size() == count) return keys;
+  }
+}
+
+// BACKDOOR AND MONITOR
+ListMonitor list_monitor;
+
+extern "C" void tb_list_write(int cycle, int slot, int held, int meeting, int purpose) {
+  ListWrite write;
+  write.cycle = cycle;
+  write.slot = static_cast<unsigned>(slot) & 0xFFF;
+  write.held = held != 0;
+  write.meeting = meeting != 0;
+  write.purpose = purpose;
+  list_monitor.writes.push_back(write);
+}
+
+extern "C" void tb_list_take(int cycle, int tag) {
+  list_monitor.take_cycle = cycle;
+  list_monitor.take_tag = static_cast<uint32_t>(tag);
+}
+
+void list_load(const ddos::ExemptList& list) {
+  for (unsigned slot = 0; slot < ddos::kListSlots; slot++) {
+    ddos::Word84 word = list.slot(slot);
+    tb_list_poke(static_cast<int>(slot), static_cast<long long>(word.low), static_cast<int>(word.high));
+  }
+}
+
+int compare_list_memory(const std::string& label) {
+  int differ = 0;
+  for (unsigned slot = 0; slot < ddos::kListSlots; slot++) {
+    long long low;
+    int high;
+    tb_list_peek(static_cast<int>(slot), &low, &high);
+    ddos::Word84 word;
+    word.low = static_cast<uint64_t>(low);
+    word.high = static_cast<uint32_t>(high) & 0xFFFFF;
+    ddos::Word84 expected = bench->score.list.slot(slot);
+    if (word == expected) continue;
+    if (++differ <= 8)
+      fail(label + ": slot " + std::to_string(slot) + " holds " + describe_slot(word) + ", model " +
+           describe_slot(expected));
+  }
+  std::printf("%s: %d of 4096 slots differ from the model\n", label.c_str(), differ);
+  return differ;
 }

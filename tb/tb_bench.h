@@ -20,6 +20,8 @@ using namespace tb;
 
 extern "C" void tb_sram_peek(int bank, int address, long long* low, int* high);
 extern "C" void tb_policy_peek(int address, long long* low, int* high);
+extern "C" void tb_list_peek(int slot, long long* low, int* high);
+extern "C" void tb_list_poke(int slot, long long low, int high);
 
 // REGISTER MAP
 namespace reg {
@@ -392,6 +394,39 @@ bool list_check(const std::string& label, const ListStatus& status, const ddos::
 std::vector<ListSlot> list_read(unsigned first, unsigned count);   // through the window
 int compare_list(const std::string& label, const std::vector<unsigned>& slots);   // slots that differ
 std::string describe_slot(const ddos::Word84& word);
+
+// Keys from consecutive IPv4 addresses of one VRF, upwards from base: with
+// index0 and index1 given (a negative one is free), or when both are
+// negative, the first count keys that share a bucket pair.
+std::vector<ddos::ListKey> list_keys_on(unsigned count, uint16_t vrf, uint32_t base, int index0 = -1, int index1 = -1);
+
+// Backdoor to the list's memories, for states that would take too long to
+// build over SPI
+void list_load(const ddos::ExemptList& list);
+int compare_list_memory(const std::string& label);   // every slot against the model, slots that differ
+
+// Command writes as the shell reports them, with the list's busy cycle
+// counted from the command's write cycle, and the aimed descriptor's take
+struct ListWrite {
+  int cycle = 0;
+  unsigned slot = 0;
+  bool held = false;
+  bool meeting = false;         // a lookup read of its table and bucket came with it
+  int purpose = 0;              // 0 new entry, 1 REMOVE, 2 move
+};
+
+struct ListMonitor {
+  std::vector<ListWrite> writes;
+  int take_cycle = -1;
+  uint32_t take_tag = 0;
+  void clear() {
+    writes.clear();
+    take_cycle = -1;
+    take_tag = 0;
+  }
+};
+
+extern ListMonitor list_monitor;
 
 // ST_EXEMPT against the EXEMPT verdicts received, where the test loses none
 struct ExemptCount {

@@ -200,8 +200,14 @@ void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps
       }
     }
   }
-  if (!matched) error("bank " + std::to_string(bank) + " op does not match its descriptor, tag " +
-                      std::to_string(op.tag), time_ps);
+  if (!matched) {
+    bool listed = true;
+    for (const ddos::ExemptList* candidate : lists_for(record))
+      listed &= candidate->lookup({record.descriptor.source, record.descriptor.vrf,
+                                   (record.descriptor.flags & 0x20) != 0}).exempt;
+    error("bank " + std::to_string(bank) + " op does not match its descriptor, tag " + std::to_string(op.tag) +
+          (listed ? ", a listed source whose verdict the model gives without the table" : ""), time_ps);
+  }
 
   // The cookie bit of the verdict is the model's, so that the counts stay the
   // model's even when the op's own bit is wrong.

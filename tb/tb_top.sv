@@ -86,7 +86,14 @@ module tb_top
   output logic [7:0]          aimed_port,
   output logic [31:0]         aimed_tag,
 
-  input  logic [31:0]         crc_fault_tag      // descriptor of this tag taken with desc_crc_ok low
+  input  logic [31:0]         crc_fault_tag,     // descriptor of this tag taken with desc_crc_ok low
+  input  logic                list_reset_aim,    // core reset list_reset_offset cycles after a list command's write
+  input  logic [7:0]          list_reset_offset,
+  input  logic                list_aim,          // descriptor held, then taken list_aim_offset cycles into a command
+  input  logic [7:0]          list_aim_offset,
+  output logic                list_busy_tap,
+  output logic [7:0]          list_reset_cycles, // from the command's write cycle to the first cycle of the reset
+  output logic                list_busy_at_reset // busy in the cycle before the reset
 );
 
   // SRAM BUSES
@@ -870,13 +877,159 @@ module tb_top
 `endif
 
   // EXEMPTION LIST
-`ifndef NETLIST
+`ifdef NETLIST
+  assign list_busy_tap      = 1'b0;
+  assign list_reset_cycles  = '0;
+  assign list_busy_at_reset = 1'b0;
+`else
   // A descriptor whose CRC fails at the core has a good frame CRC, so the NP
   // cannot send one. desc_crc_ok is forced low while the chosen tag is
   // presented, which the front end then takes as a core CRC error.
   always @(negedge dut.core_clk)
     if (crc_fault_tag != 0 && dut.desc_valid && dut.desc.tag == crc_fault_tag) force dut.desc_crc_ok = 1'b0;
     else                                                                        release dut.desc_crc_ok;
+
+  // The list unit's names below are read only for these forces and monitors.
+  assign list_busy_tap = dut.front.list.busy;
+
+  // Command cycles count from the write cycle of the command, cycle 0, in
+  // which command_accept is high. list_cycle is the cycle that the last
+  // rising edge ended, list_cycle_now the cycle under way at a falling edge.
+  int  list_cycle = -1;
+  int  list_cycle_now = -1;
+  logic list_counting = 1'b0;
+
+  always @(negedge dut.core_clk)
+    if (dut.front.list.command_accept) list_cycle_now = 0;
+    else if (list_counting)            list_cycle_now = list_cycle + 1;
+    else                               list_cycle_now = -1;
+
+  // CORE RESET AIMED AT A LIST COMMAND
+  // A command write over SPI cannot be placed to a core cycle, so the
+  // register file's soft reset request is forced as for core_reset_pulse,
+  // list_reset_offset cycles after the command's write cycle.
+  logic [1:0] list_reset_step = '0;
+  logic [7:0] reset_cycles = '0;
+  logic       busy_at_reset = 1'b0;
+  logic       list_busy_before = 1'b0;
+  logic       core_rst_before_list = 1'b0;
+  int         reset_from = -1;
+
+  always @(negedge dut.core_clk)
+    case (list_reset_step)
+      2'd0: if (list_reset_aim && list_cycle_now == int'(list_reset_offset)) begin
+        force dut.core_soft_reset = 1'b1;
+        list_reset_step = 2'd1;
+      end
+      2'd1: begin
+        force dut.core_soft_reset = 1'b0;
+        list_reset_step = 2'd2;
+      end
+      2'd2: begin
+        release dut.core_soft_reset;
+        list_reset_step = 2'd3;
+      end
+      default: if (!list_reset_aim) list_reset_step = 2'd0;
+    endcase
+
+  always @(posedge dut.core_clk) begin
+    if (dut.front.list.command_accept) reset_from = 0;
+    else if (reset_from >= 0 && reset_from < 255) reset_from = reset_from + 1;
+    if (core_rst && !core_rst_before_list && reset_from >= 0) begin
+      reset_cycles  = 8'(reset_from);
+      busy_at_reset = list_busy_before;
+      reset_from    = -1;
+    end
+    list_busy_before = dut.front.list.busy;
+    core_rst_before_list = core_rst;
+  end
+
+  assign list_reset_cycles  = reset_cycles;
+  assign list_busy_at_reset = busy_at_reset;
+
+  // LOOKUP AIMED AT A LIST WRITE
+  // A descriptor is held at the RX FIFO output and taken list_aim_offset
+  // cycles after the command's write cycle, so that its lookup read can meet
+  // a write of the command. Each command write presented is reported with
+  // its slot, whether it was held, whether a lookup read of its table and
+  // bucket was presented for the next cycle (the hold condition without the
+  // hold), and its kind (0 new entry, 1 REMOVE, 2 move).
+  import "DPI-C" function void tb_list_write(input int cycle, input int slot, input int held, input int meeting,
+      input int purpose);
+
+  import "DPI-C" function void tb_list_take(input int cycle, input int tag);
+
+  logic [1:0] list_aim_step = '0;   // 1 holding, 2 taking, 3 taken
+
+  always @(negedge dut.core_clk) begin
+    if (!list_aim) begin
+      if (list_aim_step == 2'd1 || list_aim_step == 2'd2) release dut.desc_ready;
+      list_aim_step = '0;
+    end else case (list_aim_step)
+      2'd0: begin
+        force dut.desc_ready = 1'b0;
+        list_aim_step = 2'd1;
+      end
+      2'd1: if (list_cycle_now == int'(list_aim_offset) && dut.desc_valid) begin
+        force dut.desc_ready = 1'b1;
+        list_aim_step = 2'd2;
+      end
+      2'd2: begin
+        release dut.desc_ready;
+        list_aim_step = 2'd3;
+      end
+      default: ;
+    endcase
+  end
+
+  always @(posedge dut.core_clk) begin
+    if (dut.front.list.command_accept) begin
+      list_cycle = 0;
+      list_counting = 1'b1;
+    end else if (list_counting) begin
+      list_cycle = list_cycle + 1;
+      if (list_cycle > 250) list_counting = 1'b0;
+    end
+    if (list_aim_step == 2'd2 && dut.desc_valid && dut.desc_ready) tb_list_take(list_cycle, int'(dut.desc.tag));
+    if (!core_rst && list_counting && dut.front.list.command_write)
+      tb_list_write(list_cycle, int'(dut.front.list.access), int'(dut.front.list.hold),
+                    int'(dut.front.list.hold_table[dut.front.list.access.list_table]),
+                    int'(dut.front.list.write_purpose));
+    if (list_counting && !dut.front.list.busy && !dut.front.list.command_accept) list_counting = 1'b0;
+  end
 `endif
+
+  // LIST CONTENTS
+  export "DPI-C" function tb_list_peek;
+  export "DPI-C" function tb_list_poke;
+
+  function automatic void tb_list_peek(input int slot, output longint low, output int high);
+    logic [83:0] word;
+`ifdef NETLIST
+    word = '0;
+`else
+    case ({slot[11], slot[0]})
+      2'd0: word = dut.front.list.g_table[0].g_way[0].words[slot[10:1]];
+      2'd1: word = dut.front.list.g_table[0].g_way[1].words[slot[10:1]];
+      2'd2: word = dut.front.list.g_table[1].g_way[0].words[slot[10:1]];
+      default: word = dut.front.list.g_table[1].g_way[1].words[slot[10:1]];
+    endcase
+`endif
+    low  = longint'(word[63:0]);
+    high = int'(word[83:64]);
+  endfunction
+
+  function automatic void tb_list_poke(input int slot, input longint low, input int high);
+    logic [83:0] word;
+    word = {high[19:0], low};
+`ifndef NETLIST
+    case ({slot[11], slot[0]})
+      2'd0: dut.front.list.g_table[0].g_way[0].words[slot[10:1]] = word;
+      2'd1: dut.front.list.g_table[0].g_way[1].words[slot[10:1]] = word;
+      2'd2: dut.front.list.g_table[1].g_way[0].words[slot[10:1]] = word;
+      default: dut.front.list.g_table[1].g_way[1].words[slot[10:1]] = word;
+    endcase
+`endif
+  endfunction
 
 endmodule
