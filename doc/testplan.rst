@@ -70,6 +70,13 @@ Testbench
      - the core cycles from the merge's reg_req to its reg_ack for every
        counter window access, and the counter slots that the access takes
        (used by counter_window_answer)
+   * - list command monitor
+     - every slot write that a list command presents on port B, with its
+       cycle counted from the command's write cycle, its slot and kind (new
+       entry, REMOVE, move), whether it was held and whether a lookup read of
+       its table and bucket came in the same cycle, and the cycle in which
+       an aimed descriptor is taken (used by list_core_reset and
+       list_write_hold)
 
 The link format follows the link specification (bit order, scrambler, idle
 frame with the CRC-32C of 160 zero bits) and the CPU model follows the SPI
@@ -106,7 +113,7 @@ in tb/tb_tests.cpp), registered with a name and a rank:
 
 Tests run in the order of their rank. ``+test=NAME`` runs one test after the
 power-on, and ``+test=ci`` runs the CI set. A test registered with
-``in_ci = false`` (only ``long`` at present) runs only when it is named.
+``in_ci = false`` (``long`` and ``list_fill_spi``) runs only when it is named.
 
 ``make tb-ci`` starts tb/run_shards.py, which runs the CI binary as six
 shards side by side. Shard k of N makes its own power-on and runs every Nth
@@ -327,6 +334,30 @@ design. Each force is an input of tb_top, set by the test that needs it.
        its grant, so no reset leaves a counted verdict in the merge's output
        register, and a reset written over SPI cannot be aimed at a slot.
      - port_counts_reset_margins
+   * - crc_fault_tag
+     - desc_crc_ok low while the descriptor of that tag is presented
+     - A descriptor whose CRC fails in the core has a good frame CRC, which
+       the NP cannot send.
+     - list_verdicts
+   * - list_reset_aim, list_reset_offset
+     - core_soft_reset forced as for core_reset_pulse, the given number of
+       cycles after the write cycle of a list command
+     - An SPI write cannot place a core reset on a chosen cycle of a
+       command that runs for 20 to 100 cycles.
+     - list_core_reset, driver_list
+   * - list_aim, list_aim_offset
+     - desc_ready low, then high for one cycle the given number of cycles
+       after the write cycle of a list command
+     - The NP cannot place a lookup read in the cycle of a list write.
+     - list_write_hold
+
+The shell also exports two functions that read and write a slot of the
+list's four memories directly (tb_list_peek and tb_list_poke). list_fill,
+list_core_reset and list_write_hold use them to set up a list state in no
+simulated time and to compare every slot with the model. The forces and the
+monitor read names inside exempt_list (busy, command_accept,
+command_write, hold, hold_table, access, write_purpose and the memories),
+and the tests take nothing else from the unit's RTL.
 
 The SRAM side has no reset of its own apart from the core, so it has no test
 of its own. The first rx_clk cycle after an rx reset is covered by sending at
@@ -361,7 +392,7 @@ does neither.
   keep the delays.
 
 The CI set shares the power-on of its shard and the key commit in it, and
-only key_commit clears the table again. tb-long runs the full clear and the
+only key_commit and list_clear_key_swap clear the table again. tb-long runs the full clear and the
 full time base from one power-on. make tb-smoke-delayed runs smoke on a binary
 with the CI time base and the pin delays kept.
 
@@ -751,6 +782,62 @@ The CI set, in rank order, and the one test outside it.
        the model's, and check_losses accounts for every descriptor. See Port
        counts.
      -
+   * - driver_list
+     - the reference driver's list calls through the hooks of the driver
+       test: bad arguments, ADD, DUPLICATE, NOT_FOUND, one slot and a run of
+       eight decoded, a fill stopped by FULL with a duplicate in it, a wait
+       on a command that the bench wrote, the exempt count, an EV_LIST_PARITY
+       record served with its class decoded, and an ADD cut by a core
+       reset. See Exemption list.
+     - R3-4
+   * - list_verdicts
+     - a pass-listed IPv4 source and cookie-listed IPv4 and IPv6 sources,
+       each sending SYN, cookie ACK, validated ACK, RST, FIN, SYN-ACK and a
+       SYN and a cookie ACK of a disabled service, then a broken frame and
+       a forced core CRC error. Every verdict against the model, port counts
+       and ST_EXEMPT exact, the table deciding again after REMOVE.
+     - R3-1
+   * - list_flood
+     - a cookie-listed source alone at 24M/s, then every 20th descriptor
+       inside 3,000 spoofed SYNs to its bank, which shed. Every descriptor of
+       the listed source EXEMPT with its action, without a bank op and within
+       2 us, and ST_SHED_BANK0 and ST_EXEMPT exact.
+     -
+   * - list_fill
+     - five keys on one bucket pair (FULL for the fifth, DUPLICATE,
+       NOT_FOUND), ADD and REMOVE under the source's own traffic at 20M/s
+       with the verdict changing once each way, and 2,048 random keys, 8 of
+       them added over SPI, each with a move. Statuses and every slot
+       against the model.
+     - R3-2
+   * - list_clear_key_swap
+     - listed sources during a key commit's clear, with an ADD run inside
+       the clear, the slots read back after the new key, and a policy swap
+       that disables their service during their stream
+     -
+   * - list_core_reset
+     - core resets aimed before, at and after every slot write of an ADD, a
+       REMOVE of a key in two slots beside a slot failing parity, and an ADD
+       with three moves. ABORTED each time, the writes a prefix of the
+       model's order (ADD) or each slot before or after (REMOVE), then ADD
+       and REMOVE of a moved entry left in two slots.
+     -
+   * - list_parity
+     - a slot planted with PARITY_TEST: five table verdicts for its source,
+       five EV_LIST_PARITY events in class 16 records, the interrupt masked
+       and unmasked, the next ADD taking that slot, no event after it, and
+       NOT_FOUND for a REMOVE that clears such a slot
+     - R3-4, R3-6
+   * - list_write_hold
+     - a descriptor taken so that its lookup read meets a write of an ADD, a
+       REMOVE and a move on its own table and bucket. Each write held, no
+       EV_LIST_PARITY, the verdict old or new and the slots as the model.
+     - R3-3
+   * - list_fill_spi (outside CI)
+     - ``make tb-list-fill``: 2,048 random keys added over SPI and every
+       slot read through the window (``+list_fill_keys=consecutive`` takes
+       2,048 consecutive IPv4 addresses)
+     - R3-2
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
@@ -1666,6 +1753,253 @@ In ``make tb-ci`` at commit 4afb238 both pass, last in shards 0 and 1.
        value, ST_SCRUB_FIXED +1; 112 us simulated
      - 1.8 s
 
+Exemption list
+~~~~~~~~~~~~~~
+
+The list tests take their expectations from *Operator tools: exemption list
+and source commands* and from the reference model's ExemptList, never from
+the RTL of exempt_list or of the front end's list path. Their forces and the
+list command monitor read names inside exempt_list, as listed under Forces in
+the shell, and nothing more.
+
+The scoreboard keeps the model's list beside the table. Every command that
+the bench writes is applied to it, and LIST_STATUS is compared with the
+model's result: the code always, the slot for DONE, DUPLICATE and NOT_FOUND,
+and the moves for an ADD that ends DONE or DUPLICATE. refused and busy must
+be clear. Every prediction of the front end (the bank op of a descriptor and
+its immediate verdicts) runs the model's front() with the list, so an EXEMPT
+verdict is checked for every descriptor of every test, and a bank op for a
+listed source fails. A descriptor sent while a command runs, or up to the
+verdict bound before it, may take the list before or after the command,
+because its lookup read can fall on either side of the write. ST_EXEMPT is
+compared with the EXEMPT verdicts received where a test loses none.
+
+A list command costs a 4-word write (8 us of SPI time) and a status read
+(3.6 us), a slot read 7 to 8.4 us, and the bench simulates about 40 us per
+second of wall time. A fill of 2,048 keys over SPI with every slot read back
+takes 50 ms simulated, about 21 minutes alone, so list_fill loads 2,040 of
+the keys into the memories through tb_list_poke, as the model placed them,
+and adds 8 over SPI. Moves are rare in a list half full (14 in the 2,048
+random keys), so a key whose ADD needs a move at its turn is kept for the
+SPI part, and the last keys fill the part up. The whole fill over SPI is list_fill_spi, outside
+CI. list_core_reset and list_write_hold set each starting state the same
+way, because each of their cuts and aims needs a fresh one.
+
+- list_verdicts. A SYN gets the entry's action with reason EXEMPT, and a
+  cookie ACK, a validated ACK, an RST and a FIN pass with EXEMPT. A SYN-ACK
+  keeps NOT_CONTROL and both descriptors of service 3 keep DISABLED. Each
+  listed source has its own port, which must count its exempt cookie ACK and
+  its disabled one. A broken frame from a listed source is counted in
+  COUNT_CRC_ERRORS, and one descriptor taken with desc_crc_ok forced low is
+  dropped with no verdict and counted in ST_CORE_CRC_ERROR.
+- list_flood. The listed source hashes to bank 0, as the spoofed sources
+  do, so that it would be shed if it reached admission.
+- list_fill. The five keys share both buckets, which the model's index
+  functions find among consecutive addresses. Four fill the pair's slots and
+  the fifth meets the case of *Commands*, Path search, in which every victim's
+  other bucket is the pair's other bucket. Around ADD and REMOVE the source
+  sends 900 SYNs at 20M/s. The front end takes descriptors in FIFO order, so
+  tag order is accept order, and the verdicts must read table, then EXEMPT,
+  then table, each change at one descriptor, the first and last EXEMPT ones
+  sent inside their commands. The list keys of the fill are in VRFs from 4
+  up, which no descriptor of the bench carries. The test empties the list
+  again through the backdoor.
+- list_clear_key_swap. Half of a 2M/s stream comes from three listed
+  sources while a key commit clears the table. After the new key the slots
+  are read back, and the stream then moves to a service that a swap
+  disables. For each source the verdicts must go from EXEMPT to DISABLED
+  once, and none sent after the swap may be EXEMPT.
+- list_core_reset. A run without a reset gives the cycles of the command's
+  writes, and a cut at offset 0 gives the delay from the forced request to
+  the first cycle of the reset (3 cycles). Each later cut places the reset's
+  first cycle on the first write cycle and on the cycle after every write.
+  The status must be ABORTED, the shell must have seen busy in the cycle
+  before the reset, and the written slots, read from the memories and at one
+  cut per command through the window, must be the model's state after some
+  prefix of its writes (ADD) or each the model's word before or after
+  (REMOVE). No other slot may change. The command must give as many
+  different outcomes as it has writes plus one. The entry that a cut left in
+  two slots must then give DUPLICATE to ADD and have both slots emptied by
+  REMOVE.
+- list_write_hold. A run without a descriptor gives the cycle of the write
+  aimed at. The descriptor is queued 0.6 us before the end of the command's
+  transfer, so that it waits at the RX FIFO output for well under the
+  verdict bound, and is taken 3 cycles before the write cycle, then 4, 2, 5
+  and 1 until the monitor reports a lookup read of the write's table and
+  bucket in its cycle. The ADD and the REMOVE are looked up by their own
+  source and the move by the entry that moves. exempt_list holds a
+  simulation collision model: a port B write to the address that port A
+  reads in the same cycle returns the old word with every even bit and the
+  parity bit inverted, 43 bits in all, so the lookup sees a slot that fails
+  parity. An assertion beside it stops the run on such a write.
+- list_parity. The planted entry is a pass entry of a source that the table
+  knows. Its five SYNs are spaced 500 ns apart, so each lookup raises one
+  event. The record's class is read from bits 31:27, and bits 26:24 must be
+  zero. Every other class stays masked and must stay clear.
+- driver_list. The hooks are those of the driver test, and the model is kept
+  in step around every driver call as the bench's own calls keep it. The
+  ABORTED case cuts a driver ADD with list_reset_aim at offset 2 and
+  resynchronizes the model from the slot read back.
+
+In ``make tb-ci`` of the tests at a471da3 on the RTL of 012252c, seven of
+the eight fail and list_core_reset passes. The front end registers the list's
+result at side stage 6 (LIST_STAGE in descriptor_front.sv), a cycle before
+exempt_list delivers it, so no descriptor is ever exempt: every descriptor of
+a listed source reaches its bank queue and is decided by the table, and the
+scoreboard fails each such op as a listed source whose verdict the model
+gives without the table. With LIST_STAGE set to 7 in a scratch copy of
+descriptor_front.sv, not committed, all eight pass in ``make tb-ci`` with
+these figures (load average 10 to 12 on 15 cores):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 60 12
+
+   * - Test
+     - Result
+     - Figures
+     - Wall time
+   * - driver_list
+     - pass
+     - 74 transfers, fill of 7 entries stopped at entry 5 with 4 added and
+       1 duplicate, 12 EXEMPT verdicts counted by ddos_exempt_count_read, 3
+       EV_LIST_PARITY events in one service; 559 us simulated
+     - 16.1 s
+   * - list_verdicts
+     - pass
+     - 24 verdicts of listed sources as the model, both CRC cases without a
+       verdict, three ports and ST_EXEMPT exact; 179 us simulated
+     - 4.9 s
+   * - list_flood
+     - pass
+     - 1,500 descriptors alone at 24.00M/s and 150 inside 3,000 spoofed
+       SYNs, 131 SHED and none of the listed source's, its worst latency
+       676.4 ns; 250 us simulated
+     - 7.5 s
+   * - list_fill
+     - pass
+     - FULL for the fifth key on buckets 566 and 636, DUPLICATE on slot
+       3320, 242 table verdicts, 315 EXEMPT and 343 table around ADD and
+       REMOVE, 2,048 keys with no FULL and every slot as the model; 387 us
+       simulated
+     - 11.6 s
+   * - list_clear_key_swap
+     - pass
+     - 61 descriptors of listed sources sent during the clear, all EXEMPT,
+       60 CLEARING for the others, 130 EXEMPT then 170 DISABLED across the
+       swap; 351 us simulated
+     - 10.6 s
+   * - list_core_reset
+     - pass
+     - ADD written in cycle 22, REMOVE in 23, 26 and 29, ADD with moves in
+       80, 87, 94 and 96; outcomes 0 to 1, 0 to 3 and 0 to 4 writes done, all
+       ABORTED; 286 us simulated
+     - 8.7 s
+   * - list_parity
+     - pass
+     - 5 events in one class 16 record for 5 lookups, slot 1952 taken again,
+       no event after it; 222 us simulated
+     - 7.0 s
+   * - list_write_hold
+     - pass
+     - ADD, REMOVE and move writes met by the first aim each (take 3 cycles
+       ahead), all held, worst latency 1,542.4 ns for an aimed descriptor;
+       147 us simulated
+     - 4.2 s
+
+In a scratch copy of a471da3 with that change, not committed, each of the
+98 conditions in front of a fail call in the list tests and in the bench's
+list functions was inverted in turn, chosen by a plusarg, and the test that
+runs it failed with that check's message. Three of the 98 only limit the
+number of messages printed, and for them the enclosing check was inverted
+instead (the slot compares through the window and in the memories, and the
+flood's verdict check), which failed too. The two planted breaks in
+exempt_list stop list_write_hold on the collision model's assertion
+("exempt_list: port B writes table 0 way 0 bucket 326 under a lookup read"),
+and with the error limit lifted the test fails on EV_LIST_PARITY and on the
+write not held, for all three writes. ``make spacing-breaks`` runs both
+breaks in this way. We ran their lines by hand on the scratch copy, and the
+whole target was not run.
+
+Planted fault F6 in tests/cases/faults.tsv inverts the op kind compare of the
+EXEMPT code in descriptor_front.sv, so the cookie action goes to COMPLETE
+and CLOSE ops and no longer to SYN ops. Its check is ``make tb-list``, which
+runs list_verdicts. The row was chosen by hand, not drawn, and faults.py
+draws later rows of the kind ``list`` from the list lines of exempt_list.sv
+and descriptor_front.sv. On the scratch copy with F6 planted, tb-list failed
+with 21 errors, among them the SYN of the cookie-listed source answered
+PASS, its cookie ACK, validated ACK, RST and FIN answered COOKIE, and the
+ports of the cookie-listed sources one count off the model. ``make faults``
+was not run, and on the RTL of 012252c it would count F6 as not judged,
+because tb-list fails on the unchanged copy.
+
+``make tb-list-fill`` (list_fill_spi) passed on the RTL of 012252c, where it
+needs no exempt verdict: 2,048 random keys over SPI with no FULL, 14 moves in
+all and none longer than one, every status and all 4,096 slots through the
+window equal to the model, 50.2 ms simulated in 1,667 s (27 min 57 s with the
+power-on, load average 14 to 27). With ``+list_fill_keys=consecutive`` the
+2,048 consecutive IPv4 addresses from 192.168.0.0 passed the same way, with
+36 moves and a longest path of 3, in 1,662 s.
+
+The list tests rank after every other CI test, so the shards of the others
+stay as they were, and they fill shards 0 to 5 in rank order, then 0 and 1
+again. driver_list comes first, so that it joins the driver test in shard 0,
+and the two shortest tests take the second places of shards 0 and 1, which
+were shorter than shard 2, the longest. We ran ``make tb-ci`` with the list
+tests (on the RTL of 012252c, where they fail but run their whole
+stimulus) and then at 012252c itself, back to back, at a load average of
+about 7 on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shard
+     - List tests
+     - Their wall time
+     - Shard with them
+     - Shard at 012252c
+   * - 0
+     - driver_list, list_write_hold
+     - 11.5 s
+     - 55.1 s
+     - 40.5 s
+   * - 1
+     - list_verdicts, list_parity
+     - 6.2 s
+     - 58.1 s
+     - 42.9 s
+   * - 2
+     - list_flood
+     - 4.8 s
+     - 54.7 s
+     - 49.9 s
+   * - 3
+     - list_fill
+     - 6.1 s
+     - 47.2 s
+     - 35.6 s
+   * - 4
+     - list_clear_key_swap
+     - 5.5 s
+     - 41.6 s
+     - 36.8 s
+   * - 5
+     - list_core_reset
+     - 4.5 s
+     - 46.7 s
+     - 43.0 s
+
+The whole set took 58 s against 50 s. The list tests add 38.6 s over the
+six shards, and the longest shard went from 49.9 s (shard 2) to 58.1 s
+(shard 1). Every shard grew by more than its list tests, by 3 to 11 s,
+while the load fell during the pair. Two earlier pairs at a load average of
+14 to 27 took 84 s at 012252c against 122 s with the list tests, and 133 s
+against 96 s, so the load moves the set by more than the tests do. The
+bench's own cost per test did not change: one_source_flood alone took 11.43
+and 9.69 s of CPU time at 012252c and 11.02 and 9.17 s with the list tests.
+The list tests in shard 0 also ran at 26.2 s under the heaviest load, so
+shard 0 can become the longest.
+
 Results
 -------
 
@@ -2532,6 +2866,13 @@ engine testbench.
      - policy_table.sv
      - policy_scrub_collision
      - BREAK_SCRUB_COLLISION_AHEAD
+   * - list write hold
+     - formed against the indexes registered for the next lookup read
+     - exempt_list.sv (assertion in its collision model and HOLD CHECK)
+     - list_write_hold, which also fails on EV_LIST_PARITY and on the
+       write not held
+     - BREAK_LIST_WRITE_HOLD (no write held), BREAK_LIST_HOLD_AHEAD
+       (compare against the read already presented)
 
 The event log grant spacing, the verdict merge's hold of a CPU request and the
 SPI port's read-ahead were read for the same hazard and have no assertion.
@@ -2663,7 +3004,8 @@ Every check that the project writes is seen to fail on a bad input.
      - yes
    * - faults
      - the planted faults of tests/cases/faults.tsv in the decision RTL, the
-       model and the pin constraints, each caught by its named check
+       model, the pin constraints, the port count path and the list path,
+       each caught by its named check
      - yes
    * - regmap-selftest
      - scratch copies with the address of SCRATCH changed in the package,
@@ -2751,6 +3093,20 @@ the top-level test driver (Driver test).
 
 Misses
 ------
+
+In ``make tb-ci`` of the list tests at a471da3, on the RTL of 012252c, 19
+of the 75 tests fail. Seven are list tests, which fail because the front end
+takes the list's result a cycle early (Exemption list). The other twelve
+fail the same way in ``make tb-ci`` at 012252c without the list tests, and
+belong to the release 2.3 register and op changes: driver (first errors on
+VERSION 0x0002_0003 and on interrupt mask bit 16, now valid), register_map
+(VERSION), irq_pin and core_reset_state (EVENT_MASK reads 0x1FFFF),
+error_storm, event_seal, events_tx_reset, events_slip, events_core_reset and
+swap_core_reset (no record counted in its class, as when the class is read
+from bits 31:28), and core_reset_age and core_reset_age_write (age_written
+with no AGE op unfinished, and no AGE op issued after a reset on bank 1). We
+did not look into them further. ``make faults`` fails there as
+well, because tb-list fails on the unchanged copy, so F6 is not judged.
 
 No test of the CI set fails at 54986c1, nor in ``make tb-ci`` at 53b972a.
 ``make spacing-breaks`` fails at ce25ecf on its line for
@@ -2908,6 +3264,27 @@ Weak points
 - driver makes shard 0 about as long as the longest shard, so a later test
   added at the end of the CI set lands in shard 1, and one added before it
   moves driver to another shard.
+- list_fill loads 2,040 of its 2,048 keys through the backdoor, and the 8
+  ADDs over SPI in CI meet a list half full, where paths are one move long.
+  The fill over SPI runs only outside CI (list_fill_spi). list_core_reset
+  and list_write_hold also set their states through the backdoor and take
+  most slots from the memories, not through the window.
+- No top-level test writes a list command while one runs (refused), reads a
+  slot during a command, holds a write twice, cuts a command with a
+  power-on reset or meets two failing slots in one lookup. Two SPI writes
+  are 8 us apart and a command takes 20 to 100 cycles, so refused needs a
+  force that the shell does not have. driver_list therefore does not make
+  DDOS_BUSY or DDOS_REFUSED, nor a time-out, nor a slot burst across the
+  driver's 64-slot chunks (420 us of SPI time).
+- list_write_hold shows the hold for one write of each kind, a new entry
+  and a REMOVE in table 0 and a move into table 1. The other writes of a
+  path are not aimed at.
+- FULL is made only by five keys on one bucket pair. The capacity for other
+  key sets rests on the model's runs.
+- list_fill takes tag order for accept order, which holds because the RX
+  FIFO keeps order and the NP sends in tag order.
+- list_clear_key_swap commits a new key, which later tests of shard 4 then
+  use.
 - No test makes a second power-on inside a shard, so the power-on cases of
   *Interface* (PLL A lock loss, the power-on stretch, MISO and irq_n_pin
   during power-on) are not checked. The note lists them, with the other

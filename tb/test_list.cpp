@@ -549,4 +549,4 @@ static void test_list_parity() {
 static RegisterTest register_list_verdicts("list_verdicts", 971, test_list_verdicts);
 static RegisterTest register_list_flood("list_flood", 972, test_list_flood);
 static RegisterTest register_list_clear_key_swap("list_clear_key_swap", 974, test_list_clear_key_swap);
-static RegisterTest register_list_parity("list_parity", 976, test_list_parity);
+static RegisterTest register_list_parity("list_parity", 977, test_list_parity);

@@ -141,26 +141,40 @@ std::vector<ddos::ListKey> consecutive_keys(size_t count, uint32_t base) {
   return keys;
 }
 
-// Fill to 2,048 keys. The first keys are loaded into the list's memories as
-// the model placed them, and the rest are added over SPI.
+// Fill to 2,048 keys. Keys are loaded into the list's memories as the model
+// places them, except those left for SPI: a key whose ADD needs moves at its
+// turn waits for the SPI part, up to over_spi keys, and the last keys fill
+// the SPI part up. Moves are rare at this fill, so the SPI part would
+// otherwise meet none.
 void fill(const std::vector<ddos::ListKey>& keys, size_t over_spi, bool read_every_slot) {
   Bench& b = *bench;
   const size_t count = keys.size();
 
   ddos::ExemptList& list = b.score.list;
-  size_t loaded = count - over_spi;
+  std::vector<size_t> order;
+  std::vector<size_t> later;
   unsigned model_full = 0, moves = 0, longest = 0;
-  for (size_t i = 0; i < loaded; i++) {
+  for (size_t i = 0; i < count; i++) {
+    if (count - i <= over_spi - later.size()) {
+      later.push_back(i);
+      continue;
+    }
+    ddos::ExemptList trial = list;
+    if (later.size() < over_spi && trial.add(keys[i], i % 3 == 0).moves > 0) {
+      later.push_back(i);
+      continue;
+    }
     ddos::ListResult result = list.add(keys[i], i % 3 == 0);
     model_full += result.status == ddos::STATUS_FULL;
     moves += result.moves;
     longest = std::max(longest, result.moves);
   }
+  size_t loaded = count - later.size();
   if (loaded) list_load(list);
 
   std::vector<unsigned> touched;
-  unsigned design_full = 0, differ = 0;
-  for (size_t i = loaded; i < count; i++) {
+  unsigned design_full = 0, differ = 0, moved_over_spi = 0;
+  for (size_t i : later) {
     ddos::ExemptList before = list;
     ddos::ListResult expected = before.add(keys[i], i % 3 == 0);
     ListStatus status = list_add(keys[i], i % 3 == 0);
@@ -168,6 +182,7 @@ void fill(const std::vector<ddos::ListKey>& keys, size_t over_spi, bool read_eve
     design_full += status.code == ddos::STATUS_FULL;
     differ += status.code != expected.status || status.slot != expected.slot || status.moves != expected.moves;
     moves += expected.moves;
+    moved_over_spi += expected.moves > 0;
     longest = std::max(longest, expected.moves);
     for (unsigned slot : written_slots(list)) touched.push_back(slot);
   }
@@ -184,9 +199,9 @@ void fill(const std::vector<ddos::ListKey>& keys, size_t over_spi, bool read_eve
   } else {
     compare_list("list_fill, slots written over SPI", touched);
   }
-  std::printf("list_fill: %zu keys loaded into the memories and %zu added over SPI, %u moves (longest path %u), "
-              "%u statuses off the model, %d slots in the memories off the model\n",
-              loaded, over_spi, moves, longest, differ, memory_differ);
+  std::printf("list_fill: %zu keys loaded into the memories and %zu added over SPI (%u of them with moves), %u moves "
+              "in all (longest path %u), %u statuses off the model, %d slots in the memories off the model\n",
+              loaded, over_spi, moved_over_spi, moves, longest, differ, memory_differ);
 }
 
 }  // namespace

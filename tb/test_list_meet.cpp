@@ -418,4 +418,4 @@ static void test_list_write_hold() {
 }
 
 static RegisterTest register_list_core_reset("list_core_reset", 975, test_list_core_reset);
-static RegisterTest register_list_write_hold("list_write_hold", 977, test_list_write_hold);
+static RegisterTest register_list_write_hold("list_write_hold", 976, test_list_write_hold);
