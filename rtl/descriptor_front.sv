@@ -207,7 +207,7 @@ module descriptor_front
   );
 
   // EXEMPTION LIST
-  localparam int LIST_STAGE = 6;         // side stage at which the list result is registered
+  localparam int LIST_STAGE = 7;         // side stage of the list result, seven cycles after its lookup
 
   logic        list_exempt;
   logic        list_cookie;
@@ -474,6 +474,7 @@ module descriptor_front
   logic [1:0]       age_load;
   logic [1:0]       age_accepted;
   logic [1:0]       op_is_age;
+  logic [1:0]       op_free;
 
   assign op_accepted  = op_valid & op_ready;
   assign age_accepted = op_accepted & op_is_age;
@@ -537,7 +538,6 @@ module descriptor_front
 
   // DISPATCH
   logic       verdict_free;
-  logic [1:0] op_free;
   logic       head_drop;
   logic       head_to_bank;
   logic [1:0] load_lookup;
