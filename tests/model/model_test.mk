@@ -14,7 +14,12 @@ $(TB_BUILD)/model_test/model_test: tests/model/model_test.cpp model/ddos_model.h
 	mkdir -p $(TB_BUILD)/model_test
 	$(CXX) -std=c++17 -O2 -Wall -Imodel -o $@ tests/model/model_test.cpp $(TB_MODEL_LIB)
 
-model-test: $(TB_BUILD)/model_test/model_test
-	$(TB_BUILD)/model_test/model_test
+$(TB_BUILD)/model_test/list_test: tests/model/list_test.cpp model/ddos_model.h $(TB_MODEL_LIB)
+	mkdir -p $(TB_BUILD)/model_test
+	$(CXX) -std=c++17 -O2 -Wall -Imodel -o $@ tests/model/list_test.cpp $(TB_MODEL_LIB)
+
+# Both programs run even when the first fails, so every miss is printed.
+model-test: $(TB_BUILD)/model_test/model_test $(TB_BUILD)/model_test/list_test
+	status=0; $(TB_BUILD)/model_test/model_test || status=1; $(TB_BUILD)/model_test/list_test || status=1; exit $$status
 
 endif

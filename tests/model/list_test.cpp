@@ -1,0 +1,1214 @@
+#include <algorithm>
+#include <chrono>
+#include <cstdio>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "ddos_model.h"
+
+using namespace ddos;
+
+static int passed = 0;
+static int failed = 0;
+
+static void check(bool condition, const std::string& name) {
+  if (condition) {
+    passed++;
+  } else {
+    failed++;
+    std::printf("FAIL %s\n", name.c_str());
+  }
+}
+
+using Writes = std::vector<std::pair<unsigned, Word84>>;
+
+// INDEPENDENT REFERENCES
+
+static unsigned __int128 key_bits(const ListKey& key) {
+  return static_cast<unsigned __int128>(key.source) | (static_cast<unsigned __int128>(key.vrf) << 64) |
+         (static_cast<unsigned __int128>(key.ipv6 ? 1 : 0) << 80);
+}
+
+static ListKey key_of_bits(unsigned __int128 bits) {
+  ListKey key;
+  key.source = static_cast<uint64_t>(bits);
+  key.vrf = static_cast<uint16_t>(bits >> 64);
+  key.ipv6 = (bits >> 80) & 1;
+  return key;
+}
+
+static ListKey key_with_bit(unsigned bit) { return key_of_bits(static_cast<unsigned __int128>(1) << bit); }
+
+static unsigned chunk(const ListKey& key, unsigned c) { return static_cast<unsigned>(key_bits(key) >> (10 * c)) & 0x3FF; }
+
+static unsigned rotate(unsigned x, unsigned r) {
+  r %= 10;
+  return r == 0 ? x : ((x << r) | (x >> (10 - r))) & 0x3FF;
+}
+
+static unsigned mix(unsigned x) { return x ^ ((x << 1) & 0x3FF); }
+
+// Inverse of mix: x(0) = y(0), x(i) = y(i) XOR x(i-1).
+static unsigned unmix(unsigned y) {
+  unsigned x = 0, previous = 0;
+  for (unsigned i = 0; i < 10; i++) {
+    unsigned bit = ((y >> i) & 1) ^ previous;
+    x |= bit << i;
+    previous = bit;
+  }
+  return x;
+}
+
+static unsigned parity10(unsigned x) { return __builtin_popcount(x & 0x3FF) & 1; }
+
+static unsigned reference_index0(const ListKey& key) {
+  unsigned index = 0;
+  for (unsigned c = 0; c < 9; c++) index ^= chunk(key, c);
+  return index;
+}
+
+static unsigned reference_index1(const ListKey& key) {
+  unsigned index = 0;
+  for (unsigned c = 0; c < 9; c++) index ^= mix(rotate(chunk(key, c), c));
+  return index;
+}
+
+// A bucket pair is reachable only when parity(index0) equals parity(unmix(index1)),
+// because every rotation keeps the weight of its chunk.
+static bool reachable(unsigned bucket0, unsigned bucket1) { return parity10(bucket0) == parity10(unmix(bucket1)); }
+
+// Kernel vector n (0 to 14) of both maps: the pattern bits k and k + 5 in
+// chunks c and c + 5, for c = 0 to 2 and k = 0 to 4. Rotating that pattern
+// by five leaves it unchanged, so both chunks give the same index1 term.
+static unsigned __int128 kernel_vector(unsigned n) {
+  unsigned c = n / 5, k = n % 5;
+  unsigned __int128 one = 1;
+  return (one << (10 * c + k)) | (one << (10 * c + k + 5)) | (one << (10 * (c + 5) + k)) |
+         (one << (10 * (c + 5) + k + 5));
+}
+
+// Key with index0 = bucket0 and index1 = bucket1, from chunks 0 and 1 solved
+// by hand, then moved by the kernel vectors that variant selects.
+static ListKey key_for(unsigned bucket0, unsigned bucket1, unsigned variant) {
+  unsigned target = bucket0 ^ unmix(bucket1);
+  unsigned y = 0, previous = 0;
+  for (unsigned i = 1; i < 10; i++) {
+    previous ^= (target >> i) & 1;
+    y |= previous << i;
+  }
+  unsigned x = bucket0 ^ y;
+  unsigned __int128 bits = x | (static_cast<unsigned __int128>(y) << 10);
+  for (unsigned n = 0; n < 15; n++)
+    if ((variant >> n) & 1) bits ^= kernel_vector(n);
+  return key_of_bits(bits);
+}
+
+static unsigned slot_number(unsigned table, unsigned bucket, unsigned way) { return 2048 * table + 2 * bucket + way; }
+
+static Word84 reference_word(const ListKey& key, bool cookie, bool valid) {
+  Word84 word;
+  word.low = key.source;
+  word.high = key.vrf | (key.ipv6 ? 1u << 16 : 0) | (cookie ? 1u << 17 : 0) | (valid ? 1u << 18 : 0);
+  if ((__builtin_popcountll(word.low) + __builtin_popcount(word.high)) & 1) word.high |= 1u << 19;
+  return word;
+}
+
+static bool reference_parity_ok(const Word84& word) {
+  return ((__builtin_popcountll(word.low) + __builtin_popcount(word.high & 0xFFFFF)) & 1) == 0;
+}
+
+static Word84 flip(Word84 word, unsigned bit) {
+  if (bit < 64) word.low ^= uint64_t{1} << bit;
+  else word.high ^= 1u << (bit - 64);
+  return word;
+}
+
+static ListKey word_key(const Word84& word) {
+  ListKey key;
+  key.source = word.low;
+  key.vrf = static_cast<uint16_t>(word.high);
+  key.ipv6 = (word.high >> 16) & 1;
+  return key;
+}
+
+static bool word_valid(const Word84& word) { return (word.high >> 18) & 1; }
+static bool word_cookie(const Word84& word) { return (word.high >> 17) & 1; }
+
+static std::array<unsigned, 4> candidates(const ListKey& key) {
+  unsigned first = slot_number(0, reference_index0(key), 0), second = slot_number(1, reference_index1(key), 0);
+  return {first, first + 1, second, second + 1};
+}
+
+// Exemption list rules of the operator tools note, kept apart from the model.
+struct ReferenceResult {
+  uint8_t status = STATUS_IDLE;
+  unsigned slot = 0;
+  unsigned moves = 0;
+  Writes writes;
+};
+
+class ReferenceList {
+ public:
+  std::vector<Word84> slots = std::vector<Word84>(kListSlots);
+
+  bool matches(unsigned slot, const ListKey& key) const {
+    return reference_parity_ok(slots[slot]) && word_valid(slots[slot]) && word_key(slots[slot]) == key;
+  }
+  bool failing(unsigned slot) const { return !reference_parity_ok(slots[slot]); }
+  bool empty(unsigned slot) const { return reference_parity_ok(slots[slot]) && !word_valid(slots[slot]); }
+
+  ListLookup lookup(const ListKey& key) const {
+    ListLookup result;
+    for (unsigned slot : candidates(key)) {
+      result.parity_error |= failing(slot);
+      if (matches(slot, key) && !result.exempt) {
+        result.exempt = true;
+        result.cookie = word_cookie(slots[slot]);
+      }
+    }
+    return result;
+  }
+
+  ReferenceResult add(const ListKey& key, bool cookie, bool parity_test) {
+    ReferenceResult result;
+    std::array<unsigned, 4> slots_of_key = candidates(key);
+    for (unsigned slot : slots_of_key)
+      if (matches(slot, key)) {
+        result.status = STATUS_DUPLICATE;
+        result.slot = slot;
+        return result;
+      }
+
+    Word84 entry = reference_word(key, cookie, true);
+    if (parity_test) entry = flip(entry, 83);
+    for (bool (ReferenceList::*rule)(unsigned) const : {&ReferenceList::failing, &ReferenceList::empty})
+      for (unsigned slot : slots_of_key)
+        if ((this->*rule)(slot)) {
+          write(result, slot, entry);
+          result.status = STATUS_DONE;
+          result.slot = slot;
+          return result;
+        }
+
+    // path search
+    unsigned preferred = reference_index0(key) ^ reference_index1(key);
+    std::vector<unsigned> path = {slot_number(0, reference_index0(key), preferred & 1)};
+    for (unsigned step = 0; step < kListMaxMoves; step++) {
+      unsigned table = path[step] >> 11;
+      ListKey victim = word_key(slots[path[step]]);
+      unsigned next = 1 - table;
+      unsigned way0 = slot_number(next, next ? reference_index1(victim) : reference_index0(victim), 0);
+      int free_slot = failing(way0) ? way0 : failing(way0 + 1) ? way0 + 1 : empty(way0) ? way0 : empty(way0 + 1) ? way0 + 1 : -1;
+      if (free_slot >= 0) {
+        unsigned moves = step + 1;
+        for (int j = static_cast<int>(moves) - 1; j >= 0; j--) {
+          unsigned destination = j == static_cast<int>(moves) - 1 ? static_cast<unsigned>(free_slot) : path[j + 1];
+          Word84 moved = slots[path[j]];
+          write(result, destination, reference_word(word_key(moved), word_cookie(moved), true));
+        }
+        write(result, path[0], entry);
+        result.status = STATUS_DONE;
+        result.slot = path[0];
+        result.moves = moves;
+        return result;
+      }
+      if (step + 1 == kListMaxMoves) break;
+      unsigned way = way0 + ((preferred >> ((step + 1) % 10)) & 1);
+      bool on_path = std::find(path.begin(), path.end(), way) != path.end();
+      bool other_on_path = std::find(path.begin(), path.end(), way ^ 1) != path.end();
+      if (on_path && other_on_path) break;
+      path.push_back(on_path ? way ^ 1 : way);
+    }
+    result.status = STATUS_FULL;
+    return result;
+  }
+
+  ReferenceResult remove(const ListKey& key) {
+    ReferenceResult result;
+    result.status = STATUS_NOT_FOUND;
+    std::vector<unsigned> cleared;
+    for (unsigned slot : candidates(key)) {
+      if (matches(slot, key) && result.status == STATUS_NOT_FOUND) {
+        result.status = STATUS_DONE;
+        result.slot = slot;
+      }
+      if (matches(slot, key) || failing(slot)) cleared.push_back(slot);
+    }
+    for (unsigned slot : cleared) write(result, slot, Word84{});
+    return result;
+  }
+
+  unsigned entries() const {
+    unsigned count = 0;
+    for (const Word84& word : slots) count += reference_parity_ok(word) && word_valid(word);
+    return count;
+  }
+
+ private:
+  void write(ReferenceResult& result, unsigned slot, const Word84& word) {
+    slots[slot] = word;
+    result.writes.push_back({slot, word});
+  }
+};
+
+static bool same_slots(const ExemptList& list, const std::vector<Word84>& expected) {
+  for (unsigned slot = 0; slot < kListSlots; slot++)
+    if (!(list.slot(slot) == expected[slot])) return false;
+  return true;
+}
+
+static std::vector<Word84> slots_of(const ExemptList& list) {
+  std::vector<Word84> slots(kListSlots);
+  for (unsigned slot = 0; slot < kListSlots; slot++) slots[slot] = list.slot(slot);
+  return slots;
+}
+
+static std::set<unsigned> written_slots(const Writes& writes) {
+  std::set<unsigned> slots;
+  for (const auto& write : writes) slots.insert(write.first);
+  return slots;
+}
+
+static bool all_zero(const Writes& writes) {
+  for (const auto& write : writes)
+    if (!(write.second == Word84{})) return false;
+  return true;
+}
+
+static void plant(ExemptList& list, unsigned slot, const ListKey& key, bool cookie) {
+  list.set_slot(slot, reference_word(key, cookie, true));
+}
+
+// INDEX FUNCTIONS
+
+static void test_index_functions() {
+  ListKey zero;
+  check(list_index0(zero) == 0 && list_index1(zero) == 0, "index of the zero key");
+
+  // single key bits, worked by hand from the chunk, rotation and mix
+  struct Worked {
+    unsigned bit, index0, index1;
+  };
+  const Worked worked[] = {
+      {0, 0x001, 0x003},  {9, 0x200, 0x200},  {10, 0x001, 0x006}, {19, 0x200, 0x003}, {11, 0x002, 0x00C},
+      {22, 0x004, 0x030}, {33, 0x008, 0x0C0}, {44, 0x010, 0x300}, {55, 0x020, 0x003}, {63, 0x008, 0x200},
+      {64, 0x010, 0x003}, {66, 0x040, 0x00C}, {77, 0x080, 0x030}, {79, 0x200, 0x0C0}, {80, 0x001, 0x300},
+  };
+  for (const Worked& row : worked) {
+    ListKey key = key_with_bit(row.bit);
+    std::string name = "index of key bit " + std::to_string(row.bit);
+    check(reference_index0(key) == row.index0 && reference_index1(key) == row.index1, name + " (reference)");
+    check(list_index0(key) == row.index0 && list_index1(key) == row.index1, name);
+  }
+
+  ListKey low_chunk;
+  low_chunk.source = 0x3FF;
+  check(list_index0(low_chunk) == 0x3FF && list_index1(low_chunk) == 0x001, "index of chunk 0 all ones");
+  low_chunk.ipv6 = true;
+  check(list_index0(low_chunk) == 0x3FE && list_index1(low_chunk) == 0x301, "index of chunk 0 all ones, IPv6");
+  ListKey ones;
+  ones.source = ~uint64_t{0};
+  ones.vrf = 0xFFFF;
+  ones.ipv6 = true;
+  check(list_index0(ones) == 0x001 && list_index1(ones) == 0x300, "index of the all-ones key");
+
+  // every key bit and random keys against the reference
+  bool every_bit = true;
+  for (unsigned bit = 0; bit < 81; bit++) {
+    ListKey key = key_with_bit(bit);
+    every_bit &= list_index0(key) == reference_index0(key) && list_index1(key) == reference_index1(key);
+  }
+  check(every_bit, "index of each of the 81 key bits against the reference");
+
+  std::mt19937_64 random(11);
+  bool same = true, linear = true, in_range = true;
+  for (int n = 0; n < 20000; n++) {
+    ListKey a{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
+    ListKey b{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
+    ListKey sum = key_of_bits(key_bits(a) ^ key_bits(b));
+    same &= list_index0(a) == reference_index0(a) && list_index1(a) == reference_index1(a);
+    linear &= list_index0(sum) == (list_index0(a) ^ list_index0(b)) && list_index1(sum) == (list_index1(a) ^ list_index1(b));
+    in_range &= list_index0(a) < 1024 && list_index1(a) < 1024;
+  }
+  check(same, "index of random keys against the reference");
+  check(linear, "index functions linear over GF(2)");
+  check(in_range, "index below 1,024");
+
+  // 1,024 consecutive values of bits 9:0
+  bool distinct = true;
+  for (int base = 0; base < 8; base++) {
+    uint64_t upper = base == 0 ? 0 : random() & ~uint64_t{0x3FF};
+    ListKey key{upper, static_cast<uint16_t>(base == 0 ? 0 : random()), base % 2 == 1};
+    std::set<unsigned> buckets0, buckets1;
+    for (uint64_t low = 0; low < 1024; low++) {
+      key.source = upper | low;
+      buckets0.insert(list_index0(key));
+      buckets1.insert(list_index1(key));
+    }
+    distinct &= buckets0.size() == 1024 && buckets1.size() == 1024;
+  }
+  check(distinct, "1,024 consecutive values of bits 9:0 give 1,024 buckets in each table");
+
+  // rank of the combined 20-bit map
+  auto rank = [](bool use_reference) {
+    std::vector<unsigned> rows;
+    for (unsigned bit = 0; bit < 81; bit++) {
+      ListKey key = key_with_bit(bit);
+      unsigned column = use_reference ? reference_index0(key) | reference_index1(key) << 10
+                                      : list_index0(key) | list_index1(key) << 10;
+      for (unsigned row : rows)
+        if ((column ^ row) < column) column ^= row;
+      if (column) {
+        rows.push_back(column);
+        std::sort(rows.rbegin(), rows.rend());
+      }
+    }
+    return static_cast<unsigned>(rows.size());
+  };
+  unsigned model_rank = rank(false), formula_rank = rank(true);
+  std::printf("list index rank of the combined map: %u of 20 (formula %u)\n", model_rank, formula_rank);
+  check(model_rank == formula_rank && formula_rank == 19, "combined index map rank 19, one parity tie between the tables");
+
+  bool tied = true;
+  for (int n = 0; n < 5000; n++) {
+    ListKey key{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
+    tied &= reachable(list_index0(key), list_index1(key));
+  }
+  check(tied, "parity of index0 equals parity of the unmixed index1");
+
+  // kernel vectors and constructed keys
+  bool kernel = true;
+  for (unsigned n = 0; n < 15; n++) {
+    ListKey key = key_of_bits(kernel_vector(n));
+    kernel &= list_index0(key) == 0 && list_index1(key) == 0 && reference_index0(key) == 0 && reference_index1(key) == 0;
+  }
+  check(kernel, "kernel vectors map to bucket 0 in both tables");
+  bool constructed = true;
+  for (int n = 0; n < 2000; n++) {
+    unsigned bucket0 = random() & 0x3FF, bucket1 = random() & 0x3FF;
+    if (!reachable(bucket0, bucket1)) bucket1 = mix(unmix(bucket1) ^ 1);
+    ListKey key = key_for(bucket0, bucket1, random() & 0x7FFF);
+    constructed &= list_index0(key) == bucket0 && list_index1(key) == bucket1;
+  }
+  check(constructed, "keys constructed for a bucket pair land in it");
+}
+
+// SLOT WORDS
+
+static void test_slot_words() {
+  ListKey zero;
+  check(list_word(zero, false, false) == Word84{}, "empty word is all zero");
+  Word84 zero_valid = list_word(zero, false, true);
+  check(zero_valid.low == 0 && zero_valid.high == 0xC0000, "valid zero key: valid and parity set");
+
+  ListKey small{1, 1, false};
+  Word84 small_cookie = list_word(small, true, true);
+  check(small_cookie.low == 1 && small_cookie.high == 0x60001, "word of source 1, VRF 1, cookie: even count, parity clear");
+  ListKey v6{0x20010DB800000000ull, 0xABCD, true};
+  Word84 v6_word = list_word(v6, false, true);
+  check(v6_word.low == 0x20010DB800000000ull && v6_word.high == 0x5ABCD,
+        "word of an IPv6 /64 prefix: source, VRF, IPV6, valid, parity clear");
+  check(list_word(v6, true, true).high == 0xFABCD, "word of an IPv6 /64 prefix, cookie: parity set");
+
+  std::mt19937_64 random(12);
+  bool layout = true, good = true, every_flip = true, round_trip = true;
+  for (int n = 0; n < 300; n++) {
+    ListKey key{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
+    bool cookie = random() & 1, valid = n % 5 != 0;
+    Word84 word = list_word(key, cookie, valid);
+    layout &= word == reference_word(key, cookie, valid);
+    good &= list_parity_ok(word);
+    round_trip &= list_word_key(word) == key;
+    for (unsigned bit = 0; bit < 84; bit++) every_flip &= !list_parity_ok(flip(word, bit));
+  }
+  for (unsigned bit = 0; bit < 84; bit++) every_flip &= !list_parity_ok(flip(Word84{}, bit));
+  check(layout, "slot word layout against the table");
+  check(good && list_parity_ok(Word84{}), "written words and the all-zero word pass parity");
+  check(every_flip, "every single-bit flip of a word fails parity");
+  check(round_trip, "key read back from a slot word");
+}
+
+// ADD, REMOVE AND LOOKUP
+
+// Distinct buckets of one parity class: table 0 numbers of even weight, or
+// table 1 numbers whose unmixed value has even weight.
+static std::vector<unsigned> buckets(std::mt19937_64& random, unsigned count, bool table1, std::set<unsigned>& taken) {
+  std::vector<unsigned> result;
+  while (result.size() < count) {
+    unsigned value = random() & 0x3FF;
+    if (parity10(value)) continue;
+    unsigned bucket = table1 ? mix(value) : value;
+    if (!taken.insert(bucket + (table1 ? 1024 : 0)).second) continue;
+    result.push_back(bucket);
+  }
+  return result;
+}
+
+static bool listed(const ExemptList& list, const ListKey& key, bool cookie) {
+  ListLookup result = list.lookup(key);
+  return result.exempt && result.cookie == cookie;
+}
+
+static void test_add_remove() {
+  std::mt19937_64 random(13);
+  std::set<unsigned> taken;
+  unsigned a0 = buckets(random, 1, false, taken)[0];
+  unsigned a1 = buckets(random, 1, true, taken)[0];
+  ListKey keys[6];
+  for (unsigned i = 0; i < 6; i++) keys[i] = key_for(a0, a1, 3 * i + 1);
+
+  ExemptList list;
+  check(list.entries() == 0 && same_slots(list, std::vector<Word84>(kListSlots)), "list empty after construction");
+  ListLookup none = list.lookup(keys[0]);
+  check(!none.exempt && !none.cookie && !none.parity_error, "lookup in the empty list");
+
+  // empty slot order
+  const unsigned order[4] = {slot_number(0, a0, 0), slot_number(0, a0, 1), slot_number(1, a1, 0), slot_number(1, a1, 1)};
+  bool fills = true;
+  for (unsigned i = 0; i < 4; i++) {
+    ListResult result = list.add(keys[i], i % 2 == 1);
+    fills &= result.status == STATUS_DONE && result.slot == order[i] && result.moves == 0 &&
+             list.last_writes() == Writes{{order[i], reference_word(keys[i], i % 2 == 1, true)}};
+  }
+  check(fills, "ADD takes empty slots in candidate order");
+  bool found = true;
+  for (unsigned i = 0; i < 4; i++) found &= listed(list, keys[i], i % 2 == 1);
+  check(found && list.entries() == 4, "four keys of one bucket pair listed with their actions");
+
+  // both ways of both buckets on the path
+  std::vector<Word84> before = slots_of(list);
+  ListResult full = list.add(keys[4], false);
+  check(full.status == STATUS_FULL && list.last_writes().empty() && same_slots(list, before),
+        "fifth key of one bucket pair FULL with nothing written");
+  check(!list.lookup(keys[4]).exempt, "key refused as FULL is not listed");
+
+  // DUPLICATE
+  ListResult duplicate = list.add(keys[2], true);
+  check(duplicate.status == STATUS_DUPLICATE && duplicate.slot == order[2] && list.last_writes().empty() &&
+            same_slots(list, before) && listed(list, keys[2], false),
+        "DUPLICATE gives the slot and keeps the action");
+
+  // REMOVE
+  ListResult removed = list.remove(keys[1]);
+  check(removed.status == STATUS_DONE && removed.slot == order[1] && list.slot(order[1]) == Word84{} &&
+            list.last_writes() == Writes{{order[1], Word84{}}} && !list.lookup(keys[1]).exempt && list.entries() == 3,
+        "REMOVE of a listed key empties its slot");
+  ListResult absent = list.remove(keys[1]);
+  check(absent.status == STATUS_NOT_FOUND && absent.slot == 0 && list.last_writes().empty(),
+        "REMOVE of an absent key is NOT_FOUND with slot 0");
+  ListResult again = list.add(keys[1], true);
+  check(again.status == STATUS_DONE && again.slot == order[1] && listed(list, keys[1], true),
+        "REMOVE then ADD changes the action");
+
+  // a key listed only in table 1 is a DUPLICATE though table 0 has room
+  ExemptList late;
+  plant(late, order[3], keys[0], true);
+  ListResult late_duplicate = late.add(keys[0], false);
+  check(late_duplicate.status == STATUS_DUPLICATE && late_duplicate.slot == order[3] && late.last_writes().empty(),
+        "DUPLICATE found in table 1 way 1 with table 0 empty");
+
+  // first matching slot decides, ahead of a failing one
+  ExemptList twice;
+  twice.set_slot(order[0], flip(reference_word(keys[5], false, true), 7));
+  plant(twice, order[1], keys[0], true);
+  plant(twice, order[2], keys[0], false);
+  plant(twice, order[3], keys[3], false);
+  ListLookup first = twice.lookup(keys[0]);
+  check(first.exempt && first.cookie && first.parity_error, "lookup takes the action of the first matching slot");
+  ListResult twice_duplicate = twice.add(keys[0], false);
+  check(twice_duplicate.status == STATUS_DUPLICATE && twice_duplicate.slot == order[1] && twice.last_writes().empty(),
+        "DUPLICATE gives the first matching slot, failing slot untouched");
+  ListResult twice_removed = twice.remove(keys[0]);
+  check(twice_removed.status == STATUS_DONE && twice_removed.slot == order[1] &&
+            written_slots(twice.last_writes()) == std::set<unsigned>{order[0], order[1], order[2]} &&
+            all_zero(twice.last_writes()) && twice.last_writes().size() == 3,
+        "REMOVE empties both copies and the failing candidate slot");
+  check(twice.slot(order[0]) == Word84{} && twice.slot(order[1]) == Word84{} && twice.slot(order[2]) == Word84{} &&
+            listed(twice, keys[3], false) && !twice.lookup(keys[0]).parity_error,
+        "after REMOVE the other key stays and the parity error is gone");
+
+  // REMOVE of an absent key still empties failing candidate slots
+  ExemptList failing;
+  unsigned b1 = buckets(random, 1, true, taken)[0];
+  ListKey other = key_for(a0, b1, 5);
+  failing.set_slot(slot_number(1, b1, 1), flip(reference_word(other, true, true), 81));
+  plant(failing, order[0], keys[0], false);
+  ListResult failing_absent = failing.remove(other);
+  check(failing_absent.status == STATUS_NOT_FOUND && failing_absent.slot == 0 &&
+            failing.last_writes() == Writes{{slot_number(1, b1, 1), Word84{}}} && listed(failing, keys[0], false),
+        "REMOVE of an absent key empties a failing candidate slot");
+
+  // R3-6: a parity upset in a listed key's slot
+  ExemptList upset;
+  upset.add(keys[0], false);
+  upset.add(keys[1], false);
+  ListResult in_table1 = upset.add(keys[2], true);
+  upset.remove(keys[0]);
+  upset.remove(keys[1]);
+  check(in_table1.status == STATUS_DONE && in_table1.slot == order[2] && upset.entries() == 1,
+        "R3-6 setup: key in table 1 way 0, table 0 empty");
+  upset.set_slot(order[2], flip(upset.slot(order[2]), 40));
+  ListLookup upset_lookup = upset.lookup(keys[2]);
+  check(upset_lookup.parity_error && !upset_lookup.exempt && upset.entries() == 0,
+        "R3-6: failing slot gives parity_error and no exemption");
+  ListResult reused = upset.add(keys[2], true);
+  check(reused.status == STATUS_DONE && reused.slot == order[2] && reused.moves == 0 &&
+            upset.last_writes() == Writes{{order[2], reference_word(keys[2], true, true)}} &&
+            upset.slot(order[0]) == Word84{} && upset.slot(order[1]) == Word84{},
+        "R3-6: ADD reuses exactly the failing slot before the empty ones");
+  ListLookup healed = upset.lookup(keys[2]);
+  check(healed.exempt && healed.cookie && !healed.parity_error, "R3-6: parity error gone after the ADD");
+
+  // PARITY_TEST
+  ExemptList planted;
+  ListResult test_write = planted.add(keys[3], true, true);
+  Word84 bad = flip(reference_word(keys[3], true, true), 83);
+  check(test_write.status == STATUS_DONE && test_write.slot == order[0] && planted.slot(order[0]) == bad &&
+            planted.last_writes() == Writes{{order[0], bad}},
+        "PARITY_TEST writes the entry with its parity bit inverted");
+  ListLookup planted_lookup = planted.lookup(keys[3]);
+  check(!list_parity_ok(planted.slot(order[0])) && planted_lookup.parity_error && !planted_lookup.exempt &&
+            planted.entries() == 0,
+        "PARITY_TEST slot fails parity and does not match");
+  ListResult test_again = planted.add(keys[3], false);
+  check(test_again.status == STATUS_DONE && test_again.slot == order[0] && listed(planted, keys[3], false) &&
+            !planted.lookup(keys[3]).parity_error,
+        "ADD after PARITY_TEST overwrites the failing slot");
+}
+
+// MOVES
+
+struct Chain {
+  ExemptList list;
+  ListKey key;
+  std::vector<unsigned> path;            // P(0) onward, one slot per full bucket
+  unsigned free_slot = 0;                // F
+  std::vector<std::pair<ListKey, bool>> residents;
+};
+
+// A chain of full buckets alternating between the tables, each of whose
+// entries has its other bucket at the next step, ending in a bucket with a
+// free way (empty, or failing parity ahead of an empty way) or in a full one.
+static Chain build_chain(unsigned full_buckets, bool end_free, bool end_failing, uint64_t seed) {
+  std::mt19937_64 random(seed);
+  std::set<unsigned> taken;
+  std::vector<unsigned> table0 = buckets(random, full_buckets / 2 + 3, false, taken);
+  std::vector<unsigned> table1 = buckets(random, full_buckets / 2 + 3, true, taken);
+  auto bucket_at = [&](unsigned step) { return step % 2 ? table1[step / 2] : table0[step / 2]; };
+  auto pair_after = [&](unsigned step, unsigned variant) {
+    return step % 2 ? key_for(bucket_at(step + 1), bucket_at(step), variant) : key_for(bucket_at(step), bucket_at(step + 1), variant);
+  };
+
+  Chain chain;
+  unsigned other0 = table0.back(), other1 = table1.back();
+  chain.key = key_for(bucket_at(0), other1, 0);
+  unsigned preferred = bucket_at(0) ^ other1;
+  unsigned variant = 1;
+  auto fill = [&](unsigned slot, const ListKey& key) {
+    bool cookie = variant % 3 == 0;
+    plant(chain.list, slot, key, cookie);
+    chain.residents.push_back({key, cookie});
+    variant++;
+  };
+
+  // the key's own table 1 bucket is full
+  for (unsigned way = 0; way < 2; way++) fill(slot_number(1, other1, way), key_for(other0, other1, variant));
+
+  for (unsigned step = 0; step < full_buckets; step++) {
+    for (unsigned way = 0; way < 2; way++) fill(slot_number(step % 2, bucket_at(step), way), pair_after(step, variant));
+    chain.path.push_back(slot_number(step % 2, bucket_at(step), (preferred >> (step % 10)) & 1));
+  }
+
+  unsigned end = full_buckets;
+  unsigned end_way0 = slot_number(end % 2, bucket_at(end), 0);
+  if (!end_free) {
+    fill(end_way0, pair_after(end, variant));
+    fill(end_way0 + 1, pair_after(end, variant));
+  } else if (end_failing) {
+    chain.list.set_slot(end_way0 + 1, flip(reference_word(pair_after(end, 900), false, true), 82));
+    chain.free_slot = end_way0 + 1;
+  } else {
+    fill(end_way0, pair_after(end, variant));
+    chain.free_slot = end_way0 + 1;
+  }
+  return chain;
+}
+
+static bool residents_found(const ExemptList& list, const Chain& chain) {
+  for (const auto& resident : chain.residents)
+    if (!listed(list, resident.first, resident.second)) return false;
+  return true;
+}
+
+// Every prefix of the write sequence applied to the list as it was before the command.
+static bool prefixes_keep_entries(const ExemptList& before, const Writes& writes, const Chain& chain) {
+  for (size_t length = 0; length <= writes.size(); length++) {
+    ExemptList partial = before;
+    for (size_t i = 0; i < length; i++) partial.set_slot(writes[i].first, writes[i].second);
+    if (!residents_found(partial, chain)) return false;
+  }
+  return true;
+}
+
+static void test_move_chain(unsigned moves, bool end_failing, bool parity_test, uint64_t seed) {
+  std::string name = std::to_string(moves) + "-move path" + (end_failing ? " ending in a failing slot" : "") +
+                     (parity_test ? " with PARITY_TEST" : "");
+  Chain chain = build_chain(moves, true, end_failing, seed);
+  ExemptList before = chain.list;
+  bool keys_land = list_index0(chain.key) == reference_index0(chain.key) && list_index1(chain.key) == reference_index1(chain.key);
+  for (const auto& resident : chain.residents)
+    keys_land &= list_index0(resident.first) == reference_index0(resident.first) &&
+                 list_index1(resident.first) == reference_index1(resident.first);
+  check(keys_land && residents_found(before, chain), name + ": setup listed");
+
+  ListResult result = chain.list.add(chain.key, true, parity_test);
+  Writes expected;
+  for (int j = static_cast<int>(moves) - 1; j >= 0; j--) {
+    unsigned destination = j == static_cast<int>(moves) - 1 ? chain.free_slot : chain.path[j + 1];
+    expected.push_back({destination, before.slot(chain.path[j])});
+  }
+  Word84 entry = reference_word(chain.key, true, true);
+  expected.push_back({chain.path[0], parity_test ? flip(entry, 83) : entry});
+  std::vector<Word84> layout = slots_of(before);
+  for (const auto& write : expected) layout[write.first] = write.second;
+
+  check(result.status == STATUS_DONE && result.slot == chain.path[0] && result.moves == moves,
+        name + ": DONE at P(0) with the move count");
+  check(chain.list.last_writes() == expected, name + ": writes from the far end back to P(0)");
+  check(same_slots(chain.list, layout), name + ": slot layout after the moves");
+  check(residents_found(chain.list, chain) && chain.list.lookup(chain.key).exempt != parity_test,
+        name + ": every key listed after the command");
+  check(prefixes_keep_entries(before, chain.list.last_writes(), chain), name + ": every key found after each write");
+
+  // cut after the first write: the last victim sits in two slots
+  ListKey last = word_key(before.slot(chain.path[moves - 1]));
+  ExemptList cut = before;
+  cut.set_slot(expected[0].first, expected[0].second);
+  unsigned first_copy = std::min(chain.free_slot, chain.path[moves - 1]);
+  ListResult cut_add = cut.add(last, false);
+  check(cut_add.status == STATUS_DUPLICATE && cut_add.slot == first_copy && cut.last_writes().empty(),
+        name + ": key in two slots after a cut gives DUPLICATE");
+  ListResult cut_remove = cut.remove(last);
+  check(cut_remove.status == STATUS_DONE && cut_remove.slot == first_copy &&
+            written_slots(cut.last_writes()) == std::set<unsigned>{chain.free_slot, chain.path[moves - 1]} &&
+            all_zero(cut.last_writes()) && cut.slot(chain.free_slot) == Word84{} &&
+            cut.slot(chain.path[moves - 1]) == Word84{} && !cut.lookup(last).exempt,
+        name + ": REMOVE clears both copies after a cut");
+}
+
+static void test_moves() {
+  test_move_chain(1, false, false, 21);
+  test_move_chain(3, false, false, 22);
+  test_move_chain(3, false, true, 23);
+  test_move_chain(7, true, false, 24);
+  test_move_chain(16, false, false, 25);
+  test_move_chain(16, true, false, 26);
+
+  // a 17th bucket on the path: FULL after the 16th victim
+  Chain chain = build_chain(17, false, false, 27);
+  std::vector<Word84> layout = slots_of(chain.list);
+  ListResult result = chain.list.add(chain.key, false);
+  check(result.status == STATUS_FULL && chain.list.last_writes().empty() && same_slots(chain.list, layout) &&
+            residents_found(chain.list, chain) && !chain.list.lookup(chain.key).exempt,
+        "path past 16 victims FULL with nothing written");
+
+  // preferred slot already on the path: the other way is taken
+  std::mt19937_64 random(28);
+  unsigned a0 = 0, a1 = 0, b1 = 0;
+  for (;;) {
+    std::set<unsigned> taken;
+    a0 = buckets(random, 1, false, taken)[0];
+    std::vector<unsigned> table1 = buckets(random, 2, true, taken);
+    a1 = table1[0];
+    b1 = table1[1];
+    unsigned preferred = a0 ^ a1;
+    if ((preferred & 1) == 0 && ((preferred >> 1) & 1) == 1 && ((preferred >> 2) & 1) == 0) break;
+  }
+  ListKey x = key_for(a0, a1, 1), y = key_for(a0, b1, 2), z = key_for(a0, a1, 3), w = key_for(a0, a1, 4);
+  ListKey k = key_for(a0, a1, 5);
+  ExemptList list;
+  list.add(x, false);
+  list.add(y, true);
+  list.add(z, false);
+  list.add(w, true);
+  ExemptList before = list;
+  ListResult moved = list.add(k, false);
+  unsigned free_slot = slot_number(1, b1, 0);
+  Writes expected = {{free_slot, reference_word(y, true, true)},
+                     {slot_number(0, a0, 1), reference_word(w, true, true)},
+                     {slot_number(1, a1, 1), reference_word(x, false, true)},
+                     {slot_number(0, a0, 0), reference_word(k, false, true)}};
+  check(moved.status == STATUS_DONE && moved.slot == slot_number(0, a0, 0) && moved.moves == 3 &&
+            list.last_writes() == expected && list.slot(slot_number(1, a1, 0)) == reference_word(z, false, true),
+        "path back into its first bucket takes the way not on the path");
+  Chain keys;
+  keys.residents = {{x, false}, {y, true}, {z, false}, {w, true}};
+  check(prefixes_keep_entries(before, list.last_writes(), keys) && residents_found(list, keys) && listed(list, k, false),
+        "path back into its first bucket keeps every key found");
+}
+
+// Random commands against the reference on a few crowded buckets, with
+// parity upsets planted in them.
+static void test_against_reference() {
+  std::mt19937_64 random(31);
+  std::set<unsigned> taken;
+  std::vector<unsigned> table0 = buckets(random, 12, false, taken), table1 = buckets(random, 12, true, taken);
+  for (unsigned n = 0; n < 12; n++) {
+    unsigned value = random() & 0x3FF;
+    if (!parity10(value)) value ^= 1;
+    if (taken.insert(value).second) table0.push_back(value);
+    if (taken.insert(mix(value) + 1024).second) table1.push_back(mix(value));
+  }
+  std::vector<ListKey> universe;
+  while (universe.size() < 400) {
+    unsigned bucket0 = table0[random() % table0.size()], bucket1 = table1[random() % table1.size()];
+    if (reachable(bucket0, bucket1)) universe.push_back(key_for(bucket0, bucket1, static_cast<unsigned>(random() & 0x7FFF)));
+  }
+  std::vector<unsigned> region;
+  for (unsigned bucket : table0) region.insert(region.end(), {slot_number(0, bucket, 0), slot_number(0, bucket, 1)});
+  for (unsigned bucket : table1) region.insert(region.end(), {slot_number(1, bucket, 0), slot_number(1, bucket, 1)});
+
+  ExemptList list;
+  ReferenceList reference;
+  bool status = true, slot = true, moves = true, writes = true, slots = true, lookups = true, entries = true;
+  int counts[8] = {};
+  unsigned longest = 0;
+  std::string first_miss;
+  for (int step = 0; step < 20000; step++) {
+    unsigned choice = random() % 100;
+    const ListKey& key = universe[random() % universe.size()];
+    if (choice < 5) {
+      unsigned target = region[random() % region.size()];
+      Word84 upset = flip(reference.slots[target], random() % 84);
+      list.set_slot(target, upset);
+      reference.slots[target] = upset;
+      continue;
+    }
+    ListResult model;
+    ReferenceResult expected;
+    bool add = choice < 65;
+    if (add) {
+      bool cookie = random() & 1, parity_test = random() % 20 == 0;
+      model = list.add(key, cookie, parity_test);
+      expected = reference.add(key, cookie, parity_test);
+    } else {
+      model = list.remove(key);
+      expected = reference.remove(key);
+    }
+    counts[expected.status]++;
+    longest = std::max(longest, expected.moves);
+
+    bool step_status = model.status == expected.status;
+    bool step_slot = expected.status == STATUS_FULL || model.slot == expected.slot;
+    bool step_moves = !(add && expected.status == STATUS_DONE) || model.moves == expected.moves;
+    bool step_writes = add ? list.last_writes() == expected.writes
+                           : written_slots(list.last_writes()) == written_slots(expected.writes) &&
+                                 list.last_writes().size() == expected.writes.size() && all_zero(list.last_writes());
+    bool step_slots = same_slots(list, reference.slots);
+    ListLookup got = list.lookup(key), want = reference.lookup(key);
+    bool step_lookup = got.exempt == want.exempt && got.cookie == want.cookie && got.parity_error == want.parity_error;
+    bool step_entries = list.entries() == reference.entries();
+    if (first_miss.empty() && !(step_status && step_slot && step_moves && step_writes && step_slots && step_lookup && step_entries))
+      first_miss = "step " + std::to_string(step) + (add ? " ADD" : " REMOVE") + ": status " +
+                   std::to_string(model.status) + " against " + std::to_string(expected.status) + ", slot " +
+                   std::to_string(model.slot) + " against " + std::to_string(expected.slot) + ", moves " +
+                   std::to_string(model.moves) + " against " + std::to_string(expected.moves);
+    status &= step_status;
+    slot &= step_slot;
+    moves &= step_moves;
+    writes &= step_writes;
+    slots &= step_slots;
+    lookups &= step_lookup;
+    entries &= step_entries;
+  }
+  if (!first_miss.empty()) std::printf("reference: first difference at %s\n", first_miss.c_str());
+  std::printf("reference: 20,000 steps, %d DONE, %d DUPLICATE, %d NOT_FOUND, %d FULL, longest path %u moves\n",
+              counts[STATUS_DONE], counts[STATUS_DUPLICATE], counts[STATUS_NOT_FOUND], counts[STATUS_FULL], longest);
+  check(status, "reference: status of every command");
+  check(slot, "reference: status slot of every command");
+  check(moves, "reference: moves of every ADD");
+  check(writes, "reference: writes of every command");
+  check(slots, "reference: every slot after every command");
+  check(lookups, "reference: lookup of the command's key");
+  check(entries, "reference: entry count");
+  check(counts[STATUS_FULL] > 100 && counts[STATUS_DUPLICATE] > 100 && counts[STATUS_NOT_FOUND] > 100 && longest >= 4,
+        "reference: run reaches FULL, DUPLICATE, NOT_FOUND and paths of 4 moves");
+}
+
+// VERDICTS
+
+constexpr uint8_t FLAG_SYN = 0x01, FLAG_ACK = 0x02, FLAG_RST = 0x04, FLAG_FIN = 0x08;
+constexpr uint8_t FLAG_HS_VALID = 0x10, FLAG_IPV6 = 0x20, FLAG_COOKIE = 0x40;
+
+static bool verdict_is(const FrontResult& result, const Descriptor& descriptor, uint8_t code, uint8_t reason, bool cookie) {
+  const Verdict& verdict = result.verdict;
+  return !result.to_table && verdict.tag == descriptor.tag && verdict.code == code && verdict.reason == reason &&
+         verdict.service == descriptor.service && verdict.port == descriptor.port && verdict.cookie == cookie;
+}
+
+static void test_verdicts() {
+  std::array<uint32_t, 4> hash_key = {0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344};
+  Policy policy;
+  policy.enable = true;
+  policy.new_action = 3;
+  policy.rate_action = 2;
+  policy.half_open_action = 1;
+  policy.untracked_action = 3;
+  policy.overload_action = 2;
+  policy.rate_limit = 0;
+  policy.half_open_limit = 0;
+
+  ListKey pass_source{0x0A000001, 10, false};
+  ListKey cookie_source{0x20010DB8AC100000ull, 10, true};
+  ExemptList list;
+  list.add(pass_source, false);
+  list.add(cookie_source, true);
+
+  struct Kind {
+    const char* name;
+    uint8_t flags;
+    bool cookie_handshake;
+  };
+  const Kind kinds[] = {{"SYN", FLAG_SYN, false},
+                        {"cookie ACK", FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE, true},
+                        {"RST", FLAG_RST, false},
+                        {"FIN", FLAG_FIN | FLAG_ACK, false}};
+  for (bool cookie_entry : {false, true}) {
+    const ListKey& source = cookie_entry ? cookie_source : pass_source;
+    for (const Kind& kind : kinds) {
+      for (bool clearing : {false, true}) {
+        Descriptor descriptor;
+        descriptor.source = source.source;
+        descriptor.vrf = source.vrf;
+        descriptor.service = 4100;
+        descriptor.flags = static_cast<uint8_t>(kind.flags | (source.ipv6 ? FLAG_IPV6 : 0));
+        descriptor.port = 77;
+        descriptor.tag = 0xE0000000u | kind.flags;
+        FrontResult result = front(hash_key, descriptor, policy, 500, clearing, &list);
+        uint8_t code = cookie_entry && kind.flags == FLAG_SYN ? COOKIE : PASS;
+        check(verdict_is(result, descriptor, code, EXEMPT, kind.cookie_handshake),
+              std::string(cookie_entry ? "cookie" : "pass") + "-listed " + kind.name + (clearing ? " while clearing" : "") +
+                  ": " + (code == COOKIE ? "cookie" : "pass") + " with reason EXEMPT");
+      }
+    }
+  }
+
+  // rules ahead of EXEMPT
+  Descriptor descriptor;
+  descriptor.source = cookie_source.source;
+  descriptor.vrf = cookie_source.vrf;
+  descriptor.service = 9;
+  descriptor.flags = FLAG_ACK | FLAG_IPV6;
+  descriptor.port = 3;
+  descriptor.tag = 0x1234;
+  check(verdict_is(front(hash_key, descriptor, policy, 500, false, &list), descriptor, PASS, NOT_CONTROL, false),
+        "listed source: NOT_CONTROL ahead of EXEMPT");
+  Policy disabled = policy;
+  disabled.enable = false;
+  descriptor.flags = FLAG_SYN | FLAG_IPV6;
+  check(verdict_is(front(hash_key, descriptor, disabled, 500, false, &list), descriptor, PASS, DISABLED, false),
+        "listed source: DISABLED ahead of EXEMPT");
+  descriptor.flags = FLAG_ACK | FLAG_HS_VALID | FLAG_COOKIE | FLAG_IPV6;
+  check(verdict_is(front(hash_key, descriptor, disabled, 500, true, &list), descriptor, PASS, DISABLED, true),
+        "listed source: DISABLED cookie ACK while clearing");
+
+  // whole key: VRF and IPV6 flag take part
+  descriptor.flags = FLAG_SYN;
+  FrontResult v4 = front(hash_key, descriptor, policy, 500, false, &list);
+  descriptor.flags = FLAG_SYN | FLAG_IPV6;
+  descriptor.vrf = 11;
+  FrontResult vrf = front(hash_key, descriptor, policy, 500, false, &list);
+  check(v4.to_table && v4.op.kind == OP_SYN && vrf.to_table, "source listed as IPv6 in VRF 10 is not exempt as IPv4 or in VRF 11");
+  descriptor.vrf = 10;
+  descriptor.flags = FLAG_SYN;
+  FrontResult clearing = front(hash_key, descriptor, policy, 500, true, &list);
+  check(verdict_is(clearing, descriptor, DROP, CLEARING, false), "unlisted source while clearing gets CLEARING");
+
+  // same list under a new hash key, and without a list
+  descriptor.flags = FLAG_SYN | FLAG_IPV6;
+  std::array<uint32_t, 4> new_key = {1, 2, 3, 4};
+  check(verdict_is(front(new_key, descriptor, policy, 500, false, &list), descriptor, COOKIE, EXEMPT, false),
+        "new hash key leaves the exemption in place");
+  FrontResult unlisted = front(hash_key, descriptor, policy, 500, false);
+  check(unlisted.to_table && unlisted.op.kind == OP_SYN, "without a list the SYN goes to the table");
+
+  // a failing slot does not exempt its source
+  ExemptList upset = list;
+  for (unsigned slot = 0; slot < kListSlots; slot++)
+    if (upset.slot(slot) == reference_word(cookie_source, true, true)) upset.set_slot(slot, flip(upset.slot(slot), 0));
+  FrontResult failed_slot = front(hash_key, descriptor, policy, 500, false, &upset);
+  check(failed_slot.to_table && failed_slot.op.kind == OP_SYN, "source whose slot fails parity goes to the table");
+}
+
+// SOURCE OPS
+
+struct Decayed {
+  unsigned rate, half_open;
+};
+
+static Decayed reference_decay(unsigned rate, unsigned half_open, unsigned stamp, unsigned now) {
+  unsigned shift = ((now >> 3) - (stamp >> 3)) & 0x7F;
+  if (shift >= 12) return {0, 0};
+  return {rate >> shift, half_open >> shift};
+}
+
+static Word72 table_word(uint32_t fingerprint, unsigned half_open, unsigned rate, unsigned stamp) {
+  Entry entry;
+  entry.valid = true;
+  entry.fingerprint = fingerprint;
+  entry.half_open = static_cast<uint8_t>(half_open);
+  entry.rate = static_cast<uint16_t>(rate);
+  entry.stamp = static_cast<uint16_t>(stamp);
+  return entry_pack(entry);
+}
+
+static bool same_table(const Table& a, const Table& b) {
+  for (unsigned bank = 0; bank < 2; bank++)
+    for (uint32_t address = 0; address < a.buckets_per_bank() * 4; address++)
+      if (!(a.word(bank, address) == b.word(bank, address))) return false;
+  return true;
+}
+
+static bool source_fields_zero(const OpEffect& effect) {
+  return !effect.hit && effect.way == -1 && effect.stored == Word72{} && effect.decayed_rate == 0 &&
+         effect.decayed_half_open == 0 && !effect.inserted && !effect.evicted;
+}
+
+static void test_source_ops() {
+  std::array<uint32_t, 4> hash_key = {0x0F1E2D3C, 0x4B5A6978, 0x8796A5B4, 0xC3D2E1F0};
+  Policy policy;
+  policy.enable = true;
+  policy.rate_limit = 4095;
+  policy.half_open_limit = 255;
+  policy.untracked_action = 1;
+
+  // hashed as a descriptor
+  std::mt19937_64 random(41);
+  bool same_hash = true, fields = true;
+  for (int n = 0; n < 500; n++) {
+    ListKey source{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
+    Descriptor descriptor;
+    descriptor.source = source.source;
+    descriptor.vrf = source.vrf;
+    descriptor.flags = static_cast<uint8_t>(FLAG_SYN | (source.ipv6 ? FLAG_IPV6 : 0));
+    descriptor.service = 5;
+    descriptor.tag = 99;
+    uint16_t now = static_cast<uint16_t>(random() & 0x3FF);
+    FrontResult syn = front(hash_key, descriptor, policy, now, false);
+    HashResult hashed = hash(hash_key, source.source, source.vrf, source.ipv6);
+    uint8_t kind = n % 2 ? OP_FORGET : OP_PROBE;
+    unsigned bank = 7;
+    Op op = source_op(hash_key, source, kind, now, &bank);
+    same_hash &= bank == syn.bank && op.bucket == syn.op.bucket && op.fingerprint == syn.op.fingerprint &&
+                 bank == hashed.bank && op.bucket == hashed.bucket && op.fingerprint == hashed.fingerprint;
+    fields &= op.kind == kind && op.now == now && op.tag == 0 && op.service == 0 && op.port == 0 && op.rate_limit == 0 &&
+              op.half_open_limit == 0 && op.new_action == 0 && op.rate_action == 0 && op.half_open_action == 0 &&
+              op.untracked_action == 0 && !op.cookie;
+  }
+  check(same_hash, "source op bank, bucket and fingerprint equal to the descriptor hash");
+  check(fields, "source op carries kind, bucket, fingerprint and now, every other field zero");
+
+  // a source in way 2 of its bucket, folded into a small table
+  ListKey source{0xC0A80A01, 42, false};
+  unsigned bank = 0;
+  Op probe = source_op(hash_key, source, OP_PROBE, 100, &bank);
+  Table table(16);
+  uint32_t base = (probe.bucket % 16) * 4;
+  uint32_t fingerprint = probe.fingerprint;
+  Word72 stored = table_word(fingerprint, 200, 3000, 100);
+  table.set_word(bank, base + 0, table_word(fingerprint ^ 1, 5, 50, 90));
+  table.set_word(bank, base + 1, table_word(fingerprint ^ 2, 6, 60, 91));
+  table.set_word(bank, base + 2, stored);
+  table.set_word(bank, base + 3, table_word(fingerprint ^ 4, 7, 70, 92));
+  table.set_word(bank ^ 1, base + 2, stored);
+  Table before = table;
+
+  // hand-worked decay from stamp 100 (epoch 12)
+  struct Worked {
+    uint16_t now;
+    unsigned rate, half_open;
+  };
+  const Worked worked[] = {{100, 3000, 200}, {103, 3000, 200}, {104, 1500, 100}, {130, 187, 12}, {188, 1, 0},
+                           {196, 0, 0},      {1020, 0, 0},     {76, 0, 0}};
+  for (const Worked& row : worked) {
+    Decayed reference = reference_decay(3000, 200, 100, row.now);
+    probe.now = row.now;
+    Verdict verdict;
+    verdict.tag = 0xABCD;
+    OpEffect effect;
+    bool gave = table.apply(bank, probe, &verdict, &effect);
+    std::string name = "PROBE hit at now " + std::to_string(row.now);
+    check(reference.rate == row.rate && reference.half_open == row.half_open, name + ": decay reference");
+    check(!gave && effect.hit && effect.way == 2 && effect.stored == stored && effect.decayed_rate == row.rate &&
+              effect.decayed_half_open == row.half_open,
+          name + ": hit, way 2, stored word and decayed rate " + std::to_string(row.rate));
+    check(same_table(table, before), name + ": table unchanged");
+  }
+
+  // decay across the tick wrap, stamp epoch 127 and now epoch 0
+  table.set_word(bank, base + 2, table_word(fingerprint, 255, 4095, 1020));
+  probe.now = 5;
+  OpEffect wrapped;
+  table.apply(bank, probe, nullptr, &wrapped);
+  check(wrapped.hit && wrapped.decayed_rate == 2047 && wrapped.decayed_half_open == 127, "PROBE decay across the tick wrap");
+  table.set_word(bank, base + 2, stored);
+
+  // the decayed values are those a SYN starts from
+  Table syn_table = table;
+  Verdict syn_verdict;
+  Op syn = probe;
+  syn.kind = OP_SYN;
+  syn.now = 130;
+  syn.rate_limit = 4095;
+  syn.half_open_limit = 255;
+  syn_table.apply(bank, syn, &syn_verdict);
+  Entry after_syn = entry_unpack(syn_table.word(bank, base + 2));
+  check(after_syn.rate == 187 + 16 && after_syn.half_open == 13, "SYN at the same now continues from the decayed values");
+
+  // FORGET
+  Op forget = source_op(hash_key, source, OP_FORGET, 104, &bank);
+  OpEffect forgotten;
+  bool gave = table.apply(bank, forget, nullptr, &forgotten);
+  check(!gave && forgotten.hit && forgotten.way == 2 && forgotten.stored == stored && forgotten.decayed_rate == 1500 &&
+            forgotten.decayed_half_open == 100,
+        "FORGET returns the fields of a PROBE");
+  bool others = table.word(bank, base + 0) == before.word(bank, base + 0) &&
+                table.word(bank, base + 1) == before.word(bank, base + 1) &&
+                table.word(bank, base + 3) == before.word(bank, base + 3) &&
+                table.word(bank ^ 1, base + 2) == stored;
+  check(table.word(bank, base + 2) == Word72{} && others, "FORGET writes the hit way invalid and nothing else");
+
+  OpEffect after_forget;
+  probe.now = 104;
+  table.apply(bank, probe, nullptr, &after_forget);
+  check(source_fields_zero(after_forget), "PROBE after FORGET misses");
+
+  Descriptor descriptor;
+  descriptor.source = source.source;
+  descriptor.vrf = source.vrf;
+  descriptor.flags = FLAG_SYN;
+  descriptor.service = 12;
+  descriptor.port = 4;
+  descriptor.tag = 0x5151;
+  FrontResult front_syn = front(hash_key, descriptor, policy, 110, false);
+  Op syn_op = front_syn.op;
+  syn_op.bucket %= 16;
+  Verdict verdict;
+  OpEffect inserted;
+  table.apply(front_syn.bank, syn_op, &verdict, &inserted);
+  check(front_syn.bank == bank && verdict.reason == NEW && verdict.code == PASS && !inserted.hit && inserted.inserted &&
+            inserted.way == 2 && table.word(bank, base + 2) == table_word(fingerprint, 1, 16, 110),
+        "SYN after FORGET misses and inserts the source anew (NEW)");
+
+  // misses write nothing
+  Table empty(16);
+  Table empty_before = empty;
+  OpEffect miss_probe, miss_forget;
+  probe.now = 300;
+  forget.now = 300;
+  bool probe_gave = empty.apply(bank, probe, nullptr, &miss_probe);
+  bool forget_gave = empty.apply(bank, forget, nullptr, &miss_forget);
+  check(!probe_gave && source_fields_zero(miss_probe), "PROBE miss: hit false, way -1, zeros");
+  check(!forget_gave && source_fields_zero(miss_forget) && same_table(empty, empty_before), "FORGET miss: zeros, nothing written");
+
+  // two ways with the fingerprint: the lower way
+  Table doubled(16);
+  doubled.set_word(bank, base + 1, table_word(fingerprint, 3, 48, 300));
+  doubled.set_word(bank, base + 3, table_word(fingerprint, 9, 144, 300));
+  OpEffect lower;
+  doubled.apply(bank, forget, nullptr, &lower);
+  OpEffect upper;
+  doubled.apply(bank, probe, nullptr, &upper);
+  check(lower.hit && lower.way == 1 && lower.decayed_rate == 48 && doubled.word(bank, base + 1) == Word72{} &&
+            upper.hit && upper.way == 3 && upper.decayed_rate == 144,
+        "two ways with the fingerprint: the lower way is hit and forgotten");
+}
+
+// CAPACITY
+
+struct FillRun {
+  bool clean = true;          // every ADD before the first FULL was DONE
+  unsigned first_full = 0;    // entries listed at the first FULL
+  unsigned most_moves = 0;    // within the first 2,048 keys
+};
+
+template <typename Next>
+static FillRun fill_until_full(Next next_key) {
+  ExemptList list;
+  FillRun run;
+  for (unsigned n = 0; n <= kListSlots; n++) {
+    ListResult result = list.add(next_key(n), n % 2 == 1);
+    if (result.status == STATUS_FULL) {
+      run.first_full = list.entries();
+      return run;
+    }
+    run.clean &= result.status == STATUS_DONE;
+    if (n < 2048) run.most_moves = std::max(run.most_moves, result.moves);
+  }
+  run.clean = false;
+  return run;
+}
+
+static void report_fill(const char* kind, std::vector<FillRun>& runs, double seconds) {
+  std::vector<unsigned> fills;
+  unsigned clean = 0, most_moves = 0;
+  for (const FillRun& run : runs) {
+    fills.push_back(run.first_full);
+    clean += run.clean && run.first_full >= 2048;
+    most_moves = std::max(most_moves, run.most_moves);
+  }
+  std::sort(fills.begin(), fills.end());
+  std::printf("capacity %s: %zu sets, %u with 2,048 keys and no FULL, first FULL at %u min, %u median, %u max entries, "
+              "at most %u moves within 2,048, %.2f s\n",
+              kind, runs.size(), clean, fills.front(), fills[fills.size() / 2], fills.back(), most_moves, seconds);
+  check(clean == runs.size(), std::string("capacity: 2,048 ") + kind + " with no FULL in every set");
+}
+
+static void test_capacity() {
+  using Clock = std::chrono::steady_clock;
+
+  auto start = Clock::now();
+  std::vector<FillRun> random_runs;
+  for (unsigned set = 0; set < 1000; set++) {
+    std::mt19937_64 random(1000 + set);
+    random_runs.push_back(fill_until_full([&](unsigned) {
+      return ListKey{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
+    }));
+  }
+  report_fill("random keys", random_runs, std::chrono::duration<double>(Clock::now() - start).count());
+
+  start = Clock::now();
+  std::vector<FillRun> ipv4_runs;
+  std::mt19937_64 ipv4_random(51);
+  for (unsigned set = 0; set < 100; set++) {
+    uint32_t first = set == 0 ? 0x0A000000u : static_cast<uint32_t>(ipv4_random());
+    uint16_t vrf = set == 0 ? 0 : static_cast<uint16_t>(ipv4_random());
+    ipv4_runs.push_back(fill_until_full([&](unsigned n) { return ListKey{uint32_t(first + n), vrf, false}; }));
+  }
+  report_fill("consecutive IPv4 addresses", ipv4_runs, std::chrono::duration<double>(Clock::now() - start).count());
+
+  start = Clock::now();
+  std::vector<FillRun> ipv6_runs;
+  std::mt19937_64 ipv6_random(52);
+  for (unsigned set = 0; set < 100; set++) {
+    uint64_t first = set == 0 ? 0x20010DB800000000ull : ipv6_random();
+    uint16_t vrf = set == 0 ? 0 : static_cast<uint16_t>(ipv6_random());
+    ipv6_runs.push_back(fill_until_full([&](unsigned n) { return ListKey{first + n, vrf, true}; }));
+  }
+  report_fill("consecutive IPv6 /64 prefixes", ipv6_runs, std::chrono::duration<double>(Clock::now() - start).count());
+}
+
+int main() {
+  test_index_functions();
+  test_slot_words();
+  test_add_remove();
+  test_moves();
+  test_against_reference();
+  test_verdicts();
+  test_source_ops();
+  test_capacity();
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed == 0 ? 0 : 1;
+}
