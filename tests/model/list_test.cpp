@@ -141,7 +141,7 @@ static std::array<unsigned, 4> candidates(const ListKey& key) {
   return {first, first + 1, second, second + 1};
 }
 
-// Exemption list rules of the operator tools note, kept apart from the model.
+// Exemption list rules, written apart from the model.
 struct ReferenceResult {
   uint8_t status = STATUS_IDLE;
   unsigned slot = 0;
@@ -200,7 +200,8 @@ class ReferenceList {
       ListKey victim = word_key(slots[path[step]]);
       unsigned next = 1 - table;
       unsigned way0 = slot_number(next, next ? reference_index1(victim) : reference_index0(victim), 0);
-      int free_slot = failing(way0) ? way0 : failing(way0 + 1) ? way0 + 1 : empty(way0) ? way0 : empty(way0 + 1) ? way0 + 1 : -1;
+      int free_slot = failing(way0) ? way0 : failing(way0 + 1) ? way0 + 1
+                    : empty(way0)     ? way0 : empty(way0 + 1)   ? way0 + 1 : -1;
       if (free_slot >= 0) {
         unsigned moves = step + 1;
         for (int j = static_cast<int>(moves) - 1; j >= 0; j--) {
@@ -329,7 +330,8 @@ static void test_index_functions() {
     ListKey b{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
     ListKey sum = key_of_bits(key_bits(a) ^ key_bits(b));
     same &= list_index0(a) == reference_index0(a) && list_index1(a) == reference_index1(a);
-    linear &= list_index0(sum) == (list_index0(a) ^ list_index0(b)) && list_index1(sum) == (list_index1(a) ^ list_index1(b));
+    linear &= list_index0(sum) == (list_index0(a) ^ list_index0(b)) &&
+              list_index1(sum) == (list_index1(a) ^ list_index1(b));
     in_range &= list_index0(a) < 1024 && list_index1(a) < 1024;
   }
   check(same, "index of random keys against the reference");
@@ -405,12 +407,13 @@ static void test_slot_words() {
 
   ListKey small{1, 1, false};
   Word84 small_cookie = list_word(small, true, true);
-  check(small_cookie.low == 1 && small_cookie.high == 0x60001, "word of source 1, VRF 1, cookie: even count, parity clear");
+  check(small_cookie.low == 1 && small_cookie.high == 0x60001,
+        "word of source 1, VRF 1, cookie: even count, parity clear");
   ListKey v6{0x20010DB800000000ull, 0xABCD, true};
   Word84 v6_word = list_word(v6, false, true);
-  check(v6_word.low == 0x20010DB800000000ull && v6_word.high == 0x5ABCD,
-        "word of an IPv6 /64 prefix: source, VRF, IPV6, valid, parity clear");
-  check(list_word(v6, true, true).high == 0xFABCD, "word of an IPv6 /64 prefix, cookie: parity set");
+  check(v6_word.low == 0x20010DB800000000ull && v6_word.high == 0xDABCD,
+        "word of an IPv6 /64 prefix: source, VRF, IPV6, valid, 21 ones so parity set");
+  check(list_word(v6, true, true).high == 0x7ABCD, "word of an IPv6 /64 prefix, cookie: parity clear");
 
   std::mt19937_64 random(12);
   bool layout = true, good = true, every_flip = true, round_trip = true;
@@ -598,7 +601,8 @@ static Chain build_chain(unsigned full_buckets, bool end_free, bool end_failing,
   std::vector<unsigned> table1 = buckets(random, full_buckets / 2 + 3, true, taken);
   auto bucket_at = [&](unsigned step) { return step % 2 ? table1[step / 2] : table0[step / 2]; };
   auto pair_after = [&](unsigned step, unsigned variant) {
-    return step % 2 ? key_for(bucket_at(step + 1), bucket_at(step), variant) : key_for(bucket_at(step), bucket_at(step + 1), variant);
+    return step % 2 ? key_for(bucket_at(step + 1), bucket_at(step), variant)
+                    : key_for(bucket_at(step), bucket_at(step + 1), variant);
   };
 
   Chain chain;
@@ -657,7 +661,8 @@ static void test_move_chain(unsigned moves, bool end_failing, bool parity_test, 
                      (parity_test ? " with PARITY_TEST" : "");
   Chain chain = build_chain(moves, true, end_failing, seed);
   ExemptList before = chain.list;
-  bool keys_land = list_index0(chain.key) == reference_index0(chain.key) && list_index1(chain.key) == reference_index1(chain.key);
+  bool keys_land =
+      list_index0(chain.key) == reference_index0(chain.key) && list_index1(chain.key) == reference_index1(chain.key);
   for (const auto& resident : chain.residents)
     keys_land &= list_index0(resident.first) == reference_index0(resident.first) &&
                  list_index1(resident.first) == reference_index1(resident.first);
@@ -810,7 +815,8 @@ static void test_against_reference() {
     ListLookup got = list.lookup(key), want = reference.lookup(key);
     bool step_lookup = got.exempt == want.exempt && got.cookie == want.cookie && got.parity_error == want.parity_error;
     bool step_entries = list.entries() == reference.entries();
-    if (first_miss.empty() && !(step_status && step_slot && step_moves && step_writes && step_slots && step_lookup && step_entries))
+    bool step_all = step_status && step_slot && step_moves && step_writes && step_slots && step_lookup && step_entries;
+    if (first_miss.empty() && !step_all)
       first_miss = "step " + std::to_string(step) + (add ? " ADD" : " REMOVE") + ": status " +
                    std::to_string(model.status) + " against " + std::to_string(expected.status) + ", slot " +
                    std::to_string(model.slot) + " against " + std::to_string(expected.slot) + ", moves " +
@@ -920,7 +926,8 @@ static void test_verdicts() {
   descriptor.flags = FLAG_SYN | FLAG_IPV6;
   descriptor.vrf = 11;
   FrontResult vrf = front(hash_key, descriptor, policy, 500, false, &list);
-  check(v4.to_table && v4.op.kind == OP_SYN && vrf.to_table, "source listed as IPv6 in VRF 10 is not exempt as IPv4 or in VRF 11");
+  check(v4.to_table && v4.op.kind == OP_SYN && vrf.to_table,
+        "source listed as IPv6 in VRF 10 is not exempt as IPv4 or in VRF 11");
   descriptor.vrf = 10;
   descriptor.flags = FLAG_SYN;
   FrontResult clearing = front(hash_key, descriptor, policy, 500, true, &list);
@@ -1111,7 +1118,8 @@ static void test_source_ops() {
   bool probe_gave = empty.apply(bank, probe, nullptr, &miss_probe);
   bool forget_gave = empty.apply(bank, forget, nullptr, &miss_forget);
   check(!probe_gave && source_fields_zero(miss_probe), "PROBE miss: hit false, way -1, zeros");
-  check(!forget_gave && source_fields_zero(miss_forget) && same_table(empty, empty_before), "FORGET miss: zeros, nothing written");
+  check(!forget_gave && source_fields_zero(miss_forget) && same_table(empty, empty_before),
+        "FORGET miss: zeros, nothing written");
 
   // two ways with the fingerprint: the lower way
   Table doubled(16);
@@ -1198,6 +1206,26 @@ static void test_capacity() {
     ipv6_runs.push_back(fill_until_full([&](unsigned n) { return ListKey{first + n, vrf, true}; }));
   }
   report_fill("consecutive IPv6 /64 prefixes", ipv6_runs, std::chrono::duration<double>(Clock::now() - start).count());
+
+  // Keys of one weight parity all have index0 of that parity, and the rank
+  // of 19 then limits them to one half of the slots. Reported, not checked,
+  // because no capacity is required for such a set.
+  start = Clock::now();
+  std::vector<unsigned> fills;
+  for (unsigned set = 0; set < 100; set++) {
+    std::mt19937_64 random(3000 + set);
+    FillRun run = fill_until_full([&](unsigned) {
+      ListKey key{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
+      if ((__builtin_popcountll(key.source) + __builtin_popcount(key.vrf) + key.ipv6) & 1) key.source ^= 1;
+      return key;
+    });
+    fills.push_back(run.first_full);
+  }
+  std::sort(fills.begin(), fills.end());
+  std::printf("capacity probe, random keys of even weight: 100 sets, "
+              "first FULL at %u min, %u median, %u max entries, %.2f s\n",
+              fills.front(), fills[fills.size() / 2], fills.back(),
+              std::chrono::duration<double>(Clock::now() - start).count());
 }
 
 int main() {
