@@ -1038,3 +1038,59 @@ which the reader must reject on exactly the lines marked ``# unparsed``.
      - 20 SYNs for S after the swap, each answered and checked against the new
        entry alone, and at least one of them would get a different op or
        verdict under the old entry
+
+
+Exemption list capacity
+-----------------------
+
+The exemption list must hold 2,048 sources in its 4,096 slots, two tables of
+1,024 buckets by two ways with up to 16 cuckoo moves per ADD (*Operator
+tools: exemption list and source commands*). list_test in ``make
+model-test`` adds keys to an empty model list in order, with alternating
+actions, until the first FULL. A set passes when its first 2,048 keys give no
+FULL. The figures are from ``make model-test`` at commit 4a297ce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 14 26 16
+
+   * - Key set
+     - Sets
+     - Sets passing
+     - Entries at the first FULL (min, median, max)
+     - Most moves in the first 2,048
+   * - random 64-bit source, VRF and IPV6 flag
+     - 1,000
+     - 1,000
+     - 2,458, 2,997, 3,254
+     - 11
+   * - consecutive IPv4 addresses from a random start in a random VRF
+       (10.0.0.0 in VRF 0 for the first set)
+     - 100
+     - 100
+     - 3,857, 4,095, 4,096
+     - 0
+   * - consecutive IPv6 /64 prefixes from a random start in a random VRF
+       (2001:db8::/64 in VRF 0 for the first set)
+     - 100
+     - 100
+     - 3,698, 4,095, 4,096
+     - 0
+   * - random keys of even weight (probe, not a check)
+     - 100
+     - 0
+     - 1,351, 1,540, 1,672
+     -
+
+The worst random set reaches its first FULL 410 entries above the
+requirement.
+
+The combined map of index0 and index1 has rank 19 over GF(2), not 20. Every
+rotation keeps the weight of its chunk, so the inverse of L applied to index1
+has the weight parity of index0, and both have the weight parity of the key.
+Keys of even weight and keys of odd weight therefore never share a bucket,
+and the list works as two halves of 2,048 slots. Random and consecutive keys
+split about evenly between the halves. A set whose keys all have one weight
+parity uses one half only, and in the probe it reaches FULL at 1,351 to 1,672
+entries, below the 2,048 that the list must hold. The note does not exclude
+such a set, so this is a weakness of the index functions.

@@ -1666,6 +1666,111 @@ In ``make tb-ci`` at commit 4afb238 both pass, last in shards 0 and 1.
        value, ST_SCRUB_FIXED +1; 112 us simulated
      - 1.8 s
 
+Exemption list and source ops in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-test`` runs two programs on the reference model, model_test
+(formats, decision rules, cookie counts) and list_test (the exemption list
+and the source ops of *Operator tools: exemption list and source commands*).
+Both run even when the first fails, and the target fails if either reports a
+miss. list_test takes its expected values from the note alone. It has its own
+copies of the index functions, the slot word and the ADD and REMOVE rules,
+and hand-worked keys, paths and decays. The model's list code was not read
+when the tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Group
+     - Stimulus and checks
+   * - index functions
+     - the zero key, one bit in each chunk, bits 9, 19 and 63, VRF bits 0,
+       2, 13 and 15 and the IPV6 bit, each worked by hand. All 81 key bits and
+       20,000 random keys against the test's own formulas, linearity, and
+       1,024 consecutive values of bits 9:0 giving 1,024 buckets in each table
+       at eight bases. The rank of the combined 20-bit map over GF(2) must
+       be 19 (*Protocol models*, Exemption list capacity). The 15 kernel
+       vectors that the moves tests use map to bucket 0 in both tables.
+   * - slot words
+     - four words worked by hand and 300 random words against the slot word
+       table, every single-bit flip of each failing parity, the key read back
+   * - ADD, REMOVE, lookup
+     - four keys of one bucket pair taking the empty slots in candidate
+       order, and a fifth getting FULL with nothing written; DUPLICATE with
+       the first matching slot, also in table 1 way 1 with table 0 empty;
+       lookup with the action of the first matching slot; REMOVE of a listed
+       key, of an absent key (NOT_FOUND, slot 0), and of a key in two slots
+       beside a failing candidate slot, all three emptied; PARITY_TEST.
+       Review row R3-6: a listed key's slot upset with set_slot gives
+       parity_error and no exemption, ADD of the key then writes exactly that
+       slot ahead of two empty ones, and the parity error stops.
+   * - moves
+     - chains of full buckets, alternating between the tables, built from
+       keys that share both buckets. Paths of 1, 3, 7 and 16 moves, ending in
+       an empty way or in a failing way ahead of an empty one, one of them
+       with PARITY_TEST. Checked: status, status slot, move count, the write
+       sequence, the layout of all slots, every key listed before the command
+       found with its action after every prefix of the writes, and a key left
+       in two slots by a cut after the first write giving DUPLICATE and
+       cleared from both by one REMOVE. A chain of 17 full buckets gives FULL
+       with nothing written, and a path that returns to its first bucket takes
+       the way that is not on it.
+   * - against the reference
+     - 20,000 random ADD (one in 20 with PARITY_TEST), REMOVE and single-bit
+       upsets on 48 crowded buckets. After every command: status, slot, move
+       count, writes, all 4,096 slots, the lookup of the key and the entry
+       count. The run must reach FULL, DUPLICATE and NOT_FOUND over 100 times
+       each and a path of at least 4 moves.
+   * - verdicts
+     - pass- and cookie-listed sources sending SYN, a cookie ACK, RST and
+       FIN-ACK through front(), with and without a clear; NOT_CONTROL and
+       DISABLED ahead of EXEMPT; the whole key (IPV6 flag and VRF); a new
+       hash key; a slot that fails parity
+   * - source ops
+     - source_op() against the descriptor hash for 500 sources; PROBE hits
+       at eight values of now against hand-worked decay (12 epochs and more
+       give zero), across the tick wrap and against a SYN at the same now,
+       with the table unchanged; FORGET, then a SYN that misses and inserts
+       anew (NEW); misses of both; two ways with the fingerprint
+   * - capacity
+     - the runs of *Protocol models*, Exemption list capacity. 2,048 keys
+       with no FULL for each of 1,000 random sets, 100 runs of consecutive
+       IPv4 addresses and 100 of consecutive IPv6 /64 prefixes.
+
+At commit 4a297ce, which holds the tests and the model of commit 43e433a,
+``make model-test`` passed 177 checks in model_test and 196 in list_test.
+Both programs took 3.5 to 4.3 s of wall time over four runs, on a machine at
+load 7 to 12, and the target took 15.3 to 18.5 s with the model library built
+from an empty build folder. The capacity runs take 1.3 to 1.7 s of that.
+
+Each of the 196 checks fails when its condition is inverted in a scratch
+build. Twenty faults were also planted in scratch links of the model, not
+committed, with the linker's symbol wrapping, so that a call from the test
+returns a changed result. They were: index0 without the IPV6 chunk, index1
+wrong for odd VRFs, parity over bits 81:0, parity that accepts a set bit 83,
+lookup without parity_error, lookup blind to table 1, DUPLICATE with the last
+matching slot, one move short in the count, moves written from P(0) outward,
+the first and last written slots swapped, REMOVE that keeps failing slots,
+ADD that takes an empty slot before a failing one, COOKIE for an exempt
+COMPLETE or CLOSE, CLEARING ahead of EXEMPT, EXEMPT ahead of DISABLED, the
+source op's bucket off by one, PROBE without decay, FORGET that writes
+nothing, entries counting failing slots, and FULL from 2,000 entries. Each
+was caught by at least two checks, 109 checks in all. Wrapping cannot reach
+the path search inside the model, so a wrong preferred way was shown only on
+the test's side: with the reference taking bit s in place of bit s + 1, the
+comparison failed on seven of its eight checks.
+
+Not covered by these tests:
+
+- the write hold, slot reads in the window, busy and refused, the status
+  codes IDLE, ABORTED and CLEARING, EV_LIST_PARITY and ST_EXEMPT, which are
+  cycle and register behaviour outside the model;
+- the order of REMOVE's writes and the slot and move fields of FULL, which
+  the note does not give;
+- the top-level tests of review rows R3-1 to R3-4.
+
+
 Results
 -------
 
