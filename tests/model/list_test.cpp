@@ -26,11 +26,6 @@ using Writes = std::vector<std::pair<unsigned, Word84>>;
 
 // INDEPENDENT REFERENCES
 
-static unsigned __int128 key_bits(const ListKey& key) {
-  return static_cast<unsigned __int128>(key.source) | (static_cast<unsigned __int128>(key.vrf) << 64) |
-         (static_cast<unsigned __int128>(key.ipv6 ? 1 : 0) << 80);
-}
-
 static ListKey key_of_bits(unsigned __int128 bits) {
   ListKey key;
   key.source = static_cast<uint64_t>(bits);
@@ -41,68 +36,85 @@ static ListKey key_of_bits(unsigned __int128 bits) {
 
 static ListKey key_with_bit(unsigned bit) { return key_of_bits(static_cast<unsigned __int128>(1) << bit); }
 
-static unsigned chunk(const ListKey& key, unsigned c) { return static_cast<unsigned>(key_bits(key) >> (10 * c)) & 0x3FF; }
-
-static unsigned rotate(unsigned x, unsigned r) {
-  r %= 10;
-  return r == 0 ? x : ((x << r) | (x >> (10 - r))) & 0x3FF;
+static ListKey random_key(std::mt19937_64& random) {
+  uint64_t source = random();
+  uint16_t vrf = static_cast<uint16_t>(random());
+  bool ipv6 = (random() & 1) != 0;
+  return ListKey{source, vrf, ipv6};
 }
 
-static unsigned mix(unsigned x) { return x ^ ((x << 1) & 0x3FF); }
+static uint32_t rotl(uint32_t x, unsigned r) { return (x << r) | (x >> (32 - r)); }
 
-// Inverse of mix: x(0) = y(0), x(i) = y(i) XOR x(i-1).
-static unsigned unmix(unsigned y) {
-  unsigned x = 0, previous = 0;
-  for (unsigned i = 0; i < 10; i++) {
-    unsigned bit = ((y >> i) & 1) ^ previous;
-    x |= bit << i;
-    previous = bit;
+static void sip_round(uint32_t v[4]) {
+  v[0] += v[1];
+  v[1] = rotl(v[1], 5) ^ v[0];
+  v[0] = rotl(v[0], 16);
+  v[2] += v[3];
+  v[3] = rotl(v[3], 8) ^ v[2];
+  v[0] += v[3];
+  v[3] = rotl(v[3], 7) ^ v[0];
+  v[2] += v[1];
+  v[1] = rotl(v[1], 13) ^ v[2];
+  v[2] = rotl(v[2], 16);
+}
+
+// Bits 19:0 of h, so index0 in 9:0 and index1 in 19:10
+static unsigned reference_mix(const ListKey& key) {
+  uint32_t v[4] = {0x736F6D65u ^ (static_cast<uint32_t>(key.vrf) << 16 | (key.ipv6 ? 1u : 0u)),
+                   0x646F7261u ^ static_cast<uint32_t>(key.source >> 32), 0x6C796765u,
+                   0x74656462u ^ static_cast<uint32_t>(key.source)};
+  for (int round = 0; round < 3; round++) sip_round(v);
+  return (v[0] ^ v[2]) & 0xFFFFF;
+}
+
+static unsigned reference_index0(const ListKey& key) { return reference_mix(key) & 0x3FF; }
+static unsigned reference_index1(const ListKey& key) { return reference_mix(key) >> 10; }
+
+static unsigned reference_index(unsigned table, const ListKey& key) {
+  return table ? reference_index1(key) : reference_index0(key);
+}
+
+// KEY SEARCH
+
+static ListKey key_in_bucket(std::mt19937_64& random, unsigned table, unsigned bucket) {
+  for (;;) {
+    ListKey key = random_key(random);
+    if (reference_index(table, key) == bucket) return key;
   }
-  return x;
 }
 
-static unsigned parity10(unsigned x) { return __builtin_popcount(x & 0x3FF) & 1; }
+struct BucketPair {
+  unsigned bucket0 = 0, bucket1 = 0;
+  std::vector<ListKey> keys;
+};
 
-static unsigned reference_index0(const ListKey& key) {
-  unsigned index = 0;
-  for (unsigned c = 0; c < 9; c++) index ^= chunk(key, c);
-  return index;
-}
-
-static unsigned reference_index1(const ListKey& key) {
-  unsigned index = 0;
-  for (unsigned c = 0; c < 9; c++) index ^= mix(rotate(chunk(key, c), c));
-  return index;
-}
-
-// A bucket pair is reachable only when parity(index0) equals parity(unmix(index1)),
-// because every rotation keeps the weight of its chunk.
-static bool reachable(unsigned bucket0, unsigned bucket1) { return parity10(bucket0) == parity10(unmix(bucket1)); }
-
-// Kernel vector n (0 to 14) of both maps: the pattern bits k and k + 5 in
-// chunks c and c + 5, for c = 0 to 2 and k = 0 to 4. Rotating that pattern
-// by five leaves it unchanged, so both chunks give the same index1 term.
-static unsigned __int128 kernel_vector(unsigned n) {
-  unsigned c = n / 5, k = n % 5;
-  unsigned __int128 one = 1;
-  return (one << (10 * c + k)) | (one << (10 * c + k + 5)) | (one << (10 * (c + 5) + k)) |
-         (one << (10 * (c + 5) + k + 5));
-}
-
-// Key with index0 = bucket0 and index1 = bucket1, from chunks 0 and 1 solved
-// by hand, then moved by the kernel vectors that variant selects.
-static ListKey key_for(unsigned bucket0, unsigned bucket1, unsigned variant) {
-  unsigned target = bucket0 ^ unmix(bucket1);
-  unsigned y = 0, previous = 0;
-  for (unsigned i = 1; i < 10; i++) {
-    previous ^= (target >> i) & 1;
-    y |= previous << i;
+// Twenty index bits take a million draws per pair, so keys sharing both
+// buckets are found by counting 2^20 random keys by bucket pair, then drawing
+// the same sequence again to collect the keys of every pair that has at least
+// size of them.
+static std::vector<BucketPair> shared_pairs(uint64_t seed, unsigned size) {
+  constexpr unsigned keys = 1u << 20;
+  std::vector<uint8_t> count(1u << 20);
+  std::mt19937_64 random(seed);
+  for (unsigned n = 0; n < keys; n++) {
+    uint8_t& pair = count[reference_mix(random_key(random))];
+    if (pair < 255) pair++;
   }
-  unsigned x = bucket0 ^ y;
-  unsigned __int128 bits = x | (static_cast<unsigned __int128>(y) << 10);
-  for (unsigned n = 0; n < 15; n++)
-    if ((variant >> n) & 1) bits ^= kernel_vector(n);
-  return key_of_bits(bits);
+
+  std::vector<int> position(1u << 20, -1);
+  std::vector<BucketPair> pairs;
+  random.seed(seed);
+  for (unsigned n = 0; n < keys; n++) {
+    ListKey key = random_key(random);
+    unsigned value = reference_mix(key);
+    if (count[value] < size) continue;
+    if (position[value] < 0) {
+      position[value] = static_cast<int>(pairs.size());
+      pairs.push_back(BucketPair{value & 0x3FF, value >> 10, {}});
+    }
+    pairs[position[value]].keys.push_back(key);
+  }
+  return pairs;
 }
 
 static unsigned slot_number(unsigned table, unsigned bucket, unsigned way) { return 2048 * table + 2 * bucket + way; }
@@ -285,37 +297,37 @@ static void plant(ExemptList& list, unsigned slot, const ListKey& key, bool cook
 // INDEX FUNCTIONS
 
 static void test_index_functions() {
-  ListKey zero;
-  check(list_index0(zero) == 0 && list_index1(zero) == 0, "index of the zero key");
-
-  // single key bits, worked by hand from the chunk, rotation and mix
-  struct Worked {
-    unsigned bit, index0, index1;
+  struct Listed {
+    const char* name;
+    ListKey key;
+    unsigned index0, index1;
   };
-  const Worked worked[] = {
-      {0, 0x001, 0x003},  {9, 0x200, 0x200},  {10, 0x001, 0x006}, {19, 0x200, 0x003}, {11, 0x002, 0x00C},
-      {22, 0x004, 0x030}, {33, 0x008, 0x0C0}, {44, 0x010, 0x300}, {55, 0x020, 0x003}, {63, 0x008, 0x200},
-      {64, 0x010, 0x003}, {66, 0x040, 0x00C}, {77, 0x080, 0x030}, {79, 0x200, 0x0C0}, {80, 0x001, 0x300},
+  const Listed listed_keys[] = {
+      {"the zero key", {0, 0, false}, 0x3B1, 0x313},
+      {"source bit 0", {0x0000000000000001ull, 0, false}, 0x1D1, 0x336},
+      {"source bit 31", {0x0000000080000000ull, 0, false}, 0x37A, 0x242},
+      {"source bit 32", {0x0000000100000000ull, 0, false}, 0x273, 0x155},
+      {"source bit 63", {0x8000000000000000ull, 0, false}, 0x0FA, 0x087},
+      {"VRF bit 0", {0, 0x0001, false}, 0x0E8, 0x297},
+      {"VRF bit 15", {0, 0x8000, false}, 0x2C2, 0x3E3},
+      {"the IPV6 bit", {0, 0, true}, 0x392, 0x253},
+      {"the all-ones key", {~uint64_t{0}, 0xFFFF, true}, 0x3AE, 0x32A},
+      {"10.0.0.1 in VRF 10", {0x0A000001, 10, false}, 0x2C2, 0x2E5},
+      {"2001:db8::/64", {0x20010DB800000000ull, 0, true}, 0x250, 0x2C6},
+      {"2001:db8:ac10::/64 in VRF 10", {0x20010DB8AC100000ull, 10, true}, 0x3C8, 0x331},
+      {"192.168.10.1 in VRF 42", {0xC0A80A01, 42, false}, 0x1B5, 0x18D},
+      {"10.0.0.0", {0x0A000000, 0, false}, 0x039, 0x347},
+      {"10.16.12.2", {0x0A100C02, 0, false}, 0x0A6, 0x0F6},
+      {"10.32.24.4", {0x0A201804, 0, false}, 0x013, 0x3CA},
+      {"10.48.20.6", {0x0A301406, 0, false}, 0x0D2, 0x011},
+      {"10.64.48.8", {0x0A403008, 0, false}, 0x2DF, 0x2CE},
   };
-  for (const Worked& row : worked) {
-    ListKey key = key_with_bit(row.bit);
-    std::string name = "index of key bit " + std::to_string(row.bit);
-    check(reference_index0(key) == row.index0 && reference_index1(key) == row.index1, name + " (reference)");
-    check(list_index0(key) == row.index0 && list_index1(key) == row.index1, name);
+  for (const Listed& row : listed_keys) {
+    std::string name = std::string("index of ") + row.name;
+    check(reference_index0(row.key) == row.index0 && reference_index1(row.key) == row.index1, name + " (reference)");
+    check(list_index0(row.key) == row.index0 && list_index1(row.key) == row.index1, name);
   }
 
-  ListKey low_chunk;
-  low_chunk.source = 0x3FF;
-  check(list_index0(low_chunk) == 0x3FF && list_index1(low_chunk) == 0x001, "index of chunk 0 all ones");
-  low_chunk.ipv6 = true;
-  check(list_index0(low_chunk) == 0x3FE && list_index1(low_chunk) == 0x301, "index of chunk 0 all ones, IPv6");
-  ListKey ones;
-  ones.source = ~uint64_t{0};
-  ones.vrf = 0xFFFF;
-  ones.ipv6 = true;
-  check(list_index0(ones) == 0x001 && list_index1(ones) == 0x300, "index of the all-ones key");
-
-  // every key bit and random keys against the reference
   bool every_bit = true;
   for (unsigned bit = 0; bit < 81; bit++) {
     ListKey key = key_with_bit(bit);
@@ -324,77 +336,15 @@ static void test_index_functions() {
   check(every_bit, "index of each of the 81 key bits against the reference");
 
   std::mt19937_64 random(11);
-  bool same = true, linear = true, in_range = true;
-  for (int n = 0; n < 20000; n++) {
-    ListKey a{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
-    ListKey b{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
-    ListKey sum = key_of_bits(key_bits(a) ^ key_bits(b));
-    same &= list_index0(a) == reference_index0(a) && list_index1(a) == reference_index1(a);
-    linear &= list_index0(sum) == (list_index0(a) ^ list_index0(b)) &&
-              list_index1(sum) == (list_index1(a) ^ list_index1(b));
-    in_range &= list_index0(a) < 1024 && list_index1(a) < 1024;
+  unsigned differ = 0, out_of_range = 0;
+  for (int n = 0; n < 100000; n++) {
+    ListKey key = random_key(random);
+    unsigned index0 = list_index0(key), index1 = list_index1(key);
+    differ += index0 != reference_index0(key) || index1 != reference_index1(key);
+    out_of_range += index0 >= 1024 || index1 >= 1024;
   }
-  check(same, "index of random keys against the reference");
-  check(linear, "index functions linear over GF(2)");
-  check(in_range, "index below 1,024");
-
-  // 1,024 consecutive values of bits 9:0
-  bool distinct = true;
-  for (int base = 0; base < 8; base++) {
-    uint64_t upper = base == 0 ? 0 : random() & ~uint64_t{0x3FF};
-    ListKey key{upper, static_cast<uint16_t>(base == 0 ? 0 : random()), base % 2 == 1};
-    std::set<unsigned> buckets0, buckets1;
-    for (uint64_t low = 0; low < 1024; low++) {
-      key.source = upper | low;
-      buckets0.insert(list_index0(key));
-      buckets1.insert(list_index1(key));
-    }
-    distinct &= buckets0.size() == 1024 && buckets1.size() == 1024;
-  }
-  check(distinct, "1,024 consecutive values of bits 9:0 give 1,024 buckets in each table");
-
-  // rank of the combined 20-bit map
-  auto rank = [](bool use_reference) {
-    std::vector<unsigned> rows;
-    for (unsigned bit = 0; bit < 81; bit++) {
-      ListKey key = key_with_bit(bit);
-      unsigned column = use_reference ? reference_index0(key) | reference_index1(key) << 10
-                                      : list_index0(key) | list_index1(key) << 10;
-      for (unsigned row : rows)
-        if ((column ^ row) < column) column ^= row;
-      if (column) {
-        rows.push_back(column);
-        std::sort(rows.rbegin(), rows.rend());
-      }
-    }
-    return static_cast<unsigned>(rows.size());
-  };
-  unsigned model_rank = rank(false), formula_rank = rank(true);
-  std::printf("list index rank of the combined map: %u of 20 (formula %u)\n", model_rank, formula_rank);
-  check(model_rank == formula_rank && formula_rank == 19, "combined index map rank 19, one parity tie between the tables");
-
-  bool tied = true;
-  for (int n = 0; n < 5000; n++) {
-    ListKey key{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
-    tied &= reachable(list_index0(key), list_index1(key));
-  }
-  check(tied, "parity of index0 equals parity of the unmixed index1");
-
-  // kernel vectors and constructed keys
-  bool kernel = true;
-  for (unsigned n = 0; n < 15; n++) {
-    ListKey key = key_of_bits(kernel_vector(n));
-    kernel &= list_index0(key) == 0 && list_index1(key) == 0 && reference_index0(key) == 0 && reference_index1(key) == 0;
-  }
-  check(kernel, "kernel vectors map to bucket 0 in both tables");
-  bool constructed = true;
-  for (int n = 0; n < 2000; n++) {
-    unsigned bucket0 = random() & 0x3FF, bucket1 = random() & 0x3FF;
-    if (!reachable(bucket0, bucket1)) bucket1 = mix(unmix(bucket1) ^ 1);
-    ListKey key = key_for(bucket0, bucket1, random() & 0x7FFF);
-    constructed &= list_index0(key) == bucket0 && list_index1(key) == bucket1;
-  }
-  check(constructed, "keys constructed for a bucket pair land in it");
+  check(differ == 0, "index of 100,000 random keys against the reference (" + std::to_string(differ) + " differ)");
+  check(out_of_range == 0, "index below 1,024");
 }
 
 // SLOT WORDS
@@ -435,18 +385,20 @@ static void test_slot_words() {
 
 // ADD, REMOVE AND LOOKUP
 
-// Distinct buckets of one parity class: table 0 numbers of even weight, or
-// table 1 numbers whose unmixed value has even weight.
-static std::vector<unsigned> buckets(std::mt19937_64& random, unsigned count, bool table1, std::set<unsigned>& taken) {
-  std::vector<unsigned> result;
-  while (result.size() < count) {
-    unsigned value = random() & 0x3FF;
-    if (parity10(value)) continue;
-    unsigned bucket = table1 ? mix(value) : value;
-    if (!taken.insert(bucket + (table1 ? 1024 : 0)).second) continue;
-    result.push_back(bucket);
-  }
-  return result;
+template <typename Condition>
+static const BucketPair* pick_pair(const std::vector<BucketPair>& pairs, unsigned size, Condition condition) {
+  for (const BucketPair& pair : pairs)
+    if (pair.keys.size() >= size && condition(pair)) return &pair;
+  return nullptr;
+}
+
+// Every key of the pair in its two buckets, in the model as in the reference
+static bool pair_lands(const BucketPair& pair, unsigned size) {
+  bool lands = pair.keys.size() >= size;
+  for (unsigned i = 0; i < size && lands; i++)
+    lands = list_index0(pair.keys[i]) == pair.bucket0 && list_index1(pair.keys[i]) == pair.bucket1 &&
+            reference_index0(pair.keys[i]) == pair.bucket0 && reference_index1(pair.keys[i]) == pair.bucket1;
+  return lands;
 }
 
 static bool listed(const ExemptList& list, const ListKey& key, bool cookie) {
@@ -454,13 +406,14 @@ static bool listed(const ExemptList& list, const ListKey& key, bool cookie) {
   return result.exempt && result.cookie == cookie;
 }
 
-static void test_add_remove() {
-  std::mt19937_64 random(13);
-  std::set<unsigned> taken;
-  unsigned a0 = buckets(random, 1, false, taken)[0];
-  unsigned a1 = buckets(random, 1, true, taken)[0];
+static void test_add_remove(const std::vector<BucketPair>& pairs) {
+  const BucketPair* pair = pick_pair(pairs, 6, [](const BucketPair&) { return true; });
+  check(pair && pair_lands(*pair, 6), "six keys found that share both buckets");
+  if (!pair) return;
+  unsigned a0 = pair->bucket0, a1 = pair->bucket1;
   ListKey keys[6];
-  for (unsigned i = 0; i < 6; i++) keys[i] = key_for(a0, a1, 3 * i + 1);
+  for (unsigned i = 0; i < 6; i++) keys[i] = pair->keys[i];
+  std::mt19937_64 random(13);
 
   ExemptList list;
   check(list.entries() == 0 && same_slots(list, std::vector<Word84>(kListSlots)), "list empty after construction");
@@ -534,8 +487,10 @@ static void test_add_remove() {
 
   // REMOVE of an absent key still empties failing candidate slots
   ExemptList failing;
-  unsigned b1 = buckets(random, 1, true, taken)[0];
-  ListKey other = key_for(a0, b1, 5);
+  ListKey other;
+  do other = key_in_bucket(random, 0, a0);
+  while (reference_index1(other) == a1);
+  unsigned b1 = reference_index1(other);
   failing.set_slot(slot_number(1, b1, 1), flip(reference_word(other, true, true), 81));
   plant(failing, order[0], keys[0], false);
   ListResult failing_absent = failing.remove(other);
@@ -591,24 +546,18 @@ struct Chain {
   std::vector<std::pair<ListKey, bool>> residents;
 };
 
-// A chain of full buckets alternating between the tables, each of whose
-// entries has its other bucket at the next step, ending in a bucket with a
-// free way (empty, or failing parity ahead of an empty way) or in a full one.
+// A chain of full buckets alternating between the tables, built forward from
+// the new key. The entry in each path slot is drawn until its other bucket is
+// one that the chain has not used, and that bucket is the next step. The
+// chain ends in a bucket with a free way (empty, or failing parity ahead of an
+// empty way) or in a full one.
 static Chain build_chain(unsigned full_buckets, bool end_free, bool end_failing, uint64_t seed) {
   std::mt19937_64 random(seed);
-  std::set<unsigned> taken;
-  std::vector<unsigned> table0 = buckets(random, full_buckets / 2 + 3, false, taken);
-  std::vector<unsigned> table1 = buckets(random, full_buckets / 2 + 3, true, taken);
-  auto bucket_at = [&](unsigned step) { return step % 2 ? table1[step / 2] : table0[step / 2]; };
-  auto pair_after = [&](unsigned step, unsigned variant) {
-    return step % 2 ? key_for(bucket_at(step + 1), bucket_at(step), variant)
-                    : key_for(bucket_at(step), bucket_at(step + 1), variant);
-  };
-
   Chain chain;
-  unsigned other0 = table0.back(), other1 = table1.back();
-  chain.key = key_for(bucket_at(0), other1, 0);
-  unsigned preferred = bucket_at(0) ^ other1;
+  chain.key = random_key(random);
+  unsigned preferred = reference_index0(chain.key) ^ reference_index1(chain.key);
+  unsigned own1 = reference_index1(chain.key);
+  std::set<unsigned> used = {reference_index0(chain.key), 1024 + own1};
   unsigned variant = 1;
   auto fill = [&](unsigned slot, const ListKey& key) {
     bool cookie = variant % 3 == 0;
@@ -618,23 +567,31 @@ static Chain build_chain(unsigned full_buckets, bool end_free, bool end_failing,
   };
 
   // the key's own table 1 bucket is full
-  for (unsigned way = 0; way < 2; way++) fill(slot_number(1, other1, way), key_for(other0, other1, variant));
+  for (unsigned way = 0; way < 2; way++) fill(slot_number(1, own1, way), key_in_bucket(random, 1, own1));
 
+  unsigned bucket = reference_index0(chain.key);
   for (unsigned step = 0; step < full_buckets; step++) {
-    for (unsigned way = 0; way < 2; way++) fill(slot_number(step % 2, bucket_at(step), way), pair_after(step, variant));
-    chain.path.push_back(slot_number(step % 2, bucket_at(step), (preferred >> (step % 10)) & 1));
+    unsigned table = step % 2, way_on_path = (preferred >> (step % 10)) & 1;
+    ListKey victim;
+    do victim = key_in_bucket(random, table, bucket);
+    while (used.count((1 - table) * 1024 + reference_index(1 - table, victim)));
+    ListKey beside = key_in_bucket(random, table, bucket);
+    for (unsigned way = 0; way < 2; way++) fill(slot_number(table, bucket, way), way == way_on_path ? victim : beside);
+    chain.path.push_back(slot_number(table, bucket, way_on_path));
+    bucket = reference_index(1 - table, victim);
+    used.insert((1 - table) * 1024 + bucket);
   }
 
-  unsigned end = full_buckets;
-  unsigned end_way0 = slot_number(end % 2, bucket_at(end), 0);
+  unsigned table = full_buckets % 2;
+  unsigned end_way0 = slot_number(table, bucket, 0);
   if (!end_free) {
-    fill(end_way0, pair_after(end, variant));
-    fill(end_way0 + 1, pair_after(end, variant));
+    fill(end_way0, key_in_bucket(random, table, bucket));
+    fill(end_way0 + 1, key_in_bucket(random, table, bucket));
   } else if (end_failing) {
-    chain.list.set_slot(end_way0 + 1, flip(reference_word(pair_after(end, 900), false, true), 82));
+    chain.list.set_slot(end_way0 + 1, flip(reference_word(key_in_bucket(random, table, bucket), false, true), 82));
     chain.free_slot = end_way0 + 1;
   } else {
-    fill(end_way0, pair_after(end, variant));
+    fill(end_way0, key_in_bucket(random, table, bucket));
     chain.free_slot = end_way0 + 1;
   }
   return chain;
@@ -703,7 +660,7 @@ static void test_move_chain(unsigned moves, bool end_failing, bool parity_test, 
         name + ": REMOVE clears both copies after a cut");
 }
 
-static void test_moves() {
+static void test_moves(const std::vector<BucketPair>& pairs) {
   test_move_chain(1, false, false, 21);
   test_move_chain(3, false, false, 22);
   test_move_chain(3, false, true, 23);
@@ -720,19 +677,17 @@ static void test_moves() {
         "path past 16 victims FULL with nothing written");
 
   // preferred slot already on the path: the other way is taken
+  const BucketPair* pair =
+      pick_pair(pairs, 4, [](const BucketPair& candidate) { return ((candidate.bucket0 ^ candidate.bucket1) & 7) == 2; });
+  check(pair && pair_lands(*pair, 4), "four keys found that share both buckets, preferred ways 0, 1, 0");
+  if (!pair) return;
+  unsigned a0 = pair->bucket0, a1 = pair->bucket1;
+  ListKey x = pair->keys[0], z = pair->keys[1], w = pair->keys[2], k = pair->keys[3];
   std::mt19937_64 random(28);
-  unsigned a0 = 0, a1 = 0, b1 = 0;
-  for (;;) {
-    std::set<unsigned> taken;
-    a0 = buckets(random, 1, false, taken)[0];
-    std::vector<unsigned> table1 = buckets(random, 2, true, taken);
-    a1 = table1[0];
-    b1 = table1[1];
-    unsigned preferred = a0 ^ a1;
-    if ((preferred & 1) == 0 && ((preferred >> 1) & 1) == 1 && ((preferred >> 2) & 1) == 0) break;
-  }
-  ListKey x = key_for(a0, a1, 1), y = key_for(a0, b1, 2), z = key_for(a0, a1, 3), w = key_for(a0, a1, 4);
-  ListKey k = key_for(a0, a1, 5);
+  ListKey y;
+  do y = key_in_bucket(random, 0, a0);
+  while (reference_index1(y) == a1);
+  unsigned b1 = reference_index1(y);
   ExemptList list;
   list.add(x, false);
   list.add(y, true);
@@ -758,18 +713,24 @@ static void test_moves() {
 // parity upsets planted in them.
 static void test_against_reference() {
   std::mt19937_64 random(31);
-  std::set<unsigned> taken;
-  std::vector<unsigned> table0 = buckets(random, 12, false, taken), table1 = buckets(random, 12, true, taken);
-  for (unsigned n = 0; n < 12; n++) {
-    unsigned value = random() & 0x3FF;
-    if (!parity10(value)) value ^= 1;
-    if (taken.insert(value).second) table0.push_back(value);
-    if (taken.insert(mix(value) + 1024).second) table1.push_back(mix(value));
+  std::vector<unsigned> table0, table1;
+  std::vector<bool> crowded(2048);
+  while (table0.size() < 24) {
+    unsigned bucket = random() & 0x3FF;
+    if (!crowded[bucket]) table0.push_back(bucket);
+    crowded[bucket] = true;
   }
+  while (table1.size() < 24) {
+    unsigned bucket = random() & 0x3FF;
+    if (!crowded[1024 + bucket]) table1.push_back(bucket);
+    crowded[1024 + bucket] = true;
+  }
+
+  // about 730,000 draws for 400 keys with both buckets crowded
   std::vector<ListKey> universe;
   while (universe.size() < 400) {
-    unsigned bucket0 = table0[random() % table0.size()], bucket1 = table1[random() % table1.size()];
-    if (reachable(bucket0, bucket1)) universe.push_back(key_for(bucket0, bucket1, static_cast<unsigned>(random() & 0x7FFF)));
+    ListKey key = random_key(random);
+    if (crowded[reference_index0(key)] && crowded[1024 + reference_index1(key)]) universe.push_back(key);
   }
   std::vector<unsigned> region;
   for (unsigned bucket : table0) region.insert(region.end(), {slot_number(0, bucket, 0), slot_number(0, bucket, 1)});
@@ -1229,10 +1190,11 @@ static void test_capacity() {
 }
 
 int main() {
+  std::vector<BucketPair> pairs = shared_pairs(61, 4);
   test_index_functions();
   test_slot_words();
-  test_add_remove();
-  test_moves();
+  test_add_remove(pairs);
+  test_moves(pairs);
   test_against_reference();
   test_verdicts();
   test_source_ops();
