@@ -1,9 +1,11 @@
 #include <algorithm>
+#include <atomic>
 #include <chrono>
 #include <cstdio>
 #include <random>
 #include <set>
 #include <string>
+#include <thread>
 #include <vector>
 
 #include "ddos_model.h"
@@ -1098,95 +1100,155 @@ static void test_source_ops() {
 // CAPACITY
 
 struct FillRun {
-  bool clean = true;          // every ADD before the first FULL was DONE
+  bool passed = false;        // 2,048 ADDs DONE before any other status
+  bool full = false;
   unsigned first_full = 0;    // entries listed at the first FULL
   unsigned most_moves = 0;    // within the first 2,048 keys
 };
 
+// Adds up to limit keys in order with alternating actions and stops at the
+// first FULL.
 template <typename Next>
-static FillRun fill_until_full(Next next_key) {
+static FillRun fill(unsigned limit, Next next_key) {
   ExemptList list;
   FillRun run;
-  for (unsigned n = 0; n <= kListSlots; n++) {
+  bool clean = true;
+  unsigned n = 0;
+  for (; n < limit; n++) {
     ListResult result = list.add(next_key(n), n % 2 == 1);
     if (result.status == STATUS_FULL) {
+      run.full = true;
       run.first_full = list.entries();
-      return run;
+      break;
     }
-    run.clean &= result.status == STATUS_DONE;
+    clean &= result.status == STATUS_DONE;
     if (n < 2048) run.most_moves = std::max(run.most_moves, result.moves);
   }
-  run.clean = false;
+  run.passed = clean && (run.full ? run.first_full >= 2048 : n == 2048);
   return run;
 }
 
-static void report_fill(const char* kind, std::vector<FillRun>& runs, double seconds) {
+// Each set draws from its own seed, so the figures do not depend on the
+// number of threads.
+template <typename Job>
+static void in_parallel(unsigned count, Job job) {
+  unsigned threads = std::min(8u, std::max(1u, std::thread::hardware_concurrency()));
+  std::atomic<unsigned> next{0};
+  std::vector<std::thread> workers;
+  for (unsigned t = 0; t < threads; t++)
+    workers.emplace_back([&] {
+      for (unsigned set = next++; set < count; set = next++) job(set);
+    });
+  for (std::thread& worker : workers) worker.join();
+}
+
+template <typename KeysOf>
+static void capacity(const char* kind, unsigned sets, unsigned limit, KeysOf keys_of) {
+  auto start = std::chrono::steady_clock::now();
+  std::vector<FillRun> runs(sets);
+  in_parallel(sets, [&](unsigned set) { runs[set] = fill(limit, keys_of(set)); });
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+
   std::vector<unsigned> fills;
-  unsigned clean = 0, most_moves = 0;
+  unsigned passing = 0, most_moves = 0;
   for (const FillRun& run : runs) {
-    fills.push_back(run.first_full);
-    clean += run.clean && run.first_full >= 2048;
+    if (run.full) fills.push_back(run.first_full);
+    passing += run.passed;
     most_moves = std::max(most_moves, run.most_moves);
   }
   std::sort(fills.begin(), fills.end());
-  std::printf("capacity %s: %zu sets, %u with 2,048 keys and no FULL, first FULL at %u min, %u median, %u max entries, "
+  std::string full = "no FULL";
+  if (!fills.empty())
+    full = "FULL in " + std::to_string(fills.size()) + ", first FULL at " + std::to_string(fills.front()) + " min, " +
+           std::to_string(fills[fills.size() / 2]) + " median, " + std::to_string(fills.back()) + " max entries";
+  std::printf("capacity %s: %u sets of up to %u keys, %u with 2,048 keys and no FULL, %s, "
               "at most %u moves within 2,048, %.2f s\n",
-              kind, runs.size(), clean, fills.front(), fills[fills.size() / 2], fills.back(), most_moves, seconds);
-  check(clean == runs.size(), std::string("capacity: 2,048 ") + kind + " with no FULL in every set");
+              kind, sets, limit, passing, full.c_str(), most_moves, seconds);
+  check(passing == sets, std::string("capacity: 2,048 ") + kind + " with no FULL in every set");
 }
 
 static void test_capacity() {
-  using Clock = std::chrono::steady_clock;
+  auto start = std::chrono::steady_clock::now();
+  const unsigned to_full = kListSlots + 1;
 
-  auto start = Clock::now();
-  std::vector<FillRun> random_runs;
-  for (unsigned set = 0; set < 1000; set++) {
-    std::mt19937_64 random(1000 + set);
-    random_runs.push_back(fill_until_full([&](unsigned) {
-      return ListKey{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
-    }));
-  }
-  report_fill("random keys", random_runs, std::chrono::duration<double>(Clock::now() - start).count());
-
-  start = Clock::now();
-  std::vector<FillRun> ipv4_runs;
-  std::mt19937_64 ipv4_random(51);
-  for (unsigned set = 0; set < 100; set++) {
-    uint32_t first = set == 0 ? 0x0A000000u : static_cast<uint32_t>(ipv4_random());
-    uint16_t vrf = set == 0 ? 0 : static_cast<uint16_t>(ipv4_random());
-    ipv4_runs.push_back(fill_until_full([&](unsigned n) { return ListKey{uint32_t(first + n), vrf, false}; }));
-  }
-  report_fill("consecutive IPv4 addresses", ipv4_runs, std::chrono::duration<double>(Clock::now() - start).count());
-
-  start = Clock::now();
-  std::vector<FillRun> ipv6_runs;
-  std::mt19937_64 ipv6_random(52);
-  for (unsigned set = 0; set < 100; set++) {
-    uint64_t first = set == 0 ? 0x20010DB800000000ull : ipv6_random();
-    uint16_t vrf = set == 0 ? 0 : static_cast<uint16_t>(ipv6_random());
-    ipv6_runs.push_back(fill_until_full([&](unsigned n) { return ListKey{first + n, vrf, true}; }));
-  }
-  report_fill("consecutive IPv6 /64 prefixes", ipv6_runs, std::chrono::duration<double>(Clock::now() - start).count());
-
-  // Keys of one weight parity all have index0 of that parity, and the rank
-  // of 19 then limits them to one half of the slots. Reported, not checked,
-  // because no capacity is required for such a set.
-  start = Clock::now();
-  std::vector<unsigned> fills;
-  for (unsigned set = 0; set < 100; set++) {
-    std::mt19937_64 random(3000 + set);
-    FillRun run = fill_until_full([&](unsigned) {
-      ListKey key{random(), static_cast<uint16_t>(random()), (random() & 1) != 0};
+  // random and consecutive keys, added until the first FULL
+  capacity("random keys", 1000, to_full, [](unsigned set) {
+    return [random = std::mt19937_64(1000 + set)](unsigned) mutable { return random_key(random); };
+  });
+  capacity("consecutive IPv4 addresses", 1000, to_full, [](unsigned set) {
+    std::mt19937_64 random(5000 + set);
+    uint32_t first = set == 0 ? 0x0A000000u : static_cast<uint32_t>(random());
+    uint16_t vrf = set == 0 ? 0 : static_cast<uint16_t>(random());
+    return [=](unsigned n) { return ListKey{static_cast<uint32_t>(first + n), vrf, false}; };
+  });
+  capacity("consecutive IPv6 /64 prefixes", 1000, to_full, [](unsigned set) {
+    std::mt19937_64 random(6000 + set);
+    uint64_t first = set == 0 ? 0x20010DB800000000ull : random();
+    uint16_t vrf = set == 0 ? 0 : static_cast<uint16_t>(random());
+    return [=](unsigned n) { return ListKey{first + n, vrf, true}; };
+  });
+  capacity("random keys of even weight", 1000, to_full, [](unsigned set) {
+    return [random = std::mt19937_64(3000 + set)](unsigned) mutable {
+      ListKey key = random_key(random);
       if ((__builtin_popcountll(key.source) + __builtin_popcount(key.vrf) + key.ipv6) & 1) key.source ^= 1;
       return key;
-    });
-    fills.push_back(run.first_full);
-  }
-  std::sort(fills.begin(), fills.end());
-  std::printf("capacity probe, random keys of even weight: 100 sets, "
-              "first FULL at %u min, %u median, %u max entries, %.2f s\n",
-              fills.front(), fills[fills.size() / 2], fills.back(),
-              std::chrono::duration<double>(Clock::now() - start).count());
+    };
+  });
+
+  // operator lists cut on octet and nibble boundaries, 2,048 keys each
+  auto ipv4_set = [](uint64_t seed, unsigned prefix, auto address) {
+    return [=](unsigned set) {
+      std::mt19937_64 random(seed + set);
+      uint32_t base = 0x0A000000u;
+      uint16_t vrf = 0;
+      unsigned part = 0;
+      if (set != 0) {
+        base = static_cast<uint32_t>(random()) & ~(0xFFFFFFFFu >> prefix);
+        vrf = static_cast<uint16_t>(random());
+        part = static_cast<unsigned>(random());
+      }
+      return [=](unsigned n) { return ListKey{base | address(n, part), vrf, false}; };
+    };
+  };
+  capacity("IPv4 hosts 1 to 8 of each of 256 /24s", 1000, 2048,
+           ipv4_set(7000, 16, [](unsigned n, unsigned) { return (n / 8) << 8 | (n % 8 + 1); }));
+  capacity("IPv4 one /27 of each of 64 /24s", 1000, 2048,
+           ipv4_set(8000, 18, [](unsigned n, unsigned part) { return (n / 32) << 8 | (part % 8) << 5 | n % 32; }));
+  capacity("IPv4 one /28 of each of 128 /24s", 1000, 2048,
+           ipv4_set(9000, 17, [](unsigned n, unsigned part) { return (n / 16) << 8 | (part % 16) << 4 | n % 16; }));
+  capacity("IPv4 first /24 of each of 8 /22s", 1000, 2048,
+           ipv4_set(10000, 19, [](unsigned n, unsigned) { return (n / 256) << 10 | n % 256; }));
+
+  // IPv6 prefixes as 48-bit numbers: 2001:db8::/48 is 0x20010DB80000
+  auto ipv6_set = [](uint64_t seed, uint64_t align, auto prefix) {
+    return [=](unsigned set) {
+      std::mt19937_64 random(seed + set);
+      uint64_t base = 0x20010DB80000ull;
+      uint16_t vrf = 0;
+      if (set != 0) {
+        base = random() >> 16 & ~(align - 1);
+        vrf = static_cast<uint16_t>(random());
+      }
+      return [=](unsigned n) { return ListKey{prefix(base, n), vrf, true}; };
+    };
+  };
+  capacity("IPv6 /64s 0 to 7 of each of 256 /56s", 1000, 2048,
+           ipv6_set(11000, 1, [](uint64_t base, unsigned n) { return base << 16 | (n / 8) << 8 | n % 8; }));
+  capacity("IPv6 /64s 0 to 15 of each of 128 /48s", 1000, 2048,
+           ipv6_set(12000, 128, [](uint64_t base, unsigned n) { return (base + n / 16) << 16 | n % 16; }));
+
+  // Under the folds these five shared one bucket pair, so the fifth was FULL.
+  const uint32_t five[] = {0x0A000000, 0x0A100C02, 0x0A201804, 0x0A301406, 0x0A403008};
+  ExemptList list;
+  bool all_done = true;
+  for (uint32_t address : five) all_done &= list.add(ListKey{address, 0, false}, false).status == STATUS_DONE;
+  bool all_listed = true;
+  for (uint32_t address : five) all_listed &= listed(list, ListKey{address, 0, false}, false);
+  check(all_done && all_listed && list.entries() == 5,
+        "capacity: 10.0.0.0, 10.16.12.2, 10.32.24.4, 10.48.20.6 and 10.64.48.8 listed with no FULL");
+
+  std::printf("capacity: %.2f s in all\n",
+              std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count());
 }
 
 int main() {

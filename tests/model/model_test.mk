@@ -16,7 +16,7 @@ $(TB_BUILD)/model_test/model_test: tests/model/model_test.cpp model/ddos_model.h
 
 $(TB_BUILD)/model_test/list_test: tests/model/list_test.cpp model/ddos_model.h $(TB_MODEL_LIB)
 	mkdir -p $(TB_BUILD)/model_test
-	$(CXX) -std=c++17 -O2 -Wall -Imodel -o $@ tests/model/list_test.cpp $(TB_MODEL_LIB)
+	$(CXX) -std=c++17 -O2 -Wall -pthread -Imodel -o $@ tests/model/list_test.cpp $(TB_MODEL_LIB)
 
 # Both programs run even when the first fails, so every miss is printed.
 model-test: $(TB_BUILD)/model_test/model_test $(TB_BUILD)/model_test/list_test
