@@ -695,7 +695,7 @@ fault_cover_unreached (three ops).
 
 The bucket faults are planted again on the four runs with the note's timing,
 as fault_NAME.RUN on that run's configuration, where RUN is the run's name
-without bucket_. Two faults of the per-way
+without ``bucket_``. Two faults of the per-way
 flags are planted on those runs only, and both are caught by the assertion
 that the early way flags equal the bucket at decision 1:
 
@@ -1044,15 +1044,23 @@ Exemption list capacity
 -----------------------
 
 The exemption list must hold 2,048 sources in its 4,096 slots, two tables of
-1,024 buckets by two ways with up to 16 cuckoo moves per ADD (*Operator
-tools: exemption list and source commands*). list_test in ``make
-model-test`` adds keys to an empty model list in order, with alternating
-actions, until the first FULL. A set passes when its first 2,048 keys give no
-FULL. The figures are from ``make model-test`` at commit 4a297ce.
+1,024 buckets by two ways with up to 16 cuckoo moves per ADD. Its indexes are
+a fixed three-round mix of the key (*Operator tools: exemption list and
+source commands*, Index functions). list_test in ``make model-test`` adds
+keys to an empty model list in order, with alternating actions. A set passes
+when its first 2,048 keys all give DONE. Random and consecutive sets go on
+to the first FULL. The aligned operator lists stop at 2,048 keys, because
+their pattern does not continue past that.
+
+Every kind has 1,000 sets. The first IPv4 set starts at 10.0.0.0 and the
+first IPv6 set at 2001:db8::, both in VRF 0, and every other set starts at a
+random address in a random VRF. A set takes the same /27 or /28 from each of
+its /24s, the first in the first set and a random one in the others. The figures for the mix are from ``make model-test`` at commit
+8212ae7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 8 14 26 16
+   :widths: 34 8 14 26 18
 
    * - Key set
      - Sets
@@ -1062,35 +1070,108 @@ FULL. The figures are from ``make model-test`` at commit 4a297ce.
    * - random 64-bit source, VRF and IPV6 flag
      - 1,000
      - 1,000
-     - 2,458, 2,997, 3,254
+     - 2,484, 3,020, 3,305
+     - 9
+   * - consecutive IPv4 addresses
+     - 1,000
+     - 1,000
+     - 2,383, 3,012, 3,278
+     - 9
+   * - consecutive IPv6 /64 prefixes
+     - 1,000
+     - 1,000
+     - 2,380, 3,018, 3,286
+     - 7
+   * - random keys of even weight
+     - 1,000
+     - 1,000
+     - 2,520, 3,020, 3,278
+     - 9
+   * - IPv4 hosts 1 to 8 of each of 256 /24s (one /16)
+     - 1,000
+     - 1,000
+     - no FULL in 2,048
+     - 7
+   * - IPv4 one /27 of each of 64 /24s (one /18)
+     - 1,000
+     - 1,000
+     - no FULL in 2,048
      - 11
-   * - consecutive IPv4 addresses from a random start in a random VRF
-       (10.0.0.0 in VRF 0 for the first set)
-     - 100
-     - 100
-     - 3,857, 4,095, 4,096
-     - 0
-   * - consecutive IPv6 /64 prefixes from a random start in a random VRF
-       (2001:db8::/64 in VRF 0 for the first set)
-     - 100
-     - 100
-     - 3,698, 4,095, 4,096
-     - 0
-   * - random keys of even weight (probe, not a check)
-     - 100
-     - 0
-     - 1,351, 1,540, 1,672
-     -
+   * - IPv4 one /28 of each of 128 /24s (one /17)
+     - 1,000
+     - 1,000
+     - no FULL in 2,048
+     - 9
+   * - IPv4 first /24 of each of 8 /22s (one /19)
+     - 1,000
+     - 1,000
+     - no FULL in 2,048
+     - 9
+   * - IPv6 /64s 0 to 7 of each of 256 /56s (one /48)
+     - 1,000
+     - 1,000
+     - no FULL in 2,048
+     - 9
+   * - IPv6 /64s 0 to 15 of each of 128 /48s (one /41)
+     - 1,000
+     - 1,000
+     - no FULL in 2,048
+     - 11
 
-The worst random set reaches its first FULL 410 entries above the
-requirement.
+The five IPv4 addresses 10.0.0.0, 10.16.12.2, 10.32.24.4, 10.48.20.6 and
+10.64.48.8 in VRF 0 are also listed with no FULL. The lowest first FULL of
+any set, 2,380 entries for consecutive IPv6 prefixes, is 332 entries above
+the requirement. Sets that the model did not try can still reach FULL below
+2,048 entries, as the note says.
 
-The combined map of index0 and index1 has rank 19 over GF(2), not 20. Every
-rotation keeps the weight of its chunk, so the inverse of L applied to index1
-has the weight parity of index0, and both have the weight parity of the key.
-Keys of even weight and keys of odd weight therefore never share a bucket,
-and the list works as two halves of 2,048 slots. Random and consecutive keys
-split about evenly between the halves. A set whose keys all have one weight
-parity uses one half only, and in the probe it reaches FULL at 1,351 to 1,672
-entries, below the 2,048 that the list must hold. The note does not exclude
-such a set, so this is a weakness of the index functions.
+The list first took XOR folds of the key's 10-bit chunks as its indexes.
+They were replaced by the mix after the review of the note, because the folds
+are linear and share a kernel. To show what that changed, we linked
+list_test of 8212ae7 in a scratch build against the model of commit
+4a297ce, which has the folds, with the same sets and seeds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Key set
+     - Sets passing, folds
+     - Entries at the first FULL, folds (min, median, max)
+   * - random 64-bit source, VRF and IPV6 flag
+     - 1,000
+     - 2,458, 2,997, 3,254
+   * - consecutive IPv4 addresses
+     - 1,000
+     - 3,309, 4,094, 4,096
+   * - consecutive IPv6 /64 prefixes
+     - 1,000
+     - 3,124, 4,094, 4,096
+   * - random keys of even weight
+     - 0
+     - 1,239, 1,546, 1,719
+   * - IPv4 hosts 1 to 8 of each of 256 /24s
+     - 0
+     - 196, 198, 198
+   * - IPv4 one /27 of each of 64 /24s
+     - 0
+     - 512, 512, 512
+   * - IPv4 one /28 of each of 128 /24s
+     - 0
+     - 256, 256, 256
+   * - IPv4 first /24 of each of 8 /22s
+     - 0
+     - 1,024, 1,024, 1,024
+   * - IPv6 /64s 0 to 7 of each of 256 /56s
+     - 0
+     - 192, 192, 192
+   * - IPv6 /64s 0 to 15 of each of 128 /48s
+     - 0
+     - 768, 768, 768
+   * - the five addresses above
+     - 0
+     - 4 (the fifth key)
+
+Under the folds the combined map of index0 and index1 had rank 19 over
+GF(2), so keys of one weight parity used one half of the slots. The aligned
+lists reached FULL at 192 to 1,024 entries. Random and consecutive sets
+passed under both index functions.

@@ -1674,9 +1674,15 @@ Exemption list and source ops in the model
 and the source ops of *Operator tools: exemption list and source commands*).
 Both run even when the first fails, and the target fails if either reports a
 miss. list_test takes its expected values from the note alone. It has its own
-copies of the index functions, the slot word and the ADD and REMOVE rules,
-and hand-worked keys, paths and decays. The model's list code was not read
+copies of the index mix, the slot word and the ADD and REMOVE rules, and
+hand-worked slot words, paths and decays. The model's list code was not read
 when the tests were written.
+
+The index mix is not linear, so keys for a given bucket cannot be solved for.
+Every test that needs keys in chosen buckets finds them by search with the
+test's own mix. A key for one bucket takes about 1,024 random draws. Keys
+that share both buckets are found by counting 2^20 random keys by bucket pair
+and keeping the pairs that drew four keys or more.
 
 .. list-table::
    :header-rows: 1
@@ -1685,43 +1691,47 @@ when the tests were written.
    * - Group
      - Stimulus and checks
    * - index functions
-     - the zero key, one bit in each chunk, bits 9, 19 and 63, VRF bits 0,
-       2, 13 and 15 and the IPV6 bit, each worked by hand. All 81 key bits and
-       20,000 random keys against the test's own formulas, linearity, and
-       1,024 consecutive values of bits 9:0 giving 1,024 buckets in each table
-       at eight bases. The rank of the combined 20-bit map over GF(2) must
-       be 19 (*Protocol models*, Exemption list capacity). The 15 kernel
-       vectors that the moves tests use map to bucket 0 in both tables.
+     - 18 listed keys (the zero and all-ones keys, source bits 0, 31, 32 and
+       63, VRF bits 0 and 15, the IPV6 bit, four IPv4 and IPv6 sources and
+       the five keys of the capacity group), with index0 and index1 as
+       printed by tests/model/list_index_values.py, a Python rendering of the
+       note's formulas apart from the test, and checked against both the
+       test's mix and the model. All 81 key bits
+       and 100,000 random keys against the test's mix, and every index below
+       1,024.
    * - slot words
      - four words worked by hand and 300 random words against the slot word
        table, every single-bit flip of each failing parity, the key read back
    * - ADD, REMOVE, lookup
-     - four keys of one bucket pair taking the empty slots in candidate
-       order, and a fifth getting FULL with nothing written; DUPLICATE with
-       the first matching slot, also in table 1 way 1 with table 0 empty;
-       lookup with the action of the first matching slot; REMOVE of a listed
-       key, of an absent key (NOT_FOUND, slot 0), and of a key in two slots
-       beside a failing candidate slot, all three emptied; PARITY_TEST.
-       Review row R3-6: a listed key's slot upset with set_slot gives
-       parity_error and no exemption, ADD of the key then writes exactly that
-       slot ahead of two empty ones, and the parity error stops.
+     - six keys found to share both buckets: four taking the empty slots in
+       candidate order and a fifth getting FULL with nothing written;
+       DUPLICATE with the first matching slot, also in table 1 way 1 with
+       table 0 empty; lookup with the action of the first matching slot;
+       REMOVE of a listed key, of an absent key (NOT_FOUND, slot 0), and of a
+       key in two slots beside a failing candidate slot, all three emptied;
+       PARITY_TEST. Review row R3-6: a listed key's slot upset with set_slot
+       gives parity_error and no exemption, ADD of the key then writes exactly
+       that slot ahead of two empty ones, and the parity error stops.
    * - moves
-     - chains of full buckets, alternating between the tables, built from
-       keys that share both buckets. Paths of 1, 3, 7 and 16 moves, ending in
-       an empty way or in a failing way ahead of an empty one, one of them
-       with PARITY_TEST. Checked: status, status slot, move count, the write
-       sequence, the layout of all slots, every key listed before the command
-       found with its action after every prefix of the writes, and a key left
-       in two slots by a cut after the first write giving DUPLICATE and
-       cleared from both by one REMOVE. A chain of 17 full buckets gives FULL
-       with nothing written, and a path that returns to its first bucket takes
-       the way that is not on it.
+     - chains of full buckets, alternating between the tables, built forward
+       from a random new key. The entry in each path slot is drawn until its
+       other bucket is unused, and that bucket is the next step. Paths of 1,
+       3, 7 and 16 moves, ending in an empty way or in a failing way ahead of
+       an empty one, one of them with PARITY_TEST. Checked: status, status
+       slot, move count, the write sequence, the layout of all slots, every
+       key listed before the command found with its action after every
+       prefix of the writes, and a key left in two slots by a cut after the
+       first write giving DUPLICATE and cleared from both by one REMOVE. A
+       chain of 17 full buckets gives FULL with nothing written, and a path
+       that returns to its first bucket (four keys of one bucket pair whose
+       preferred ways are 0, 1 and 0) takes the way that is not on it.
    * - against the reference
      - 20,000 random ADD (one in 20 with PARITY_TEST), REMOVE and single-bit
-       upsets on 48 crowded buckets. After every command: status, slot, move
-       count, writes, all 4,096 slots, the lookup of the key and the entry
-       count. The run must reach FULL, DUPLICATE and NOT_FOUND over 100 times
-       each and a path of at least 4 moves.
+       upsets on 48 crowded buckets, 24 in each table, with 400 keys drawn
+       until both of their buckets are crowded. After every command: status,
+       slot, move count, writes, all 4,096 slots, the lookup of the key and
+       the entry count. The run must reach FULL, DUPLICATE and NOT_FOUND over
+       100 times each and a path of at least 4 moves.
    * - verdicts
      - pass- and cookie-listed sources sending SYN, a cookie ACK, RST and
        FIN-ACK through front(), with and without a clear; NOT_CONTROL and
@@ -1735,31 +1745,51 @@ when the tests were written.
        anew (NEW); misses of both; two ways with the fingerprint
    * - capacity
      - the runs of *Protocol models*, Exemption list capacity. 2,048 keys
-       with no FULL for each of 1,000 random sets, 100 runs of consecutive
-       IPv4 addresses and 100 of consecutive IPv6 /64 prefixes.
+       with no FULL in each of 1,000 sets for each of ten key sets, and the
+       five keys that shared one bucket pair under the folds with no FULL
 
-At commit 4a297ce, which holds the tests and the model of commit 43e433a,
-``make model-test`` passed 177 checks in model_test and 196 in list_test.
-Both programs took 3.5 to 4.3 s of wall time over four runs, on a machine at
-load 7 to 12, and the target took 15.3 to 18.5 s with the model library built
-from an empty build folder. The capacity runs take 1.3 to 1.7 s of that.
+The earlier version of list_test also checked that the index maps are linear,
+that their combined map has rank 19, that 15 kernel vectors map to bucket 0
+and that 1,024 consecutive values of bits 9:0 give 1,024 buckets in each
+table. The note no longer makes these claims for the mix, so the checks were
+dropped.
 
-Each of the 196 checks fails when its condition is inverted in a scratch
-build. Twenty faults were also planted in scratch links of the model, not
-committed, with the linker's symbol wrapping, so that a call from the test
-returns a changed result. They were: index0 without the IPV6 chunk, index1
-wrong for odd VRFs, parity over bits 81:0, parity that accepts a set bit 83,
-lookup without parity_error, lookup blind to table 1, DUPLICATE with the last
-matching slot, one move short in the count, moves written from P(0) outward,
-the first and last written slots swapped, REMOVE that keeps failing slots,
-ADD that takes an empty slot before a failing one, COOKIE for an exempt
-COMPLETE or CLOSE, CLEARING ahead of EXEMPT, EXEMPT ahead of DISABLED, the
-source op's bucket off by one, PROBE without decay, FORGET that writes
-nothing, entries counting failing slots, and FULL from 2,000 entries. Each
-was caught by at least two checks, 109 checks in all. Wrapping cannot reach
-the path search inside the model, so a wrong preferred way was shown only on
-the test's side: with the reference taking bit s in place of bit s + 1, the
-comparison failed on seven of its eight checks.
+At commit 8212ae7, ``make model-test`` passed 177 checks in model_test and
+202 in list_test. Both programs took 3.8 to 4.4 s of wall time over four
+runs, on a machine at load 11 to 12, and the target took 18.1 and 20.4 s in
+two runs with the model library built from an empty build folder. The
+capacity group takes 1.6 to 1.8 s of that. It runs its sets on up to eight
+threads, and each set draws from its own seed, so the figures do not depend
+on the thread count.
+
+The checks of 8212ae7 were seen to fail on bad input in scratch builds, none
+of them committed:
+
+- Each of the 202 checks fails when the condition of check() is inverted.
+- Linked against the model of commit 4a297ce, which has the XOR folds, 105
+  checks fail. Among them are every index check against the model but the
+  range check, both searches for keys sharing buckets, and the capacity checks of the six
+  aligned operator lists, of random keys of even weight and of the five
+  keys. The random and consecutive sets still pass under the folds.
+- With the test's mix taking a rotation of 6 in place of 5 for v1, each of
+  the 18 listed keys fails against its Python value.
+- With the linker's symbol wrapping, list_index1 returning bit 10 set for
+  one key in 50,000 fails the random-key and range checks, and ADD returning
+  FULL from 2,000 entries or for 10.64.48.8 fails all 11 capacity checks.
+
+At commit 4a297ce, twenty faults were planted with symbol wrapping in the
+model (index0 without the IPV6 chunk, index1 wrong for odd VRFs, parity over
+bits 81:0, parity that accepts a set bit 83, lookup without parity_error,
+lookup blind to table 1, DUPLICATE with the last matching slot, one move
+short in the count, moves written from P(0) outward, the first and last
+written slots swapped, REMOVE that keeps failing slots, ADD that takes an
+empty slot before a failing one, COOKIE for an exempt COMPLETE or CLOSE,
+CLEARING ahead of EXEMPT, EXEMPT ahead of DISABLED, the source op's bucket off
+by one, PROBE without decay, FORGET that writes nothing, entries counting
+failing slots, and FULL from 2,000 entries), and each was caught by at least
+two checks. Those faults were not planted again on the tests of 8212ae7.
+Wrapping cannot reach the path search inside the model, so a wrong preferred
+way was shown at 4a297ce only on the test's side, and not again since.
 
 Not covered by these tests:
 

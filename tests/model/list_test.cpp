@@ -304,6 +304,7 @@ static void test_index_functions() {
     ListKey key;
     unsigned index0, index1;
   };
+  // indexes as printed by list_index_values.py
   const Listed listed_keys[] = {
       {"the zero key", {0, 0, false}, 0x3B1, 0x313},
       {"source bit 0", {0x0000000000000001ull, 0, false}, 0x1D1, 0x336},
