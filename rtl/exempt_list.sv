@@ -165,8 +165,8 @@ module exempt_list
         collided <= !rst && read_valid && port_b_write[SLOT] && read_index[list_table] == port_b_address;
         if (!rst)
           assert (!(read_valid && port_b_write[SLOT] && read_index[list_table] == port_b_address))
-            else $error("exempt_list: port B writes table %0d way %0d bucket %0d under a lookup read", list_table,
-                        way, port_b_address);
+            else $error("exempt_list: collision, port B writes table %0d way %0d bucket %0d under a lookup read",
+                        list_table, way, port_b_address);
       end
 
       assign lookup_word[SLOT] = collided ? lookup_data ^ COLLISION_MASK : lookup_data;
@@ -425,8 +425,8 @@ module exempt_list
     if (!rst) begin
       for (int slot = 0; slot < 4; slot++)
         assert (!(port_b_write[slot] && read_valid && read_index[slot / 2] == port_b_address))
-          else $error("exempt_list: write to table %0d bucket %0d presented under its lookup read", slot / 2,
-                      port_b_address);
+          else $error("exempt_list: write to table %0d bucket %0d presented under a lookup read of the bucket",
+                      slot / 2, port_b_address);
       assert (((port_b_read | port_b_write) & ((port_b_read | port_b_write) - 4'd1)) == '0)
         else $error("exempt_list: port B enables %b %b in one cycle", port_b_read, port_b_write);
     end
