@@ -353,12 +353,13 @@ bitstream:
 # UNITS OUT OF CONTEXT, outside CI
 # Each unit alone on both grades and two seeds, aimed a third above its clock.
 # The links read fabric stand-ins for their gearing and edge clock cells.
-OOC_UNITS := bucket_engine descriptor_front service_counters verdict_merge rx_link tx_link
+OOC_UNITS := bucket_engine descriptor_front service_counters verdict_merge rx_link tx_link exempt_list
 OOC_FILES_bucket_engine := rtl/ddos_pkg.sv rtl/engine_fifo.sv rtl/engine_decide.sv rtl/engine_write_queue.sv rtl/bucket_engine.sv
 OOC_FILES_descriptor_front := rtl/ddos_pkg.sv rtl/secded_pkg.sv rtl/key_hash.sv rtl/policy_memory.sv rtl/policy_table.sv \
   rtl/admission.sv rtl/aging_sweep.sv rtl/reset_copy.sv rtl/descriptor_front.sv
 OOC_FILES_service_counters := rtl/ddos_pkg.sv rtl/service_counters.sv
 OOC_FILES_verdict_merge := rtl/ddos_pkg.sv rtl/reset_copy.sv rtl/service_counters.sv rtl/verdict_merge.sv
+OOC_FILES_exempt_list := rtl/ddos_pkg.sv rtl/reset_copy.sv rtl/exempt_list.sv
 OOC_FILES_rx_link := flow/ooc_io_stubs.sv rtl/ddos_pkg.sv rtl/link_pkg.sv rtl/link_sync.sv rtl/link_reset_sync.sv \
   rtl/async_fifo_ram.sv rtl/reset_copy.sv rtl/rx_align.sv rtl/rx_frame.sv rtl/rx_output.sv rtl/rx_monitor.sv rtl/rx_link.sv
 OOC_FILES_tx_link := flow/ooc_io_stubs.sv rtl/ddos_pkg.sv rtl/link_pkg.sv rtl/link_sync.sv rtl/link_reset_sync.sv \
