@@ -208,10 +208,10 @@ synth: $(BUILD)/synth/ddos_top.json constraint-check timebase-check reset-copy-c
 constraint-check: $(NETLIST)
 	python3 scripts/check_constraints.py --netlist $(NETLIST) --clock osc_clk_pin --clock rx_clk_pin --clock spi_sclk_pin $(LPF)
 
-# Every reset_copy keeps its own flop: 7 unit copies, 3 in the front end and
+# Every reset_copy keeps its own flop: 7 unit copies, 4 in the front end and
 # 10 beside the engines, SRAM controllers and stamp queues.
 reset-copy-check: $(NETLIST)
-	python3 scripts/check_reset_copies.py --netlist $(NETLIST) --minimum 20
+	python3 scripts/check_reset_copies.py --netlist $(NETLIST) --minimum 21
 
 # The simulation builds shorten the tick, the aging sweep and the clear, and
 # the netlist must carry the specified values.
@@ -379,7 +379,7 @@ bitstream:
 OOC_UNITS := bucket_engine descriptor_front service_counters verdict_merge rx_link tx_link exempt_list
 OOC_FILES_bucket_engine := rtl/ddos_pkg.sv rtl/engine_fifo.sv rtl/engine_decide.sv rtl/engine_write_queue.sv rtl/bucket_engine.sv
 OOC_FILES_descriptor_front := rtl/ddos_pkg.sv rtl/secded_pkg.sv rtl/key_hash.sv rtl/policy_memory.sv rtl/policy_table.sv \
-  rtl/admission.sv rtl/aging_sweep.sv rtl/reset_copy.sv rtl/descriptor_front.sv
+  rtl/admission.sv rtl/aging_sweep.sv rtl/reset_copy.sv rtl/exempt_list.sv rtl/descriptor_front.sv
 OOC_FILES_service_counters := rtl/ddos_pkg.sv rtl/service_counters.sv
 OOC_FILES_verdict_merge := rtl/ddos_pkg.sv rtl/reset_copy.sv rtl/service_counters.sv rtl/verdict_merge.sv
 OOC_FILES_exempt_list := rtl/ddos_pkg.sv rtl/reset_copy.sv rtl/exempt_list.sv

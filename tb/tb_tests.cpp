@@ -491,7 +491,7 @@ static void test_error_storm() {
   uint32_t crc_count = 0;
   for (uint32_t index = tail; index != head; index = (index + 1) & 0x7FF) {
     uint32_t word = b.cpu.read(EVENT_RECORDS + 2 * (index & 0x3FF));
-    uint32_t event_class = word >> 28;
+    uint32_t event_class = word >> 27;
     if (event_class == EV_RX_CLOCK_LOST) clock_lost = true;
     if (event_class == EV_RX_CRC_ERROR) crc_count += word & 0xFFFFFF;
   }

@@ -193,7 +193,7 @@ void AgeResetMonitor::sample(bool rst, unsigned accepted, unsigned done, unsigne
         }
       }
     }
-    if (accepted >> bank & 1) accept(bank, ((kinds >> (2 * bank)) & 3) == ddos::OP_AGE, buckets[bank], rst);
+    if (accepted >> bank & 1) accept(bank, ((kinds >> (3 * bank)) & 7) == ddos::OP_AGE, buckets[bank], rst);
   }
 }
 

@@ -226,7 +226,7 @@ void AgeWriteMonitor::sample(bool rst, unsigned accepted, unsigned done, unsigne
     }
     if (accepted >> bank & 1) {
       if (rst) fail("core_reset_age_write: bank " + std::to_string(bank) + " took an op while core_rst was high");
-      bool age = ((kinds >> (2 * bank)) & 3) == ddos::OP_AGE;
+      bool age = ((kinds >> (3 * bank)) & 7) == ddos::OP_AGE;
       if (!synchronized) continue;
       Item item{age, buckets[bank], -1};
       if (age) {

@@ -12,7 +12,7 @@ namespace {
 // The checks use the testbench's own addresses, never the driver's header, so
 // that a wrong address in the driver shows up as a wrong result.
 constexpr uint32_t VERSION = 0x000001;
-constexpr uint32_t VERSION_VALUE = 0x00020002;
+constexpr uint32_t VERSION_VALUE = 0x00020003;
 constexpr uint32_t COUNT_LOCK_LOSSES = 0x000014;
 constexpr uint32_t SHADOW = reg::POLICY;
 constexpr uint32_t ACTIVE = reg::POLICY + 0x4000;
@@ -28,7 +28,7 @@ constexpr uint32_t POINTER_MASK = 0x7FF;
 constexpr uint32_t WRITE_REFUSED = 1u << 2;
 constexpr uint32_t READ_UNCORRECTABLE = 1u << 3;
 constexpr uint32_t STATUS_BUS_TIMEOUT = 1u << 7;
-constexpr uint32_t ALL_CLASSES = 0xFFFF;
+constexpr uint32_t ALL_CLASSES = 0x1FFFF;
 constexpr int EV_RX_CLOCK_LOST = 0;
 constexpr int EV_RX_LOCKED = 2;
 constexpr int EV_RX_CRC_ERROR = 3;
@@ -268,7 +268,7 @@ static void test_driver() {
   expect(ddos_counter_read(&device, 8192, counts), DDOS_BAD_ARGUMENT, "ddos_counter_read of service 8192");
   expect(ddos_port_count_read(&device, 256, &word), DDOS_BAD_ARGUMENT, "ddos_port_count_read of port 256");
   expect(ddos_port_count_write(&device, 256, 0), DDOS_BAD_ARGUMENT, "ddos_port_count_write of port 256");
-  expect(ddos_interrupt_mask(&device, 0x10000), DDOS_BAD_ARGUMENT, "ddos_interrupt_mask with bit 16");
+  expect(ddos_interrupt_mask(&device, 0x20000), DDOS_BAD_ARGUMENT, "ddos_interrupt_mask with bit 17");
   ddos_event_window bad_window{0x800, 0};
   expect(ddos_event_consume(&device, &bad_window), DDOS_BAD_ARGUMENT, "ddos_event_consume of tail 0x800");
   if (hooks.log.size() != logged) fail("driver: a call with a bad argument made a transfer");
@@ -555,7 +555,7 @@ static void test_driver() {
     std::vector<uint32_t> raw = b.cpu.read(EVENT_RECORDS + 2 * ((tail + i) & 0x3FF), 2);
     const ddos_event_record& record = records[i];
     uint32_t stamp = (uint32_t{record.wraps} << 30) | (uint32_t{record.tick} << 20) | record.cycles;
-    if (record.event_class != raw[0] >> 28 || record.count != (raw[0] & 0xFFFFFF) || stamp != raw[1])
+    if (record.event_class != raw[0] >> 27 || record.count != (raw[0] & 0xFFFFFF) || stamp != raw[1])
       fail("driver: record " + std::to_string(i) + " decoded otherwise than its words " + hex(raw[0]) + " " + hex(raw[1]));
   }
   long first_round = class_count(records.data(), count, EV_RX_CRC_ERROR);

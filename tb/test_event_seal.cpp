@@ -25,7 +25,7 @@ long read_sealed(uint32_t event_class, uint32_t& tail, uint32_t& seal) {
   long count = 0;
   for (uint32_t index = tail; index != seal; index = (index + 1) & 0x7FF) {
     uint32_t word = b.cpu.read(EVENT_RECORDS + 2 * (index & 0x3FF));
-    if (word >> 28 == event_class) count += word & 0xFFFFFF;
+    if (word >> 27 == event_class) count += word & 0xFFFFFF;
   }
   return count;
 }

@@ -19,9 +19,9 @@ constexpr uint32_t EVENT_TAIL = reg::EVENT_STATUS + 3;
 constexpr uint32_t EVENT_SEAL = reg::EVENT_STATUS + 5;
 constexpr uint32_t EVENT_RECORDS = reg::EVENT_STATUS + 0x800;
 
-constexpr uint32_t VERSION_VALUE = 0x00020002;
+constexpr uint32_t VERSION_VALUE = 0x00020003;
 constexpr uint32_t DEFAULT_POLICY_HI_VALUE = 0x92A10008;
-constexpr uint32_t ALL_CLASSES = 0xFFFF;
+constexpr uint32_t ALL_CLASSES = 0x1FFFF;
 constexpr uint8_t STATUS_IDLE = 0xA0;
 constexpr uint8_t STATUS_BUSY = 0xA1;
 
@@ -122,8 +122,8 @@ void crc_error(uint64_t base) {
 
 // EVENT LOG
 struct LogRead {
-  std::array<long, 16> counts{};
-  std::array<int, 16> records{};
+  std::array<long, 17> counts{};
+  std::array<int, 17> records{};
 };
 
 // Seal, read the sealed records and consume them.
@@ -139,8 +139,8 @@ LogRead read_log() {
   }
   for (uint32_t index = tail; index != seal; index = (index + 1) & 0x7FF) {
     uint32_t word = b.cpu.read(EVENT_RECORDS + 2 * (index & 0x3FF));
-    log.counts[word >> 28] += word & 0xFFFFFF;
-    log.records[word >> 28]++;
+    log.counts[word >> 27] += word & 0xFFFFFF;
+    log.records[word >> 27]++;
   }
   b.cpu.write(EVENT_TAIL, seal);
   return log;
@@ -352,8 +352,8 @@ static void test_register_map() {
   uint32_t control = b.cpu.read(reg::CONTROL);
   std::vector<uint32_t> pulses = b.cpu.read(reg::KEY_COMMIT, 2);
   if (control || pulses[0] || pulses[1]) fail("CONTROL, KEY_COMMIT or SWAP does not read zero");
-  std::vector<uint32_t> unused_stats = b.cpu.read(STAT + 13, 3);
-  if (unused_stats != std::vector<uint32_t>(3, 0)) fail("STAT13 to STAT15 do not read zero");
+  std::vector<uint32_t> unused_stats = b.cpu.read(STAT + 14, 2);
+  if (unused_stats != std::vector<uint32_t>(2, 0)) fail("STAT14 and STAT15 do not read zero");
 
   // unused addresses read zero and ignore writes
   uint32_t mask = b.cpu.read(EVENT_MASK);
@@ -363,7 +363,8 @@ static void test_register_map() {
   const uint32_t unused[] = {0x000005, 0x00001F, 0x00FFFF, reg::POLICY + 0x8002, reg::POLICY + 0xFFFF,
                              reg::COUNTERS + 4 * COUNTER_SERVICE + 3, reg::COUNTERS + 0x8100,
                              reg::COUNTERS + 0xFFFF, reg::EVENT_STATUS + 6,
-                             reg::EVENT_STATUS + 0x1000, 0x040000, 0xFFFFFF};
+                             reg::EVENT_STATUS + 0x1000, 0x040000 + 0x0012, 0x040000 + 0x3FFF, 0x050000,
+                             0xFFFFFF};
   for (uint32_t address : unused) {
     b.cpu.write(address, 0xFFFFFFFF);
     uint32_t value = b.cpu.read(address);

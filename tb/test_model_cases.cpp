@@ -365,7 +365,7 @@ struct CaseRun {
         uint32_t done = 0;
         for (uint32_t index = tail; index != head; index = (index + 1) & 0x7FF) {
           uint32_t word = b.cpu.read(EVENT_RECORDS + 2 * (index & 0x3FF));
-          if (word >> 28 == static_cast<uint32_t>(reg::EV_SWAP_DONE)) done += word & 0xFFFFFF;
+          if (word >> 27 == static_cast<uint32_t>(reg::EV_SWAP_DONE)) done += word & 0xFFFFFF;
         }
         b.cpu.write(EVENT_TAIL, head);
         if (!(b.cpu.read(reg::EVENT_STATUS) >> reg::EV_SWAP_DONE & 1)) fail_step(step, "EV_SWAP_DONE not set");
