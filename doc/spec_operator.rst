@@ -168,9 +168,12 @@ high from the cycle after the command write until the status is final. A
 command written while busy is ignored and sets LIST_STATUS.refused, which the
 next accepted command clears.
 
-A bucket read on port B reads both ways of one bucket of both tables in one
-cycle (index0 of table 0, index1 of table 1, or one table's bucket during
-moves). A slot is written in one cycle across its five EBRs.
+The list logic reads one slot per port B access, so the four candidate slots
+take four reads and a bucket on the path two, and one 84-bit register with
+one parity and key compare serves the commands and the window. A slot is
+written in one cycle across its five EBRs. A command takes some tens of
+cycles, and an ADD with moves about 20 cycles more per move, which is far
+below the pace of the SPI port.
 
 *ADD* (K, action):
 
