@@ -171,9 +171,8 @@ next accepted command clears.
 The list logic reads one slot per port B access, so the four candidate slots
 take four reads and a bucket on the path two, and one 84-bit register with
 one parity and key compare serves the commands and the window. A slot is
-written in one cycle across its five EBRs. A command takes some tens of
-cycles, and an ADD with moves about 20 cycles more per move, which is far
-below the pace of the SPI port.
+written in one cycle across its five EBRs. The length of a command grows with
+its path of moves, and the busy bit marks its end.
 
 *ADD* (K, action):
 
