@@ -32,7 +32,7 @@ module tx_frame
   logic [15:0] next_stamp;
   logic        take, late, discard;
   logic        checked;                    // prefetched verdict held for a cycle
-  logic [1:0]  held;                       // fetched and not yet placed or dropped
+  logic [1:0]  held;                       // read out and not yet placed or dropped
   logic        count_loss;
   logic [5:0]  late_count;
 
@@ -47,7 +47,8 @@ module tx_frame
 
   // The read pointer is outside the domain reset. It follows the writer's pointer
   // until the first cycle after release, so entries written before the reset are
-  // dropped and never replayed.
+  // dropped and never replayed. It moves in the cycle after the fetch, which
+  // keeps the fetch decision off its enables. No fetch can come in that cycle.
   always_ff @(posedge clk or posedge power_on_rst)
     if (power_on_rst) begin
       read_pointer <= '0;
@@ -55,7 +56,7 @@ module tx_frame
     end else if (!started) begin
       read_pointer <= write_pointer;
       read_gray <= write_pointer ^ (write_pointer >> 1);
-    end else if (fetch) begin
+    end else if (fetching) begin
       read_pointer <= read_pointer + 10'd1;
       read_gray <= (read_pointer + 10'd1) ^ ((read_pointer + 10'd1) >> 1);
     end
@@ -91,7 +92,9 @@ module tx_frame
       late_gray <= '0;
       loss_gray <= '0;
     end else begin
-      held <= started ? held + 2'(fetch) - 2'(take) - 2'(discard) : 2'd0;
+      // A verdict whose fetch a reset cuts is still behind the read pointer,
+      // so the skipped count takes it, and held counts it from fetching on.
+      held <= started ? held + 2'(fetching) - 2'(take) - 2'(discard) : 2'd0;
 
       loss_open <= !started;
       loss_held <= held;
