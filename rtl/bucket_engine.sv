@@ -593,17 +593,14 @@ module bucket_engine
     assign forward_written[w] = is_lookup(d2_kind) && decide_written[w];
 
     always_comb begin
-      if (d2_kind == OP_AGE) begin
-        forward_hit[w] = carried_hit[w] && !decide_freed_ways[w];
-        forward_recent[w] = carried_recent[w] && d2_recent[w] && !decide_freed_ways[w];
-      end else if (d2_kind == OP_FORGET) begin
+      if (d2_kind == OP_AGE || d2_kind == OP_FORGET) begin
 `ifdef BREAK_ENGINE_FORGET_FORWARD
         // Planted break: the way a FORGET empties is forwarded as still hit.
-        forward_hit[w] = carried_hit[w];
+        forward_hit[w] = carried_hit[w] && (d2_kind == OP_FORGET || !decide_freed_ways[w]);
 `else
-        forward_hit[w] = carried_hit[w] && !decide_hit[w];
+        forward_hit[w] = carried_hit[w] && !decide_freed_ways[w];
 `endif
-        forward_recent[w] = carried_recent[w] && !decide_hit[w];
+        forward_recent[w] = carried_recent[w] && (d2_recent[w] || d2_kind == OP_FORGET) && !decide_freed_ways[w];
       end else if (decide_written[w]) begin
         forward_hit[w] = same_fingerprint;
         if (d2_kind == OP_COMPLETE)

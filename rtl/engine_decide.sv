@@ -28,7 +28,7 @@ module engine_decide
   output logic                   inserted,
   output logic                   evicted,
   output logic                   untracked,
-  output logic [WAYS-1:0]        freed_ways,
+  output logic [WAYS-1:0]        freed_ways,        // written as zero, by AGE or FORGET
   output logic [2:0]             freed
 );
 
@@ -50,9 +50,11 @@ module engine_decide
   logic [WAYS-1:0][7:0]  decayed_half_open;
   logic                  aging;
   logic [WAYS-1:0]       changed;   // hit way that the op rewrites
+  logic [WAYS-1:0]       emptied;   // hit way that a FORGET writes as zero
 
   assign aging = kind == OP_AGE;
   assign changed = (kind == OP_PROBE) ? '0 : hit_now;
+  assign emptied = (kind == OP_FORGET) ? hit_now : '0;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     entry_t      way;
@@ -103,8 +105,6 @@ module engine_decide
           updated[w].hs_valid = 1'b1;
           updated[w].hs_time = now;
         end
-        OP_FORGET:
-          updated[w] = '0;
         default: ;
       endcase
     end
@@ -210,7 +210,10 @@ module engine_decide
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      kept_q        <= kept;
+      // A FORGET's hit way is cleared through the flip-flops' reset, which
+      // keeps the clear off the rate arithmetic of the loop.
+      for (int w = 0; w < WAYS; w++)
+        kept_q[w]   <= emptied[w] ? '0 : kept[w];
       fresh_q       <= fresh;
       ranks_over_q  <= ranks_over;
       for (int i = 0; i < WAYS; i++)
@@ -230,7 +233,7 @@ module engine_decide
       inserted      <= insert_now;
       evicted       <= insert_now && (invalid == 0);
       untracked     <= (kind == OP_SYN) && missed_now && !victim_found_now;
-      freed_ways    <= freed_ways_now;
+      freed_ways    <= freed_ways_now | emptied;
       freed         <= freed_now;
     end
   end
