@@ -395,3 +395,57 @@ presented before a reset must not be returned after it, because the engine
 takes every ``mem_rd_valid`` for its oldest outstanding read. The memories of the op queue, the decision queue, the
 copies and the write queue have no reset, and all their valid flags and
 pointers do.
+
+Source op results
+~~~~~~~~~~~~~~~~~
+
+A PROBE or FORGET op is decided like a lookup op and pulses ``op_done`` in
+its result stage, but it pushes no verdict and does not count against the
+verdict room. In the next cycle ``source_done`` pulses and the result
+registers take the op's result. They hold it until the next source op's
+``source_done`` and have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Contents
+   * - ``source_done``
+     - 1
+     - pulse, the cycle after the op's ``op_done``
+   * - ``source_hit``
+     - 1
+     - a valid way held the op's fingerprint
+   * - ``source_way``
+     - 2
+     - that way, the lower if two, 0 on a miss
+   * - ``source_entry``
+     - 72
+     - the way's word as it stood before the op, zero on a miss
+   * - ``source_rate``, ``source_half_open``
+     - 12, 8
+     - the way's rate and half-open count decayed to the op's now, zero on a
+       miss
+   * - ``source_bucket``, ``source_now``
+     - 19, 10
+     - the op's bucket and tick
+   * - ``source_written``
+     - 1
+     - pulse, a FORGET's write beat was taken (below)
+
+A FORGET that hits writes its way as the all-zero word. Decision 1 clears
+that way through the reset of its register and counts it among the freed ways,
+so the forwarding select gives the next op neither a hit nor a recent
+handshake on it, as after an AGE op that frees the way. The beat carries a
+FORGET flag in the write queue, and ``source_written`` is high in the cycle
+after a command with a flagged beat is presented with ``rst`` low, by the rule
+of ``age_written``. A write pair that holds two flagged beats gives one pulse.
+That needs two FORGET ops that hit with no other beat between them, which the
+front end never sends because it runs one source op at a time. An assertion
+reports it in simulation.
+
+Further assertions check that a PROBE leaves its bucket as it was and writes
+nothing, that a FORGET writes exactly its hit way and leaves it invalid, that
+a source op counts no table statistic, and that a command with the FORGET flag
+carries the zero word of the oldest decided FORGET without ``source_written``.

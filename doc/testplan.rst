@@ -2229,6 +2229,52 @@ wait). In two more scratch builds at 66b0eaa every check of the two tests
 was made to fail once by inverting its condition, each reported on its
 first round.
 
+Source ops in the engine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine testbench sends PROBE and FORGET ops on its op port (a three-bit
+kind) and checks each source result at ``source_done`` against the model's
+effect of the op: hit, way, stored word, decayed rate and half-open count,
+bucket and tick. The zero write beat of a FORGET that hits is checked like any
+other beat, and at the end of each test the count of ``source_written`` pulses
+must equal the count of FORGET beats that the controller took.
+
+source_ops is a bring-up of the two ops and runs in the CI set after
+latency_figures. On an empty bucket it probes a source before it exists, then
+after three SYNs, a COMPLETE and a SYN of a second source, 16 ticks later so
+that the rate has decayed by two epochs. It then forgets the source, probes it
+and forgets it again (a miss, with no write). Four rounds follow, each of ten
+ops offered in consecutive cycles on the bucket: SYN, FORGET, SYN of the second
+source, SYN, PROBE, COMPLETE, FORGET, PROBE, CLOSE and PROBE. Every round must
+be accepted in ten consecutive cycles and every FORGET's next op decided two
+cycles after it, so that the forwarding select carries the FORGET. The test
+does not sweep the gaps of three to six cycles, and the random mixes send no
+source op.
+
+``make engine-tb`` at commit a837ccf passes 31 of 31 (the 30 tests before
+and source_ops) in 3 min 32 s with its build, on a machine loaded by other
+runs. source_ops takes 0.3 s and finds 8 of 8 FORGET ops followed two cycles
+later. The other 30 tests give the same figures as at commit 43bc819.
+
+Each new check was seen to fail once.
+
+- BREAK_ENGINE_FORGET_FORWARD forwards a FORGET's way as still hit and fails
+  source_ops on the early hit check and on the bench's compare of the next
+  PROBE's result. BREAK_ENGINE_FORGET_WRITTEN drops the flag of a FORGET beat
+  in the second slot of a pair and fails it on the FORGET write check. ``make
+  engine-spacing-breaks`` at a837ccf caught all 11 engine breaks in 16 min
+  32 s with the builds (-j4).
+- Scratch copies at b37ee2a, not committed, each failed source_ops: a PROBE
+  that rewrites its hit way (the PROBE check), a PROBE miss that inserts (the
+  statistic check), every single beat flagged as a FORGET beat (the FORGET
+  write checks, and ``source_written`` with no FORGET unwritten), no
+  ``source_written`` pulse over ten rounds (the check of more than 16 FORGET
+  ops unwritten), and two FORGET ops that hit on two buckets back to back (the
+  check of two FORGET beats in one pair).
+- A scratch copy at a837ccf without the FORGET clear in decision 1 failed it
+  on the FORGET result check, the FORGET write check and the early hit and
+  recent checks.
+
 Link register cuts
 ~~~~~~~~~~~~~~~~~~
 
@@ -2532,6 +2578,18 @@ engine testbench.
      - policy_table.sv
      - policy_scrub_collision
      - BREAK_SCRUB_COLLISION_AHEAD
+   * - next op's way hit and recent flag after a FORGET
+     - a way that a FORGET writes is forwarded with neither
+     - bucket_engine.sv (early match check)
+     - source_ops (engine testbench)
+     - BREAK_ENGINE_FORGET_FORWARD
+   * - command flag of a FORGET's write beat, registered with the command
+     - a flagged command carries the zero word of the oldest decided FORGET
+       without ``source_written``, and no such op is left with the write
+       queue and the command empty
+     - bucket_engine.sv
+     - source_ops (engine testbench)
+     - BREAK_ENGINE_FORGET_WRITTEN
 
 The event log grant spacing, the verdict merge's hold of a CPU request and the
 SPI port's read-ahead were read for the same hazard and have no assertion.
@@ -2558,6 +2616,10 @@ verdict of age 119``), run by hand, and the target now runs pll_b_loss. ``make
 engine-spacing-breaks`` at the same commit caught all nine engine breaks,
 BREAK_ENGINE_FIFO_FULL included (16 min 37 s with -j4). The whole target has
 not been run again after the change of test.
+
+The source ops add the last two rows. ``make engine-spacing-breaks`` at
+commit a837ccf caught all 11 engine breaks (see Source ops in the engine).
+``make spacing-breaks`` was not run for them.
 
 Four-state runs
 ---------------

@@ -110,6 +110,68 @@ device on any seed of the grade 7 runs 2 and 3 (*Place and route, grade 7*).
 The folded engine was not timed alone on grade 8, and the 100 MHz aim of the
 earlier steps was not run again.
 
+## Source ops on grade 7
+
+PROBE and FORGET (release 2.3) add a FORGET clear of the hit way, a FORGET
+branch in the forwarding select, the stored hit word and the source result
+registers. We timed the engine alone on grade 7 with `flow/ooc_engine.sh` at
+FREQ=88.9 (a third above the core clock), seeds 1 to 3, before the change
+(RTL of 43bc819), with the first version (b58d01f) and with the committed one
+(a837ccf).
+
+The first version cleared the FORGET's way in the hit update of decision 1,
+beside the rate arithmetic, and gave FORGET its own branch in the forwarding
+select. It met the target on every seed, but the loop's worst arrival (at the
+decision 1 register or at the way hits of the next op) rose by 0.1 to 0.9 ns.
+The committed version clears the way through the reset of the decision 1
+register and counts it among the freed ways, so FORGET shares the AGE branch
+of the select. That brings the loop back to its arrivals before the change,
+for 282 more LUT4 than the first version after synthesis. The loop is the
+worst path on no seed of the committed version.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Loop's worst arrival, seeds 1 to 3 | LUT4 / FF after synthesis |
+|---|---|---|---|---|---|
+| before (43bc819) | 94.34 MHz | 96.06 MHz | 92.47 MHz | 9.52, 9.57, 9.89 ns | 6,451 / 4,038 |
+| first version (b58d01f) | 98.24 MHz | 90.36 MHz | 92.34 MHz | 10.18, 10.49, 9.97 ns | 6,553 / 4,357 |
+| committed (a837ccf) | 96.26 MHz | 96.92 MHz | 97.47 MHz | 9.61, 9.43, 9.40 ns | 6,835 / 4,357 |
+
+The loop's arrival is the latest arrival in the report's detailed section at
+the flip-flops of the decision 1 input (bucket, way hits, recent flags,
+shifts) and of the decision 1 register. The worst paths were:
+
+- before: seeds 1 and 2 from an entry's valid flag through the free-entry
+  priority to the reset of an entry's way flags (10.60 and 10.41 ns), seed 3
+  from the write queue count to an issue stage register (10.81 ns);
+- first version: seed 1 from the copy read's bypass flag through the
+  newest-state select and the fingerprint compare to a way hit (10.18 ns),
+  seed 2 from the issue stage to its own registers (11.07 ns), seed 3 an
+  entry's valid flag to its way flags' reset (10.83 ns);
+- committed: seed 1 from the write queue count and seed 2 from the op queue
+  head to an issue stage register (10.39 and 10.32 ns), seed 3 an entry's
+  valid flag to its data-valid reset (10.26 ns).
+
+Report lines of the committed version, seed 1:
+
+```
+Info: Max frequency for clock 'clk': 96.26 MHz (PASS at 88.90 MHz)
+Info:   clk-to-q  0.46  0.46 Source write_queue.count_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  10.39 Source issue_target_LUT4_Z_3_B_TRELLIS_FF_Q.DI
+Info: 2.33 ns logic, 8.06 ns routing
+Info:     Total LUT4s:     10201/83640    12%
+Info:      Total DFFs:      4357/83640     5%
+```
+
+The 319 more flip-flops are mostly the stored hit word, held three times
+(decision 2, result stage, result register). In the full design the source
+result registers have no load until the front end reads them, so synthesis
+removes them there. The 282 LUT4 over the first version were not traced to
+their cells. A variant that kept the clear in the hit update with the merged
+select gave 6,574 LUT4, so the register clear accounts for about 260 of them,
+and a variant with the reset taking priority over the enable gave 6,820.
+Neither variant was placed. Packed, the committed
+engine takes 10,201 LUT4 against 9,793 before, inside the estimate of 10,500
+per engine. The full device was not placed and routed with the source ops.
+
 ## Not run or open
 
 - The target of 100 MHz out of context on grade 8 is not met. The best seed-1
