@@ -19,8 +19,17 @@ way_flags_stalls = $(full) $(stalls) $(rtl_timing)
 read_latency = $(full) $(rtl_timing) $(latency) $(call set,OPS,3) $(call set,MEM_STALLS,true)
 read_latency_four = $(full) $(rtl_timing) $(latency) $(call set,RESETS,0)
 
+# Configurations with FORGET, all with the note's timing. The runs of four ops
+# offer no lookup that misses without inserting, and the one without a reset
+# drops the cover of a FORGET lost in a reset.
+forget = $(full) $(rtl_timing) $(call set,FORGETS,true) $(call set,MISSES,false)
+forget_stalls = $(full) $(rtl_timing) $(call set,FORGETS,true) $(call set,OPS,3) $(call set,MEM_STALLS,true)
+forget_latency = $(forget_stalls) $(latency)
+forget_latency_four = $(forget) $(latency) $(call set,RESETS,0) '/"FORGET lost in a core reset"/d'
+
 RUNS = bucket_pipeline bucket_memory_stalls bucket_liveness bucket_one_entry \
        bucket_way_flags bucket_way_flags_stalls bucket_read_latency bucket_read_latency_four \
+       bucket_forget bucket_forget_stalls bucket_forget_latency bucket_forget_latency_four \
        link_messages link_policy
 
 # PLANTED FAULTS, BUCKET PIPELINE
@@ -54,6 +63,9 @@ plant.read_after_write = 'read pair in the cycle after a write' $(call set,BUG_R
 plant.room_late = 'write queue within its room margin' $(call set,BUG_ROOM_LATE,true)
 plant.flag_unwritten = 'early way flags differ' $(call set,BUG_FLAG_UNWRITTEN,true)
 plant.flag_age = 'early way flags differ' $(call set,BUG_FLAG_AGE,true)
+plant.forget_unforwarded = 'op saw the entry of a source forgotten before it' $(call set,BUG_FORGET_UNFORWARDED,true)
+plant.forget_flag_hit = 'early way flags differ' $(call set,BUG_FORGET_FLAG_HIT,true)
+plant.forget_copy = 'op saw the entry of a source forgotten before it' $(call set,BUG_FORGET_COPY,true)
 
 # Faults caught again on the runs with the RTL's free timing, way flags and
 # read latency. A fault is left off a run that cannot reach its case: a reset
@@ -73,12 +85,16 @@ READ_LATENCY_FOUR_FAULTS = $(patsubst %,fault_%.read_latency_four, \
                              $(filter-out $(RESET_FAULTS) $(STALL_FAULTS) compare_once,$(REPEATED)))
 REPEATS = $(WAY_FLAGS_FAULTS) $(WAY_FLAGS_STALLS_FAULTS) $(READ_LATENCY_FAULTS) $(READ_LATENCY_FOUR_FAULTS)
 
+# FORGET faults, on bucket_forget and repeated on the other FORGET runs
+FORGET_FAULTS = forget_unforwarded forget_flag_hit forget_copy
+FORGET_REPEATS = $(foreach run,forget_stalls forget_latency forget_latency_four,$(patsubst %,fault_%.$(run),$(FORGET_FAULTS)))
+
 FAULTS = fault_reset_clears_swap fault_op_atomic_reset fault_no_coalesce fault_no_forward fault_count_at_command fault_mixed_pair \
          fault_reset_cuts_write fault_no_lone_timeout fault_lone_liveness \
          fault_decide_ahead fault_stale_bank fault_lost_op fault_reset_keeps_reads \
          fault_write_depth fault_no_result_bypass fault_no_second_result_bypass fault_compare_once \
          fault_free_matched fault_free_in_issue fault_count_at_decision fault_read_after_write fault_room_late fault_cover_unreached \
-         $(REPEATS) fault_time_limit \
+         $(REPEATS) $(addprefix fault_,$(FORGET_FAULTS)) $(FORGET_REPEATS) fault_time_limit \
          fault_write_side_loads fault_sync_in_reset fault_no_core_crc \
          fault_swap_mid_lookup fault_heartbeat_in_reset fault_no_restart_repeat \
          fault_double_outcome fault_overwrite fault_untimely_release fault_swap_stuck \
@@ -126,6 +142,9 @@ bucket_read_latency:
 bucket_read_latency_four:
 	$(CHECK) $@ $(BUCKET) pass $(read_latency_four)
 
+bucket_forget bucket_forget_stalls bucket_forget_latency bucket_forget_latency_four: bucket_%:
+	$(CHECK) $@ $(BUCKET) pass $($*)
+
 link_messages:
 	$(CHECK) $@ $(LINK) pass
 
@@ -164,6 +183,13 @@ $(READ_LATENCY_FAULTS): fault_%.read_latency:
 
 $(READ_LATENCY_FOUR_FAULTS): fault_%.read_latency_four:
 	$(CHECK) $@ $(BUCKET) $(plant.$*) $(read_latency_four)
+
+# FORGET FAULTS
+$(addprefix fault_,$(FORGET_FAULTS)): fault_%:
+	$(CHECK) $@ $(BUCKET) $(plant.$*) $(forget)
+
+$(FORGET_REPEATS): fault_%:
+	$(CHECK) $@ $(BUCKET) $(plant.$(basename $*)) $($(patsubst .%,%,$(suffix $*)))
 
 # The runner must stop a run at its time limit and fail it.
 fault_time_limit:

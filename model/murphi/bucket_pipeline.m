@@ -29,6 +29,13 @@ const
   -- of the op ahead and corrected for the ways that op writes (bucket engine
   -- note, Decision). Off, the whole bucket is forwarded and no flag is checked.
   WAY_FLAGS: false;
+  -- Source ops. Every lookup that writes is then a SYN of the one source of
+  -- its bucket, which hits the way that holds the source or else inserts in
+  -- its own way. An AGE op stands for the source aging out.
+  FORGETS: false;
+  -- Lookups that miss without inserting. Off, a FORGET that misses takes
+  -- their place.
+  MISSES: true;
 
   -- Reduced runs do not reach every cover, and the full run does not
   -- finish the liveness check in five minutes.
@@ -55,6 +62,12 @@ const
   BUG_ROOM_LATE: false;
   BUG_FLAG_UNWRITTEN: false;
   BUG_FLAG_AGE: false;
+  BUG_FORGET_UNFORWARDED: false;
+  BUG_FORGET_FLAG_HIT: false;
+  BUG_FORGET_COPY: false;
+
+  INVALID: 0;             -- empty word, as at power-on or after a FORGET
+  KINDS: 5;
 
 type
   OpId: 0..OPS;
@@ -67,7 +80,9 @@ type
 
   -- A lookup that hits or inserts writes one way. Way 1 is in the first read
   -- pair and way 2 in the second, which is all the model needs of the choice.
-  Kind: enum { LOOKUP_NONE, LOOKUP_WAY1, LOOKUP_WAY2, AGE };
+  -- A FORGET that hits writes the way of its source invalid.
+  Kind: enum { LOOKUP_NONE, LOOKUP_WAY1, LOOKUP_WAY2, AGE, FORGET };
+  Ways: array [WayIndex] of boolean;
 
   -- Path that gave the decision 1 input its bucket
   Path: enum { FORWARD, RESULT, SECOND_RESULT, COPY };
@@ -123,6 +138,7 @@ type
     op: Op;
     entry: EntryIndex;
     result: Words;
+    written: Ways;
     base: Words;          -- decision 1 input, for the way flags
   end;
 
@@ -184,6 +200,11 @@ var
   resets_left: 0..RESETS;
   stall: 0..STALL_BOUND;
 
+  -- source ops, runs with FORGET only
+  aged: array [Value] of boolean;      -- written by an AGE, so the words hold no source
+  forgotten: array [BucketIndex] of Value;  -- entry of the source that the last FORGET cleared
+  forget_last: array [BucketIndex] of boolean;  -- last decision on the bucket was a FORGET that hit
+
 -- HELPERS
 
 procedure ClearCommandSlot(var slot: CommandSlot);
@@ -211,6 +232,7 @@ begin
   undefine stage.op;
   undefine stage.entry;
   undefine stage.result;
+  undefine stage.written;
   undefine stage.base;
 end;
 
@@ -284,14 +306,10 @@ begin
   stall := 0;
 end;
 
-procedure PushBeat(b: BucketIndex; w: WayIndex; v: Value; e: EntryIndex);
+procedure PushBeat(beat: Beat);
 begin
   assert write_count < WRITE_DEPTH "write queue overflow";
-  write_queue[write_count].bucket := b;
-  write_queue[write_count].way := w;
-  write_queue[write_count].value := v;
-  write_queue[write_count].entry := e;
-  write_queue[write_count].op := v;
+  write_queue[write_count] := beat;
   write_count := write_count + 1;
 end;
 
@@ -340,13 +358,36 @@ end;
 -- other way from that op's input. The planted faults flag the victim of a
 -- lookup that does not insert, and drop the ways that an AGE op frees or
 -- clears.
-function Written(kind: Kind; w: WayIndex): boolean;
+function Written(stage: Stage; w: WayIndex): boolean;
+begin
+  switch stage.op.kind
+  case LOOKUP_NONE: return BUG_FLAG_UNWRITTEN & w = 1;
+  case AGE:         return !BUG_FLAG_AGE;
+  else              return stage.written[w];
+  end;
+end;
+
+-- A way that a FORGET clears has no hit. The planted fault takes the
+-- fingerprint compare of a way that a lookup writes.
+function WrittenFlags(stage: Stage): Value;
+begin
+  if stage.op.kind = FORGET & !BUG_FORGET_FLAG_HIT then
+    return INVALID;
+  end;
+  return stage.op.id;
+end;
+
+function HoldsSource(v: Value): boolean;
+begin
+  return FORGETS & v != INVALID & v <= OPS & !aged[v];
+end;
+
+function Offered(kind: 0..KINDS - 1): boolean;
 begin
   switch kind
-  case LOOKUP_NONE: return BUG_FLAG_UNWRITTEN & w = 1;
-  case LOOKUP_WAY1: return w = 1;
-  case LOOKUP_WAY2: return w = 2;
-  else              return !BUG_FLAG_AGE;
+  case 0: return MISSES;
+  case 4: return FORGETS;
+  else    return true;
   end;
 end;
 
@@ -377,15 +418,21 @@ begin
   for i: 1..READ_LATENCY do ClearRead(reads[i]); end;
   for i: 1..2 do ClearCommand(commands[i]); end;
   resets_left := RESETS;
+  for v: Value do aged[v] := false; end;
+  for b: BucketIndex do
+    forgotten[b] := INVALID;
+    forget_last[b] := false;
+  end;
 end;
 
 -- CORE CYCLE
 
--- choice 0 offers no op, choice c > 0 offers an op on bucket (c - 1) / 4 of
--- kind (c - 1) % 4. ready is verdict_ready, memory is mem_ready.
-ruleset choice: 0..BUCKETS * 4; ready: boolean; memory: boolean do
+-- choice 0 offers no op, choice c > 0 offers an op on bucket (c - 1) / KINDS
+-- of kind (c - 1) % KINDS. ready is verdict_ready, memory is mem_ready.
+ruleset choice: 0..BUCKETS * KINDS; ready: boolean; memory: boolean do
 rule "core cycle"
-  (choice = 0 | (arrived < OPS & queue_count < QUEUE_DEPTH)) & (memory | MEM_STALLS)
+  (choice = 0 | (arrived < OPS & queue_count < QUEUE_DEPTH & Offered((choice - 1) % KINDS)))
+  & (memory | MEM_STALLS)
 ==>
 var
   start_queue_count: 0..QUEUE_DEPTH;
@@ -395,6 +442,12 @@ var
   pick: Slot;
   e: EntryIndex;
   result: Words;
+  written: Ways;
+  source_found: boolean;
+  source_way: WayIndex;
+  write_way: WayIndex;
+  forget_gap: boolean;
+  reinserted: boolean;
   new_copy_read_valid: boolean;
   new_copy_read_data: Words;
   enter_decision: boolean;
@@ -426,6 +479,9 @@ var
   gap_two: boolean;
   gap_three: boolean;
   gap_four: boolean;
+  forget_gap_two: boolean;
+  forget_gap_three: boolean;
+  forget_gap_four: boolean;
   allocation_wait: boolean;
   kept_by_compare: boolean;
   kept_by_issue: boolean;
@@ -444,6 +500,10 @@ begin
   gap_two := false;
   gap_three := false;
   gap_four := false;
+  forget_gap_two := false;
+  forget_gap_three := false;
+  forget_gap_four := false;
+  reinserted := false;
   allocation_wait := false;
   kept_by_compare := false;
   kept_by_issue := false;
@@ -485,6 +545,13 @@ begin
     e := input.entry;
     result := input.data;
     assert input.op.id = next_decision "op decided out of order";
+    -- Checked ahead of the whole bucket, so that a stale copy behind a FORGET
+    -- is reported as such.
+    if forgotten[input.op.bucket] != INVALID then
+      for w: WayIndex do
+        assert result[w] != forgotten[input.op.bucket] "op saw the entry of a source forgotten before it";
+      end;
+    end;
     assert result = golden[input.op.bucket] "decision did not see every earlier op on its bucket";
     if WAY_FLAGS then
       assert input.flagged = golden[input.op.bucket] "early way flags differ from the bucket";
@@ -494,12 +561,47 @@ begin
     gap_three := input.path = RESULT & !input.waited;
     gap_four := input.path = SECOND_RESULT & !input.waited;
 
+    forget_gap := forget_last[input.op.bucket];
+    forget_gap_two := gap_two & forget_gap;
+    forget_gap_three := gap_three & forget_gap;
+    forget_gap_four := gap_four & forget_gap;
+
+    -- A lookup hits the way that holds its source, or else inserts in its
+    -- own way. Without FORGET no word holds a source.
+    source_found := false;
+    undefine source_way;
+    for w: WayIndex do
+      written[w] := false;
+      if HoldsSource(result[w]) then
+        source_found := true;
+        source_way := w;
+      end;
+    end;
     switch input.op.kind
-    case LOOKUP_WAY1: result[1] := input.op.id;
-    case LOOKUP_WAY2: result[2] := input.op.id;
+    case LOOKUP_WAY1, LOOKUP_WAY2:
+      write_way := (input.op.kind = LOOKUP_WAY1) ? 1 : 2;
+      if source_found then write_way := source_way; end;
+      result[write_way] := input.op.id;
+      written[write_way] := true;
+      if FORGETS then
+        reinserted := forgotten[input.op.bucket] != INVALID;
+        forgotten[input.op.bucket] := INVALID;
+      end;
     case AGE:
-      for w: WayIndex do result[w] := input.op.id; end;
+      for w: WayIndex do
+        result[w] := input.op.id;
+        written[w] := true;
+      end;
+    case FORGET:
+      if source_found then
+        forgotten[input.op.bucket] := result[source_way];
+        result[source_way] := INVALID;
+        written[source_way] := true;
+      end;
     else
+    end;
+    if FORGETS then
+      forget_last[input.op.bucket] := input.op.kind = FORGET & source_found;
     end;
 
     golden[input.op.bucket] := result;
@@ -511,6 +613,7 @@ begin
     new_decision_2.op := input.op;
     new_decision_2.entry := e;
     new_decision_2.result := result;
+    new_decision_2.written := written;
     if WAY_FLAGS then new_decision_2.base := input.data; end;
     progress := true;
   end;
@@ -526,7 +629,8 @@ begin
       pre_decide := true;
       e := pending[pick].entry;
       assert copy_read.entry = e "copy read of another op";
-      if decision_2.valid & decision_2.entry = e & !BUG_NO_FORWARD then
+      if decision_2.valid & decision_2.entry = e & !BUG_NO_FORWARD
+         & !(BUG_FORGET_UNFORWARDED & decision_2.op.kind = FORGET) then
         new_input_data := decision_2.result;
         new_input_path := FORWARD;
       elsif result_stage.valid & result_stage.entry = e & !BUG_NO_RESULT_BYPASS then
@@ -541,7 +645,7 @@ begin
       end;
       if WAY_FLAGS & new_input_path = FORWARD then
         for w: WayIndex do
-          new_input_flagged[w] := Written(decision_2.op.kind, w) ? decision_2.op.id : decision_2.base[w];
+          new_input_flagged[w] := Written(decision_2, w) ? WrittenFlags(decision_2) : decision_2.base[w];
         end;
       elsif WAY_FLAGS then
         new_input_flagged := new_input_data;
@@ -554,24 +658,15 @@ begin
     e := result_stage.entry;
     op := result_stage.op;
     assert table[e].used & table[e].bucket = op.bucket "result written to an entry that does not hold its bucket";
-    switch op.kind
-    case LOOKUP_WAY1, LOOKUP_WAY2:
-      new_beats[0].bucket := op.bucket;
-      new_beats[0].way := (op.kind = LOOKUP_WAY1) ? 1 : 2;
-      new_beats[0].value := op.id;
-      new_beats[0].entry := e;
-      new_beats[0].op := op.id;
-      new_beat_count := 1;
-    case AGE:
-      for w: WayIndex do
-        new_beats[w].bucket := op.bucket;
-        new_beats[w].way := w;
-        new_beats[w].value := op.id;
-        new_beats[w].entry := e;
-        new_beats[w].op := op.id;
+    for w: WayIndex do
+      if result_stage.written[w] then
+        new_beats[new_beat_count].bucket := op.bucket;
+        new_beats[new_beat_count].way := w;
+        new_beats[new_beat_count].value := result_stage.result[w];
+        new_beats[new_beat_count].entry := e;
+        new_beats[new_beat_count].op := op.id;
+        new_beat_count := new_beat_count + 1;
       end;
-      new_beat_count := WAYS;
-    else
     end;
     if !BUG_COUNT_AT_DECISION then
       table[e].ops := table[e].ops - 1;
@@ -737,7 +832,7 @@ begin
   -- WRITE QUEUE PUSH
   for i: 0..WAYS - 1 do
     if i < new_beat_count then
-      PushBeat(new_beats[i].bucket, new_beats[i].way, new_beats[i].value, new_beats[i].entry);
+      PushBeat(new_beats[i]);
     end;
   end;
 
@@ -789,7 +884,7 @@ begin
 
   -- COPY WRITE AND STAGE REGISTERS
   if result_stage.valid then
-    if table[result_stage.entry].used then
+    if table[result_stage.entry].used & !(BUG_FORGET_COPY & result_stage.op.kind = FORGET) then
       table[result_stage.entry].copy := result_stage.result;
     end;
   end;
@@ -806,6 +901,7 @@ begin
   late_result := result_stage;
   if late_result.valid then
     undefine late_result.op;
+    undefine late_result.written;
   end;
   result_stage := decision_2;
   undefine result_stage.base;
@@ -853,12 +949,15 @@ begin
   if choice > 0 & start_queue_count < QUEUE_DEPTH then
     arrived := arrived + 1;
     queue[queue_count].id := arrived;
-    queue[queue_count].bucket := (choice - 1) / 4;
-    switch (choice - 1) % 4
+    queue[queue_count].bucket := (choice - 1) / KINDS;
+    switch (choice - 1) % KINDS
     case 0: queue[queue_count].kind := LOOKUP_NONE;
     case 1: queue[queue_count].kind := LOOKUP_WAY1;
     case 2: queue[queue_count].kind := LOOKUP_WAY2;
-    else    queue[queue_count].kind := AGE;
+    case 3:
+      queue[queue_count].kind := AGE;
+      if FORGETS then aged[arrived] := true; end;
+    else    queue[queue_count].kind := FORGET;
     end;
     queue_count := queue_count + 1;
   end;
@@ -890,6 +989,10 @@ begin
   cover !COVERS | kept_by_issue "entry kept by the issue stage";
   cover !COVERS | room_hold "decision 1 held for write room";
   cover !COVERS | !MEM_STALLS | write_count = ROOM_THRESHOLD + 2 * WAYS "write queue at its room bound";
+  cover !COVERS | !FORGETS | forget_gap_two "op two cycles behind a FORGET that hit";
+  cover !COVERS | !FORGETS | forget_gap_three "op three cycles behind a FORGET that hit";
+  cover !COVERS | !FORGETS | forget_gap_four "op four cycles behind a FORGET that hit";
+  cover !COVERS | !FORGETS | reinserted "source inserted anew after a FORGET";
 
   -- PROGRESS BOUND
   if progress | Quiet() then
@@ -906,7 +1009,10 @@ end;
 rule "core reset"
   resets_left > 0
 ==>
+var
+  undone: boolean;
 begin
+  undone := false;
   if CHECK_OP_ATOMIC_RESET & last_write_op != 0 & write_count > 0 then
     assert write_queue[0].op != last_write_op "reset split the write beats of one op";
   end;
@@ -934,6 +1040,16 @@ begin
   ClearEngine();
   golden := sram;
   next_decision := arrived + 1;
+
+  -- A FORGET whose beat was still queued is lost, and its entry stays.
+  for b: BucketIndex do
+    forget_last[b] := false;
+    if forgotten[b] != INVALID & exists w: WayIndex do sram[b][w] = forgotten[b] end then
+      forgotten[b] := INVALID;
+      undone := true;
+    end;
+  end;
+  cover !COVERS | !FORGETS | undone "FORGET lost in a core reset";
   resets_left := resets_left - 1;
 end;
 
