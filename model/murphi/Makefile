@@ -20,12 +20,11 @@ read_latency = $(full) $(rtl_timing) $(latency) $(call set,OPS,3) $(call set,MEM
 read_latency_four = $(full) $(rtl_timing) $(latency) $(call set,RESETS,0)
 
 # Configurations with FORGET, all with the note's timing. The runs of four ops
-# offer no lookup that misses without inserting, and the one without a reset
-# drops the cover of a FORGET lost in a reset.
+# offer no lookup that misses without inserting.
 forget = $(full) $(rtl_timing) $(call set,FORGETS,true) $(call set,MISSES,false)
 forget_stalls = $(full) $(rtl_timing) $(call set,FORGETS,true) $(call set,OPS,3) $(call set,MEM_STALLS,true)
 forget_latency = $(forget_stalls) $(latency)
-forget_latency_four = $(forget) $(latency) $(call set,RESETS,0) '/"FORGET lost in a core reset"/d'
+forget_latency_four = $(forget) $(latency) $(call set,RESETS,0)
 
 RUNS = bucket_pipeline bucket_memory_stalls bucket_liveness bucket_one_entry \
        bucket_way_flags bucket_way_flags_stalls bucket_read_latency bucket_read_latency_four \

@@ -204,6 +204,7 @@ var
   aged: array [Value] of boolean;      -- written by an AGE, so the words hold no source
   forgotten: array [BucketIndex] of Value;  -- entry of the source that the last FORGET cleared
   forget_last: array [BucketIndex] of boolean;  -- last decision on the bucket was a FORGET that hit
+  forget_lost: boolean;   -- the core reset just taken lost a FORGET
 
 -- HELPERS
 
@@ -423,6 +424,7 @@ begin
     forgotten[b] := INVALID;
     forget_last[b] := false;
   end;
+  forget_lost := false;
 end;
 
 -- CORE CYCLE
@@ -993,6 +995,8 @@ begin
   cover !COVERS | !FORGETS | forget_gap_three "op three cycles behind a FORGET that hit";
   cover !COVERS | !FORGETS | forget_gap_four "op four cycles behind a FORGET that hit";
   cover !COVERS | !FORGETS | reinserted "source inserted anew after a FORGET";
+  cover !COVERS | !FORGETS | RESETS = 0 | forget_lost "FORGET lost in a core reset";
+  forget_lost := false;
 
   -- PROGRESS BOUND
   if progress | Quiet() then
@@ -1009,10 +1013,7 @@ end;
 rule "core reset"
   resets_left > 0
 ==>
-var
-  undone: boolean;
 begin
-  undone := false;
   if CHECK_OP_ATOMIC_RESET & last_write_op != 0 & write_count > 0 then
     assert write_queue[0].op != last_write_op "reset split the write beats of one op";
   end;
@@ -1046,10 +1047,9 @@ begin
     forget_last[b] := false;
     if forgotten[b] != INVALID & exists w: WayIndex do sram[b][w] = forgotten[b] end then
       forgotten[b] := INVALID;
-      undone := true;
+      forget_lost := true;
     end;
   end;
-  cover !COVERS | !FORGETS | undone "FORGET lost in a core reset";
   resets_left := resets_left - 1;
 end;
 
