@@ -48,9 +48,9 @@ a cycle early, and the note corrects them per way: a way that the op ahead
 writes takes its flags from that op, and any other way keeps the flags found
 from that op's input. The runs with the way flags model this split, and the
 other runs take the flags from the forwarded bucket. The core cycle is one Murphi rule, and its parameters are the
-environment's choices for that cycle: no op or an op of one of eight kinds (two
-buckets by four kinds), verdict_ready and mem_ready. A core reset is a second
-rule that stands for one cycle.
+environment's choices for that cycle: no op or an op on one of the two buckets
+of one of four kinds (five in the runs with FORGET), verdict_ready and
+mem_ready. A core reset is a second rule that stands for one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +60,20 @@ rule that stands for one cycle.
      - Model
    * - ops in one run
      - unbounded
-     - 4 (3 in bucket_liveness and bucket_read_latency)
+     - 4 (3 in bucket_liveness, bucket_read_latency, bucket_forget_stalls
+       and bucket_forget_latency)
    * - buckets, ways
      - 524,288, 4
      - 2, 4
+   * - op kinds
+     - SYN, COMPLETE, CLOSE, AGE, PROBE, FORGET
+     - lookup writing way 1, lookup writing way 2, lookup writing nothing,
+       AGE, and FORGET in the four runs whose names begin with
+       bucket_forget. bucket_forget and bucket_forget_latency_four offer no
+       lookup writing nothing.
+   * - sources per bucket
+     - any
+     - one in the runs with FORGET, not modeled in the others
    * - in-flight table
      - 16 entries
      - 2 entries (1 in bucket_one_entry)
@@ -75,7 +85,8 @@ rule that stands for one cycle.
      - 16 beats, 4 (the same 12 beats above the threshold)
    * - read latency, command to data at the engine
      - 6 core cycles
-     - 2 core cycles (6 in bucket_read_latency and bucket_read_latency_four)
+     - 2 core cycles (6 in bucket_read_latency, bucket_read_latency_four,
+       bucket_forget_latency and bucket_forget_latency_four)
    * - queue head words
      - registered
      - not registered
@@ -87,20 +98,21 @@ rule that stands for one cycle.
      - 2 cycles after the command
    * - entry free
      - the cycle after both counts are zero
-     - the cycle in which they reach zero, or as in the design in the four
+     - the cycle in which they reach zero, or as in the design in the eight
        runs with the note's timing
    * - flags at a gap of two
      - per way
-     - from the forwarded bucket, or per way in the four runs with the note's
-       timing
+     - from the forwarded bucket, or per way in the eight runs with the
+       note's timing
    * - mem_ready
      - from the controller
      - high, or free in every cycle (bucket_memory_stalls, bucket_liveness,
-       bucket_way_flags_stalls, bucket_read_latency)
+       bucket_way_flags_stalls, bucket_read_latency, bucket_forget_stalls,
+       bucket_forget_latency)
    * - core resets
      - any
-     - 1 (none in bucket_memory_stalls, bucket_way_flags_stalls and
-       bucket_read_latency_four)
+     - 1 (none in bucket_memory_stalls, bucket_way_flags_stalls,
+       bucket_read_latency_four and bucket_forget_latency_four)
 
 Data is abstracted to op numbers. A lookup that hits or inserts writes its own
 number into one way (way 1, which is in the first read pair, or way 2, which is
@@ -108,6 +120,18 @@ in the second), a lookup that misses without inserting writes nothing, and an
 AGE op writes its number into all four ways. A reference copy of each bucket
 is updated at every decision 1, in decision order. The bank is written only by
 the late-write data beats, one core cycle after the write command.
+
+In the runs with FORGET each bucket has one source, and every lookup that
+writes is a SYN of it. A word holds the source when a lookup wrote it. A
+lookup hits the way that holds the source and writes its number there, and
+when no way holds the source it inserts in its own way (way 1 or way 2). A
+FORGET finds the same way from its decision 1 input. When it hits, it writes
+that way invalid (the value 0, as at power-on) and pushes one write beat, and
+when it misses it writes nothing. The words of an AGE op hold no source, so an
+AGE op stands for the source aging out. A lookup that writes nothing also
+stands for a PROBE, which changes nothing. For the check below, the model
+keeps per bucket the number of the entry that the last FORGET cleared, until
+a SYN inserts the source again.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +146,10 @@ the late-write data beats, one core cycle after the write command.
    * - the early flags of every decision 1 input were found from its bucket,
        way by way (runs with the way flags)
      - assertion at decision 1 (data)
+   * - no op decided after a FORGET that hit on its bucket sees the entry that
+       the FORGET cleared, so a SYN of the source misses and inserts it anew
+       (runs with FORGET)
+     - assertion at decision 1, made ahead of the bucket compare (data, order)
    * - no read is issued for a bucket that has a write beat queued or whose
        data beat has not reached the bank
      - assertion at the read command (ownership)
@@ -158,7 +186,10 @@ the late-write data beats, one core cycle after the write command.
        in the allocation cycle of a miss with an op on its bucket behind it,
        an entry kept only by the compare stage, an entry kept only by the issue
        stage and a decision 1 held for write room, and every run with
-       mem_ready free reaches the room bound of 12 beats
+       mem_ready free reaches the room bound of 12 beats. The runs with FORGET
+       also reach an op 2, 3 and 4 cycles behind a FORGET that hit, a SYN that
+       inserts its source anew after a FORGET, and a FORGET lost in a core
+       reset where the run has a reset.
      - rumur covers, a run fails if one is never reached
 
 Deadlock detection of rumur is switched off, because a finished run stays in
@@ -178,16 +209,33 @@ states and took 190 s on the shared machine, and the liveness check on three
 ops with a reset and mem_ready free took 221 s. Both are too close to the
 limit, so neither is a run.
 
-The model is therefore checked in eight runs, listed with their figures in
+The model is therefore checked in twelve runs, listed with their figures in
 Runs. Every run is the one source with its constants (OPS, READ_LATENCY,
-LATE_FREE, WAY_FLAGS, RESETS, MEM_STALLS and the covers) set by the Makefile
-in a build copy. Four of them have the note's timing: the entry free a cycle after the
-counts reach zero and the per-way flags, at the short latency in
-bucket_way_flags and bucket_way_flags_stalls, and at the read latency of 6
-in bucket_read_latency and bucket_read_latency_four. The other four keep the
+LATE_FREE, WAY_FLAGS, FORGETS, MISSES, RESETS, MEM_STALLS and the covers) set
+by the Makefile in a build copy. Four of the eight runs without FORGET have
+the note's timing: the entry free a cycle after the counts reach zero and the
+per-way flags, at the short latency in bucket_way_flags and
+bucket_way_flags_stalls, and at the read latency of 6 in bucket_read_latency
+and bucket_read_latency_four. The other four keep the
 early free and take the flags from the forwarded bucket. The early free is
 kept because it is a harder case for the entry holds, and because the planted
 fault of the compare hold is caught there with mem_ready high.
+
+The four runs with FORGET all have the note's timing. A fifth kind on two
+buckets makes the configuration of bucket_way_flags too large: in a trial run
+made while the kind was written, with the runner's limit raised, it had
+11,959,206 states and took 274 s at a load average of about 5. A trial with
+four ops and no AGE op failed its cover of a decision 1 held for write room,
+because four lookups push at most four beats. The runs of four ops therefore
+keep AGE and leave out the lookup that writes nothing, since a FORGET that
+misses also writes nothing. The runs are:
+
+- bucket_forget, four ops at the short latency with a reset and mem_ready high
+- bucket_forget_stalls, three ops of all five kinds with a reset and mem_ready
+  free
+- bucket_forget_latency, as bucket_forget_stalls at the read latency of 6
+- bucket_forget_latency_four, four ops at the read latency of 6 with no reset
+  and mem_ready high
 
 Decisions
 ~~~~~~~~~
@@ -247,6 +295,26 @@ follows. The RTL must match them or the model must be changed with it.
   coalesced op behind a miss reaches decision 1 one cycle nearer to it in the
   model than in the RTL for the same arrival times. The model's arrivals are
   free in every cycle, so other arrival times give the same gaps.
+- A FORGET is decided as a lookup is. Its hit comes from its decision 1
+  input, whichever path gave that input, it pushes one write beat when it
+  hits and none when it misses, and its op count falls in its result cycle.
+  Like an AGE op it waits for verdict_ready and write room at decision 1,
+  although it gives no verdict.
+- At a gap of two the way that a FORGET clears is forwarded with neither hit
+  nor recent flag, as a way that an AGE op frees. The rule for a way that a
+  lookup writes, a hit when the two fingerprints are equal, must not be used
+  for it, because a SYN of the source behind the FORGET has the FORGET's
+  fingerprint and would hit an invalid word. In bucket_engine the forwarded
+  hit of a written way is that compare (forward_hit), and its recent flag is
+  kept from the input (forward_recent), so the FORGET of the RTL needs the
+  correction of a freed way there. The model checks the flag as the value 0
+  that the way holds after the FORGET, and the planted fault forget_flag_hit
+  takes the lookup's rule.
+- A FORGET whose beat is still in the write queue at a core reset is lost,
+  and the source's entry stays in the bank (*Operator tools: exemption list
+  and source commands*, Core reset and table clear). The reference copy after
+  a reset is the bank, so later ops may see that entry again, and the check
+  of the forgotten entry starts afresh.
 
 Leaves out
 ~~~~~~~~~~
@@ -266,6 +334,16 @@ queue needs at full size. The liveness check runs only on three ops at the
 short latency with the early free. No run has both resets and mem_ready low
 with four ops, and at the read latency of 6 the runs have either three ops or
 no reset and mem_ready high.
+
+The runs with FORGET have one source per bucket, so a SYN of another source
+never evicts the source and a FORGET never meets two matching ways. An AGE op
+always ages the source out, so a FORGET behind an AGE op on its bucket always
+misses. PROBE has no kind of its own, and the source command's path through
+the front end, its busy bit, status and DONE timing are not modeled. The runs
+of four ops with FORGET offer no lookup that writes nothing, and no FORGET
+run has four ops with both a reset and mem_ready low. The liveness check is not
+run with FORGET, and the planted faults of the other bucket runs are not
+repeated on the FORGET runs.
 
 
 Link message model
@@ -382,9 +460,9 @@ it. The policy table's SECDED, scrubber and refused commits are left out.
 Runs
 ----
 
-The figures are from ``make model`` at commit c04fdf1, one run at a time, on
-the shared machine with a load average of 9 to 17 from other work. The whole
-target took 13 min 23 s. Every bucket run also leaves out what Leaves out
+The figures are from ``make model`` at commit 8c28e07, one run at a time, on
+the shared machine with a load average of 12 to 22 from other work. The whole
+target took 23 min 8 s. Every bucket run also leaves out what Leaves out
 lists for the model.
 
 .. list-table::
@@ -400,54 +478,77 @@ lists for the model.
      - 4 ops, read latency 2, early free, flags from the bucket, one reset,
        mem_ready high
      - 6,599,358
-     - 109 s
+     - 123 s
      - liveness, mem_ready low, the note's timing
    * - bucket_memory_stalls
      - as bucket_pipeline, mem_ready free, no reset
      - 5,220,946
-     - 127 s
+     - 143 s
      - liveness, resets, the note's timing
    * - bucket_liveness
      - 3 ops, read latency 2, early free, flags from the bucket, one reset,
        mem_ready free, liveness checked, covers off
      - 605,114
-     - 45 s
+     - 64 s
      - covers, because three ops cannot keep an entry for the issue stage
        with the early free (the run fault_cover_unreached shows it), four
        ops, the note's timing
    * - bucket_one_entry
      - as bucket_pipeline with one in-flight entry, covers off, must show a
        deadlock
-     - 131,333
-     - 2 s
+     - 34,479
+     - 1 s
      - (see counterexample 5)
    * - bucket_way_flags
      - 4 ops, read latency 2, the note's free and per-way flags, one reset,
        mem_ready high
      - 6,951,292
-     - 111 s
+     - 147 s
      - liveness, mem_ready low, read latency 6
    * - bucket_way_flags_stalls
      - as bucket_way_flags, mem_ready free, no reset
      - 5,448,437
-     - 127 s
+     - 171 s
      - liveness, resets, read latency 6
    * - bucket_read_latency
      - 3 ops, read latency 6, the note's free and per-way flags, one reset,
        mem_ready free
      - 2,025,562
-     - 46 s
+     - 55 s
      - liveness, four ops
    * - bucket_read_latency_four
      - 4 ops, read latency 6, the note's free and per-way flags, no reset,
        mem_ready high
      - 4,989,451
-     - 72 s
+     - 86 s
      - liveness, resets, mem_ready low
+   * - bucket_forget
+     - 4 ops with FORGET and without the lookup that writes nothing, read
+       latency 2, the note's timing, one reset, mem_ready high
+     - 7,090,736
+     - 130 s
+     - liveness, mem_ready low, read latency 6, the lookup that writes
+       nothing
+   * - bucket_forget_stalls
+     - 3 ops of all five kinds, read latency 2, the note's timing, one reset,
+       mem_ready free
+     - 953,627
+     - 25 s
+     - liveness, four ops, read latency 6
+   * - bucket_forget_latency
+     - as bucket_forget_stalls at read latency 6
+     - 3,273,597
+     - 88 s
+     - liveness, four ops
+   * - bucket_forget_latency_four
+     - as bucket_forget at read latency 6, no reset
+     - 4,917,235
+     - 89 s
+     - liveness, resets, mem_ready low, the lookup that writes nothing
    * - link_messages
      - the model as written, pending swap kept over a core reset
      - 5,617,980
-     - 59 s
+     - 66 s
      - see Leaves out of the link model
    * - link_policy
      - two swaps, no link events
@@ -457,7 +558,15 @@ lists for the model.
 
 Every bucket run passed, with every cover reached where covers are on, and
 bucket_one_entry stopped on "engine made no progress" as it must. The
-longest run took 127 s, which leaves 173 s to the limit.
+longest run took 171 s, which leaves 129 s to the limit. The eight bucket runs
+without FORGET have the same state counts as at commit c04fdf1, before the
+kind was added, so the kind adds no state to a run that does not offer it
+(bucket_one_entry aside, whose count varies from run to run). The first
+``make model`` after the kind was added, at commit c0234f8, failed
+bucket_memory_stalls, bucket_way_flags_stalls and bucket_read_latency_four,
+because the cover of a FORGET lost in a core reset sat in the reset rule and
+is never reached in a run without a reset. The cover moved to the core cycle,
+where it holds trivially in those runs.
 
 In the *Release 1.0 runs, grade 8* record, the bucket pipeline model of the
 unfolded engine had 1,127,000 states in one run with the liveness check
@@ -561,6 +670,17 @@ Counterexamples
    case format can change verdict_ready between ops, but only relative to op
    acceptance, and the cycle in which that entry loses its last write depends
    on the timing of the folded RTL, which we do not have yet.
+8. The trace of the planted fault forget_unforwarded gives the test of the
+   source ops for the RTL. A SYN of a source inserts it in way 2 of bucket 1,
+   a FORGET of the source hits there, and a SYN of the same source enters
+   the pre-decision while the FORGET is in decision 2, at a gap of two
+   cycles. It must miss and insert in its own way, but in the fault the
+   forwarding select passes over the FORGET, and the SYN takes an older
+   bucket that still holds the source. The test should place the second SYN
+   two, three, four and five decision cycles behind the FORGET, as
+   model_decision_gaps does for lookups. No case file is written yet, because
+   the engine testbench has no FORGET op and the RTL does not decide source
+   ops.
 
 
 Planted faults
@@ -575,8 +695,8 @@ equivalent runs two at a time, on the shared machine with a load average of
 7 to 21. The whole target took 22 min 54 s, caught all 110 faults and passed
 all 13 equivalent runs. The bucket faults run on the configuration of
 bucket_pipeline, except fault_write_depth and fault_room_late
-(bucket_memory_stalls), fault_lone_liveness (bucket_liveness) and
-fault_cover_unreached (three ops).
+(bucket_memory_stalls), fault_lone_liveness (bucket_liveness),
+fault_cover_unreached (three ops) and the FORGET faults below.
 
 .. list-table::
    :header-rows: 1
@@ -693,9 +813,10 @@ fault_cover_unreached (three ops).
      - swap reported done but not made
      - 147, 0 s
 
-The bucket faults are planted again on the four runs with the note's timing,
-as fault_NAME.RUN on that run's configuration, where RUN is the run's name
-without bucket_. Two faults of the per-way
+The bucket faults are planted again on bucket_way_flags,
+bucket_way_flags_stalls, bucket_read_latency and bucket_read_latency_four, as
+fault_NAME.RUN on that run's configuration, where RUN is the run's name
+without ``bucket_``. Two faults of the per-way
 flags are planted on those runs only, and both are caught by the assertion
 that the early way flags equal the bucket at decision 1:
 
@@ -839,13 +960,60 @@ the op joins it, and the op then waits for data forever.
      - 26,319, 1 s
 
 The compare made once with its hold cut to the first cycle (compare_once) is
-caught on the two runs with the note's timing where mem_ready can be low, and
+caught on the two of those four runs where mem_ready can be low, and
 finds no error on the two where mem_ready stays high. With the early free it
 is caught with mem_ready high (fault_compare_once). We have not worked out
 by hand which order of ops the late free closes. Both runs without an error
 are kept as equivalent runs (fault_compare_once.way_flags and
 fault_compare_once.read_latency_four), so that a later change of the model
 that exposes the fault there fails ``make model-faults``.
+
+Three faults belong to the FORGET runs. Each is planted on the configuration
+of bucket_forget as fault_NAME and repeated on the other three FORGET runs as
+fault_NAME.RUN:
+
+- forget_unforwarded: the forwarding select passes over a FORGET in
+  decision 2, so the op two cycles behind it takes an older bucket
+- forget_flag_hit: the way that a FORGET clears takes the flags of a way that
+  a lookup writes, so the op two cycles behind it has a hit on that way
+- forget_copy: the result of a FORGET is not written into the entry's copy,
+  so an op five or more cycles behind it reads the cleared entry from the copy
+
+Their figures are from ``make model-faults`` at commit 8c28e07, with the
+faults four at a time and the equivalent runs two at a time, on the shared
+machine with a load average of 12 to 26. That target took 28 min 10 s,
+caught all 122 faults (the 110 above and these 12) and passed all 13
+equivalent runs, each with the state count of the table below. Every FORGET
+fault was caught on every run by the check named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 15 15
+
+   * - Fault
+     - Caught by
+     - bucket_forget
+     - bucket_forget_stalls
+     - bucket_forget_latency
+     - bucket_forget_latency_four
+   * - forget_unforwarded
+     - op saw the entry of a source forgotten before it
+     - 17,731, 1 s
+     - 74,232, 3 s
+     - 1,196,662, 76 s
+     - 182,201, 11 s
+   * - forget_flag_hit
+     - early way flags differ from the bucket
+     - 28,394, 1 s
+     - 107,697, 5 s
+     - 294,764, 21 s
+     - 52,297, 2 s
+   * - forget_copy
+     - op saw the entry of a source forgotten before it
+     - 71,874, 2 s
+     - 210,063, 11 s
+     - 389,653, 23 s
+     - 792,987, 27 s
 
 The fault list first held a CPU that polls swap_pending on its own. Once a
 core reset keeps a pending swap, that CPU is safe, and the run finds no error
@@ -866,7 +1034,7 @@ of every cycle still holds the matched entry, because only the issue stage
 allocates and the op in it is the one the waiting op was compared with
 (fault_compare_outcome_kept, 6,708,670 states). The fault drawn in its place
 also limits the hold to the first cycle. Both stay equivalent on the four
-runs with the note's timing.
+runs without FORGET that have the note's timing.
 
 .. list-table::
    :header-rows: 1

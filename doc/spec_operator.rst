@@ -334,6 +334,11 @@ forwarding included, like any op:
   word). An op decided after it on that bucket, whether forwarded or read
   from the copy or the SRAM, sees no entry for the source, so a SYN of the
   source misses and inserts it anew. A FORGET that misses writes nothing.
+  At a gap of two decision cycles the way that a FORGET clears is forwarded
+  with neither hit nor recent flag, as a way that an AGE op frees. The
+  fingerprint compare of a way that a lookup writes must not be used there,
+  because a SYN of the source behind the FORGET has the same fingerprint
+  (*Protocol models*, Bucket pipeline model).
 - A source op gives no verdict, takes no stamp, pushes nothing into the stamp
   queue and changes no counter or statistic. It counts as a decided op
   (op_done).
