@@ -840,8 +840,8 @@ Review of the release 2.2 and 2.3 plan
 
 The plan for the production build, the hand-off and the operator tools was
 reviewed from the requirements and the plan alone by reviewers who had no part
-in it. The rows that bear on release 2.2 are below. The rows on the exemption
-list and the source commands are carried in with that release.
+in it. R3-5 and R3-7 bear on release 2.2, the others on the operator tools of
+release 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -852,6 +852,58 @@ list and the source commands are carried in with that release.
      - Severity
      - Fix
      - Test or run
+   * - R3-1
+     - A pool listed with action cookie gets a cookie for its SYN, and then
+       its cookie ACK, RST and FIN get code cookie too, so no connection from
+       the pool completes, because the NP cannot pass an ACK that it was told
+       to answer with a cookie.
+     - serious
+     - The entry's action applies to SYN ops only. COMPLETE and CLOSE ops of
+       a listed source pass with reason EXEMPT.
+     - list_verdicts (CI): a pass-listed and a cookie-listed source each
+       sending SYN, cookie ACK, RST and FIN, every verdict against the model
+       and the cookie ACK's port count advancing; the model unit tests;
+       planted fault F6 (the action given to COMPLETE ops) caught by make
+       tb-list in make faults
+   * - R3-2
+     - Two tables of 1,024 buckets by 2 ways with two-choice insertion and no
+       moves report FULL about nine times in 2,048 random keys.
+     - serious
+     - ADD moves a resident entry to its other bucket, up to 16 victims, the
+       new copy written before the old slot is overwritten.
+     - the model unit tests: 1,000 sets each of random keys, consecutive
+       IPv4 addresses and consecutive /64 prefixes, and six octet-aligned
+       operator lists, each 2,048 keys with no FULL (*Models*, Exemption list
+       capacity); list_fill (CI) and list_fill_spi (2,048 entries over SPI,
+       outside CI)
+   * - R3-3
+     - A list write on port B meets a lookup read of the same bucket on port
+       A, and the DP16KD's undefined read data fails parity or gives a mixed
+       slot.
+     - moderate
+     - A list write is held while a lookup read of its table and bucket is
+       presented, with the compare a cycle ahead.
+     - list_write_hold (CI) with the simulation collision model; the planted
+       breaks BREAK_LIST_WRITE_HOLD and BREAK_LIST_HOLD_AHEAD caught in make
+       spacing-breaks
+   * - R3-4
+     - The list's parity event has no event class of its own, because all 16
+       are taken.
+     - moderate
+     - Class 16, EV_LIST_PARITY, with the class field at 5 bits and the
+       per-class registers at 17 bits; the register map source, C header,
+       driver and VERSION follow.
+     - list_parity (CI): the record's class, the interrupt masked and
+       unmasked; driver_list and the driver's unit program for the decode
+   * - R3-6
+     - A single-bit upset in a listed source's slot makes it never match, and
+       the slot cannot be cleared without reconfiguring.
+     - moderate
+     - ADD and REMOVE treat a slot that fails parity as free and overwrite it,
+       ADD taking it before an empty slot, and the status gives the slot.
+     - list_parity (CI): a planted error through PARITY_TEST, the event and
+       the source's table verdict, then the ADD reusing that slot and the
+       events stopping; the model unit tests
    * - R3-5
      - Running the bucket pipeline model at the RTL's read latency of 6
        multiplies a state space that already takes about two minutes at
@@ -872,3 +924,99 @@ list and the source commands are carried in with that release.
      - make ci from a clean clone of d1e1234 in 19 min 31 s beside the
        release run, with the driver test in shard 0 of the CI binary (37.8
        s) and each new test's time in the test plan
+
+
+Review of the operator tools notes
+----------------------------------
+
+The notes on the exemption list and the source commands (*Operator tools:
+exemption list and source commands* and the changes to the other notes) were
+reviewed before the RTL by a reviewer who had no part in them, from the
+requirements, the plan and the notes. Each finding was worked through on a
+concrete case and the notes were fixed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - OT-1
+     - The list's indexes were XOR folds of the key's 10-bit chunks. They
+       share a kernel, so hosts 1 to 8 of each of 256 /24 prefixes take 256
+       index0 values and report FULL at the 198th entry, and five addresses
+       differing in four bits fill both buckets of one key.
+     - serious
+     - Three rounds of the keyed hash's round function from a constant
+       state, index0 = h[9:0] and index1 = h[19:10].
+     - the model unit tests on the six aligned operator lists, the five
+       keys and random keys of one bit-weight parity, each with no FULL in
+       2,048 (the folds fail them, 105 checks)
+   * - OT-2
+     - The engine's forwarding gave a way written by an op other than AGE a
+       hit on the fingerprint compare, so a SYN two cycles behind a FORGET of
+       its source hit the all-zero word and got KNOWN instead of NEW.
+     - moderate
+     - A way that a FORGET writes is forwarded with neither hit nor recent
+       flag, as a way that an AGE op frees.
+     - the bucket pipeline model's FORGET runs with the planted fault
+       forget_unforwarded; the engine testbench's FORGET trains at gaps of
+       2 to 6; BREAK_ENGINE_FORGET_FORWARD caught
+   * - OT-3
+     - The interface and SPI notes and the register map source still gave
+       STAT13 as unused, 0x040000 as unmapped, VERSION 0x0002_0002 and a
+       16-bit EVENT_MASK.
+     - moderate
+     - Notes, register map source and header updated with the operator
+       window.
+     - make regmap (157 note rows in 18 tables) and register_map (CI)
+   * - OT-4
+     - The 20 EBRs hold only if the list memories drop Yosys's read-during-
+       write check, or Yosys doubles them.
+     - minor
+     - The memories carry no_rw_check, as the policy table's do.
+     - make synth: 141 DP16KD
+   * - OT-5
+     - A source op pulses ST_COALESCED and ST_LONE_WRITE, while the note said
+       it changes no statistic.
+     - minor
+     - The note says which statistics count a source op.
+     - none beyond the note
+   * - OT-6
+     - While verdict_ready is low a source op waits behind the lookups of
+       its bank queue, so busy has no bound.
+     - minor
+     - Stated in Requests that meet; the driver's time-out allows for it.
+     - none
+   * - OT-7
+     - A FORGET's beat taken in the last cycle before a core reset is
+       written, but its pulse comes in the reset.
+     - minor
+     - The status is ABORTED, and ABORTED means that the source must be
+       probed again.
+     - source_clear_reset (CI) aims resets at a FORGET
+   * - OT-8
+     - A power-on reset without reconfiguration keeps the list and resets
+       LIST_STATUS to IDLE, so a cut command reports IDLE.
+     - minor
+     - Stated in the note.
+     - none
+   * - OT-9
+     - The source op reaches its register eleven cycles after it enters the
+       hash, not ten, and the note did not say that its pipeline slot makes no
+       policy read, list lookup or parity event.
+     - minor
+     - Note corrected.
+     - none
+
+Checked and found to hold: the note's capacity figures for random keys and
+consecutive sets, the move order (every entry found throughout a path), a
+core reset cut leaving at most one entry in two slots, 20 EBRs for 4,096 slots
+of 84 bits and 141 of 208 in all, the lookup decided before the hold queue
+write, the window answers within the register bus limit, the source op's
+admission charge, its place after an AGE op, the CLEARING and key commit
+races, the stamp queue and verdict queue alignment through is_lookup, and the
+event record at 5 class bits within its two EBRs.
