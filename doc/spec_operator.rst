@@ -168,9 +168,11 @@ high from the cycle after the command write until the status is final. A
 command written while busy is ignored and sets LIST_STATUS.refused, which the
 next accepted command clears.
 
-A bucket read on port B reads both ways of one bucket of both tables in one
-cycle (index0 of table 0, index1 of table 1, or one table's bucket during
-moves). A slot is written in one cycle across its five EBRs.
+The list logic reads one slot per port B access, so the four candidate slots
+take four reads and a bucket on the path two, and one 84-bit register with
+one parity and key compare serves the commands and the window. A slot is
+written in one cycle across its five EBRs. The length of a command grows with
+its path of moves, and the busy bit marks its end.
 
 *ADD* (K, action):
 
@@ -352,6 +354,11 @@ forwarding included, like any op:
   word). An op decided after it on that bucket, whether forwarded or read
   from the copy or the SRAM, sees no entry for the source, so a SYN of the
   source misses and inserts it anew. A FORGET that misses writes nothing.
+  At a gap of two decision cycles the way that a FORGET clears is forwarded
+  with neither hit nor recent flag, as a way that an AGE op frees. The
+  fingerprint compare of a way that a lookup writes must not be used there,
+  because a SYN of the source behind the FORGET has the same fingerprint
+  (*Protocol models*, Bucket pipeline model).
 - A source op gives no verdict, takes no stamp, pushes nothing into the stamp
   queue and changes no counter and no table statistic (ST_INSERT, ST_EVICT,
   ST_UNTRACKED, ST_AGED_FREE). The engine's traffic statistics count it as
