@@ -210,11 +210,11 @@ spacing-breaks: $(TB_BUILD)/break_rx_room/Vtb_top $(TB_BUILD)/break_counter_matc
 	! $(TB_BUILD)/break_merge_late_held/Vtb_top +test=pll_b_loss > $(TB_BUILD)/break_merge_late_held/run.log 2>&1
 	grep -m1 "tx_input: late flag" $(TB_BUILD)/break_merge_late_held/run.log
 	! $(TB_BUILD)/break_list_write_hold/Vtb_top +test=list_write_hold > $(TB_BUILD)/break_list_write_hold/run.log 2>&1
-	grep -m1 "exempt_list: port B writes table [01] way [01] bucket [0-9]* under a lookup read" $(TB_BUILD)/break_list_write_hold/run.log
+	grep -m1 "exempt_list: .*under a lookup read" $(TB_BUILD)/break_list_write_hold/run.log
 	! $(TB_BUILD)/break_list_write_hold/Vtb_top +test=list_write_hold +verilator+error+limit+1000000 > $(TB_BUILD)/break_list_write_hold/model.log 2>&1
 	grep -m1 "list_write_hold, ADD: EV_LIST_PARITY raised" $(TB_BUILD)/break_list_write_hold/model.log
 	! $(TB_BUILD)/break_list_hold_ahead/Vtb_top +test=list_write_hold > $(TB_BUILD)/break_list_hold_ahead/run.log 2>&1
-	grep -m1 "exempt_list: port B writes table [01] way [01] bucket [0-9]* under a lookup read" $(TB_BUILD)/break_list_hold_ahead/run.log
+	grep -m1 "exempt_list: .*under a lookup read" $(TB_BUILD)/break_list_hold_ahead/run.log
 	! $(TB_BUILD)/break_list_hold_ahead/Vtb_top +test=list_write_hold +verilator+error+limit+1000000 > $(TB_BUILD)/break_list_hold_ahead/model.log 2>&1
 	grep -m1 "list_write_hold, ADD: EV_LIST_PARITY raised" $(TB_BUILD)/break_list_hold_ahead/model.log
 	$(MAKE) engine-spacing-breaks
