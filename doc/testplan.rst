@@ -1915,9 +1915,10 @@ takes 50 ms simulated, about 21 minutes alone, so list_fill loads 2,040 of
 the keys into the memories through tb_list_poke, as the model placed them,
 and adds 8 over SPI. Moves are rare in a list half full (14 in the 2,048
 random keys), so a key whose ADD needs a move at its turn is kept for the
-SPI part, and the last keys fill the part up. The whole fill over SPI is list_fill_spi, outside
-CI. list_core_reset and list_write_hold set each starting state the same
-way, because each of their cuts and aims needs a fresh one.
+SPI part, and the last keys fill the part up. The whole fill over SPI is
+list_fill_spi, outside CI. list_core_reset and list_write_hold set each
+starting state the same way, because each of their cuts and aims needs a
+fresh one.
 
 - list_verdicts. A SYN gets the entry's action with reason EXEMPT, and a
   cookie ACK, a validated ACK, an RST and a FIN pass with EXEMPT. A SYN-ACK
@@ -1966,24 +1967,25 @@ way, because each of their cuts and aims needs a fresh one.
   reads in the same cycle returns the old word with every even bit and the
   parity bit inverted, 43 bits in all, so the lookup sees a slot that fails
   parity. An assertion beside it stops the run on such a write.
-- list_parity. The planted entry is a pass entry of a source that the table
-  knows. Its five SYNs are spaced 500 ns apart, so each lookup raises one
-  event. The record's class is read from bits 31:27, and bits 26:24 must be
+- list_parity. The planted entry is a pass entry, and its source's five
+  SYNs are spaced 500 ns apart, so each lookup raises one event. The record's class is read from bits 31:27, and bits 26:24 must be
   zero. Every other class stays masked and must stay clear.
 - driver_list. The hooks are those of the driver test, and the model is kept
   in step around every driver call as the bench's own calls keep it. The
   ABORTED case cuts a driver ADD with list_reset_aim at offset 2 and
   resynchronizes the model from the slot read back.
 
-In ``make tb-ci`` of the tests at a471da3 on the RTL of 012252c, seven of
-the eight fail and list_core_reset passes. The front end registers the list's
-result at side stage 6 (LIST_STAGE in descriptor_front.sv), a cycle before
-exempt_list delivers it, so no descriptor is ever exempt: every descriptor of
-a listed source reaches its bank queue and is decided by the table, and the
-scoreboard fails each such op as a listed source whose verdict the model
-gives without the table. With LIST_STAGE set to 7 in a scratch copy of
-descriptor_front.sv, not committed, all eight pass in ``make tb-ci`` with
-these figures (load average 10 to 12 on 15 cores):
+The tests were written before the list RTL was on main. In ``make tb-ci``
+of the tests of a471da3, on the RTL of 012252c, seven of the eight failed and
+list_core_reset passed. The front end took the list's result at side stage
+6 (LIST_STAGE in descriptor_front.sv), a cycle before exempt_list delivers
+it, so no descriptor was ever exempt: every descriptor of a listed source
+reached its bank queue and was decided by the table, and the scoreboard
+failed each such op as a listed source whose verdict the model gives without
+the table. With LIST_STAGE set to 7 in a scratch copy, not committed, all
+eight passed, and 95ced5b made the same change. In ``make tb-ci`` at a7cc0eb
+all 81 pass lines pass (74 tests, the link self-test and six power-ons), with
+these figures at a load average of 8 to 10 on 15 cores:
 
 .. list-table::
    :header-rows: 1
@@ -1998,48 +2000,48 @@ these figures (load average 10 to 12 on 15 cores):
      - 74 transfers, fill of 7 entries stopped at entry 5 with 4 added and
        1 duplicate, 12 EXEMPT verdicts counted by ddos_exempt_count_read, 3
        EV_LIST_PARITY events in one service; 559 us simulated
-     - 16.1 s
+     - 10.8 s
    * - list_verdicts
      - pass
      - 24 verdicts of listed sources as the model, both CRC cases without a
        verdict, three ports and ST_EXEMPT exact; 179 us simulated
-     - 4.9 s
+     - 2.9 s
    * - list_flood
      - pass
      - 1,500 descriptors alone at 24.00M/s and 150 inside 3,000 spoofed
-       SYNs, 131 SHED and none of the listed source's, its worst latency
-       676.4 ns; 250 us simulated
-     - 7.5 s
+       SYNs, 129 SHED and none of the listed source's, its worst latency
+       688.3 ns; 251 us simulated
+     - 4.9 s
    * - list_fill
      - pass
      - FULL for the fifth key on buckets 566 and 636, DUPLICATE on slot
        3320, 242 table verdicts, 315 EXEMPT and 343 table around ADD and
-       REMOVE, 2,048 keys with no FULL and every slot as the model; 387 us
-       simulated
-     - 11.6 s
+       REMOVE, 2,048 keys with no FULL, the 8 over SPI each with one move,
+       and every slot as the model; 443 us simulated
+     - 7.3 s
    * - list_clear_key_swap
      - pass
      - 61 descriptors of listed sources sent during the clear, all EXEMPT,
        60 CLEARING for the others, 130 EXEMPT then 170 DISABLED across the
        swap; 351 us simulated
-     - 10.6 s
+     - 5.7 s
    * - list_core_reset
      - pass
      - ADD written in cycle 22, REMOVE in 23, 26 and 29, ADD with moves in
-       80, 87, 94 and 96; outcomes 0 to 1, 0 to 3 and 0 to 4 writes done, all
-       ABORTED; 286 us simulated
-     - 8.7 s
+       80, 87, 94 and 96 (cycles from the command's write cycle); outcomes
+       0 to 1, 0 to 3 and 0 to 4 writes done, all ABORTED; 286 us simulated
+     - 5.1 s
    * - list_parity
      - pass
-     - 5 events in one class 16 record for 5 lookups, slot 1952 taken again,
+     - 5 events in one class 16 record for 5 lookups, slot 924 taken again,
        no event after it; 222 us simulated
-     - 7.0 s
+     - 3.4 s
    * - list_write_hold
      - pass
      - ADD, REMOVE and move writes met by the first aim each (take 3 cycles
        ahead), all held, worst latency 1,542.4 ns for an aimed descriptor;
        147 us simulated
-     - 4.2 s
+     - 2.5 s
 
 In a scratch copy of a471da3 with that change, not committed, each of the
 98 conditions in front of a fail call in the list tests and in the bench's
@@ -2060,12 +2062,12 @@ EXEMPT code in descriptor_front.sv, so the cookie action goes to COMPLETE
 and CLOSE ops and no longer to SYN ops. Its check is ``make tb-list``, which
 runs list_verdicts. The row was chosen by hand, not drawn, and faults.py
 draws later rows of the kind ``list`` from the list lines of exempt_list.sv
-and descriptor_front.sv. On the scratch copy with F6 planted, tb-list failed
-with 21 errors, among them the SYN of the cookie-listed source answered
-PASS, its cookie ACK, validated ACK, RST and FIN answered COOKIE, and the
-ports of the cookie-listed sources one count off the model. ``make faults``
-was not run, and on the RTL of 012252c it would count F6 as not judged,
-because tb-list fails on the unchanged copy.
+and descriptor_front.sv. In copies of a7cc0eb made as faults.py makes them,
+tb-list passed on the unchanged copy and failed with F6 planted, with 21
+errors, among them the SYN of a cookie-listed source answered PASS, its
+cookie ACK, validated ACK, RST and FIN answered COOKIE, and the ports of the
+cookie-listed sources one count off the model. The whole of ``make faults``
+was not run, because it needs the synthesized netlist.
 
 ``make tb-list-fill`` (list_fill_spi) passed on the RTL of 012252c, where it
 needs no exempt verdict: 2,048 random keys over SPI with no FULL, 14 moves in
@@ -2079,10 +2081,10 @@ The list tests rank after every other CI test, so the shards of the others
 stay as they were, and they fill shards 0 to 5 in rank order, then 0 and 1
 again. driver_list comes first, so that it joins the driver test in shard 0,
 and the two shortest tests take the second places of shards 0 and 1, which
-were shorter than shard 2, the longest. We ran ``make tb-ci`` with the list
-tests (on the RTL of 012252c, where they fail but run their whole
-stimulus) and then at 012252c itself, back to back, at a load average of
-about 7 on 15 cores:
+were shorter than shard 2, the longest. We ran ``make tb-ci`` at main
+(425b32b), at a7cc0eb and at main again, back to back, at a load average of
+9 to 10 on 15 cores. The whole set took 56, 56 and 55 s. The shards of the
+second and third runs:
 
 .. list-table::
    :header-rows: 1
@@ -2090,49 +2092,48 @@ about 7 on 15 cores:
    * - Shard
      - List tests
      - Their wall time
-     - Shard with them
-     - Shard at 012252c
+     - Shard at a7cc0eb
+     - Shard at 425b32b
    * - 0
      - driver_list, list_write_hold
-     - 11.5 s
-     - 55.1 s
-     - 40.5 s
+     - 12.0 s
+     - 55.9 s
+     - 44.1 s
    * - 1
      - list_verdicts, list_parity
-     - 6.2 s
-     - 58.1 s
-     - 42.9 s
+     - 10.3 s
+     - 49.4 s
+     - 31.2 s
    * - 2
      - list_flood
      - 4.8 s
-     - 54.7 s
-     - 49.9 s
+     - 54.3 s
+     - 55.1 s
    * - 3
      - list_fill
-     - 6.1 s
-     - 47.2 s
-     - 35.6 s
+     - 7.5 s
+     - 47.8 s
+     - 39.5 s
    * - 4
      - list_clear_key_swap
-     - 5.5 s
-     - 41.6 s
-     - 36.8 s
+     - 5.9 s
+     - 39.9 s
+     - 36.1 s
    * - 5
      - list_core_reset
-     - 4.5 s
-     - 46.7 s
-     - 43.0 s
+     - 4.9 s
+     - 48.8 s
+     - 48.2 s
 
-The whole set took 58 s against 50 s. The list tests add 38.6 s over the
-six shards, and the longest shard went from 49.9 s (shard 2) to 58.1 s
-(shard 1). Every shard grew by more than its list tests, by 3 to 11 s,
-while the load fell during the pair. Two earlier pairs at a load average of
-14 to 27 took 84 s at 012252c against 122 s with the list tests, and 133 s
-against 96 s, so the load moves the set by more than the tests do. The
-bench's own cost per test did not change: one_source_flood alone took 11.43
-and 9.69 s of CPU time at 012252c and 11.02 and 9.17 s with the list tests.
-The list tests in shard 0 also ran at 26.2 s under the heaviest load, so
-shard 0 can become the longest.
+The list tests add 45.4 s over the six shards, and the longest shard went
+from 55.1 s (shard 2) to 55.9 s (shard 0). Shards 1 and 3 grew by more
+than their list tests, and shards 2 and 5 by less, so the load moves a shard
+by several seconds between runs. Earlier pairs at a load average of 14 to
+27 gave 84 s at 012252c against 122 s with the list tests, and 133 s against
+96 s. The bench's own cost per test did not change: one_source_flood alone
+took 11.43 and 9.69 s of CPU time at 012252c and 11.02 and 9.17 s with the
+list tests. driver_list took 16 s in runs at a load average of 10 to 15, so
+shard 0 can become the longest by a few seconds. The whole of ``make ci`` was not run.
 
 Results
 -------
@@ -3290,19 +3291,11 @@ the top-level test driver (Driver test).
 Misses
 ------
 
-In ``make tb-ci`` of the list tests at a471da3, on the RTL of 012252c, 19
-of the 75 tests fail. Seven are list tests, which fail because the front end
-takes the list's result a cycle early (Exemption list at the top level). The other twelve
-fail the same way in ``make tb-ci`` at 012252c without the list tests, and
-belong to the release 2.3 register and op changes: driver (first errors on
-VERSION 0x0002_0003 and on interrupt mask bit 16, now valid), register_map
-(VERSION), irq_pin and core_reset_state (EVENT_MASK reads 0x1FFFF),
-error_storm, event_seal, events_tx_reset, events_slip, events_core_reset and
-swap_core_reset (no record counted in its class, as when the class is read
-from bits 31:28), and core_reset_age and core_reset_age_write (age_written
-with no AGE op unfinished, and no AGE op issued after a reset on bank 1). We
-did not look into them further. ``make faults`` fails there as
-well, because tb-list fails on the unchanged copy, so F6 is not judged.
+No test of the CI set fails in ``make tb-ci`` at a7cc0eb. At a471da3, on
+the RTL of 012252c, seven list tests failed because the front end took the
+list's result a cycle early, which 95ced5b fixed (Exemption list at the top
+level), and twelve older tests failed on the release 2.3 register formats
+and op kinds, which later commits on main fixed (845868b among them).
 
 No test of the CI set fails at 54986c1, nor in ``make tb-ci`` at 53b972a.
 ``make spacing-breaks`` fails at ce25ecf on its line for
