@@ -121,6 +121,8 @@ module bucket_engine
   entry_index_t       match_entry;
   logic               match_issue;                  // same bucket as the op in the issue stage
   logic               free_any;
+  logic               free_known;                   // an entry is free, found a cycle ahead
+  logic [4:0]         free_count;
   entry_index_t       free_entry;
   logic               decision_full;
   logic               second_read;                  // second pair of a miss is due
@@ -153,6 +155,38 @@ module bucket_engine
       end
   end
   assign match_any = match != 0;
+
+  // FREE ENTRY FLAG
+  // At most one entry opens a cycle and none that is free can close, so an
+  // entry is still free in the next cycle when more are free now than open
+  // now. The flag is found from the count a cycle ahead, which keeps the
+  // in-flight table off the issue decision. An entry freed in this cycle is
+  // seen one cycle later.
+  always_comb begin
+    free_count = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      free_count = free_count + 5'(!entry_valid[e]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      free_known <= 1'b1;
+    else
+`ifdef BREAK_ENGINE_FREE_KNOWN
+      // Planted break: the entry opened in this cycle is not counted.
+      free_known <= free_count != 0;
+`else
+      free_known <= free_count > 5'(allocate);
+`endif
+  end
+
+`ifndef SYNTHESIS
+  // FREE FLAG CHECK
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!free_known || free_any)
+        else $error("bucket_engine: free entry flag set with every entry in flight");
+`endif
 `ifdef BREAK_ENGINE_ISSUE_COMPARE
   // Planted break: the head op is not compared with the op in the issue stage.
   assign match_issue = 1'b0;
@@ -165,7 +199,7 @@ module bucket_engine
   assign coalesce = issue_open && issue_joins;
   // The data bus keeps one direction for a whole core cycle, so the first read
   // pair of a miss never follows a write pair directly.
-  assign allocate = issue_open && !issue_joins && free_any && mem_ready && !second_read &&
+  assign allocate = issue_open && !issue_joins && free_known && mem_ready && !second_read &&
                     !write_due && (clear_state != CLEAR_WRITE) && !(mem_cmd_valid && mem_cmd_write);
   assign issue_done = coalesce || allocate;
   assign issue_target = issue_joins ? issue_entry : free_entry;

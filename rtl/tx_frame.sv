@@ -32,7 +32,8 @@ module tx_frame
   logic [15:0] next_stamp;
   logic        take, late, discard;
   logic        checked;                    // prefetched verdict held for a cycle
-  logic [1:0]  held;                       // read out and not yet placed or dropped
+  logic [1:0]  held;                       // read out, and not placed or dropped before the last cycle
+  logic        consumed;                   // placed or dropped in the last cycle
   logic        count_loss;
   logic [5:0]  late_count;
 
@@ -42,7 +43,12 @@ module tx_frame
   // Emptiness is tested on the gray codes, which are equal exactly when the
   // pointers are, so the write pointer's decode stays off the fetch path.
   assign fetch = started && !fetching && (!ready || take || discard) && write_gray != read_gray;
-  assign ram_read = fetch;
+
+  // The RAM reads the read pointer's entry in every cycle, so its enable is a
+  // flop far from the framer's logic. Only the word of a fetch is kept, and
+  // that entry was written long before, so a read that meets a write of
+  // another entry does no harm.
+  assign ram_read = started;
   assign ram_address = read_pointer[8:0];
 
   // The read pointer is outside the domain reset. It follows the writer's pointer
@@ -81,6 +87,7 @@ module tx_frame
   always_ff @(posedge clk or posedge power_on_rst)
     if (power_on_rst) begin
       held <= '0;
+      consumed <= 1'b0;
       loss_open <= 1'b0;
       loss_held <= '0;
       loss_write <= '0;
@@ -94,10 +101,13 @@ module tx_frame
     end else begin
       // A verdict whose fetch a reset cuts is still behind the read pointer,
       // so the skipped count takes it, and held counts it from fetching on.
-      held <= started ? held + 2'(fetching) - 2'(take) - 2'(discard) : 2'd0;
+      // A placed or dropped verdict leaves held a cycle late, which keeps the
+      // slot decision off the loss count, and the loss takes the difference.
+      consumed <= take || discard;
+      held <= started ? held + 2'(fetching) - 2'(consumed) : 2'd0;
 
       loss_open <= !started;
-      loss_held <= held;
+      loss_held <= held - 2'(consumed);
       loss_write <= write_pointer;
       loss_read <= read_pointer;
       new_losses <= loss_open ? 11'(loss_held) + 11'(loss_skipped) : 11'd0;

@@ -49,6 +49,7 @@ $(eval $(call engine_tb_binary,break_gap4,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK
 $(eval $(call engine_tb_binary,break_fifo_full,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FIFO_FULL))
 $(eval $(call engine_tb_binary,break_forget_forward,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FORGET_FORWARD))
 $(eval $(call engine_tb_binary,break_forget_written,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FORGET_WRITTEN))
+$(eval $(call engine_tb_binary,break_free_known,$(ENGINE_TB_SHORT_CLEAR),+define+BREAK_ENGINE_FREE_KNOWN))
 
 engine-tb-build: $(ENGINE_TB_BUILD)/short/Vengine_tb_top $(ENGINE_TB_BUILD)/memory/Vengine_tb_top
 
