@@ -82,6 +82,12 @@ along is the one of the cycle in which it moves.
   entry and no command slot.
 - An allocation clears the entry's per-way flags that select the decision
   copy, so a reused entry reads its new bucket.
+- Whether an entry is free is found a cycle ahead, from the count of free
+  entries less the one that opens in that cycle, because the OR over the
+  table sat on the issue decision and its 350 enables and missed the release
+  bar on grade 7. An entry freed in one cycle can therefore be allocated from
+  the cycle after next when it is the only free one. At the memory limit 7
+  or 8 of the 16 entries are in flight, so this costs no rate.
 
 An entry is never freed while the op in the compare stage matches it (the
 compare of that cycle) or the op in the issue stage has it as its entry. Only

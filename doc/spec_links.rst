@@ -563,7 +563,12 @@ sent. fifo_level is the write pointer less the synchronized read pointer, from 0
 512, and may be up to four entries high because of the crossing.
 
 In tx_clk a prefetch register takes the next verdict from the FIFO, and its
-age is tested there in the cycle after the load (Verdict deadline). The frame
+age is tested there in the cycle after the load (Verdict deadline). The FIFO
+RAM reads the entry at the read pointer in every cycle, and the prefetch
+register takes the word of a fetch in the cycle after it. The read pointer
+moves in that cycle too, and no fetch can follow a fetch directly. This keeps
+the fetch decision off the RAM's read enable and the pointer's 20 enables,
+which missed tx_clk on grade 7 with the RAM placed away from the framer. The frame
 counter runs 0 to 8. At the end of cycle 8 the prefetched and tested verdict,
 if any, becomes slot 0 of the next frame, and at the end of cycle 3 the next
 one becomes slot 1, so a verdict written to an empty FIFO waits at most one
@@ -648,7 +653,10 @@ The verdicts that a tx domain reset loses are counted in COUNT_TX_LOSSES:
 
 - the verdicts still in the FIFO, skipped by the reader on release;
 - the verdicts read from the FIFO and not yet placed in a slot, at most two
-  (the prefetch register and a read under way).
+  (the prefetch register and a read under way). A read under way is still
+  behind the read pointer and counts among the skipped verdicts, and the
+  count of read verdicts drops for a placed or dropped one a cycle late,
+  with the loss taking the difference.
 
 A verdict placed in a slot counts as sent, because DRAIN lets its frame leave
 before the clock stops. Without DRAIN a stop in the last tx_clk cycle of a
