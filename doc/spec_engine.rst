@@ -85,8 +85,8 @@ along is the one of the cycle in which it moves.
 - Whether an entry is free is found a cycle ahead, from the count of free
   entries less the one that opens in that cycle, because the OR over the
   table sat on the issue decision and its 350 enables and missed the release
-  bar on grade 7. An entry freed in one cycle can therefore be allocated from
-  the cycle after next when it is the only free one. At the memory limit 7
+  bar on grade 7. When it is the only free entry, an entry that is freed is
+  therefore allocated one cycle later than the table alone would allow. At the memory limit 7
   or 8 of the 16 entries are in flight, so this costs no rate.
 
 An entry is never freed while the op in the compare stage matches it (the
