@@ -244,6 +244,7 @@ void Bench::sample() {
                 top_->op_valid && top_->op_ready ? " op accepted" : "", top_->op_done ? " op_done" : "");
 
   if (record_commands && top_->issue_probe) issue_trace.push_back({cycle_, top_->issue_probe});
+  entries_valid_ = top_->entries_valid;
 
   if (top_->tap_rd_valid) {
     ++read_returns_;

@@ -115,6 +115,7 @@ class Bench {
   uint32_t next_tag() { return tag_++; }
   bool read_taken(uint32_t address) const { return read_taken_ == address + 1; }
   bool write_taken(uint32_t address) const { return write_taken_ == address + 1; }
+  unsigned entries_valid() const { return entries_valid_; }   // at the last edge
   uint64_t write_backlog() const { return write_backlog_; }
   uint64_t write_backlog_peak = 0;
 
@@ -213,6 +214,7 @@ class Bench {
   bool write_before_ = false;
   uint32_t read_taken_ = 0;       // first word of the pair taken at the last edge, plus one
   uint32_t write_taken_ = 0;
+  unsigned entries_valid_ = 0;
   uint64_t write_backlog_ = 0;    // beats of decided ops not yet taken by the controller
   std::array<uint64_t, 16> stats_seen_{};
   uint64_t expect_insert_ = 0;

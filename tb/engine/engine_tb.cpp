@@ -1484,6 +1484,190 @@ struct Runner {
     finish(name, std::to_string(close_behind) + " FORGET ops followed two cycles later, " + latency_text());
   }
 
+  // IN-FLIGHT TABLE LIMIT
+  // Misses on fresh buckets offered with verdict_ready low, so that the
+  // undecided ops keep their entries and the table fills. A bucket counts as
+  // in flight from its first read pair until every op on it has op_done, which
+  // is a lower bound on the entries in use. The fill is then released one
+  // verdict at a time, and last with verdict_ready high.
+  void entry_limit() {
+    const std::string name = "entry_limit";
+    if (!wanted(name)) return;
+    bench.begin_test(name);
+    const unsigned entries = 16;
+    const unsigned verdict_room = 4;
+    const unsigned settle = 48;
+    const char* pattern_names[] = {"misses", "coalesce behind", "coalesce into held", "churn"};
+    const uint8_t kinds[4] = {ddos::OP_SYN, ddos::OP_COMPLETE, ddos::OP_CLOSE, ddos::OP_AGE};
+    std::string text;
+    int closest = -1, farthest = -1;
+
+    for (unsigned pattern = 0; pattern < 4; ++pattern) {
+      const std::string where = std::string(pattern_names[pattern]) + ": ";
+      bench.drain();
+      start_recording();
+
+      // OPS
+      std::vector<ddos::Op> ops;
+      std::vector<uint32_t> buckets;
+      std::vector<uint32_t> sources;
+      unsigned misses = pattern == 0 ? 64 : pattern == 1 ? 48 : 60;
+      for (unsigned n = 0; n < misses; ++n) {
+        buckets.push_back(fresh_bucket());
+        sources.push_back(fresh_source());
+        ops.push_back(lookup(ddos::OP_SYN, buckets[n], sources[n], 500));
+        if (pattern == 1)
+          ops.push_back(n % 2 ? lookup(ddos::OP_COMPLETE, buckets[n], sources[n], 500)
+                              : lookup(ddos::OP_SYN, buckets[n], fresh_source(), 500));
+        unsigned back = n % 3 ? 2 : 7;
+        if (pattern >= 2 && n >= back) {
+          uint32_t bucket = buckets[n - back];
+          uint8_t kind = kinds[n % 4];
+          if (kind == ddos::OP_AGE)
+            ops.push_back(age(bucket, 500));
+          else
+            ops.push_back(lookup(kind, bucket, kind == ddos::OP_SYN ? fresh_source() : sources[n - back], 500));
+        }
+      }
+
+      // MONITOR
+      std::vector<std::pair<uint64_t, uint32_t>> offered;   // op index and bucket
+      std::set<uint32_t> open;
+      size_t commands_seen = 0;
+      unsigned peak_open = 0, peak_valid = 0;
+      uint64_t reads = 0, duplicates = 0, over = 0;
+      size_t next = 0;
+      unsigned waiting = 0, longest_wait = 0;
+      auto step = [&]() {
+        if (bench.op_slot_free() && next < ops.size()) {
+          offered.push_back({bench.next_op_index(), ops[next].bucket});
+          bench.offer(ops[next++]);
+        }
+        bool presented = !bench.op_slot_free();
+        uint64_t before = bench.ops_accepted;
+        bench.tick();
+        waiting = presented && bench.ops_accepted == before ? waiting + 1 : 0;
+        longest_wait = std::max(longest_wait, waiting);
+
+        for (; commands_seen < bench.commands.size(); ++commands_seen) {
+          const auto& command = bench.commands[commands_seen];
+          if (command.write || command.address[0] % 4) continue;
+          ++reads;
+          if (!open.insert(command.address[0] / 4).second && duplicates++ < 4)
+            bench.fail(where + "bucket " + std::to_string(command.address[0] / 4) +
+                       " read again while an op on its entry is undecided");
+        }
+        std::set<uint32_t> undecided;
+        for (const auto& op : offered)
+          if (bench.accept_cycle_of(op.first) && !bench.done_cycle_of(op.first)) undecided.insert(op.second);
+        for (auto bucket = open.begin(); bucket != open.end();)
+          bucket = undecided.count(*bucket) ? std::next(bucket) : open.erase(bucket);
+
+        unsigned valid = bench.entries_valid();
+        peak_open = std::max<unsigned>(peak_open, open.size());
+        peak_valid = std::max(peak_valid, valid);
+        if ((open.size() > entries || open.size() > valid) && over++ < 4)
+          bench.fail(where + std::to_string(open.size()) + " buckets read with an op undecided, the engine holds " +
+                     std::to_string(valid) + " of " + std::to_string(entries) + " entries valid");
+      };
+      auto decided = [&]() {
+        unsigned count = 0;
+        for (const auto& op : offered) count += bench.done_cycle_of(op.first) != 0;
+        return count;
+      };
+      auto accepted = [&]() {
+        unsigned count = 0;
+        for (const auto& op : offered) count += bench.accept_cycle_of(op.first) != 0;
+        return count;
+      };
+
+      // FILL
+      bench.set_verdict_ready(false);
+      for (unsigned n = 0; n < 3000 && waiting < settle; ++n) step();
+      if (waiting < settle) bench.fail(where + "the op port never stalled with verdict_ready low");
+      unsigned held_reads = reads, held_decided = decided(), held_accepted = accepted();
+      if (peak_valid != entries)
+        bench.fail(where + "at most " + std::to_string(peak_valid) + " entries valid, the table did not fill");
+      if (peak_open != entries)
+        bench.fail(where + "at most " + std::to_string(peak_open) + " buckets in flight, " + std::to_string(entries) +
+                   " expected with the table full");
+      if (pattern == 0 && (held_reads != entries + verdict_room || held_decided != verdict_room))
+        bench.fail(where + std::to_string(held_reads) + " buckets read and " + std::to_string(held_decided) +
+                   " ops decided with verdict_ready low, expected " + std::to_string(entries + verdict_room) +
+                   " and " + std::to_string(verdict_room));
+
+      // RELEASE ONE VERDICT AT A TIME
+      // Each verdict taken lets one op be decided. A miss frees its entry
+      // once its lone write retires, and the waiting miss takes it.
+      unsigned pulses = pattern == 0 ? 8 : pattern == 3 ? 48 : 16;
+      for (unsigned pulse = 0; pulse < pulses; ++pulse) {
+        uint64_t reads_before = reads;
+        unsigned decided_before = decided(), accepted_before = accepted();
+        size_t commands_before = bench.commands.size();
+        bench.set_verdict_ready(true);
+        step();
+        bench.set_verdict_ready(false);
+        unsigned gap = pattern == 3 ? 1 + directed() % 24 : settle;
+        for (unsigned n = 0; n < gap; ++n) step();
+        if (pattern != 0) continue;
+
+        std::string at = where + "verdict " + std::to_string(pulse + 1) + " released: ";
+        if (reads != reads_before + 1 || decided() != decided_before + 1 || accepted() != accepted_before + 1)
+          bench.fail(at + std::to_string(decided() - decided_before) + " ops decided, " +
+                     std::to_string(reads - reads_before) + " buckets read, " +
+                     std::to_string(accepted() - accepted_before) + " ops accepted, one each expected");
+        if (open.size() != entries)
+          bench.fail(at + std::to_string(open.size()) + " buckets in flight after it, expected " + std::to_string(entries));
+        const engine_tb::Command* write = nullptr;
+        const engine_tb::Command* read = nullptr;
+        for (size_t n = commands_before; n < bench.commands.size(); ++n) {
+          const auto& command = bench.commands[n];
+          if (command.write && !write) write = &command;
+          if (!command.write && write && !read && command.address[0] % 4 == 0) read = &command;
+        }
+        if (!write || !read) {
+          bench.fail(at + "no write followed by a read of a new bucket");
+          continue;
+        }
+        int distance = int(read->cycle - write->cycle);
+        if (distance < 5) bench.fail(at + "new bucket read at w + " + std::to_string(distance) + ", earlier than w + 5");
+        closest = closest < 0 ? distance : std::min(closest, distance);
+        farthest = std::max(farthest, distance);
+      }
+      unsigned stepped_reads = reads - held_reads, stepped_accepted = accepted() - held_accepted;
+      if (!stepped_reads || !stepped_accepted)
+        bench.fail(where + "no bucket read or no op accepted while single verdicts were released");
+
+      // FULL RELEASE
+      bench.set_verdict_ready(true);
+      for (unsigned n = 0; n < 3000 && (next < ops.size() || !bench.op_slot_free()); ++n) step();
+      if (next < ops.size() || !bench.op_slot_free()) bench.fail(where + "ops left unsent after the release");
+      unsigned quiet = 0;
+      for (unsigned n = 0; n < 3000 && quiet < 2; ++n) {
+        step();
+        quiet = bench.idle() ? quiet + 1 : 0;
+      }
+      if (quiet < 2) bench.fail(where + "the engine did not go idle after the release");
+      unsigned coalesced = ops.size() - reads;
+      if (pattern == 0 && coalesced) bench.fail(where + std::to_string(coalesced) + " of the misses coalesced");
+      if (pattern == 1 && coalesced != misses)
+        bench.fail(where + std::to_string(coalesced) + " ops coalesced, expected " + std::to_string(misses));
+      if (pattern >= 2 && !coalesced) bench.fail(where + "no op coalesced");
+
+      char figures[256];
+      std::snprintf(figures, sizeof figures,
+                    "%s%s %zu ops, %u read and %u decided held, %u read and %u accepted over %u verdicts, "
+                    "%u coalesced, port wait %u",
+                    pattern ? "; " : "", pattern_names[pattern], ops.size(), held_reads, held_decided, stepped_reads,
+                    stepped_accepted, pulses, coalesced, longest_wait);
+      text += figures;
+    }
+    bench.record_commands = false;
+    text += ", misses read a new bucket at w + " + std::to_string(closest) +
+            (farthest != closest ? " to " + std::to_string(farthest) : "") + " after the freed entry's write";
+    finish(name, text + ", " + latency_text());
+  }
+
   // Stimulus quality over the whole run.
   void coverage() {
     if (!only.empty()) return;
@@ -1615,6 +1799,7 @@ int main(int argc, char** argv) {
   runner.write_room_bound();
   runner.latency_figures();
   runner.source_ops();
+  runner.entry_limit();
 
   runner.replay_cases(cases);
   runner.coverage();

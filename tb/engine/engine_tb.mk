@@ -71,7 +71,7 @@ engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB
                        $(ENGINE_TB_BUILD)/break_issue_compare/Vengine_tb_top $(ENGINE_TB_BUILD)/break_free_held/Vengine_tb_top \
                        $(ENGINE_TB_BUILD)/break_gap3/Vengine_tb_top $(ENGINE_TB_BUILD)/break_gap4/Vengine_tb_top \
                        $(ENGINE_TB_BUILD)/break_fifo_full/Vengine_tb_top $(ENGINE_TB_BUILD)/break_forget_forward/Vengine_tb_top \
-                       $(ENGINE_TB_BUILD)/break_forget_written/Vengine_tb_top
+                       $(ENGINE_TB_BUILD)/break_forget_written/Vengine_tb_top $(ENGINE_TB_BUILD)/break_free_known/Vengine_tb_top
 	! $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  > $(ENGINE_TB_BUILD)/break_match/run.log 2>&1
 	grep "bucket_engine: early hit" $(ENGINE_TB_BUILD)/break_match/run.log
@@ -106,3 +106,6 @@ engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB
 	! $(ENGINE_TB_BUILD)/break_forget_written/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  +only=source_ops > $(ENGINE_TB_BUILD)/break_forget_written/run.log 2>&1
 	grep -m1 "bucket_engine: .* decided FORGET ops without source_written" $(ENGINE_TB_BUILD)/break_forget_written/run.log
+	! $(ENGINE_TB_BUILD)/break_free_known/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
+	  +only=entry_limit > $(ENGINE_TB_BUILD)/break_free_known/run.log 2>&1
+	grep -m1 "bucket_engine: free entry flag set with every entry in flight" $(ENGINE_TB_BUILD)/break_free_known/run.log

@@ -64,7 +64,8 @@ module engine_tb_top
   output logic                          tap_rd_valid,
 
   output logic [1:0]                    memory_error,
-  output logic [5:0]                    issue_probe       // issue stage as seen inside the engine
+  output logic [5:0]                    issue_probe,      // issue stage as seen inside the engine
+  output logic [4:0]                    entries_valid     // in-flight entries held by the engine
 );
 
   op_t      op;
@@ -158,6 +159,8 @@ module engine_tb_top
     engine.allocate,                                                                          // 1 miss allocates
     engine.issue_valid && !engine.issue_joins && !engine.allocate                             // 0 miss waits
   };
+
+  assign entries_valid = 5'($countones(engine.entry_valid));
 
   // TABLE ACCESS FROM C++
   export "DPI-C" function engine_tb_peek;
