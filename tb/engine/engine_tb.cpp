@@ -1,4 +1,5 @@
 #include <chrono>
+#include <climits>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -1500,7 +1501,10 @@ struct Runner {
     const char* pattern_names[] = {"misses", "coalesce behind", "coalesce into held", "churn"};
     const uint8_t kinds[4] = {ddos::OP_SYN, ddos::OP_COMPLETE, ddos::OP_CLOSE, ddos::OP_AGE};
     std::string text;
-    int closest = -1, farthest = -1;
+    int closest = INT_MAX, farthest = INT_MIN;
+    auto after_write = [](int distance) {
+      return std::string("w ") + (distance < 0 ? "- " : "+ ") + std::to_string(std::abs(distance));
+    };
 
     for (unsigned pattern = 0; pattern < 4; ++pattern) {
       const std::string where = std::string(pattern_names[pattern]) + ": ";
@@ -1630,8 +1634,8 @@ struct Runner {
           continue;
         }
         int distance = int(read->cycle - write->cycle);
-        if (distance < 5) bench.fail(at + "new bucket read at w + " + std::to_string(distance) + ", earlier than w + 5");
-        closest = closest < 0 ? distance : std::min(closest, distance);
+        if (distance < 5) bench.fail(at + "new bucket read at " + after_write(distance) + ", earlier than w + 5");
+        closest = std::min(closest, distance);
         farthest = std::max(farthest, distance);
       }
       unsigned stepped_reads = reads - held_reads, stepped_accepted = accepted() - held_accepted;
@@ -1663,8 +1667,9 @@ struct Runner {
       text += figures;
     }
     bench.record_commands = false;
-    text += ", misses read a new bucket at w + " + std::to_string(closest) +
-            (farthest != closest ? " to " + std::to_string(farthest) : "") + " after the freed entry's write";
+    if (closest != INT_MAX)
+      text += ", misses read a new bucket at " + after_write(closest) +
+              (farthest != closest ? " to " + after_write(farthest) : "") + " after the freed entry's write";
     finish(name, text + ", " + latency_text());
   }
 
