@@ -2744,6 +2744,123 @@ Each new check was seen to fail once.
   on the FORGET result check, the FORGET write check and the early hit and
   recent checks.
 
+In-flight table limit
+~~~~~~~~~~~~~~~~~~~~~
+
+No other engine test fills the 16 entries of the in-flight table. entry_limit
+does, and runs in the CI set after source_ops. It holds verdict_ready low, so
+the engine decides four ops into its verdict output queue and then stops, and
+every op behind them keeps its entry. Ops on fresh buckets are offered back
+to back in four patterns:
+
+- misses: 64 SYN misses, each with its own bucket and source.
+- coalesce behind: 48 misses, each followed in the next cycle by an op on its
+  bucket, a COMPLETE of the same source or a SYN of a new one (96 ops).
+- coalesce into held: 60 misses, each but the first two followed by an op on
+  the bucket of the miss two or seven places earlier, SYN, COMPLETE, CLOSE and
+  AGE in turn (116 ops).
+- churn: the ops of coalesce into held, with the held entries released by
+  single verdicts at random gaps of 1 to 24 cycles.
+
+Each pattern is offered until the op port has refused the presented op for 48
+cycles. Verdicts are then released one at a time, 8, 16, 16 and 48 of them,
+48 cycles apart except in churn. Last, verdict_ready goes high and the rest of
+the ops are sent until the engine is idle.
+
+The bench counts a bucket as in flight from its first read pair until every op
+on it has its ``op_done``. This is a lower bound on the entries in use, because
+an entry is held until its write beats retire. The shell also brings out the
+number of valid entries (``entries_valid``). Beyond the model compare of every
+verdict, write beat and touched bucket, the test checks:
+
+- in every cycle, at most 16 buckets in flight and no more than the engine's
+  valid entries, and no bucket read again while an op on it is undecided
+- in every pattern, 16 valid entries and 16 buckets in flight at the peak,
+  and the op port stalled
+- with the misses held, 20 buckets read and 4 ops decided
+- in misses, one decision, one new bucket read and one op accepted for each
+  released verdict, 16 buckets in flight after it, and the new bucket read no
+  earlier than w + 5, where w is the lone write of the decided miss (its beat
+  count falls two cycles after the write and the entry is freed a cycle
+  later, *Bucket engine*, Write pairing and retirement)
+- in every pattern, some bucket read and some op accepted during the single
+  releases, every op accepted after the full release, and the engine idle
+- no op coalesced in misses, all 48 ops behind a miss coalesced in coalesce
+  behind, and some coalesced in the other two
+
+``make engine-tb`` at commit 0c679dd passes 32 of 32 (the 31 tests before and
+entry_limit) in 125.2 s, or 137.6 s with the rebuild of both binaries, on a
+machine loaded by other runs (load 7 to 10). entry_limit takes 4.4 to 4.7 s.
+``make engine-tb-memory`` at the same commit, with the behavioral memory,
+passes 32 of 32 in 0.8 s with the same entry_limit figures. ``make
+engine-tb-long`` was not run for the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 20 24 12 14
+
+   * - Pattern
+     - Ops
+     - Held: buckets read, ops decided
+     - Single releases: buckets read, ops accepted
+     - Coalesced
+     - Longest port wait (cycles)
+   * - misses
+     - 64
+     - 20, 4
+     - 8, 8 over 8 verdicts
+     - 0
+     - 67
+   * - coalesce behind
+     - 96
+     - 18, 4
+     - 8, 16 over 16 verdicts
+     - 48
+     - 116
+   * - coalesce into held
+     - 116
+     - 18, 4
+     - 8, 16 over 16 verdicts
+     - 56
+     - 145
+   * - churn
+     - 116
+     - 18, 4
+     - 25, 50 over 48 verdicts
+     - 56
+     - 63
+
+In misses, every waiting miss read its bucket at w + 6. The same test passes
+on the bucket engine of commit 52900e6, before the free entry flag was found a
+cycle ahead, with the same figures except the read at w + 5 and the port
+waits of the first two patterns a cycle shorter. The flag therefore delays
+the reuse of a freed entry by one cycle.
+
+Each new check was seen to fail once.
+
+- BREAK_ENGINE_FREE_KNOWN fails entry_limit on the assertion
+  ``bucket_engine: free entry flag set with every entry in flight``, first at
+  cycle 4190 in the misses pattern and 81 times in the run, by hand at
+  0c679dd (8.8 s). Every figure of the test is the same as on the RTL, and no
+  port check fails. The break sets the flag wrongly only in the cycle after
+  the last free entry is taken, and a miss cannot allocate in that cycle,
+  because the second read pair of the miss before takes its command slot
+  (*Bucket engine*, Issue). We take the break as equivalent at the ports,
+  and the assertion is the only check that catches it.
+- A scratch engine at 253975f, not committed, with the free entry flag always
+  set read a 17th bucket with 16 entries valid and failed the in-flight check
+  from cycle 4192. Another, whose flag needs two free entries, reached 15
+  valid entries and failed the fill checks, the 20 buckets read while held
+  (19) and the 16 in flight after each release (15).
+- In a scratch copy of the test at 253975f, each of its 16 checks was
+  inverted in turn, and each inverted check failed the test at its first
+  use.
+
+The test does not see an entry freed between the last ``op_done`` on it and
+the retirement of its write beats, because the bench's count has already
+dropped the bucket then. retire_before_issue and retire_before_issue_pair
+place the compare of an op on one bucket across that window.
+
 Link register cuts
 ~~~~~~~~~~~~~~~~~~
 
@@ -3059,6 +3176,13 @@ engine testbench.
      - bucket_engine.sv
      - source_ops (engine testbench)
      - BREAK_ENGINE_FORGET_WRITTEN
+   * - engine free entry flag
+     - found a cycle ahead from the count of free entries less the entry
+       opening in that cycle, so an entry freed in one cycle is taken from
+       the next
+     - bucket_engine.sv
+     - entry_limit (engine testbench)
+     - BREAK_ENGINE_FREE_KNOWN
    * - list write hold
      - formed against the indexes registered for the next lookup read
      - exempt_list.sv (assertion in its collision model and HOLD CHECK)
@@ -3096,6 +3220,12 @@ not been run again after the change of test.
 The source ops add the last two rows. ``make engine-spacing-breaks`` at
 commit a837ccf caught all 11 engine breaks (see Source ops in the engine).
 ``make spacing-breaks`` was not run for them.
+
+The engine's free entry flag adds the row after them. ``make
+engine-spacing-breaks`` at commit 0c679dd caught all 12 engine breaks in
+16 min 19 s with the builds (-j4), BREAK_ENGINE_FREE_KNOWN on entry_limit by
+its assertion alone (see In-flight table limit). ``make spacing-breaks`` was
+not run for it.
 
 Four-state runs
 ---------------
