@@ -318,6 +318,8 @@ PNR_RUN = $(BUILD)/pnr/g$(SPEED)_s$(SEED)$(PNR_SUFFIX)
 # One placer thread, because the static placer's threads share one FFT work
 # area, and two runs of one netlist and seed have been seen to part there.
 PNR_FLAGS := --placer static --threads 1
+# Each engine is held in a region beside its SRAM bank (Floorplan, Release 2.3).
+PNR_REGIONS := --pre-place flow/engine_regions.py
 
 # The release bar: every clock keeps 10% above its frequency on every seed.
 MARGIN_BARS := --bar core_clk=73.3 --bar rx_clk=132 --bar tx_clk=132
@@ -326,7 +328,7 @@ pnr: $(BUILD)/synth/ddos_top.json
 	mkdir -p $(PNR_RUN)
 	rm -f $(PNR_RUN)/report.json $(PNR_RUN)/ddos_top.sdf
 	nextpnr-ecp5 $(DEVICE_FLAGS) --speed $(SPEED) $(foreach f,$(LPF),--lpf $(f)) --json $< \
-	  $(PNR_FLAGS) --seed $(SEED) --textcfg $(PNR_RUN)/ddos_top.config \
+	  $(PNR_FLAGS) $(PNR_REGIONS) --seed $(SEED) --textcfg $(PNR_RUN)/ddos_top.config \
 	  --report $(PNR_RUN)/report.json --detailed-timing-report --sdf $(PNR_RUN)/ddos_top.sdf \
 	  --write $(PNR_RUN)/routed.json --log $(PNR_RUN)/nextpnr.log > /dev/null 2>&1 || true
 	python3 scripts/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png || true

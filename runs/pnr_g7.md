@@ -421,3 +421,68 @@ check_margin: every clock meets its bar in 4 logs
 Without the cuts, core_clk misses the bar on seeds 2 to 4, so the cuts and not the placer's thread count give the margin. With them, no core_clk endpoint of any seed has less than 2.0 ns of slack against 66.67 MHz, 0.64 ns more than the bar needs. tx_clk is the weak clock on seeds 1 and 4, 0.97 and 0.99 ns against 120.02 MHz, where the bar needs 0.76 ns, on the framer's held count of run 6 (`transmitter.framer.stamp_step` and `late_if_still` to `held` DI, 1.92 ns logic and 5.4 ns routing, 7 cells).
 
 ![Run 8, seed 1](pnr_g7_s1_run8.png)
+
+## Runs 9 to 12: release 2.3, the exemption list and the source commands
+
+Runs 9 to 12 placed the release 2.3 RTL (the exemption list in the front end,
+PROBE and FORGET through the engines, 17 event classes) on grade 7 with
+`make pnr-seeds SPEED=7` and one placer thread. The design grew by about
+4,000 LUTs and 3,200 flip-flops with the hierarchy kept, and 20 EBRs (141 in
+all). Each seed took 30 to 45 min beside the testbench runs of the release,
+against about 16 min for run 8.
+
+| Run | Commit | What changed | core_clk, seeds 1 to 4 | tx_clk, seeds 1 to 4 |
+|---|---|---|---|---|
+| 9 | 95ced5b | first integration | seed 4: 78.24 MHz, others stopped | seed 4: 109.15 MHz, fails 120.02 |
+| 10 | 3046021 | framer read pointer and held count on fetching | 72.31, 73.62, 71.27 MHz, seed 4 stopped | 114.46, 142.05, 119.95 MHz |
+| 11 | 5ebd62e | engine free entry flag a cycle ahead, framer RAM read enable held high, held count a cycle late | 68.29, 66.31, 67.76 MHz, seed 4 stopped | 147.80, 152.60, 124.77 MHz |
+| 12 | 5ebd62e | each engine held in a region by `flow/engine_regions.py` | 79.81, 78.28, 81.27, 81.53 MHz | 143.91, 150.94, 161.16, 159.62 MHz |
+
+Run 9 missed tx_clk on its one finished seed through the framer's fetch
+decision (`late_if_still` to `held`, 1.92 ns logic and 7.25 ns routing, 7
+cells, with the discard LUT 14 columns from the rest of the framer). Moving
+the read pointer and the held count onto `fetching` took the fetch off 20
+pointer enables, but run 10 still failed on seeds 1 and 3 through the RAM's
+read enable (`late_if_still` to `fifo_ram.memory.0.0.CEB`, 6.94 ns routing)
+and the held count. With the RAM reading in every cycle and the held count
+taking consumed verdicts a cycle late, run 11 has no tx_clk endpoint below
+the bar on seeds 1 and 2.
+
+core_clk passed its target on every finished seed of runs 9 to 11 but missed
+the 73.3 MHz bar. Every endpoint below the bar was in engine 0, from
+`entry_valid` or `issue_valid` through the allocation and `op_pop` to the op
+queue's count and the issue registers, with 10.8 to 12.2 ns of routing over
+10 to 13 cells:
+
+```
+run 10, seed 3:  0.968 ns  engine0.entry_valid -> engine0 bucket_engine.sv:183 register.DI, 2.75 ns logic and 11.28 ns routing, 11 cells
+run 11, seed 1:  0.356 ns  engine0.issue_valid -> engine0 bucket_engine.sv:217 register.DI, 2.54 ns logic and 12.10 ns routing, 10 cells
+run 11, seed 2: -0.081 ns  engine0.entry_valid -> engine0.clear_index.CE, 2.97 ns logic and 12.11 ns routing, 12 cells
+```
+
+The free entry flag of run 11 took the OR over the table off that path, but
+the cells of the path moved further apart (issue_valid at column 50, the
+allocation at column 17, the op queue's pop at column 50 again, the entry
+logic at column 25), so the placement and not the logic depth set the delay.
+Engine 0 spread over columns 12 to 76 and rows 5 to 50. Run 12 adds the
+plan's remedy, a pre-place script that holds every cell of each engine in a
+rectangle beside its SRAM bank (engine 0 in columns 14 to 62 and rows 2 to
+44, engine 1 in columns 84 to 125 and rows 20 to 70). Engine 0 then took
+columns 17 to 58 and rows 5 to 41, and every seed meets the bar with no
+core_clk, rx_clk or tx_clk endpoint below it:
+
+```
+check_margin: .../g7_s2/nextpnr.log core_clk   78.28 MHz meets the bar of 73.30 MHz (+6.8%)
+check_margin: .../g7_s1/nextpnr.log tx_clk    143.91 MHz meets the bar of 132.00 MHz (+9.0%)
+check_margin: every clock meets its bar in 4 logs
+check_crossings: 12 clock pairs within their bounds
+```
+
+rx_clk keeps 157.95 to 180.90 MHz in run 12. Runs 10 to 12 were made with
+build folders of their own beside the CI runs. Run 12 placed the netlist of
+run 11 (SHA-256 9dd1e190...), whose RTL is that of the commits after it up to
+the release of these notes, with `PNR_REGIONS` given on the command line; the
+Makefile now passes it on every `make pnr`. The release run with its repeat
+builds and the grade 8 timing of the image has not been made for release 2.3.
+
+![Run 12, seed 1](pnr_g7_s1_run12.png)
