@@ -215,8 +215,8 @@ module descriptor_front
   logic        list_req;
   logic        list_ack;
   logic [31:0] list_rdata;
-  logic [HASH_LATENCY:LIST_STAGE] exempt_stage;
-  logic [HASH_LATENCY:LIST_STAGE] cookie_stage;
+  logic [HASH_LATENCY:LIST_STAGE+1] exempt_stage;
+  logic [HASH_LATENCY:LIST_STAGE+1] cookie_stage;
 
   exempt_list list (
     .clk, .power_on_rst, .reset_request,
@@ -229,12 +229,9 @@ module descriptor_front
     .reg_ack(list_ack), .reg_rdata(list_rdata)
   );
 
-  assign exempt_stage[LIST_STAGE] = list_exempt;
-  assign cookie_stage[LIST_STAGE] = list_cookie;
-
   always_ff @(posedge clk) begin
-    exempt_stage[HASH_LATENCY:LIST_STAGE+1] <= exempt_stage[HASH_LATENCY-1:LIST_STAGE];
-    cookie_stage[HASH_LATENCY:LIST_STAGE+1] <= cookie_stage[HASH_LATENCY-1:LIST_STAGE];
+    exempt_stage <= {exempt_stage[HASH_LATENCY-1:LIST_STAGE+1], list_exempt};
+    cookie_stage <= {cookie_stage[HASH_LATENCY-1:LIST_STAGE+1], list_cookie};
   end
 
   for (genvar stage = 1; stage <= HASH_LATENCY; stage++) begin : g_side
@@ -775,7 +772,7 @@ module descriptor_front
         source_refused <= 1'b0;
         source_command <= {30'b0, reg_wdata[1:0]};
         source_key     <= {source_stage_vrf, source_stage_hi, source_stage_lo};
-        source_kind    <= reg_wdata[1:0] == SOURCE_FORGET ? OP_FORGET : OP_PROBE;
+        source_kind    <= op_kind_t'(reg_wdata[1:0] == SOURCE_FORGET ? OP_FORGET : OP_PROBE);
         {source_result_hit, source_result_way, source_result_bank, source_result_bucket, source_result_now,
          source_result_entry, source_result_rate, source_result_half_open} <= '0;
         if (clearing || clear_needed) begin
