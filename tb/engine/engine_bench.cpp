@@ -214,6 +214,7 @@ void Bench::sample() {
   if (top_->verdict_valid && top_->verdict_ready) take_verdict();
   if (top_->source_done) take_source_result();
   if (top_->source_written) ++source_written_;
+  written_sample(false);
 
   if (top_->op_done) {
     for (const auto& record : outstanding_)
@@ -297,6 +298,7 @@ void Bench::sample() {
       read_command(top_->tap_addr0, top_->tap_addr1);
     }
   }
+  written_sample(true);
 
   if (context_->errorCount() != errors_seen_) {
     errors_seen_ = context_->errorCount();
@@ -331,6 +333,8 @@ void Bench::accept(const ddos::Op& op) {
   accept_cycles_.push_back(cycle_);
   done_cycles_.push_back(0);
   verdict_cycles_.push_back(0);
+  source_cycles_.push_back(0);
+  written_cycles_.push_back(0);
   touched.insert(op.bucket);
 
   Outstanding record;
@@ -364,6 +368,9 @@ void Bench::accept(const ddos::Op& op) {
   } else if (is_source(op)) {
     sources_.push_back({op, effect, index});
     ++expect_source_done_;
+    ++source_ops_total;
+    if (effect.hit) ++source_hits_total;
+    if (op.kind == ddos::OP_FORGET && effect.hit) ++forgets_unwritten_;
     if (op.kind == ddos::OP_FORGET && effect.way >= 0) {
       uint32_t address = op.bucket * 4 + effect.way;
       beats_.push_back({address, record.after[effect.way], index, true});
@@ -451,6 +458,34 @@ void Bench::take_source_result() {
                   unsigned(expected.op.bucket), unsigned(expected.op.now & 0x3FF));
     fail("source result of op " + std::to_string(expected.index) + " (" + describe(expected.op) + ")" + text);
   }
+  source_cycles_[expected.index] = cycle_;
+  uint64_t done = done_cycles_[expected.index];
+  if (!done)
+    fail("source result of op " + std::to_string(expected.index) + " before its op_done");
+  else
+    ++source_result_delay[static_cast<unsigned>(std::min<uint64_t>(cycle_ - done, 9))];
+}
+
+// source_written follows every command that carries a FORGET's beat by one
+// cycle, as age_written follows the last beat of an AGE op.
+void Bench::written_sample(bool command_taken) {
+  if (command_taken) {
+    written_due_ = forgets_taken_;
+    forgets_taken_.clear();
+    return;
+  }
+  bool pulse = top_->source_written;
+  if (pulse) ++source_written_total;
+  if (pulse && written_due_.empty()) fail("source_written with no FORGET beat taken in the cycle before");
+  if (!pulse && !written_due_.empty())
+    fail("no source_written in the cycle after the beat of FORGET op " + std::to_string(written_due_.front()) +
+         " was taken");
+  if (pulse)
+    for (uint64_t index : written_due_) {
+      written_cycles_[index] = cycle_;
+      if (forgets_unwritten_) --forgets_unwritten_;
+    }
+  written_due_.clear();
 }
 
 void Bench::write_beat(uint32_t address, const ddos::Word72& data) {
@@ -462,7 +497,10 @@ void Bench::write_beat(uint32_t address, const ddos::Word72& data) {
   }
   ExpectedBeat expected = beats_.front();
   beats_.pop_front();
-  if (expected.forget) ++forget_beats_taken_;
+  if (expected.forget) {
+    ++forget_beats_taken_;
+    forgets_taken_.push_back(expected.index);
+  }
   if (--beats_pending_[expected.address] == 0) beats_pending_.erase(expected.address);
   if (expected.address != address || !(expected.data == data))
     fail("write beat of op " + std::to_string(expected.index) + ": got word " + std::to_string(address) + " = " +
@@ -670,6 +708,7 @@ void Bench::after_reset_checks() {
   verdicts_.clear();
   beats_.clear();
   sources_.clear();
+  forgets_unwritten_ = 0;
   beats_pending_.clear();
   outstanding_.clear();
   decided_ = op_index_;
@@ -697,6 +736,9 @@ void Bench::recover() {
   verdicts_.clear();
   beats_.clear();
   sources_.clear();
+  forgets_taken_.clear();
+  written_due_.clear();
+  forgets_unwritten_ = 0;
   beats_pending_.clear();
   outstanding_.clear();
   decided_ = op_index_;

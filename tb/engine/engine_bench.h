@@ -125,6 +125,13 @@ class Bench {
   uint64_t verdict_cycle_of(uint64_t index) const {
     return index < verdict_cycles_.size() ? verdict_cycles_[index] : 0;
   }
+  uint64_t source_cycle_of(uint64_t index) const { return index < source_cycles_.size() ? source_cycles_[index] : 0; }
+  // As the front end's one source command at a time: a result not yet out,
+  // or a FORGET that hit without its source_written pulse.
+  bool source_op_outstanding() const { return !sources_.empty() || forgets_unwritten_ > 0; }
+  uint64_t written_cycle_of(uint64_t index) const {   // source_written pulse of a FORGET that hit
+    return index < written_cycles_.size() ? written_cycles_[index] : 0;
+  }
   bool record_commands = false;
   std::vector<Command> commands;
   std::vector<uint64_t> read_returns;
@@ -149,6 +156,10 @@ class Bench {
   uint64_t lone_writes = 0;                      // at the command tap, this test
   uint64_t last_lone_write_cycle = 0;
   uint64_t last_op_done_cycle = 0;
+  uint64_t source_ops_total = 0;
+  uint64_t source_hits_total = 0;
+  uint64_t source_written_total = 0;
+  std::map<unsigned, uint64_t> source_result_delay;   // source_done cycle less op_done cycle, whole run
 
   ddos::Table model{524288};
   std::set<uint32_t> touched;
@@ -159,6 +170,7 @@ class Bench {
   void accept(const ddos::Op& op);
   void take_verdict();
   void take_source_result();
+  void written_sample(bool command_taken);
   void write_beat(uint32_t address, const ddos::Word72& data);
   void read_command(uint32_t address0, uint32_t address1);
   Bucket model_bucket(const ddos::Table& table, uint32_t bucket) const;
@@ -192,6 +204,11 @@ class Bench {
   std::vector<uint64_t> accept_cycles_;
   std::vector<uint64_t> done_cycles_;
   std::vector<uint64_t> verdict_cycles_;
+  std::vector<uint64_t> source_cycles_;
+  std::vector<uint64_t> written_cycles_;
+  std::vector<uint64_t> forgets_taken_;    // FORGET beats taken at this edge, by op index
+  std::vector<uint64_t> written_due_;      // the same, taken at the edge before
+  unsigned forgets_unwritten_ = 0;
   bool hold_before_ = false;               // mem_hold in the cycle before
   bool reset_seen_ = false;
   bool busy_prev_ = false;

@@ -44,11 +44,12 @@ struct Traffic {
   unsigned sources_per_bucket = 6;
   bool spoofed = false;         // a fresh random source for every op
   bool one_source = false;
-  double weights[4] = {0.55, 0.2, 0.15, 0.1};   // SYN, COMPLETE, CLOSE, AGE
+  double weights[6] = {0.55, 0.2, 0.15, 0.1, 0.0, 0.0};   // SYN, COMPLETE, CLOSE, AGE, PROBE, FORGET
   double time_step = 0.02;      // chance per op of moving now
   unsigned max_step = 3;
   int service = -1;             // fixed service, or random when negative
   unsigned reset_every = 0;     // mean cycles between resets, none when zero
+  bool one_source_op = false;   // a source op waits while another is outstanding, as at the top level
 };
 
 struct Figures {
@@ -76,7 +77,7 @@ class Generator {
     ddos::Op op;
     double pick = unit(random_);
     op.kind = ddos::OP_AGE;
-    for (unsigned kind = 0; kind < 4; ++kind) {
+    for (unsigned kind = 0; kind < 6; ++kind) {
       if (pick < traffic_.weights[kind]) {
         op.kind = kind;
         break;
@@ -97,6 +98,7 @@ class Generator {
       op.fingerprint = 0;
       return op;
     }
+    if (op.kind == ddos::OP_PROBE || op.kind == ddos::OP_FORGET) return op;
 
     const Service& service = traffic_.service >= 0 ? kServices[traffic_.service]
                                                    : kServices[random_() % (sizeof kServices / sizeof kServices[0])];
@@ -142,19 +144,31 @@ struct Runner {
     uint64_t reset_at = traffic.reset_every ? bench.cycle() + 1 + random() % (2 * traffic.reset_every) : 0;
     uint64_t waiting = 0;   // cycles the presented op has waited
 
-    while (sent < traffic.ops || !bench.op_slot_free()) {
+    bool held = false;   // a source op waiting for the one before it
+    ddos::Op held_op;
+    while (sent < traffic.ops || !bench.op_slot_free() || held) {
       if (waiting > 3000) {
         bench.fail("op not accepted for 3000 cycles, stimulus stopped");
         bench.withdraw_all();
         break;
       }
-      if (bench.op_slot_free() && sent < traffic.ops) {
+      if (bench.op_slot_free() && (sent < traffic.ops || held)) {
         if (gap == 0 && traffic.gap > 0 && unit(random) < traffic.gap) gap = 1 + random() % traffic.max_gap;
-        if (gap > 0)
+        if (gap > 0) {
           --gap;
-        else {
-          bench.offer(generator.next());
+        } else if (held && !bench.source_op_outstanding()) {
+          bench.offer(held_op);
+          held = false;
+        } else if (sent < traffic.ops) {
+          ddos::Op op = generator.next();
           ++sent;
+          bool source = op.kind == ddos::OP_PROBE || op.kind == ddos::OP_FORGET;
+          if (source && traffic.one_source_op && (held || bench.source_op_outstanding())) {
+            if (!held) held_op = op;
+            held = true;
+          } else {
+            bench.offer(op);
+          }
         }
       }
 
@@ -1134,6 +1148,309 @@ struct Runner {
     finish(name, text + ", op_done gaps in a burst " + behind);
   }
 
+  // SOURCE OPS
+  static ddos::Op source_op(uint8_t kind, uint32_t bucket, uint32_t fingerprint, uint16_t tick) {
+    ddos::Op op;
+    op.kind = kind;
+    op.bucket = bucket;
+    op.fingerprint = fingerprint & 0xFFFFFFF;
+    op.now = tick & 0x3FF;
+    return op;
+  }
+
+  ddos::Op any_op(uint8_t kind, uint32_t bucket, uint32_t fingerprint, uint16_t tick, const Service& service) {
+    if (kind == ddos::OP_AGE) return age(bucket, tick);
+    if (kind == ddos::OP_PROBE || kind == ddos::OP_FORGET) return source_op(kind, bucket, fingerprint, tick);
+    return lookup(kind, bucket, fingerprint, tick, service);
+  }
+
+  // Every ordered pair of the six op kinds once, in 37 ops (a de Bruijn
+  // sequence of order two).
+  static std::vector<uint8_t> kind_pairs() {
+    std::vector<uint8_t> sequence;
+    std::vector<uint8_t> digits(3, 0);
+    std::function<void(unsigned, unsigned)> build = [&](unsigned t, unsigned p) {
+      if (t > 2) {
+        if (2 % p == 0)
+          for (unsigned j = 1; j <= p; ++j) sequence.push_back(digits[j]);
+        return;
+      }
+      digits[t] = digits[t - p];
+      build(t + 1, p);
+      for (uint8_t j = digits[t - p] + 1; j < 6; ++j) {
+        digits[t] = j;
+        build(t + 1, t);
+      }
+    };
+    build(1, 1);
+    sequence.push_back(sequence.front());
+    return sequence;
+  }
+
+  // PROBE and FORGET among the other kinds on one bucket at decision gaps of
+  // 2 to 6 cycles, each train behind an op whose entry is still in flight.
+  // Four trains per gap hold every ordered pair of the six kinds once: one
+  // source at one tick, one source moving 5 ticks per op (so PROBE and
+  // FORGET return decayed counts), three sources moving 23 ticks per op, and
+  // five sources on a bucket filled by four of them, so that a FORGET frees
+  // the way that the next miss must take. A fifth train puts a SYN and a
+  // PROBE right behind FORGETs that hit.
+  void source_gaps_two_to_six() {
+    const std::string name = "source_gaps_two_to_six";
+    if (!wanted(name)) return;
+    bench.begin_test(name);
+    const std::vector<uint8_t> pairs = kind_pairs();
+    const std::vector<uint8_t> behind_forget = {0, 0, 5, 0, 4, 5, 4, 0, 5, 0, 0, 5, 4, 4, 0, 5, 0};
+    const char* kind_names[] = {"SYN", "COMPLETE", "CLOSE", "AGE", "PROBE", "FORGET"};
+    const Service service{10, 96, 5, {0, 2, 1, 1}};
+    std::map<std::tuple<unsigned, unsigned, unsigned>, unsigned> seen;   // gap, earlier kind, later kind
+    std::map<unsigned, unsigned> anew;     // gap, SYNs inserted anew right behind a FORGET that hit
+    std::map<unsigned, unsigned> probed;   // gap, PROBEs right behind a FORGET that hit
+    unsigned held = 0, forget_hits = 0;
+    uint64_t hits_before = bench.source_hits_total;
+
+    auto holds = [&](uint32_t bucket, uint32_t fingerprint, bool fresh) {
+      for (unsigned way = 0; way < 4; ++way) {
+        ddos::Entry entry = ddos::entry_unpack(bench.model.word(0, bucket * 4 + way));
+        if (entry.valid && entry.fingerprint == (fingerprint & 0xFFFFFFF) && (!fresh || entry.rate == 16))
+          return true;
+      }
+      return false;
+    };
+
+    for (unsigned gap = 2; gap <= 6; ++gap)
+      for (unsigned train = 0; train < 5; ++train) {
+        const std::vector<uint8_t>& kinds = train == 4 ? behind_forget : pairs;
+        uint32_t bucket = fresh_bucket();
+        uint32_t sources[5];
+        for (auto& source : sources) source = fresh_source();
+        if (train == 3) {
+          for (unsigned way = 0; way < 4; ++way) send(lookup(ddos::OP_COMPLETE, bucket, sources[way], 300, service));
+          bench.drain();
+        }
+        wait_done(send(lookup(ddos::OP_COMPLETE, bucket, sources[0], 300, service)));
+
+        uint64_t start = bench.cycle() + 1;
+        std::vector<uint64_t> indices;
+        std::vector<bool> hit(kinds.size(), false);
+        std::vector<bool> inserted(kinds.size(), false);
+        for (unsigned n = 0; n < kinds.size(); ++n) {
+          uint16_t tick = train == 1 ? 300 + 5 * n : train == 2 ? 300 + 23 * n : train >= 3 ? 300 + n / 4 : 300;
+          uint32_t source = train == 2 ? sources[n % 3] : train == 3 ? sources[n % 5] : sources[0];
+          ddos::Op op = any_op(kinds[n], bucket, source, tick, service);
+          bool present = holds(bucket, source, false);
+          hit[n] = op.kind == ddos::OP_FORGET && present;
+          indices.push_back(send_at(op, start + n * gap));
+          if (bench.accept_cycle_of(indices.back()) != start + n * gap) ++held;
+          inserted[n] = op.kind == ddos::OP_SYN && !present && holds(bucket, source, true);
+        }
+        bench.drain();
+
+        for (unsigned n = 1; n < kinds.size(); ++n) {
+          uint64_t apart = bench.done_cycle_of(indices[n]) - bench.done_cycle_of(indices[n - 1]);
+          ++seen[{unsigned(apart), kinds[n - 1], kinds[n]}];
+          if (!hit[n - 1] || apart != gap) continue;
+          if (kinds[n] == ddos::OP_SYN) {
+            if (inserted[n]) ++anew[gap];
+            else bench.fail("SYN op " + std::to_string(indices[n]) + " right behind a FORGET that hit was not inserted anew");
+          }
+          if (kinds[n] == ddos::OP_PROBE) ++probed[gap];
+        }
+        for (unsigned n = 0; n < kinds.size(); ++n) {
+          if (!hit[n]) continue;
+          ++forget_hits;
+          uint64_t written = bench.written_cycle_of(indices[n]);
+          if (!written || written <= bench.done_cycle_of(indices[n]))
+            bench.fail("FORGET op " + std::to_string(indices[n]) + " hit and gave no written pulse after its op_done");
+        }
+      }
+
+    if (held) bench.fail(std::to_string(held) + " ops not accepted in their cycle");
+    unsigned found = 0, source_pairs = 0;
+    std::string missing;
+    for (unsigned gap = 2; gap <= 6; ++gap)
+      for (unsigned earlier = 0; earlier < 6; ++earlier)
+        for (unsigned later = 0; later < 6; ++later) {
+          bool with_source = earlier >= ddos::OP_PROBE || later >= ddos::OP_PROBE;
+          if (!seen.count({gap, earlier, later})) {
+            if (with_source && missing.size() < 300)
+              missing += std::string(" ") + std::to_string(gap) + ":" + kind_names[earlier] + ">" + kind_names[later];
+            continue;
+          }
+          ++found;
+          source_pairs += with_source;
+        }
+    if (source_pairs < 100) bench.fail("gap and kind pairs with a source op not seen at op_done:" + missing);
+    for (unsigned gap = 2; gap <= 6; ++gap) {
+      if (!anew[gap])
+        bench.fail("no SYN decided " + std::to_string(gap) + " cycles behind a FORGET that hit its source");
+      if (!probed[gap])
+        bench.fail("no PROBE decided " + std::to_string(gap) + " cycles behind a FORGET that hit its source");
+    }
+    for (const auto& entry : seen)
+      if (std::get<0>(entry.first) < 2)
+        bench.fail(std::to_string(entry.second) + " ops decided " + std::to_string(std::get<0>(entry.first)) +
+                   " cycles after the one before");
+
+    std::string text = std::to_string(source_pairs) + " of 100 gap and kind pairs with a source op and " +
+                       std::to_string(found) + " of 180 in all seen, " + std::to_string(forget_hits) +
+                       " FORGET hits of " + std::to_string(bench.source_hits_total - hits_before) +
+                       " source op hits; SYN anew and PROBE behind a FORGET that hit, by gap:";
+    for (unsigned gap = 2; gap <= 6; ++gap)
+      text += " " + std::to_string(gap) + ":" + std::to_string(anew[gap]) + "/" + std::to_string(probed[gap]);
+    finish(name, text + ", " + latency_text());
+  }
+
+  // The SYNs of one_source_24m with another op in the free cycle after every
+  // 40th SYN. These cycle through FORGET and PROBE of the flooding source A,
+  // and PROBE, FORGET and a COMPLETE that puts it back of a second source B
+  // on the same bucket. Each FORGET of A makes the next SYN of A NEW.
+  void forget_one_source_flood(unsigned ops) {
+    const std::string name = "forget_one_source_flood";
+    if (!wanted(name)) return;
+    bench.begin_test(name);
+    const Service service{9, 2000, 150, {0, 1, 2, 1}};
+    uint32_t bucket = fresh_bucket();
+    uint32_t flooder = fresh_source();
+    uint32_t neighbour = fresh_source();
+    wait_done(send(lookup(ddos::OP_COMPLETE, bucket, neighbour, 200, service)));
+    bench.drain();
+    uint64_t new_before = bench.reasons[ddos::NEW];
+    uint64_t hits_before = bench.source_hits_total;
+
+    uint64_t start = bench.cycle() + 1;
+    uint64_t first = bench.next_op_index();
+    unsigned held = 0, forgets_of_flooder = 0;
+    std::vector<uint64_t> syn_indices;
+    std::vector<std::pair<uint64_t, uint8_t>> inserted;   // op index and kind of the ops between SYNs
+    for (unsigned k = 0; k < ops; ++k) {
+      uint64_t due = start + uint64_t{k} * 25 / 9;
+      uint16_t tick = 200 + k / 12;
+      uint64_t index = send_at(lookup(ddos::OP_SYN, bucket, flooder, tick, service), due);
+      syn_indices.push_back(index);
+      if (bench.accept_cycle_of(index) != due) ++held;
+      if (k % 40 != 39) continue;
+      unsigned turn = (k / 40) % 5;
+      ddos::Op op = turn == 0   ? source_op(ddos::OP_FORGET, bucket, flooder, tick)
+                    : turn == 1 ? source_op(ddos::OP_PROBE, bucket, flooder, tick)
+                    : turn == 2 ? source_op(ddos::OP_PROBE, bucket, neighbour, tick)
+                    : turn == 3 ? source_op(ddos::OP_FORGET, bucket, neighbour, tick)
+                                : lookup(ddos::OP_COMPLETE, bucket, neighbour, tick, service);
+      forgets_of_flooder += turn == 0;
+      uint64_t extra = send_at(op, due + 1);
+      if (bench.accept_cycle_of(extra) != due + 1) ++held;
+      inserted.push_back({extra, op.kind});
+    }
+    bench.drain();
+
+    std::map<uint64_t, unsigned> gaps;
+    for (uint64_t index = first + 1; index < bench.next_op_index(); ++index)
+      ++gaps[bench.done_cycle_of(index) - bench.done_cycle_of(index - 1)];
+    if (held) bench.fail(std::to_string(held) + " ops not accepted in their cycle");
+    if (gaps.count(1)) bench.fail(std::to_string(gaps[1]) + " ops decided one cycle after the one before");
+    uint64_t new_verdicts = bench.reasons[ddos::NEW] - new_before;
+    if (new_verdicts != forgets_of_flooder + 1)
+      bench.fail(std::to_string(new_verdicts) + " NEW verdicts, the first SYN and one after each of " +
+                 std::to_string(forgets_of_flooder) + " FORGETs of the flooding source expected");
+    unsigned written = 0, results = 0;
+    for (const auto& [index, kind] : inserted) {
+      results += kind != ddos::OP_COMPLETE && bench.source_cycle_of(index) != 0;
+      written += bench.written_cycle_of(index) != 0;
+    }
+
+    char figures[200];
+    std::snprintf(figures, sizeof figures,
+                  "%u SYNs and %zu ops between them, %u source results, %llu hits, %u written pulses, %llu NEW, "
+                  "op_done gaps",
+                  ops, inserted.size(), results, static_cast<unsigned long long>(bench.source_hits_total - hits_before),
+                  written, static_cast<unsigned long long>(new_verdicts));
+    std::string text = figures;
+    for (const auto& gap : gaps) text += " " + std::to_string(gap.first) + ":" + std::to_string(gap.second);
+    finish(name, text + ", " + latency_text());
+  }
+
+  // PROBE and FORGET of sources that are not in their bucket: an empty
+  // bucket, a full bucket, a bucket whose entry is two cycles ahead in
+  // flight, and a FORGET and a PROBE right behind a FORGET that hit. None of
+  // the misses may write or pulse.
+  void forget_miss() {
+    const std::string name = "forget_miss";
+    if (!wanted(name)) return;
+    bench.begin_test(name);
+    const Service service{3, 4095, 200, {0, 2, 1, 1}};
+    unsigned cases = 0;
+    auto expect = [&](const std::string& what, uint32_t bucket, const std::vector<uint64_t>& misses,
+                      unsigned beats) {
+      ++cases;
+      unsigned seen = 0;
+      for (const auto& command : writes_of(bucket))
+        for (unsigned lane = 0; lane < 2; ++lane)
+          seen += ((command.beats >> lane) & 1) && command.address[lane] / 4 == bucket;
+      if (seen != beats)
+        bench.fail(what + ": " + std::to_string(seen) + " write beats to the bucket, " + std::to_string(beats) +
+                   " expected");
+      for (uint64_t index : misses) {
+        if (!bench.source_cycle_of(index)) bench.fail(what + ": op " + std::to_string(index) + " gave no source result");
+        if (bench.written_cycle_of(index)) bench.fail(what + ": op " + std::to_string(index) + " missed and pulsed");
+      }
+    };
+
+    // empty bucket
+    bench.drain();
+    start_recording();
+    uint32_t bucket = fresh_bucket();
+    uint32_t absent = fresh_source();
+    uint64_t first = send(source_op(ddos::OP_FORGET, bucket, absent, 100));
+    uint64_t second = send_at(source_op(ddos::OP_PROBE, bucket, absent, 100), bench.cycle() + 2);
+    bench.drain();
+    expect("empty bucket", bucket, {first, second}, 0);
+
+    // full bucket
+    bucket = fresh_bucket();
+    for (unsigned way = 0; way < 4; ++way) send(lookup(ddos::OP_COMPLETE, bucket, fresh_source(), 100, service));
+    bench.drain();
+    start_recording();
+    first = send(source_op(ddos::OP_FORGET, bucket, absent, 101));
+    bench.drain();
+    expect("full bucket", bucket, {first}, 0);
+    bench.run(40);
+    start_recording();
+    first = send(source_op(ddos::OP_PROBE, bucket, absent, 102));
+    bench.drain();
+    expect("full bucket, settled", bucket, {first}, 0);
+
+    // another source's entry in flight two cycles ahead
+    bench.drain();
+    start_recording();
+    bucket = fresh_bucket();
+    uint32_t present = fresh_source();
+    uint64_t start = bench.cycle() + 1;
+    send_at(lookup(ddos::OP_SYN, bucket, present, 100, service), start);
+    first = send_at(source_op(ddos::OP_FORGET, bucket, absent, 100), start + 2);
+    second = send_at(source_op(ddos::OP_PROBE, bucket, absent, 100), start + 4);
+    bench.drain();
+    expect("entry in flight", bucket, {first, second}, 1);
+
+    // a FORGET that hits, then a FORGET and a PROBE of the same source behind it
+    start = bench.cycle() + 1;
+    start_recording();
+    uint64_t hit = send_at(source_op(ddos::OP_FORGET, bucket, present, 101), start);
+    first = send_at(source_op(ddos::OP_FORGET, bucket, present, 101), start + 1);
+    second = send_at(source_op(ddos::OP_PROBE, bucket, present, 101), start + 2);
+    bench.drain();
+    expect("behind a FORGET that hit", bucket, {first, second}, 1);
+    if (!bench.written_cycle_of(hit)) bench.fail("the FORGET that hit gave no written pulse");
+
+    finish(name, std::to_string(cases) + " cases, source result " + delay_text());
+  }
+
+  std::string delay_text() const {
+    std::string text = "delay from op_done";
+    for (const auto& entry : bench.source_result_delay)
+      text += " " + std::to_string(entry.first) + ":" + std::to_string(entry.second);
+    return text;
+  }
+
   // CASE FILES
   // Lines: "service N RATE HALF_OPEN NEW RATE_ACTION HALF_OPEN_ACTION UNTRACKED",
   // "op GAP KIND BUCKET FINGERPRINT NOW", "ready 0|1", "reset CYCLES",
@@ -1515,6 +1832,16 @@ struct Runner {
     if (!bench.freed_total) bench.fail("no entry freed by aging");
     if (!bench.coalesced_total) bench.fail("no coalesced op");
     if (!bench.lone_total) bench.fail("no lone write");
+    std::string delays;
+    for (const auto& entry : bench.source_result_delay)
+      delays += " " + std::to_string(entry.first) + ":" + std::to_string(entry.second);
+    std::printf("  source ops %llu, hits %llu, FORGET written pulses %llu, source result delay from op_done%s\n",
+                static_cast<unsigned long long>(bench.source_ops_total),
+                static_cast<unsigned long long>(bench.source_hits_total),
+                static_cast<unsigned long long>(bench.source_written_total), delays.c_str());
+    if (!bench.source_hits_total || bench.source_hits_total == bench.source_ops_total)
+      bench.fail("source ops did not both hit and miss");
+    if (!bench.source_written_total) bench.fail("no FORGET written pulse");
     bool ok = bench.test_errors() == 0;
     std::printf("%s coverage (%.1f s)\n", ok ? "PASS" : "FAIL", bench.test_seconds());
     ok ? ++passed : ++failed;
@@ -1615,6 +1942,28 @@ int main(int argc, char** argv) {
   runner.write_room_bound();
   runner.latency_figures();
   runner.source_ops();
+  runner.source_gaps_two_to_six();
+  runner.forget_one_source_flood(2500 * scale);
+  runner.forget_miss();
+
+  // PROBE and FORGET in the random mixes, at full rate and with resets. At
+  // most one source op is outstanding, because the engine reports the beats of
+  // two FORGETs in one write pair with one source_written pulse.
+  Traffic sources = Traffic{};
+  sources.ops = 3000 * scale;
+  sources.buckets = 6;
+  double source_weights[6] = {0.4, 0.15, 0.1, 0.1, 0.12, 0.13};
+  std::copy(source_weights, source_weights + 6, sources.weights);
+  sources.time_step = 0.05;
+  sources.max_step = 6;
+  sources.one_source_op = true;
+  runner.mix("mix_probe_forget", sources);
+
+  sources.gap = 0.3;
+  sources.ready = 0.8;
+  sources.stall = 0.005;
+  sources.reset_every = 700;
+  runner.mix("mix_probe_forget_resets", sources);
 
   runner.replay_cases(cases);
   runner.coverage();
