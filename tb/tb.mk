@@ -25,7 +25,7 @@ TB_FULL = $(TB_BUILD)/full/Vtb_top
 
 include tests/model/model_test.mk
 
-.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-plants tb-port-counts tb-long tb-smoke-delayed tb-coverage spacing-breaks
+.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-plants tb-port-counts tb-source tb-long tb-smoke-delayed tb-coverage spacing-breaks
 
 # The cell and part models run without their pin delays in the CI and long
 # binaries. The delayed binary keeps them and runs outside CI.
@@ -95,6 +95,7 @@ tb-plants: $(TB_SHORT)
 	$(TB_SHORT) +test=one_source_flood +plant=flood > $(TB_BUILD)/plants/flood.log & \
 	$(TB_SHORT) +test=port_counts +plant=port_counts > $(TB_BUILD)/plants/port_counts.log & \
 	$(TB_SHORT) +test=port_counts_core_reset +plant=port_counts > $(TB_BUILD)/plants/port_reset.log & \
+	$(TB_SHORT) +test=source_probe +plant=source > $(TB_BUILD)/plants/source.log & \
 	wait
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/latency.log && grep -q "over the bound" $(TB_BUILD)/plants/latency.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/policy.log && grep -q "does not match its descriptor" $(TB_BUILD)/plants/policy.log
@@ -109,7 +110,14 @@ tb-plants: $(TB_SHORT)
 	grep -q "no cookie handshake count followed" $(TB_BUILD)/plants/port_counts.log && grep -q "no port count read came 3 cycles" $(TB_BUILD)/plants/port_counts.log
 	grep -q "no service counter access came" $(TB_BUILD)/plants/port_counts.log
 	grep -q "passed, [1-9]" $(TB_BUILD)/plants/port_reset.log && grep -q "end: port 90 count reads" $(TB_BUILD)/plants/port_reset.log
-	@echo "tb-plants: the latency, policy, loss count, port, clock phase, clock period, interrupt pin, flood shedding, port count, port count read and forwarding case checks each fail on their planted fault"
+	grep -q "passed, [1-9]" $(TB_BUILD)/plants/source.log && grep -q "source_probe, absent source: decayed rate 1 and half-open count 0 expected" $(TB_BUILD)/plants/source.log
+	@echo "tb-plants: the latency, policy, loss count, port, clock phase, clock period, interrupt pin, flood shedding, port count, port count read, forwarding case and source result checks each fail on their planted fault"
+
+# The source command tests alone, the check of the planted fault in the source op path
+tb-source: $(TB_SHORT)
+	$(TB_SHORT) +test=source_probe
+	$(TB_SHORT) +test=source_forget
+	$(TB_SHORT) +test=source_clear_reset
 
 # The port count tests alone, the check of the planted fault in the port count path
 tb-port-counts: $(TB_SHORT)

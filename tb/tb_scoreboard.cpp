@@ -164,6 +164,12 @@ void Scoreboard::op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps
     error("bank " + std::to_string(bank) + " op carries tick " + std::to_string(op.now) + ", time base gives " +
           std::to_string(tick), time_ps);
 
+  if (op_watch) op_watch(bank, op, time_ps);
+  if (op.kind == ddos::OP_PROBE || op.kind == ddos::OP_FORGET) {
+    source_op_accepted(bank, op, time_ps);
+    return;
+  }
+
   if (op.kind == ddos::OP_AGE) {
     age_ops++;
     if (op.bucket != next_age_bucket_[bank & 1])

@@ -3,6 +3,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <set>
 #include <string>
@@ -72,6 +73,23 @@ class Scoreboard {
   void verdict_received(const ddos::Verdict& verdict, uint64_t time_ps);
   void link_error(const std::string& what, uint64_t time_ps);
 
+  // SOURCE COMMANDS
+  // A source op must be the op of the command that the bench wrote, hashed
+  // under the key in use. It is applied to the table in bank order, and its
+  // effect is kept for the check of the result registers.
+  struct SourceOp {
+    unsigned bank = 0;
+    ddos::Op op;
+    ddos::OpEffect effect;
+    uint64_t time_ps = 0;
+  };
+  void source_written(const ddos::ListKey& key, uint8_t kind);   // a command that must be accepted
+  void source_finished() { source_pending_ = false; }
+  void source_op_accepted(unsigned bank, const ddos::Op& op, uint64_t time_ps);
+  std::vector<SourceOp> source_ops;   // since the last command written
+  uint64_t source_op_count = 0;
+  std::function<void(unsigned, const ddos::Op&, uint64_t)> op_watch;   // every op entering a bank queue
+
   // END OF TEST
   void final_check(uint64_t now_ps);   // every descriptor since the last check has its verdict
   int errors() const { return errors_; }
@@ -125,6 +143,9 @@ class Scoreboard {
   bool rewind_[2] = {false, false};     // a core reset came since the bank last took an op
   uint64_t last_age_cycle_[2] = {0, 0};
   int errors_ = 0;
+  bool source_pending_ = false;
+  ddos::ListKey source_key_;
+  uint8_t source_kind_ = 0;
 };
 
 std::string describe(const ddos::Verdict& verdict);

@@ -32,6 +32,8 @@ module tb_top
   input  logic                swap_on_commit,    // swap request in the cycle of a shadow commit
   input  logic                swap_on_lookup,    // one swap made in the cycle that registers a policy lookup
   input  logic                stall_read_overlap,// desc_ready low while the next descriptor waits for its second read
+  input  logic                hold_bank_ops,     // no op passes either bank port, both sides see ready low
+  input  logic                hold_source_op,    // the same from the cycle in which a source op is presented
 
   output logic                core_clk_tap,
   output logic                clearing_tap,
@@ -364,6 +366,16 @@ module tb_top
     for (int bank = 0; bank < 2; bank++)
       if (dut.age_written[bank]) tb_age_written(bank);
 
+  // SOURCE RESULTS AT THE ENGINE PORTS
+  import "DPI-C" function void tb_source_port(input int bank, input int core_rst, input int done, input int hit,
+      input int written);
+
+  always @(posedge dut.core_clk)
+    for (int bank = 0; bank < 2; bank++)
+      if (dut.engine_source_done[bank] || dut.engine_source_written[bank])
+        tb_source_port(bank, int'(core_rst), int'(dut.engine_source_done[bank]), int'(dut.engine_source_hit[bank]),
+                       int'(dut.engine_source_written[bank]));
+
   // BANK PORTS AS SAMPLED
   // Raw port values at every core_clk edge, with no rule applied, for tests
   // that apply the aging rules themselves.
@@ -492,6 +504,35 @@ module tb_top
   always @(pll_b_unlock)
     if (pll_b_unlock) force dut.pll_b_locked = 1'b0;
     else              release dut.pll_b_locked;
+
+  // A source op is held at its bank port for as long as a test needs, which
+  // the pins cannot do without a verdict path held past the latency bound.
+  // The ready of each engine is forced low on both of its names, so that
+  // neither the front end nor the engine sees a transfer.
+  // hold_source_op holds the bank ports from the falling edge at which a
+  // source op is first presented, so the op stays at its port, dispatched
+  // and not yet in the bank queue.
+  logic ports_held = 1'b0;
+  logic source_presented;
+
+  assign source_presented = dut.op_valid[0] && dut.op[0].kind inside {OP_PROBE, OP_FORGET}
+                            || dut.op_valid[1] && dut.op[1].kind inside {OP_PROBE, OP_FORGET};
+
+  always @(negedge dut.core_clk or hold_bank_ops or hold_source_op) begin
+    if (!ports_held && (hold_bank_ops || hold_source_op && source_presented && !dut.core_clk)) begin
+      force dut.op_ready = 2'b00;
+      force dut.front.op_ready = 2'b00;
+      force dut.engine0.op_ready = 1'b0;
+      force dut.engine1.op_ready = 1'b0;
+      ports_held = 1'b1;
+    end else if (ports_held && !hold_bank_ops && !hold_source_op) begin
+      release dut.op_ready;
+      release dut.front.op_ready;
+      release dut.engine0.op_ready;
+      release dut.engine1.op_ready;
+      ports_held = 1'b0;
+    end
+  end
 
   // The front end stops taking descriptors, so the RX FIFO fills.
   always @(hold_rx_read or desc_stall)

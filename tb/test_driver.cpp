@@ -5,6 +5,7 @@
 
 #include "ddos_driver.h"
 #include "tb_bench.h"
+#include "tb_source.h"
 
 namespace {
 
@@ -716,6 +717,10 @@ static void test_driver() {
   compare_table();
   check_losses("driver, core reset", reset_first_tag, before);
   section_end("core reset");
+
+  // SOURCE COMMANDS
+  test_driver_source();
+  section_end("source commands");
 
   std::printf("driver: %zu transfers, %llu CLEARING verdicts of %u descriptors in the key section, %u cookie "
               "handshakes counted on %zu ports, %zu records in the interrupt service, first access %.0f ns after the "

@@ -2,12 +2,15 @@
 #include <cstdio>
 
 #include "tb_bench.h"
+#include "tb_source.h"
 
 // The full-rate run: one power-on with the full clear, then 20M descriptors/s
 // of a spoofed flood, a one-source flood and clients that complete their
 // handshakes, with the descriptor clock stopped for 20 us halfway. Half the
 // clients complete with a SYN cookie and repeat the cookie ACK now and then,
-// each from its own ingress port, so every port count moves.
+// each from its own ingress port, so every port count moves. The CPU probes
+// and forgets sources whenever the sender's queue is full, so at the pace of
+// its SPI port.
 static void test_long() {
   Bench& b = *bench;
   auto wall_start = std::chrono::steady_clock::now();
@@ -40,6 +43,21 @@ static void test_long() {
   for (uint32_t port = 0; port < 256; port++) port_start[port] = 0xC0DE0000u + port * 0x01000101u;
   set_port_counts(port_start);
 
+  // SOURCE COMMANDS
+  // By turns the flooding source, a client, and a spoofed source that is not
+  // in the table, each with PROBE and FORGET.
+  uint64_t commands = 0, probes = 0, forgets = 0, source_hits = 0, forget_hits = 0;
+  auto source_turn = [&]() {
+    unsigned turn = static_cast<unsigned>(commands % 6);
+    const Source target = turn < 2 ? flooder : turn < 4 ? clients[b.random() % clients.size()].source : random_source();
+    uint32_t command = turn % 2 ? reg::SOURCE_FORGET : reg::SOURCE_PROBE;
+    SourceStatus status = source_command(target, command, "long, source command " + std::to_string(commands));
+    commands++;
+    (command == reg::SOURCE_PROBE ? probes : forgets)++;
+    source_hits += status.hit;
+    forget_hits += status.hit && command == reg::SOURCE_FORGET;
+  };
+
   // TRAFFIC
   for (uint64_t i = 0; i < count; i++) {
     uint64_t pick = b.random() % 10;
@@ -58,7 +76,8 @@ static void test_long() {
       b.sender.queue(descriptor(Kind::Syn, flooder, 1));
       flood++;
     }
-    if (b.sender.queued() > 1000) wait_for([] { return bench->sender.queued() < 500; }, 1e6);
+    if (b.sender.queued() > 1000)
+      while (b.sender.queued() >= 500 && !b.cpu.failed) source_turn();
 
     // clock drop with about 500 descriptors still queued
     if (i == drop_at) {
@@ -102,6 +121,11 @@ static void test_long() {
               locked_ps ? (locked_ps - back_ps) / 1e6 : -1.0, differ, ports_differ,
               (b.sim.now_ps() - (b.score.record(first_tag) ? b.score.record(first_tag)->last_bit_ps : 0)) / 1e9,
               wall);
+  std::printf("long: %llu source commands at the CPU's pace (%llu PROBE, %llu FORGET), %llu hits, %llu FORGETs "
+              "that hit\n",
+              (unsigned long long)commands, (unsigned long long)probes, (unsigned long long)forgets,
+              (unsigned long long)source_hits, (unsigned long long)forget_hits);
+  if (!forget_hits || source_hits == commands) fail("long: the source commands did not both hit and miss");
   std::printf("%s", age_monitor.summary().c_str());
 }
 
