@@ -39,14 +39,6 @@ std::string describe(const SourceStatus& status) {
   return text;
 }
 
-ddos::ListKey list_key(const Source& source) {
-  ddos::ListKey key;
-  key.source = source.address;
-  key.vrf = source.vrf;
-  key.ipv6 = source.ipv6;
-  return key;
-}
-
 // BENCH CALLS
 // The staging registers keep their value through a core reset, so a source
 // staged already is not written again.
@@ -190,6 +182,8 @@ void Scoreboard::source_op_accepted(unsigned bank, const ddos::Op& op, uint64_t 
   if (!source_pending_) {
     error("bank " + std::to_string(bank) + " source op with no source command written", time_ps);
   } else {
+    // The cookie bit beside the op is not compared, because it has a meaning
+    // only beside a lookup op, which pushes it into the stamp queue.
     bool matched = false;
     for (const auto* key : {&key_, &previous_key_}) {
       unsigned expected_bank = 0;
@@ -197,11 +191,22 @@ void Scoreboard::source_op_accepted(unsigned bank, const ddos::Op& op, uint64_t 
       matched = matched || (expected_bank == bank && expected.kind == op.kind && expected.bucket == op.bucket &&
                             expected.fingerprint == op.fingerprint && op.tag == 0 && op.service == 0 && op.port == 0 &&
                             op.rate_limit == 0 && op.half_open_limit == 0 && op.new_action == 0 &&
-                            op.rate_action == 0 && op.half_open_action == 0 && op.untracked_action == 0 && !op.cookie);
+                            op.rate_action == 0 && op.half_open_action == 0 && op.untracked_action == 0);
     }
-    if (!matched)
-      error("bank " + std::to_string(bank) + " source op (kind " + std::to_string(op.kind) + ", bucket " +
-            std::to_string(op.bucket) + ") is not the op of the command written", time_ps);
+    if (!matched) {
+      unsigned expected_bank = 0;
+      ddos::Op expected = ddos::source_op(key_, source_key_, source_kind_, op.now, &expected_bank);
+      char text[400];
+      std::snprintf(text, sizeof text,
+                    "bank %u source op (kind %u, bucket %u, fingerprint %07x, tag %u, service %u, port %u, limits "
+                    "%u/%u, actions %u%u%u%u) is not the op of the command written (kind %u for source "
+                    "%016llx VRF %u IPv6 %d: bank %u, bucket %u, fingerprint %07x, every other field zero)",
+                    bank, op.kind, op.bucket, op.fingerprint, op.tag, op.service, op.port, op.rate_limit,
+                    op.half_open_limit, op.new_action, op.rate_action, op.half_open_action, op.untracked_action,
+                    source_kind_, static_cast<unsigned long long>(source_key_.source), source_key_.vrf,
+                    source_key_.ipv6, expected_bank, expected.bucket, expected.fingerprint);
+      error(text, time_ps);
+    }
   }
   table.apply(bank, op, nullptr, &record.effect);
   source_ops.push_back(record);

@@ -33,7 +33,6 @@ struct SourceStatus {
 SourceStatus decode_source_status(const std::vector<uint32_t>& words);
 std::string describe(const SourceStatus& status);
 const char* status_name(unsigned code);
-ddos::ListKey list_key(const Source& source);
 
 // Stages the source and writes the command word. The scoreboard then takes
 // exactly one source op of that kind for that source.

@@ -8,9 +8,10 @@
 // of a spoofed flood, a one-source flood and clients that complete their
 // handshakes, with the descriptor clock stopped for 20 us halfway. Half the
 // clients complete with a SYN cookie and repeat the cookie ACK now and then,
-// each from its own ingress port, so every port count moves. The CPU probes
-// and forgets sources whenever the sender's queue is full, so at the pace of
-// its SPI port.
+// each from its own ingress port, so every port count moves. 384 sources on
+// the exemption list send SYNs, cookie ACKs and closes among them, and the
+// CPU probes and forgets sources whenever the sender's queue is full, so at
+// the pace of its SPI port.
 static void test_long() {
   Bench& b = *bench;
   auto wall_start = std::chrono::steady_clock::now();
@@ -43,6 +44,13 @@ static void test_long() {
   for (uint32_t port = 0; port < 256; port++) port_start[port] = 0xC0DE0000u + port * 0x01000101u;
   set_port_counts(port_start);
 
+  // LISTED SOURCES, every third with action cookie
+  std::vector<Source> listed = sources_from(0x0B400000, 384);
+  for (size_t n = 0; n < listed.size(); n++) list_add(list_key(listed[n]), n % 3 == 0);
+  b.score.list_settled();
+  uint64_t exempt_before = b.score.reason_counts[ddos::EXEMPT];
+  uint64_t listed_sent = 0;
+
   // SOURCE COMMANDS
   // By turns the flooding source, a client, and a spoofed source that is not
   // in the table, each with PROBE and FORGET.
@@ -61,7 +69,12 @@ static void test_long() {
   // TRAFFIC
   for (uint64_t i = 0; i < count; i++) {
     uint64_t pick = b.random() % 10;
-    if (pick < 5) {
+    if (b.random() % 20 == 0) {
+      const Kind kinds[] = {Kind::Syn, Kind::CookieComplete, Kind::Syn, Kind::Close};
+      size_t n = b.random() % listed.size();
+      b.sender.queue(descriptor(kinds[b.random() % 4], listed[n], 1, static_cast<uint8_t>(n * 7)));
+      listed_sent++;
+    } else if (pick < 5) {
       b.sender.queue(descriptor(Kind::Syn, random_source(), 1));
       spoofed++;
     } else if (pick < 9) {
@@ -121,6 +134,10 @@ static void test_long() {
               locked_ps ? (locked_ps - back_ps) / 1e6 : -1.0, differ, ports_differ,
               (b.sim.now_ps() - (b.score.record(first_tag) ? b.score.record(first_tag)->last_bit_ps : 0)) / 1e9,
               wall);
+  uint64_t exempt = b.score.reason_counts[ddos::EXEMPT] - exempt_before;
+  std::printf("long: %zu listed sources sent %llu descriptors, %llu EXEMPT verdicts\n", listed.size(),
+              (unsigned long long)listed_sent, (unsigned long long)exempt);
+  if (!exempt) fail("long: no EXEMPT verdict");
   std::printf("long: %llu source commands at the CPU's pace (%llu PROBE, %llu FORGET), %llu hits, %llu FORGETs "
               "that hit\n",
               (unsigned long long)commands, (unsigned long long)probes, (unsigned long long)forgets,
