@@ -50,13 +50,16 @@ SOURCES = {
     "constraints": (["constraints/pins.lpf", "constraints/clocks.lpf"], "constraint-check pack"),
     "port-counts": (["rtl/service_counters.sv"], "tb-port-counts"),
     "list": (["rtl/exempt_list.sv", "rtl/descriptor_front.sv"], "tb-list"),
+    "source-ops": (["rtl/bucket_engine.sv", "rtl/engine_decide.sv"], "engine-tb"),
 }
 
 # The port count kind takes only synthesized lines that name a port signal, so
 # its fault lands in the port count path and not in a simulation check.
-LINE_FILTERS = {"port-counts": r"\bport|_port\b|port_", "list": r"exempt|cookie_stage|check_|lookup_"}
+LINE_FILTERS = {"port-counts": r"\bport|_port\b|port_", "list": r"exempt|cookie_stage|check_|lookup_",
+                "source-ops": r"(?i)forget|probe|source_"}
 OPERATORS["port-counts"] = OPERATORS["rtl"]
 OPERATORS["list"] = OPERATORS["rtl"]
+OPERATORS["source-ops"] = OPERATORS["rtl"]
 
 
 def read_table(root):
