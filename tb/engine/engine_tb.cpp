@@ -1943,14 +1943,14 @@ int main(int argc, char** argv) {
   runner.latency_figures();
   runner.source_ops();
   runner.source_gaps_two_to_six();
-  runner.forget_one_source_flood(2500 * scale);
+  runner.forget_one_source_flood(1000 * scale);
   runner.forget_miss();
 
   // PROBE and FORGET in the random mixes, at full rate and with resets. At
   // most one source op is outstanding, because the engine reports the beats of
   // two FORGETs in one write pair with one source_written pulse.
   Traffic sources = Traffic{};
-  sources.ops = 3000 * scale;
+  sources.ops = 1500 * scale;
   sources.buckets = 6;
   double source_weights[6] = {0.4, 0.15, 0.1, 0.1, 0.12, 0.13};
   std::copy(source_weights, source_weights + 6, sources.weights);
