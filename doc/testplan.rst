@@ -257,7 +257,17 @@ design. Each force is an input of tb_top, set by the test that needs it.
        reset on a swap also sets the synchronizer, and the units are in reset
        from the next cycle.
      - swap_core_reset, core_reset_cycle_1, core_reset_cycle_2,
-       core_reset_age, core_reset_age_write
+       core_reset_age, core_reset_age_write, source_clear_reset, driver
+   * - hold_bank_ops, hold_source_op
+     - op_ready of both engines low, under all three names of the net (top
+       level, front end input, engine output), so that neither side sees a
+       transfer; for hold_source_op from the falling edge at which a PROBE or
+       FORGET is first presented
+     - A source command ends within about 40 core cycles, well inside one
+       SPI transfer, so the pins cannot write a second command while one is
+       busy, nor a key commit while a source op waits at its bank port. A
+       verdict path held long enough would break the latency bound.
+     - source_clear_reset, driver
    * - swap_on_commit
      - swap_request in the cycle of a shadow commit
      - Two SPI accesses are microseconds apart, so a commit never meets a
@@ -360,8 +370,9 @@ does neither.
   the SRAM bus is covered by the engine unit testbench and sram-4state, which
   keep the delays.
 
-The CI set shares the power-on of its shard and the key commit in it, and
-only key_commit clears the table again. tb-long runs the full clear and the
+The CI set shares the power-on of its shard and the key commit in it. Only
+key_commit commits a new key, and source_clear_reset and the driver test's
+source section commit the same key again to clear the table. tb-long runs the full clear and the
 full time base from one power-on. make tb-smoke-delayed runs smoke on a binary
 with the CI time base and the pin delays kept.
 
@@ -751,15 +762,37 @@ The CI set, in rank order, and the one test outside it.
        the model's, and check_losses accounts for every descriptor. See Port
        counts.
      -
+   * - source_probe
+     - PROBE of an absent source, the staging registers read back, command
+       words 0 and 3 ignored, PROBE of IPv4 and IPv6 sources in both banks
+       (one with a handshake) twice, 30 us apart, and PROBE over and over
+       during a 3,000-SYN flood from one source at 24M/s. Every result
+       register against the model (Source command tests).
+     -
+   * - source_forget
+     - FORGET and a SYN of the same source entering the bank queue from 9
+       cycles before to 9 after each other, and FORGET over and over during
+       a 4,000-SYN flood at 24M/s (Source command tests)
+     -
+   * - source_clear_reset
+     - PROBE and FORGET during a table clear, a FORGET against a key commit
+       in three orders, a second command while one is busy, and PROBE and
+       FORGET cut by a forced core reset 0 to 45 cycles after the command's
+       transfer (Source command tests)
+     -
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
        that complete their handshakes, 10% from one source, a 20 us clock
        stop halfway. Half the clients complete with a cookie ACK, each from
        one of the 256 ingress ports, and repeat it on a quarter of their
-       later descriptors. The AGE op period and sweep order are checked,
-       every word of both banks is compared with the model at the end, and
-       so is every port count, which must all have moved.
+       later descriptors. One descriptor in 20 comes from 384 sources on the
+       exemption list (every third with action cookie), and the CPU writes a
+       PROBE or a FORGET of the flooding source, a client or a spoofed
+       source whenever the sender's queue holds 1,000 descriptors. The AGE
+       op period and sweep order are checked, every word of both banks is
+       compared with the model at the end, and so is every port count, which
+       must all have moved.
      - DR-5, DR-11, DR-13
 
 One-source flood
@@ -2397,6 +2430,227 @@ keeps two receiver assertions from firing on unknown values before reset,
 passed with 64 verdicts, none with unknown bits, and no error but the eight
 SRAM part flags before the power-on reset.
 
+Source command tests
+--------------------
+
+The PROBE and FORGET tests were written from *Operator tools: exemption list
+and source commands* and the model's effect of a source op (hit, way, the
+stored word, and the rate and half-open count decayed to the op's tick),
+without the RTL of the source path. The model applies a source op in bank
+queue order like any op, so every verdict after a FORGET stays checked.
+
+Engine unit testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench compares every source result with the model, in op order, and
+every FORGET beat with the all-zero word of its way. source_written must be
+high in the cycle after each command that carries the beat of a FORGET that
+hit, as age_written follows an AGE op's last beat, and low after every other
+command. The cycles of each op's source result and written pulse are kept for
+the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Test
+     - Stimulus
+     - Checks beyond the model compare
+   * - source_gaps_two_to_six
+     - for each decision gap of 2 to 6 cycles, five trains on one bucket
+       behind an op whose entry is in flight. Four hold every ordered pair
+       of the six op kinds once (a de Bruijn sequence of 37 ops): one source
+       at one tick, one source moving 5 ticks per op so that PROBE and
+       FORGET return decayed counts, three sources moving 23 ticks per op,
+       and five sources on a bucket that four of them fill, so that a FORGET
+       frees the way that the next miss takes. The fifth puts a SYN and a
+       PROBE right behind FORGETs that hit.
+     - all 100 pairs of gap and kinds that hold a source op seen at
+       ``op_done``, at each gap a SYN inserted anew and a PROBE decided
+       right behind a FORGET that hit, a written pulse after the
+       ``op_done`` of every FORGET that hit
+   * - forget_one_source_flood
+     - the SYNs of one_source_24m (1,000 here), with another op in the free
+       cycle after every 40th SYN: FORGET and PROBE of the flooding source,
+       and PROBE, FORGET and a COMPLETE that puts it back of a second source
+       on the same bucket
+     - every op accepted in its cycle, no decision one cycle after another,
+       NEW verdicts equal to the FORGETs of the flooding source plus one
+   * - forget_miss
+     - PROBE and FORGET of an absent source on an empty bucket, on a full
+       one, and two cycles behind a SYN of another source on its bucket,
+       and a FORGET and a PROBE right behind a FORGET that hit
+     - a source result for each, no write beat and no written pulse for a
+       miss
+   * - mix_probe_forget, mix_probe_forget_resets
+     - the random mix at full rate and with gaps, back pressure and a core
+       reset every 700 cycles on average, with PROBE (12%) and FORGET (13%)
+       among the other kinds. A source op waits while another is
+       outstanding, as the front end's busy bit makes it.
+     - the counts of every mix, and after each reset the rule of every word
+       before or after its op
+
+make engine-tb at 0a36b54 passed all 36 tests in 100.9 s. The five tests
+above took 11.6 s of it, one_source_24m 8.6 s in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Test
+     - Figures at 0a36b54
+     - Wall time
+   * - source_gaps_two_to_six
+     - 100 of 100 pairs with a source op and 180 of 180 in all, 75 FORGET
+       hits, three SYNs inserted anew and two PROBEs right behind a FORGET
+       that hit at each gap
+     - 3.5 s
+   * - forget_one_source_flood
+     - 25 ops between the SYNs, 20 source results, all hits, 10 written
+       pulses, 6 NEW verdicts, decisions 2 or 3 cycles apart
+     - 2.4 s
+   * - forget_miss
+     - 5 cases
+     - 0.2 s
+   * - mix_probe_forget
+     - 1,133 ops accepted in 2,211 cycles (the source ops held behind an
+       outstanding one are not offered)
+     - 2.1 s
+   * - mix_probe_forget_resets
+     - 1,264 ops in 3,375 cycles with resets
+     - 3.4 s
+
+Over the whole set the coverage line counted 493 source ops, 281 hits and
+154 written pulses, and every source result came one cycle after its
+``op_done``.
+
+The first run of the mixes let source ops follow each other freely and
+stopped on the engine's own assertion that a write pair carried two FORGET
+beats, which source_written reports as one pulse. The front end runs one
+source command at a time, so this cannot happen in the design, and the mixes
+now hold a source op back while another is outstanding (Weak points).
+
+``make engine-spacing-breaks`` also runs source_gaps_two_to_six on the
+binary with BREAK_ENGINE_FORGET_FORWARD, in which the way that a FORGET
+writes keeps its hit for the op two cycles behind. The test fails on a write
+beat against the model (first at op 13), besides the engine's early hit
+assertion, in 118.5 s. Planted fault F7 (the FORGET flag of a write command
+needing both beats) fails source_ops, source_gaps_two_to_six,
+forget_one_source_flood and forget_miss on a missing written pulse.
+
+Top-level tests
+~~~~~~~~~~~~~~~
+
+A source command is written over SPI: SOURCE_KEY_LO, _HI and _VRF in one
+transfer (skipped when that source is staged already), SOURCE_COMMAND in
+another, then SOURCE_STATUS polled until busy falls and the six result
+registers read in one burst. The scoreboard takes the source op at the bank
+port, checks that it is the op of the staged source under the key in use
+(bank, bucket, fingerprint and tick, every other field of the record zero)
+and applies it to the model there. The result registers must then give the
+op's effect: hit, way, the stored word, the decayed counts, and the op's
+bank, bucket and tick also on a miss. A command that ends with CLEARING must
+send no op and leave every result field zero. The cookie bit beside a source
+op is not checked, because it has a meaning only beside a lookup op, which
+pushes it into the stamp queue. A tap on the engines' source ports gives the
+cycles of each source result and written pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Stimulus and checks
+   * - source_probe
+     - PROBE of an absent source (hit 0, zeros, bank, bucket and tick of the
+       op), the staging registers and SOURCE_COMMAND read back, command words
+       0 and 3 written with no op and no change to the result registers, and
+       SOURCE_COMMAND still reading the last accepted word. PROBE of two IPv4
+       and two IPv6 sources in both banks, one IPv6 source with a handshake,
+       once after their SYNs and again 30 us later (more than three decay
+       epochs), each decoding to the source's own fingerprint, bank and
+       bucket, and some second-round rate below the stored one. Then 3,000
+       SYNs from one source in back-to-back frames with PROBE written over
+       and over, each probe at its own place in the bank queue, and the
+       touched buckets compared with the model.
+   * - source_forget
+     - the time from a command's transfer to its op and from a queued SYN to
+       its op are measured, and then 13 runs place the SYN's op from 9 cycles
+       before the FORGET's to 9 after. A SYN after the FORGET must be NEW and
+       a FORGET after the SYN must hit the entry the SYN left, and runs
+       within 3 cycles on each side are required. Then 4,000 SYNs of one
+       source in back-to-back frames with FORGET written over and over. Every
+       FORGET must hit, the NEW verdicts must number the FORGETs plus one,
+       and no descriptor may be shed.
+   * - source_clear_reset
+     - PROBE and FORGET written during a table clear (CLEARING, no op). A
+       FORGET against a key commit in three orders: the bank ports held
+       before the command (the op may wait in the source op register, then
+       CLEARING, or at its bank port, then DONE), the bank ports held from
+       the cycle the op is presented (dispatched, so it must end DONE and
+       enter its bank queue before the clear starts) and the commit written
+       first (CLEARING). A PROBE held at its bank port while a FORGET is
+       written (busy and refused set, the command word unchanged, the PROBE's
+       result at the end with refused still set, refused cleared by the next
+       command). PROBE and FORGET cut by a core reset forced 0 to 45 cycles
+       after their transfer, in steps of 5: ABORTED if the reset rises before
+       the engine's result (for a FORGET that hit, before its written
+       pulse), DONE if it rises more than four cycles after it, and a PROBE
+       after each reset that must agree with the table as the parts hold it.
+   * - driver (source section)
+     - the reference driver's ddos_source_probe, ddos_source_forget and
+       ddos_source_wait: absent and present sources in both banks, the
+       stored entry decoded, a FORGET then a PROBE that misses and a SYN that
+       is NEW, DDOS_CLEARING during a clear, DDOS_BUSY with no write while a
+       command is held, DDOS_TIMEOUT of a 5 us wait, DDOS_REFUSED for a
+       command with a second one refused, and DDOS_ABORTED for a FORGET held
+       at its port while the driver's first poll forces a core reset. Each
+       result is compared with the registers as the bench reads them and
+       those with the model. The section is also registered alone as
+       driver_source, outside CI.
+
+Each test passes alone at 4e2640f and in ``make tb-ci`` at 4b5d11d, which
+ran six shards in 86 s. There source_probe took 8.2 s and
+source_clear_reset 19.5 s of shard 1, source_forget 9.0 s of shard 4, and the
+driver test 41.0 s of shard 0, of which the source section is 599 of
+2,063 us simulated (about 12 s). Shard 0 was the longest at 85.4 s, the other
+shards 50.0 to 65.1 s. The only failure of that run was list_clear_key_swap.
+
+- source_probe: 8 of 8 probes of present sources hit, 4 of the second round
+  below the stored rate, 7 probes of the flood with 7 different results.
+- source_forget: SYN op less FORGET op -8, -8, -5, -6, -3, -4, -1, -1, 1, 3,
+  3, 6 and 6 cycles, so 5 after the FORGET (1 within 3 cycles) and 8 before
+  it (2 within 3). In the flood 9 FORGETs, all hits, and 10 NEW verdicts.
+- source_clear_reset: FORGET held in the front end CLEARING, held at its
+  bank port DONE, written after the commit CLEARING. With the resets PROBE
+  was ABORTED at offsets 0 to 25 and DONE from 30, FORGET ABORTED at 0 to 35
+  and DONE from 40.
+- driver section: every call gave its expected result.
+
+``make tb-plants`` runs source_probe with ``+plant=source``, which raises the
+expected decayed rate by one, and the run must fail on the absent source's
+result. At 4b5d11d it did, and the target passed in 30.8 s. In a scratch
+build, not committed, the condition of every check in tb_source.cpp,
+test_source.cpp and test_driver_source.cpp was inverted, and every one was
+seen to fail except the two time-outs of an SPI transfer in the bench calls.
+The same was done for the checks of the five engine tests and the written
+pulse check of the engine bench.
+
+``make tb-long`` at 601808a passed in 1,221 s with the full clears and time
+base:
+
+- 499,999 descriptors (237,918 spoofed, 47,815 from one source, 4,096
+  validated ACKs, 24,982 cookie handshakes) and 499,972 verdicts, each equal
+  to the model, worst latency 982.3 ns, 0 SHED and 75,348 DROP; the 27
+  without a verdict were all sent in the window of the clock drop, lock
+  1.35 us after the clock's return
+- 384 listed sources sent 24,936 descriptors and got 24,935 EXEMPT verdicts
+- 1,048 source commands at the CPU's pace (524 PROBE, 524 FORGET), 690 hits,
+  346 FORGETs that hit, each result equal to the model
+- all 4,194,304 words of both banks and all 256 port counts equal to the
+  model, 8,086 AGE op intervals per bank, each 250 cycles
+- the power-on and both clears took 649.7 s and the traffic 570.8 s
+
 Coverage
 --------
 
@@ -2788,7 +3042,8 @@ Every check that the project writes is seen to fail on a bad input.
        expected period (period), irq_pin expecting the pin to stay high when
        a set class is unmasked (irq), one_source_flood with the TX FIFO
        prefetch held for 1 us mid-flood, which must fail both its shed check
-       and its backlog check (flood)
+       and its backlog check (flood), source_probe expecting every decayed
+       rate one higher (source)
      - yes
    * - case_files
      - tests/cases/bad_model_case.txt, rejected on exactly its marked lines
@@ -3047,3 +3302,27 @@ Weak points
   *Interface* (PLL A lock loss, the power-on stretch, MISO and irq_n_pin
   during power-on) are not checked. The note lists them, with the other
   statements that no test checks.
+- The engine gives one source_written pulse for a write pair that carries the
+  beats of two FORGETs, and its own assertion flags such a pair. The front
+  end runs one source command at a time, so the case does not arise in the
+  design, but the engine note states no such rule for the engine's ports.
+  The engine mixes hold a source op back while another is outstanding.
+- The front end leaves the cookie bit beside a source op at the value of the
+  op before (seen in a short run of the long test). Nothing reads it for a
+  source op, and the scoreboard does not check it there.
+- A source command ends within about 40 core cycles, far inside one SPI
+  transfer, so the refused bit, a key commit against a held source op and
+  the resets at chosen offsets are reached only with the shell holding
+  op_ready low (hold_bank_ops, hold_source_op) or forcing the reset. A
+  source op waiting behind a verdict path held by the TX side, as the note
+  describes, is not run.
+- In source_clear_reset the order with the bank ports held before the
+  command gave CLEARING, the op waiting in the source op register. The
+  other outcome of that order, the op loaded before the commit, is reached
+  only through the second order.
+- The bench stages the source and writes the command in two transfers. Only
+  the driver section writes key and command in one burst.
+- The two time-outs of an SPI transfer in the source bench calls were not
+  seen to fail.
+- driver_source adds about 12 s to the driver test in shard 0, the longest
+  shard (85.4 s in ``make tb-ci`` at 4b5d11d).

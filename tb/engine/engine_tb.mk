@@ -102,6 +102,9 @@ engine-spacing-breaks: $(ENGINE_TB_BUILD)/break_match/Vengine_tb_top $(ENGINE_TB
 	! $(ENGINE_TB_BUILD)/break_forget_forward/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  +only=source_ops > $(ENGINE_TB_BUILD)/break_forget_forward/run.log 2>&1
 	grep -m1 "bucket_engine: early hit" $(ENGINE_TB_BUILD)/break_forget_forward/run.log
+	! $(ENGINE_TB_BUILD)/break_forget_forward/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
+	  +only=source_gaps_two_to_six > $(ENGINE_TB_BUILD)/break_forget_forward/gaps.log 2>&1
+	grep -m1 "write beat of op" $(ENGINE_TB_BUILD)/break_forget_forward/gaps.log
 	! $(ENGINE_TB_BUILD)/break_forget_written/Vengine_tb_top +set=ci +seed=$(ENGINE_TB_SEED) +cases=tests/cases \
 	  +only=source_ops > $(ENGINE_TB_BUILD)/break_forget_written/run.log 2>&1
 	grep -m1 "bucket_engine: .* decided FORGET ops without source_written" $(ENGINE_TB_BUILD)/break_forget_written/run.log
