@@ -2609,8 +2609,8 @@ cycles of each source result and written pulse.
        those with the model. The section is also registered alone as
        driver_source, outside CI.
 
-Each test passes alone at 4e2640f and in ``make tb-ci`` at 4b5d11d, which
-ran six shards in 86 s. There source_probe took 8.2 s and
+Each test passes in ``make tb-ci`` at 4b5d11d, which ran six shards in
+86 s, and the figures below come from that run. There source_probe took 8.2 s and
 source_clear_reset 19.5 s of shard 1, source_forget 9.0 s of shard 4, and the
 driver test 41.0 s of shard 0, of which the source section is 599 of
 2,063 us simulated (about 12 s). Shard 0 was the longest at 85.4 s, the other
@@ -2618,13 +2618,15 @@ shards 50.0 to 65.1 s. The only failure of that run was list_clear_key_swap.
 
 - source_probe: 8 of 8 probes of present sources hit, 4 of the second round
   below the stored rate, 7 probes of the flood with 7 different results.
-- source_forget: SYN op less FORGET op -8, -8, -5, -6, -3, -4, -1, -1, 1, 3,
-  3, 6 and 6 cycles, so 5 after the FORGET (1 within 3 cycles) and 8 before
-  it (2 within 3). In the flood 9 FORGETs, all hits, and 10 NEW verdicts.
+- source_forget: SYN op less FORGET op about -9, -9, -6, -5, -3, -3, -1,
+  -1, 1, 3, 3, 6 and 6 cycles (the run printed them cut towards zero), so 5
+  after the FORGET (1 within 3 cycles) and 8 before it (2 within 3). In the
+  flood 9 FORGETs, all hits, and 10 NEW verdicts.
 - source_clear_reset: FORGET held in the front end CLEARING, held at its
   bank port DONE, written after the commit CLEARING. With the resets PROBE
   was ABORTED at offsets 0 to 25 and DONE from 30, FORGET ABORTED at 0 to 35
-  and DONE from 40.
+  and DONE from 40. The rule required ABORTED 14 times and DONE 4 times and
+  left 2 outcomes free.
 - driver section: every call gave its expected result.
 
 ``make tb-plants`` runs source_probe with ``+plant=source``, which raises the

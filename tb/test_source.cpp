@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 
 #include "tb_source.h"
@@ -190,7 +191,7 @@ static void test_source_forget() {
       continue;
     }
     double distance = (static_cast<double>(times.lookup_ps[syn.tag]) - static_cast<double>(forget_ps)) / CORE_PERIOD_PS;
-    distances += (distances.empty() ? "" : " ") + std::to_string(static_cast<int>(distance));
+    distances += (distances.empty() ? "" : " ") + std::to_string(std::lround(distance));
     int reason = reason_of(syn);
     if (distance > 0) {
       after++;
