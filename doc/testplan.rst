@@ -106,7 +106,7 @@ in tb/tb_tests.cpp), registered with a name and a rank:
 
 Tests run in the order of their rank. ``+test=NAME`` runs one test after the
 power-on, and ``+test=ci`` runs the CI set. A test registered with
-``in_ci = false`` (only ``long`` at present) runs only when it is named.
+``in_ci = false`` (``long`` and ``driver_source``) runs only when it is named.
 
 ``make tb-ci`` starts tb/run_shards.py, which runs the CI binary as six
 shards side by side. Shard k of N makes its own power-on and runs every Nth
