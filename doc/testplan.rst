@@ -2553,7 +2553,8 @@ bank, bucket and tick also on a miss. A command that ends with CLEARING must
 send no op and leave every result field zero. The cookie bit beside a source
 op is not checked, because it has a meaning only beside a lookup op, which
 pushes it into the stamp queue. A tap on the engines' source ports gives the
-cycles of each source result and written pulse.
+cycles of each source result and written pulse. ``make tb-source`` runs
+the three source tests alone.
 
 .. list-table::
    :header-rows: 1
