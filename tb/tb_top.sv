@@ -516,11 +516,10 @@ module tb_top
 
   // A source op is held at its bank port for as long as a test needs, which
   // the pins cannot do without a verdict path held past the latency bound.
-  // The ready of each engine is forced low on both of its names, so that
-  // neither the front end nor the engine sees a transfer.
-  // hold_source_op holds the bank ports from the falling edge at which a
-  // source op is first presented, so the op stays at its port, dispatched
-  // and not yet in the bank queue.
+  // The ready of each engine is forced low under every name it has, so that
+  // neither the front end nor the engine sees a transfer. hold_source_op
+  // starts at the falling edge at which a source op is first presented, so
+  // the op stays at its port, dispatched and not yet in the bank queue.
   logic ports_held = 1'b0;
   logic source_presented;
 
