@@ -146,10 +146,17 @@ struct Runner {
 
     bool held = false;   // a source op waiting for the one before it
     ddos::Op held_op;
+    uint64_t held_cycles = 0;
     while (sent < traffic.ops || !bench.op_slot_free() || held) {
       if (waiting > 3000) {
         bench.fail("op not accepted for 3000 cycles, stimulus stopped");
         bench.withdraw_all();
+        break;
+      }
+      held_cycles = held ? held_cycles + 1 : 0;
+      if (held_cycles > 3000) {
+        bench.fail("source op held for 3000 cycles behind one whose result or written pulse never came, "
+                   "stimulus stopped");
         break;
       }
       if (bench.op_slot_free() && (sent < traffic.ops || held)) {
