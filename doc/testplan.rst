@@ -2630,6 +2630,19 @@ shards 50.0 to 65.1 s. The only failure of that run was list_clear_key_swap.
   left 2 outcomes free.
 - driver section: every call gave its expected result.
 
+``make -k ci`` from a clean clone of 2e59520 took 22 min 1 s on a machine
+shared with other runs, and stopped short of a pass on two targets outside
+these tests: list_clear_key_swap failed in tb-ci, and Icarus rejected
+descriptor_front.sv in the four-state build. The five engine tests above
+took 13.9 s of engine-tb's 120.4 s there. In tb-ci (75 s) source_probe and
+source_clear_reset took 10.2 and 19.9 s of shard 1, the longest at 74.7 s,
+source_forget 9.6 s of shard 4 (57.4 s), and the driver test 34.5 s of
+shard 0 (72.6 s). The faults step caught F2 to F7. In an earlier run at
+56f8d9a the copy of F4 kept engine-tb running for 24 min, because a mix held
+a source op back for ever behind one whose written pulse never came, until
+the process was stopped by hand. 2e59520 ends such a mix with a failure
+after 3,000 cycles, and F4's engine-tb then failed in 6.5 min.
+
 ``make tb-plants`` runs source_probe with ``+plant=source``, which raises the
 expected decayed rate by one, and the run must fail on the absent source's
 result. At 4b5d11d it did, and the target passed in 30.8 s. In a scratch
