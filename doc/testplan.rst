@@ -70,6 +70,13 @@ Testbench
      - the core cycles from the merge's reg_req to its reg_ack for every
        counter window access, and the counter slots that the access takes
        (used by counter_window_answer)
+   * - list command monitor
+     - every slot write that a list command presents on port B, with its
+       cycle counted from the command's write cycle, its slot and kind (new
+       entry, REMOVE, move), whether it was held and whether a lookup read of
+       its table and bucket came in the same cycle, and the cycle in which
+       an aimed descriptor is taken (used by list_core_reset and
+       list_write_hold)
 
 The link format follows the link specification (bit order, scrambler, idle
 frame with the CRC-32C of 160 zero bits) and the CPU model follows the SPI
@@ -106,7 +113,8 @@ in tb/tb_tests.cpp), registered with a name and a rank:
 
 Tests run in the order of their rank. ``+test=NAME`` runs one test after the
 power-on, and ``+test=ci`` runs the CI set. A test registered with
-``in_ci = false`` (``long`` and ``driver_source``) runs only when it is named.
+``in_ci = false`` (``long``, ``list_fill_spi`` and ``driver_source``) runs only when it is
+named.
 
 ``make tb-ci`` starts tb/run_shards.py, which runs the CI binary as six
 shards side by side. Shard k of N makes its own power-on and runs every Nth
@@ -337,6 +345,30 @@ design. Each force is an input of tb_top, set by the test that needs it.
        its grant, so no reset leaves a counted verdict in the merge's output
        register, and a reset written over SPI cannot be aimed at a slot.
      - port_counts_reset_margins
+   * - crc_fault_tag
+     - desc_crc_ok low while the descriptor of that tag is presented
+     - A descriptor whose CRC fails in the core has a good frame CRC, which
+       the NP cannot send.
+     - list_verdicts
+   * - list_reset_aim, list_reset_offset
+     - core_soft_reset forced as for core_reset_pulse, the given number of
+       cycles after the write cycle of a list command
+     - An SPI write cannot place a core reset on a chosen cycle of a
+       command that runs for 20 to 100 cycles.
+     - list_core_reset, driver_list
+   * - list_aim, list_aim_offset
+     - desc_ready low, then high for one cycle the given number of cycles
+       after the write cycle of a list command
+     - The NP cannot place a lookup read in the cycle of a list write.
+     - list_write_hold
+
+The shell also exports two functions that read and write a slot of the
+list's four memories directly (tb_list_peek and tb_list_poke). list_fill,
+list_core_reset and list_write_hold use them to set up a list state in no
+simulated time and to compare every slot with the model. The forces and the
+monitor read names inside exempt_list (busy, command_accept,
+command_write, hold, hold_table, access, write_purpose and the memories),
+and the tests take nothing else from the unit's RTL.
 
 The SRAM side has no reset of its own apart from the core, so it has no test
 of its own. The first rx_clk cycle after an rx reset is covered by sending at
@@ -370,9 +402,10 @@ does neither.
   the SRAM bus is covered by the engine unit testbench and sram-4state, which
   keep the delays.
 
-The CI set shares the power-on of its shard and the key commit in it. Only
-key_commit commits a new key, and source_clear_reset and the driver test's
-source section commit the same key again to clear the table. tb-long runs the full clear and the
+The CI set shares the power-on of its shard and the key commit in it, and
+only key_commit and list_clear_key_swap clear the table again, besides
+source_clear_reset and the driver test's source section, which commit the
+same key again. tb-long runs the full clear and the
 full time base from one power-on. make tb-smoke-delayed runs smoke on a binary
 with the CI time base and the pin delays kept.
 
@@ -762,6 +795,57 @@ The CI set, in rank order, and the one test outside it.
        the model's, and check_losses accounts for every descriptor. See Port
        counts.
      -
+   * - driver_list
+     - the reference driver's list calls through the hooks of the driver
+       test: bad arguments, ADD, DUPLICATE, NOT_FOUND, one slot and a run of
+       eight decoded, a fill stopped by FULL with a duplicate in it, a wait
+       on a command that the bench wrote, the exempt count, an EV_LIST_PARITY
+       record served with its class decoded, and an ADD cut by a core
+       reset. See Exemption list.
+     - R3-4
+   * - list_verdicts
+     - a pass-listed IPv4 source and cookie-listed IPv4 and IPv6 sources,
+       each sending SYN, cookie ACK, validated ACK, RST, FIN, SYN-ACK and a
+       SYN and a cookie ACK of a disabled service, then a broken frame and
+       a forced core CRC error. Every verdict against the model, port counts
+       and ST_EXEMPT exact, the table deciding again after REMOVE.
+     - R3-1
+   * - list_flood
+     - a cookie-listed source alone at 24M/s, then every 20th descriptor
+       inside 3,000 spoofed SYNs to its bank, which shed. Every descriptor of
+       the listed source EXEMPT with its action, without a bank op and within
+       2 us, and ST_SHED_BANK0 and ST_EXEMPT exact.
+     -
+   * - list_fill
+     - five keys on one bucket pair (FULL for the fifth, DUPLICATE,
+       NOT_FOUND), ADD and REMOVE under the source's own traffic at 20M/s
+       with the verdict changing once each way, and 2,048 random keys, 8 of
+       them added over SPI, each with a move. Statuses and every slot
+       against the model.
+     - R3-2
+   * - list_clear_key_swap
+     - listed sources during a key commit's clear, with an ADD run inside
+       the clear, the slots read back after the new key, and a policy swap
+       that disables their service during their stream
+     -
+   * - list_core_reset
+     - core resets aimed before, at and after every slot write of an ADD, a
+       REMOVE of a key in two slots beside a slot failing parity, and an ADD
+       with three moves. ABORTED each time, the writes a prefix of the
+       model's order (ADD) or each slot before or after (REMOVE), then ADD
+       and REMOVE of a moved entry left in two slots.
+     -
+   * - list_parity
+     - a slot planted with PARITY_TEST: five table verdicts for its source,
+       five EV_LIST_PARITY events in class 16 records, the interrupt masked
+       and unmasked, the next ADD taking that slot, no event after it, and
+       NOT_FOUND for a REMOVE that clears such a slot
+     - R3-4, R3-6
+   * - list_write_hold
+     - a descriptor taken so that its lookup read meets a write of an ADD, a
+       REMOVE and a move on its own table and bucket. Each write held, no
+       EV_LIST_PARITY, the verdict old or new and the slots as the model.
+     - R3-3
    * - source_probe
      - PROBE of an absent source, the staging registers read back, command
        words 0 and 3 ignored, PROBE of IPv4 and IPv6 sources in both banks
@@ -780,6 +864,11 @@ The CI set, in rank order, and the one test outside it.
        FORGET cut by a forced core reset 0 to 45 cycles after the command's
        transfer (Source command tests)
      -
+   * - list_fill_spi (outside CI)
+     - ``make tb-list-fill``: 2,048 random keys added over SPI and every
+       slot read through the window (``+list_fill_keys=consecutive`` takes
+       2,048 consecutive IPv4 addresses)
+     - R3-2
    * - long (outside CI)
      - ``make tb-long``: full clear and time base, 500,000 descriptors at
        20M/s (``+count=`` changes it), half spoofed, 40% from 4,096 clients
@@ -1833,6 +1922,253 @@ Not covered by these tests:
   the note does not give;
 - the top-level tests of review rows R3-1 to R3-4.
 
+Exemption list at the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list tests take their expectations from *Operator tools: exemption list
+and source commands* and from the reference model's ExemptList, never from
+the RTL of exempt_list or of the front end's list path. Their forces and the
+list command monitor read names inside exempt_list, as listed under Forces in
+the shell, and nothing more.
+
+The scoreboard keeps the model's list beside the table. Every command that
+the bench writes is applied to it, and LIST_STATUS is compared with the
+model's result: the code always, the slot for DONE, DUPLICATE and NOT_FOUND,
+and the moves for an ADD that ends DONE or DUPLICATE. refused and busy must
+be clear. Every prediction of the front end (the bank op of a descriptor and
+its immediate verdicts) runs the model's front() with the list, so an EXEMPT
+verdict is checked for every descriptor of every test, and a bank op for a
+listed source fails. A descriptor sent while a command runs, or up to the
+verdict bound before it, may take the list before or after the command,
+because its lookup read can fall on either side of the write. ST_EXEMPT is
+compared with the EXEMPT verdicts received where a test loses none.
+
+A list command costs a 4-word write (8 us of SPI time) and a status read
+(3.6 us), a slot read 7 to 8.4 us, and the bench simulates about 40 us per
+second of wall time. A fill of 2,048 keys over SPI with every slot read back
+takes 50 ms simulated, about 21 minutes alone, so list_fill loads 2,040 of
+the keys into the memories through tb_list_poke, as the model placed them,
+and adds 8 over SPI. Moves are rare in a list half full (14 in the 2,048
+random keys), so a key whose ADD needs a move at its turn is kept for the
+SPI part, and the last keys fill the part up. The whole fill over SPI is
+list_fill_spi, outside CI. list_core_reset and list_write_hold set each
+starting state the same way, because each of their cuts and aims needs a
+fresh one.
+
+- list_verdicts. A SYN gets the entry's action with reason EXEMPT, and a
+  cookie ACK, a validated ACK, an RST and a FIN pass with EXEMPT. A SYN-ACK
+  keeps NOT_CONTROL and both descriptors of service 3 keep DISABLED. Each
+  listed source has its own port, which must count its exempt cookie ACK and
+  its disabled one. A broken frame from a listed source is counted in
+  COUNT_CRC_ERRORS, and one descriptor taken with desc_crc_ok forced low is
+  dropped with no verdict and counted in ST_CORE_CRC_ERROR.
+- list_flood. The listed source hashes to bank 0, as the spoofed sources
+  do, so that it would be shed if it reached admission.
+- list_fill. The five keys share both buckets, which the model's index
+  functions find among consecutive addresses. Four fill the pair's slots and
+  the fifth meets the case of *Commands*, Path search, in which every victim's
+  other bucket is the pair's other bucket. Around ADD and REMOVE the source
+  sends 900 SYNs at 20M/s. The front end takes descriptors in FIFO order, so
+  tag order is accept order, and the verdicts must read table, then EXEMPT,
+  then table, each change at one descriptor, the first and last EXEMPT ones
+  sent inside their commands. The list keys of the fill are in VRFs from 4
+  up, which no descriptor of the bench carries. The test empties the list
+  again through the backdoor.
+- list_clear_key_swap. Half of a 2M/s stream comes from three listed
+  sources while a key commit clears the table. After the new key the slots
+  are read back, and the stream then moves to a service that a swap
+  disables. For each source the verdicts must go from EXEMPT to DISABLED
+  once, and none sent after the swap may be EXEMPT.
+- list_core_reset. A run without a reset gives the cycles of the command's
+  writes, and a cut at offset 0 gives the delay from the forced request to
+  the first cycle of the reset (3 cycles). Each later cut places the reset's
+  first cycle on the first write cycle and on the cycle after every write.
+  The status must be ABORTED, the shell must have seen busy in the cycle
+  before the reset, and the written slots, read from the memories and at one
+  cut per command through the window, must be the model's state after some
+  prefix of its writes (ADD) or each the model's word before or after
+  (REMOVE). No other slot may change. The command must give as many
+  different outcomes as it has writes plus one. The entry that a cut left in
+  two slots must then give DUPLICATE to ADD and have both slots emptied by
+  REMOVE.
+- list_write_hold. A run without a descriptor gives the cycle of the write
+  aimed at. The descriptor is queued 0.6 us before the end of the command's
+  transfer, so that it waits at the RX FIFO output for well under the
+  verdict bound, and is taken 3 cycles before the write cycle, then 4, 2, 5
+  and 1 until the monitor reports a lookup read of the write's table and
+  bucket in its cycle. The ADD and the REMOVE are looked up by their own
+  source and the move by the entry that moves. exempt_list holds a
+  simulation collision model: a port B write to the address that port A
+  reads in the same cycle returns the old word with every even bit and the
+  parity bit inverted, 43 bits in all, so the lookup sees a slot that fails
+  parity. An assertion beside it stops the run on such a write.
+- list_parity. The planted entry is a pass entry, and its source's five
+  SYNs are spaced 500 ns apart, so each lookup raises one event. The record's class is read from bits 31:27, and bits 26:24 must be
+  zero. Every other class stays masked and must stay clear.
+- driver_list. The hooks are those of the driver test, and the model is kept
+  in step around every driver call as the bench's own calls keep it. The
+  ABORTED case cuts a driver ADD with list_reset_aim at offset 2 and
+  resynchronizes the model from the slot read back.
+
+The tests were written before the list RTL was on main. In ``make tb-ci``
+of the tests of a471da3, on the RTL of 012252c, seven of the eight failed and
+list_core_reset passed. The front end took the list's result at side stage
+6 (LIST_STAGE in descriptor_front.sv), a cycle before exempt_list delivers
+it, so no descriptor was ever exempt: every descriptor of a listed source
+reached its bank queue and was decided by the table, and the scoreboard
+failed each such op as a listed source whose verdict the model gives without
+the table. With LIST_STAGE set to 7 in a scratch copy, not committed, all
+eight passed, and 95ced5b made the same change. In ``make tb-ci`` at a7cc0eb
+all 81 pass lines pass (74 tests, the link self-test and six power-ons), with
+these figures at a load average of 8 to 10 on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 60 12
+
+   * - Test
+     - Result
+     - Figures
+     - Wall time
+   * - driver_list
+     - pass
+     - 74 transfers, fill of 7 entries stopped at entry 5 with 4 added and
+       1 duplicate, 12 EXEMPT verdicts counted by ddos_exempt_count_read, 3
+       EV_LIST_PARITY events in one service; 559 us simulated
+     - 10.8 s
+   * - list_verdicts
+     - pass
+     - 24 verdicts of listed sources as the model, both CRC cases without a
+       verdict, three ports and ST_EXEMPT exact; 179 us simulated
+     - 2.9 s
+   * - list_flood
+     - pass
+     - 1,500 descriptors alone at 24.00M/s and 150 inside 3,000 spoofed
+       SYNs, 129 SHED and none of the listed source's, its worst latency
+       688.3 ns; 251 us simulated
+     - 4.9 s
+   * - list_fill
+     - pass
+     - FULL for the fifth key on buckets 566 and 636, DUPLICATE on slot
+       3320, 242 table verdicts, 315 EXEMPT and 343 table around ADD and
+       REMOVE, 2,048 keys with no FULL, the 8 over SPI each with one move,
+       and every slot as the model; 443 us simulated
+     - 7.3 s
+   * - list_clear_key_swap
+     - pass
+     - 61 descriptors of listed sources sent during the clear, all EXEMPT,
+       60 CLEARING for the others, 130 EXEMPT then 170 DISABLED across the
+       swap; 351 us simulated
+     - 5.7 s
+   * - list_core_reset
+     - pass
+     - ADD written in cycle 22, REMOVE in 23, 26 and 29, ADD with moves in
+       80, 87, 94 and 96 (cycles from the command's write cycle); outcomes
+       0 to 1, 0 to 3 and 0 to 4 writes done, all ABORTED; 286 us simulated
+     - 5.1 s
+   * - list_parity
+     - pass
+     - 5 events in one class 16 record for 5 lookups, slot 924 taken again,
+       no event after it; 222 us simulated
+     - 3.4 s
+   * - list_write_hold
+     - pass
+     - ADD, REMOVE and move writes met by the first aim each (take 3 cycles
+       ahead), all held, worst latency 1,542.4 ns for an aimed descriptor;
+       147 us simulated
+     - 2.5 s
+
+In a scratch copy of a471da3 with that change, not committed, each of the
+98 conditions in front of a fail call in the list tests and in the bench's
+list functions was inverted in turn, chosen by a plusarg, and the test that
+runs it failed with that check's message. Three of the 98 only limit the
+number of messages printed, and for them the enclosing check was inverted
+instead (the slot compares through the window and in the memories, and the
+flood's verdict check), which failed too. The two planted breaks in
+exempt_list stop list_write_hold on the collision model's assertion
+("exempt_list: port B writes table 0 way 0 bucket 326 under a lookup read"),
+and with the error limit lifted the test fails on EV_LIST_PARITY and on the
+write not held, for all three writes. ``make spacing-breaks`` runs both
+breaks in this way. We ran their lines by hand on the scratch copy, and the
+whole target was not run.
+
+Planted fault F6 in tests/cases/faults.tsv inverts the op kind compare of the
+EXEMPT code in descriptor_front.sv, so the cookie action goes to COMPLETE
+and CLOSE ops and no longer to SYN ops. Its check is ``make tb-list``, which
+runs list_verdicts. The row was chosen by hand, not drawn, and faults.py
+draws later rows of the kind ``list`` from the list lines of exempt_list.sv
+and descriptor_front.sv. In copies of a7cc0eb made as faults.py makes them,
+tb-list passed on the unchanged copy and failed with F6 planted, with 21
+errors, among them the SYN of a cookie-listed source answered PASS, its
+cookie ACK, validated ACK, RST and FIN answered COOKIE, and the ports of the
+cookie-listed sources one count off the model. The whole of ``make faults``
+was not run, because it needs the synthesized netlist.
+
+``make tb-list-fill`` (list_fill_spi) passed on the RTL of 012252c, where it
+needs no exempt verdict: 2,048 random keys over SPI with no FULL, 14 moves in
+all and none longer than one, every status and all 4,096 slots through the
+window equal to the model, 50.2 ms simulated in 1,667 s (27 min 57 s with the
+power-on, load average 14 to 27). With ``+list_fill_keys=consecutive`` the
+2,048 consecutive IPv4 addresses from 192.168.0.0 passed the same way, with
+36 moves and a longest path of 3, in 1,662 s.
+
+The list tests rank after every other CI test, so the shards of the others
+stay as they were, and they fill shards 0 to 5 in rank order, then 0 and 1
+again. driver_list comes first, so that it joins the driver test in shard 0,
+and the two shortest tests take the second places of shards 0 and 1, which
+were shorter than shard 2, the longest. We ran ``make tb-ci`` at main
+(425b32b), at a7cc0eb and at main again, back to back, at a load average of
+9 to 10 on 15 cores. The whole set took 56, 56 and 55 s. The shards of the
+second and third runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shard
+     - List tests
+     - Their wall time
+     - Shard at a7cc0eb
+     - Shard at 425b32b
+   * - 0
+     - driver_list, list_write_hold
+     - 12.0 s
+     - 55.9 s
+     - 44.1 s
+   * - 1
+     - list_verdicts, list_parity
+     - 10.3 s
+     - 49.4 s
+     - 31.2 s
+   * - 2
+     - list_flood
+     - 4.8 s
+     - 54.3 s
+     - 55.1 s
+   * - 3
+     - list_fill
+     - 7.5 s
+     - 47.8 s
+     - 39.5 s
+   * - 4
+     - list_clear_key_swap
+     - 5.9 s
+     - 39.9 s
+     - 36.1 s
+   * - 5
+     - list_core_reset
+     - 4.9 s
+     - 48.8 s
+     - 48.2 s
+
+The list tests add 45.4 s over the six shards, and the longest shard went
+from 55.1 s (shard 2) to 55.9 s (shard 0). Shards 1 and 3 grew by more
+than their list tests, and shards 2 and 5 by less, so the load moves a shard
+by several seconds between runs. Earlier pairs at a load average of 14 to
+27 gave 84 s at 012252c against 122 s with the list tests, and 133 s against
+96 s. The bench's own cost per test did not change: one_source_flood alone
+took 11.43 and 9.69 s of CPU time at 012252c and 11.02 and 9.17 s with the
+list tests. driver_list took 16 s in runs at a load average of 10 to 15, so
+shard 0 can become the longest by a few seconds. The whole of ``make ci`` was not run.
 
 Results
 -------
@@ -2397,6 +2733,169 @@ wait). In two more scratch builds at 66b0eaa every check of the two tests
 was made to fail once by inverting its condition, each reported on its
 first round.
 
+Source ops in the engine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine testbench sends PROBE and FORGET ops on its op port (a three-bit
+kind) and checks each source result at ``source_done`` against the model's
+effect of the op: hit, way, stored word, decayed rate and half-open count,
+bucket and tick. The zero write beat of a FORGET that hits is checked like any
+other beat, and at the end of each test the count of ``source_written`` pulses
+must equal the count of FORGET beats that the controller took.
+
+source_ops is a bring-up of the two ops and runs in the CI set after
+latency_figures. On an empty bucket it probes a source before it exists, then
+after three SYNs, a COMPLETE and a SYN of a second source, 16 ticks later so
+that the rate has decayed by two epochs. It then forgets the source, probes it
+and forgets it again (a miss, with no write). Four rounds follow, each of ten
+ops offered in consecutive cycles on the bucket: SYN, FORGET, SYN of the second
+source, SYN, PROBE, COMPLETE, FORGET, PROBE, CLOSE and PROBE. Every round must
+be accepted in ten consecutive cycles and every FORGET's next op decided two
+cycles after it, so that the forwarding select carries the FORGET. The test
+does not sweep the gaps of three to six cycles, and the random mixes send no
+source op.
+
+``make engine-tb`` at commit a837ccf passes 31 of 31 (the 30 tests before
+and source_ops) in 3 min 32 s with its build, on a machine loaded by other
+runs. source_ops takes 0.3 s and finds 8 of 8 FORGET ops followed two cycles
+later. The other 30 tests give the same figures as at commit 43bc819.
+
+Each new check was seen to fail once.
+
+- BREAK_ENGINE_FORGET_FORWARD forwards a FORGET's way as still hit and fails
+  source_ops on the early hit check and on the bench's compare of the next
+  PROBE's result. BREAK_ENGINE_FORGET_WRITTEN drops the flag of a FORGET beat
+  in the second slot of a pair and fails it on the FORGET write check. ``make
+  engine-spacing-breaks`` at a837ccf caught all 11 engine breaks in 16 min
+  32 s with the builds (-j4).
+- Scratch copies at b37ee2a, not committed, each failed source_ops: a PROBE
+  that rewrites its hit way (the PROBE check), a PROBE miss that inserts (the
+  statistic check), every single beat flagged as a FORGET beat (the FORGET
+  write checks, and ``source_written`` with no FORGET unwritten), no
+  ``source_written`` pulse over ten rounds (the check of more than 16 FORGET
+  ops unwritten), and two FORGET ops that hit on two buckets back to back (the
+  check of two FORGET beats in one pair).
+- A scratch copy at a837ccf without the FORGET clear in decision 1 failed it
+  on the FORGET result check, the FORGET write check and the early hit and
+  recent checks.
+
+In-flight table limit
+~~~~~~~~~~~~~~~~~~~~~
+
+No other engine test fills the 16 entries of the in-flight table. entry_limit
+does, and runs in the CI set after source_ops. It holds verdict_ready low, so
+the engine decides four ops into its verdict output queue and then stops, and
+every op behind them keeps its entry. Ops on fresh buckets are offered back
+to back in four patterns:
+
+- misses: 64 SYN misses, each with its own bucket and source.
+- coalesce behind: 48 misses, each followed in the next cycle by an op on its
+  bucket, a COMPLETE of the same source or a SYN of a new one (96 ops).
+- coalesce into held: 60 misses, each but the first two followed by an op on
+  the bucket of the miss two or seven places earlier, SYN, COMPLETE, CLOSE and
+  AGE in turn (116 ops).
+- churn: the ops of coalesce into held, with the held entries released by
+  single verdicts at random gaps of 1 to 24 cycles.
+
+Each pattern is offered until the op port has refused the presented op for 48
+cycles. Verdicts are then released one at a time, 8, 16, 16 and 48 of them,
+48 cycles apart except in churn. Last, verdict_ready goes high and the rest of
+the ops are sent until the engine is idle.
+
+The bench counts a bucket as in flight from its first read pair until every op
+on it has its ``op_done``. This is a lower bound on the entries in use, because
+an entry is held until its write beats retire. The shell also brings out the
+number of valid entries (``entries_valid``). Beyond the model compare of every
+verdict, write beat and touched bucket, the test checks:
+
+- in every cycle, at most 16 buckets in flight and no more than the engine's
+  valid entries, and no bucket read again while an op on it is undecided
+- in every pattern, 16 valid entries and 16 buckets in flight at the peak,
+  and the op port stalled
+- with the misses held, 20 buckets read and 4 ops decided
+- in misses, one decision, one new bucket read and one op accepted for each
+  released verdict, 16 buckets in flight after it, and the new bucket read no
+  earlier than w + 5, where w is the lone write of the decided miss (its beat
+  count falls two cycles after the write and the entry is freed a cycle
+  later, *Bucket engine*, Write pairing and retirement)
+- in every pattern, some bucket read and some op accepted during the single
+  releases, every op accepted after the full release, and the engine idle
+- no op coalesced in misses, all 48 ops behind a miss coalesced in coalesce
+  behind, and some coalesced in the other two
+
+``make engine-tb`` at commit 0c679dd passes 32 of 32 (the 31 tests before and
+entry_limit) in 125.2 s, or 137.6 s with the rebuild of both binaries, on a
+machine loaded by other runs (load 7 to 10). entry_limit takes 4.4 to 4.7 s.
+``make engine-tb-memory`` at the same commit, with the behavioral memory,
+passes 32 of 32 in 0.8 s with the same entry_limit figures. ``make
+engine-tb-long`` was not run for the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 20 24 12 14
+
+   * - Pattern
+     - Ops
+     - Held: buckets read, ops decided
+     - Single releases: buckets read, ops accepted
+     - Coalesced
+     - Longest port wait (cycles)
+   * - misses
+     - 64
+     - 20, 4
+     - 8, 8 over 8 verdicts
+     - 0
+     - 67
+   * - coalesce behind
+     - 96
+     - 18, 4
+     - 8, 16 over 16 verdicts
+     - 48
+     - 116
+   * - coalesce into held
+     - 116
+     - 18, 4
+     - 8, 16 over 16 verdicts
+     - 56
+     - 145
+   * - churn
+     - 116
+     - 18, 4
+     - 25, 50 over 48 verdicts
+     - 56
+     - 63
+
+In misses, every waiting miss read its bucket at w + 6. The same test passes
+on the bucket engine of commit 52900e6, before the free entry flag was found a
+cycle ahead, with the same figures except the read at w + 5 and the port
+waits of the first two patterns a cycle shorter. The flag therefore delays
+the reuse of a freed entry by one cycle.
+
+Each new check was seen to fail once.
+
+- BREAK_ENGINE_FREE_KNOWN fails entry_limit on the assertion
+  ``bucket_engine: free entry flag set with every entry in flight``, first at
+  cycle 4190 in the misses pattern and 81 times in the run, by hand at
+  0c679dd (8.8 s). Every figure of the test is the same as on the RTL, and no
+  port check fails. The break sets the flag wrongly only in the cycle after
+  the last free entry is taken, and a miss cannot allocate in that cycle,
+  because the second read pair of the miss before takes its command slot
+  (*Bucket engine*, Issue). We take the break as equivalent at the ports,
+  and the assertion is the only check that catches it.
+- A scratch engine at 253975f, not committed, with the free entry flag always
+  set read a 17th bucket with 16 entries valid and failed the in-flight check
+  from cycle 4192. Another, whose flag needs two free entries, reached 15
+  valid entries and failed the fill checks, the 20 buckets read while held
+  (19) and the 16 in flight after each release (15).
+- In a scratch copy of the test at 253975f, each of its 16 checks was
+  inverted in turn, and each inverted check failed the test at its first
+  use.
+
+The test does not see an entry freed between the last ``op_done`` on it and
+the retirement of its write beats, because the bench's count has already
+dropped the bucket then. retire_before_issue and retire_before_issue_pair
+place the compare of an op on one bucket across that window.
+
 Link register cuts
 ~~~~~~~~~~~~~~~~~~
 
@@ -2937,6 +3436,32 @@ engine testbench.
      - policy_table.sv
      - policy_scrub_collision
      - BREAK_SCRUB_COLLISION_AHEAD
+   * - next op's way hit and recent flag after a FORGET
+     - a way that a FORGET writes is forwarded with neither
+     - bucket_engine.sv (early match check)
+     - source_ops (engine testbench)
+     - BREAK_ENGINE_FORGET_FORWARD
+   * - command flag of a FORGET's write beat, registered with the command
+     - a flagged command carries the zero word of the oldest decided FORGET
+       without ``source_written``, and no such op is left with the write
+       queue and the command empty
+     - bucket_engine.sv
+     - source_ops (engine testbench)
+     - BREAK_ENGINE_FORGET_WRITTEN
+   * - engine free entry flag
+     - found a cycle ahead from the count of free entries less the entry
+       opening in that cycle, so an entry freed in one cycle is taken from
+       the next
+     - bucket_engine.sv
+     - entry_limit (engine testbench)
+     - BREAK_ENGINE_FREE_KNOWN
+   * - list write hold
+     - formed against the indexes registered for the next lookup read
+     - exempt_list.sv (assertion in its collision model and HOLD CHECK)
+     - list_write_hold, which also fails on EV_LIST_PARITY and on the
+       write not held
+     - BREAK_LIST_WRITE_HOLD (no write held), BREAK_LIST_HOLD_AHEAD
+       (compare against the read already presented)
 
 The event log grant spacing, the verdict merge's hold of a CPU request and the
 SPI port's read-ahead were read for the same hazard and have no assertion.
@@ -2963,6 +3488,16 @@ verdict of age 119``), run by hand, and the target now runs pll_b_loss. ``make
 engine-spacing-breaks`` at the same commit caught all nine engine breaks,
 BREAK_ENGINE_FIFO_FULL included (16 min 37 s with -j4). The whole target has
 not been run again after the change of test.
+
+The source ops add the last two rows. ``make engine-spacing-breaks`` at
+commit a837ccf caught all 11 engine breaks (see Source ops in the engine).
+``make spacing-breaks`` was not run for them.
+
+The engine's free entry flag adds the row after them. ``make
+engine-spacing-breaks`` at commit 0c679dd caught all 12 engine breaks in
+16 min 19 s with the builds (-j4), BREAK_ENGINE_FREE_KNOWN on entry_limit by
+its assertion alone (see In-flight table limit). ``make spacing-breaks`` was
+not run for it.
 
 Four-state runs
 ---------------
@@ -3069,7 +3604,8 @@ Every check that the project writes is seen to fail on a bad input.
      - yes
    * - faults
      - the planted faults of tests/cases/faults.tsv in the decision RTL, the
-       model and the pin constraints, each caught by its named check
+       model, the pin constraints, the port count path and the list path,
+       each caught by its named check
      - yes
    * - regmap-selftest
      - scratch copies with the address of SCRATCH changed in the package,
@@ -3157,6 +3693,12 @@ the top-level test driver (Driver test).
 
 Misses
 ------
+
+No test of the CI set fails in ``make tb-ci`` at a7cc0eb. At a471da3, on
+the RTL of 012252c, seven list tests failed because the front end took the
+list's result a cycle early, which 95ced5b fixed (Exemption list at the top
+level), and twelve older tests failed on the release 2.3 register formats
+and op kinds, which later commits on main fixed (845868b among them).
 
 No test of the CI set fails at 54986c1, nor in ``make tb-ci`` at 53b972a.
 ``make spacing-breaks`` fails at ce25ecf on its line for
@@ -3314,6 +3856,27 @@ Weak points
 - driver makes shard 0 about as long as the longest shard, so a later test
   added at the end of the CI set lands in shard 1, and one added before it
   moves driver to another shard.
+- list_fill loads 2,040 of its 2,048 keys through the backdoor, and the 8
+  ADDs over SPI in CI meet a list half full, where paths are one move long.
+  The fill over SPI runs only outside CI (list_fill_spi). list_core_reset
+  and list_write_hold also set their states through the backdoor and take
+  most slots from the memories, not through the window.
+- No top-level test writes a list command while one runs (refused), reads a
+  slot during a command, holds a write twice, cuts a command with a
+  power-on reset or meets two failing slots in one lookup. Two SPI writes
+  are 8 us apart and a command takes 20 to 100 cycles, so refused needs a
+  force that the shell does not have. driver_list therefore does not make
+  DDOS_BUSY or DDOS_REFUSED, nor a time-out, nor a slot burst across the
+  driver's 64-slot chunks (420 us of SPI time).
+- list_write_hold shows the hold for one write of each kind, a new entry
+  and a REMOVE in table 0 and a move into table 1. The other writes of a
+  path are not aimed at.
+- FULL is made only by five keys on one bucket pair. The capacity for other
+  key sets rests on the model's runs.
+- list_fill takes tag order for accept order, which holds because the RX
+  FIFO keeps order and the NP sends in tag order.
+- list_clear_key_swap commits a new key, which later tests of shard 4 then
+  use.
 - No test makes a second power-on inside a shard, so the power-on cases of
   *Interface* (PLL A lock loss, the power-on stretch, MISO and irq_n_pin
   during power-on) are not checked. The note lists them, with the other
