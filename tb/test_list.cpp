@@ -332,11 +332,14 @@ static void test_list_clear_key_swap() {
   std::array<uint32_t, 4> next = b.key;
   next[2] ^= 0x0F1E2D3C;
   b.live_keys = {b.key, next};
-  std::vector<Source> listed = {sources_from(0x1D300000, 1)[0], sources_from(0x1D310000, 1)[0],
-                                sources_from(0x20010DB81D300000ull, 1, true)[0]};
+  // The sources are taken from one scan, because the sources confined to the
+  // cleared buckets depend on the hash key that the tests before left, and
+  // scans from separate bases can then meet.
+  std::vector<Source> scanned = sources_from(0x1D300000, 43);
+  std::vector<Source> listed = {scanned[0], scanned[1], sources_from(0x20010DB81D300000ull, 1, true)[0]};
   const bool cookie[3] = {false, true, true};
-  std::vector<Source> pool = sources_from(0x1D320000, 40);
-  Source late = sources_from(0x1D330000, 1)[0];
+  std::vector<Source> pool(scanned.begin() + 3, scanned.end());
+  Source late = scanned[2];
   drain();
 
   // policy of the swap service, all services in use written again
@@ -372,7 +375,8 @@ static void test_list_clear_key_swap() {
   // a list command during the clear
   ListStatus during = list_add(list_key(late), false);
   bool still_clearing = b.sim.top->clearing_tap;
-  if (during.code != ddos::STATUS_DONE) fail("list_clear_key_swap: ADD during the clear did not end DONE");
+  if (during.code != ddos::STATUS_DONE)
+    fail("list_clear_key_swap: ADD during the clear did not end DONE, LIST_STATUS " + hex(during.word));
   if (!still_clearing) fail("list_clear_key_swap: the clear ended before the ADD, so no command ran during it");
   slots.push_back(during.slot);
   if (!wait_clear_done()) fail("list_clear_key_swap: table clear did not end");
