@@ -563,3 +563,37 @@ on the framer's held count, inside the transmitter beside the right-hand LVDS
 bank.
 
 .. image:: ../runs/pnr_g7_s1_run8.png
+
+Release 2.3
+-----------
+
+The exemption list adds about 3,000 cells and 20 EBRs to the front end, and
+without regions the placer spread engine 0 over columns 12 to 76 and rows 5
+to 50. Its allocation path then ran from the issue register at column 50 to
+the allocation at column 17 and back to the op queue at column 50, with 11 to
+12 ns of routing over 10 to 13 cells, and core_clk missed the release bar on
+every finished seed (*Place and route of the whole design, speed grade 7*,
+runs 10 and 11). We now hold every cell of each engine in a rectangle beside
+its SRAM bank with a pre-place script (``flow/engine_regions.py``, passed by
+``make pnr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region (columns, rows)
+     - Placed extent, run 12 seed 1
+   * - engine0
+     - 14 to 62, 2 to 44
+     - 17 to 58, 5 to 41
+   * - engine1
+     - 84 to 125, 20 to 70
+     - 88 to 121, 25 to 66
+
+The rectangles take the engines' extents of release 2.2, trimmed toward the
+banks, and leave the front end and the list between the engines. With them
+every seed keeps core_clk at 78.28 MHz or more. The other units keep the
+placer's own placement: the front end with the list takes columns 50 to 99
+and rows 38 to 86 on seed 1, the hash columns 49 to 86 and rows 18 to 52.
+
+.. image:: ../runs/pnr_g7_s1_run12.png

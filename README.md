@@ -70,6 +70,8 @@ Targets outside CI:
 | `make statistic` | the product statistic from the reference model at full size, for six hash keys and traffic seeds, six runs at a time |
 | `make tb-long` | the full-rate run: full clears, both floods, handshakes, cookie handshakes from all 256 ports, aging, a clock drop mid-burst, every verdict, every port count and both whole banks against the model |
 | `make tb-port-counts` | the three port count tests alone, the check of the planted fault in the port count path |
+| `make tb-list`, `make tb-source` | the exemption list's verdict test alone (the check of the planted fault in the list path), the three source command tests alone |
+| `make tb-list-fill` | the list filled to 2,048 keys over SPI with every slot read through the window (about 28 min) |
 | `make tb-coverage` | the CI set with Verilator line coverage, summarized for `rtl/` (fails below 90%) |
 | `make tb-smoke-delayed` | the smoke test with the cell and part models' pin delays |
 | `make spacing-breaks` | the assertions on values computed a cycle ahead, each seen to fail on its planted break |
@@ -83,6 +85,51 @@ Targets outside CI:
 | `make ooc-units` (`flow/ooc_unit.sh`) | each unit alone, out of context, grades 7 and 8, seeds 1 and 2, aimed a third above its clock; `flow/ooc_engine.sh` repeats the bucket engine's earlier runs at 100 MHz |
 
 ## Status
+
+Release 2.3 adds the operator tools to release 2.2: an exemption list of
+2,048 sources with an action each (reason EXEMPT), and the PROBE and FORGET
+source commands over SPI (*Operator tools: exemption list and source
+commands*). The notes were reviewed before the RTL (*Design review*, Review
+of the operator tools notes), and every item of the release is built and in
+CI except those listed under Open. No figure of the requirements changed.
+VERSION reads 0x0002_0003.
+
+Release 2.3 is not closed yet. Its RTL meets the release bar on all four
+grade 7 seeds in run 12 of `runs/pnr_g7.md` with each engine held in a
+region, but `make release SPEED=7` has not completed on it, so the repeat
+builds, the grade 8 timing of the image, the image's SHA-256 and the
+full-size runs on the release commit are not in a record yet.
+
+The cost beside release 2.2, from `make utilization` (hierarchy kept) at
+commit e4d6300:
+
+| Unit | LUTs | Flip-flops | EBRs | Change in LUTs, FF, EBRs |
+|---|---|---|---|---|
+| Front end with the list (key hashing, bank steering) | 6,738 | 5,072 | 20 | +3,620, +2,121, +20 |
+| Bucket engine 0 | 7,459 | 4,342 | 0 | +259, +294, 0 |
+| Bucket engine 1 | 7,453 | 4,342 | 0 | +256, +294, 0 |
+| SPI port, event log | 3,020 | 1,823 | 4 | +24, +27, 0 |
+| Verdict link transmitter | 710 | 663 | 3 | +10, +1, 0 |
+| Whole design | 32,134 | 21,798 | 141 of 208 | +4,157, +2,737, +20 |
+
+The list adds no latency: its result is registered four cycles before the
+hold queue entry is written. The full-rate run's worst latency is 982.3 ns
+(`make tb-long` at 601808a, release 2.2: 961.4 ns).
+
+### Met on grade 7, release 2.3
+
+| Item | Figure | Source |
+|---|---|---|
+| Release bar on every seed, with the engines held in regions | seeds 1 to 4: core_clk 79.81, 78.28, 81.27, 81.53 MHz; rx_clk 160.80, 180.90, 157.95, 167.14 MHz; tx_clk 143.91, 150.94, 161.16, 159.62 MHz; no failing endpoint, no hold line, 12 clock pairs within bounds | `runs/pnr_g7.md`, run 12 (netlist of 5ebd62e) |
+| Exemption list capacity in the model | 1,000 sets each of 2,048 random keys, consecutive IPv4 addresses, consecutive IPv6 /64 prefixes and keys of one bit-weight parity, and six octet-aligned operator lists, all with no FULL; first FULL at 2,380 entries or later | `make model-test`, *Models*, Exemption list capacity |
+| Listed sources at work (R3-1) | list_verdicts, list_flood (one-source flood at 24M/s and a spoofed flood, every listed verdict EXEMPT with no bank op, never shed), list_clear_key_swap | `make tb-ci` |
+| List commands (R3-2, R3-3, R3-4, R3-6) | list_fill (2,040 keys by backdoor, 8 over SPI with moves), list_write_hold with the collision model and both hold breaks caught, list_parity, list_core_reset, driver_list; the full fill over SPI of 2,048 random keys and of 2,048 consecutive IPv4 addresses | `make tb-ci`, `make tb-list-fill` at a7cc0eb |
+| PROBE and FORGET | engine testbench at gaps of 2 to 6 against every kind, in a one-source flood and in the mixes; source_probe, source_forget, source_clear_reset, the driver's source section | `make engine-tb`, `make tb-ci` |
+| Full-rate run with the operator tools | 499,972 verdicts for 499,999 descriptors (27 in the clock-drop window), 384 listed sources with 24,935 EXEMPT verdicts, 1,048 source commands (690 hits), both banks and all port counts equal to the model, worst latency 982.3 ns | `make tb-long` at 601808a |
+| Bucket pipeline model with FORGET | four FORGET runs (0.95M to 7.1M states, 25 to 130 s), every run within 300 s; 122 faults caught, forget_unforwarded among them, 13 equivalent runs pass | `make model`, `make model-faults` at 8c28e07 |
+| Planted design faults | F6 in the list path caught by `make tb-list`, F7 in the source op path caught by the engine testbench | `make faults` |
+
+### Release 2.2
 
 Release 2.2 is release 2.1 with no change of function, made robust and
 repeatable on grade 7 and handed off to the board and CPU software teams. Its
@@ -291,25 +338,27 @@ Met on grade 7, release 2:
 
 ### Open
 
-| Item | Best figure | Source |
+| Item | State | Source |
 |---|---|---|
-| tx_clk margin on grade 7 | 135.80 and 136.18 MHz on seeds 1 and 4, 2.9% and 3.2% above the 132 MHz bar, on the framer's held count | release run of d65a254 |
+| `make release SPEED=7` on the release 2.3 commit: repeat builds on both grades, the image timed on grade 8 with its routing held, SHA-256 of the shipped bitstream, coverage, netlist smoke, spacing breaks, statistic and model runs on that commit | not completed; the last release record is release 2.2's | `runs/release_g7_2_2.md` |
+| Release 2.3 bar on the committed flow | met by run 12, whose pre-place regions were given on the command line; the Makefile passes them on every `make pnr` since 9c2ecb5, and the netlist changed in 3605149 (the list stage registers rewritten for Icarus), so the committed netlist has not been placed | `runs/pnr_g7.md`, run 12 |
+| Line coverage, netlist smoke test, spacing breaks and statistic on the release 2.3 RTL | not run on it; the figures in the tables below are release 2.2's | release 2.2 run |
 
 ## Known issues
 
 Each item is a missed target, an unchecked part or a weakness, with its
 reason.
 
-1. The release 2.2 margin rests on one netlist. Its seeds keep 5.1 to 9.7
-   MHz of core_clk above the 73.3 MHz bar, but tx_clk keeps only 2.9% and
-   3.2% above its bar on seeds 1 and 4, on the framer's held count, whose
-   RTL is release 2.1's. Run 7 showed that a cut elsewhere can move core_clk
-   to 62.52 to 67.45 MHz, because the engines' issue stage maps to 15 or 16
-   cells instead of 11 and the placement moves, and release 2.1's netlist
-   with the aging change but without the cuts gave 67.86 to 75.94 MHz. The
-   release script checks the bar on every seed, so a later change that loses
-   it fails its release. No pre-place region is used. The same netlist routed
-   on grade 8 reaches core_clk 85.19 MHz on seed 1.
+1. The release bar of release 2.3 rests on the engine regions of
+   `flow/engine_regions.py`, fixed rectangles chosen from one placement.
+   Without them the release 2.3 netlist gave core_clk 66.31 to 73.62 MHz,
+   below the 73.3 MHz bar, through engine 0's allocation and op_pop with 11
+   to 12 ns of routing (`runs/pnr_g7.md`, runs 10 and 11), and with them
+   78.28 to 81.53 MHz (run 12). A later change that grows an engine past its
+   rectangle, or a netlist that the placer spreads another way, can lose the
+   bar, and the release script checks it on every seed. Run 12 is one
+   placement per seed of one netlist, and the regions have not been timed on
+   grade 8.
 2. Hold is analysed by nextpnr only for register paths within one clock and
    to and from the I/O registers with fixed figures. Paths through the pads,
    the edge-clock side of the IDDRX2F and ODDRX2F cells, the SPI falling-edge
@@ -393,13 +442,15 @@ reason.
     inputs, so the receiver carries no frames in four states, and its SRAM
     parts are wired with 12 address bits. CE_n is unknown for two mem_clk
     edges inside the power-on reset.
-18. The design takes 34,354 LUT cells in place on grade 7 in release 2.2
-    (34,328 in release 2.1, 33,759 in release 2, 32,131 in release 1.0)
-    against the requirements' estimate of 44,120 with the later change, and
-    the SPI port, registers and event log 2,996 LUTs against 1,900 (`make
-    utilization` in the release 2.2 run). The port counts took 250 LUTs and one EBR against the later
-    change's estimate of 420 LUTs and two RAMs, because the 256 x 32 port
-    memory fits one EBR in its 512 x 36 mode. The estimates are not targets.
+18. The design takes 32,134 LUTs with the hierarchy kept in release 2.3
+    (27,977 in release 2.2) against the requirements' estimate of 44,120
+    with the later change, and the front end with the list 6,738 LUTs
+    against the hash and steering estimate of 3,500, the SPI port,
+    registers and event log 3,020 against 1,900 (`make utilization` at
+    e4d6300). The list takes about 3,600 LUTs, 2,100 flip-flops and 20 EBRs
+    of that, its three mixing rounds and key pipeline most of it. The port
+    counts took 250 LUTs and one EBR against the later change's estimate of
+    420 LUTs and two RAMs. The estimates are not targets.
 19. Four interface cases are stated in *Interface* and left as they are
     (review rows DF-11 to DF-14): the two DEFAULT_POLICY words change in
     separate accesses, one lower-word holding register serves every service
@@ -425,7 +476,8 @@ reason.
     database, because the ECP5 sysCONFIG usage guide was not at hand, and it
     must be checked against the guide before the board is laid out.
 23. The bucket pipeline model is cut down to run within five minutes. Four of
-    its eight runs have the RTL's entry free and per-way forwarding flags.
+    its eight runs without FORGET have the RTL's entry free and per-way
+    forwarding flags (the four FORGET runs are in item 43).
     Two of those are at the read latency of 6: three ops with a core reset
     and mem_ready low, or four ops with neither. The other runs use a read
     latency of 2, and the four older runs keep the earlier free and
@@ -445,7 +497,8 @@ reason.
     pair as well as a lone beat. Only waits behind a write are swept, not
     holds by the second read pair of a miss, mem_ready low or a full table,
     and the last of an AGE op's four beats is not swept. The engine CI set
-    takes 100 to 135 s on a loaded machine against an aim of about a minute.
+    (37 tests with the source ops and entry_limit) takes about two minutes on
+    a loaded machine against an aim of about a minute.
 25. Out of context the receiver's rx_clk side misses the 160 MHz aim on seed
     1 by 0.155 ns (156.13 MHz), and the transmitter's tx_clk side has
     little headroom on seed 2 (160.59 MHz), limited by the TX FIFO RAM's
@@ -501,7 +554,10 @@ reason.
     STATUS.bus_timeout, the testbench's own copies of the map (`tb_bench.h`,
     the interface, driver and four-state tests), or the notes' meaning
     columns. Bit layouts that the notes do not give (the event log pointers'
-    index and wrap split, record word 1) come from the RTL alone.
+    index and wrap split, record word 1) come from the RTL alone. The
+    operator window is tied to the map through the package constants only,
+    not through its decode in the front end and the list unit, and the
+    verdict reasons and op kinds are not in the map.
 32. The board pin list's pull and drive values are decoded from the Trellis
     database bits and not confirmed against Lattice documentation or a
     device. nextpnr cannot set DRIVE on 2.5 V pads, and the SRAM pads'
@@ -534,9 +590,56 @@ reason.
     grade 7 the held analysis gives higher delays than the run's own at
     5,619 sinks and lower at none (66.87 against 68.39 MHz for release 2.1's
     seed 1), so it errs on the safe side, but its cause was not found.
-36. `make ci` took 20 min 14 s from a clean clone of 0dc57d9 with nothing else
-    running, just over its aim of twenty minutes. The release adds the driver
-    test (about 38 s of shard 0), core_reset_age_write, four port count and
-    scrubber tests, and the pin list, register map and driver checks, each
-    with its time in the test plan, and the engine CI set takes 100 to 135 s
-    of it.
+36. `make ci` takes more than its aim of twenty minutes (CI_FIGURE). Release
+    2.3 adds 13 top-level tests, six engine tests, the model's list tests
+    and the register map and driver cases, each with its time in the test
+    plan, and the engine CI set now takes about two minutes.
+37. FULL can occur below 2,048 entries for key sets that the model did not
+    try. The model's sets gave their first FULL at 2,380 entries or later,
+    and the octet-aligned operator lists were tried up to 2,048 keys only.
+    Under churn at 2,048 entries paths reached 15 of the 16 moves with the
+    earlier XOR-fold indexes, and churn was not measured again with the
+    mix. The twenty model faults planted against the first list tests were
+    not planted again against the tests of the mix.
+38. The list's write hold waits while lookups present the write's bucket.
+    The RX FIFO delivers at most one descriptor every two core cycles, so a
+    write waits one cycle at most, but the list unit itself does not bound
+    it, and lookups of one bucket in every cycle would hold a write for as
+    long as they last.
+39. list_fill in CI loads 2,040 of its keys straight into the memories and
+    adds 8 over SPI, because a fill over SPI with every slot read back takes
+    about 21 minutes alone. The fill over SPI runs in `make tb-list-fill`
+    (about 28 min per key set), which passed for 2,048 random keys and 2,048
+    consecutive IPv4 addresses at a7cc0eb and was not run again after the
+    later RTL changes.
+40. Not tested at the top level: a list command written while one is busy
+    (refused), a slot read during a command, a write held twice, a list
+    command cut by a power-on reset, two failing slots in one lookup, the
+    driver's busy, refused and time-out results for list calls, and a source
+    op waiting behind a held verdict path. The source command's refused bit,
+    its key commit race and its reset offsets are made by holding op_ready
+    low in the testbench shell, because a source command ends in about 40
+    core cycles, inside one SPI transfer. ST_EXEMPT is checked in the list
+    tests only.
+41. The engine gives one source_written pulse for a write pair that carries
+    two FORGET beats, and its assertion reports such a pair. The front end's
+    one source command at a time keeps it from happening in the design, and
+    the engine note states no such rule at the engine's ports. The cookie
+    bit beside a source op keeps the previous op's value, which nothing
+    reads.
+42. The engine's free entry flag is found a cycle ahead, so an entry freed
+    when it is the only free one is reused one cycle later (a waiting miss
+    reads at the write plus 6 cycles, 5 before). BREAK_ENGINE_FREE_KNOWN
+    has no effect at the engine's ports, and only its assertion catches it.
+43. The bucket pipeline model's FORGET runs have one source per bucket, so
+    eviction by another source is not modelled, an AGE op always ages the
+    source out, PROBE has no kind of its own, and the source command path
+    (busy bit, status, DONE timing) is not modelled. No FORGET run has four
+    ops with both a core reset and mem_ready low, and the 22 older bucket
+    faults are not planted on the FORGET runs.
+44. The driver's list and source time-outs (100 us) are margins, not
+    measurements, and a source command waits with the verdict link while it
+    is down. A command write lost on the bus cannot be told from the one
+    before when both had the same command word.
+45. The event log's figure of a record written within 20 core cycles of its
+    event was not derived again for 17 classes.
