@@ -30,8 +30,8 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing any missing tool. A run from a clean
-clone with an empty HOME took 18 min 49 s (commit 062e855, nothing else
-running). It runs, in order: lint, the register map check and its self-test, the control CPU driver's C and C++ builds and their self-test, the pin plan check,
+clone with an empty HOME took 23 min 40 s (commit e4d6300, beside a release
+run), over the aim of twenty minutes (known issue 36). It runs, in order: lint, the register map check and its self-test, the control CPU driver's C and C++ builds and their self-test, the pin plan check,
 the board pin list check and its self-test, the SRAM timing budget, the checks
 on bad inputs (loop, constraint, nextpnr log, crossing, time base, SRAM budget,
 pin plan and failing endpoint checks, each shown failing), the model unit tests, the statistic
@@ -590,7 +590,8 @@ reason.
     grade 7 the held analysis gives higher delays than the run's own at
     5,619 sinks and lower at none (66.87 against 68.39 MHz for release 2.1's
     seed 1), so it errs on the safe side, but its cause was not found.
-36. `make ci` takes more than its aim of twenty minutes (CI_FIGURE). Release
+36. `make ci` takes more than its aim of twenty minutes: 23 min 40 s from a
+    clean clone of e4d6300 with an empty HOME, beside the release run. Release
     2.3 adds 13 top-level tests, six engine tests, the model's list tests
     and the register map and driver cases, each with its time in the test
     plan, and the engine CI set now takes about two minutes.
