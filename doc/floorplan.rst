@@ -592,7 +592,8 @@ its SRAM bank with a pre-place script (``flow/engine_regions.py``, passed by
 
 The rectangles take the engines' extents of release 2.2, trimmed toward the
 banks, and leave the front end and the list between the engines. With them
-every seed keeps core_clk at 78.28 MHz or more. The other units keep the
+every seed keeps core_clk at 78.28 MHz or more in run 12 and at 75.94 MHz or
+more in the release run of release 2.3 (*Release 2.3 runs, grade 7*). The other units keep the
 placer's own placement: the front end with the list takes columns 50 to 99
 and rows 38 to 86 on seed 1, the hash columns 49 to 86 and rows 18 to 52.
 

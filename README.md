@@ -59,7 +59,8 @@ records the SHA-256 of every bitstream and the images that ship. On grade 8 at c
 54986c1 it took 67.0 min on a 15-core machine (`runs/release_g8.md`), and on
 grade 7 at commit 57f4b11 69.9 min (`runs/release_g7.md`) and at commit
 34fce33 (release 2.1) 81.4 min beside a CI run (`runs/release_g7_2_1.md`), and
-at commit d65a254 (release 2.2) 100.9 min beside a CI run (`runs/release_g7_2_2.md`).
+at commit d65a254 (release 2.2) 100.9 min beside a CI run (`runs/release_g7_2_2.md`), and at
+commit e4d6300 (release 2.3) 103.2 min beside a CI run (`runs/release_g7_2_3.md`).
 
 Targets outside CI:
 
@@ -94,11 +95,16 @@ of the operator tools notes), and every item of the release is built and in
 CI except those listed under Open. No figure of the requirements changed.
 VERSION reads 0x0002_0003.
 
-Release 2.3 is not closed yet. Its RTL meets the release bar on all four
-grade 7 seeds in run 12 of `runs/pnr_g7.md` with each engine held in a
-region, but `make release SPEED=7` has not completed on it, so the repeat
-builds, the grade 8 timing of the image, the image's SHA-256 and the
-full-size runs on the release commit are not in a record yet.
+Its commit is e4d6300, on which `make release SPEED=7` ran every full-size
+run from a clean checkout in 103.2 min (`runs/release_g7_2_3.md`), and every
+step passed. All four grade 7 seeds meet the release bar with each engine
+held in a region beside its SRAM bank (`flow/engine_regions.py`), two builds
+of the committed seed give byte-identical routed designs and bitstreams on
+each grade, and the grade 7 image meets every clock on grade 8 with its
+routing held, so one image ships for both grades. `make ci` passed from a
+clean clone of e4d6300 in 23 min 40 s beside the release run, over the aim of
+twenty minutes (known issue 36). Later commits change documents and run
+records only.
 
 The cost beside release 2.2, from `make utilization` (hierarchy kept) at
 commit e4d6300:
@@ -114,19 +120,22 @@ commit e4d6300:
 
 The list adds no latency: its result is registered four cycles before the
 hold queue entry is written. The full-rate run's worst latency is 982.3 ns
-(`make tb-long` at 601808a, release 2.2: 961.4 ns).
+(`make tb-long` in the release run, release 2.2: 961.4 ns).
 
 ### Met on grade 7, release 2.3
 
 | Item | Figure | Source |
 |---|---|---|
-| Release bar on every seed, with the engines held in regions | seeds 1 to 4: core_clk 79.81, 78.28, 81.27, 81.53 MHz; rx_clk 160.80, 180.90, 157.95, 167.14 MHz; tx_clk 143.91, 150.94, 161.16, 159.62 MHz; no failing endpoint, no hold line, 12 clock pairs within bounds | `runs/pnr_g7.md`, run 12 (netlist of 5ebd62e) |
+| Release bar on every seed, with the engines held in regions | seeds 1 to 4: core_clk 80.76, 82.17, 83.63, 75.94 MHz; rx_clk 167.14, 173.79, 158.98, 167.03 MHz; tx_clk 154.39, 159.41, 136.91, 146.91 MHz; no failing endpoint in any seed's detailed report, no hold line, 12 clock pairs within bounds (without the regions 66.31 to 73.62 MHz core_clk, runs 10 and 11) | `make release SPEED=7` at e4d6300, step margin; `runs/pnr_g7.md`, runs 9 to 12 |
+| Repeatable build and one image for both grades | two builds of seed 1 give routed design 70fdc52a... and bitstream 47bbd8fc... on grade 7 and 1b5166b1... and 6bde340a... on grade 8; the grade 7 design held on grade 8: core_clk 92.12, rx_clk 193.16, tx_clk 169.35 MHz | release run |
+| Shipped bitstream | grade 7, seed 1, 2,254,567 bytes, SHA-256 47bbd8fcce363b7eb6e6c5890f5ba408862504a20fd6fe9411004b50609b36d0, for grades 7 and 8 | release run |
 | Exemption list capacity in the model | 1,000 sets each of 2,048 random keys, consecutive IPv4 addresses, consecutive IPv6 /64 prefixes and keys of one bit-weight parity, and six octet-aligned operator lists, all with no FULL; first FULL at 2,380 entries or later | `make model-test`, *Models*, Exemption list capacity |
 | Listed sources at work (R3-1) | list_verdicts, list_flood (one-source flood at 24M/s and a spoofed flood, every listed verdict EXEMPT with no bank op, never shed), list_clear_key_swap | `make tb-ci` |
 | List commands (R3-2, R3-3, R3-4, R3-6) | list_fill (2,040 keys by backdoor, 8 over SPI with moves), list_write_hold with the collision model and both hold breaks caught, list_parity, list_core_reset, driver_list; the full fill over SPI of 2,048 random keys and of 2,048 consecutive IPv4 addresses | `make tb-ci`, `make tb-list-fill` at a7cc0eb |
 | PROBE and FORGET | engine testbench at gaps of 2 to 6 against every kind, in a one-source flood and in the mixes; source_probe, source_forget, source_clear_reset, the driver's source section | `make engine-tb`, `make tb-ci` |
-| Full-rate run with the operator tools | 499,972 verdicts for 499,999 descriptors (27 in the clock-drop window), 384 listed sources with 24,935 EXEMPT verdicts, 1,048 source commands (690 hits), both banks and all port counts equal to the model, worst latency 982.3 ns | `make tb-long` at 601808a |
-| Bucket pipeline model with FORGET | four FORGET runs (0.95M to 7.1M states, 25 to 130 s), every run within 300 s; 122 faults caught, forget_unforwarded among them, 13 equivalent runs pass | `make model`, `make model-faults` at 8c28e07 |
+| Full-rate run with the operator tools | 499,972 verdicts for 499,999 descriptors (27 in the clock-drop window), 384 listed sources with 24,935 EXEMPT verdicts, 1,048 source commands (690 hits), both banks and all port counts equal to the model, worst latency 982.3 ns | `make tb-long` in the release run |
+| Other full-size runs | engine testbench with the full clear 37 of 37; netlist smoke 600 of 600 (915.1 ns) with the planted netlist fault caught; line coverage 98.7% of 2,669 lines; smoke with pin delays; four-state run; 34 of 34 planted spacing breaks caught; statistic worst 0.6995%; 122 Murphi faults caught | release run |
+| Bucket pipeline model with FORGET | four FORGET runs (0.95M to 7.1M states), 13 runs within 300 s, the longest 192 s; 122 faults caught, forget_unforwarded among them, 13 equivalent runs pass | `make model` in the release run, `make model-faults` at 8c28e07 and in the release run |
 | Planted design faults | F6 in the list path caught by `make tb-list`, F7 in the source op path caught by the engine testbench | `make faults` |
 
 ### Release 2.2
@@ -340,9 +349,7 @@ Met on grade 7, release 2:
 
 | Item | State | Source |
 |---|---|---|
-| `make release SPEED=7` on the release 2.3 commit: repeat builds on both grades, the image timed on grade 8 with its routing held, SHA-256 of the shipped bitstream, coverage, netlist smoke, spacing breaks, statistic and model runs on that commit | not completed; the last release record is release 2.2's | `runs/release_g7_2_2.md` |
-| Release 2.3 bar on the committed flow | met by run 12, whose pre-place regions were given on the command line; the Makefile passes them on every `make pnr` since 9c2ecb5, and the netlist changed in 3605149 (the list stage registers rewritten for Icarus), so the committed netlist has not been placed | `runs/pnr_g7.md`, run 12 |
-| Line coverage, netlist smoke test, spacing breaks and statistic on the release 2.3 RTL | not run on it; the figures in the tables below are release 2.2's | release 2.2 run |
+| `make ci` within twenty minutes from a clean clone | 23 min 40 s from a clean clone of e4d6300 beside the release run; no attempt to shorten it has been made in release 2.3 | known issue 36 |
 
 ## Known issues
 
@@ -353,12 +360,12 @@ reason.
    `flow/engine_regions.py`, fixed rectangles chosen from one placement.
    Without them the release 2.3 netlist gave core_clk 66.31 to 73.62 MHz,
    below the 73.3 MHz bar, through engine 0's allocation and op_pop with 11
-   to 12 ns of routing (`runs/pnr_g7.md`, runs 10 and 11), and with them
-   78.28 to 81.53 MHz (run 12). A later change that grows an engine past its
-   rectangle, or a netlist that the placer spreads another way, can lose the
-   bar, and the release script checks it on every seed. Run 12 is one
-   placement per seed of one netlist, and the regions have not been timed on
-   grade 8.
+   to 12 ns of routing (`runs/pnr_g7.md`, runs 10 and 11). With them the
+   release run gave 75.94 to 83.63 MHz, and the weakest margins are
+   core_clk on seed 4 and tx_clk on seed 3, 3.6% and 3.7% above the bar. A
+   later change that grows an engine past its rectangle, or a netlist that
+   the placer spreads another way, can lose the bar, and the release script
+   checks it on every seed.
 2. Hold is analysed by nextpnr only for register paths within one clock and
    to and from the I/O registers with fixed figures. Paths through the pads,
    the edge-clock side of the IDDRX2F and ODDRX2F cells, the SPI falling-edge

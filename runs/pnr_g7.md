@@ -482,7 +482,8 @@ rx_clk keeps 157.95 to 180.90 MHz in run 12. Runs 10 to 12 were made with
 build folders of their own beside the CI runs. Run 12 placed the netlist of
 run 11 (SHA-256 9dd1e190...), whose RTL is that of the commits after it up to
 the release of these notes, with `PNR_REGIONS` given on the command line; the
-Makefile now passes it on every `make pnr`. The release run with its repeat
-builds and the grade 8 timing of the image has not been made for release 2.3.
+Makefile now passes it on every `make pnr`. The release run of e4d6300 placed
+the seeds again with the regions from the Makefile and met the bar on all
+four (75.94 to 83.63 MHz core_clk, `runs/release_g7_2_3.md`).
 
 ![Run 12, seed 1](pnr_g7_s1_run12.png)
