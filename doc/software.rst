@@ -148,8 +148,8 @@ the table says so.
    * - DDOS_ABORTED
      - a core reset cut a list or source command
    * - DDOS_CLEARING
-     - a source command was refused because a table clear was pending or
-       running
+     - a source command was accepted and ended at once because a table
+       clear was pending or running
 
 A status byte of 0xFF, as a port in power-on reset or a released MISO gives,
 fails every transfer except the ready poll, which waits for it to change.
@@ -491,9 +491,7 @@ Table, and the decayed rate and half-open count. Refused set gives
 DDOS_REFUSED, DONE gives DDOS_OK (a miss included, with hit 0), ABORTED gives
 DDOS_ABORTED and CLEARING gives DDOS_CLEARING. Any other code gives
 DDOS_MISMATCH, and so does a SOURCE_COMMAND word other than the one written
-after DONE or ABORTED. CLEARING is not compared with the command word,
-because the notes do not say whether a command refused for a clear is an
-accepted one.
+after DONE or ABORTED. CLEARING is not compared with the command word.
 
 ``ddos_source_result_decode`` checks a finished command against the rules
 of the window. A miss must return zero in way, entry and decayed values. A

@@ -281,7 +281,8 @@ and a later REMOVE empties both.
      - a core reset cut the command
    * - 6
      - CLEARING
-     - source command refused, a table clear is pending or running
+     - source command accepted and ended at once, a table clear is pending
+       or running
 
 Table clear, new key, policy swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,7 +24,7 @@ enum ddos_result {
   DDOS_NOT_FOUND,         /* list REMOVE: the key is not listed */
   DDOS_FULL,              /* list ADD: no free slot within the move bound */
   DDOS_ABORTED,           /* a core reset cut the command */
-  DDOS_CLEARING           /* source command refused, a table clear is pending or running */
+  DDOS_CLEARING           /* source command accepted, ended at once: a table clear is pending or running */
 };
 
 /* HOOKS */

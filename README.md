@@ -120,8 +120,8 @@ The change was reviewed in three rounds by an engineer with no part in it
 which `make release SPEED=7` ran every full-size run from a clean checkout in
 72.7 min (`runs/release_g7_2_4.md`), and every step passed. `make -j4 ci`
 passed from a clean clone of 48c636f in 7 min 36 s with nothing else running. Later commits change
-documents, run records, the CI command and the place where the Makefile sets
-the netlist path.
+documents, one comment in the driver header, run records, the CI command and
+the place where the Makefile sets the netlist path.
 
 ### Met on grade 7, release 2.4
 
