@@ -119,7 +119,8 @@ The change was reviewed in three rounds by an engineer with no part in it
 (*Design review*, rows SB-1 to SB-19 and DF-16). Its commit is c9f3175, on
 which `make release SPEED=7` ran every full-size run from a clean checkout in
 72.7 min (`runs/release_g7_2_4.md`), and every step passed. `make -j4 ci`
-passed from a clean clone of 48c636f in 7 min 36 s with nothing else running. Later commits change
+passed from a clean clone of 48c636f in 7 min 36 s and of 16d4c74 in 7 min 58 s,
+each with nothing else running. Later commits change
 documents, one comment in the driver header, run records, the CI command and
 the place where the Makefile sets the netlist path.
 
